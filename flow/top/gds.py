@@ -50,6 +50,29 @@ abstract_box = abstract.bbox()
 # once and shared.
 abstract.name = partition_cell + "_abstract"
 
+# Both DEFs name their generated vias by size alone, and a via of one name
+# can differ between them (its metal enclosures). The top's own cells that
+# are not the kit's take the top's name first, so that the partition keeps
+# its own vias and stays equal to its GDS.
+kit_cells = set()
+for path in layout_files:
+    library = db.Layout()
+    library.read(path)
+    kit_cells.update(cell.name for cell in library.each_cell())
+
+partition_layout = db.Layout()
+partition_layout.read(os.path.abspath(partition))
+partition_names = set(cell.name for cell in partition_layout.each_cell())
+
+renamed = 0
+for cell in list(layout.each_cell()):
+    if cell.cell_index() == top.cell_index() or cell.cell_index() == abstract.cell_index():
+        continue
+    if cell.name in partition_names and cell.name not in kit_cells:
+        cell.name = top.name + "_" + cell.name
+        renamed += 1
+print(f"gds: {renamed} cells of {top.name} renamed apart from {partition_cell}'s")
+
 partition_options = db.LoadLayoutOptions()
 partition_options.cell_conflict_resolution = db.LoadLayoutOptions.SkipNewCell
 layout.read(os.path.abspath(partition), partition_options)
