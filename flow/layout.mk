@@ -1,5 +1,5 @@
 # ============================================================================
-# layout.mk : layout stages of both levels and the site's hand-off views
+# layout.mk : layout stages and hand-off views of both levels
 # ============================================================================
 
 # The command that runs a stage script comes from the tool settings, for
@@ -32,14 +32,11 @@ FLOW_COMMON   = flow/common.tcl flow/settings.tcl flow/netlist.tcl
 
 # The top reads the site as pairs of LEF and slow Liberty. The hand-off adds
 # the other corners, parasitics, constraints by mode, netlist and GDS.
-SITE_CORNERS  = slow typ fast
-SITE_MODES    = func shift bist
 SITE_VIEWS    = $(SITE_LAYOUT)/fmb_site.lef $(SITE_LAYOUT)/fmb_site_slow.lib
-SITE_HANDOFF  = $(SITE_LAYOUT)/fmb_site.lef \
-                $(foreach corner,$(SITE_CORNERS),$(SITE_LAYOUT)/fmb_site_$(corner).lib $(SITE_LAYOUT)/fmb_site_$(corner).spef) \
-                $(foreach mode,$(SITE_MODES),$(SITE_LAYOUT)/fmb_site_$(mode).sdc) \
-                $(SITE_LAYOUT)/final.def $(SITE_LAYOUT)/final.v $(SITE_LAYOUT)/final.gds
+SITE_HANDOFF  = $(call handoff_views,fmb_site,$(SITE_LAYOUT))
 SITE_ENV      = FLOW_LEVEL=fmb_site FLOW_LEVEL_DIR=$(SITE_LAYOUT) FLOW_NETLIST=$(SITE_NETLIST) FLOW_SDC=$(SITE_SDC) FLOW_VIEWS=""
+TOP_HANDOFF   = $(call handoff_views,fmb_top,$(TOP_LAYOUT))
+TOP_ENV       = FLOW_LEVEL=fmb_top FLOW_LEVEL_DIR=$(TOP_LAYOUT) FLOW_NETLIST=$(TOP_NETLIST) FLOW_SDC=$(TOP_SDC) FLOW_VIEWS="$(SITE_VIEWS)"
 
 # ----------------------------------------------------------------------------
 # Stage rules
@@ -114,38 +111,50 @@ $(SITE_LAYOUT)/final.png: $(SITE_LAYOUT)/final.odb flow/picture.tcl
 	@test -s $@ || { echo "no picture written: $@"; exit 1; }
 
 # ----------------------------------------------------------------------------
-# Site hand-off views
+# Hand-off views of both levels
 # ----------------------------------------------------------------------------
 
-VIEW_INPUTS = $(SITE_LAYOUT)/final.odb $(SITE_SDC) $(FLOW_COMMON) flow/site/settings.tcl
+# The LEF abstract, each corner's timing view and parasitics in a session of
+# its own, and each mode's constraints as timed on the routed level
+# $(1) level, $(2) layout folder, $(3) environment, $(4) inputs
+define level_views
+$(eval $(call content_sum,$(2)/.abstract.sum,flow/abstract.tcl $(4)))
 
-$(eval $(call content_sum,$(SITE_LAYOUT)/.abstract.sum,flow/site/abstract.tcl $(VIEW_INPUTS)))
+$(2)/$(1).lef: $(2)/.abstract.sum
+	$(3) $$(LAYOUT_RUN) flow/abstract.tcl > $(2)/abstract.log 2>&1 || { tail -20 $(2)/abstract.log; exit 1; }
 
-$(SITE_LAYOUT)/fmb_site.lef: $(SITE_LAYOUT)/.abstract.sum
-	$(SITE_ENV) $(LAYOUT_RUN) flow/site/abstract.tcl > $(SITE_LAYOUT)/abstract.log 2>&1 || { tail -20 $(SITE_LAYOUT)/abstract.log; exit 1; }
-
-# Each corner's timing view in a session of its own
-# $(1) corner
-define site_corner_view
-$(eval $(call content_sum,$(SITE_LAYOUT)/.views_$(1).sum,flow/site/views.tcl $(VIEW_INPUTS)))
-
-$(SITE_LAYOUT)/fmb_site_$(1).lib $(SITE_LAYOUT)/fmb_site_$(1).spef &: $(SITE_LAYOUT)/.views_$(1).sum
-	$(SITE_ENV) FLOW_CORNER=$(1) \
-	  $$(LAYOUT_RUN) flow/site/views.tcl > $(SITE_LAYOUT)/views_$(1).log 2>&1 || { tail -20 $(SITE_LAYOUT)/views_$(1).log; exit 1; }
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call corner_view,$(1),$(2),$(3),$(4),$(corner))))
+$(foreach mode,$(VIEW_MODES),$(eval $(call mode_constraints,$(1),$(2),$(3),$(4),$(mode))))
 endef
 
-# Each mode's constraints as timed on the routed site
-# $(1) mode
-define site_mode_constraints
-$(eval $(call content_sum,$(SITE_LAYOUT)/.constraints_$(1).sum,flow/site/constraints.tcl $(VIEW_INPUTS)))
+# $(1) to $(4) as above, $(5) corner
+define corner_view
+$(eval $(call content_sum,$(2)/.views_$(5).sum,flow/views.tcl $(4)))
 
-$(SITE_LAYOUT)/fmb_site_$(1).sdc: $(SITE_LAYOUT)/.constraints_$(1).sum
-	$(SITE_ENV) SIGNOFF_MODE=$(1) \
-	  $$(LAYOUT_RUN) flow/site/constraints.tcl > $(SITE_LAYOUT)/constraints_$(1).log 2>&1 || { tail -20 $(SITE_LAYOUT)/constraints_$(1).log; exit 1; }
+$(2)/$(1)_$(5).lib $(2)/$(1)_$(5).spef &: $(2)/.views_$(5).sum
+	$(3) FLOW_CORNER=$(5) \
+	  $$(LAYOUT_RUN) flow/views.tcl > $(2)/views_$(5).log 2>&1 || { tail -20 $(2)/views_$(5).log; exit 1; }
 endef
 
-$(foreach corner,$(SITE_CORNERS),$(eval $(call site_corner_view,$(corner))))
-$(foreach mode,$(SITE_MODES),$(eval $(call site_mode_constraints,$(mode))))
+# $(1) to $(4) as above, $(5) mode
+define mode_constraints
+$(eval $(call content_sum,$(2)/.constraints_$(5).sum,flow/constraints.tcl $(4)))
+
+$(2)/$(1)_$(5).sdc: $(2)/.constraints_$(5).sum
+	$(3) SIGNOFF_MODE=$(5) \
+	  $$(LAYOUT_RUN) flow/constraints.tcl > $(2)/constraints_$(5).log 2>&1 || { tail -20 $(2)/constraints_$(5).log; exit 1; }
+endef
+
+VIEW_CORNERS = slow typ fast
+VIEW_MODES   = func shift bist
+
+# $(call handoff_views,LEVEL,FOLDER) lists a level's views, GDS and netlists
+handoff_views = $(2)/$(1).lef \
+                $(foreach corner,$(VIEW_CORNERS),$(2)/$(1)_$(corner).lib $(2)/$(1)_$(corner).spef) \
+                $(foreach mode,$(VIEW_MODES),$(2)/$(1)_$(mode).sdc) \
+                $(2)/final.def $(2)/final.v $(2)/final.gds
+
+$(eval $(call level_views,fmb_site,$(SITE_LAYOUT),$(SITE_ENV),$(SITE_LAYOUT)/final.odb $(SITE_SDC) $(FLOW_COMMON) flow/site/settings.tcl))
 
 # DEFs are written with each stage's database
 $(SITE_LAYOUT)/%.def: $(SITE_LAYOUT)/%.odb
@@ -173,17 +182,23 @@ layout: $(LAYOUT_RESULTS)
 
 layout-site: $(SITE_RESULTS)
 
-# The site's hand-off views under the names of the integration notes
-HANDOFF_SITE = build/handoff/fmb_site
+# Each level's hand-off views under the names of the integration notes
+# $(1) level, $(2) its views
+define handoff_level
+.PHONY: handoff-$(subst fmb_,,$(1))
+handoff: handoff-$(subst fmb_,,$(1))
 
-.PHONY: handoff handoff-site
-handoff: handoff-site
+handoff-$(subst fmb_,,$(1)): $(2)
+	@mkdir -p build/handoff/$(1)
+	cp $(filter %/final.gds,$(2)) build/handoff/$(1)/$(1).gds
+	cp $(filter %/final.v,$(2)) build/handoff/$(1)/$(1).v
+	cp $(filter %/final.def,$(2)) build/handoff/$(1)/$(1).def
+	cp $(filter %.lef %.lib %.spef %.sdc,$(2)) build/handoff/$(1)/
+endef
 
-handoff-site: $(SITE_HANDOFF)
-	@mkdir -p $(HANDOFF_SITE)
-	cp $(SITE_LAYOUT)/final.gds $(HANDOFF_SITE)/fmb_site.gds
-	cp $(SITE_LAYOUT)/final.v $(HANDOFF_SITE)/fmb_site.v
-	cp $(filter %.lef %.lib %.spef %.sdc,$(SITE_HANDOFF)) $(HANDOFF_SITE)/
+.PHONY: handoff
+$(eval $(call handoff_level,fmb_site,$(SITE_HANDOFF)))
+$(eval $(call handoff_level,fmb_top,$(TOP_HANDOFF)))
 
 layout-top: $(TOP_LAYOUT)/6_place.odb $(TOP_LAYOUT)/6_place.png
 
@@ -241,8 +256,9 @@ $(TOP_LAYOUT)/final.png: $(TOP_LAYOUT)/final.odb flow/picture.tcl
 	  $(OPEN_RUN) flow/picture.tcl > $(TOP_LAYOUT)/final_picture.log 2>&1 || { tail -20 $(TOP_LAYOUT)/final_picture.log; exit 1; }
 	@test -s $@ || { echo "no picture written: $@"; exit 1; }
 
-TOP_RESULTS = $(TOP_LAYOUT)/6_place.odb $(TOP_LAYOUT)/6_place.png $(TOP_LAYOUT)/final.odb $(TOP_LAYOUT)/final.def \
-              $(TOP_LAYOUT)/final.v $(TOP_LAYOUT)/final.gds $(TOP_LAYOUT)/final.png
+$(eval $(call level_views,fmb_top,$(TOP_LAYOUT),$(TOP_ENV),$(TOP_LAYOUT)/final.odb $(TOP_SDC) $(TOP_SITE_LIBS) $(SITE_LAYOUT)/fmb_site_typ.lib $(FLOW_COMMON) flow/top/settings.tcl))
+
+TOP_RESULTS = $(TOP_LAYOUT)/6_place.odb $(TOP_LAYOUT)/6_place.png $(TOP_LAYOUT)/final.png $(TOP_HANDOFF)
 
 layout: $(TOP_RESULTS)
 

@@ -1,5 +1,5 @@
 # ============================================================================
-# views.tcl : timing view and parasitics of fmb_site at one corner
+# views.tcl : timing view and parasitics of a level at one corner
 # ============================================================================
 
 # A view with several corners loaded would take the slow corner's
@@ -10,7 +10,7 @@ set ::env(FMB_TIMING_VIEW) 1
 set ::clock_tree_built     1
 set ::view_constraints     1
 
-source [file dirname [info script]]/../common.tcl
+source [file dirname [info script]]/common.tcl
 
 set corner $::env(FLOW_CORNER)
 load_stage final $corner

@@ -1,5 +1,5 @@
 # ============================================================================
-# constraints.tcl : constraints of fmb_site for one mode, as timed
+# constraints.tcl : constraints of a level for one mode, as timed
 # ============================================================================
 
 # The mode comes from SIGNOFF_MODE, as in sign-off. The file is written with
@@ -7,7 +7,7 @@
 set ::clock_tree_built 1
 set ::view_constraints 1
 
-source [file dirname [info script]]/../common.tcl
+source [file dirname [info script]]/common.tcl
 
 set mode $::env(SIGNOFF_MODE)
 load_stage final
