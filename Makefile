@@ -412,26 +412,32 @@ test-check-power-ratios:
 # ----------------------------------------------------------------------------
 
 # fmb_top with every partition linked from its routed netlist and annotated
-# with its own parasitics, in each mode and corner. The check extracts the
-# top's parasitics from its routed database and works on copies in FLAT_DIR.
-FLAT_DIR     := $(CHECK_DIR)/flat
-FLAT_TABLE   := $(CHECK_DIR)/flat_timing.txt
-FLAT_SDC     := constraints/fmb_top.sdc
-FLAT_MODES   := func shift bist
-FLAT_CORNERS := slow typ fast
-FLAT_SPEFS    = $(foreach corner,$(FLAT_CORNERS),$(corner) $(SITE_LAYOUT)/fmb_site_$(corner).spef)
+# with its own parasitics, in each mode and corner. Both levels' parasitics
+# are those of their last whole sign-off run (build/signoff/NAME), one file
+# a corner, so that run must come first. The check works on copies in
+# FLAT_DIR.
+FLAT_DIR        := $(CHECK_DIR)/flat
+FLAT_TABLE      := $(CHECK_DIR)/flat_timing.txt
+FLAT_SDC        := constraints/fmb_top.sdc
+FLAT_MODES      := func shift bist
+FLAT_CORNERS    := slow typ fast
+FLAT_CORNER_SET := slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C
+corner_name      = $(word 2,$(subst :, ,$(filter $(1):%,$(FLAT_CORNER_SET))))
+flat_spefs       = $(foreach corner,$(FLAT_CORNERS),$(corner) build/signoff/$(1)/parasitics/$(call corner_name,$(corner)).spef)
+FLAT_SITE_SPEFS  = $(call flat_spefs,fmb_site)
+FLAT_TOP_SPEFS   = $(call flat_spefs,fmb_top)
 
-# $(call flat_timing,FOLDER,TABLE,SDC,MODES,CORNERS,SITE_SPEFS) writes the
-# table, and exits 1 on a failure
+# $(call flat_timing,FOLDER,TABLE,SDC,MODES,CORNERS,SITE_SPEFS,TOP_SPEFS)
+# writes the table, and exits 1 on a failure
 flat_timing = FLAT_DIR=$1 \
   FLAT_TABLE=$2 \
   FLAT_SDC="$3" \
   FLAT_MODES="$4" \
   FLAT_CORNERS="$5" \
   FLAT_SITE_SPEFS="$6" \
+  FLAT_TOP_SPEFS="$7" \
   FLAT_SITE_NETLIST=$(SITE_LAYOUT)/final.v \
   FLAT_TOP_NETLIST=$(TOP_LAYOUT)/final.v \
-  FLAT_TOP_DATABASE=$(TOP_LAYOUT)/final.odb \
   FLAT_THREADS=4 \
   FLAT_RUN='$(LAYOUT_RUN)' \
   timeout 900 $(LAYOUT_RUN) scripts/flat_timing.tcl
@@ -440,7 +446,7 @@ flat_timing = FLAT_DIR=$1 \
 check-flat-timing:
 	@mkdir -p $(CHECK_DIR)
 	@rm -f $(FLAT_TABLE)
-	@$(call flat_timing,$(FLAT_DIR),$(FLAT_TABLE),$(FLAT_SDC),$(FLAT_MODES),$(FLAT_CORNERS),$(FLAT_SPEFS)) \
+	@$(call flat_timing,$(FLAT_DIR),$(FLAT_TABLE),$(FLAT_SDC),$(FLAT_MODES),$(FLAT_CORNERS),$(FLAT_SITE_SPEFS),$(FLAT_TOP_SPEFS)) \
 	  > $(CHECK_DIR)/flat_timing.log 2>&1; \
 	status=$$?; \
 	test -s $(FLAT_TABLE) && cat $(FLAT_TABLE) || { tail -n 20 $(CHECK_DIR)/flat_timing.log; status=1; }; \
@@ -451,7 +457,8 @@ check-flat-timing:
 # the typical corner alone, which keeps it short. A case's SDC is read after
 # the design's, and its spef.sed edits a copy of the partition's parasitics.
 FLAT_CASES     := flat_period_cut flat_spef_cut
-FLAT_CASE_SPEF := $(SITE_LAYOUT)/fmb_site_typ.spef
+FLAT_CASE_SPEF := build/signoff/fmb_site/parasitics/typ_1p20V_25C.spef
+FLAT_CASE_TOP  := build/signoff/fmb_top/parasitics/typ_1p20V_25C.spef
 
 test-check-flat-timing:
 	@for case in $(FLAT_CASES); do \
@@ -465,7 +472,7 @@ test-check-flat-timing:
 	    ! cmp -s $(FLAT_CASE_SPEF) $$folder/fmb_site_typ.spef || { echo "$$case: spef.sed changes nothing"; exit 1; }; \
 	    spef=$$folder/fmb_site_typ.spef; \
 	  fi; \
-	  $(call flat_timing,$$folder/run,$$folder/table.txt,$$sdc,func,typ,typ $$spef) > $$folder/check.log 2>&1; \
+	  $(call flat_timing,$$folder/run,$$folder/table.txt,$$sdc,func,typ,typ $$spef,typ $(FLAT_CASE_TOP)) > $$folder/check.log 2>&1; \
 	  status=$$?; \
 	  grep -h -e '^FAIL' -e '^flat timing:' $$folder/table.txt; \
 	  test $$status -eq 1 || { tail -n 20 $$folder/check.log; echo "the flat timing check passed the case $$case (exit $$status)"; exit 1; }; \

@@ -67,9 +67,9 @@ foreach instance [get_cells -filter "is_hierarchical == 1" *] {
 # ----------------------------------------------------------------------------
 
 foreach site $sites {
-  read_spef -path $site $folder/$corner/fmb_site.spef
+  read_spef -path $site $folder/inputs/$corner/fmb_site.spef
 }
-read_spef $folder/$corner/fmb_top.spef
+read_spef $folder/inputs/$corner/fmb_top.spef
 
 # A driver whose net has no load has no wire to extract, so it is no gap
 with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }

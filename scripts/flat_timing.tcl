@@ -10,10 +10,6 @@ set corners  $::env(FLAT_CORNERS)
 set session  [file dirname [info script]]/flat_session.tcl
 set failures {}
 
-# Wire capacitance of each corner against the extraction rules, as sign-off
-# scales it. Resistance stays at the rules' value.
-set corner_capacitance {slow 1.12 typ 1.00 fast 0.88}
-
 # Table of the results so far, the verdict last; exits 1 on any failure
 proc finish {} {
   global lines failures
@@ -47,16 +43,20 @@ set lines [list "Flat timing of fmb_top with [llength $modes] mode(s) and [lleng
 # ----------------------------------------------------------------------------
 
 # The layout may rewrite its results during a run, so the sessions read copies
+# Parasitics are those that sign-off extracted at each level, one file a
+# corner with the corner's capacitance scale in its unit, so that the flat
+# design sees the same wires as sign-off of each level
 set inputs [list \
   fmb_site.v  $::env(FLAT_SITE_NETLIST) \
-  fmb_top.v   $::env(FLAT_TOP_NETLIST) \
-  fmb_top.odb $::env(FLAT_TOP_DATABASE)]
+  fmb_top.v   $::env(FLAT_TOP_NETLIST)]
 foreach corner $corners {
-  if {![dict exists $::env(FLAT_SITE_SPEFS) $corner] || ![dict exists $corner_capacitance $corner]} {
-    lappend failures "no partition parasitics or capacitance for the corner $corner"
-    continue
+  foreach {level spefs} [list fmb_site $::env(FLAT_SITE_SPEFS) fmb_top $::env(FLAT_TOP_SPEFS)] {
+    if {![dict exists $spefs $corner]} {
+      lappend failures "no parasitics of $level at the corner $corner"
+      continue
+    }
+    lappend inputs $corner/$level.spef [dict get $spefs $corner]
   }
-  lappend inputs fmb_site_$corner.spef [dict get $::env(FLAT_SITE_SPEFS) $corner]
 }
 
 file delete -force $folder
@@ -67,6 +67,7 @@ foreach {name file} $inputs {
     lappend failures "missing $file"
     continue
   }
+  file mkdir [file dirname $folder/inputs/$name]
   file copy $file $folder/inputs/$name
   lappend lines [format "  %-40s %s" $file [clock format [file mtime $file] -format "%Y-%m-%d %H:%M"]]
 }
@@ -84,30 +85,24 @@ if {[llength $failures]} {
 # Parasitics
 # ----------------------------------------------------------------------------
 
-# The top's flow writes no parasitics, so they are extracted here from its
-# routed database with the rules that the partition's were extracted with
-read_db $folder/inputs/fmb_top.odb
-extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
-write_spef $folder/fmb_top.spef
-
-# The extraction rules hold one nominal model, so each corner scales the
-# capacitance unit of a copy of both files
+# Capacitance unit of each corner's files, which both levels must share
 foreach corner $corners {
-  file mkdir $folder/$corner
-  set scale [dict get $corner_capacitance $corner]
-  foreach {level source} [list fmb_site $folder/inputs/fmb_site_$corner.spef fmb_top $folder/fmb_top.spef] {
-    set file [open $source r]
-    set text [read $file]
+  set units {}
+  foreach level {fmb_site fmb_top} {
+    set file [open $folder/inputs/$corner/$level.spef r]
+    set head [read $file 4096]
     close $file
-    set unit [string first "\n*C_UNIT 1 PF\n" $text]
-    if {$unit < 0} {
-      lappend failures "$source: no nominal capacitance unit (*C_UNIT 1 PF) to scale"
+    if {![regexp -line {^\*C_UNIT (\S+) PF$} $head -> unit]} {
+      lappend failures "$level at $corner: no capacitance unit in pF"
       continue
     }
-    set file [open $folder/$corner/$level.spef w]
-    puts -nonewline $file [string replace $text $unit [expr {$unit + 13}] "\n*C_UNIT $scale PF\n"]
-    close $file
+    lappend units $unit
   }
+  if {[llength [lsort -unique $units]] != 1} {
+    lappend failures "$corner: the levels' capacitance units differ ([join $units {, }])"
+    continue
+  }
+  dict set corner_capacitance $corner [lindex $units 0]
 }
 if {[llength $failures]} {
   finish
