@@ -5,6 +5,9 @@
 include = "signoff/fmb_top.limits.toml"
 design  = "design.json"
 
+# The top's DRC, in tiles over 7.6 mm2, runs for hours
+patience = 3
+
 [files]
 synth = "build/fmb_top/synth.v"
 def   = "build/fmb_top/final.def"
