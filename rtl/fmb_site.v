@@ -680,10 +680,23 @@ module fmb_site #(
 
   wire mbist_active;
   wire mbist_clock;
+  reg  mbist_reset_hold;
+
+  // The engine's gate is open through a reset and the first edge after its
+  // release, as every gate of a top unit is, so that its registers take the
+  // reset on clock edges too and never start from a state that only the
+  // reset pins have set.
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mbist_reset_hold <= 1'b1;
+    end else begin
+      mbist_reset_hold <= 1'b0;
+    end
+  end
 
   fmb_clock_gate u_mbist_gate (
     .clk         (clk),
-    .enable      (mbist_active),
+    .enable      (mbist_active | mbist_reset_hold),
     .test_enable (test_mode),
     .gated_clk   (mbist_clock)
   );
