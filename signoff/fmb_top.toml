@@ -174,13 +174,13 @@ to_ns    = "load_end_ns"
 # east until clear of the VSS jumpers. A VSS tap stands in two halves on
 # either side of its VDD tap, and the ring joins them.
 sources.VDD = [
-  ["TopMetal1",  612.0, 5.0], ["TopMetal1", 1835.0, 5.0], ["TopMetal1", 3058.0, 5.0],
-  ["TopMetal1", 4281.0, 5.0], ["TopMetal1", 5505.0, 5.0]
+  ["TopMetal1",   612.0, 5.0], ["TopMetal1",  1835.0, 5.0], ["TopMetal1",  3059.0, 5.0],
+  ["TopMetal1",  4283.0, 5.0], ["TopMetal1",  5506.0, 5.0]
 ]
 sources.VSS = [
-  ["TopMetal1",  593.0, 5.0], ["TopMetal1",  631.0, 5.0],
-  ["TopMetal1", 1816.0, 5.0], ["TopMetal1", 1854.0, 5.0],
-  ["TopMetal1", 3039.0, 5.0], ["TopMetal1", 3077.0, 5.0],
-  ["TopMetal1", 4262.0, 5.0], ["TopMetal1", 4300.0, 5.0],
-  ["TopMetal1", 5486.0, 5.0], ["TopMetal1", 5524.0, 5.0]
+  ["TopMetal1",   593.0, 5.0], ["TopMetal1",   631.0, 5.0],
+  ["TopMetal1",  1816.0, 5.0], ["TopMetal1",  1854.0, 5.0],
+  ["TopMetal1",  3040.0, 5.0], ["TopMetal1",  3078.0, 5.0],
+  ["TopMetal1",  4264.0, 5.0], ["TopMetal1",  4302.0, 5.0],
+  ["TopMetal1",  5487.0, 5.0], ["TopMetal1",  5525.0, 5.0]
 ]
