@@ -10,10 +10,10 @@ Rangitoto-FMB integration notes
 =======
 
 Rangitoto-FMB (``fmb_top``) is a hard block of the fail-capture ASIC that
-builds quadtree fail maps for four DUT sites. It is a strip of 6,116.16 x
+builds quadtree fail maps for four DUT sites. It is a strip of 6,118.08 x
 1,243.62 um that stands between the compare block to the north and the host
 interface to the south, with its TAP and scan ports at the west end. It holds
-four copies of the hardened partition ``fmb_site`` (1,464.0 x 1,099.98 um) in
+four copies of the hardened partition ``fmb_site`` (1,464.48 x 1,099.98 um) in
 one row. It uses Metal1 to TopMetal1 and leaves TopMetal2 to the chip. The
 outline follows from the partition's synthesized area (specification,
 sections 6.1 and 6.4), so a change in the netlist moves it.
@@ -31,7 +31,7 @@ Edge           Pins                                                             
 north, above   ``fail{s}_data[31:0]``, ``fail{s}_valid`` in,                     3.5 ns in and out
 partition s    ``fail{s}_ready`` out (s = 0 to 3, west to east), within the
                partition's width
-south, centre  ``clk`` in, on Metal4 at the exact centre (3,058.08 um)
+south, centre  ``clk`` in, on Metal4 at the exact centre (3,059.04 um)
 south, centre  ``rst_n``, ``up_clk``, ``up_rst_n`` in, within 300 um of
                the centre
 south, centre  ``up_data[63:0]``, ``up_tag[7:0]``, ``up_valid`` out,             4.5 ns out and in
@@ -94,8 +94,8 @@ before its stream's ``fail{s}_ready`` rises.
 
 The block has one supply, ``VDD`` and ``VSS``. The SRAMs' array supply is tied
 to ``VDD`` inside the block. The chip's ring feeds each rail through five taps
-on TopMetal1 at the south edge, centred at 612, 1,835, 3,058, 4,281 and
-5,505 um from the west end. The supply pins are 10 um deep, as the following
+on TopMetal1 at the south edge, centred at 612, 1,835, 3,059, 4,283 and
+5,506 um from the west end. The supply pins are 10 um deep, as the following
 table gives for one tap.
 
 =========  ============================  ==============================================
@@ -121,45 +121,41 @@ taps comes on top.
 6 Hand-off views
 ================
 
-``make handoff-site``, which ``make handoff`` runs, copies the partition's
-views to ``build/handoff/fmb_site/``. It first builds any view that is missing
-or out of date, from synthesis through the routed layout. The views are listed
-in the following table.
+``make handoff`` copies the views of both levels to ``build/handoff/fmb_site/``
+and ``build/handoff/fmb_top/`` (``make handoff-site`` and ``make handoff-top``
+copy one level each). It first builds any view that is missing or out of date,
+from synthesis through the routed layout. The views of each level, named
+``LEVEL`` in the following table, are the same.
 
 ==============================================  ==================================
 View                                            Files
 ==============================================  ==================================
-layout, with the kit's cells and the banks      ``fmb_site.gds``
-abstract                                        ``fmb_site.lef``
-routed netlist                                  ``fmb_site.v``
-timing at the slow, typical and fast corners    ``fmb_site_slow.lib``,
-                                                ``fmb_site_typ.lib``,
-                                                ``fmb_site_fast.lib``
-parasitics at the slow, typical and fast        ``fmb_site_slow.spef``,
-corners                                         ``fmb_site_typ.spef``,
-                                                ``fmb_site_fast.spef``
-constraints for each mode                       ``fmb_site_func.sdc``,
-                                                ``fmb_site_shift.sdc``,
-                                                ``fmb_site_bist.sdc``
+layout, with the kit's cells and the banks      ``LEVEL.gds``
+abstract                                        ``LEVEL.lef``
+routed design                                   ``LEVEL.def``
+routed netlist                                  ``LEVEL.v``
+timing at the slow, typical and fast corners    ``LEVEL_slow.lib``,
+                                                ``LEVEL_typ.lib``,
+                                                ``LEVEL_fast.lib``
+parasitics at the slow, typical and fast        ``LEVEL_slow.spef``,
+corners                                         ``LEVEL_typ.spef``,
+                                                ``LEVEL_fast.spef``
+constraints for each mode                       ``LEVEL_func.sdc``,
+                                                ``LEVEL_shift.sdc``,
+                                                ``LEVEL_bist.sdc``
 ==============================================  ==================================
 
-The timing views are written from the routed partition with its extracted
-parasitics, one corner at a time. The constraints are those of each mode as
-timed on the routed partition.
+The timing views are written from the routed level with its extracted
+parasitics, one corner at a time, from constraints without the input drivers.
+The top's views hold the partitions' timing views of the same corner. The
+model leaves out path exceptions given with ``-through`` or ``-to``, and may
+then be tighter than the block. The extraction rules hold one model, so the
+three parasitics files of a level are equal; sign-off's own parasitics carry a
+capacitance unit of 1.12 pF at the slow corner and 0.88 pF at the fast one. The constraints are those
+of each mode as timed on the routed level.
 
-The top level has no hand-off target. ``make layout-top`` builds its routed
-layout in ``build/fmb_top/``, as the following table gives. The top's
-abstract, timing views and parasitics are not written by any target.
-
-==============================================  ==================================
-View                                            File
-==============================================  ==================================
-layout, with the routed partition's GDS         ``final.gds``
-routed design                                   ``final.def``
-routed netlist                                  ``final.v``
-picture of the routed layout                    ``final.png``
-constraints of all three modes                  ``constraints/fmb_top.sdc``
-==============================================  ==================================
+The top's GDS holds the partition's own GDS in whole, under its own name. The
+top's constraint source, ``constraints/fmb_top.sdc``, covers all three modes.
 
 The top's constraint file takes its mode from the environment variable
 ``SIGNOFF_MODE`` (``func``, ``shift`` or ``bist``), and ``func`` where it is

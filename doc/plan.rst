@@ -517,7 +517,7 @@ Every clock has a setup uncertainty of 0.25 ns and a hold uncertainty of
 5.4 Clock distribution and gating
 ---------------------------------
 
-The core clock enters at the centre of the south edge, 3,058 um from the west
+The core clock enters at the centre of the south edge, 3,059 um from the west
 end. The fifteen root gates of section 4.2, four for the sites and eleven for
 the top units, stand in one row in the second cell row from the south edge,
 12 um apart and centred on the pin. In idle the free clock therefore ends
@@ -598,16 +598,16 @@ twin. The area is given in the following table.
 ================================================================  =============
 Item                                                              Area
 ================================================================  =============
-standard cells of the synthesized netlist, flops as scan flops    216,779 um2
+standard cells of the synthesized netlist, flops as scan flops    216,933 um2
 four banks of 784.48 x 191.34 um                                  600,410 um2
-total                                                             817,189 um2
-core at 52 % utilization                                          1,571,517 um2
+total                                                             817,343 um2
+core at 52 % utilization                                          1,571,813 um2
 ================================================================  =============
 
 The height of the core is set by the bank column and the bands at its ends,
-1,084.86 um (section 6.2). The width is then 1,571,517 um2 / 1,084.86 um,
-taken as 1,448.64 um on the site grid. A margin of 7.68 um east and west and
-7.56 um north and south gives a die of 1,464.0 x 1,099.98 um (1.610 mm2,
+1,084.86 um (section 6.2). The width is then 1,571,813 um2 / 1,084.86 um,
+taken as 1,449.12 um on the site grid. A margin of 7.68 um east and west and
+7.56 um north and south gives a die of 1,464.48 x 1,099.98 um (1.611 mm2,
 aspect 1.33).
 
 Synthesis gives about 8,900 cells for the partition, against the 16,000 that
@@ -689,10 +689,10 @@ top's units. Its sizes are derived in the following table.
 Part                                                                  Size
 ====================================================================  ==============
 west end: ``jtag_tap``, ``bist_seq``, scan and TAP ports              100.32 um
-four partitions                                                       4 x 1,464.0 um
+four partitions                                                       4 x 1,464.48 um
 three channels between partitions                                     3 x 39.84 um
 east end                                                              40.32 um
-length                                                                6,116.16 um
+length                                                                6,118.08 um
 north band: pin registers of ``fail_ingress`` under their pins        41.58 um
 partitions                                                            1,099.98 um
 south band: ``dump_pipe``, ``upload_merge``, ``upload_cdc``, root     102.06 um
@@ -700,7 +700,7 @@ clock gates, upload pins, supply buses
 height                                                                1,243.62 um
 ====================================================================  ==============
 
-The channels are 40 um rounded down to the site grid. The die is 6,116.16 x
+The channels are 40 um rounded down to the site grid. The die is 6,118.08 x
 1,243.62 um (7.61 mm2), an aspect of 4.9 to 1. The top's 14,859 cells and 520
 antenna diodes take about 355,000 um2, about 30 % of the 1.16 mm2 that the
 partitions leave. Placement keeps out of the channels beside the partitions,
@@ -765,7 +765,7 @@ Part                  Shape
 ====================  =====================================================================
 buses                 two TopMetal1 buses 30 um wide along the south band, VSS 10 to 40 um
                       from the south edge and VDD 46 to 76 um
-taps                  five per rail, centred at 612, 1,835, 3,058, 4,281 and 5,505 um from
+taps                  five per rail, centred at 612, 1,835, 3,059, 4,283 and 5,506 um from
                       the west end. A VDD tap 20 um wide rises on TopMetal1 through a gap
                       in the VSS bus to the VDD bus, between the two halves of a VSS tap,
                       each 10 um wide and 4 um from it.
@@ -800,9 +800,23 @@ supply sources, and must follow such a change.
 6.8 RTL freeze
 --------------
 
-The RTL is frozen at commit 1c9a36c. The outline at freeze is given in the
+The RTL was frozen at commit 1c9a36c. The outline at freeze is given in the
 following table. A later RTL change needs a reason from a report, a review or
 a failing test, and moves the outline as section 6.7 gives.
+
+One change followed: the BIST engine's gate is held open through a reset
+(section 9.3), after the top's gate-level run with a random start state had
+failed a site's first BIST run (sign-off's gatesim, seed 2, final netlist).
+It adds one register and 154 um2 of cells to the partition, which widened
+its core by one site column of 0.48 um. The second table gives the outline
+after it.
+
+==========  ========================  ==========
+Level       Die                       Area
+==========  ========================  ==========
+fmb_site    1,464.48 x 1,099.98 um    1.611 mm2
+fmb_top     6,118.08 x 1,243.62 um    7.609 mm2
+==========  ========================  ==========
 
 ==========  ========================  ==========
 Level       Die                       Area
@@ -1052,6 +1066,11 @@ CLEAR after the test. A run takes about 5,700 cycles. ``A_BIST_EN`` changes
 only with both memory enables low in the cycle before and after, as the SRAM's
 datasheet requires. The interface datasheet, section 6, gives the instructions,
 the status fields and the test sequence.
+
+The engine runs on a gate of its own inside the site, which is open while a
+run is in progress and, as every gate of a top unit is (section 4.2), through
+a reset and the first edge after its release. Its registers thus take the
+reset on clock edges as well as through their reset pins.
 
 10 Verification
 ===============

@@ -8,18 +8,18 @@ fmb_site,bench_load_end_ns,92364
 fmb_site,bench_load_start_ns,56433
 fmb_site,bench_single_end_ns,39607
 fmb_site,bench_single_start_ns,21676
-fmb_site,cell_area_um2,247448
-fmb_site,core_area_um2,1.57157e+06
-fmb_site,die_area_um2,1.61037e+06
+fmb_site,cell_area_um2,246098
+fmb_site,core_area_um2,1.57209e+06
+fmb_site,die_area_um2,1.6109e+06
 fmb_site,excepted_endpoints,0
 fmb_site,exceptions,2
-fmb_site,hold_slack_ns,0.110526
+fmb_site,hold_slack_ns,0.110388
 fmb_site,period_ns,8.7
-fmb_site,power_mw,24.6754
-fmb_site,setup_slack_ns,0.316325
-fmb_site,synth_cells,8943
-fmb_site,timed_endpoints,17718
-fmb_site,wire_length_um,973139
+fmb_site,power_mw,24.7138
+fmb_site,setup_slack_ns,0.412798
+fmb_site,synth_cells,8972
+fmb_site,timed_endpoints,17733
+fmb_site,wire_length_um,942093
 fmb_top,bench_collapse_cycles_per_level,0.833
 fmb_top,bench_cycles,14994
 fmb_top,bench_fails_per_cycle,2
