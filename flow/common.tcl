@@ -88,6 +88,40 @@ proc read_constraints {} {
   source $platform_dir/setRC.tcl
 }
 
+# Parasitics extracted from the routed level, then read for each corner with
+# its wire capacitance scaled (extracted_capacitance). The nominal file and
+# each corner's copy (NAME_CORNER.spef) stay in the level's folder. Faults of
+# the layout stop the extraction unless the level takes them as warnings
+# (extraction_faults).
+proc read_extracted {corners name} {
+  global platform_dir level_dir extracted_capacitance extraction_faults
+  set nominal $level_dir/${name}_nominal_[join $corners _].spef
+  if {$extraction_faults eq "warn"} {
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -allow_connection_faults
+  } else {
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  }
+  write_spef $nominal
+  set file [open $nominal r]
+  set text [read $file]
+  close $file
+  set unit [string first "\n*C_UNIT 1 PF\n" $text]
+  if {$unit < 0} {
+    error "read_extracted: $nominal has no nominal capacitance unit (*C_UNIT 1 PF)"
+  }
+  foreach corner $corners {
+    set scaled $level_dir/${name}_$corner.spef
+    set file [open $scaled w]
+    puts -nonewline $file [string replace $text $unit [expr {$unit + 13}] "\n*C_UNIT [dict get $extracted_capacitance $corner] PF\n"]
+    close $file
+    if {[llength $corners] == 1} {
+      read_spef $scaled
+    } else {
+      read_spef -corner $corner $scaled
+    }
+  }
+}
+
 # The banks' inputs hold for up to 1.05 ns at the slow corner, where a small
 # error of the estimates would break hold. Repair keeps this uncertainty for
 # hold at their clock pins, in place of the constraints' own.

@@ -17,6 +17,15 @@ set corner_libraries {
   fast  sg13g2_stdcell_fast_1p32V_m40C  fast_1p32V_m55C
 }
 
+# The kit's extraction rules hold one nominal model, and sign-off times the
+# slow corner with 12 % more wire capacitance and the fast one with 12 % less.
+# The flow's extracted parasitics take the same scale at each corner.
+set extracted_capacitance {slow 1.12 typ 1.00 fast 0.88}
+
+# Faults of the layout stop an extraction, unless a level takes them as
+# warnings
+set extraction_faults stop
+
 # Layers
 set routing_layer_min  Metal2
 set routing_layer_max  TopMetal1

@@ -16,7 +16,7 @@ write_verilog -remove_cells $top_fill_cells $level_dir/final.v
 # Figures on extracted wires
 # ----------------------------------------------------------------------------
 
-extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+read_extracted $top_corners final_extracted
 report_design_area
 report_clock_latency -digits 3
 report_clock_skew -digits 3
