@@ -91,16 +91,11 @@ proc read_constraints {} {
 # Parasitics extracted from the routed level, then read for each corner with
 # its wire capacitance scaled (extracted_capacitance). The nominal file and
 # each corner's copy (NAME_CORNER.spef) stay in the level's folder. Faults of
-# the layout stop the extraction unless the level takes them as warnings
-# (extraction_faults).
+# the layout, such as wires that touch another net, stop the extraction.
 proc read_extracted {corners name} {
-  global platform_dir level_dir extracted_capacitance extraction_faults
+  global platform_dir level_dir extracted_capacitance
   set nominal $level_dir/${name}_nominal_[join $corners _].spef
-  if {$extraction_faults eq "warn"} {
-    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -allow_connection_faults
-  } else {
-    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  }
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
   write_spef $nominal
   set file [open $nominal r]
   set text [read $file]

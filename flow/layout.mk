@@ -238,7 +238,8 @@ TOP_STAGE_IN   = $(TOP_SDC) $(TOP_SITE_LIBS) flow/top/modes.tcl
 $(eval $(call layout_stage,fmb_top,$(TOP_LAYOUT),7_cts,flow/top/cts.tcl,$(TOP_LAYOUT)/6_place.odb $(TOP_STAGE_IN),$(TOP_NETLIST),$(TOP_SDC),$(SITE_VIEWS)))
 $(eval $(call layout_stage,fmb_top,$(TOP_LAYOUT),8_global_route,flow/top/global_route.tcl,$(TOP_LAYOUT)/7_cts.odb $(TOP_STAGE_IN),$(TOP_NETLIST),$(TOP_SDC),$(SITE_VIEWS)))
 $(eval $(call layout_stage,fmb_top,$(TOP_LAYOUT),9_route,flow/top/route.tcl,$(TOP_LAYOUT)/8_global_route.odb $(TOP_STAGE_IN),$(TOP_NETLIST),$(TOP_SDC),$(SITE_VIEWS)))
-$(eval $(call layout_stage,fmb_top,$(TOP_LAYOUT),final,flow/top/final.tcl,$(TOP_LAYOUT)/9_route.odb $(TOP_STAGE_IN),$(TOP_NETLIST),$(TOP_SDC),$(SITE_VIEWS)))
+$(eval $(call layout_stage,fmb_top,$(TOP_LAYOUT),9_eco,flow/top/eco.tcl,$(TOP_LAYOUT)/9_route.odb $(TOP_STAGE_IN),$(TOP_NETLIST),$(TOP_SDC),$(SITE_VIEWS)))
+$(eval $(call layout_stage,fmb_top,$(TOP_LAYOUT),final,flow/top/final.tcl,$(TOP_LAYOUT)/9_eco.odb $(TOP_STAGE_IN),$(TOP_NETLIST),$(TOP_SDC),$(SITE_VIEWS)))
 
 $(TOP_LAYOUT)/final.v: $(TOP_LAYOUT)/final.odb
 	@test -s $@ || { echo "missing $@"; exit 1; }

@@ -22,10 +22,6 @@ set corner_libraries {
 # The flow's extracted parasitics take the same scale at each corner.
 set extracted_capacitance {slow 1.12 typ 1.00 fast 0.88}
 
-# Faults of the layout stop an extraction, unless a level takes them as
-# warnings
-set extraction_faults stop
-
 # Layers
 set routing_layer_min  Metal2
 set routing_layer_max  TopMetal1

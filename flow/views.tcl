@@ -15,9 +15,10 @@ source [file dirname [info script]]/common.tcl
 set corner $::env(FLOW_CORNER)
 load_stage final $corner
 
-# The hand-off parasitics of the corner (LEVEL_CORNER.spef), scaled as
-# sign-off scales them
-read_extracted $corner $level
+# The kit's extraction rules hold one model, which serves every corner
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $level_dir/${level}_$corner.spef
+read_spef $level_dir/${level}_$corner.spef
 read_constraints
 
 report_clock_latency -digits 3

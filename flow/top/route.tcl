@@ -15,7 +15,7 @@ detailed_route \
 
 # Repair on extracted wires, which the estimates of global routing miss on
 # the long wires along the bands
-read_extracted $top_corners 9_route_extracted
+extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
@@ -38,7 +38,7 @@ detailed_route \
   -output_drc           $level_dir/9_route_drc.rpt \
   -bottom_routing_layer $routing_layer_min \
   -top_routing_layer    $routing_layer_max
-read_extracted $top_corners 9_route_rerouted
+extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 

@@ -104,16 +104,17 @@ set top_setup_margin        0.05
 set top_route_setup_margin  0.15
 set top_hold_margin         0.05
 
-# The extraction finds nets that touch another net's metal at the top (2,304
-# in the final layout of commit 3556270), where sign-off's router check and
-# LVS find no short, so it takes them as warnings here
-set extraction_faults       warn
+# Sign-off takes the kit's single extraction model with 12 % more capacitance
+# at the slow corner. The repair on the first routed wires reads them nominal
+# and keeps 0.8 ns in hand for that, since a repair on the scaled wires with
+# 0.4 ns in hand added 772 buffers there and the second routing failed.
+set top_extracted_setup_margin 0.80
 
-# Repair on extracted wires, whose capacitance is scaled by corner as
-# sign-off scales it, keeps this much in hand for the clock tree's loads
-# inside the partitions and the differences between the extractions, which
-# flat timing showed at up to 0.2 ns on the long wires of the south band
-set top_extracted_setup_margin 0.40
+# The ECO on the routed top resizes cells only, on wires scaled by corner as
+# sign-off scales them, until each path keeps this much in hand for the
+# clock tree's loads inside the partitions that flat timing adds (up to
+# 0.2 ns on the merge paths of the south band)
+set top_eco_setup_margin    0.30
 
 # Repairs on routed wires keep this much of Liberty's slew and load limits
 # in hand, in percent, for the parasitics that sign-off extracts afresh
