@@ -265,6 +265,42 @@ test-check-four-state:
 	@echo "four-state check detected $(FOUR_STATE_CASE)"
 
 # ----------------------------------------------------------------------------
+# Assertions of the clock gates
+# ----------------------------------------------------------------------------
+
+# Each case edits copies of RTL files (NAME.sed for rtl/NAME) as a mutant
+# would, in a way that only clock edges show, and the testbench run of its
+# plusargs must stop on the assertion that expected.txt names. The sign-off
+# command's mutants run on netlists without the RTL's assertions, so these
+# cases stand for the gates' mutants there.
+ASSERTION_CASES := $(sort $(wildcard tests/cases/assert_*))
+
+.PHONY: test-assertions
+test-assertions:
+	@test -n "$(ASSERTION_CASES)" || { echo "no case in tests/cases/assert_*"; exit 1; }
+	@for case in $(ASSERTION_CASES); do \
+	  folder=$(CHECK_DIR)/assertions/$$(basename $$case); \
+	  rm -rf $$folder; mkdir -p $$folder/rtl; \
+	  edits=$$(cd $$case && ls *.sed 2>/dev/null | sed 's/\.sed$$//'); \
+	  test -n "$$edits" || { echo "$$case: no edit"; exit 1; }; \
+	  for name in $$edits; do \
+	    sed -f $$case/$$name.sed rtl/$$name > $$folder/rtl/$$name; \
+	    ! cmp -s rtl/$$name $$folder/rtl/$$name || { echo "$$case: $$name.sed changes nothing"; exit 1; }; \
+	  done; \
+	  { echo "$(call define_macro,FUNCTIONAL)"; \
+	    for file in $(TOP_FILES); do \
+	      if test -f $$folder/rtl/$$(basename $$file); then echo $$folder/rtl/$$(basename $$file); else echo $$file; fi; \
+	    done; \
+	    printf '%s\n' $(SIM_BANK_MODELS) $(SIM_RTL_CELLS) $(BENCH_FILES); } > $$folder/files.f; \
+	  plusargs=$$(grep -v -e '^#' -e '^$$' $$case/plusargs); \
+	  $(call simulate,$$folder/files.f,fmb_tb,1,$$plusargs) > $$folder/bench.log 2>&1; \
+	  status=$$?; \
+	  test $$status -ne 0 || { tail -n 5 $$folder/bench.log; echo "the bench passed the case $$case"; exit 1; }; \
+	  $(call expected_lines,$$case,$$folder/bench.log); \
+	  echo "bench stopped on $$(grep -v -e '^#' -e '^$$' $$case/expected.txt | tr '\n' ' ')in $$case"; \
+	done
+
+# ----------------------------------------------------------------------------
 # Scan shift
 # ----------------------------------------------------------------------------
 
@@ -496,8 +532,8 @@ checks:
 	$(MAKE) --no-print-directory check-flat-timing || status=1; \
 	exit $$status
 
-test-checks: test-check-four-state test-check-scan-shift test-check-power-ratios test-check-flat-timing
+test-checks: test-check-four-state test-check-scan-shift test-check-power-ratios test-check-flat-timing test-assertions
 
 # CI adds the checks that need only the RTL, both synthesized netlists and
 # the placed site, with their failing cases
-ci: check-four-state test-check-four-state check-scan-shift test-check-scan-shift
+ci: check-four-state test-check-four-state check-scan-shift test-check-scan-shift test-assertions

@@ -729,4 +729,8 @@ module fmb_site #(
   bist_enable_after : assert property (@(posedge clk) disable iff (!rst_n) ($past(bist_enable) != $past(bist_enable, 2)) |-> ~any_enable);
   no_functional     : assert property (@(posedge clk) disable iff (!rst_n) bist_enable |-> ~(bank0_enable | bank1_enable | bank2_enable | bank3_enable));
 
+  // The engine's gated clock rises only with the core clock, so that its
+  // outputs to the banks change on rising edges alone.
+  engine_clock_phase : assert property (@(posedge clk) ~mbist_clock);
+
 endmodule

@@ -158,4 +158,9 @@ module mbist (
     end
   end
 
+  // Checks
+  // Outside a run the engine's gate is closed, apart from the first edge
+  // after a reset (section 9.3 of the specification).
+  clock_only_in_run : assert property (@(posedge clk) disable iff (!rst_n) ~$past(rst_n) | start | (state != IDLE));
+
 endmodule
