@@ -14,7 +14,9 @@ cases were worked through it step by step: ordinary operation, limits and mode
 changes, the clock and power plans, and the timing and IR budgets. Each case
 that failed was fixed in the architecture, and the fixes are part of the
 specification. Cases R17 to R21 were found later, by reading the specification
-against the hand-off requirements, and were fixed in the same way.
+against the hand-off requirements, and were fixed in the same way. Case R22
+was found by the sign-off command's gate-level run of the top after the RTL
+freeze (runs/15).
 
 A case is serious where it breaks the function, a target or a limit, and minor
 otherwise. Section numbers refer to the specification, or to the interface
@@ -98,4 +100,8 @@ R20    serious   A core reset alone can show the upload side   Pointer synchroni
 R21    serious   A core reset with ``tck`` stopped leaves the  The core side ignores a request until it      ``+test=resets``,
                  TAP's BIST request set, which starts an       has seen it low (interface datasheet 8.2).    ``+test=reset_sweep``
                  unrequested run after the reset.
+R22    serious   The BIST engine's gate stays closed through   The gate is open through a reset and the      gate-level ``+test=bist``
+                 a reset, so its registers take the reset      first edge after it (9.3).                    with a random start state;
+                 only at their pins, and a start state that                                                  assertion
+                 no pin edge clears fails the first run.                                                     ``clock_only_in_run``
 =====  ========  ============================================  ============================================  ============================

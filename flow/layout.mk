@@ -264,3 +264,15 @@ TOP_RESULTS = $(TOP_LAYOUT)/6_place.odb $(TOP_LAYOUT)/6_place.png $(TOP_LAYOUT)/
 layout: $(TOP_RESULTS)
 
 layout-top: $(TOP_RESULTS)
+
+# ----------------------------------------------------------------------------
+# Pictures of the documents
+# ----------------------------------------------------------------------------
+
+# Reduced copies of the final layouts' pictures, as the README shows them
+FIGURE_RUN ?= convert
+
+.PHONY: figures
+figures: $(SITE_LAYOUT)/final.png $(TOP_LAYOUT)/final.png
+	$(FIGURE_RUN) $(SITE_LAYOUT)/final.png -resize 420x326 -colors 64 doc/figures/fmb_site.png
+	$(FIGURE_RUN) $(TOP_LAYOUT)/final.png -resize 800x175 -colors 64 doc/figures/fmb_top.png
