@@ -29,12 +29,16 @@ fmb_top,bench_load_end_ns,92364
 fmb_top,bench_load_start_ns,56433
 fmb_top,bench_single_end_ns,39607
 fmb_top,bench_single_start_ns,21676
-fmb_top,cell_area_um2,354568
-fmb_top,core_area_um2,7.55045e+06
-fmb_top,die_area_um2,7.60618e+06
-fmb_top,hold_slack_ns,0.061635
+fmb_top,cell_area_um2,358319
+fmb_top,core_area_um2,7.55282e+06
+fmb_top,die_area_um2,7.60857e+06
+fmb_top,excepted_endpoints,1444
+fmb_top,exceptions,16
+fmb_top,hold_slack_ns,0.099323
+fmb_top,max_delays_ns,58.7
 fmb_top,period_ns,8.7
-fmb_top,power_mw,110.242
-fmb_top,setup_slack_ns,0.420698
+fmb_top,power_mw,110.29
+fmb_top,setup_slack_ns,0.302304
 fmb_top,synth_cells,8838
-fmb_top,wire_length_um,2.2053e+06
+fmb_top,timed_endpoints,24518
+fmb_top,wire_length_um,2.25336e+06

@@ -15,50 +15,66 @@ The routed site partition (1.46 x 1.10 mm): four banks in one column, level 0
 and 1 logic in the upper channel, level 2 and 3 logic in the lower one, the
 input FIFO and pipeline control west of the column. The strip with its four
 partitions is in [doc/figures/fmb_top.png](doc/figures/fmb_top.png). Both
-pictures and every figure below come from the build of commit 9716893.
+pictures and every figure below come from the build of commit aaa278d.
 
 ## Status
 
-**Not signed off.** The site partition `fmb_site` gives SIGNOFF PASS in a
-whole run of the sign-off command (runs/10). The top level `fmb_top` passes
-timing in every mode and corner, placement, routing, antennas, grid, power,
-bench, gate-level simulation, coverage and mutants, but its static IR drop
-misses its share, one LVS item on the partition's GDS is unexplained and its
-DRC had not finished (runs/11). The project's flat timing check misses by
-0.074 ns at the slow corner. The RTL is frozen at commit 1c9a36c: later RTL
-changes need a reason from a report, a review or a failing test.
+**Signed off.** Both levels give SIGNOFF PASS in whole runs of the sign-off
+command on the layouts built from commit aaa278d: the site partition
+`fmb_site` (runs/15, 28 checks passed) and the top level `fmb_top` (runs/16,
+30 checks passed, the partition's DRC and LVS taken from its own run). The
+project's own checks pass on the same layouts: flat timing across the
+hierarchy, four-state reset, scan shift through every chain, the power
+ratios, and the clock-gate assertions on their mutants. The RTL was frozen at
+commit 1c9a36c; one change followed, the BIST engine's gate held open through
+a reset (commit 3556270, specification section 6.8, review case R22). The
+pending list is empty.
 
 The table gives each target of the specification against its measured
 result.
 
 | Target | Limit | Measured | Status | Run |
 |---|---|---|---|---|
-| Setup, every mode, slow corner, site | >= 0 ns | +0.316 ns | met | sign-off, runs/10 |
-| Hold, every mode, slow and fast, site | >= 0 ns | +0.111 ns | met | sign-off, runs/10 |
-| Setup and hold, every mode and corner, top | >= 0 ns | +0.421 ns, +0.062 ns | met | sign-off, runs/11 |
-| Flat timing across the hierarchy, slow corner | >= 0 ns | -0.074 ns (func, bist) | open | `make check-flat-timing` |
-| Static IR drop, site (share of 2 % at 1.25 x load) | 1.1 % | 0.253 % VDD, 0.239 % VSS | met | sign-off, runs/10 |
-| Static IR drop, top | 0.5 % | 0.71 % VDD, 0.82 % VSS (a trial layout: 0.55 %, 0.65 %) | open | sign-off, runs/11 and 13 |
-| Idle standard-cell power against full load | 15 % | 7.6 % (2.38 of 31.54 mW) | met | `make check-power-ratios` |
-| One site busy against full load | 40 % | 31.0 % (9.78 mW) | met | `make check-power-ratios` |
+| Setup, every mode, slow corner, site | >= 0 ns | +0.413 ns | met | sign-off, runs/15 |
+| Hold, every mode, slow and fast, site | >= 0 ns | +0.110 ns | met | sign-off, runs/15 |
+| Setup and hold, every mode and corner, top | >= 0 ns | +0.302 ns, +0.099 ns | met | sign-off, runs/16 |
+| Flat timing across the hierarchy, every mode and corner | >= 0 ns | +0.136 ns setup (slow), +0.094 ns hold (fast) | met | `make check-flat-timing`, runs/16 |
+| Static IR drop, site (share of 2 % at 1.25 x load) | 1.1 % | 0.33 % VDD, 0.24 % VSS | met | sign-off, runs/15 |
+| Static IR drop, top | 0.5 % | 0.32 % VDD, 0.42 % VSS | met | sign-off, runs/16 |
+| Idle standard-cell power against full load | 15 % | 7.7 % (2.43 of 31.74 mW) | met | `make check-power-ratios` |
+| One site busy against full load | 40 % | 30.9 % (9.82 mW) | met | `make check-power-ratios` |
 | Banks enabled in idle | none | 0 cycles | met | `make check-power-ratios` |
 | Throughput, four sites | 2.0 fails a cycle | 2.000 | met | bench `+test=workload` |
 | Collapse cost | 1.0 cycle a level | 0.833 | met | bench `+test=workload` |
 | Fail latency, input register to leaf write | 10 cycles | 8 (assertion) | met | every bench run |
-| DRC and LVS, site | clean | 0 markers, clean | met | sign-off, runs/10 |
-| DRC and LVS, top | clean | LVS: 1 item open, DRC not finished | open | sign-off, runs/11 |
-| Synthesized cells, site / top | 32,000 / 26,000 | 8,943 / 8,842 | met | sign-off size |
-| Coverage, lines and branches | 90 % | 99.3 % and 96.5 % | met | sign-off coverage |
+| DRC and LVS, site | clean | 0 markers, clean | met | sign-off, runs/15 |
+| DRC and LVS, top | clean | 0 markers, clean | met | sign-off, runs/16 |
+| Synthesized cells, site / top | 32,000 / 26,000 | 8,972 / 8,838 | met | sign-off size |
+| Coverage, lines and branches | 90 % | site 99.6 % / 99.7 %, top 99.3 % / 96.7 % | met | sign-off coverage |
 | Mutants caught, all / control | 85 % / 70 % | site 87 % / 95 %, top 90 % / 90 % | met | sign-off mutants |
 | Scan shift through every chain | all chains | 2 site chains, 8 top chains | met | `make check-scan-shift` |
 | Control outputs known after reset | all | 38 of 38 on RTL, synthesis and final netlists | met | `make check-four-state` |
 
-Die areas at RTL freeze: 1.610 mm2 for each partition (1,464.0 x 1,100.0 um)
-and 7.606 mm2 for the strip (6,116.2 x 1,243.6 um). The power figures use
-the kit's typical corner and the banks' Liberty power, which is an estimate.
-About 66,000 cells are placed in all, against the 77,000 planned: the
-partition synthesizes to 8,900 cells with its FIFO at the largest accepted
-depth (runs/01).
+Die areas: 1.611 mm2 for each partition (1,464.48 x 1,099.98 um) and 7.609
+mm2 for the strip (6,118.08 x 1,243.62 um); the BIST gate's reset hold after
+the RTL freeze widened the partition by one site column (specification,
+section 6.8). The power figures use the kit's typical corner and the banks'
+Liberty power, which is an estimate; sign-off gives 110.3 mW for the whole
+block on the full-load window, each partition counted at its own run's 24.7
+mW. About 64,600 cells are placed in all (15,736 at the top and 12,213 in each
+partition), against the 77,000 planned: the partition synthesizes to 9,000
+cells with its FIFO at the largest accepted depth (runs/01).
+
+The sign-off command's mutant check leaves mutants alive at both levels, each
+listed in its report. Those on the clock gates change only when clock edges
+come: assertions of the specification now catch three of them in RTL runs
+(`make test-assertions`), but the command's mutant runs use netlists without
+the RTL's assertions, so they still count as survivors there. The others are
+on pending-queue slots that no run fills (a queue of level b held at most b+2
+entries, the bound of specification section 3.6), or change nothing that the
+specification states (two equivalent conditions, two extra cycles on entry to
+a BIST run, and a site gate held open while its site idles); they are listed
+with their reasons in runs/16.
 
 Open items stand in [signoff/pending](signoff/pending) with their figures.
 The run records in [runs/](runs/runs.rst) give the cause and fix of each run
@@ -70,7 +86,7 @@ that decided something.
 |---|---|
 | [doc/plan.rst](doc/plan.rst) | specification: function, micro-architecture, floorplan, clocking, budgets, power, verification |
 | [doc/interface.rst](doc/interface.rst) | interface datasheet: ports, words, registers, records, resets, ordering rules |
-| [doc/design_review.rst](doc/design_review.rst) | review cases R1 to R21 with their fixes and tests |
+| [doc/design_review.rst](doc/design_review.rst) | review cases R1 to R22 with their fixes and tests |
 | [doc/integration.rst](doc/integration.rst) | notes for chip integration and the hand-off views |
 | [tools/README.rst](tools/README.rst) | the tools, their versions and the step each runs |
 
@@ -84,12 +100,18 @@ It runs the sign-off command's lock, design, bench, coverage and mutant
 checks at both levels, synthesizes the site and takes it through placement,
 holds the placed site to its floorplan, scan and constraint targets,
 proves the placed netlist equal to the RTL, runs the sign-off command's early
-checks on both levels and the project's four-state and scan checks, each with
-its failing case.
+checks on both levels, the project's four-state and scan checks, each with
+its failing case, and the clock-gate assertions, each on its mutant.
 
     make              # every level from RTL to GDS and the hand-off views
+    make handoff      # the hand-off views of both levels in build/handoff/
     make signoff      # the same, then the sign-off command at both levels and the own checks
     make checks       # the own checks on the final netlists
+    make figures      # the layout pictures of doc/figures from the final layouts
+
+The flat timing check (`make check-flat-timing`, part of `make checks`)
+reads the parasitics that the last whole sign-off run of each level wrote,
+so it follows those runs.
 
 Results go to `build/`, which may be a link to a scratch disk.
 
@@ -101,6 +123,7 @@ The flow needs these installed tools:
   [tools/README.rst](tools/README.rst), which also gives their versions;
 - `signoff`, the sign-off command, which judges every level;
 - OpenROAD (pictures, floorplan and placed-design checks), KLayout (GDS
-  merge), Verilator, GNU make and Python 3;
+  merge), ImageMagick (the pictures' reduced copies), Verilator, GNU make and
+  Python 3;
 - the IHP SG13G2 kit in `$PDK_ROOT` and the OpenROAD flow's IHP platform in
   `$FLOW_HOME` (technology LEF and extraction rules).
