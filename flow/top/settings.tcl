@@ -111,9 +111,9 @@ set top_hold_margin         0.05
 set top_extracted_setup_margin 0.80
 
 # The ECO on the routed top resizes cells only, on wires scaled by corner as
-# sign-off scales them, until each path keeps this much in hand for the
-# clock tree's loads inside the partitions that flat timing adds (up to
-# 0.2 ns on the merge paths of the south band)
+# sign-off scales them, until each path keeps this much in hand for flat
+# timing of the hierarchy, which read up to 0.17 ns below sign-off on the
+# merge paths of the south band
 set top_eco_setup_margin    0.30
 
 # Repairs on routed wires keep this much of Liberty's slew and load limits
