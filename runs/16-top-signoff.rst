@@ -73,9 +73,10 @@ Mutants that the top's run leaves alive, with the reason each one survives:
 Survivor                                        Reason
 ==============================================  ===================================================
 5: ``mbist.v`` ENTER label, ``settle`` only     the first BIST run after a reset spends two more
-                                                cycles in ENTER; the bank-enable rules hold and the
-                                                specification gives the run's length only as about
-                                                5,700 cycles
+                                                core cycles in ENTER; the bank-enable rules hold,
+                                                the specification gives the run's length only as
+                                                about 5,700 cycles, and the TAP that reads the
+                                                result samples once a TCK period, 4.6 core cycles
 6: ``pending_queue.v`` lookup of a whole entry  level 1 slot 4, which no run fills: a level-b queue
                                                 held at most b+2 entries (plan, section 3.6), and
                                                 slots fill lowest first
@@ -86,7 +87,11 @@ Survivor                                        Reason
 100: ``dump_walker.v`` node 1 arrival           equivalent: during a DUMP only the walker reads
                                                 bank 1, and the bank holds its output between reads
 104: ``fail_ingress.v`` word pending            keeps a site's gate open while the site idles; no
-                                                port shows it, and no assertion covers it yet
+                                                port shows it, and no assertion covers it yet. The
+                                                site's clock tree up to its register-level gates
+                                                would then run in idle, which raises the idle
+                                                ratio of ``make check-power-ratios``; by how much
+                                                was not measured
 ==============================================  ===================================================
 
 The partition's survivors (run 15) are of the same kinds: its BIST gate held
