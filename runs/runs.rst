@@ -27,7 +27,7 @@ Run  Subject                                  Stage reached       WNS       TNS 
 09   top: routed, sign-off timing             sign-off, partial   0.474     0         0.074     0         0      6,802,229 um2, 90 %
 10   site: whole sign-off                     sign-off, PASS      0.316     0         0.111     0         0      847,860 um2, 54 %
 11   top: whole sign-off                      sign-off, FAIL      0.421     0         0.062     0         -      7,606,160 um2 die
-12   site: bank read paths (R13, R14)       routed, timing      0.375     0         -         -         -      847,860 um2, 54 %
+12   site: bank read paths (R13, R14)         routed, timing      0.375     0         -         -         -      847,860 um2, 54 %
 13   top: wider north band feeders, trial     sign-off ir only    0.519     0         0.073     0         -      7,606,160 um2 die
 14   top: north band joins, partition vias    sign-off, partial   -         -         -         0         0      7,606,160 um2 die
 15   site: BIST gate through reset, sign-off  sign-off, PASS      0.413     0         0.110     0         0      846,508 um2, 54 %
