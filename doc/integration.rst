@@ -149,12 +149,13 @@ The timing views are written from the routed level with its extracted
 parasitics, one corner at a time, from constraints without the input drivers;
 the top's are written with the partitions' views of the same corner. The
 model leaves out path exceptions given with ``-through`` or ``-to``, and may
-then be tighter than the block. The extraction rules hold one model, so the
-three parasitics files of a level are equal and nominal, and the views are
-timed on them. Sign-off's own parasitics carry a capacitance unit of 1.12 pF
-at the slow corner and 0.88 pF at the fast one, so a view's wire delays at
-the slow corner lie below sign-off's. The constraints are those of each mode
-as timed on the routed level.
+then be tighter than the block. The extraction rules hold one model: the
+three parasitics files of a level hold the same values, with the corner's
+scale in their capacitance unit as sign-off's own parasitics have it (1.12 pF
+at the slow corner, 1.00 pF at the typical and 0.88 pF at the fast one). The
+timing views are timed on the nominal values at every corner, so a view's
+wire delays at the slow corner lie below sign-off's. The constraints are
+those of each mode as timed on the routed level.
 
 The top's GDS holds the partition's own GDS in whole, under its own name. The
 top's constraint source, ``constraints/fmb_top.sdc``, covers all three modes.

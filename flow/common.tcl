@@ -88,27 +88,34 @@ proc read_constraints {} {
   source $platform_dir/setRC.tcl
 }
 
-# Parasitics extracted from the routed level, then read for each corner with
-# its wire capacitance scaled (extracted_capacitance). The nominal file and
-# each corner's copy (NAME_CORNER.spef) stay in the level's folder. Faults of
-# the layout, such as wires that touch another net, stop the extraction.
-proc read_extracted {corners name} {
-  global platform_dir level_dir extracted_capacitance
-  set nominal $level_dir/${name}_nominal_[join $corners _].spef
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $nominal
+# A copy of a nominal parasitics file with the corner's wire capacitance
+# scale (extracted_capacitance) in its capacitance unit
+proc scale_spef {nominal corner scaled} {
+  global extracted_capacitance
   set file [open $nominal r]
   set text [read $file]
   close $file
   set unit [string first "\n*C_UNIT 1 PF\n" $text]
   if {$unit < 0} {
-    error "read_extracted: $nominal has no nominal capacitance unit (*C_UNIT 1 PF)"
+    error "scale_spef: $nominal has no nominal capacitance unit (*C_UNIT 1 PF)"
   }
+  set file [open $scaled w]
+  puts -nonewline $file [string replace $text $unit [expr {$unit + 13}] "\n*C_UNIT [dict get $extracted_capacitance $corner] PF\n"]
+  close $file
+}
+
+# Parasitics extracted from the routed level, then read for each corner with
+# its wire capacitance scaled. The nominal file and each corner's copy
+# (NAME_CORNER.spef) stay in the level's folder. Faults of the layout, such
+# as wires that touch another net, stop the extraction.
+proc read_extracted {corners name} {
+  global platform_dir level_dir
+  set nominal $level_dir/${name}_nominal_[join $corners _].spef
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $nominal
   foreach corner $corners {
     set scaled $level_dir/${name}_$corner.spef
-    set file [open $scaled w]
-    puts -nonewline $file [string replace $text $unit [expr {$unit + 13}] "\n*C_UNIT [dict get $extracted_capacitance $corner] PF\n"]
-    close $file
+    scale_spef $nominal $corner $scaled
     if {[llength $corners] == 1} {
       read_spef $scaled
     } else {

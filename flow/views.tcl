@@ -15,10 +15,14 @@ source [file dirname [info script]]/common.tcl
 set corner $::env(FLOW_CORNER)
 load_stage final $corner
 
-# The kit's extraction rules hold one model, which serves every corner
+# The view is timed on the nominal parasitics, since the top's placement
+# and routing were closed on views so timed. The hand-off parasitics of the
+# corner (LEVEL_CORNER.spef) carry its capacitance scale, as sign-off's do.
+set nominal $level_dir/${level}_${corner}_nominal.spef
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $level_dir/${level}_$corner.spef
-read_spef $level_dir/${level}_$corner.spef
+write_spef $nominal
+read_spef $nominal
+scale_spef $nominal $corner $level_dir/${level}_$corner.spef
 read_constraints
 
 report_clock_latency -digits 3
