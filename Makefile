@@ -105,18 +105,23 @@ check-placed: $(SITE_LAYOUT)/6_place.def $(SITE_SDC)
 	done; \
 	exit $$status
 
-# The check must fail on a partition that breaks each rule, and on the
-# site's own layout under constraints with a name that matches nothing.
-# Each pair is a case in tests/cases and the DEF it is run on.
-PLACED_BAD_CASES = placed_bad:tests/cases/placed_bad/fmb_site.def \
-                   placed_bad_sdc:$(SITE_LAYOUT)/6_place.def
+# The check must fail on the placed site edited to break each rule, and on
+# the site's own layout under constraints with a name that matches nothing.
+# A case's fmb_site.def.sed, where it has one, edits a copy of the placed
+# DEF.
+PLACED_BAD_CASES = placed_bad placed_bad_sdc
 
 test-check-placed: $(SITE_LAYOUT)/6_place.def
 	@mkdir -p build/flow
-	@for pair in $(PLACED_BAD_CASES); do \
-	  case=$${pair%%:*}; \
+	@for case in $(PLACED_BAD_CASES); do \
 	  log=build/flow/$$case.log; \
-	  CHECK_LEVEL=fmb_site CHECK_DEF=$${pair#*:} CHECK_SDC=tests/cases/$$case/fmb_site.sdc \
+	  def=$(SITE_LAYOUT)/6_place.def; \
+	  if test -f tests/cases/$$case/fmb_site.def.sed; then \
+	    def=build/flow/$$case.def; \
+	    sed -f tests/cases/$$case/fmb_site.def.sed $(SITE_LAYOUT)/6_place.def > $$def; \
+	    ! cmp -s $(SITE_LAYOUT)/6_place.def $$def || { echo "$$case: fmb_site.def.sed changes nothing"; exit 1; }; \
+	  fi; \
+	  CHECK_LEVEL=fmb_site CHECK_DEF=$$def CHECK_SDC=tests/cases/$$case/fmb_site.sdc \
 	    $(OPEN_RUN) scripts/check_placed.tcl > $$log 2>&1; \
 	  status=$$?; \
 	  grep -e '^FAIL' -e '^check_placed:' $$log; \

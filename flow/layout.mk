@@ -213,10 +213,12 @@ check-floorplan-top: $(TOP_LAYOUT)/6_place.odb
 	CHECK_LEVEL=fmb_top CHECK_DEF=$(TOP_LAYOUT)/6_place.def CHECK_VIEW_LEFS="$(filter %.lef,$(SITE_VIEWS))" \
 	  $(OPEN_RUN) scripts/check_floorplan.tcl
 
-# The check must fail on a placed partition that breaks its targets
-test-check-floorplan:
+# The check must fail on the placed site edited to break its targets
+test-check-floorplan: $(SITE_LAYOUT)/6_place.odb
 	@mkdir -p build/flow
-	CHECK_LEVEL=fmb_site CHECK_DEF=tests/cases/floorplan_bad/fmb_site.def \
+	sed -f tests/cases/floorplan_bad/fmb_site.def.sed $(SITE_LAYOUT)/6_place.def > build/flow/floorplan_bad.def
+	@! cmp -s $(SITE_LAYOUT)/6_place.def build/flow/floorplan_bad.def || { echo "floorplan_bad: fmb_site.def.sed changes nothing"; exit 1; }
+	CHECK_LEVEL=fmb_site CHECK_DEF=build/flow/floorplan_bad.def \
 	  $(OPEN_RUN) scripts/check_floorplan.tcl > build/flow/floorplan_bad.log 2>&1; \
 	  status=$$?; cat build/flow/floorplan_bad.log; \
 	  test $$status -eq 1 || { echo "check_floorplan did not fail on the bad case (exit $$status)"; exit 1; }
