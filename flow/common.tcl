@@ -88,6 +88,40 @@ proc read_constraints {} {
   source $platform_dir/setRC.tcl
 }
 
+# Nominal parasitics of the routed wires, straight to the timer
+proc extract_for_timing {} {
+  global platform_dir
+  extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+}
+
+# Worst setup and hold slack of the session
+proc report_slacks {} {
+  report_worst_slack -max -digits 3
+  report_worst_slack -min -digits 3
+}
+
+# Detailed routing on the level's layers, its markers in the named report
+proc route_in_detail {report} {
+  global level_dir routing_layer_min routing_layer_max
+  detailed_route \
+    -output_drc           $level_dir/$report \
+    -bottom_routing_layer $routing_layer_min \
+    -top_routing_layer    $routing_layer_max
+}
+
+# Fill, the last checks of a routed stage and its database
+proc fill_and_save {fill_cells stage} {
+  global level_dir
+  filler_placement $fill_cells
+  global_connect
+  check_placement -verbose
+
+  check_antennas -report_file $level_dir/${stage}_antenna.rpt
+  detailed_route -check_only -output_drc $level_dir/${stage}_check.rpt
+
+  save_stage $stage
+}
+
 # A copy of a nominal parasitics file with the corner's wire capacitance
 # scale (extracted_capacitance) in its capacitance unit
 proc scale_spef {nominal corner scaled} {

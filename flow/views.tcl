@@ -26,7 +26,6 @@ scale_spef $nominal $corner $level_dir/${level}_$corner.spef
 read_constraints
 
 report_clock_latency -digits 3
-report_worst_slack -max -digits 3
-report_worst_slack -min -digits 3
+report_slacks
 
 write_timing_model -library_name ${level}_$corner $level_dir/${level}_$corner.lib

@@ -100,8 +100,7 @@ read_constraints
 
 report_clock_skew -digits 3
 report_clock_latency -digits 3
-report_worst_slack -max -digits 3
-report_worst_slack -min -digits 3
+report_slacks
 
 repair_timing -setup -setup_margin $site_setup_margin
 repair_timing -hold  -hold_margin $site_hold_margin
@@ -116,8 +115,7 @@ estimate_parasitics -placement
 report_design_area
 report_clock_skew -digits 3
 report_clock_latency -digits 3
-report_worst_slack -max -digits 3
-report_worst_slack -min -digits 3
+report_slacks
 report_tns -digits 3
 foreach corner $site_corners {
   report_checks -path_delay min_max -scenes $corner -format end -group_path_count 3

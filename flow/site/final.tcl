@@ -16,11 +16,10 @@ write_verilog -remove_cells $site_fill_cells $level_dir/final.v
 # Figures on extracted wires
 # ----------------------------------------------------------------------------
 
-extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+extract_for_timing
 report_design_area
 report_clock_latency -digits 3
-report_worst_slack -max -digits 3
-report_worst_slack -min -digits 3
+report_slacks
 report_tns -digits 3
 foreach corner $site_corners {
   report_checks -path_delay min_max -scenes $corner -format end -group_path_count 5

@@ -49,8 +49,7 @@ foreach {layers adjustment} $site_layer_adjustments {
 global_route -congestion_report_file $level_dir/8_global_route_congestion.rpt
 
 estimate_parasitics -global_routing
-report_worst_slack -max -digits 3
-report_worst_slack -min -digits 3
+report_slacks
 
 # ----------------------------------------------------------------------------
 # Repair on routed wires
@@ -78,8 +77,7 @@ check_antennas
 estimate_parasitics -global_routing
 report_design_area
 report_clock_latency -digits 3
-report_worst_slack -max -digits 3
-report_worst_slack -min -digits 3
+report_slacks
 report_tns -digits 3
 foreach corner $site_corners {
   report_checks -path_delay min_max -scenes $corner -format end -group_path_count 3

@@ -23,8 +23,7 @@ check_power_grid -net VSS
 # Figures of the placed partition
 estimate_parasitics -placement
 report_design_area
-report_worst_slack -max -digits 3
-report_worst_slack -min -digits 3
+report_slacks
 report_tns -digits 3
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 

@@ -11,10 +11,7 @@ load_stage 8_global_route $site_corners
 # Detailed routing
 # ----------------------------------------------------------------------------
 
-detailed_route \
-  -output_drc           $level_dir/9_route_drc.rpt \
-  -bottom_routing_layer $routing_layer_min \
-  -top_routing_layer    $routing_layer_max
+route_in_detail 9_route_drc.rpt
 
 # ----------------------------------------------------------------------------
 # Repair on extracted wires
@@ -23,9 +20,8 @@ detailed_route \
 # The estimates of global routing miss long nets that detour round the bank
 # column. Sign-off takes 12 % more capacitance at the slow corner than this
 # extraction, hence the margins.
-extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
-report_worst_slack -max -digits 3
-report_worst_slack -min -digits 3
+extract_for_timing
+report_slacks
 global_route -start_incremental
 repair_design -slew_margin $site_slew_margin -cap_margin $site_cap_margin
 repair_timing -setup -setup_margin $site_extracted_setup_margin
@@ -34,24 +30,13 @@ detailed_placement
 global_route -end_incremental
 
 # The nets that repair touched
-detailed_route \
-  -output_drc           $level_dir/9_route_drc.rpt \
-  -bottom_routing_layer $routing_layer_min \
-  -top_routing_layer    $routing_layer_max
-extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
-report_worst_slack -max -digits 3
-report_worst_slack -min -digits 3
+route_in_detail 9_route_drc.rpt
+extract_for_timing
+report_slacks
 
 # ----------------------------------------------------------------------------
 # Fill and checks
 # ----------------------------------------------------------------------------
 
 # Plain fill cells only: the decap cells break Metal1 spacing beside wires
-filler_placement $site_fill_cells
-global_connect
-check_placement -verbose
-
-check_antennas -report_file $level_dir/9_route_antenna.rpt
-detailed_route -check_only -output_drc $level_dir/9_route_check.rpt
-
-save_stage 9_route
+fill_and_save $site_fill_cells 9_route

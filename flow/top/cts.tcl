@@ -30,8 +30,7 @@ read_constraints
 
 report_clock_skew -digits 3
 report_clock_latency -digits 3
-report_worst_slack -max -digits 3
-report_worst_slack -min -digits 3
+report_slacks
 
 repair_timing -setup -setup_margin $top_setup_margin
 repair_timing -hold  -hold_margin $top_hold_margin
@@ -46,8 +45,7 @@ estimate_parasitics -placement
 report_design_area
 report_clock_skew -digits 3
 report_clock_latency -digits 3
-report_worst_slack -max -digits 3
-report_worst_slack -min -digits 3
+report_slacks
 report_tns -digits 3
 foreach corner $top_corners {
   foreach inst [lmap pattern $top_site_instances {instance_of $top_site_master $pattern}] {

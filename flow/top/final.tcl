@@ -20,8 +20,7 @@ read_extracted $top_corners final_extracted
 report_design_area
 report_clock_latency -digits 3
 report_clock_skew -digits 3
-report_worst_slack -max -digits 3
-report_worst_slack -min -digits 3
+report_slacks
 report_tns -digits 3
 foreach corner $top_corners {
   report_checks -path_delay min_max -scenes $corner -format end -group_path_count 5

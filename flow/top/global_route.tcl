@@ -73,8 +73,7 @@ file delete $level_dir/8_global_route_congestion.rpt
 global_route -verbose -congestion_report_file $level_dir/8_global_route_congestion.rpt
 
 estimate_parasitics -global_routing
-report_worst_slack -max -digits 3
-report_worst_slack -min -digits 3
+report_slacks
 
 # ----------------------------------------------------------------------------
 # Repair on routed wires
@@ -102,8 +101,7 @@ check_antennas
 estimate_parasitics -global_routing
 report_design_area
 report_clock_latency -digits 3
-report_worst_slack -max -digits 3
-report_worst_slack -min -digits 3
+report_slacks
 report_tns -digits 3
 foreach corner $top_corners {
   report_checks -path_delay min_max -scenes $corner -format end -group_path_count 3
