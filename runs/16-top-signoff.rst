@@ -28,6 +28,10 @@ parasitics                                     at the south band near x 2,690 um
                                                routing failed (81,325 markers) before any repair
 =============================================  =====================================================
 
+A third attempt on the failed routing of the first trial, a second antenna
+repair and legalization after the repair round, left 77,827 markers and was
+dropped with it.
+
 The layout of commit 5a629f9 keeps the repair and the views as before, and
 adds a stage after routing (``9_eco``) that reads the routed top with each
 corner's capacitance scaled as sign-off scales it and only resizes cells,
@@ -67,6 +71,14 @@ Not judged by the run: density in DRC (the check notes it), the inside of
 the partitions and banks, which their own runs and the kit cover, and the
 top's timing with the partitions flat, which the project's check covers.
 
+The project's own checks (``make checks``) on the same layouts of both
+levels gave four-state 38 of 38 control outputs known after reset on the RTL,
+synthesized and final netlists (seeds 1 to 3), scan shift through the 2
+chains of the partition and the 8 of the top (1,492 to 1,637 cycles), power
+ratios of 7.7 % in idle (2.43 of 31.74 mW) and 30.9 % with one site busy
+(9.82 mW) with no bank enabled in idle, and the flat timing above. Each of
+these checks, and the assertion cases, stopped on its bad case.
+
 Mutants that the top's run leaves alive, with the reason each one survives:
 
 ==============================================  ===================================================
@@ -93,6 +105,12 @@ Survivor                                        Reason
                                                 ratio of ``make check-power-ratios``; by how much
                                                 was not measured
 ==============================================  ===================================================
+
+The reasons for survivors 6 and 100 were found by reading the RTL; the
+queue bound by a scratch copy of the RTL with a counter of queue entries,
+over all twelve bench runs. The bench runs and mutant draws behind this
+table were made with the sign-off command's ``--only bench,mutants`` on the
+RTL with and without the three assertions, and left the same survivors.
 
 The partition's survivors (run 15) are of the same kinds: its BIST gate held
 open and its engine clocked on the falling edge (caught by

@@ -27,33 +27,37 @@ project's own checks pass on the same layouts: flat timing across the
 hierarchy, four-state reset, scan shift through every chain, the power
 ratios, and the clock-gate assertions on their mutants. The RTL was frozen at
 commit 1c9a36c; one change followed, the BIST engine's gate held open through
-a reset (commit 3556270, specification section 6.8, review case R22). The
-pending list is empty.
+a reset (commit 3556270, specification section 6.8, review case R22). Both
+levels rebuilt from later commits give the same final DEF, GDS, netlists and
+timing views, byte for byte; the hand-off parasitics now carry each corner's
+capacitance scale (commit ad877a0). The pending list holds the project's own
+open items (surviving mutants without a killing test), none of the sign-off
+command's.
 
 The table gives each target of the specification against its measured
 result.
 
 | Target | Limit | Measured | Status | Run |
 |---|---|---|---|---|
-| Setup, every mode, slow corner, site | >= 0 ns | +0.413 ns | met | sign-off, runs/15 |
-| Hold, every mode, slow and fast, site | >= 0 ns | +0.110 ns | met | sign-off, runs/15 |
-| Setup and hold, every mode and corner, top | >= 0 ns | +0.302 ns, +0.099 ns | met | sign-off, runs/16 |
-| Flat timing across the hierarchy, every mode and corner | >= 0 ns | +0.136 ns setup (slow), +0.094 ns hold (fast) | met | `make check-flat-timing`, runs/16 |
-| Static IR drop, site (share of 2 % at 1.25 x load) | 1.1 % | 0.33 % VDD, 0.24 % VSS | met | sign-off, runs/15 |
-| Static IR drop, top | 0.5 % | 0.32 % VDD, 0.42 % VSS | met | sign-off, runs/16 |
-| Idle standard-cell power against full load | 15 % | 7.7 % (2.43 of 31.74 mW) | met | `make check-power-ratios` |
-| One site busy against full load | 40 % | 30.9 % (9.82 mW) | met | `make check-power-ratios` |
-| Banks enabled in idle | none | 0 cycles | met | `make check-power-ratios` |
-| Throughput, four sites | 2.0 fails a cycle | 2.000 | met | bench `+test=workload` |
-| Collapse cost | 1.0 cycle a level | 0.833 | met | bench `+test=workload` |
-| Fail latency, input register to leaf write | 10 cycles | 8 (assertion) | met | every bench run |
-| DRC and LVS, site | clean | 0 markers, clean | met | sign-off, runs/15 |
-| DRC and LVS, top | clean | 0 markers, clean | met | sign-off, runs/16 |
-| Synthesized cells, site / top | 32,000 / 26,000 | 8,972 / 8,838 | met | sign-off size |
-| Coverage, lines and branches | 90 % | site 99.6 % / 99.7 %, top 99.3 % / 96.7 % | met | sign-off coverage |
-| Mutants caught, all / control | 85 % / 70 % | site 87 % / 95 %, top 90 % / 90 % | met | sign-off mutants |
-| Scan shift through every chain | all chains | 2 site chains, 8 top chains | met | `make check-scan-shift` |
-| Control outputs known after reset | all | 38 of 38 on RTL, synthesis and final netlists | met | `make check-four-state` |
+| Setup, every mode, slow corner, site | >= 0 ns | +0.413 ns | met | sign-off, runs/15, commit aaa278d |
+| Hold, every mode, slow and fast, site | >= 0 ns | +0.110 ns | met | sign-off, runs/15, commit aaa278d |
+| Setup and hold, every mode and corner, top | >= 0 ns | +0.302 ns, +0.099 ns | met | sign-off, runs/16, commit aaa278d |
+| Flat timing across the hierarchy, every mode and corner | >= 0 ns | +0.136 ns setup (slow), +0.094 ns hold (fast) | met | `make check-flat-timing`, runs/16, commit aaa278d |
+| Static IR drop, site (share of 2 % at 1.25 x load) | 1.1 % | 0.33 % VDD, 0.24 % VSS | met | sign-off, runs/15, commit aaa278d |
+| Static IR drop, top | 0.5 % | 0.32 % VDD, 0.42 % VSS | met | sign-off, runs/16, commit aaa278d |
+| Idle standard-cell power against full load | 15 % | 7.7 % (2.43 of 31.74 mW) | met | `make check-power-ratios`, runs/16, commit aaa278d |
+| One site busy against full load | 40 % | 30.9 % (9.82 mW) | met | `make check-power-ratios`, runs/16, commit aaa278d |
+| Banks enabled in idle | none | 0 cycles | met | `make check-power-ratios`, runs/16, commit aaa278d |
+| Throughput, four sites | 2.0 fails a cycle | 2.000 | met | bench `+test=workload` in sign-off, runs/15 and 16, commit aaa278d |
+| Collapse cost | 1.0 cycle a level | 0.833 | met | bench `+test=workload` in sign-off, runs/15 and 16, commit aaa278d |
+| Fail latency, input register to leaf write | 10 cycles | 8 (assertion) | met | every bench run of sign-off, runs/15 and 16, commit aaa278d |
+| DRC and LVS, site | clean | 0 markers, clean | met | sign-off, runs/15, commit aaa278d |
+| DRC and LVS, top | clean | 0 markers, clean | met | sign-off, runs/16, commit aaa278d |
+| Synthesized cells, site / top | 32,000 / 26,000 | 8,972 / 8,838 | met | sign-off size, runs/15 and 16, commit aaa278d |
+| Coverage, lines and branches | 90 % | site 99.6 % / 99.7 %, top 99.3 % / 96.7 % | met | sign-off coverage, runs/15 and 16, commit aaa278d |
+| Mutants caught, all / control | 85 % / 70 % | site 87 % / 95 %, top 90 % / 90 % | met | sign-off mutants, runs/15 and 16, commit aaa278d |
+| Scan shift through every chain | all chains | 2 site chains, 8 top chains | met | `make check-scan-shift`, runs/16, commit aaa278d |
+| Control outputs known after reset | all | 38 of 38 on RTL, synthesis and final netlists | met | `make check-four-state`, runs/16, commit aaa278d |
 
 Die areas: 1.611 mm2 for each partition (1,464.48 x 1,099.98 um) and 7.609
 mm2 for the strip (6,118.08 x 1,243.62 um); the BIST gate's reset hold after
