@@ -138,15 +138,21 @@ proc scale_spef {nominal corner scaled} {
   close $file
 }
 
-# Parasitics extracted from the routed level, then read for each corner with
-# its wire capacitance scaled. The nominal file and each corner's copy
-# (NAME_CORNER.spef) stay in the level's folder. Faults of the layout, such
-# as wires that touch another net, stop the extraction.
-proc read_extracted {corners name} {
-  global platform_dir level_dir
-  set nominal $level_dir/${name}_nominal_[join $corners _].spef
+# Nominal parasitics of the routed level written to a file. Faults of the
+# layout, such as wires that touch another net, stop the extraction.
+proc write_extracted {nominal} {
+  global platform_dir
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
   write_spef $nominal
+}
+
+# Parasitics extracted from the routed level, then read for each corner with
+# its wire capacitance scaled. The nominal file and each corner's copy
+# (NAME_CORNER.spef) stay in the level's folder.
+proc read_extracted {corners name} {
+  global level_dir
+  set nominal $level_dir/${name}_nominal_[join $corners _].spef
+  write_extracted $nominal
   foreach corner $corners {
     set scaled $level_dir/${name}_$corner.spef
     scale_spef $nominal $corner $scaled

@@ -19,8 +19,7 @@ load_stage final $corner
 # and routing were closed on views so timed. The hand-off parasitics of the
 # corner (LEVEL_CORNER.spef) carry its capacitance scale, as sign-off's do.
 set nominal $level_dir/${level}_${corner}_nominal.spef
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $nominal
+write_extracted $nominal
 read_spef $nominal
 scale_spef $nominal $corner $level_dir/${level}_$corner.spef
 read_constraints

@@ -42,10 +42,10 @@ set lines [list "Flat timing of fmb_top with [llength $modes] mode(s) and [lleng
 # Inputs
 # ----------------------------------------------------------------------------
 
-# The layout may rewrite its results during a run, so the sessions read copies
-# Parasitics are those that sign-off extracted at each level, one file a
-# corner with the corner's capacitance scale in its unit, so that the flat
-# design sees the same wires as sign-off of each level
+# The parasitics are those that sign-off extracted at each level, one file
+# a corner with the corner's capacitance scale in its unit, so that the flat
+# design sees the same wires as sign-off of each level. The layout may
+# rewrite its results during a run, so the sessions read copies.
 set inputs [list \
   fmb_site.v  $::env(FLAT_SITE_NETLIST) \
   fmb_top.v   $::env(FLAT_TOP_NETLIST)]
