@@ -118,8 +118,7 @@ test-check-placed: $(SITE_LAYOUT)/6_place.def
 	  def=$(SITE_LAYOUT)/6_place.def; \
 	  if test -f tests/cases/$$case/fmb_site.def.sed; then \
 	    def=build/flow/$$case.def; \
-	    sed -f tests/cases/$$case/fmb_site.def.sed $(SITE_LAYOUT)/6_place.def > $$def; \
-	    ! cmp -s $(SITE_LAYOUT)/6_place.def $$def || { echo "$$case: fmb_site.def.sed changes nothing"; exit 1; }; \
+	    $(call edited_copy,tests/cases/$$case/fmb_site.def.sed,$(SITE_LAYOUT)/6_place.def,$$def) || exit 1; \
 	  fi; \
 	  CHECK_LEVEL=fmb_site CHECK_DEF=$$def CHECK_SDC=tests/cases/$$case/fmb_site.sdc \
 	    $(OPEN_RUN) scripts/check_placed.tcl > $$log 2>&1; \
@@ -195,6 +194,10 @@ ci: $(CI_STEPS)
 CHECK_DIR   := build/checks
 BENCH_FILES  = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
 
+# $(call edited_copy,SED,SOURCE,COPY) writes the copy of SOURCE that the sed
+# script SED edits, and stops where the edit changes nothing
+edited_copy = sed -f $1 $2 > $3 && { ! cmp -s $2 $3 || { echo "$1 changes nothing in $2"; exit 1; }; }
+
 # $(call need_files,FILES) stops at the first missing file
 need_files = for file in $1; do test -s $$file || { echo "missing $$file"; exit 1; }; done
 
@@ -260,8 +263,7 @@ test-check-four-state:
 	@test -n "$(FOUR_STATE_EDITS)" || { echo "no edit in $(FOUR_STATE_CASE)"; exit 1; }
 	@rm -rf $(CHECK_DIR)/four_state_edits; mkdir -p $(CHECK_DIR)/four_state_edits
 	@for name in $(FOUR_STATE_EDITS); do \
-	  sed -f $(FOUR_STATE_CASE)/$$name.sed rtl/$$name > $(CHECK_DIR)/four_state_edits/$$name; \
-	  ! cmp -s rtl/$$name $(CHECK_DIR)/four_state_edits/$$name || { echo "$$name.sed changes nothing"; exit 1; }; \
+	  $(call edited_copy,$(FOUR_STATE_CASE)/$$name.sed,rtl/$$name,$(CHECK_DIR)/four_state_edits/$$name) || exit 1; \
 	done
 	@status=0; \
 	$(call four_state,reset_lost,$(FOUR_STATE_BAD),1) \
@@ -289,8 +291,7 @@ test-assertions:
 	  edits=$$(cd $$case && ls *.sed 2>/dev/null | sed 's/\.sed$$//'); \
 	  test -n "$$edits" || { echo "$$case: no edit"; exit 1; }; \
 	  for name in $$edits; do \
-	    sed -f $$case/$$name.sed rtl/$$name > $$folder/rtl/$$name; \
-	    ! cmp -s rtl/$$name $$folder/rtl/$$name || { echo "$$case: $$name.sed changes nothing"; exit 1; }; \
+	    $(call edited_copy,$$case/$$name.sed,rtl/$$name,$$folder/rtl/$$name) || exit 1; \
 	  done; \
 	  { echo "$(call define_macro,FUNCTIONAL)"; \
 	    for file in $(TOP_FILES); do \
@@ -362,8 +363,7 @@ test-check-scan-shift:
 	  edited=$(CHECK_DIR)/scan_edits/$$case/fmb_site.v; \
 	  mkdir -p $$(dirname $$edited); \
 	  $(call need_files,$(SITE_LAYOUT)/6_place.v tests/cases/$$case/netlist.sed); \
-	  sed -f tests/cases/$$case/netlist.sed $(SITE_LAYOUT)/6_place.v > $$edited; \
-	  ! cmp -s $(SITE_LAYOUT)/6_place.v $$edited || { echo "$$case: netlist.sed changes nothing"; exit 1; }; \
+	  $(call edited_copy,tests/cases/$$case/netlist.sed,$(SITE_LAYOUT)/6_place.v,$$edited) || exit 1; \
 	  status=0; \
 	  $(call scan_shift,$$case,fmb_site,$$edited) \
 	  test $$status -eq 1 || { echo "the scan shift check passed the case $$case"; exit 1; }; \
@@ -509,8 +509,7 @@ test-check-flat-timing:
 	  spef=$(FLAT_CASE_SPEF); \
 	  if test -f tests/cases/$$case/spef.sed; then \
 	    $(call need_files,$(FLAT_CASE_SPEF)); \
-	    sed -f tests/cases/$$case/spef.sed $(FLAT_CASE_SPEF) > $$folder/fmb_site_typ.spef; \
-	    ! cmp -s $(FLAT_CASE_SPEF) $$folder/fmb_site_typ.spef || { echo "$$case: spef.sed changes nothing"; exit 1; }; \
+	    $(call edited_copy,tests/cases/$$case/spef.sed,$(FLAT_CASE_SPEF),$$folder/fmb_site_typ.spef) || exit 1; \
 	    spef=$$folder/fmb_site_typ.spef; \
 	  fi; \
 	  $(call flat_timing,$$folder/run,$$folder/table.txt,$$sdc,func,typ,typ $$spef,typ $(FLAT_CASE_TOP)) > $$folder/check.log 2>&1; \

@@ -216,8 +216,7 @@ check-floorplan-top: $(TOP_LAYOUT)/6_place.odb
 # The check must fail on the placed site edited to break its targets
 test-check-floorplan: $(SITE_LAYOUT)/6_place.odb
 	@mkdir -p build/flow
-	sed -f tests/cases/floorplan_bad/fmb_site.def.sed $(SITE_LAYOUT)/6_place.def > build/flow/floorplan_bad.def
-	@! cmp -s $(SITE_LAYOUT)/6_place.def build/flow/floorplan_bad.def || { echo "floorplan_bad: fmb_site.def.sed changes nothing"; exit 1; }
+	@$(call edited_copy,tests/cases/floorplan_bad/fmb_site.def.sed,$(SITE_LAYOUT)/6_place.def,build/flow/floorplan_bad.def)
 	CHECK_LEVEL=fmb_site CHECK_DEF=build/flow/floorplan_bad.def \
 	  $(OPEN_RUN) scripts/check_floorplan.tcl > build/flow/floorplan_bad.log 2>&1; \
 	  status=$$?; cat build/flow/floorplan_bad.log; \
