@@ -21,3 +21,13 @@ name = "clk"
 modes = ["func", "bist"]
 period_ns = 8.70
 uncertainty_ns = [0.05, 0.25]
+
+# Power and IR drop are judged at the slow corner, as every target is
+[power]
+corner = "slow_1p08V_125C"
+
+# Outline fixed at RTL freeze from 52 % utilization: 1,464.48 x 1,099.98 um
+[[goal]]
+figure = "die_area_um2"
+min = 1603000
+max = 1619000

@@ -74,3 +74,13 @@ min = 2.0
 [[goal]]
 figure = "bench_collapse_cycles_per_level"
 max = 1.0
+
+# Power and IR drop are judged at the slow corner, as every target is
+[power]
+corner = "slow_1p08V_125C"
+
+# Outline fixed at RTL freeze from the partitions' 52 % utilization: 6,118.08 x 1,243.62 um
+[[goal]]
+figure = "die_area_um2"
+min = 7570000
+max = 7647000
