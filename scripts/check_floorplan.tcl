@@ -91,6 +91,20 @@ foreach pattern $patterns {
 }
 
 # ----------------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------------
+
+if {$level eq "fmb_site"} {
+  set frozen [list $site_die_width $site_die_height]
+} else {
+  set frozen [list $top_die_width $top_die_height]
+}
+set outline [list [expr {$die_ux - $die_lx}] [expr {$die_uy - $die_ly}]]
+verdict [expr {$die_lx == 0 && $die_ly == 0 && abs([lindex $outline 0] - [lindex $frozen 0]) < 1e-3 &&
+               abs([lindex $outline 1] - [lindex $frozen 1]) < 1e-3}] outline \
+  [format "die %.2f x %.2f um at (%.2f, %.2f), frozen %.2f x %.2f um" {*}$outline $die_lx $die_ly {*}$frozen]
+
+# ----------------------------------------------------------------------------
 # Utilization
 # ----------------------------------------------------------------------------
 

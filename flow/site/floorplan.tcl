@@ -21,18 +21,27 @@ set bank_width     [to_um [$bank_master_db getWidth]]
 set bank_height    [to_um [$bank_master_db getHeight]]
 set bank_area      [expr {4 * $bank_width * $bank_height}]
 set cell_area      [cell_area_with_scan]
-set core_area      [expr {($cell_area + $bank_area) / $site_utilization}]
 
-# The column fixes the height, and the area then fixes the width. Each bank
-# starts on a row, counted here from the bottom of the core.
+# The frozen outline gives the core. The column is stacked from the bottom
+# of the core, each bank on a row, and must leave the north end band free.
+set die_width      $site_die_width
+set die_height     $site_die_height
+set core_width     [expr {$die_width - 2 * $site_margin_x}]
+set core_height    [expr {$die_height - 2 * $site_margin_y}]
+set core_area      [expr {$core_width * $core_height}]
+set utilization    [expr {($cell_area + $bank_area) / $core_area}]
+
 set bank_offset(3) [snap_up $site_end_band $row_height]
 set bank_offset(2) [snap_up [expr {$bank_offset(3) + $bank_height + $site_bank_channel}] $row_height]
 set bank_offset(1) [snap_up [expr {$bank_offset(2) + $bank_height + $site_bank_gap}] $row_height]
 set bank_offset(0) [snap_up [expr {$bank_offset(1) + $bank_height + $site_bank_channel}] $row_height]
-set core_height    [snap_up [expr {$bank_offset(0) + $bank_height + $site_end_band}] $row_height]
-set core_width     [snap_up [expr {$core_area / $core_height}] $row_site_width]
-set die_width      [expr {$core_width + 2 * $site_margin_x}]
-set die_height     [expr {$core_height + 2 * $site_margin_y}]
+if {$bank_offset(0) + $bank_height + $site_end_band > $core_height + 1e-3} {
+  error [format "bank column of %.2f um does not fit the core height of %.2f um" \
+    [expr {$bank_offset(0) + $bank_height + $site_end_band}] $core_height]
+}
+if {$core_width < $bank_width + 2 * $site_halo_x} {
+  error [format "bank width %.2f um does not fit the core width of %.2f um" $bank_width $core_width]
+}
 
 initialize_floorplan \
   -die_area  [list 0 0 $die_width $die_height] \
@@ -41,7 +50,7 @@ initialize_floorplan \
 make_cell_tracks
 limit_routing_layers
 
-puts [format "floorplan: cells %.0f um2 with scan, banks %.0f um2, utilization %.2f" $cell_area $bank_area $site_utilization]
+puts [format "floorplan: cells %.0f um2 with scan, banks %.0f um2, utilization %.3f (frozen at %.2f)" $cell_area $bank_area $utilization $site_utilization]
 puts [format "floorplan: core %.2f x %.2f um, die %.2f x %.2f um" $core_width $core_height $die_width $die_height]
 
 # ----------------------------------------------------------------------------

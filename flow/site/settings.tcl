@@ -6,8 +6,11 @@
 # Floorplan
 # ----------------------------------------------------------------------------
 
-# Core area is the cell area (flops as scan flops) plus the banks, at this
-# utilization. Placement and repair may add up to the upper margin.
+# Outline fixed at RTL freeze, from the cell area (flops as scan flops) plus
+# the banks at 52 % utilization. Placement and repair may add up to the upper
+# margin.
+set site_die_width          1464.48
+set site_die_height         1099.98
 set site_utilization        0.52
 set site_utilization_below  0.02
 set site_utilization_above  0.08

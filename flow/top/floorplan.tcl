@@ -7,7 +7,7 @@ source [file dirname [info script]]/../common.tcl
 load_netlist
 
 # ----------------------------------------------------------------------------
-# Strip size from the partitions
+# Strip and partitions
 # ----------------------------------------------------------------------------
 
 set partitions [lmap pattern $top_site_instances {instance_of $top_site_master $pattern}]
@@ -17,8 +17,16 @@ set partition_height [to_um [[[lindex $partitions 0] getMaster] getHeight]]
 set partition_count     [llength $partitions]
 set period         [snap_down [expr {$partition_width + $top_channel}] $row_site_width]
 
-set die_width      [snap_up [expr {$top_west_end + $partition_count * $partition_width + ($partition_count - 1) * $top_channel + $top_east_end}] $row_site_width]
-set die_height     [snap_up [expr {$top_south_band + $partition_height + $top_north_band}] $row_height]
+set die_width      $top_die_width
+set die_height     $top_die_height
+
+# The frozen strip must hold the row with its planned ends and bands
+set planned_width  [expr {$top_west_end + $partition_count * $partition_width + ($partition_count - 1) * $top_channel + $top_east_end}]
+set planned_height [expr {$top_south_band + $partition_height + $top_north_band}]
+if {$planned_width > $die_width + 1e-3 || $planned_height > $die_height + 1e-3} {
+  error [format "partition row of %.2f x %.2f um does not fit the strip of %.2f x %.2f um" \
+    $planned_width $planned_height $die_width $die_height]
+}
 set core_box       [list $top_margin_x $top_margin_y [expr {$die_width - $top_margin_x}] [expr {$die_height - $top_margin_y}]]
 
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] -core_area $core_box -site CoreSite

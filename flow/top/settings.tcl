@@ -12,6 +12,10 @@ set_thread_count 6
 # Floorplan
 # ----------------------------------------------------------------------------
 
+# Outline fixed at RTL freeze from the partitions' 52 % utilization
+set top_die_width           6118.08
+set top_die_height          1243.62
+
 # Partitions west to east, in one row between the bands
 set top_site_master         fmb_site
 set top_site_instances      {u_site0 u_site1 u_site2 u_site3}

@@ -22,3 +22,6 @@ s/^    - scan_in\[1\] ( PIN scan_in\[1\] ) ( [^ ]* [^ ]* )/    - scan_in[1] ( PI
 
 # A supply pin on TopMetal2
 0,/LAYER TopMetal1 (/s//LAYER TopMetal2 (/
+
+# The outline widened by 20 um on the east
+s/^DIEAREA ( 0 0 ) ( 1464480 /DIEAREA ( 0 0 ) ( 1484480 /
