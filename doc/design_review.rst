@@ -16,7 +16,9 @@ that failed was fixed in the architecture, and the fixes are part of the
 specification. Cases R17 to R21 were found later, by reading the specification
 against the hand-off requirements, and were fixed in the same way. Case R22
 was found by the sign-off command's gate-level run of the top after the RTL
-freeze (runs/15).
+freeze (runs/15). Case R23 was found after the RTL freeze from mutants that
+the sign-off command's runs left alive on pending-queue slots (runs/16), and
+its fix changes the RTL.
 
 A case is serious where it breaks the function, a target or a limit, and minor
 otherwise. Section numbers refer to the specification, or to the interface
@@ -104,4 +106,9 @@ R22    serious   The BIST engine's gate stays closed through   The gate is open 
                  a reset, so its registers take the reset      first edge after it (9.3).                    with a random start state;
                  only at their pins, and a start state that                                                  assertion
                  no pin edge clears fails the first run.                                                     ``clock_only_in_run``
+R23    minor     Every bank's pending-write queue had six      Each bank's queue is sized to its bound of    queue-bound test of the
+                 entries, but at most b + 2 writes can wait    b + 2 entries, derived from the issue gap     testbench, assertion
+                 in bank b, so ten slots of each site could    (3.6).                                        ``queue_overflow``
+                 never be filled and mutants on them
+                 survived.
 =====  ========  ============================================  ============================================  ============================

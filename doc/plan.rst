@@ -236,21 +236,49 @@ cycle 10 the collapse is decided:
   without writing and counts as a fail into a solid child.
 
 Each bank takes at most one collapse write a collapse. Pending writes wait in
-a queue of six entries for each bank, and each is made in the first cycle in
-which the bank has no fail access, which the gap guarantees. The gap only
-delays the next issue, so when every fail in flight collapses, bank b holds up
-to b + 2 writes before its first free slot, and the leaf bank needs five. Every read of a node with a
-pending write is corrected by it. Where a collapse frees a node, every older
-pending write to that node is cancelled, so that only the link write remains.
-A pending link write is cancelled if its entry is allocated first, because the
-allocation writes the whole word. A pop's link read of an entry whose link
-write is pending takes the link from the queue. A push while a pop's link read
-is outstanding cancels that read, because the old head, which becomes the
-pushed entry's link, then fills the second register. A collapse can therefore
-never be detected twice.
+a queue for each bank, and each is made in the first cycle in which the bank
+has no fail access. Every read of a node with a pending write is corrected by
+it. Where a collapse frees a node, every older pending write to that node is
+cancelled, so that only the link write remains. A pending link write is
+cancelled if its entry is allocated first, because the allocation writes the
+whole word. A pop's link read of an entry whose link write is pending takes
+the link from the queue. A push while a pop's link read is outstanding cancels
+that read, because the old head, which becomes the pushed entry's link, then
+fills the second register. A collapse can therefore never be detected twice.
 
 An overflow sets the region's flag by a pending write to bank 0 in the same
 way.
+
+The queue of bank b holds b + 2 entries, which is the most that can wait
+there. A fail decides at most one pending write for each bank, in its cycle
+10, and only when it collapses or overflows. A dropped fail never collapses,
+so the flag write takes the place of the fail's collapse write in bank 0.
+Cancellations only remove entries. Each collapse or overflow decided between
+the input registers of two fails adds one cycle to their spacing (3.4), and
+so one free slot in every bank between the two fails' accesses. The j-th of
+these writes is given the free slot in the older fail's cycle 2b + 2 + j, or
+in the cycle after its decision where that is later. These slots are
+distinct, and the j-th decision comes no earlier than the older fail's cycle
+2j - 2, so every write has its own free slot within 2b + 3 cycles of its
+decision. Fails are at least two cycles apart, so at most b + 2 writes are
+decided within any 2b + 3 cycles. Bank b therefore never holds more than
+b + 2 writes, and a new write finds at most b + 1 waiting.
+
+The bound is reached by six fails issued two cycles apart that all collapse
+at height 3, in different regions. They hold bank b from cycle 2b + 1 to
+2b + 12 of the first fail, their gaps move the seventh fail's input register
+to cycle 14, and bank b has its first free slot in cycle 2b + 13. The writes
+decided in cycles 10 to 2b + 12 then wait, as the following table shows.
+
+====  ===============================================  ==========  =======  =====
+Bank  Pending writes                                   First free  Writes   Queue
+                                                       slot cycle  waiting  depth
+====  ===============================================  ==========  =======  =====
+0     solid child (height 3), overflow flag            13          2        2
+1     solid child (height 2), link (height 3)          15          3        3
+2     solid child (height 1), link (heights 2 and 3)   17          4        4
+3     link of the freed leaf (every collapse)          19          5        5
+====  ===============================================  ==========  =======  =====
 
 3.7 Commands and BIST
 ---------------------

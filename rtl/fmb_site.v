@@ -400,8 +400,13 @@ module fmb_site #(
   wire [63:0] bank3_mask;
   wire [63:0] bank3_read_data;
 
+  // Each queue is sized to its bank's bound. Bank b holds at most b + 2
+  // collapse writes before the first issue gap reaches it.
+
   // Level 0, roots
-  node_level u_level0 (
+  node_level #(
+    .QUEUE_DEPTH (2)
+  ) u_level0 (
     .clk                 (clk),
     .rst_n               (rst_n),
     .fail_read           (root_read),
@@ -445,7 +450,9 @@ module fmb_site #(
   );
 
   // Level 1, 32 x 32 nodes
-  node_level u_level1 (
+  node_level #(
+    .QUEUE_DEPTH (3)
+  ) u_level1 (
     .clk                 (clk),
     .rst_n               (rst_n),
     .fail_read           (node1_read),
@@ -489,7 +496,9 @@ module fmb_site #(
   );
 
   // Level 2, 16 x 16 nodes
-  node_level u_level2 (
+  node_level #(
+    .QUEUE_DEPTH (4)
+  ) u_level2 (
     .clk                 (clk),
     .rst_n               (rst_n),
     .fail_read           (node2_read),
@@ -533,7 +542,9 @@ module fmb_site #(
   );
 
   // Level 3, leaves
-  leaf_level u_level3 (
+  leaf_level #(
+    .QUEUE_DEPTH (5)
+  ) u_level3 (
     .clk                 (clk),
     .rst_n               (rst_n),
     .fail_read           (leaf_read),

@@ -2,7 +2,9 @@
 // leaf_level.v : leaf bank bit set and full detection
 // ============================================================================
 
-module leaf_level (
+module leaf_level #(
+  parameter QUEUE_DEPTH = 5
+) (
   input  wire        clk,
   input  wire        rst_n,
 
@@ -54,7 +56,9 @@ module leaf_level (
   wire       lookup_link_hit;
   wire [8:0] lookup_link;
 
-  pending_queue u_queue (
+  pending_queue #(
+    .DEPTH (QUEUE_DEPTH)
+  ) u_queue (
     .clk                 (clk),
     .rst_n               (rst_n),
     .insert              (insert),

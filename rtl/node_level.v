@@ -2,7 +2,9 @@
 // node_level.v : read, update and write of one node bank
 // ============================================================================
 
-module node_level (
+module node_level #(
+  parameter QUEUE_DEPTH = 4
+) (
   input  wire        clk,
   input  wire        rst_n,
 
@@ -66,7 +68,9 @@ module node_level (
   wire       lookup_link_hit;
   wire [8:0] lookup_link;
 
-  pending_queue u_queue (
+  pending_queue #(
+    .DEPTH (QUEUE_DEPTH)
+  ) u_queue (
     .clk                 (clk),
     .rst_n               (rst_n),
     .insert              (insert),

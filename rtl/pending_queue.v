@@ -2,7 +2,9 @@
 // pending_queue.v : collapse writes waiting for a free bank slot
 // ============================================================================
 
-module pending_queue (
+module pending_queue #(
+  parameter DEPTH = 5
+) (
   input  wire       clk,
   input  wire       rst_n,
 
@@ -29,10 +31,6 @@ module pending_queue (
 
   output wire       empty
 );
-
-  // When the six fails in flight all collapse, the leaf bank holds five
-  // writes before the first gap reaches it.
-  localparam DEPTH = 6;
 
   // An entry sets bits of a node word's bits 35 to 27 (a solid child or the
   // overflow flag) or, when whole, writes the link of a freed entry.
