@@ -15,13 +15,12 @@ source [file dirname [info script]]/common.tcl
 set corner $::env(FLOW_CORNER)
 load_stage final $corner
 
-# The view is timed on the nominal parasitics, since the top's placement
-# and routing were closed on views so timed. The hand-off parasitics of the
-# corner (LEVEL_CORNER.spef) carry its capacitance scale, as sign-off's do.
+# The view is timed on the corner's own parasitics, with the wire
+# capacitance scaled as sign-off scales it, and the same file is handed off
 set nominal $level_dir/${level}_${corner}_nominal.spef
 write_extracted $nominal
-read_spef $nominal
 scale_spef $nominal $corner $level_dir/${level}_$corner.spef
+read_spef $level_dir/${level}_$corner.spef
 read_constraints
 
 report_clock_latency -digits 3

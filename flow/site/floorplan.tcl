@@ -123,6 +123,6 @@ foreach rule $site_pin_sides {
   set_io_pin_constraint -pin_names $ports -region $edge:$stretch($part)
 }
 
-place_pins -hor_layers $site_pin_hor_layers -ver_layers $site_pin_ver_layers
+place_pins -hor_layers $site_pin_hor_layers -ver_layers $site_pin_ver_layers -min_distance $site_pin_min_distance
 
 save_stage 1_floorplan

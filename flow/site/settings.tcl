@@ -36,6 +36,11 @@ set site_halo_y             3.78
 set site_pin_hor_layers     {Metal3}
 set site_pin_ver_layers     {Metal2 Metal4}
 
+# Least distance between pins on one layer of an edge, in um. The dump pins
+# then fill the east stretch of the south edge, so that the top's wires
+# toward the merge spread along its band instead of meeting in one spot.
+set site_pin_min_distance   8.0
+
 # Edge, stretch of that edge (west or east of the bank column, middle), ports
 set site_pin_sides {
   {top     west    in_* busy bist_*}

@@ -147,6 +147,6 @@ foreach rule $top_pin_sides {
   set_io_pin_constraint -pin_names $ports -region $edge:$stretch($part)
 }
 
-place_pins -hor_layers $top_pin_hor_layers -ver_layers $top_pin_ver_layers
+place_pins -hor_layers $top_pin_hor_layers -ver_layers $top_pin_ver_layers -min_distance $top_pin_min_distance
 
 save_stage 1_floorplan

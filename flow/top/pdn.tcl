@@ -235,6 +235,19 @@ foreach element [concat $stripes $feeders] {
   incr joins
 }
 
+# No cell stands under a jumper. Its Metal4 is wider than a routing cell
+# and its vias to the rails take Metal2 and Metal3 there, so a pin under it
+# has no vertical track left and global routing overflows at that spot.
+# The blockage starts on a row edge, above the root clock gates' row.
+set jumper_ly [snap_up [lindex $vss_pad_row 0] $row_height]
+set jumper_blockages 0
+foreach jumper $jumpers {
+  lassign $jumper lx ux
+  odb::dbBlockage_create $block [to_dbu $lx] [to_dbu $jumper_ly] [to_dbu $ux] [to_dbu [lindex $stub_pad_row 1]]
+  incr jumper_blockages
+}
+puts "pdn: $jumper_blockages placement blockages under the VSS jumpers"
+
 # Pads of the Metal4 straps in their own bus
 set pads 0
 foreach strap $straps {

@@ -47,6 +47,11 @@ set top_band_utilization    0.55
 set top_pin_hor_layers      {Metal3}
 set top_pin_ver_layers      {Metal2 Metal4}
 
+# Least distance between pins on one layer of an edge, in um. The upload
+# pins then fill the middle stretch of the south edge, so that the upload
+# FIFO's wires spread along the band instead of meeting in one spot.
+set top_pin_min_distance    14.0
+
 # Edge, stretch of that edge (over a partition, middle, all), ports
 set top_pin_sides {
   {top     over:u_site0  fail0_*}
