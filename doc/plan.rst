@@ -268,13 +268,16 @@ The bound is reached by six fails issued two cycles apart that all collapse
 at height 3, in different regions. They hold bank b from cycle 2b + 1 to
 2b + 12 of the first fail, their gaps move the seventh fail's input register
 to cycle 14, and bank b has its first free slot in cycle 2b + 13. The writes
-decided in cycles 10 to 2b + 12 then wait, as the following table shows.
+decided in cycles 10 to 2b + 12 then wait, as the following table shows. An
+overflow flag write never meets another write in bank 0's queue, because a
+fail is dropped only under drained issue (3.4), with no other fail in
+flight.
 
 ====  ===============================================  ==========  =======  =====
 Bank  Pending writes                                   First free  Writes   Queue
                                                        slot cycle  waiting  depth
 ====  ===============================================  ==========  =======  =====
-0     solid child (height 3), overflow flag            13          2        2
+0     solid child (height 3)                           13          2        2
 1     solid child (height 2), link (height 3)          15          3        3
 2     solid child (height 1), link (heights 2 and 3)   17          4        4
 3     link of the freed leaf (every collapse)          19          5        5
@@ -590,16 +593,18 @@ each chain.
 =======  ============  ===============  ===============  ============
 Chains   Partition     Top-level flops  Partition flops  Total
 =======  ============  ===============  ===============  ============
-0, 1     ``u_site0``   354, 354         1,129, 1,130     1,483, 1,484
-2, 3     ``u_site1``   519, 519         1,129, 1,130     1,648, 1,649
-4, 5     ``u_site2``   520, 521         1,129, 1,130     1,649, 1,651
-6, 7     ``u_site3``   357, 357         1,129, 1,130     1,486, 1,487
+0, 1     ``u_site0``   420, 420         1,030, 1,030     1,450, 1,450
+2, 3     ``u_site1``   484, 485         1,030, 1,030     1,514, 1,515
+4, 5     ``u_site2``   453, 454         1,030, 1,030     1,483, 1,484
+6, 7     ``u_site3``   392, 393         1,030, 1,030     1,422, 1,423
 =======  ============  ===============  ===============  ============
 
-The longest chain holds 1,651 flops, and one load takes about 66 us at
-25 MHz. A lockup latch (``sg13g2_dllrq_1``, reset held inactive) stands where
+The longest chain holds 1,515 flops, and one load takes about 61 us at
+25 MHz. The stitching follows placement, so the top's share of each chain
+moves with the layout (``make check-scan-shift`` traces the chains of the
+final netlists). A lockup latch (``sg13g2_dllrq_1``, reset held inactive) stands where
 a chain passes from one clock domain to another, which occurs on chains 0 to
-3, from ``up_clk`` to ``clk``. A partition's chains end on a flop with a
+2, from ``up_clk`` to ``clk``. A partition's chains end on a flop with a
 functional reset and never on the first stage of a synchronizer, so that
 ``scan_out`` is known after reset.
 
@@ -619,9 +624,10 @@ selects the shift path.
 6.1 Partition outline
 ---------------------
 
-The partition outline follows from its synthesized netlist at 52 %
-utilization. The floorplan stage counts every flop at the size of its scan
-twin. The area is given in the following table.
+The partition outline was fixed at RTL freeze from the synthesized netlist at
+52 % utilization, and the floorplan stage takes it as given. The stage counts
+every flop at the size of its scan twin. The area at freeze is given in the
+following table.
 
 ================================================================  =============
 Item                                                              Area
@@ -638,10 +644,10 @@ taken as 1,449.12 um on the site grid. A margin of 7.68 um east and west and
 7.56 um north and south gives a die of 1,464.48 x 1,099.98 um (1.611 mm2,
 aspect 1.33).
 
-Synthesis gives about 8,900 cells for the partition, against the 16,000 that
-the hand-off requirements estimated, and the outline follows the measured
-area. After scan insertion, the clock tree and repair the partition holds about
-12,800 cells of 247,711 um2, 54.0 % of the core with the banks.
+With the pending queues sized to their bound (section 6.8) the synthesized
+cells take 196,053 um2 with scan flops, 50.7 % of the frozen core with the
+banks. The floorplan check holds the outline to the frozen size and the
+utilization between 50 % and 60 %.
 
 6.2 Bank column
 ---------------
@@ -704,7 +710,11 @@ south   ``scan_en``, ``test_mode``, ``scan_in[0]``, ``scan_out[0]``       4     
 ======  ================================================================  ======  ==============
 
 ``clk`` stands at the exact middle of the south edge, 732 um from the west
-edge, and ``rst_n`` within 60 um of it.
+edge, and ``rst_n`` within 60 um of it. Pins on one layer of an edge are at
+least 8 um apart, so the dump pins fill their stretch from 1,136 to 1,422 um.
+Packed at the pin pitch, they had stood in 47 um at the west end of the
+stretch, where the top's wires toward the merge met the upload pins
+(runs/17-top-south-band.rst).
 
 6.4 Strip
 ---------
@@ -729,7 +739,7 @@ height                                                                1,243.62 u
 ====================================================================  ==============
 
 The channels are 40 um rounded down to the site grid. The die is 6,118.08 x
-1,243.62 um (7.61 mm2), an aspect of 4.9 to 1. The top's 14,859 cells and 520
+1,243.62 um (7.61 mm2), an aspect of 4.9 to 1, fixed at freeze (section 6.8). The top's 14,859 cells and 520
 antenna diodes take about 355,000 um2, about 30 % of the 1.16 mm2 that the
 partitions leave. Placement keeps out of the channels beside the partitions,
 which carry the top's wires between the north and south bands and take only
@@ -751,7 +761,9 @@ west end          ``tck``, ``trst_n``, ``tms``, ``tdi``, ``tdo``, ``scan_en``,  
 ================  ================================================================  ======
 
 ``clk`` stands at the exact centre of the south edge on Metal4, and the other
-south pins within 300 um of it.
+south pins within 300 um of it. Pins on one layer of an edge are at least
+14 um apart, so the upload pins fill 2,767 to 3,314 um of the south edge
+instead of 35 um of it (runs/17-top-south-band.rst).
 
 6.5 Layers
 ----------
@@ -811,33 +823,30 @@ feeders               a pair of TopMetal1 feeders 8 um wide in each channel and 
 
 Neither rail's tap current passes a lower metal. Metal4 runs across the band,
 so the jumpers close no horizontal track, and Metal5 stays free for signals in
-the south band outside the pad rows. The buses run east to west, against the
+the south band outside the pad rows. A jumper is wider than a routing cell and
+its vias to the rails take Metal2 and Metal3 under it, so no vertical track is
+left there: a placement blockage keeps cells from under each jumper. The buses run east to west, against the
 vertical direction of TopMetal1, and are drawn as wide supply wires. The top's
 cells take their supply from Metal1 rails joined to the Metal4 straps
 (runs/06-top-supply-crossing.rst).
 
-6.7 Outline changes
--------------------
+6.7 Outline held
+----------------
 
-The floorplan stage derives the partition outline from the synthesized
-netlist, and the strip from the partition. A change in the netlist's area
-therefore moves the outline, the strip and the partition's stripes. The
-partition's sign-off configuration lists the positions of the stripes as its
-supply sources, and must follow such a change.
+Both floorplan stages take the die size fixed at freeze as given: the
+partition's from section 6.1, the strip's from section 6.4. A stage stops if
+the bank column or the partition row does not fit. A change in the netlist's
+area therefore changes the utilization and leaves the outline, the strip and
+the partition's stripes where they are. The floorplan check fails on any
+other outline. The placed-design check holds the supply sources of both
+sign-off configurations to the grid's taps and stripe ends.
 
 6.8 RTL freeze
 --------------
 
-The RTL was frozen at commit 1c9a36c. The outline at freeze is given in the
-following table. A later RTL change needs a reason from a report, a review or
-a failing test, and moves the outline as section 6.7 gives.
-
-One change followed: the BIST engine's gate is held open through a reset
-(section 9.3), after the top's gate-level run with a random start state had
-failed a site's first BIST run (sign-off's gatesim, seed 2, final netlist).
-It adds one register and 154 um2 of cells to the partition, which widened
-its core by one site column of 0.48 um. The second table gives the outline
-after it.
+The RTL was frozen at commit 1c9a36c. A later RTL change needs a reason from
+a report, a review or a failing test. The outline was fixed after the first
+of the changes below, and is given in the following table.
 
 ==========  ========================  ==========
 Level       Die                       Area
@@ -846,12 +855,14 @@ fmb_site    1,464.48 x 1,099.98 um    1.611 mm2
 fmb_top     6,118.08 x 1,243.62 um    7.609 mm2
 ==========  ========================  ==========
 
-==========  ========================  ==========
-Level       Die                       Area
-==========  ========================  ==========
-fmb_site    1,464.0 x 1,099.98 um     1.610 mm2
-fmb_top     6,116.16 x 1,243.62 um    7.606 mm2
-==========  ========================  ==========
+Two changes followed the freeze. The BIST engine's gate is held open through
+a reset (section 9.3), after the top's gate-level run with a random start
+state had failed a site's first BIST run (sign-off's gatesim, seed 2, final
+netlist). It added one register and 154 um2 of cells, which widened the core
+by one site column of 0.48 um from 1,464.0 um. Each bank's pending queue was
+then sized to its bound of b + 2 entries (section 3.6, design review R23),
+which removed 200 flops and 900 cells from the partition. The outline stayed
+as given above.
 
 7 Timing budgets
 ================
