@@ -90,44 +90,79 @@ all: synth layout
 # Placed design
 # ----------------------------------------------------------------------------
 
-# Constraints of every mode against the placed site, its macros and supplies
+# Constraints of every mode against the placed level, its macros and
+# supplies, and the supply sources of its sign-off configuration against the
+# grid. The site's check builds what it reads, for CI. The top's takes the
+# supply sources alone, on the placed top and the site's views as they
+# stand, beside the other checks.
 PLACED_MODES := func shift bist
+PLACED_DIR   ?= build/flow
 
-.PHONY: check-placed test-check-placed
+# $(call placed_check,LEVEL,DEF,SDC,CONFIG,MODE,VIEWS) with VIEWS the LEF and
+# Liberty views of the level's partitions
+placed_check = CHECK_LEVEL=$1 CHECK_DEF=$2 CHECK_SDC=$3 CHECK_CONFIG=$4 SIGNOFF_MODE=$5 \
+  CHECK_VIEW_LEFS="$(filter %.lef,$6)" CHECK_VIEW_LIBS="$(filter %.lib,$6)" \
+  $(OPEN_RUN) scripts/check_placed.tcl
+
+# $(call placed_modes,LEVEL,DEF,SDC,VIEWS) runs the check in every mode, with
+# a log a mode in PLACED_DIR, and sets status on a failure
+define placed_modes
+mkdir -p $(PLACED_DIR); \
+for mode in $(PLACED_MODES); do \
+  log=$(PLACED_DIR)/check_placed_$1_$$mode.log; \
+  $(call placed_check,$1,$2,$3,signoff/$1.toml,$$mode,$4) > $$log 2>&1 || status=1; \
+  grep -e '^FAIL' -e '^check_placed:' $$log; \
+  grep -q '^check_placed:' $$log || { tail -n 20 $$log; status=1; }; \
+done;
+endef
+
+.PHONY: check-placed check-placed-top test-check-placed
 check-placed: $(SITE_LAYOUT)/6_place.def $(SITE_SDC)
 	@status=0; \
-	for mode in $(PLACED_MODES); do \
-	  log=$(SITE_LAYOUT)/check_placed_$$mode.log; \
-	  CHECK_LEVEL=fmb_site CHECK_DEF=$(SITE_LAYOUT)/6_place.def CHECK_SDC=$(SITE_SDC) SIGNOFF_MODE=$$mode \
-	    $(OPEN_RUN) scripts/check_placed.tcl > $$log 2>&1 || status=1; \
-	  grep -e '^FAIL' -e '^check_placed:' $$log; \
-	  grep -q '^check_placed:' $$log || { tail -n 20 $$log; status=1; }; \
-	done; \
+	$(call placed_modes,fmb_site,$(SITE_LAYOUT)/6_place.def,$(SITE_SDC),) \
 	exit $$status
 
-# The check must fail on the placed site edited to break each rule, and on
-# the site's own layout under constraints with a name that matches nothing.
-# A case's fmb_site.def.sed, where it has one, edits a copy of the placed
-# DEF.
-PLACED_BAD_CASES = placed_bad placed_bad_sdc
+check-placed-top:
+	@$(call need_files,$(TOP_LAYOUT)/6_place.def $(SITE_VIEWS))
+	@mkdir -p $(PLACED_DIR)
+	@log=$(PLACED_DIR)/check_placed_fmb_top_sources.log; \
+	CHECK_PARTS=sources $(call placed_check,fmb_top,$(TOP_LAYOUT)/6_place.def,,signoff/fmb_top.toml,func,$(SITE_VIEWS)) > $$log 2>&1; \
+	status=$$?; \
+	grep -e '^FAIL' -e '^check_placed:' $$log; \
+	grep -q '^check_placed:' $$log || { tail -n 20 $$log; status=1; }; \
+	exit $$status
 
-test-check-placed: $(SITE_LAYOUT)/6_place.def
-	@mkdir -p build/flow
+# The check must fail on the placed site edited to break each rule, on the
+# site's own layout under constraints with a name that matches nothing, and
+# on a configuration with one supply source moved off its stripe and one
+# left out. A case's fmb_site.def.sed edits a copy of the placed DEF, and its
+# fmb_site.toml.sed a copy of the sign-off configuration. A case without
+# constraints of its own takes the site's.
+PLACED_BAD_CASES = placed_bad placed_bad_sdc placed_bad_sources
+
+test-check-placed: $(SITE_LAYOUT)/6_place.def $(SITE_SDC)
+	@mkdir -p $(PLACED_DIR)
 	@for case in $(PLACED_BAD_CASES); do \
-	  log=build/flow/$$case.log; \
+	  log=$(PLACED_DIR)/$$case.log; \
 	  def=$(SITE_LAYOUT)/6_place.def; \
 	  if test -f tests/cases/$$case/fmb_site.def.sed; then \
-	    def=build/flow/$$case.def; \
+	    def=$(PLACED_DIR)/$$case.def; \
 	    $(call edited_copy,tests/cases/$$case/fmb_site.def.sed,$(SITE_LAYOUT)/6_place.def,$$def) || exit 1; \
 	  fi; \
-	  CHECK_LEVEL=fmb_site CHECK_DEF=$$def CHECK_SDC=tests/cases/$$case/fmb_site.sdc \
-	    $(OPEN_RUN) scripts/check_placed.tcl > $$log 2>&1; \
+	  config=signoff/fmb_site.toml; \
+	  if test -f tests/cases/$$case/fmb_site.toml.sed; then \
+	    config=$(PLACED_DIR)/$$case.toml; \
+	    $(call edited_copy,tests/cases/$$case/fmb_site.toml.sed,signoff/fmb_site.toml,$$config) || exit 1; \
+	  fi; \
+	  sdc=$(SITE_SDC); \
+	  if test -f tests/cases/$$case/fmb_site.sdc; then \
+	    sdc=tests/cases/$$case/fmb_site.sdc; \
+	  fi; \
+	  $(call placed_check,fmb_site,$$def,$$sdc,$$config,func,) > $$log 2>&1; \
 	  status=$$?; \
 	  grep -e '^FAIL' -e '^check_placed:' $$log; \
 	  test $$status -eq 1 || { tail -n 20 $$log; echo "check_placed did not fail on $$case (exit $$status)"; exit 1; }; \
-	  grep -v -e '^#' -e '^$$' tests/cases/$$case/expected.txt | while read -r line; do \
-	    grep -qF -- "$$line" $$log || { echo "missing failure in $$case: $$line"; exit 1; }; \
-	  done || exit 1; \
+	  $(call expected_lines,tests/cases/$$case,$$log); \
 	  echo "check_placed detected $$case"; \
 	done
 
@@ -142,6 +177,45 @@ test-check-placed: $(SITE_LAYOUT)/6_place.def
 equiv-site: $(SITE_LAYOUT)/6_place.odb build/fmb_site/synth.v
 	@test -s $(SITE_LAYOUT)/6_place.v || { echo "missing $(SITE_LAYOUT)/6_place.v"; exit 1; }
 	$(call prove_equivalence,fmb_site,$(SITE_LAYOUT)/6_place.v,$(SITE_FILES),$(SITE_CLOCKS),scan_en test_mode,scan_out,$(SITE_LAYOUT)/equiv)
+
+# Surviving mutants held to change no output are proved equal to the RTL
+# from reset, in the functional mode. In each case NAME.sed edits a copy of
+# rtl/NAME for the mutant alone, model/NAME.sed one for both designs, top
+# names the module of the proof and expected.txt the verdict. A case whose
+# edit does change an output must come out not equivalent. A proof without
+# an answer fails its case, whatever the case expects.
+EQUAL_CASES := $(sort $(wildcard tests/cases/equal_*))
+EQUAL_DIR   ?= build/equal
+
+.PHONY: prove-equal-mutants
+prove-equal-mutants:
+	@test -n "$(EQUAL_CASES)" || { echo "no case in tests/cases/equal_*"; exit 1; }
+	@status=0; \
+	for case in $(EQUAL_CASES); do \
+	  name=$$(basename $$case); \
+	  folder=$(EQUAL_DIR)/$$name; \
+	  rm -rf $$folder; mkdir -p $$folder/edits $$folder/models; \
+	  for sed in $$case/*.sed $$case/model/*.sed; do \
+	    test -f $$sed || continue; \
+	    file=$$(basename $$sed .sed); \
+	    kind=$$(case $$sed in */model/*) echo models ;; *) echo edits ;; esac); \
+	    $(call edited_copy,$$sed,rtl/$$file,$$folder/$$kind/$$file) || exit 1; \
+	  done; \
+	  top=$$(grep -v -e '^#' -e '^$$' $$case/top); \
+	  expected=$$(grep -v -e '^#' -e '^$$' $$case/expected.txt); \
+	  edits=$$(ls $$folder/edits/*); \
+	  models=$$(ls $$folder/models/* 2>/dev/null); \
+	  $(call prove_edit,$$top,$(SITE_FILES),$$edits,$$models,$(SITE_CLOCKS),rst_n,scan_en test_mode,$(CLOCK_PS),$$folder) \
+	    > $$folder/proof.log 2>&1; \
+	  result=$$?; \
+	  grep -h -e '^edit:' -e '^synthesis:' -e '^edit proof:' $$folder/proof.log; \
+	  verdict=$$(sed -n 's/^edit proof: [^,]*, \(.*\) from reset.*/\1/p' $$folder/proof.log); \
+	  case "$$expected:$$verdict:$$result" in \
+	    "equivalent:equivalent:0" | "not equivalent:not equivalent:1") echo "$$name: $$expected, as expected" ;; \
+	    *) tail -n 5 $$folder/proof.log; echo "$$name: expected $$expected, got $${verdict:-no verdict} (exit $$result)"; status=1 ;; \
+	  esac; \
+	done; \
+	exit $$status
 
 # ----------------------------------------------------------------------------
 # Sign-off
@@ -272,19 +346,24 @@ test-check-four-state:
 	@echo "four-state check detected $(FOUR_STATE_CASE)"
 
 # ----------------------------------------------------------------------------
-# Assertions of the clock gates
+# Failing cases of the testbench
 # ----------------------------------------------------------------------------
 
 # Each case edits copies of RTL files (NAME.sed for rtl/NAME) as a mutant
-# would, in a way that only clock edges show, and the testbench run of its
-# plusargs must stop on the assertion that expected.txt names. The sign-off
-# command's mutants run on netlists without the RTL's assertions, so these
-# cases stand for the gates' mutants there.
-ASSERTION_CASES := $(sort $(wildcard tests/cases/assert_*))
+# would, and the testbench run of its plusargs must fail with the lines that
+# expected.txt names. The sign-off command's mutants run on netlists without
+# the RTL's assertions. The assert_* cases change a clock gate in a way that
+# only clock edges show and must stop on its assertion, so they stand for
+# the gates' mutants there. The bench_* cases also delete the assertion that
+# would catch the change, so that the testbench's own checks must find it.
+# The pins_* cases do the same for the pin checks, which the testbench takes
+# in for them alone.
+ASSERTION_CASES := $(sort $(wildcard tests/cases/assert_* tests/cases/bench_* tests/cases/pins_*))
+PIN_CHECKS      := tb/fmb_pin_checks.sv
 
 .PHONY: test-assertions
 test-assertions:
-	@test -n "$(ASSERTION_CASES)" || { echo "no case in tests/cases/assert_*"; exit 1; }
+	@test -n "$(ASSERTION_CASES)" || { echo "no case in tests/cases/assert_*, bench_* or pins_*"; exit 1; }
 	@for case in $(ASSERTION_CASES); do \
 	  folder=$(CHECK_DIR)/assertions/$$(basename $$case); \
 	  rm -rf $$folder; mkdir -p $$folder/rtl; \
@@ -297,7 +376,8 @@ test-assertions:
 	    for file in $(TOP_FILES); do \
 	      if test -f $$folder/rtl/$$(basename $$file); then echo $$folder/rtl/$$(basename $$file); else echo $$file; fi; \
 	    done; \
-	    printf '%s\n' $(SIM_BANK_MODELS) $(SIM_RTL_CELLS) $(BENCH_FILES); } > $$folder/files.f; \
+	    printf '%s\n' $(SIM_BANK_MODELS) $(SIM_RTL_CELLS) $(BENCH_FILES); \
+	    case $$case in */pins_*) echo $(PIN_CHECKS);; esac; } > $$folder/files.f; \
 	  plusargs=$$(grep -v -e '^#' -e '^$$' $$case/plusargs); \
 	  $(call simulate,$$folder/files.f,fmb_tb,1,$$plusargs) > $$folder/bench.log 2>&1; \
 	  status=$$?; \
@@ -305,6 +385,37 @@ test-assertions:
 	  $(call expected_lines,$$case,$$folder/bench.log); \
 	  echo "bench stopped on $$(grep -v -e '^#' -e '^$$' $$case/expected.txt | tr '\n' ' ')in $$case"; \
 	done
+
+# Probes bound to the banks, the clock gate cells and the partitions check
+# the bank enables, the gates and the BIST sequence at their pins, as the
+# interface datasheet gives them in sections 6.2 and 7. The sign-off bench
+# may not reach inside the design, so every testbench run takes them here,
+# on the views of the four-state check.
+PIN_VIEWS ?= rtl synth
+BENCH_RUNS = $(shell python3 -c 'import json; print(" ".join(run.replace(" ", ",") for run in json.load(open("design.json"))["bench"]["plusargs"]))')
+
+.PHONY: check-pins
+check-pins:
+	@status=0; \
+	for view in $(PIN_VIEWS); do \
+	  folder=$(CHECK_DIR)/pins/$$view; \
+	  rm -rf $$folder; mkdir -p $$folder; \
+	  case $$view in \
+	    rtl)   files="$(FOUR_STATE_rtl)" ;; \
+	    synth) files="$(FOUR_STATE_synth)" ;; \
+	    final) files="$(FOUR_STATE_final)" ;; \
+	    *)     echo "unknown view $$view"; exit 1 ;; \
+	  esac; \
+	  for file in $$files; do test -s $$file || { echo "missing $$file"; exit 1; }; done; \
+	  { echo "$(call define_macro,FUNCTIONAL)"; printf '%s\n' $$files $(BENCH_FILES) $(PIN_CHECKS); } > $$folder/files.f; \
+	  for run in $(BENCH_RUNS); do \
+	    log=$$folder/$$run.log; \
+	    $(call simulate,$$folder/files.f,fmb_tb,1,$$(echo $$run | tr ',' ' ')) > $$log 2>&1 || status=1; \
+	    grep -q '^BENCH PASS' $$log || status=1; \
+	    echo "$$view $$run: $$(grep -h -e '^BENCH' -e 'pin checks:' -e 'PIN CHECK' $$log | head -n 4 | tr '\n' ' ')"; \
+	  done; \
+	done; \
+	exit $$status
 
 # ----------------------------------------------------------------------------
 # Scan shift
@@ -384,21 +495,30 @@ POWER_FINAL     = $(SITE_LAYOUT)/final.v $(SITE_LAYOUT)/final.odb $(TOP_LAYOUT)/
 POWER_VIEW     ?= $(if $(filter 4,$(words $(wildcard $(POWER_FINAL)))),final,placed)
 POWER_STAGE     = $(if $(filter final,$(POWER_VIEW)),final,6_place)
 
-# Typical corner, at which the specification states the power
-POWER_CORNER    := typ
-POWER_LIBRARIES  = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
-                   $(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib
-POWER_SITE_VIEW ?= $(SITE_LAYOUT)/fmb_site_typ.lib
+# Every target is stated at the slow corner, so the ratios are judged there.
+# The typical corner is printed beside it. A corner is its name, the site's
+# timing view and the Liberty of the cells and banks.
+power_corner  = '$1 $(SITE_LAYOUT)/fmb_site_$1.lib $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_$2.lib $(KIT)/sg13g2_sram/lib/$(BANK_MASTER)_$2.lib'
+POWER_CORNERS = --corner $(call power_corner,slow,slow_1p08V_125C) \
+                --corner $(call power_corner,typ,typ_1p20V_25C)
 
 # Windows as NAME:RUN:START:END with the testbench's figures, full load first.
-# The limits are the specification's (Idle and single-site power).
+# The BIST window's figures come from scripts/power_marks.sv, which every
+# bench run of the check takes along. The limits are the specification's
+# (Idle and single-site power).
 POWER_WINDOWS := load:workload:load_start_ns:load_end_ns \
                  idle:idle:idle_start_ns:idle_end_ns \
-                 single:single_site:single_start_ns:single_end_ns
+                 single:single_site:single_start_ns:single_end_ns \
+                 bist:bist:bist_start_ns:bist_end_ns
 POWER_LIMITS  := idle:15 single:40
 CLOCK_PS       = $(shell python3 -c 'import json; print(round(json.load(open("design.json"))["clocks"][0]["period_ns"] * 1000))')
 
-# $(call power_ratios,FOLDER,WINDOWS)
+# Scan shift of the top's chains at 25 MHz, as the shift testbench runs it
+POWER_SCAN     := shift
+POWER_SHIFT_PS := 40000
+
+# $(call power_ratios,FOLDER,WINDOWS,SCAN) with SCAN the name of the scan
+# shift window, or empty for none
 power_ratios = python3 -B scripts/power_ratios.py \
   --out $1 \
   --view $(POWER_VIEW) \
@@ -406,32 +526,35 @@ power_ratios = python3 -B scripts/power_ratios.py \
   --top-netlist $(TOP_LAYOUT)/$(POWER_STAGE).v \
   --site-database $(SITE_LAYOUT)/$(POWER_STAGE).odb \
   --top-database $(TOP_LAYOUT)/$(POWER_STAGE).odb \
-  --site-view $(POWER_SITE_VIEW) \
-  --libraries '$(POWER_LIBRARIES)' \
-  --corner $(POWER_CORNER) \
+  $(POWER_CORNERS) \
   --site-sdc constraints/fmb_site.sdc \
   --top-sdc constraints/fmb_top.sdc \
   --rc-rules $(PLATFORM_DIR)/rcx_patterns.rules \
   --rc-settings $(PLATFORM_DIR)/setRC.tcl \
   --models '$(SIM_CELL_MODELS) $(SIM_BANK_MODELS)' \
-  --bench '$(BENCH_FILES)' \
+  --bench '$(BENCH_FILES) scripts/power_marks.sv' \
   --windows '$2' \
   --limits '$(POWER_LIMITS)' \
   --idle idle \
   --period-ps $(CLOCK_PS) \
-  --simulate '$(call simulate,{files},fmb_tb,1,{arguments})' \
-  --activity '$(call record_activity,{saif},fmb_tb.dut,{from_ps},{to_ps}) $(call random_start,fmb_top,1)' \
+  --scan '$3' \
+  --scan-bench scripts/scan_shift_tb.sv \
+  --scan-define '$(call define_macro,SCAN_TOP)' \
+  --scan-chains 'python3 -B scripts/scan_chains.py' \
+  --scan-period-ps $(POWER_SHIFT_PS) \
+  --simulate '$(call simulate,{files},{top},1,{arguments})' \
+  --activity '$(call record_activity,{saif},{scope},{from_ps},{to_ps}) $(call random_start,fmb_top,1)' \
   --activity-note 'zero-delay simulation of the same netlists from a random register start, each pin with its net' \
   --layout '$(LAYOUT_RUN)' \
   --script scripts/power_ratios.tcl \
   --parallel 3 \
-  --layout-threads 2 \
+  --layout-threads 1 \
   --run-timeout 240
 
-.PHONY: check-power-ratios test-check-power-ratios
+.PHONY: check-power-ratios test-check-power-ratios power-report
 check-power-ratios:
 	@mkdir -p $(POWER_DIR)
-	@timeout 570 $(call power_ratios,$(POWER_DIR),$(POWER_WINDOWS))
+	@timeout 570 $(call power_ratios,$(POWER_DIR),$(POWER_WINDOWS),$(POWER_SCAN))
 
 # The check must fail when the idle window holds full load, as a bench whose
 # idle figures marked a busy span would give
@@ -440,7 +563,7 @@ POWER_CASE := tests/cases/power_idle_busy
 test-check-power-ratios:
 	@$(call need_files,$(POWER_CASE)/windows.txt $(POWER_CASE)/expected.txt)
 	@mkdir -p $(POWER_DIR)/$(notdir $(POWER_CASE))
-	@timeout 570 $(call power_ratios,$(POWER_DIR)/$(notdir $(POWER_CASE)),$(shell grep -v -e '^#' -e '^$$' $(POWER_CASE)/windows.txt)) \
+	@timeout 570 $(call power_ratios,$(POWER_DIR)/$(notdir $(POWER_CASE)),$(shell grep -v -e '^#' -e '^$$' $(POWER_CASE)/windows.txt),) \
 	  > $(POWER_DIR)/$(notdir $(POWER_CASE))/check.log 2>&1; \
 	status=$$?; \
 	cat $(POWER_DIR)/$(notdir $(POWER_CASE))/check.log; \
@@ -448,15 +571,24 @@ test-check-power-ratios:
 	$(call expected_lines,$(POWER_CASE),$(POWER_DIR)/$(notdir $(POWER_CASE))/check.log)
 	@echo "power check detected $(POWER_CASE)"
 
+# The check's figures of every workload go into the generated tables of the
+# power datasheet, also where a ratio misses its limit
+power-report:
+	@$(MAKE) --no-print-directory check-power-ratios; \
+	status=$$?; \
+	python3 -B scripts/power_tables.py --figures $(POWER_DIR)/figures.json --document doc/power.rst || status=1; \
+	exit $$status
+
 # ----------------------------------------------------------------------------
 # Flat timing
 # ----------------------------------------------------------------------------
 
 # fmb_top with every partition linked from its routed netlist and annotated
-# with its own parasitics, in each mode and corner. Both levels' parasitics
-# are those of their last whole sign-off run (build/signoff/NAME), one file
-# a corner, so that run must come first. The check works on copies in
-# FLAT_DIR.
+# with its own parasitics, in each mode and corner. Both levels' netlists and
+# parasitics are those of their last whole sign-off run (build/signoff/NAME),
+# one file a corner, so that run must come first. Netlists from the same run
+# stay paired with their wires where a layout has been rebuilt since. The
+# check works on copies in FLAT_DIR.
 FLAT_DIR        := $(CHECK_DIR)/flat
 FLAT_TABLE      := $(CHECK_DIR)/flat_timing.txt
 FLAT_SDC        := constraints/fmb_top.sdc
@@ -477,8 +609,8 @@ flat_timing = FLAT_DIR=$1 \
   FLAT_CORNERS="$5" \
   FLAT_SITE_SPEFS="$6" \
   FLAT_TOP_SPEFS="$7" \
-  FLAT_SITE_NETLIST=$(SITE_LAYOUT)/final.v \
-  FLAT_TOP_NETLIST=$(TOP_LAYOUT)/final.v \
+  FLAT_SITE_NETLIST=build/signoff/fmb_site/layout/final.v \
+  FLAT_TOP_NETLIST=build/signoff/fmb_top/layout/final.v \
   FLAT_THREADS=4 \
   FLAT_RUN='$(LAYOUT_RUN)' \
   timeout 900 $(LAYOUT_RUN) scripts/flat_timing.tcl
@@ -521,22 +653,245 @@ test-check-flat-timing:
 	done
 
 # ----------------------------------------------------------------------------
+# Antenna and density decks
+# ----------------------------------------------------------------------------
+
+# The kit's antenna deck, made strict, and its density deck on the final GDS
+# of each level. Sign-off's DRC leaves density out, and its antenna check
+# takes a diode that only a higher metal joins to the gate. A ratio up to
+# ANTENNA_STAND against the kit's 200 may stand, as the sign-off command's
+# closing notes for IHP SG13G2 allow, and is listed. Each deck reads a copy
+# of the GDS, since the layout may rewrite it during a run of half an hour.
+DECK_DIR        ?= $(CHECK_DIR)/decks
+DECK_THREADS    ?= 4
+DECK_TIMEOUT    ?= 7200
+KIT_DECKS       := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+DECK_GDS_site    = $(SITE_LAYOUT)/final.gds
+DECK_GDS_top     = $(TOP_LAYOUT)/final.gds
+ANTENNA_STAND   := 220
+ANTENNA_MARKERS  = python3 -B scripts/deck_markers.py --require Ant.i --stand 'Ant.b_*:$(ANTENNA_STAND)'
+
+# $(call deck_run,DRC,LEVEL,GDS,FOLDER) runs the deck on a copy of the GDS in
+# FOLDER, and stops where the deck fails or times out
+deck_run = $(call need_files,$3); \
+  cp $3 $4/final.gds; \
+  sha256sum $3 > $4/final.gds.sha256; \
+  start=$$SECONDS; \
+  timeout $(DECK_TIMEOUT) klayout -b -r $1 -rd input=$4/final.gds -rd topcell=$2 \
+    -rd report=$4/report.lyrdb -rd threads=$(DECK_THREADS) > $4/deck.log 2>&1; \
+  result=$$?; \
+  echo "$(notdir $1) on $2: exit $$result after $$((SECONDS - start)) s, log $4/deck.log"; \
+  test $$result -eq 0 || { tail -n 5 $4/deck.log; exit 1; }
+
+.PHONY: check-decks check-decks-site check-decks-top check-antenna-site check-antenna-top \
+        check-density-site check-density-top test-check-decks
+
+# The strict deck is written from the installed one for every run
+check-antenna-site check-antenna-top: check-antenna-%:
+	@folder=$(DECK_DIR)/fmb_$*_antenna; \
+	rm -rf $$folder; mkdir -p $$folder; \
+	scripts/antenna_strict.sh $(KIT_DECKS)/antenna.drc $$folder/antenna_strict.drc || exit 1; \
+	$(call deck_run,$$folder/antenna_strict.drc,fmb_$*,$(DECK_GDS_$*),$$folder); \
+	$(ANTENNA_MARKERS) --report $$folder/report.lyrdb --top fmb_$* | tee $$folder/markers.txt; \
+	exit $${PIPESTATUS[0]}
+
+# Every layer's density is printed from the log, where the report holds only
+# the windows that miss a limit
+check-density-site check-density-top: check-density-%:
+	@folder=$(DECK_DIR)/fmb_$*_density; \
+	rm -rf $$folder; mkdir -p $$folder; \
+	$(call deck_run,$(KIT_DECKS)/density.drc,fmb_$*,$(DECK_GDS_$*),$$folder); \
+	grep -q 'density table completed' $$folder/deck.log || { tail -n 5 $$folder/deck.log; echo "the density deck did not end"; exit 1; }; \
+	grep -e 'Total Area' -e 'Density %' $$folder/deck.log | sed 's/^.*) : //' | tee $$folder/densities.txt; \
+	python3 -B scripts/deck_markers.py --report $$folder/report.lyrdb --top fmb_$* | tee $$folder/markers.txt; \
+	exit $${PIPESTATUS[0]}
+
+# Both decks run, so that one failure does not hide the other
+check-decks-site check-decks-top: check-decks-%:
+	@status=0; \
+	$(MAKE) --no-print-directory check-antenna-$* || status=1; \
+	$(MAKE) --no-print-directory check-density-$* || status=1; \
+	exit $$status
+
+check-decks:
+	@status=0; \
+	$(MAKE) --no-print-directory check-decks-site || status=1; \
+	$(MAKE) --no-print-directory check-decks-top || status=1; \
+	exit $$status
+
+# The marker check must fail on a report with one gate over the allowance,
+# while it lists the one that stands, and on the same report cut short
+DECK_CASE := tests/cases/deck_antenna_marker
+
+test-check-decks:
+	@$(call need_files,$(DECK_CASE)/antenna.lyrdb $(DECK_CASE)/expected.txt)
+	@folder=$(DECK_DIR)/$(notdir $(DECK_CASE)); \
+	rm -rf $$folder; mkdir -p $$folder; \
+	head -c 2000 $(DECK_CASE)/antenna.lyrdb > $$folder/cut.lyrdb; \
+	for report in $(DECK_CASE)/antenna.lyrdb $$folder/cut.lyrdb; do \
+	  $(ANTENNA_MARKERS) --report $$report --top fmb_site > $$folder/run.log 2>&1; \
+	  status=$$?; \
+	  tee -a $$folder/check.log < $$folder/run.log; \
+	  test $$status -eq 1 || { echo "the deck marker check passed $$report (exit $$status)"; exit 1; }; \
+	done; \
+	$(call expected_lines,$(DECK_CASE),$$folder/check.log); \
+	echo "deck marker check detected $(DECK_CASE)"
+
+# ----------------------------------------------------------------------------
+# Clock report
+# ----------------------------------------------------------------------------
+
+# Root pin, insertion delay and skew at the port registers of every clock of
+# both levels, on the final layouts with their hand-off parasitics, at the
+# slow and fast corners. The integration notes quote its table.
+CLOCK_DIR     ?= build/clock_report
+CLOCK_TABLE   ?= build/clock_report.txt
+CLOCK_CORNERS := slow fast
+CLOCK_LEVELS   = fmb_site $(SITE_LAYOUT) fmb_top $(TOP_LAYOUT)
+CLOCK_CLOCKS   = fmb_site {$(SITE_CLOCKS)} fmb_top {$(call json_clocks,design.json)}
+CLOCK_COMMIT   = $$(git rev-parse --short HEAD)$$(git diff-index --quiet HEAD -- || echo ' with local changes')
+
+# $(call clock_report,FOLDER,TABLE,LEVELS,CLOCKS,CORNERS) writes the table,
+# and exits 1 on a failure
+clock_report = CLOCK_DIR=$1 \
+  CLOCK_TABLE=$2 \
+  CLOCK_LEVELS="$3" \
+  CLOCK_CLOCKS="$4" \
+  CLOCK_CORNERS="$5" \
+  CLOCK_MODE=func \
+  CLOCK_COMMIT="$(CLOCK_COMMIT)" \
+  CLOCK_THREADS=4 \
+  CLOCK_RUN='$(LAYOUT_RUN)' \
+  timeout 600 $(LAYOUT_RUN) scripts/clock_report.tcl
+
+.PHONY: clock-report test-clock-report
+clock-report:
+	@mkdir -p $(CLOCK_DIR)
+	@rm -f $(CLOCK_TABLE)
+	@$(call clock_report,$(CLOCK_DIR),$(CLOCK_TABLE),$(CLOCK_LEVELS),$(CLOCK_CLOCKS),$(CLOCK_CORNERS)) \
+	  > $(CLOCK_DIR)/clock_report.log 2>&1; \
+	status=$$?; \
+	test -s $(CLOCK_TABLE) && cat $(CLOCK_TABLE) || { tail -n 20 $(CLOCK_DIR)/clock_report.log; status=1; }; \
+	exit $$status
+
+# The report must fail on a clock name that matches no clock of the
+# constraints, here the site's at the slow corner alone
+CLOCK_CASE := tests/cases/clock_name_unknown
+
+test-clock-report:
+	@$(call need_files,$(CLOCK_CASE)/clocks.txt $(CLOCK_CASE)/expected.txt)
+	@folder=$(CLOCK_DIR)/$(notdir $(CLOCK_CASE)); \
+	rm -rf $$folder; mkdir -p $$folder; \
+	clocks=$$(grep -v -e '^#' -e '^$$' $(CLOCK_CASE)/clocks.txt); \
+	$(call clock_report,$$folder/run,$$folder/table.txt,fmb_site $(SITE_LAYOUT),fmb_site {$$clocks},slow) > $$folder/check.log 2>&1; \
+	status=$$?; \
+	grep -h -e '^FAIL' -e '^clock report:' $$folder/table.txt; \
+	test $$status -eq 1 || { tail -n 20 $$folder/check.log; echo "the clock report passed the case $(CLOCK_CASE) (exit $$status)"; exit 1; }; \
+	$(call expected_lines,$(CLOCK_CASE),$$folder/table.txt); \
+	echo "clock report detected $(CLOCK_CASE)"
+
+# ----------------------------------------------------------------------------
+# Timed simulation of the final netlists
+# ----------------------------------------------------------------------------
+
+# The testbench's BIST and TAP runs on the top's final netlist with the
+# partitions' final netlists in it, each level annotated with its routed
+# delays: the maximum delays of the slow corner and the minimum ones of the
+# fast corner. The cells' timing checks are on. A run fails unless it ends
+# in BENCH PASS, every instance takes its delays from the files, and no
+# check is violated. Two kinds of violation are expected and not counted:
+#  - at the first register of each synchronizer (stage[0]), whose data
+#    comes from another clock domain at any phase
+#  - before the bench releases its resets at 201 ns, because the registers
+#    start unknown and the resets are asserted while the clocks run
+# The runs work on copies in TIMED_DIR. TIMED_ARGS adds plusargs to every
+# run, for example +period_ns=2.8 for a core clock that the banks' setup
+# cannot meet at the fast corner.
+TIMED_DIR     ?= $(CHECK_DIR)/timed
+TIMED_CORNERS ?= slow fast
+TIMED_TESTS   ?= bist tap
+TIMED_ARGS    ?=
+TIMED_BENCH   ?= $(BENCH_FILES)
+TIMED_SCOPE   := fmb_tb.dut
+TIMED_DELAYS  := slow:max fast:min
+TIMED_FROM_NS := 201
+TIMED_EXEMPT  := \.stage\[0\]\$$_DFF
+TIMED_TIMEOUT := 900
+
+.PHONY: sim-final-sdf
+sim-final-sdf:
+	@status=0; \
+	for corner in $(TIMED_CORNERS); do \
+	  delays=$$(printf '%s\n' $(TIMED_DELAYS) | sed -n "s/^$$corner://p"); \
+	  test -n "$$delays" || { echo "no delays for the corner $$corner"; exit 1; }; \
+	  $(call need_files,$(SITE_LAYOUT)/final.v $(TOP_LAYOUT)/final.v $(SITE_LAYOUT)/fmb_site_$$corner.sdf $(TOP_LAYOUT)/fmb_top_$${corner}_flat.sdf); \
+	  folder=$(TIMED_DIR)/$$corner; \
+	  rm -rf $$folder; mkdir -p $$folder/files; \
+	  cp $(SITE_LAYOUT)/final.v $$folder/files/fmb_site.v; \
+	  cp $(TOP_LAYOUT)/final.v $$folder/files/fmb_top.v; \
+	  cp $(SITE_LAYOUT)/fmb_site_$$corner.sdf $$folder/files/fmb_site.sdf; \
+	  cp $(TOP_LAYOUT)/fmb_top_$${corner}_flat.sdf $$folder/files/fmb_top.sdf; \
+	  printf '%s\n' $(SIM_CELL_MODELS) $(SIM_BANK_MODELS) $$folder/files/fmb_site.v $$folder/files/fmb_top.v \
+	    $(TIMED_BENCH) > $$folder/files.f; \
+	  sites=$$(sed -n 's/^ fmb_site \([^ ]*\) .*/\1/p' $$folder/files/fmb_top.v); \
+	  test -n "$$sites" || { echo "no partition in $(TOP_LAYOUT)/final.v"; exit 1; }; \
+	  annotations="$(call sdf_annotation,$$delays,$(TIMED_SCOPE),$$folder/files/fmb_top.sdf)"; \
+	  for site in $$sites; do \
+	    annotations="$$annotations $(call sdf_annotation,$$delays,$(TIMED_SCOPE).$$site,$$folder/files/fmb_site.sdf)"; \
+	  done; \
+	  files=$$(( $$(echo $$sites | wc -w) + 1 )); \
+	  for test in $(TIMED_TESTS); do \
+	    log=$$folder/$$test.log; \
+	    start=$$(date +%s); \
+	    timeout $(TIMED_TIMEOUT) $(call simulate_timed,$$folder/files.f,fmb_tb,1,$$annotations,$$folder/$$test.violations,+test=$$test $(TIMED_ARGS)) \
+	      > $$log 2>&1; \
+	    result=$$?; \
+	    seconds=$$(( $$(date +%s) - start )); \
+	    failed=0; \
+	    grep -q '^BENCH PASS' $$log && test $$result -eq 0 || failed=1; \
+	    $(call annotation_summary,$$log,$(TIMED_SCOPE),$$files) > $$folder/$$test.annotation || failed=1; \
+	    { $(call timing_violations,$$folder/$$test.violations,$$log); } > $$folder/$$test.checks || failed=1; \
+	    awk -v from=$(TIMED_FROM_NS) '$$1 >= from && $$3 !~ /$(TIMED_EXEMPT)/' $$folder/$$test.checks > $$folder/$$test.counted; \
+	    counted=$$(wc -l < $$folder/$$test.counted); \
+	    expected=$$(( $$(wc -l < $$folder/$$test.checks) - counted )); \
+	    test $$counted -eq 0 || failed=1; \
+	    verdict=$$(grep -h -m 1 -e '^BENCH PASS' -e '^BENCH FAIL' $$log); \
+	    echo "timed $$corner $$test: $${verdict:-no verdict (exit $$result)}, $$counted timing violations ($$expected expected), $$seconds s"; \
+	    cat $$folder/$$test.annotation; \
+	    grep -h '^timing checks:' $$folder/$$test.checks; \
+	    head -n 5 $$folder/$$test.counted; \
+	    test $$failed -eq 0 || { grep -h -m 5 '^ERROR' $$log; status=1; }; \
+	  done; \
+	done; \
+	exit $$status
+
+# ----------------------------------------------------------------------------
 # All checks of this section
 # ----------------------------------------------------------------------------
 
-# On the final netlists of both levels, beside the sign-off command. Every
-# check runs, so that one failure does not hide another.
+# On the final netlists of both levels, beside the sign-off command, and on
+# the placed top, which CI does not build. Every check runs, so that one
+# failure does not hide another. The density deck is left out: neither level
+# holds fill, which the chip adds (integration notes, section 5).
 .PHONY: checks test-checks
 checks:
 	@status=0; \
 	$(MAKE) --no-print-directory check-four-state FOUR_STATE_VIEWS='rtl synth final' || status=1; \
 	$(MAKE) --no-print-directory check-scan-shift LEVEL=fmb_site NETLIST=$(SITE_LAYOUT)/final.v || status=1; \
 	$(MAKE) --no-print-directory check-scan-shift LEVEL=fmb_top NETLIST=$(TOP_LAYOUT)/final.v || status=1; \
+	$(MAKE) --no-print-directory check-placed-top || status=1; \
 	$(MAKE) --no-print-directory check-power-ratios || status=1; \
 	$(MAKE) --no-print-directory check-flat-timing || status=1; \
+	$(MAKE) --no-print-directory check-pins || status=1; \
+	$(MAKE) --no-print-directory clock-report || status=1; \
+	$(MAKE) --no-print-directory sim-final-sdf || status=1; \
+	$(MAKE) --no-print-directory check-antenna-site || status=1; \
+	$(MAKE) --no-print-directory check-antenna-top || status=1; \
+	$(MAKE) --no-print-directory prove-equal-mutants || status=1; \
 	exit $$status
 
-test-checks: test-check-four-state test-check-scan-shift test-check-power-ratios test-check-flat-timing test-assertions
+test-checks: test-check-four-state test-check-scan-shift test-check-power-ratios test-check-flat-timing test-assertions \
+             test-clock-report test-check-decks
 
 # CI adds the checks that need only the RTL, both synthesized netlists and
 # the placed site, with their failing cases

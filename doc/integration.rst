@@ -13,174 +13,466 @@ Rangitoto-FMB (``fmb_top``) is a hard block of the fail-capture ASIC that
 builds quadtree fail maps for four DUT sites. It is a strip of 6,118.08 x
 1,243.62 um that stands between the compare block to the north and the host
 interface to the south, with its TAP and scan ports at the west end. It holds
-four copies of the hardened partition ``fmb_site`` (1,464.48 x 1,099.98 um) in
-one row. It uses Metal1 to TopMetal1 and leaves TopMetal2 to the chip. The
-outline follows from the partition's synthesized area (specification,
-sections 6.1 and 6.4), so a change in the netlist moves it.
+four copies of the hardened partition ``fmb_site`` (1,464.48 x 1,099.98 um)
+in one row, placed 102.06 um above the south edge at 100.32, 1,604.64,
+3,108.96 and 4,613.28 um from the west end. Both levels route on Metal1 to
+TopMetal1 and leave TopMetal2 to the chip. The outline was fixed at RTL freeze
+and does not follow the netlist (specification, sections 6.1, 6.4 and 6.7).
+
+Release 1.0 is the layout of both levels built from commit dea530b. Its final
+databases have the SHA-256 prefixes 0741e8228c08 (``fmb_site``) and
+1a64138ea0d7 (``fmb_top``). Positions and measured figures in these notes are
+taken from that layout, and each section names the run that gave them.
 
 2 Pins
 ======
 
-Every data port is registered next to its pin inside the block. The pins stand
-on Metal2 and Metal4 on the north and south edges and on Metal3 at the west
-end, in the following groups. Positions are measured from the west end.
+2.1 Top level
+-------------
 
-=============  ================================================================  ========================
-Edge           Pins                                                              Budget
-=============  ================================================================  ========================
-north, above   ``fail{s}_data[31:0]``, ``fail{s}_valid`` in,                     3.5 ns in and out
-partition s    ``fail{s}_ready`` out (s = 0 to 3, west to east), within the
-               partition's width
-south, centre  ``clk`` in, on Metal4 at the exact centre (3,059.04 um)
-south, centre  ``rst_n``, ``up_clk``, ``up_rst_n`` in, within 300 um of
-               the centre
-south, centre  ``up_data[63:0]``, ``up_tag[7:0]``, ``up_valid`` out,             4.5 ns out and in
-               ``up_ready`` in, within 300 um of the centre
-west end       ``tck``, ``trst_n``, ``tms``, ``tdi`` in, ``tdo`` out             40 % of TCK
-west end       ``scan_en``, ``test_mode``, ``scan_in[7:0]`` in,                  40 % of the shift period
-               ``scan_out[7:0]`` out
-=============  ================================================================  ========================
+Every data port is registered next to its pin inside the block. The signal
+pins stand on Metal2 and Metal4 on the north and south edges and on Metal3 at
+the west end, at least 14 um apart on one layer of an edge. Positions are the
+pin centres in the final DEF, measured from the west end along the north and
+south edges and from the south edge along the west end. The order of the bits
+of a bus follows placement, and the abstract (section 8) gives every pin.
 
-Budgets are the input or output delay that the chip may take outside the
-block, counted from the mean clock arrival at the block's port registers. Pin
-placement sets the exact position of each pin within its stretch, and the
-routed layout gives it. The interface datasheet, section 1, gives each port,
-and section 2 onwards the words, registers and records on them.
+The fail streams enter on the north edge, each above the west part of its
+partition, as the following table gives.
 
-3 Clocks
+======  ======================  =====================  =====================
+Stream  ``fail{s}_data[31:0]``  ``fail{s}_valid``      ``fail{s}_ready``
+======  ======================  =====================  =====================
+0       102.72 to 549.12        621.12, Metal4         621.12, Metal2
+1       1,614.72 to 1,873.92    1,902.72, Metal4       1,917.12, Metal2
+2       3,184.32 to 3,745.92    3,169.92, Metal2       3,169.92, Metal4
+3       4,638.72 to 5,142.72    4,624.32, Metal4       4,624.32, Metal2
+======  ======================  =====================  =====================
+
+The data pins of a stream stand on Metal2 and Metal4, mostly in pairs at one
+position. The south edge
+holds the core clock at its exact centre and the upload port beside it, within
+300 um of the centre, as follows.
+
+=================  ==============  ======================
+Pins               Layer           Position, um
+=================  ==============  ======================
+``up_clk``         Metal2          2,766.72
+``up_data[63:0]``  Metal2, Metal4  2,766.72 to 3,227.52
+``rst_n``          Metal2          2,867.52
+``clk``            Metal4          3,059.04
+``up_rst_n``       Metal4          3,241.92
+``up_ready``       Metal2          3,241.92
+``up_tag[7:0]``    Metal2, Metal4  3,256.32 to 3,299.52
+``up_valid``       Metal2          3,313.92
+=================  ==============  ======================
+
+The west end holds the test ports on Metal3, 14.28 um apart, in the order of
+the following table from the south edge.
+
+==================  ==========================================================
+Position, um        Pins, from south to north
+==================  ==========================================================
+1.68                ``test_mode``
+15.96 to 58.80      ``scan_out[7]``, ``scan_out[5]``, ``scan_out[3]``,
+                    ``scan_out[1]``
+73.08 to 101.64     ``scan_in[5]``, ``scan_in[3]``, ``scan_in[1]``
+115.92              ``scan_en``
+130.20 to 187.32    ``scan_in[0]``, ``scan_in[2]``, ``scan_in[4]``,
+                    ``scan_in[6]``, ``scan_in[7]``
+201.60 to 244.44    ``scan_out[0]``, ``scan_out[2]``, ``scan_out[4]``,
+                    ``scan_out[6]``
+1,172.64 to         ``trst_n``, ``tms``, ``tdo``, ``tck``, ``tdi``
+1,229.76
+==================  ==========================================================
+
+The supply pins are the taps of section 3.1. The interface datasheet, section
+1, gives each port, and section 2 onwards the words, registers and records on
+them.
+
+2.2 Partition
+-------------
+
+The partition's pins lie inside the block. They matter to the chip only where
+it times the block flat from the partition's own views. Its signal pins stand
+on Metal2 and Metal4, at least 8 um apart on one layer, at the positions of the
+following table, measured from the partition's west edge.
+
+======  ==========================================================  ========================
+Edge    Pins                                                        Position, um
+======  ==========================================================  ========================
+north   ``in_valid``, ``in_ready``, ``in_data[31:0]``,              173.28 to 328.32
+        ``bist_req``, ``bist_done``, ``bist_pass``,
+        ``bist_refused``, ``busy``
+south   ``scan_en`` (Metal2), ``scan_in[0]`` (Metal4)               10.08
+south   ``test_mode`` (Metal2), ``scan_out[0]`` (Metal4)            328.32
+south   ``rst_n`` (Metal2)                                          679.20
+south   ``clk`` (Metal4), the middle of the edge                    732.48
+south   ``dump_data[63:0]``, ``dump_tag[5:0]``, ``dump_valid``,     1,136.16 to 1,421.76
+        ``dump_ready``
+south   ``scan_out[1]`` (Metal2), ``scan_in[1]`` (Metal4)           1,429.92
+======  ==========================================================  ========================
+
+The partition's supply pins are its TopMetal1 stripes, 10 um wide over its
+full height. The 10 VSS stripes are centred from 27.68 um and the 9 VDD
+stripes from 103.28 um of the partition's west edge, each every 151.2 um.
+
+3 Supply
 ========
+
+3.1 Taps
+--------
+
+The block has one supply, ``VDD`` and ``VSS``. The SRAMs' array supply is tied
+to ``VDD`` inside the block. The chip's ring feeds each rail through five taps
+on TopMetal1 at the south edge, spaced evenly along the strip. The grid script
+moves a tap east until it clears the VSS jumpers of the south band, and none
+moved in this layout (grid stage log of the top: taps at 612, 1835, 3059, 4283,
+5506 um). Each tap is a VDD pin 20 um wide between two VSS pins 10 um wide,
+each 4 um from it. Every pin runs 10 um from the south edge to the foot of the
+VSS bus. The pins are placed as the following table gives.
+
+===  ===========  =================  ==================================
+Tap  Centre, um   VDD pin, um        VSS pins, um
+===  ===========  =================  ==================================
+1    612          602 to 622         588 to 598, 626 to 636
+2    1,835        1,825 to 1,845     1,811 to 1,821, 1,849 to 1,859
+3    3,059        3,049 to 3,069     3,035 to 3,045, 3,073 to 3,083
+4    4,283        4,273 to 4,293     4,259 to 4,269, 4,297 to 4,307
+5    5,506        5,496 to 5,516     5,482 to 5,492, 5,520 to 5,530
+===  ===========  =================  ==================================
+
+Inside the block the taps feed two TopMetal1 buses 30 um wide along the south
+band, VSS 10 to 40 um from the south edge and VDD 46 to 76 um. A VDD tap rises
+through a gap in the VSS bus to the VDD bus. The buses join each partition's
+stripes at their south ends (specification, section 6.6). The top's sign-off
+configuration feeds each rail at the centre of each of its pins, 5 um from
+the edge, which is five points for ``VDD`` and ten for ``VSS``. The
+partition's configuration feeds each of its stripes at its south end, where
+the top joins it.
+
+3.2 IR drop
+-----------
+
+The static IR drop of each rail, from the taps to the cells with the
+partitions included, is specified within 2 % of the supply at 1.25 times
+full-load power, which is 1.6 % at full-load power. The drops of the two levels
+add, so the limit is shared between them as the following table gives. Sign-off
+judges each share at the slow corner (1.08 V) on the power of the testbench's
+sustained workload run. The measured figures will come from the sign-off runs
+of the release layout, which have not been made yet, and stand as pending.
+
+==========  ===========  ==================  ===========  =========
+Level       Share        At 1.25 x full      At 1.08 V    Measured
+                         load
+==========  ===========  ==================  ===========  =========
+fmb_site    1.1 %        1.375 %             11.9 mV      pending
+fmb_top     0.5 %        0.625 %             5.4 mV       pending
+both        1.6 %        2.0 %               17.3 mV      pending
+==========  ===========  ==================  ===========  =========
+
+The partition's share holds the climb of its current along the TopMetal1
+stripes from their south ends, and the top's share the south buses, the tap
+shapes and the joins (specification, section 8.3).
+
+3.3 Chip ring
+-------------
+
+The chip's ring must provide the following:
+
+- a join to every one of the 15 tap pins, both VSS pins of each tap included,
+  on TopMetal1 at the south edge or from TopMetal2 through TopVia2 onto the pin;
+- the supply at every tap within the chip's own drop budget, because the
+  block's figures take each tap at the ring's potential and count only the
+  drop inside the block;
+- the current of the block's highest workload. BIST draws more than full load
+  at the slow corner, and scan shift less (Rangitoto-FMB power, section 4,
+  tables 4.1, 4.4 and 4.5). Each tap carries about a fifth of its rail's
+  current.
+
+The block draws nothing on TopMetal2, and neither level's GDS holds a shape on
+TopMetal2 or TopVia2. The abstracts obstruct Metal1 to TopMetal1 over the
+whole outline, so the chip may route over the block on TopMetal2 alone.
+
+4 Clocks
+========
+
+4.1 Clock pins
+--------------
 
 The block takes three clocks, which are asynchronous to each other in
-functional use. They are listed in the following table.
+functional use and BIST. They are listed in the following table.
 
-==========  ============  =================  ====================================
-Clock       Pin           Frequency          Source
-==========  ============  =================  ====================================
-``clk``     south centre  115 MHz (8.70 ns)  chip core clock
-``up_clk``  south centre  100 MHz (10.0 ns)  host interface
-``tck``     west end      25 MHz (40 ns)     test port
-==========  ============  =================  ====================================
+==========  ===========================  ======================  ===================
+Clock       Root pin                     Period, ns              Source
+                                         (func, bist / shift)
+==========  ===========================  ======================  ===================
+``clk``     south, 3,059.04 um, Metal4   8.70 / 40.0             chip core clock
+``up_clk``  south, 2,766.72 um, Metal2   10.0 / 40.0             host interface
+``tck``     west, 1,215.48 um, Metal3    40.0 / 40.0             test port
+==========  ===========================  ======================  ===================
 
-For scan shift every clock is driven at 25 MHz, in phase. The block's clock
-trees and root gates are internal. ``clk`` is gated at its root for each site
-and top unit beside its pin, and in idle reaches only the registers that watch
-the ports, the synchronizers and the wake logic (specification, section 4.2).
-No timing view of the top is written (section 6), so the block's insertion
-delay is seen only in its routed design.
+For scan shift every clock is driven at 25 MHz in phase. The block's clock
+trees and root gates are internal, and the chip provides each clock at its pin.
+``clk`` reaches fifteen root clock gates in the second cell row beside its pin,
+at 2,968.8 to 3,136.8 um from the west end, one for each site and top unit. In
+idle it reaches only the registers that watch the ports, the synchronizers and
+the wake logic (specification, sections 4.2 and 5.4). Each site's gated trunk
+runs along the south band to the partition's clock pin at the middle of its
+south edge. ``up_clk`` reaches only the read side of the upload FIFO and the
+upload output register, and ``tck`` only the TAP and its side of the BIST
+handshake.
 
-4 Resets
+4.2 Insertion delay and skew
+----------------------------
+
+``make clock-report`` measures each clock on the release layout (commit
+dea530b, databases of section 1). It loads each level's final database with
+its hand-off parasitics of the corner, the kit's cell and SRAM Liberty of the
+corner as the views take them, and at the top the partition's timing view of
+the same corner. The constraints are read in the functional mode, with their
+driving cell at every input and propagated clocks. Insertion delay is taken
+midway between the early and late arrival at each clock pin, so that the
+5 % derates cancel. The port registers are the flops that take an input port
+at their data pin or drive an output port over a path that the constraints
+time. Resets, which reach asynchronous pins, are left out. The following table
+gives the delays in ns from the root pin, as the report's table has them.
+
+========  ==========  ======  =====  =======================  =====  =======================  =====
+Level     Clock       Corner  Flops  Insertion delay,         Port   Port flops,              Skew
+                                     min / mean / max         flops  min / mean / max         at
+                                                                                              ports
+========  ==========  ======  =====  =======================  =====  =======================  =====
+fmb_top   ``clk``     slow    3,400  2.587 / 2.830 / 2.953    141    2.588 / 2.658 / 2.899    0.311
+fmb_top   ``clk``     fast    3,400  1.030 / 1.151 / 1.194    141    1.058 / 1.080 / 1.174    0.116
+fmb_top   ``up_clk``  slow    101    1.306 / 1.324 / 1.350    74     1.306 / 1.328 / 1.350    0.044
+fmb_top   ``up_clk``  fast    101    0.511 / 0.522 / 0.531    74     0.511 / 0.523 / 0.531    0.019
+fmb_top   ``tck``     slow    69     0.895 / 0.924 / 0.961    10     0.895 / 0.926 / 0.961    0.065
+fmb_top   ``tck``     fast    69     0.365 / 0.376 / 0.382    10     0.365 / 0.374 / 0.381    0.016
+fmb_site  ``clk``     slow    2,060  1.447 / 1.533 / 1.750    111    1.502 / 1.525 / 1.714    0.212
+fmb_site  ``clk``     fast    2,060  0.562 / 0.597 / 0.659    111    0.586 / 0.594 / 0.656    0.070
+========  ==========  ======  =====  =======================  =====  =======================  =====
+
+At the top the tree also reaches the four partitions' clock pins, at 0.954 to
+1.033 ns at the slow corner and 0.383 to 0.407 ns at the fast corner. In the
+partition it reaches the four banks' clock pins at 1.598 to 1.677 ns and 0.618
+to 0.628 ns. A register inside a partition sees ``clk`` after both levels'
+delays, so every register of the block lies within 2.40 to 2.95 ns of the
+edge at the pin at the slow corner and within 0.95 to 1.19 ns at the fast
+corner. The top's tree is balanced against the partitions' own insertion
+delay (specification, section 5.4).
+
+The port budgets of section 5 count from the mean clock arrival at the
+registers of the port's clock, which is about the mean insertion delay of the
+table. The top's port registers on ``clk`` lie up to 0.24 ns before that mean
+and 0.07 ns after it at the slow corner. Port registers on ``up_clk`` and
+``tck`` lie within 0.04 ns of their means.
+
+5 Port budgets
+==============
+
+A budget is the input or output delay that the chip may take outside the block,
+counted from the mean clock arrival at the block's registers of the port's
+clock (section 4.2). Every input is timed with an ``sg13g2_buf_4`` driver and
+every output with a load of 20 fF. The minimum input and output delays are
+zero, which is the hold budget outside the block. The budgets of the top's
+ports are given in the following table.
+
+===================================  ========  ======  ===========================================
+Ports                                Dir       Clock   Budget
+===================================  ========  ======  ===========================================
+``fail{s}_data``, ``fail{s}_valid``  in        clk     input delay 3.5 ns in every mode
+``fail{s}_ready``                    out       clk     output delay 3.5 ns
+``up_data``, ``up_tag``,             out       up_clk  output delay 4.5 ns in every mode
+``up_valid``
+``up_ready``                         in        up_clk  input delay 4.5 ns
+``tms``, ``tdi``                     in        tck     input delay 16 ns, 40 % of the TCK period
+``tdo``                              out       tck     output delay 16 ns, 40 % of the TCK period
+``scan_in``                          in        clk     input delay 40 % of the period: 16 ns in
+                                                       shift, 3.48 ns in func and bist
+``scan_out``                         out       clk     output delay 40 % of the period, as
+                                                       ``scan_in``
+``rst_n``, ``up_rst_n``, ``trst_n``  in        .       asynchronous, released inside the block
+                                                       (section 6)
+``scan_en``, ``test_mode``           in        .       static, 1 in shift and 0 in func and bist
+===================================  ========  ======  ===========================================
+
+``tdo`` changes on the falling edge of ``tck``. The partition's ports are
+registered next to their pins on both sides of the boundary. Each takes 60 %
+of its clock's period outside the partition, 5.22 ns in func and bist and
+24.0 ns in shift, with ``rst_n`` timed the same way for recovery and removal
+(specification, section 7.3). The budgets are those of the constraints of each
+level and of the port entries of both sign-off configurations.
+
+6 Resets
 ========
 
-Each reset is active low and may be asserted at any time. Its release is
-synchronized inside the block, except that of ``trst_n``, which must rise
-with ``tms`` held high, as IEEE 1149.1 expects. The minimum lengths are as
-follows.
+Each reset is active low and may be asserted at any time. The releases of
+``rst_n`` and ``up_rst_n`` are synchronized inside the block on their own
+clocks. ``trst_n`` resets the TAP directly and must rise with ``tms`` held
+high, as IEEE 1149.1 expects. The minimum lengths are those of the interface
+datasheet, section 8.1, and are given in the following table.
 
 ============  ========  ======================================================
 Reset         Minimum   Clears
 ============  ========  ======================================================
-``rst_n``     120 ns    core domain, maps and counters, far sides of the
-                        upload FIFO and the BIST handshake
+``rst_n``     120 ns    core domain, maps and counters, far side of the upload
+                        FIFO and the BIST handshake
 ``up_rst_n``  30 ns     upload side of the upload FIFO and the output register
 ``trst_n``    120 ns    TAP registers
 ============  ========  ======================================================
 
-Each reset may be applied alone. The interface datasheet, section 8, gives
-what each does. After ``rst_n`` every site runs CLEAR, 512 cycles of ``clk``,
-before its stream's ``fail{s}_ready`` rises.
+Each reset may be applied alone, and the interface datasheet, sections 8.2 to
+8.4, gives what each does. After ``rst_n`` every site runs CLEAR, 512 cycles of
+``clk``, before its stream's ``fail{s}_ready`` rises. In test mode each domain
+takes its reset straight from its pin.
 
-5 Supply
-========
+7 Test access
+=============
 
-The block has one supply, ``VDD`` and ``VSS``. The SRAMs' array supply is tied
-to ``VDD`` inside the block. The chip's ring feeds each rail through five taps
-on TopMetal1 at the south edge, centred at 612, 1,835, 3,059, 4,283 and
-5,506 um from the west end. The supply pins are 10 um deep, as the following
-table gives for one tap.
+7.1 Scan
+--------
 
-=========  ============================  ==============================================
-Rail       Pins at each tap              Position
-=========  ============================  ==============================================
-``VDD``    one, 20 um wide               centred on the tap
-``VSS``    two, 10 um wide each          one on each side of the VDD pin, 4 um from it
-=========  ============================  ==============================================
+Scan uses eight chains from ``scan_in[7:0]`` to ``scan_out[7:0]``, shifted at
+25 MHz on every clock with ``scan_en`` and ``test_mode`` high. ``test_mode``
+opens every clock gate and takes the resets from their pins. Chains 2s and
+2s + 1 pass the top's registers nearest partition s and end through that
+partition's chains 0 and 1. A lockup latch stands where a chain passes from
+``up_clk`` to ``clk``. The following table gives the chains as traced in the
+final netlists, and the scan shift check shifted a pattern through each of them
+in as many cycles as it has flops (``make check-scan-shift`` on the top's final
+netlist: SCAN SHIFT PASS, 8 chains, 1,422 to 1,515 cycles).
 
-The ring must join both VSS pins of every tap. Inside the block the taps feed
-two TopMetal1 buses 30 um wide along the south band, VSS nearest the edge,
-which join each partition's stripes at their south ends (specification,
-section 6.6). The block draws nothing on TopMetal2, which the chip may route
-over it.
+=====  ===============  ===============  =========  =========  ===============  =====  =======
+Chain  In               Out              Partition  Top flops  Partition flops  Total  Lockup
+                                                                                       latches
+=====  ===============  ===============  =========  =========  ===============  =====  =======
+0      ``scan_in[0]``   ``scan_out[0]``  u_site0    420        1,030            1,450  1
+1      ``scan_in[1]``   ``scan_out[1]``  u_site0    420        1,030            1,450  1
+2      ``scan_in[2]``   ``scan_out[2]``  u_site1    484        1,030            1,514  1
+3      ``scan_in[3]``   ``scan_out[3]``  u_site1    485        1,030            1,515  0
+4      ``scan_in[4]``   ``scan_out[4]``  u_site2    453        1,030            1,483  0
+5      ``scan_in[5]``   ``scan_out[5]``  u_site2    454        1,030            1,484  0
+6      ``scan_in[6]``   ``scan_out[6]``  u_site3    392        1,030            1,422  0
+7      ``scan_in[7]``   ``scan_out[7]``  u_site3    393        1,030            1,423  0
+=====  ===============  ===============  =========  =========  ===============  =====  =======
 
-The full-load power is estimated at about 140 mW at the typical corner
-(specification, section 8.1), about 117 mA a rail at 1.20 V. The static IR drop
-from the taps to the cells, partitions included, is specified within 2 % of
-the supply at 1.25 times full-load power, 1.1 % in the partitions and 0.5 % at
-the top (specification, section 8.3). The drop in the chip's ring up to the
-taps comes on top.
+The chains hold 11,741 flops. One load takes 1,515 cycles, 60.6 us at 25 MHz.
+The 69 flops of the TAP and the SRAMs are not on the chains, and the SRAMs are
+covered by BIST. In functional use ``scan_en`` and ``test_mode`` are tied low.
 
-6 Hand-off views
+7.2 TAP
+-------
+
+The TAP follows IEEE 1149.1 with a 4-bit instruction register. Capture-IR loads
+4'b0001, and ``trst_n`` or Test-Logic-Reset selects IDCODE. The instructions
+are given in the following table, and the interface datasheet, section 6.1,
+gives their fields.
+
+===========  =============  ==========  ======================================
+Code         Instruction    DR length   Use
+===========  =============  ==========  ======================================
+4'b0010      IDCODE         32          32'h1000_0001
+4'b1000      BIST_CTRL      5           site select and start bit
+4'b1001      BIST_STATUS    14          result of the last run, read only
+4'b1111      BYPASS         1           captures 0
+other        BYPASS         1           as 4'b1111
+===========  =============  ==========  ======================================
+
+7.3 Memory BIST
+---------------
+
+An Update-DR of BIST_CTRL with the start bit set starts BIST on the selected
+sites. Each selected site runs March C- on its four banks at once through their
+BIST ports, on ``clk``, which must run at 115 MHz, and then runs CLEAR. A site
+refuses unless it is idle and has accepted no fail since its last CLEAR,
+because the test overwrites the map. BIST_STATUS returns the busy and done
+flags and each site's pass and refused bits. The interface datasheet, section
+6.2, gives the sequence and the duration of a run.
+
+8 Hand-off views
 ================
 
 ``make handoff`` copies the views of both levels to ``build/handoff/fmb_site/``
 and ``build/handoff/fmb_top/`` (``make handoff-site`` and ``make handoff-top``
 copy one level each). It first builds any view that is missing or out of date,
-from synthesis through the routed layout. The views of each level, named
-``LEVEL`` in the following table, are the same.
+from synthesis through the routed layout. The views of each level are named
+with ``LEVEL`` standing for ``fmb_site`` or ``fmb_top``, as the following table
+gives. The views of release 1.0 were made by ``make handoff`` from commit
+dea530b, on the databases of section 1. The rows marked as to be confirmed are
+being added to the hand-off, and their names, corners and run will be given
+once they are made.
 
-==============================================  ==================================
-View                                            Files
-==============================================  ==================================
-layout, with the kit's cells and the banks      ``LEVEL.gds``
-abstract                                        ``LEVEL.lef``
-routed design                                   ``LEVEL.def``
-routed netlist                                  ``LEVEL.v``
-timing at the slow, typical and fast corners    ``LEVEL_slow.lib``,
-                                                ``LEVEL_typ.lib``,
-                                                ``LEVEL_fast.lib``
-parasitics at the slow, typical and fast        ``LEVEL_slow.spef``,
-corners                                         ``LEVEL_typ.spef``,
-                                                ``LEVEL_fast.spef``
-constraints for each mode                       ``LEVEL_func.sdc``,
-                                                ``LEVEL_shift.sdc``,
-                                                ``LEVEL_bist.sdc``
-==============================================  ==================================
+==================================  =====  =================  ==========================================
+File                                Level  Corner or mode     Made by
+==================================  =====  =================  ==========================================
+``LEVEL.gds``                       both   .                  ``make handoff``, dea530b
+``LEVEL.lef``                       both   .                  ``make handoff``, dea530b
+``LEVEL.def``                       both   .                  ``make handoff``, dea530b
+``LEVEL.v``, routed netlist         both   .                  ``make handoff``, dea530b
+``LEVEL_power.v``, routed netlist   both   .                  to be confirmed
+with supply pins
+``LEVEL_slow.lib``                  both   slow               ``make handoff``, dea530b
+``LEVEL_typ.lib``                   both   typical            ``make handoff``, dea530b
+``LEVEL_fast.lib``                  both   fast               ``make handoff``, dea530b
+``LEVEL_slow.spef``                 both   slow               ``make handoff``, dea530b
+``LEVEL_typ.spef``                  both   typical            ``make handoff``, dea530b
+``LEVEL_fast.spef``                 both   fast               ``make handoff``, dea530b
+``LEVEL_CORNER.sdf``, delays        both   to be confirmed    to be confirmed
+``LEVEL_func.sdc``                  both   func               ``make handoff``, dea530b
+``LEVEL_shift.sdc``                 both   shift              ``make handoff``, dea530b
+``LEVEL_bist.sdc``                  both   bist               ``make handoff``, dea530b
+==================================  =====  =================  ==========================================
 
-The timing views are written from the routed level with its extracted
-parasitics, one corner at a time, from constraints without the input drivers;
-the top's are written with the partitions' views of the same corner. The
+The corners are given in the following table. The capacitance scale is the
+factor on the extracted wire capacitance that sign-off applies at each corner.
+
+=========  ===============  ================  ===================
+Corner     Standard cells   SRAMs             Capacitance scale
+=========  ===============  ================  ===================
+slow       1.08 V, 125 C    1.08 V, 125 C     1.12
+typical    1.20 V, 25 C     1.20 V, 25 C      1.00
+fast       1.32 V, -40 C    1.32 V, -55 C     0.88
+=========  ===============  ================  ===================
+
+The parasitics of a level are extracted once with the kit's rules and written
+for each corner with that corner's scale in their capacitance unit, as
+sign-off's own parasitics have it. Each timing view is timed on the parasitics
+file of its corner, the one handed off beside it, from constraints without the
+input drivers, and the top's with the partition's view of the same corner. The
 model leaves out path exceptions given with ``-through`` or ``-to``, and may
-then be tighter than the block. The extraction rules hold one model: the
-three parasitics files of a level hold the same values, with the corner's
-scale in their capacitance unit as sign-off's own parasitics have it (1.12 pF
-at the slow corner, 1.00 pF at the typical and 0.88 pF at the fast one). The
-timing views are timed on the nominal values at every corner, so a view's
-wire delays at the slow corner lie below sign-off's. The constraints are
-those of each mode as timed on the routed level.
+then be tighter than the block. The constraints of each mode are those timed
+on the routed level, with the port budgets counted from the reference pins
+that the tree gave them. The top's GDS holds the partition's GDS in whole,
+under its own name.
 
-The top's GDS holds the partition's own GDS in whole, under its own name. The
-top's constraint source, ``constraints/fmb_top.sdc``, covers all three modes.
+The top's constraint source, ``constraints/fmb_top.sdc``, covers all three
+modes and takes its mode from the environment variable ``SIGNOFF_MODE``
+(``func``, ``shift`` or ``bist``), and ``func`` where it is not set. The power
+of each workload, with the runs that give it, is given in Rangitoto-FMB power.
 
-The top's constraint file takes its mode from the environment variable
-``SIGNOFF_MODE`` (``func``, ``shift`` or ``bist``), and ``func`` where it is
-not set.
+9 Open items and known limits
+=============================
 
-The slow corner is 1.08 V and 125 C, the typical corner 1.20 V and 25 C, and
-the fast corner 1.32 V and -40 C, with the banks at -55 C. The power figures,
-with the testbench runs that give them, are listed in the README.
+The following items are open or limit what the views show:
 
-7 Test access
-=============
-
-The TAP follows IEEE 1149.1, with a 4-bit instruction register and the IDCODE
-32'h1000_0001. ``tdo`` changes on the falling edge of ``tck``. BIST_CTRL starts
-the memory BIST of the selected sites and BIST_STATUS returns its result
-(interface datasheet, section 6.1). A site refuses BIST unless it is idle and
-has accepted no fail since its last CLEAR, because the test overwrites the map.
-A run takes about 5,700 cycles of ``clk``, which must run at 115 MHz.
-
-Scan uses eight chains from ``scan_in[7:0]`` to ``scan_out[7:0]``, shifted at
-25 MHz with ``scan_en`` and ``test_mode`` high. The longest holds 1,651 flops.
-``test_mode`` opens every clock gate and, through a multiplexer after each
-reset synchronizer, takes the resets from their pins. The SRAMs and the TAP's
-registers are not on the chains, and the SRAMs are covered by BIST. In
-functional use ``scan_en`` and ``test_mode`` are tied low.
+- The IR drop figures of section 3.2 are pending until sign-off has run on the
+  release layout.
+- The hand-off parasitics and timing views are timed on each corner's scaled
+  parasitics, as sign-off times the block. Views made before this release were
+  timed on nominal wires at every corner.
+- Sign-off times the standard cells with the flow platform's copy of their
+  Liberty (revision 0.1.3), while the flow, the timing views and the clock
+  report of section 4.2 use the kit's own (revision 0.1.4). Revision 0.1.4 is
+  slower, by 0.17 ns on the top's worst path at the slow corner (Run 18: flat
+  timing against sign-off on the top), so the views are pessimistic against
+  sign-off.
+- Sign-off's DRC does not check metal density.
+- Nothing holds the banks' memory enables low while ``scan_en`` is high. The
+  banks then follow the shifted pattern and are enabled in most shift cycles
+  (Rangitoto-FMB power, section 2 and table 4.5).
+- BIST draws more power than full load at the slow corner (Rangitoto-FMB
+  power, tables 4.1 and 4.4), and the chip's ring must be sized for it
+  (section 3.3).
+- The power figures belong to the layouts whose databases the power datasheet
+  names.

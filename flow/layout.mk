@@ -125,6 +125,13 @@ $(2)/$(1).lef: $(2)/.abstract.sum
 
 $(foreach corner,$(VIEW_CORNERS),$(eval $(call corner_view,$(1),$(2),$(3),$(4),$(corner))))
 $(foreach mode,$(VIEW_MODES),$(eval $(call mode_constraints,$(1),$(2),$(3),$(4),$(mode))))
+$(foreach corner,$(SDF_CORNERS),$(eval $(call corner_delays,$(1),$(2),$(3),$(4),$(corner))))
+
+$(eval $(call content_sum,$(2)/.power_netlist.sum,flow/sdf.tcl $(4)))
+
+$(2)/$(1)_power.v: $(2)/.power_netlist.sum
+	$(3) FLOW_CORNER= \
+	  $$(LAYOUT_RUN) flow/sdf.tcl > $(2)/power_netlist.log 2>&1 || { tail -20 $(2)/power_netlist.log; exit 1; }
 endef
 
 # $(1) to $(4) as above, $(5) corner
@@ -145,14 +152,27 @@ $(2)/$(1)_$(5).sdc: $(2)/.constraints_$(5).sum
 	  $$(LAYOUT_RUN) flow/constraints.tcl > $(2)/constraints_$(5).log 2>&1 || { tail -20 $(2)/constraints_$(5).log; exit 1; }
 endef
 
+# $(1) to $(4) as above, $(5) corner. The delays are taken on the parasitics
+# of the corner's view. A level with partitions also gets a copy for
+# simulation with their own netlists (NAME_CORNER_flat.sdf).
+define corner_delays
+$(eval $(call content_sum,$(2)/.sdf_$(5).sum,flow/sdf.tcl $(2)/$(1)_$(5).spef $(4)))
+
+$(2)/$(1)_$(5).sdf: $(2)/.sdf_$(5).sum
+	$(3) FLOW_CORNER=$(5) \
+	  $$(LAYOUT_RUN) flow/sdf.tcl > $(2)/sdf_$(5).log 2>&1 || { tail -20 $(2)/sdf_$(5).log; exit 1; }
+endef
+
 VIEW_CORNERS = slow typ fast
 VIEW_MODES   = func shift bist
+SDF_CORNERS  = slow fast
 
 # $(call handoff_views,LEVEL,FOLDER) lists a level's views, GDS and netlists
 handoff_views = $(2)/$(1).lef \
                 $(foreach corner,$(VIEW_CORNERS),$(2)/$(1)_$(corner).lib $(2)/$(1)_$(corner).spef) \
+                $(foreach corner,$(SDF_CORNERS),$(2)/$(1)_$(corner).sdf) \
                 $(foreach mode,$(VIEW_MODES),$(2)/$(1)_$(mode).sdc) \
-                $(2)/final.def $(2)/final.v $(2)/final.gds
+                $(2)/final.def $(2)/final.v $(2)/$(1)_power.v $(2)/final.gds
 
 $(eval $(call level_views,fmb_site,$(SITE_LAYOUT),$(SITE_ENV),$(SITE_LAYOUT)/final.odb $(SITE_SDC) $(FLOW_COMMON) flow/site/settings.tcl))
 
@@ -193,7 +213,7 @@ handoff-$(subst fmb_,,$(1)): $(2)
 	cp $(filter %/final.gds,$(2)) build/handoff/$(1)/$(1).gds
 	cp $(filter %/final.v,$(2)) build/handoff/$(1)/$(1).v
 	cp $(filter %/final.def,$(2)) build/handoff/$(1)/$(1).def
-	cp $(filter %.lef %.lib %.spef %.sdc,$(2)) build/handoff/$(1)/
+	cp $(filter %.lef %.lib %.spef %.sdf %.sdc %_power.v,$(2)) build/handoff/$(1)/
 endef
 
 .PHONY: handoff
@@ -259,6 +279,10 @@ $(TOP_LAYOUT)/final.png: $(TOP_LAYOUT)/final.odb flow/picture.tcl
 	@test -s $@ || { echo "no picture written: $@"; exit 1; }
 
 $(eval $(call level_views,fmb_top,$(TOP_LAYOUT),$(TOP_ENV),$(TOP_LAYOUT)/final.odb $(TOP_SDC) $(TOP_SITE_LIBS) $(SITE_LAYOUT)/fmb_site_typ.lib $(FLOW_COMMON) flow/top/settings.tcl))
+
+# The copy for simulation is written with each corner's delays
+$(TOP_LAYOUT)/fmb_top_%_flat.sdf: $(TOP_LAYOUT)/fmb_top_%.sdf
+	@test -s $@ || { echo "missing $@"; exit 1; }
 
 TOP_RESULTS = $(TOP_LAYOUT)/6_place.odb $(TOP_LAYOUT)/6_place.png $(TOP_LAYOUT)/final.png $(TOP_HANDOFF)
 

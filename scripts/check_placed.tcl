@@ -2,7 +2,8 @@
 # check_placed.tcl : constraints, macros and supplies of a placed level
 # ============================================================================
 
-set flow_dir [file normalize [file dirname [info script]]/../flow]
+set script_dir [file normalize [file dirname [info script]]]
+set flow_dir   [file normalize $script_dir/../flow]
 source $flow_dir/settings.tcl
 
 set level $::env(CHECK_LEVEL)
@@ -74,6 +75,15 @@ set block [ord::get_db_block]
 set tech  [[ord::get_db] getTech]
 set core  [box [$block getCoreArea]]
 lassign $core core_lx core_ly core_ux core_uy
+
+# The top's placed check takes the supply sources alone. Its scan lockups
+# join the rails only at global routing, and its asynchronous resets have no
+# port budget, so the partition's other rules do not hold for it there.
+if {[info exists ::env(CHECK_PARTS)] && $::env(CHECK_PARTS) eq "sources"} {
+  source $script_dir/check_sources.tcl
+  puts "check_placed: $level, supply sources, $checks checks, $failures failed"
+  exit [expr {$failures ? 1 : 0}]
+}
 
 # ----------------------------------------------------------------------------
 # Constraints
@@ -201,6 +211,12 @@ foreach net_name {VDD VSS} {
   }
   verdict [expr {!$grid_failed && $grid_result == 1}] "power grid $net_name" [first_lines $grid_report]
 }
+
+# ----------------------------------------------------------------------------
+# Supply sources
+# ----------------------------------------------------------------------------
+
+source $script_dir/check_sources.tcl
 
 puts "check_placed: $level, mode $mode, $checks checks, $failures failed"
 exit [expr {$failures ? 1 : 0}]

@@ -1,13 +1,15 @@
 # ============================================================================
-# power_activity.py : net activity moved onto cell pins, bank enables
+# power_activity.py : pin activity, bank enables and clock gates
 # ============================================================================
 
 import re
 
 from verilog_netlist import Connectivity, NetlistError
 
-BANK        = re.compile(r"RM_IHPSG13_1P_\w+")
-BANK_ENABLE = "A_MEN"
+BANK         = re.compile(r"RM_IHPSG13_1P_\w+")
+BANK_ENABLES = ("A_MEN", "A_BIST_MEN")
+CLOCK_GATE   = re.compile(r"sg13g2_s?lgcp_\d+")
+GATED_CLOCK  = "GCLK"
 
 
 # ----------------------------------------------------------------------------
@@ -125,20 +127,56 @@ def write_pins(path, scope, duration, module, modules, nets):
 # ----------------------------------------------------------------------------
 
 def bank_enables(module, modules, nets, period_ps, duration):
-    """Cycles in which each bank's enable is high, and time it is unknown."""
+    """Cycles in which each bank's enable of either port is high, and time
+    that one of them is unknown. The BIST port has an enable of its own."""
     links = Connectivity(module, modules)
     result = []
     for instance, (master, pins) in sorted(module.instances.items()):
         if not BANK.fullmatch(master):
             continue
-        net = links.net(instance, BANK_ENABLE)
-        if net is None:
-            raise NetlistError("bank %s has no %s net" % (instance, BANK_ENABLE))
-        if net.startswith("constant"):
-            record = {"T1": duration if net == "constant1" else 0, "TX": 0}
-        else:
-            record = nets.get(net)
-            if record is None:
-                raise NetlistError("no activity for %s of bank %s (net %s)" % (BANK_ENABLE, instance, net))
-        result.append((instance, round(record.get("T1", 0) / period_ps), record.get("T1", 0), record.get("TX", 0)))
+        high_ps = 0
+        unknown_ps = 0
+        for pin in BANK_ENABLES:
+            net = links.net(instance, pin)
+            if net is None:
+                raise NetlistError("bank %s has no %s net" % (instance, pin))
+            if net.startswith("constant"):
+                record = {"T1": duration if net == "constant1" else 0, "TX": 0}
+            else:
+                record = nets.get(net)
+                if record is None:
+                    raise NetlistError("no activity for %s of bank %s (net %s)" % (pin, instance, net))
+            high_ps += record.get("T1", 0)
+            unknown_ps += record.get("TX", 0)
+        # Both enables high in one cycle count once
+        high_ps = min(high_ps, duration)
+        result.append((instance, round(high_ps / period_ps), high_ps, unknown_ps))
     return result
+
+
+# ----------------------------------------------------------------------------
+# Clock and toggle activity
+# ----------------------------------------------------------------------------
+
+def toggle_rate(nets, period_ps, duration):
+    """Mean transitions of a net in one clock period."""
+    cycles = duration / period_ps
+    if not nets or cycles <= 0:
+        return 0.0
+    return sum(record.get("TC", 0) for record in nets.values()) / (len(nets) * cycles)
+
+
+def clock_gate_activity(module, modules, nets, period_ps, duration):
+    """Clock gates of the module, and the mean share of cycles that they pass."""
+    links = Connectivity(module, modules)
+    cycles = duration / period_ps
+    shares = []
+    for instance, (master, pins) in sorted(module.instances.items()):
+        if not CLOCK_GATE.fullmatch(master):
+            continue
+        net = links.net(instance, GATED_CLOCK)
+        record = nets.get(net) if net is not None else None
+        if record is None:
+            raise NetlistError("no activity for %s of clock gate %s" % (GATED_CLOCK, instance))
+        shares.append(min(record.get("TC", 0) / 2.0 / cycles, 1.0))
+    return len(shares), (sum(shares) / len(shares) if shares else 0.0)

@@ -2,6 +2,8 @@
 # power_ratios.tcl : power of one level in each activity window
 # ============================================================================
 
+source [file dirname [info script]]/../flow/settings.tcl
+
 set_thread_count $::env(POWER_THREADS)
 
 foreach library $::env(POWER_LIBRARIES) {
@@ -9,6 +11,31 @@ foreach library $::env(POWER_LIBRARIES) {
 }
 read_db $::env(POWER_DATABASE)
 read_sdc $::env(POWER_SDC)
+
+# ----------------------------------------------------------------------------
+# Clock network
+# ----------------------------------------------------------------------------
+
+# Cells whose every output is on a clock: the tree's buffers and inverters
+# and the clock gates. They are found while the clocks are defined.
+set clock_cells {}
+foreach cell [get_cells *] {
+  set outputs [get_pins -of_objects $cell -filter "direction == output"]
+  if {[llength $outputs] == 0} {
+    continue
+  }
+  set on_clock 1
+  foreach pin $outputs {
+    if {![sta::is_clock $pin]} {
+      set on_clock 0
+      break
+    }
+  }
+  if {$on_clock} {
+    lappend clock_cells $cell
+  }
+}
+puts "clock network: [llength $clock_cells] cells"
 
 # Clock pins take the clock's own activity while a clock is defined, which
 # would count every gated or stopped tree as running. The clocks are removed
@@ -19,13 +46,33 @@ delete_clock [all_clocks]
 # Parasitics
 # ----------------------------------------------------------------------------
 
+# The extraction rules hold one nominal model. Each corner reads a copy whose
+# capacitance unit carries sign-off's wire capacitance scale.
+set corner_name $::env(POWER_CORNER)
+set scale       [dict get $extracted_capacitance $corner_name]
+
 if {$::env(POWER_PARASITICS) eq "extracted"} {
+  set nominal [file rootname $::env(POWER_SPEF)]_nominal.spef
   extract_parasitics -ext_model_file $::env(POWER_RC_RULES)
-  write_spef $::env(POWER_SPEF)
+  write_spef $nominal
+
+  set file [open $nominal r]
+  set text [read $file]
+  close $file
+  set unit [string first "\n*C_UNIT 1 PF\n" $text]
+  if {$unit < 0} {
+    error "power_ratios: $nominal has no nominal capacitance unit (*C_UNIT 1 PF)"
+  }
+  set file [open $::env(POWER_SPEF) w]
+  puts -nonewline $file [string replace $text $unit [expr {$unit + 13}] "\n*C_UNIT $scale PF\n"]
+  close $file
+  unset text
   read_spef $::env(POWER_SPEF)
 } else {
+  # Estimates from placement take the platform's wire values unscaled
   source $::env(POWER_RC_SETTINGS)
   estimate_parasitics -placement
+  set scale 1.00
 }
 
 # ----------------------------------------------------------------------------
@@ -39,10 +86,13 @@ if {[llength [info commands sta::cmd_corner]]} {
   set corner [sta::cmd_scene]
 }
 
-# One line a window and instance: the annotation counts, then the design's
-# power in watts as internal, switching, leakage and total of all cells,
-# then of the sequential, combinational, clock, macro and pad groups
+# The first line names the corner and the wire capacitance scale. Then one
+# line a window and instance: the annotation counts, then the design's power
+# in watts as internal, switching, leakage and total of all cells, then of
+# the sequential, combinational, clock, macro and pad groups, then of the
+# clock network
 set figures [open $::env(POWER_FIGURES) w]
+puts $figures "corner $corner_name $::env(POWER_PARASITICS) $scale [llength $clock_cells]"
 foreach {window instance activity scope} $::env(POWER_ACTIVITY) {
   read_saif -scope $scope $activity
 
@@ -60,8 +110,13 @@ foreach {window instance activity scope} $::env(POWER_ACTIVITY) {
   }
 
   set power [sta::design_power $corner]
-  puts $figures [concat $window $instance $annotated $unannotated $power]
-  puts [format "power %s %s: %.3f mW, %d pins annotated, %d not" $window $instance \
-    [expr {[lindex $power 3] * 1e3}] $annotated $unannotated]
+  set clock_power {0.0 0.0 0.0 0.0}
+  foreach cell $clock_cells {
+    set clock_power [lmap sum $clock_power part [sta::instance_power $cell $corner] {expr {$sum + $part}}]
+  }
+  puts $figures [concat $window $instance $annotated $unannotated $power $clock_power]
+  puts [format "power %s %s %s: %.3f mW, clock network %.3f mW, %d pins annotated, %d not" \
+    $corner_name $window $instance [expr {[lindex $power 3] * 1e3}] [expr {[lindex $clock_power 3] * 1e3}] \
+    $annotated $unannotated]
 }
 close $figures

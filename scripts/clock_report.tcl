@@ -1,0 +1,349 @@
+# ============================================================================
+# clock_report.tcl : clock roots, insertion delay and port skew by level
+# ============================================================================
+
+source [file dirname [info script]]/../flow/settings.tcl
+
+set_thread_count $::env(CLOCK_THREADS)
+
+set folder  $::env(CLOCK_DIR)
+set levels  $::env(CLOCK_LEVELS)
+set clocks  $::env(CLOCK_CLOCKS)
+set corners $::env(CLOCK_CORNERS)
+set mode    $::env(CLOCK_MODE)
+
+# Instance of a pin by its full name
+proc instance_name {pin} {
+  return [string range $pin 0 [expr {[string last / $pin] - 1}]]
+}
+
+# Levels are listed bottom up as pairs of name and layout folder, and each
+# level reads the timing views of the levels before it. A session loads one
+# level at one corner, so it is run in a process of its own.
+if {[info exists ::env(CLOCK_SESSION)]} {
+  lassign $::env(CLOCK_SESSION) level corner
+  set layout   [dict get $levels $level]
+  set failures {}
+
+  # --------------------------------------------------------------------------
+  # Libraries, database and parasitics
+  # --------------------------------------------------------------------------
+
+  # The kit's Liberty of the corner, which the flow and the hand-off views
+  # are timed with
+  set kit_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+  set known   0
+  foreach {name cells banks} $corner_libraries {
+    if {$name eq $corner} {
+      read_liberty $kit_dir/sg13g2_stdcell/lib/$cells.lib
+      read_liberty $kit_dir/sg13g2_sram/lib/${bank_master}_$banks.lib
+      set known 1
+    }
+  }
+  if {!$known} {
+    error "no libraries for the corner $corner"
+  }
+  foreach {below below_layout} $levels {
+    if {$below eq $level} {
+      break
+    }
+    read_liberty $below_layout/${below}_$corner.lib
+  }
+
+  read_db $layout/final.odb
+  read_spef $layout/${level}_$corner.spef
+
+  with_output_to_variable annotation { report_parasitic_annotation }
+  foreach {line count} [regexp -all -inline -line {^Found (\d+) (?:partially )?unannotated drivers} $annotation] {
+    if {$count > 0} {
+      lappend failures "$level $corner: $line"
+    }
+  }
+
+  # --------------------------------------------------------------------------
+  # Constraints
+  # --------------------------------------------------------------------------
+
+  # As sign-off reads them: the built tree, propagated clocks and the mode
+  set ::clock_tree_built 1
+  set ::env(SIGNOFF_MODE) $mode
+  read_sdc constraints/$level.sdc
+  set_propagated_clock [all_clocks]
+
+  # --------------------------------------------------------------------------
+  # Insertion delay
+  # --------------------------------------------------------------------------
+
+  # Latency of each register's clock pin from its clock's source edge,
+  # midway between the early and late arrival, so that the derates cancel.
+  # The kit's flops and the banks take the rising edge at their clock pin,
+  # which an inverted branch gets from the source's falling edge.
+  set block         [ord::get_db_block]
+  set register_pins {}
+  set macros        {}
+  set latency       {}
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    set instance [instance_name [get_full_name $pin]]
+    dict lappend register_pins $instance [get_full_name $pin]
+    set placed [$block findInst $instance]
+    if {$placed ne "NULL" && [[$placed getMaster] isBlock]} {
+      dict set macros $instance 1
+    }
+    with_output_to_variable arrival { report_arrival -digits 4 $pin }
+    foreach {line clock edge early late} [regexp -all -inline -line {^\((\S+) ([v^])\) r (-?[\d.]+):(-?[\d.]+)} $arrival] {
+      set source [lindex [[get_clocks $clock] waveform] [expr {$edge eq "^" ? 0 : 1}]]
+      dict set latency $clock [get_full_name $pin] [expr {($early + $late) / 2.0 - [sta::time_sta_ui $source]}]
+    }
+  }
+
+  # --------------------------------------------------------------------------
+  # Port registers
+  # --------------------------------------------------------------------------
+
+  # A port register takes an input port at its data pin or drives an output
+  # port, over the paths that the constraints time. Resets reach their
+  # registers' asynchronous pins, which carry no budget, and are left out.
+  set asynchronous {}
+  foreach pin [all_registers -async_pins] {
+    dict set asynchronous [get_full_name $pin] 1
+  }
+  set port_registers {}
+  foreach port [all_inputs -no_clocks] {
+    foreach end [find_timing_paths -from $port -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+      set pin [get_full_name [get_property $end endpoint]]
+      set instance [instance_name $pin]
+      if {[dict exists $register_pins $instance] && ![dict exists $asynchronous $pin]} {
+        dict set port_registers $instance 1
+      }
+    }
+  }
+  foreach port [all_outputs] {
+    foreach end [find_timing_paths -to $port -path_delay max -group_path_count 100000 -endpoint_path_count 100000 -unique_paths_to_endpoint] {
+      set instance [instance_name [get_full_name [get_property $end startpoint]]]
+      if {[dict exists $register_pins $instance]} {
+        dict set port_registers $instance 1
+      }
+    }
+  }
+
+  # --------------------------------------------------------------------------
+  # Figures of each clock
+  # --------------------------------------------------------------------------
+
+  # Root pin: the port, its edge, its place along that edge and its layer
+  lassign [list [[$block getDieArea] xMin] [[$block getDieArea] yMin] [[$block getDieArea] xMax] [[$block getDieArea] yMax]] die_lx die_ly die_ux die_uy
+
+  set result [dict create failures {} clocks {}]
+  foreach name [dict get $clocks $level] {
+    set found [get_clocks -quiet $name]
+    if {![llength $found]} {
+      lappend failures "$level $corner: clock $name matches no clock of constraints/$level.sdc"
+      continue
+    }
+    if {[llength $found] > 1} {
+      lappend failures "$level $corner: clock $name matches [llength $found] clocks of constraints/$level.sdc"
+      continue
+    }
+    set clock [get_full_name $found]
+
+    set roots {}
+    foreach source [get_property $found sources] {
+      set bterm [$block findBTerm [get_full_name $source]]
+      if {$bterm eq "NULL"} {
+        lappend roots [list [get_full_name $source] inside - -]
+        continue
+      }
+      set box   [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+      set x     [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y     [expr {([$box yMin] + [$box yMax]) / 2}]
+      set edge  [expr {[$box yMin] <= $die_ly ? "south" : [$box yMax] >= $die_uy ? "north" : [$box xMin] <= $die_lx ? "west" : [$box xMax] >= $die_ux ? "east" : "inside"}]
+      set place [expr {$edge in {south north} ? $x - $die_lx : $y - $die_ly}]
+      lappend roots [list [get_full_name $source] $edge "[format %.2f [ord::dbu_to_microns $place]] um" [[$box getTechLayer] getName]]
+    }
+    if {![llength $roots]} {
+      lappend failures "$level $corner: clock $clock has no source pin"
+    }
+
+    # Flops and macros apart, since a macro's clock pin is the root of a
+    # tree of its own or a bank that the tree builder balances apart
+    set flops     {}
+    set macro_set {}
+    set ports     {}
+    set unclocked 0
+    foreach pin [lmap register [all_registers -clock $found -edge_triggered -clock_pins] {get_full_name $register}] {
+      if {![dict exists $latency $clock $pin]} {
+        incr unclocked
+        continue
+      }
+      set value    [dict get $latency $clock $pin]
+      set instance [instance_name $pin]
+      if {[dict exists $macros $instance]} {
+        lappend macro_set $value
+        continue
+      }
+      lappend flops $value
+      if {[dict exists $port_registers $instance]} {
+        lappend ports $value
+      }
+    }
+    if {$unclocked} {
+      lappend failures "$level $corner: $unclocked register clock pin(s) of $clock without an arrival from it"
+    }
+    if {![llength $flops]} {
+      lappend failures "$level $corner: clock $clock reaches no flop"
+      continue
+    }
+    if {![llength $ports]} {
+      lappend failures "$level $corner: clock $clock has no register at a port"
+      continue
+    }
+    set flops     [lsort -real $flops]
+    set ports     [lsort -real $ports]
+    set macro_set [lsort -real $macro_set]
+    dict set result clocks $clock [dict create \
+      roots  $roots \
+      flops  [list [llength $flops] [lindex $flops 0] [expr {[tcl::mathop::+ {*}$flops] / [llength $flops]}] [lindex $flops end]] \
+      macros [list [llength $macro_set] [lindex $macro_set 0] [lindex $macro_set end]] \
+      ports  [list [llength $ports] [lindex $ports 0] [expr {[tcl::mathop::+ {*}$ports] / [llength $ports]}] [lindex $ports end]]]
+  }
+
+  # Every clock of the constraints must be reported
+  foreach clock [lmap defined [all_clocks] {get_full_name $defined}] {
+    if {$clock ni [dict get $clocks $level]} {
+      lappend failures "$level $corner: clock $clock of constraints/$level.sdc is not in the list to report"
+    }
+  }
+
+  dict set result failures $failures
+  set file [open $folder/${level}_$corner.result w]
+  puts $file $result
+  close $file
+  exit 0
+}
+
+# ----------------------------------------------------------------------------
+# Inputs
+# ----------------------------------------------------------------------------
+
+set failures {}
+
+# A time in ns to three places, or a dash where there is none
+proc figure {value} {
+  if {$value eq ""} {
+    return "-"
+  }
+  return [format %.3f $value]
+}
+
+# Table so far with the verdict last; exits 1 on any failure
+proc finish {} {
+  global lines failures
+  foreach failure $failures {
+    lappend lines "FAIL $failure"
+  }
+  if {[llength $failures]} {
+    lappend lines "clock report: FAIL, [llength $failures] failure(s)"
+  } else {
+    lappend lines "clock report: PASS"
+  }
+  set file [open $::env(CLOCK_TABLE) w]
+  puts $file [join $lines "\n"]
+  close $file
+  puts [join $lines "\n"]
+  exit [expr {[llength $failures] ? 1 : 0}]
+}
+
+set lines [list \
+  "Clock report of [join [dict keys $levels] {, }] in the mode $mode, commit $::env(CLOCK_COMMIT)" \
+  "Insertion delay in ns from the root pin to each clock pin, midway between early and late arrival" \
+  "" \
+  "Inputs"]
+
+set inputs {}
+set below  {}
+foreach {level layout} $levels {
+  if {![dict exists $clocks $level]} {
+    lappend failures "no clock listed for $level"
+  }
+  lappend inputs $layout/final.odb constraints/$level.sdc
+  foreach corner $corners {
+    lappend inputs $layout/${level}_$corner.spef
+    foreach {name name_layout} $below {
+      lappend inputs $name_layout/${name}_$corner.lib
+    }
+  }
+  lappend below $level $layout
+}
+foreach file $inputs {
+  if {![file isfile $file] || [file size $file] == 0} {
+    lappend failures "missing $file"
+    continue
+  }
+  set digest ""
+  if {[string match *.odb $file]} {
+    set digest "sha256 [string range [lindex [exec sha256sum $file] 0] 0 11]"
+  }
+  lappend lines [format "  %-40s %-19s %s" $file $digest [clock format [file mtime $file] -format "%Y-%m-%d %H:%M"]]
+}
+lappend lines ""
+if {[llength $failures]} {
+  finish
+}
+
+# ----------------------------------------------------------------------------
+# Sessions
+# ----------------------------------------------------------------------------
+
+file mkdir $folder
+foreach {level layout} $levels {
+  foreach corner $corners {
+    set run ${level}_$corner
+    file delete -force $folder/$run.result
+    set ::env(CLOCK_SESSION) [list $level $corner]
+    if {[catch {exec {*}$::env(CLOCK_RUN) [info script] >& $folder/$run.log}] || ![file isfile $folder/$run.result]} {
+      lappend failures "$level $corner: the session did not finish, see $folder/$run.log"
+      continue
+    }
+    set file [open $folder/$run.result r]
+    set results($run) [read $file]
+    close $file
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Table
+# ----------------------------------------------------------------------------
+
+lappend lines "Flops and macro clock pins of each clock, and the flops that take an input port at their data pin or drive an output port"
+lappend lines [format "%-9s %-7s %-6s %-33s %6s %7s %7s %7s %6s %7s %7s %6s %7s %7s %7s %7s" \
+  level clock corner "root pin" flops min mean max macros min max ports min mean max skew]
+foreach {level layout} $levels {
+  foreach clock [dict get $clocks $level] {
+    foreach corner $corners {
+      set run ${level}_$corner
+      if {![info exists results($run)] || ![dict exists $results($run) clocks $clock]} {
+        continue
+      }
+      set figures [dict get $results($run) clocks $clock]
+      set root [join [lmap root [dict get $figures roots] {
+        lassign $root name edge place layer
+        expr {$edge eq "inside" ? "$name, inside" : "$name, $edge $place $layer"}
+      }] "; "]
+      lassign [dict get $figures flops]  flop_count flop_min flop_mean flop_max
+      lassign [dict get $figures macros] macro_count macro_min macro_max
+      lassign [dict get $figures ports]  port_count port_min port_mean port_max
+      lappend lines [format "%-9s %-7s %-6s %-33s %6d %7s %7s %7s %6d %7s %7s %6d %7s %7s %7s %7s" \
+        $level $clock $corner $root \
+        $flop_count [figure $flop_min] [figure $flop_mean] [figure $flop_max] \
+        $macro_count [figure $macro_min] [figure $macro_max] \
+        $port_count [figure $port_min] [figure $port_mean] [figure $port_max] [figure [expr {$port_max - $port_min}]]]
+    }
+  }
+}
+lappend lines ""
+
+foreach run [lsort [array names results]] {
+  set failures [concat $failures [dict get $results($run) failures]]
+}
+
+finish
