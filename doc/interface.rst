@@ -340,9 +340,36 @@ addresses; upward, read 0 and write 1; upward, read 1 and write 0; downward,
 read 0 and write 1; downward, read 1 and write 0; read 0 over all addresses.
 Data words are all zeros or all ones, with every mask bit set. A site passes
 when every read in every bank returns the expected word. The site then runs
-CLEAR. A run takes about 5,700 cycles.
+CLEAR.
 
-While a site runs BIST it accepts no word from its stream.
+A run takes exactly 5,639 cycles of the partition's clock, from the first edge
+at which the partition samples ``bist_req`` high (section 10) to the first edge
+at which it samples ``bist_done`` high. The count is the same for every run,
+the first after a core reset included. The banks are accessed once a cycle,
+512 times for each of the ten reads and writes of March C-, which makes 5,120
+accesses. The run reaches the banks' pins at the following edges, counted from
+the edge that samples the request.
+
+======  =========================================================
+Edge    Seen at the partition and its banks
+======  =========================================================
+0       ``bist_req`` high
+2       ``A_BIST_EN`` high
+4       first BIST access, a write of 0
+5,123   last BIST access, a read of 0
+5,125   ``A_BIST_EN`` low
+5,127   first CLEAR write, address 0
+5,638   last CLEAR write, address 511
+5,639   ``bist_done`` high
+======  =========================================================
+
+While a site runs BIST it accepts no word from its stream. A word offered on
+the stream of a selected site waits at the pins once the site's port register
+and the ingress queue are full. Where the site's clock was stopped when the
+request arrived, the first word that waited is taken exactly 5,646 cycles of
+``clk`` after the first rising edge of ``clk`` that follows the falling edge of
+``tck`` in Update-DR. Both counts were measured in the testbench run
+``+test=bist`` on the RTL.
 
 6.3 Scan
 --------
@@ -360,6 +387,11 @@ tree stopped at the root, and none of its banks is enabled. A word on its
 stream, a BIST request or a core reset starts the clock again before the site
 needs it. Under load a bank is enabled only in a cycle in which it is read or
 written.
+
+Once the partition's ``busy`` output falls, with no word on its way to the site
+and no BIST request held, the partition receives exactly nine more clock edges.
+The top registers ``busy`` at the first of them and counts eight quiet cycles
+over the rest, and the site's root gate then closes.
 
 8 Resets
 ========

@@ -1101,9 +1101,9 @@ bit, and read back through BIST_STATUS. ``bist_seq`` passes the request to the
 selected sites, each of which runs March C- on its four banks at once through
 their BIST ports, at 115 MHz. A site refuses unless it is idle and has accepted
 no fail since its last CLEAR, because the test overwrites the map, and it runs
-CLEAR after the test. A run takes about 5,700 cycles. ``A_BIST_EN`` changes
-only with both memory enables low in the cycle before and after, as the SRAM's
-datasheet requires. The interface datasheet, section 6, gives the instructions,
+CLEAR after the test. A run takes exactly 5,639 cycles (interface datasheet,
+section 6.2). ``A_BIST_EN`` changes only with both memory enables low in the
+cycle before and after, as the SRAM's datasheet requires. The interface datasheet, section 6, gives the instructions,
 the status fields and the test sequence.
 
 The engine runs on a gate of its own inside the site, which is open while a

@@ -59,6 +59,31 @@ module fmb_tb;
   always @(posedge up_clk) up_clk_edges++;
 
   // ==========================================================================
+  // Output sampling
+  // ==========================================================================
+
+  // Outputs are read where a receiver at the next rising edge needs them at
+  // the latest, their output delay ahead of that edge, so that routed delays
+  // within the port budgets read as zero delay does. Inputs still change at
+  // the falling edge. At another core period (+period_ns) the lead keeps its
+  // share of the period, which keeps the read after the falling edge.
+  localparam real READY_OUTPUT_DELAY  = 3.5;
+  localparam real UPLOAD_OUTPUT_DELAY = 4.5;
+
+  event clk_sample;
+  event up_clk_sample;
+
+  always @(posedge clk) begin
+    #(clk_period * (1.0 - READY_OUTPUT_DELAY / 8.70));
+    -> clk_sample;
+  end
+
+  always @(posedge up_clk) begin
+    #(up_clk_period - UPLOAD_OUTPUT_DELAY);
+    -> up_clk_sample;
+  end
+
+  // ==========================================================================
   // Device under test
   // ==========================================================================
 
@@ -310,6 +335,9 @@ module fmb_tb;
   int     core_reset_count = 0;
   int     up_reset_count   = 0;
 
+  real    streams_driven_time = -1.0;
+  event   streams_driven;
+
   initial begin
     for (int s = 0; s < 4; s++) begin
       stream_active[s]      = 1'b0;
@@ -321,8 +349,9 @@ module fmb_tb;
     end
   end
 
-  // Inputs change at the falling edge; a transfer armed here happens at the
-  // next rising edge unless a core reset is asserted in between.
+  // Inputs change at the falling edge. A transfer armed at the sampling
+  // point happens at the next rising edge unless a core reset is asserted
+  // in between.
   always @(negedge clk) begin : stream_drivers
     bit          taken      [4];
     logic [31:0] taken_word [4];
@@ -363,6 +392,13 @@ module fmb_tb;
       end
       fail_valid[s] = stream_active[s];
       if (!stream_active[s]) fail_data[s] = {16'(random_below(65536)), 16'(random_below(65536))};
+    end
+    streams_driven_time = $realtime;
+    -> streams_driven;
+  end
+
+  always @(clk_sample) begin : stream_arming
+    for (int s = 0; s < 4; s++) begin
       stream_armed[s]       = stream_active[s] && fail_ready[s] === 1'b1;
       stream_armed_reset[s] = core_reset_count;
     end
@@ -396,7 +432,7 @@ module fmb_tb;
 
   always @(posedge rst_n) clear_window = 512;
 
-  always @(negedge clk) begin : ready_checks
+  always @(clk_sample) begin : ready_checks
     if (rst_n === 1'b0 && first_reset_done) begin
       for (int s = 0; s < 4; s++) begin
         if (fail_ready[s] !== 1'b0) check_fail($sformatf("fail%0d_ready high during core reset", s));
@@ -431,6 +467,7 @@ module fmb_tb;
   logic [63:0] up_last_data;
   logic [7:0]  up_last_tag;
   real         last_transfer_time = 0.0;
+  real         up_clk_fall_time   = 0.0;
   real         offer_times [$];
 
   // Records lost by an upload reset: per site one contiguous run of records
@@ -499,18 +536,33 @@ module fmb_tb;
     return random_below(100) < host_ready_percent;
   endfunction
 
+  // up_ready changes at the falling edge, and a record armed at the
+  // sampling point before it is taken here. The host and the stream
+  // drivers draw from one random sequence, so where clk falls at the same
+  // instant the host waits for the drivers. Simulators order the two
+  // processes differently otherwise.
   always @(negedge up_clk) begin : upload_host
+    if ($realtime - clk_rise_time > clk_period / 2.0 - 0.001 &&
+        $realtime - clk_rise_time < clk_period / 2.0 + 0.001 &&
+        streams_driven_time != $realtime) begin
+      @(streams_driven);
+    end
+    if (up_armed && up_armed_reset == up_reset_count) begin
+      take_record(up_armed_tag, up_armed_data);
+      last_transfer_time = $realtime;
+    end
+    up_clk_fall_time = $realtime;
+    up_ready = host_ready_next();
+  end
+
+  // Offers are timed at the falling edge after the rising edge that made them
+  always @(up_clk_sample) begin : upload_sampling
     bit valid_now;
     bit new_offer;
     int keep_site;
     expect_t keep_entry;
 
     valid_now = up_valid === 1'b1;
-
-    if (up_armed && up_armed_reset == up_reset_count) begin
-      take_record(up_armed_tag, up_armed_data);
-      last_transfer_time = $realtime;
-    end
 
     // offered word held until taken
     if (up_last_valid && !up_last_ready && up_last_reset == up_reset_count) begin
@@ -521,7 +573,7 @@ module fmb_tb;
     end
 
     new_offer = valid_now && (!up_last_valid || up_last_taken || up_last_reset != up_reset_count);
-    if (new_offer) offer_times.push_back($realtime);
+    if (new_offer) offer_times.push_back(up_clk_fall_time);
     if (up_rst_n === 1'b0 && up_valid !== 1'b0 && first_reset_done) check_fail("up_valid high during upload reset");
 
     // Records still crossing when the core reset was asserted may be offered
@@ -551,7 +603,6 @@ module fmb_tb;
     up_last_tag   = up_tag;
     up_last_reset = up_reset_count;
 
-    up_ready       = host_ready_next();
     up_last_ready  = up_ready;
     up_armed       = valid_now && up_ready;
     up_last_taken  = up_armed;
@@ -876,7 +927,9 @@ module fmb_tb;
     end
   endtask
 
+  // A scan cut short by a TAP reset captured nothing to judge
   task automatic check_ir_capture(logic [3:0] captured, string where);
+    if (tap_abort) return;
     if (captured !== 4'b0001) check_fail($sformatf("%s: Capture-IR gave %b, expected 0001", where, captured));
   endtask
 
@@ -1720,16 +1773,17 @@ module fmb_tb;
   // link of an entry whose link write is still waiting. A wrong link hands
   // out a wrong entry two pops later. The entries of KEEP_REGION, the first
   // taken after CLEAR, are those that a link read as zero would hand out
-  // again. A leaf collapse lead_gap fails ahead of the count collapses
-  // (none when negative) keeps an older write in the queue, and middle and
-  // fillers set the fails after the first collapse and before the
-  // allocations, so that the waiting link sits in another queue slot.
+  // again. A collapse of lead_height (a leaf when 1) lead_gap fails ahead
+  // of the count collapses (none when negative) keeps an older write in the
+  // queue, and middle and fillers set the fails after the first collapse
+  // and before the allocations, so that the waiting link sits in another
+  // queue slot.
   task automatic collapse_pending_links(int s, int height, int count, int lead_gap, int middle, int fillers,
-                                        int region);
+                                        int region, int lead_height = 1);
     for (int i = 0; i < count; i++) fill_but_last(s, region + i, 0, 3, height);
     if (lead_gap >= 0) begin
-      fill_but_last(s, region + 7, 0, 3, 1);
-      plan(s, last_bit(region + 7, 0, 3, 1));
+      fill_but_last(s, region + 7, 0, 3, lead_height);
+      plan(s, last_bit(region + 7, 0, 3, lead_height));
       for (int j = 0; j < lead_gap; j++) plan(s, fail_at(KEEP_REGION, 0, 0, 0, 20 + j));
     end
     for (int i = 0; i < count; i++) begin
@@ -1785,6 +1839,58 @@ module fmb_tb;
     plan(s, fail_at(region, 0, 2, 0, 1));
   endtask
 
+  // Freed leaves linked past entries in use. After CLEAR and the fail into
+  // KEEP_REGION, each of the first 67 fails below takes a leaf, a 16 x 16
+  // node and a 32 x 32 node, so the three lists hand out the same entry
+  // numbers in order: 1 to 3 for the three leaves that collapse and 4 to 67
+  // for one leaf in each of 64 fresh children. The collapses push 1, 2 and
+  // 3, and the fillers keep the allocations behind the last push, so that
+  // popping leaf 3 reads back the link of leaf 2 and the third allocation
+  // takes leaf 1 again. A link with a wrong bit 6 hands out leaf 65
+  // instead, which is in use.
+  localparam int LEAF_REGION = 100;
+
+  task automatic collapse_leaf_links(int s);
+    for (int k = 0; k < 3; k++) plan(s, fail_at(LEAF_REGION + k, 0, 0, 0, 0));
+    for (int i = 0; i < 64; i++) plan(s, fail_at(LEAF_REGION + 4 + i / 4, i % 4, 0, 0, i));
+    for (int k = 0; k < 3; k++) plan_fill(s, LEAF_REGION + k, 0, 0, 0, 1, 63);
+    for (int j = 0; j < 4; j++) plan(s, fail_at(KEEP_REGION, 0, 0, 0, 50 + j));
+    for (int j = 0; j < 4; j++) plan(s, fail_at(LEAF_REGION + 4 + j, 0, 0, 1, 7 + j));
+  endtask
+
+  // Marks of the six words ahead of the collapses and of the six collapses
+  localparam int MARK_QUEUE = 400;
+
+  // Six collapses issued two cycles apart, in regions of their own, so that
+  // bank b holds b + 2 pending writes before the first gap reaches it. This
+  // needs heights of 3 for the first two, at least 2 for the third and at
+  // least 1 for the rest. The six words ahead of them collapse nothing, so
+  // that no gap splits the six. The fresh regions behind them pop every
+  // freed entry and two more. A lost link write shows only where the link
+  // is read back from the bank, which settle fails in between make sure
+  // of: a freed leaf still reads as all ones, so the list hands out entry
+  // 511 and then entry 0, the leaf of KEEP_REGION.
+  task automatic collapse_queue_bound(int s, int heights [6], int settle);
+    for (int k = 0; k < 6; k++) fill_but_last(s, 200 + k, 1, 2, heights[k]);
+    for (int j = 0; j < 6; j++) plan(s, fail_at(KEEP_REGION, 0, 0, 0, 40 + j), MARK_QUEUE + 16 * s + j);
+    for (int k = 0; k < 6; k++) plan(s, last_bit(200 + k, 1, 2, heights[k]), MARK_QUEUE + 16 * s + 6 + k);
+
+    for (int j = 0; j < settle; j++) plan(s, fail_at(KEEP_REGION, 0, 0, 0, 46 + j));
+    for (int j = 0; j < 10; j++) plan(s, fail_at(300 + j, j & 3, 1, 1, j));
+  endtask
+
+  // The six issue two cycles apart only if they wait in the site's FIFO
+  // behind a backlog. A word refused among the twelve marked ones shows
+  // that the FIFO was full while they were taken.
+  task automatic check_queue_backlog(int s);
+    bit refused;
+    refused = 1'b0;
+    for (int j = 1; j < 12; j++) begin
+      if (mark_edge[MARK_QUEUE + 16 * s + j] - mark_edge[MARK_QUEUE + 16 * s + j - 1] > 1) refused = 1'b1;
+    end
+    if (!refused) plan_fail($sformatf("site %0d: the six collapses were taken without a backlog ahead of them", s));
+  endtask
+
   task automatic test_collapse();
     int region;
 
@@ -1811,6 +1917,41 @@ module fmb_tb;
           end
         end
       end
+    end
+    wait_streams();
+    check_all_dumps();
+
+    // every site again from CLEAR: each bank's queue filled to its bound.
+    // The write that fills banks 0 to 2 sets a solid child on sites 1 and
+    // 3, and is a link in banks 1 and 2 on site 2. Sites 1 and 2 read the
+    // links back from the banks.
+    $display("  pending write queues at their bound at %0.0f ns", $realtime);
+    for (int s = 0; s < 4; s++) begin
+      int heights [6];
+      case (s)
+        0:       heights = '{3, 3, 3, 3, 3, 3};
+        2:       heights = '{3, 3, 3, 2, 2, 1};
+        default: heights = '{3, 3, 2, 1, 1, 1};
+      endcase
+      plan(s, site_command(1));
+      plan(s, fail_at(KEEP_REGION, 0, 0, 0, 0));
+      collapse_queue_bound(s, heights, (s == 1 || s == 2) ? 12 : 0);
+    end
+    wait_streams();
+    for (int s = 0; s < 4; s++) check_queue_backlog(s);
+    check_all_dumps();
+
+    // every site again from CLEAR: leaf links read back into entries in
+    // use, then two 32 x 32 nodes freed behind a 16 x 16 collapse, whose
+    // solid write holds the older link write in bank 1's queue while the
+    // younger node is popped. The two node lists are still in step there,
+    // so the older node's own word (child 0 in bits 8:0) links it to itself.
+    $display("  links followed past entries in use at %0.0f ns", $realtime);
+    for (int s = 0; s < 4; s++) begin
+      plan(s, site_command(1));
+      plan(s, fail_at(KEEP_REGION, 0, 0, 0, 0));
+      collapse_leaf_links(s);
+      collapse_pending_links(s, 3, 2, 1, 0, 3, 10, 2);
     end
     wait_streams();
     check_all_dumps();
@@ -2039,10 +2180,50 @@ module fmb_tb;
   // BIST
   // ==========================================================================
 
+  // Words offered to a site under BIST wait at the pins until its run and
+  // the CLEAR after it have ended, and the first that waited is then taken
+  // at an exact edge after the request (interface datasheet, section 6.2).
+  // That edge holds for a site whose clock was stopped at the request, as
+  // every site here is, so a root gate left open shows as one cycle early.
+  localparam int MARK_BIST          = 240;
+  localparam int BIST_WAIT_WORDS    = 8;
+  localparam int BIST_RESUME_CYCLES = 5646;
+
+  task automatic bist_wait_words(logic [3:0] sites);
+    for (int s = 0; s < 4; s++) begin
+      if (!sites[s]) continue;
+      for (int i = 0; i < BIST_WAIT_WORDS; i++) begin
+        mark_edge.delete(MARK_BIST + 16 * s + i);
+        send(s, fail_at(4, s, 0, 0, i), MARK_BIST + 16 * s + i);
+      end
+    end
+  endtask
+
+  task automatic bist_resume_check(logic [3:0] sites, real request_time, string where);
+    longint request_edge;
+    longint resume;
+    // clk rises at odd multiples of half its period, and clk_edges counts the rises
+    request_edge = longint'($floor(request_time / clk_period + 0.5)) + 1;
+    for (int s = 0; s < 4; s++) begin
+      if (!sites[s]) continue;
+      resume = -1;
+      for (int i = BIST_WAIT_WORDS - 1; i >= 0; i--) begin
+        if (mark_edge[MARK_BIST + 16 * s + i] - request_edge > BIST_RESUME_CYCLES / 2) begin
+          resume = mark_edge[MARK_BIST + 16 * s + i] - request_edge;
+        end
+      end
+      if (resume != BIST_RESUME_CYCLES) begin
+        check_fail($sformatf("%s: stream %0d resumed %0d cycles after the BIST request, expected %0d", where, s,
+                             resume, BIST_RESUME_CYCLES));
+      end
+    end
+  endtask
+
   task automatic test_bist();
     logic [13:0] status;
     logic [3:0]  captured;
     logic [63:0] value;
+    real         request_time;
 
     bist_status(status);
     if (status !== 14'd0) check_fail($sformatf("BIST_STATUS after reset %s", status_text(status)));
@@ -2051,6 +2232,7 @@ module fmb_tb;
     // during a run, pass, refused and selected still show the last finished
     // run, and none has finished since reset
     bist_request(4'hF);
+    request_time = tap_update_time;
     wait_cycles(200);
     bist_status(status);
     if (status[0] !== 1'b1 || status[1] !== 1'b0 || status[13:2] !== 12'd0) begin
@@ -2062,8 +2244,10 @@ module fmb_tb;
     // a fail offered during the run is taken after the run's CLEAR
     wait_cycles(1000);
     send(0, fail_at(3, 1, 2, 3, 4));
+    bist_wait_words(4'hF);
     bist_wait("BIST on every site");
     wait_streams();
+    bist_resume_check(4'hF, request_time, "BIST on every site");
 
     // sites with fails refuse, the others run; an unselected site keeps its map
     random_fails(1, 40, 0, 4);
@@ -2073,14 +2257,24 @@ module fmb_tb;
     wait_streams();
     wait_cycles(800);
     bist_request(4'h7);
+    request_time = tap_update_time;
+    wait_cycles(100);
+    bist_wait_words(4'h1);
     bist_wait("BIST with refusals");
+    wait_streams();
+    bist_resume_check(4'h1, request_time, "BIST with refusals");
 
     // a CLEARed site accepts again
     send(2, site_command(1));
     wait_streams();
     wait_cycles(800);
     bist_request(4'h4);
+    request_time = tap_update_time;
+    wait_cycles(100);
+    bist_wait_words(4'h4);
     bist_wait("BIST after CLEAR");
+    wait_streams();
+    bist_resume_check(4'h4, request_time, "BIST after CLEAR");
     check_all_dumps();
   endtask
 
