@@ -159,16 +159,17 @@ partitions included, is specified within 2 % of the supply at 1.25 times
 full-load power, which is 1.6 % at full-load power. The drops of the two levels
 add, so the limit is shared between them as the following table gives. Sign-off
 judges each share at the slow corner (1.08 V) on the power of the testbench's
-sustained workload run. The measured figures will come from the sign-off runs
-of the release layout, which have not been made yet, and stand as pending.
+sustained workload run. The measured figures come from the whole sign-off
+runs of commit 22fdf5e (runs/22-closure-signoff.rst), worst rail of each
+level.
 
 ==========  ===========  ==================  ===========  =========
 Level       Share        At 1.25 x full      At 1.08 V    Measured
                          load
 ==========  ===========  ==================  ===========  =========
-fmb_site    1.1 %        1.375 %             11.9 mV      pending
-fmb_top     0.5 %        0.625 %             5.4 mV       pending
-both        1.6 %        2.0 %               17.3 mV      pending
+fmb_site    1.1 %        1.375 %             11.9 mV      0.27 %
+fmb_top     0.5 %        0.625 %             5.4 mV       0.48 %
+both        1.6 %        2.0 %               17.3 mV      0.75 %
 ==========  ===========  ==================  ===========  =========
 
 The partition's share holds the climb of its current along the TopMetal1
