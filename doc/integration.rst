@@ -457,8 +457,8 @@ of each workload, with the runs that give it, is given in Rangitoto-FMB power.
 
 The following items are open or limit what the views show:
 
-- The IR drop figures of section 3.2 are pending until sign-off has run on the
-  release layout.
+- Neither level holds metal or Activ fill; the kit's density deck fails on
+  both (runs/21-antenna-density-decks.rst), and fill is left to the chip.
 - The hand-off parasitics and timing views are timed on each corner's scaled
   parasitics, as sign-off times the block. Views made before this release were
   timed on nominal wires at every corner.
