@@ -529,7 +529,6 @@ power_ratios = python3 -B scripts/power_ratios.py \
   $(POWER_CORNERS) \
   --site-sdc constraints/fmb_site.sdc \
   --top-sdc constraints/fmb_top.sdc \
-  --rc-rules $(PLATFORM_DIR)/rcx_patterns.rules \
   --rc-settings $(PLATFORM_DIR)/setRC.tcl \
   --models '$(SIM_CELL_MODELS) $(SIM_BANK_MODELS)' \
   --bench '$(BENCH_FILES) scripts/power_marks.sv' \

@@ -3,6 +3,7 @@
 # ============================================================================
 
 source [file dirname [info script]]/../flow/settings.tcl
+source [file dirname [info script]]/report_table.tcl
 
 set_thread_count $::env(CLOCK_THREADS)
 
@@ -227,32 +228,6 @@ if {[info exists ::env(CLOCK_SESSION)]} {
 
 set failures {}
 
-# A time in ns to three places, or a dash where there is none
-proc figure {value} {
-  if {$value eq ""} {
-    return "-"
-  }
-  return [format %.3f $value]
-}
-
-# Table so far with the verdict last; exits 1 on any failure
-proc finish {} {
-  global lines failures
-  foreach failure $failures {
-    lappend lines "FAIL $failure"
-  }
-  if {[llength $failures]} {
-    lappend lines "clock report: FAIL, [llength $failures] failure(s)"
-  } else {
-    lappend lines "clock report: PASS"
-  }
-  set file [open $::env(CLOCK_TABLE) w]
-  puts $file [join $lines "\n"]
-  close $file
-  puts [join $lines "\n"]
-  exit [expr {[llength $failures] ? 1 : 0}]
-}
-
 set lines [list \
   "Clock report of [join [dict keys $levels] {, }] in the mode $mode, commit $::env(CLOCK_COMMIT)" \
   "Insertion delay in ns from the root pin to each clock pin, midway between early and late arrival" \
@@ -287,7 +262,7 @@ foreach file $inputs {
 }
 lappend lines ""
 if {[llength $failures]} {
-  finish
+  finish "clock report" $::env(CLOCK_TABLE)
 }
 
 # ----------------------------------------------------------------------------
@@ -346,4 +321,4 @@ foreach run [lsort [array names results]] {
   set failures [concat $failures [dict get $results($run) failures]]
 }
 
-finish
+finish "clock report" $::env(CLOCK_TABLE)

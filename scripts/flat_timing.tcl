@@ -8,33 +8,8 @@ set folder   $::env(FLAT_DIR)
 set modes    $::env(FLAT_MODES)
 set corners  $::env(FLAT_CORNERS)
 set session  [file dirname [info script]]/flat_session.tcl
+source [file dirname [info script]]/report_table.tcl
 set failures {}
-
-# Table of the results so far, the verdict last; exits 1 on any failure
-proc finish {} {
-  global lines failures
-  foreach failure $failures {
-    lappend lines "FAIL $failure"
-  }
-  if {[llength $failures]} {
-    lappend lines "flat timing: FAIL, [llength $failures] failure(s)"
-  } else {
-    lappend lines "flat timing: PASS"
-  }
-  set file [open $::env(FLAT_TABLE) w]
-  puts $file [join $lines "\n"]
-  close $file
-  puts [join $lines "\n"]
-  exit [expr {[llength $failures] ? 1 : 0}]
-}
-
-# A time in ns to three places, or a dash where there is none
-proc figure {value} {
-  if {$value eq ""} {
-    return "-"
-  }
-  return [format %.3f $value]
-}
 
 set lines [list "Flat timing of fmb_top with [llength $modes] mode(s) and [llength $corners] corner(s), slack and delay in ns" ""]
 
@@ -78,7 +53,7 @@ foreach sdc $::env(FLAT_SDC) {
   }
 }
 if {[llength $failures]} {
-  finish
+  finish "flat timing" $::env(FLAT_TABLE)
 }
 
 # ----------------------------------------------------------------------------
@@ -105,7 +80,7 @@ foreach corner $corners {
   dict set corner_capacitance $corner [lindex $units 0]
 }
 if {[llength $failures]} {
-  finish
+  finish "flat timing" $::env(FLAT_TABLE)
 }
 
 # ----------------------------------------------------------------------------
@@ -244,4 +219,4 @@ foreach corner $corners {
 }
 lappend lines ""
 
-finish
+finish "flat timing" $::env(FLAT_TABLE)

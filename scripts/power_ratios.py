@@ -86,6 +86,13 @@ def copy_inputs(options, folder):
     sources = [("site_netlist", options.site_netlist), ("top_netlist", options.top_netlist),
                ("site_database", options.site_database), ("top_database", options.top_database)]
     sources += [("site_view_" + corner["name"], corner["site_view"]) for corner in options.corners]
+    if options.parasitics == "extracted":
+        # The hand-off parasitics of each level and corner, which carry the
+        # corner's wire capacitance scale, written beside the database
+        for level, database in (("fmb_site", options.site_database), ("fmb_top", options.top_database)):
+            sources += [("%s_spef_%s" % (level, corner["name"]),
+                         os.path.join(os.path.dirname(database), "%s_%s.spef" % (level, corner["name"])))
+                        for corner in options.corners]
     for key, source in sources:
         if not os.path.isfile(source) or os.path.getsize(source) == 0:
             raise CheckError("missing %s" % source)
@@ -162,9 +169,8 @@ def layout_session(options, level, corner, folder, database, libraries, sdc, act
         "POWER_SDC":         sdc,
         "POWER_CORNER":      corner["name"],
         "POWER_PARASITICS":  options.parasitics,
-        "POWER_RC_RULES":    options.rc_rules,
         "POWER_RC_SETTINGS": options.rc_settings,
-        "POWER_SPEF":        os.path.join(folder, "%s.spef" % name),
+        "POWER_SPEF":        options.spefs.get(name, ""),
         "POWER_ACTIVITY":    " ".join(activity),
         "POWER_FIGURES":     os.path.join(folder, "%s_figures.txt" % name),
     })
@@ -242,7 +248,6 @@ def main():
                         help="NAME SITE_VIEW LIBRARY..., the first judged, the others printed beside it")
     parser.add_argument("--site-sdc", required=True)
     parser.add_argument("--top-sdc", required=True)
-    parser.add_argument("--rc-rules", required=True)
     parser.add_argument("--rc-settings", required=True)
     parser.add_argument("--models", required=True, help="cell and bank simulation models")
     parser.add_argument("--bench", required=True, help="testbench files")
@@ -281,6 +286,7 @@ def main():
 
     try:
         inputs = copy_inputs(options, os.path.join(options.out, "inputs"))
+        options.spefs = {key.replace("_spef_", "_"): path for key, path in inputs.items() if "_spef_" in key}
         bench_files = write_list(os.path.join(options.out, "inputs", "bench.f"),
                                  options.models.split() + [inputs["site_netlist"], inputs["top_netlist"]]
                                  + options.bench.split())

@@ -46,27 +46,20 @@ delete_clock [all_clocks]
 # Parasitics
 # ----------------------------------------------------------------------------
 
-# The extraction rules hold one nominal model. Each corner reads a copy whose
-# capacitance unit carries sign-off's wire capacitance scale.
+# The extraction rules hold one nominal model, and each corner's parasitics
+# carry sign-off's wire capacitance scale in their capacitance unit.
 set corner_name $::env(POWER_CORNER)
 set scale       [dict get $extracted_capacitance $corner_name]
 
 if {$::env(POWER_PARASITICS) eq "extracted"} {
-  set nominal [file rootname $::env(POWER_SPEF)]_nominal.spef
-  extract_parasitics -ext_model_file $::env(POWER_RC_RULES)
-  write_spef $nominal
-
-  set file [open $nominal r]
-  set text [read $file]
+  # The level's hand-off parasitics of the corner, as its views were timed
+  # on them. Their capacitance unit must carry the corner's scale.
+  set file [open $::env(POWER_SPEF) r]
+  set header [read $file 4096]
   close $file
-  set unit [string first "\n*C_UNIT 1 PF\n" $text]
-  if {$unit < 0} {
-    error "power_ratios: $nominal has no nominal capacitance unit (*C_UNIT 1 PF)"
+  if {![regexp {\n\*C_UNIT ([0-9.]+) PF\n} $header -> unit] || $unit != $scale} {
+    error "power_ratios: $::env(POWER_SPEF) does not carry the wire capacitance scale $scale of $corner_name"
   }
-  set file [open $::env(POWER_SPEF) w]
-  puts -nonewline $file [string replace $text $unit [expr {$unit + 13}] "\n*C_UNIT $scale PF\n"]
-  close $file
-  unset text
   read_spef $::env(POWER_SPEF)
 } else {
   # Estimates from placement take the platform's wire values unscaled
