@@ -213,3 +213,8 @@ not from the mean arrival at the port registers, so it is stricter than the
 interface datasheet by the insertion delay. The BIST length check (5,646
 cycles at the pins) holds in all four runs.
 
+
+``make sim-final-sdf`` was run again from a clean clone of commit 22fdf5e on
+the same layouts, with the same four results (BENCH PASS, 0 counted
+violations; 82, 88, 0 and 2 not counted; 60,117 of 60,117 instances
+annotated).

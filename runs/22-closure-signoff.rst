@@ -49,7 +49,12 @@ sign-off): sign-off's extraction gives those wires more resistance than the
 layout tool's. Not traced further. The top's VSS drop is 0.015 % inside its
 share, with its worst point at the north-west corner of site 1.
 
-Not run on these layouts: ``make checks`` as one target, flat timing (run 18
-was on the layouts of run 16), ``signoff run --release``. ``make
+Flat timing of the whole hierarchy (``make check-flat-timing`` from the clean
+clone, on the parasitics of these sign-off runs) passes every mode and
+corner: +0.118 ns setup at the slow corner on the same merge path, +0.076 ns
+hold at the fast corner, +0.378 ns setup inside a partition.
+
+Not run on these layouts: ``make checks`` as one target and ``signoff run
+--release``. ``make
 prove-equal-mutants`` leaves top mutant 100 undecided, and the density deck
 fails on both levels (run 21).

@@ -34,6 +34,7 @@ Run  Subject                                  Stage reached       WNS       TNS 
 16   top: sizing ECO, whole sign-off          sign-off, PASS      0.302     0         0.099     0         0      7,608,567 um2 die
 17   top: views on scaled parasitics, pins     routed, ECO         0.285     0         0.075     0         0      7,608,567 um2 die
 18   top: flat timing, cell Liberty            flat timing         0.304     0         0.099     -         -      7,608,567 um2 die
+19   both: bench checks at the pins, proofs    sign-off mutants    -         -         -         -         -      7,608,567 um2 die
 20   top: BIST and TAP with routed delays      timed simulation    -         -         -         -         -      7,608,567 um2 die
 21   both: antenna and density decks           kit decks           -         -         -         -         0      7,608,567 um2 die
 22   both: whole sign-off at the slow corner   sign-off, PASS      0.120     0         0.076     0         0      7,608,567 um2 die

@@ -29,7 +29,7 @@ passed). CI passed on a clean clone of the same commit. `signoff run
 --release` was not run, and release 1.0 is not yet named. The project's own
 checks were run one by one on the same layouts, not as one `make checks`:
 power ratios, antenna deck made strict, BIST and TAP runs with routed delays,
-clock report, flat timing (run 18, on the previous layouts), mutant proofs.
+clock report, flat timing, mutant proofs.
 `make prove-equal-mutants` fails on one undecided proof, and the density deck
 fails as no level holds fill; both stand in [signoff/pending](signoff/pending).
 
@@ -42,23 +42,24 @@ result, all from the layouts of commit 22fdf5e.
 
 | Target | Limit | Measured | Status | Run |
 |---|---|---|---|---|
-| Setup, every mode, slow corner, site | >= 0 ns | +0.386 ns | met | sign-off, runs/22 |
-| Hold, every mode, slow and fast, site | >= 0 ns | +0.102 ns | met | sign-off, runs/22 |
-| Setup and hold, every mode and corner, top | >= 0 ns | +0.120 ns, +0.076 ns | met | sign-off, runs/22 |
-| Static IR drop at the slow corner, site (share of 2 % at 1.25 x load) | 1.1 % | 0.27 % VDD, 0.24 % VSS | met | sign-off, runs/22 |
-| Static IR drop at the slow corner, top | 0.5 % | 0.34 % VDD, 0.48 % VSS | met | sign-off, runs/22 |
-| Idle standard-cell power against full load, slow | 15 % | 8.3 % (2.07 of 25.09 mW) | met | `make check-power-ratios`, runs/22 |
-| One site busy against full load, slow | 40 % | 31.5 % (7.90 mW) | met | `make check-power-ratios`, runs/22 |
-| Banks enabled in idle | none | 0 cycles | met | `make check-power-ratios`, runs/22 |
-| Outline, site / top | 1.603 to 1.619 / 7.570 to 7.647 mm2 | 1.611 / 7.609 mm2 | met | sign-off goals, runs/22 |
-| Throughput, four sites | 2.0 fails a cycle | 2.000 | met | bench `+test=workload` in sign-off, runs/22 |
-| Collapse cost | 1.0 cycle a level | 0.833 | met | bench `+test=workload` in sign-off, runs/22 |
-| DRC and LVS, both levels | clean | 0 markers, clean | met | sign-off, runs/22 |
-| Antenna deck made strict, both levels | no marker | 0 markers | met | `make check-decks`, runs/21 |
-| Synthesized cells, site / top | 32,000 / 26,000 | 8,072 / 8,838 | met | sign-off size, runs/22 |
-| Coverage, lines and branches | 90 % | site 99.6 % / 99.7 %, top 99.3 % / 96.7 % | met | sign-off coverage, runs/22 |
-| Mutants caught, all / control | 85 % / 70 % | site 90 % / 100 %, top 96.7 % / 95 % | met | sign-off mutants, runs/22 |
-| BIST and TAP on the final netlists with routed delays | pass | 4 of 4 runs, slow and fast | met | `make sim-final-sdf`, runs/20 |
+| Setup, every mode, slow corner, site | >= 0 ns | +0.386 ns | met | sign-off, runs/22, commit 22fdf5e |
+| Hold, every mode, slow and fast, site | >= 0 ns | +0.102 ns | met | sign-off, runs/22, commit 22fdf5e |
+| Setup and hold, every mode and corner, top | >= 0 ns | +0.120 ns, +0.076 ns | met | sign-off, runs/22, commit 22fdf5e |
+| Flat timing across the hierarchy, every mode and corner | >= 0 ns | +0.118 ns setup (slow), +0.076 ns hold (fast) | met | `make check-flat-timing`, runs/22, commit 22fdf5e |
+| Static IR drop at the slow corner, site (share of 2 % at 1.25 x load) | 1.1 % | 0.27 % VDD, 0.24 % VSS | met | sign-off, runs/22, commit 22fdf5e |
+| Static IR drop at the slow corner, top | 0.5 % | 0.34 % VDD, 0.48 % VSS | met | sign-off, runs/22, commit 22fdf5e |
+| Idle standard-cell power against full load, slow | 15 % | 8.3 % (2.07 of 25.09 mW) | met | `make check-power-ratios`, runs/22, commit 22fdf5e |
+| One site busy against full load, slow | 40 % | 31.5 % (7.90 mW) | met | `make check-power-ratios`, runs/22, commit 22fdf5e |
+| Banks enabled in idle | none | 0 cycles | met | `make check-power-ratios`, runs/22, commit 22fdf5e |
+| Outline, site / top | 1.603 to 1.619 / 7.570 to 7.647 mm2 | 1.611 / 7.609 mm2 | met | sign-off goals, runs/22, commit 22fdf5e |
+| Throughput, four sites | 2.0 fails a cycle | 2.000 | met | bench `+test=workload` in sign-off, runs/22, commit 22fdf5e |
+| Collapse cost | 1.0 cycle a level | 0.833 | met | bench `+test=workload` in sign-off, runs/22, commit 22fdf5e |
+| DRC and LVS, both levels | clean | 0 markers, clean | met | sign-off, runs/22, commit 22fdf5e |
+| Antenna deck made strict, both levels | no marker | 0 markers | met | `make check-decks`, runs/21, commit 22fdf5e |
+| Synthesized cells, site / top | 32,000 / 26,000 | 8,072 / 8,838 | met | sign-off size, runs/22, commit 22fdf5e |
+| Coverage, lines and branches | 90 % | site 99.6 % / 99.7 %, top 99.3 % / 96.7 % | met | sign-off coverage, runs/22, commit 22fdf5e |
+| Mutants caught, all / control | 85 % / 70 % | site 90 % / 100 %, top 96.7 % / 95 % | met | sign-off mutants, runs/22, commit 22fdf5e |
+| BIST and TAP on the final netlists with routed delays | pass | 4 of 4 runs, slow and fast | met | `make sim-final-sdf`, runs/20, commit 22fdf5e |
 
 Power at the slow corner on the full-load window is 84.0 mW for the whole
 block by the project's check, of which 58.9 mW are the banks (an estimate
