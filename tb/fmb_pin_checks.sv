@@ -8,7 +8,8 @@
 // own pin check reads this file. The probes are bound by module name to the
 // bank macro, the clock gate cell and the site partition, and each takes its
 // site and bank from its instance path, which holds "site<s>" and "bank<b>"
-// in the RTL and in the netlists.
+// in the RTL and in the netlists. A gate at the top takes its lane from
+// "lane[<s>]" and its unit from the gate's instance name.
 
 package fmb_pin_pkg;
 
@@ -57,6 +58,31 @@ package fmb_pin_pkg;
 
   bit     engine_seen    [4] = '{default: 0};
   longint engine_edges   [4] = '{default: 0};
+
+  // --------------------------------------------------------------------------
+  // Root gates at the top: units 0 to 3 ingress, 4 to 7 dump lanes,
+  // 8 configuration, 9 merge, 10 BIST
+  // --------------------------------------------------------------------------
+
+  localparam int INGRESS_UNIT = 0;
+  localparam int DUMP_UNIT    = 4;
+  localparam int CONFIG_UNIT  = 8;
+  localparam int MERGE_UNIT   = 9;
+  localparam int BIST_UNIT    = 10;
+  localparam int UNITS        = 11;
+
+  bit     unit_seen      [UNITS] = '{default: 0};
+  longint unit_edges     [UNITS] = '{default: 0};
+  bit     wake_seen      [4]     = '{default: 0};
+  longint wake_edges     [4]     = '{default: 0};
+
+  function automatic string unit_name(int unit);
+    if (unit < DUMP_UNIT) return $sformatf("lane %0d ingress gate", unit - INGRESS_UNIT);
+    if (unit < CONFIG_UNIT) return $sformatf("lane %0d dump gate", unit - DUMP_UNIT);
+    if (unit == CONFIG_UNIT) return "configuration gate";
+    if (unit == MERGE_UNIT) return "merge gate";
+    return "BIST gate";
+  endfunction
 
   int     pin_errors = 0;
   int     pin_counts [string];
@@ -361,17 +387,38 @@ module fmb_gate_pins (
 
   int site   = -1;
   bit engine = 1'b0;
+  int lane   = -1;
+  int unit   = -1;
+  bit wake   = 1'b0;
 
-  // Only the BIST engine's gate is judged here. A site's own gate is judged
-  // by its clock at the banks.
+  // The engine's gate and the root gates at the top are judged here. A
+  // site's own gate is judged by its clock at the banks, and at the top
+  // only as the clock that its dump lane must follow.
   initial begin
-    engine = holds($sformatf("%m"), "mbist_gate");
-    site   = digit_after($sformatf("%m"), "site");
+    string path;
+    path   = $sformatf("%m");
+    engine = holds(path, "mbist_gate");
+    site   = digit_after(path, "site");
     if (engine && site < 0) begin
       $error("PIN CHECK: no site in the path %m");
       engine = 1'b0;
     end
     if (engine) engine_seen[site] = 1'b1;
+
+    lane = digit_after(path, "lane[");
+    if (holds(path, "u_unit_wake")) begin
+      if (holds(path, "u_ingress_gate") && lane >= 0) unit = INGRESS_UNIT + lane;
+      if (holds(path, "u_dump_gate") && lane >= 0) unit = DUMP_UNIT + lane;
+      if (holds(path, "u_config_gate")) unit = CONFIG_UNIT;
+      if (holds(path, "u_merge_gate")) unit = MERGE_UNIT;
+      if (holds(path, "u_bist_gate")) unit = BIST_UNIT;
+      if (unit < 0) $error("PIN CHECK: no unit or lane in the path %m");
+      else unit_seen[unit] = 1'b1;
+    end else if (holds(path, "u_wake.u_gate")) begin
+      wake = lane >= 0;
+      if (wake) wake_seen[lane] = 1'b1;
+      else $error("PIN CHECK: no lane in the path %m");
+    end
   end
 
   // The free clock's last rise is published by the bench in the same time
@@ -385,6 +432,8 @@ module fmb_gate_pins (
         pin_fail($sformatf("site %0d: BIST engine clock rose %0.3f ns after the core clock edge", site, offset));
       end
     end
+    if (unit >= 0) unit_edges[unit]++;
+    if (wake) wake_edges[lane]++;
   end
 
 endmodule
@@ -463,6 +512,7 @@ endmodule
 module fmb_pin_checks (
   input wire       clk,
   input wire       rst_n,
+  input wire       up_rst_n,
   input wire       armed,
   input real       period_ns,
   input real       tap_update_ns,
@@ -482,6 +532,16 @@ module fmb_pin_checks (
   bit     ran_before    [4] = '{default: 0};
   int     closings      [4] = '{default: 0};
 
+  real    reset_rise_ns       = -1.0;
+  real    counted_rise_ns     = -1.0;
+  int     released_edges      = 0;
+  real    upload_fall_ns      = -1.0;
+  real    upload_rise_ns      = -1.0;
+  longint last_upload_reset   = -1000;
+  longint seen_unit   [UNITS] = '{default: 0};
+  longint seen_wake   [4]     = '{default: 0};
+  longint reset_opens [UNITS] = '{default: 0};
+
   always @(armed) fmb_pin_pkg::armed = armed;
 
   // A probe that found no instance to bind to leaves its checks unrun
@@ -490,10 +550,17 @@ module fmb_pin_checks (
       for (int b = 0; b < 4; b++) if (!bank_seen[s][b]) pin_fail($sformatf("site %0d bank %0d: no probe on the bank", s, b));
       if (!port_seen[s]) pin_fail($sformatf("site %0d: no probe on the partition's ports", s));
       if (!engine_seen[s]) pin_fail($sformatf("site %0d: no probe on the BIST engine's clock gate", s));
+      if (!wake_seen[s]) pin_fail($sformatf("lane %0d: no probe on the site's root gate", s));
+    end
+    for (int unit = 0; unit < UNITS; unit++) begin
+      if (!unit_seen[unit]) pin_fail($sformatf("%s: no probe on the gate", unit_name(unit)));
     end
   end
   always @(period_ns) fmb_pin_pkg::period_ns = period_ns;
   always @(negedge rst_n) reset_fall_ns = $realtime;
+  always @(posedge rst_n) reset_rise_ns = $realtime;
+  always @(negedge up_rst_n) upload_fall_ns = $realtime;
+  always @(posedge up_rst_n) upload_rise_ns = $realtime;
 
   // Wake causes that the bench gives: words at the pins, TAP updates, resets
   always @(posedge clk) begin
@@ -515,6 +582,12 @@ module fmb_pin_checks (
     bit enabled;
     bit accessed;
     bit selected;
+    bit unit_ran;
+    bit open_in_reset;
+    bit open_in_upload_reset;
+    longint lane_activity;
+    longint shared_activity;
+    real previous_fall;
 
     // A reset asserted within the cycle counts from here
     if (rst_n !== 1'b1) begin
@@ -575,12 +648,81 @@ module fmb_pin_checks (
       seen_engine[s] = engine_edges[s];
       ran_before[s]  = ran;
     end
+
+    // ------------------------------------------------------------------------
+    // Root gates of the top units, at the edge half a cycle back
+    // ------------------------------------------------------------------------
+
+    // Core reset held from the previous falling edge through this edge, or
+    // one of the first RESET_EDGES edges at or after its release. The
+    // synchronizer's two stages and the reset hold make that the first edge
+    // after the internal release.
+    previous_fall = $realtime - period_ns;
+    if (reset_rise_ns != counted_rise_ns) begin
+      counted_rise_ns = reset_rise_ns;
+      released_edges  = 0;
+    end
+    if (reset_rise_ns > reset_fall_ns && reset_rise_ns <= rise_ns) released_edges++;
+    else released_edges = 0;
+    open_in_reset = (reset_fall_ns >= 0.0 && reset_fall_ns <= previous_fall &&
+                     (reset_rise_ns < reset_fall_ns || reset_rise_ns > rise_ns)) ||
+                    (released_edges >= 1 && released_edges <= RESET_EDGES);
+
+    // Upload reset seen on the core clock after its two synchronizer stages
+    open_in_upload_reset = upload_fall_ns >= 0.0 && upload_fall_ns < rise_ns - 2.0 * period_ns &&
+                           (upload_rise_ns < upload_fall_ns || upload_rise_ns >= rise_ns);
+    if (up_rst_n !== 1'b1 || upload_rise_ns > rise_ns - period_ns) last_upload_reset = cycle;
+
+    shared_activity = last_upload_reset;
+    for (int s = 0; s < 4; s++) if (last_activity[s] > shared_activity) shared_activity = last_activity[s];
+
+    for (int unit = 0; unit < UNITS; unit++) begin
+      unit_ran      = unit_edges[unit] != seen_unit[unit];
+      lane_activity = unit < CONFIG_UNIT ? last_activity[unit % 4] : shared_activity;
+
+      if (armed) begin
+        if (!unit_ran && open_in_reset) begin
+          pin_fail($sformatf("%s: closed at an edge of a core reset or within %0d edges of its release", unit_name(unit),
+                             RESET_EDGES));
+        end
+        if (unit_ran && open_in_reset) reset_opens[unit]++;
+        if (unit == MERGE_UNIT && !unit_ran && open_in_upload_reset) begin
+          pin_fail($sformatf("%s: closed at an edge of an upload reset", unit_name(unit)));
+        end
+
+        // A dump lane follows its site's gate
+        if (unit >= DUMP_UNIT && unit < CONFIG_UNIT && !unit_ran && wake_edges[unit % 4] != seen_wake[unit % 4]) begin
+          pin_fail($sformatf("%s: closed at an edge that the site's gate passed", unit_name(unit)));
+        end
+
+        // Idle: nothing given, taken or stored for a while, at the lane or
+        // at any lane for a shared unit
+        if (unit_ran && cycle - lane_activity > IDLE_CYCLES) begin
+          pin_fail($sformatf("%s: clock running while %s", unit_name(unit),
+                             unit < CONFIG_UNIT ? "the lane idles" : "every lane idles"));
+        end
+
+        // The gate closes at the first edge with nothing in the unit or on
+        // its way. The BIST sequencer's handshake with the TAP runs on TCK
+        // after the sites are done, so that gate is judged by idle alone.
+        if (unit_ran && unit != BIST_UNIT && cycle - lane_activity > WAKE_CYCLES && cycle - lane_activity <= IDLE_CYCLES) begin
+          pin_fail($sformatf("%s: clock running %0d cycles after the last activity, expected at most %0d", unit_name(unit),
+                             cycle - lane_activity, WAKE_CYCLES));
+        end
+      end
+
+      seen_unit[unit] = unit_edges[unit];
+    end
+    for (int s = 0; s < 4; s++) seen_wake[s] = wake_edges[s];
   end
 
   final begin
     $display("  pin checks: %0d errors, gate closings after %0d quiet edges %0d %0d %0d %0d, BIST runs timed %0d %0d %0d %0d",
              pin_errors, QUIET_EDGES, closings[0], closings[1], closings[2], closings[3],
              bist_runs[0], bist_runs[1], bist_runs[2], bist_runs[3]);
+    $display("  pin checks: top gates open at reset edges %0d %0d %0d %0d, %0d %0d %0d %0d, %0d %0d %0d",
+             reset_opens[0], reset_opens[1], reset_opens[2], reset_opens[3], reset_opens[4], reset_opens[5],
+             reset_opens[6], reset_opens[7], reset_opens[8], reset_opens[9], reset_opens[10]);
   end
 
 endmodule
@@ -626,6 +768,7 @@ bind fmb_site fmb_site_pins u_site_pins (
 bind fmb_tb fmb_pin_checks u_pin_checks (
   .clk           (clk),
   .rst_n         (rst_n),
+  .up_rst_n      (up_rst_n),
   .armed         (first_reset_done),
   .period_ns     (clk_period),
   .tap_update_ns (tap_update_time),

@@ -1839,27 +1839,11 @@ module fmb_tb;
     plan(s, fail_at(region, 0, 2, 0, 1));
   endtask
 
-  // Freed leaves linked past entries in use. After CLEAR and the fail into
-  // KEEP_REGION, each of the first 67 fails below takes a leaf, a 16 x 16
-  // node and a 32 x 32 node, so the three lists hand out the same entry
-  // numbers in order: 1 to 3 for the three leaves that collapse and 4 to 67
-  // for one leaf in each of 64 fresh children. The collapses push 1, 2 and
-  // 3, and the fillers keep the allocations behind the last push, so that
-  // popping leaf 3 reads back the link of leaf 2 and the third allocation
-  // takes leaf 1 again. A link with a wrong bit 6 hands out leaf 65
-  // instead, which is in use.
-  localparam int LEAF_REGION = 100;
-
-  task automatic collapse_leaf_links(int s);
-    for (int k = 0; k < 3; k++) plan(s, fail_at(LEAF_REGION + k, 0, 0, 0, 0));
-    for (int i = 0; i < 64; i++) plan(s, fail_at(LEAF_REGION + 4 + i / 4, i % 4, 0, 0, i));
-    for (int k = 0; k < 3; k++) plan_fill(s, LEAF_REGION + k, 0, 0, 0, 1, 63);
-    for (int j = 0; j < 4; j++) plan(s, fail_at(KEEP_REGION, 0, 0, 0, 50 + j));
-    for (int j = 0; j < 4; j++) plan(s, fail_at(LEAF_REGION + 4 + j, 0, 0, 1, 7 + j));
-  endtask
-
   // Marks of the six words ahead of the collapses and of the six collapses
   localparam int MARK_QUEUE = 400;
+
+  // Regions of the leaves that take entries 7 to 70 after CLEAR
+  localparam int PADDING_REGION = 100;
 
   // Six collapses issued two cycles apart, in regions of their own, so that
   // bank b holds b + 2 pending writes before the first gap reaches it. This
@@ -1870,8 +1854,16 @@ module fmb_tb;
   // is read back from the bank, which settle fails in between make sure
   // of: a freed leaf still reads as all ones, so the list hands out entry
   // 511 and then entry 0, the leaf of KEEP_REGION.
-  task automatic collapse_queue_bound(int s, int heights [6], int settle);
+  //
+  // Padding fails after the fills each take a fresh child. With heights of
+  // 1 straight after CLEAR, the six leaves are entries 1 to 6 and a padding
+  // of 64 takes 7 to 70, in all three lists. The leaf queue then holds the
+  // links 1 to 5 at once, each with bit 6 clear and the entry 64 further on
+  // in use, and the fresh regions follow every one of them, so a link with
+  // a wrong bit 6 hands out a leaf that is in use.
+  task automatic collapse_queue_bound(int s, int heights [6], int settle, int padding = 0);
     for (int k = 0; k < 6; k++) fill_but_last(s, 200 + k, 1, 2, heights[k]);
+    for (int i = 0; i < padding; i++) plan(s, fail_at(PADDING_REGION + i / 4, i % 4, 0, 0, i));
     for (int j = 0; j < 6; j++) plan(s, fail_at(KEEP_REGION, 0, 0, 0, 40 + j), MARK_QUEUE + 16 * s + j);
     for (int k = 0; k < 6; k++) plan(s, last_bit(200 + k, 1, 2, heights[k]), MARK_QUEUE + 16 * s + 6 + k);
 
@@ -1941,19 +1933,21 @@ module fmb_tb;
     for (int s = 0; s < 4; s++) check_queue_backlog(s);
     check_all_dumps();
 
-    // every site again from CLEAR: leaf links read back into entries in
-    // use, then two 32 x 32 nodes freed behind a 16 x 16 collapse, whose
-    // solid write holds the older link write in bank 1's queue while the
-    // younger node is popped. The two node lists are still in step there,
-    // so the older node's own word (child 0 in bits 8:0) links it to itself.
+    // every site again from CLEAR: the leaf queue at its bound with links
+    // next to entries in use, then two 32 x 32 nodes freed behind a 16 x 16
+    // collapse, whose solid write holds the older link write in bank 1's
+    // queue while the younger node is popped. The two node lists are still
+    // in step there, so the older node's own word (child 0 in bits 8:0)
+    // links it to itself.
     $display("  links followed past entries in use at %0.0f ns", $realtime);
     for (int s = 0; s < 4; s++) begin
       plan(s, site_command(1));
       plan(s, fail_at(KEEP_REGION, 0, 0, 0, 0));
-      collapse_leaf_links(s);
+      collapse_queue_bound(s, '{1, 1, 1, 1, 1, 1}, 12, 64);
       collapse_pending_links(s, 3, 2, 1, 0, 3, 10, 2);
     end
     wait_streams();
+    for (int s = 0; s < 4; s++) check_queue_backlog(s);
     check_all_dumps();
   endtask
 
