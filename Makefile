@@ -241,11 +241,12 @@ early: $(EARLY_SITE) $(EARLY_TOP)
 	$(SIGNOFF) signoff/fmb_top.toml  --early $(EARLY_TOP)
 
 # The site runs first, because the top's check of levels reads its verdict.
-# The project's own checks follow, and every step runs before the verdict.
+# Both run with the release bars. The project's own checks follow, and every
+# step runs before the verdict.
 signoff: all
 	@status=0; \
-	$(SIGNOFF) signoff/fmb_site.toml || status=1; \
-	$(SIGNOFF) signoff/fmb_top.toml  || status=1; \
+	$(SIGNOFF) signoff/fmb_site.toml --release || status=1; \
+	$(SIGNOFF) signoff/fmb_top.toml  --release || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	exit $$status
 
