@@ -86,6 +86,43 @@ proc read_constraints {} {
     set_propagated_clock [all_clocks]
   }
   source $platform_dir/setRC.tcl
+  restore_via_resistance
+}
+
+# The platform's wire estimates give each via a tenth of the resistance that
+# the technology LEF gives it, and the value is kept in the database, where
+# extraction reads it. Every session puts the LEF's values back, as sign-off
+# extracts with them.
+proc lef_via_resistance {lef} {
+  set file [open $lef r]
+  set values {}
+  set layer ""
+  set cut 0
+  while {[gets $file line] >= 0} {
+    if {[regexp {^LAYER\s+(\S+)} $line - name]} {
+      set layer $name
+      set cut 0
+    } elseif {$layer ne "" && [regexp {^END\s+(\S+)} $line - name] && $name eq $layer} {
+      set layer ""
+    } elseif {$layer ne "" && [regexp {^\s*TYPE\s+CUT\s*;} $line]} {
+      set cut 1
+    } elseif {$layer ne "" && $cut && [regexp {^\s*RESISTANCE\s+([0-9.eE+-]+)\s*;} $line - ohms]} {
+      lappend values $layer $ohms
+    }
+  }
+  close $file
+  if {![llength $values]} {
+    error "lef_via_resistance: no cut layer with a resistance in $lef"
+  }
+  return $values
+}
+
+proc restore_via_resistance {} {
+  global tech_lef
+  set tech [[ord::get_db] getTech]
+  foreach {name ohms} [lef_via_resistance $tech_lef] {
+    [$tech findLayer $name] setResistance $ohms
+  }
 }
 
 # Nominal parasitics of the routed wires, straight to the timer
