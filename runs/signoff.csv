@@ -13,10 +13,10 @@ fmb_site,core_area_um2,1.57209e+06
 fmb_site,die_area_um2,1.6109e+06
 fmb_site,excepted_endpoints,0
 fmb_site,exceptions,2
-fmb_site,hold_slack_ns,0.101712
+fmb_site,hold_slack_ns,0.106678
 fmb_site,period_ns,8.7
 fmb_site,power_mw,19.7239
-fmb_site,setup_slack_ns,0.386168
+fmb_site,setup_slack_ns,0.286008
 fmb_site,synth_cells,8072
 fmb_site,timed_endpoints,16398
 fmb_site,wire_length_um,888281
@@ -34,11 +34,11 @@ fmb_top,core_area_um2,7.55282e+06
 fmb_top,die_area_um2,7.60857e+06
 fmb_top,excepted_endpoints,1436
 fmb_top,exceptions,16
-fmb_top,hold_slack_ns,0.075508
+fmb_top,hold_slack_ns,0.065464
 fmb_top,max_delays_ns,58.7
 fmb_top,period_ns,8.7
 fmb_top,power_mw,88.1486
-fmb_top,setup_slack_ns,0.120375
+fmb_top,setup_slack_ns,0.473671
 fmb_top,synth_cells,8838
 fmb_top,timed_endpoints,24515
 fmb_top,wire_length_um,2.27927e+06
