@@ -672,13 +672,14 @@ ANTENNA_STAND   := 220
 ANTENNA_MARKERS  = python3 -B scripts/deck_markers.py --require Ant.i --stand 'Ant.b_*:$(ANTENNA_STAND)'
 
 # $(call deck_run,DRC,LEVEL,GDS,FOLDER) runs the deck on a copy of the GDS in
-# FOLDER, and stops where the deck fails or times out
+# FOLDER, and stops where the deck fails or times out. The decks take a
+# relative report path from the layout's folder, so the report's is absolute.
 deck_run = $(call need_files,$3); \
   cp $3 $4/final.gds; \
   sha256sum $3 > $4/final.gds.sha256; \
   start=$$SECONDS; \
   timeout $(DECK_TIMEOUT) klayout -b -r $1 -rd input=$4/final.gds -rd topcell=$2 \
-    -rd report=$4/report.lyrdb -rd threads=$(DECK_THREADS) > $4/deck.log 2>&1; \
+    -rd report=$$(cd $4 && pwd -P)/report.lyrdb -rd threads=$(DECK_THREADS) > $4/deck.log 2>&1; \
   result=$$?; \
   echo "$(notdir $1) on $2: exit $$result after $$((SECONDS - start)) s, log $4/deck.log"; \
   test $$result -eq 0 || { tail -n 5 $4/deck.log; exit 1; }
