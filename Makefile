@@ -187,6 +187,15 @@ equiv-site: $(SITE_LAYOUT)/6_place.odb build/fmb_site/synth.v
 EQUAL_CASES := $(sort $(wildcard tests/cases/equal_*))
 EQUAL_DIR   ?= build/equal
 
+# $(call prove_open,TOP,FILES,EDITS,MODELS,CLOCK,RESET,HELD,FOLDER) gives
+# the same proof with the open tools, for a case that holds open_tools. The
+# search for a failing trace runs only where the proof has no answer.
+OPEN_PROOF_SECONDS  ?= 300
+OPEN_SEARCH_SECONDS ?= 300
+
+prove_open = tclsh scripts/prove_open.tcl top $1 files '$2' edits "$3" models "$4" clock $5 reset $6 held '$7' \
+  prove_seconds $(OPEN_PROOF_SECONDS) search_seconds $(OPEN_SEARCH_SECONDS) work $8
+
 .PHONY: prove-equal-mutants
 prove-equal-mutants:
 	@test -n "$(EQUAL_CASES)" || { echo "no case in tests/cases/equal_*"; exit 1; }
@@ -205,8 +214,13 @@ prove-equal-mutants:
 	  expected=$$(grep -v -e '^#' -e '^$$' $$case/expected.txt); \
 	  edits=$$(ls $$folder/edits/*); \
 	  models=$$(ls $$folder/models/* 2>/dev/null); \
-	  $(call prove_edit,$$top,$(SITE_FILES),$$edits,$$models,$(SITE_CLOCKS),rst_n,scan_en test_mode,$(CLOCK_PS),$$folder) \
-	    > $$folder/proof.log 2>&1; \
+	  if test -f $$case/open_tools; then \
+	    $(call prove_open,$$top,$(SITE_FILES),$$edits,$$models,$(SITE_CLOCKS),rst_n,scan_en test_mode,$$folder) \
+	      > $$folder/proof.log 2>&1; \
+	  else \
+	    $(call prove_edit,$$top,$(SITE_FILES),$$edits,$$models,$(SITE_CLOCKS),rst_n,scan_en test_mode,$(CLOCK_PS),$$folder) \
+	      > $$folder/proof.log 2>&1; \
+	  fi; \
 	  result=$$?; \
 	  grep -h -e '^edit:' -e '^synthesis:' -e '^edit proof:' $$folder/proof.log; \
 	  verdict=$$(sed -n 's/^edit proof: [^,]*, \(.*\) from reset.*/\1/p' $$folder/proof.log); \
