@@ -19,9 +19,9 @@ in one row, placed 102.06 um above the south edge at 100.32, 1,604.64,
 TopMetal1 and leave TopMetal2 to the chip. The outline was fixed at RTL freeze
 and does not follow the netlist (specification, sections 6.1, 6.4 and 6.7).
 
-Release 1.0 is the layout of both levels built from commit dea530b. Its final
-databases have the SHA-256 prefixes 0741e8228c08 (``fmb_site``) and
-1a64138ea0d7 (``fmb_top``). Positions and measured figures in these notes are
+Release 1.0 is the layout of both levels built from commit b65a2e1. Its final
+databases have the SHA-256 prefixes c59074391762 (``fmb_site``) and
+0bd85e1d92b5 (``fmb_top``). Positions and measured figures in these notes are
 taken from that layout, and each section names the run that gave them.
 
 2 Pins
@@ -159,17 +159,16 @@ partitions included, is specified within 2 % of the supply at 1.25 times
 full-load power, which is 1.6 % at full-load power. The drops of the two levels
 add, so the limit is shared between them as the following table gives. Sign-off
 judges each share at the slow corner (1.08 V) on the power of the testbench's
-sustained workload run. The measured figures come from the whole sign-off
-runs of commit 22fdf5e (runs/22-closure-signoff.rst), worst rail of each
-level.
+sustained workload run. The measured figures come from the release sign-off
+runs of commit b65a2e1 (runs/24-release-1.0.rst), worst rail of each level.
 
 ==========  ===========  ==================  ===========  =========
 Level       Share        At 1.25 x full      At 1.08 V    Measured
                          load
 ==========  ===========  ==================  ===========  =========
-fmb_site    1.1 %        1.375 %             11.9 mV      0.27 %
-fmb_top     0.5 %        0.625 %             5.4 mV       0.48 %
-both        1.6 %        2.0 %               17.3 mV      0.75 %
+fmb_site    1.1 %        1.375 %             11.9 mV      0.29 %
+fmb_top     0.5 %        0.625 %             5.4 mV       0.44 %
+both        1.6 %        2.0 %               17.3 mV      0.73 %
 ==========  ===========  ==================  ===========  =========
 
 The partition's share holds the climb of its current along the TopMetal1
@@ -228,7 +227,7 @@ handshake.
 ----------------------------
 
 ``make clock-report`` measures each clock on the release layout (commit
-dea530b, databases of section 1). It loads each level's final database with
+b65a2e1, databases of section 1). It loads each level's final database with
 its hand-off parasitics of the corner, the kit's cell and SRAM Liberty of the
 corner as the views take them, and at the top the partition's timing view of
 the same corner. The constraints are read in the functional mode, with their
@@ -244,30 +243,34 @@ Level     Clock       Corner  Flops  Insertion delay,         Port   Port flops,
                                      min / mean / max         flops  min / mean / max         at
                                                                                               ports
 ========  ==========  ======  =====  =======================  =====  =======================  =====
-fmb_top   ``clk``     slow    3,400  2.587 / 2.830 / 2.953    141    2.588 / 2.658 / 2.899    0.311
-fmb_top   ``clk``     fast    3,400  1.030 / 1.151 / 1.194    141    1.058 / 1.080 / 1.174    0.116
-fmb_top   ``up_clk``  slow    101    1.306 / 1.324 / 1.350    74     1.306 / 1.328 / 1.350    0.044
-fmb_top   ``up_clk``  fast    101    0.511 / 0.522 / 0.531    74     0.511 / 0.523 / 0.531    0.019
-fmb_top   ``tck``     slow    69     0.895 / 0.924 / 0.961    10     0.895 / 0.926 / 0.961    0.065
-fmb_top   ``tck``     fast    69     0.365 / 0.376 / 0.382    10     0.365 / 0.374 / 0.381    0.016
-fmb_site  ``clk``     slow    2,060  1.447 / 1.533 / 1.750    111    1.502 / 1.525 / 1.714    0.212
-fmb_site  ``clk``     fast    2,060  0.562 / 0.597 / 0.659    111    0.586 / 0.594 / 0.656    0.070
+fmb_top   ``clk``     slow    3,400  2.953 / 3.210 / 3.348    141    3.065 / 3.159 / 3.323    0.258
+fmb_top   ``clk``     fast    3,400  1.225 / 1.330 / 1.384    141    1.225 / 1.282 / 1.361    0.136
+fmb_top   ``up_clk``  slow    101    1.432 / 1.457 / 1.484    74     1.433 / 1.462 / 1.484    0.050
+fmb_top   ``up_clk``  fast    101    0.581 / 0.596 / 0.611    74     0.582 / 0.599 / 0.611    0.029
+fmb_top   ``tck``     slow    69     0.823 / 0.842 / 0.869    10     0.825 / 0.845 / 0.852    0.026
+fmb_top   ``tck``     fast    69     0.342 / 0.349 / 0.360    10     0.344 / 0.352 / 0.357    0.013
+fmb_site  ``clk``     slow    2,060  1.502 / 1.585 / 1.806    111    1.543 / 1.579 / 1.775    0.232
+fmb_site  ``clk``     fast    2,060  0.600 / 0.639 / 0.701    111    0.623 / 0.636 / 0.701    0.078
 ========  ==========  ======  =====  =======================  =====  =======================  =====
 
-At the top the tree also reaches the four partitions' clock pins, at 0.954 to
-1.033 ns at the slow corner and 0.383 to 0.407 ns at the fast corner. In the
-partition it reaches the four banks' clock pins at 1.598 to 1.677 ns and 0.618
-to 0.628 ns. A register inside a partition sees ``clk`` after both levels'
-delays, so every register of the block lies within 2.40 to 2.95 ns of the
-edge at the pin at the slow corner and within 0.95 to 1.19 ns at the fast
-corner. The top's tree is balanced against the partitions' own insertion
-delay (specification, section 5.4).
+At the top the tree also reaches the four partitions' clock pins, at 1.197 to
+1.327 ns at the slow corner and 0.479 to 0.530 ns at the fast corner. In the
+partition it reaches the four banks' clock pins at 1.646 to 1.731 ns and 0.663
+to 0.670 ns. A register inside a partition sees ``clk`` after both levels'
+delays. Flat timing of the release layout (``make check-flat-timing``) puts
+every register of the block within 2.62 to 3.31 ns of the edge at the pin at
+the slow corner and within 1.05 to 1.37 ns at the fast corner, with the
+partitions' registers at 2.69 to 2.80 ns on average and the top's at 3.18 ns.
+The top's tree allows for the partitions' own insertion delay
+(specification, section 5.4). Its registers lie about 0.4 ns after the
+partitions' at the slow corner, and the paths between the levels are timed
+flat with this spread.
 
 The port budgets of section 5 count from the mean clock arrival at the
 registers of the port's clock, which is about the mean insertion delay of the
-table. The top's port registers on ``clk`` lie up to 0.24 ns before that mean
-and 0.07 ns after it at the slow corner. Port registers on ``up_clk`` and
-``tck`` lie within 0.04 ns of their means.
+table. The top's port registers on ``clk`` lie up to 0.15 ns before that mean
+and 0.11 ns after it at the slow corner. Port registers on ``up_clk`` and
+``tck`` lie within 0.03 ns of their means.
 
 5 Port budgets
 ==============
@@ -399,30 +402,30 @@ and ``build/handoff/fmb_top/`` (``make handoff-site`` and ``make handoff-top``
 copy one level each). It first builds any view that is missing or out of date,
 from synthesis through the routed layout. The views of each level are named
 with ``LEVEL`` standing for ``fmb_site`` or ``fmb_top``, as the following table
-gives. The views of release 1.0 were made by ``make handoff`` from commit
-dea530b, on the databases of section 1. The rows marked as to be confirmed are
-being added to the hand-off, and their names, corners and run will be given
-once they are made.
+gives. The views of release 1.0 were made by ``make signoff`` (which builds
+them as ``make handoff`` does) from a clean checkout of commit b65a2e1, on the
+databases of section 1 (runs/24-release-1.0.rst).
 
 ==================================  =====  =================  ==========================================
 File                                Level  Corner or mode     Made by
 ==================================  =====  =================  ==========================================
-``LEVEL.gds``                       both   .                  ``make handoff``, dea530b
-``LEVEL.lef``                       both   .                  ``make handoff``, dea530b
-``LEVEL.def``                       both   .                  ``make handoff``, dea530b
-``LEVEL.v``, routed netlist         both   .                  ``make handoff``, dea530b
-``LEVEL_power.v``, routed netlist   both   .                  to be confirmed
+``LEVEL.gds``                       both   .                  ``make signoff``, b65a2e1
+``LEVEL.lef``                       both   .                  ``make signoff``, b65a2e1
+``LEVEL.def``                       both   .                  ``make signoff``, b65a2e1
+``LEVEL.v``, routed netlist         both   .                  ``make signoff``, b65a2e1
+``LEVEL_power.v``, routed netlist   both   .                  ``make signoff``, b65a2e1
 with supply pins
-``LEVEL_slow.lib``                  both   slow               ``make handoff``, dea530b
-``LEVEL_typ.lib``                   both   typical            ``make handoff``, dea530b
-``LEVEL_fast.lib``                  both   fast               ``make handoff``, dea530b
-``LEVEL_slow.spef``                 both   slow               ``make handoff``, dea530b
-``LEVEL_typ.spef``                  both   typical            ``make handoff``, dea530b
-``LEVEL_fast.spef``                 both   fast               ``make handoff``, dea530b
-``LEVEL_CORNER.sdf``, delays        both   to be confirmed    to be confirmed
-``LEVEL_func.sdc``                  both   func               ``make handoff``, dea530b
-``LEVEL_shift.sdc``                 both   shift              ``make handoff``, dea530b
-``LEVEL_bist.sdc``                  both   bist               ``make handoff``, dea530b
+``LEVEL_slow.lib``                  both   slow               ``make signoff``, b65a2e1
+``LEVEL_typ.lib``                   both   typical            ``make signoff``, b65a2e1
+``LEVEL_fast.lib``                  both   fast               ``make signoff``, b65a2e1
+``LEVEL_slow.spef``                 both   slow               ``make signoff``, b65a2e1
+``LEVEL_typ.spef``                  both   typical            ``make signoff``, b65a2e1
+``LEVEL_fast.spef``                 both   fast               ``make signoff``, b65a2e1
+``LEVEL_slow.sdf``, delays          both   slow               ``make signoff``, b65a2e1
+``LEVEL_fast.sdf``, delays          both   fast               ``make signoff``, b65a2e1
+``LEVEL_func.sdc``                  both   func               ``make signoff``, b65a2e1
+``LEVEL_shift.sdc``                 both   shift              ``make signoff``, b65a2e1
+``LEVEL_bist.sdc``                  both   bist               ``make signoff``, b65a2e1
 ==================================  =====  =================  ==========================================
 
 The corners are given in the following table. The capacitance scale is the
@@ -460,8 +463,10 @@ The following items are open or limit what the views show:
 - Neither level holds metal or Activ fill; the kit's density deck fails on
   both (runs/21-antenna-density-decks.rst), and fill is left to the chip.
 - The hand-off parasitics and timing views are timed on each corner's scaled
-  parasitics, as sign-off times the block. Views made before this release were
-  timed on nominal wires at every corner.
+  parasitics, as sign-off times the block, and extracted with the technology
+  LEF's via resistance. Views made before this release were timed on nominal
+  wires at every corner, and with vias of almost no resistance (Run 23: via
+  resistance in the flow's extraction).
 - Sign-off times the standard cells with the flow platform's copy of their
   Liberty (revision 0.1.3), while the flow, the timing views and the clock
   report of section 4.2 use the kit's own (revision 0.1.4). Revision 0.1.4 is

@@ -32,10 +32,12 @@ Run  Subject                                  Stage reached       WNS       TNS 
 14   top: north band joins, partition vias    sign-off, partial   -         -         -         0         0      7,606,160 um2 die
 15   site: BIST gate through reset, sign-off  sign-off, PASS      0.413     0         0.110     0         0      846,508 um2, 54 %
 16   top: sizing ECO, whole sign-off          sign-off, PASS      0.302     0         0.099     0         0      7,608,567 um2 die
-17   top: views on scaled parasitics, pins     routed, ECO         0.285     0         0.075     0         0      7,608,567 um2 die
+17   top: views on scaled parasitics, pins    routed, ECO         0.285     0         0.075     0         0      7,608,567 um2 die
 18   top: flat timing, cell Liberty            flat timing         0.304     0         0.099     -         -      7,608,567 um2 die
 19   both: bench checks at the pins, proofs    sign-off mutants    -         -         -         -         -      7,608,567 um2 die
 20   top: BIST and TAP with routed delays      timed simulation    -         -         -         -         -      7,608,567 um2 die
 21   both: antenna and density decks           kit decks           -         -         -         -         0      7,608,567 um2 die
 22   both: whole sign-off at the slow corner   sign-off, PASS      0.120     0         0.076     0         0      7,608,567 um2 die
+23   both: via resistance in extraction       sign-off, PASS      0.286     0         0.065     0         0      7,608,567 um2 die
+24   both: release 1.0, make signoff          sign-off, PASS      0.286     0         0.065     0         0      7,608,567 um2 die
 ===  =======================================  ==================  ========  ========  ========  ========  =====  ====================

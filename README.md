@@ -14,64 +14,94 @@ in all.
 The routed site partition (1.46 x 1.10 mm): four banks in one column, level 0
 and 1 logic in the upper channel, level 2 and 3 logic in the lower one, the
 input FIFO and pipeline control west of the column. The strip with its four
-partitions is in [doc/figures/fmb_top.png](doc/figures/fmb_top.png). The
-pictures come from the build of commit aaa278d; every figure below comes from
-the build of commit 22fdf5e (runs/22), whose layouts differ from the pictures
-by the spread pins and the smaller pending queues.
+partitions is in [doc/figures/fmb_top.png](doc/figures/fmb_top.png). Both
+pictures and every figure below come from the release build of commit b65a2e1
+(runs/24).
 
-## Status
+## Release 1.0
 
-**Signed off, release 1.0 candidate at commit 22fdf5e.** Both levels give
-SIGNOFF PASS in whole runs of the sign-off command, with power and IR drop
-judged at the slow corner and the outline held to its frozen size: the site
-partition `fmb_site` (28 checks passed) and the top level `fmb_top` (29 checks
-passed). CI passed on a clean clone of the same commit. `signoff run
---release` was not run, and release 1.0 is not yet named. The project's own
-checks were run one by one on the same layouts, not as one `make checks`:
-power ratios, antenna deck made strict, BIST and TAP runs with routed delays,
-clock report, flat timing, mutant proofs.
-`make prove-equal-mutants` fails on one undecided proof, and the density deck
-fails as no level holds fill; both stand in [signoff/pending](signoff/pending).
+**Release 1.0 is commit b65a2e1** (tag `v1.0`). `make signoff` on a clean
+checkout of it rebuilt both levels from RTL to GDS and gave SIGNOFF PASS at
+both in `signoff run --release`: the site partition `fmb_site` with 29 checks
+passed and the top level `fmb_top` with 30. The lock check is not applicable
+in a checkout outside the project's tree, and `signoff lock` passes in it.
+The project's own checks of `make checks` then passed, and `make signoff`
+exited 0. CI passed on a clean clone of the same commit. The run
+record is [runs/24](runs/24-release-1.0.rst); later commits change records and
+documents only.
 
 Two RTL changes followed the freeze at commit 1c9a36c: the BIST engine's gate
 held open through a reset (review case R22) and the pending queues sized to
-their bound of b + 2 entries (R23, specification section 3.6).
+their bound of b + 2 entries (R23, specification section 3.6). The layouts of
+the release differ from those of earlier runs by the flow's via resistance
+(runs/23), which every routed stage, the timing views and the hand-off
+parasitics now take from the technology LEF.
 
-The table gives each target of the specification against its measured
-result, all from the layouts of commit 22fdf5e.
+The table gives each target of the specification against its result, all
+from the release build of commit b65a2e1 (runs/24).
 
 | Target | Limit | Measured | Status | Run |
 |---|---|---|---|---|
-| Setup, every mode, slow corner, site | >= 0 ns | +0.386 ns | met | sign-off, runs/22, commit 22fdf5e |
-| Hold, every mode, slow and fast, site | >= 0 ns | +0.102 ns | met | sign-off, runs/22, commit 22fdf5e |
-| Setup and hold, every mode and corner, top | >= 0 ns | +0.120 ns, +0.076 ns | met | sign-off, runs/22, commit 22fdf5e |
-| Flat timing across the hierarchy, every mode and corner | >= 0 ns | +0.118 ns setup (slow), +0.076 ns hold (fast) | met | `make check-flat-timing`, runs/22, commit 22fdf5e |
-| Static IR drop at the slow corner, site (share of 2 % at 1.25 x load) | 1.1 % | 0.27 % VDD, 0.24 % VSS | met | sign-off, runs/22, commit 22fdf5e |
-| Static IR drop at the slow corner, top | 0.5 % | 0.34 % VDD, 0.48 % VSS | met | sign-off, runs/22, commit 22fdf5e |
-| Idle standard-cell power against full load, slow | 15 % | 8.3 % (2.07 of 25.09 mW) | met | `make check-power-ratios`, runs/22, commit 22fdf5e |
-| One site busy against full load, slow | 40 % | 31.5 % (7.90 mW) | met | `make check-power-ratios`, runs/22, commit 22fdf5e |
-| Banks enabled in idle | none | 0 cycles | met | `make check-power-ratios`, runs/22, commit 22fdf5e |
-| Outline, site / top | 1.603 to 1.619 / 7.570 to 7.647 mm2 | 1.611 / 7.609 mm2 | met | sign-off goals, runs/22, commit 22fdf5e |
-| Throughput, four sites | 2.0 fails a cycle | 2.000 | met | bench `+test=workload` in sign-off, runs/22, commit 22fdf5e |
-| Collapse cost | 1.0 cycle a level | 0.833 | met | bench `+test=workload` in sign-off, runs/22, commit 22fdf5e |
-| DRC and LVS, both levels | clean | 0 markers, clean | met | sign-off, runs/22, commit 22fdf5e |
-| Antenna deck made strict, both levels | no marker | 0 markers | met | `make check-decks`, runs/21, commit 22fdf5e |
-| Synthesized cells, site / top | 32,000 / 26,000 | 8,072 / 8,838 | met | sign-off size, runs/22, commit 22fdf5e |
-| Coverage, lines and branches | 90 % | site 99.6 % / 99.7 %, top 99.3 % / 96.7 % | met | sign-off coverage, runs/22, commit 22fdf5e |
-| Mutants caught, all / control | 85 % / 70 % | site 90 % / 100 %, top 96.7 % / 95 % | met | sign-off mutants, runs/22, commit 22fdf5e |
-| BIST and TAP on the final netlists with routed delays | pass | 4 of 4 runs, slow and fast | met | `make sim-final-sdf`, runs/20, commit 22fdf5e |
+| Setup, every mode, slow corner, site | >= 0 ns | +0.286 ns | met | sign-off |
+| Hold, every mode, slow and fast, site | >= 0 ns | +0.107 ns | met | sign-off |
+| Setup and hold, every mode and corner, top | >= 0 ns | +0.474 ns, +0.065 ns | met | sign-off |
+| Flat timing across the hierarchy, every mode and corner | >= 0 ns | +0.271 ns setup (slow), +0.065 ns hold (fast) | met | `make check-flat-timing` |
+| Static IR drop at the slow corner, site (share of 2 % at 1.25 x load) | 1.1 % | 0.29 % VDD, 0.24 % VSS | met | sign-off |
+| Static IR drop at the slow corner, top | 0.5 % | 0.35 % VDD, 0.44 % VSS | met | sign-off |
+| Idle standard-cell power against full load, slow | 15 % | 8.5 % (2.16 of 25.36 mW) | met | `make check-power-ratios` |
+| One site busy against full load, slow | 40 % | 31.6 % (8.01 mW) | met | `make check-power-ratios` |
+| Banks enabled in idle | none | 0 cycles | met | `make check-power-ratios` |
+| Outline, site / top | 1.603 to 1.619 / 7.570 to 7.647 mm2 | 1.611 / 7.609 mm2 | met | sign-off goals |
+| Throughput, four sites | 2.0 fails a cycle | 2.000 | met | bench `+test=workload` in sign-off |
+| Collapse cost | 1.0 cycle a level | 0.833 | met | bench `+test=workload` in sign-off |
+| DRC and LVS, both levels | clean | 0 markers, clean | met | sign-off |
+| Antenna deck made strict, both levels | no marker | @ANTENNA@ | @ANTSTATUS@ | `make check-antenna-site`, `check-antenna-top` |
+| Synthesized cells, site / top | 32,000 / 26,000 | 8,072 / 8,838 | met | sign-off size |
+| Coverage, lines and branches | 90 % | site 99.6 % / 99.7 %, top 99.3 % / 96.7 % | met | sign-off coverage |
+| Mutants caught, all / control | 85 % / 70 % | site 93.3 % / 100 %, top 96.7 % / 95 % | met | sign-off mutants |
+| BIST and TAP on the final netlists with routed delays | pass | 4 of 4 runs, slow and fast | met | `make sim-final-sdf` |
 
-Power at the slow corner on the full-load window is 84.0 mW for the whole
+Power at the slow corner on the full-load window is 84.2 mW for the whole
 block by the project's check, of which 58.9 mW are the banks (an estimate
 from the macro's Liberty power); the power datasheet
 ([doc/power.rst](doc/power.rst)) gives every workload at slow and typical.
-The top's worst setup path (the merge, +0.120 ns) is the flow's +0.285 ns:
-sign-off's extraction gives its long south-band wires more delay.
+The top's worst setup path runs from lane 0's ingress to lane 3's
+`fail_ready` register, and the flow's own timing reads the top 0.17 ns below
+sign-off, since it times the cells with the kit's slower Liberty.
 
-Surviving mutants, open proofs and the density left to the chip stand in
-[signoff/pending](signoff/pending) with their figures. The run records in
-[runs/](runs/runs.rst) give the cause and fix of each run that decided
-something.
+Closed in this release: the targets of the table, the hand-off views of both
+levels on each corner's parasitics (integration notes, section 8), the power
+of every workload, BIST and TAP on the final netlists with routed delays, the
+strict antenna deck, the integration notes, and the proofs of the two
+surviving mutants that change no output (site 5 by the equivalence checker,
+top 100 by the open tools, where the checker ended without an answer).
+
+Open, each in [signoff/pending](signoff/pending) or the integration notes'
+open items with its reason:
+
+- Site mutant 10 and top mutant 15 keep a clock gate open that no port shows.
+  The project's pin check catches both (`make check-pins`), but the sign-off
+  bench may not bind checks onto the gates, so they survive there.
+- Neither level holds metal or Activ fill, so the kit's density deck fails on
+  both; fill is left to the chip.
+- Nothing holds the banks' enables low in scan shift, and BIST draws more
+  power than full load (integration notes, section 9).
+
+Known limits:
+
+- The top's VSS drop (0.44 %) is close to its 0.5 % share.
+- Sign-off times the cells with the flow platform's Liberty (revision 0.1.3),
+  the flow and the hand-off views with the kit's (0.1.4), which is slower, so
+  the views are pessimistic against sign-off.
+- The open-tool proof of top mutant 100 takes the registers without a reset
+  as starting at zero, and its search finds the proof on one of its four
+  fixed register orders only.
+- The bench's check of the BIST length (5,646 cycles at the pins) rests on
+  the top's fixed latencies and moves with any change to the ingress or
+  request path.
+
+The run records in [runs/](runs/runs.rst) give the cause and fix of each run
+that decided something.
 
 ## Documents
 
@@ -99,7 +129,7 @@ its failing case, and the clock-gate assertions, each on its mutant.
 
     make              # every level from RTL to GDS and the hand-off views
     make handoff      # the hand-off views of both levels in build/handoff/
-    make signoff      # the same, then the sign-off command at both levels and the own checks
+    make signoff      # the same, then the sign-off command with the release bars at both levels and the own checks
     make checks       # the own checks on the final netlists
     make figures      # the layout pictures of doc/figures from the final layouts
 
@@ -117,7 +147,8 @@ The flow needs these installed tools:
   [tools/README.rst](tools/README.rst), which also gives their versions;
 - `signoff`, the sign-off command, which judges every level;
 - OpenROAD (pictures, floorplan and placed-design checks), KLayout (GDS
-  merge), ImageMagick (the pictures' reduced copies), Verilator, GNU make and
-  Python 3;
+  merge and the kit's antenna and density decks), Yosys with yosys-abc (the
+  open-tool mutant proof), ImageMagick (the pictures' reduced copies),
+  Verilator, GNU make and Python 3;
 - the IHP SG13G2 kit in `$PDK_ROOT` and the OpenROAD flow's IHP platform in
   `$FLOW_HOME` (technology LEF and extraction rules).
