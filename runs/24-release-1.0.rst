@@ -21,6 +21,10 @@ report path. Its run again gave SIGNOFF PASS at both levels and was stopped
 in ``make checks`` once the open-tool proof of top mutant 100 (commits
 0e767c4 to b65a2e1) was ready, which changes no layout input.
 
+Before the via fix of run 23, ``signoff run --release`` on the layouts of
+commit 22fdf5e passed at both levels (site 30 checks, top 30), so the release
+bars added nothing that those layouts missed.
+
 1 Layouts
 =========
 
@@ -48,7 +52,7 @@ fmb_top     0bd85e1d92b5        16,396              6,118.08 x 1,243.62 um
 
 The lock check is not applicable in a clone outside the project's tree, which
 has no locked limits beside it; ``signoff lock`` passes in the project. The
-whole verdict lists of both levels are in ``runs/reports``. The following
+verdict lists of both levels are in ``runs/reports``, without the lock check's line. The following
 table gives the sign-off figures against those of the README.
 
 =====================================  =====================  =====================

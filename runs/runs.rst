@@ -40,4 +40,5 @@ Run  Subject                                  Stage reached       WNS       TNS 
 22   both: whole sign-off at the slow corner   sign-off, PASS      0.120     0         0.076     0         0      7,608,567 um2 die
 23   both: via resistance in extraction       sign-off, PASS      0.286     0         0.065     0         0      7,608,567 um2 die
 24   both: release 1.0, make signoff          sign-off, PASS      0.286     0         0.065     0         0      7,608,567 um2 die
+25   site: proofs of top mutant 100           mutant proof        -         -         -         -         -      -
 ===  =======================================  ==================  ========  ========  ========  ========  =====  ====================

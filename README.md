@@ -42,24 +42,24 @@ from the release build of commit b65a2e1 (runs/24).
 
 | Target | Limit | Measured | Status | Run |
 |---|---|---|---|---|
-| Setup, every mode, slow corner, site | >= 0 ns | +0.286 ns | met | sign-off |
-| Hold, every mode, slow and fast, site | >= 0 ns | +0.107 ns | met | sign-off |
-| Setup and hold, every mode and corner, top | >= 0 ns | +0.474 ns, +0.065 ns | met | sign-off |
-| Flat timing across the hierarchy, every mode and corner | >= 0 ns | +0.271 ns setup (slow), +0.065 ns hold (fast) | met | `make check-flat-timing` |
-| Static IR drop at the slow corner, site (share of 2 % at 1.25 x load) | 1.1 % | 0.29 % VDD, 0.24 % VSS | met | sign-off |
-| Static IR drop at the slow corner, top | 0.5 % | 0.35 % VDD, 0.44 % VSS | met | sign-off |
-| Idle standard-cell power against full load, slow | 15 % | 8.5 % (2.16 of 25.36 mW) | met | `make check-power-ratios` |
-| One site busy against full load, slow | 40 % | 31.6 % (8.01 mW) | met | `make check-power-ratios` |
-| Banks enabled in idle | none | 0 cycles | met | `make check-power-ratios` |
-| Outline, site / top | 1.603 to 1.619 / 7.570 to 7.647 mm2 | 1.611 / 7.609 mm2 | met | sign-off goals |
-| Throughput, four sites | 2.0 fails a cycle | 2.000 | met | bench `+test=workload` in sign-off |
-| Collapse cost | 1.0 cycle a level | 0.833 | met | bench `+test=workload` in sign-off |
-| DRC and LVS, both levels | clean | 0 markers, clean | met | sign-off |
-| Antenna deck made strict, both levels | no marker | @ANTENNA@ | @ANTSTATUS@ | `make check-antenna-site`, `check-antenna-top` |
-| Synthesized cells, site / top | 32,000 / 26,000 | 8,072 / 8,838 | met | sign-off size |
-| Coverage, lines and branches | 90 % | site 99.6 % / 99.7 %, top 99.3 % / 96.7 % | met | sign-off coverage |
-| Mutants caught, all / control | 85 % / 70 % | site 93.3 % / 100 %, top 96.7 % / 95 % | met | sign-off mutants |
-| BIST and TAP on the final netlists with routed delays | pass | 4 of 4 runs, slow and fast | met | `make sim-final-sdf` |
+| Setup, every mode, slow corner, site | >= 0 ns | +0.286 ns | met | sign-off, runs/24, commit b65a2e1 |
+| Hold, every mode, slow and fast, site | >= 0 ns | +0.107 ns | met | sign-off, runs/24, commit b65a2e1 |
+| Setup and hold, every mode and corner, top | >= 0 ns | +0.474 ns, +0.065 ns | met | sign-off, runs/24, commit b65a2e1 |
+| Flat timing across the hierarchy, every mode and corner | >= 0 ns | +0.271 ns setup (slow), +0.065 ns hold (fast) | met | `make check-flat-timing`, runs/24, commit b65a2e1 |
+| Static IR drop at the slow corner, site (share of 2 % at 1.25 x load) | 1.1 % | 0.29 % VDD, 0.24 % VSS | met | sign-off, runs/24, commit b65a2e1 |
+| Static IR drop at the slow corner, top | 0.5 % | 0.35 % VDD, 0.44 % VSS | met | sign-off, runs/24, commit b65a2e1 |
+| Idle standard-cell power against full load, slow | 15 % | 8.5 % (2.16 of 25.36 mW) | met | `make check-power-ratios`, runs/24, commit b65a2e1 |
+| One site busy against full load, slow | 40 % | 31.6 % (8.01 mW) | met | `make check-power-ratios`, runs/24, commit b65a2e1 |
+| Banks enabled in idle | none | 0 cycles | met | `make check-power-ratios`, runs/24, commit b65a2e1 |
+| Outline, site / top | 1.603 to 1.619 / 7.570 to 7.647 mm2 | 1.611 / 7.609 mm2 | met | sign-off goals, runs/24, commit b65a2e1 |
+| Throughput, four sites | 2.0 fails a cycle | 2.000 | met | bench `+test=workload` in sign-off, runs/24, commit b65a2e1 |
+| Collapse cost | 1.0 cycle a level | 0.833 | met | bench `+test=workload` in sign-off, runs/24, commit b65a2e1 |
+| DRC and LVS, both levels | clean | 0 markers, clean | met | sign-off, runs/24, commit b65a2e1 |
+| Antenna deck made strict, both levels | no marker | 0 markers | met | `make check-antenna-site`, `check-antenna-top`, runs/24, commit b65a2e1 |
+| Synthesized cells, site / top | 32,000 / 26,000 | 8,072 / 8,838 | met | sign-off size, runs/24, commit b65a2e1 |
+| Coverage, lines and branches | 90 % | site 99.6 % / 99.7 %, top 99.3 % / 96.7 % | met | sign-off coverage, runs/24, commit b65a2e1 |
+| Mutants caught, all / control | 85 % / 70 % | site 93.3 % / 100 %, top 96.7 % / 95 % | met | sign-off mutants, runs/24, commit b65a2e1 |
+| BIST and TAP on the final netlists with routed delays | pass | 4 of 4 runs, slow and fast | met | `make sim-final-sdf`, runs/24, commit b65a2e1 |
 
 Power at the slow corner on the full-load window is 84.2 mW for the whole
 block by the project's check, of which 58.9 mW are the banks (an estimate
