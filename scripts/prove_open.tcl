@@ -36,42 +36,17 @@ dict with options {}
 set root    [pwd]
 set scripts [file dirname [file normalize [info script]]]
 
-proc absolute {path} {
-  global root
-  return [file normalize [file join $root $path]]
-}
+source $scripts/edit_sources.tcl
 
-# A copy replaces the file of the same name in the list
-proc replaced {files copies} {
-  set result {}
-  foreach file $files {
-    foreach copy $copies {
-      if {[file tail $copy] eq [file tail $file]} {
-        set file $copy
-      }
-    }
-    lappend result [absolute $file]
-  }
-  return $result
-}
-
-set names [lmap file $files {file tail $file}]
-foreach copy [concat $edits $models] {
-  if {[lsearch -exact $names [file tail $copy]] < 0} {
-    stop "$copy replaces no file of the list"
-  }
-}
 foreach copy $edits {
   if {[lsearch -exact [lmap model $models {file tail $model}] [file tail $copy]] >= 0} {
     stop "$copy has a model copy as well"
   }
 }
-if {[llength $edits] == 0} {
-  stop "no edited file"
+if {[catch {edit_sources $files $edits $models} lists]} {
+  stop $lists
 }
-
-set original [replaced $files $models]
-set edited   [replaced $original $edits]
+lassign $lists original edited
 set cells    $scripts/prove_open.v
 file mkdir $work
 set work [absolute $work]
@@ -209,11 +184,9 @@ if {[catch {exec yosys -q -l $work/miter.log $work/miter.ys >> $work/yosys.out 2
 # Proof
 # ----------------------------------------------------------------------------
 
-# The status of abc's last command: 1 proved, 0 a failing trace, -1 none
-proc abc {log seconds commands} {
-  set started [clock seconds]
-  catch {exec timeout [expr {$seconds + 120}] yosys-abc -c $commands > $log 2>@1}
-  puts "edit: [file rootname [file tail $log]] [expr {[clock seconds] - $started}] s"
+# The status of abc's last command in its log: 1 proved, 0 a failing trace,
+# -1 or nothing for no answer
+proc answer {log} {
   set status {}
   set channel [open $log]
   foreach line [split [read $channel] \n] {
@@ -221,6 +194,13 @@ proc abc {log seconds commands} {
   }
   close $channel
   return $status
+}
+
+proc abc {log seconds commands} {
+  set started [clock seconds]
+  catch {exec timeout [expr {$seconds + 120}] yosys-abc -c $commands > $log 2>@1}
+  puts "edit: [file rootname [file tail $log]] [expr {[clock seconds] - $started}] s"
+  return [answer $log]
 }
 
 # abc hangs on a long TMPDIR
@@ -240,14 +220,11 @@ catch {exec sh -c "[join $jobs { & }] & wait"}
 puts "edit: pdr [expr {[clock seconds] - $started}] s on [llength $orders] orders"
 set answers {}
 for {set index 0} {$index < [llength $orders]} {incr index} {
-  set channel [open $work/pdr_$index.log]
-  foreach line [split [read $channel] \n] {
-    if {[regexp {^Status = (-?[01]) } $line -> answer] && $answer ne "-1"} {
-      lappend answers $answer
-      puts "edit: order $index: [expr {$answer ? {proved} : {failing trace}}]"
-    }
+  set status [answer $work/pdr_$index.log]
+  if {$status in {0 1}} {
+    lappend answers $status
+    puts "edit: order $index: [expr {$status ? {proved} : {failing trace}}]"
   }
-  close $channel
 }
 set answers [lsort -unique $answers]
 if {[llength $answers] > 1} {
