@@ -28,36 +28,12 @@ set top   [dict get $options top]
 set root  [pwd]
 set tools [file dirname [file normalize [info script]]]
 
-proc absolute {path} {
-  global root
-  return [file normalize [file join $root $path]]
-}
+source [file join [file dirname $tools] scripts edit_sources.tcl]
 
-# A copy replaces the file of the same name in the list
-proc replaced {files copies} {
-  set result {}
-  foreach file $files {
-    foreach copy $copies {
-      if {[file tail $copy] eq [file tail $file]} {
-        set file $copy
-      }
-    }
-    lappend result [absolute $file]
-  }
-  return $result
+if {[catch {edit_sources [dict get $options files] [dict get $options edits] [dict get $options models]} lists]} {
+  stop $lists
 }
-
-foreach copy [concat [dict get $options edits] [dict get $options models]] {
-  if {[lsearch -exact [lmap file [dict get $options files] {file tail $file}] [file tail $copy]] < 0} {
-    stop "$copy replaces no file of the list"
-  }
-}
-if {[llength [dict get $options edits]] == 0} {
-  stop "no edited file"
-}
-
-set original [replaced [dict get $options files] [dict get $options models]]
-set edited   [replaced $original [dict get $options edits]]
+lassign $lists original edited
 
 # ----------------------------------------------------------------------------
 # Working folder
