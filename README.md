@@ -27,8 +27,10 @@ passed and the top level `fmb_top` with 30. The lock check is not applicable
 in a checkout outside the project's tree, and `signoff lock` passes in it.
 The project's own checks of `make checks` then passed, and `make signoff`
 exited 0. CI passed on a clean clone of the same commit. The run
-record is [runs/24](runs/24-release-1.0.rst); later commits change records and
-documents only.
+record is [runs/24](runs/24-release-1.0.rst). Later commits change records and
+documents, and share the file-list code of the two mutant-proof scripts
+(commits 0eeec6f and a561e24, each proof case run again with its expected
+verdict); no layout input changed.
 
 Two RTL changes followed the freeze at commit 1c9a36c: the BIST engine's gate
 held open through a reset (review case R22) and the pending queues sized to
