@@ -340,10 +340,17 @@ foreach net_name {VDD VSS} {
 # Scan chains
 # ----------------------------------------------------------------------------
 
+# Spare flops stay off the chains
 set scan_masters [dict values $scan_twins]
 set scan_flops   {}
+set spare_flops  0
 foreach inst $cells {
-  if {[[$inst getMaster] getName] in $scan_masters} {
+  if {[[$inst getMaster] getName] ni $scan_masters} {
+    continue
+  }
+  if {[string match spare_* [$inst getName]]} {
+    incr spare_flops
+  } else {
     lappend scan_flops [$inst getName]
   }
 }
@@ -459,7 +466,7 @@ verdict [expr {$complete == $expected}] "scan chain count" "$complete complete, 
 
 set missing [expr {[llength $scan_flops] - [llength [lsort -unique $chained]]}]
 verdict [expr {[llength $scan_flops] > 0 && $missing == 0}] "scan flops on chains" \
-  "[llength [lsort -unique $chained]] of [llength $scan_flops] scan flops"
+  "[llength [lsort -unique $chained]] of [llength $scan_flops] scan flops, $spare_flops spare flops off the chains"
 
 # ----------------------------------------------------------------------------
 # Routing layers

@@ -19,6 +19,9 @@ LATCH       = re.compile(r"sg13g2_dl[hl]\w+")
 BUFFER      = re.compile(r"sg13g2_(buf|dlygate)\w+")
 INVERTER    = re.compile(r"sg13g2_inv\w+")
 
+# Spare flops of the layout, which stay off the chains
+SPARE       = re.compile(r"spare_\w+")
+
 
 # ----------------------------------------------------------------------------
 # Tracing
@@ -123,16 +126,20 @@ class Tracer:
         module = self.modules[module_name]
         chained = []
         plain = []
+        spare = []
         for name, (master, pins) in module.instances.items():
             if master in self.modules:
-                inner_chained, inner_plain = self.scan_flops(master, path + name + "/")
+                inner_chained, inner_plain, inner_spare = self.scan_flops(master, path + name + "/")
                 chained.extend(inner_chained)
                 plain.extend(inner_plain)
+                spare.extend(inner_spare)
+            elif SCAN_FLOP.fullmatch(master) and SPARE.fullmatch(name):
+                spare.append(path + name)
             elif SCAN_FLOP.fullmatch(master):
                 chained.append(path + name)
             elif PLAIN_FLOP.fullmatch(master):
                 plain.append(path + name)
-        return chained, plain
+        return chained, plain, spare
 
 
 # ----------------------------------------------------------------------------
@@ -181,7 +188,7 @@ def main():
             failures += 1
 
     # Every scan flop on exactly one chain
-    scan_flops, plain_flops = tracer.scan_flops(options.top)
+    scan_flops, plain_flops, spare_flops = tracer.scan_flops(options.top)
     on_chains = sum(chain["flops"] for start, chain in chains)
     missing = sorted(set(scan_flops) - {element for start, chain in chains for element in chain["order"]})
     for name in missing[:10]:
@@ -189,8 +196,8 @@ def main():
     if missing:
         print("scan chains: FAIL %d of %d scan flops are on no chain" % (len(missing), len(scan_flops)))
         failures += 1
-    print("scan chains: %d chains, %d flops on them, %d flops without scan"
-          % (len(chains), on_chains, len(plain_flops)))
+    print("scan chains: %d chains, %d flops on them, %d flops without scan, %d spare flops off them"
+          % (len(chains), on_chains, len(plain_flops), len(spare_flops)))
 
     with open(options.report, "w") as report:
         for start, chain in chains:
