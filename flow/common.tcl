@@ -377,3 +377,138 @@ proc cell_area_with_scan {} {
   }
   return $area
 }
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+# Centre of the placed cells whose names match a pattern, in dbu. A centre
+# that falls on a macro or within clearance of it moves to the nearest point
+# outside, so that its group lands in the rows beside the logic.
+proc unit_centre {patterns clearance} {
+  set block [ord::get_db_block]
+  set count 0
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} {
+      continue
+    }
+    set name [plain_name $inst]
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} {
+        set box   [$inst getBBox]
+        set sum_x [expr {$sum_x + [$box xCenter]}]
+        set sum_y [expr {$sum_y + [$box yCenter]}]
+        incr count
+        break
+      }
+    }
+  }
+  if {!$count} {
+    error "unit_centre: no placed instance matches $patterns"
+  }
+  set x [expr {round($sum_x / $count)}]
+  set y [expr {round($sum_y / $count)}]
+
+  set margin [to_dbu $clearance]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set lx  [expr {[$box xMin] - $margin}]
+    set ly  [expr {[$box yMin] - $margin}]
+    set ux  [expr {[$box xMax] + $margin}]
+    set uy  [expr {[$box yMax] + $margin}]
+    if {$x <= $lx || $x >= $ux || $y <= $ly || $y >= $uy} {
+      continue
+    }
+    set moves [list [expr {$x - $lx}] $lx $y  [expr {$ux - $x}] $ux $y \
+                    [expr {$y - $ly}] $x $ly  [expr {$uy - $y}] $x $uy]
+    set nearest [lindex [lsort -integer -index 0 [lmap {span to_x to_y} $moves {list $span $to_x $to_y}]] 0]
+    lassign $nearest - x y
+  }
+  return [list $x $y]
+}
+
+# Spare gates for fixes in metal alone: a group beside the logic of each
+# unit, its inputs tied low (active-low pins high) through tie cells of at
+# most eight loads, its outputs open. Repair must leave the gates as they are,
+# so they are dont_touch. The flops are not, because the tree builder stops
+# at a dont_touch sink. They take the root clock instead, so that the tree
+# reaches them.
+proc insert_spares {groups mix clock_port clearance} {
+  global tie_low_master tie_high_master row_height
+  set block  [ord::get_db_block]
+  set db     [ord::get_db]
+  set clock  [[$block findBTerm $clock_port] getNet]
+  set pitch  [to_dbu 6.0]
+  set height [to_dbu $row_height]
+  set total  0
+
+  foreach {group patterns} $groups {
+    lassign [unit_centre $patterns $clearance] centre_x centre_y
+    set cells {}
+    foreach {kind master_name count} $mix {
+      set master [$db findMaster $master_name]
+      for {set index 0} {$index < $count} {incr index} {
+        lappend cells [odb::dbInst_create $block $master spare_${group}_${kind}_$index]
+      }
+    }
+
+    # Ties, eight loads each
+    set low  {}
+    set high {}
+    foreach inst $cells {
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set pin [[$iterm getMTerm] getName]
+        if {$pin eq "CLK"} {
+          $iterm connect $clock
+        } elseif {[string match *_B $pin]} {
+          lappend high $iterm
+        } else {
+          lappend low $iterm
+        }
+      }
+    }
+    foreach {level loads tie_master} [list low $low $tie_low_master high $high $tie_high_master] {
+      set kind [string map {sg13g2_ ""} $tie_master]
+      for {set first 0} {$first < [llength $loads]} {incr first 8} {
+        set index [expr {$first / 8}]
+        set tie   [odb::dbInst_create $block [$db findMaster $tie_master] spare_${group}_${kind}_$index]
+        set net   [odb::dbNet_create $block spare_${group}_${level}_$index]
+        [$tie getFirstOutput] connect $net
+        foreach iterm [lrange $loads $first [expr {$first + 7}]] {
+          $iterm connect $net
+        }
+        lappend cells $tie
+      }
+    }
+
+    # Connections first, since a dont_touch cell takes none
+    foreach inst $cells {
+      if {[$inst findITerm CLK] eq "NULL"} {
+        $inst setDoNotTouch 1
+      }
+    }
+
+    # Rows of eight round the centre, for legalization to settle
+    set rows [expr {([llength $cells] + 7) / 8}]
+    set index 0
+    foreach inst $cells {
+      set x [expr {$centre_x + ($index % 8 - 4) * $pitch}]
+      set y [expr {$centre_y + ($index / 8 - $rows / 2) * $height}]
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+      incr index
+    }
+    puts [format "spares: %s, %d cells at %.1f %.1f" $group [llength $cells] [to_um $centre_x] [to_um $centre_y]]
+    incr total [llength $cells]
+  }
+  global_connect
+  puts "spares: $total cells in [expr {[llength $groups] / 2}] groups"
+}

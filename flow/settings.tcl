@@ -46,6 +46,7 @@ set clock_gate_master    sg13g2_slgcp_1
 set reset_bypass_master  sg13g2_mux2_1
 set clock_buffer_master  sg13g2_buf_8
 set tie_high_master      sg13g2_tiehi
+set tie_low_master       sg13g2_tielo
 
 # Cells that placement and repair must not pick
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}

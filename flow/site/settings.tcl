@@ -79,6 +79,30 @@ set site_stripe_offset      20.0
 set site_place_density      0.60
 
 # ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+# About 1 % of the placed cells, ties included, for fixes in metal alone.
+# Group, and the instances whose placed centre it stands beside.
+set site_spare_groups {
+  upper    {u_level0.* u_level1.* u_list1.*}
+  lower    {u_level2.* u_level3.* u_list2.* u_list3.*}
+  input    {u_input.*}
+}
+
+# Kind, cell and count in each group
+set site_spare_mix {
+  inv      sg13g2_inv_2       6
+  buf      sg13g2_buf_2       4
+  nand     sg13g2_nand2_2     4
+  nor      sg13g2_nor2_2      4
+  and      sg13g2_and2_2      3
+  or       sg13g2_or2_2       3
+  mux      sg13g2_mux2_2      3
+  flop     sg13g2_sdfrbp_1    3
+}
+
+# ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
 

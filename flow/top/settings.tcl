@@ -99,6 +99,35 @@ set top_place_density       0.60
 set top_place_setup_margin  0.10
 
 # ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+# About 1 % of the placed cells, ties included, for fixes in metal alone.
+# Group, and the instances whose placed centre it stands beside.
+set top_spare_groups {
+  lane0     {lane?0?.u_ingress.*}
+  lane1     {lane?1?.u_ingress.*}
+  lane2     {lane?2?.u_ingress.*}
+  lane3     {lane?3?.u_ingress.*}
+  merge     {u_merge.*}
+  crossing  {u_cdc.*}
+  config    {u_cfg.*}
+  tap       {u_tap.*}
+}
+
+# Kind, cell and count in each group
+set top_spare_mix {
+  inv       sg13g2_inv_2       2
+  buf       sg13g2_buf_2       2
+  nand      sg13g2_nand2_2     2
+  nor       sg13g2_nor2_2      2
+  and       sg13g2_and2_2      2
+  or        sg13g2_or2_2       2
+  mux       sg13g2_mux2_2      2
+  flop      sg13g2_sdfrbp_1    2
+}
+
+# ----------------------------------------------------------------------------
 # Clock tree and timing repair
 # ----------------------------------------------------------------------------
 
