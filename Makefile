@@ -90,11 +90,11 @@ all: synth layout
 # Placed design
 # ----------------------------------------------------------------------------
 
-# Constraints of every mode against the placed level, its macros and
-# supplies, and the supply sources of its sign-off configuration against the
-# grid. The site's check builds what it reads, for CI. The top's takes the
-# supply sources alone, on the placed top and the site's views as they
-# stand, beside the other checks.
+# Constraints of every mode against the placed level, its macros, supplies
+# and spare groups, and the supply sources of its sign-off configuration
+# against the grid. The site's check builds what it reads, for CI. The top's
+# takes the supply sources and spare groups alone, on the placed top and the
+# site's views as they stand, beside the other checks.
 PLACED_MODES := func shift bist
 PLACED_DIR   ?= build/flow
 
@@ -133,12 +133,13 @@ check-placed-top:
 	exit $$status
 
 # The check must fail on the placed site edited to break each rule, on the
-# site's own layout under constraints with a name that matches nothing, and
-# on a configuration with one supply source moved off its stripe and one
-# left out. A case's fmb_site.def.sed edits a copy of the placed DEF, and its
-# fmb_site.toml.sed a copy of the sign-off configuration. A case without
-# constraints of its own takes the site's.
-PLACED_BAD_CASES = placed_bad placed_bad_sdc placed_bad_sources
+# site's own layout under constraints with a name that matches nothing, on
+# a configuration with one supply source moved off its stripe and one left
+# out, and on the placed site without one spare group, short of one spare
+# in another and with one spare input open. A case's fmb_site.def.sed edits
+# a copy of the placed DEF, and its fmb_site.toml.sed a copy of the sign-off
+# configuration. A case without constraints of its own takes the site's.
+PLACED_BAD_CASES = placed_bad placed_bad_sdc placed_bad_sources placed_bad_spares
 
 test-check-placed: $(SITE_LAYOUT)/6_place.def $(SITE_SDC)
 	@mkdir -p $(PLACED_DIR)

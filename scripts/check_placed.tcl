@@ -6,8 +6,10 @@ set script_dir [file normalize [file dirname [info script]]]
 set flow_dir   [file normalize $script_dir/../flow]
 source $flow_dir/settings.tcl
 
-set level $::env(CHECK_LEVEL)
-set mode  [expr {[info exists ::env(SIGNOFF_MODE)] ? $::env(SIGNOFF_MODE) : "func"}]
+set level     $::env(CHECK_LEVEL)
+set level_key [string map {fmb_ ""} $level]
+set mode      [expr {[info exists ::env(SIGNOFF_MODE)] ? $::env(SIGNOFF_MODE) : "func"}]
+source $flow_dir/$level_key/settings.tcl
 
 set failures 0
 set checks   0
@@ -76,12 +78,90 @@ set tech  [[ord::get_db] getTech]
 set core  [box [$block getCoreArea]]
 lassign $core core_lx core_ly core_ux core_uy
 
-# The top's placed check takes the supply sources alone. Its scan lockups
-# join the rails only at global routing, and its asynchronous resets have no
-# port budget, so the partition's other rules do not hold for it there.
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+# Spares are named spare_GROUP_KIND_N. Each planned group must hold its whole
+# mix in the planned cells, and each input of a spare must be clocked or
+# driven by a tie cell.
+set spare_groups [set ${level_key}_spare_groups]
+set spare_mix    [set ${level_key}_spare_mix]
+set tie_masters  [list $tie_low_master $tie_high_master]
+
+set standard_cells 0
+set spare_cells    0
+set tie_cells      0
+set loose_inputs   {}
+set found          {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    continue
+  }
+  incr standard_cells
+  set master [[$inst getMaster] getName]
+  if {![regexp {^spare_([a-z0-9]+)_([a-z]+)_[0-9]+$} [$inst getName] - group kind]} {
+    continue
+  }
+  if {$master in $tie_masters} {
+    incr tie_cells
+    continue
+  }
+  incr spare_cells
+  dict lappend found $group,$kind $master
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set pin    [[$iterm getMTerm] getName]
+    set net    [$iterm getNet]
+    set driver ""
+    if {$net ne "NULL"} {
+      foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} {
+          set driver [[[$other getInst] getMaster] getName]
+        }
+      }
+    }
+    if {$net eq "NULL" || ($pin ne "CLK" && $driver ni $tie_masters)} {
+      lappend loose_inputs [$inst getName]/$pin
+    }
+  }
+}
+
+set complete 0
+foreach {group patterns} $spare_groups {
+  set short {}
+  set counts {}
+  foreach {kind master planned} $spare_mix {
+    set count 0
+    if {[dict exists $found $group,$kind]} {
+      set count [llength [lsearch -all -exact [dict get $found $group,$kind] $master]]
+    }
+    lappend counts "$kind $count"
+    if {$count < $planned} {
+      lappend short "$kind $count of $planned"
+    }
+  }
+  if {![llength $short]} {
+    incr complete
+  }
+  verdict [expr {![llength $short]}] "spare group $group" \
+    [expr {[llength $short] ? "short of its mix: [join $short {, }]" : [join $counts {, }]}]
+}
+set group_count [expr {[llength $spare_groups] / 2}]
+verdict [expr {$complete == $group_count}] "spare groups" [format "%d of %d complete, %d spares and %d ties, %.2f %% of %d cells" \
+  $complete $group_count $spare_cells $tie_cells [expr {100.0 * ($spare_cells + $tie_cells) / max($standard_cells, 1)}] $standard_cells]
+verdict [expr {![llength $loose_inputs]}] "spare inputs tied" \
+  [expr {[llength $loose_inputs] ? "[llength $loose_inputs] neither clocked nor tied: [join [lrange $loose_inputs 0 9] {, }]" : "every input clocked or tied"}]
+
+# The top's placed check takes the supply sources and spares alone. Its scan
+# lockups join the rails only at global routing, and its asynchronous resets
+# have no port budget, so the partition's other rules do not hold for it
+# there.
 if {[info exists ::env(CHECK_PARTS)] && $::env(CHECK_PARTS) eq "sources"} {
   source $script_dir/check_sources.tcl
-  puts "check_placed: $level, supply sources, $checks checks, $failures failed"
+  puts "check_placed: $level, supply sources and spares, $checks checks, $failures failed"
   exit [expr {$failures ? 1 : 0}]
 }
 
