@@ -511,4 +511,19 @@ proc insert_spares {groups mix clock_port clearance} {
   }
   global_connect
   puts "spares: $total cells in [expr {[llength $groups] / 2}] groups"
+# Mean arrival at clock pins at one corner, midway between early and late
+proc mean_arrival {pins {corner slow}} {
+  set sum   0.0
+  set count 0
+  foreach pin $pins {
+    with_output_to_variable arrival { report_arrival -scene $corner -digits 4 $pin }
+    foreach {line clock edge early late} [regexp -all -inline -line {^\((\S+) ([v^])\) r (-?[\d.]+):(-?[\d.]+)} $arrival] {
+      set sum [expr {$sum + ($early + $late) / 2.0}]
+      incr count
+    }
+  }
+  if {!$count} {
+    error "mean_arrival: no arrival at [llength $pins] pin(s)"
+  }
+  return [expr {$sum / $count}]
 }

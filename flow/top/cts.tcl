@@ -18,6 +18,39 @@ estimate_parasitics -placement
 clock_tree_synthesis \
   -sink_clustering_size $top_cts_cluster_size \
   -max_skew             $top_cts_max_skew
+
+# The tree builder meets a partition's clock pin at the latest insertion delay
+# of its view, so the partition's registers run ahead of the top's. Buffers
+# before each pin bring its port registers to the mean arrival of the top's
+# registers.
+set ::clock_tree_built 1
+estimate_parasitics -placement
+read_constraints
+set top_flops {}
+set site_pins {}
+foreach pin [all_registers -clock [get_clocks clk] -edge_triggered -clock_pins] {
+  set name     [get_full_name $pin]
+  set instance [[ord::get_db_block] findInst [string range $name 0 [expr {[string last / $name] - 1}]]]
+  if {[[$instance getMaster] getName] eq $top_site_master} {
+    lappend site_pins $pin
+  } else {
+    lappend top_flops $pin
+  }
+}
+set target [expr {[mean_arrival $top_flops] - $top_site_port_insertion}]
+foreach pin $site_pins {
+  for {set added 0} {$added < $top_site_clock_buffers} {incr added} {
+    set short [expr {$target - [mean_arrival [list $pin]]}]
+    if {$short < $top_site_clock_step / 2} {
+      break
+    }
+    set location [lmap value [[[ord::get_db_block] findITerm [get_full_name $pin]] getAvgXY] {to_um $value}]
+    insert_buffer -buffer_cell $top_site_clock_buffer -load_pins [list $pin] -location [lrange $location 1 2] \
+      -buffer_name site_clock_delay -net_name site_clock_delay
+    estimate_parasitics -placement
+  }
+  puts [format "cts: %s at %.3f ns, aim %.3f ns, %d buffers" [get_full_name $pin] [mean_arrival [list $pin]] $target $added]
+}
 detailed_placement
 
 # ----------------------------------------------------------------------------

@@ -138,6 +138,13 @@ set top_corners             {slow fast}
 set top_cts_cluster_size    8
 set top_cts_max_skew        0.15
 
+# Mean insertion delay of the partition's port registers at the slow corner,
+# from the clock report, and the buffers that may delay a partition's pin
+set top_site_port_insertion 1.66
+set top_site_clock_buffer   sg13g2_buf_8
+set top_site_clock_step     0.10
+set top_site_clock_buffers  6
+
 set top_setup_margin        0.05
 set top_route_setup_margin  0.15
 set top_hold_margin         0.05
