@@ -791,20 +791,28 @@ clock-report:
 	exit $$status
 
 # The report must fail on a clock name that matches no clock of the
-# constraints, here the site's at the slow corner alone
-CLOCK_CASE := tests/cases/clock_name_unknown
+# constraints (the site's at the slow corner alone), and on skew over limits
+# that a case gives, on both levels at both corners
+CLOCK_CASES := tests/cases/clock_name_unknown tests/cases/clock_skew_limits
 
 test-clock-report:
-	@$(call need_files,$(CLOCK_CASE)/clocks.txt $(CLOCK_CASE)/expected.txt)
-	@folder=$(CLOCK_DIR)/$(notdir $(CLOCK_CASE)); \
-	rm -rf $$folder; mkdir -p $$folder; \
-	clocks=$$(grep -v -e '^#' -e '^$$' $(CLOCK_CASE)/clocks.txt); \
-	$(call clock_report,$$folder/run,$$folder/table.txt,fmb_site $(SITE_LAYOUT),fmb_site {$$clocks},slow) > $$folder/check.log 2>&1; \
-	status=$$?; \
-	grep -h -e '^FAIL' -e '^clock report:' $$folder/table.txt; \
-	test $$status -eq 1 || { tail -n 20 $$folder/check.log; echo "the clock report passed the case $(CLOCK_CASE) (exit $$status)"; exit 1; }; \
-	$(call expected_lines,$(CLOCK_CASE),$$folder/table.txt); \
-	echo "clock report detected $(CLOCK_CASE)"
+	@for case in $(CLOCK_CASES); do \
+	  $(call need_files,$$case/expected.txt); \
+	  folder=$(CLOCK_DIR)/$$(basename $$case); \
+	  rm -rf $$folder; mkdir -p $$folder; \
+	  limits=$$(test -f $$case/limits.txt && grep -v -e '^#' -e '^$$' $$case/limits.txt); \
+	  if test -f $$case/clocks.txt; then \
+	    clocks=$$(grep -v -e '^#' -e '^$$' $$case/clocks.txt); \
+	    env $$limits $(call clock_report,$$folder/run,$$folder/table.txt,fmb_site $(SITE_LAYOUT),fmb_site {$$clocks},slow) > $$folder/check.log 2>&1; \
+	  else \
+	    env $$limits $(call clock_report,$$folder/run,$$folder/table.txt,$(CLOCK_LEVELS),$(CLOCK_CLOCKS),$(CLOCK_CORNERS)) > $$folder/check.log 2>&1; \
+	  fi; \
+	  status=$$?; \
+	  grep -h -e '^FAIL' -e '^clock report:' $$folder/table.txt; \
+	  test $$status -eq 1 || { tail -n 20 $$folder/check.log; echo "the clock report passed the case $$case (exit $$status)"; exit 1; }; \
+	  $(call expected_lines,$$case,$$folder/table.txt); \
+	  echo "clock report detected $$case"; \
+	done
 
 # ----------------------------------------------------------------------------
 # Timed simulation of the final netlists

@@ -13,6 +13,12 @@ set clocks  $::env(CLOCK_CLOCKS)
 set corners $::env(CLOCK_CORNERS)
 set mode    $::env(CLOCK_MODE)
 
+foreach {variable limit} {CLOCK_PORT_LIMIT clock_port_skew_limit CLOCK_LEVEL_LIMIT clock_level_skew_limit} {
+  if {[info exists ::env($variable)] && $::env($variable) ne ""} {
+    set $limit $::env($variable)
+  }
+}
+
 # Instance of a pin by its full name
 proc instance_name {pin} {
   return [string range $pin 0 [expr {[string last / $pin] - 1}]]
@@ -134,6 +140,44 @@ if {[info exists ::env(CLOCK_SESSION)]} {
   # Root pin: the port, its edge, its place along that edge and its layer
   lassign [list [[$block getDieArea] xMin] [[$block getDieArea] yMin] [[$block getDieArea] xMax] [[$block getDieArea] yMax]] die_lx die_ly die_ux die_uy
 
+  # Partitions of the levels below, and the registers of this level on
+  # their port paths: the one that drives each input pin, and the one that
+  # each output pin reaches
+  set lower_levels {}
+  foreach {below below_layout} $levels {
+    if {$below eq $level} {
+      break
+    }
+    lappend lower_levels $below
+  }
+  set partitions {}
+  set boundary   {}
+  foreach instance [dict keys $macros] {
+    set master [[[$block findInst $instance] getMaster] getName]
+    if {$master ni $lower_levels} {
+      continue
+    }
+    dict set partitions $instance $master
+    foreach pin [get_pins $instance/*] {
+      if {[get_property $pin is_clock] || [get_property $pin direction] ni {input output}} {
+        continue
+      }
+      if {[get_property $pin direction] eq "input"} {
+        set paths [find_timing_paths -to $pin -path_delay max -group_path_count 100000 -endpoint_path_count 1]
+        set ends  [lmap path $paths {get_full_name [get_property $path startpoint]}]
+      } else {
+        set paths [find_timing_paths -through $pin -path_delay max -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint]
+        set ends  [lmap path $paths {get_full_name [get_property $path endpoint]}]
+      }
+      foreach end $ends {
+        set register [instance_name $end]
+        if {[dict exists $register_pins $register] && ![dict exists $macros $register]} {
+          dict set boundary $register 1
+        }
+      }
+    }
+  }
+
   set result [dict create failures {} clocks {}]
   foreach name [dict get $clocks $level] {
     set found [get_clocks -quiet $name]
@@ -170,6 +214,8 @@ if {[info exists ::env(CLOCK_SESSION)]} {
     set flops     {}
     set macro_set {}
     set ports     {}
+    set edges     {}
+    set parts     {}
     set unclocked 0
     foreach pin [lmap register [all_registers -clock $found -edge_triggered -clock_pins] {get_full_name $register}] {
       if {![dict exists $latency $clock $pin]} {
@@ -180,9 +226,15 @@ if {[info exists ::env(CLOCK_SESSION)]} {
       set instance [instance_name $pin]
       if {[dict exists $macros $instance]} {
         lappend macro_set $value
+        if {[dict exists $partitions $instance]} {
+          lappend parts [list $instance [dict get $partitions $instance] [lindex [split $pin /] end] $value]
+        }
         continue
       }
       lappend flops $value
+      if {[dict exists $boundary $instance]} {
+        lappend edges $value
+      }
       if {[dict exists $port_registers $instance]} {
         lappend ports $value
       }
@@ -198,14 +250,21 @@ if {[info exists ::env(CLOCK_SESSION)]} {
       lappend failures "$level $corner: clock $clock has no register at a port"
       continue
     }
+    if {[llength $parts] && ![llength $edges]} {
+      lappend failures "$level $corner: clock $clock reaches partitions but no register on their port paths"
+      continue
+    }
     set flops     [lsort -real $flops]
     set ports     [lsort -real $ports]
     set macro_set [lsort -real $macro_set]
+    set edges     [lsort -real $edges]
     dict set result clocks $clock [dict create \
       roots  $roots \
       flops  [list [llength $flops] [lindex $flops 0] [expr {[tcl::mathop::+ {*}$flops] / [llength $flops]}] [lindex $flops end]] \
       macros [list [llength $macro_set] [lindex $macro_set 0] [lindex $macro_set end]] \
-      ports  [list [llength $ports] [lindex $ports 0] [expr {[tcl::mathop::+ {*}$ports] / [llength $ports]}] [lindex $ports end]]]
+      ports  [list [llength $ports] [lindex $ports 0] [expr {[tcl::mathop::+ {*}$ports] / [llength $ports]}] [lindex $ports end]] \
+      edges  [list [llength $edges] [lindex $edges 0] [lindex $edges end]] \
+      parts  $parts]
   }
 
   # Every clock of the constraints must be reported
@@ -312,9 +371,74 @@ foreach {level layout} $levels {
         $flop_count [figure $flop_min] [figure $flop_mean] [figure $flop_max] \
         $macro_count [figure $macro_min] [figure $macro_max] \
         $port_count [figure $port_min] [figure $port_mean] [figure $port_max] [figure [expr {$port_max - $port_min}]]]
+      if {$port_max - $port_min > $clock_port_skew_limit + 1e-6} {
+        lappend failures "$level $clock $corner: port registers spread [figure [expr {$port_max - $port_min}]] ns, over the limit of [figure $clock_port_skew_limit] ns"
+      }
     }
   }
 }
+lappend lines ""
+
+# A partition's port registers arrive at the latency of its clock pin plus
+# their own insertion delay, which the partition's session gives
+set level_rows {}
+foreach {level layout} $levels {
+  foreach clock [dict get $clocks $level] {
+    foreach corner $corners {
+      set run ${level}_$corner
+      if {![info exists results($run)] || ![dict exists $results($run) clocks $clock]} {
+        continue
+      }
+      set figures [dict get $results($run) clocks $clock]
+      set parts   [dict get $figures parts]
+      if {![llength $parts]} {
+        continue
+      }
+      lassign [dict get $figures edges] edge_count edge_min edge_max
+      set part_min {}
+      set part_max {}
+      set missing  0
+      foreach part $parts {
+        lassign $part instance master pin latency
+        set below_run ${master}_$corner
+        set found 0
+        if {[info exists results($below_run)]} {
+          dict for {below_clock below_figures} [dict get $results($below_run) clocks] {
+            if {[lsearch -index 0 [dict get $below_figures roots] $pin] < 0} {
+              continue
+            }
+            lassign [dict get $below_figures ports] - below_min - below_max
+            lappend part_min [expr {$latency + $below_min}]
+            lappend part_max [expr {$latency + $below_max}]
+            set found 1
+          }
+        }
+        if {!$found} {
+          lappend failures "$level $clock $corner: no clock of $master at its pin $pin to add to $instance"
+          set missing 1
+        }
+      }
+      if {$missing} {
+        continue
+      }
+      set low  [tcl::mathfunc::min $edge_min {*}$part_min]
+      set high [tcl::mathfunc::max $edge_max {*}$part_max]
+      lappend level_rows [format "%-9s %-7s %-6s %6d %7s %7s %6d %7s %7s %7s" \
+        $level $clock $corner $edge_count [figure $edge_min] [figure $edge_max] \
+        [llength $parts] [figure [tcl::mathfunc::min {*}$part_min]] [figure [tcl::mathfunc::max {*}$part_max]] [figure [expr {$high - $low}]]]
+      if {$high - $low > $clock_level_skew_limit + 1e-6} {
+        lappend failures "$level $clock $corner: registers on the partition port paths spread [figure [expr {$high - $low}]] ns across the levels, over the limit of [figure $clock_level_skew_limit] ns"
+      }
+    }
+  }
+}
+if {[llength $level_rows]} {
+  lappend lines "Registers on the partition port paths: this level's, and the partitions' port registers at their clock pin's latency plus their own"
+  lappend lines [format "%-9s %-7s %-6s %6s %7s %7s %6s %7s %7s %7s" level clock corner flops min max parts min max skew]
+  set lines [concat $lines $level_rows]
+  lappend lines ""
+}
+lappend lines "Limits: port registers of a level [figure $clock_port_skew_limit] ns, registers on the partition port paths across the levels [figure $clock_level_skew_limit] ns"
 lappend lines ""
 
 foreach run [lsort [array names results]] {
