@@ -511,6 +511,8 @@ proc insert_spares {groups mix clock_port clearance} {
   }
   global_connect
   puts "spares: $total cells in [expr {[llength $groups] / 2}] groups"
+}
+
 # Mean arrival at clock pins at one corner, midway between early and late
 proc mean_arrival {pins {corner slow}} {
   set sum   0.0
