@@ -60,11 +60,23 @@ if {[info exists ::env(CLOCK_SESSION)]} {
   read_db $layout/final.odb
   read_spef $layout/${level}_$corner.spef
 
-  with_output_to_variable annotation { report_parasitic_annotation }
-  foreach {line count} [regexp -all -inline -line {^Found (\d+) (?:partially )?unannotated drivers} $annotation] {
-    if {$count > 0} {
-      lappend failures "$level $corner: $line"
+  # A driver whose net has no load, as a spare gate's open output, has no
+  # wire to extract, so it is no gap
+  with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+  set unannotated {}
+  foreach line [split $annotation "\n"] {
+    set name [string trim $line]
+    if {$name eq "" || [regexp {^Found \d+ } $name]} {
+      continue
     }
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] && [llength [get_fanout -from $pin -pin_levels 1]] <= 1} {
+      continue
+    }
+    lappend unannotated $name
+  }
+  if {[llength $unannotated]} {
+    lappend failures "$level $corner: [llength $unannotated] driver(s) without parasitics, first [join [lrange $unannotated 0 4] {, }]"
   }
 
   # --------------------------------------------------------------------------
