@@ -262,16 +262,6 @@ foreach strap $straps {
 }
 puts "pdn: $top_taps taps a rail, [llength $stripes] stripes and [llength $feeders] feeders joined, $pads strap pads"
 
-# Each stripe also rises from the partition's north edge into the north
-# band, so that the band draws on every stripe as well as on the feeders.
-set north_joins 0
-foreach stripe $stripes {
-  lassign $stripe name lx ux
-  supply_box [expr {$name eq "VDD" ? $vdd : $vss}] $top_bus_layer $lx [expr {$part_uy - $top_join_overlap}] $ux $feeder_uy
-  incr north_joins
-}
-puts "pdn: $north_joins stripes joined to the north band"
-
 # North band straps across the Metal4 straps and the feeders
 supply_box $vdd Metal5 $core_lx [lindex $north_vdd 0] $bus_ux [lindex $north_vdd 1]
 supply_box $vss Metal5 $core_lx [lindex $north_vss 0] $bus_ux [lindex $north_vss 1]
