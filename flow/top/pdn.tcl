@@ -87,11 +87,12 @@ set vss_pad_row [list [expr {[lindex $vss_bus 0] + 1.0}] [expr {[lindex $vss_bus
 set vdd_pad_row [list [expr {[lindex $vdd_bus 0] + 1.0}] [expr {[lindex $vdd_bus 0] + 1.0 + $top_pad_height}]]
 set stub_pad_row [list [expr {$stub_ly + 2.0}] [expr {$stub_ly + 2.0 + $top_pad_height}]]
 
-# North band Metal5 straps
+# North band bars, VDD nearest the partitions, each over a Metal5 strap
 set band_y      [expr {($part_uy + $die_uy) / 2}]
-set north_vdd   [list [expr {$band_y - $top_bus_gap / 2 - $top_band_strap_width}] [expr {$band_y - $top_bus_gap / 2}]]
-set north_vss   [list [expr {$band_y + $top_bus_gap / 2}] [expr {$band_y + $top_bus_gap / 2 + $top_band_strap_width}]]
-set feeder_uy   [expr {[lindex $north_vss 1] + 1.0}]
+set north_vdd   [list [expr {$band_y - $top_bus_gap / 2 - $top_band_bar_width}] [expr {$band_y - $top_bus_gap / 2}]]
+set north_vss   [list [expr {$band_y + $top_bus_gap / 2}] [expr {$band_y + $top_bus_gap / 2 + $top_band_bar_width}]]
+set strap_vdd   [list [expr {[lindex $north_vdd 1] - $top_band_strap_width}] [lindex $north_vdd 1]]
+set strap_vss   [list [lindex $north_vss 0] [expr {[lindex $north_vss 0] + $top_band_strap_width}]]
 
 # ----------------------------------------------------------------------------
 # Partition stripes and feeders
@@ -118,7 +119,7 @@ foreach inst $partitions {
 set stripes [lsort -unique $stripes]
 
 # TopMetal1 feeders of the north band, a pair at the west end, in every
-# channel and at the east end
+# channel and at the east end, each as wide as its gap allows
 set gaps [list [list $core_lx [lindex [box_um [[lindex $partitions 0] getBBox]] 0]]]
 foreach west [lrange $partitions 0 end-1] east [lrange $partitions 1 end] {
   lappend gaps [list [lindex [box_um [$west getBBox]] 2] [lindex [box_um [$east getBBox]] 0]]
@@ -128,9 +129,11 @@ lappend gaps [list [lindex [box_um [[lindex $partitions end] getBBox]] 2] $core_
 set feeders {}
 foreach gap $gaps {
   set middle [snap_down [expr {([lindex $gap 0] + [lindex $gap 1]) / 2}] $row_site_width]
-  set offset [expr {$top_feeder_spacing / 2 + $top_feeder_width / 2}]
-  lappend feeders [list VDD [expr {$middle - $offset - $top_feeder_width / 2}] [expr {$middle - $offset + $top_feeder_width / 2}]]
-  lappend feeders [list VSS [expr {$middle + $offset - $top_feeder_width / 2}] [expr {$middle + $offset + $top_feeder_width / 2}]]
+  set room   [expr {min($middle - [lindex $gap 0], [lindex $gap 1] - $middle) - $top_feeder_clearance - $top_feeder_spacing / 2}]
+  set width  [expr {min($top_feeder_width, $room)}]
+  set inner  [expr {$top_feeder_spacing / 2}]
+  lappend feeders [list VDD [expr {$middle - $inner - $width}] [expr {$middle - $inner}]]
+  lappend feeders [list VSS [expr {$middle + $inner}] [expr {$middle + $inner + $width}]]
 }
 
 # ----------------------------------------------------------------------------
@@ -223,7 +226,10 @@ supply_box $vdd $top_bus_layer $core_lx [lindex $vdd_bus 0] $bus_ux [lindex $vdd
 set joins 0
 foreach element [concat $stripes $feeders] {
   lassign $element name lx ux
-  set top_y [expr {$element in $feeders ? $feeder_uy : $join_uy}]
+  set top_y $join_uy
+  if {$element in $feeders} {
+    set top_y [lindex [expr {$name eq "VDD" ? $north_vdd : $north_vss}] 1]
+  }
   if {$name eq "VDD"} {
     supply_box $vdd $top_bus_layer $lx [lindex $vdd_bus 1] $ux $top_y
   } else {
@@ -262,9 +268,39 @@ foreach strap $straps {
 }
 puts "pdn: $top_taps taps a rail, [llength $stripes] stripes and [llength $feeders] feeders joined, $pads strap pads"
 
+# Feeder pads along the channels and ends, so that the cells there draw on
+# the feeder over their Metal4 strap instead of along the strap to a band
+set feeder_pads 0
+for {set pad_ly [expr {$part_ly + $top_feeder_pad_pitch / 2}]} {$pad_ly + $top_pad_height < $part_uy} {set pad_ly [expr {$pad_ly + $top_feeder_pad_pitch}]} {
+  foreach feeder $feeders {
+    lassign $feeder name lx ux
+    set middle [expr {($lx + $ux) / 2}]
+    supply_box [expr {$name eq "VDD" ? $vdd : $vss}] Metal5 [expr {$middle - $top_strap_width / 2}] $pad_ly [expr {$middle + $top_strap_width / 2}] [expr {$pad_ly + $top_pad_height}]
+    incr feeder_pads
+  }
+}
+puts "pdn: feeders [join [lmap feeder $feeders {format %.2f [expr {[lindex $feeder 2] - [lindex $feeder 1]}]}] {, }] um wide, $feeder_pads feeder pads"
+
 # North band straps across the Metal4 straps and the feeders
-supply_box $vdd Metal5 $core_lx [lindex $north_vdd 0] $bus_ux [lindex $north_vdd 1]
-supply_box $vss Metal5 $core_lx [lindex $north_vss 0] $bus_ux [lindex $north_vss 1]
+supply_box $vdd Metal5 $core_lx [lindex $strap_vdd 0] $bus_ux [lindex $strap_vdd 1]
+supply_box $vss Metal5 $core_lx [lindex $strap_vss 0] $bus_ux [lindex $strap_vss 1]
+
+# The VSS feeders rise through gaps in the VDD bar, whose pieces the VDD
+# strap under it joins. A piece shorter than the bar is wide is left out.
+set pieces [list $core_lx]
+foreach feeder $feeders {
+  lassign $feeder name lx ux
+  if {$name eq "VSS"} {
+    lappend pieces [expr {$lx - $top_bus_gap}] [expr {$ux + $top_bus_gap}]
+  }
+}
+lappend pieces $bus_ux
+foreach {piece_lx piece_ux} $pieces {
+  if {$piece_ux - $piece_lx >= $top_band_bar_width} {
+    supply_box $vdd $top_bus_layer $piece_lx [lindex $north_vdd 0] $piece_ux [lindex $north_vdd 1]
+  }
+}
+supply_box $vss $top_bus_layer $core_lx [lindex $north_vss 0] $bus_ux [lindex $north_vss 1]
 
 # ----------------------------------------------------------------------------
 # Vias

@@ -69,11 +69,12 @@ set top_pin_middle          300.0
 # ----------------------------------------------------------------------------
 
 # Cell rails, a Metal4 strap under every stripe and feeder, Metal5 straps
-# along the north band
+# along the north band under its TopMetal1 bars
 set top_rail_width          0.44
 set top_strap_width         2.0
 set top_strap_gap           1.0
 set top_band_strap_width    4.0
+set top_band_bar_width      12.0
 
 # TopMetal1 buses in the south band, VSS nearest the edge, and the supply
 # taps on the south edge
@@ -85,11 +86,15 @@ set top_bus_gap             4.0
 set top_taps                5
 set top_tap_width           20.0
 
-# Joins: stripe overlap into a partition, Metal5 pad rows, north band feeders
+# Joins: stripe overlap into a partition, Metal5 pad rows, north band
+# feeders at most this wide and this far from a partition, with a Metal5
+# pad to their strap at every pitch
 set top_join_overlap        1.0
 set top_pad_height          6.0
-set top_feeder_width        8.0
-set top_feeder_spacing      8.0
+set top_feeder_width        30.0
+set top_feeder_spacing      4.0
+set top_feeder_clearance    2.0
+set top_feeder_pad_pitch    75.6
 
 # ----------------------------------------------------------------------------
 # Placement
