@@ -101,10 +101,12 @@ workload = "test=workload"
 from_ns  = "load_start_ns"
 to_ns    = "load_end_ns"
 
-# The top joins the TopMetal1 stripes at their south ends only, so the drop
-# is taken from there. The stripes follow the outline: 10 um wide, VSS from
-# 20 um inside the core and VDD 75.6 um east of it, each rail every 151.2 um.
-# A change of the outline moves them, and this list must follow.
+# The top joins the TopMetal1 stripes at their south ends only and feeds its
+# north band over feeders of its own, so a stripe carries the site's current
+# alone and the drop is taken from the south ends. The stripes follow the
+# outline: 10 um wide, VSS from 20 um inside the core and VDD 75.6 um east
+# of it, each rail every 151.2 um. A change of the outline moves them, and
+# this list must follow.
 sources.VDD = [
   ["TopMetal1",  103.28, 1.0], ["TopMetal1",  254.48, 1.0], ["TopMetal1",  405.68, 1.0],
   ["TopMetal1",  556.88, 1.0], ["TopMetal1",  708.08, 1.0], ["TopMetal1",  859.28, 1.0],
