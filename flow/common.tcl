@@ -513,12 +513,14 @@ proc insert_spares {groups mix clock_port clearance} {
   puts "spares: $total cells in [expr {[llength $groups] / 2}] groups"
 }
 
-# Mean arrival at clock pins at one corner, midway between early and late
-proc mean_arrival {pins {corner slow}} {
-  set sum   0.0
-  set count 0
+# Mean arrival at clock pins, midway between early and late, at one scene
+# where several are loaded
+proc mean_arrival {pins {scene ""}} {
+  set options [expr {$scene eq "" ? {} : [list -scene $scene]}]
+  set sum     0.0
+  set count   0
   foreach pin $pins {
-    with_output_to_variable arrival { report_arrival -scene $corner -digits 4 $pin }
+    with_output_to_variable arrival { report_arrival {*}$options -digits 4 $pin }
     foreach {line clock edge early late} [regexp -all -inline -line {^\((\S+) ([v^])\) r (-?[\d.]+):(-?[\d.]+)} $arrival] {
       set sum [expr {$sum + ($early + $late) / 2.0}]
       incr count
@@ -528,4 +530,18 @@ proc mean_arrival {pins {corner slow}} {
     error "mean_arrival: no arrival at [llength $pins] pin(s)"
   }
   return [expr {$sum / $count}]
+}
+
+# Flop clock pins of a clock, macros left out
+proc flop_clock_pins {clock} {
+  set block [ord::get_db_block]
+  set pins  {}
+  foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+    set name     [get_full_name $pin]
+    set instance [$block findInst [string range $name 0 [expr {[string last / $name] - 1}]]]
+    if {![[$instance getMaster] isBlock]} {
+      lappend pins $pin
+    }
+  }
+  return $pins
 }

@@ -138,7 +138,7 @@ endef
 define corner_view
 $(eval $(call content_sum,$(2)/.views_$(5).sum,flow/views.tcl $(4)))
 
-$(2)/$(1)_$(5).lib $(2)/$(1)_$(5).spef &: $(2)/.views_$(5).sum
+$(2)/$(1)_$(5).lib $(2)/$(1)_$(5).spef $(2)/$(1)_$(5).insertion &: $(2)/.views_$(5).sum
 	$(3) FLOW_CORNER=$(5) \
 	  $$(LAYOUT_RUN) flow/views.tcl > $(2)/views_$(5).log 2>&1 || { tail -20 $(2)/views_$(5).log; exit 1; }
 endef
@@ -254,7 +254,7 @@ test-check-floorplan: $(SITE_LAYOUT)/6_place.odb
 # view beside the slow one. Its GDS takes the site's routed GDS in whole.
 TOP_GDS_RUN   ?= klayout -zz -r flow/top/gds.py
 TOP_SITE_LIBS  = $(SITE_LAYOUT)/fmb_site_slow.lib $(SITE_LAYOUT)/fmb_site_fast.lib
-TOP_STAGE_IN   = $(TOP_SDC) $(TOP_SITE_LIBS) flow/top/modes.tcl
+TOP_STAGE_IN   = $(TOP_SDC) $(TOP_SITE_LIBS) $(SITE_LAYOUT)/fmb_site_slow.insertion flow/top/modes.tcl
 
 $(eval $(call layout_stage,fmb_top,$(TOP_LAYOUT),7_cts,flow/top/cts.tcl,$(TOP_LAYOUT)/6_place.odb $(TOP_STAGE_IN),$(TOP_NETLIST),$(TOP_SDC),$(SITE_VIEWS)))
 $(eval $(call layout_stage,fmb_top,$(TOP_LAYOUT),8_global_route,flow/top/global_route.tcl,$(TOP_LAYOUT)/7_cts.odb $(TOP_STAGE_IN),$(TOP_NETLIST),$(TOP_SDC),$(SITE_VIEWS)))

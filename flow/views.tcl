@@ -27,3 +27,14 @@ report_clock_latency -digits 3
 report_slacks
 
 write_timing_model -library_name ${level}_$corner $level_dir/${level}_$corner.lib
+
+# Mean insertion delay of the flops of each clock, at which the level above
+# aims this level's clock pins
+set insertion [open $level_dir/${level}_$corner.insertion w]
+foreach clock [all_clocks] {
+  set pins [flop_clock_pins $clock]
+  if {[llength $pins]} {
+    puts $insertion [format "%s %.4f" [get_name $clock] [mean_arrival $pins]]
+  }
+}
+close $insertion

@@ -41,13 +41,11 @@ read_lef $::env(FLOW_HOME)/$tech_lef_path
 read_lef $kit_dir/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 read_lef $kit_dir/sg13g2_sram/lef/$bank_master.lef
 
-# The cells' Liberty is the platform's copy (revision 0.1.3), which sign-off
-# times with. The kit's own (0.1.4) has longer delays, by 0.17 ns on the top's
-# worst path at the slow corner. The banks' view is the kit's in both.
-set platform_lib_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
+# The kit's Liberty of the cells and banks, as sign-off, the flow and the
+# hand-off views read it
 foreach {name cells banks} $corner_libraries {
   if {$name eq $corner} {
-    read_liberty $platform_lib_dir/$cells.lib
+    read_liberty $kit_dir/sg13g2_stdcell/lib/$cells.lib
     read_liberty $kit_dir/sg13g2_sram/lib/${bank_master}_$banks.lib
   }
 }

@@ -20,36 +20,33 @@ clock_tree_synthesis \
   -max_skew             $top_cts_max_skew
 
 # The tree builder meets a partition's clock pin at the latest insertion delay
-# of its view, so the partition's registers run ahead of the top's. Buffers
-# before each pin bring its port registers to the mean arrival of the top's
-# registers.
+# of its view, so the partition's flops run ahead of the top's. Buffers before
+# each pin bring the partition's flops, at the mean insertion delay that the
+# partition's slow view reports, to the mean arrival of the top's flops.
 set ::clock_tree_built 1
 estimate_parasitics -placement
 read_constraints
-set top_flops {}
-set site_pins {}
-foreach pin [all_registers -clock [get_clocks clk] -edge_triggered -clock_pins] {
-  set name     [get_full_name $pin]
-  set instance [[ord::get_db_block] findInst [string range $name 0 [expr {[string last / $name] - 1}]]]
-  if {[[$instance getMaster] getName] eq $top_site_master} {
-    lappend site_pins $pin
-  } else {
-    lappend top_flops $pin
+set site_insertion {}
+foreach {lef lib} $views {
+  set file [open [string map {_slow.lib _slow.insertion} $lib]]
+  foreach {clock value} [read $file] {
+    dict set site_insertion $clock $value
   }
+  close $file
 }
-set target [expr {[mean_arrival $top_flops] - $top_site_port_insertion}]
-foreach pin $site_pins {
+set target [expr {[mean_arrival [flop_clock_pins [get_clocks clk]] slow] - [dict get $site_insertion clk]}]
+foreach inst [lmap pattern $top_site_instances {instance_of $top_site_master $pattern}] {
+  set pin [get_pins [$inst getName]/$top_site_clock_pin]
   for {set added 0} {$added < $top_site_clock_buffers} {incr added} {
-    set short [expr {$target - [mean_arrival [list $pin]]}]
-    if {$short < $top_site_clock_step / 2} {
+    if {$target - [mean_arrival $pin slow] < $top_site_clock_step / 2} {
       break
     }
-    set location [lmap value [[[ord::get_db_block] findITerm [get_full_name $pin]] getAvgXY] {to_um $value}]
-    insert_buffer -buffer_cell $top_site_clock_buffer -load_pins [list $pin] -location [lrange $location 1 2] \
+    set location [lmap value [lrange [[$inst findITerm $top_site_clock_pin] getAvgXY] 1 2] {to_um $value}]
+    insert_buffer -buffer_cell $top_site_clock_buffer -load_pins [list $pin] -location $location \
       -buffer_name site_clock_delay -net_name site_clock_delay
     estimate_parasitics -placement
   }
-  puts [format "cts: %s at %.3f ns, aim %.3f ns, %d buffers" [get_full_name $pin] [mean_arrival [list $pin]] $target $added]
+  puts [format "cts: %s at %.3f ns, aim %.3f ns, %d buffers" [get_full_name $pin] [mean_arrival $pin slow] $target $added]
 }
 detailed_placement
 

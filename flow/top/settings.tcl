@@ -143,9 +143,7 @@ set top_corners             {slow fast}
 set top_cts_cluster_size    8
 set top_cts_max_skew        0.15
 
-# Mean insertion delay of the partition's port registers at the slow corner,
-# from the clock report, and the buffers that may delay a partition's pin
-set top_site_port_insertion 1.66
+# Buffers that may delay a partition's clock pin
 set top_site_clock_buffer   sg13g2_buf_8
 set top_site_clock_step     0.10
 set top_site_clock_buffers  6
