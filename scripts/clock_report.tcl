@@ -221,6 +221,24 @@ if {[info exists ::env(CLOCK_SESSION)]} {
       lappend failures "$level $corner: clock $clock has no source pin"
     }
 
+    # Arrival at the loads of the root pin, which holds the delay of the
+    # driving cell that the constraints put on the pin. A partition's pin has
+    # none at the level above, where the top's tree drives it.
+    set root_arrival {}
+    foreach source [get_property $found sources] {
+      foreach load [get_pins -quiet -of_objects [get_nets -of_objects $source] -filter "direction==input"] {
+        with_output_to_variable arrival { report_arrival -digits 4 $load }
+        foreach {line edge early late} [regexp -all -inline -line {^\(\S+ (\^)\) r (-?[\d.]+):(-?[\d.]+)} $arrival] {
+          lappend root_arrival [expr {($early + $late) / 2.0}]
+        }
+      }
+    }
+    if {![llength $root_arrival]} {
+      lappend failures "$level $corner: no arrival read at the loads of the root pin of $clock"
+      continue
+    }
+    set root_arrival [tcl::mathfunc::min {*}$root_arrival]
+
     # Flops and macros apart, since a macro's clock pin is the root of a
     # tree of its own or a bank that the tree builder balances apart
     set flops     {}
@@ -276,6 +294,7 @@ if {[info exists ::env(CLOCK_SESSION)]} {
       macros [list [llength $macro_set] [lindex $macro_set 0] [lindex $macro_set end]] \
       ports  [list [llength $ports] [lindex $ports 0] [expr {[tcl::mathop::+ {*}$ports] / [llength $ports]}] [lindex $ports end]] \
       edges  [list [llength $edges] [lindex $edges 0] [lindex $edges end]] \
+      root   $root_arrival \
       parts  $parts]
   }
 
@@ -392,7 +411,7 @@ foreach {level layout} $levels {
 lappend lines ""
 
 # A partition's port registers arrive at the latency of its clock pin plus
-# their own insertion delay, which the partition's session gives
+# their own insertion delay from the pin, which the partition's session gives
 set level_rows {}
 foreach {level layout} $levels {
   foreach clock [dict get $clocks $level] {
@@ -420,8 +439,9 @@ foreach {level layout} $levels {
               continue
             }
             lassign [dict get $below_figures ports] - below_min - below_max
-            lappend part_min [expr {$latency + $below_min}]
-            lappend part_max [expr {$latency + $below_max}]
+            set below_root [dict get $below_figures root]
+            lappend part_min [expr {$latency + $below_min - $below_root}]
+            lappend part_max [expr {$latency + $below_max - $below_root}]
             set found 1
           }
         }
