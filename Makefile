@@ -767,13 +767,19 @@ CLOCK_LEVELS   = fmb_site $(SITE_LAYOUT) fmb_top $(TOP_LAYOUT)
 CLOCK_CLOCKS   = fmb_site {$(SITE_CLOCKS)} fmb_top {$(call json_clocks,design.json)}
 CLOCK_COMMIT   = $$(git rev-parse --short HEAD)$$(git diff-index --quiet HEAD -- || echo ' with local changes')
 
-# $(call clock_report,FOLDER,TABLE,LEVELS,CLOCKS,CORNERS) writes the table,
-# and exits 1 on a failure
+# Skew limits at every corner, in ns: the port registers of a level (the
+# tree's target) and the registers on the partition port paths of both
+# levels (what the partition port budgets allow)
+CLOCK_LIMITS  := 0.15 0.50
+
+# $(call clock_report,FOLDER,TABLE,LEVELS,CLOCKS,CORNERS,LIMITS) writes the
+# table, and exits 1 on a failure
 clock_report = CLOCK_DIR=$1 \
   CLOCK_TABLE=$2 \
   CLOCK_LEVELS="$3" \
   CLOCK_CLOCKS="$4" \
   CLOCK_CORNERS="$5" \
+  CLOCK_LIMITS="$6" \
   CLOCK_MODE=func \
   CLOCK_COMMIT="$(CLOCK_COMMIT)" \
   CLOCK_THREADS=4 \
@@ -784,7 +790,7 @@ clock_report = CLOCK_DIR=$1 \
 clock-report:
 	@mkdir -p $(CLOCK_DIR)
 	@rm -f $(CLOCK_TABLE)
-	@$(call clock_report,$(CLOCK_DIR),$(CLOCK_TABLE),$(CLOCK_LEVELS),$(CLOCK_CLOCKS),$(CLOCK_CORNERS)) \
+	@$(call clock_report,$(CLOCK_DIR),$(CLOCK_TABLE),$(CLOCK_LEVELS),$(CLOCK_CLOCKS),$(CLOCK_CORNERS),$(CLOCK_LIMITS)) \
 	  > $(CLOCK_DIR)/clock_report.log 2>&1; \
 	status=$$?; \
 	test -s $(CLOCK_TABLE) && cat $(CLOCK_TABLE) || { tail -n 20 $(CLOCK_DIR)/clock_report.log; status=1; }; \
@@ -800,12 +806,13 @@ test-clock-report:
 	  $(call need_files,$$case/expected.txt); \
 	  folder=$(CLOCK_DIR)/$$(basename $$case); \
 	  rm -rf $$folder; mkdir -p $$folder; \
-	  limits=$$(test -f $$case/limits.txt && grep -v -e '^#' -e '^$$' $$case/limits.txt); \
+	  limits="$(CLOCK_LIMITS)"; \
+	  test -f $$case/limits.txt && limits=$$(grep -v -e '^#' -e '^$$' $$case/limits.txt); \
 	  if test -f $$case/clocks.txt; then \
 	    clocks=$$(grep -v -e '^#' -e '^$$' $$case/clocks.txt); \
-	    env $$limits $(call clock_report,$$folder/run,$$folder/table.txt,fmb_site $(SITE_LAYOUT),fmb_site {$$clocks},slow) > $$folder/check.log 2>&1; \
+	    $(call clock_report,$$folder/run,$$folder/table.txt,fmb_site $(SITE_LAYOUT),fmb_site {$$clocks},slow,$$limits) > $$folder/check.log 2>&1; \
 	  else \
-	    env $$limits $(call clock_report,$$folder/run,$$folder/table.txt,$(CLOCK_LEVELS),$(CLOCK_CLOCKS),$(CLOCK_CORNERS)) > $$folder/check.log 2>&1; \
+	    $(call clock_report,$$folder/run,$$folder/table.txt,$(CLOCK_LEVELS),$(CLOCK_CLOCKS),$(CLOCK_CORNERS),$$limits) > $$folder/check.log 2>&1; \
 	  fi; \
 	  status=$$?; \
 	  grep -h -e '^FAIL' -e '^clock report:' $$folder/table.txt; \

@@ -22,12 +22,6 @@ set corner_libraries {
 # The flow's extracted parasitics take the same scale at each corner.
 set extracted_capacitance {slow 1.12 typ 1.00 fast 0.88}
 
-# Clock skew held at every corner: the port registers of a level within
-# 0.15 ns of their mean, and the registers on the partition port paths of
-# both levels within the 0.5 ns that the partition port budgets allow
-set clock_port_skew_limit   0.30
-set clock_level_skew_limit  0.50
-
 # Layers
 set routing_layer_min  Metal2
 set routing_layer_max  TopMetal1

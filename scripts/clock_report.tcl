@@ -13,10 +13,11 @@ set clocks  $::env(CLOCK_CLOCKS)
 set corners $::env(CLOCK_CORNERS)
 set mode    $::env(CLOCK_MODE)
 
-foreach {variable limit} {CLOCK_PORT_LIMIT clock_port_skew_limit CLOCK_LEVEL_LIMIT clock_level_skew_limit} {
-  if {[info exists ::env($variable)] && $::env($variable) ne ""} {
-    set $limit $::env($variable)
-  }
+# Skew limits: the port registers of a level, and the registers on the
+# partition port paths across the levels
+lassign $::env(CLOCK_LIMITS) clock_port_skew_limit clock_level_skew_limit
+if {![string is double -strict $clock_port_skew_limit] || ![string is double -strict $clock_level_skew_limit]} {
+  error "CLOCK_LIMITS must hold two limits in ns, not '$::env(CLOCK_LIMITS)'"
 }
 
 # Instance of a pin by its full name
@@ -89,6 +90,7 @@ if {[info exists ::env(CLOCK_SESSION)]} {
   read_sdc constraints/$level.sdc
   set_propagated_clock [all_clocks]
 
+
   # --------------------------------------------------------------------------
   # Insertion delay
   # --------------------------------------------------------------------------
@@ -127,7 +129,13 @@ if {[info exists ::env(CLOCK_SESSION)]} {
     dict set asynchronous [get_full_name $pin] 1
   }
   set port_registers {}
+  # The scan ports are timed in the shift mode, so the chain ends behind them
+  # are no port registers of the functional mode
+  set scan_ports [get_ports -quiet {scan_in* scan_out* scan_en test_mode}]
   foreach port [all_inputs -no_clocks] {
+    if {$port in $scan_ports} {
+      continue
+    }
     foreach end [find_timing_paths -from $port -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
       set pin [get_full_name [get_property $end endpoint]]
       set instance [instance_name $pin]
@@ -137,6 +145,9 @@ if {[info exists ::env(CLOCK_SESSION)]} {
     }
   }
   foreach port [all_outputs] {
+    if {$port in $scan_ports} {
+      continue
+    }
     foreach end [find_timing_paths -to $port -path_delay max -group_path_count 100000 -endpoint_path_count 100000 -unique_paths_to_endpoint] {
       set instance [instance_name [get_full_name [get_property $end startpoint]]]
       if {[dict exists $register_pins $instance]} {
