@@ -59,13 +59,22 @@ proc clock_root {iterm} {
 # A first synchronizer stage: its data comes from a register of another
 # domain, or it is a reset synchronizer whose data is tied
 proc sync_first_stage {inst domain} {
+  # A reset synchronizer's first stage takes a constant one, also through
+  # the buffers that repair puts on a shared tie net
   set data_net [[$inst findITerm D] getNet]
-  if {$data_net ne "NULL"} {
+  while {$data_net ne "NULL"} {
     set driver [net_driver $data_net]
-    if {$driver ne "NULL" && ![string match *BTerm* $driver] &&
-        [string match sg13g2_tiehi* [[[$driver getInst] getMaster] getName]]} {
+    if {$driver eq "NULL" || [string match *BTerm* $driver]} {
+      break
+    }
+    set master [[[$driver getInst] getMaster] getName]
+    if {[string match sg13g2_tiehi* $master]} {
       return 1
     }
+    if {![string match sg13g2_buf_* $master]} {
+      break
+    }
+    set data_net [[[$driver getInst] findITerm A] getNet]
   }
   set seen    {}
   set pending [list [$inst findITerm D]]

@@ -192,6 +192,33 @@ if {[llength $scan_blocks] == 0} {
   }
 }
 
+# The second stage of a synchronizer joins the chain of its first stage
+foreach first $flops {
+  if {![sync_first_stage $first $domain($first)]} {
+    continue
+  }
+  set seconds {}
+  foreach iterm [[[$first findITerm Q] getNet] getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "D" && [$iterm getInst] in $flops} {
+      lappend seconds [$iterm getInst]
+    }
+  }
+  if {[llength $seconds] != 1} {
+    continue
+  }
+  set second [lindex $seconds 0]
+  set moved  {}
+  foreach plan $chains {
+    lassign $plan members segment segment_in segment_out
+    set members [lsearch -all -inline -not -exact $members $second]
+    if {$first in $members} {
+      lappend members $second
+    }
+    lappend moved [list $members $segment $segment_in $segment_out]
+  }
+  set chains $moved
+}
+
 set total_lockups 0
 set chain 0
 foreach plan $chains {
@@ -218,6 +245,25 @@ foreach plan $chains {
       }
     }
     lappend order {*}[u_path $run $start_x]
+  }
+
+  # A first synchronizer stage must feed its second stage alone, so the
+  # second stage follows it in the chain wherever placement put it. A
+  # captured word (qualified data) has no second stage.
+  foreach first [lmap inst $order {expr {[sync_first_stage $inst $domain($inst)] ? $inst : [continue]}}] {
+    set seconds {}
+    foreach iterm [[[$first findITerm Q] getNet] getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "D" && $inst in $order} {
+        lappend seconds $inst
+      }
+    }
+    if {[llength $seconds] != 1} {
+      continue
+    }
+    set second [lindex $seconds 0]
+    set order  [lsearch -all -inline -not -exact $order $second]
+    set order  [linsert $order [expr {[lsearch -exact $order $first] + 1}] $second]
   }
 
   # A chain that ends on a flop must not end on a first synchronizer stage,
