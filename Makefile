@@ -767,9 +767,9 @@ CLOCK_LEVELS   = fmb_site $(SITE_LAYOUT) fmb_top $(TOP_LAYOUT)
 CLOCK_CLOCKS   = fmb_site {$(SITE_CLOCKS)} fmb_top {$(call json_clocks,design.json)}
 CLOCK_COMMIT   = $$(git rev-parse --short HEAD)$$(git diff-index --quiet HEAD -- || echo ' with local changes')
 
-# Skew limits at every corner, in ns: the port registers of a level (the
-# tree's target) and the registers on the partition port paths of both
-# levels (what the partition port budgets allow)
+# Skew limits at every corner, in ns: the port registers of a level about
+# their mean arrival, from which the port budgets count, and the registers on
+# the partition port paths of both levels, as the partition port budgets allow
 CLOCK_LIMITS  := 0.15 0.50
 
 # $(call clock_report,FOLDER,TABLE,LEVELS,CLOCKS,CORNERS,LIMITS) writes the

@@ -413,8 +413,9 @@ foreach {level layout} $levels {
         $flop_count [figure $flop_min] [figure $flop_mean] [figure $flop_max] \
         $macro_count [figure $macro_min] [figure $macro_max] \
         $port_count [figure $port_min] [figure $port_mean] [figure $port_max] [figure [expr {$port_max - $port_min}]]]
-      if {$port_max - $port_min > $clock_port_skew_limit + 1e-6} {
-        lappend failures "$level $clock $corner: port registers spread [figure [expr {$port_max - $port_min}]] ns, over the limit of [figure $clock_port_skew_limit] ns"
+      set deviation [expr {max($port_mean - $port_min, $port_max - $port_mean)}]
+      if {$deviation > $clock_port_skew_limit + 1e-6} {
+        lappend failures "$level $clock $corner: a port register lies [figure $deviation] ns from the mean, over the limit of [figure $clock_port_skew_limit] ns"
       }
     }
   }
@@ -481,7 +482,7 @@ if {[llength $level_rows]} {
   set lines [concat $lines $level_rows]
   lappend lines ""
 }
-lappend lines "Limits: port registers of a level [figure $clock_port_skew_limit] ns, registers on the partition port paths across the levels [figure $clock_level_skew_limit] ns"
+lappend lines "Limits: port registers of a level within [figure $clock_port_skew_limit] ns of their mean, registers on the partition port paths across the levels within [figure $clock_level_skew_limit] ns"
 lappend lines ""
 
 foreach run [lsort [array names results]] {
