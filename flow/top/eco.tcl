@@ -14,6 +14,29 @@ report_slacks
 # whose cells changed size or moved
 remove_fillers
 global_route -start_incremental
+
+# A clock pin that drives more first tree cells than the cells' fanout limit
+# shares them out over buffers beside the pin, and its old wires go
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    set net   [get_nets -of_objects $source]
+    set loads [get_pins -quiet -of_objects $net -filter "direction==input"]
+    if {[llength $loads] <= $top_cts_cluster_size} {
+      continue
+    }
+    set groups [expr {([llength $loads] + $top_cts_cluster_size - 1) / $top_cts_cluster_size}]
+    set size   [expr {([llength $loads] + $groups - 1) / $groups}]
+    for {set first 0} {$first < [llength $loads]} {incr first $size} {
+      insert_buffer -buffer_cell $clock_buffer_master -load_pins [lrange $loads $first [expr {$first + $size - 1}]] \
+        -buffer_name clock_root_share -net_name clock_root_share
+    }
+    set wire [[[ord::get_db_block] findNet [get_full_name $net]] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    puts "eco: [get_full_name $source] drives [llength $loads] tree cells, shared over $groups buffers"
+  }
+}
 repair_timing -setup -setup_margin $top_eco_setup_margin \
   -skip_buffering -skip_gate_cloning -skip_pin_swap -skip_remap -skip_buffer_removal
 detailed_placement
