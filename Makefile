@@ -830,9 +830,12 @@ test-clock-report:
 # delays: the maximum delays of the slow corner and the minimum ones of the
 # fast corner. The cells' timing checks are on. A run fails unless it ends
 # in BENCH PASS, every instance takes its delays from the files, and no
-# check is violated. Two kinds of violation are expected and not counted:
+# check is violated. Three kinds of violation are expected and not counted:
 #  - at the first register of each synchronizer (stage[0]), whose data
 #    comes from another clock domain at any phase
+#  - at a flop whose scan input a lockup latch drives, since the latch
+#    passes the other clock domain's last flop while scan_en is low, and the
+#    cell's checks on its scan input do not follow scan_en
 #  - before the bench releases its resets at 201 ns, because the registers
 #    start unknown and the resets are asserted while the clocks run
 # The runs work on copies in TIMED_DIR. TIMED_ARGS adds plusargs to every
@@ -848,6 +851,7 @@ TIMED_DELAYS  := slow:max fast:min
 TIMED_FROM_NS := 201
 TIMED_EXEMPT  := \.stage\[0\]\$$_DFF
 TIMED_TIMEOUT := 900
+LOCKUP_CELL   := sg13g2_dllrq_1
 
 .PHONY: sim-final-sdf
 sim-final-sdf:
@@ -871,6 +875,7 @@ sim-final-sdf:
 	    annotations="$$annotations $(call sdf_annotation,$$delays,$(TIMED_SCOPE).$$site,$$folder/files/fmb_site.sdf)"; \
 	  done; \
 	  files=$$(( $$(echo $$sites | wc -w) + 1 )); \
+	  python3 scripts/lockup_loads.py $(TOP_LAYOUT)/final.v fmb_top $(LOCKUP_CELL) > $$folder/lockup_loads.txt || exit 1; \
 	  for test in $(TIMED_TESTS); do \
 	    log=$$folder/$$test.log; \
 	    start=$$(date +%s); \
@@ -882,7 +887,9 @@ sim-final-sdf:
 	    grep -q '^BENCH PASS' $$log && test $$result -eq 0 || failed=1; \
 	    $(call annotation_summary,$$log,$(TIMED_SCOPE),$$files) > $$folder/$$test.annotation || failed=1; \
 	    { $(call timing_violations,$$folder/$$test.violations,$$log); } > $$folder/$$test.checks || failed=1; \
-	    awk -v from=$(TIMED_FROM_NS) '$$1 >= from && $$3 !~ /$(TIMED_EXEMPT)/' $$folder/$$test.checks > $$folder/$$test.counted; \
+	    awk -v from=$(TIMED_FROM_NS) 'FILENAME != ARGV[2] { behind[$$1] = 1; next } \
+	      $$1 >= from && $$3 !~ /$(TIMED_EXEMPT)/ && !(substr($$3, length("$(TIMED_SCOPE)") + 2) in behind)' \
+	      $$folder/lockup_loads.txt $$folder/$$test.checks > $$folder/$$test.counted; \
 	    counted=$$(wc -l < $$folder/$$test.counted); \
 	    expected=$$(( $$(wc -l < $$folder/$$test.checks) - counted )); \
 	    test $$counted -eq 0 || failed=1; \
