@@ -14,7 +14,9 @@ fail-capture ASIC. It takes one fail stream from the compare block for each of
 four DUT sites, records every fail in a compressed map of that site, and sends
 the maps to the host interface as depth-first dumps on one upload stream. It is
 built in IHP SG13G2 for 115 MHz at the slow corner (1.08 V, 125 C), and holds
-about 66,000 placed cells without fill, and 16 SRAMs.
+16 SRAMs and 63,402 placed cells without fill, 11,653 in each partition and
+16,790 at the top (runs/26-release-1.1.rst). Of these cells, 62,778 serve the
+function and 624 are spare cells for fixes in metal (section 6.9).
 
 The design has two levels. The top level ``fmb_top`` is a strip between the
 compare block to the north and the host interface to the south. It holds four
@@ -407,15 +409,16 @@ site. The eight-cycle rule applies to the sites only, since a site reports its
 state across two registers while a top unit's gate follows the unit's own
 registers.
 
-In idle every root gate is closed and no bank is enabled. Only 55 registers
-and 24 register-level clock gates stay on the free clock: the valid bit of
-each stream's pin register, its ``fail{s}_ready`` and its copy of the site's
-ready, the site wake logic, the core reset synchronizer, the synchronizers on
-``clk`` of the upload FIFO and of the BIST request, and the reset hold. The
-data bits of the pin registers are behind register-level gates on the free
-clock, which open only for an accepted word, so that a word at the pins is
-never missed. The ``up_clk`` side of ``upload_cdc`` and ``jtag_tap`` have
-register-level gates only.
+In idle every root gate is closed and no bank is enabled. Of the function,
+only 55 registers and 24 register-level clock gates stay on the free clock:
+the valid bit of each stream's pin register, its ``fail{s}_ready`` and its
+copy of the site's ready, the site wake logic, the core reset synchronizer,
+the synchronizers on ``clk`` of the upload FIFO and of the BIST request, and
+the reset hold. The data bits of the pin registers are behind register-level
+gates on the free clock, which open only for an accepted word, so that a word
+at the pins is never missed. The top's 16 spare flops are on the free clock
+as well (section 6.9). The ``up_clk`` side of ``upload_cdc`` and
+``jtag_tap`` have register-level gates only.
 
 4.3 Crossings
 -------------
@@ -557,10 +560,35 @@ beside its pin, and a stopped branch draws no power along the strip.
 Each site's gated trunk runs along the south band to the clock pin at the
 middle of its partition's south edge. The trunks to ``u_site1`` and
 ``u_site2`` are about 0.8 mm long, and those to ``u_site0`` and ``u_site3``
-about 2.3 mm. The tree is balanced against the
-insertion delay that each partition's slow timing view gives at its clock pin,
-and the inner trunks are delayed to match the outer ones. Leaf clusters hold at
-most 8 sinks, the cells' fanout limit, and the skew target is 0.15 ns.
+about 2.3 mm. Leaf clusters hold at most 8 sinks, the cells' fanout limit, and
+the tree builder aims at a skew of 0.15 ns.
+
+The tree builder balances a partition's clock pin against the latest
+insertion delay that the partition's slow timing view gives, which would put
+the partition's flops ahead of the top's. Each level's timing-view run
+therefore writes the mean insertion delay of its flops, and after the tree
+the flow adds buffers (``sg13g2_buf_8``, up to six) in front of each
+partition's clock pin until the pin's arrival plus that delay lies within
+0.05 ns, half of one buffer's step of 0.10 ns, of the mean arrival of the
+top's flops on ``clk``. The inner trunks thus end as late as the outer ones.
+In release 1.1 each partition's pin takes two buffers
+(runs/26-release-1.1.rst). The clock skew is held to the following limits at
+every corner, and ``make clock-report`` fails above them.
+
+=====================================================  ========  ======================================
+Registers                                              Limit     Reason
+=====================================================  ========  ======================================
+port registers of one level, functional ports, each    0.15 ns   the port budgets of sections 7.3 and
+about their mean arrival                                         7.4 count from the mean arrival at
+                                                                 these registers
+registers on the partition port paths of both levels   0.5 ns    the clock skew between the levels
+(the top's registers that drive or take a partition              that the partition port budgets allow
+pin, and the partition's port registers)                         (section 7.3)
+=====================================================  ========  ======================================
+
+A partition's port registers are counted at the latency of its clock pin at
+the top plus their own insertion delay from the pin. The scan ports are timed
+in the shift mode and are left out.
 
 Inside the partition each bank's clock pins (``A_CLK``, ``A_BIST_CLK``) take a
 buffer of their own (``sg13g2_buf_8``) beside the bank, fed from the nearest
@@ -573,40 +601,51 @@ same cell as ``fmb_clock_gate`` (``sg13g2_slgcp_1``), and ties their test
 enable low. The flow joins the test enable of every clock gate to
 ``test_mode`` when it inserts the scan flops. Every register of the partition
 is behind the site's root gate. Every register of the top on ``clk`` is behind
-a root gate or a register-level gate, except the 55 of section 4.2.
+a root gate or a register-level gate, except the 55 of section 4.2 and the
+16 spare flops of section 6.9.
 
 ``up_clk`` enters beside the upload pins and reaches only the read side of
 ``upload_cdc`` and the output register. ``tck`` enters at the west end and
 reaches only ``jtag_tap`` and the TAP side of the BIST handshake.
 
+The tree builder may leave more first tree cells on a clock's root pin than
+the fanout limit of 8. The top's ECO on the routed layout then shares them
+over buffers (``sg13g2_buf_8``) beside the pin, at most 8 loads each, and
+reroutes only the nets that it changes, so that the placement and the other
+wires stay as they are. In release 1.1 the ten first tree cells of ``tck``
+are shared over two buffers (runs/26-release-1.1.rst).
+
 5.5 Scan
 --------
 
-Every flop except the 69 of the TAP is a scan flop on one of eight chains. The
-flow replaces each flop with its scan twin after the floorplan, and stitches
-the chains by placed location after global placement. Chains 2s and 2s + 1
-start at the scan ports at the west end, run through the top-level registers
-nearest partition s and end through the partition's own two chains, on its
-``scan_in[1:0]`` and ``scan_out[1:0]``. The following table gives the flops of
-each chain.
+Every flop of the function except the 69 of the TAP is a scan flop on one of
+eight chains. The flow replaces each flop with its scan twin after the
+floorplan, and stitches the chains by placed location after global placement.
+The spare flops (section 6.9) are placed after the stitching and stay off the
+chains. Chains 2s and 2s + 1 start at the scan ports at the west end, run
+through the top-level registers nearest partition s and end through the
+partition's own two chains, on its ``scan_in[1:0]`` and ``scan_out[1:0]``. The
+following table gives the flops of each chain in the final netlists of release
+1.1, as ``make check-scan-shift`` traces them (runs/26-release-1.1.rst).
 
 =======  ============  ===============  ===============  ============
 Chains   Partition     Top-level flops  Partition flops  Total
 =======  ============  ===============  ===============  ============
-0, 1     ``u_site0``   420, 420         1,030, 1,030     1,450, 1,450
-2, 3     ``u_site1``   484, 485         1,030, 1,030     1,514, 1,515
-4, 5     ``u_site2``   453, 454         1,030, 1,030     1,483, 1,484
-6, 7     ``u_site3``   392, 393         1,030, 1,030     1,422, 1,423
+0, 1     ``u_site0``   404, 404         1,030, 1,030     1,434, 1,434
+2, 3     ``u_site1``   495, 495         1,030, 1,030     1,525, 1,525
+4, 5     ``u_site2``   450, 451         1,030, 1,030     1,480, 1,481
+6, 7     ``u_site3``   401, 401         1,030, 1,030     1,431, 1,431
 =======  ============  ===============  ===============  ============
 
-The longest chain holds 1,515 flops, and one load takes about 61 us at
-25 MHz. The stitching follows placement, so the top's share of each chain
-moves with the layout (``make check-scan-shift`` traces the chains of the
-final netlists). A lockup latch (``sg13g2_dllrq_1``, reset held inactive) stands where
-a chain passes from one clock domain to another, which occurs on chains 0 to
-2, from ``up_clk`` to ``clk``. A partition's chains end on a flop with a
-functional reset and never on the first stage of a synchronizer, so that
-``scan_out`` is known after reset.
+The longest chain holds 1,525 flops, and one load takes 61.0 us at 25 MHz.
+The stitching follows placement, so the top's share of each chain moves with
+the layout. A lockup latch (``sg13g2_dllrq_1``, reset held inactive) stands
+where a chain passes from one clock domain to another, which occurs on chains
+0 to 2, from ``up_clk`` to ``clk``. A synchronizer's second stage is stitched
+right behind its first stage, so that the first stage drives nothing but the
+second. A partition's chains end on a flop with a functional reset and never
+on the first stage of a synchronizer, so that ``scan_out`` is known after
+reset.
 
 In test mode every clock gate is open through its test enable, and each
 domain takes its reset straight from its pin. The RTL of ``fmb_reset_sync``
@@ -739,12 +778,14 @@ height                                                                1,243.62 u
 ====================================================================  ==============
 
 The channels are 40 um rounded down to the site grid. The die is 6,118.08 x
-1,243.62 um (7.61 mm2), an aspect of 4.9 to 1, fixed at freeze (section 6.8). The top's 14,859 cells and 520
-antenna diodes take about 355,000 um2, about 30 % of the 1.16 mm2 that the
-partitions leave. Placement keeps out of the channels beside the partitions,
-which carry the top's wires between the north and south bands and take only
-repair buffers. No placement region holds a unit, because a region also fences
-out the buffers that timing repair adds (runs/07-top-dump-regions.rst).
+1,243.62 um (7.61 mm2), an aspect of 4.9 to 1, fixed at freeze (section
+6.8). The top's 16,790 placed cells, 534 antenna diodes and 168 spare cells
+among them, take about 376,000 um2 in release 1.1, about 32 % of the
+1.16 mm2 that the partitions leave (runs/26-release-1.1.rst). Placement
+keeps out of the channels beside the partitions, which carry the top's wires
+between the north and south bands and take only repair buffers. No placement
+region holds a unit, because a region also fences out the buffers that timing
+repair adds (runs/07-top-dump-regions.rst).
 
 The top-level pins stand on Metal2 and Metal4 on the north and south edges and
 on Metal3 at the west end, as follows.
@@ -816,9 +857,15 @@ VSS joins             each VSS stripe stops above the VDD bus and reaches the VS
 pads                  Metal4 meets TopMetal1 only through Metal5 pads 6 um tall, in a row
                       at the foot of each bus and in each VSS stub
 straps                a Metal4 strap 2 um wide under every partition stripe and feeder in
-                      both bands, Metal5 straps 4 um wide along the north band
-feeders               a pair of TopMetal1 feeders 8 um wide in each channel and at both
-                      ends, from the buses to the north band
+                      both bands
+feeders               a pair of TopMetal1 feeders in each channel and at both ends, from
+                      the buses to the north band, as wide as the gap allows (2 um from
+                      the partitions, 4 um apart, at most 30 um): 30 um at the west end,
+                      15.68 um in the channels and 14.24 um at the east end. A Metal5 pad
+                      every 75.6 um joins each feeder to the Metal4 strap under it.
+north band            for each rail a Metal5 strap 4 um wide along the band under a
+                      TopMetal1 bar 12 um wide, fed by the feeders alone. The VDD bar
+                      is broken where a VSS feeder rises through it.
 ====================  =====================================================================
 
 Neither rail's tap current passes a lower metal. Metal4 runs across the band,
@@ -828,7 +875,9 @@ its vias to the rails take Metal2 and Metal3 under it, so no vertical track is
 left there: a placement blockage keeps cells from under each jumper. The buses run east to west, against the
 vertical direction of TopMetal1, and are drawn as wide supply wires. The top's
 cells take their supply from Metal1 rails joined to the Metal4 straps
-(runs/06-top-supply-crossing.rst).
+(runs/06-top-supply-crossing.rst). A partition's stripes join the top only at
+their south ends, so that each stripe carries its own site's current alone,
+as the partition's sign-off run takes it (section 8.3).
 
 6.7 Outline held
 ----------------
@@ -863,6 +912,39 @@ by one site column of 0.48 um from 1,464.0 um. Each bank's pending queue was
 then sized to its bound of b + 2 entries (section 3.6, design review R23),
 which removed 200 flops and 900 cells from the partition. The outline stayed
 as given above.
+
+6.9 Spare cells
+---------------
+
+Each level holds groups of spare gates, so that a later fix can be made in
+the metal layers alone. About 1 % of a level's placed cells is usual. The
+groups are placed after the chains are stitched, beside the logic that a fix
+is most likely to touch, as the following table gives.
+
+=========  =======  ===================================================  ================================
+Level      Groups   Place of each group                                  Cells of each group
+=========  =======  ===================================================  ================================
+partition  3        the level 0 and 1 channel, the level 2 and 3         6 inverters, 4 buffers, 4 NAND2,
+                    channel, the input FIFO                              4 NOR2, 3 AND2, 3 OR2, 3 MUX2,
+                                                                         3 scan flops, 8 tie cells
+top        8        each of the four ingress lanes, the upload merge,    2 of each of the eight kinds, 5
+                    the upload crossing, the configuration registers,    tie cells
+                    the TAP
+=========  =======  ===================================================  ================================
+
+A group stands at the centre of the placed cells of its unit, moved off any
+macro. The gates are of drive strength 2 (``sg13g2_inv_2``, ``sg13g2_buf_2``,
+``sg13g2_nand2_2``, ``sg13g2_nor2_2``, ``sg13g2_and2_2``, ``sg13g2_or2_2``,
+``sg13g2_mux2_2``) and the flops are ``sg13g2_sdfrbp_1``. Every input is tied
+low, and each active-low input high, through tie cells of at most eight loads
+(the cells' fanout limit), and every output is left open. The gates and tie
+cells are marked dont_touch so that repair leaves them. The flops are not,
+because the tree builder stops at a dont_touch sink. Their clock pins are on
+``clk`` ahead of every gate, so that a fix finds them clocked, and they stay
+off the scan chains. The partition thus holds 114 spare cells (90 gates and
+flops, 24 tie cells) and the top 168 (128 and 40), 1.0 % of each level's
+placed cells in release 1.1 (runs/26-release-1.1.rst). ``make check-placed``
+and ``check-placed-top`` fail on a missing group or a group short of its mix.
 
 7 Timing budgets
 ================
@@ -908,11 +990,12 @@ Every data port of the partition is registered next to its pin on both sides
 of the boundary. The path outside the partition runs from a register at the
 top, through up to about 1 mm of wire and its buffer chain, to the pin. At the
 slow corner it takes about 0.5 ns of clock-to-output, 1.0 ns of buffered wire
-and up to 0.5 ns of clock skew between the levels, 2.0 ns in all or 23 % of
-the period. The path inside runs from the pin to the port register beside it,
-about 0.5 ns with setup. The working rule gives the outside the larger share,
-with an input and output delay of 60 % of the period, and leaves 40 % inside.
-Both sides then keep more than 2.5 ns of margin after the uncertainty.
+and up to 0.5 ns of clock skew between the levels, which the clock report
+holds as a limit (section 5.4), 2.0 ns in all or 23 % of the period. The path
+inside runs from the pin to the port register beside it, about 0.5 ns with
+setup. The working rule gives the outside the larger share, with an input and
+output delay of 60 % of the period, and leaves 40 % inside. Both sides then
+keep more than 2.5 ns of margin after the uncertainty.
 
 The budgets of the partition's ports are given in the following table.
 
@@ -978,14 +1061,16 @@ site and 82 mW for the four. A fail that allocates writes up to three more
 nodes. The SRAM power therefore lies between 82 mW and, where every fail
 allocated a full path, 137 mW. A bank leaks about 0.4 uW at the typical corner.
 
-The standard cells hold about 12,600 registers, 2,259 in each partition and
-about 3,570 at the top. With their clock pins and the clock tree each takes
-about 0.06 pJ a cycle, which is 87 mW if every register is clocked in every
-cycle. Under full load about half of them are clocked. With the logic, which
-adds about 10 mW, the cells take about 55 mW.
+At RTL freeze the standard cells held about 12,600 registers, 2,259 in each
+partition and 3,570 at the top. With their clock pins and the clock tree each
+takes about 0.06 pJ a cycle, which is 87 mW if every register is clocked in
+every cycle. Under full load about half of them are clocked. With the logic,
+which adds about 10 mW, the cells take about 55 mW.
 
 Full load is therefore about 140 mW (117 mA at 1.20 V), of which each site
-takes about 33 mW.
+takes about 33 mW. The changes after the freeze (section 6.8) leave 2,060
+registers in each partition, 11,810 in all, and the 52 spare flops of section
+6.9 hold a constant value. Section 8.2 gives the measured power.
 
 8.2 Idle and single-site power
 ------------------------------
@@ -994,25 +1079,26 @@ Idle is no fails with every clock running. One site busy is site 0 at the full
 rate with sites 1 to 3 idle, as in single-site testing. Both targets are judged
 as the standard-cell power of the window against the standard-cell power at
 full load. That is the stricter of the two possible readings, because the
-full load of the whole design also holds the banks' power. The limits and the
-measured figures are given in the following table (``make check-power-ratios``
-on the routed netlists of commit 9716893, typical corner, activity from the
-bench's own windows).
+full load of the whole design also holds the banks' power. The targets are
+judged at the slow corner. The limits and the figures measured there are
+given in the following table (``make check-power-ratios`` on the final
+layouts of release 1.1, activity from the bench's own windows,
+runs/26-release-1.1.rst).
 
 ==========  =======  ==============  ===============  =======================
 Window      Limit    Cells, mW       Against cells    Against cells and banks
 ==========  =======  ==============  ===============  =======================
-full load   .        31.54           100 %            30.1 % of 104.8 mW
-idle        15 %     2.38            7.6 %            2.3 %
-one site    40 %     9.78            31.0 %           9.3 %
+full load   .        25.63           100 %            30.3 % of 84.49 mW
+idle        15 %     2.35            9.2 %            2.8 %
+one site    40 %     8.21            32.0 %           9.7 %
 ==========  =======  ==============  ===============  =======================
 
 In idle every site and top unit is stopped at its root gate and no bank is
 enabled. What stays clocked is the clock root up to the root gates, the 55
-registers and 24 register-level gates of section 4.2, and the registers and
-register-level gates on ``up_clk`` and ``tck``. With one site busy, its cells
-and its path through the top (ingress, dump lane, merge and the write side of
-the upload FIFO) are clocked as well.
+registers and 24 register-level gates of section 4.2, the top's 16 spare
+flops, and the registers and register-level gates on ``up_clk`` and ``tck``.
+With one site busy, its cells and its path through the top (ingress, dump
+lane, merge and the write side of the upload FIFO) are clocked as well.
 
 The power check prints each window's standard-cell power and its ratio to the
 full-load standard-cell power, which it judges against the limit. The banks'
@@ -1026,35 +1112,74 @@ Under load a bank is enabled only in a cycle in which it is read or written.
 
 The static IR drop of each rail must stay within 2 % of the supply at 1.25
 times full-load power, which is 1.6 % at the power that the sustained run
-measures. The drops of the two levels add, so the limit is shared, as shown in
-the following table. The top can join a partition's TopMetal1 stripes only at
-their south ends, because TopMetal2 is the chip's, and a site's current climbs
-up to 1,100 um along its stripes. The partition's sign-off run takes its
-sources at the south ends of its stripes, and its check therefore includes
-that climb (design review, R12).
+measures. The drops of the two levels add, so the limit is shared between
+them.
 
-=========  ======  ==================================================================
-Level      Share   Content at measured power, at 1.20 V
-=========  ======  ==================================================================
-partition  1.1 %   climb along the TopMetal1 stripes about 0.29 %, rails, vias,
-                   Metal5 straps and bank pins the rest
-top        0.5 %   TopMetal1 bus between taps about 0.21 %, tap shapes, Metal4
-                   jumpers, pads and the top's grid the rest
-=========  ======  ==================================================================
+The top joins each partition's TopMetal1 stripes at their south ends only,
+because TopMetal2 is the chip's and the north band has feeders of its own
+(section 6.6). Each stripe therefore carries its own site's current alone,
+which climbs up to 1,100 um from the south end. The partition's sign-off run
+takes its sources at the south ends of its stripes, so its figure includes
+that climb (design review, R12). The top's run takes the drop from the taps
+to those ends and to the top's own cells.
 
-A site draws about 27.5 mA a rail. A stripe fed at one end with its load spread
-along it drops I R / 2. Keeping the climb within 0.45 % (5.4 mV) needs the
-stripes of one rail to be at least 59 um wide together, at 0.021 ohm per
-square over 1,100 um. The 9 VDD stripes of 10 um give 90 um, 0.257 ohm and a
-climb of 3.5 mV (0.29 %), and the 10 VSS stripes 100 um and 0.26 %. Sign-off
-measures 0.253 % on VDD and 0.239 % on VSS for the whole partition at its
-measured power (runs/05-site-signoff-timing-layout.rst).
+The shares, their estimated content and the drops that sign-off measures are
+given in the following table. The estimate is taken at 1.20 V with the power
+of section 8.1. Sign-off measures at the slow corner (1.08 V) on the power of
+the sustained run, on the layouts of release 1.1 (runs/26-release-1.1.rst).
+
+=========  ======  =============================================  ========  ========
+Level      Share   Estimated content                              VDD       VSS
+=========  ======  =============================================  ========  ========
+partition  1.1 %   climb along the TopMetal1 stripes about        0.275 %   0.247 %
+                   0.29 %, rails, vias, Metal5 straps and bank
+                   pins the rest
+top        0.5 %   TopMetal1 bus between taps about 0.21 %, tap   0.359 %   0.378 %
+                   shapes, Metal4 jumpers, pads, feeders, the
+                   north band and the top's grid the rest
+sum        1.6 %   .                                              0.634 %   0.626 %
+=========  ======  =============================================  ========  ========
+
+The sum is 6.85 mV on VDD and 6.76 mV on VSS against 17.3 mV. A static drop
+scales with the current, so at 1.25 times full load the two levels drop about
+0.79 % on each rail against 2 %.
+
+A site draws about 27.5 mA a rail at the estimate of section 8.1. A stripe fed
+at one end with its load spread along it drops I R / 2. Keeping the climb
+within 0.45 % (5.4 mV) needs the stripes of one rail to be at least 59 um wide
+together, at 0.021 ohm per square over 1,100 um. The 9 VDD stripes of 10 um
+give 90 um, 0.257 ohm and a climb of 3.5 mV (0.29 %), and the 10 VSS stripes
+100 um and 0.26 %.
 
 The bus has 0.86 ohm between two taps (0.021 ohm per square, 1,223 um, 30 um
 wide). Each span between taps carries about a fifth of the current, 23.4 mA,
 fed from both ends, and drops I R / 8 = 2.5 mV at its middle, 0.21 %. The end
-spans beyond the outer taps are half as long and drop the same. The top's drop
-has not been measured by sign-off.
+spans beyond the outer taps are half as long and drop the same.
+
+The cells of the north band draw about 4.2 mA a rail. The band takes this
+current from the south buses through the feeders in the channels and at both
+ends alone, onto its TopMetal1 bars (section 6.6). The top's worst drop on
+both rails is at clock buffers of the north band above ``u_site0``. Up to
+release 1.0 the partitions' stripes also rose into the north band and joined
+it. The band then drew 3.7 mA of VDD and 3.4 mA of VSS, 87 % and 70 % of its
+current, along the partitions' stripes, which neither level's figure counted,
+because the top's run joins a partition's pins as one node and the
+partition's run feeds its stripes at their south ends (runs/26-release-1.1.rst).
+
+The limit at 1.25 times full load also covers BIST and scan shift. The
+partition's drop follows one site's power, and the top's follows the whole
+block's power on the south buses and its own cells' power on the feeders and
+the north band. The following table gives the power of each at the slow
+corner, from Rangitoto-FMB power, section 4 (runs/26-release-1.1.rst). Every
+figure stays below 1.25 times full load.
+
+==================  ==========  ================  ================
+Level               Full load   BIST              Scan shift
+==================  ==========  ================  ================
+site, mean of four  19.02 mW    21.88 mW, 115 %   11.84 mW, 62 %
+top's own cells     8.40 mW     6.90 mW, 82 %     9.90 mW, 118 %
+whole block         84.49 mW    94.44 mW, 112 %   57.27 mW, 68 %
+==================  ==========  ================  ================
 
 9 Resets and test
 =================
@@ -1090,8 +1215,8 @@ interface datasheet, sections 8.2 to 8.4.
 Scan test runs with ``test_mode`` high, which opens every clock gate and takes
 the resets from their pins. Patterns are shifted with ``scan_en`` high at
 25 MHz on every clock through the chains of section 5.5, and captured with
-``scan_en`` low. The banks and the TAP's registers are not on the chains, and
-the banks are tested by BIST.
+``scan_en`` low. The banks, the TAP's registers and the spare flops are not on
+the chains, and the banks are tested by BIST.
 
 9.3 Memory BIST
 ---------------
@@ -1239,43 +1364,71 @@ TAP and BIST runs on the final netlist, and judges coverage, mutants,
 equivalence, crossings, timing in every mode and corner, the layout, power and
 IR drop.
 
-The project's own checks cover the rest. Each is a make target, and each has a
-second target, named with the prefix ``test-``, that runs it on the failing
-cases in tests/cases and passes only when the check fails on each of them. The
+The project's own checks cover the rest. Each is a make target, and each
+that has failing cases in tests/cases has a second target, named with the
+prefix ``test-``, that passes only when the check fails on each of them. The
 checks are given in the following table.
 
-=======================  ==============================================  ================================
-Target                   Check                                           Failing cases
-=======================  ==============================================  ================================
-``check-four-state``     four-state simulation of ``fmb_top`` from a     a control register without
-                         random start, seeds 1 to 3, on the RTL and      its reset
-                         the synthesized netlists: no control output
-                         unknown after reset
-``check-scan-shift``     traces the chains of one level's netlist and    a broken chain link, a scan
-                         shifts a pattern through each, checking its     enable tied low
-                         length
-``check-power-ratios``   idle and single-site power against full load    an idle window that holds
-                         (section 8.2), no bank enabled in idle          full load
-``check-flat-timing``    ``fmb_top`` with each partition's routed        the core clock cut to 5 ns, a
-                         netlist and parasitics, in every mode and       net missing from the
-                         corner                                          partition's parasitics
-``check-floorplan``      placed design and flow settings against the     a partition that breaks its
-                         floorplan and scan targets: utilization,        targets
-                         macros, keep-outs, pin sides, supply taps,
-                         chains, routing layers
-``check-placed``         constraints of every mode against the placed    a partition that breaks each
-                         partition: no unconstrained endpoint, no        rule, constraints that name
-                         constraint that matches nothing, legal          nothing
-                         placement, macros, connected supplies
-``equiv-site``           the placed partition's netlist equal to its
-                         RTL, with the scan and test inputs held low
-=======================  ==============================================  ================================
+=========================  ==============================================  ================================
+Target                     Check                                           Failing cases
+=========================  ==============================================  ================================
+``check-four-state``       four-state simulation of ``fmb_top`` from a     a control register without
+                           random start, seeds 1 to 3, on the RTL and      its reset
+                           the synthesized netlists: no control output
+                           unknown after reset
+``check-scan-shift``       traces the chains of one level's netlist,       a broken chain link, a scan
+                           with the spare flops counted apart, and         enable tied low
+                           shifts a pattern through each, checking its
+                           length
+``check-power-ratios``     idle and single-site power against full load    an idle window that holds
+                           (section 8.2), no bank enabled in idle          full load
+``check-flat-timing``      ``fmb_top`` with each partition's routed        the core clock cut to 5 ns, a
+                           netlist and parasitics, in every mode and       net missing from the
+                           corner                                          partition's parasitics
+``check-floorplan``        placed design and flow settings against the     a partition that breaks its
+                           floorplan and scan targets: utilization,        targets
+                           macros, keep-outs, pin sides, supply taps,
+                           chains with the spare flops off them, routing
+                           layers
+``check-placed``           constraints of every mode against the placed    a partition that breaks each
+                           partition: no unconstrained endpoint, no        rule, constraints that name
+                           constraint that matches nothing, legal          nothing, a supply source off
+                           placement, macros, connected supplies, supply   its stripe, a missing spare
+                           sources, spare groups complete and every        group, a group short of a
+                           spare input tied                                spare, an open spare input
+``check-placed-top``       the same on the placed top, for its supply      those of ``check-placed``, on
+                           sources and spare groups                        the partition
+``equiv-site``             the placed partition's netlist equal to its
+                           RTL, with the scan and test inputs held low
+``check-pins``             the testbench runs with probes on the bank      a bank enable, clock gate or
+                           enables, the clock gates and the BIST           BIST step changed where only
+                           sequence at their pins (interface datasheet,    its pins show it (run by
+                           sections 6.2 and 7), on the RTL and the         ``test-assertions``)
+                           synthesized netlists
+``clock-report``           insertion delay and skew of every clock of      a clock name that matches no
+                           both levels on the final layouts, at the slow   clock, limits below the
+                           and fast corners, against the limits of         measured skew
+                           section 5.4
+``sim-final-sdf``          the BIST and TAP runs on the final netlists
+                           of both levels with their routed delays,
+                           slow maximum and fast minimum, with the cells'
+                           timing checks on
+``check-antenna-site``,    the kit's antenna deck, made strict, on each    a report with one gate over
+``check-antenna-top``      level's final GDS                               the allowance, a report cut
+                                                                           short (``test-check-decks``)
+``prove-equal-mutants``    surviving mutants that change no output         a mutant that does change an
+                           proved equal to the RTL from reset              output
+=========================  ==============================================  ================================
 
 ``make checks`` runs the four-state check on the RTL, synthesized and final
-netlists, the scan shift check of both levels on their final netlists, the
-power check and flat timing, and ``make test-checks`` runs their failing
-cases. ``check-floorplan`` runs as ``check-floorplan-site`` and
-``check-floorplan-top``.
+netlists, the scan shift check of both levels on their final netlists,
+``check-placed-top``, the power check, flat timing, ``check-pins``, the clock
+report, the timed BIST and TAP runs, both antenna decks and the mutant proofs.
+``make test-checks`` runs the failing cases of the four-state, scan shift,
+power and flat timing checks, the pin checks, the clock report and the
+antenna deck. A mutant proof that must fail is a case of
+``prove-equal-mutants`` itself. ``check-floorplan`` runs as
+``check-floorplan-site`` and ``check-floorplan-top``.
 
 CI (``make ci``) runs the sign-off command's lock, design and bench groups on
 both levels, synthesis and placement of the partition, synthesis of the top,
