@@ -19,10 +19,15 @@ in one row, placed 102.06 um above the south edge at 100.32, 1,604.64,
 TopMetal1 and leave TopMetal2 to the chip. The outline was fixed at RTL freeze
 and does not follow the netlist (specification, sections 6.1, 6.4 and 6.7).
 
-Release 1.0 is the layout of both levels built from commit b65a2e1. Its final
-databases have the SHA-256 prefixes c59074391762 (``fmb_site``) and
-0bd85e1d92b5 (``fmb_top``). Positions and measured figures in these notes are
-taken from that layout, and each section names the run that gave them.
+Release 1.1 is the layout of both levels built from commit cb603f5.
+Its final databases have the SHA-256 prefixes a5dd3349dfa0 (``fmb_site``) and
+f81ec37e0f22 (``fmb_top``). Positions and measured figures in these notes are
+taken from that layout (runs/26-release-1.1.rst), unless a section names
+another run. Against release 1.0 it adds the spare cells of section 8, the
+delay buffers in front of the partitions' clock pins (section 4.2) and the
+feeders of the north band (section 3.1), and its scan chains are stitched
+anew (section 7.1). Sign-off now times the standard cells with the kit's
+Liberty (section 9).
 
 2 Pins
 ======
@@ -35,7 +40,7 @@ pins stand on Metal2 and Metal4 on the north and south edges and on Metal3 at
 the west end, at least 14 um apart on one layer of an edge. Positions are the
 pin centres in the final DEF, measured from the west end along the north and
 south edges and from the south edge along the west end. The order of the bits
-of a bus follows placement, and the abstract (section 8) gives every pin.
+of a bus follows placement, and the abstract (section 9) gives every pin.
 
 The fail streams enter on the north edge, each above the west part of its
 partition, as the following table gives.
@@ -145,11 +150,13 @@ Tap  Centre, um   VDD pin, um        VSS pins, um
 Inside the block the taps feed two TopMetal1 buses 30 um wide along the south
 band, VSS 10 to 40 um from the south edge and VDD 46 to 76 um. A VDD tap rises
 through a gap in the VSS bus to the VDD bus. The buses join each partition's
-stripes at their south ends (specification, section 6.6). The top's sign-off
-configuration feeds each rail at the centre of each of its pins, 5 um from
-the edge, which is five points for ``VDD`` and ten for ``VSS``. The
-partition's configuration feeds each of its stripes at its south end, where
-the top joins it.
+stripes at their south ends only (specification, section 6.6). The north band
+takes its supply from the buses through a pair of TopMetal1 feeders in each
+channel and at both ends, onto a TopMetal1 bar of each rail along the band,
+and is not joined to the partitions' stripes. The top's sign-off configuration
+feeds each rail at the centre of each of its pins, 5 um from the edge, which
+is five points for ``VDD`` and ten for ``VSS``. The partition's configuration
+feeds each of its stripes at its south end, where the top joins it.
 
 3.2 IR drop
 -----------
@@ -159,21 +166,23 @@ partitions included, is specified within 2 % of the supply at 1.25 times
 full-load power, which is 1.6 % at full-load power. The drops of the two levels
 add, so the limit is shared between them as the following table gives. Sign-off
 judges each share at the slow corner (1.08 V) on the power of the testbench's
-sustained workload run. The measured figures come from the release sign-off
-runs of commit b65a2e1 (runs/24-release-1.0.rst), worst rail of each level.
+sustained workload run. The measured figures come from the sign-off runs of
+release 1.1 (runs/26-release-1.1.rst).
 
-==========  ===========  ==================  ===========  =========
-Level       Share        At 1.25 x full      At 1.08 V    Measured
-                         load
-==========  ===========  ==================  ===========  =========
-fmb_site    1.1 %        1.375 %             11.9 mV      0.29 %
-fmb_top     0.5 %        0.625 %             5.4 mV       0.44 %
-both        1.6 %        2.0 %               17.3 mV      0.73 %
-==========  ===========  ==================  ===========  =========
+==========  ======  ==============  =========  ================  ================
+Level       Share   At 1.25 x full  At 1.08 V  Measured, VDD     Measured, VSS
+                    load
+==========  ======  ==============  =========  ================  ================
+fmb_site    1.1 %   1.375 %         11.9 mV    0.275 %, 2.97 mV  0.247 %, 2.67 mV
+fmb_top     0.5 %   0.625 %         5.4 mV     0.359 %, 3.88 mV  0.378 %, 4.09 mV
+both        1.6 %   2.0 %           17.3 mV    0.634 %, 6.85 mV  0.626 %, 6.76 mV
+==========  ======  ==============  =========  ================  ================
 
 The partition's share holds the climb of its current along the TopMetal1
 stripes from their south ends, and the top's share the south buses, the tap
-shapes and the joins (specification, section 8.3).
+shapes, the joins, the feeders and the north band (specification, section
+8.3). The top's worst drop on both rails lies at clock buffers of the north
+band above ``u_site0``.
 
 3.3 Chip ring
 -------------
@@ -185,10 +194,26 @@ The chip's ring must provide the following:
 - the supply at every tap within the chip's own drop budget, because the
   block's figures take each tap at the ring's potential and count only the
   drop inside the block;
-- the current of the block's highest workload. BIST draws more than full load
-  at the slow corner, and scan shift less (Rangitoto-FMB power, section 4,
-  tables 4.1, 4.4 and 4.5). Each tap carries about a fifth of its rail's
-  current.
+- the current of the block's highest workload, which is BIST. Each tap
+  carries about a fifth of its rail's current.
+
+The power of each workload at the slow corner is given in Rangitoto-FMB
+power, section 4, tables 4.1, 4.4 and 4.5 (runs/26-release-1.1.rst). The
+following table gives it against full load, level by level, with the current
+that it draws at 1.08 V. No workload exceeds 1.25 times full load at either
+level, which the IR limit of section 3.2 covers.
+
+=================  ==================  ==================  ==================
+Level              Full load           BIST                Scan shift
+=================  ==================  ==================  ==================
+a site             19.02 mW            21.88 mW, 115 %     11.84 mW, 62 %
+top's own cells    8.40 mW             6.90 mW, 82 %       9.90 mW, 118 %
+whole block        84.49 mW, 78 mA     94.44 mW, 87 mA,    57.27 mW, 53 mA,
+                                       112 %               68 %
+=================  ==================  ==================  ==================
+
+The site row is the mean of the four sites. At 1.25 times full load the whole
+block draws about 98 mA a rail.
 
 The block draws nothing on TopMetal2, and neither level's GDS holds a shape on
 TopMetal2 or TopVia2. The abstracts obstruct Metal1 to TopMetal1 over the
@@ -216,61 +241,88 @@ For scan shift every clock is driven at 25 MHz in phase. The block's clock
 trees and root gates are internal, and the chip provides each clock at its pin.
 ``clk`` reaches fifteen root clock gates in the second cell row beside its pin,
 at 2,968.8 to 3,136.8 um from the west end, one for each site and top unit. In
-idle it reaches only the registers that watch the ports, the synchronizers and
-the wake logic (specification, sections 4.2 and 5.4). Each site's gated trunk
-runs along the south band to the partition's clock pin at the middle of its
-south edge. ``up_clk`` reaches only the read side of the upload FIFO and the
-upload output register, and ``tck`` only the TAP and its side of the BIST
-handshake.
+idle it reaches only the registers that watch the ports, the synchronizers, the
+wake logic and the top's 16 spare flops (section 8, and specification,
+sections 4.2 and 5.4). Each site's gated trunk runs along the south band to the
+partition's clock pin at the middle of its south edge, through two delay
+buffers in front of the pin. ``up_clk`` reaches only the read side of the
+upload FIFO and the upload output register, and ``tck`` only the TAP and its
+side of the BIST handshake. The ``tck`` pin drives two buffers (``sg13g2_buf_8``)
+beside it, which share the ten first cells of its tree, so that the pin stays
+within the cells' fanout limit of 8.
 
 4.2 Insertion delay and skew
 ----------------------------
 
-``make clock-report`` measures each clock on the release layout (commit
-b65a2e1, databases of section 1). It loads each level's final database with
+``make clock-report`` measures each clock on the release layout (databases of
+section 1, runs/26-release-1.1.rst). It loads each level's final database with
 its hand-off parasitics of the corner, the kit's cell and SRAM Liberty of the
 corner as the views take them, and at the top the partition's timing view of
 the same corner. The constraints are read in the functional mode, with their
 driving cell at every input and propagated clocks. Insertion delay is taken
 midway between the early and late arrival at each clock pin, so that the
-5 % derates cancel. The port registers are the flops that take an input port
-at their data pin or drive an output port over a path that the constraints
-time. Resets, which reach asynchronous pins, are left out. The following table
-gives the delays in ns from the root pin, as the report's table has them.
+5 % derates cancel. The port registers are the flops that take a functional
+input port at their data pin or drive a functional output port over a path
+that the constraints time. The scan ports, which are timed in the shift mode,
+and the resets, which reach asynchronous pins, are left out. The following
+table gives the delays in ns from the root pin, as the report's table has them.
+The flops include the spare flops, 16 at the top and 9 in the partition.
 
 ========  ==========  ======  =====  =======================  =====  =======================  =====
 Level     Clock       Corner  Flops  Insertion delay,         Port   Port flops,              Skew
                                      min / mean / max         flops  min / mean / max         at
                                                                                               ports
 ========  ==========  ======  =====  =======================  =====  =======================  =====
-fmb_top   ``clk``     slow    3,400  2.953 / 3.210 / 3.348    141    3.065 / 3.159 / 3.323    0.258
-fmb_top   ``clk``     fast    3,400  1.225 / 1.330 / 1.384    141    1.225 / 1.282 / 1.361    0.136
-fmb_top   ``up_clk``  slow    101    1.432 / 1.457 / 1.484    74     1.433 / 1.462 / 1.484    0.050
-fmb_top   ``up_clk``  fast    101    0.581 / 0.596 / 0.611    74     0.582 / 0.599 / 0.611    0.029
-fmb_top   ``tck``     slow    69     0.823 / 0.842 / 0.869    10     0.825 / 0.845 / 0.852    0.026
-fmb_top   ``tck``     fast    69     0.342 / 0.349 / 0.360    10     0.344 / 0.352 / 0.357    0.013
-fmb_site  ``clk``     slow    2,060  1.502 / 1.585 / 1.806    111    1.543 / 1.579 / 1.775    0.232
-fmb_site  ``clk``     fast    2,060  0.600 / 0.639 / 0.701    111    0.623 / 0.636 / 0.701    0.078
+fmb_top   ``clk``     slow    3,416  2.445 / 2.665 / 2.769    136    2.509 / 2.566 / 2.666    0.156
+fmb_top   ``clk``     fast    3,416  1.027 / 1.127 / 1.175    136    1.070 / 1.109 / 1.154    0.084
+fmb_top   ``up_clk``  slow    101    1.200 / 1.215 / 1.241    73     1.200 / 1.217 / 1.241    0.041
+fmb_top   ``up_clk``  fast    101    0.511 / 0.519 / 0.529    73     0.511 / 0.518 / 0.527    0.016
+fmb_top   ``tck``     slow    69     0.971 / 0.991 / 1.010    10     0.973 / 0.994 / 1.004    0.031
+fmb_top   ``tck``     fast    69     0.392 / 0.405 / 0.415    10     0.392 / 0.400 / 0.411    0.018
+fmb_site  ``clk``     slow    2,069  1.414 / 1.483 / 1.672    108    1.421 / 1.475 / 1.522    0.101
+fmb_site  ``clk``     fast    2,069  0.561 / 0.594 / 0.649    108    0.568 / 0.592 / 0.606    0.038
 ========  ==========  ======  =====  =======================  =====  =======================  =====
 
-At the top the tree also reaches the four partitions' clock pins, at 1.197 to
-1.327 ns at the slow corner and 0.479 to 0.530 ns at the fast corner. In the
-partition it reaches the four banks' clock pins at 1.646 to 1.731 ns and 0.663
-to 0.670 ns. A register inside a partition sees ``clk`` after both levels'
-delays. Flat timing of the release layout (``make check-flat-timing``) puts
-every register of the block within 2.62 to 3.31 ns of the edge at the pin at
-the slow corner and within 1.05 to 1.37 ns at the fast corner, with the
-partitions' registers at 2.69 to 2.80 ns on average and the top's at 3.18 ns.
-The top's tree allows for the partitions' own insertion delay
-(specification, section 5.4). Its registers lie about 0.4 ns after the
-partitions' at the slow corner, and the paths between the levels are timed
-flat with this spread.
+At the top the tree also reaches the four partitions' clock pins, at 1.188 to
+1.277 ns at the slow corner and 0.487 to 0.558 ns at the fast corner. In the
+partition it reaches the four banks' clock pins at 1.551 to 1.628 ns and 0.609
+to 0.632 ns. A register inside a partition sees ``clk`` after both levels'
+delays. The tree builder meets a partition's clock pin at the latest insertion
+delay of the partition's view, so the flow then adds buffers in front of the
+pin until the partition's flops, at their mean insertion delay, meet the mean
+arrival of the top's flops (specification, section 5.4). Each pin takes two
+``sg13g2_buf_8`` in this layout.
 
-The port budgets of section 5 count from the mean clock arrival at the
-registers of the port's clock, which is about the mean insertion delay of the
-table. The top's port registers on ``clk`` lie up to 0.15 ns before that mean
-and 0.11 ns after it at the slow corner. Port registers on ``up_clk`` and
-``tck`` lie within 0.03 ns of their means.
+The report fails above the skew limits of the specification, section 5.4, at
+every corner: each port register of a level within 0.15 ns of the mean of that
+level's port registers, and the registers on the partition port paths of both
+levels within 0.5 ns of each other. The port budgets of section 5 count from
+that mean. At the slow corner the top's port registers on ``clk`` lie from
+0.057 ns before the mean to 0.100 ns after it, the partition's within
+0.054 ns, and those on ``up_clk`` and ``tck`` within 0.03 ns.
+
+The registers on the partition port paths are the top's registers that drive
+or take a partition pin, and the partitions' port registers, counted at the
+latency of their clock pin at the top plus their own insertion delay from the
+pin. The following table gives them in ns from the root pin of ``clk``.
+
+======  =========  ===============  ==========  ==================  ======
+Corner  Top flops  Top flops,       Partitions  Partitions' port    Spread
+                   min to max                   flops, min to max
+======  =========  ===============  ==========  ==================  ======
+slow    451        2.514 to 2.766   4           2.510 to 2.700      0.256
+fast    451        1.048 to 1.166   4           1.019 to 1.128      0.148
+======  =========  ===============  ==========  ==================  ======
+
+Flat timing of the release layout (``make check-flat-timing``,
+runs/26-release-1.1.rst) puts every register of the block on ``clk`` within
+2.396 to 2.740 ns of the edge at the pin at the slow corner and within 0.984
+to 1.163 ns at the fast corner. At the slow corner the partitions' registers
+lie at 2.470 to 2.560 ns on average and the top's at 2.637 ns, so the top's
+follow the partitions' by 0.08 to 0.17 ns. The paths between the levels are
+timed flat with this spread. The worst flat setup slack is +0.363 ns, on a
+bank path inside ``u_site3`` at the slow corner, and the worst hold slack
++0.065 ns, in the TAP at the fast corner.
 
 5 Port budgets
 ==============
@@ -345,25 +397,27 @@ partition's chains 0 and 1. A lockup latch stands where a chain passes from
 ``up_clk`` to ``clk``. The following table gives the chains as traced in the
 final netlists, and the scan shift check shifted a pattern through each of them
 in as many cycles as it has flops (``make check-scan-shift`` on the top's final
-netlist: SCAN SHIFT PASS, 8 chains, 1,422 to 1,515 cycles).
+netlist: SCAN SHIFT PASS, 8 chains, 1,431 to 1,525 cycles,
+runs/26-release-1.1.rst).
 
 =====  ===============  ===============  =========  =========  ===============  =====  =======
 Chain  In               Out              Partition  Top flops  Partition flops  Total  Lockup
                                                                                        latches
 =====  ===============  ===============  =========  =========  ===============  =====  =======
-0      ``scan_in[0]``   ``scan_out[0]``  u_site0    420        1,030            1,450  1
-1      ``scan_in[1]``   ``scan_out[1]``  u_site0    420        1,030            1,450  1
-2      ``scan_in[2]``   ``scan_out[2]``  u_site1    484        1,030            1,514  1
-3      ``scan_in[3]``   ``scan_out[3]``  u_site1    485        1,030            1,515  0
-4      ``scan_in[4]``   ``scan_out[4]``  u_site2    453        1,030            1,483  0
-5      ``scan_in[5]``   ``scan_out[5]``  u_site2    454        1,030            1,484  0
-6      ``scan_in[6]``   ``scan_out[6]``  u_site3    392        1,030            1,422  0
-7      ``scan_in[7]``   ``scan_out[7]``  u_site3    393        1,030            1,423  0
+0      ``scan_in[0]``   ``scan_out[0]``  u_site0    404        1,030            1,434  1
+1      ``scan_in[1]``   ``scan_out[1]``  u_site0    404        1,030            1,434  1
+2      ``scan_in[2]``   ``scan_out[2]``  u_site1    495        1,030            1,525  1
+3      ``scan_in[3]``   ``scan_out[3]``  u_site1    495        1,030            1,525  0
+4      ``scan_in[4]``   ``scan_out[4]``  u_site2    450        1,030            1,480  0
+5      ``scan_in[5]``   ``scan_out[5]``  u_site2    451        1,030            1,481  0
+6      ``scan_in[6]``   ``scan_out[6]``  u_site3    401        1,030            1,431  0
+7      ``scan_in[7]``   ``scan_out[7]``  u_site3    401        1,030            1,431  0
 =====  ===============  ===============  =========  =========  ===============  =====  =======
 
-The chains hold 11,741 flops. One load takes 1,515 cycles, 60.6 us at 25 MHz.
-The 69 flops of the TAP and the SRAMs are not on the chains, and the SRAMs are
-covered by BIST. In functional use ``scan_en`` and ``test_mode`` are tied low.
+The chains hold 11,741 flops. One load takes 1,525 cycles, 61.0 us at 25 MHz.
+The 69 flops of the TAP, the 52 spare flops (section 8) and the SRAMs are not
+on the chains, and the SRAMs are covered by BIST. In functional use
+``scan_en`` and ``test_mode`` are tied low.
 
 7.2 TAP
 -------
@@ -394,7 +448,72 @@ because the test overwrites the map. BIST_STATUS returns the busy and done
 flags and each site's pass and refused bits. The interface datasheet, section
 6.2, gives the sequence and the duration of a run.
 
-8 Hand-off views
+8 Spare cells
+=============
+
+Both levels hold groups of spare cells, so that a fix can be made in the metal
+and via layers alone (specification, section 6.9). Each group stands beside
+the placed cells of the unit that a fix is most likely to touch. A spare cell
+is named ``spare_<group>_<kind>_<n>``, and a tie cell of the group
+``spare_<group>_tielo_<n>`` or ``spare_<group>_tiehi_<n>``, on the net
+``spare_<group>_low_<n>`` or ``spare_<group>_high_<n>``. The following table
+gives the cells of one group at each level.
+
+=========  ===================  =========  =====
+Kind       Cell                 Partition  Top
+=========  ===================  =========  =====
+``inv``    ``sg13g2_inv_2``     6          2
+``buf``    ``sg13g2_buf_2``     4          2
+``nand``   ``sg13g2_nand2_2``   4          2
+``nor``    ``sg13g2_nor2_2``    4          2
+``and``    ``sg13g2_and2_2``    3          2
+``or``     ``sg13g2_or2_2``     3          2
+``mux``    ``sg13g2_mux2_2``    3          2
+``flop``   ``sg13g2_sdfrbp_1``  3          2
+``tielo``  ``sg13g2_tielo``     7          4
+``tiehi``  ``sg13g2_tiehi``     1          1
+total                           38         21
+=========  ===================  =========  =====
+
+The partition thus holds 114 spare cells in three groups, and the top 168 in
+eight, 624 in the block with the four partitions. The groups and the centres of
+their cells in the final layout, measured from the level's south-west corner,
+are given in the following table.
+
+=========  ============  ======================================  ==================
+Level      Group         Beside                                  Centre, um
+=========  ============  ======================================  ==================
+fmb_site   ``upper``     levels 0 and 1 and free list 1, in the  540.2, 820.8
+                         channel between banks 0 and 1
+fmb_site   ``lower``     levels 2 and 3 and free lists 2 and 3,  396.8, 337.7
+                         in the channel between banks 2 and 3
+fmb_site   ``input``     ``site_input``, west of the bank        158.4, 857.7
+                         column
+fmb_top    ``lane0``     ``fail_ingress`` of stream 0            412.3, 1,205.9
+fmb_top    ``lane1``     ``fail_ingress`` of stream 1            1,325.9, 1,225.6
+fmb_top    ``lane2``     ``fail_ingress`` of stream 2            3,401.0, 1,225.1
+fmb_top    ``lane3``     ``fail_ingress`` of stream 3            4,510.4, 1,225.8
+fmb_top    ``merge``     ``upload_merge``                        2,427.6, 45.8
+fmb_top    ``crossing``  ``upload_cdc``                          1,530.9, 46.9
+fmb_top    ``config``    ``cfg_regs``                            2,971.6, 1,222.6
+fmb_top    ``tap``       ``jtag_tap``                            468.4, 1,226.8
+=========  ============  ======================================  ==================
+
+The top's groups stand in the north band, except ``merge`` and ``crossing``,
+which stand in the south band. Every input of a spare cell is tied low, and
+each flop's ``RESET_B`` high, through the group's tie cells, each with at most
+8 loads. Every output is left open. The gates and the tie cells are marked
+dont_touch, so that timing repair leaves them. The flops are clocked on
+``clk`` ahead of every clock gate of their level, which at the top is the
+free clock, so a fix finds them clocked. They are not on the scan chains, and
+a flop that a fix takes into use stays off them, so scan test does not reach
+it.
+
+A fix cuts a spare input from its tie net and joins it to the logic, and
+takes the spare output to its loads, in the metal and via layers alone. The
+other inputs on the same tie net stay tied.
+
+9 Hand-off views
 ================
 
 ``make handoff`` copies the views of both levels to ``build/handoff/fmb_site/``
@@ -402,30 +521,30 @@ and ``build/handoff/fmb_top/`` (``make handoff-site`` and ``make handoff-top``
 copy one level each). It first builds any view that is missing or out of date,
 from synthesis through the routed layout. The views of each level are named
 with ``LEVEL`` standing for ``fmb_site`` or ``fmb_top``, as the following table
-gives. The views of release 1.0 were made by ``make signoff`` (which builds
-them as ``make handoff`` does) from a clean checkout of commit b65a2e1, on the
-databases of section 1 (runs/24-release-1.0.rst).
+gives. The views of release 1.1 were made by ``make signoff`` (which builds
+them as ``make handoff`` does) from a clean checkout of commit cb603f5,
+on the databases of section 1 (runs/26-release-1.1.rst).
 
 ==================================  =====  =================  ==========================================
 File                                Level  Corner or mode     Made by
 ==================================  =====  =================  ==========================================
-``LEVEL.gds``                       both   .                  ``make signoff``, b65a2e1
-``LEVEL.lef``                       both   .                  ``make signoff``, b65a2e1
-``LEVEL.def``                       both   .                  ``make signoff``, b65a2e1
-``LEVEL.v``, routed netlist         both   .                  ``make signoff``, b65a2e1
-``LEVEL_power.v``, routed netlist   both   .                  ``make signoff``, b65a2e1
+``LEVEL.gds``                       both   .                  ``make signoff``, release 1.1
+``LEVEL.lef``                       both   .                  ``make signoff``, release 1.1
+``LEVEL.def``                       both   .                  ``make signoff``, release 1.1
+``LEVEL.v``, routed netlist         both   .                  ``make signoff``, release 1.1
+``LEVEL_power.v``, routed netlist   both   .                  ``make signoff``, release 1.1
 with supply pins
-``LEVEL_slow.lib``                  both   slow               ``make signoff``, b65a2e1
-``LEVEL_typ.lib``                   both   typical            ``make signoff``, b65a2e1
-``LEVEL_fast.lib``                  both   fast               ``make signoff``, b65a2e1
-``LEVEL_slow.spef``                 both   slow               ``make signoff``, b65a2e1
-``LEVEL_typ.spef``                  both   typical            ``make signoff``, b65a2e1
-``LEVEL_fast.spef``                 both   fast               ``make signoff``, b65a2e1
-``LEVEL_slow.sdf``, delays          both   slow               ``make signoff``, b65a2e1
-``LEVEL_fast.sdf``, delays          both   fast               ``make signoff``, b65a2e1
-``LEVEL_func.sdc``                  both   func               ``make signoff``, b65a2e1
-``LEVEL_shift.sdc``                 both   shift              ``make signoff``, b65a2e1
-``LEVEL_bist.sdc``                  both   bist               ``make signoff``, b65a2e1
+``LEVEL_slow.lib``                  both   slow               ``make signoff``, release 1.1
+``LEVEL_typ.lib``                   both   typical            ``make signoff``, release 1.1
+``LEVEL_fast.lib``                  both   fast               ``make signoff``, release 1.1
+``LEVEL_slow.spef``                 both   slow               ``make signoff``, release 1.1
+``LEVEL_typ.spef``                  both   typical            ``make signoff``, release 1.1
+``LEVEL_fast.spef``                 both   fast               ``make signoff``, release 1.1
+``LEVEL_slow.sdf``, delays          both   slow               ``make signoff``, release 1.1
+``LEVEL_fast.sdf``, delays          both   fast               ``make signoff``, release 1.1
+``LEVEL_func.sdc``                  both   func               ``make signoff``, release 1.1
+``LEVEL_shift.sdc``                 both   shift              ``make signoff``, release 1.1
+``LEVEL_bist.sdc``                  both   bist               ``make signoff``, release 1.1
 ==================================  =====  =================  ==========================================
 
 The corners are given in the following table. The capacitance scale is the
@@ -441,7 +560,9 @@ fast       1.32 V, -40 C    1.32 V, -55 C     0.88
 
 The parasitics of a level are extracted once with the kit's rules and written
 for each corner with that corner's scale in their capacitance unit, as
-sign-off's own parasitics have it. Each timing view is timed on the parasitics
+sign-off's own parasitics have it. Sign-off, the flow, the timing views, the
+flat timing check and the clock report all time the standard cells with the
+kit's Liberty (revision 0.1.4). Each timing view is timed on the parasitics
 file of its corner, the one handed off beside it, from constraints without the
 input drivers, and the top's with the partition's view of the same corner. The
 model leaves out path exceptions given with ``-through`` or ``-to``, and may
@@ -450,13 +571,21 @@ on the routed level, with the port budgets counted from the reference pins
 that the tree gave them. The top's GDS holds the partition's GDS in whole,
 under its own name.
 
+The testbench's BIST and TAP runs pass on the final netlists of both levels
+with their routed delays, the maximum delays of the slow corner and the
+minimum ones of the fast corner, every instance annotated (``make
+sim-final-sdf``, 4 of 4 runs, runs/26-release-1.1.rst). The only timing
+checks that fail there are those that the timed runs expect: at the first
+stage of each synchronizer, at a flop whose scan input a lockup latch drives,
+and before the resets are released.
+
 The top's constraint source, ``constraints/fmb_top.sdc``, covers all three
 modes and takes its mode from the environment variable ``SIGNOFF_MODE``
 (``func``, ``shift`` or ``bist``), and ``func`` where it is not set. The power
 of each workload, with the runs that give it, is given in Rangitoto-FMB power.
 
-9 Open items and known limits
-=============================
+10 Open items and known limits
+==============================
 
 The following items are open or limit what the views show:
 
@@ -464,21 +593,18 @@ The following items are open or limit what the views show:
   both (runs/21-antenna-density-decks.rst), and fill is left to the chip.
 - The hand-off parasitics and timing views are timed on each corner's scaled
   parasitics, as sign-off times the block, and extracted with the technology
-  LEF's via resistance. Views made before this release were timed on nominal
+  LEF's via resistance. Views made before release 1.0 were timed on nominal
   wires at every corner, and with vias of almost no resistance (Run 23: via
   resistance in the flow's extraction).
-- Sign-off times the standard cells with the flow platform's copy of their
-  Liberty (revision 0.1.3), while the flow, the timing views and the clock
-  report of section 4.2 use the kit's own (revision 0.1.4). Revision 0.1.4 is
-  slower, by 0.17 ns on the top's worst path at the slow corner (Run 18: flat
-  timing against sign-off on the top), so the views are pessimistic against
-  sign-off.
+- Sign-off of release 1.0 timed the standard cells with the flow platform's
+  copy of their Liberty (revision 0.1.3), which is faster than the kit's, and
+  its figures do not compare with those of release 1.1.
 - Sign-off's DRC does not check metal density.
 - Nothing holds the banks' memory enables low while ``scan_en`` is high. The
   banks then follow the shifted pattern and are enabled in most shift cycles
   (Rangitoto-FMB power, section 2 and table 4.5).
-- BIST draws more power than full load at the slow corner (Rangitoto-FMB
-  power, tables 4.1 and 4.4), and the chip's ring must be sized for it
-  (section 3.3).
+- BIST draws 112 % of full-load power at the slow corner (Rangitoto-FMB
+  power, tables 4.1 and 4.4), within the 1.25 times full load that the IR
+  limit covers, and the chip's ring must be sized for it (section 3.3).
 - The power figures belong to the layouts whose databases the power datasheet
   names.
