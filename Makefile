@@ -910,7 +910,7 @@ sim-final-sdf:
 # On the final netlists of both levels, beside the sign-off command, and on
 # the placed top, which CI does not build. Every check runs, so that one
 # failure does not hide another. The density deck is left out: neither level
-# holds fill, which the chip adds (integration notes, section 5).
+# holds fill, which the chip adds (integration notes, section 10).
 .PHONY: checks test-checks
 checks:
 	@status=0; \
