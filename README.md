@@ -15,68 +15,68 @@ The routed site partition (1.46 x 1.10 mm): four banks in one column, level 0
 and 1 logic in the upper channel, level 2 and 3 logic in the lower one, the
 input FIFO and pipeline control west of the column. The strip with its four
 partitions is in [doc/figures/fmb_top.png](doc/figures/fmb_top.png). Both
-pictures and every figure below come from the release build of commit b65a2e1
-(runs/24).
+pictures and every figure below come from the build of release 1.1
+(runs/26).
 
-## Release 1.0
+## Releases
 
-**Release 1.0 is commit b65a2e1** (tag `v1.0`). `make signoff` on a clean
-checkout of it rebuilt both levels from RTL to GDS and gave SIGNOFF PASS at
-both in `signoff run --release`: the site partition `fmb_site` with 29 checks
-passed and the top level `fmb_top` with 30. The lock check is not applicable
-in a checkout outside the project's tree, and `signoff lock` passes in it.
-The project's own checks of `make checks` then passed, and `make signoff`
-exited 0. CI passed on a clean clone of the same commit. The run
-record is [runs/24](runs/24-release-1.0.rst). Later commits change records and
-documents, and share the file-list code of the two mutant-proof scripts
-(commits 0eeec6f and a561e24, each proof case run again with its expected
-verdict); no layout input changed.
+Each release is one commit of this repository, built from a clean checkout
+by `make signoff`, as the following table gives.
 
-Two RTL changes followed the freeze at commit 1c9a36c: the BIST engine's gate
-held open through a reset (review case R22) and the pending queues sized to
-their bound of b + 2 entries (R23, specification section 3.6). The layouts of
-the release differ from those of earlier runs by the flow's via resistance
-(runs/23), which every routed stage, the timing views and the hand-off
-parasitics now take from the technology LEF.
+| Release | Commit | Changes | Run record |
+|---|---|---|---|
+| 1.0 | b65a2e1 | first sign-off of both levels | [runs/24](runs/24-release-1.0.rst) |
+| 1.1 | the commit that adds runs/26 | sign-off on the kit's cell Liberty, partition clock pins delayed to the top's register arrival, skew limits in the clock report, the top's grid fed at the partitions' south ends only, spare cells at both levels, documents from one build | [runs/26](runs/26-release-1.1.rst) |
+
+## Release 1.1
+
+Release 1.1 is a respin of both levels with the RTL of release 1.0
+unchanged. `make signoff` on a clean checkout rebuilt both levels from RTL to
+GDS and gave SIGNOFF PASS at both in `signoff run --release`, and the
+project's own checks of `make checks` passed (runs/26). Sign-off now times
+the standard cells with the kit's Liberty, as the flow, the hand-off views,
+the flat timing check and the clock report do. Each level holds groups of
+spare gates for fixes in the metal layers alone (specification, section 6.9).
+The counts of cells below are the function's, without the spare cells.
 
 The table gives each target of the specification against its result, all
-from the release build of commit b65a2e1 (runs/24).
+from the build of release 1.1 (runs/26).
 
 | Target | Limit | Measured | Status | Run |
 |---|---|---|---|---|
-| Setup, every mode, slow corner, site | >= 0 ns | +0.286 ns | met | sign-off, runs/24, commit b65a2e1 |
-| Hold, every mode, slow and fast, site | >= 0 ns | +0.107 ns | met | sign-off, runs/24, commit b65a2e1 |
-| Setup and hold, every mode and corner, top | >= 0 ns | +0.474 ns, +0.065 ns | met | sign-off, runs/24, commit b65a2e1 |
-| Flat timing across the hierarchy, every mode and corner | >= 0 ns | +0.271 ns setup (slow), +0.065 ns hold (fast) | met | `make check-flat-timing`, runs/24, commit b65a2e1 |
-| Static IR drop at the slow corner, site (share of 2 % at 1.25 x load) | 1.1 % | 0.29 % VDD, 0.24 % VSS | met | sign-off, runs/24, commit b65a2e1 |
-| Static IR drop at the slow corner, top | 0.5 % | 0.35 % VDD, 0.44 % VSS | met | sign-off, runs/24, commit b65a2e1 |
-| Idle standard-cell power against full load, slow | 15 % | 8.5 % (2.16 of 25.36 mW) | met | `make check-power-ratios`, runs/24, commit b65a2e1 |
-| One site busy against full load, slow | 40 % | 31.6 % (8.01 mW) | met | `make check-power-ratios`, runs/24, commit b65a2e1 |
-| Banks enabled in idle | none | 0 cycles | met | `make check-power-ratios`, runs/24, commit b65a2e1 |
-| Outline, site / top | 1.603 to 1.619 / 7.570 to 7.647 mm2 | 1.611 / 7.609 mm2 | met | sign-off goals, runs/24, commit b65a2e1 |
-| Throughput, four sites | 2.0 fails a cycle | 2.000 | met | bench `+test=workload` in sign-off, runs/24, commit b65a2e1 |
-| Collapse cost | 1.0 cycle a level | 0.833 | met | bench `+test=workload` in sign-off, runs/24, commit b65a2e1 |
-| DRC and LVS, both levels | clean | 0 markers, clean | met | sign-off, runs/24, commit b65a2e1 |
-| Antenna deck made strict, both levels | no marker | 0 markers | met | `make check-antenna-site`, `check-antenna-top`, runs/24, commit b65a2e1 |
-| Synthesized cells, site / top | 32,000 / 26,000 | 8,072 / 8,838 | met | sign-off size, runs/24, commit b65a2e1 |
-| Coverage, lines and branches | 90 % | site 99.6 % / 99.7 %, top 99.3 % / 96.7 % | met | sign-off coverage, runs/24, commit b65a2e1 |
-| Mutants caught, all / control | 85 % / 70 % | site 93.3 % / 100 %, top 96.7 % / 95 % | met | sign-off mutants, runs/24, commit b65a2e1 |
-| BIST and TAP on the final netlists with routed delays | pass | 4 of 4 runs, slow and fast | met | `make sim-final-sdf`, runs/24, commit b65a2e1 |
+| Setup, every mode, slow corner, site | >= 0 ns | +0.371 ns | met | sign-off, runs/26 |
+| Hold, every mode, slow and fast, site | >= 0 ns | +0.094 ns | met | sign-off, runs/26 |
+| Setup and hold, every mode and corner, top | >= 0 ns | +0.380 ns, +0.065 ns | met | sign-off, runs/26 |
+| Flat timing across the hierarchy, every mode and corner | >= 0 ns | +0.363 ns setup (slow), +0.065 ns hold (fast) | met | `make check-flat-timing`, runs/26 |
+| Clock skew, port registers about their mean, each level | 0.15 ns | site 0.054 ns, top 0.100 ns (slow) | met | `make clock-report`, runs/26 |
+| Clock skew, registers on the partition port paths across the levels | 0.5 ns | 0.256 ns (slow), 0.148 ns (fast) | met | `make clock-report`, runs/26 |
+| Static IR drop at the slow corner, site (share of 2 % at 1.25 x load) | 1.1 % | 0.27 % VDD, 0.25 % VSS | met | sign-off, runs/26 |
+| Static IR drop at the slow corner, top | 0.5 % | 0.36 % VDD, 0.38 % VSS | met | sign-off, runs/26 |
+| Idle standard-cell power against full load, slow | 15 % | 9.2 % (2.35 of 25.63 mW) | met | `make check-power-ratios`, runs/26 |
+| One site busy against full load, slow | 40 % | 32.0 % (8.21 mW) | met | `make check-power-ratios`, runs/26 |
+| Banks enabled in idle | none | 0 cycles | met | `make check-power-ratios`, runs/26 |
+| Outline, site / top | 1.603 to 1.619 / 7.570 to 7.647 mm2 | 1.611 / 7.609 mm2 | met | sign-off goals, runs/26 |
+| Throughput, four sites | 2.0 fails a cycle | 2.000 | met | bench `+test=workload` in sign-off, runs/26 |
+| Collapse cost | 1.0 cycle a level | 0.833 | met | bench `+test=workload` in sign-off, runs/26 |
+| DRC and LVS, both levels | clean | 0 markers, clean | met | sign-off, runs/26 |
+| Antenna deck made strict, both levels | no marker | 0 markers | met | `make check-antenna-site`, `check-antenna-top`, runs/26 |
+| Synthesized cells, site / top | 32,000 / 26,000 | 8,072 / 8,838 | met | sign-off size, runs/26 |
+| Coverage, lines and branches | 90 % | site 99.6 % / 99.7 %, top 99.3 % / 96.7 % | met | sign-off coverage, runs/26 |
+| Mutants caught, all / control | 85 % / 70 % | site 93.3 % / 100 %, top 96.7 % / 95 % | met | sign-off mutants, runs/26 |
+| BIST and TAP on the final netlists with routed delays | pass | 4 of 4 runs, slow and fast | met | `make sim-final-sdf`, runs/26 |
 
-Power at the slow corner on the full-load window is 84.2 mW for the whole
-block by the project's check, of which 58.9 mW are the banks (an estimate
-from the macro's Liberty power); the power datasheet
+The placed cells are 11,653 in the site, of which 114 are spare cells, and
+16,790 at the top, of which 168 are, so 63,402 in the block (62,778 without
+the spares). Power at the slow corner on the full-load window is 84.5 mW for
+the whole block by the project's check, of which 58.9 mW are the banks (an
+estimate from the macro's Liberty power); the power datasheet
 ([doc/power.rst](doc/power.rst)) gives every workload at slow and typical.
-The top's worst setup path runs from lane 0's ingress to lane 3's
-`fail_ready` register, and the flow's own timing reads the top 0.17 ns below
-sign-off, since it times the cells with the kit's slower Liberty.
 
-Closed in this release: the targets of the table, the hand-off views of both
-levels on each corner's parasitics (integration notes, section 8), the power
-of every workload, BIST and TAP on the final netlists with routed delays, the
-strict antenna deck, the integration notes, and the proofs of the two
-surviving mutants that change no output (site 5 by the equivalence checker,
-top 100 by the open tools, where the checker ended without an answer).
+Closed in this release: sign-off on the kit's cell Liberty at every corner,
+the clock tree to its plan with the clock report failing over the limits of
+the table, the top's grid as the partition's IR check takes it (stripes
+joined at their south ends only) with the north band's current in the top's
+figure, the spare cells, and every figure of the documents from this build.
 
 Open, each in [signoff/pending](signoff/pending) or the integration notes'
 open items with its reason:
@@ -87,20 +87,22 @@ open items with its reason:
 - Neither level holds metal or Activ fill, so the kit's density deck fails on
   both; fill is left to the chip.
 - Nothing holds the banks' enables low in scan shift, and BIST draws more
-  power than full load (integration notes, section 9).
+  power than full load (integration notes).
 
 Known limits:
 
-- The top's VSS drop (0.44 %) is close to its 0.5 % share.
-- Sign-off times the cells with the flow platform's Liberty (revision 0.1.3),
-  the flow and the hand-off views with the kit's (0.1.4), which is slower, so
-  the views are pessimistic against sign-off.
+- The tree builder's result moves with any change of placement, and the
+  top's port registers lie up to 0.100 ns from their mean against the limit
+  of 0.15 ns.
 - The open-tool proof of top mutant 100 takes the registers without a reset
   as starting at zero, and its search finds the proof on one of its four
   fixed register orders only.
 - The bench's check of the BIST length (5,646 cycles at the pins) rests on
   the top's fixed latencies and moves with any change to the ingress or
   request path.
+- The sign-off command reads the SRAM's Liberty from the flow platform's
+  copy, which differs from the kit's only in the unit of one pin's
+  capacitance limit.
 
 The run records in [runs/](runs/runs.rst) give the cause and fix of each run
 that decided something.
