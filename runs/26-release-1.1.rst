@@ -190,6 +190,11 @@ mutants all / control, top             96.7 / 95 %            96.7 / 95 %
 The 1.0 figures were timed with the platform's Liberty. The placed cells of
 1.1 hold 114 spare cells in the site and 168 at the top.
 
+A second ``make signoff`` ran the same way on a clean clone of the release
+commit 344e555 (``SIGNOFF="signoff run -j 12"``) and exited 0 after 3,053 s
+with the same verdicts, figures and databases, and every own check passing.
+CI passed on clean clones of cb603f5 (668 s) and 344e555 (596 s).
+
 6 Own checks
 ============
 

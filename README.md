@@ -26,14 +26,15 @@ by `make signoff`, as the following table gives.
 | Release | Commit | Changes | Run record |
 |---|---|---|---|
 | 1.0 | b65a2e1 | first sign-off of both levels | [runs/24](runs/24-release-1.0.rst) |
-| 1.1 | the commit that adds runs/26 | sign-off on the kit's cell Liberty, partition clock pins delayed to the top's register arrival, skew limits in the clock report, the top's grid fed at the partitions' south ends only, spare cells at both levels, documents from one build | [runs/26](runs/26-release-1.1.rst) |
+| 1.1 | 344e555 | sign-off on the kit's cell Liberty, partition clock pins delayed to the top's register arrival, skew limits in the clock report, the top's grid fed at the partitions' south ends only, spare cells at both levels, documents from one build | [runs/26](runs/26-release-1.1.rst) |
 
 ## Release 1.1
 
 Release 1.1 is a respin of both levels with the RTL of release 1.0
 unchanged. `make signoff` on a clean checkout rebuilt both levels from RTL to
 GDS and gave SIGNOFF PASS at both in `signoff run --release`, and the
-project's own checks of `make checks` passed (runs/26). Sign-off now times
+project's own checks of `make checks` passed (runs/26). Release 1.1 is
+commit 344e555; later commits change records only. Sign-off now times
 the standard cells with the kit's Liberty, as the flow, the hand-off views,
 the flat timing check and the clock report do. Each level holds groups of
 spare gates for fixes in the metal layers alone (specification, section 6.9).
