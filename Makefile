@@ -833,9 +833,10 @@ test-clock-report:
 # check is violated. Three kinds of violation are expected and not counted:
 #  - at the first register of each synchronizer (stage[0]), whose data
 #    comes from another clock domain at any phase
-#  - at a flop whose scan input a lockup latch drives, since the latch
-#    passes the other clock domain's last flop while scan_en is low, and the
-#    cell's checks on its scan input do not follow scan_en
+#  - at a flop that follows a lockup latch on its chain, as the chain
+#    tracer finds it, since the latch passes the other clock domain's last
+#    flop while scan_en is low, and the cell's checks on its scan input do
+#    not follow scan_en
 #  - before the bench releases its resets at 201 ns, because the registers
 #    start unknown and the resets are asserted while the clocks run
 # The runs work on copies in TIMED_DIR. TIMED_ARGS adds plusargs to every
@@ -851,7 +852,6 @@ TIMED_DELAYS  := slow:max fast:min
 TIMED_FROM_NS := 201
 TIMED_EXEMPT  := \.stage\[0\]\$$_DFF
 TIMED_TIMEOUT := 900
-LOCKUP_CELL   := sg13g2_dllrq_1
 
 .PHONY: sim-final-sdf
 sim-final-sdf:
@@ -875,7 +875,9 @@ sim-final-sdf:
 	    annotations="$$annotations $(call sdf_annotation,$$delays,$(TIMED_SCOPE).$$site,$$folder/files/fmb_site.sdf)"; \
 	  done; \
 	  files=$$(( $$(echo $$sites | wc -w) + 1 )); \
-	  python3 scripts/lockup_loads.py $(TOP_LAYOUT)/final.v fmb_top $(LOCKUP_CELL) > $$folder/lockup_loads.txt || exit 1; \
+	  python3 -B scripts/scan_chains.py --top fmb_top --report $$folder/chains.txt --plusargs $$folder/lengths.f \
+	    --behind-latches $$folder/lockup_loads.txt $$folder/files/fmb_top.v $$folder/files/fmb_site.v \
+	    > $$folder/chains.log 2>&1 || { cat $$folder/chains.log; exit 1; }; \
 	  for test in $(TIMED_TESTS); do \
 	    log=$$folder/$$test.log; \
 	    start=$$(date +%s); \

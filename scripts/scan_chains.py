@@ -80,6 +80,8 @@ class Tracer:
         flops = 0
         latches = 0
         order = []
+        behind = []
+        after_latch = False
         last = start_bit
         while True:
             found = self.sinks(module_name, net, parity, ("scan_out",))
@@ -93,11 +95,14 @@ class Tracer:
             kind, name, detail, parity = found[0]
             if kind == "port":
                 return {"end": name, "flops": flops, "latches": latches, "inverted": parity,
-                        "order": order}
+                        "order": order, "behind": behind}
             if kind != "block":
                 if (path, name) in visited:
                     raise NetlistError("%s%s: chain from %s loops at %s" % (path, module_name, start_bit, name))
                 visited.add((path, name))
+            if kind == "flop" and after_latch:
+                behind.append(path + name)
+            after_latch = kind == "latch"
             if kind == "flop":
                 flops += 1
                 order.append(path + name)
@@ -115,6 +120,7 @@ class Tracer:
                 flops += inner["flops"]
                 latches += inner["latches"]
                 order.extend(inner["order"])
+                behind.extend(inner["behind"])
                 if inner["inverted"]:
                     parity = not parity
                 net = links.net(name, inner["end"])
@@ -151,6 +157,7 @@ def main():
     parser.add_argument("--top", required=True)
     parser.add_argument("--report", required=True, help="chain order, one element a line")
     parser.add_argument("--plusargs", required=True, help="chain lengths for the shift testbench")
+    parser.add_argument("--behind-latches", help="flops that follow a lockup latch, one a line")
     parser.add_argument("netlists", nargs="+")
     options = parser.parse_args()
 
@@ -204,6 +211,11 @@ def main():
             report.write("# %s -> %s, %d flops\n" % (start, chain["end"], chain["flops"]))
             for element in chain["order"]:
                 report.write(element + "\n")
+    if options.behind_latches:
+        with open(options.behind_latches, "w") as behind:
+            for start, chain in chains:
+                for element in chain["behind"]:
+                    behind.write(element + "\n")
     with open(options.plusargs, "w") as plusargs:
         plusargs.write("+chains=%d\n" % len(chains))
         for index, (start, chain) in enumerate(chains):
