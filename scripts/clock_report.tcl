@@ -20,6 +20,17 @@ if {![string is double -strict $clock_port_skew_limit] || ![string is double -st
   error "CLOCK_LIMITS must hold two limits in ns, not '$::env(CLOCK_LIMITS)'"
 }
 
+# Rising arrivals at a pin, one {clock edge midpoint} for each clock edge
+# that reaches it, midway between early and late so that the derates cancel
+proc rising_arrivals {pin} {
+  with_output_to_variable arrival { report_arrival -digits 4 $pin }
+  set found {}
+  foreach {line clock edge early late} [regexp -all -inline -line {^\((\S+) ([v^])\) r (-?[\d.]+):(-?[\d.]+)} $arrival] {
+    lappend found [list $clock $edge [expr {($early + $late) / 2.0}]]
+  }
+  return $found
+}
+
 # Instance of a pin by its full name
 proc instance_name {pin} {
   return [string range $pin 0 [expr {[string last / $pin] - 1}]]
@@ -90,7 +101,6 @@ if {[info exists ::env(CLOCK_SESSION)]} {
   read_sdc constraints/$level.sdc
   set_propagated_clock [all_clocks]
 
-
   # --------------------------------------------------------------------------
   # Insertion delay
   # --------------------------------------------------------------------------
@@ -110,10 +120,10 @@ if {[info exists ::env(CLOCK_SESSION)]} {
     if {$placed ne "NULL" && [[$placed getMaster] isBlock]} {
       dict set macros $instance 1
     }
-    with_output_to_variable arrival { report_arrival -digits 4 $pin }
-    foreach {line clock edge early late} [regexp -all -inline -line {^\((\S+) ([v^])\) r (-?[\d.]+):(-?[\d.]+)} $arrival] {
+    foreach arrival [rising_arrivals $pin] {
+      lassign $arrival clock edge midpoint
       set source [lindex [[get_clocks $clock] waveform] [expr {$edge eq "^" ? 0 : 1}]]
-      dict set latency $clock [get_full_name $pin] [expr {($early + $late) / 2.0 - [sta::time_sta_ui $source]}]
+      dict set latency $clock [get_full_name $pin] [expr {$midpoint - [sta::time_sta_ui $source]}]
     }
   }
 
@@ -238,9 +248,11 @@ if {[info exists ::env(CLOCK_SESSION)]} {
     set root_arrival {}
     foreach source [get_property $found sources] {
       foreach load [get_pins -quiet -of_objects [get_nets -of_objects $source] -filter "direction==input"] {
-        with_output_to_variable arrival { report_arrival -digits 4 $load }
-        foreach {line edge early late} [regexp -all -inline -line {^\(\S+ (\^)\) r (-?[\d.]+):(-?[\d.]+)} $arrival] {
-          lappend root_arrival [expr {($early + $late) / 2.0}]
+        foreach arrival [rising_arrivals $load] {
+          lassign $arrival clock edge midpoint
+          if {$edge eq "^"} {
+            lappend root_arrival $midpoint
+          }
         }
       }
     }
