@@ -144,6 +144,18 @@ proc remove_unloaded {net} {
   }
 }
 
+# The one flop of a list whose data input a first synchronizer stage drives,
+# or nothing: a captured word (qualified data) has no second stage
+proc sync_second_stage {first candidates} {
+  set seconds {}
+  foreach iterm [[[$first findITerm Q] getNet] getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "D" && [$iterm getInst] in $candidates} {
+      lappend seconds [$iterm getInst]
+    }
+  }
+  return [expr {[llength $seconds] == 1 ? [lindex $seconds 0] : ""}]
+}
+
 proc chain_end_allowed {inst} {
   global domain
   return [expr {![sync_first_stage $inst $domain($inst)] && [reset_from_logic $inst]}]
@@ -197,17 +209,11 @@ foreach first $flops {
   if {![sync_first_stage $first $domain($first)]} {
     continue
   }
-  set seconds {}
-  foreach iterm [[[$first findITerm Q] getNet] getITerms] {
-    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "D" && [$iterm getInst] in $flops} {
-      lappend seconds [$iterm getInst]
-    }
-  }
-  if {[llength $seconds] != 1} {
+  set second [sync_second_stage $first $flops]
+  if {$second eq ""} {
     continue
   }
-  set second [lindex $seconds 0]
-  set moved  {}
+  set moved {}
   foreach plan $chains {
     lassign $plan members segment segment_in segment_out
     set members [lsearch -all -inline -not -exact $members $second]
@@ -248,20 +254,12 @@ foreach plan $chains {
   }
 
   # A first synchronizer stage must feed its second stage alone, so the
-  # second stage follows it in the chain wherever placement put it. A
-  # captured word (qualified data) has no second stage.
+  # second stage follows it in the chain wherever placement put it
   foreach first [lmap inst $order {expr {[sync_first_stage $inst $domain($inst)] ? $inst : [continue]}}] {
-    set seconds {}
-    foreach iterm [[[$first findITerm Q] getNet] getITerms] {
-      set inst [$iterm getInst]
-      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "D" && $inst in $order} {
-        lappend seconds $inst
-      }
-    }
-    if {[llength $seconds] != 1} {
+    set second [sync_second_stage $first $order]
+    if {$second eq ""} {
       continue
     }
-    set second [lindex $seconds 0]
     set order  [lsearch -all -inline -not -exact $order $second]
     set order  [linsert $order [expr {[lsearch -exact $order $first] + 1}] $second]
   }

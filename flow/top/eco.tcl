@@ -10,8 +10,6 @@ load_stage 9_route $top_corners
 read_extracted $top_corners 9_eco_extracted
 report_slacks
 
-# Sizes only, so that no new wire is drawn and the router mends only the nets
-# whose cells changed size or moved
 remove_fillers
 global_route -start_incremental
 
@@ -37,6 +35,9 @@ foreach clock [all_clocks] {
     puts "eco: [get_full_name $source] drives [llength $loads] tree cells, shared over $groups buffers"
   }
 }
+
+# Sizes only, so that no new wire is drawn and the router mends only the nets
+# whose cells changed size or moved
 repair_timing -setup -setup_margin $top_eco_setup_margin \
   -skip_buffering -skip_gate_cloning -skip_pin_swap -skip_remap -skip_buffer_removal
 detailed_placement
