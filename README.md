@@ -34,37 +34,38 @@ Release 1.1 is a respin of both levels with the RTL of release 1.0
 unchanged. `make signoff` on a clean checkout rebuilt both levels from RTL to
 GDS and gave SIGNOFF PASS at both in `signoff run --release`, and the
 project's own checks of `make checks` passed (runs/26). Release 1.1 is
-commit 344e555; later commits change records only. Sign-off now times
+commit 344e555. Later commits change records, check scripts and the text of
+two flow scripts; both levels rebuilt from them give the same databases. Sign-off now times
 the standard cells with the kit's Liberty, as the flow, the hand-off views,
 the flat timing check and the clock report do. Each level holds groups of
 spare gates for fixes in the metal layers alone (specification, section 6.9).
 The counts of cells below are the function's, without the spare cells.
 
 The table gives each target of the specification against its result, all
-from the build of release 1.1 (runs/26).
+from the build of release 1.1, commit 344e555 (runs/26).
 
 | Target | Limit | Measured | Status | Run |
 |---|---|---|---|---|
-| Setup, every mode, slow corner, site | >= 0 ns | +0.371 ns | met | sign-off, runs/26 |
-| Hold, every mode, slow and fast, site | >= 0 ns | +0.094 ns | met | sign-off, runs/26 |
-| Setup and hold, every mode and corner, top | >= 0 ns | +0.380 ns, +0.065 ns | met | sign-off, runs/26 |
-| Flat timing across the hierarchy, every mode and corner | >= 0 ns | +0.363 ns setup (slow), +0.065 ns hold (fast) | met | `make check-flat-timing`, runs/26 |
-| Clock skew, port registers about their mean, each level | 0.15 ns | site 0.054 ns, top 0.100 ns (slow) | met | `make clock-report`, runs/26 |
-| Clock skew, registers on the partition port paths across the levels | 0.5 ns | 0.256 ns (slow), 0.148 ns (fast) | met | `make clock-report`, runs/26 |
-| Static IR drop at the slow corner, site (share of 2 % at 1.25 x load) | 1.1 % | 0.27 % VDD, 0.25 % VSS | met | sign-off, runs/26 |
-| Static IR drop at the slow corner, top | 0.5 % | 0.36 % VDD, 0.38 % VSS | met | sign-off, runs/26 |
-| Idle standard-cell power against full load, slow | 15 % | 9.2 % (2.35 of 25.63 mW) | met | `make check-power-ratios`, runs/26 |
-| One site busy against full load, slow | 40 % | 32.0 % (8.21 mW) | met | `make check-power-ratios`, runs/26 |
-| Banks enabled in idle | none | 0 cycles | met | `make check-power-ratios`, runs/26 |
-| Outline, site / top | 1.603 to 1.619 / 7.570 to 7.647 mm2 | 1.611 / 7.609 mm2 | met | sign-off goals, runs/26 |
-| Throughput, four sites | 2.0 fails a cycle | 2.000 | met | bench `+test=workload` in sign-off, runs/26 |
-| Collapse cost | 1.0 cycle a level | 0.833 | met | bench `+test=workload` in sign-off, runs/26 |
-| DRC and LVS, both levels | clean | 0 markers, clean | met | sign-off, runs/26 |
-| Antenna deck made strict, both levels | no marker | 0 markers | met | `make check-antenna-site`, `check-antenna-top`, runs/26 |
-| Synthesized cells, site / top | 32,000 / 26,000 | 8,072 / 8,838 | met | sign-off size, runs/26 |
-| Coverage, lines and branches | 90 % | site 99.6 % / 99.7 %, top 99.3 % / 96.7 % | met | sign-off coverage, runs/26 |
-| Mutants caught, all / control | 85 % / 70 % | site 93.3 % / 100 %, top 96.7 % / 95 % | met | sign-off mutants, runs/26 |
-| BIST and TAP on the final netlists with routed delays | pass | 4 of 4 runs, slow and fast | met | `make sim-final-sdf`, runs/26 |
+| Setup, every mode, slow corner, site | >= 0 ns | +0.371 ns | met | sign-off, runs/26, commit 344e555 |
+| Hold, every mode, slow and fast, site | >= 0 ns | +0.094 ns | met | sign-off, runs/26, commit 344e555 |
+| Setup and hold, every mode and corner, top | >= 0 ns | +0.380 ns, +0.065 ns | met | sign-off, runs/26, commit 344e555 |
+| Flat timing across the hierarchy, every mode and corner | >= 0 ns | +0.363 ns setup (slow), +0.065 ns hold (fast) | met | `make check-flat-timing`, runs/26, commit 344e555 |
+| Clock skew, port registers about their mean, each level | 0.15 ns | site 0.054 ns, top 0.100 ns (slow) | met | `make clock-report`, runs/26, commit 344e555 |
+| Clock skew, registers on the partition port paths across the levels | 0.5 ns | 0.256 ns (slow), 0.148 ns (fast) | met | `make clock-report`, runs/26, commit 344e555 |
+| Static IR drop at the slow corner, site (share of 2 % at 1.25 x load) | 1.1 % | 0.27 % VDD, 0.25 % VSS | met | sign-off, runs/26, commit 344e555 |
+| Static IR drop at the slow corner, top | 0.5 % | 0.36 % VDD, 0.38 % VSS | met | sign-off, runs/26, commit 344e555 |
+| Idle standard-cell power against full load, slow | 15 % | 9.2 % (2.35 of 25.63 mW) | met | `make check-power-ratios`, runs/26, commit 344e555 |
+| One site busy against full load, slow | 40 % | 32.0 % (8.21 mW) | met | `make check-power-ratios`, runs/26, commit 344e555 |
+| Banks enabled in idle | none | 0 cycles | met | `make check-power-ratios`, runs/26, commit 344e555 |
+| Outline, site / top | 1.603 to 1.619 / 7.570 to 7.647 mm2 | 1.611 / 7.609 mm2 | met | sign-off goals, runs/26, commit 344e555 |
+| Throughput, four sites | 2.0 fails a cycle | 2.000 | met | bench `+test=workload` in sign-off, runs/26, commit 344e555 |
+| Collapse cost | 1.0 cycle a level | 0.833 | met | bench `+test=workload` in sign-off, runs/26, commit 344e555 |
+| DRC and LVS, both levels | clean | 0 markers, clean | met | sign-off, runs/26, commit 344e555 |
+| Antenna deck made strict, both levels | no marker | 0 markers | met | `make check-antenna-site`, `check-antenna-top`, runs/26, commit 344e555 |
+| Synthesized cells, site / top | 32,000 / 26,000 | 8,072 / 8,838 | met | sign-off size, runs/26, commit 344e555 |
+| Coverage, lines and branches | 90 % | site 99.6 % / 99.7 %, top 99.3 % / 96.7 % | met | sign-off coverage, runs/26, commit 344e555 |
+| Mutants caught, all / control | 85 % / 70 % | site 93.3 % / 100 %, top 96.7 % / 95 % | met | sign-off mutants, runs/26, commit 344e555 |
+| BIST and TAP on the final netlists with routed delays | pass | 4 of 4 runs, slow and fast | met | `make sim-final-sdf`, runs/26, commit 344e555 |
 
 The placed cells are 11,653 in the site, of which 114 are spare cells, and
 16,790 at the top, of which 168 are, so 63,402 in the block (62,778 without
