@@ -80,6 +80,9 @@ synth:      synth-site synth-top
 CI_LAYOUT :=
 -include flow/layout.mk
 
+# Engineering change eco1 on the databases of release 1.1
+include eco/eco1/eco1.mk
+
 EARLY_SITE ?= build/fmb_site/synth.v
 EARLY_TOP  ?= build/fmb_top/synth.v
 

@@ -1,0 +1,153 @@
+# ============================================================================
+# eco1.mk : banks held inert in test mode, on the 1.1 databases
+# ============================================================================
+
+# eco1 starts from the routed databases of release 1.1, which the frozen
+# scripts rebuild. Its sources, site and top have folders of their own, so
+# that nothing of 1.1 is built again.
+ECO1_DIR     := build/eco1
+ECO1_SOURCES := $(ECO1_DIR)/src
+ECO1_SITE    := $(ECO1_DIR)/fmb_site
+ECO1_TOP     := $(ECO1_DIR)/fmb_top
+ECO1_PATCHES := eco/eco1/rtl.patch $(wildcard eco/eco1/bench.patch)
+
+# ----------------------------------------------------------------------------
+# Patched sources
+# ----------------------------------------------------------------------------
+
+# A copy of rtl/ and tb/ with the change applied. The design files of the
+# eco1 configurations name these copies.
+$(eval $(call content_sum,$(ECO1_SOURCES)/.sources.sum,$(sort $(wildcard rtl/* tb/*.sv tb/*.f tb/cells/*)) $(ECO1_PATCHES)))
+
+$(ECO1_SOURCES)/.patched: $(ECO1_SOURCES)/.sources.sum
+	rm -rf $(ECO1_SOURCES)/rtl $(ECO1_SOURCES)/tb
+	cp -r rtl tb $(ECO1_SOURCES)/
+	for patch in $(ECO1_PATCHES); do patch -d $(ECO1_SOURCES) -p1 --no-backup-if-mismatch < $$patch || exit 1; done
+	touch $@
+
+.PHONY: eco1-sources
+eco1-sources: $(ECO1_SOURCES)/.patched
+
+# ----------------------------------------------------------------------------
+# Site
+# ----------------------------------------------------------------------------
+
+ECO1_SITE_ENV = FLOW_LEVEL=fmb_site FLOW_LEVEL_DIR=$(ECO1_SITE) FLOW_NETLIST=$(SITE_NETLIST) FLOW_SDC=$(SITE_SDC) FLOW_VIEWS=""
+ECO1_SITE_IN  = eco/eco1/site.tcl eco/eco1/splice.py eco/eco1/final.tcl $(SITE_LAYOUT)/final.odb $(SITE_SDC) \
+                $(FLOW_COMMON) flow/site/settings.tcl
+
+$(eval $(call content_sum,$(ECO1_SITE)/.final.sum,$(ECO1_SITE_IN)))
+
+# The routed 1.1 site with the spare gates reconnected and only their nets
+# routed, spliced into the edited DEF, then read back as the final database
+$(ECO1_SITE)/final.odb: $(ECO1_SITE)/.final.sum
+	@test -n "$(LAYOUT_RUN)" || { echo "LAYOUT_RUN is not set: the tool settings are missing"; exit 1; }
+	$(ECO1_SITE_ENV) ECO_START=$(SITE_LAYOUT)/final.odb \
+	  $(LAYOUT_RUN) eco/eco1/site.tcl > $(ECO1_SITE)/eco1.log 2>&1 || { tail -20 $(ECO1_SITE)/eco1.log; exit 1; }
+	python3 -B eco/eco1/splice.py $(ECO1_SITE)/eco1_edited.def $(ECO1_SITE)/eco1_routed.def \
+	  $(ECO1_SITE)/eco1_touched.txt $(ECO1_SITE)/eco1_spliced.def
+	$(ECO1_SITE_ENV) $(LAYOUT_RUN) eco/eco1/final.tcl > $(ECO1_SITE)/final.log 2>&1 || { tail -20 $(ECO1_SITE)/final.log; exit 1; }
+
+$(ECO1_SITE)/final.def $(ECO1_SITE)/final.v: $(ECO1_SITE)/final.odb
+	@test -s $@ || { echo "missing $@"; exit 1; }
+
+$(eval $(call content_sum,$(ECO1_SITE)/.final_gds.sum,$(ECO1_SITE)/final.def flow/gds_merge.py))
+
+$(ECO1_SITE)/final.gds: $(ECO1_SITE)/.final_gds.sum
+	$(GDS_RUN) -rd design=$(ECO1_SITE)/final.def -rd lefs="$(GDS_LEFS)" -rd layouts="$(GDS_LAYOUTS)" \
+	  -rd layer_map=$(GDS_MAP) -rd output=$@ > $(ECO1_SITE)/final_gds.log 2>&1 || { tail -20 $(ECO1_SITE)/final_gds.log; exit 1; }
+
+$(eval $(call level_views,fmb_site,$(ECO1_SITE),$(ECO1_SITE_ENV),$(ECO1_SITE)/final.odb $(SITE_SDC) $(FLOW_COMMON) flow/site/settings.tcl))
+
+ECO1_SITE_HANDOFF = $(call handoff_views,fmb_site,$(ECO1_SITE))
+
+# ----------------------------------------------------------------------------
+# Top
+# ----------------------------------------------------------------------------
+
+# The top's database, netlist and parasitics stay those of 1.1. Its GDS takes
+# eco1's site, and its delays are written again on eco1's site views.
+ECO1_TOP_BASE = final.odb final.def final.v $(foreach corner,$(VIEW_CORNERS),fmb_top_$(corner).spef)
+ECO1_TOP_ENV  = FLOW_LEVEL=fmb_top FLOW_LEVEL_DIR=$(ECO1_TOP) FLOW_NETLIST=$(TOP_NETLIST) FLOW_SDC=$(TOP_SDC) \
+                FLOW_VIEWS="$(ECO1_SITE)/fmb_site.lef $(ECO1_SITE)/fmb_site_slow.lib"
+
+$(foreach file,$(ECO1_TOP_BASE),$(eval $(call content_sum,$(ECO1_TOP)/.$(file).sum,$(TOP_LAYOUT)/$(file))))
+
+$(addprefix $(ECO1_TOP)/,$(ECO1_TOP_BASE)): $(ECO1_TOP)/%: $(ECO1_TOP)/.%.sum
+	cp $(TOP_LAYOUT)/$* $@
+
+$(eval $(call content_sum,$(ECO1_TOP)/.final_gds.sum,$(TOP_LAYOUT)/final.def $(ECO1_SITE)/final.gds $(ECO1_SITE)/fmb_site.lef flow/top/gds.py))
+
+$(ECO1_TOP)/final.gds: $(ECO1_TOP)/.final_gds.sum
+	$(TOP_GDS_RUN) -rd design=$(TOP_LAYOUT)/final.def -rd lefs="$(GDS_LEFS) $(ECO1_SITE)/fmb_site.lef" \
+	  -rd layouts="$(LAYOUT_KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds" \
+	  -rd partition=$(ECO1_SITE)/final.gds -rd partition_cell=fmb_site \
+	  -rd layer_map=$(GDS_MAP) -rd output=$@ > $(ECO1_TOP)/final_gds.log 2>&1 || { tail -20 $(ECO1_TOP)/final_gds.log; exit 1; }
+
+ECO1_TOP_SDF_IN = $(ECO1_TOP)/final.odb $(ECO1_SITE)/fmb_site.lef $(ECO1_SITE)/fmb_site_slow.lib \
+                  $(ECO1_SITE)/fmb_site_fast.lib $(TOP_SDC) $(FLOW_COMMON) flow/top/settings.tcl
+
+$(foreach corner,$(SDF_CORNERS),$(eval $(call corner_delays,fmb_top,$(ECO1_TOP),$(ECO1_TOP_ENV),$(ECO1_TOP_SDF_IN),$(corner))))
+
+$(ECO1_TOP)/fmb_top_%_flat.sdf: $(ECO1_TOP)/fmb_top_%.sdf
+	@test -s $@ || { echo "missing $@"; exit 1; }
+
+ECO1_TOP_RESULTS = $(addprefix $(ECO1_TOP)/,$(ECO1_TOP_BASE) final.gds) \
+                   $(foreach corner,$(SDF_CORNERS),$(ECO1_TOP)/fmb_top_$(corner).sdf $(ECO1_TOP)/fmb_top_$(corner)_flat.sdf)
+
+# ----------------------------------------------------------------------------
+# Targets
+# ----------------------------------------------------------------------------
+
+.PHONY: eco1 eco1-site eco1-top
+
+eco1-site: $(ECO1_SOURCES)/.patched $(ECO1_SITE_HANDOFF)
+
+eco1-top: $(ECO1_TOP_RESULTS)
+
+eco1: eco1-site eco1-top
+
+# ----------------------------------------------------------------------------
+# Hand-off
+# ----------------------------------------------------------------------------
+
+# The hand-off holds the current release, eco1: its site views, and the top's
+# views of 1.1 with eco1's GDS and delays. make handoff-1.1 gives release 1.1.
+.PHONY: handoff-eco1 handoff-1.1
+handoff: handoff-eco1
+
+handoff-1.1: handoff-site handoff-top
+
+handoff-eco1: handoff-site handoff-top $(ECO1_SITE_HANDOFF) $(ECO1_TOP_RESULTS)
+	cp $(ECO1_SITE)/final.gds build/handoff/fmb_site/fmb_site.gds
+	cp $(ECO1_SITE)/final.v build/handoff/fmb_site/fmb_site.v
+	cp $(ECO1_SITE)/final.def build/handoff/fmb_site/fmb_site.def
+	cp $(filter %.lef %.lib %.spef %.sdf %.sdc %_power.v,$(ECO1_SITE_HANDOFF)) build/handoff/fmb_site/
+	cp $(ECO1_TOP)/final.gds build/handoff/fmb_top/fmb_top.gds
+	cp $(filter %.sdf,$(ECO1_TOP_RESULTS)) build/handoff/fmb_top/
+
+# ----------------------------------------------------------------------------
+# Slack of the gated pins
+# ----------------------------------------------------------------------------
+
+# Setup and hold at every gated bank pin in each mode and corner, on the 1.1
+# site and on eco1's, side by side in build/eco1/paths.txt
+ECO1_PATH_CORNERS := slow typ fast
+ECO1_PATH_RUNS     = $(foreach release,1.1 eco1,$(foreach mode,$(VIEW_MODES),$(foreach corner,$(ECO1_PATH_CORNERS),$(release):$(mode):$(corner))))
+
+.PHONY: eco1-paths
+eco1-paths: $(SITE_LAYOUT)/final.odb $(ECO1_SITE)/final.odb
+	@mkdir -p $(ECO1_DIR)/paths
+	@status=0; \
+	for run in $(ECO1_PATH_RUNS); do \
+	  IFS=: read release mode corner <<< "$$run"; \
+	  folder=$$(test $$release = 1.1 && echo $(SITE_LAYOUT) || echo $(ECO1_SITE)); \
+	  FLOW_LEVEL=fmb_site FLOW_LEVEL_DIR=$$folder FLOW_NETLIST=$(SITE_NETLIST) FLOW_SDC=$(SITE_SDC) FLOW_VIEWS="" \
+	    FLOW_CORNER=$$corner SIGNOFF_MODE=$$mode PATHS_TABLE=$(ECO1_DIR)/paths/$$release.$$mode.$$corner.txt \
+	    $(LAYOUT_RUN) eco/eco1/paths.tcl > $(ECO1_DIR)/paths/$$release.$$mode.$$corner.log 2>&1 & \
+	  if test $$(jobs -r | wc -l) -ge 6; then wait -n || status=1; fi; \
+	done; \
+	while test $$(jobs -r | wc -l) -gt 0; do wait -n || status=1; done; \
+	test $$status -eq 0 || { echo "a slack run failed, see $(ECO1_DIR)/paths"; exit 1; }
+	python3 -B eco/eco1/paths_table.py $(ECO1_DIR)/paths > $(ECO1_DIR)/paths.txt
+	cat $(ECO1_DIR)/paths.txt
