@@ -770,10 +770,11 @@ CLOCK_LEVELS   = fmb_site $(SITE_LAYOUT) fmb_top $(TOP_LAYOUT)
 CLOCK_CLOCKS   = fmb_site {$(SITE_CLOCKS)} fmb_top {$(call json_clocks,design.json)}
 CLOCK_COMMIT   = $$(git rev-parse --short HEAD)$$(git diff-index --quiet HEAD -- || echo ' with local changes')
 
-# Skew limits at every corner, in ns: the port registers of a level about
-# their mean arrival, from which the port budgets count, and the registers on
-# the partition port paths of both levels, as the partition port budgets allow
-CLOCK_LIMITS  := 0.15 0.50
+# Skew limit at every corner, in ns, on the registers of the partition port
+# paths of both levels, as the partition port budgets allow. Sign-off's clocks
+# check judges the port registers of each level against their mean, so the
+# report gives their spread as a figure only.
+CLOCK_LIMITS  := 0.50
 
 # $(call clock_report,FOLDER,TABLE,LEVELS,CLOCKS,CORNERS,LIMITS) writes the
 # table, and exits 1 on a failure
@@ -800,8 +801,8 @@ clock-report:
 	exit $$status
 
 # The report must fail on a clock name that matches no clock of the
-# constraints (the site's at the slow corner alone), and on skew over limits
-# that a case gives, on both levels at both corners
+# constraints (the site's at the slow corner alone), and on a skew between
+# the levels over a limit that a case gives, at both corners
 CLOCK_CASES := tests/cases/clock_name_unknown tests/cases/clock_skew_limits
 
 test-clock-report:

@@ -290,16 +290,19 @@ to 0.632 ns. A register inside a partition sees ``clk`` after both levels'
 delays. The tree builder meets a partition's clock pin at the latest insertion
 delay of the partition's view, so the flow then adds buffers in front of the
 pin until the partition's flops, at their mean insertion delay, meet the mean
-arrival of the top's flops (specification, section 5.4). Each pin takes two
-``sg13g2_buf_8`` in this layout.
+arrival of the top's flops on the placed wires (specification, section 5.4).
+Each pin takes two ``sg13g2_buf_8`` in this layout. The aim is not checked
+again after routing (section 10).
 
-The report fails above the skew limits of the specification, section 5.4, at
-every corner: each port register of a level within 0.15 ns of the mean of that
-level's port registers, and the registers on the partition port paths of both
-levels within 0.5 ns of each other. The port budgets of section 5 count from
-that mean. At the slow corner the top's port registers on ``clk`` lie from
-0.057 ns before the mean to 0.100 ns after it, the partition's within
-0.054 ns, and those on ``up_clk`` and ``tck`` within 0.03 ns.
+The report fails at any corner where the registers on the partition port
+paths of both levels lie more than 0.5 ns apart (specification, section 5.4).
+The port budgets of section 5 count from the mean arrival at each level's port
+registers. Sign-off's clocks check holds these registers near their mean, so
+the report gives their spread as a figure without a limit of its own. At the
+slow corner the top's port registers on ``clk`` spread 0.156 ns, from
+0.057 ns before the mean to 0.100 ns after it, against the tree builder's aim
+of 0.15 ns. The partition's spread 0.101 ns and lie within 0.054 ns of their
+mean, and those on ``up_clk`` and ``tck`` within 0.03 ns.
 
 The registers on the partition port paths are the top's registers that drive
 or take a partition pin, and the partitions' port registers, counted at the
@@ -319,10 +322,12 @@ runs/26-release-1.1.rst) puts every register of the block on ``clk`` within
 2.396 to 2.740 ns of the edge at the pin at the slow corner and within 0.984
 to 1.163 ns at the fast corner. At the slow corner the partitions' registers
 lie at 2.470 to 2.560 ns on average and the top's at 2.637 ns, so the top's
-follow the partitions' by 0.08 to 0.17 ns. The paths between the levels are
-timed flat with this spread. The worst flat setup slack is +0.363 ns, on a
-bank path inside ``u_site3`` at the slow corner, and the worst hold slack
-+0.065 ns, in the TAP at the fast corner.
+follow the partitions' by 0.08 to 0.17 ns. At the fast corner the partitions'
+lie at 1.014 to 1.082 ns and the top's at 1.118 ns, 0.04 to 0.10 ns later.
+``u_site1`` and ``u_site2``, on the short trunks, run furthest ahead. The
+paths between the levels are timed flat with this spread. The worst flat setup
+slack is +0.363 ns, on a bank path inside ``u_site3`` at the slow corner, and
+the worst hold slack +0.065 ns, in the TAP at the fast corner.
 
 5 Port budgets
 ==============
@@ -359,6 +364,24 @@ of its clock's period outside the partition, 5.22 ns in func and bist and
 24.0 ns in shift, with ``rst_n`` timed the same way for recovery and removal
 (specification, section 7.3). The budgets are those of the constraints of each
 level and of the port entries of both sign-off configurations.
+
+The scan ports carry data in the shift mode alone, but they are timed in every
+mode at 40 % of the core clock's period, as the following table gives for the
+top's ``scan_in`` and ``scan_out``.
+
+=========  =====================  ============================================
+Mode       Budget, in and out     Data on the ports
+=========  =====================  ============================================
+``func``   3.48 ns                none, ``scan_en`` is low
+``bist``   3.48 ns                none, ``scan_en`` is low
+``shift``  16 ns                  the scan chains
+=========  =====================  ============================================
+
+In ``func`` and ``bist`` the 3.48 ns budget applies to chain ends up to about
+6 mm from their pins, at the partitions' south edges. The worst flat setup
+path from a partition to the top in these modes, +0.618 ns at the slow corner,
+ends at ``scan_out[5]`` (runs/26-release-1.1.rst). The budgets by mode are
+open (section 10).
 
 6 Resets
 ========
@@ -608,3 +631,18 @@ The following items are open or limit what the views show:
   limit covers, and the chip's ring must be sized for it (section 3.3).
 - The power figures belong to the layouts whose databases the power datasheet
   names.
+
+The following items are open for the next respin, since each would change
+the layout of release 1.1:
+
+- The delay buffers in front of the partitions' clock pins are aimed on the
+  placed wires and not checked after routing. The partitions' registers run
+  0.08 to 0.17 ns ahead of the top's at the slow corner and 0.04 to 0.10 ns
+  at the fast corner (section 4.2). Closing this loop after routing is open.
+- ``jtag_tap`` and ``bist_seq`` lie along the north band, their flops from
+  x 4 to 790 um, instead of in the west end, because placement draws them
+  toward their loads and no guide holds them there (specification, section
+  6.4). Guiding them into the west end is open.
+- The scan ports are timed at 40 % of the core clock's period in ``func`` and
+  ``bist`` (3.48 ns), where they carry no data (section 5). Their budgets by
+  mode are open.

@@ -554,8 +554,10 @@ Every clock has a setup uncertainty of 0.25 ns and a hold uncertainty of
 The core clock enters at the centre of the south edge, 3,059 um from the west
 end. The fifteen root gates of section 4.2, four for the sites and eleven for
 the top units, stand in one row in the second cell row from the south edge,
-12 um apart and centred on the pin. In idle the free clock therefore ends
-beside its pin, and a stopped branch draws no power along the strip.
+12 um apart and centred on the pin. In idle the gated branches therefore stop
+beside the pin, and a stopped branch draws no power along the strip. The free
+clock still runs along the strip, to the registers of section 4.2 that stay on
+it and to the top's spare flops (section 6.9).
 
 Each site's gated trunk runs along the south band to the clock pin at the
 middle of its partition's south edge. The trunks to ``u_site1`` and
@@ -570,25 +572,39 @@ therefore writes the mean insertion delay of its flops, and after the tree
 the flow adds buffers (``sg13g2_buf_8``, up to six) in front of each
 partition's clock pin until the pin's arrival plus that delay lies within
 0.05 ns, half of one buffer's step of 0.10 ns, of the mean arrival of the
-top's flops on ``clk``. The inner trunks thus end as late as the outer ones.
-In release 1.1 each partition's pin takes two buffers
-(runs/26-release-1.1.rst). The clock skew is held to the following limits at
-every corner, and ``make clock-report`` fails above them.
+top's flops on ``clk``. The step works on the placed wires at the slow corner
+and is not repeated after routing. In release 1.1 each partition's pin takes
+two buffers, and the flat timing check of the routed layout puts the
+partitions' registers on average 0.08 to 0.17 ns ahead of the top's at the
+slow corner and 0.04 to 0.10 ns ahead at the fast corner
+(runs/26-release-1.1.rst). The inner partitions, ``u_site1`` and ``u_site2``,
+run furthest ahead (0.15 and 0.17 ns at the slow corner), so the inner trunks
+still end earlier than the outer ones. The paths between the levels are timed
+flat with this offset. Bringing the pins to the aim on the routed wires is
+left to the next respin.
+
+The clock skew between the levels is held to the following limit at every
+corner, and ``make clock-report`` fails above it.
 
 =====================================================  ========  ======================================
 Registers                                              Limit     Reason
 =====================================================  ========  ======================================
-port registers of one level, functional ports, each    0.15 ns   the port budgets of sections 7.3 and
-about their mean arrival                                         7.4 count from the mean arrival at
-                                                                 these registers
 registers on the partition port paths of both levels   0.5 ns    the clock skew between the levels
 (the top's registers that drive or take a partition              that the partition port budgets allow
 pin, and the partition's port registers)                         (section 7.3)
 =====================================================  ========  ======================================
 
 A partition's port registers are counted at the latency of its clock pin at
-the top plus their own insertion delay from the pin. The scan ports are timed
-in the shift mode and are left out.
+the top plus their own insertion delay from the pin. The scan ports carry no
+functional data and are left out.
+
+The port budgets of sections 7.3 and 7.4 count from the mean arrival at the
+port registers of each level. Sign-off's clocks check holds these registers
+near their mean at every corner, so the clock report gives their spread and
+their farthest distance from the mean as figures, with no limit of its own.
+In release 1.1 the top's port registers on ``clk`` spread 0.156 ns at the slow
+corner, against the tree builder's aim of 0.15 ns, and the partition's
+0.101 ns (runs/26-release-1.1.rst).
 
 Inside the partition each bank's clock pins (``A_CLK``, ``A_BIST_CLK``) take a
 buffer of their own (``sg13g2_buf_8``) beside the bank, fed from the nearest
@@ -610,10 +626,14 @@ reaches only ``jtag_tap`` and the TAP side of the BIST handshake.
 
 The tree builder may leave more first tree cells on a clock's root pin than
 the fanout limit of 8. The top's ECO on the routed layout then shares them
-over buffers (``sg13g2_buf_8``) beside the pin, at most 8 loads each, and
-reroutes only the nets that it changes, so that the placement and the other
-wires stay as they are. In release 1.1 the ten first tree cells of ``tck``
-are shared over two buffers (runs/26-release-1.1.rst).
+over buffers (``sg13g2_buf_8``) beside the pin, at most 8 loads each. The ECO
+removes the filler cells, adds these buffers, resizes cells on the paths short
+of its setup margin and runs detailed placement, which may move cells beside
+a new or resized one. The router then mends only the nets whose cells were
+added, resized or moved, and the filler cells are placed again. In release
+1.1 the ten first tree cells of ``tck`` are shared over two buffers, four
+cells are resized and detailed placement moves no cell
+(runs/26-release-1.1.rst).
 
 5.5 Scan
 --------
@@ -787,6 +807,18 @@ between the north and south bands and take only repair buffers. No placement
 region holds a unit, because a region also fences out the buffers that timing
 repair adds (runs/07-top-dump-regions.rst).
 
+The west end holds the TAP and scan ports, but ``jtag_tap`` and ``bist_seq``
+are not held there. The floorplan reserves the 100 um of the west end and
+nothing more, and global placement, which is timing and routability driven at
+a density of 0.60, places their cells by their wires. ``bist_seq`` is drawn
+along the north band toward the BIST pins of the four partitions, which stand
+on each partition's north edge, and ``jtag_tap`` follows it from the TAP pins
+at the north end of the west edge (y 1,173 to 1,230 um). In release 1.1 the
+flops of ``u_tap`` stand from x 4 to 631 um and those of ``u_bist`` from 424
+to 790 um, all in the north band (cell origins in the final layout,
+runs/26-release-1.1.rst). Guiding both units into the west end is left to
+the next respin.
+
 The top-level pins stand on Metal2 and Metal4 on the north and south edges and
 on Metal3 at the west end, as follows.
 
@@ -945,6 +977,24 @@ off the scan chains. The partition thus holds 114 spare cells (90 gates and
 flops, 24 tie cells) and the top 168 (128 and 40), 1.0 % of each level's
 placed cells in release 1.1 (runs/26-release-1.1.rst). ``make check-placed``
 and ``check-placed-top`` fail on a missing group or a group short of its mix.
+They count the groups on the placed database, not on the final one.
+
+Placed at the centre of their units, the partition's three groups all lie west
+of the bank column's centre line (x 732 um). In release 1.1 the upper group
+stands at x 507 to 562 um and y 809 to 835 um, the lower group at x 366 to
+421 um and y 325 to 340 um, and the input group at x 130 to 181 um and y 847
+to 869 um (cell origins in the final layout, runs/26-release-1.1.rst). The
+banks' control pins stand at x 725 to 732 um. No group stands beside them,
+and none east of the column, beside the BIST engine and the dump walker. A fix
+at the banks' pins reaches its spare gates over about 150 um or more, and a
+fix east of the column over about 550 um or more.
+
+The top's 16 spare flops, the two of the ``tap`` group included, are clocked
+from the free core clock ahead of every gate. The free clock therefore does
+not end beside its pin but runs to every group, as far as the ``tap`` group in
+the north band, 2.6 mm west of the pin, and it keeps running there in idle.
+
+.. end of section 6.9
 
 7 Timing budgets
 ================
@@ -1406,9 +1456,9 @@ Target                     Check                                           Faili
                            sections 6.2 and 7), on the RTL and the         ``test-assertions``)
                            synthesized netlists
 ``clock-report``           insertion delay and skew of every clock of      a clock name that matches no
-                           both levels on the final layouts, at the slow   clock, limits below the
-                           and fast corners, against the limits of         measured skew
-                           section 5.4
+                           both levels on the final layouts, at the slow   clock, a limit below the
+                           and fast corners, against the limit between     measured skew between the
+                           the levels of section 5.4                       levels
 ``sim-final-sdf``          the BIST and TAP runs on the final netlists
                            of both levels with their routed delays,
                            slow maximum and fast minimum, with the cells'

@@ -90,6 +90,16 @@ standard-cell area, site / top (sign-off)                225,962 /    229,649 /
 The areas include the spare cells, 1,671 um2 in the site and 2,671 um2 at
 the top, and the clock power includes the spare flops on the free clock.
 
+The report's limit on the port registers of one level changed in release 1.1
+from their spread to their distance from the mean, from which the port
+budgets count. On the release layout the top's port registers on ``clk``
+spread 0.156 ns at the slow corner, over the 0.15 ns that the spread had been
+held to and that the tree builder aims at, while they lie at most 0.100 ns
+from their mean. Sign-off's clocks check already judges each level's port
+registers against their mean, so after the release the report gives their
+spread and distance from the mean as figures only. Its one limit is the
+0.5 ns between the levels, which sign-off does not check.
+
 3 Power grid
 ============
 

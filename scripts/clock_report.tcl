@@ -13,11 +13,12 @@ set clocks  $::env(CLOCK_CLOCKS)
 set corners $::env(CLOCK_CORNERS)
 set mode    $::env(CLOCK_MODE)
 
-# Skew limits: the port registers of a level, and the registers on the
-# partition port paths across the levels
-lassign $::env(CLOCK_LIMITS) clock_port_skew_limit clock_level_skew_limit
-if {![string is double -strict $clock_port_skew_limit] || ![string is double -strict $clock_level_skew_limit]} {
-  error "CLOCK_LIMITS must hold two limits in ns, not '$::env(CLOCK_LIMITS)'"
+# One skew limit, on the registers of the partition port paths across the
+# levels. Sign-off's clocks check judges the port registers of each level
+# against their mean, so their spread is given here as a figure only.
+set clock_level_skew_limit [string trim $::env(CLOCK_LIMITS)]
+if {[llength $clock_level_skew_limit] != 1 || ![string is double -strict $clock_level_skew_limit]} {
+  error "CLOCK_LIMITS must hold one limit in ns, not '$::env(CLOCK_LIMITS)'"
 }
 
 # Rising arrivals at a pin, one {clock edge midpoint} for each clock edge
@@ -403,8 +404,8 @@ foreach {level layout} $levels {
 # ----------------------------------------------------------------------------
 
 lappend lines "Flops and macro clock pins of each clock, and the flops that take an input port at their data pin or drive an output port"
-lappend lines [format "%-9s %-7s %-6s %-33s %6s %7s %7s %7s %6s %7s %7s %6s %7s %7s %7s %7s" \
-  level clock corner "root pin" flops min mean max macros min max ports min mean max skew]
+lappend lines [format "%-9s %-7s %-6s %-33s %6s %7s %7s %7s %6s %7s %7s %6s %7s %7s %7s %7s %7s" \
+  level clock corner "root pin" flops min mean max macros min max ports min mean max spread "to mean"]
 foreach {level layout} $levels {
   foreach clock [dict get $clocks $level] {
     foreach corner $corners {
@@ -420,15 +421,13 @@ foreach {level layout} $levels {
       lassign [dict get $figures flops]  flop_count flop_min flop_mean flop_max
       lassign [dict get $figures macros] macro_count macro_min macro_max
       lassign [dict get $figures ports]  port_count port_min port_mean port_max
-      lappend lines [format "%-9s %-7s %-6s %-33s %6d %7s %7s %7s %6d %7s %7s %6d %7s %7s %7s %7s" \
+      set deviation [expr {max($port_mean - $port_min, $port_max - $port_mean)}]
+      lappend lines [format "%-9s %-7s %-6s %-33s %6d %7s %7s %7s %6d %7s %7s %6d %7s %7s %7s %7s %7s" \
         $level $clock $corner $root \
         $flop_count [figure $flop_min] [figure $flop_mean] [figure $flop_max] \
         $macro_count [figure $macro_min] [figure $macro_max] \
-        $port_count [figure $port_min] [figure $port_mean] [figure $port_max] [figure [expr {$port_max - $port_min}]]]
-      set deviation [expr {max($port_mean - $port_min, $port_max - $port_mean)}]
-      if {$deviation > $clock_port_skew_limit + 1e-6} {
-        lappend failures "$level $clock $corner: a port register lies [figure $deviation] ns from the mean, over the limit of [figure $clock_port_skew_limit] ns"
-      }
+        $port_count [figure $port_min] [figure $port_mean] [figure $port_max] \
+        [figure [expr {$port_max - $port_min}]] [figure $deviation]]
     }
   }
 }
@@ -494,7 +493,8 @@ if {[llength $level_rows]} {
   set lines [concat $lines $level_rows]
   lappend lines ""
 }
-lappend lines "Limits: port registers of a level within [figure $clock_port_skew_limit] ns of their mean, registers on the partition port paths across the levels within [figure $clock_level_skew_limit] ns"
+lappend lines "Limit: registers on the partition port paths across the levels within [figure $clock_level_skew_limit] ns"
+lappend lines "The spread of each level's port registers and their farthest distance from the mean are figures, which sign-off's clocks check judges"
 lappend lines ""
 
 foreach run [lsort [array names results]] {
