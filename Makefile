@@ -598,6 +598,126 @@ power-report:
 	exit $$status
 
 # ----------------------------------------------------------------------------
+# IR drop along the south buses
+# ----------------------------------------------------------------------------
+
+# Sign-off's analysis of the top takes the supply pins of each partition as
+# one node, and the site's own analysis holds every stripe end at one
+# potential, so the drop along the top's south buses between the stripe ends
+# of one partition is in neither figure. This check feeds the partition's
+# current into the top's grid at each stripe end instead, in the shares that
+# the site's own sign-off analysis draws from its stripes (IR_SOUTH_SPLIT =
+# even splits it evenly), with the top's cells at their sign-off powers and
+# the taps of the top's sign-off configuration as sources. At the worst
+# stripe end of each partition, that drop and the site's own sign-off drop
+# together must stay within the two levels' shares of the limit, which sum
+# to 1.6 % at measured power (2 % at 1.25 times full load).
+#
+# Powers, the site's currents and its drops come from the last sign-off run
+# of each level, so that run must be of the layouts as they stand. The check
+# works on copies in IR_SOUTH_DIR.
+#
+# The open tool runs the analysis. Given sign-off's own model of the top
+# (each partition one node, the same taps and powers), the layout tool's
+# analysis reports 5.13 mV on VDD and 5.65 mV on VSS where sign-off reports
+# 3.87 and 4.09 mV, and this check's figure is added to a sign-off figure.
+IR_SOUTH_DIR      ?= build/ir_south
+IR_SOUTH_CONFIG   ?= signoff/fmb_top.toml
+IR_SOUTH_SPLIT    ?= site
+IR_SOUTH_RUN      ?= $(OPEN_RUN)
+IR_SOUTH_TIMEOUT  := 600
+IR_SOUTH_SITE_RUN ?= build/signoff/fmb_site
+IR_SOUTH_TOP_RUN  ?= build/signoff/fmb_top
+IR_SOUTH_SHARES   := signoff/fmb_site.limits.toml signoff/fmb_top.limits.toml
+IR_SOUTH_LIMIT    ?= $(shell python3 -c 'import sys, tomllib; print(round(sum(tomllib.load(open(path, "rb"))["limits"]["ir_drop_pct"] for path in sys.argv[1:]), 3))' $(IR_SOUTH_SHARES))
+
+# Supply of the slow corner, at which every target is judged
+IR_SOUTH_VOLTAGE  := 1.08
+
+# $(call json_value,FILE,EXPRESSION) prints the EXPRESSION of data, the
+# JSON file read
+json_value = python3 -c 'import json, sys; data = json.load(open(sys.argv[1])); print($2)' $1
+
+# $(call sources_file,CONFIG) prints the sign-off configuration that holds
+# the supply sources, CONFIG itself or the first of its includes that does
+sources_file = python3 -c 'import sys, tomllib; \
+  config = tomllib.load(open(sys.argv[1], "rb")); \
+  includes = config.get("include", []); \
+  paths = [sys.argv[1]] + ([includes] if isinstance(includes, str) else includes); \
+  print(next(path for path in paths if "sources" in tomllib.load(open(path, "rb")).get("power", {})))' $1
+
+# $(call tap_list,CONFIG,RAIL) prints the rail's sources as layer, x and y
+tap_list = python3 -c 'import sys, tomllib; \
+  sources = tomllib.load(open(sys.argv[1], "rb"))["power"]["sources"][sys.argv[2]]; \
+  print(" ".join(f"{layer} {x} {y}" for layer, x, y in sources))' $$($(call sources_file,$1)) $2
+
+# $(call same_input,RUN,PATH,COPY) stops unless COPY has the content of
+# PATH as the sign-off run in RUN read it
+same_input = test "$$(sha256sum < $3 | cut -d ' ' -f 1)" = "$$($(call json_value,$1/report.json,data["inputs"]["$2"]))" || \
+  { echo "$2 has changed since the sign-off run in $1"; exit 1; }
+
+# $(call site_drop,RAIL) prints the site's own sign-off drop of the rail in %
+site_drop = $(call json_value,$(IR_SOUTH_SITE_RUN)/report.json,next(item["text"].split()[0] for item in data["checks"]["ir"]["items"] if item["name"] == "drop/$1"))
+
+# $(call ir_south,FOLDER,CONFIG) writes the table in FOLDER with the taps of
+# the sign-off configuration CONFIG, and sets status to the check's exit
+define ir_south
+$(call need_files,$(TOP_LAYOUT)/final.def $(SITE_LAYOUT)/final.def $(SITE_LAYOUT)/fmb_site.lef $2 \
+  $(IR_SOUTH_SITE_RUN)/report.json $(IR_SOUTH_SITE_RUN)/ir/VDD.current.csv $(IR_SOUTH_SITE_RUN)/ir/VSS.current.csv \
+  $(IR_SOUTH_TOP_RUN)/report.json $(IR_SOUTH_TOP_RUN)/power/instances.tsv); \
+rm -rf $1; mkdir -p $1; \
+cp $(TOP_LAYOUT)/final.def $1/fmb_top.def; \
+cp $(SITE_LAYOUT)/fmb_site.lef $1/fmb_site.lef; \
+$(call same_input,$(IR_SOUTH_TOP_RUN),$(TOP_LAYOUT)/final.def,$1/fmb_top.def); \
+$(call same_input,$(IR_SOUTH_TOP_RUN),$(SITE_LAYOUT)/fmb_site.lef,$1/fmb_site.lef); \
+$(call same_input,$(IR_SOUTH_SITE_RUN),$(SITE_LAYOUT)/final.def,$(SITE_LAYOUT)/final.def); \
+start=$$SECONDS; \
+IR_SOUTH_DIR=$1 \
+IR_SOUTH_DEF=$1/fmb_top.def \
+IR_SOUTH_LEFS="$(GDS_LEFS) $1/fmb_site.lef" \
+IR_SOUTH_TAPS_VDD="$$($(call tap_list,$2,VDD))" \
+IR_SOUTH_TAPS_VSS="$$($(call tap_list,$2,VSS))" \
+IR_SOUTH_TOP_POWERS=$(IR_SOUTH_TOP_RUN)/power/instances.tsv \
+IR_SOUTH_SITE_POWER_MW="$$($(call json_value,$(IR_SOUTH_SITE_RUN)/report.json,data["figures"]["power_mw"]))" \
+IR_SOUTH_SITE_DROP_VDD="$$($(call site_drop,VDD))" \
+IR_SOUTH_SITE_DROP_VSS="$$($(call site_drop,VSS))" \
+IR_SOUTH_SITE_CURRENTS_VDD=$(IR_SOUTH_SITE_RUN)/ir/VDD.current.csv \
+IR_SOUTH_SITE_CURRENTS_VSS=$(IR_SOUTH_SITE_RUN)/ir/VSS.current.csv \
+IR_SOUTH_SPLIT=$(IR_SOUTH_SPLIT) \
+IR_SOUTH_VOLTAGE=$(IR_SOUTH_VOLTAGE) \
+IR_SOUTH_LIMIT=$(IR_SOUTH_LIMIT) \
+IR_SOUTH_THREADS=4 \
+  timeout $(IR_SOUTH_TIMEOUT) env $(IR_SOUTH_RUN) scripts/ir_south_bus.tcl > $1/check.log 2>&1; \
+status=$$?; \
+grep -q '^ir south bus: ' $1/table.txt 2>/dev/null || { tail -n 20 $1/check.log; status=1; }; \
+cat $1/table.txt 2>/dev/null; \
+echo "exit $$status after $$((SECONDS - start)) s, log $1/check.log";
+endef
+
+.PHONY: check-ir-south-bus test-check-ir-south-bus
+check-ir-south-bus:
+	@status=0; \
+	$(call ir_south,$(IR_SOUTH_DIR)/fmb_top,$(IR_SOUTH_CONFIG)) \
+	exit $$status
+
+# The check must fail on a configuration without the west tap of either
+# rail, whose case edits a copy of the file that holds the sources
+IR_SOUTH_CASE := tests/cases/ir_south_tap_lost
+
+test-check-ir-south-bus:
+	@$(call need_files,$(IR_SOUTH_CASE)/fmb_top.toml.sed $(IR_SOUTH_CASE)/expected.txt)
+	@folder=$(IR_SOUTH_DIR)/$(notdir $(IR_SOUTH_CASE)); \
+	config=$(IR_SOUTH_DIR)/$(notdir $(IR_SOUTH_CASE)).toml; \
+	mkdir -p $(IR_SOUTH_DIR); \
+	holder=$$($(call sources_file,$(IR_SOUTH_CONFIG))) || exit 1; \
+	$(call edited_copy,$(IR_SOUTH_CASE)/fmb_top.toml.sed,$$holder,$$config) || exit 1; \
+	status=0; \
+	$(call ir_south,$$folder,$$config) \
+	test $$status -eq 1 || { echo "the south bus check passed the case $(IR_SOUTH_CASE) (exit $$status)"; exit 1; }; \
+	$(call expected_lines,$(IR_SOUTH_CASE),$$folder/table.txt); \
+	echo "south bus check detected $(IR_SOUTH_CASE)"
+
+# ----------------------------------------------------------------------------
 # Flat timing
 # ----------------------------------------------------------------------------
 
@@ -614,9 +734,11 @@ FLAT_MODES      := func shift bist
 FLAT_CORNERS    := slow typ fast
 FLAT_CORNER_SET := slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C
 corner_name      = $(word 2,$(subst :, ,$(filter $(1):%,$(FLAT_CORNER_SET))))
-flat_spefs       = $(foreach corner,$(FLAT_CORNERS),$(corner) build/signoff/$(1)/parasitics/$(call corner_name,$(corner)).spef)
-FLAT_SITE_SPEFS  = $(call flat_spefs,fmb_site)
-FLAT_TOP_SPEFS   = $(call flat_spefs,fmb_top)
+FLAT_SITE_RUN   ?= build/signoff/fmb_site
+FLAT_TOP_RUN    ?= build/signoff/fmb_top
+flat_spefs       = $(foreach corner,$(FLAT_CORNERS),$(corner) $(1)/parasitics/$(call corner_name,$(corner)).spef)
+FLAT_SITE_SPEFS  = $(call flat_spefs,$(FLAT_SITE_RUN))
+FLAT_TOP_SPEFS   = $(call flat_spefs,$(FLAT_TOP_RUN))
 
 # $(call flat_timing,FOLDER,TABLE,SDC,MODES,CORNERS,SITE_SPEFS,TOP_SPEFS)
 # writes the table, and exits 1 on a failure
@@ -627,8 +749,8 @@ flat_timing = FLAT_DIR=$1 \
   FLAT_CORNERS="$5" \
   FLAT_SITE_SPEFS="$6" \
   FLAT_TOP_SPEFS="$7" \
-  FLAT_SITE_NETLIST=build/signoff/fmb_site/layout/final.v \
-  FLAT_TOP_NETLIST=build/signoff/fmb_top/layout/final.v \
+  FLAT_SITE_NETLIST=$(FLAT_SITE_RUN)/layout/final.v \
+  FLAT_TOP_NETLIST=$(FLAT_TOP_RUN)/layout/final.v \
   FLAT_THREADS=4 \
   FLAT_RUN='$(LAYOUT_RUN)' \
   timeout 900 $(LAYOUT_RUN) scripts/flat_timing.tcl
@@ -648,8 +770,8 @@ check-flat-timing:
 # the typical corner alone, which keeps it short. A case's SDC is read after
 # the design's, and its spef.sed edits a copy of the partition's parasitics.
 FLAT_CASES     := flat_period_cut flat_spef_cut
-FLAT_CASE_SPEF := build/signoff/fmb_site/parasitics/typ_1p20V_25C.spef
-FLAT_CASE_TOP  := build/signoff/fmb_top/parasitics/typ_1p20V_25C.spef
+FLAT_CASE_SPEF := $(FLAT_SITE_RUN)/parasitics/typ_1p20V_25C.spef
+FLAT_CASE_TOP  := $(FLAT_TOP_RUN)/parasitics/typ_1p20V_25C.spef
 
 test-check-flat-timing:
 	@for case in $(FLAT_CASES); do \
@@ -925,6 +1047,7 @@ checks:
 	$(MAKE) --no-print-directory check-scan-shift LEVEL=fmb_top NETLIST=$(TOP_LAYOUT)/final.v || status=1; \
 	$(MAKE) --no-print-directory check-placed-top || status=1; \
 	$(MAKE) --no-print-directory check-power-ratios || status=1; \
+	$(MAKE) --no-print-directory check-ir-south-bus || status=1; \
 	$(MAKE) --no-print-directory check-flat-timing || status=1; \
 	$(MAKE) --no-print-directory check-pins || status=1; \
 	$(MAKE) --no-print-directory clock-report || status=1; \
@@ -934,8 +1057,8 @@ checks:
 	$(MAKE) --no-print-directory prove-equal-mutants || status=1; \
 	exit $$status
 
-test-checks: test-check-four-state test-check-scan-shift test-check-power-ratios test-check-flat-timing test-assertions \
-             test-clock-report test-check-decks
+test-checks: test-check-four-state test-check-scan-shift test-check-power-ratios test-check-ir-south-bus \
+             test-check-flat-timing test-assertions test-clock-report test-check-decks
 
 # CI adds the checks that need only the RTL, both synthesized netlists and
 # the placed site, with their failing cases
