@@ -11,6 +11,10 @@ ECO1_SITE    := $(ECO1_DIR)/fmb_site
 ECO1_TOP     := $(ECO1_DIR)/fmb_top
 ECO1_PATCHES := eco/eco1/rtl.patch $(wildcard eco/eco1/bench.patch)
 
+# The own checks run again with the layout folders pointed at eco1's (see
+# checks-eco1), and the rules that build those folders stay out of such a run
+ifneq ($(SITE_LAYOUT),$(ECO1_SITE))
+
 # ----------------------------------------------------------------------------
 # Patched sources
 # ----------------------------------------------------------------------------
@@ -151,3 +155,75 @@ eco1-paths: $(SITE_LAYOUT)/final.odb $(ECO1_SITE)/final.odb
 	test $$status -eq 0 || { echo "a slack run failed, see $(ECO1_DIR)/paths"; exit 1; }
 	python3 -B eco/eco1/paths_table.py $(ECO1_DIR)/paths > $(ECO1_DIR)/paths.txt
 	cat $(ECO1_DIR)/paths.txt
+
+endif
+
+# ----------------------------------------------------------------------------
+# Own checks on eco1's netlists
+# ----------------------------------------------------------------------------
+
+# The checks of the release run on eco1's layouts, its patched RTL and bench,
+# and its sign-off runs, each in a folder of its own under build/eco1. The
+# placed top and the mutant proofs are those of release 1.1 and stay with
+# make checks.
+ECO1_TOP_FILES   = $(patsubst rtl/%,$(ECO1_SOURCES)/rtl/%,$(TOP_FILES))
+ECO1_BENCH_FILES = $(patsubst tb/%,$(ECO1_SOURCES)/tb/%,$(BENCH_FILES))
+ECO1_CHECK_VARS  = SITE_LAYOUT=$(ECO1_SITE) TOP_LAYOUT=$(ECO1_TOP) CHECK_DIR=$(ECO1_DIR)/checks \
+                   TOP_FILES='$(ECO1_TOP_FILES)' BENCH_FILES='$(ECO1_BENCH_FILES)' \
+                   PIN_CHECKS=$(ECO1_SOURCES)/tb/fmb_pin_checks.sv POWER_DIR=$(ECO1_DIR)/power \
+                   FLAT_SITE_RUN=build/signoff/fmb_site_eco1 FLAT_TOP_RUN=build/signoff/fmb_top_eco1 \
+                   IR_SOUTH_DIR=$(ECO1_DIR)/ir_south IR_SOUTH_CONFIG=signoff/fmb_top_eco1.toml \
+                   IR_SOUTH_SITE_RUN=build/signoff/fmb_site_eco1 IR_SOUTH_TOP_RUN=build/signoff/fmb_top_eco1 \
+                   CLOCK_DIR=$(ECO1_DIR)/clock_report CLOCK_TABLE=$(ECO1_DIR)/clock_report.txt \
+                   DECK_DIR=$(ECO1_DIR)/decks
+
+.PHONY: checks-eco1 power-report-eco1
+checks-eco1:
+	@status=0; \
+	$(MAKE) --no-print-directory check-top-unchanged || status=1; \
+	$(MAKE) --no-print-directory check-four-state FOUR_STATE_VIEWS='rtl final' $(ECO1_CHECK_VARS) || status=1; \
+	$(MAKE) --no-print-directory check-scan-shift LEVEL=fmb_site NETLIST=$(ECO1_SITE)/final.v $(ECO1_CHECK_VARS) || status=1; \
+	$(MAKE) --no-print-directory check-scan-shift LEVEL=fmb_top NETLIST=$(ECO1_TOP)/final.v $(ECO1_CHECK_VARS) || status=1; \
+	$(MAKE) --no-print-directory check-pins PIN_VIEWS='rtl final' $(ECO1_CHECK_VARS) || status=1; \
+	$(MAKE) --no-print-directory check-power-ratios $(ECO1_CHECK_VARS) || status=1; \
+	$(MAKE) --no-print-directory check-ir-south-bus $(ECO1_CHECK_VARS) || status=1; \
+	$(MAKE) --no-print-directory check-flat-timing $(ECO1_CHECK_VARS) || status=1; \
+	$(MAKE) --no-print-directory clock-report $(ECO1_CHECK_VARS) || status=1; \
+	$(MAKE) --no-print-directory sim-final-sdf $(ECO1_CHECK_VARS) || status=1; \
+	$(MAKE) --no-print-directory check-antenna-site $(ECO1_CHECK_VARS) || status=1; \
+	$(MAKE) --no-print-directory check-antenna-top $(ECO1_CHECK_VARS) || status=1; \
+	exit $$status
+
+# The power datasheet of the current release
+power-report-eco1:
+	$(MAKE) --no-print-directory power-report $(ECO1_CHECK_VARS)
+
+# ----------------------------------------------------------------------------
+# Top of 1.1 unchanged
+# ----------------------------------------------------------------------------
+
+# The top's layout files in eco1's folder equal those of 1.1 byte for byte.
+# The failing case compares a copy whose DEF has one cell moved.
+ECO1_TOP_SAME = final.def final.v $(foreach corner,$(VIEW_CORNERS),fmb_top_$(corner).spef)
+
+# $(call same_files,FROM,TO) stops at the first file of TO that differs
+same_files = for file in $(ECO1_TOP_SAME); do \
+               cmp -s $1/$$file $2/$$file || { echo "top differs from 1.1: $2/$$file"; exit 1; }; \
+             done
+
+.PHONY: check-top-unchanged test-check-top-unchanged
+check-top-unchanged:
+	@$(call need_files,$(addprefix $(TOP_LAYOUT)/,$(ECO1_TOP_SAME)) $(addprefix $(ECO1_TOP)/,$(ECO1_TOP_SAME)))
+	@$(call same_files,$(TOP_LAYOUT),$(ECO1_TOP))
+	@echo "top unchanged from 1.1: $(ECO1_TOP_SAME)"
+
+test-check-top-unchanged:
+	@$(call need_files,$(addprefix $(ECO1_TOP)/,$(ECO1_TOP_SAME)) tests/cases/top_cell_moved/final.def.sed)
+	@rm -rf $(ECO1_DIR)/top_cell_moved; mkdir -p $(ECO1_DIR)/top_cell_moved
+	@cp $(addprefix $(ECO1_TOP)/,$(ECO1_TOP_SAME)) $(ECO1_DIR)/top_cell_moved/
+	@$(call edited_copy,tests/cases/top_cell_moved/final.def.sed,$(ECO1_TOP)/final.def,$(ECO1_DIR)/top_cell_moved/final.def)
+	@( $(call same_files,$(TOP_LAYOUT),$(ECO1_DIR)/top_cell_moved) ) > $(ECO1_DIR)/top_cell_moved/check.log 2>&1; \
+	status=$$?; cat $(ECO1_DIR)/top_cell_moved/check.log; \
+	test $$status -eq 1 || { echo "check-top-unchanged passed the case top_cell_moved"; exit 1; }; \
+	$(call expected_lines,tests/cases/top_cell_moved,$(ECO1_DIR)/top_cell_moved/check.log)
+	@echo "top check detected top_cell_moved"
