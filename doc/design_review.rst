@@ -112,3 +112,55 @@ R23    minor     Every bank's pending-write queue had six      Each bank's queue
                  never be filled and mutants on them
                  survived.
 =====  ========  ============================================  ============================================  ============================
+
+2 Engineering change eco1
+=========================
+
+The change of specification section 11 was reviewed in the same way before
+it was made. Cases E1 to E5 were raised against its plan, and cases E6 to E8
+by a reviewer who had only the requirements and that section. Each was fixed
+in the change or in the documents, as the following table gives. The checks
+named are those of the specification, section 10.4, run on eco1's netlists by
+``make checks-eco1``.
+
+=====  ========  ============================================  ============================================  ============================
+Case   Severity  Failing case                                  Fix                                           Covered by
+=====  ========  ============================================  ============================================  ============================
+E1     serious   Forcing ``A_BIST_EN`` high in shift leaves    The port select never follows a test input    scan shift check of both
+                 ``A_MEN`` following the shifted pattern, so   that can change mid-access. It is held low    levels on every shift and
+                 the power stays, and ``A_BIST_EN`` changes    while the banks are inert, and the            capture cycle, failing on
+                 at the first shift edge with a bank in an     functional port loses its strobes or enable   1.1's netlists
+                 access, which the macro forbids.              (11.1).
+E2     serious   Gating on ``scan_en`` leaves the capture      The banks are inert while ``test_mode`` is    scan shift check across
+                 cycle live: ``scan_en`` falls and the         high, which covers shift and capture and is   capture cycles,
+                 capture edge takes a changed ``A_BIST_EN``    static in the functional and BIST modes.      ``+test=resets`` entering
+                 and enables from the shifted state.           ``test_mode`` changes only under ``rst_n``    and leaving test mode
+                                                               (interface datasheet).                        under reset
+E3     serious   Paths from ``scan_en`` would never be         The static ``test_mode`` is the control, so   ``make eco1-paths``, every
+                 timed, since both levels hold it constant in  no timed path starts at a test input, and     mode and corner before and
+                 every mode.                                   the gated paths are timed in the functional   after, and sign-off's slack
+                                                               and BIST modes (11.3).                        check
+E4     serious   The bench cannot show the gate: it keeps its  The test-mode case goes into                  ``check-pins`` and the scan
+                 twelve runs, may not look inside, and no      ``+test=resets``, and the gate is judged at   shift check on eco1's
+                 port shows a bank's enables.                  the banks' pins by the pin checks and the     netlists, each failing on
+                                                               scan shift check.                             1.1's
+E5     serious   The top would be rebuilt, or checked on the   eco1's site has a folder of its own. The      the top's eco1 sign-off
+                 wrong partition, since its GDS merges the     top's GDS is merged again from the 1.1 DEF    (levels on eco1's site run),
+                 partition's GDS and its later stages read     with eco1's partition, and its SDF is         ``check-top-unchanged``,
+                 the partition's views by content.             written again on eco1's views (11.4).         the rebuilt 1.1 hashes
+E6     serious   BIST now needs ``test_mode`` low. A test      The integration notes and section 11.4 state  ``sim-final-sdf`` on eco1's
+                 program that kept ``test_mode`` high from     that BIST runs with ``test_mode`` low, and    netlists, BIST and TAP at
+                 its scan step into BIST worked on 1.1, but    that a core reset ends the scan step before   slow and fast
+                 eco1 deselects the BIST port and every site   BIST starts, as the BIST timing mode always
+                 fails.                                        assumed.
+E7     minor     The new wires of the functional port's        The integration notes list the seven gates    ``make check-eco1-faults``:
+                 gates are observed by neither scan (the pins  and ask for a functional pattern in the       each gate output of one
+                 are held in test mode) nor BIST (it uses the  test program, which the fail streams and      site held at 0 and at 1 on
+                 BIST port), so an open there passes test      the upload dump reach.                        eco1's netlist fails a
+                 and breaks the map in use.                                                                  bench run wherever the
+                                                                                                             value changes the function
+E8     minor     A check that watches enables alone fails on   An access is judged per bank as an enable     scan shift check and
+                 banks 0 to 2, whose enables still follow the  together with a strobe on the same port, so   ``check-pins``, passing on
+                 pattern, and one that watches strobes alone   either form of gating passes and 1.1 fails.   eco1 and failing on 1.1
+                 fails on bank 3.
+=====  ========  ============================================  ============================================  ============================

@@ -227,3 +227,57 @@ test-check-top-unchanged:
 	test $$status -eq 1 || { echo "check-top-unchanged passed the case top_cell_moved"; exit 1; }; \
 	$(call expected_lines,tests/cases/top_cell_moved,$(ECO1_DIR)/top_cell_moved/check.log)
 	@echo "top check detected top_cell_moved"
+
+# ----------------------------------------------------------------------------
+# Faults on the gates' outputs
+# ----------------------------------------------------------------------------
+
+# Neither scan nor BIST observes the gates of the functional port, so each
+# gate output of the first site is held at 0 and at 1 on eco1's final
+# netlists, and the bench run named for it must fail, or pass where the
+# value changes no function. The failing case declares a harmless value
+# caught.
+ECO1_FAULTS      ?= tests/cases/eco1_gate_faults/faults.txt
+ECO1_FAULT_DIR   ?= $(ECO1_DIR)/faults
+ECO1_FAULT_SITE  := fmb_tb.dut.u_site0
+ECO1_FAULT_JOBS  := 4
+
+.PHONY: check-eco1-faults test-check-eco1-faults
+check-eco1-faults:
+	@$(call need_files,$(ECO1_FAULTS) $(ECO1_SITE)/final.v $(ECO1_TOP)/final.v $(ECO1_SOURCES)/rtl/fmb_site.v)
+	@rm -rf $(ECO1_FAULT_DIR); mkdir -p $(ECO1_FAULT_DIR)
+	@grep -v -e '^#' -e '^$$' $(ECO1_FAULTS) | while read -r net value run expect; do \
+	  name=$$net.$$value; \
+	  { echo "$(call define_macro,FUNCTIONAL)"; \
+	    echo "$(call define_macro,ECO1_FAULT_NET=$(ECO1_FAULT_SITE).$$net)"; \
+	    echo "$(call define_macro,ECO1_FAULT_VALUE=1'b$$value)"; \
+	    printf '%s\n' $(SIM_CELL_MODELS) $(SIM_BANK_MODELS) $(ECO1_SITE)/final.v $(ECO1_TOP)/final.v \
+	      $(ECO1_BENCH_FILES) eco/eco1/gate_fault.sv; } > $(ECO1_FAULT_DIR)/$$name.f; \
+	  echo "$$name $$run $$expect"; \
+	done > $(ECO1_FAULT_DIR)/runs.txt
+	@status=0; \
+	while read -r name run expect; do \
+	  ( $(call simulate,$(ECO1_FAULT_DIR)/$$name.f,fmb_tb,1,+test=$$run) > $(ECO1_FAULT_DIR)/$$name.log 2>&1 ) & \
+	  if test $$(jobs -r | wc -l) -ge $(ECO1_FAULT_JOBS); then wait -n; fi; \
+	done < $(ECO1_FAULT_DIR)/runs.txt; \
+	wait; \
+	while read -r name run expect; do \
+	  log=$(ECO1_FAULT_DIR)/$$name.log; \
+	  grep -q -e '^BENCH' -e 'ERROR' $$log || { echo "FAIL $$name: +test=$$run ended without a verdict, see $$log"; status=1; continue; }; \
+	  if grep -q '^BENCH PASS' $$log && ! grep -q '^ERROR' $$log; then seen=harmless; else seen=caught; fi; \
+	  if test $$seen = $$expect; then \
+	    echo "$$name +test=$$run: $$seen, as expected"; \
+	  else \
+	    echo "FAIL $$name +test=$$run: $$seen, expected $$expect"; status=1; \
+	  fi; \
+	done < $(ECO1_FAULT_DIR)/runs.txt; \
+	test $$status -eq 0 && echo "eco1 gate faults: PASS" || echo "eco1 gate faults: FAIL"; \
+	exit $$status
+
+test-check-eco1-faults:
+	@$(MAKE) --no-print-directory check-eco1-faults ECO1_FAULTS=tests/cases/eco1_gate_fault_unseen/faults.txt \
+	  ECO1_FAULT_DIR=$(ECO1_DIR)/faults_unseen > $(ECO1_DIR)/faults_unseen.log 2>&1; \
+	status=$$?; cat $(ECO1_DIR)/faults_unseen.log; \
+	test $$status -ne 0 || { echo "the gate fault check passed the case eco1_gate_fault_unseen"; exit 1; }; \
+	$(call expected_lines,tests/cases/eco1_gate_fault_unseen,$(ECO1_DIR)/faults_unseen.log)
+	@echo "gate fault check detected eco1_gate_fault_unseen"
