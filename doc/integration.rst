@@ -29,6 +29,15 @@ feeders of the north band (section 3.1), and its scan chains are stitched
 anew (section 7.1). Sign-off now times the standard cells with the kit's
 Liberty (section 9).
 
+Release 1.2 is release 1.1 with the engineering change eco1 (specification,
+section 11), made in the metal and via layers of the partition on its spare
+gates. While ``test_mode`` is high no bank reads or writes and the banks'
+port select holds still. The partition's final database of release 1.2 has
+the SHA-256 prefix 29feac7d32ea. The top's database, netlist and parasitics
+are those of release 1.1, and its GDS is merged again with the new
+partition. The partition's LEF, its pins and every position in these notes
+are unchanged (runs/27-release-1.2.rst).
+
 2 Pins
 ======
 
@@ -442,6 +451,17 @@ The 69 flops of the TAP, the 52 spare flops (section 8) and the SRAMs are not
 on the chains, and the SRAMs are covered by BIST. In functional use
 ``scan_en`` and ``test_mode`` are tied low.
 
+From release 1.2 the banks are inert in scan test, in shift and in capture:
+no bank reads or writes on either port, and the port select ``A_BIST_EN``
+holds still. The banks are neither read nor written, and the CLEAR that
+follows every core reset sets the maps anew once the test ends. The banks'
+share of the scan shift power falls from 28.72 to 3.19 mW at slow, which is
+the input pins' power of banks 0 to 2, whose enables still follow the shifted
+pattern without a strobe (Rangitoto-FMB power, table 4.5). In release 1.1 the
+banks followed the shifted pattern, so a test program that relied on their
+contents across scan, or that shifted with release 1.1 and compared its
+power, must change.
+
 7.2 TAP
 -------
 
@@ -470,6 +490,17 @@ refuses unless it is idle and has accepted no fail since its last CLEAR,
 because the test overwrites the map. BIST_STATUS returns the busy and done
 flags and each site's pass and refused bits. The interface datasheet, section
 6.2, gives the sequence and the duration of a run.
+
+From release 1.2 BIST runs only with ``test_mode`` low, as the BIST timing
+mode always assumed, because ``test_mode`` now deselects the banks' BIST port.
+A test program ends its scan step with a core reset, under which
+``test_mode`` falls, before it starts BIST. BIST tests the arrays and the BIST
+port. The seven gates on the banks' functional port (specification, section
+11.2) are seen by neither scan, which holds them, nor BIST, so the test
+program needs a functional pattern that writes and dumps a map through a fail
+stream of each site. Each of these gates of one site held at 0 fails the
+testbench's ``+test=single_site`` run (``make check-eco1-faults``,
+runs/27-release-1.2.rst).
 
 8 Spare cells
 =============
@@ -536,39 +567,70 @@ A fix cuts a spare input from its tie net and joins it to the logic, and
 takes the spare output to its loads, in the metal and via layers alone. The
 other inputs on the same tie net stay tied.
 
+Release 1.2 took twelve spare cells of the partition for eco1 (specification,
+section 11.2) and none of the top. The cells that it used are no longer
+dont_touch, and the others keep their ties and their dont_touch. The
+following table gives the cells used and left in each group of the
+partition, tie cells apart.
+
+=========  ==========================  ==========================================
+Group      Used by eco1                Left
+=========  ==========================  ==========================================
+upper      3 AND2, 2 MUX2, 1 NAND2,    5 inverters, 4 buffers, 3 NAND2, 4 NOR2,
+           1 inverter                  3 OR2, 1 MUX2, 3 flops
+lower      2 AND2, 3 MUX2              6 inverters, 4 buffers, 4 NAND2, 4 NOR2,
+                                       1 AND2, 3 OR2, 3 flops
+input      none                        all 30
+=========  ==========================  ==========================================
+
+The upper group's ``spare_upper_mux_0`` and the lower group's
+``spare_lower_and_0`` are left because their outputs had no access point
+beside the wires of release 1.1 that eco1 kept, and a fix that takes them
+must reroute a neighbouring net. Groups at the centre of their units stand
+150 um or more from the banks' pins, which cost the enables of banks 0 to 2
+their gating (specification, section 11.1).
+
 9 Hand-off views
 ================
 
-``make handoff`` copies the views of both levels to ``build/handoff/fmb_site/``
-and ``build/handoff/fmb_top/`` (``make handoff-site`` and ``make handoff-top``
-copy one level each). It first builds any view that is missing or out of date,
-from synthesis through the routed layout. The views of each level are named
-with ``LEVEL`` standing for ``fmb_site`` or ``fmb_top``, as the following table
-gives. The views of release 1.1 were made by ``make signoff`` (which builds
-them as ``make handoff`` does) from a clean checkout of commit cb603f5,
-on the databases of section 1 (runs/26-release-1.1.rst).
+``make handoff`` copies the views of the current release, 1.2, to
+``build/handoff/fmb_site/`` and ``build/handoff/fmb_top/``. It first builds
+any view that is missing or out of date, from synthesis through the routed
+layouts of release 1.1 to the eco1 change on them. ``make handoff-1.1``
+copies the views of release 1.1 alone. The views of each level are named with
+``LEVEL`` standing for ``fmb_site`` or ``fmb_top``, as the following table
+gives, with the release whose layout made each. The views of release 1.2
+were made by ``make signoff`` (which builds them as ``make handoff`` does)
+from a clean checkout (runs/27-release-1.2.rst).
 
 ==================================  =====  =================  ==========================================
-File                                Level  Corner or mode     Made by
+File                                Level  Corner or mode     Release of the layout
 ==================================  =====  =================  ==========================================
-``LEVEL.gds``                       both   .                  ``make signoff``, release 1.1
-``LEVEL.lef``                       both   .                  ``make signoff``, release 1.1
-``LEVEL.def``                       both   .                  ``make signoff``, release 1.1
-``LEVEL.v``, routed netlist         both   .                  ``make signoff``, release 1.1
-``LEVEL_power.v``, routed netlist   both   .                  ``make signoff``, release 1.1
+``LEVEL.gds``                       both   .                  1.2 (the top's merged with the new site)
+``LEVEL.lef``                       both   .                  1.1, the site's rewritten and equal
+``LEVEL.def``                       both   .                  site 1.2, top 1.1
+``LEVEL.v``, routed netlist         both   .                  site 1.2, top 1.1
+``LEVEL_power.v``, routed netlist   both   .                  site 1.2, top 1.1
 with supply pins
-``LEVEL_slow.lib``                  both   slow               ``make signoff``, release 1.1
-``LEVEL_typ.lib``                   both   typical            ``make signoff``, release 1.1
-``LEVEL_fast.lib``                  both   fast               ``make signoff``, release 1.1
-``LEVEL_slow.spef``                 both   slow               ``make signoff``, release 1.1
-``LEVEL_typ.spef``                  both   typical            ``make signoff``, release 1.1
-``LEVEL_fast.spef``                 both   fast               ``make signoff``, release 1.1
-``LEVEL_slow.sdf``, delays          both   slow               ``make signoff``, release 1.1
-``LEVEL_fast.sdf``, delays          both   fast               ``make signoff``, release 1.1
-``LEVEL_func.sdc``                  both   func               ``make signoff``, release 1.1
-``LEVEL_shift.sdc``                 both   shift              ``make signoff``, release 1.1
-``LEVEL_bist.sdc``                  both   bist               ``make signoff``, release 1.1
+``LEVEL_slow.lib``                  both   slow               site 1.2, top 1.1
+``LEVEL_typ.lib``                   both   typical            site 1.2, top 1.1
+``LEVEL_fast.lib``                  both   fast               site 1.2, top 1.1
+``LEVEL_slow.spef``                 both   slow               site 1.2, top 1.1
+``LEVEL_typ.spef``                  both   typical            site 1.2, top 1.1
+``LEVEL_fast.spef``                 both   fast               site 1.2, top 1.1
+``LEVEL_slow.sdf``, delays          both   slow               1.2 (the top's on the new site's views)
+``LEVEL_fast.sdf``, delays          both   fast               1.2 (the top's on the new site's views)
+``LEVEL_func.sdc``                  both   func               site 1.2, top 1.1
+``LEVEL_shift.sdc``                 both   shift              site 1.2, top 1.1
+``LEVEL_bist.sdc``                  both   bist               site 1.2, top 1.1
 ==================================  =====  =================  ==========================================
+
+The top's timing views of release 1.1 time the partitions with the views of
+release 1.1. The new partition's views have the same pins and arcs, and
+their values differ by at most 9 ps at slow, 6 ps at typical and 3 ps at fast
+from those of release 1.1, so the top's views stand for release 1.2. The
+top's sign-off of release 1.2 times the top with the new partition views
+(runs/27-release-1.2.rst).
 
 The corners are given in the following table. The capacitance scale is the
 factor on the extracted wire capacitance that sign-off applies at each corner.
@@ -623,9 +685,8 @@ The following items are open or limit what the views show:
   copy of their Liberty (revision 0.1.3), which is faster than the kit's, and
   its figures do not compare with those of release 1.1.
 - Sign-off's DRC does not check metal density.
-- Nothing holds the banks' memory enables low while ``scan_en`` is high. The
-  banks then follow the shifted pattern and are enabled in most shift cycles
-  (Rangitoto-FMB power, section 2 and table 4.5).
+- In release 1.1 nothing held the banks still in scan test, and they followed
+  the shifted pattern. Release 1.2 closes this (section 7.1).
 - BIST draws 112 % of full-load power at the slow corner (Rangitoto-FMB
   power, tables 4.1 and 4.4), within the 1.25 times full load that the IR
   limit covers, and the chip's ring must be sized for it (section 3.3).
