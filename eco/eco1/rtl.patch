@@ -93,3 +93,31 @@
      .bist_wen  (bist_write),
      .bist_ren  (bist_read),
      .bist_addr (bist_address),
+@@ -715,6 +729,7 @@
+   mbist u_mbist (
+     .clk          (mbist_clock),
+     .rst_n        (rst_n),
++    .test_mode    (test_mode),
+     .start        (bist_start),
+     .active       (mbist_active),
+     .finished     (bist_finished),
+--- a/rtl/mbist.v
++++ b/rtl/mbist.v
+@@ -5,6 +5,7 @@
+ module mbist (
+   input  wire        clk,
+   input  wire        rst_n,
++  input  wire        test_mode,
+ 
+   input  wire        start,
+   output wire        active,
+@@ -160,7 +161,7 @@
+ 
+   // Checks
+   // Outside a run the engine's gate is closed, apart from the first edge
+-  // after a reset (section 9.3 of the specification).
+-  clock_only_in_run : assert property (@(posedge clk) disable iff (!rst_n) ~$past(rst_n) | start | (state != IDLE));
++  // after a reset (section 9.3 of the specification). test_mode opens it.
++  clock_only_in_run : assert property (@(posedge clk) disable iff (!rst_n | test_mode) ~$past(rst_n) | start | (state != IDLE));
+ 
+ endmodule
