@@ -82,6 +82,7 @@ CI_LAYOUT :=
 
 # Engineering change eco1 on the databases of release 1.1
 include eco/eco1/eco1.mk
+include eco/eco1/checks.mk
 
 EARLY_SITE ?= build/fmb_site/synth.v
 EARLY_TOP  ?= build/fmb_top/synth.v
@@ -247,24 +248,31 @@ CHECK_ONLY ?= lock,design,bench,coverage,mutants
 
 .PHONY: check early signoff ci
 
-# Both levels run, so that one failure does not hide the other's
-check:
+# Both levels run, so that one failure does not hide the other's, and the
+# site of the current release, eco1, on its patched RTL and bench
+ECO1_CHECK_ONLY ?= lock,design,bench,mutants
+
+check: $(ECO1_SOURCES)/.patched
 	@status=0; \
 	$(SIGNOFF) signoff/fmb_site.toml --only $(CHECK_ONLY) --out build/signoff-check/fmb_site || status=1; \
 	$(SIGNOFF) signoff/fmb_top.toml  --only $(CHECK_ONLY) --out build/signoff-check/fmb_top  || status=1; \
+	$(SIGNOFF) signoff/fmb_site_eco1.toml --only $(ECO1_CHECK_ONLY) --out build/signoff-check/fmb_site_eco1 || status=1; \
 	exit $$status
 
 early: $(EARLY_SITE) $(EARLY_TOP)
 	$(SIGNOFF) signoff/fmb_site.toml --early $(EARLY_SITE)
 	$(SIGNOFF) signoff/fmb_top.toml  --early $(EARLY_TOP)
 
-# The site runs first, because the top's check of levels reads its verdict.
-# Both run with the release bars. The project's own checks follow, and every
-# step runs before the verdict.
-signoff: all
+# Release 1.1 and its change eco1 are both built and signed off, each site
+# ahead of its top, because the top's check of levels reads its verdict.
+# Every configuration runs with the release bars. The project's own checks
+# of the current release follow, and every step runs before the verdict.
+signoff: all eco1
 	@status=0; \
 	$(SIGNOFF) signoff/fmb_site.toml --release || status=1; \
 	$(SIGNOFF) signoff/fmb_top.toml  --release || status=1; \
+	$(SIGNOFF) signoff/fmb_site_eco1.toml --release || status=1; \
+	$(SIGNOFF) signoff/fmb_top_eco1.toml  --release || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	exit $$status
 
@@ -452,7 +460,8 @@ SCAN_DEFINES_fmb_top   = $(call define_macro,SCAN_TOP)
 
 # $(call scan_shift,NAME,LEVEL,NETLISTS) traces the chains of copies of the
 # netlists and shifts a pattern through them in build/checks/scan_shift/NAME,
-# and sets status on a failure
+# with captures between full loads. It fails where a bank reads or writes, or
+# its A_BIST_EN changes, in any of those cycles, and sets status on a failure.
 define scan_shift
 $(call need_files,$3); \
 folder=$(CHECK_DIR)/scan_shift/$1; \
@@ -471,7 +480,8 @@ else \
   cat $$folder/lengths.f >> $$folder/files.f; \
   $(call simulate,$$folder/files.f,scan_shift_tb,1,) > $$folder/shift.log 2>&1; \
   result=$$?; \
-  grep -h -e '^chain' -e 'SCAN SHIFT' $$folder/shift.log | grep -v ' left after ' | sed 's/^ERROR: [^ ]* //'; \
+  grep -h -e '^chain' -e '^bank' -e 'SCAN SHIFT' $$folder/shift.log | grep -v -e ' left after ' -e '^bank [^ ]*: [^0-9]' \
+    | sed 's/^ERROR: [^ ]* //'; \
   grep -q 'SCAN SHIFT PASS' $$folder/shift.log && test $$result -eq 0 || status=1; \
 fi;
 endef
@@ -483,19 +493,23 @@ check-scan-shift:
 	$(call scan_shift,$(LEVEL)_$(basename $(notdir $(NETLIST))),$(LEVEL),$(SCAN_NETLISTS_$(LEVEL))) \
 	exit $$status
 
-# The check must fail on a site netlist with a broken chain link, and on one
-# in which a flop's scan enable is tied low. Each case's netlist.sed edits a
-# copy of the placed site.
-SCAN_CASES = scan_link_broken scan_enable_lost
+# The check must fail on a site netlist with a broken chain link, on one in
+# which a flop's scan enable is tied low, and on the placed site of release
+# 1.1 as it stands, whose banks follow the shifted pattern while its chains
+# shift. A case's netlist.sed edits a copy of the placed site.
+SCAN_CASES = scan_link_broken scan_enable_lost scan_bank_access
 
 test-check-scan-shift:
 	@for case in $(SCAN_CASES); do \
-	  edited=$(CHECK_DIR)/scan_edits/$$case/fmb_site.v; \
-	  mkdir -p $$(dirname $$edited); \
-	  $(call need_files,$(SITE_LAYOUT)/6_place.v tests/cases/$$case/netlist.sed); \
-	  $(call edited_copy,tests/cases/$$case/netlist.sed,$(SITE_LAYOUT)/6_place.v,$$edited) || exit 1; \
+	  netlist=$(SITE_LAYOUT)/6_place.v; \
+	  $(call need_files,$$netlist tests/cases/$$case/expected.txt); \
+	  if test -f tests/cases/$$case/netlist.sed; then \
+	    netlist=$(CHECK_DIR)/scan_edits/$$case/fmb_site.v; \
+	    mkdir -p $$(dirname $$netlist); \
+	    $(call edited_copy,tests/cases/$$case/netlist.sed,$(SITE_LAYOUT)/6_place.v,$$netlist) || exit 1; \
+	  fi; \
 	  status=0; \
-	  $(call scan_shift,$$case,fmb_site,$$edited) \
+	  $(call scan_shift,$$case,fmb_site,$$netlist) \
 	  test $$status -eq 1 || { echo "the scan shift check passed the case $$case"; exit 1; }; \
 	  cat $(CHECK_DIR)/scan_shift/$$case/trace.log $(CHECK_DIR)/scan_shift/$$case/shift.log \
 	    > $(CHECK_DIR)/scan_shift/$$case/check.log 2>/dev/null; \
@@ -1035,31 +1049,35 @@ sim-final-sdf:
 # All checks of this section
 # ----------------------------------------------------------------------------
 
-# On the final netlists of both levels, beside the sign-off command, and on
-# the placed top, which CI does not build. Every check runs, so that one
+# The checks of the current release, 1.2, beside the sign-off command: on
+# eco1's netlists, layouts, patched RTL and bench, and its sign-off runs
+# (ECO1_CHECK_VARS), with the placed top and the mutant proofs of release
+# 1.1, whose placement and RTL eco1 keeps. Every check runs, so that one
 # failure does not hide another. The density deck is left out: neither level
 # holds fill, which the chip adds (integration notes, section 10).
 .PHONY: checks test-checks
 checks:
 	@status=0; \
-	$(MAKE) --no-print-directory check-four-state FOUR_STATE_VIEWS='rtl synth final' || status=1; \
-	$(MAKE) --no-print-directory check-scan-shift LEVEL=fmb_site NETLIST=$(SITE_LAYOUT)/final.v || status=1; \
-	$(MAKE) --no-print-directory check-scan-shift LEVEL=fmb_top NETLIST=$(TOP_LAYOUT)/final.v || status=1; \
+	$(MAKE) --no-print-directory check-top-unchanged || status=1; \
+	$(MAKE) --no-print-directory check-four-state FOUR_STATE_VIEWS='rtl synth final' $(ECO1_CHECK_VARS) || status=1; \
+	$(MAKE) --no-print-directory check-scan-shift-eco1 || status=1; \
 	$(MAKE) --no-print-directory check-placed-top || status=1; \
-	$(MAKE) --no-print-directory check-power-ratios || status=1; \
-	$(MAKE) --no-print-directory check-ir-south-bus || status=1; \
-	$(MAKE) --no-print-directory check-flat-timing || status=1; \
-	$(MAKE) --no-print-directory check-pins || status=1; \
-	$(MAKE) --no-print-directory clock-report || status=1; \
-	$(MAKE) --no-print-directory sim-final-sdf || status=1; \
-	$(MAKE) --no-print-directory check-antenna-site || status=1; \
-	$(MAKE) --no-print-directory check-antenna-top || status=1; \
+	$(MAKE) --no-print-directory check-power-ratios $(ECO1_CHECK_VARS) || status=1; \
+	$(MAKE) --no-print-directory check-ir-south-bus $(ECO1_CHECK_VARS) || status=1; \
+	$(MAKE) --no-print-directory check-flat-timing $(ECO1_CHECK_VARS) || status=1; \
+	$(MAKE) --no-print-directory check-pins-eco1 || status=1; \
+	$(MAKE) --no-print-directory check-eco1-faults || status=1; \
+	$(MAKE) --no-print-directory clock-report $(ECO1_CHECK_VARS) || status=1; \
+	$(MAKE) --no-print-directory sim-final-sdf $(ECO1_CHECK_VARS) || status=1; \
+	$(MAKE) --no-print-directory check-antenna-site $(ECO1_CHECK_VARS) || status=1; \
+	$(MAKE) --no-print-directory check-antenna-top $(ECO1_CHECK_VARS) || status=1; \
 	$(MAKE) --no-print-directory prove-equal-mutants || status=1; \
 	exit $$status
 
 test-checks: test-check-four-state test-check-scan-shift test-check-power-ratios test-check-ir-south-bus \
-             test-check-flat-timing test-assertions test-clock-report test-check-decks
+             test-check-flat-timing test-assertions test-clock-report test-check-decks \
+             test-check-top-unchanged test-pins-eco1 test-check-eco1-faults
 
 # CI adds the checks that need only the RTL, both synthesized netlists and
 # the placed site, with their failing cases
-ci: check-four-state test-check-four-state check-scan-shift test-check-scan-shift test-assertions
+ci: check-four-state test-check-four-state test-check-scan-shift test-assertions

@@ -18,6 +18,7 @@ PLAIN_FLOP  = re.compile(r"sg13g2_df\w+")
 LATCH       = re.compile(r"sg13g2_dl[hl]\w+")
 BUFFER      = re.compile(r"sg13g2_(buf|dlygate)\w+")
 INVERTER    = re.compile(r"sg13g2_inv\w+")
+BANK        = re.compile(r"RM_IHPSG13_1P_\w+")
 
 # Spare flops of the layout, which stay off the chains
 SPARE       = re.compile(r"spare_\w+")
@@ -128,6 +129,16 @@ class Tracer:
                 raise NetlistError("%s%s: %s drives no net" % (path, module_name, name))
             last = name
 
+    # SRAM banks, which the shift testbench watches in test mode
+    def banks(self, module_name, path=""):
+        found = []
+        for name, (master, pins) in self.modules[module_name].instances.items():
+            if master in self.modules:
+                found.extend(self.banks(master, path + name + "/"))
+            elif BANK.fullmatch(master):
+                found.append(path + name)
+        return found
+
     def scan_flops(self, module_name, path=""):
         module = self.modules[module_name]
         chained = []
@@ -205,6 +216,8 @@ def main():
         failures += 1
     print("scan chains: %d chains, %d flops on them, %d flops without scan, %d spare flops off them"
           % (len(chains), on_chains, len(plain_flops), len(spare_flops)))
+    banks = tracer.banks(options.top)
+    print("scan chains: %d banks" % len(banks))
 
     with open(options.report, "w") as report:
         for start, chain in chains:
@@ -218,6 +231,7 @@ def main():
                     behind.write(element + "\n")
     with open(options.plusargs, "w") as plusargs:
         plusargs.write("+chains=%d\n" % len(chains))
+        plusargs.write("+banks=%d\n" % len(banks))
         for index, (start, chain) in enumerate(chains):
             plusargs.write("+length%d=%d\n" % (index, chain["flops"]))
             plusargs.write("+inverted%d=%d\n" % (index, 1 if chain["inverted"] else 0))
