@@ -20,6 +20,27 @@ fmb_site,setup_slack_ns,0.370723
 fmb_site,synth_cells,8072
 fmb_site,timed_endpoints,16398
 fmb_site,wire_length_um,891499
+fmb_site_eco1,bench_collapse_cycles_per_level,0.833
+fmb_site_eco1,bench_cycles,14994
+fmb_site_eco1,bench_fails_per_cycle,2
+fmb_site_eco1,bench_idle_end_ns,37828
+fmb_site_eco1,bench_idle_start_ns,11728
+fmb_site_eco1,bench_load_end_ns,92364
+fmb_site_eco1,bench_load_start_ns,56433
+fmb_site_eco1,bench_single_end_ns,39607
+fmb_site_eco1,bench_single_start_ns,21676
+fmb_site_eco1,cell_area_um2,229649
+fmb_site_eco1,core_area_um2,1.57209e+06
+fmb_site_eco1,die_area_um2,1.6109e+06
+fmb_site_eco1,excepted_endpoints,0
+fmb_site_eco1,exceptions,2
+fmb_site_eco1,hold_slack_ns,0.09438
+fmb_site_eco1,period_ns,8.7
+fmb_site_eco1,power_mw,19.8836
+fmb_site_eco1,setup_slack_ns,0.373579
+fmb_site_eco1,synth_cells,8072
+fmb_site_eco1,timed_endpoints,15594
+fmb_site_eco1,wire_length_um,898486
 fmb_top,bench_collapse_cycles_per_level,0.833
 fmb_top,bench_cycles,14994
 fmb_top,bench_fails_per_cycle,2

@@ -44,17 +44,17 @@
        if (!valid_now || up_data !== up_last_data || up_tag !== up_last_tag) begin
          check_fail($sformatf("upload word changed while offered and not taken: %02h %016h -> valid %b %02h %016h",
                               up_last_tag, up_last_data, up_valid, up_tag, up_data));
-@@ -1332,6 +1337,95 @@
+@@ -1332,6 +1337,92 @@
      check_all_dumps();
    endtask
  
-+  // Test mode entered and left under core reset in mid-traffic, with loads
-+  // and captures between while every input moves. Every reset is asserted on
-+  // the way out, because the chains leave each domain at shifted values. The
-+  // stretch ends within the CLEAR that follows the release, so the RTL, which
-+  // has no chains, takes no word in test mode.
-+  localparam int TEST_MODE_LOADS  = 6;
-+  localparam int TEST_MODE_SHIFTS = 60;
++  // Test mode entered and left under core reset in mid-traffic, with every
++  // input moving between. scan_en stays low: a partition's netlist would
++  // shift its chains onto its ports, which the top's RTL does not expect, and
++  // the scan shift check shifts the chains instead. Every reset is asserted
++  // on the way out. The stretch ends within the CLEAR that follows the
++  // release, so the RTL takes no word in test mode.
++  localparam int TEST_MODE_CYCLES = 366;
 +
 +  task automatic reset_core_through_test_mode();
 +    longint unsigned state;
@@ -88,23 +88,20 @@
 +    #60;
 +    rst_n = 1'b1;
 +
-+    // Loads and captures
++    // Cycles in test mode
 +    state = 64'h2545_F491_4F6C_DD1D;
-+    for (int load = 0; load < TEST_MODE_LOADS; load++) begin
-+      for (int shift = 0; shift <= TEST_MODE_SHIFTS; shift++) begin
-+        @(negedge clk);
-+        #1.0;
-+        state   = state ^ (state << 13);
-+        state   = state ^ (state >> 7);
-+        state   = state ^ (state << 17);
-+        scan_en = shift < TEST_MODE_SHIFTS;
-+        scan_in = state[7:0];
-+        tms     = state[8];
-+        tdi     = state[9];
-+        for (int s = 0; s < 4; s++) begin
-+          fail_valid[s] = state[10 + s];
-+          fail_data[s]  = 32'(state >> (16 + 8 * s));
-+        end
++    for (int cycle = 0; cycle < TEST_MODE_CYCLES; cycle++) begin
++      @(negedge clk);
++      #1.0;
++      state   = state ^ (state << 13);
++      state   = state ^ (state >> 7);
++      state   = state ^ (state << 17);
++      scan_in = state[7:0];
++      tms     = state[8];
++      tdi     = state[9];
++      for (int s = 0; s < 4; s++) begin
++        fail_valid[s] = state[10 + s];
++        fail_data[s]  = 32'(state >> (16 + 8 * s));
 +      end
 +    end
 +
@@ -140,7 +137,7 @@
    task automatic test_resets();
      reset_core_mid_traffic();
      reset_upload_mid_dump(1'b0);
-@@ -1340,6 +1434,7 @@
+@@ -1340,6 +1431,7 @@
      reset_core_with_held_request();
      reset_tap_mid_run();
      reset_all_together();

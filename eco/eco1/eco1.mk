@@ -11,8 +11,8 @@ ECO1_SITE    := $(ECO1_DIR)/fmb_site
 ECO1_TOP     := $(ECO1_DIR)/fmb_top
 ECO1_PATCHES := eco/eco1/rtl.patch $(wildcard eco/eco1/bench.patch)
 
-# The own checks run again with the layout folders pointed at eco1's (see
-# checks-eco1), and the rules that build those folders stay out of such a run
+# The own checks run again with the layout folders pointed at eco1's (make
+# checks), and the rules that build those folders stay out of such a run
 ifneq ($(SITE_LAYOUT),$(ECO1_SITE))
 
 # ----------------------------------------------------------------------------
@@ -162,10 +162,9 @@ endif
 # Own checks on eco1's netlists
 # ----------------------------------------------------------------------------
 
-# The checks of the release run on eco1's layouts, its patched RTL and bench,
-# and its sign-off runs, each in a folder of its own under build/eco1. The
-# placed top and the mutant proofs are those of release 1.1 and stay with
-# make checks.
+# The own checks run on eco1's layouts, its patched RTL and bench, and its
+# sign-off runs with these settings, each in a folder of its own under
+# build/eco1 (make checks).
 ECO1_TOP_FILES   = $(patsubst rtl/%,$(ECO1_SOURCES)/rtl/%,$(TOP_FILES))
 ECO1_BENCH_FILES = $(patsubst tb/%,$(ECO1_SOURCES)/tb/%,$(BENCH_FILES))
 ECO1_CHECK_VARS  = SITE_LAYOUT=$(ECO1_SITE) TOP_LAYOUT=$(ECO1_TOP) CHECK_DIR=$(ECO1_DIR)/checks \
@@ -177,22 +176,7 @@ ECO1_CHECK_VARS  = SITE_LAYOUT=$(ECO1_SITE) TOP_LAYOUT=$(ECO1_TOP) CHECK_DIR=$(E
                    CLOCK_DIR=$(ECO1_DIR)/clock_report CLOCK_TABLE=$(ECO1_DIR)/clock_report.txt \
                    DECK_DIR=$(ECO1_DIR)/decks
 
-.PHONY: checks-eco1 power-report-eco1
-checks-eco1:
-	@status=0; \
-	$(MAKE) --no-print-directory check-top-unchanged || status=1; \
-	$(MAKE) --no-print-directory check-four-state FOUR_STATE_VIEWS='rtl final' $(ECO1_CHECK_VARS) || status=1; \
-	$(MAKE) --no-print-directory check-scan-shift LEVEL=fmb_site NETLIST=$(ECO1_SITE)/final.v $(ECO1_CHECK_VARS) || status=1; \
-	$(MAKE) --no-print-directory check-scan-shift LEVEL=fmb_top NETLIST=$(ECO1_TOP)/final.v $(ECO1_CHECK_VARS) || status=1; \
-	$(MAKE) --no-print-directory check-pins PIN_VIEWS='rtl final' $(ECO1_CHECK_VARS) || status=1; \
-	$(MAKE) --no-print-directory check-power-ratios $(ECO1_CHECK_VARS) || status=1; \
-	$(MAKE) --no-print-directory check-ir-south-bus $(ECO1_CHECK_VARS) || status=1; \
-	$(MAKE) --no-print-directory check-flat-timing $(ECO1_CHECK_VARS) || status=1; \
-	$(MAKE) --no-print-directory clock-report $(ECO1_CHECK_VARS) || status=1; \
-	$(MAKE) --no-print-directory sim-final-sdf $(ECO1_CHECK_VARS) || status=1; \
-	$(MAKE) --no-print-directory check-antenna-site $(ECO1_CHECK_VARS) || status=1; \
-	$(MAKE) --no-print-directory check-antenna-top $(ECO1_CHECK_VARS) || status=1; \
-	exit $$status
+.PHONY: power-report-eco1
 
 # The power datasheet of the current release
 power-report-eco1:
