@@ -994,7 +994,17 @@ from the free core clock ahead of every gate. The free clock therefore does
 not end beside its pin but runs to every group, as far as the ``tap`` group in
 the north band, 2.6 mm west of the pin, and it keeps running there in idle.
 
-.. end of section 6.9
+eco1 (section 11) took twelve cells of the partition's upper and lower groups
+and none of the top. It showed that the groups stand too far from the banks'
+pins for a gate on the one-cycle update path: gated from the groups, the
+enables of banks 0 to 2 missed setup at slow by up to 0.86 ns, so eco1 gates
+their strobes instead. Two outputs, of ``spare_upper_mux_0`` and
+``spare_lower_and_0``, had no access point beside the wires that a
+metal-only change keeps, since their group's tie net and a neighbouring net
+run over them on Metal2. A respin should place a group beside the banks'
+control pins, one east of the column, and keep the spare outputs clear of
+the tie wiring. The placed checks count the groups on the placed database,
+so a group that a fix has used still counts as whole.
 
 7 Timing budgets
 ================
@@ -1427,11 +1437,18 @@ Target                     Check                                           Faili
                            the synthesized netlists: no control output
                            unknown after reset
 ``check-scan-shift``       traces the chains of one level's netlist,       a broken chain link, a scan
-                           with the spare flops counted apart, and         enable tied low
-                           shifts a pattern through each, checking its
-                           length
+                           with the spare flops counted apart, shifts a    enable tied low, the placed
+                           pattern through each, checking its length,      partition of release 1.1
+                           and captures twice between full loads. No       (banks accessed)
+                           bank may read or write, nor its
+                           ``A_BIST_EN`` change, in any shift or capture
+                           cycle
 ``check-power-ratios``     idle and single-site power against full load    an idle window that holds
                            (section 8.2), no bank enabled in idle          full load
+``check-ir-south-bus``     IR drop along the top's south buses, with       the west tap of each rail
+                           each partition's current at its stripe ends,    removed
+                           added to the partition's own drop, against
+                           1.6 % at measured power
 ``check-flat-timing``      ``fmb_top`` with each partition's routed        the core clock cut to 5 ns, a
                            netlist and parasitics, in every mode and       net missing from the
                            corner                                          partition's parasitics
@@ -1468,22 +1485,166 @@ Target                     Check                                           Faili
                                                                            short (``test-check-decks``)
 ``prove-equal-mutants``    surviving mutants that change no output         a mutant that does change an
                            proved equal to the RTL from reset              output
+``check-pins-eco1``        the patched testbench with its pin checks on    the RTL and final netlists of
+                           eco1's RTL and final netlists: no bank access   release 1.1
+                           and no change of ``A_BIST_EN`` at any bank
+                           clock edge in test mode (section 11)
+``check-eco1-faults``      each eco1 gate output of one site held at 0     a harmless value declared
+                           and at 1 fails its bench run wherever the       caught
+                           value changes the function
+``check-top-unchanged``    the top's DEF, netlist and parasitics in        one register of the top moved
+                           eco1's folder equal to release 1.1's
 =========================  ==============================================  ================================
 
-``make checks`` runs the four-state check on the RTL, synthesized and final
-netlists, the scan shift check of both levels on their final netlists,
-``check-placed-top``, the power check, flat timing, ``check-pins``, the clock
-report, the timed BIST and TAP runs, both antenna decks and the mutant proofs.
-``make test-checks`` runs the failing cases of the four-state, scan shift,
-power and flat timing checks, the pin checks, the clock report and the
-antenna deck. A mutant proof that must fail is a case of
-``prove-equal-mutants`` itself. ``check-floorplan`` runs as
-``check-floorplan-site`` and ``check-floorplan-top``.
+``make checks`` runs the checks of the current release, 1.2: the four-state
+check on the RTL, synthesized and final netlists, the scan shift check of both
+levels, ``check-placed-top``, the power check, the south-bus IR check, flat
+timing, ``check-pins-eco1``, ``check-eco1-faults``, ``check-top-unchanged``,
+the clock report, the timed BIST and TAP runs, both antenna decks and the
+mutant proofs, each on eco1's netlists, layouts and sign-off runs where it
+reads them. ``make test-checks`` runs the failing cases of every check. A
+mutant proof that must fail is a case of ``prove-equal-mutants`` itself.
+``check-floorplan`` runs as ``check-floorplan-site`` and
+``check-floorplan-top``. ``make eco1-paths`` prints the slack of every gated
+bank pin in each mode and corner before and after eco1.
 
-CI (``make ci``) runs the sign-off command's lock, design and bench groups on
-both levels, synthesis and placement of the partition, synthesis of the top,
-``check-placed``,
-``check-floorplan-site``, the four-state check, the scan shift check on the
-placed partition, ``equiv-site``, the failing cases of these checks, and the
-early sign-off check of both levels. The top's floorplan check needs the routed
-partition, so CI leaves it out.
+CI (``make ci``) runs the sign-off command's lock, design, bench, coverage and
+mutant groups on both levels and the lock, design, bench and mutant groups of
+the eco1 partition, synthesis and placement of the partition, synthesis of
+the top, ``check-placed``, ``check-floorplan-site``, the four-state check,
+``equiv-site``, the failing cases of these checks and of the scan shift check,
+and the early sign-off check of both levels. The scan shift check fails on
+the placed partition of release 1.1 by its banks, so CI runs it there as a
+failing case, whose expected lines hold each chain's pass line too. The top's
+floorplan check and the eco1 checks need the routed partition, so CI leaves
+them out.
+
+11 Engineering change eco1
+==========================
+
+Release 1.2 makes one change to the routed databases of release 1.1, in the
+metal and via layers alone. While ``test_mode`` is high, in scan shift and in
+the capture cycles between shifts, no bank reads or writes on either port,
+and the port select ``A_BIST_EN`` holds still. With ``test_mode`` low the
+design behaves as in release 1.1.
+
+In release 1.1 the banks' enables and strobes come from scan flops and the
+logic behind them, so the banks follow the shifted pattern. Every bank is
+accessed in most shift cycles, its contents are overwritten at random, and
+the banks take 28.72 mW of the 57.27 mW scan shift workload at slow (power
+datasheet, table 4.5, release 1.1). ``A_BIST_EN`` is itself a scan flop and
+changes while a bank may be accessed, which the macro's datasheet forbids
+(no operation in the cycle before and after a change). The capture cycles
+start from the shifted state and have the same fault.
+
+11.1 Bank controls
+------------------
+
+Each bank has one port with two sets of inputs, selected by ``A_BIST_EN``.
+The following table gives the control pins of the four banks, what drives
+them and what eco1 does to each.
+
+=====================  ==============================================  ==============================
+Pins                   Driven by                                       eco1
+=====================  ==============================================  ==============================
+``A_MEN``, banks 0-2   the level unit's access terms, among them the   unchanged
+                       allocation decided from the bank's registered
+                       read data (one-cycle update path, section 7.1)
+``A_WEN``, ``A_REN``,  the level unit's write and read terms, from     held low in test mode
+banks 0-2              its pipeline registers
+``A_MEN``, bank 3      the leaf unit's access terms                    held low in test mode
+``A_WEN``, ``A_REN``,  the leaf unit's write and read terms            unchanged
+bank 3
+``A_BIST_EN``          ``u_mbist.bist_enable``, one net for the four   held low in test mode
+                       banks
+``A_BIST_MEN``         ``u_mbist`` in its march state, one net for     held low in test mode
+                       the four banks
+other BIST inputs      ``u_mbist``                                     unchanged
+=====================  ==============================================  ==============================
+
+The macro's datasheet makes an enable without a strobe a no-operation, and
+its Liberty gives that cycle no power. Each bank is therefore inert in test
+mode with either its enable or both its strobes held low. Holding the enable
+low is the datasheet's way, but the enables of banks 0 to 2 lie on the
+one-cycle update path with 0.35 to 0.43 ns of setup slack at slow, and the
+nearest spare gates stand 150 um or more from their pins (section 6.9). Gated
+there, they missed setup at slow in the layout's own timing (bank 2 -0.86 ns,
+bank 0 -0.06 ns, bank 1 +0.02 ns with no margin for sign-off's wire
+capacitance), so banks 0 to 2 lose their strobes instead, which have 3.7 to
+5.2 ns of slack. The enable of bank 3 has 1.65 ns and is gated itself. The
+BIST port keeps its strobes and address, and its enable and the port select
+are held low, so that it is neither selected nor enabled.
+
+11.2 Gating
+-----------
+
+Each gate takes the net that drove the pin, and the bank pins move onto the
+gate's output. The gates are spare cells of release 1.1, reconnected in the
+metal layers, as the following table gives. An AND2 holds its pin low with
+``test_mode`` inverted, a MUX2 selects its tie-low input with ``test_mode``,
+and a NAND2 and inverter pair acts as an AND2.
+
+=======================================  ===========  ===============================================
+Spare cells                              Group        Pins driven
+=======================================  ===========  ===============================================
+``spare_upper_and_0``                    upper        ``A_WEN`` of bank 0
+``spare_upper_and_1``                    upper        ``A_REN`` of bank 0
+``spare_upper_and_2``                    upper        ``A_WEN`` of bank 1
+``spare_upper_nand_0``,                  upper        ``A_REN`` of bank 1
+``spare_upper_inv_1``
+``spare_upper_mux_1``                    upper        ``A_BIST_EN`` of banks 0 and 1
+``spare_upper_mux_2``                    upper        ``A_BIST_MEN`` of banks 0 and 1
+``spare_lower_mux_2``                    lower        ``A_WEN`` of bank 2
+``spare_lower_and_1``                    lower        ``A_REN`` of bank 2
+``spare_lower_and_2``                    lower        ``A_MEN`` of bank 3
+``spare_lower_mux_0``                    lower        ``A_BIST_EN`` of banks 2 and 3
+``spare_lower_mux_1``                    lower        ``A_BIST_MEN`` of banks 2 and 3
+=======================================  ===========  ===============================================
+
+``test_mode`` is taken from the nearest net of its buffer tree with the
+needed polarity and fewer than eight loads, so each tapped net stays within
+the cells' fanout limit. The upper group uses all three of its AND2 and two
+of its three MUX2 cells. ``spare_upper_mux_0`` and ``spare_lower_and_0``
+had no access point for their outputs beside the wires that stay, so a NAND2
+and inverter pair and the lower group's third MUX2 stand in for them. The input group is
+not used. The RTL gates the same pins in ``fmb_site`` (``eco/eco1/rtl.patch``).
+
+11.3 Timing
+-----------
+
+``test_mode`` is held by case analysis in every timing mode: low in the
+functional and BIST modes, where the gates pass their inputs, and high in
+scan shift, where the gated pins are constant and no path reaches them. The
+interface datasheet states that ``test_mode`` changes only while ``rst_n`` is
+asserted, so no new timed path starts at a test input. In the functional and
+BIST modes each gated path gains the gate and the wire to the group and back,
+which costs setup slack and adds hold slack. ``A_BIST_EN`` has no timing
+check in the macro's Liberty. Its rule of no operation around a change is
+kept by the BIST engine and asserted in the RTL. The slack of every gated pin
+in each mode and corner, before and after, is in section 11.5.
+
+11.4 What the chip sees
+-----------------------
+
+The partition's GDS, netlists, parasitics and timing views (Liberty at three
+corners, SDF, constraints by mode) are new. Its LEF is unchanged, byte for
+byte. The top's database, netlist, parasitics and timing views are those of
+release 1.1. Its GDS is merged again with the new partition, and its SDF,
+with the copy for simulation with the partitions' own netlists, is written
+again on the new partition views.
+
+For the test program, the banks are inert in scan test. They are neither read
+nor written, and the CLEAR that follows every core reset sets the maps anew
+afterwards. Memory BIST needs ``test_mode`` low, as its timing mode always
+assumed, so the scan step ends with a core reset under which ``test_mode``
+falls before BIST starts. BIST tests the arrays and the BIST port. The gates
+on the functional port are seen by neither scan, which holds them, nor BIST,
+so a functional pattern through a fail stream and the upload dump must reach
+them. Each gate output of one site held at 0 fails the testbench's
+``+test=single_site`` run on eco1's netlists (``make check-eco1-faults``).
+
+11.5 Results
+------------
+
+.. results of eco1 are added from the release build
+
