@@ -150,21 +150,25 @@ The test command, which CI runs, is
     make ci
 
 It runs the sign-off command's lock, design, bench, coverage and mutant
-checks at both levels, synthesizes the site and takes it through placement,
-holds the placed site to its floorplan, scan and constraint targets,
-proves the placed netlist equal to the RTL, runs the sign-off command's early
-checks on both levels, the project's four-state and scan checks, each with
-its failing case, and the clock-gate assertions, each on its mutant.
+checks at both levels and the lock, design, bench and mutant checks of the
+eco1 partition, synthesizes the site and takes it through placement, holds
+the placed site to its floorplan, scan and constraint targets, proves the
+placed netlist equal to the RTL, runs the sign-off command's early checks on
+both levels, the project's four-state and scan checks, each with its failing
+case, and the clock-gate assertions, each on its mutant.
 
-    make              # every level from RTL to GDS and the hand-off views
-    make handoff      # the hand-off views of both levels in build/handoff/
-    make signoff      # the same, then the sign-off command with the release bars at both levels and the own checks
-    make checks       # the own checks on the final netlists
+    make              # every level of release 1.1 from RTL to GDS and the hand-off views
+    make eco1         # the change eco1 on the routed databases of release 1.1
+    make handoff      # the hand-off views of the current release, 1.2, in build/handoff/
+    make handoff-1.1  # those of release 1.1
+    make signoff      # both releases built and signed off with the release bars, then make checks
+    make checks       # the own checks of release 1.2 on eco1's netlists, layouts and sign-off runs
+    make eco1-paths   # slack of every pin that eco1 gates, each mode and corner, before and after
     make figures      # the layout pictures of doc/figures from the final layouts
 
-The flat timing check (`make check-flat-timing`, part of `make checks`)
-reads the parasitics that the last whole sign-off run of each level wrote,
-so it follows those runs.
+The flat timing and south-bus IR checks (part of `make checks`) read the
+parasitics and powers that the last whole sign-off run of each level wrote,
+so they follow those runs.
 
 Results go to `build/`, which may be a link to a scratch disk.
 
@@ -178,6 +182,6 @@ The flow needs these installed tools:
 - OpenROAD (pictures, floorplan and placed-design checks), KLayout (GDS
   merge and the kit's antenna and density decks), Yosys with yosys-abc (the
   open-tool mutant proof), ImageMagick (the pictures' reduced copies),
-  Verilator, GNU make and Python 3;
+  Verilator, GNU make, GNU patch and Python 3;
 - the IHP SG13G2 kit in `$PDK_ROOT` and the OpenROAD flow's IHP platform in
   `$FLOW_HOME` (technology LEF and extraction rules).
