@@ -114,7 +114,7 @@ define placed_modes
 mkdir -p $(PLACED_DIR); \
 for mode in $(PLACED_MODES); do \
   log=$(PLACED_DIR)/check_placed_$1_$$mode.log; \
-  $(call placed_check,$1,$2,$3,signoff/$1.toml,$$mode,$4) > $$log 2>&1 || status=1; \
+  $(call placed_check,$1,$2,$3,signoff/$1.common.toml,$$mode,$4) > $$log 2>&1 || status=1; \
   grep -e '^FAIL' -e '^check_placed:' $$log; \
   grep -q '^check_placed:' $$log || { tail -n 20 $$log; status=1; }; \
 done;
@@ -130,7 +130,7 @@ check-placed-top:
 	@$(call need_files,$(TOP_LAYOUT)/6_place.def $(SITE_VIEWS))
 	@mkdir -p $(PLACED_DIR)
 	@log=$(PLACED_DIR)/check_placed_fmb_top_sources.log; \
-	CHECK_PARTS=sources $(call placed_check,fmb_top,$(TOP_LAYOUT)/6_place.def,,signoff/fmb_top.toml,func,$(SITE_VIEWS)) > $$log 2>&1; \
+	CHECK_PARTS=sources $(call placed_check,fmb_top,$(TOP_LAYOUT)/6_place.def,,signoff/fmb_top.common.toml,func,$(SITE_VIEWS)) > $$log 2>&1; \
 	status=$$?; \
 	grep -e '^FAIL' -e '^check_placed:' $$log; \
 	grep -q '^check_placed:' $$log || { tail -n 20 $$log; status=1; }; \
@@ -141,8 +141,9 @@ check-placed-top:
 # a configuration with one supply source moved off its stripe and one left
 # out, and on the placed site without one spare group, short of one spare
 # in another and with one spare input open. A case's fmb_site.def.sed edits
-# a copy of the placed DEF, and its fmb_site.toml.sed a copy of the sign-off
-# configuration. A case without constraints of its own takes the site's.
+# a copy of the placed DEF, and its fmb_site.common.toml.sed a copy of the
+# sign-off file that lists the supply sources. A case without constraints of
+# its own takes the site's.
 PLACED_BAD_CASES = placed_bad placed_bad_sdc placed_bad_sources placed_bad_spares
 
 test-check-placed: $(SITE_LAYOUT)/6_place.def $(SITE_SDC)
@@ -154,10 +155,10 @@ test-check-placed: $(SITE_LAYOUT)/6_place.def $(SITE_SDC)
 	    def=$(PLACED_DIR)/$$case.def; \
 	    $(call edited_copy,tests/cases/$$case/fmb_site.def.sed,$(SITE_LAYOUT)/6_place.def,$$def) || exit 1; \
 	  fi; \
-	  config=signoff/fmb_site.toml; \
-	  if test -f tests/cases/$$case/fmb_site.toml.sed; then \
+	  config=signoff/fmb_site.common.toml; \
+	  if test -f tests/cases/$$case/fmb_site.common.toml.sed; then \
 	    config=$(PLACED_DIR)/$$case.toml; \
-	    $(call edited_copy,tests/cases/$$case/fmb_site.toml.sed,signoff/fmb_site.toml,$$config) || exit 1; \
+	    $(call edited_copy,tests/cases/$$case/fmb_site.common.toml.sed,signoff/fmb_site.common.toml,$$config) || exit 1; \
 	  fi; \
 	  sdc=$(SITE_SDC); \
 	  if test -f tests/cases/$$case/fmb_site.sdc; then \
