@@ -63,3 +63,25 @@ fmb_top,setup_slack_ns,0.379733
 fmb_top,synth_cells,8838
 fmb_top,timed_endpoints,24515
 fmb_top,wire_length_um,2.29422e+06
+fmb_top_eco1,bench_collapse_cycles_per_level,0.833
+fmb_top_eco1,bench_cycles,14994
+fmb_top_eco1,bench_fails_per_cycle,2
+fmb_top_eco1,bench_idle_end_ns,37828
+fmb_top_eco1,bench_idle_start_ns,11728
+fmb_top_eco1,bench_load_end_ns,92364
+fmb_top_eco1,bench_load_start_ns,56433
+fmb_top_eco1,bench_single_end_ns,39607
+fmb_top_eco1,bench_single_start_ns,21676
+fmb_top_eco1,cell_area_um2,375686
+fmb_top_eco1,core_area_um2,7.55282e+06
+fmb_top_eco1,die_area_um2,7.60857e+06
+fmb_top_eco1,excepted_endpoints,1436
+fmb_top_eco1,exceptions,16
+fmb_top_eco1,hold_slack_ns,0.064525
+fmb_top_eco1,max_delays_ns,58.7
+fmb_top_eco1,period_ns,8.7
+fmb_top_eco1,power_mw,89.3818
+fmb_top_eco1,setup_slack_ns,0.379733
+fmb_top_eco1,synth_cells,8838
+fmb_top_eco1,timed_endpoints,24515
+fmb_top_eco1,wire_length_um,2.29422e+06
