@@ -1646,5 +1646,27 @@ them. Each gate output of one site held at 0 fails the testbench's
 11.5 Results
 ------------
 
-.. results of eco1 are added from the release build
+The following table gives the targets of eco1 against the results of the
+release build (runs/27-release-1.2.rst).
+
+=============================================  ===============  ==================================
+Target                                         Limit            Result
+=============================================  ===============  ==================================
+bank accesses in test mode, site and top       0 cycles         0, scan shift check and pin
+                                                                checks on eco1's netlists
+``A_BIST_EN`` changes in test mode             0                0, the same checks
+bank power in the scan shift workload, slow    no access        3.19 mW, from 28.72 mW in 1.1
+cells added, removed, resized, moved           0                0, 0, 0, 0
+nets rerouted                                  the touched      35, and no other net's routing
+                                               nets alone       changed
+partition LEF                                  unchanged        equal to 1.1's
+every limit of release 1.1                     held             ``signoff run --release`` PASS at
+                                                                both levels
+=============================================  ===============  ==================================
+
+The slack of every gated pin in each mode and corner, before and after, is
+in run 27. In the functional mode at slow (``make eco1-paths``) the strobes
+of banks 0 to 2 keep 1.8 to 4.6 ns of setup slack, bank 3's enable 0.55 ns,
+and the BIST enables 4.6 to 5.4 ns. Hold slack at fast rises on every gated
+pin, by 0.18 to 0.54 ns.
 

@@ -15,8 +15,8 @@ The routed site partition (1.46 x 1.10 mm): four banks in one column, level 0
 and 1 logic in the upper channel, level 2 and 3 logic in the lower one, the
 input FIFO and pipeline control west of the column. The strip with its four
 partitions is in [doc/figures/fmb_top.png](doc/figures/fmb_top.png). Both
-pictures and every figure below come from the build of release 1.1
-(runs/26).
+pictures come from the build of release 1.1, commit 344e555 (runs/26), and
+every figure below from the build of release 1.2 (runs/27).
 
 ## Releases
 
@@ -27,70 +27,84 @@ by `make signoff`, as the following table gives.
 |---|---|---|---|
 | 1.0 | b65a2e1 | first sign-off of both levels | [runs/24](runs/24-release-1.0.rst) |
 | 1.1 | 344e555 | sign-off on the kit's cell Liberty, partition clock pins delayed to the top's register arrival, skew limits in the clock report, the top's grid fed at the partitions' south ends only, spare cells at both levels, documents from one build | [runs/26](runs/26-release-1.1.rst) |
+| 1.2 | 80b4f17 | eco1: the banks held inert in test mode, in the metal layers on the spare gates of 1.1; the south-bus IR check; corrections after the read of 1.1 | [runs/27](runs/27-release-1.2.rst) |
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is a respin of both levels with the RTL of release 1.0
-unchanged. `make signoff` on a clean checkout rebuilt both levels from RTL to
-GDS and gave SIGNOFF PASS at both in `signoff run --release`, and the
-project's own checks of `make checks` passed (runs/26). Release 1.1 is
-commit 344e555. Later commits change records, check scripts and the text of
-two flow scripts; both levels rebuilt from them give the same databases. Sign-off now times
-the standard cells with the kit's Liberty, as the flow, the hand-off views,
-the flat timing check and the clock report do. Each level holds groups of
-spare gates for fixes in the metal layers alone (specification, section 6.9).
-The counts of cells below are the function's, without the spare cells.
+Release 1.2 is release 1.1 with one engineering change, eco1, made in the
+metal and via layers of the partition on its spare gates: while `test_mode`
+is high, in scan shift and capture, no bank reads or writes on either port
+and the banks' port select `A_BIST_EN` holds still (specification, section
+11). In release 1.1 the banks followed the shifted pattern. The RTL, bench,
+flow and constraints of release 1.1 stay as released, and `make` rebuilds
+its databases; the change is a patch and a script in `eco/eco1`, signed off
+by its own configurations (`signoff/fmb_site_eco1.toml`,
+`signoff/fmb_top_eco1.toml`). `make signoff` on a clean checkout of commit
+80b4f17 rebuilt both releases and gave SIGNOFF PASS in `signoff run
+--release` for all four configurations, and the own checks of `make checks`
+passed on eco1's netlists (runs/27). Release 1.2 is commit 80b4f17. The top's
+layout is that of release 1.1; its GDS is merged again with the new
+partition. The pictures above are of release 1.1, from which eco1 changes 35
+nets of the partition.
 
-The table gives each target of the specification against its result, all
-from the build of release 1.1, commit 344e555 (runs/26).
+The table gives each target of the specification and of eco1 against its
+result, all from the build of release 1.2, commit 80b4f17 (runs/27). The
+counts of cells are the function's, without the spare cells.
 
 | Target | Limit | Measured | Status | Run |
 |---|---|---|---|---|
-| Setup, every mode, slow corner, site | >= 0 ns | +0.371 ns | met | sign-off, runs/26, commit 344e555 |
-| Hold, every mode, slow and fast, site | >= 0 ns | +0.094 ns | met | sign-off, runs/26, commit 344e555 |
-| Setup and hold, every mode and corner, top | >= 0 ns | +0.380 ns, +0.065 ns | met | sign-off, runs/26, commit 344e555 |
-| Flat timing across the hierarchy, every mode and corner | >= 0 ns | +0.363 ns setup (slow), +0.065 ns hold (fast) | met | `make check-flat-timing`, runs/26, commit 344e555 |
-| Clock skew, port registers about their mean, each level (func and bist) | 0.5 ns, judged by sign-off's clocks check | site 0.180 ns, top 0.177 ns from the mean (slow), and a spread of site 0.101 ns, top 0.156 ns in the clock report, a figure without a limit | met | sign-off clocks, runs/26, commit 344e555 (spread: `make clock-report`) |
-| Clock skew, registers on the partition port paths across the levels | 0.5 ns, the clock report's limit | 0.256 ns (slow), 0.148 ns (fast) | met | `make clock-report`, runs/26, commit 344e555 |
-| Static IR drop at the slow corner, site (share of 2 % at 1.25 x load) | 1.1 % | 0.27 % VDD, 0.25 % VSS | met | sign-off, runs/26, commit 344e555 |
-| Static IR drop at the slow corner, top | 0.5 % | 0.36 % VDD, 0.38 % VSS | met | sign-off, runs/26, commit 344e555 |
-| Idle standard-cell power against full load, slow | 15 % | 9.2 % (2.35 of 25.63 mW) | met | `make check-power-ratios`, runs/26, commit 344e555 |
-| One site busy against full load, slow | 40 % | 32.0 % (8.21 mW) | met | `make check-power-ratios`, runs/26, commit 344e555 |
-| Banks enabled in idle | none | 0 cycles | met | `make check-power-ratios`, runs/26, commit 344e555 |
-| Outline, site / top | 1.603 to 1.619 / 7.570 to 7.647 mm2 | 1.611 / 7.609 mm2 | met | sign-off goals, runs/26, commit 344e555 |
-| Throughput, four sites | 2.0 fails a cycle | 2.000 | met | bench `+test=workload` in sign-off, runs/26, commit 344e555 |
-| Collapse cost | 1.0 cycle a level | 0.833 | met | bench `+test=workload` in sign-off, runs/26, commit 344e555 |
-| DRC and LVS, both levels | clean | 0 markers, clean | met | sign-off, runs/26, commit 344e555 |
-| Antenna deck made strict, both levels | no marker | 0 markers | met | `make check-antenna-site`, `check-antenna-top`, runs/26, commit 344e555 |
-| Synthesized cells, site / top | 32,000 / 26,000 | 8,072 / 8,838 | met | sign-off size, runs/26, commit 344e555 |
-| Coverage, lines and branches | 90 % | site 99.6 % / 99.7 %, top 99.3 % / 96.7 % | met | sign-off coverage, runs/26, commit 344e555 |
-| Mutants caught, all / control | 85 % / 70 % | site 93.3 % / 100 %, top 96.7 % / 95 % | met | sign-off mutants, runs/26, commit 344e555 |
-| BIST and TAP on the final netlists with routed delays | pass | 4 of 4 runs, slow and fast | met | `make sim-final-sdf`, runs/26, commit 344e555 |
+| Bank accesses and `A_BIST_EN` changes in test mode, site and top | 0 | 0 in every shift and capture cycle, 0 at every bank edge of the bench's test-mode case | met | `make checks` (scan shift, `check-pins-eco1`), runs/27, commit 80b4f17 |
+| Bank power in the scan shift workload, slow | no access | 3.19 mW (28.72 mW in 1.1) | met | `make power-report-eco1`, runs/27, commit 80b4f17 |
+| eco1 cells added, removed, resized, moved | 0 | 0, 0, 0, 0 | met | sign-off frozen and goals, runs/27, commit 80b4f17 |
+| eco1 nets rerouted | the touched nets alone | 35, every one touched | met | sign-off goals, runs/27, commit 80b4f17 |
+| Setup, every mode, slow corner, site | >= 0 ns | +0.374 ns | met | sign-off, runs/27, commit 80b4f17 |
+| Hold, every mode, slow and fast, site | >= 0 ns | +0.094 ns | met | sign-off, runs/27, commit 80b4f17 |
+| Setup and hold, every mode and corner, top | >= 0 ns | +0.380 ns, +0.065 ns | met | sign-off, runs/27, commit 80b4f17 |
+| Flat timing across the hierarchy, every mode and corner | >= 0 ns | +0.367 ns setup (slow), +0.065 ns hold (fast) | met | `make check-flat-timing`, runs/27, commit 80b4f17 |
+| Clock skew, port registers about their mean, each level | 0.5 ns, sign-off's clocks check | site 0.180 ns, top 0.177 ns from the mean (slow) | met | sign-off clocks, runs/27, commit 80b4f17 |
+| Clock skew, registers on the partition port paths across the levels | 0.5 ns, the clock report's limit | 0.256 ns (slow), 0.147 ns (fast) | met | `make clock-report`, runs/27, commit 80b4f17 |
+| Static IR drop at the slow corner, site (share of 2 % at 1.25 x load) | 1.1 % | 0.28 % VDD, 0.25 % VSS | met | sign-off, runs/27, commit 80b4f17 |
+| Static IR drop at the slow corner, top | 0.5 % | 0.36 % VDD, 0.38 % VSS | met | sign-off, runs/27, commit 80b4f17 |
+| IR drop along the top's south buses plus the site's own, slow | 1.6 % at measured power | largest 0.711 % (VSS, `u_site1`), 0.556 % on VDD | met | `make check-ir-south-bus`, runs/27, commit 80b4f17 |
+| Idle standard-cell power against full load, slow | 15 % | 9.1 % (2.35 of 25.89 mW) | met | `make check-power-ratios`, runs/27, commit 80b4f17 |
+| One site busy against full load, slow | 40 % | 32.0 % (8.28 mW) | met | `make check-power-ratios`, runs/27, commit 80b4f17 |
+| Banks enabled in idle | none | 0 cycles | met | `make check-power-ratios`, runs/27, commit 80b4f17 |
+| Outline, site / top | 1.603 to 1.619 / 7.570 to 7.647 mm2 | 1.611 / 7.609 mm2 | met | sign-off goals, runs/27, commit 80b4f17 |
+| Throughput, four sites | 2.0 fails a cycle | 2.000 | met | bench `+test=workload` in sign-off, runs/27, commit 80b4f17 |
+| Collapse cost | 1.0 cycle a level | 0.833 | met | bench `+test=workload` in sign-off, runs/27, commit 80b4f17 |
+| DRC and LVS, both levels | clean | 0 markers, clean | met | sign-off, runs/27, commit 80b4f17 |
+| Antenna deck made strict, both levels | no marker | 0 markers | met | `make check-antenna-site`, `check-antenna-top`, runs/27, commit 80b4f17 |
+| Synthesized cells, site / top | 32,000 / 26,000 | 8,072 / 8,838 | met | sign-off size, runs/27, commit 80b4f17 |
+| Coverage, lines and branches | 90 % | site 99.6 % / 99.7 %, top 99.5 % / 98.6 % | met | sign-off coverage, runs/27, commit 80b4f17 |
+| Mutants caught, all / control | 85 % / 70 % | site 96.7 % / 100 %, top 96.7 % / 95 % | met | sign-off mutants, runs/27, commit 80b4f17 |
+| BIST and TAP on the final netlists with routed delays | pass | 4 of 4 runs, slow and fast, 61,296 of 61,296 instances annotated | met | `make sim-final-sdf`, runs/27, commit 80b4f17 |
 
-The placed cells are 11,653 in the site, of which 114 are spare cells, and
-16,790 at the top, of which 168 are, so 63,402 in the block (62,778 without
-the spares). Power at the slow corner on the full-load window is 84.5 mW for
-the whole block by the project's check, of which 58.9 mW are the banks (an
+The placed cells are 11,653 in the site, of which 114 are spare cells (12 of
+them now in use), and 16,790 at the top, of which 168 are, so 63,402 in the
+block. Power at the slow corner on the full-load window is 84.8 mW for the
+whole block by the project's check, of which 58.9 mW are the banks (an
 estimate from the macro's Liberty power); the power datasheet
 ([doc/power.rst](doc/power.rst)) gives every workload at slow and typical.
 
-Closed in this release: sign-off on the kit's cell Liberty at every corner,
-delayed partition clock pins with the clock report failing over its skew
-limit between the levels, the top's grid as the partition's IR check takes
-it (stripes joined at their south ends only) with the north band's current
-in the top's figure, the spare cells, and every figure of the documents from
-this build.
+Closed in this release: the banks held inert in scan test (the open item of
+release 1.1), the drop along the top's south buses measured and checked, the
+clock report's limit kept to the check between the levels, and the
+corrections of the specification and integration notes after the read of
+release 1.1.
 
 Open, each in [signoff/pending](signoff/pending) or the integration notes'
 open items with its reason:
 
-- Site mutant 10 and top mutant 15 keep a clock gate open that no port shows.
-  The project's pin check catches both (`make check-pins`), but the sign-off
-  bench may not bind checks onto the gates, so they survive there.
+- Site mutant 10 and top mutant 15 of the release 1.1 draws keep a clock gate
+  open that no port shows. The project's pin check catches both, but the
+  sign-off bench may not bind checks onto the gates, so they survive there.
+  The top's eco1 draw is the same as 1.1's and leaves mutant 15 too.
 - Neither level holds metal or Activ fill, so the kit's density deck fails on
   both; fill is left to the chip.
-- Nothing holds the banks' enables low in scan shift, and BIST draws more
-  power than full load (integration notes).
+- BIST draws more power than full load (integration notes).
+- The gates that eco1 put on the banks' functional port are seen by neither
+  scan nor BIST, so the chip's test program needs a functional pattern
+  through a fail stream and the upload dump (integration notes, section 7.3).
 
 Open for the next respin, because each would change the layout of release
 1.1 (integration notes, section 10):
@@ -128,6 +142,18 @@ Known limits:
 - The sign-off command reads the SRAM's Liberty from the flow platform's
   copy, which differs from the kit's only in the unit of one pin's
   capacitance limit.
+- The equivalence checks of sign-off compare with `test_mode` low, so eco1's
+  behaviour in test mode rests on the project's pin checks, scan shift check
+  and gate faults.
+- The sign-off command refuses a frozen start equal to the final layout, so
+  the top's eco1 configuration judges ports, netlist, logic and clock tree
+  from the 1.1 netlist, and `make check-top-unchanged` holds the top's DEF,
+  netlist and parasitics equal to 1.1's byte for byte.
+- eco1's partition database is read back from its spliced DEF and holds what
+  a DEF holds. The bank 0 enable, which eco1 does not touch, lost 18 ps of
+  setup slack at slow; the cause was not traced.
+- The bank power of 3.19 mW in scan shift is an estimate from the macro's
+  Liberty, which charges pins that switch without an access.
 
 The run records in [runs/](runs/runs.rst) give the cause and fix of each run
 that decided something.
@@ -138,7 +164,7 @@ that decided something.
 |---|---|
 | [doc/plan.rst](doc/plan.rst) | specification: function, micro-architecture, floorplan, clocking, budgets, power, verification |
 | [doc/interface.rst](doc/interface.rst) | interface datasheet: ports, words, registers, records, resets, ordering rules |
-| [doc/design_review.rst](doc/design_review.rst) | review cases R1 to R23 with their fixes and tests |
+| [doc/design_review.rst](doc/design_review.rst) | review cases R1 to R23 and the eco1 cases E1 to E8, with their fixes and tests |
 | [doc/power.rst](doc/power.rst) | power of each workload at slow and typical, generated by `make power-report` |
 | [doc/integration.rst](doc/integration.rst) | notes for chip integration and the hand-off views |
 | [tools/README.rst](tools/README.rst) | the tools, their versions and the step each runs |
