@@ -102,6 +102,14 @@ all: synth layout
 PLACED_MODES := func shift bist
 PLACED_DIR   ?= build/flow
 
+# $(call sources_file,CONFIG) prints the sign-off configuration that holds
+# the supply sources, CONFIG itself or the first of its includes that does
+sources_file = python3 -c 'import sys, tomllib; \
+  config = tomllib.load(open(sys.argv[1], "rb")); \
+  includes = config.get("include", []); \
+  paths = [sys.argv[1]] + ([includes] if isinstance(includes, str) else includes); \
+  print(next(path for path in paths if "sources" in tomllib.load(open(path, "rb")).get("power", {})))' $1
+
 # $(call placed_check,LEVEL,DEF,SDC,CONFIG,MODE,VIEWS) with VIEWS the LEF and
 # Liberty views of the level's partitions
 placed_check = CHECK_LEVEL=$1 CHECK_DEF=$2 CHECK_SDC=$3 CHECK_CONFIG=$4 SIGNOFF_MODE=$5 \
@@ -114,7 +122,7 @@ define placed_modes
 mkdir -p $(PLACED_DIR); \
 for mode in $(PLACED_MODES); do \
   log=$(PLACED_DIR)/check_placed_$1_$$mode.log; \
-  $(call placed_check,$1,$2,$3,signoff/$1.common.toml,$$mode,$4) > $$log 2>&1 || status=1; \
+  $(call placed_check,$1,$2,$3,$$($(call sources_file,signoff/$1.toml)),$$mode,$4) > $$log 2>&1 || status=1; \
   grep -e '^FAIL' -e '^check_placed:' $$log; \
   grep -q '^check_placed:' $$log || { tail -n 20 $$log; status=1; }; \
 done;
@@ -130,7 +138,7 @@ check-placed-top:
 	@$(call need_files,$(TOP_LAYOUT)/6_place.def $(SITE_VIEWS))
 	@mkdir -p $(PLACED_DIR)
 	@log=$(PLACED_DIR)/check_placed_fmb_top_sources.log; \
-	CHECK_PARTS=sources $(call placed_check,fmb_top,$(TOP_LAYOUT)/6_place.def,,signoff/fmb_top.common.toml,func,$(SITE_VIEWS)) > $$log 2>&1; \
+	CHECK_PARTS=sources $(call placed_check,fmb_top,$(TOP_LAYOUT)/6_place.def,,$$($(call sources_file,signoff/fmb_top.toml)),func,$(SITE_VIEWS)) > $$log 2>&1; \
 	status=$$?; \
 	grep -e '^FAIL' -e '^check_placed:' $$log; \
 	grep -q '^check_placed:' $$log || { tail -n 20 $$log; status=1; }; \
@@ -141,9 +149,9 @@ check-placed-top:
 # a configuration with one supply source moved off its stripe and one left
 # out, and on the placed site without one spare group, short of one spare
 # in another and with one spare input open. A case's fmb_site.def.sed edits
-# a copy of the placed DEF, and its fmb_site.common.toml.sed a copy of the
-# sign-off file that lists the supply sources. A case without constraints of
-# its own takes the site's.
+# a copy of the placed DEF, and its fmb_site.toml.sed a copy of the file of
+# the site's sign-off configuration that lists the supply sources. A case
+# without constraints of its own takes the site's.
 PLACED_BAD_CASES = placed_bad placed_bad_sdc placed_bad_sources placed_bad_spares
 
 test-check-placed: $(SITE_LAYOUT)/6_place.def $(SITE_SDC)
@@ -155,10 +163,10 @@ test-check-placed: $(SITE_LAYOUT)/6_place.def $(SITE_SDC)
 	    def=$(PLACED_DIR)/$$case.def; \
 	    $(call edited_copy,tests/cases/$$case/fmb_site.def.sed,$(SITE_LAYOUT)/6_place.def,$$def) || exit 1; \
 	  fi; \
-	  config=signoff/fmb_site.common.toml; \
-	  if test -f tests/cases/$$case/fmb_site.common.toml.sed; then \
-	    config=$(PLACED_DIR)/$$case.toml; \
-	    $(call edited_copy,tests/cases/$$case/fmb_site.common.toml.sed,signoff/fmb_site.common.toml,$$config) || exit 1; \
+	  config=$$($(call sources_file,signoff/fmb_site.toml)) || exit 1; \
+	  if test -f tests/cases/$$case/fmb_site.toml.sed; then \
+	    holder=$$config; config=$(PLACED_DIR)/$$case.toml; \
+	    $(call edited_copy,tests/cases/$$case/fmb_site.toml.sed,$$holder,$$config) || exit 1; \
 	  fi; \
 	  sdc=$(SITE_SDC); \
 	  if test -f tests/cases/$$case/fmb_site.sdc; then \
@@ -652,14 +660,6 @@ IR_SOUTH_VOLTAGE  := 1.08
 # $(call json_value,FILE,EXPRESSION) prints the EXPRESSION of data, the
 # JSON file read
 json_value = python3 -c 'import json, sys; data = json.load(open(sys.argv[1])); print($2)' $1
-
-# $(call sources_file,CONFIG) prints the sign-off configuration that holds
-# the supply sources, CONFIG itself or the first of its includes that does
-sources_file = python3 -c 'import sys, tomllib; \
-  config = tomllib.load(open(sys.argv[1], "rb")); \
-  includes = config.get("include", []); \
-  paths = [sys.argv[1]] + ([includes] if isinstance(includes, str) else includes); \
-  print(next(path for path in paths if "sources" in tomllib.load(open(path, "rb")).get("power", {})))' $1
 
 # $(call tap_list,CONFIG,RAIL) prints the rail's sources as layer, x and y
 tap_list = python3 -c 'import sys, tomllib; \

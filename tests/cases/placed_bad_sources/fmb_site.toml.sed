@@ -1,5 +1,5 @@
 # ============================================================================
-# fmb_site.common.toml.sed : supply sources off their stripes, one lost
+# fmb_site.toml.sed : supply sources off their stripes, one lost
 # ============================================================================
 
 # The first VDD source 10 um east, beside its stripe
