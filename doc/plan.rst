@@ -1640,8 +1640,9 @@ assumed, so the scan step ends with a core reset under which ``test_mode``
 falls before BIST starts. BIST tests the arrays and the BIST port. The gates
 on the functional port are seen by neither scan, which holds them, nor BIST,
 so a functional pattern through a fail stream and the upload dump must reach
-them. Each gate output of one site held at 0 fails the testbench's
-``+test=single_site`` run on eco1's netlists (``make check-eco1-faults``).
+them. Each gate output of one site held at 0 fails its testbench run on
+eco1's netlists, ``+test=single_site`` for the functional port's gates and
+``+test=bist`` for the BIST port's (``make check-eco1-faults``).
 
 11.5 Results
 ------------
