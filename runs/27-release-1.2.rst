@@ -219,6 +219,13 @@ mutants all / control, site            96.7 / 100 %           93.3 / 100 %
 mutants all / control, top             96.7 / 95 %            96.7 / 95 %
 =====================================  =====================  =====================
 
+Commits after 80b4f17 change records and documents, and make the placed
+checks find the file that holds the supply sources through each level's
+sign-off configuration, as the south-bus IR check already did, where they
+had named that file; ``make check-placed``, ``check-placed-top`` and
+``test-check-placed`` gave the same results after that change. None changes
+a layout input.
+
 The power datasheet was written again by ``make power-report-eco1`` in the
 same clone after the run, with the same figures as the one that the eco1
 builds gave; only its generation note changed.

@@ -32,20 +32,21 @@ by `make signoff`, as the following table gives.
 ## Release 1.2
 
 Release 1.2 is release 1.1 with one engineering change, eco1, made in the
-metal and via layers of the partition on its spare gates: while `test_mode`
-is high, in scan shift and capture, no bank reads or writes on either port
-and the banks' port select `A_BIST_EN` holds still (specification, section
-11). In release 1.1 the banks followed the shifted pattern. The RTL, bench,
-flow and constraints of release 1.1 stay as released, and `make` rebuilds
-its databases; the change is a patch and a script in `eco/eco1`, signed off
-by its own configurations (`signoff/fmb_site_eco1.toml`,
+metal and via layers of the partition on its spare gates: while `test_mode` is
+high, in scan shift and capture, no bank reads or writes on either port and
+the banks' port select `A_BIST_EN` holds still (specification, section 11). In
+release 1.1 the banks followed the shifted pattern. The RTL, bench, flow and
+constraints of release 1.1 stay as released, and `make` rebuilds its
+databases; the change is a patch and a script in `eco/eco1`, signed off by its
+own configurations (`signoff/fmb_site_eco1.toml`,
 `signoff/fmb_top_eco1.toml`). `make signoff` on a clean checkout of commit
-80b4f17 rebuilt both releases and gave SIGNOFF PASS in `signoff run
---release` for all four configurations, and the own checks of `make checks`
-passed on eco1's netlists (runs/27). Release 1.2 is commit 80b4f17. The top's
-layout is that of release 1.1; its GDS is merged again with the new
-partition. The pictures above are of release 1.1, from which eco1 changes 35
-nets of the partition.
+80b4f17 rebuilt both releases and gave SIGNOFF PASS in `signoff run --release`
+for all four configurations, and the own checks of `make checks` passed on
+eco1's netlists (runs/27). Release 1.2 is commit 80b4f17. Later commits change
+records, documents and how the placed checks find the supply sources; none
+changes a layout input. The top's layout is that of release 1.1; its GDS is
+merged again with the new partition. The pictures above are of release 1.1,
+from which eco1 changes 35 nets of the partition.
 
 The table gives each target of the specification and of eco1 against its
 result, all from the build of release 1.2, commit 80b4f17 (runs/27). The
