@@ -73,7 +73,7 @@ counts of cells are the function's, without the spare cells.
 | Outline, site / top | 1.603 to 1.619 / 7.570 to 7.647 mm2 | 1.611 / 7.609 mm2 | met | sign-off goals, runs/27, commit 80b4f17 |
 | Throughput, four sites | 2.0 fails a cycle | 2.000 | met | bench `+test=workload` in sign-off, runs/27, commit 80b4f17 |
 | Collapse cost | 1.0 cycle a level | 0.833 | met | bench `+test=workload` in sign-off, runs/27, commit 80b4f17 |
-| DRC and LVS, both levels | clean | 0 markers, clean | met | sign-off, runs/27, commit 80b4f17 |
+| DRC and LVS, both levels | clean | 0 markers on the 590 rules run, LVS clean; the kit's extra rules not run (sign-off leaves them out above 10,000 cells) | met | sign-off, runs/27, commit 80b4f17 |
 | Antenna deck made strict, both levels | no marker | 0 markers | met | `make check-antenna-site`, `check-antenna-top`, runs/27, commit 80b4f17 |
 | Synthesized cells, site / top | 32,000 / 26,000 | 8,072 / 8,838 | met | sign-off size, runs/27, commit 80b4f17 |
 | Coverage, lines and branches | 90 % | site 99.6 % / 99.7 %, top 99.5 % / 98.6 % | met | sign-off coverage, runs/27, commit 80b4f17 |
