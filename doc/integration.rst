@@ -500,7 +500,9 @@ port. The seven gates on the banks' functional port (specification, section
 program needs a functional pattern that writes and dumps a map through a fail
 stream of each site. Each of these gates of one site held at 0 fails the
 testbench's ``+test=single_site`` run (``make check-eco1-faults``,
-runs/27-release-1.2.rst).
+runs/27-release-1.2.rst). A gate output held at 1 defeats the gating itself:
+the bank then follows the shifted pattern again in scan test, and no scan,
+BIST or functional pattern sees the fault.
 
 8 Spare cells
 =============

@@ -80,9 +80,11 @@ Four runs of the edit failed or were dropped before the one above.
 
 The sign-off command refuses a frozen start equal to the final layout
 ("frozen.start is the final layout itself"), which the top's unchanged DEF
-is. The top's configuration judges ports, netlist, logic and clock tree from
-the 1.1 netlist, and ``make check-top-unchanged`` holds the top's DEF,
-netlist and parasitics equal to 1.1's byte for byte.
+is. The top's eco1 configuration therefore froze ports, netlist, logic and
+clock tree from the 1.1 netlist against a DEF copied from 1.1, and ``make
+check-top-unchanged`` compared each 1.1 file of the top with its own copy.
+Neither could fail. The one file of the top that eco1 changes, the GDS
+merged again with eco1's partition, was seen only by sign-off's DRC and LVS.
 
 The bench's test-mode case first stopped on the RTL assertion
 ``clock_only_in_run`` of ``mbist``, since ``test_mode`` opens the engine's
@@ -117,7 +119,32 @@ Pin                           Setup, slow     Hold, fast
 ============================  ==============  ==============
 
 The last row is an enable that eco1 leaves, which lost 18 ps at slow. The
-cause was not traced.
+path was reported stage by stage on both databases with ``make eco1-trace``
+(``eco/eco1/trace.tcl``, slow corner, each database with its own extracted
+parasitics), and the nets of the path were compared. Every cell and every
+wire of the path is the same in both DEFs. The loss is coupling to the new
+wiring of eco1, as the following lines give.
+
+.. code-block:: text
+
+   1.1   hold3788/X  cap 0.0113 slew 0.0707 delay 0.2949   A_MEN slew 0.0943   setup 0.4916   slack 0.4031
+   eco1  hold3788/X  cap 0.0132 slew 0.0800 delay 0.3028   A_MEN slew 0.1068   setup 0.5014   slack 0.3849
+   net3773 (hold3788/X to u_bank0.u_macro/A_MEN)   wire capacitance 0.0083 -> 0.0102 pF
+
+The last net of the path, ``net3773``, runs on Metal5 at y 860.16 um from x
+697.0 to 726.7 um. eco1's new net to bank 0's ``A_WEN``
+(``eco1_upper_and_0``, from ``spare_upper_and_0``) was routed on the next
+Metal5 track, at y 860.58 um, from x 701.6 to 728.6 um, so 25 um of it run
+beside ``net3773``. That net gained 1.9 fF of coupling, counted as wire
+capacitance (23 %). The delay cell in front of the pin is 7.9 ps slower and
+its slew 12.5 ps longer, which raises the macro's setup time by 9.8 ps,
+together 18 ps with the smaller stages. The clock also reaches bank 0 18.8 ps
+later, since the leaf net ``clknet_leaf_8_clk`` gained 13.6 fF of coupling
+to eco1's wires without a new load, but launch and capture share that
+branch and the change cancels. The DEF round trip moved no wire of an
+untouched net. A later metal fix that routes new nets beside the banks'
+control pins will slow the one-cycle update path in the same way, by about
+10 ps for each fF on its last net.
 
 4 Tests of the change
 =====================
@@ -135,7 +162,8 @@ expect. The chains are shifted by the scan shift check instead, and gatesim
 then passed 24 of 24.
 
 The gate is judged at the banks' pins, as the following table gives. Each
-check passes on eco1's netlists and fails on release 1.1's.
+check passes on eco1's netlists, and each but the top's scan shift check
+has a case that fails on release 1.1's.
 
 ====================  ===========================================  =========================================
 Check                 eco1                                         release 1.1
@@ -144,8 +172,9 @@ scan shift, site      SCAN SHIFT PASS, 2 chains, 4 banks quiet     placed site (
                       over 3,348 cycles with 2 captures            chains shift, 4 of 4 banks accessed or
                                                                    switched, first known access at shift
                                                                    cycle 462
-scan shift, top       SCAN SHIFT PASS, 8 chains, 16 banks quiet    16 of 16 banks accessed or switched
-                      over 4,833 cycles with 2 captures
+scan shift, top       SCAN SHIFT PASS, 8 chains, 16 banks quiet    not run as a case: no case of
+                      over 4,833 cycles with 2 captures            tests/cases runs the top's check on
+                                                                   1.1's netlists
 pin checks, RTL       12 runs pass, 380 test-mode edges at each    5,808 accesses at 16 banks (case
                       bank, 0 accesses, 0 A_BIST_EN changes        bank_test_mode_rtl), the CLEAR after the
                                                                    release writing in test mode
@@ -164,12 +193,21 @@ idle outside a march. The commit that added the check gave these counts as
 12 and 10 in its message. The case eco1_gate_fault_unseen, which declares a
 harmless value caught, fails it.
 
+The check counts a run as caught where its log holds "ERROR" anywhere or
+lacks "BENCH PASS". A fault whose net does not exist, and so fails to
+elaborate, is therefore counted as caught, and no case holds such a net. The
+thirteen caught values rest on logs that were read and show the bench's own
+failure, not on the check's rule. The nine harmless values, gate outputs
+held at 1, defeat the gating itself: with one of them the bank follows the
+shifted pattern again, and no scan, BIST or functional pattern sees it.
+
 The mutants of ``fmb_site_eco1`` are drawn over the patched RTL. One landed
 in the new logic (``bank_live`` stuck at 0 in the BIST enable's gate) and
 ``+test=bist`` caught it. The only survivor, 6, is the mutant of release
 1.1's draw that ``make prove-equal-mutants`` proves equal to the RTL
 (equal_site_6). The draw of ``fmb_top_eco1`` is that of release 1.1 and
-leaves survivors 15 and 100, as before (signoff/pending and run 25).
+leaves survivors 15 and 100, as before. Mutant 100 is proved equal to the RTL
+(equal_top_100, run 25), and mutant 15 stays in signoff/pending.
 
 5 Release build
 ===============
@@ -195,6 +233,11 @@ the top's GDS merged with it 5a6486001f8f.
 
 The lock check is not applicable in a clone outside the project's tree. In
 the project, ``signoff run --only lock`` passes for all four configurations.
+
+The rows of ``fmb_top_eco1`` in runs/signoff.csv do not come from this run,
+whose own record stayed in its clone. They come from a run with
+``--record`` of every check but drc and lvs on a commit before 80b4f17
+(section 8). Its setup, hold and power equal the figures of this run.
 The verdict lists of the eco1 configurations from this run are in
 ``runs/reports``. Sign-off's notes say what it did not run: the kit's extra
 DRC rules (a release of over 10,000 cells), the density check, and the
@@ -285,8 +328,11 @@ not run (signoff/pending).
   behaviour in test mode rests on the project's scan shift check, pin checks
   and gate faults.
 - The bank 0 enable, which eco1 does not touch, lost 18 ps of setup slack at
-  slow after eco1; the cause was not traced. eco1's site database is read
-  back from its spliced DEF.
+  slow after eco1, through coupling to eco1's new net on the next Metal5
+  track (section 3). eco1's site database is read back from its spliced DEF.
+- The top's eco1 configuration and ``check-top-unchanged`` could not fail,
+  and the merged top GDS was seen only by DRC and LVS (section 2).
+- The gate-fault check counts a fault that does not elaborate as caught.
 - The corrections of the read of release 1.1 that change the layout wait for
   the respin (README and integration notes, section 10).
 
@@ -303,7 +349,8 @@ CI on commit d251c90                         FAIL at the placed check: the suppl
                                              read; the check reads it since daaba03, and CI on daaba03
                                              passed (exit 0 after 848 s)
 a whole sign-off of ``fmb_top_eco1`` with    stopped before its end; the record in runs/signoff.csv comes
-``--record``                                 from the run that followed
+``--record``                                 from the run that followed, of every check but drc and lvs,
+                                             on a commit before 80b4f17
 ``make signoff`` on a clean clone of         cut off during ``make checks`` when its machine was shut down,
 80b4f17, first run                           after four SIGNOFF PASS verdicts with the figures of section
                                              5; run again from an empty build folder

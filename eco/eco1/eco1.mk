@@ -156,6 +156,20 @@ eco1-paths: $(SITE_LAYOUT)/final.odb $(ECO1_SITE)/final.odb
 	python3 -B eco/eco1/paths_table.py $(ECO1_DIR)/paths > $(ECO1_DIR)/paths.txt
 	cat $(ECO1_DIR)/paths.txt
 
+# The worst setup path into bank 0's enable, stage by stage with its nets'
+# parasitics, on the 1.1 site and on eco1's (slow corner)
+ECO1_TRACE_PIN ?= u_bank0.u_macro/A_MEN
+
+.PHONY: eco1-trace
+eco1-trace: $(SITE_LAYOUT)/fmb_site_slow.spef $(ECO1_SITE)/fmb_site_slow.spef
+	@mkdir -p $(ECO1_DIR)/trace
+	FLOW_LEVEL_DIR=$(SITE_LAYOUT) $(ECO1_TRACE_ENV) $(LAYOUT_RUN) eco/eco1/trace.tcl > $(ECO1_DIR)/trace/1.1.log 2>&1
+	FLOW_LEVEL_DIR=$(ECO1_SITE) $(ECO1_TRACE_ENV) $(LAYOUT_RUN) eco/eco1/trace.tcl > $(ECO1_DIR)/trace/eco1.log 2>&1
+	diff $(ECO1_DIR)/trace/1.1.log $(ECO1_DIR)/trace/eco1.log; true
+
+ECO1_TRACE_ENV = FLOW_LEVEL=fmb_site FLOW_NETLIST=$(SITE_NETLIST) FLOW_SDC=$(SITE_SDC) FLOW_VIEWS="" \
+                 FLOW_CORNER=slow SIGNOFF_MODE=func TRACE_PIN=$(ECO1_TRACE_PIN)
+
 endif
 
 # ----------------------------------------------------------------------------

@@ -99,7 +99,8 @@ open items with its reason:
 - Site mutant 10 and top mutant 15 of the release 1.1 draws keep a clock gate
   open that no port shows. The project's pin check catches both, but the
   sign-off bench may not bind checks onto the gates, so they survive there.
-  The top's eco1 draw is the same as 1.1's and leaves mutant 15 too.
+  The top's eco1 draw is the same as 1.1's and leaves mutants 15 and 100,
+  of which 100 is proved equal to the RTL (runs/25).
 - Neither level holds metal or Activ fill, so the kit's density deck fails on
   both; fill is left to the chip.
 - BIST draws more power than full load (integration notes).
@@ -147,12 +148,20 @@ Known limits:
   behaviour in test mode rests on the project's pin checks, scan shift check
   and gate faults.
 - The sign-off command refuses a frozen start equal to the final layout, so
-  the top's eco1 configuration judges ports, netlist, logic and clock tree
-  from the 1.1 netlist, and `make check-top-unchanged` holds the top's DEF,
-  netlist and parasitics equal to 1.1's byte for byte.
+  the top's eco1 configuration froze ports, netlist, logic and clock tree
+  from the 1.1 netlist against a DEF copied from 1.1, and `make
+  check-top-unchanged` compared each 1.1 file of the top with its own copy.
+  Neither could fail. The merged top GDS, the one top file that eco1
+  changes, was seen only by sign-off's DRC and LVS (runs/27).
 - eco1's partition database is read back from its spliced DEF and holds what
   a DEF holds. The bank 0 enable, which eco1 does not touch, lost 18 ps of
-  setup slack at slow; the cause was not traced.
+  setup slack at slow through coupling: eco1's new net to bank 0's `A_WEN`
+  runs 25 um on the next Metal5 track beside the enable's last net (runs/27,
+  `make eco1-trace`).
+- The gate-fault check counts a run whose log holds "ERROR" anywhere, or
+  lacks "BENCH PASS", as caught, so a fault on a net that does not exist
+  would pass as caught. The nine harmless values, gate outputs held at 1,
+  defeat the gating, and no scan, BIST or functional pattern sees them.
 - The bank power of 3.19 mW in scan shift is an estimate from the macro's
   Liberty, which charges pins that switch without an access.
 
@@ -191,6 +200,7 @@ case, and the clock-gate assertions, each on its mutant.
     make signoff      # both releases built and signed off with the release bars, then make checks
     make checks       # the own checks of release 1.2 on eco1's netlists, layouts and sign-off runs
     make eco1-paths   # slack of every pin that eco1 gates, each mode and corner, before and after
+    make eco1-trace   # the worst path into bank 0's enable, stage by stage, before and after
     make figures      # the layout pictures of doc/figures from the final layouts
 
 The flat timing and south-bus IR checks (part of `make checks`) read the
