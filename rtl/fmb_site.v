@@ -361,8 +361,8 @@ module fmb_site #(
   wire [8:0]  dump_node2_address;
   wire [8:0]  dump_leaf_address;
 
-  wire        bist_enable;
-  wire        bist_access;
+  wire        engine_enable;
+  wire        engine_access;
   wire        bist_write;
   wire        bist_read;
   wire [8:0]  bist_address;
@@ -581,9 +581,24 @@ module fmb_site #(
   wire [63:0] bist_word = {64{bist_data}};
   wire [63:0] bist_mask = {64{1'b1}};
 
+  // Banks inert in test mode
+  // The gates stay between the last register and the bank pins, because a
+  // scan flop loads its scan input past a gate in front of it. Each bank is
+  // held on its enable.
+  wire bank_live = ~test_mode;
+
+  wire bank0_men = bank0_enable & bank_live;
+  wire bank1_men = bank1_enable & bank_live;
+  wire bank2_men = bank2_enable & bank_live;
+  wire bank3_men = bank3_enable & bank_live;
+
+  // BIST port deselected and disabled
+  wire bist_enable = engine_enable & bank_live;
+  wire bist_access = engine_access & bank_live;
+
   fmb_sram u_bank0 (
     .clk       (clk),
-    .men       (bank0_enable),
+    .men       (bank0_men),
     .wen       (bank0_write),
     .ren       (bank0_read),
     .addr      (bank0_address),
@@ -601,7 +616,7 @@ module fmb_site #(
 
   fmb_sram u_bank1 (
     .clk       (clk),
-    .men       (bank1_enable),
+    .men       (bank1_men),
     .wen       (bank1_write),
     .ren       (bank1_read),
     .addr      (bank1_address),
@@ -619,7 +634,7 @@ module fmb_site #(
 
   fmb_sram u_bank2 (
     .clk       (clk),
-    .men       (bank2_enable),
+    .men       (bank2_men),
     .wen       (bank2_write),
     .ren       (bank2_read),
     .addr      (bank2_address),
@@ -637,7 +652,7 @@ module fmb_site #(
 
   fmb_sram u_bank3 (
     .clk       (clk),
-    .men       (bank3_enable),
+    .men       (bank3_men),
     .wen       (bank3_write),
     .ren       (bank3_read),
     .addr      (bank3_address),
@@ -715,12 +730,13 @@ module fmb_site #(
   mbist u_mbist (
     .clk          (mbist_clock),
     .rst_n        (rst_n),
+    .test_mode    (test_mode),
     .start        (bist_start),
     .active       (mbist_active),
     .finished     (bist_finished),
     .pass         (bist_result),
-    .bist_enable  (bist_enable),
-    .bist_access  (bist_access),
+    .bist_enable  (engine_enable),
+    .bist_access  (engine_access),
     .bist_write   (bist_write),
     .bist_read    (bist_read),
     .bist_address (bist_address),
@@ -734,11 +750,11 @@ module fmb_site #(
   // Checks
   // A_BIST_EN changes only with every bank enable low in the cycle before,
   // the cycle of the change and the cycle after.
-  wire any_enable = bank0_enable | bank1_enable | bank2_enable | bank3_enable | bist_access;
+  wire any_enable = bank0_men | bank1_men | bank2_men | bank3_men | bist_access;
 
   bist_enable_entry : assert property (@(posedge clk) disable iff (!rst_n) (bist_enable != $past(bist_enable)) |-> (~any_enable & ~$past(any_enable)));
   bist_enable_after : assert property (@(posedge clk) disable iff (!rst_n) ($past(bist_enable) != $past(bist_enable, 2)) |-> ~any_enable);
-  no_functional     : assert property (@(posedge clk) disable iff (!rst_n) bist_enable |-> ~(bank0_enable | bank1_enable | bank2_enable | bank3_enable));
+  no_functional     : assert property (@(posedge clk) disable iff (!rst_n) bist_enable |-> ~(bank0_men | bank1_men | bank2_men | bank3_men));
 
   // The engine's gated clock rises only with the core clock, so that its
   // outputs to the banks change on rising edges alone.
