@@ -50,7 +50,7 @@ module site_wake (
   );
 
   // Checks
-  // Eight quiet cycles in a row close the gate (interface datasheet, section 10)
+  // Eight quiet cycles in a row close the gate
   gate_closes : assert property (@(posedge clk) disable iff (!rst_n) (quiet & $past(quiet, 1) & $past(quiet, 2) & $past(quiet, 3) & $past(quiet, 4) & $past(quiet, 5) & $past(quiet, 6) & $past(quiet, 7)) |=> ~gate_open);
 
 endmodule
