@@ -35,6 +35,7 @@
       "rtl/upload_cdc.v",
       "rtl/jtag_tap.v",
       "rtl/bist_seq.v",
+      "rtl/bist_port.v",
       "rtl/fmb_top.v",
       "tb/fmb_model.sv",
       "tb/fmb_tb.sv"

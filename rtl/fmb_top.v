@@ -100,6 +100,10 @@ module fmb_top (
   wire [3:0]   bist_done;
   wire [3:0]   bist_pass;
   wire [3:0]   bist_refused;
+  wire [3:0]   seq_request;
+  wire [3:0]   seq_done;
+  wire [3:0]   seq_pass;
+  wire [3:0]   seq_refused;
 
   wire [255:0] record_data;
   wire [23:0]  record_tag;
@@ -151,13 +155,16 @@ module fmb_top (
         .unit_active       (ingress_active[site])
       );
 
+      // The wake takes the sequencer's request, a cycle ahead of the port
+      // stage, so the gate opens for the edge at which the partition first
+      // samples the request.
       site_wake u_wake (
         .clk          (clk),
         .rst_n        (core_rst_n),
         .test_mode    (test_mode),
         .site_busy    (busy[site]),
         .word_pending (word_pending[site]),
-        .bist_request (bist_req[site]),
+        .bist_request (seq_request[site]),
         .busy_seen    (busy_seen[site]),
         .gate_open    (gate_open[site]),
         .site_clk     (site_clk[site])
@@ -189,6 +196,12 @@ module fmb_top (
         @(posedge clk) disable iff (!core_rst_n) dump_valid[site] |-> dump_active[site];
       endproperty
       assert property (no_record_to_a_stopped_lane);
+
+      // The port stage is clocked whenever a site's BIST status changes
+      property no_status_to_a_stopped_port;
+        @(posedge clk) disable iff (!core_rst_n) ({bist_done[site], bist_pass[site], bist_refused[site]} != {seq_done[site], seq_pass[site], seq_refused[site]}) |-> (bist_active | test_mode);
+      endproperty
+      assert property (no_status_to_a_stopped_port);
     end
   endgenerate
 
@@ -374,11 +387,67 @@ module fmb_top (
     .pass         (bist_passed),
     .refused      (bist_refusals),
     .selected     (bist_selected),
-    .site_request (bist_req),
-    .site_done    (bist_done),
-    .site_pass    (bist_pass),
-    .site_refused (bist_refused),
+    .site_request (seq_request),
+    .site_done    (seq_done),
+    .site_pass    (seq_pass),
+    .site_refused (seq_refused),
     .unit_active  (bist_active)
+  );
+
+  // Port stages beside each partition's BIST pins
+  // They run on the sequencer's gate, which is open for the whole of every
+  // run, so the long hop from the sequencer is a register path of one cycle.
+
+  bist_port u_bist_port0 (
+    .clk          (bist_clk),
+    .rst_n        (core_rst_n),
+    .seq_request  (seq_request[0]),
+    .seq_done     (seq_done[0]),
+    .seq_pass     (seq_pass[0]),
+    .seq_refused  (seq_refused[0]),
+    .site_request (bist_req[0]),
+    .site_done    (bist_done[0]),
+    .site_pass    (bist_pass[0]),
+    .site_refused (bist_refused[0])
+  );
+
+  bist_port u_bist_port1 (
+    .clk          (bist_clk),
+    .rst_n        (core_rst_n),
+    .seq_request  (seq_request[1]),
+    .seq_done     (seq_done[1]),
+    .seq_pass     (seq_pass[1]),
+    .seq_refused  (seq_refused[1]),
+    .site_request (bist_req[1]),
+    .site_done    (bist_done[1]),
+    .site_pass    (bist_pass[1]),
+    .site_refused (bist_refused[1])
+  );
+
+  bist_port u_bist_port2 (
+    .clk          (bist_clk),
+    .rst_n        (core_rst_n),
+    .seq_request  (seq_request[2]),
+    .seq_done     (seq_done[2]),
+    .seq_pass     (seq_pass[2]),
+    .seq_refused  (seq_refused[2]),
+    .site_request (bist_req[2]),
+    .site_done    (bist_done[2]),
+    .site_pass    (bist_pass[2]),
+    .site_refused (bist_refused[2])
+  );
+
+  bist_port u_bist_port3 (
+    .clk          (bist_clk),
+    .rst_n        (core_rst_n),
+    .seq_request  (seq_request[3]),
+    .seq_done     (seq_done[3]),
+    .seq_pass     (seq_pass[3]),
+    .seq_refused  (seq_refused[3]),
+    .site_request (bist_req[3]),
+    .site_done    (bist_done[3]),
+    .site_pass    (bist_pass[3]),
+    .site_refused (bist_refused[3])
   );
 
   // --------------------------------------------------------------------------
