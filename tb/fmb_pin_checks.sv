@@ -35,10 +35,12 @@ package fmb_pin_pkg;
   // Bench state
   // --------------------------------------------------------------------------
 
-  bit     armed         = 1'b0;
-  real    period_ns     = 8.70;
-  real    rise_ns       = 0.0;
-  real    reset_fall_ns = -1.0;
+  bit     armed          = 1'b0;
+  real    period_ns      = 8.70;
+  real    rise_ns        = 0.0;
+  real    reset_fall_ns  = -1.0;
+  bit     test_mode      = 1'b0;
+  real    mode_change_ns = -1.0;
 
   // --------------------------------------------------------------------------
   // Probe state, by site and bank
@@ -58,6 +60,10 @@ package fmb_pin_pkg;
 
   bit     engine_seen    [4] = '{default: 0};
   longint engine_edges   [4] = '{default: 0};
+
+  longint test_edges     [4][4] = '{default: '{default: 0}};
+  longint test_accesses  [4][4] = '{default: '{default: 0}};
+  longint test_switches  = 0;
 
   // --------------------------------------------------------------------------
   // Root gates at the top: units 0 to 3 ingress, 4 to 7 dump lanes,
@@ -175,9 +181,9 @@ module fmb_bank_pins (
 
   // Judged half a cycle later, once every change of the edge has been seen
   always @(negedge A_CLK) begin
-    if (armed && first_change >= 0.0) begin
-      if ((first_change != rise_time && first_change != reset_fall_ns) ||
-          (last_change != rise_time && last_change != reset_fall_ns)) begin
+    if (armed && !test_mode && first_change >= 0.0) begin
+      if ((first_change != rise_time && first_change != reset_fall_ns && first_change != mode_change_ns) ||
+          (last_change != rise_time && last_change != reset_fall_ns && last_change != mode_change_ns)) begin
         pin_fail($sformatf("%s: inputs changed at %0.3f ns, away from the rising clock edge at %0.3f ns",
                            name, first_change != rise_time ? first_change : last_change, rise_time));
       end
@@ -211,6 +217,7 @@ module fmb_bank_pins (
   int         accesses    = 0;
   int         clears      = 0;
   bit [511:0] visited;
+  logic       select_last = 1'b0;
 
   function automatic bit element_down(int e);
     return e == 3 || e == 4;
@@ -258,11 +265,12 @@ module fmb_bank_pins (
   endtask
 
   always @(posedge A_CLK) begin : edge_checks
-    bit select;
-    bit functional;
-    bit test_port;
-    bit any_now;
-    bit reset_between;
+    bit   select;
+    bit   functional;
+    bit   test_port;
+    bit   any_now;
+    bit   reset_between;
+    logic access;
 
     reset_between = reset_fall_ns >= last_rise;
     last_rise     = rise_time;
@@ -278,7 +286,23 @@ module fmb_bank_pins (
     edge_enabled[site][bank] = any_now;
     if (select) bist_high_edge[site][bank] = edges;
 
-    if (armed) begin
+    // Test mode: neither port reads or writes, and A_BIST_EN holds still. An
+    // unknown counts as an access or a change.
+    if (test_mode) begin
+      access = (A_MEN & (A_WEN | A_REN)) | (A_BIST_MEN & (A_BIST_WEN | A_BIST_REN));
+      test_edges[site][bank]++;
+      if (access !== 1'b0) begin
+        test_accesses[site][bank]++;
+        pin_fail($sformatf("%s: access in test mode, A_MEN %b A_WEN %b A_REN %b, A_BIST_MEN %b A_BIST_WEN %b A_BIST_REN %b",
+                           name, A_MEN, A_WEN, A_REN, A_BIST_MEN, A_BIST_WEN, A_BIST_REN));
+      end
+      if (A_BIST_EN !== select_last || $isunknown(A_BIST_EN)) begin
+        test_switches++;
+        pin_fail($sformatf("%s: A_BIST_EN %b in test mode, %b at the edge before", name, A_BIST_EN, select_last));
+      end
+    end
+
+    if (armed && !test_mode) begin
       // An enabled bank reads or writes, through the port that A_BIST_EN selects
       if (functional && (select || (A_WEN ^ A_REN) !== 1'b1)) begin
         pin_fail($sformatf("%s: A_MEN high with A_WEN %b, A_REN %b, A_BIST_EN %b", name, A_WEN, A_REN, select));
@@ -297,8 +321,8 @@ module fmb_bank_pins (
       end
     end
 
-    // Sequence of a BIST run, abandoned at a core reset
-    if (reset_between || !armed) phase = NO_RUN;
+    // Sequence of a BIST run, abandoned at a core reset or in test mode
+    if (reset_between || !armed || test_mode) phase = NO_RUN;
     case (phase)
       NO_RUN : begin
         if (select && !select_one && !reset_between) begin
@@ -365,9 +389,10 @@ module fmb_bank_pins (
       end
     end
 
-    any_before = any_now;
-    select_two = select_one;
-    select_one = select;
+    any_before  = any_now;
+    select_two  = select_one;
+    select_one  = select;
+    select_last = A_BIST_EN;
   end
 
 endmodule
@@ -480,7 +505,7 @@ module fmb_site_pins (
     port_active[site] = active;
 
     // Request seen to bist_done, for every run that is not refused
-    if (rst_n !== 1'b1 || !armed) begin
+    if (rst_n !== 1'b1 || !armed || test_mode) begin
       run_open = 1'b0;
     end else begin
       if (bist_req && !request_seen) begin
@@ -517,7 +542,8 @@ module fmb_pin_checks (
   input real       period_ns,
   input real       tap_update_ns,
   input wire [3:0] word_taken,
-  input wire       up_valid
+  input wire       up_valid,
+  input wire       test_mode
 );
 
   import fmb_pin_pkg::*;
@@ -557,6 +583,18 @@ module fmb_pin_checks (
     end
   end
   always @(period_ns) fmb_pin_pkg::period_ns = period_ns;
+
+  // Test mode changes only under core reset. Every bank must have been
+  // clocked while it was high, or its check did not run.
+  always @(test_mode) begin
+    fmb_pin_pkg::test_mode = test_mode === 1'b1;
+    mode_change_ns         = $realtime;
+    if (armed && test_mode === 1'b0) begin
+      for (int s = 0; s < 4; s++) begin
+        for (int b = 0; b < 4; b++) if (test_edges[s][b] == 0) pin_fail($sformatf("site %0d bank %0d: no clock edge in test mode", s, b));
+      end
+    end
+  end
   always @(negedge rst_n) reset_fall_ns = $realtime;
   always @(posedge rst_n) reset_rise_ns = $realtime;
   always @(negedge up_rst_n) upload_fall_ns = $realtime;
@@ -610,7 +648,7 @@ module fmb_pin_checks (
         last_activity[s] = cycle;
       end
 
-      if (armed) begin
+      if (armed && test_mode !== 1'b1) begin
         // Idle: nothing given, taken or stored for a while
         if (cycle - last_activity[s] > IDLE_CYCLES) begin
           if (ran) pin_fail($sformatf("site %0d: clock running while the site idles", s));
@@ -680,7 +718,7 @@ module fmb_pin_checks (
       unit_ran      = unit_edges[unit] != seen_unit[unit];
       lane_activity = unit < CONFIG_UNIT ? last_activity[unit % 4] : shared_activity;
 
-      if (armed) begin
+      if (armed && test_mode !== 1'b1) begin
         if (!unit_ran && open_in_reset) begin
           pin_fail($sformatf("%s: closed at an edge of a core reset or within %0d edges of its release", unit_name(unit),
                              RESET_EDGES));
@@ -717,12 +755,32 @@ module fmb_pin_checks (
   end
 
   final begin
+    longint fewest;
+    longint most;
+    longint accesses;
+    int     accessed;
     $display("  pin checks: %0d errors, gate closings after %0d quiet edges %0d %0d %0d %0d, BIST runs timed %0d %0d %0d %0d",
              pin_errors, QUIET_EDGES, closings[0], closings[1], closings[2], closings[3],
              bist_runs[0], bist_runs[1], bist_runs[2], bist_runs[3]);
     $display("  pin checks: top gates open at reset edges %0d %0d %0d %0d, %0d %0d %0d %0d, %0d %0d %0d",
              reset_opens[0], reset_opens[1], reset_opens[2], reset_opens[3], reset_opens[4], reset_opens[5],
              reset_opens[6], reset_opens[7], reset_opens[8], reset_opens[9], reset_opens[10]);
+    fewest   = test_edges[0][0];
+    most     = test_edges[0][0];
+    accesses = 0;
+    accessed = 0;
+    for (int s = 0; s < 4; s++) begin
+      for (int b = 0; b < 4; b++) begin
+        if (test_edges[s][b] < fewest) fewest = test_edges[s][b];
+        if (test_edges[s][b] > most) most = test_edges[s][b];
+        accesses += test_accesses[s][b];
+        if (test_accesses[s][b] > 0) accessed++;
+      end
+    end
+    if (most > 0) begin
+      $display("  pin checks: test mode edges at each bank %0d to %0d, %0d accesses at %0d banks, %0d A_BIST_EN changes",
+               fewest, most, accesses, accessed, test_switches);
+    end
   end
 
 endmodule
@@ -774,5 +832,6 @@ bind fmb_tb fmb_pin_checks u_pin_checks (
   .tap_update_ns (tap_update_time),
   .word_taken    ({fail_valid[3] & fail_ready[3], fail_valid[2] & fail_ready[2],
                    fail_valid[1] & fail_ready[1], fail_valid[0] & fail_ready[0]}),
-  .up_valid      (up_valid)
+  .up_valid      (up_valid),
+  .test_mode     (test_mode)
 );

@@ -376,6 +376,7 @@ module fmb_tb;
     take_words(clk_edges, taken, taken_word);
 
     for (int s = 0; s < 4; s++) begin
+      if (test_mode === 1'b1) continue;
       if (!stream_active[s]) begin
         if (stream_gap[s] > 0) begin
           stream_gap[s]--;
@@ -399,7 +400,7 @@ module fmb_tb;
 
   always @(clk_sample) begin : stream_arming
     for (int s = 0; s < 4; s++) begin
-      stream_armed[s]       = stream_active[s] && fail_ready[s] === 1'b1;
+      stream_armed[s]       = stream_active[s] && fail_ready[s] === 1'b1 && test_mode !== 1'b1;
       stream_armed_reset[s] = core_reset_count;
     end
   end
@@ -432,8 +433,11 @@ module fmb_tb;
 
   always @(posedge rst_n) clear_window = 512;
 
+  // Test mode leaves the ready registers at shifted values, so it is not judged
   always @(clk_sample) begin : ready_checks
-    if (rst_n === 1'b0 && first_reset_done) begin
+    if (test_mode === 1'b1) begin
+      clear_window = 0;
+    end else if (rst_n === 1'b0 && first_reset_done) begin
       for (int s = 0; s < 4; s++) begin
         if (fail_ready[s] !== 1'b0) check_fail($sformatf("fail%0d_ready high during core reset", s));
       end
@@ -562,10 +566,11 @@ module fmb_tb;
     int keep_site;
     expect_t keep_entry;
 
-    valid_now = up_valid === 1'b1;
+    // Nothing is offered or taken in test mode
+    valid_now = up_valid === 1'b1 && test_mode !== 1'b1;
 
     // offered word held until taken
-    if (up_last_valid && !up_last_ready && up_last_reset == up_reset_count) begin
+    if (up_last_valid && !up_last_ready && up_last_reset == up_reset_count && test_mode !== 1'b1) begin
       if (!valid_now || up_data !== up_last_data || up_tag !== up_last_tag) begin
         check_fail($sformatf("upload word changed while offered and not taken: %02h %016h -> valid %b %02h %016h",
                              up_last_tag, up_last_data, up_valid, up_tag, up_data));
@@ -1332,6 +1337,92 @@ module fmb_tb;
     check_all_dumps();
   endtask
 
+  // Test mode entered and left under core reset in mid-traffic, with every
+  // input moving between. scan_en stays low: a partition's netlist would
+  // shift its chains onto its ports, which the top's RTL does not expect, and
+  // the scan shift check shifts the chains instead. Every reset is asserted
+  // on the way out. The stretch ends within the CLEAR that follows the
+  // release, so the RTL takes no word in test mode.
+  localparam int TEST_MODE_CYCLES = 366;
+
+  task automatic reset_core_through_test_mode();
+    longint unsigned state;
+    stim_t           item;
+    $display("  core reset around test mode in mid-traffic at %0.0f ns", $realtime);
+    host_ready_percent = 60;
+    for (int s = 0; s < 4; s++) begin
+      random_fails(s, 400, 0, 8);
+      send(s, site_command(2));
+      random_fails(s, 400, 0, 8);
+    end
+    wait_records(records_total + 30);
+
+    // Entry under core reset; words on offer wait for the release
+    @(negedge clk);
+    #1.3;
+    rst_n = 1'b0;
+    #60;
+    for (int s = 0; s < 4; s++) begin
+      if (stream_active[s]) begin
+        item.gap    = 1'b0;
+        item.cycles = 0;
+        item.word   = fail_data[s];
+        item.mark   = stream_mark[s];
+        stim_q[s].push_front(item);
+        stream_active[s] = 1'b0;
+      end
+    end
+    test_mode = 1'b1;
+    host_ready_percent = 50;
+    #60;
+    rst_n = 1'b1;
+
+    // Cycles in test mode
+    state = 64'h2545_F491_4F6C_DD1D;
+    for (int cycle = 0; cycle < TEST_MODE_CYCLES; cycle++) begin
+      @(negedge clk);
+      #1.0;
+      state   = state ^ (state << 13);
+      state   = state ^ (state >> 7);
+      state   = state ^ (state << 17);
+      scan_in = state[7:0];
+      tms     = state[8];
+      tdi     = state[9];
+      for (int s = 0; s < 4; s++) begin
+        fail_valid[s] = state[10 + s];
+        fail_data[s]  = 32'(state >> (16 + 8 * s));
+      end
+    end
+
+    // Exit under every reset
+    @(negedge clk);
+    #1.3;
+    scan_en  = 1'b0;
+    scan_in  = 8'd0;
+    rst_n    = 1'b0;
+    up_rst_n = 1'b0;
+    trst_n   = 1'b0;
+    tms      = 1'b1;
+    tdi      = 1'b0;
+    #60;
+    test_mode = 1'b0;
+    #60;
+    rst_n    = 1'b1;
+    up_rst_n = 1'b1;
+    trst_n   = 1'b1;
+    close_loss();
+    @(negedge tck);
+    tms = 1'b0;
+    @(posedge tck);
+
+    read_idcode("after test mode");
+    wait_streams();
+    wait_cycles(300);
+    host_ready_percent = 100;
+    wait_upload();
+    check_all_dumps();
+  endtask
+
   task automatic test_resets();
     reset_core_mid_traffic();
     reset_upload_mid_dump(1'b0);
@@ -1340,6 +1431,7 @@ module fmb_tb;
     reset_core_with_held_request();
     reset_tap_mid_run();
     reset_all_together();
+    reset_core_through_test_mode();
   endtask
 
   // ==========================================================================
