@@ -64,6 +64,8 @@ package fmb_pin_pkg;
   longint test_edges     [4][4] = '{default: '{default: 0}};
   longint test_accesses  [4][4] = '{default: '{default: 0}};
   longint test_switches  = 0;
+  int     mode_changes   = 0;
+  int     mode_judged    [4][4] = '{default: '{default: 0}};
 
   // --------------------------------------------------------------------------
   // Root gates at the top: units 0 to 3 ingress, 4 to 7 dump lanes,
@@ -182,8 +184,8 @@ module fmb_bank_pins (
   // Judged half a cycle later, once every change of the edge has been seen
   always @(negedge A_CLK) begin
     if (armed && !test_mode && first_change >= 0.0) begin
-      if ((first_change != rise_time && first_change != reset_fall_ns && first_change != mode_change_ns) ||
-          (last_change != rise_time && last_change != reset_fall_ns && last_change != mode_change_ns)) begin
+      if ((first_change != rise_time && first_change != reset_fall_ns) ||
+          (last_change != rise_time && last_change != reset_fall_ns)) begin
         pin_fail($sformatf("%s: inputs changed at %0.3f ns, away from the rising clock edge at %0.3f ns",
                            name, first_change != rise_time ? first_change : last_change, rise_time));
       end
@@ -193,6 +195,13 @@ module fmb_bank_pins (
 
   always @(A_MEN or A_BIST_MEN) bank_enabled[site][bank] = A_MEN | A_BIST_MEN;
   always @(A_BIST_EN) bank_selected[site][bank] = A_BIST_EN;
+
+  // Last change of an enable, a strobe or A_BIST_EN
+  real control_change = -1.0;
+
+  always @(A_MEN or A_WEN or A_REN or A_BIST_EN or A_BIST_MEN or A_BIST_WEN or A_BIST_REN) begin
+    control_change = $realtime;
+  end
 
   // --------------------------------------------------------------------------
   // Enables, A_BIST_EN and the March C- sequence, at each clock edge
@@ -218,6 +227,8 @@ module fmb_bank_pins (
   int         clears      = 0;
   bit [511:0] visited;
   logic       select_last = 1'b0;
+  logic [6:0] controls_before = 7'd0;
+  real        mode_seen_ns    = -1.0;
 
   function automatic bit element_down(int e);
     return e == 3 || e == 4;
@@ -264,13 +275,19 @@ module fmb_bank_pins (
     end
   endtask
 
+  function automatic string control_text(logic [6:0] value);
+    return $sformatf("A_MEN %b A_WEN %b A_REN %b A_BIST_EN %b A_BIST_MEN %b A_BIST_WEN %b A_BIST_REN %b",
+                     value[6], value[5], value[4], value[3], value[2], value[1], value[0]);
+  endfunction
+
   always @(posedge A_CLK) begin : edge_checks
-    bit   select;
-    bit   functional;
-    bit   test_port;
-    bit   any_now;
-    bit   reset_between;
-    logic access;
+    bit         select;
+    bit         functional;
+    bit         test_port;
+    bit         any_now;
+    bit         reset_between;
+    logic       access;
+    logic [6:0] controls;
 
     reset_between = reset_fall_ns >= last_rise;
     last_rise     = rise_time;
@@ -285,6 +302,33 @@ module fmb_bank_pins (
     bank_edges[site][bank]   = edges;
     edge_enabled[site][bank] = any_now;
     if (select) bist_high_edge[site][bank] = edges;
+
+    // Around a test_mode change: every enable, strobe and A_BIST_EN low at
+    // the last edge at or before the change and at the first edge after it,
+    // and none of them changing between those edges. An unknown counts as
+    // high.
+    controls = {A_MEN, A_WEN, A_REN, A_BIST_EN, A_BIST_MEN, A_BIST_WEN, A_BIST_REN};
+    if (mode_change_ns >= 0.0 && mode_change_ns != mode_seen_ns && mode_change_ns < rise_time) begin
+      mode_seen_ns = mode_change_ns;
+      if (armed) begin
+        mode_judged[site][bank]++;
+        if (last_rise < 0.0) begin
+          pin_fail($sformatf("%s: no clock edge before the test_mode change at %0.3f ns", name, mode_change_ns));
+        end else if (controls_before !== 7'd0) begin
+          pin_fail($sformatf("%s: at the edge before the test_mode change at %0.3f ns, %s", name, mode_change_ns,
+                             control_text(controls_before)));
+        end
+        if (controls !== 7'd0) begin
+          pin_fail($sformatf("%s: at the edge after the test_mode change at %0.3f ns, %s", name, mode_change_ns,
+                             control_text(controls)));
+        end
+        if (control_change > last_rise) begin
+          pin_fail($sformatf("%s: enable, strobe or A_BIST_EN changed at %0.3f ns, between the edges around the test_mode change at %0.3f ns",
+                             name, control_change, mode_change_ns));
+        end
+      end
+    end
+    controls_before = controls;
 
     // Test mode: neither port reads or writes, and A_BIST_EN holds still. An
     // unknown counts as an access or a change.
@@ -587,8 +631,11 @@ module fmb_pin_checks (
   // Test mode changes only under core reset. Every bank must have been
   // clocked while it was high, or its check did not run.
   always @(test_mode) begin
+    if ((test_mode === 1'b1) != fmb_pin_pkg::test_mode) begin
+      mode_change_ns = $realtime;
+      if (armed) mode_changes++;
+    end
     fmb_pin_pkg::test_mode = test_mode === 1'b1;
-    mode_change_ns         = $realtime;
     if (armed && test_mode === 1'b0) begin
       for (int s = 0; s < 4; s++) begin
         for (int b = 0; b < 4; b++) if (test_edges[s][b] == 0) pin_fail($sformatf("site %0d bank %0d: no clock edge in test mode", s, b));
@@ -759,6 +806,20 @@ module fmb_pin_checks (
     longint most;
     longint accesses;
     int     accessed;
+    int     judged;
+
+    // A bank whose clock stopped at a test_mode change left it unjudged
+    judged = mode_changes;
+    for (int s = 0; s < 4; s++) begin
+      for (int b = 0; b < 4; b++) begin
+        if (mode_judged[s][b] < judged) judged = mode_judged[s][b];
+        if (mode_judged[s][b] != mode_changes) begin
+          pin_fail($sformatf("site %0d bank %0d: %0d of %0d test_mode changes judged, no clock edge after the others", s, b,
+                             mode_judged[s][b], mode_changes));
+        end
+      end
+    end
+
     $display("  pin checks: %0d errors, gate closings after %0d quiet edges %0d %0d %0d %0d, BIST runs timed %0d %0d %0d %0d",
              pin_errors, QUIET_EDGES, closings[0], closings[1], closings[2], closings[3],
              bist_runs[0], bist_runs[1], bist_runs[2], bist_runs[3]);
@@ -780,6 +841,10 @@ module fmb_pin_checks (
     if (most > 0) begin
       $display("  pin checks: test mode edges at each bank %0d to %0d, %0d accesses at %0d banks, %0d A_BIST_EN changes",
                fewest, most, accesses, accessed, test_switches);
+    end
+    if (mode_changes > 0) begin
+      $display("  pin checks: %0d test_mode changes, each judged at every bank: %s", mode_changes,
+               judged == mode_changes ? "yes" : "no");
     end
   end
 
