@@ -1345,9 +1345,29 @@ module fmb_tb;
   // release, so the RTL takes no word in test mode.
   localparam int TEST_MODE_CYCLES = 366;
 
-  task automatic reset_core_through_test_mode();
+  // Inputs at random for TEST_MODE_CYCLES cycles, but for TMS where the TAP
+  // stays parked in Test-Logic-Reset
+  task automatic test_mode_inputs(bit tap_parked);
     longint unsigned state;
-    stim_t           item;
+    state = 64'h2545_F491_4F6C_DD1D;
+    for (int cycle = 0; cycle < TEST_MODE_CYCLES; cycle++) begin
+      @(negedge clk);
+      #1.0;
+      state   = state ^ (state << 13);
+      state   = state ^ (state >> 7);
+      state   = state ^ (state << 17);
+      scan_in = state[7:0];
+      tms     = state[8] | tap_parked;
+      tdi     = state[9];
+      for (int s = 0; s < 4; s++) begin
+        fail_valid[s] = state[10 + s];
+        fail_data[s]  = 32'(state >> (16 + 8 * s));
+      end
+    end
+  endtask
+
+  task automatic reset_core_through_test_mode();
+    stim_t item;
     $display("  core reset around test mode in mid-traffic at %0.0f ns", $realtime);
     host_ready_percent = 60;
     for (int s = 0; s < 4; s++) begin
@@ -1377,22 +1397,7 @@ module fmb_tb;
     #60;
     rst_n = 1'b1;
 
-    // Cycles in test mode
-    state = 64'h2545_F491_4F6C_DD1D;
-    for (int cycle = 0; cycle < TEST_MODE_CYCLES; cycle++) begin
-      @(negedge clk);
-      #1.0;
-      state   = state ^ (state << 13);
-      state   = state ^ (state >> 7);
-      state   = state ^ (state << 17);
-      scan_in = state[7:0];
-      tms     = state[8];
-      tdi     = state[9];
-      for (int s = 0; s < 4; s++) begin
-        fail_valid[s] = state[10 + s];
-        fail_data[s]  = 32'(state >> (16 + 8 * s));
-      end
-    end
+    test_mode_inputs(1'b0);
 
     // Exit under every reset
     @(negedge clk);
@@ -2305,6 +2310,47 @@ module fmb_tb;
     end
   endtask
 
+  // The test program's order: scan, a core reset alone under which test_mode
+  // falls, BIST on every site, then a functional pattern. The upload and TAP
+  // domains keep their state through test mode, and the TAP is parked.
+  task automatic leave_test_mode_under_core_reset();
+    $display("  test mode left under the core reset alone at %0.0f ns", $realtime);
+    for (int s = 0; s < 4; s++) random_fails(s, 200, 16 * s, 8);
+    check_all_dumps();
+    wait_upload_quiet(50);
+
+    // Entry
+    @(negedge clk);
+    #1.3;
+    rst_n = 1'b0;
+    #60;
+    test_mode = 1'b1;
+    #60;
+    rst_n = 1'b1;
+
+    test_mode_inputs(1'b1);
+
+    // Exit under rst_n alone
+    @(negedge clk);
+    #1.3;
+    scan_in = 8'd0;
+    tdi     = 1'b0;
+    rst_n   = 1'b0;
+    #60;
+    test_mode = 1'b0;
+    #60;
+    rst_n = 1'b1;
+    @(negedge tck);
+    tms = 1'b0;
+    @(posedge tck);
+
+    wait_ready();
+    bist_request(4'hF);
+    bist_wait("BIST after test mode");
+    for (int s = 0; s < 4; s++) random_fails(s, 200, 8 * s, 8);
+    check_all_dumps();
+  endtask
+
   task automatic test_bist();
     logic [13:0] status;
     logic [3:0]  captured;
@@ -2362,6 +2408,8 @@ module fmb_tb;
     wait_streams();
     bist_resume_check(4'h4, request_time, "BIST after CLEAR");
     check_all_dumps();
+
+    leave_test_mode_under_core_reset();
   endtask
 
   // ==========================================================================
