@@ -433,6 +433,16 @@ module fmb_tb;
 
   always @(posedge rst_n) clear_window = 512;
 
+  // test_mode may change only while rst_n is asserted
+  logic mode_before = 1'b0;
+
+  always @(test_mode) begin
+    if (test_mode !== mode_before) begin
+      if (rst_n !== 1'b0) plan_fail($sformatf("test_mode changed to %b with rst_n %b", test_mode, rst_n));
+      mode_before = test_mode;
+    end
+  end
+
   // Test mode leaves the ready registers at shifted values, so it is not judged
   always @(clk_sample) begin : ready_checks
     if (test_mode === 1'b1) begin
