@@ -8,5 +8,5 @@ load_stage final
 
 # Every layer up to TopMetal1 is blocked over the die, but for the pins. The
 # partition's supply pins are its TopMetal1 stripes, which the top joins at
-# both ends; the top's are its supply taps on the south edge.
+# their south ends only; the top's are its supply taps on the south edge.
 write_abstract_lef -bloat_occupied_layers $level_dir/$level.lef
