@@ -27,3 +27,14 @@ foreach corner $top_corners {
 }
 report_checks -path_delay max -format full_clock_expanded -fields {fanout capacitance slew} -digits 3
 report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# Units held in regions
+foreach group [[ord::get_db_block] getGroups] {
+  set boxes [lmap inst [$group getInsts] {box_um [$inst getBBox]}]
+  if {![llength $boxes]} {
+    continue
+  }
+  puts [format "final: region %s, %d cells at x %.2f to %.2f um, y %.2f to %.2f um" [$group getName] [llength $boxes] \
+    [tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 0}]] [tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 2}]] \
+    [tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 1}]] [tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 3}]]]
+}

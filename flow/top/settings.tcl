@@ -103,6 +103,24 @@ set top_feeder_pad_pitch    75.6
 set top_place_density       0.60
 set top_place_setup_margin  0.10
 
+# Units held in regions: region, place (the west end, or the band beside the
+# pins of a partition that match a pattern) and the unit's registers
+set top_unit_regions {
+  tap_bist    west_end        {u_tap.* u_bist.*}
+  bist_port0  u_site0:bist_*  {u_bist_port0.*}
+  bist_port1  u_site1:bist_*  {u_bist_port1.*}
+  bist_port2  u_site2:bist_*  {u_bist_port2.*}
+  bist_port3  u_site3:bist_*  {u_bist_port3.*}
+}
+
+# The BIST port stages may be missing from the netlist, all four together
+set top_optional_regions    {bist_port0 bist_port1 bist_port2 bist_port3}
+
+# Cells over region area, and rows along the west edge kept out of the west
+# end's region for the port buffers and the buffers of repair and the tree
+set top_region_utilization  0.50
+set top_region_edge_strip   12.0
+
 # ----------------------------------------------------------------------------
 # Spare cells
 # ----------------------------------------------------------------------------
