@@ -260,7 +260,11 @@ $(eval $(call layout_stage,fmb_top,$(TOP_LAYOUT),7_cts,flow/top/cts.tcl,$(TOP_LA
 $(eval $(call layout_stage,fmb_top,$(TOP_LAYOUT),8_global_route,flow/top/global_route.tcl,$(TOP_LAYOUT)/7_cts.odb $(TOP_STAGE_IN),$(TOP_NETLIST),$(TOP_SDC),$(SITE_VIEWS)))
 $(eval $(call layout_stage,fmb_top,$(TOP_LAYOUT),9_route,flow/top/route.tcl,$(TOP_LAYOUT)/8_global_route.odb $(TOP_STAGE_IN),$(TOP_NETLIST),$(TOP_SDC),$(SITE_VIEWS)))
 $(eval $(call layout_stage,fmb_top,$(TOP_LAYOUT),9_eco,flow/top/eco.tcl,$(TOP_LAYOUT)/9_route.odb $(TOP_STAGE_IN),$(TOP_NETLIST),$(TOP_SDC),$(SITE_VIEWS)))
-$(eval $(call layout_stage,fmb_top,$(TOP_LAYOUT),final,flow/top/final.tcl,$(TOP_LAYOUT)/9_eco.odb $(TOP_STAGE_IN),$(TOP_NETLIST),$(TOP_SDC),$(SITE_VIEWS)))
+
+# The partitions' clock pins are set on the routed top at the slow corner,
+# and the fast view's insertion delay gives the fast figure
+$(eval $(call layout_stage,fmb_top,$(TOP_LAYOUT),10_clock_pins,flow/top/clock_pins.tcl,$(TOP_LAYOUT)/9_eco.odb $(TOP_STAGE_IN) $(SITE_LAYOUT)/fmb_site_fast.insertion,$(TOP_NETLIST),$(TOP_SDC),$(SITE_VIEWS)))
+$(eval $(call layout_stage,fmb_top,$(TOP_LAYOUT),final,flow/top/final.tcl,$(TOP_LAYOUT)/10_clock_pins.odb $(TOP_STAGE_IN),$(TOP_NETLIST),$(TOP_SDC),$(SITE_VIEWS)))
 
 $(TOP_LAYOUT)/final.v: $(TOP_LAYOUT)/final.odb
 	@test -s $@ || { echo "missing $@"; exit 1; }

@@ -43,7 +43,7 @@ foreach inst [lmap pattern $top_site_instances {instance_of $top_site_master $pa
     }
     set location [lmap value [lrange [[$inst findITerm $top_site_clock_pin] getAvgXY] 1 2] {to_um $value}]
     insert_buffer -buffer_cell $top_site_clock_buffer -load_pins [list $pin] -location $location \
-      -buffer_name site_clock_delay -net_name site_clock_delay
+      -buffer_name $top_site_clock_buffer_name -net_name $top_site_clock_buffer_name
     estimate_parasitics -placement
   }
   puts [format "cts: %s at %.3f ns, aim %.3f ns, %d buffers" [get_full_name $pin] [mean_arrival $pin slow] $target $added]

@@ -5,7 +5,7 @@
 source [file dirname [info script]]/../common.tcl
 
 set ::clock_tree_built 1
-load_stage 9_eco $top_corners
+load_stage 10_clock_pins $top_corners
 
 # The database and DEF are written ahead of extraction, which drops the
 # router's patches

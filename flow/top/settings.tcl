@@ -161,10 +161,16 @@ set top_corners             {slow fast}
 set top_cts_cluster_size    8
 set top_cts_max_skew        0.15
 
-# Buffers that may delay a partition's clock pin
+# Buffers that may delay a partition's clock pin, and the window about the
+# top's flops within which the pin is left as it is
 set top_site_clock_buffer   sg13g2_buf_8
+set top_site_clock_buffer_name site_clock_delay
 set top_site_clock_step     0.10
 set top_site_clock_buffers  6
+set top_site_clock_window   0.05
+
+# Sizes that the step on the routed top may give those buffers
+set top_site_clock_sizes    {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 
 set top_setup_margin        0.05
 set top_route_setup_margin  0.15

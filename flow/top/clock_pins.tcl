@@ -1,0 +1,328 @@
+# ============================================================================
+# clock_pins.tcl : partition clock pins set on the routed fmb_top
+# ============================================================================
+
+source [file dirname [info script]]/../common.tcl
+
+set ::clock_tree_built 1
+load_stage 9_eco $top_corners
+
+set block      [ord::get_db_block]
+set db         [ord::get_db]
+set partitions [lmap pattern $top_site_instances {instance_of $top_site_master $pattern}]
+
+# ----------------------------------------------------------------------------
+# Arrivals at the partitions
+# ----------------------------------------------------------------------------
+
+# Mean insertion delay of the partition's flops at each corner, as its timing
+# view of the corner gives it
+set site_insertion {}
+foreach corner $top_corners {
+  foreach {lef lib} $views {
+    set file [open [string map [list _slow.lib _$corner.insertion] $lib]]
+    foreach {clock value} [read $file] {
+      if {$clock eq $top_site_clock_pin} {
+        dict set site_insertion $corner $value
+      }
+    }
+    close $file
+  }
+  if {![dict exists $site_insertion $corner]} {
+    error "no insertion delay of $top_site_clock_pin in the partition's view at $corner"
+  }
+}
+
+# The view's insertion delay is taken with no slew at the clock pin. A
+# slower edge there delays the partition's tree, by as much as the view's
+# clock tree path arc of the pin grows over the input slew.
+proc tree_path_table {lib} {
+  set file [open $lib r]
+  set text [read $file]
+  close $file
+  set arcs [regexp -all -inline {timing_type : min_clock_tree_path;\s*cell_rise\((\w+)\)\s*\{\s*values\("([^"]*)"\)} $text]
+  if {[llength $arcs] != 3} {
+    error "$lib: [expr {[llength $arcs] / 3}] clock tree path arcs, not one"
+  }
+  lassign $arcs - template values
+  set pattern {lu_table_template\(TEMPLATE\) \{\s*variable_1 : input_net_transition;\s*index_1\("([^"]*)"\)}
+  if {![regexp [string map [list TEMPLATE $template] $pattern] $text - index]} {
+    error "$lib: no slew index in the table $template of the clock tree path arc"
+  }
+  return [list [split $index ,] [split $values ,]]
+}
+
+proc tree_path_delay {table slew} {
+  lassign $table index values
+  for {set point 1} {$point < [llength $index] - 1 && $slew > [lindex $index $point]} {incr point} {}
+  set x0 [lindex $index [expr {$point - 1}]]
+  set x1 [lindex $index $point]
+  set y0 [lindex $values [expr {$point - 1}]]
+  set y1 [lindex $values $point]
+  return [expr {$y0 + ($y1 - $y0) * (min($slew, $x1) - $x0) / ($x1 - $x0)}]
+}
+
+set tree_tables {}
+foreach corner $top_corners {
+  foreach {lef lib} $views {
+    dict set tree_tables $corner [tree_path_table [view_library $lib $corner]]
+  }
+}
+
+# Latency of the partition's flops at the top: the pin's arrival, and the
+# growth of the partition's tree with the pin's slew. The slew is the worst
+# over the loaded corners, which at the fast corner overstates it a little.
+proc site_latency {partition corner} {
+  global top_site_clock_pin tree_tables
+  set pin   [get_pins [$partition getName]/$top_site_clock_pin]
+  set table [dict get $tree_tables $corner]
+  set slew  [get_property $pin slew_max_rise]
+  return [expr {[mean_arrival $pin $corner] + [tree_path_delay $table $slew] - [tree_path_delay $table 0.0]}]
+}
+
+# How far each partition's flops arrive after the top's flops on the clock,
+# on average, at each corner
+proc site_offsets {} {
+  global partitions top_corners top_site_clock_pin site_insertion
+  set offsets {}
+  foreach corner $top_corners {
+    set top_mean [mean_arrival [flop_clock_pins [get_clocks $top_site_clock_pin]] $corner]
+    foreach inst $partitions {
+      dict set offsets [$inst getName] $corner \
+        [expr {[site_latency $inst $corner] + [dict get $site_insertion $corner] - $top_mean}]
+    }
+  }
+  return $offsets
+}
+
+# Delay buffers in front of a partition's clock pin, nearest the pin first
+proc delay_chain {partition} {
+  global top_site_clock_pin top_site_clock_buffer_name
+  set chain {}
+  set net [[$partition findITerm $top_site_clock_pin] getNet]
+  while {1} {
+    set driver [net_driver $net]
+    if {$driver eq "NULL" || [string match *BTerm* $driver] ||
+        ![string match ${top_site_clock_buffer_name}* [plain_name [$driver getInst]]]} {
+      break
+    }
+    lappend chain [$driver getInst]
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return $chain
+}
+
+# ----------------------------------------------------------------------------
+# Routed layout before the step
+# ----------------------------------------------------------------------------
+
+read_extracted $top_corners 10_clock_pins_before
+set before [site_offsets]
+report_slacks
+
+# Cells and wires before the step, to show what it changed
+set placed_before {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isFiller]} {
+    dict set placed_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  }
+}
+set wires_before {}
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    dict set wires_before [$net getName] [list [$wire getLength] [$wire length] [$wire count]]
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Buffers in front of each pin
+# ----------------------------------------------------------------------------
+
+# The pins are judged on extracted wires, and each change on estimated ones:
+# the estimate's difference before and after a change is added to the
+# extracted figure, so that the estimate's own error cancels.
+remove_fillers
+global_route -start_incremental
+estimate_parasitics -placement
+
+set edited  {}
+set touched {}
+foreach inst $partitions {
+  set name   [$inst getName]
+  set offset [dict get $before $name slow]
+  if {abs($offset) <= $top_site_clock_window} {
+    puts [format "clock pins: %s at %+.3f ns from the aim, kept" $name $offset]
+    continue
+  }
+
+  # Whole buffers first, at the step of the buffer nearest the pin
+  set start [site_latency $inst slow]
+  set chain [delay_chain $inst]
+  set step  $top_site_clock_step
+  if {[llength $chain]} {
+    set nearest [lindex $chain 0]
+    set step [expr {[mean_arrival [get_pins [$nearest getName]/X] slow] - [mean_arrival [get_pins [$nearest getName]/A] slow]}]
+  }
+  set count [expr {round(-$offset / $step)}]
+  set count [expr {max(-[llength $chain], min($count, $top_site_clock_buffers - [llength $chain]))}]
+
+  set pin_iterm [$inst findITerm $top_site_clock_pin]
+  set location  [lmap value [lrange [$pin_iterm getAvgXY] 1 2] {to_um $value}]
+  for {set added 0} {$added < $count} {incr added} {
+    set loads {}
+    foreach iterm [[$pin_iterm getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      }
+    }
+    set buffer [insert_buffer -buffer_cell $top_site_clock_buffer -load_pins $loads -location $location \
+      -buffer_name $top_site_clock_buffer_name -net_name $top_site_clock_buffer_name]
+    dict set edited [$block findInst [get_full_name $buffer]] 1
+  }
+  for {set removed 0} {$removed < -$count} {incr removed} {
+    set buffer [lindex [delay_chain $inst] 0]
+    set input  [[$buffer findITerm A] getNet]
+    set output [[$buffer findITerm X] getNet]
+    foreach iterm [$output getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm disconnect
+        $iterm connect $input
+      }
+    }
+    dict unset edited $buffer
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output
+  }
+
+  # Then sizes, one buffer at a time, while the estimate comes nearer the aim
+  estimate_parasitics -placement
+  set chain  [delay_chain $inst]
+  set masters [lmap buffer $chain {[$buffer getMaster] getName}]
+  set predicted [expr {$offset + [site_latency $inst slow] - $start}]
+  for {set round 0} {$round < [llength $chain]} {incr round} {
+    set best {}
+    foreach buffer $chain {
+      set current [$buffer getMaster]
+      foreach size $top_site_clock_sizes {
+        if {$size eq [$current getName]} {
+          continue
+        }
+        $buffer swapMaster [$db findMaster $size]
+        set trial [expr {$offset + [site_latency $inst slow] - $start}]
+        if {abs($trial) < abs($predicted) - 1e-4} {
+          set predicted $trial
+          set best [list $buffer $size]
+        }
+        $buffer swapMaster $current
+      }
+    }
+    if {![llength $best]} {
+      break
+    }
+    lassign $best buffer size
+    $buffer swapMaster [$db findMaster $size]
+  }
+
+  foreach buffer $chain {
+    dict set edited $buffer 1
+    foreach iterm [$buffer getITerms] {
+      if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
+        dict set touched [[$iterm getNet] getName] 1
+      }
+    }
+  }
+  if {![llength $chain]} {
+    dict set touched [[$pin_iterm getNet] getName] 1
+  }
+  puts [format "clock pins: %s at %+.3f ns from the aim, %+d buffers, %s, estimated %+.3f ns" $name $offset $count \
+    [expr {[llength $chain] ? [join [lmap buffer $chain {string map {sg13g2_ ""} [[$buffer getMaster] getName]}] " "] : "no buffer"}] \
+    $predicted]
+}
+
+# New and resized buffers take free sites beside their places. Every other
+# cell is locked meanwhile, so that none moves.
+set held {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $edited $inst]} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
+detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+
+# Only the touched nets are routed again
+foreach name [dict keys $touched] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental
+
+route_in_detail 10_clock_pins_drc.rpt
+
+# ----------------------------------------------------------------------------
+# Changes
+# ----------------------------------------------------------------------------
+
+set moved {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isFiller] || [dict exists $edited $inst]} {
+    continue
+  }
+  set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  if {![dict exists $placed_before [$inst getName]] || [dict get $placed_before [$inst getName]] ne $now} {
+    lappend moved [$inst getName]
+  }
+}
+set rerouted {}
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {$wire eq "NULL" || [dict exists $touched [$net getName]]} {
+    continue
+  }
+  set now [list [$wire getLength] [$wire length] [$wire count]]
+  if {![dict exists $wires_before [$net getName]] || [dict get $wires_before [$net getName]] ne $now} {
+    lappend rerouted [$net getName]
+  }
+}
+puts [format "clock pins: %d buffers added or resized, %d nets touched; %d other cells changed%s, %d other nets rerouted%s" \
+  [dict size $edited] [dict size $touched] \
+  [llength $moved] [expr {[llength $moved] ? " ([join [lrange $moved 0 4] {, }])" : ""}] \
+  [llength $rerouted] [expr {[llength $rerouted] ? " ([join [lrange $rerouted 0 4] {, }])" : ""}]]
+
+fill_and_save $top_fill_cells 10_clock_pins
+
+# ----------------------------------------------------------------------------
+# Routed layout after the step
+# ----------------------------------------------------------------------------
+
+read_extracted $top_corners 10_clock_pins_after
+set after [site_offsets]
+report_slacks
+report_tns -digits 3
+
+puts "clock pins: flops of each partition after the top's flops, on average, in ns"
+puts [format "clock pins: %-9s %8s %8s %8s %8s  %s" partition "slow" "" "fast" "" buffers]
+puts [format "clock pins: %-9s %8s %8s %8s %8s" "" before after before after]
+set missed {}
+foreach inst $partitions {
+  set name  [$inst getName]
+  set chain [delay_chain $inst]
+  puts [format "clock pins: %-9s %+8.3f %+8.3f %+8.3f %+8.3f  %s" $name \
+    [dict get $before $name slow] [dict get $after $name slow] [dict get $before $name fast] [dict get $after $name fast] \
+    [expr {[llength $chain] ? [join [lmap buffer $chain {string map {sg13g2_ ""} [[$buffer getMaster] getName]}] " "] : "none"}]]
+  if {abs([dict get $after $name slow]) > $top_site_clock_window} {
+    lappend missed [format "%s/%s at %+.3f ns at slow" $name $top_site_clock_pin [dict get $after $name slow]]
+  }
+}
+
+# A pin left outside the window fails the stage, since the partition port
+# budgets count from the mean arrival at both levels
+if {[llength $missed]} {
+  error "clock pins: [join $missed {, }], beyond $top_site_clock_window ns of the top's flops"
+}
