@@ -385,9 +385,9 @@ test-check-four-state:
 # Failing cases of the testbench
 # ----------------------------------------------------------------------------
 
-# Each case edits copies of RTL files (NAME.sed for rtl/NAME) as a mutant
-# would, and the testbench run of its plusargs must fail with the lines that
-# expected.txt names. The sign-off command's mutants run on netlists without
+# Each case edits copies of RTL or bench files (NAME.sed for the file NAME)
+# as a mutant would, and the testbench run of its plusargs must fail with the
+# lines that expected.txt names. The sign-off command's mutants run on netlists without
 # the RTL's assertions. The assert_* cases change a clock gate in a way that
 # only clock edges show and must stop on its assertion, so they stand for
 # the gates' mutants there. The bench_* cases also delete the assertion that
@@ -402,18 +402,11 @@ test-assertions:
 	@test -n "$(ASSERTION_CASES)" || { echo "no case in tests/cases/assert_*, bench_* or pins_*"; exit 1; }
 	@for case in $(ASSERTION_CASES); do \
 	  folder=$(CHECK_DIR)/assertions/$$(basename $$case); \
-	  rm -rf $$folder; mkdir -p $$folder/rtl; \
-	  edits=$$(cd $$case && ls *.sed 2>/dev/null | sed 's/\.sed$$//'); \
-	  test -n "$$edits" || { echo "$$case: no edit"; exit 1; }; \
-	  for name in $$edits; do \
-	    $(call edited_copy,$$case/$$name.sed,rtl/$$name,$$folder/rtl/$$name) || exit 1; \
-	  done; \
+	  rm -rf $$folder; mkdir -p $$folder; \
+	  checks=; case $$case in */pins_*) checks="$(PIN_CHECKS)";; esac; \
 	  { echo "$(call define_macro,FUNCTIONAL)"; \
-	    for file in $(TOP_FILES); do \
-	      if test -f $$folder/rtl/$$(basename $$file); then echo $$folder/rtl/$$(basename $$file); else echo $$file; fi; \
-	    done; \
-	    printf '%s\n' $(SIM_BANK_MODELS) $(SIM_RTL_CELLS) $(BENCH_FILES); \
-	    case $$case in */pins_*) echo $(PIN_CHECKS);; esac; } > $$folder/files.f; \
+	    scripts/case_sources.sh $$case $$folder/files $(TOP_FILES) $(SIM_BANK_MODELS) $(SIM_RTL_CELLS) \
+	      $(BENCH_FILES) $$checks; } > $$folder/files.f || exit 1; \
 	  plusargs=$$(grep -v -e '^#' -e '^$$' $$case/plusargs); \
 	  $(call simulate,$$folder/files.f,fmb_tb,1,$$plusargs) > $$folder/bench.log 2>&1; \
 	  status=$$?; \
