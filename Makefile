@@ -80,10 +80,6 @@ synth:      synth-site synth-top
 CI_LAYOUT :=
 -include flow/layout.mk
 
-# Engineering change eco1 on the databases of release 1.1
-include eco/eco1/eco1.mk
-include eco/eco1/checks.mk
-
 EARLY_SITE ?= build/fmb_site/synth.v
 EARLY_TOP  ?= build/fmb_top/synth.v
 
@@ -257,31 +253,24 @@ CHECK_ONLY ?= lock,design,bench,coverage,mutants
 
 .PHONY: check early signoff ci
 
-# Both levels run, so that one failure does not hide the other's, and the
-# site of the current release, eco1, on its patched RTL and bench
-ECO1_CHECK_ONLY ?= lock,design,bench,mutants
-
-check: $(ECO1_SOURCES)/.patched
+# Both levels run, so that one failure does not hide the other's
+check:
 	@status=0; \
 	$(SIGNOFF) signoff/fmb_site.toml --only $(CHECK_ONLY) --out build/signoff-check/fmb_site || status=1; \
 	$(SIGNOFF) signoff/fmb_top.toml  --only $(CHECK_ONLY) --out build/signoff-check/fmb_top  || status=1; \
-	$(SIGNOFF) signoff/fmb_site_eco1.toml --only $(ECO1_CHECK_ONLY) --out build/signoff-check/fmb_site_eco1 || status=1; \
 	exit $$status
 
 early: $(EARLY_SITE) $(EARLY_TOP)
 	$(SIGNOFF) signoff/fmb_site.toml --early $(EARLY_SITE)
 	$(SIGNOFF) signoff/fmb_top.toml  --early $(EARLY_TOP)
 
-# Release 1.1 and its change eco1 are both built and signed off, each site
-# ahead of its top, because the top's check of levels reads its verdict.
-# Every configuration runs with the release bars. The project's own checks
-# of the current release follow, and every step runs before the verdict.
-signoff: all eco1
+# The site is signed off ahead of the top, because the top's check of levels
+# reads its verdict. Both run with the release bars, and the project's own
+# checks follow. Every step runs before the verdict.
+signoff: all
 	@status=0; \
 	$(SIGNOFF) signoff/fmb_site.toml --release || status=1; \
 	$(SIGNOFF) signoff/fmb_top.toml  --release || status=1; \
-	$(SIGNOFF) signoff/fmb_site_eco1.toml --release || status=1; \
-	$(SIGNOFF) signoff/fmb_top_eco1.toml  --release || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	exit $$status
 
@@ -1043,34 +1032,36 @@ sim-final-sdf:
 # All checks of this section
 # ----------------------------------------------------------------------------
 
-# The checks of the current release, 1.2, beside the sign-off command: on
-# eco1's netlists, layouts, patched RTL and bench, and its sign-off runs
-# (ECO1_CHECK_VARS), with the placed top and the mutant proofs of release
-# 1.1, whose placement and RTL eco1 keeps. Every check runs, so that one
-# failure does not hide another. The density deck is left out: neither level
-# holds fill, which the chip adds (integration notes, section 10).
-.PHONY: checks test-checks
+# The checks beside the sign-off command, on the final netlists, layouts and
+# sign-off runs of both levels. Every check runs, so that one failure does
+# not hide another. The density deck is left out: neither level holds fill,
+# which the chip adds (integration notes, section 10).
+.PHONY: checks test-checks check-scan-shift-final
 checks:
 	@status=0; \
-	$(MAKE) --no-print-directory check-top-unchanged || status=1; \
-	$(MAKE) --no-print-directory check-four-state FOUR_STATE_VIEWS='rtl synth final' $(ECO1_CHECK_VARS) || status=1; \
-	$(MAKE) --no-print-directory check-scan-shift-eco1 || status=1; \
+	$(MAKE) --no-print-directory check-four-state FOUR_STATE_VIEWS='rtl synth final' || status=1; \
+	$(MAKE) --no-print-directory check-scan-shift-final || status=1; \
 	$(MAKE) --no-print-directory check-placed-top || status=1; \
-	$(MAKE) --no-print-directory check-power-ratios $(ECO1_CHECK_VARS) || status=1; \
-	$(MAKE) --no-print-directory check-ir-south-bus $(ECO1_CHECK_VARS) || status=1; \
-	$(MAKE) --no-print-directory check-flat-timing $(ECO1_CHECK_VARS) || status=1; \
-	$(MAKE) --no-print-directory check-pins-eco1 || status=1; \
-	$(MAKE) --no-print-directory check-eco1-faults || status=1; \
-	$(MAKE) --no-print-directory clock-report $(ECO1_CHECK_VARS) || status=1; \
-	$(MAKE) --no-print-directory sim-final-sdf $(ECO1_CHECK_VARS) || status=1; \
-	$(MAKE) --no-print-directory check-antenna-site $(ECO1_CHECK_VARS) || status=1; \
-	$(MAKE) --no-print-directory check-antenna-top $(ECO1_CHECK_VARS) || status=1; \
+	$(MAKE) --no-print-directory check-power-ratios || status=1; \
+	$(MAKE) --no-print-directory check-ir-south-bus || status=1; \
+	$(MAKE) --no-print-directory check-flat-timing || status=1; \
+	$(MAKE) --no-print-directory check-pins PIN_VIEWS='rtl final' || status=1; \
+	$(MAKE) --no-print-directory clock-report || status=1; \
+	$(MAKE) --no-print-directory sim-final-sdf || status=1; \
+	$(MAKE) --no-print-directory check-antenna-site || status=1; \
+	$(MAKE) --no-print-directory check-antenna-top || status=1; \
 	$(MAKE) --no-print-directory prove-equal-mutants || status=1; \
 	exit $$status
 
+# Chains and banks of both levels on their final netlists
+check-scan-shift-final:
+	@status=0; \
+	$(MAKE) --no-print-directory check-scan-shift LEVEL=fmb_site NETLIST=$(SITE_LAYOUT)/final.v || status=1; \
+	$(MAKE) --no-print-directory check-scan-shift LEVEL=fmb_top NETLIST=$(TOP_LAYOUT)/final.v || status=1; \
+	exit $$status
+
 test-checks: test-check-four-state test-check-scan-shift test-check-power-ratios test-check-ir-south-bus \
-             test-check-flat-timing test-assertions test-clock-report test-check-decks \
-             test-check-top-unchanged test-pins-eco1 test-check-eco1-faults
+             test-check-flat-timing test-assertions test-clock-report test-check-decks
 
 # CI adds the checks that need only the RTL, both synthesized netlists and
 # the placed site, with their failing cases
