@@ -27,6 +27,7 @@ rtl/upload_merge.v
 rtl/upload_cdc.v
 rtl/jtag_tap.v
 rtl/bist_seq.v
+rtl/bist_port.v
 rtl/fmb_top.v
 $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v
