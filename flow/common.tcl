@@ -384,9 +384,11 @@ proc cell_area_with_scan {} {
 
 # Centre of the placed cells whose names match a pattern, in dbu. A centre
 # that falls on a macro or within clearance of it moves to the nearest point
-# outside, so that its group lands in the rows beside the logic.
-proc unit_centre {patterns clearance} {
+# outside, so that its group lands in the rows beside the logic. With side
+# east or west only the cells beyond that edge of the macros count.
+proc unit_centre {patterns clearance {side ""}} {
   set block [ord::get_db_block]
+  lassign [macro_span] macros_west macros_east
   set count 0
   set sum_x 0.0
   set sum_y 0.0
@@ -394,10 +396,13 @@ proc unit_centre {patterns clearance} {
     if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} {
       continue
     }
+    set box [$inst getBBox]
+    if {($side eq "east" && [$box xCenter] < $macros_east) || ($side eq "west" && [$box xCenter] > $macros_west)} {
+      continue
+    }
     set name [plain_name $inst]
     foreach pattern $patterns {
       if {[string match $pattern $name]} {
-        set box   [$inst getBBox]
         set sum_x [expr {$sum_x + [$box xCenter]}]
         set sum_y [expr {$sum_y + [$box yCenter]}]
         incr count
@@ -406,13 +411,57 @@ proc unit_centre {patterns clearance} {
     }
   }
   if {!$count} {
-    error "unit_centre: no placed instance matches $patterns"
+    error "unit_centre: no placed instance matches $patterns [expr {$side eq "" ? "" : "$side of the macros"}]"
   }
-  set x [expr {round($sum_x / $count)}]
-  set y [expr {round($sum_y / $count)}]
+  return [clear_of_macros [expr {round($sum_x / $count)}] [expr {round($sum_y / $count)}] $clearance]
+}
 
+# Centre of the macro pins that match INSTANCE/PIN patterns, in dbu
+proc pin_centre {patterns clearance} {
+  set count 0
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set name [plain_name $inst]/[[$iterm getMTerm] getName]
+      foreach pattern $patterns {
+        if {[string match $pattern $name]} {
+          set box   [$iterm getBBox]
+          set sum_x [expr {$sum_x + [$box xCenter]}]
+          set sum_y [expr {$sum_y + [$box yCenter]}]
+          incr count
+          break
+        }
+      }
+    }
+  }
+  if {!$count} {
+    error "pin_centre: no macro pin matches $patterns"
+  }
+  return [clear_of_macros [expr {round($sum_x / $count)}] [expr {round($sum_y / $count)}] $clearance]
+}
+
+# West and east edges of the macros together, in dbu
+proc macro_span {} {
+  set west {}
+  set east {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box  [$inst getBBox]
+      set west [expr {$west eq "" ? [$box xMin] : min($west, [$box xMin])}]
+      set east [expr {$east eq "" ? [$box xMax] : max($east, [$box xMax])}]
+    }
+  }
+  return [list $west $east]
+}
+
+# A point moved to the nearest place outside every macro and its clearance
+proc clear_of_macros {x y clearance} {
   set margin [to_dbu $clearance]
-  foreach inst [$block getInsts] {
+  foreach inst [[ord::get_db_block] getInsts] {
     if {![[$inst getMaster] isBlock]} {
       continue
     }
@@ -432,26 +481,44 @@ proc unit_centre {patterns clearance} {
   return [list $x $y]
 }
 
-# Spare gates for fixes in metal alone: a group beside the logic of each
-# unit, its inputs tied low (active-low pins high) through tie cells of at
-# most eight loads, its outputs open. Repair must leave the gates as they are,
-# so they are dont_touch. The flops are not, because the tree builder stops
-# at a dont_touch sink. They take the root clock instead, so that the tree
-# reaches them.
+# Spare gates for fixes in metal alone: a group beside the logic or the
+# macro pins that each names, its inputs tied low (active-low pins high)
+# through tie cells of at most eight loads, its outputs open. Repair must
+# leave the gates as they are, so they are dont_touch. The flops are not,
+# because the tree builder stops at a dont_touch sink. They take the root
+# net of their group's clock instead, so that the tree reaches them, and a
+# group with clock none holds no flops.
 proc insert_spares {groups mix clock_port clearance} {
   global tie_low_master tie_high_master row_height
   set block  [ord::get_db_block]
   set db     [ord::get_db]
-  set clock  [[$block findBTerm $clock_port] getNet]
   set pitch  [to_dbu 6.0]
   set height [to_dbu $row_height]
   set total  0
 
-  foreach {group patterns} $groups {
-    lassign [unit_centre $patterns $clearance] centre_x centre_y
+  foreach {group spec} $groups {
+    if {[dict exists $spec pins]} {
+      lassign [pin_centre [dict get $spec pins] $clearance] centre_x centre_y
+    } else {
+      set side [expr {[dict exists $spec side] ? [dict get $spec side] : ""}]
+      lassign [unit_centre [dict get $spec cells] $clearance $side] centre_x centre_y
+    }
+    set group_clock [expr {[dict exists $spec clock] ? [dict get $spec clock] : $clock_port}]
+    set clock NULL
+    if {$group_clock ne "none"} {
+      set port [$block findBTerm $group_clock]
+      if {$port eq "NULL"} {
+        error "insert_spares: group $group names clock $group_clock, which is no port"
+      }
+      set clock [$port getNet]
+    }
+
     set cells {}
     foreach {kind master_name count} $mix {
       set master [$db findMaster $master_name]
+      if {$clock eq "NULL" && [$master findMTerm CLK] ne "NULL"} {
+        continue
+      }
       for {set index 0} {$index < $count} {incr index} {
         lappend cells [odb::dbInst_create $block $master spare_${group}_${kind}_$index]
       }
@@ -506,11 +573,119 @@ proc insert_spares {groups mix clock_port clearance} {
       $inst setPlacementStatus PLACED
       incr index
     }
-    puts [format "spares: %s, %d cells at %.1f %.1f" $group [llength $cells] [to_um $centre_x] [to_um $centre_y]]
+    puts [format "spares: %s, %d cells at %.1f %.1f, flops on %s" $group [llength $cells] [to_um $centre_x] [to_um $centre_y] $group_clock]
     incr total [llength $cells]
   }
   global_connect
   puts "spares: $total cells in [expr {[llength $groups] / 2}] groups"
+}
+
+# After legalization the spares stay where they are, and each open output
+# keeps one via position free of wiring on Metal2 and Metal3. Other nets and
+# the groups' own ties had crossed outputs there, which then had no access
+# point for a fix that holds every other net. The position is the one on the
+# output's Metal1, on the tracks, farthest from the cell's other pins, so
+# that their own vias stay clear of it. A fix in metal removes the blockages
+# over each output that it connects before routing.
+proc hold_spares {} {
+  global tie_low_master tie_high_master row_site_width track_pitch_y
+  set block  [ord::get_db_block]
+  set tech   [[ord::get_db] getTech]
+  set half   [to_dbu 0.145]
+  set step_x [to_dbu $row_site_width]
+  set step_y [to_dbu $track_pitch_y]
+  set kept   0
+  foreach inst [$block getInsts] {
+    if {![string match spare_* [$inst getName]]} {
+      continue
+    }
+    $inst setPlacementStatus FIRM
+    if {[[$inst getMaster] getName] in [list $tie_low_master $tie_high_master]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] ne "NULL"} {
+        continue
+      }
+      set others {}
+      foreach other [$inst getITerms] {
+        if {$other ne $iterm && [$other getSigType] ni {POWER GROUND}} {
+          lappend others {*}[pin_rects $other]
+        }
+      }
+      set best     {}
+      set distance -1
+      foreach rect [pin_rects $iterm] {
+        foreach point [via_points $rect $step_x $step_y] {
+          set nearest [rect_distance {*}$point $others]
+          if {$nearest > $distance} {
+            set best     $point
+            set distance $nearest
+          }
+        }
+      }
+      if {![llength $best]} {
+        error "hold_spares: no via fits on [$inst getName]/[[$iterm getMTerm] getName]"
+      }
+      lassign $best x y
+      foreach layer {Metal2 Metal3} {
+        odb::dbObstruction_create $block [$tech findLayer $layer] \
+          [expr {$x - $half}] [expr {$y - $half}] [expr {$x + $half}] [expr {$y + $half}]
+      }
+      incr kept
+    }
+  }
+  puts "spares: a via position kept free on $kept open outputs"
+}
+
+# Points on the tracks where a Via1 fits inside a rectangle of Metal1, one
+# way round or the other (0.29 by 0.21 um), or else its centre if a via fits
+proc via_points {rect step_x step_y} {
+  lassign $rect lx ly ux uy
+  set long  [to_dbu 0.145]
+  set short [to_dbu 0.105]
+  set points {}
+  for {set x [expr {int(ceil(double($lx + $short) / $step_x)) * $step_x}]} {$x <= $ux - $short} {incr x $step_x} {
+    for {set y [expr {int(ceil(double($ly + $short) / $step_y)) * $step_y}]} {$y <= $uy - $short} {incr y $step_y} {
+      if {($x - $lx >= $long && $ux - $x >= $long) || ($y - $ly >= $long && $uy - $y >= $long)} {
+        lappend points [list $x $y]
+      }
+    }
+  }
+  if {![llength $points] && min($ux - $lx, $uy - $ly) >= 2 * $short && max($ux - $lx, $uy - $ly) >= 2 * $long} {
+    lappend points [list [expr {($lx + $ux) / 2}] [expr {($ly + $uy) / 2}]]
+  }
+  return $points
+}
+
+# Metal1 rectangles of an instance pin as placed, in dbu
+proc pin_rects {iterm} {
+  set transform [[$iterm getInst] getTransform]
+  set rects {}
+  foreach mpin [[$iterm getMTerm] getMPins] {
+    foreach box [$mpin getGeometry] {
+      if {[[$box getTechLayer] getName] ne "Metal1"} {
+        continue
+      }
+      set rect [odb::Rect]
+      $rect init [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+      $transform apply $rect
+      lappend rects [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+    }
+  }
+  return $rects
+}
+
+# Least distance from a point to a list of rectangles, in dbu
+proc rect_distance {x y rects} {
+  set least 1e9
+  foreach rect $rects {
+    lassign $rect lx ly ux uy
+    set dx [expr {max($lx - $x, 0, $x - $ux)}]
+    set dy [expr {max($ly - $y, 0, $y - $uy)}]
+    set least [expr {min($least, hypot($dx, $dy))}]
+  }
+  return $least
 }
 
 # Mean arrival at clock pins, midway between early and late, at one scene

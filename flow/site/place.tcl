@@ -14,11 +14,13 @@ buffer_ports
 estimate_parasitics -placement
 repair_design
 
-# Spare gates beside the two level channels and the input FIFO, after the
-# chains are stitched so that no spare flop joins one
+# Spare gates beside the banks' control pins in both channels, east of the
+# column and at the input FIFO, after the chains are stitched so that no
+# spare flop joins one
 insert_spares $site_spare_groups $site_spare_mix clk $site_halo_x
 
 detailed_placement
+hold_spares
 optimize_mirroring
 check_placement -verbose
 check_power_grid -net VDD

@@ -83,11 +83,17 @@ set site_place_density      0.60
 # ----------------------------------------------------------------------------
 
 # About 1 % of the placed cells, ties included, for fixes in metal alone.
-# Group, and the instances whose placed centre it stands beside.
+# Group, and what it stands beside: the centre of macro pins (pins), or of
+# placed cells (cells), with side east keeping only those east of the bank
+# column. The channel groups sit at the centre of the two facing banks'
+# control pins, where gates on the one-cycle update path must stand. The BIST
+# engine has its cells in the channels, so the east group follows the dump
+# walker's part over the dump pins.
 set site_spare_groups {
-  upper    {u_level0.* u_level1.* u_list1.*}
-  lower    {u_level2.* u_level3.* u_list2.* u_list3.*}
-  input    {u_input.*}
+  upper    {pins  {u_bank0.*/A_*EN u_bank1.*/A_*EN}}
+  lower    {pins  {u_bank2.*/A_*EN u_bank3.*/A_*EN}}
+  east     {cells {u_mbist.* u_walker.*} side east}
+  input    {cells {u_input.*}}
 }
 
 # Kind, cell and count in each group

@@ -34,12 +34,13 @@ repair_design
 # Setup ahead of the tree, since wires along the strip make most of the delay
 repair_timing -setup -setup_margin $top_place_setup_margin
 
-# Spare gates along the ingress lanes, at the merge and its crossing, the
-# configuration registers and the TAP, after the chains are stitched so that
-# no spare flop joins one
+# Spare gates along the ingress lanes, beside the root gates, at the merge
+# and its crossing, the configuration registers and the TAP, after the
+# chains are stitched so that no spare flop joins one
 insert_spares $top_spare_groups $top_spare_mix clk $top_halo
 
 detailed_placement
+hold_spares
 optimize_mirroring
 check_placement -verbose
 check_power_grid -net VDD

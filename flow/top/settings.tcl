@@ -126,16 +126,23 @@ set top_region_edge_strip   12.0
 # ----------------------------------------------------------------------------
 
 # About 1 % of the placed cells, ties included, for fixes in metal alone.
-# Group, and the instances whose placed centre it stands beside.
+# Group, the placed cells whose centre it stands beside, and the clock of
+# its flops where that is not the free core clock.
+# The lanes' pin registers, the wake logic and the synchronizers stay on the
+# free clock, and a flop behind a root gate would miss the edge on which a
+# word arrives after idle. Their groups' flops therefore take the free clock,
+# the merge, crossing and configuration groups hold gates alone, and the
+# TAP group's flops run on tck with the TAP.
 set top_spare_groups {
-  lane0     {lane?0?.u_ingress.*}
-  lane1     {lane?1?.u_ingress.*}
-  lane2     {lane?2?.u_ingress.*}
-  lane3     {lane?3?.u_ingress.*}
-  merge     {u_merge.*}
-  crossing  {u_cdc.*}
-  config    {u_cfg.*}
-  tap       {u_tap.*}
+  lane0     {cells {lane?0?.u_ingress.*}}
+  lane1     {cells {lane?1?.u_ingress.*}}
+  lane2     {cells {lane?2?.u_ingress.*}}
+  lane3     {cells {lane?3?.u_ingress.*}}
+  root      {cells {lane?*?.u_wake.* u_unit_wake.*}}
+  merge     {cells {u_merge.*}  clock none}
+  crossing  {cells {u_cdc.*}    clock none}
+  config    {cells {u_cfg.*}    clock none}
+  tap       {cells {u_tap.*}    clock tck}
 }
 
 # Kind, cell and count in each group
