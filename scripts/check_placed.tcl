@@ -82,9 +82,55 @@ lassign $core core_lx core_ly core_ux core_uy
 # Spare cells
 # ----------------------------------------------------------------------------
 
+# A fix in metal uses spares by design, so the groups are counted on the
+# placed database alone. The final one (CHECK_STAGE final) is held to the
+# other rules.
+set stage [expr {[info exists ::env(CHECK_STAGE)] ? $::env(CHECK_STAGE) : "placed"}]
+if {$stage ni {placed final}} {
+  puts "FAIL check stage: $stage is neither placed nor final"
+  exit 1
+}
+
+# Clock of a flop's clock pin: the port at the root of its net, traced back
+# through buffers and inverters, or the cell that gates it
+proc clock_source {iterm} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      return "no clock"
+    }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver NULL
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [$other getInst]
+      }
+    }
+    if {$driver eq "NULL"} {
+      return "no clock"
+    }
+    set inputs {}
+    foreach pin [$driver getITerms] {
+      if {[$pin isInputSignal]} {
+        lappend inputs $pin
+      }
+    }
+    if {[llength $inputs] != 1 || ![regexp {^sg13g2_(buf|inv|clkbuf|clkinv)_} [[$driver getMaster] getName]]} {
+      return "behind [$driver getName]"
+    }
+    set iterm [lindex $inputs 0]
+  }
+  return "no clock"
+}
+
 # Spares are named spare_GROUP_KIND_N. Each planned group must hold its whole
-# mix in the planned cells, and each input of a spare must be clocked or
-# driven by a tie cell.
+# mix in the planned cells, its flops on the group's clock, and each input
+# of a spare must be clocked or driven by a tie cell. A group with clock
+# none holds no flops.
 set spare_groups [set ${level_key}_spare_groups]
 set spare_mix    [set ${level_key}_spare_mix]
 set tie_masters  [list $tie_low_master $tie_high_master]
@@ -94,6 +140,7 @@ set spare_cells    0
 set tie_cells      0
 set loose_inputs   {}
 set found          {}
+set clocks         {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     continue
@@ -116,6 +163,10 @@ foreach inst [$block getInsts] {
     set pin    [[$iterm getMTerm] getName]
     set net    [$iterm getNet]
     set driver ""
+    if {$pin eq "CLK"} {
+      dict lappend clocks $group [clock_source $iterm]
+      continue
+    }
     if {$net ne "NULL"} {
       foreach other [$net getITerms] {
         if {[$other isOutputSignal]} {
@@ -123,37 +174,56 @@ foreach inst [$block getInsts] {
         }
       }
     }
-    if {$net eq "NULL" || ($pin ne "CLK" && $driver ni $tie_masters)} {
+    if {$net eq "NULL" || $driver ni $tie_masters} {
       lappend loose_inputs [$inst getName]/$pin
     }
   }
 }
 
-set complete 0
-foreach {group patterns} $spare_groups {
-  set short {}
-  set counts {}
-  foreach {kind master planned} $spare_mix {
-    set count 0
-    if {[dict exists $found $group,$kind]} {
-      set count [llength [lsearch -all -exact [dict get $found $group,$kind] $master]]
+if {$stage eq "placed"} {
+  set complete 0
+  foreach {group spec} $spare_groups {
+    set clock [expr {[dict exists $spec clock] ? [dict get $spec clock] : "clk"}]
+    set short {}
+    set counts {}
+    foreach {kind master planned} $spare_mix {
+      if {$clock eq "none" && [[[ord::get_db] findMaster $master] findMTerm CLK] ne "NULL"} {
+        set planned 0
+      }
+      set count 0
+      if {[dict exists $found $group,$kind]} {
+        set count [llength [lsearch -all -exact [dict get $found $group,$kind] $master]]
+      }
+      lappend counts "$kind $count"
+      if {$count < $planned} {
+        lappend short "$kind $count of $planned"
+      }
     }
-    lappend counts "$kind $count"
-    if {$count < $planned} {
-      lappend short "$kind $count of $planned"
+    if {![llength $short]} {
+      incr complete
+    }
+    verdict [expr {![llength $short]}] "spare group $group" \
+      [expr {[llength $short] ? "short of its mix: [join $short {, }]" : [join $counts {, }]}]
+
+    # Every flop of the group on the group's clock, named as found
+    set sources [expr {[dict exists $clocks $group] ? [dict get $clocks $group] : {}}]
+    set wrong   [lsearch -all -inline -not -exact $sources $clock]
+    if {$clock eq "none"} {
+      verdict [expr {![llength $sources]}] "spare group $group clock" \
+        [expr {[llength $sources] ? "[llength $sources] flop(s) in a group without flops" : "no flops"}]
+    } else {
+      verdict [expr {[llength $sources] && ![llength $wrong]}] "spare group $group clock" \
+        [expr {![llength $sources] ? "no flops on $clock" : [llength $wrong] ?
+          "[llength $wrong] of [llength $sources] flop(s) not on $clock: [join [lsort -unique $wrong] {, }]" :
+          "[llength $sources] flop(s) on $clock"}]
     }
   }
-  if {![llength $short]} {
-    incr complete
-  }
-  verdict [expr {![llength $short]}] "spare group $group" \
-    [expr {[llength $short] ? "short of its mix: [join $short {, }]" : [join $counts {, }]}]
+  set group_count [expr {[llength $spare_groups] / 2}]
+  verdict [expr {$complete == $group_count}] "spare groups" [format "%d of %d complete, %d spares and %d ties, %.2f %% of %d cells" \
+    $complete $group_count $spare_cells $tie_cells [expr {100.0 * ($spare_cells + $tie_cells) / max($standard_cells, 1)}] $standard_cells]
+  verdict [expr {![llength $loose_inputs]}] "spare inputs tied" \
+    [expr {[llength $loose_inputs] ? "[llength $loose_inputs] neither clocked nor tied: [join [lrange $loose_inputs 0 9] {, }]" : "every input clocked or tied"}]
 }
-set group_count [expr {[llength $spare_groups] / 2}]
-verdict [expr {$complete == $group_count}] "spare groups" [format "%d of %d complete, %d spares and %d ties, %.2f %% of %d cells" \
-  $complete $group_count $spare_cells $tie_cells [expr {100.0 * ($spare_cells + $tie_cells) / max($standard_cells, 1)}] $standard_cells]
-verdict [expr {![llength $loose_inputs]}] "spare inputs tied" \
-  [expr {[llength $loose_inputs] ? "[llength $loose_inputs] neither clocked nor tied: [join [lrange $loose_inputs 0 9] {, }]" : "every input clocked or tied"}]
 
 # The top's placed check takes the supply sources and spares alone. Its scan
 # lockups join the rails only at global routing, and its asynchronous resets
@@ -189,8 +259,32 @@ proc setup_verdict {item options} {
 }
 
 setup_verdict "unconstrained endpoints" {-unconstrained_endpoints}
-setup_verdict "clocks, port delays and loops" \
-  {-no_clock -no_input_delay -no_output_delay -multiple_clock -loops -generated_clocks}
+setup_verdict "clocks, output delays and loops" \
+  {-no_clock -no_output_delay -multiple_clock -loops -generated_clocks}
+
+# An input without an input delay passes only where set_max_delay bounds its
+# paths, as it does for the top's asynchronous resets
+set failed [catch {tee -variable report -quiet [list check_setup -verbose -no_input_delay]} error]
+if {$failed} {
+  append report "\n$error"
+}
+set bounded {}
+set free    {}
+foreach line [split $report "\n"] {
+  if {![regexp {^\s+(\S+)\s*$} $line - port] || [get_ports -quiet $port] eq ""} {
+    continue
+  }
+  if {[llength [find_timing_paths -from [get_ports $port] -path_delay max]]} {
+    lappend bounded $port
+  } else {
+    lappend free $port
+  }
+}
+set missing [expr {[llength $bounded] + [llength $free]}]
+verdict [expr {!$failed && ![llength $free] && ([string trim $report] eq "" || $missing)}] "input delays" \
+  [expr {[llength $free] ? "[llength $free] input(s) neither delayed nor bounded: [join [lrange $free 0 9] {, }]" :
+    [string trim $report] eq "" ? "check_setup found nothing" :
+    !$missing ? [first_lines $report] : "[llength $bounded] input(s) without a delay, each bounded by set_max_delay: [join $bounded {, }]"}]
 
 # ----------------------------------------------------------------------------
 # Standard cell placement

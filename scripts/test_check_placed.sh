@@ -1,0 +1,59 @@
+#!/bin/bash
+# ============================================================================
+# test_check_placed.sh : placed-design check against its bad cases
+# ============================================================================
+
+set -uo pipefail
+
+# The command of the open layout tool comes from the make include of the tools
+: "${OPEN_RUN:?names the command of the open layout tool}"
+
+if test $# -lt 5; then
+  echo "usage: test_check_placed.sh LAYOUT SDC CONFIG WORK CASE..." >&2
+  exit 1
+fi
+layout=$1
+sdc_default=$2
+config_default=$3
+work=$4
+shift 4
+mkdir -p "$work"
+
+# A case runs on the placed site, or on the routed one where its file stage
+# says final. Its fmb_site.def.sed edits a copy of that DEF, its
+# fmb_site.toml.sed a copy of the sign-off file that lists the supply
+# sources, and its fmb_site.sdc stands in for the site's constraints.
+for case in "$@"; do
+  name=$(basename "$case")
+  log=$work/$name.log
+  stage=placed
+  def=$layout/6_place.def
+  if test -f "$case/stage"; then
+    stage=$(cat "$case/stage")
+    test "$stage" = final && def=$layout/final.def
+  fi
+  test -s "$def" || { echo "missing $def"; exit 1; }
+  if test -f "$case/fmb_site.def.sed"; then
+    sed -f "$case/fmb_site.def.sed" "$def" > "$work/$name.def"
+    ! cmp -s "$def" "$work/$name.def" || { echo "$case/fmb_site.def.sed changes nothing in $def"; exit 1; }
+    def=$work/$name.def
+  fi
+  config=$config_default
+  if test -f "$case/fmb_site.toml.sed"; then
+    sed -f "$case/fmb_site.toml.sed" "$config_default" > "$work/$name.toml"
+    ! cmp -s "$config_default" "$work/$name.toml" || { echo "$case/fmb_site.toml.sed changes nothing"; exit 1; }
+    config=$work/$name.toml
+  fi
+  sdc=$sdc_default
+  test -f "$case/fmb_site.sdc" && sdc=$case/fmb_site.sdc
+
+  CHECK_STAGE=$stage CHECK_LEVEL=fmb_site CHECK_DEF=$def CHECK_SDC=$sdc CHECK_CONFIG=$config \
+    SIGNOFF_MODE=func CHECK_VIEW_LEFS= CHECK_VIEW_LIBS= env $OPEN_RUN scripts/check_placed.tcl > "$log" 2>&1
+  status=$?
+  grep -e '^FAIL' -e '^check_placed:' "$log"
+  test $status -eq 1 || { tail -n 20 "$log"; echo "check_placed did not fail on $name (exit $status)"; exit 1; }
+  grep -v -e '^#' -e '^$' "$case/expected.txt" | while read -r line; do
+    grep -qF -- "$line" "$log" || { echo "missing in $log: $line"; exit 1; }
+  done || exit 1
+  echo "check_placed detected $name ($stage)"
+done
