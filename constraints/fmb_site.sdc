@@ -29,8 +29,12 @@ set_clock_uncertainty -hold  0.05 [all_clocks]
 # Scan shift holds scan_en and test_mode high, every other mode holds them low
 set test_level [expr {$mode eq "shift" ? 1 : 0}]
 set_case_analysis $test_level [get_ports scan_en]
-# test_mode follows scan_en and opens every clock gate
+# test_mode opens every clock gate, in shift and in the capture cycles alike
 set_case_analysis $test_level [get_ports test_mode]
+
+# Capture (test_mode high, scan_en low, 25 MHz) is timed by shift. The scan
+# flops check setup and hold on D whatever their scan enable, and scan_en
+# reaches nothing else, so shift times every capture path as it runs.
 
 # ----------------------------------------------------------------------------
 # Boundary electrical conditions
@@ -61,10 +65,26 @@ set_timing_derate -late  -cell_delay -net_delay 1.05
 source /opt/signoff/sdc.tcl
 
 set outside [expr {0.60 * $period}]
-set inputs  [get_ports {rst_n in_data* in_valid dump_ready bist_req scan_in*}]
-set outputs [get_ports {in_ready dump_data* dump_tag* dump_valid busy bist_done bist_pass bist_refused scan_out*}]
+set inputs  [get_ports {rst_n in_data* in_valid dump_ready bist_req}]
+set outputs [get_ports {in_ready dump_data* dump_tag* dump_valid busy bist_done bist_pass bist_refused}]
 
 set_input_delay  {*}[at_mean_arrival clk] -max $outside $inputs
 set_input_delay  {*}[at_mean_arrival clk] -min 0.0      $inputs
 set_output_delay {*}[at_mean_arrival clk] -max $outside $outputs
 set_output_delay {*}[at_mean_arrival clk] -min 0.0      $outputs
+
+# ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+
+# Budgets by mode. In shift the chains run between the top's chain
+# registers beside the partition and its own, so they keep the port rule,
+# 24 ns outside. In func and bist they carry no data, since scan_en is low
+# and nothing samples scan_out, but their paths stay timed at the port
+# rule's 60 % (5.22 ns), the least share that any mode may take.
+set scan_outside [expr {0.60 * $period}]
+
+set_input_delay  {*}[at_mean_arrival clk] -max $scan_outside [get_ports scan_in*]
+set_input_delay  {*}[at_mean_arrival clk] -min 0.0           [get_ports scan_in*]
+set_output_delay {*}[at_mean_arrival clk] -max $scan_outside [get_ports scan_out*]
+set_output_delay {*}[at_mean_arrival clk] -min 0.0           [get_ports scan_out*]

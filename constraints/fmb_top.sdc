@@ -35,8 +35,14 @@ set_clock_uncertainty -hold  0.05 [all_clocks]
 # Scan shift holds scan_en and test_mode high, every other mode holds them low
 set test_level [expr {$mode eq "shift" ? 1 : 0}]
 set_case_analysis $test_level [get_ports scan_en]
-# test_mode follows scan_en: it opens the clock gates and takes each reset from its pin
+# test_mode opens the clock gates and takes each reset from its pin, in shift
+# and in the capture cycles alike
 set_case_analysis $test_level [get_ports test_mode]
+
+# Capture (test_mode high, scan_en low, every clock at 25 MHz) is timed by
+# shift. The scan flops check setup and hold on D whatever their scan
+# enable, and scan_en reaches nothing else, so shift times every capture
+# path as it runs, those between the in-phase clocks included.
 
 # ----------------------------------------------------------------------------
 # Boundary electrical conditions
@@ -95,8 +101,11 @@ set_output_delay {*}[at_mean_arrival tck] -min 0.0         [get_ports tdo]
 # Scan chains (clk)
 # ----------------------------------------------------------------------------
 
-# The chains share the west end and the tester with the TAP, so they take
-# the same 40 % of the period, which is 16 ns in shift.
+# Budgets by mode. In shift the tester drives and strobes the chains at the
+# west end at 25 MHz, as it does the TAP, so they take the TAP's 40 %, 16 ns.
+# In func and bist they carry no data, since scan_en is low and the tester
+# ignores scan_out, but their paths stay timed at 40 % of the core period
+# (3.48 ns), the least share that the port budgets allow in any mode.
 set scan_budget [expr {0.40 * $clk_period}]
 
 set_input_delay  {*}[at_mean_arrival clk] -max $scan_budget [get_ports scan_in*]
