@@ -127,7 +127,10 @@ set top_region_edge_strip   12.0
 
 # About 1 % of the placed cells, ties included, for fixes in metal alone.
 # Group, the placed cells whose centre it stands beside, and the clock of
-# its flops where that is not the free core clock.
+# its flops where that is not the free core clock. The root group stands
+# beside the sites' root gates, the west end of the gate row, since at the
+# row's centre it sat on the supply tap under the clock pin, and the long
+# chain end of scan_out[7] then missed setup by 4.2 ns.
 # The lanes' pin registers, the wake logic and the synchronizers stay on the
 # free clock, and a flop behind a root gate would miss the edge on which a
 # word arrives after idle. Their groups' flops therefore take the free clock,
@@ -138,7 +141,7 @@ set top_spare_groups {
   lane1     {cells {lane?1?.u_ingress.*}}
   lane2     {cells {lane?2?.u_ingress.*}}
   lane3     {cells {lane?3?.u_ingress.*}}
-  root      {cells {lane?*?.u_wake.* u_unit_wake.*}}
+  root      {cells {lane?*?.u_wake.u_gate.*}}
   merge     {cells {u_merge.*}  clock none}
   crossing  {cells {u_cdc.*}    clock none}
   config    {cells {u_cfg.*}    clock none}
