@@ -26,10 +26,10 @@ for case in "$@"; do
   edited=$work/$name.def
   log=$work/$name.log
   CASE_DEF=$def CASE_EDIT=$case/edit.tcl CASE_OUT=$edited CHECK_LEVEL=$level \
-    $LAYOUT_RUN scripts/edit_layout.tcl > "$work/${name}_edit.log" 2>&1
+    env $LAYOUT_RUN scripts/edit_layout.tcl > "$work/${name}_edit.log" 2>&1
   test -s "$edited" || { tail -n 20 "$work/${name}_edit.log"; echo "no edited layout for $name"; exit 1; }
 
-  CHECK_LEVEL=$level CHECK_DEF=$edited $LAYOUT_RUN scripts/check_spare_access.tcl > "$log" 2>&1
+  CHECK_LEVEL=$level CHECK_DEF=$edited env $LAYOUT_RUN scripts/check_spare_access.tcl > "$log" 2>&1
   status=$?
   grep -e '^FAIL' -e '^check_spare_access:' "$log" | head -n 5
   test $status -eq 1 || { tail -n 20 "$log"; echo "check_spare_access did not fail on $name (exit $status)"; exit 1; }
