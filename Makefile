@@ -143,38 +143,40 @@ check-placed-top:
 # The check must fail on the placed site edited to break each rule, on the
 # site's own layout under constraints with a name that matches nothing, on
 # a configuration with one supply source moved off its stripe and one left
-# out, and on the placed site without one spare group, short of one spare
-# in another and with one spare input open. A case's fmb_site.def.sed edits
-# a copy of the placed DEF, and its fmb_site.toml.sed a copy of the file of
-# the site's sign-off configuration that lists the supply sources. A case
-# without constraints of its own takes the site's.
-PLACED_BAD_CASES = placed_bad placed_bad_sdc placed_bad_sources placed_bad_spares
+# out, on the placed site without one spare group, short of one spare in
+# another and with one spare input open, and with one spare flop unclocked
+# and one clocked from a tie cell. A case's fmb_site.def.sed edits a copy of
+# the placed DEF, and its fmb_site.toml.sed a copy of the file of the site's
+# sign-off configuration that lists the supply sources. A case without
+# constraints of its own takes the site's.
+PLACED_BAD_CASES = placed_bad placed_bad_sdc placed_bad_sources placed_bad_spares placed_bad_clock
 
 test-check-placed: $(SITE_LAYOUT)/6_place.def $(SITE_SDC)
-	@mkdir -p $(PLACED_DIR)
-	@for case in $(PLACED_BAD_CASES); do \
-	  log=$(PLACED_DIR)/$$case.log; \
-	  def=$(SITE_LAYOUT)/6_place.def; \
-	  if test -f tests/cases/$$case/fmb_site.def.sed; then \
-	    def=$(PLACED_DIR)/$$case.def; \
-	    $(call edited_copy,tests/cases/$$case/fmb_site.def.sed,$(SITE_LAYOUT)/6_place.def,$$def) || exit 1; \
-	  fi; \
-	  config=$$($(call sources_file,signoff/fmb_site.toml)) || exit 1; \
-	  if test -f tests/cases/$$case/fmb_site.toml.sed; then \
-	    holder=$$config; config=$(PLACED_DIR)/$$case.toml; \
-	    $(call edited_copy,tests/cases/$$case/fmb_site.toml.sed,$$holder,$$config) || exit 1; \
-	  fi; \
-	  sdc=$(SITE_SDC); \
-	  if test -f tests/cases/$$case/fmb_site.sdc; then \
-	    sdc=tests/cases/$$case/fmb_site.sdc; \
-	  fi; \
-	  $(call placed_check,fmb_site,$$def,$$sdc,$$config,func,) > $$log 2>&1; \
-	  status=$$?; \
-	  grep -e '^FAIL' -e '^check_placed:' $$log; \
-	  test $$status -eq 1 || { tail -n 20 $$log; echo "check_placed did not fail on $$case (exit $$status)"; exit 1; }; \
-	  $(call expected_lines,tests/cases/$$case,$$log); \
-	  echo "check_placed detected $$case"; \
-	done
+	@OPEN_RUN="$(OPEN_RUN)" scripts/test_check_placed.sh $(SITE_LAYOUT) $(SITE_SDC) \
+	  $$($(call sources_file,signoff/fmb_site.toml)) $(PLACED_DIR) $(addprefix tests/cases/,$(PLACED_BAD_CASES))
+
+# The routed levels: supplies, macros, legality and constraints in every
+# mode, and a free access point on every spare pin. The spare groups are
+# counted on the placed database alone, since a fix uses them.
+.PHONY: check-final check-final-top test-check-final
+check-final: $(SITE_LAYOUT)/final.def $(SITE_SDC)
+	@OPEN_RUN="$(OPEN_RUN)" LAYOUT_RUN="$(LAYOUT_RUN)" scripts/check_final.sh fmb_site $(SITE_LAYOUT)/final.def \
+	  $(SITE_SDC) $$($(call sources_file,signoff/fmb_site.toml)) $(PLACED_DIR)/final
+
+check-final-top:
+	@$(call need_files,$(TOP_LAYOUT)/final.def $(SITE_VIEWS))
+	@OPEN_RUN="$(OPEN_RUN)" LAYOUT_RUN="$(LAYOUT_RUN)" scripts/check_final.sh fmb_top $(TOP_LAYOUT)/final.def \
+	  $(TOP_SDC) $$($(call sources_file,signoff/fmb_top.toml)) $(PLACED_DIR)/final $(SITE_VIEWS)
+
+# Both must fail on the routed site: the final check on one spare group
+# removed with three faults besides, which it names while it counts no
+# group, and the access check on a foreign net laid over the upper group's
+# outputs
+test-check-final: $(SITE_LAYOUT)/final.def $(SITE_SDC)
+	@OPEN_RUN="$(OPEN_RUN)" scripts/test_check_placed.sh $(SITE_LAYOUT) $(SITE_SDC) \
+	  $$($(call sources_file,signoff/fmb_site.toml)) $(PLACED_DIR) tests/cases/placed_final_bad
+	@LAYOUT_RUN="$(LAYOUT_RUN)" scripts/test_spare_access.sh fmb_site $(SITE_LAYOUT)/final.def $(PLACED_DIR) \
+	  tests/cases/spare_access_covered
 
 # ----------------------------------------------------------------------------
 # Equivalence
@@ -1042,6 +1044,8 @@ checks:
 	$(MAKE) --no-print-directory check-four-state FOUR_STATE_VIEWS='rtl synth final' || status=1; \
 	$(MAKE) --no-print-directory check-scan-shift-final || status=1; \
 	$(MAKE) --no-print-directory check-placed-top || status=1; \
+	$(MAKE) --no-print-directory check-final || status=1; \
+	$(MAKE) --no-print-directory check-final-top || status=1; \
 	$(MAKE) --no-print-directory check-power-ratios || status=1; \
 	$(MAKE) --no-print-directory check-ir-south-bus || status=1; \
 	$(MAKE) --no-print-directory check-flat-timing || status=1; \
@@ -1061,7 +1065,7 @@ check-scan-shift-final:
 	exit $$status
 
 test-checks: test-check-four-state test-check-scan-shift test-check-power-ratios test-check-ir-south-bus \
-             test-check-flat-timing test-assertions test-clock-report test-check-decks
+             test-check-flat-timing test-assertions test-clock-report test-check-decks test-check-final
 
 # CI adds the checks that need only the RTL, both synthesized netlists and
 # the placed site, with their failing cases
