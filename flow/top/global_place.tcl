@@ -193,8 +193,41 @@ foreach {name patterns} $missing {
 # A region keeps every other cell out, also the buffers that repair and the
 # tree builder add, which join no group. The regions are therefore sized to
 # their units and leave the rest of the west end and the bands free.
+#
+# A stage beside a partition's pins holds a few registers. Small regions there
+# took global placement from 2.00 to 2.46 mm of wire, since the placer spread
+# the south band's credit buffers into the north band, so these registers are
+# placed in their box, one a row, and held firm instead.
+set firm {}
 foreach {name place cells} $regions {
   lassign [region_box $place $cells] lx ly ux uy
+  if {$place ne "west_end"} {
+    set y $ly
+    foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $cells] {
+      if {![[$inst getMaster] isSequential]} {
+        continue
+      }
+      if {$y + $row_height > $uy + 1e-6} {
+        error "stage $name: more registers than rows in its box"
+      }
+      set orient ""
+      foreach row [$block getRows] {
+        if {[[$row getBBox] yMin] == [to_dbu $y]} {
+          set orient [$row getOrient]
+        }
+      }
+      if {$orient eq ""} {
+        error "stage $name: no row at y $y"
+      }
+      $inst setOrient $orient
+      $inst setLocation [to_dbu $lx] [to_dbu $y]
+      $inst setPlacementStatus FIRM
+      lappend firm $name $inst
+      set y [expr {$y + $row_height}]
+    }
+    puts [format "global place: stage %s held firm at %.2f %.2f, one register a row" $name $lx $ly]
+    continue
+  }
   set region [odb::dbRegion_create $block $name]
   $region setRegionType EXCLUSIVE
   odb::dbBox_create $region [to_dbu $lx] [to_dbu $ly] [to_dbu $ux] [to_dbu $uy]
@@ -214,6 +247,9 @@ global_placement -timing_driven -routability_driven -density $top_place_density
 
 # Repair in placement may remove cells of a group, so each is read again
 foreach {name place cells} $regions {
+  if {$place ne "west_end"} {
+    continue
+  }
   set cells [[$block findGroup $name] getInsts]
   set xs    [lmap inst $cells {to_um [[$inst getBBox] xMin]}]
   set ys    [lmap inst $cells {to_um [[$inst getBBox] yMin]}]
