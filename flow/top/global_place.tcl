@@ -243,7 +243,10 @@ foreach {name place cells} $regions {
 # Placement
 # ----------------------------------------------------------------------------
 
-global_placement -timing_driven -routability_driven -density $top_place_density
+# Timing-driven weights spread the south band's credit buffers along the band,
+# which took global placement to 2.0 to 2.2 mm of wire and global routing to
+# overflow in the south band; the top's paths keep their slack without them.
+global_placement -routability_driven -density $top_place_density
 
 # Repair in placement may remove cells of a group, so each is read again
 foreach {name place cells} $regions {
