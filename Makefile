@@ -487,10 +487,11 @@ check-scan-shift:
 	exit $$status
 
 # The check must fail on a site netlist with a broken chain link, on one in
-# which a flop's scan enable is tied low, and on the placed site of release
-# 1.1 as it stands, whose banks follow the shifted pattern while its chains
-# shift. A case's netlist.sed edits a copy of the placed site.
-SCAN_CASES = scan_link_broken scan_enable_lost scan_bank_access
+# which a flop's scan enable is tied low, and on one whose BIST enable gate
+# stands in front of its register instead of behind it, so that the banks'
+# port select follows the shifted pattern. A case's netlist.sed edits a copy
+# of the placed site.
+SCAN_CASES = scan_link_broken scan_enable_lost scan_gate_before_register
 
 test-check-scan-shift:
 	@for case in $(SCAN_CASES); do \
