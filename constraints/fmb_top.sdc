@@ -104,9 +104,10 @@ set_output_delay {*}[at_mean_arrival tck] -min 0.0         [get_ports tdo]
 # Budgets by mode. In shift the tester drives and strobes the chains at the
 # west end at 25 MHz, as it does the TAP, so they take the TAP's 40 %, 16 ns.
 # In func and bist the tester holds scan_in still and reads no scan_out, so
-# the ports take no share outside. Their paths stay timed, with the whole
-# core period for the up to 6 mm between the west end and the chain ends.
-set scan_budget [expr {$mode eq "shift" ? 0.40 * $clk_period : 0.0}]
+# the ports take a token 10 % outside (0.87 ns). Their paths stay timed, with
+# the rest of the core period for the up to 6 mm between the west end and the
+# chain ends.
+set scan_budget [expr {($mode eq "shift" ? 0.40 : 0.10) * $clk_period}]
 
 set_input_delay  {*}[at_mean_arrival clk] -max $scan_budget [get_ports scan_in*]
 set_input_delay  {*}[at_mean_arrival clk] -min 0.0          [get_ports scan_in*]
