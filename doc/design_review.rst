@@ -116,8 +116,9 @@ R23    minor     Every bank's pending-write queue had six      Each bank's queue
 2 Engineering change eco1
 =========================
 
-The change of specification section 11 was reviewed in the same way before
-it was made. Cases E1 to E5 were raised against its plan, and cases E6 to E8
+The change eco1 of release 1.2 (specification, section 11) was reviewed in
+the same way before it was made. Its section numbers and checks are those of
+release 1.2. Cases E1 to E5 were raised against its plan, and cases E6 to E8
 by a reviewer who had only the requirements and that section. Each was fixed
 in the change or in the documents, as the following table gives. The checks
 named are those of the specification, section 10.4, run on eco1's netlists by
@@ -164,3 +165,49 @@ E8     minor     A check that watches enables alone fails on   An access is judg
                  pattern, and one that watches strobes alone   either form of gating passes and 1.1 fails.   eco1 and failing on 1.1
                  fails on bank 3.
 =====  ========  ============================================  ============================================  ============================
+
+3 Respin, release 2.0
+=====================
+
+The plan of release 2.0 was reviewed once, by reading it against the
+requirements and the block as built in release 1.2. Cases S1 to S5 come from
+that review and S6 from the read of release 1.2. Each was fixed in the
+respin, as the following table gives. The checks are those of the
+specification, section 10.4.
+
+=====  ========  ============================================  ============================================  ============================
+Case   Severity  Failing case                                  Fix                                           Covered by
+=====  ========  ============================================  ============================================  ============================
+S1     serious   A bank gate on the D input of a register      Every gate stands between the last register   scan shift check of both
+                 that the reset clears does not hold in scan   and the bank pin (11.1).                      levels on the final
+                 test: the scan flop loads its scan input                                                    netlists through shift and
+                 past the gate in shift and keeps the shifted                                                capture, failing on the case
+                 1 at capture, so the bank follows the                                                       scan_gate_before_register
+                 pattern again.
+S2     serious   Moving the top's spare flops onto gated       The lanes' flops and a pair beside the root   ``check-placed-top`` names
+                 branches saves about 0.1 mW of 2.35 mW in     gates stay on the free clock, the TAP         each group's clock, failing
+                 idle, and a flop behind the ingress gate      group's go on ``tck``, and the groups on      on placed_bad_clock
+                 misses the edge at which a word arrives       gated branches hold no flops (6.9).
+                 after idle, so a fix of the wake logic could
+                 not use it.
+S3     moderate  ``bist_seq`` in the west end stands 4.7 to    A register stage, ``bist_port``, beside each  sign-off setup in ``bist``,
+                 5.6 mm from ``u_site3``'s BIST pins, which    partition's BIST pins; the long hop is a      the partition port budget
+                 needs 5.7 to 6.6 ns against the 5.22 ns       path between registers within one cycle       at each BIST pin,
+                 outside the partition that its port budget    (4.4, 6.4).                                   ``sim-final-sdf``
+                 leaves.
+S4     minor     Counting spare groups on the final database   The groups are counted on the placed          ``test-check-placed`` and
+                 fails after any metal fix, since a used       database; on the final one the check holds    ``test-check-final``
+                 group is short by design.                     supplies, macros, legality and constraints    on a routed site without
+                                                               (6.9).                                        a group
+S5     minor     A clock-pin step that can only add buffers    The step after routing adds, removes or       ``check-flat-timing`` and
+                 cannot bring back a pin that lands late       resizes the buffers in front of each pin      the clock report on the
+                 after routing.                                (5.4).                                        final layouts
+S6     serious   The rule that ``test_mode`` changes only      The rule in the interface datasheet (6.3),    the bench's plan check and
+                 under ``rst_n`` is not in the interface       the bench's check on every ``test_mode``      the pin checks, failing on
+                 datasheet and the bench never checks it; the  change, every bank pin held low and still     the cases with test mode
+                 pin check exempts a pin that changes at the   across the change, and ``+test=bist``         outside reset, a strobe
+                 instant ``test_mode`` changes, the glitch     leaving test mode under ``rst_n`` alone       pulse at the change and a
+                 case; the exit under the core reset alone is  (10.2).                                       site without its gates
+                 never simulated.
+=====  ========  ============================================  ============================================  ============================
+

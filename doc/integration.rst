@@ -428,39 +428,39 @@ opens every clock gate and takes the resets from their pins. Chains 2s and
 partition's chains 0 and 1. A lockup latch stands where a chain passes from
 ``up_clk`` to ``clk``. The following table gives the chains as traced in the
 final netlists, and the scan shift check shifted a pattern through each of them
-in as many cycles as it has flops (``make check-scan-shift`` on the top's final
-netlist: SCAN SHIFT PASS, 8 chains, 1,431 to 1,525 cycles,
-runs/26-release-1.1.rst).
+in as many cycles as it has flops (``make check-scan-shift-final`` on the top's
+final netlist: SCAN SHIFT PASS, 8 chains, 1,351 to 1,594 cycles,
+runs/28-release-2.0.rst).
 
 =====  ===============  ===============  =========  =========  ===============  =====  =======
 Chain  In               Out              Partition  Top flops  Partition flops  Total  Lockup
                                                                                        latches
 =====  ===============  ===============  =========  =========  ===============  =====  =======
-0      ``scan_in[0]``   ``scan_out[0]``  u_site0    404        1,030            1,434  1
-1      ``scan_in[1]``   ``scan_out[1]``  u_site0    404        1,030            1,434  1
-2      ``scan_in[2]``   ``scan_out[2]``  u_site1    495        1,030            1,525  1
-3      ``scan_in[3]``   ``scan_out[3]``  u_site1    495        1,030            1,525  0
-4      ``scan_in[4]``   ``scan_out[4]``  u_site2    450        1,030            1,480  0
-5      ``scan_in[5]``   ``scan_out[5]``  u_site2    451        1,030            1,481  0
-6      ``scan_in[6]``   ``scan_out[6]``  u_site3    401        1,030            1,431  0
-7      ``scan_in[7]``   ``scan_out[7]``  u_site3    401        1,030            1,431  0
+0      ``scan_in[0]``   ``scan_out[0]``  u_site0    412        1,030            1,442  1
+1      ``scan_in[1]``   ``scan_out[1]``  u_site0    410        1,030            1,440  1
+2      ``scan_in[2]``   ``scan_out[2]``  u_site1    462        1,030            1,492  1
+3      ``scan_in[3]``   ``scan_out[3]``  u_site1    463        1,030            1,493  1
+4      ``scan_in[4]``   ``scan_out[4]``  u_site2    563        1,030            1,593  0
+5      ``scan_in[5]``   ``scan_out[5]``  u_site2    564        1,030            1,594  0
+6      ``scan_in[6]``   ``scan_out[6]``  u_site3    321        1,030            1,351  0
+7      ``scan_in[7]``   ``scan_out[7]``  u_site3    322        1,030            1,352  0
 =====  ===============  ===============  =========  =========  ===============  =====  =======
 
-The chains hold 11,741 flops. One load takes 1,525 cycles, 61.0 us at 25 MHz.
-The 69 flops of the TAP, the 52 spare flops (section 8) and the SRAMs are not
+The chains hold 11,757 flops. One load takes 1,594 cycles, 63.8 us at 25 MHz.
+The 69 flops of the TAP, the 60 spare flops (section 8) and the SRAMs are not
 on the chains, and the SRAMs are covered by BIST. In functional use
-``scan_en`` and ``test_mode`` are tied low.
+``scan_en`` and ``test_mode`` are tied low, and ``test_mode`` changes only
+while ``rst_n`` is asserted (interface datasheet, section 6.3).
 
-From release 1.2 the banks are inert in scan test, in shift and in capture:
-no bank reads or writes on either port, and the port select ``A_BIST_EN``
-holds still. The banks are neither read nor written, and the CLEAR that
-follows every core reset sets the maps anew once the test ends. The banks'
-share of the scan shift power falls from 28.72 to 3.19 mW at slow, which is
-the input pins' power of banks 0 to 2, whose enables still follow the shifted
-pattern without a strobe (Rangitoto-FMB power, table 4.5). In release 1.1 the
-banks followed the shifted pattern, so a test program that relied on their
-contents across scan, or that shifted with release 1.1 and compared its
-power, must change.
+The banks are inert in scan test, in shift and in capture: no bank reads or
+writes on either port, and the port select ``A_BIST_EN`` stays low. The banks
+are neither read nor written, and the CLEAR that follows the core reset at
+the end of the scan step sets the maps anew. Release 1.2 made this change in
+metal on the spare gates of release 1.1, with the strobes of banks 0 to 2
+gated. Release 2.0 holds every bank's enable low in the RTL instead. The
+banks' address and data pins still follow the pattern without an enable, and
+their power in the scan shift workload is given in Rangitoto-FMB power, table
+4.5. In release 1.1 the banks followed the shifted pattern.
 
 7.2 TAP
 -------
@@ -491,18 +491,18 @@ because the test overwrites the map. BIST_STATUS returns the busy and done
 flags and each site's pass and refused bits. The interface datasheet, section
 6.2, gives the sequence and the duration of a run.
 
-From release 1.2 BIST runs only with ``test_mode`` low, as the BIST timing
-mode always assumed, because ``test_mode`` now deselects the banks' BIST port.
-A test program ends its scan step with a core reset, under which
-``test_mode`` falls, before it starts BIST. BIST tests the arrays and the BIST
-port. The seven gates on the banks' functional port (specification, section
-11.2) are seen by neither scan, which holds them, nor BIST, so the test
+BIST runs only with ``test_mode`` low, as the BIST timing mode always
+assumed, because ``test_mode`` deselects the banks' BIST port. A test program
+ends its scan step with a core reset, under which ``test_mode`` falls, before
+it starts BIST; the testbench's ``+test=bist`` does so with the core reset
+alone. BIST tests the arrays and the BIST port. The gates on the banks'
+enables are seen by neither scan, which holds them, nor BIST, so the test
 program needs a functional pattern that writes and dumps a map through a fail
-stream of each site. Each of these gates of one site held at 0 fails the
-testbench's ``+test=single_site`` run (``make check-eco1-faults``,
-runs/27-release-1.2.rst). A gate output held at 1 defeats the gating itself:
-the bank then follows the shifted pattern again in scan test, and no scan,
-BIST or functional pattern sees the fault.
+stream of each site. A gate output stuck at 1 defeats the gating itself: the
+bank then follows the shifted pattern again in scan test, and no scan, BIST or
+functional pattern sees the fault. A core reset during a BIST run leaves the
+banks undefined until the CLEAR after it, and the run must be started again
+(interface datasheet, section 8.2).
 
 8 Spare cells
 =============

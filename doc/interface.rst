@@ -45,9 +45,14 @@ Port                   Dir    Width   Clock    Budget and notes
 ``tms``, ``tdi``       in     1       tck      input delay 40 % of TCK
 ``tdo``                out    1       tck      output delay 40 % of TCK
 ``scan_en``            in     1       .        scan shift enable
-``test_mode``          in     1       .        static in every mode
+``test_mode``          in     1       .        static in every mode, changes
+                                                only under ``rst_n`` (section 6.3)
 ``scan_in``            in     8       clk      input delay 40 % of the shift period
+                                                in shift, 10 % of the core period
+                                                in func and bist
 ``scan_out``           out    8       clk      output delay 40 % of the shift period
+                                                in shift, 10 % of the core period
+                                                in func and bist
 =====================  =====  ======  =======  ==================================
 
 The ``fail{s}_ready`` budget mirrors the input budget of the same stream, and
@@ -379,6 +384,13 @@ with ``scan_en`` high and ``test_mode`` high. ``test_mode`` opens every clock
 gate and takes each reset straight from its pin. In functional use both are
 held low.
 
+``test_mode`` may change only while ``rst_n`` is asserted. While it is high,
+in scan shift and in the capture cycles between loads, no bank is read or
+written on either port, and every bank's port select ``A_BIST_EN`` stays low.
+Scan test therefore leaves the banks' contents as they were, and the CLEAR
+after the core reset that ends the scan step sets every map anew. Memory BIST
+runs with ``test_mode`` low.
+
 7 Power states
 ==============
 
@@ -432,6 +444,15 @@ The TAP side of the BIST handshake keeps running. The core side ignores a
 request from the TAP until it has seen the TAP's request low, so a request
 made before the reset never starts a run after it, even where ``tck`` is
 stopped during the reset. The status then reads zero until the next run.
+
+A core reset during a BIST run clears the engine at once, so ``A_BIST_EN``
+and the BIST port's enable can fall in a cycle next to a BIST access. The
+macro's datasheet allows a change of ``A_BIST_EN`` only with no operation in
+the cycle before and after it, and gives no outcome otherwise, so the
+contents of the site's four banks are undefined after such a reset. The
+CLEAR that follows the reset writes every address of every bank, so the map
+and free lists are whole again when ``fail{s}_ready`` rises. The run's result
+is lost, and the test program starts BIST again.
 
 8.3 Upload reset alone
 ----------------------

@@ -14,9 +14,9 @@ fail-capture ASIC. It takes one fail stream from the compare block for each of
 four DUT sites, records every fail in a compressed map of that site, and sends
 the maps to the host interface as depth-first dumps on one upload stream. It is
 built in IHP SG13G2 for 115 MHz at the slow corner (1.08 V, 125 C), and holds
-16 SRAMs and 63,402 placed cells without fill, 11,653 in each partition and
-16,790 at the top (runs/26-release-1.1.rst). Of these cells, 62,778 serve the
-function and 624 are spare cells for fixes in metal (section 6.9).
+16 SRAMs and 62,623 placed cells without fill, 11,739 in each partition and
+15,667 at the top (runs/28-release-2.0.rst). Of these cells, 61,835 serve the
+function and 788 are spare cells for fixes in metal (section 6.9).
 
 The design has two levels. The top level ``fmb_top`` is a strip between the
 compare block to the north and the host interface to the south. It holds four
@@ -303,7 +303,10 @@ full.
 BIST drives the four macros' BIST ports from one engine. A_BIST_EN changes
 only in a cycle in which both the functional and the BIST memory enables were
 low in the cycle before and stay low in the cycle after. The data, mask and
-expected words are expanded next to each bank from one data bit.
+expected words are expanded next to each bank from one data bit. In test mode
+the banks are inert on both ports and ``A_BIST_EN`` is held low (section 11).
+A core reset during a run breaks the rule above, and the CLEAR after the reset
+makes the banks whole again (interface datasheet, section 8.2).
 
 4 Top level
 ===========
@@ -332,6 +335,8 @@ Unit                Contents
                     BIST_STATUS
 ``bist_seq``        BIST sequencer on ``clk``, started from the TAP through a
                     handshake, drives the BIST ports of the sites
+``bist_port``       one per site: register stage beside the site's BIST pins,
+                    request toward the site and status back
 ``site_wake``       one per site: wake request and root clock gate
 ``unit_wake``       root clock gates of the top units
 wrappers            ``fmb_clock_gate``, ``fmb_sync``, ``fmb_reset_sync``
@@ -380,7 +385,8 @@ merge             ``upload_merge``, write side    a record is in a credit buffer
                   of ``upload_cdc``               merge FIFO, or an upload reset is seen on
                                                   ``clk``
 BIST              ``bist_seq`` beyond its         a run is in progress, or the synchronized
-                  request synchronizer            request differs from the acknowledge
+                  request synchronizer, the four  request differs from the acknowledge
+                  ``bist_port`` stages
 ================  ==============================  =========================================
 
 Every gate of a top unit is open through a core reset and the first edge after
@@ -416,9 +422,10 @@ copy of the site's ready, the site wake logic, the core reset synchronizer,
 the synchronizers on ``clk`` of the upload FIFO and of the BIST request, and
 the reset hold. The data bits of the pin registers are behind register-level
 gates on the free clock, which open only for an accepted word, so that a word
-at the pins is never missed. The top's 16 spare flops are on the free clock
-as well (section 6.9). The ``up_clk`` side of ``upload_cdc`` and
-``jtag_tap`` have register-level gates only.
+at the pins is never missed. Ten of the top's spare flops are on the free
+clock as well, beside the ingress lanes and the root gates, and the TAP
+group's two on ``tck`` (section 6.9). The ``up_clk`` side of ``upload_cdc``
+and ``jtag_tap`` have register-level gates only.
 
 4.3 Crossings
 -------------
@@ -490,6 +497,17 @@ a request that was raised before the reset starts no run after it. Once
 ``tck`` runs, the TAP sees the acknowledge high and drops a request that it
 still holds, even where ``tck`` was stopped during the reset, and the status
 reads zero until the next run.
+
+``bist_seq`` stands in the west end, up to 5.6 mm from the BIST pins of
+``u_site3``. Each site's request, done, pass and refused lines therefore pass
+one register stage, ``bist_port``, beside that site's BIST pins, and the long
+hop from the sequencer is a path between registers within one cycle. The
+stage adds one cycle in each direction, which the sequencer absorbs because it
+acts on levels alone: it releases a site only once the site's request and
+done are both low. The stages run on the BIST gate and clear on the core
+reset. A site's wake request takes the sequencer's request one cycle ahead of
+the stage, so that the site's clock runs at the edge at which the site first
+samples the staged request.
 
 5 Clocking and modes
 ====================
@@ -570,18 +588,33 @@ insertion delay that the partition's slow timing view gives, which would put
 the partition's flops ahead of the top's. Each level's timing-view run
 therefore writes the mean insertion delay of its flops, and after the tree
 the flow adds buffers (``sg13g2_buf_8``, up to six) in front of each
-partition's clock pin until the pin's arrival plus that delay lies within
-0.05 ns, half of one buffer's step of 0.10 ns, of the mean arrival of the
-top's flops on ``clk``. The step works on the placed wires at the slow corner
-and is not repeated after routing. In release 1.1 each partition's pin takes
-two buffers, and the flat timing check of the routed layout puts the
-partitions' registers on average 0.08 to 0.17 ns ahead of the top's at the
-slow corner and 0.04 to 0.10 ns ahead at the fast corner
-(runs/26-release-1.1.rst). The inner partitions, ``u_site1`` and ``u_site2``,
-run furthest ahead (0.15 and 0.17 ns at the slow corner), so the inner trunks
-still end earlier than the outer ones. The paths between the levels are timed
-flat with this offset. Bringing the pins to the aim on the routed wires is
-left to the next respin.
+partition's clock pin toward the mean arrival of the top's flops on ``clk``.
+That step works on placed wires. A second step, after routing and
+extraction (``flow/top/clock_pins.tcl``), measures each partition's offset at
+the slow corner as the pin's arrival, plus the view's insertion delay, plus
+the growth of the partition's tree with the slew at the pin, and where it
+lies more than 0.05 ns from the top's mean it adds, removes or resizes the
+buffers in front of the pin (``sg13g2_buf_2`` to ``sg13g2_buf_16``). Only
+those cells are placed again, their nets' wires are removed and routed
+again, and the level is extracted again. A pin still outside 0.05 ns after
+one pass stops the stage with the pin's name and offset. The following
+table gives the offsets of release 2.0 in ns (runs/28-release-2.0.rst).
+
+=============  ================  ================  ===========================
+Partition      slow, before      slow, after       fast, after
+               and after         buffers           buffers
+=============  ================  ================  ===========================
+``u_site0``    -0.064, -0.031    buf_8 buf_4       +0.005
+``u_site1``    -0.052, -0.018    buf_8 buf_4       -0.003
+``u_site2``    -0.111, +0.012    buf_8 buf_8       +0.021
+                                 buf_2
+``u_site3``    -0.050, -0.050    buf_8 buf_8       +0.013
+=============  ================  ================  ===========================
+
+A negative offset puts the partition's flops ahead of the top's. In release
+1.2, without the second step, they ran 0.08 to 0.17 ns ahead at slow. The
+step added or resized seven buffers and touched ten nets, and the router
+moved the wires of one other net beside them (``net4776``).
 
 The clock skew between the levels is held to the following limit at every
 corner, and ``make clock-report`` fails above it.
@@ -799,25 +832,36 @@ height                                                                1,243.62 u
 
 The channels are 40 um rounded down to the site grid. The die is 6,118.08 x
 1,243.62 um (7.61 mm2), an aspect of 4.9 to 1, fixed at freeze (section
-6.8). The top's 16,790 placed cells, 534 antenna diodes and 168 spare cells
-among them, take about 376,000 um2 in release 1.1, about 32 % of the
-1.16 mm2 that the partitions leave (runs/26-release-1.1.rst). Placement
+6.8). The top's 15,667 placed cells, 500 antenna diodes and 180 spare cells
+among them, take about 359,000 um2 in release 2.0, about 31 % of the
+1.16 mm2 that the partitions leave (runs/28-release-2.0.rst). Placement
 keeps out of the channels beside the partitions, which carry the top's wires
 between the north and south bands and take only repair buffers. No placement
-region holds a unit, because a region also fences out the buffers that timing
-repair adds (runs/07-top-dump-regions.rst).
+region holds a unit of the bands, because a region also fences out the
+buffers that timing repair adds (runs/07-top-dump-regions.rst). The one
+region, in the west end, leaves a strip free for them. Global placement is
+routability driven without timing weights, which spread the dump lanes'
+credit buffers along the south band and overflowed its global route in
+release 2.0 (runs/28-release-2.0.rst).
 
-The west end holds the TAP and scan ports, but ``jtag_tap`` and ``bist_seq``
-are not held there. The floorplan reserves the 100 um of the west end and
-nothing more, and global placement, which is timing and routability driven at
-a density of 0.60, places their cells by their wires. ``bist_seq`` is drawn
-along the north band toward the BIST pins of the four partitions, which stand
-on each partition's north edge, and ``jtag_tap`` follows it from the TAP pins
-at the north end of the west edge (y 1,173 to 1,230 um). In release 1.1 the
-flops of ``u_tap`` stand from x 4 to 631 um and those of ``u_bist`` from 424
-to 790 um, all in the north band (cell origins in the final layout,
-runs/26-release-1.1.rst). Guiding both units into the west end is left to
-the next respin.
+The west end holds ``jtag_tap``, ``bist_seq`` and the scan and TAP ports.
+A region of placement holds the two units' registers and every cell whose
+loads are all among them, since synthesis keeps unit names on registers
+alone. The region is sized for 50 % utilization and centred on the ports that
+serve only these cells, the TAP pins at the north end of the west edge, and
+keeps a strip of 12 um along the west edge free for port, tree and repair
+buffers, which join no group. In release 2.0 it spans x 15.84 to 96.48 um and
+y 1,047.06 to 1,239.84 um, and its 305 cells stand from x 15.84 to 90.92 um,
+the 106 registers of ``u_tap`` and ``u_bist`` among them
+(runs/28-release-2.0.rst). In release 1.2 they stood along the north band
+from x 4 to 790 um.
+
+The four ``bist_port`` stages stand in the north band beside their
+partition's BIST pins, each register in a row of its own at the start of a
+box centred on those pins, held firm from global placement on. Small
+exclusive regions there spread the south band's cells across the strip in
+global placement (runs/28-release-2.0.rst). The long hop from the west end
+to each stage is a path between registers within one cycle of ``clk``.
 
 The top-level pins stand on Metal2 and Metal4 on the north and south edges and
 on Metal3 at the west end, as follows.
@@ -956,55 +1000,76 @@ is most likely to touch, as the following table gives.
 =========  =======  ===================================================  ================================
 Level      Groups   Place of each group                                  Cells of each group
 =========  =======  ===================================================  ================================
-partition  3        the level 0 and 1 channel, the level 2 and 3         6 inverters, 4 buffers, 4 NAND2,
-                    channel, the input FIFO                              4 NOR2, 3 AND2, 3 OR2, 3 MUX2,
-                                                                         3 scan flops, 8 tie cells
-top        8        each of the four ingress lanes, the upload merge,    2 of each of the eight kinds, 5
-                    the upload crossing, the configuration registers,    tie cells
-                    the TAP
+partition  4        the level 0 and 1 channel beside the control pins    6 inverters, 4 buffers, 4 NAND2,
+                    of banks 0 and 1, the level 2 and 3 channel beside   4 NOR2, 3 AND2, 3 OR2, 3 MUX2,
+                    those of banks 2 and 3, east of the column beside    3 scan flops, 8 tie cells
+                    the dump walker, the input FIFO
+top        9        each of the four ingress lanes, beside the root      2 of each of the seven gates;
+                    clock gates, the upload merge, the upload crossing,  2 scan flops in the lane, root
+                    the configuration registers, the TAP                 and TAP groups; 4 or 5 tie cells
 =========  =======  ===================================================  ================================
 
-A group stands at the centre of the placed cells of its unit, moved off any
-macro. The gates are of drive strength 2 (``sg13g2_inv_2``, ``sg13g2_buf_2``,
-``sg13g2_nand2_2``, ``sg13g2_nor2_2``, ``sg13g2_and2_2``, ``sg13g2_or2_2``,
-``sg13g2_mux2_2``) and the flops are ``sg13g2_sdfrbp_1``. Every input is tied
-low, and each active-low input high, through tie cells of at most eight loads
-(the cells' fanout limit), and every output is left open. The gates and tie
-cells are marked dont_touch so that repair leaves them. The flops are not,
-because the tree builder stops at a dont_touch sink. Their clock pins are on
-``clk`` ahead of every gate, so that a fix finds them clocked, and they stay
-off the scan chains. The partition thus holds 114 spare cells (90 gates and
-flops, 24 tie cells) and the top 168 (128 and 40), 1.0 % of each level's
-placed cells in release 1.1 (runs/26-release-1.1.rst). ``make check-placed``
-and ``check-placed-top`` fail on a missing group or a group short of its mix.
-They count the groups on the placed database, not on the final one.
+A channel group stands at the centre of the control pins that it serves. The
+others stand at the centre of the placed cells of their unit, moved off any
+macro, and the east group at the centre of those of its cells that lie east
+of the bank column. The gates are of drive strength 2 (``sg13g2_inv_2``,
+``sg13g2_buf_2``, ``sg13g2_nand2_2``, ``sg13g2_nor2_2``, ``sg13g2_and2_2``,
+``sg13g2_or2_2``, ``sg13g2_mux2_2``) and the flops are ``sg13g2_sdfrbpq_1``.
+Every input is tied low, and each active-low input high, through tie cells of
+at most eight loads (the cells' fanout limit), and every output is left open.
+The gates and tie cells are marked dont_touch so that repair leaves them, and
+every spare cell is fixed once it is legalized. The flops are not dont_touch,
+because the tree builder stops at a dont_touch sink, and they stay off the
+scan chains.
 
-Placed at the centre of their units, the partition's three groups all lie west
-of the bank column's centre line (x 732 um). In release 1.1 the upper group
-stands at x 507 to 562 um and y 809 to 835 um, the lower group at x 366 to
-421 um and y 325 to 340 um, and the input group at x 130 to 181 um and y 847
-to 869 um (cell origins in the final layout, runs/26-release-1.1.rst). The
-banks' control pins stand at x 725 to 732 um. No group stands beside them,
-and none east of the column, beside the BIST engine and the dump walker. A fix
-at the banks' pins reaches its spare gates over about 150 um or more, and a
-fix east of the column over about 550 um or more.
+A group's flops take the clock of the logic that it serves, ahead of every
+gate, so that a fix finds them clocked: the partition's groups ``clk``, the
+lane and root groups at the top the free core clock, and the TAP group
+``tck``. The merge, crossing and configuration groups hold no flops, since
+their units run on gated branches and a flop behind a gate would miss the
+edge at which a word arrives after idle. The free clock runs to the lanes'
+pin registers and the synchronizers anyway (section 4.2), so its spare flops
+cost no branch of their own.
 
-The top's 16 spare flops, the two of the ``tap`` group included, are clocked
-from the free core clock ahead of every gate. The free clock therefore does
-not end beside its pin but runs to every group, as far as the ``tap`` group in
-the north band, 2.6 mm west of the pin, and it keeps running there in idle.
+Where a group's tie net or another net could cover a spare output, the
+router could find no access point for it in a later fix (two outputs in
+release 1.2, section 11). Each spare output therefore keeps one via position
+on its tracks free, under a routing blockage of 0.29 um on Metal2 and Metal3
+as far as possible from the cell's other pins. A fix that connects an output
+removes that blockage before it routes. ``make check-final`` and
+``check-final-top`` show on each routed level that every spare input and
+output has an access point clear of the other nets' wiring.
 
-eco1 (section 11) took twelve cells of the partition's upper and lower groups
-and none of the top. It showed that the groups stand too far from the banks'
-pins for a gate on the one-cycle update path: gated from the groups, the
-enables of banks 0 to 2 missed setup at slow by up to 0.86 ns, so eco1 gates
-their strobes instead. Two outputs, of ``spare_upper_mux_0`` and
-``spare_lower_and_0``, had no access point beside the wires that a
-metal-only change keeps, since their group's tie net and a neighbouring net
-run over them on Metal2. A respin should place a group beside the banks'
-control pins, one east of the column, and keep the spare outputs clear of
-the tie wiring. The placed checks count the groups on the placed database,
-so a group that a fix has used still counts as whole.
+The following table gives each group's place in the final layouts of release
+2.0 (cell origins, runs/28-release-2.0.rst) and its distance to what it
+serves.
+
+=========  ==========  =====================  ======================================
+Level      Group       x, y (um)              Serves, distance
+=========  ==========  =====================  ======================================
+partition  upper       699-751, 794-820       control pins of banks 0 and 1, 38 to
+                                              43 um from the group's edge
+partition  lower       702-754, 276-310       control pins of banks 2 and 3, 34 to
+                                              39 um
+partition  east        1,170-1,224, 129-155   the dump walker east of the column
+partition  input       129-182, 828-854       the input FIFO
+top        lane0-3     north band, y 1,210    each lane's ingress stage, over its
+                       to 1,236               partition
+top        root        2,964-3,017, 4-19      the four site root gates beside it
+top        merge       2,394-2,436, 42-60     the upload merge
+top        crossing    1,513-1,558, 34-49     the upload crossing
+top        config      2,658-2,700,           the configuration registers
+                       1,225-1,236
+top        tap         4-72, 1,043-1,142      ``jtag_tap`` in the west end
+=========  ==========  =====================  ======================================
+
+The partition thus holds 152 spare cells (120 gates and flops, 32 tie cells)
+and the top 180 (138 and 42). ``make check-placed`` and ``check-placed-top``
+fail on a missing group, a group short of its mix, an open spare input or a
+spare flop without its clock, and name each group's clock. They count the
+groups on the placed database. On the final database the checks hold
+supplies, macros, legality and constraints, since a fix that uses spares
+leaves its group short.
 
 7 Timing budgets
 ================
@@ -1084,8 +1149,17 @@ The budgets of the top-level ports count from the mean clock arrival at the
 port registers, and are given below. The fail and upload budgets are fixed by
 the hand-off requirements, section Clocks and modes. ``fail{s}_ready`` mirrors
 the input budget of its stream and ``up_ready`` mirrors the upload outputs.
-The scan ports take 40 % of the shift period, as the TAP does of ``tck``,
-because both come from the tester.
+In shift the scan ports take 40 % of the shift period, as the TAP does of
+``tck``, because both come from the tester. In ``func`` and ``bist`` the
+tester holds ``scan_in`` still and reads no ``scan_out``, so they take a
+token 10 % of the core period outside, and the chain ends up to 6 mm from
+their pins keep the rest. Release 1.2 timed them at 40 % in every mode.
+Capture (``test_mode`` high, ``scan_en`` low, every clock at 25 MHz) has no
+timing mode of its own, because ``shift`` times it: the scan flops check
+setup and hold on their data input whatever their scan enable, ``scan_en``
+reaches only the flops' scan enables, and ``shift`` runs every clock at
+40 ns in one phase with ``test_mode`` high, so it times every capture path,
+those between the clocks included.
 
 ===================================================  ======  ==================================
 Ports                                                Dir     Budget
@@ -1096,8 +1170,12 @@ Ports                                                Dir     Budget
 ``up_ready``                                         in      input delay 4.5 ns
 ``tms``, ``tdi``                                     in      input delay 40 % of ``tck``, 16 ns
 ``tdo``                                              out     output delay 40 % of ``tck``, 16 ns
-``scan_in``                                          in      input delay 40 % of shift, 16 ns
-``scan_out``                                         out     output delay 40 % of shift, 16 ns
+``scan_in``                                          in      input delay 40 % of shift, 16 ns;
+                                                             10 % of ``clk``, 0.87 ns, in
+                                                             ``func`` and ``bist``
+``scan_out``                                         out     output delay 40 % of shift, 16 ns;
+                                                             10 % of ``clk``, 0.87 ns, in
+                                                             ``func`` and ``bist``
 ``rst_n``, ``up_rst_n``, ``trst_n``                  in      asynchronous, to synchronizers or
                                                              the TAP's reset pins
 ``scan_en``, ``test_mode``                           in      static, held by case analysis
@@ -1276,7 +1354,10 @@ Scan test runs with ``test_mode`` high, which opens every clock gate and takes
 the resets from their pins. Patterns are shifted with ``scan_en`` high at
 25 MHz on every clock through the chains of section 5.5, and captured with
 ``scan_en`` low. The banks, the TAP's registers and the spare flops are not on
-the chains, and the banks are tested by BIST.
+the chains, and the banks are tested by BIST. The banks stay inert through
+shift and capture (section 11). ``test_mode`` changes only while ``rst_n`` is
+asserted, and the test program ends its scan step with a core reset under
+which ``test_mode`` falls.
 
 9.3 Memory BIST
 ---------------
@@ -1288,8 +1369,9 @@ their BIST ports, at 115 MHz. A site refuses unless it is idle and has accepted
 no fail since its last CLEAR, because the test overwrites the map, and it runs
 CLEAR after the test. A run takes exactly 5,639 cycles (interface datasheet,
 section 6.2). ``A_BIST_EN`` changes only with both memory enables low in the
-cycle before and after, as the SRAM's datasheet requires. The interface datasheet, section 6, gives the instructions,
-the status fields and the test sequence.
+cycle before and after, as the SRAM's datasheet requires. BIST runs with
+``test_mode`` low. The interface datasheet, section 6, gives the
+instructions, the status fields and the test sequence.
 
 The engine runs on a gate of its own inside the site, which is open while a
 run is in progress and, as every gate of a top unit is (section 4.2), through
@@ -1339,7 +1421,10 @@ Run                        Content
                            upload FIFO drained, a core reset with a BIST request held and
                            ``tck`` stopped, a TAP reset during a BIST run with Shift-IR at
                            the first edge after it, then all resets together from a random
-                           state
+                           state; then traffic with a DUMP in flight, a core reset under
+                           which ``test_mode`` rises, 366 cycles in test mode with every
+                           input but ``scan_en`` moving, and a reset of every domain under
+                           which ``test_mode`` falls, after which the held traffic resumes
 ``+test=reset_sweep``      an upload reset and a core reset in each of 13 steps across the
                            first record's passage through the upload FIFO, a core reset in
                            each cycle of the BIST request crossing, a TAP reset at four
@@ -1367,7 +1452,10 @@ Run                        Content
                            start bit, TAP traffic during capture
 ``+test=bist``             BIST on every site with a second request and a status read during
                            the run and a fail offered during it, refusal of the sites that
-                           hold fails while the others run, BIST after a CLEAR
+                           hold fails while the others run, BIST after a CLEAR; then fails
+                           and a DUMP, test mode entered and left under the core reset
+                           alone with the TAP parked, BIST on every site, and a pattern of
+                           fails whose dumps are checked
 ``+test=random +seed=1``   five rounds of random fails, site and top configuration words,
                            commands, pauses and back-pressure on all streams, each ending
                            with a ``SITE_ENABLE`` write among fails at one edge
@@ -1377,6 +1465,9 @@ Run                        Content
                            BROADCAST among fails and on two streams at one edge, writes that
                            have no effect, BROADCAST from the stream of a disabled site
 =========================  ===================================================================
+
+The bench requires ``rst_n`` low at every change of ``test_mode``, as the
+interface datasheet, section 6.3, states.
 
 ``FIGURE fails_per_cycle`` adds up, over the four sites, the fails that each
 site accepted divided by the cycles that they took, in a phase in which no leaf
@@ -1410,8 +1501,10 @@ dump walker                a record register is loaded only when free, from the 
 top                        no word is offered to a stopped site and no record reaches a
                            stopped lane, the ingress queue, the BROADCAST commands and the
                            credit buffers never overflow, a record is taken only when valid,
-                           the upload word stays offered until taken, and the site ports of
-                           ``bist_seq`` change only while its gate is open
+                           the upload word stays offered until taken, the site ports of
+                           ``bist_seq`` change only while its gate is open, and a site's
+                           BIST status differs from its ``bist_port`` copy only while that
+                           gate is open
 =========================  ==================================================================
 
 10.4 Sign-off and project checks
@@ -1437,9 +1530,9 @@ Target                     Check                                           Faili
                            the synthesized netlists: no control output
                            unknown after reset
 ``check-scan-shift``       traces the chains of one level's netlist,       a broken chain link, a scan
-                           with the spare flops counted apart, shifts a    enable tied low, the placed
-                           pattern through each, checking its length,      partition of release 1.1
-                           and captures twice between full loads. No       (banks accessed)
+                           with the spare flops counted apart, shifts a    enable tied low, one bank
+                           pattern through each, checking its length,      gate moved in front of its
+                           and captures twice between full loads. No       register (banks accessed)
                            bank may read or write, nor its
                            ``A_BIST_EN`` change, in any shift or capture
                            cycle
@@ -1461,17 +1554,29 @@ Target                     Check                                           Faili
                            partition: no unconstrained endpoint, no        rule, constraints that name
                            constraint that matches nothing, legal          nothing, a supply source off
                            placement, macros, connected supplies, supply   its stripe, a missing spare
-                           sources, spare groups complete and every        group, a group short of a
-                           spare input tied                                spare, an open spare input
+                           sources, spare groups complete with each        group, a group short of a
+                           group's clock named, and every spare input      spare, an open spare input, a
+                           tied                                            spare flop unclocked or
+                                                                           clocked from a tie cell
 ``check-placed-top``       the same on the placed top, for its supply      those of ``check-placed``, on
                            sources and spare groups                        the partition
+``check-final``,           the rules of ``check-placed`` but the spare     the routed partition without a
+``check-final-top``        groups on each routed level in every mode,      spare group and with three
+                           and a free access point on every spare input    faults, a foreign net over the
+                           and output (section 6.9)                        upper group's outputs
+                                                                           (``test-check-final``)
 ``equiv-site``             the placed partition's netlist equal to its
                            RTL, with the scan and test inputs held low
 ``check-pins``             the testbench runs with probes on the bank      a bank enable, clock gate or
-                           enables, the clock gates and the BIST           BIST step changed where only
-                           sequence at their pins (interface datasheet,    its pins show it (run by
-                           sections 6.2 and 7), on the RTL and the         ``test-assertions``)
-                           synthesized netlists
+                           enables and strobes, the clock gates and the    BIST step changed where only
+                           BIST sequence at their pins (interface          its pins show it, a strobe
+                           datasheet, sections 6.2, 6.3 and 7), on the     pulse at a ``test_mode``
+                           RTL and the synthesized or final netlists. No   change, a site without its
+                           bank may read or write, nor ``A_BIST_EN``       bank gates (run by
+                           change, at any bank clock edge in test mode,    ``test-assertions``)
+                           and every bank pin is low and still from the
+                           last bank clock edge before each ``test_mode``
+                           change to the first after it
 ``clock-report``           insertion delay and skew of every clock of      a clock name that matches no
                            both levels on the final layouts, at the slow   clock, a limit below the
                            and fast corners, against the limit between     measured skew between the
@@ -1485,189 +1590,104 @@ Target                     Check                                           Faili
                                                                            short (``test-check-decks``)
 ``prove-equal-mutants``    surviving mutants that change no output         a mutant that does change an
                            proved equal to the RTL from reset              output
-``check-pins-eco1``        the patched testbench with its pin checks on    the RTL and final netlists of
-                           eco1's RTL and final netlists: no bank access   release 1.1
-                           and no change of ``A_BIST_EN`` at any bank
-                           clock edge in test mode (section 11)
-``check-eco1-faults``      each eco1 gate output of one site held at 0     a harmless value declared
-                           and at 1 fails its bench run wherever the       caught
-                           value changes the function
-``check-top-unchanged``    the top's DEF, netlist and parasitics in        one register of the top moved
-                           eco1's folder equal to release 1.1's
 =========================  ==============================================  ================================
 
-``make checks`` runs the checks of the current release, 1.2: the four-state
-check on the RTL, synthesized and final netlists, the scan shift check of both
-levels, ``check-placed-top``, the power check, the south-bus IR check, flat
-timing, ``check-pins-eco1``, ``check-eco1-faults``, ``check-top-unchanged``,
-the clock report, the timed BIST and TAP runs, both antenna decks and the
-mutant proofs, each on eco1's netlists, layouts and sign-off runs where it
-reads them. ``make test-checks`` runs the failing cases of every check. A
-mutant proof that must fail is a case of ``prove-equal-mutants`` itself.
-``check-floorplan`` runs as ``check-floorplan-site`` and
-``check-floorplan-top``. ``make eco1-paths`` prints the slack of every gated
-bank pin in each mode and corner before and after eco1.
+``make checks`` runs the four-state check on the RTL, synthesized and final
+netlists, the scan shift check of both levels on their final netlists,
+``check-placed-top``, ``check-final``, ``check-final-top``, the power check,
+the south-bus IR check, flat timing, ``check-pins`` on the RTL and final
+netlists, the clock report, the timed BIST and TAP runs, both antenna decks
+and the mutant proofs. ``make test-checks`` runs the failing cases of every
+check. A mutant proof that must fail is a case of ``prove-equal-mutants``
+itself. ``check-floorplan`` runs as ``check-floorplan-site`` and
+``check-floorplan-top``.
 
 CI (``make ci``) runs the sign-off command's lock, design, bench, coverage and
-mutant groups on both levels and the lock, design, bench and mutant groups of
-the eco1 partition, synthesis and placement of the partition, synthesis of
-the top, ``check-placed``, ``check-floorplan-site``, the four-state check,
-``equiv-site``, the failing cases of these checks and of the scan shift check,
-and the early sign-off check of both levels. The scan shift check fails on
-the placed partition of release 1.1 by its banks, so CI runs it there as a
-failing case, whose expected lines hold each chain's pass line too. The top's
-floorplan check and the eco1 checks need the routed partition, so CI leaves
-them out.
+mutant groups on both levels, synthesis and placement of the partition,
+synthesis of the top, ``check-placed``, ``check-floorplan-site``, the
+four-state check, ``equiv-site``, the failing cases of these checks and of
+the scan shift check, the clock-gate and pin-check assertions on their
+mutants, and the early sign-off check of both levels. The scan shift check's
+failing cases edit the placed partition, and their expected lines hold each
+chain's pass line too. The top's floorplan check and the checks of the routed
+levels need the routed partition, so CI leaves them out.
 
-11 Engineering change eco1
-==========================
+11 Banks in test mode
+=====================
 
-Release 1.2 makes one change to the routed databases of release 1.1, in the
-metal and via layers alone. While ``test_mode`` is high, in scan shift and in
-the capture cycles between shifts, no bank reads or writes on either port,
-and the port select ``A_BIST_EN`` holds still. With ``test_mode`` low the
-design behaves as in release 1.1.
-
-In release 1.1 the banks' enables and strobes come from scan flops and the
-logic behind them, so the banks follow the shifted pattern. Every bank is
-accessed in most shift cycles, its contents are overwritten at random, and
-the banks take 28.72 mW of the 57.27 mW scan shift workload at slow (power
-datasheet, table 4.5, release 1.1). ``A_BIST_EN`` is itself a scan flop and
-changes while a bank may be accessed, which the macro's datasheet forbids
-(no operation in the cycle before and after a change). The capture cycles
-start from the shifted state and have the same fault.
+While ``test_mode`` is high, in scan shift and in the capture cycles between
+loads, no bank reads or writes on either port, and the port select
+``A_BIST_EN`` stays low. With ``test_mode`` low the design behaves as if the
+gates were not there. Release 1.2 made this change in the metal layers on the
+spare gates of release 1.1 (engineering change eco1, runs/27-release-1.2.rst),
+and release 2.0 holds it in the RTL. In release 1.1 the banks followed the
+shifted pattern, took 28.72 mW of the scan shift workload at slow, and their
+port select changed while a bank could be accessed.
 
 11.1 Bank controls
 ------------------
 
-Each bank has one port with two sets of inputs, selected by ``A_BIST_EN``.
-The following table gives the control pins of the four banks, what drives
-them and what eco1 does to each.
+The macro's datasheet makes an enable without a strobe a no-operation, and
+its Liberty gives that cycle no power. A bank is therefore inert with either
+its enable or both its strobes held low. Holding the enable low is the
+datasheet's way, and release 2.0 takes it at every bank, as the following
+table gives. The slack is the worst setup slack into the pin at slow in the
+functional mode, with sign-off's parasitics of the release build
+(runs/28-release-2.0.rst).
 
-=====================  ==============================================  ==============================
-Pins                   Driven by                                       eco1
-=====================  ==============================================  ==============================
-``A_MEN``, banks 0-2   the level unit's access terms, among them the   unchanged
+=====================  ==============================================  ===================  ==============
+Pins                   Driven by                                       In test mode         Setup slack
+=====================  ==============================================  ===================  ==============
+``A_MEN``, bank 0      the level unit's access terms, among them the   held low             +0.302 ns
                        allocation decided from the bank's registered
                        read data (one-cycle update path, section 7.1)
-``A_WEN``, ``A_REN``,  the level unit's write and read terms, from     held low in test mode
-banks 0-2              its pipeline registers
-``A_MEN``, bank 3      the leaf unit's access terms                    held low in test mode
-``A_WEN``, ``A_REN``,  the leaf unit's write and read terms            unchanged
-bank 3
-``A_BIST_EN``          ``u_mbist.bist_enable``, one net for the four   held low in test mode
-                       banks
-``A_BIST_MEN``         ``u_mbist`` in its march state, one net for     held low in test mode
-                       the four banks
-other BIST inputs      ``u_mbist``                                     unchanged
-=====================  ==============================================  ==============================
+``A_MEN``, bank 1      the same                                        held low             +0.194 ns
+``A_MEN``, bank 2      the same                                        held low             +0.402 ns
+``A_MEN``, bank 3      the leaf unit's registered access term          held low             +1.618 ns
+``A_WEN``, ``A_REN``   the units' write and read terms                 free, no effect      +1.817 ns or
+                                                                       without the enable   more
+``A_BIST_EN``          ``u_mbist.bist_enable``, one net for the four   held low             no check in
+                       banks                                                                the Liberty
+``A_BIST_MEN``         ``u_mbist`` in its march state                  held low             +5.559 ns or
+                                                                                            more
+other BIST inputs      ``u_mbist``                                     free, no effect      .
+=====================  ==============================================  ===================  ==============
 
-The macro's datasheet makes an enable without a strobe a no-operation, and
-its Liberty gives that cycle no power. Each bank is therefore inert in test
-mode with either its enable or both its strobes held low. Holding the enable
-low is the datasheet's way, but the enables of banks 0 to 2 lie on the
-one-cycle update path with 0.35 to 0.43 ns of setup slack at slow, and the
-nearest spare gates stand 150 um or more from their pins (section 6.9). Gated
-there, they missed setup at slow in the layout's own timing (bank 2 -0.86 ns,
-bank 0 -0.06 ns, bank 1 +0.02 ns with no margin for sign-off's wire
-capacitance), so banks 0 to 2 lose their strobes instead, which have 3.7 to
-5.2 ns of slack. The enable of bank 3 has 1.65 ns and is gated itself. The
-BIST port keeps its strobes and address, and its enable and the port select
-are held low, so that it is neither selected nor enabled.
+The enables of banks 0 to 2 lie on the one-cycle update path. Gated on the
+spare cells of release 1.1, 150 um or more from the pins, they missed setup
+by up to 0.86 ns, so eco1 gated the strobes of those banks instead. In the
+RTL, synthesis folds ``test_mode`` into the last stage of each enable beside
+its pin, and every enable keeps positive slack, the least +0.194 ns at bank 1.
+The worst setup path of the partition is now that enable, where release 1.2's
+was a bank read path at +0.371 ns.
 
-11.2 Gating
------------
+Every gate stands between the last register and the bank pin, in
+``fmb_site`` beside the bank instances. A gate on the D input of a register
+would not hold in scan test, because a scan flop loads its scan input past
+the gate in shift and keeps the shifted value at capture.
 
-Each gate takes the net that drove the pin, and the bank pins move onto the
-gate's output. The gates are spare cells of release 1.1, reconnected in the
-metal layers, as the following table gives. An AND2 holds its pin low with
-``test_mode`` inverted, a MUX2 selects its tie-low input with ``test_mode``,
-and a NAND2 and inverter pair acts as an AND2.
-
-=======================================  ===========  ===============================================
-Spare cells                              Group        Pins driven
-=======================================  ===========  ===============================================
-``spare_upper_and_0``                    upper        ``A_WEN`` of bank 0
-``spare_upper_and_1``                    upper        ``A_REN`` of bank 0
-``spare_upper_and_2``                    upper        ``A_WEN`` of bank 1
-``spare_upper_nand_0``,                  upper        ``A_REN`` of bank 1
-``spare_upper_inv_1``
-``spare_upper_mux_1``                    upper        ``A_BIST_EN`` of banks 0 and 1
-``spare_upper_mux_2``                    upper        ``A_BIST_MEN`` of banks 0 and 1
-``spare_lower_mux_2``                    lower        ``A_WEN`` of bank 2
-``spare_lower_and_1``                    lower        ``A_REN`` of bank 2
-``spare_lower_and_2``                    lower        ``A_MEN`` of bank 3
-``spare_lower_mux_0``                    lower        ``A_BIST_EN`` of banks 2 and 3
-``spare_lower_mux_1``                    lower        ``A_BIST_MEN`` of banks 2 and 3
-=======================================  ===========  ===============================================
-
-``test_mode`` is taken from the nearest net of its buffer tree with the
-needed polarity and fewer than eight loads, so each tapped net stays within
-the cells' fanout limit. The upper group uses all three of its AND2 and two
-of its three MUX2 cells. ``spare_upper_mux_0`` and ``spare_lower_and_0``
-had no access point for their outputs beside the wires that stay, so a NAND2
-and inverter pair and the lower group's third MUX2 stand in for them. The input group is
-not used. The RTL gates the same pins in ``fmb_site`` (``eco/eco1/rtl.patch``).
-
-11.3 Timing
+11.2 Timing
 -----------
 
 ``test_mode`` is held by case analysis in every timing mode: low in the
 functional and BIST modes, where the gates pass their inputs, and high in
-scan shift, where the gated pins are constant and no path reaches them. The
-interface datasheet states that ``test_mode`` changes only while ``rst_n`` is
-asserted, so no new timed path starts at a test input. In the functional and
-BIST modes each gated path gains the gate and the wire to the group and back,
-which costs setup slack and adds hold slack. ``A_BIST_EN`` has no timing
+scan shift, where the gated pins are constant and no path reaches them.
+``test_mode`` changes only while ``rst_n`` is asserted (interface datasheet,
+section 6.3), so no timed path starts at it. ``A_BIST_EN`` has no timing
 check in the macro's Liberty. Its rule of no operation around a change is
-kept by the BIST engine and asserted in the RTL. The slack of every gated pin
-in each mode and corner, before and after, is in section 11.5.
+kept by the BIST engine and asserted in the RTL.
 
-11.4 What the chip sees
------------------------
+11.3 Checks
+-----------
 
-The partition's GDS, netlists, parasitics and timing views (Liberty at three
-corners, SDF, constraints by mode) are new. Its LEF is unchanged, byte for
-byte. The top's database, netlist, parasitics and timing views are those of
-release 1.1. Its GDS is merged again with the new partition, and its SDF,
-with the copy for simulation with the partitions' own netlists, is written
-again on the new partition views.
-
-For the test program, the banks are inert in scan test. They are neither read
-nor written, and the CLEAR that follows every core reset sets the maps anew
-afterwards. Memory BIST needs ``test_mode`` low, as its timing mode always
-assumed, so the scan step ends with a core reset under which ``test_mode``
-falls before BIST starts. BIST tests the arrays and the BIST port. The gates
-on the functional port are seen by neither scan, which holds them, nor BIST,
-so a functional pattern through a fail stream and the upload dump must reach
-them. Each gate output of one site held at 0 fails its testbench run on
-eco1's netlists, ``+test=single_site`` for the functional port's gates and
-``+test=bist`` for the BIST port's (``make check-eco1-faults``).
-
-11.5 Results
-------------
-
-The following table gives the targets of eco1 against the results of the
-release build (runs/27-release-1.2.rst).
-
-=============================================  ===============  ==================================
-Target                                         Limit            Result
-=============================================  ===============  ==================================
-bank accesses in test mode, site and top       0 cycles         0, scan shift check and pin
-                                                                checks on eco1's netlists
-``A_BIST_EN`` changes in test mode             0                0, the same checks
-bank power in the scan shift workload, slow    no access        3.19 mW, from 28.72 mW in 1.1
-cells added, removed, resized, moved           0                0, 0, 0, 0
-nets rerouted                                  the touched      35, and no other net's routing
-                                               nets alone       changed
-partition LEF                                  unchanged        equal to 1.1's
-every limit of release 1.1                     held             ``signoff run --release`` PASS at
-                                                                both levels
-=============================================  ===============  ==================================
-
-The slack of every gated pin in each mode and corner, before and after, is
-in run 27. In the functional mode at slow (``make eco1-paths``) the strobes
-of banks 0 to 2 keep 1.8 to 4.6 ns of setup slack, bank 3's enable 0.55 ns,
-and the BIST enables 4.6 to 5.4 ns. Hold slack at fast rises on every gated
-pin, by 0.18 to 0.54 ns.
-
+The sign-off command's equivalence checks compare the logic with
+``test_mode`` low, and its bench may not look at the banks' pins, so the
+behaviour in test mode is judged by the project's checks. The scan shift
+check watches every bank's enables, strobes and ``A_BIST_EN`` on every shift
+and capture cycle at both levels, on the final netlists. The pin checks judge
+every bank clock edge of the testbench runs in test mode, and every bank pin
+low and still across each change of ``test_mode``, on the RTL and the final
+netlists. ``+test=resets`` enters and leaves test mode under a reset of every
+domain, and ``+test=bist`` leaves it under the core reset alone before BIST,
+as the test program does. Each check fails on its case in tests/cases
+(section 10.4).
