@@ -956,7 +956,7 @@ test-clock-report:
 # delays: the maximum delays of the slow corner and the minimum ones of the
 # fast corner. The cells' timing checks are on. A run fails unless it ends
 # in BENCH PASS, every instance takes its delays from the files, and no
-# check is violated. Three kinds of violation are expected and not counted:
+# check is violated. Four kinds of violation are expected and not counted:
 #  - at the first register of each synchronizer (stage[0]), whose data
 #    comes from another clock domain at any phase
 #  - at a flop that follows a lockup latch on its chain, as the chain
@@ -965,7 +965,13 @@ test-clock-report:
 #    not follow scan_en
 #  - before the bench releases its resets at 201 ns, because the registers
 #    start unknown and the resets are asserted while the clocks run
-# The runs work on copies in TIMED_DIR. TIMED_ARGS adds plusargs to every
+#  - in a test mode window that the bench prints, from the core reset under
+#    which test_mode rises to the release of the one under which it falls,
+#    because the bench runs clk at its functional period there while test
+#    mode is timed at 25 MHz, and test_mode itself changes at any phase
+# The bench judges a core reset at the ports one core period after its
+# assertion (+reset_settle_ns), the bound that the constraints give the
+# reset's paths. The runs work on copies in TIMED_DIR. TIMED_ARGS adds plusargs to every
 # run, for example +period_ns=2.8 for a core clock that the banks' setup
 # cannot meet at the fast corner.
 TIMED_DIR     ?= $(CHECK_DIR)/timed
@@ -976,6 +982,7 @@ TIMED_BENCH   ?= $(BENCH_FILES)
 TIMED_SCOPE   := fmb_tb.dut
 TIMED_DELAYS  := slow:max fast:min
 TIMED_FROM_NS := 201
+TIMED_SETTLE  := +reset_settle_ns=$(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
 TIMED_EXEMPT  := \.stage\[0\]\$$_DFF
 TIMED_TIMEOUT := 900
 
@@ -1007,7 +1014,7 @@ sim-final-sdf:
 	  for test in $(TIMED_TESTS); do \
 	    log=$$folder/$$test.log; \
 	    start=$$(date +%s); \
-	    timeout $(TIMED_TIMEOUT) $(call simulate_timed,$$folder/files.f,fmb_tb,1,$$annotations,$$folder/$$test.violations,+test=$$test $(TIMED_ARGS)) \
+	    timeout $(TIMED_TIMEOUT) $(call simulate_timed,$$folder/files.f,fmb_tb,1,$$annotations,$$folder/$$test.violations,+test=$$test $(TIMED_SETTLE) $(TIMED_ARGS)) \
 	      > $$log 2>&1; \
 	    result=$$?; \
 	    seconds=$$(( $$(date +%s) - start )); \
@@ -1015,9 +1022,12 @@ sim-final-sdf:
 	    grep -q '^BENCH PASS' $$log && test $$result -eq 0 || failed=1; \
 	    $(call annotation_summary,$$log,$(TIMED_SCOPE),$$files) > $$folder/$$test.annotation || failed=1; \
 	    { $(call timing_violations,$$folder/$$test.violations,$$log); } > $$folder/$$test.checks || failed=1; \
-	    awk -v from=$(TIMED_FROM_NS) 'FILENAME != ARGV[2] { behind[$$1] = 1; next } \
+	    sed -n 's/^ *test mode window from \([0-9.]*\) to \([0-9.]*\) ns$$/\1 \2/p' $$log > $$folder/$$test.windows; \
+	    awk -v from=$(TIMED_FROM_NS) 'FILENAME == ARGV[1] { low[++windows] = $$1; high[windows] = $$2; next } \
+	      FILENAME == ARGV[2] { behind[$$1] = 1; next } \
+	      { for (w = 1; w <= windows; w++) if ($$1 >= low[w] && $$1 <= high[w]) next } \
 	      $$1 >= from && $$3 !~ /$(TIMED_EXEMPT)/ && !(substr($$3, length("$(TIMED_SCOPE)") + 2) in behind)' \
-	      $$folder/lockup_loads.txt $$folder/$$test.checks > $$folder/$$test.counted; \
+	      $$folder/$$test.windows $$folder/lockup_loads.txt $$folder/$$test.checks > $$folder/$$test.counted; \
 	    counted=$$(wc -l < $$folder/$$test.counted); \
 	    expected=$$(( $$(wc -l < $$folder/$$test.checks) - counted )); \
 	    test $$counted -eq 0 || failed=1; \

@@ -430,8 +430,9 @@ Reset         Minimum      Reaches
 ``rst_n`` clears the core domain: the ingress stages, the configuration
 registers (to their reset values), the sites with their maps and counters, the
 dump pipeline, the merge FIFO, the write side of the upload FIFO and the BIST
-sequencer. ``fail{s}_ready`` is low from the assertion until each site has
-finished the CLEAR that follows the release.
+sequencer. ``fail{s}_ready`` falls within one core clock period of the
+assertion, the bound that the constraints give the reset's paths, and stays
+low until each site has finished the CLEAR that follows the release.
 
 The read side of the upload FIFO sees the core reset through a synchronizer on
 ``up_clk`` and empties itself. A word that the upload output register is

@@ -16,6 +16,11 @@ module fmb_tb;
   real   up_clk_period = 10.0;
   real   tck_period    = 40.0;
 
+  // A core reset is judged at the ports this long after its assertion: at
+  // once in zero-delay runs, and within one core period, the bound that the
+  // constraints give the reset's paths, in runs with routed delays
+  real   reset_settle_ns = 0.1;
+
   logic  clk           = 1'b0;
   logic  up_clk        = 1'b0;
   logic  tck           = 1'b0;
@@ -23,6 +28,7 @@ module fmb_tb;
 
   initial begin
     if (!$value$plusargs("period_ns=%f", clk_period)) clk_period = 8.70;
+    if (!$value$plusargs("reset_settle_ns=%f", reset_settle_ns)) reset_settle_ns = 0.1;
     forever begin
       #(clk_period / 2.0);
       clk = ~clk;
@@ -425,7 +431,7 @@ module fmb_tb;
     bist_expected = 14'd0;
     cut_active    = 1'b1;
     cut_edge      = up_clk_edges;
-    #0.1;
+    #(reset_settle_ns);
     if (first_reset_done) for (int s = 0; s < 4; s++) begin
       if (fail_ready[s] !== 1'b0) check_fail($sformatf("fail%0d_ready not low at core reset assertion", s));
     end
@@ -434,13 +440,29 @@ module fmb_tb;
   always @(posedge rst_n) clear_window = 512;
 
   // test_mode may change only while rst_n is asserted
-  logic mode_before = 1'b0;
+  logic    mode_before   = 1'b0;
+  realtime reset_from_ns = 0.0;
+  realtime mode_from_ns  = 0.0;
+  bit      mode_window   = 1'b0;
 
   always @(test_mode) begin
     if (test_mode !== mode_before) begin
       if (rst_n !== 1'b0) plan_fail($sformatf("test_mode changed to %b with rst_n %b", test_mode, rst_n));
+      if (test_mode === 1'b1) mode_from_ns = reset_from_ns;
+      mode_window = (test_mode === 1'b0);
       mode_before = test_mode;
     end
+  end
+
+  // Test mode window, from the core reset under which test_mode rises to the
+  // release of the one under which it falls. The timed runs leave out the
+  // timing checks in it, since the bench runs clk at its functional period
+  // there while test mode is timed at 25 MHz.
+  always @(negedge rst_n) reset_from_ns = $realtime;
+
+  always @(posedge rst_n) begin
+    if (mode_window) $display("  test mode window from %0.1f to %0.1f ns", mode_from_ns, $realtime);
+    mode_window = 1'b0;
   end
 
   // Test mode leaves the ready registers at shifted values, so it is not judged
