@@ -600,21 +600,24 @@ again, and the level is extracted again. A pin still outside 0.05 ns after
 one pass stops the stage with the pin's name and offset. The following
 table gives the offsets of release 2.0 in ns (runs/28-release-2.0.rst).
 
-=============  ================  ================  ===========================
-Partition      slow, before      slow, after       fast, after
-               and after         buffers           buffers
-=============  ================  ================  ===========================
-``u_site0``    -0.064, -0.031    buf_8 buf_4       +0.005
-``u_site1``    -0.052, -0.018    buf_8 buf_4       -0.003
-``u_site2``    -0.111, +0.012    buf_8 buf_8       +0.021
-                                 buf_2
-``u_site3``    -0.050, -0.050    buf_8 buf_8       +0.013
-=============  ================  ================  ===========================
+=============  ========  ========  ===================
+Partition      slow      fast      buffers in front
+=============  ========  ========  ===================
+``u_site0``    -0.012    +0.007    buf_8 buf_8
+``u_site1``    +0.017    +0.005    buf_8 buf_8
+``u_site2``    -0.023    -0.002    buf_8 buf_8
+``u_site3``    -0.015    +0.011    buf_8 buf_8
+=============  ========  ========  ===================
 
-A negative offset puts the partition's flops ahead of the top's. In release
-1.2, without the second step, they ran 0.08 to 0.17 ns ahead at slow. The
-step added or resized seven buffers and touched ten nets, and the router
-moved the wires of one other net beside them (``net4776``).
+A negative offset puts the partition's flops ahead of the top's. In the
+release layout every pin already lay within 0.05 ns after the first step, and
+the second changed nothing. On an earlier layout of release 2.0 it brought
+``u_site2`` from -0.111 to +0.012 ns in one pass, with seven buffers added
+or resized over the four pins and ten nets touched, and the router moved the
+wires of one other net beside them. In release 1.2, without the second step,
+the partitions' flops ran 0.08 to 0.17 ns ahead at slow. The flat timing
+check measures the same offsets on the flat netlist with sign-off's
+parasitics, from the mean of every flop: -0.015 to -0.054 ns at slow.
 
 The clock skew between the levels is held to the following limit at every
 corner, and ``make clock-report`` fails above it.
@@ -650,8 +653,8 @@ same cell as ``fmb_clock_gate`` (``sg13g2_slgcp_1``), and ties their test
 enable low. The flow joins the test enable of every clock gate to
 ``test_mode`` when it inserts the scan flops. Every register of the partition
 is behind the site's root gate. Every register of the top on ``clk`` is behind
-a root gate or a register-level gate, except the 55 of section 4.2 and the
-16 spare flops of section 6.9.
+a root gate or a register-level gate, except the 55 of section 4.2 and ten
+spare flops of section 6.9.
 
 ``up_clk`` enters beside the upload pins and reaches only the read side of
 ``upload_cdc`` and the output register. ``tck`` enters at the west end and
@@ -664,9 +667,9 @@ removes the filler cells, adds these buffers, resizes cells on the paths short
 of its setup margin and runs detailed placement, which may move cells beside
 a new or resized one. The router then mends only the nets whose cells were
 added, resized or moved, and the filler cells are placed again. In release
-1.1 the ten first tree cells of ``tck`` are shared over two buffers, four
-cells are resized and detailed placement moves no cell
-(runs/26-release-1.1.rst).
+1.1 the ten first tree cells of ``tck`` were shared over two buffers. In
+release 2.0 no clock's root pin drives more than eight first tree cells, and
+the ECO shares none (runs/28-release-2.0.rst).
 
 5.5 Scan
 --------
@@ -679,22 +682,22 @@ chains. Chains 2s and 2s + 1 start at the scan ports at the west end, run
 through the top-level registers nearest partition s and end through the
 partition's own two chains, on its ``scan_in[1:0]`` and ``scan_out[1:0]``. The
 following table gives the flops of each chain in the final netlists of release
-1.1, as ``make check-scan-shift`` traces them (runs/26-release-1.1.rst).
+2.0, as ``make check-scan-shift-final`` traces them (runs/28-release-2.0.rst).
 
 =======  ============  ===============  ===============  ============
 Chains   Partition     Top-level flops  Partition flops  Total
 =======  ============  ===============  ===============  ============
-0, 1     ``u_site0``   404, 404         1,030, 1,030     1,434, 1,434
-2, 3     ``u_site1``   495, 495         1,030, 1,030     1,525, 1,525
-4, 5     ``u_site2``   450, 451         1,030, 1,030     1,480, 1,481
-6, 7     ``u_site3``   401, 401         1,030, 1,030     1,431, 1,431
+0, 1     ``u_site0``   412, 410         1,030, 1,030     1,442, 1,440
+2, 3     ``u_site1``   462, 463         1,030, 1,030     1,492, 1,493
+4, 5     ``u_site2``   563, 564         1,030, 1,030     1,593, 1,594
+6, 7     ``u_site3``   321, 322         1,030, 1,030     1,351, 1,352
 =======  ============  ===============  ===============  ============
 
-The longest chain holds 1,525 flops, and one load takes 61.0 us at 25 MHz.
+The longest chain holds 1,594 flops, and one load takes 63.8 us at 25 MHz.
 The stitching follows placement, so the top's share of each chain moves with
 the layout. A lockup latch (``sg13g2_dllrq_1``, reset held inactive) stands
 where a chain passes from one clock domain to another, which occurs on chains
-0 to 2, from ``up_clk`` to ``clk``. A synchronizer's second stage is stitched
+0 to 3, from ``up_clk`` to ``clk``. A synchronizer's second stage is stitched
 right behind its first stage, so that the first stage drives nothing but the
 second. A partition's chains end on a flop with a functional reset and never
 on the first stage of a synchronizer, so that ``scan_out`` is known after
@@ -851,7 +854,7 @@ alone. The region is sized for 50 % utilization and centred on the ports that
 serve only these cells, the TAP pins at the north end of the west edge, and
 keeps a strip of 12 um along the west edge free for port, tree and repair
 buffers, which join no group. In release 2.0 it spans x 15.84 to 96.48 um and
-y 1,047.06 to 1,239.84 um, and its 305 cells stand from x 15.84 to 90.92 um,
+y 1,047.06 to 1,239.84 um, and its 294 cells stand from x 15.84 to 89.89 um,
 the 106 registers of ``u_tap`` and ``u_bist`` among them
 (runs/28-release-2.0.rst). In release 1.2 they stood along the north band
 from x 4 to 790 um.
@@ -1014,7 +1017,7 @@ others stand at the centre of the placed cells of their unit, moved off any
 macro, and the east group at the centre of those of its cells that lie east
 of the bank column. The gates are of drive strength 2 (``sg13g2_inv_2``,
 ``sg13g2_buf_2``, ``sg13g2_nand2_2``, ``sg13g2_nor2_2``, ``sg13g2_and2_2``,
-``sg13g2_or2_2``, ``sg13g2_mux2_2``) and the flops are ``sg13g2_sdfrbpq_1``.
+``sg13g2_or2_2``, ``sg13g2_mux2_2``) and the flops are ``sg13g2_sdfrbp_1``.
 Every input is tied low, and each active-low input high, through tie cells of
 at most eight loads (the cells' fanout limit), and every output is left open.
 The gates and tie cells are marked dont_touch so that repair leaves them, and
@@ -1054,13 +1057,13 @@ partition  lower       702-754, 276-310       control pins of banks 2 and 3, 34 
 partition  east        1,170-1,224, 129-155   the dump walker east of the column
 partition  input       129-182, 828-854       the input FIFO
 top        lane0-3     north band, y 1,210    each lane's ingress stage, over its
-                       to 1,236               partition
-top        root        2,964-3,017, 4-19      the four site root gates beside it
-top        merge       2,394-2,436, 42-60     the upload merge
-top        crossing    1,513-1,558, 34-49     the upload crossing
-top        config      2,658-2,700,           the configuration registers
-                       1,225-1,236
-top        tap         4-72, 1,043-1,142      ``jtag_tap`` in the west end
+                       to 1,232               partition
+top        root        2,961-3,013, 4-15      the four site root gates beside it
+top        merge       2,175-2,216, 45-53     the upload merge
+top        crossing    1,397-1,442, 42-53     the upload crossing
+top        config      2,783-2,828,           the configuration registers
+                       1,210-1,225
+top        tap         6-72, 1,043-1,123      ``jtag_tap`` in the west end
 =========  ==========  =====================  ======================================
 
 The partition thus holds 152 spare cells (120 gates and flops, 32 tie cells)
@@ -1220,21 +1223,21 @@ full load. That is the stricter of the two possible readings, because the
 full load of the whole design also holds the banks' power. The targets are
 judged at the slow corner. The limits and the figures measured there are
 given in the following table (``make check-power-ratios`` on the final
-layouts of release 1.1, activity from the bench's own windows,
-runs/26-release-1.1.rst).
+layouts of release 2.0, activity from the bench's own windows,
+runs/28-release-2.0.rst).
 
 ==========  =======  ==============  ===============  =======================
 Window      Limit    Cells, mW       Against cells    Against cells and banks
 ==========  =======  ==============  ===============  =======================
-full load   .        25.63           100 %            30.3 % of 84.49 mW
-idle        15 %     2.35            9.2 %            2.8 %
-one site    40 %     8.21            32.0 %           9.7 %
+full load   .        25.89           100 %            30.5 % of 84.75 mW
+idle        15 %     2.43            9.4 %            2.9 %
+one site    40 %     8.38            32.4 %           9.9 %
 ==========  =======  ==============  ===============  =======================
 
 In idle every site and top unit is stopped at its root gate and no bank is
 enabled. What stays clocked is the clock root up to the root gates, the 55
-registers and 24 register-level gates of section 4.2, the top's 16 spare
-flops, and the registers and register-level gates on ``up_clk`` and ``tck``.
+registers and 24 register-level gates of section 4.2, the top's ten spare
+flops on that clock, and the registers and register-level gates on ``up_clk`` and ``tck``.
 With one site busy, its cells and its path through the top (ingress, dump
 lane, merge and the write side of the upload FIFO) are clocked as well.
 
@@ -1264,23 +1267,25 @@ to those ends and to the top's own cells.
 The shares, their estimated content and the drops that sign-off measures are
 given in the following table. The estimate is taken at 1.20 V with the power
 of section 8.1. Sign-off measures at the slow corner (1.08 V) on the power of
-the sustained run, on the layouts of release 1.1 (runs/26-release-1.1.rst).
+the sustained run, on the layouts of release 2.0 (runs/28-release-2.0.rst).
 
 =========  ======  =============================================  ========  ========
 Level      Share   Estimated content                              VDD       VSS
 =========  ======  =============================================  ========  ========
-partition  1.1 %   climb along the TopMetal1 stripes about        0.275 %   0.247 %
+partition  1.1 %   climb along the TopMetal1 stripes about        0.265 %   0.243 %
                    0.29 %, rails, vias, Metal5 straps and bank
                    pins the rest
-top        0.5 %   TopMetal1 bus between taps about 0.21 %, tap   0.359 %   0.378 %
+top        0.5 %   TopMetal1 bus between taps about 0.21 %, tap   0.430 %   0.396 %
                    shapes, Metal4 jumpers, pads, feeders, the
                    north band and the top's grid the rest
-sum        1.6 %   .                                              0.634 %   0.626 %
+sum        1.6 %   .                                              0.695 %   0.639 %
 =========  ======  =============================================  ========  ========
 
-The sum is 6.85 mV on VDD and 6.76 mV on VSS against 17.3 mV. A static drop
+The sum is 7.51 mV on VDD and 6.90 mV on VSS against 17.3 mV. A static drop
 scales with the current, so at 1.25 times full load the two levels drop about
-0.79 % on each rail against 2 %.
+0.87 % on VDD and 0.80 % on VSS against 2 %. The top's share rose from
+0.359 and 0.378 % in release 1.2, at cells of the north band above
+``u_site0``, which now also feeds the TAP and BIST sequencer in the west end.
 
 A site draws about 27.5 mA a rail at the estimate of section 8.1. A stripe fed
 at one end with its load spread along it drops I R / 2. Keeping the climb
@@ -1297,7 +1302,7 @@ spans beyond the outer taps are half as long and drop the same.
 The cells of the north band draw about 4.2 mA a rail. The band takes this
 current from the south buses through the feeders in the channels and at both
 ends alone, onto its TopMetal1 bars (section 6.6). The top's worst drop on
-both rails is at clock buffers of the north band above ``u_site0``. Up to
+both rails is at cells of the north band above ``u_site0``. Up to
 release 1.0 the partitions' stripes also rose into the north band and joined
 it. The band then drew 3.7 mA of VDD and 3.4 mA of VSS, 87 % and 70 % of its
 current, along the partitions' stripes, which neither level's figure counted,
@@ -1308,15 +1313,15 @@ The limit at 1.25 times full load also covers BIST and scan shift. The
 partition's drop follows one site's power, and the top's follows the whole
 block's power on the south buses and its own cells' power on the feeders and
 the north band. The following table gives the power of each at the slow
-corner, from Rangitoto-FMB power, section 4 (runs/26-release-1.1.rst). Every
+corner, from Rangitoto-FMB power, section 4 (runs/28-release-2.0.rst). Every
 figure stays below 1.25 times full load.
 
 ==================  ==========  ================  ================
 Level               Full load   BIST              Scan shift
 ==================  ==========  ================  ================
-site, mean of four  19.02 mW    21.88 mW, 115 %   11.84 mW, 62 %
-top's own cells     8.40 mW     6.90 mW, 82 %     9.90 mW, 118 %
-whole block         84.49 mW    94.44 mW, 112 %   57.27 mW, 68 %
+site, mean of four  19.16 mW    22.03 mW, 115 %   5.49 mW, 29 %
+top's own cells     8.11 mW     6.89 mW, 85 %     9.43 mW, 116 %
+whole block         84.75 mW    94.99 mW, 112 %   31.40 mW, 37 %
 ==================  ==========  ================  ================
 
 9 Resets and test
