@@ -2,9 +2,9 @@
 .. 01-site-fifo-depth.rst : trial synthesis of the site at three FIFO depths
 .. ===========================================================================
 
-=====================================
+=======================================
 Run 01: site FIFO depth from cell count
-=====================================
+=======================================
 
 The site partition was synthesized at FIFO depths of 8, 16 and 32 words to
 set ``FIFO_DEPTH`` from its cell count, as the specification asks. The runs

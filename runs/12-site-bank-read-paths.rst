@@ -2,9 +2,9 @@
 .. 12-site-bank-read-paths.rst : the planned paths from bank read data
 .. ===========================================================================
 
-==========================================
+============================================
 Run 12: paths from bank read data (R13, R14)
-==========================================
+============================================
 
 The paths that the design review named, R13 (the leaf-full AND registered as
 eight local terms) and R14 (the allocate decision registered beside the state

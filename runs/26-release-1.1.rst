@@ -265,8 +265,9 @@ Run                                          Result and what followed
 ===========================================  ==============================================================
 tree: ``-latency_as_skew`` on the partition  pins 1.48 to 1.59 ns as asked, but 1,558 tree buffers and the
 pins                                         top's port registers 0.379 ns apart; dropped
-tree: ``-max_skew 0.30``, ``-useful_skew     no change or a wider spread (top flops 2.763 to 3.203 ns);
-0``, ``repair_clock_tree -no_timing``        dropped
+tree: ``-max_skew 0.30``,                    no change or a wider spread (top flops 2.763 to 3.203 ns);
+``-useful_skew 0``, and                      dropped
+``repair_clock_tree -no_timing``
 tree: delay buffers aimed from a fixed       the spare flops moved the partition's insertion by 0.1 ns and
 setting of 1.66 ns                           no buffer was added; replaced by each view's own figure
 clock report on the first full 1.1 build     FAIL: top port registers 0.308 ns apart, levels 0.509 ns; the
@@ -281,8 +282,8 @@ top whole sign-off, scan-stitching fix       FAIL electrical: ``tck`` fanout 10 
                                              corner (section 4)
 ``tck`` split in the tree step               flow setup -0.227 ns on the merge paths after the sizing ECO;
                                              moved to the ECO
-ECO with ``set_opt_config -area_per_period   still -0.227 ns, the tool's price said more seldom pays;
-20``                                         dropped
+ECO with its area-per-period setting at 20   still -0.227 ns, the tool's price said more seldom pays;
+                                             dropped
 grid trial, 14 um feeders                    top IR 0.387 / 0.436 %, but flow setup -4.079 ns on
                                              ``scan_out[6]``, where route-stage repair strung buf_1 cells on
                                              the long path from ``u_site3``; the kept grid did not show it

@@ -42,15 +42,15 @@ the hold. A second session reads the spliced DEF, gives the unused spare
 cells their dont_touch back, checks placement, antennas and routing, and
 writes the final database.
 
-==============================================  ==============  ==============
-Figure                                          1.1             eco1
-==============================================  ==============  ==============
-cells added, removed, resized, moved            .               0, 0, 0, 0
-nets whose routing differs from 1.1             .               35, all touched
-router markers, antenna violations              0, 0            0, 0
-LEF                                             .               equal, byte for byte
-setup / hold, sign-off slack check (ns)         +0.371 / +0.094 +0.374 / +0.094
-==============================================  ==============  ==============
+==============================================  ================  ====================
+Figure                                          1.1               eco1
+==============================================  ================  ====================
+cells added, removed, resized, moved            .                 0, 0, 0, 0
+nets whose routing differs from 1.1             .                 35, all touched
+router markers, antenna violations              0, 0              0, 0
+LEF                                             .                 equal, byte for byte
+setup / hold, sign-off slack check (ns)         +0.371 / +0.094   +0.374 / +0.094
+==============================================  ================  ====================
 
 2 Attempts
 ==========
