@@ -19,24 +19,32 @@ in one row, placed 102.06 um above the south edge at 100.32, 1,604.64,
 TopMetal1 and leave TopMetal2 to the chip. The outline was fixed at RTL freeze
 and does not follow the netlist (specification, sections 6.1, 6.4 and 6.7).
 
-Release 1.1 is the layout of both levels built from commit cb603f5.
-Its final databases have the SHA-256 prefixes a5dd3349dfa0 (``fmb_site``) and
-f81ec37e0f22 (``fmb_top``). Positions and measured figures in these notes are
-taken from that layout (runs/26-release-1.1.rst), unless a section names
-another run. Against release 1.0 it adds the spare cells of section 8, the
-delay buffers in front of the partitions' clock pins (section 4.2) and the
-feeders of the north band (section 3.1), and its scan chains are stitched
-anew (section 7.1). Sign-off now times the standard cells with the kit's
-Liberty (section 9).
+Release 2.0 is a respin: a new set of base layers for both levels, built from
+commit 90603ff. Its final databases have the SHA-256 prefixes 1414cacb8236
+(``fmb_site``) and 5100cd26b816 (``fmb_top``). Positions and measured figures in
+these notes are taken from that layout (runs/28-release-2.0.rst), unless a
+section names another run. The outline, the ports and their positions, the
+supply taps and the partition's outline are those of releases 1.0 to 1.2.
 
-Release 1.2 is release 1.1 with the engineering change eco1 (specification,
-section 11), made in the metal and via layers of the partition on its spare
-gates. While ``test_mode`` is high no bank reads or writes and the banks'
-port select holds still. The partition's final database of release 1.2 has
-the SHA-256 prefix 29feac7d32ea. The top's database, netlist and parasitics
-are those of release 1.1, and its GDS is merged again with the new
-partition. The partition's LEF, its pins and every position in these notes
-are unchanged (runs/27-release-1.2.rst).
+What changes for the chip from release 1.2 is as follows.
+
+- GDS, DEF and netlists of both levels are new. The partition's LEF keeps its
+  outline, supply stripes and pin sides, and its four BIST pins
+  (``bist_req``, ``bist_done``, ``bist_pass``, ``bist_refused``) change
+  places among themselves within 303.74 to 320.26 um of its west edge
+  (section 2.2).
+- Every timing view, parasitics file, SDF and mode constraint of both levels
+  is new. The top's scan ports take 10 % of the core period outside the
+  block in ``func`` and ``bist``, where release 1.2 took 40 % (section 5);
+  the budgets in shift, and every other port budget, are unchanged.
+- For the test program, the banks are inert in scan test as in release 1.2,
+  now held by the RTL on every bank's enable (section 7.1). ``test_mode``
+  must change only while ``rst_n`` is asserted, and BIST runs with
+  ``test_mode`` low after a core reset that ends the scan step. The chains
+  are stitched anew (section 7.1): their lengths change, and the longest
+  holds 1,594 flops. Scan patterns of release 1.2 do not apply.
+- The spare cells are placed anew, in four groups in the partition and nine
+  at the top (section 8).
 
 2 Pins
 ======
@@ -176,22 +184,27 @@ full-load power, which is 1.6 % at full-load power. The drops of the two levels
 add, so the limit is shared between them as the following table gives. Sign-off
 judges each share at the slow corner (1.08 V) on the power of the testbench's
 sustained workload run. The measured figures come from the sign-off runs of
-release 1.1 (runs/26-release-1.1.rst).
+release 2.0 (runs/28-release-2.0.rst).
 
 ==========  ======  ==============  =========  ================  ================
 Level       Share   At 1.25 x full  At 1.08 V  Measured, VDD     Measured, VSS
                     load
 ==========  ======  ==============  =========  ================  ================
-fmb_site    1.1 %   1.375 %         11.9 mV    0.275 %, 2.97 mV  0.247 %, 2.67 mV
-fmb_top     0.5 %   0.625 %         5.4 mV     0.359 %, 3.88 mV  0.378 %, 4.09 mV
-both        1.6 %   2.0 %           17.3 mV    0.634 %, 6.85 mV  0.626 %, 6.76 mV
+fmb_site    1.1 %   1.375 %         11.9 mV    0.265 %, 2.87 mV  0.243 %, 2.63 mV
+fmb_top     0.5 %   0.625 %         5.4 mV     0.430 %, 4.64 mV  0.396 %, 4.27 mV
+both        1.6 %   2.0 %           17.3 mV    0.695 %, 7.51 mV  0.639 %, 6.90 mV
 ==========  ======  ==============  =========  ================  ================
 
 The partition's share holds the climb of its current along the TopMetal1
 stripes from their south ends, and the top's share the south buses, the tap
 shapes, the joins, the feeders and the north band (specification, section
-8.3). The top's worst drop on both rails lies at clock buffers of the north
-band above ``u_site0``.
+8.3). The top's worst drop on both rails lies in the north band above
+``u_site0``, at x 488 to 601 um, where release 1.2 had 0.359 and 0.378 %. The
+west end now holds the TAP and the BIST sequencer, whose current reaches the
+north band over the same feeders. The drop along the south buses between one
+partition's stripe ends, which neither level's figure holds, adds at most
+0.717 % with the partition's own drop (``make check-ir-south-bus``, VSS at
+``u_site1``).
 
 3.3 Chip ring
 -------------
@@ -207,7 +220,7 @@ The chip's ring must provide the following:
   carries about a fifth of its rail's current.
 
 The power of each workload at the slow corner is given in Rangitoto-FMB
-power, section 4, tables 4.1, 4.4 and 4.5 (runs/26-release-1.1.rst). The
+power, section 4, tables 4.1, 4.4 and 4.5 (runs/28-release-2.0.rst). The
 following table gives it against full load, level by level, with the current
 that it draws at 1.08 V. No workload exceeds 1.25 times full load at either
 level, which the IR limit of section 3.2 covers.
@@ -215,10 +228,10 @@ level, which the IR limit of section 3.2 covers.
 =================  ==================  ==================  ==================
 Level              Full load           BIST                Scan shift
 =================  ==================  ==================  ==================
-a site             19.02 mW            21.88 mW, 115 %     11.84 mW, 62 %
-top's own cells    8.40 mW             6.90 mW, 82 %       9.90 mW, 118 %
-whole block        84.49 mW, 78 mA     94.44 mW, 87 mA,    57.27 mW, 53 mA,
-                                       112 %               68 %
+a site             19.16 mW            22.03 mW, 115 %     5.49 mW, 29 %
+top's own cells    8.11 mW             6.89 mW, 85 %       9.43 mW, 116 %
+whole block        84.75 mW, 78 mA     94.99 mW, 88 mA,    31.40 mW, 29 mA,
+                                       112 %               37 %
 =================  ==================  ==================  ==================
 
 The site row is the mean of the four sites. At 1.25 times full load the whole
@@ -251,20 +264,19 @@ trees and root gates are internal, and the chip provides each clock at its pin.
 ``clk`` reaches fifteen root clock gates in the second cell row beside its pin,
 at 2,968.8 to 3,136.8 um from the west end, one for each site and top unit. In
 idle it reaches only the registers that watch the ports, the synchronizers, the
-wake logic and the top's 16 spare flops (section 8, and specification,
+wake logic and ten of the top's spare flops (section 8, and specification,
 sections 4.2 and 5.4). Each site's gated trunk runs along the south band to the
 partition's clock pin at the middle of its south edge, through two delay
-buffers in front of the pin. ``up_clk`` reaches only the read side of the
+buffers in front of the pin, which the flow sets again on the routed top. ``up_clk`` reaches only the read side of the
 upload FIFO and the upload output register, and ``tck`` only the TAP and its
-side of the BIST handshake. The ``tck`` pin drives two buffers (``sg13g2_buf_8``)
-beside it, which share the ten first cells of its tree, so that the pin stays
-within the cells' fanout limit of 8.
+side of the BIST handshake. Every clock pin drives at most eight first cells
+of its tree, the cells' fanout limit.
 
 4.2 Insertion delay and skew
 ----------------------------
 
 ``make clock-report`` measures each clock on the release layout (databases of
-section 1, runs/26-release-1.1.rst). It loads each level's final database with
+section 1, runs/28-release-2.0.rst). It loads each level's final database with
 its hand-off parasitics of the corner, the kit's cell and SRAM Liberty of the
 corner as the views take them, and at the top the partition's timing view of
 the same corner. The constraints are read in the functional mode, with their
@@ -275,43 +287,41 @@ input port at their data pin or drive a functional output port over a path
 that the constraints time. The scan ports, which are timed in the shift mode,
 and the resets, which reach asynchronous pins, are left out. The following
 table gives the delays in ns from the root pin, as the report's table has them.
-The flops include the spare flops, 16 at the top and 9 in the partition.
+The flops include the spare flops: at the top 10 on ``clk`` and 2 on ``tck``,
+and 12 in the partition.
 
 ========  ==========  ======  =====  =======================  =====  =======================  =====
 Level     Clock       Corner  Flops  Insertion delay,         Port   Port flops,              Skew
                                      min / mean / max         flops  min / mean / max         at
                                                                                               ports
 ========  ==========  ======  =====  =======================  =====  =======================  =====
-fmb_top   ``clk``     slow    3,416  2.445 / 2.665 / 2.769    136    2.509 / 2.566 / 2.666    0.156
-fmb_top   ``clk``     fast    3,416  1.027 / 1.127 / 1.175    136    1.070 / 1.109 / 1.154    0.084
-fmb_top   ``up_clk``  slow    101    1.200 / 1.215 / 1.241    73     1.200 / 1.217 / 1.241    0.041
-fmb_top   ``up_clk``  fast    101    0.511 / 0.519 / 0.529    73     0.511 / 0.518 / 0.527    0.016
-fmb_top   ``tck``     slow    69     0.971 / 0.991 / 1.010    10     0.973 / 0.994 / 1.004    0.031
-fmb_top   ``tck``     fast    69     0.392 / 0.405 / 0.415    10     0.392 / 0.400 / 0.411    0.018
-fmb_site  ``clk``     slow    2,069  1.414 / 1.483 / 1.672    108    1.421 / 1.475 / 1.522    0.101
-fmb_site  ``clk``     fast    2,069  0.561 / 0.594 / 0.649    108    0.568 / 0.592 / 0.606    0.038
+fmb_top   ``clk``     slow    3,426  2.586 / 2.834 / 2.946    136    2.586 / 2.725 / 2.816    0.230
+fmb_top   ``clk``     fast    3,426  1.053 / 1.179 / 1.223    136    1.053 / 1.110 / 1.150    0.097
+fmb_top   ``up_clk``  slow    101    1.336 / 1.379 / 1.411    73     1.347 / 1.382 / 1.411    0.064
+fmb_top   ``up_clk``  fast    101    0.541 / 0.563 / 0.577    73     0.552 / 0.566 / 0.577    0.026
+fmb_top   ``tck``     slow    71     0.879 / 0.907 / 0.935    10     0.879 / 0.902 / 0.930    0.051
+fmb_top   ``tck``     fast    71     0.365 / 0.380 / 0.388    10     0.365 / 0.379 / 0.385    0.020
+fmb_site  ``clk``     slow    2,072  1.291 / 1.363 / 1.503    108    1.291 / 1.322 / 1.370    0.079
+fmb_site  ``clk``     fast    2,072  0.538 / 0.565 / 0.606    108    0.538 / 0.550 / 0.566    0.028
 ========  ==========  ======  =====  =======================  =====  =======================  =====
 
-At the top the tree also reaches the four partitions' clock pins, at 1.188 to
-1.277 ns at the slow corner and 0.487 to 0.558 ns at the fast corner. In the
-partition it reaches the four banks' clock pins at 1.551 to 1.628 ns and 0.609
-to 0.632 ns. A register inside a partition sees ``clk`` after both levels'
-delays. The tree builder meets a partition's clock pin at the latest insertion
-delay of the partition's view, so the flow then adds buffers in front of the
-pin until the partition's flops, at their mean insertion delay, meet the mean
-arrival of the top's flops on the placed wires (specification, section 5.4).
-Each pin takes two ``sg13g2_buf_8`` in this layout. The aim is not checked
-again after routing (section 10).
+In the partition the tree reaches the four banks' clock pins at 1.330 to
+1.412 ns at slow and 0.550 to 0.578 ns at fast. A register inside a partition
+sees ``clk`` after both levels' delays. The tree builder meets a partition's
+clock pin at the latest insertion delay of the partition's view, so the flow
+then adds buffers in front of the pin until the partition's flops, at their
+mean insertion delay, meet the mean arrival of the top's flops, first on the
+placed wires and again on the routed, extracted top (specification, section
+5.4). Each pin takes two ``sg13g2_buf_8`` in this layout.
 
 The report fails at any corner where the registers on the partition port
 paths of both levels lie more than 0.5 ns apart (specification, section 5.4).
 The port budgets of section 5 count from the mean arrival at each level's port
 registers. Sign-off's clocks check holds these registers near their mean, so
 the report gives their spread as a figure without a limit of its own. At the
-slow corner the top's port registers on ``clk`` spread 0.156 ns, from
-0.057 ns before the mean to 0.100 ns after it, against the tree builder's aim
-of 0.15 ns. The partition's spread 0.101 ns and lie within 0.054 ns of their
-mean, and those on ``up_clk`` and ``tck`` within 0.03 ns.
+slow corner the top's port registers on ``clk`` spread 0.230 ns and lie within
+0.139 ns of their mean, the partition's spread 0.079 ns and lie within
+0.049 ns, and those on ``up_clk`` and ``tck`` within 0.034 ns.
 
 The registers on the partition port paths are the top's registers that drive
 or take a partition pin, and the partitions' port registers, counted at the
@@ -322,21 +332,19 @@ pin. The following table gives them in ns from the root pin of ``clk``.
 Corner  Top flops  Top flops,       Partitions  Partitions' port    Spread
                    min to max                   flops, min to max
 ======  =========  ===============  ==========  ==================  ======
-slow    451        2.514 to 2.766   4           2.510 to 2.700      0.256
-fast    451        1.048 to 1.166   4           1.019 to 1.128      0.148
+slow    452        2.613 to 2.934   4           2.762 to 2.882      0.321
+fast    452        1.066 to 1.221   4           1.136 to 1.177      0.155
 ======  =========  ===============  ==========  ==================  ======
 
 Flat timing of the release layout (``make check-flat-timing``,
-runs/26-release-1.1.rst) puts every register of the block on ``clk`` within
-2.396 to 2.740 ns of the edge at the pin at the slow corner and within 0.984
-to 1.163 ns at the fast corner. At the slow corner the partitions' registers
-lie at 2.470 to 2.560 ns on average and the top's at 2.637 ns, so the top's
-follow the partitions' by 0.08 to 0.17 ns. At the fast corner the partitions'
-lie at 1.014 to 1.082 ns and the top's at 1.118 ns, 0.04 to 0.10 ns later.
-``u_site1`` and ``u_site2``, on the short trunks, run furthest ahead. The
-paths between the levels are timed flat with this spread. The worst flat setup
-slack is +0.363 ns, on a bank path inside ``u_site3`` at the slow corner, and
-the worst hold slack +0.065 ns, in the TAP at the fast corner.
+runs/28-release-2.0.rst) puts every register of the block on ``clk`` within
+2.561 to 2.920 ns of the edge at the pin at the slow corner and within 1.047
+to 1.213 ns at the fast corner. At the slow corner the partitions' registers
+lie at 2.750 to 2.789 ns on average and the top's at 2.804 ns, 0.015 to
+0.054 ns earlier. At the fast corner the partitions' lie at 1.138 to 1.151 ns
+and the top's at 1.170 ns. The worst flat setup slack is +0.194 ns, on bank
+1's enable inside ``u_site1`` at the slow corner, and the worst hold slack
++0.072 ns, in the TAP at the fast corner.
 
 5 Port budgets
 ==============
@@ -358,10 +366,9 @@ Ports                                Dir       Clock   Budget
 ``up_ready``                         in        up_clk  input delay 4.5 ns
 ``tms``, ``tdi``                     in        tck     input delay 16 ns, 40 % of the TCK period
 ``tdo``                              out       tck     output delay 16 ns, 40 % of the TCK period
-``scan_in``                          in        clk     input delay 40 % of the period: 16 ns in
-                                                       shift, 3.48 ns in func and bist
-``scan_out``                         out       clk     output delay 40 % of the period, as
-                                                       ``scan_in``
+``scan_in``                          in        clk     input delay 16 ns in shift, 40 % of its
+                                                       period; 0.87 ns in func and bist, 10 %
+``scan_out``                         out       clk     output delay, as ``scan_in``
 ``rst_n``, ``up_rst_n``, ``trst_n``  in        .       asynchronous, released inside the block
                                                        (section 6)
 ``scan_en``, ``test_mode``           in        .       static, 1 in shift and 0 in func and bist
@@ -374,23 +381,22 @@ of its clock's period outside the partition, 5.22 ns in func and bist and
 (specification, section 7.3). The budgets are those of the constraints of each
 level and of the port entries of both sign-off configurations.
 
-The scan ports carry data in the shift mode alone, but they are timed in every
-mode at 40 % of the core clock's period, as the following table gives for the
-top's ``scan_in`` and ``scan_out``.
+The scan ports carry data in the shift mode alone. In ``func`` and ``bist``
+the tester holds ``scan_in`` still and reads no ``scan_out``, so they take a
+token 10 % of the core period outside the block, and the chain ends, up to
+about 6 mm from their pins, keep the rest. They stay timed in every mode, as
+the following table gives for the top's ``scan_in`` and ``scan_out``.
 
 =========  =====================  ============================================
 Mode       Budget, in and out     Data on the ports
 =========  =====================  ============================================
-``func``   3.48 ns                none, ``scan_en`` is low
-``bist``   3.48 ns                none, ``scan_en`` is low
+``func``   0.87 ns                none, ``scan_en`` is low
+``bist``   0.87 ns                none, ``scan_en`` is low
 ``shift``  16 ns                  the scan chains
 =========  =====================  ============================================
 
-In ``func`` and ``bist`` the 3.48 ns budget applies to chain ends up to about
-6 mm from their pins, at the partitions' south edges. The worst flat setup
-path from a partition to the top in these modes, +0.618 ns at the slow corner,
-ends at ``scan_out[5]`` (runs/26-release-1.1.rst). The budgets by mode are
-open (section 10).
+Capture (``test_mode`` high, ``scan_en`` low, every clock at 25 MHz) is timed
+by the shift mode (specification, section 7.4).
 
 6 Resets
 ========
@@ -509,15 +515,16 @@ banks undefined until the CLEAR after it, and the run must be started again
 
 Both levels hold groups of spare cells, so that a fix can be made in the metal
 and via layers alone (specification, section 6.9). Each group stands beside
-the placed cells of the unit that a fix is most likely to touch. A spare cell
-is named ``spare_<group>_<kind>_<n>``, and a tie cell of the group
+the pins or cells that a fix is most likely to touch. A spare cell is named
+``spare_<group>_<kind>_<n>``, and a tie cell of the group
 ``spare_<group>_tielo_<n>`` or ``spare_<group>_tiehi_<n>``, on the net
 ``spare_<group>_low_<n>`` or ``spare_<group>_high_<n>``. The following table
-gives the cells of one group at each level.
+gives the cells of one group at each level. The top's merge, crossing and
+configuration groups hold no flop and no ``tiehi``.
 
-=========  ===================  =========  =====
+=========  ===================  =========  =========
 Kind       Cell                 Partition  Top
-=========  ===================  =========  =====
+=========  ===================  =========  =========
 ``inv``    ``sg13g2_inv_2``     6          2
 ``buf``    ``sg13g2_buf_2``     4          2
 ``nand``   ``sg13g2_nand2_2``   4          2
@@ -525,114 +532,90 @@ Kind       Cell                 Partition  Top
 ``and``    ``sg13g2_and2_2``    3          2
 ``or``     ``sg13g2_or2_2``     3          2
 ``mux``    ``sg13g2_mux2_2``    3          2
-``flop``   ``sg13g2_sdfrbp_1``  3          2
+``flop``   ``sg13g2_sdfrbp_1``  3          2 or 0
 ``tielo``  ``sg13g2_tielo``     7          4
-``tiehi``  ``sg13g2_tiehi``     1          1
-total                           38         21
-=========  ===================  =========  =====
+``tiehi``  ``sg13g2_tiehi``     1          1 or 0
+total                           38         21 or 18
+=========  ===================  =========  =========
 
-The partition thus holds 114 spare cells in three groups, and the top 168 in
-eight, 624 in the block with the four partitions. The groups and the centres of
+The partition thus holds 152 spare cells in four groups, and the top 180 in
+nine, 788 in the block with the four partitions. The groups and the centres of
 their cells in the final layout, measured from the level's south-west corner,
 are given in the following table.
 
 =========  ============  ======================================  ==================
 Level      Group         Beside                                  Centre, um
 =========  ============  ======================================  ==================
-fmb_site   ``upper``     levels 0 and 1 and free list 1, in the  540.2, 820.8
-                         channel between banks 0 and 1
-fmb_site   ``lower``     levels 2 and 3 and free lists 2 and 3,  396.8, 337.7
-                         in the channel between banks 2 and 3
-fmb_site   ``input``     ``site_input``, west of the bank        158.4, 857.7
-                         column
-fmb_top    ``lane0``     ``fail_ingress`` of stream 0            412.3, 1,205.9
-fmb_top    ``lane1``     ``fail_ingress`` of stream 1            1,325.9, 1,225.6
-fmb_top    ``lane2``     ``fail_ingress`` of stream 2            3,401.0, 1,225.1
-fmb_top    ``lane3``     ``fail_ingress`` of stream 3            4,510.4, 1,225.8
-fmb_top    ``merge``     ``upload_merge``                        2,427.6, 45.8
-fmb_top    ``crossing``  ``upload_cdc``                          1,530.9, 46.9
-fmb_top    ``config``    ``cfg_regs``                            2,971.6, 1,222.6
-fmb_top    ``tap``       ``jtag_tap``                            468.4, 1,226.8
+fmb_site   ``upper``     the control pins of banks 0 and 1       724.8, 805.6
+fmb_site   ``lower``     the control pins of banks 2 and 3       725.1, 291.3
+fmb_site   ``east``      the dump walker, east of the column     1,192.9, 141.8
+fmb_site   ``input``     ``site_input``, west of the column      151.7, 840.0
+fmb_top    ``lane0``     ``fail_ingress`` of stream 0            487.2, 1,210.5
+fmb_top    ``lane1``     ``fail_ingress`` of stream 1            1,579.3, 1,222.6
+fmb_top    ``lane2``     ``fail_ingress`` of stream 2            3,462.2, 1,224.0
+fmb_top    ``lane3``     ``fail_ingress`` of stream 3            4,504.7, 1,224.4
+fmb_top    ``root``      the sites' root clock gates             2,985.3, 12.1
+fmb_top    ``merge``     ``upload_merge``                        2,193.1, 48.7
+fmb_top    ``crossing``  ``upload_cdc``                          1,418.6, 46.6
+fmb_top    ``config``    ``cfg_regs``                            2,804.0, 1,217.6
+fmb_top    ``tap``       ``jtag_tap``, in the west end           16.3, 1,101.2
 =========  ============  ======================================  ==================
 
-The top's groups stand in the north band, except ``merge`` and ``crossing``,
-which stand in the south band. Every input of a spare cell is tied low, and
-each flop's ``RESET_B`` high, through the group's tie cells, each with at most
-8 loads. Every output is left open. The gates and the tie cells are marked
-dont_touch, so that timing repair leaves them. The flops are clocked on
-``clk`` ahead of every clock gate of their level, which at the top is the
-free clock, so a fix finds them clocked. They are not on the scan chains, and
-a flop that a fix takes into use stays off them, so scan test does not reach
-it.
+Every input of a spare cell is tied low, and each flop's ``RESET_B`` high,
+through the group's tie cells, each with at most 8 loads. Every output is
+left open, with one via position on its tracks kept free under a routing
+blockage of 0.29 um on Metal2 and Metal3. The gates and the tie cells are
+marked dont_touch, so that timing repair leaves them, and every spare cell is
+fixed in place. A group's flops are clocked ahead of every clock gate on the
+clock of the logic that the group serves: ``clk`` in the partition, the free
+core clock in the lane and root groups, ``tck`` in the TAP group. They are
+not on the scan chains, and a flop that a fix takes into use stays off them,
+so scan test does not reach it.
 
-A fix cuts a spare input from its tie net and joins it to the logic, and
-takes the spare output to its loads, in the metal and via layers alone. The
-other inputs on the same tie net stay tied.
-
-Release 1.2 took twelve spare cells of the partition for eco1 (specification,
-section 11.2) and none of the top. The cells that it used are no longer
-dont_touch, and the others keep their ties and their dont_touch. The
-following table gives the cells used and left in each group of the
-partition, tie cells apart.
-
-=========  ==========================  ==========================================
-Group      Used by eco1                Left
-=========  ==========================  ==========================================
-upper      3 AND2, 2 MUX2, 1 NAND2,    5 inverters, 4 buffers, 3 NAND2, 4 NOR2,
-           1 inverter                  3 OR2, 1 MUX2, 3 flops
-lower      2 AND2, 3 MUX2              6 inverters, 4 buffers, 4 NAND2, 4 NOR2,
-                                       1 AND2, 3 OR2, 3 flops
-input      none                        all 30
-=========  ==========================  ==========================================
-
-The upper group's ``spare_upper_mux_0`` and the lower group's
-``spare_lower_and_0`` are left because their outputs had no access point
-beside the wires of release 1.1 that eco1 kept, and a fix that takes them
-must reroute a neighbouring net. Groups at the centre of their units stand
-150 um or more from the banks' pins, which cost the enables of banks 0 to 2
-their gating (specification, section 11.1).
+A fix cuts a spare input from its tie net and joins it to the logic, removes
+the blockage over each spare output that it connects, and takes the output to
+its loads, in the metal and via layers alone. The other inputs on the same
+tie net stay tied. ``make check-final`` and ``check-final-top`` show that
+every spare pin of the release layout has an access point clear of the other
+nets' wiring.
 
 9 Hand-off views
 ================
 
-``make handoff`` copies the views of the current release, 1.2, to
+``make handoff`` copies the views of the current release, 2.0, to
 ``build/handoff/fmb_site/`` and ``build/handoff/fmb_top/``. It first builds
 any view that is missing or out of date, from synthesis through the routed
-layouts of release 1.1 to the eco1 change on them. ``make handoff-1.1``
-copies the views of release 1.1 alone. The views of each level are named with
-``LEVEL`` standing for ``fmb_site`` or ``fmb_top``, as the following table
-gives, with the release whose layout made each. The views of release 1.2
-were made by ``make signoff`` (which builds them as ``make handoff`` does)
-from a clean checkout (runs/27-release-1.2.rst).
+layouts. The views of each level are named with ``LEVEL`` standing for
+``fmb_site`` or ``fmb_top``, as the following table gives. The views of
+release 2.0 were made by ``make signoff`` (which builds them as ``make
+handoff`` does) from a clean checkout (runs/28-release-2.0.rst). Release 1.2's
+views build from its own commit.
 
-==================================  =====  =================  ==========================================
-File                                Level  Corner or mode     Release of the layout
-==================================  =====  =================  ==========================================
-``LEVEL.gds``                       both   .                  1.2 (the top's merged with the new site)
-``LEVEL.lef``                       both   .                  1.1, the site's rewritten and equal
-``LEVEL.def``                       both   .                  site 1.2, top 1.1
-``LEVEL.v``, routed netlist         both   .                  site 1.2, top 1.1
-``LEVEL_power.v``, routed netlist   both   .                  site 1.2, top 1.1
+==================================  =====  =================
+File                                Level  Corner or mode
+==================================  =====  =================
+``LEVEL.gds``                       both   .
+``LEVEL.lef``                       both   .
+``LEVEL.def``                       both   .
+``LEVEL.v``, routed netlist         both   .
+``LEVEL_power.v``, routed netlist   both   .
 with supply pins
-``LEVEL_slow.lib``                  both   slow               site 1.2, top 1.1
-``LEVEL_typ.lib``                   both   typical            site 1.2, top 1.1
-``LEVEL_fast.lib``                  both   fast               site 1.2, top 1.1
-``LEVEL_slow.spef``                 both   slow               site 1.2, top 1.1
-``LEVEL_typ.spef``                  both   typical            site 1.2, top 1.1
-``LEVEL_fast.spef``                 both   fast               site 1.2, top 1.1
-``LEVEL_slow.sdf``, delays          both   slow               1.2 (the top's on the new site's views)
-``LEVEL_fast.sdf``, delays          both   fast               1.2 (the top's on the new site's views)
-``LEVEL_func.sdc``                  both   func               site 1.2, top 1.1
-``LEVEL_shift.sdc``                 both   shift              site 1.2, top 1.1
-``LEVEL_bist.sdc``                  both   bist               site 1.2, top 1.1
-==================================  =====  =================  ==========================================
+``LEVEL_slow.lib``                  both   slow
+``LEVEL_typ.lib``                   both   typical
+``LEVEL_fast.lib``                  both   fast
+``LEVEL_slow.spef``                 both   slow
+``LEVEL_typ.spef``                  both   typical
+``LEVEL_fast.spef``                 both   fast
+``LEVEL_slow.sdf``, delays          both   slow
+``LEVEL_fast.sdf``, delays          both   fast
+``LEVEL_func.sdc``                  both   func
+``LEVEL_shift.sdc``                 both   shift
+``LEVEL_bist.sdc``                  both   bist
+==================================  =====  =================
 
-The top's timing views of release 1.1 time the partitions with the views of
-release 1.1. The new partition's views have the same pins and arcs, and
-their values differ by at most 9 ps at slow, 6 ps at typical and 3 ps at fast
-from those of release 1.1, so the top's views stand for release 1.2. The
-top's sign-off of release 1.2 times the top with the new partition views
-(runs/27-release-1.2.rst).
+Each level's timing views are written, one corner in a session of its own,
+from the final layout of the same build, and the top's time the partitions
+with the partition views of that build.
 
 The corners are given in the following table. The capacitance scale is the
 factor on the extracted wire capacitance that sign-off applies at each corner.
@@ -661,10 +644,12 @@ under its own name.
 The testbench's BIST and TAP runs pass on the final netlists of both levels
 with their routed delays, the maximum delays of the slow corner and the
 minimum ones of the fast corner, every instance annotated (``make
-sim-final-sdf``, 4 of 4 runs, runs/26-release-1.1.rst). The only timing
+sim-final-sdf``, 4 of 4 runs, runs/28-release-2.0.rst). The only timing
 checks that fail there are those that the timed runs expect: at the first
 stage of each synchronizer, at a flop whose scan input a lockup latch drives,
-and before the resets are released.
+before the resets are released, and inside a test mode window of the bench,
+where ``clk`` runs at its functional period while test mode is timed at
+25 MHz.
 
 The top's constraint source, ``constraints/fmb_top.sdc``, covers all three
 modes and takes its mode from the environment variable ``SIGNOFF_MODE``
@@ -688,24 +673,18 @@ The following items are open or limit what the views show:
   its figures do not compare with those of release 1.1.
 - Sign-off's DRC does not check metal density.
 - In release 1.1 nothing held the banks still in scan test, and they followed
-  the shifted pattern. Release 1.2 closes this (section 7.1).
-- BIST draws 112 % of full-load power at the slow corner (Rangitoto-FMB
+  the shifted pattern. Release 1.2 closed this in metal, and release 2.0 in
+  the RTL (section 7.1).
+- BIST draws more than full-load power at the slow corner (Rangitoto-FMB
   power, tables 4.1 and 4.4), within the 1.25 times full load that the IR
   limit covers, and the chip's ring must be sized for it (section 3.3).
 - The power figures belong to the layouts whose databases the power datasheet
   names.
+- The clock-pin step after routing also moved the wires of one untouched net
+  beside the buffers that it changed on an earlier layout of release 2.0.
+  Holding every other net, as a metal-only fix does, was not done there.
 
-The following items are open for the next respin, since each would change
-the layout of release 1.1:
-
-- The delay buffers in front of the partitions' clock pins are aimed on the
-  placed wires and not checked after routing. The partitions' registers run
-  0.08 to 0.17 ns ahead of the top's at the slow corner and 0.04 to 0.10 ns
-  at the fast corner (section 4.2). Closing this loop after routing is open.
-- ``jtag_tap`` and ``bist_seq`` lie along the north band, their flops from
-  x 4 to 790 um, instead of in the west end, because placement draws them
-  toward their loads and no guide holds them there (specification, section
-  6.4). Guiding them into the west end is open.
-- The scan ports are timed at 40 % of the core clock's period in ``func`` and
-  ``bist`` (3.48 ns), where they carry no data (section 5). Their budgets by
-  mode are open.
+Release 2.0 closes the items that release 1.2 left for a respin: the
+partition clock pins are set again after routing (section 4.2), ``jtag_tap``
+and ``bist_seq`` stand in the west end (specification, section 6.4), and the
+scan ports take their budgets by mode (section 5).

@@ -43,4 +43,5 @@ Run  Subject                                  Stage reached       WNS       TNS 
 25   site: proofs of top mutant 100           mutant proof        -         -         -         -         -      -
 26   both: release 1.1, respin                sign-off, PASS      0.371     0         0.065     0         0      7,608,567 um2 die
 27   both: release 1.2, eco1 on 1.1           sign-off, PASS      0.374     0         0.065     0         0      7,608,567 um2 die
+28   both: release 2.0, respin                sign-off, PASS      0.194     0         0.070     0         0      7,608,567 um2 die
 ===  =======================================  ==================  ========  ========  ========  ========  =====  ====================

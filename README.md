@@ -15,126 +15,110 @@ The routed site partition (1.46 x 1.10 mm): four banks in one column, level 0
 and 1 logic in the upper channel, level 2 and 3 logic in the lower one, the
 input FIFO and pipeline control west of the column. The strip with its four
 partitions is in [doc/figures/fmb_top.png](doc/figures/fmb_top.png). Both
-pictures come from the build of release 1.1, commit 344e555 (runs/26), and
-every figure below from the build of release 1.2 (runs/27).
+pictures and every figure below come from the build of release 2.0,
+90603ff (runs/28).
 
 ## Releases
 
 Each release is one commit of this repository, built from a clean checkout
-by `make signoff`, as the following table gives.
+by `make signoff`, as the following table gives. An older release builds from
+its own commit (`git checkout COMMIT`, then `make signoff`).
 
 | Release | Commit | Changes | Run record |
 |---|---|---|---|
 | 1.0 | b65a2e1 | first sign-off of both levels | [runs/24](runs/24-release-1.0.rst) |
 | 1.1 | 344e555 | sign-off on the kit's cell Liberty, partition clock pins delayed to the top's register arrival, skew limits in the clock report, the top's grid fed at the partitions' south ends only, spare cells at both levels, documents from one build | [runs/26](runs/26-release-1.1.rst) |
 | 1.2 | 80b4f17 | eco1: the banks held inert in test mode, in the metal layers on the spare gates of 1.1; the south-bus IR check; corrections after the read of 1.1 | [runs/27](runs/27-release-1.2.rst) |
+| 2.0 | 90603ff | respin: the banks held inert in test mode by the RTL, each on its enable; spare groups beside the banks' pins, east of the column and by clock; the TAP and BIST sequencer in the west end with a register stage beside each partition's BIST pins; partition clock pins set again after routing; scan port budgets by mode | [runs/28](runs/28-release-2.0.rst) |
 
-## Release 1.2
+## Release 2.0
 
-Release 1.2 is release 1.1 with one engineering change, eco1, made in the
-metal and via layers of the partition on its spare gates: while `test_mode` is
-high, in scan shift and capture, no bank reads or writes on either port and
-the banks' port select `A_BIST_EN` holds still (specification, section 11). In
-release 1.1 the banks followed the shifted pattern. The RTL, bench, flow and
-constraints of release 1.1 stay as released, and `make` rebuilds its
-databases; the change is a patch and a script in `eco/eco1`, signed off by its
-own configurations (`signoff/fmb_site_eco1.toml`,
-`signoff/fmb_top_eco1.toml`). `make signoff` on a clean checkout of commit
-80b4f17 rebuilt both releases and gave SIGNOFF PASS in `signoff run --release`
-for all four configurations, and the own checks of `make checks` passed on
-eco1's netlists (runs/27). Release 1.2 is commit 80b4f17. Later commits change
-records, documents and how the placed checks find the supply sources; none
-changes a layout input. The top's layout is that of release 1.1; its GDS is
-merged again with the new partition. The pictures above are of release 1.1,
-from which eco1 changes 35 nets of the partition.
+Release 2.0 is a new set of base layers. While `test_mode` is high, in scan
+shift and capture, no bank reads or writes on either port and the banks' port
+select `A_BIST_EN` stays low, now held by the RTL: every bank's enable and the
+BIST port's enable and select are gated between the last register and the
+bank pin (specification, section 11). Release 1.2 did the same in the metal
+layers with the strobes of banks 0 to 2. The spare groups stand beside the
+logic that a fix is likely to touch, with every spare pin reachable
+(section 6.9), `jtag_tap` and `bist_seq` stand in the west end (section 6.4),
+the partition clock pins are set again on the routed top (section 5.4), and
+the scan ports take their budget by mode (section 7.4). `make signoff` on a
+clean checkout of 90603ff gave SIGNOFF PASS with `signoff run --release`
+at both levels, and every check of `make checks` passed (runs/28). Later
+commits change records, documents and the pictures; none changes a layout
+input.
 
-The table gives each target of the specification and of eco1 against its
-result, all from the build of release 1.2, commit 80b4f17 (runs/27). The
-counts of cells are the function's, without the spare cells.
+The table gives each target of the specification and of the respin against
+its result, all from the build of release 2.0, 90603ff (runs/28). The
+counts of synthesized cells are the function's, without the spare cells.
 
 | Target | Limit | Measured | Status | Run |
 |---|---|---|---|---|
-| Bank accesses and `A_BIST_EN` changes in test mode, site and top | 0 | 0 in every shift and capture cycle, 0 at every bank edge of the bench's test-mode case | met | `make checks` (scan shift, `check-pins-eco1`), runs/27, commit 80b4f17 |
-| Bank power in the scan shift workload, slow | no access | 3.19 mW (28.72 mW in 1.1) | met | `make power-report-eco1`, runs/27, commit 80b4f17 |
-| eco1 cells added, removed, resized, moved | 0 | 0, 0, 0, 0 | met | sign-off frozen and goals, runs/27, commit 80b4f17 |
-| eco1 nets rerouted | the touched nets alone | 35, every one touched | met | sign-off goals, runs/27, commit 80b4f17 |
-| Setup, every mode, slow corner, site | >= 0 ns | +0.374 ns | met | sign-off, runs/27, commit 80b4f17 |
-| Hold, every mode, slow and fast, site | >= 0 ns | +0.094 ns | met | sign-off, runs/27, commit 80b4f17 |
-| Setup and hold, every mode and corner, top | >= 0 ns | +0.380 ns, +0.065 ns | met | sign-off, runs/27, commit 80b4f17 |
-| Flat timing across the hierarchy, every mode and corner | >= 0 ns | +0.367 ns setup (slow), +0.065 ns hold (fast) | met | `make check-flat-timing`, runs/27, commit 80b4f17 |
-| Clock skew, port registers about their mean, each level | 0.5 ns, sign-off's clocks check | site 0.180 ns, top 0.177 ns from the mean (slow) | met | sign-off clocks, runs/27, commit 80b4f17 |
-| Clock skew, registers on the partition port paths across the levels | 0.5 ns, the clock report's limit | 0.256 ns (slow), 0.147 ns (fast) | met | `make clock-report`, runs/27, commit 80b4f17 |
-| Static IR drop at the slow corner, site (share of 2 % at 1.25 x load) | 1.1 % | 0.28 % VDD, 0.25 % VSS | met | sign-off, runs/27, commit 80b4f17 |
-| Static IR drop at the slow corner, top | 0.5 % | 0.36 % VDD, 0.38 % VSS | met | sign-off, runs/27, commit 80b4f17 |
-| IR drop along the top's south buses plus the site's own, slow | 1.6 % at measured power | largest 0.711 % (VSS, `u_site1`), 0.556 % on VDD | met | `make check-ir-south-bus`, runs/27, commit 80b4f17 |
-| Idle standard-cell power against full load, slow | 15 % | 9.1 % (2.35 of 25.89 mW) | met | `make check-power-ratios`, runs/27, commit 80b4f17 |
-| One site busy against full load, slow | 40 % | 32.0 % (8.28 mW) | met | `make check-power-ratios`, runs/27, commit 80b4f17 |
-| Banks enabled in idle | none | 0 cycles | met | `make check-power-ratios`, runs/27, commit 80b4f17 |
-| Outline, site / top | 1.603 to 1.619 / 7.570 to 7.647 mm2 | 1.611 / 7.609 mm2 | met | sign-off goals, runs/27, commit 80b4f17 |
-| Throughput, four sites | 2.0 fails a cycle | 2.000 | met | bench `+test=workload` in sign-off, runs/27, commit 80b4f17 |
-| Collapse cost | 1.0 cycle a level | 0.833 | met | bench `+test=workload` in sign-off, runs/27, commit 80b4f17 |
-| DRC and LVS, both levels | clean | 0 markers on the 590 rules run, LVS clean; the kit's extra rules not run (sign-off leaves them out above 10,000 cells) | met | sign-off, runs/27, commit 80b4f17 |
-| Antenna deck made strict, both levels | no marker | 0 markers | met | `make check-antenna-site`, `check-antenna-top`, runs/27, commit 80b4f17 |
-| Synthesized cells, site / top | 32,000 / 26,000 | 8,072 / 8,838 | met | sign-off size, runs/27, commit 80b4f17 |
-| Coverage, lines and branches | 90 % | site 99.6 % / 99.7 %, top 99.5 % / 98.6 % | met | sign-off coverage, runs/27, commit 80b4f17 |
-| Mutants caught, all / control | 85 % / 70 % | site 96.7 % / 100 %, top 96.7 % / 95 % | met | sign-off mutants, runs/27, commit 80b4f17 |
-| BIST and TAP on the final netlists with routed delays | pass | 4 of 4 runs, slow and fast, 61,296 of 61,296 instances annotated | met | `make sim-final-sdf`, runs/27, commit 80b4f17 |
+| Bank accesses and `A_BIST_EN` changes in test mode, site and top | 0 | 0 in every shift and capture cycle of both levels' final netlists, 0 at every bank clock edge in test mode of the bench on RTL and final netlists | met | `make checks` (scan shift, `check-pins`), runs/28 |
+| Bank power in the scan shift workload, slow | no access | 3.08 mW, the banks' input pins without an access (3.19 mW in 1.2) | met | `make power-report`, runs/28 |
+| Setup, every mode, slow corner, site | >= 0 ns | +0.194 ns, bank 1's enable (+0.371 ns in 1.2) | met | sign-off, runs/28 |
+| Hold, every mode, slow and fast, site | >= 0 ns | +0.070 ns (+0.094 ns in 1.2) | met | sign-off, runs/28 |
+| Setup and hold, every mode and corner, top | >= 0 ns | +0.438 ns, +0.072 ns | met | sign-off, runs/28 |
+| Flat timing across the hierarchy, every mode and corner | >= 0 ns | +0.194 ns setup (slow, in a partition), +0.072 ns hold (fast, in the top) | met | `make check-flat-timing`, runs/28 |
+| Partition clock pins after routing, slow | within 0.05 ns of the top's flops | -0.023 to +0.017 ns by the step's own measure (fast -0.002 to +0.011 ns); 0.015 to 0.054 ns ahead by the flat check of every flop | met by the step; u_site2 4 ps over in the flat check (pending) | layout step `10_clock_pins`, `make check-flat-timing`, runs/28 |
+| Clock skew, port registers about their mean, each level | 0.5 ns, sign-off's clocks check | site 0.093 ns, top 0.242 ns from the mean (slow) | met | sign-off clocks, runs/28 |
+| Clock skew, registers on the partition port paths across the levels | 0.5 ns, the clock report's limit | 0.321 ns (slow), 0.155 ns (fast) | met | `make clock-report`, runs/28 |
+| `jtag_tap` and `bist_seq` in the west end | every cell within x 100.32 um | 294 cells of the two units from x 15.84 to 89.89 um | met | layout, runs/28 |
+| BIST pins of each partition | the partition port budget, 60 % of the period outside | met in every mode, the long hop a path between registers | met | sign-off slack at both levels, flat timing, runs/28 |
+| Spare groups | 4 in the partition, 9 at the top, each on its logic's clock, every pin reachable | 4 and 9, 380 of 380 and 444 of 444 spare pins with a clear access point | met | `make check-placed`, `check-final`, `check-final-top`, runs/28 |
+| Static IR drop at the slow corner, site (share of 2 % at 1.25 x load) | 1.1 % | 0.27 % VDD, 0.24 % VSS | met | sign-off, runs/28 |
+| Static IR drop at the slow corner, top | 0.5 % | 0.43 % VDD, 0.40 % VSS (0.36 %, 0.38 % in 1.2) | met | sign-off, runs/28 |
+| IR drop along the top's south buses plus the site's own, slow | 1.6 % at measured power | largest 0.717 % (VSS, `u_site1`), 0.542 % on VDD | met | `make check-ir-south-bus`, runs/28 |
+| Idle standard-cell power against full load, slow | 15 % | 9.4 % (2.43 of 25.89 mW) | met | `make check-power-ratios`, runs/28 |
+| One site busy against full load, slow | 40 % | 32.4 % (8.38 mW) | met | `make check-power-ratios`, runs/28 |
+| Banks enabled in idle | none | 0 cycles | met | `make check-power-ratios`, runs/28 |
+| Outline, site / top | 1.603 to 1.619 / 7.570 to 7.647 mm2 | 1.611 / 7.609 mm2 | met | sign-off goals, runs/28 |
+| Throughput, four sites | 2.0 fails a cycle | 2.000 | met | bench `+test=workload` in sign-off, runs/28 |
+| Collapse cost | 1.0 cycle a level | 0.833 | met | bench `+test=workload` in sign-off, runs/28 |
+| DRC and LVS, both levels | clean | 0 markers on the 590 rules run, LVS clean; the kit's extra rules not run (sign-off leaves them out above 10,000 cells) | met | sign-off, runs/28 |
+| Antenna deck made strict, both levels | no marker | 0 markers | met | `make check-antenna-site`, `check-antenna-top`, runs/28 |
+| Synthesized cells, site / top | 32,000 / 26,000 | 8,370 / 8,979 | met | sign-off size, runs/28 |
+| Coverage, lines and branches | 90 % | site 99.6 % / 99.7 %, top 99.5 % / 98.7 % | met | sign-off coverage, runs/28 |
+| Mutants caught, all / control | 85 % / 70 % | site 96.7 % / 100 %, top 93.3 % / 90 % | met | sign-off mutants, runs/28 |
+| BIST and TAP on the final netlists with routed delays | pass | 4 of 4 runs, slow and fast, 60,102 of 60,102 instances annotated, 0 counted timing violations | met | `make sim-final-sdf`, runs/28 |
 
-The placed cells are 11,653 in the site, of which 114 are spare cells (12 of
-them now in use), and 16,790 at the top, of which 168 are, so 63,402 in the
-block. Power at the slow corner on the full-load window is 84.8 mW for the
-whole block by the project's check, of which 58.9 mW are the banks (an
-estimate from the macro's Liberty power); the power datasheet
+The placed cells are 11,739 in the site, of which 152 are spare cells, and
+15,667 at the top, of which 180 are, so 62,623 in the block (62,623 against
+63,402 in 1.2). Power at the slow corner on the full-load window is 84.7 mW
+for the whole block by the project's check, of which 58.9 mW are the banks
+(an estimate from the macro's Liberty power); the power datasheet
 ([doc/power.rst](doc/power.rst)) gives every workload at slow and typical.
 
-Closed in this release: the banks held inert in scan test (the open item of
-release 1.1), the drop along the top's south buses measured and checked, the
-clock report's limit kept to the check between the levels, and the
-corrections of the specification and integration notes after the read of
-release 1.1.
+Where 2.0 holds a figure less well than 1.2, the record gives the cause
+(runs/28): the partition's setup slack is that of bank 1's gated enable on the
+one-cycle update path; its hold slack is that of a scan input into the first
+flop of its chain; the top's IR drop peaks in the north band above the west
+tap, which the TAP and BIST sequencer now draw from.
 
 Open, each in [signoff/pending](signoff/pending) or the integration notes'
 open items with its reason:
 
-- Site mutant 10 and top mutant 15 of the release 1.1 draws keep a clock gate
-  open that no port shows. The project's pin check catches both, but the
-  sign-off bench may not bind checks onto the gates, so they survive there.
-  The top's eco1 draw is the same as 1.1's and leaves mutants 15 and 100,
-  of which 100 is proved equal to the RTL (runs/25).
+- Top mutants 18, 23 and 104 of the 2.0 draw keep a root clock gate open
+  where no port shows it. The project's pin checks catch each of them
+  (tests/cases), but the sign-off bench may not bind checks onto the gates,
+  so they survive there. Mutant 100 is proved equal to the RTL, and the
+  site's one survivor, 5, too.
+- The flat timing check puts `u_site2`'s flops 0.054 ns ahead of the top's at
+  slow, against the clock-pin step's aim of 0.05 ns, which the step's own
+  measure meets (-0.023 ns); the two measures differ by 31 ps there.
 - Neither level holds metal or Activ fill, so the kit's density deck fails on
   both; fill is left to the chip.
 - BIST draws more power than full load (integration notes).
-- The gates that eco1 put on the banks' functional port are seen by neither
-  scan nor BIST, so the chip's test program needs a functional pattern
-  through a fail stream and the upload dump (integration notes, section 7.3).
-
-Open for the next respin, because each would change the layout of release
-1.1 (integration notes, section 10):
-
-- The delay buffers in front of the partitions' clock pins are aimed on the
-  placed wires and not checked after routing. In release 1.1 the partitions'
-  registers run 0.08 to 0.17 ns ahead of the top's at the slow corner and
-  0.04 to 0.10 ns at the fast corner (flat timing check, runs/26). Closing
-  this loop after routing is open.
-- `jtag_tap` and `bist_seq` lie along the north band (flops from x 4 to
-  790 um, runs/26) instead of in the west end, because no guide holds them
-  there and placement draws them toward their loads (specification, section
-  6.4). Guiding them west is open.
-- The scan ports are timed at 40 % of the core period in func and bist too
-  (3.48 ns), where they carry no functional data, on chain ends up to about
-  6 mm from their pins. Their budgets by mode are open (integration notes,
-  section 5).
-- The comment in `flow/abstract.tcl` that says the top joins a partition's
-  TopMetal1 stripes at both ends is stale, since the top joins them at their
-  south ends only. A change to the script rebuilds the partition's abstract,
-  which the top's layout reads, so the fix waits for the respin.
+- The gates on the banks' enables are seen by neither scan nor BIST, so the
+  chip's test program needs a functional pattern through a fail stream and the
+  upload dump (integration notes, section 7.3).
 
 Known limits:
 
-- The tree builder's result moves with any change of placement. The top's
-  port registers spread 0.156 ns at the slow corner, against the tree
-  builder's aim of 0.15 ns, a figure of the clock report that sign-off's
-  clocks check judges (runs/26).
+- The tree builder's result moves with any change of placement.
+- The clock-pin step after routing also moves the wires of nets beside the
+  buffers that it changes (one in an earlier layout of 2.0, none in the
+  release layout, which needed no change).
 - The open-tool proof of top mutant 100 takes the registers without a reset
   as starting at zero, and its search finds the proof on one of its four
   fixed register orders only.
@@ -144,26 +128,29 @@ Known limits:
 - The sign-off command reads the SRAM's Liberty from the flow platform's
   copy, which differs from the kit's only in the unit of one pin's
   capacitance limit.
-- The equivalence checks of sign-off compare with `test_mode` low, so eco1's
-  behaviour in test mode rests on the project's pin checks, scan shift check
-  and gate faults.
-- The sign-off command refuses a frozen start equal to the final layout, so
-  the top's eco1 configuration froze ports, netlist, logic and clock tree
-  from the 1.1 netlist against a DEF copied from 1.1, and `make
-  check-top-unchanged` compared each 1.1 file of the top with its own copy.
-  Neither could fail. The merged top GDS, the one top file that eco1
-  changes, was seen only by sign-off's DRC and LVS (runs/27).
-- eco1's partition database is read back from its spliced DEF and holds what
-  a DEF holds. The bank 0 enable, which eco1 does not touch, lost 18 ps of
-  setup slack at slow through coupling: eco1's new net to bank 0's `A_WEN`
-  runs 25 um on the next Metal5 track beside the enable's last net (runs/27,
-  `make eco1-trace`).
-- The gate-fault check counts a run whose log holds "ERROR" anywhere, or
-  lacks "BENCH PASS", as caught, so a fault on a net that does not exist
-  would pass as caught. The nine harmless values, gate outputs held at 1,
-  defeat the gating, and no scan, BIST or functional pattern sees them.
-- The bank power of 3.19 mW in scan shift is an estimate from the macro's
-  Liberty, which charges pins that switch without an access.
+- The equivalence checks of sign-off compare with `test_mode` low, so the
+  behaviour in test mode rests on the project's pin checks and scan shift
+  check.
+- The bank power in scan shift is an estimate from the macro's Liberty, which
+  charges pins that switch without an access.
+- The spare access check models the router's pin access by geometry; it is
+  not a trial reroute.
+
+## Release 1.2
+
+Release 1.2 (80b4f17) is release 1.1 with the change eco1 on its routed
+partition, signed off by configurations of its own, and builds from its
+commit. Its records were corrected after the release (runs/27). The top's
+eco1 configuration froze ports, netlist, logic and clock tree from the 1.1
+netlist against a DEF copied from 1.1, and `make check-top-unchanged`
+compared each 1.1 file of the top with its own copy, so neither could fail;
+the merged top GDS, the one top file that eco1 changed, was seen only by
+sign-off's DRC and LVS. The gate-fault check counted a run whose log held
+"ERROR" anywhere as caught, so a fault on a net that does not exist would
+have passed as caught, and its nine harmless values, gate outputs stuck at
+1, defeat the gating unseen. The 18 ps that bank 0's enable lost came from
+coupling to eco1's new net on the next Metal5 track, not from the DEF round
+trip. The top's eco1 draw left survivors 15 and 100.
 
 The run records in [runs/](runs/runs.rst) give the cause and fix of each run
 that decided something.
@@ -174,7 +161,7 @@ that decided something.
 |---|---|
 | [doc/plan.rst](doc/plan.rst) | specification: function, micro-architecture, floorplan, clocking, budgets, power, verification |
 | [doc/interface.rst](doc/interface.rst) | interface datasheet: ports, words, registers, records, resets, ordering rules |
-| [doc/design_review.rst](doc/design_review.rst) | review cases R1 to R23 and the eco1 cases E1 to E8, with their fixes and tests |
+| [doc/design_review.rst](doc/design_review.rst) | review cases R1 to R23, the eco1 cases E1 to E8 and the respin cases S1 to S6, with their fixes and tests |
 | [doc/power.rst](doc/power.rst) | power of each workload at slow and typical, generated by `make power-report` |
 | [doc/integration.rst](doc/integration.rst) | notes for chip integration and the hand-off views |
 | [tools/README.rst](tools/README.rst) | the tools, their versions and the step each runs |
@@ -186,21 +173,18 @@ The test command, which CI runs, is
     make ci
 
 It runs the sign-off command's lock, design, bench, coverage and mutant
-checks at both levels and the lock, design, bench and mutant checks of the
-eco1 partition, synthesizes the site and takes it through placement, holds
-the placed site to its floorplan, scan and constraint targets, proves the
-placed netlist equal to the RTL, runs the sign-off command's early checks on
-both levels, the project's four-state and scan checks, each with its failing
-case, and the clock-gate assertions, each on its mutant.
+checks at both levels, synthesizes the site and takes it through placement,
+holds the placed site to its floorplan, scan and constraint targets, proves
+the placed netlist equal to the RTL, runs the sign-off command's early checks
+on both levels, the project's four-state, placed and scan checks, each with
+its failing cases, and the clock-gate and pin-check assertions, each on its
+mutant.
 
-    make              # every level of release 1.1 from RTL to GDS and the hand-off views
-    make eco1         # the change eco1 on the routed databases of release 1.1
-    make handoff      # the hand-off views of the current release, 1.2, in build/handoff/
-    make handoff-1.1  # those of release 1.1
-    make signoff      # both releases built and signed off with the release bars, then make checks
-    make checks       # the own checks of release 1.2 on eco1's netlists, layouts and sign-off runs
-    make eco1-paths   # slack of every pin that eco1 gates, each mode and corner, before and after
-    make eco1-trace   # the worst path into bank 0's enable, stage by stage, before and after
+    make              # both levels of the current release from RTL to GDS and the hand-off views
+    make handoff      # the hand-off views in build/handoff/
+    make signoff      # both levels built and signed off with the release bars, then make checks
+    make checks       # the own checks on the final netlists, layouts and sign-off runs
+    make test-checks  # the failing cases of those checks
     make figures      # the layout pictures of doc/figures from the final layouts
 
 The flat timing and south-bus IR checks (part of `make checks`) read the
