@@ -248,12 +248,29 @@ if {$read_failed} {
 verdict [expr {!$read_failed && [string trim $sdc_report] eq ""}] "constraints match the design" \
   [expr {[string trim $sdc_report] eq "" ? "read_sdc gave no warning" : [first_lines $sdc_report]}]
 
-# check_setup prints nothing when all that it is asked about is constrained
-proc setup_verdict {item options} {
+# check_setup prints nothing when all that it is asked about is constrained.
+# The report of one call, and whether the call failed.
+proc setup_report {options} {
   set failed [catch {tee -variable report -quiet [list check_setup -verbose {*}$options]} error]
   if {$failed} {
     append report "\n$error"
   }
+  return [list $failed $report]
+}
+
+# Object names that a report lists, one an indented line
+proc listed_names {report} {
+  set names {}
+  foreach line [split $report "\n"] {
+    if {[regexp {^\s+(\S+)\s*$} $line - name]} {
+      lappend names $name
+    }
+  }
+  return $names
+}
+
+proc setup_verdict {item options} {
+  lassign [setup_report $options] failed report
   verdict [expr {!$failed && [string trim $report] eq ""}] $item \
     [expr {[string trim $report] eq "" ? "check_setup found nothing" : [first_lines $report]}]
 }
@@ -261,25 +278,15 @@ proc setup_verdict {item options} {
 # An endpoint that check_setup counts as unconstrained passes only where a
 # path bounded by set_max_delay reaches it from an asynchronous input, as the
 # top's resets do through their test bypass in shift
-set failed [catch {tee -variable report -quiet [list check_setup -verbose -unconstrained_endpoints]} error]
-if {$failed} {
-  append report "\n$error"
-}
+lassign [setup_report -unconstrained_endpoints] failed report
 set reached {}
 set open_ends {}
-foreach line [split $report "\n"] {
-  if {![regexp {^\s+(\S+)\s*$} $line - name]} {
-    continue
-  }
+foreach name [listed_names $report] {
   set end [get_pins -quiet $name]
   if {$end eq ""} {
     set end [get_ports -quiet $name]
   }
-  if {$end eq ""} {
-    lappend open_ends $name
-    continue
-  }
-  set paths [find_timing_paths -to $end -path_delay max]
+  set paths [expr {$end eq "" ? {} : [find_timing_paths -to $end -path_delay max]}]
   set from_ports [expr {[llength $paths] > 0}]
   foreach path $paths {
     if {[get_ports -quiet [get_full_name [get_property $path startpoint]]] eq ""} {
@@ -302,17 +309,11 @@ setup_verdict "clocks, output delays and loops" \
 
 # An input without an input delay passes only where set_max_delay bounds its
 # paths, as it does for the top's asynchronous resets
-set failed [catch {tee -variable report -quiet [list check_setup -verbose -no_input_delay]} error]
-if {$failed} {
-  append report "\n$error"
-}
+lassign [setup_report -no_input_delay] failed report
 set bounded {}
 set free    {}
-foreach line [split $report "\n"] {
-  if {![regexp {^\s+(\S+)\s*$} $line - port] || [get_ports -quiet $port] eq ""} {
-    continue
-  }
-  if {[llength [find_timing_paths -from [get_ports $port] -path_delay max]]} {
+foreach port [listed_names $report] {
+  if {[get_ports -quiet $port] ne "" && [llength [find_timing_paths -from [get_ports $port] -path_delay max]]} {
     lappend bounded $port
   } else {
     lappend free $port
