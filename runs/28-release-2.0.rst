@@ -146,7 +146,7 @@ runs/signoff.csv was recorded.
 
 The lock check is not applicable in a clone outside the project's tree. In
 the project, ``signoff run --only lock`` passes for both levels. The verdict
-lists are in ``runs/reports``. Sign-off's notes say what it did not run: the
+lists are in ``runs/reports``, without the lock check's line. Sign-off's notes say what it did not run: the
 kit's extra DRC rules (a release of over 10,000 cells), the density check,
 and the equivalence checks with ``test_mode`` high.
 

@@ -54,33 +54,33 @@ counts of synthesized cells are the function's, without the spare cells.
 
 | Target | Limit | Measured | Status | Run |
 |---|---|---|---|---|
-| Bank accesses and `A_BIST_EN` changes in test mode, site and top | 0 | 0 in every shift and capture cycle of both levels' final netlists, 0 at every bank clock edge in test mode of the bench on RTL and final netlists | met | `make checks` (scan shift, `check-pins`), runs/28 |
-| Bank power in the scan shift workload, slow | no access | 3.08 mW, the banks' input pins without an access (3.19 mW in 1.2) | met | `make power-report`, runs/28 |
-| Setup, every mode, slow corner, site | >= 0 ns | +0.194 ns, bank 1's enable (+0.371 ns in 1.2) | met | sign-off, runs/28 |
-| Hold, every mode, slow and fast, site | >= 0 ns | +0.070 ns (+0.094 ns in 1.2) | met | sign-off, runs/28 |
-| Setup and hold, every mode and corner, top | >= 0 ns | +0.438 ns, +0.072 ns | met | sign-off, runs/28 |
-| Flat timing across the hierarchy, every mode and corner | >= 0 ns | +0.194 ns setup (slow, in a partition), +0.072 ns hold (fast, in the top) | met | `make check-flat-timing`, runs/28 |
-| Partition clock pins after routing, slow | within 0.05 ns of the top's flops | -0.023 to +0.017 ns by the step's own measure (fast -0.002 to +0.011 ns); 0.015 to 0.054 ns ahead by the flat check of every flop | met by the step; u_site2 4 ps over in the flat check (pending) | layout step `10_clock_pins`, `make check-flat-timing`, runs/28 |
-| Clock skew, port registers about their mean, each level | 0.5 ns, sign-off's clocks check | site 0.093 ns, top 0.242 ns from the mean (slow) | met | sign-off clocks, runs/28 |
-| Clock skew, registers on the partition port paths across the levels | 0.5 ns, the clock report's limit | 0.321 ns (slow), 0.155 ns (fast) | met | `make clock-report`, runs/28 |
-| `jtag_tap` and `bist_seq` in the west end | every cell within x 100.32 um | 294 cells of the two units from x 15.84 to 89.89 um | met | layout, runs/28 |
-| BIST pins of each partition | the partition port budget, 60 % of the period outside | met in every mode, the long hop a path between registers | met | sign-off slack at both levels, flat timing, runs/28 |
-| Spare groups | 4 in the partition, 9 at the top, each on its logic's clock, every pin reachable | 4 and 9, 380 of 380 and 444 of 444 spare pins with a clear access point | met | `make check-placed`, `check-final`, `check-final-top`, runs/28 |
-| Static IR drop at the slow corner, site (share of 2 % at 1.25 x load) | 1.1 % | 0.27 % VDD, 0.24 % VSS | met | sign-off, runs/28 |
-| Static IR drop at the slow corner, top | 0.5 % | 0.43 % VDD, 0.40 % VSS (0.36 %, 0.38 % in 1.2) | met | sign-off, runs/28 |
-| IR drop along the top's south buses plus the site's own, slow | 1.6 % at measured power | largest 0.717 % (VSS, `u_site1`), 0.542 % on VDD | met | `make check-ir-south-bus`, runs/28 |
-| Idle standard-cell power against full load, slow | 15 % | 9.4 % (2.43 of 25.89 mW) | met | `make check-power-ratios`, runs/28 |
-| One site busy against full load, slow | 40 % | 32.4 % (8.38 mW) | met | `make check-power-ratios`, runs/28 |
-| Banks enabled in idle | none | 0 cycles | met | `make check-power-ratios`, runs/28 |
-| Outline, site / top | 1.603 to 1.619 / 7.570 to 7.647 mm2 | 1.611 / 7.609 mm2 | met | sign-off goals, runs/28 |
-| Throughput, four sites | 2.0 fails a cycle | 2.000 | met | bench `+test=workload` in sign-off, runs/28 |
-| Collapse cost | 1.0 cycle a level | 0.833 | met | bench `+test=workload` in sign-off, runs/28 |
-| DRC and LVS, both levels | clean | 0 markers on the 590 rules run, LVS clean; the kit's extra rules not run (sign-off leaves them out above 10,000 cells) | met | sign-off, runs/28 |
-| Antenna deck made strict, both levels | no marker | 0 markers | met | `make check-antenna-site`, `check-antenna-top`, runs/28 |
-| Synthesized cells, site / top | 32,000 / 26,000 | 8,370 / 8,979 | met | sign-off size, runs/28 |
-| Coverage, lines and branches | 90 % | site 99.6 % / 99.7 %, top 99.5 % / 98.7 % | met | sign-off coverage, runs/28 |
-| Mutants caught, all / control | 85 % / 70 % | site 96.7 % / 100 %, top 93.3 % / 90 % | met | sign-off mutants, runs/28 |
-| BIST and TAP on the final netlists with routed delays | pass | 4 of 4 runs, slow and fast, 60,102 of 60,102 instances annotated, 0 counted timing violations | met | `make sim-final-sdf`, runs/28 |
+| Bank accesses and `A_BIST_EN` changes in test mode, site and top | 0 | 0 in every shift and capture cycle of both levels' final netlists, 0 at every bank clock edge in test mode of the bench on RTL and final netlists | met | `make checks` (scan shift, `check-pins`), runs/28, commit 90603ff |
+| Bank power in the scan shift workload, slow | no access | 3.08 mW, the banks' input pins without an access (3.19 mW in 1.2) | met | `make power-report`, runs/28, commit 90603ff |
+| Setup, every mode, slow corner, site | >= 0 ns | +0.194 ns, bank 1's enable (+0.371 ns in 1.2) | met | sign-off, runs/28, commit 90603ff |
+| Hold, every mode, slow and fast, site | >= 0 ns | +0.070 ns (+0.094 ns in 1.2) | met | sign-off, runs/28, commit 90603ff |
+| Setup and hold, every mode and corner, top | >= 0 ns | +0.438 ns, +0.072 ns | met | sign-off, runs/28, commit 90603ff |
+| Flat timing across the hierarchy, every mode and corner | >= 0 ns | +0.194 ns setup (slow, in a partition), +0.072 ns hold (fast, in the top) | met | `make check-flat-timing`, runs/28, commit 90603ff |
+| Partition clock pins after routing, slow | within 0.05 ns of the top's flops | -0.023 to +0.017 ns by the step's own measure (fast -0.002 to +0.011 ns); 0.015 to 0.054 ns ahead by the flat check of every flop | met by the step; u_site2 4 ps over in the flat check (pending) | layout step `10_clock_pins`, `make check-flat-timing`, runs/28, commit 90603ff |
+| Clock skew, port registers about their mean, each level | 0.5 ns, sign-off's clocks check | site 0.093 ns, top 0.242 ns from the mean (slow) | met | sign-off clocks, runs/28, commit 90603ff |
+| Clock skew, registers on the partition port paths across the levels | 0.5 ns, the clock report's limit | 0.321 ns (slow), 0.155 ns (fast) | met | `make clock-report`, runs/28, commit 90603ff |
+| `jtag_tap` and `bist_seq` in the west end | every cell within x 100.32 um | 294 cells of the two units from x 15.84 to 89.89 um | met | layout, runs/28, commit 90603ff |
+| BIST pins of each partition | the partition port budget, 60 % of the period outside | met in every mode, the long hop a path between registers | met | sign-off slack at both levels, flat timing, runs/28, commit 90603ff |
+| Spare groups | 4 in the partition, 9 at the top, each on its logic's clock, every pin reachable | 4 and 9, 380 of 380 and 444 of 444 spare pins with a clear access point | met | `make check-placed`, `check-final`, `check-final-top`, runs/28, commit 90603ff |
+| Static IR drop at the slow corner, site (share of 2 % at 1.25 x load) | 1.1 % | 0.27 % VDD, 0.24 % VSS | met | sign-off, runs/28, commit 90603ff |
+| Static IR drop at the slow corner, top | 0.5 % | 0.43 % VDD, 0.40 % VSS (0.36 %, 0.38 % in 1.2) | met | sign-off, runs/28, commit 90603ff |
+| IR drop along the top's south buses plus the site's own, slow | 1.6 % at measured power | largest 0.717 % (VSS, `u_site1`), 0.542 % on VDD | met | `make check-ir-south-bus`, runs/28, commit 90603ff |
+| Idle standard-cell power against full load, slow | 15 % | 9.4 % (2.43 of 25.89 mW) | met | `make check-power-ratios`, runs/28, commit 90603ff |
+| One site busy against full load, slow | 40 % | 32.4 % (8.38 mW) | met | `make check-power-ratios`, runs/28, commit 90603ff |
+| Banks enabled in idle | none | 0 cycles | met | `make check-power-ratios`, runs/28, commit 90603ff |
+| Outline, site / top | 1.603 to 1.619 / 7.570 to 7.647 mm2 | 1.611 / 7.609 mm2 | met | sign-off goals, runs/28, commit 90603ff |
+| Throughput, four sites | 2.0 fails a cycle | 2.000 | met | bench `+test=workload` in sign-off, runs/28, commit 90603ff |
+| Collapse cost | 1.0 cycle a level | 0.833 | met | bench `+test=workload` in sign-off, runs/28, commit 90603ff |
+| DRC and LVS, both levels | clean | 0 markers on the 590 rules run, LVS clean; the kit's extra rules not run (sign-off leaves them out above 10,000 cells) | met | sign-off, runs/28, commit 90603ff |
+| Antenna deck made strict, both levels | no marker | 0 markers | met | `make check-antenna-site`, `check-antenna-top`, runs/28, commit 90603ff |
+| Synthesized cells, site / top | 32,000 / 26,000 | 8,370 / 8,979 | met | sign-off size, runs/28, commit 90603ff |
+| Coverage, lines and branches | 90 % | site 99.6 % / 99.7 %, top 99.5 % / 98.7 % | met | sign-off coverage, runs/28, commit 90603ff |
+| Mutants caught, all / control | 85 % / 70 % | site 96.7 % / 100 %, top 93.3 % / 90 % | met | sign-off mutants, runs/28, commit 90603ff |
+| BIST and TAP on the final netlists with routed delays | pass | 4 of 4 runs, slow and fast, 60,102 of 60,102 instances annotated, 0 counted timing violations | met | `make sim-final-sdf`, runs/28, commit 90603ff |
 
 The placed cells are 11,739 in the site, of which 152 are spare cells, and
 15,667 at the top, of which 180 are, so 62,623 in the block (62,623 against
