@@ -538,7 +538,8 @@ POWER_WINDOWS := load:workload:load_start_ns:load_end_ns \
                  single:single_site:single_start_ns:single_end_ns \
                  bist:bist:bist_start_ns:bist_end_ns
 POWER_LIMITS  := idle:15 single:40
-CLOCK_PS       = $(shell python3 -c 'import json; print(round(json.load(open("design.json"))["clocks"][0]["period_ns"] * 1000))')
+CLOCK_NS       = $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+CLOCK_PS       = $(shell python3 -c 'print(round($(CLOCK_NS) * 1000))')
 
 # Scan shift of the top's chains at 25 MHz, as the shift testbench runs it
 POWER_SCAN     := shift
@@ -971,9 +972,9 @@ test-clock-report:
 #    mode is timed at 25 MHz, and test_mode itself changes at any phase
 # The bench judges a core reset at the ports one core period after its
 # assertion (+reset_settle_ns), the bound that the constraints give the
-# reset's paths. The runs work on copies in TIMED_DIR. TIMED_ARGS adds plusargs to every
-# run, for example +period_ns=2.8 for a core clock that the banks' setup
-# cannot meet at the fast corner.
+# reset's paths. The runs work on copies in TIMED_DIR. TIMED_ARGS adds
+# plusargs to every run, for example +period_ns=2.8 for a core clock that the
+# banks' setup cannot meet at the fast corner.
 TIMED_DIR     ?= $(CHECK_DIR)/timed
 TIMED_CORNERS ?= slow fast
 TIMED_TESTS   ?= bist tap
@@ -982,7 +983,7 @@ TIMED_BENCH   ?= $(BENCH_FILES)
 TIMED_SCOPE   := fmb_tb.dut
 TIMED_DELAYS  := slow:max fast:min
 TIMED_FROM_NS := 201
-TIMED_SETTLE  := +reset_settle_ns=$(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+TIMED_SETTLE   = +reset_settle_ns=$(CLOCK_NS)
 TIMED_EXEMPT  := \.stage\[0\]\$$_DFF
 TIMED_TIMEOUT := 900
 
