@@ -295,4 +295,10 @@ a whole sign-off of both levels with         refused: sign-off writes the record
                                              check but drc and lvs (c3e8d32)
 a whole sign-off of the top while an         refused, since another run used the same folder; run again
 earlier one still ran                        after it
+the TAP pins moved to the south of the west  the top's tree latency rose 0.11 ns instead of 0.31 ns with the
+edge, on the 1.2 netlist                     TAP in the north-west corner, but the BIST hop grew; dropped,
+                                             since the pins are part of the chip's interface
+the top's root spare group at the middle of  it stood on the supply tap under the clock pin, and
+the root gate row                            ``scan_out[7]`` missed setup by 4.2 ns in func; moved beside
+                                             the four site root gates
 ===========================================  ==============================================================
