@@ -154,8 +154,9 @@ The figures of runs/signoff.csv come from a run with ``--record`` of every
 check but drc and lvs on the same layouts (commit c3e8d32), since sign-off
 writes its record only in a run of its own. The commits after 90603ff change
 records, documents and the pictures, which ``make figures`` and ``make
-power-report`` wrote in the same clone after the run; none changes a layout
-input.
+power-report`` wrote in the same clone after the run, and how the placed
+check and the Makefile are written (458f1e5, ef4fd9b), which give the same
+verdicts on the release layouts; none changes a layout input.
 
 7 Own checks
 ============

@@ -45,8 +45,9 @@ the partition clock pins are set again on the routed top (section 5.4), and
 the scan ports take their budget by mode (section 7.4). `make signoff` on a
 clean checkout of 90603ff gave SIGNOFF PASS with `signoff run --release`
 at both levels, and every check of `make checks` passed (runs/28). Later
-commits change records, documents and the pictures; none changes a layout
-input.
+commits change records, documents, the pictures and how two project checks
+are written (the placed check's verdicts, the clock period's reading in the
+Makefile), with the same verdicts; none changes a layout input.
 
 The table gives each target of the specification and of the respin against
 its result, all from the build of release 2.0, 90603ff (runs/28). The
