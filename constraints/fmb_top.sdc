@@ -101,18 +101,30 @@ set_output_delay {*}[at_mean_arrival tck] -min 0.0         [get_ports tdo]
 # Scan chains (clk)
 # ----------------------------------------------------------------------------
 
-# Budgets by mode. In shift the tester drives and strobes the chains at the
-# west end at 25 MHz, as it does the TAP, so they take the TAP's 40 %, 16 ns.
-# In func and bist the tester holds scan_in still and reads no scan_out, so
-# the ports take a token 10 % outside (0.87 ns). Their paths stay timed, with
-# the rest of the core period for the up to 6 mm between the west end and the
-# chain ends.
-set scan_budget [expr {($mode eq "shift" ? 0.40 : 0.10) * $clk_period}]
+# In shift the tester drives and strobes the chains at the west end at
+# 25 MHz, as it does the TAP, so they take the TAP's 40 %, 16 ns.
+if {$mode eq "shift"} {
+  set scan_budget [expr {0.40 * $clk_period}]
+  set_input_delay  {*}[at_mean_arrival clk] -max $scan_budget [get_ports scan_in*]
+  set_input_delay  {*}[at_mean_arrival clk] -min 0.0          [get_ports scan_in*]
+  set_output_delay {*}[at_mean_arrival clk] -max $scan_budget [get_ports scan_out*]
+  set_output_delay {*}[at_mean_arrival clk] -min 0.0          [get_ports scan_out*]
+}
 
-set_input_delay  {*}[at_mean_arrival clk] -max $scan_budget [get_ports scan_in*]
-set_input_delay  {*}[at_mean_arrival clk] -min 0.0          [get_ports scan_in*]
-set_output_delay {*}[at_mean_arrival clk] -max $scan_budget [get_ports scan_out*]
-set_output_delay {*}[at_mean_arrival clk] -min 0.0          [get_ports scan_out*]
+# In func and bist the tester holds scan_in still and reads no scan_out, so
+# the ports are static there. They take the form of the reset pins, one core
+# period without clock latency and no hold relation, which keeps every chain
+# end constrained without a budget that steers the layout.
+if {$mode ne "shift"} {
+  # scan_in: static outside shift, bounded by one core period
+  set_max_delay $clk_period -ignore_clock_latency -from [get_ports scan_in*]
+  # scan_in: static outside shift, no hold relation to any clock
+  set_false_path -hold -from [get_ports scan_in*]
+  # scan_out: static outside shift, bounded by one core period
+  set_max_delay $clk_period -ignore_clock_latency -to [get_ports scan_out*]
+  # scan_out: static outside shift, no hold relation to any clock
+  set_false_path -hold -to [get_ports scan_out*]
+}
 
 # ----------------------------------------------------------------------------
 # Asynchronous resets

@@ -60,8 +60,7 @@ name     = "up_ready"
 input_ns = [0.0, 4.5]
 
 # Scan chains take 40 % of the shift period, as the TAP at the same end
-# does. Outside shift the tester holds scan_in still and reads no scan_out,
-# so they take a token 10 % outside, and the inside keeps the rest.
+# does. Outside shift the ports are static and bounded as the reset pins are.
 [[timing.port]]
 name      = "scan_in"
 modes     = ["shift"]
@@ -71,16 +70,6 @@ input_pct = [0.0, 40.0]
 name       = "scan_out"
 modes      = ["shift"]
 output_pct = [0.0, 40.0]
-
-[[timing.port]]
-name      = "scan_in"
-modes     = ["func", "bist"]
-input_pct = [0.0, 10.0]
-
-[[timing.port]]
-name       = "scan_out"
-modes      = ["func", "bist"]
-output_pct = [0.0, 10.0]
 
 # Scan shift keeps the functional budgets of the streams
 [[timing.port]]
