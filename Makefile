@@ -794,6 +794,63 @@ test-check-flat-timing:
 	done
 
 # ----------------------------------------------------------------------------
+# Hand-off parasitics
+# ----------------------------------------------------------------------------
+
+# Each level's handed-off parasitics must be those that its last sign-off
+# run timed, corner by corner, the date line aside
+HANDOFF_PAIRS = $(foreach level,fmb_site:$(SITE_LAYOUT):$(FLAT_SITE_RUN) fmb_top:$(TOP_LAYOUT):$(FLAT_TOP_RUN), \
+                  $(foreach corner,$(VIEW_CORNERS), \
+                    $(word 2,$(subst :, ,$(level)))/$(word 1,$(subst :, ,$(level)))_$(corner).spef \
+                    $(word 3,$(subst :, ,$(level)))/parasitics/$(call corner_name,$(corner)).spef))
+
+.PHONY: check-handoff-parasitics test-check-handoff-parasitics
+check-handoff-parasitics:
+	python3 -B scripts/same_parasitics.py $(HANDOFF_PAIRS)
+
+# The check must fail on the site's slow parasitics with one capacitance
+# changed
+test-check-handoff-parasitics:
+	@mkdir -p $(CHECK_DIR)/parasitics_case
+	@$(call edited_copy,tests/cases/parasitics_changed/spef.sed,$(SITE_LAYOUT)/fmb_site_slow.spef,$(CHECK_DIR)/parasitics_case/fmb_site_slow.spef)
+	@python3 -B scripts/same_parasitics.py $(CHECK_DIR)/parasitics_case/fmb_site_slow.spef \
+	  $(FLAT_SITE_RUN)/parasitics/$(call corner_name,slow).spef > $(CHECK_DIR)/parasitics_case/check.log; \
+	status=$$?; cat $(CHECK_DIR)/parasitics_case/check.log; \
+	test $$status -eq 1 || { echo "the parasitics check passed the case parasitics_changed (exit $$status)"; exit 1; }
+	@$(call expected_lines,tests/cases/parasitics_changed,$(CHECK_DIR)/parasitics_case/check.log)
+	@echo "parasitics check detected parasitics_changed"
+
+# ----------------------------------------------------------------------------
+# Timing models by mode
+# ----------------------------------------------------------------------------
+
+# A model a corner, written in func, serves the modes whose models have the
+# same arcs, every table within MODEL_LIMIT_NS of func's, and a minimum
+# period no longer: shift and bist in the partition, bist at the top. The
+# top's shift model differs and is handed off beside it.
+MODEL_LIMIT_NS := 0.005
+MODEL_SAME      = $(foreach corner,$(VIEW_CORNERS), \
+                    $(SITE_LAYOUT)/fmb_site_$(corner).lib:$(SITE_LAYOUT)/models/fmb_site_shift_$(corner).lib:$(SITE_LAYOUT)/models/fmb_site_bist_$(corner).lib \
+                    $(TOP_LAYOUT)/fmb_top_$(corner).lib:$(TOP_LAYOUT)/models/fmb_top_bist_$(corner).lib)
+
+.PHONY: check-models test-check-models
+check-models: $(subst :, ,$(MODEL_SAME))
+	@status=0; \
+	$(foreach set,$(MODEL_SAME),python3 -B scripts/compare_models.py --limit-ns $(MODEL_LIMIT_NS) $(subst :, ,$(set)) || status=1;) \
+	exit $$status
+
+# The check must fail on the site's slow shift model with one setup table
+# moved by 0.01 ns
+test-check-models: $(SITE_LAYOUT)/fmb_site_slow.lib $(SITE_LAYOUT)/models/fmb_site_shift_slow.lib
+	@mkdir -p $(CHECK_DIR)/models_case
+	@python3 -B scripts/compare_models.py --limit-ns $(MODEL_LIMIT_NS) --move tests/cases/models_differ/move.txt \
+	  $(SITE_LAYOUT)/fmb_site_slow.lib $(SITE_LAYOUT)/models/fmb_site_shift_slow.lib > $(CHECK_DIR)/models_case/check.log; \
+	status=$$?; cat $(CHECK_DIR)/models_case/check.log; \
+	test $$status -eq 1 || { echo "the model check passed the case models_differ (exit $$status)"; exit 1; }
+	@$(call expected_lines,tests/cases/models_differ,$(CHECK_DIR)/models_case/check.log)
+	@echo "model check detected models_differ"
+
+# ----------------------------------------------------------------------------
 # Antenna and density decks
 # ----------------------------------------------------------------------------
 
@@ -1061,6 +1118,8 @@ checks:
 	$(MAKE) --no-print-directory check-power-ratios || status=1; \
 	$(MAKE) --no-print-directory check-ir-south-bus || status=1; \
 	$(MAKE) --no-print-directory check-flat-timing || status=1; \
+	$(MAKE) --no-print-directory check-handoff-parasitics || status=1; \
+	$(MAKE) --no-print-directory check-models || status=1; \
 	$(MAKE) --no-print-directory check-pins PIN_VIEWS='rtl final' || status=1; \
 	$(MAKE) --no-print-directory clock-report || status=1; \
 	$(MAKE) --no-print-directory sim-final-sdf || status=1; \
@@ -1077,7 +1136,8 @@ check-scan-shift-final:
 	exit $$status
 
 test-checks: test-check-four-state test-check-scan-shift test-check-power-ratios test-check-ir-south-bus \
-             test-check-flat-timing test-assertions test-clock-report test-check-decks test-check-final
+             test-check-flat-timing test-check-handoff-parasitics test-check-models \
+             test-assertions test-clock-report test-check-decks test-check-final
 
 # CI adds the checks that need only the RTL, both synthesized netlists and
 # the placed site, with their failing cases

@@ -4,8 +4,10 @@
 
 set_thread_count 8
 
-source [file dirname [info script]]/settings.tcl
-source [file dirname [info script]]/netlist.tcl
+set flow_dir [file dirname [file normalize [info script]]]
+
+source $flow_dir/settings.tcl
+source $flow_dir/netlist.tcl
 
 # Kit views
 set kit_dir      $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -24,7 +26,7 @@ set level     $::env(FLOW_LEVEL)
 set level_dir $::env(FLOW_LEVEL_DIR)
 set level_key [string map {fmb_ ""} $level]
 set views     [split [expr {[info exists ::env(FLOW_VIEWS)] ? $::env(FLOW_VIEWS) : ""}] " "]
-source [file dirname [info script]]/$level_key/settings.tcl
+source $flow_dir/$level_key/settings.tcl
 
 # ----------------------------------------------------------------------------
 # Reading and writing stages
@@ -125,12 +127,6 @@ proc restore_via_resistance {} {
   }
 }
 
-# Nominal parasitics of the routed wires, straight to the timer
-proc extract_for_timing {} {
-  global platform_dir
-  extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
-}
-
 # Worst setup and hold slack of the session
 proc report_slacks {} {
   report_worst_slack -max -digits 3
@@ -170,26 +166,44 @@ proc scale_spef {nominal corner scaled} {
   if {$unit < 0} {
     error "scale_spef: $nominal has no nominal capacitance unit (*C_UNIT 1 PF)"
   }
+  set scale [dict get $extracted_capacitance $corner]
   set file [open $scaled w]
-  puts -nonewline $file [string replace $text $unit [expr {$unit + 13}] "\n*C_UNIT [dict get $extracted_capacitance $corner] PF\n"]
+  if {$scale == 1} {
+    puts -nonewline $file $text
+  } else {
+    puts -nonewline $file [string replace $text $unit [expr {$unit + 13}] "\n*C_UNIT $scale PF\n"]
+  }
   close $file
 }
 
-# Nominal parasitics of the routed level written to a file. Faults of the
-# layout, such as wires that touch another net, stop the extraction.
-proc write_extracted {nominal} {
-  global platform_dir
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $nominal
+# Nominal parasitics of the routed level, extracted from its DEF by the
+# extractor that sign-off runs, with the same rules and cut resistances.
+# The router's own extraction differs from it (the design notes give the
+# figures), so every stage that measures a routed level extracts this way.
+# Faults of the layout, such as wires that touch another net, stop it.
+proc write_extracted {def nominal} {
+  global flow_dir platform_dir tech_lef cell_lef bank_lef views
+  write_def $def
+  set ::env(FLOW_EXTRACT_LEFS)  [concat $tech_lef $cell_lef $bank_lef [lmap {lef lib} $views {set lef}]]
+  set ::env(FLOW_EXTRACT_DEF)   $def
+  set ::env(FLOW_EXTRACT_RULES) $platform_dir/rcx_patterns.rules
+  set ::env(FLOW_EXTRACT_SPEF)  $nominal
+  set log [file rootname $nominal].log
+  if {[catch {exec {*}$::env(FLOW_EXTRACT_RUN) $flow_dir/extract.tcl > $log 2>@1} message]} {
+    error "write_extracted: the extraction of $def failed ($message), see $log"
+  }
+  if {![file exists $nominal] || [file size $nominal] == 0} {
+    error "write_extracted: no parasitics written to $nominal, see $log"
+  }
 }
 
 # Parasitics extracted from the routed level, then read for each corner with
-# its wire capacitance scaled. The nominal file and each corner's copy
-# (NAME_CORNER.spef) stay in the level's folder.
+# its wire capacitance scaled as sign-off scales it. The nominal file and each
+# corner's copy (NAME_CORNER.spef) stay in the level's folder.
 proc read_extracted {corners name} {
   global level_dir
-  set nominal $level_dir/${name}_nominal_[join $corners _].spef
-  write_extracted $nominal
+  set nominal $level_dir/${name}_nominal.spef
+  write_extracted $level_dir/${name}_extracted.def $nominal
   foreach corner $corners {
     set scaled $level_dir/${name}_$corner.spef
     scale_spef $nominal $corner $scaled
@@ -720,3 +734,4 @@ proc flop_clock_pins {clock} {
   }
   return $pins
 }
+

@@ -13,6 +13,6 @@ set mode $::env(SIGNOFF_MODE)
 load_stage final
 
 # Read again on extracted wires, so that the mean arrival counts them
-extract_for_timing
+read_extracted slow ${level}_constraints_$mode
 read_constraints
 write_sdc -digits 4 $level_dir/${level}_$mode.sdc

@@ -7,6 +7,9 @@
 # in the open tool, the GDS merge in KLayout.
 LAYOUT_RUN   ?=
 OPEN_RUN     ?= QT_QPA_PLATFORM=offscreen openroad -exit -no_splash
+
+# Routed levels are extracted as sign-off extracts them, by the open tool
+export FLOW_EXTRACT_RUN ?= openroad -exit -no_splash -threads 4
 GDS_RUN      ?= klayout -zz -r flow/gds_merge.py
 
 # Kit and platform files for the GDS merge, read where they are installed
@@ -28,7 +31,7 @@ TOP_SDC      ?= build/fmb_top/synth.sdc
 TOP_LAYOUT   ?= build/fmb_top
 
 LAYOUT_STAGES = 1_floorplan 2_scan_swap 3_pdn 4_global_place 5_scan_stitch 6_place
-FLOW_COMMON   = flow/common.tcl flow/settings.tcl flow/netlist.tcl
+FLOW_COMMON   = flow/common.tcl flow/settings.tcl flow/netlist.tcl flow/extract.tcl
 
 # The top reads the site as pairs of LEF and slow Liberty. The hand-off adds
 # the other corners, parasitics, constraints by mode, netlist and GDS.
@@ -126,6 +129,7 @@ $(2)/$(1).lef: $(2)/.abstract.sum
 $(foreach corner,$(VIEW_CORNERS),$(eval $(call corner_view,$(1),$(2),$(3),$(4),$(corner))))
 $(foreach mode,$(VIEW_MODES),$(eval $(call mode_constraints,$(1),$(2),$(3),$(4),$(mode))))
 $(foreach corner,$(SDF_CORNERS),$(eval $(call corner_delays,$(1),$(2),$(3),$(4),$(corner))))
+$(foreach corner,$(VIEW_CORNERS),$(foreach mode,$(MODEL_MODES),$(eval $(call mode_model,$(1),$(2),$(3),$(4),$(corner),$(mode)))))
 
 $(eval $(call content_sum,$(2)/.power_netlist.sum,flow/sdf.tcl $(4)))
 
@@ -163,13 +167,26 @@ $(2)/$(1)_$(5).sdf: $(2)/.sdf_$(5).sum
 	  $$(LAYOUT_RUN) flow/sdf.tcl > $(2)/sdf_$(5).log 2>&1 || { tail -20 $(2)/sdf_$(5).log; exit 1; }
 endef
 
+# Models of the modes other than func, each in a session of its own
+# $(1) level, $(2) layout folder, $(3) environment, $(4) inputs, $(5) corner, $(6) mode
+define mode_model
+$(2)/models/$(1)_$(6)_$(5).lib: $(2)/.views_$(5).sum
+	@mkdir -p $$(@D)
+	$(3) FLOW_CORNER=$(5) FLOW_VIEW_MODE=$(6) \
+	  $$(LAYOUT_RUN) flow/views.tcl > $(2)/models/$(1)_$(6)_$(5).log 2>&1 || { tail -20 $(2)/models/$(1)_$(6)_$(5).log; exit 1; }
+endef
+
 VIEW_CORNERS = slow typ fast
 VIEW_MODES   = func shift bist
+MODEL_MODES  = shift bist
+HANDOFF_MODES_fmb_top = shift
 SDF_CORNERS  = slow fast
 
-# $(call handoff_views,LEVEL,FOLDER) lists a level's views, GDS and netlists
+# $(call handoff_views,LEVEL,FOLDER) lists a level's views, GDS and netlists.
+# The top's shift mode has a model of its own (design notes, timing models).
 handoff_views = $(2)/$(1).lef \
                 $(foreach corner,$(VIEW_CORNERS),$(2)/$(1)_$(corner).lib $(2)/$(1)_$(corner).spef) \
+                $(foreach corner,$(VIEW_CORNERS),$(foreach mode,$(HANDOFF_MODES_$(1)),$(2)/models/$(1)_$(mode)_$(corner).lib)) \
                 $(foreach corner,$(SDF_CORNERS),$(2)/$(1)_$(corner).sdf) \
                 $(foreach mode,$(VIEW_MODES),$(2)/$(1)_$(mode).sdc) \
                 $(2)/final.def $(2)/final.v $(2)/$(1)_power.v $(2)/final.gds

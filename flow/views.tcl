@@ -15,22 +15,31 @@ source [file dirname [info script]]/common.tcl
 set corner $::env(FLOW_CORNER)
 load_stage final $corner
 
-# The view is timed on the corner's own parasitics, with the wire
-# capacitance scaled as sign-off scales it, and the same file is handed off
-set nominal $level_dir/${level}_${corner}_nominal.spef
-write_extracted $nominal
-scale_spef $nominal $corner $level_dir/${level}_$corner.spef
-read_spef $level_dir/${level}_$corner.spef
+# Views of the other modes go to a folder of their own, under the mode's name
+set view_dir  $level_dir
+set view_name $level
+if {[info exists ::env(FLOW_VIEW_MODE)]} {
+  set view_dir  $level_dir/models
+  set view_name ${level}_$::env(FLOW_VIEW_MODE)
+  set ::env(SIGNOFF_MODE) $::env(FLOW_VIEW_MODE)
+  file mkdir $view_dir
+}
+
+# The parasitics that sign-off times, which are also handed off
+set nominal $view_dir/${view_name}_${corner}_nominal.spef
+write_extracted $view_dir/${view_name}_${corner}_extracted.def $nominal
+scale_spef $nominal $corner $view_dir/${view_name}_$corner.spef
+read_spef $view_dir/${view_name}_$corner.spef
 read_constraints
 
 report_clock_latency -digits 3
 report_slacks
 
-write_timing_model -library_name ${level}_$corner $level_dir/${level}_$corner.lib
+write_timing_model -library_name ${view_name}_$corner $view_dir/${view_name}_$corner.lib
 
 # Mean insertion delay of the flops of each clock, at which the level above
 # aims this level's clock pins
-set insertion [open $level_dir/${level}_$corner.insertion w]
+set insertion [open $view_dir/${view_name}_$corner.insertion w]
 foreach clock [all_clocks] {
   set pins [flop_clock_pins $clock]
   if {[llength $pins]} {

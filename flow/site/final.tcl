@@ -16,7 +16,7 @@ write_verilog -remove_cells $site_fill_cells $level_dir/final.v
 # Figures on extracted wires
 # ----------------------------------------------------------------------------
 
-extract_for_timing
+read_extracted $site_corners final_extracted
 report_design_area
 report_clock_latency -digits 3
 report_slacks

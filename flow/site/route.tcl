@@ -20,7 +20,7 @@ route_in_detail 9_route_drc.rpt
 # The estimates of global routing miss long nets that detour round the bank
 # column. Sign-off takes 12 % more capacitance at the slow corner than this
 # extraction, hence the margins.
-extract_for_timing
+read_extracted $site_corners 9_route_routed
 report_slacks
 global_route -start_incremental
 repair_design -slew_margin $site_slew_margin -cap_margin $site_cap_margin
@@ -31,7 +31,7 @@ global_route -end_incremental
 
 # The nets that repair touched
 route_in_detail 9_route_drc.rpt
-extract_for_timing
+read_extracted $site_corners 9_route_repaired
 report_slacks
 
 # ----------------------------------------------------------------------------

@@ -136,13 +136,12 @@ set site_setup_margin       0.05
 set site_route_setup_margin 0.15
 set site_hold_margin        0.05
 
-# On extracted wires the margin covers the 12 % of extra capacitance that
-# sign-off takes at the slow corner, and the timer's difference from
-# sign-off's on the bank address paths, about 0.55 ns in all there
+# On extracted wires the repair keeps 0.6 ns in hand. The flow's nominal
+# extraction once read the bank address paths about 0.55 ns above sign-off,
+# and the margin stays since the flow took sign-off's extraction and scale.
 set site_extracted_setup_margin 0.6
 
-# Slew and load margins in percent. Sign-off's slow corner takes 12 % more
-# wire capacitance than the flow's extraction.
+# Slew and load margins in percent, kept in hand on the extracted wires
 set site_slew_margin        20
 set site_cap_margin         20
 

@@ -12,7 +12,7 @@ route_in_detail 9_route_drc.rpt
 
 # Repair on extracted wires, which the estimates of global routing miss on
 # the long wires along the bands
-extract_for_timing
+read_extracted $top_corners 9_route_routed
 report_slacks
 
 # Setup repair can leave a long wire behind a new buffer, so the slew and
@@ -30,7 +30,7 @@ repair_shift_hold
 detailed_placement
 global_route -end_incremental
 route_in_detail 9_route_drc.rpt
-extract_for_timing
+read_extracted $top_corners 9_route_repaired
 report_slacks
 
 # Fill

@@ -186,10 +186,8 @@ set top_setup_margin        0.05
 set top_route_setup_margin  0.15
 set top_hold_margin         0.05
 
-# Sign-off takes the kit's single extraction model with 12 % more capacitance
-# at the slow corner. The repair on the first routed wires reads them nominal
-# and keeps 0.8 ns in hand for that, since a repair on the scaled wires with
-# 0.4 ns in hand added 772 buffers there and the second routing failed.
+# The repair on the first routed wires keeps 0.8 ns in hand. With 0.4 ns it
+# added 772 buffers on an earlier layout, and the second routing failed.
 set top_extracted_setup_margin 0.80
 
 # The ECO on the routed top resizes cells only, on wires scaled by corner as
