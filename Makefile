@@ -735,6 +735,7 @@ FLAT_MODES      := func shift bist
 FLAT_CORNERS    := slow typ fast
 FLAT_CORNER_SET := slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C
 corner_name      = $(word 2,$(subst :, ,$(filter $(1):%,$(FLAT_CORNER_SET))))
+FLAT_OFFSET_LIMIT := 0.05
 FLAT_SITE_RUN   ?= build/signoff/fmb_site
 FLAT_TOP_RUN    ?= build/signoff/fmb_top
 flat_spefs       = $(foreach corner,$(FLAT_CORNERS),$(corner) $(1)/parasitics/$(call corner_name,$(corner)).spef)
@@ -753,6 +754,7 @@ flat_timing = FLAT_DIR=$1 \
   FLAT_SITE_NETLIST=$(FLAT_SITE_RUN)/layout/final.v \
   FLAT_TOP_NETLIST=$(FLAT_TOP_RUN)/layout/final.v \
   FLAT_THREADS=4 \
+  FLAT_OFFSET_LIMIT=$(FLAT_OFFSET_LIMIT) \
   FLAT_RUN='$(LAYOUT_RUN)' \
   timeout 900 $(LAYOUT_RUN) scripts/flat_timing.tcl
 
@@ -792,6 +794,27 @@ test-check-flat-timing:
 	  $(call expected_lines,tests/cases/$$case,$$folder/table.txt); \
 	  echo "flat timing check detected $$case"; \
 	done
+
+# The clock-pin step's offset of each partition from the top's registers on
+# its port paths, against the flat timing's, within the specification's
+# tolerance at every corner that both give. The flat check runs first.
+CLOCK_OFFSETS_STEP      ?= $(TOP_LAYOUT)/10_clock_pins_offsets.txt
+CLOCK_OFFSETS_TOLERANCE := 0.02
+
+.PHONY: check-clock-offsets test-check-clock-offsets
+check-clock-offsets:
+	python3 -B scripts/compare_offsets.py --tolerance-ns $(CLOCK_OFFSETS_TOLERANCE) $(CLOCK_OFFSETS_STEP) $(FLAT_DIR)/offsets.txt
+
+# The check must fail on the step's figures with one moved by 0.03 ns
+test-check-clock-offsets:
+	@mkdir -p $(CHECK_DIR)/clock_offsets_case
+	@python3 -B scripts/compare_offsets.py --tolerance-ns $(CLOCK_OFFSETS_TOLERANCE) \
+	  --move tests/cases/clock_offsets_apart/move.txt $(CLOCK_OFFSETS_STEP) $(FLAT_DIR)/offsets.txt \
+	  > $(CHECK_DIR)/clock_offsets_case/check.log; \
+	status=$$?; cat $(CHECK_DIR)/clock_offsets_case/check.log; \
+	test $$status -eq 1 || { echo "the clock offset check passed the case clock_offsets_apart (exit $$status)"; exit 1; }
+	@$(call expected_lines,tests/cases/clock_offsets_apart,$(CHECK_DIR)/clock_offsets_case/check.log)
+	@echo "clock offset check detected clock_offsets_apart"
 
 # ----------------------------------------------------------------------------
 # Hand-off parasitics
@@ -1118,6 +1141,7 @@ checks:
 	$(MAKE) --no-print-directory check-power-ratios || status=1; \
 	$(MAKE) --no-print-directory check-ir-south-bus || status=1; \
 	$(MAKE) --no-print-directory check-flat-timing || status=1; \
+	$(MAKE) --no-print-directory check-clock-offsets || status=1; \
 	$(MAKE) --no-print-directory check-handoff-parasitics || status=1; \
 	$(MAKE) --no-print-directory check-models || status=1; \
 	$(MAKE) --no-print-directory check-pins PIN_VIEWS='rtl final' || status=1; \
@@ -1136,7 +1160,7 @@ check-scan-shift-final:
 	exit $$status
 
 test-checks: test-check-four-state test-check-scan-shift test-check-power-ratios test-check-ir-south-bus \
-             test-check-flat-timing test-check-handoff-parasitics test-check-models \
+             test-check-flat-timing test-check-clock-offsets test-check-handoff-parasitics test-check-models \
              test-assertions test-clock-report test-check-decks test-check-final
 
 # CI adds the checks that need only the RTL, both synthesized netlists and

@@ -735,3 +735,96 @@ proc flop_clock_pins {clock} {
   return $pins
 }
 
+# ----------------------------------------------------------------------------
+# Partition clock pins
+# ----------------------------------------------------------------------------
+
+# Mean insertion delay of a partition's flops by the slew at its clock pin,
+# from its view of each corner: {corner {slew delay ...}}
+proc site_insertion_tables {corners} {
+  global views top_site_clock_pin
+  set tables {}
+  foreach corner $corners {
+    foreach {lef lib} $views {
+      set name [string map [list _slow.lib _$corner.insertion] $lib]
+      set file [open $name r]
+      while {[gets $file line] >= 0} {
+        if {[llength $line] != 3} {
+          error "site_insertion_tables: unreadable line in $name: $line"
+        }
+        lassign $line clock slew delay
+        if {$clock eq $top_site_clock_pin} {
+          dict lappend tables $corner $slew $delay
+        }
+      }
+      close $file
+    }
+    if {![dict exists $tables $corner] || [llength [dict get $tables $corner]] < 4} {
+      error "site_insertion_tables: no insertion delays of $top_site_clock_pin at $corner"
+    }
+  }
+  return $tables
+}
+
+# Insertion delay at a slew, between the table's points
+proc insertion_at {table slew} {
+  set points [lsort -real -index 0 [lmap {x y} $table {list $x $y}]]
+  if {$slew > [lindex $points end 0]} {
+    error "insertion_at: slew $slew ns beyond the table's [lindex $points end 0] ns"
+  }
+  for {set point 1} {$point < [llength $points] - 1 && $slew > [lindex $points $point 0]} {incr point} {}
+  lassign [lindex $points [expr {$point - 1}]] x0 y0
+  lassign [lindex $points $point] x1 y1
+  return [expr {$y0 + ($y1 - $y0) * (max($slew, $x0) - $x0) / ($x1 - $x0)}]
+}
+
+# Latest rising slew at a pin at one corner
+proc pin_slew {pin corner} {
+  with_output_to_variable text { report_slews -scenes $corner -digits 4 $pin }
+  if {![regexp {\^ -?[\d.]+:(-?[\d.]+)} $text -> slew]} {
+    error "pin_slew: no rising slew of [get_full_name $pin] at $corner"
+  }
+  return $slew
+}
+
+# Clock pins of the top's flops on a partition's port paths: those that
+# drive its inputs and those that its outputs reach
+proc port_path_registers {partition clock} {
+  global top_site_port_skip
+  set flops {}
+  foreach pin [flop_clock_pins $clock] {
+    set name [get_full_name $pin]
+    dict set flops [string range $name 0 [expr {[string last / $name] - 1}]] $pin
+  }
+  set registers {}
+  foreach iterm [$partition getITerms] {
+    set name [[$iterm getMTerm] getName]
+    if {[$iterm getNet] eq "NULL" || [[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set skipped 0
+    foreach pattern $top_site_port_skip {
+      set skipped [expr {$skipped || [string match $pattern $name]}]
+    }
+    if {$skipped} {
+      continue
+    }
+    set pin [get_pins [$partition getName]/$name]
+    if {[$iterm isInputSignal]} {
+      set points [get_fanin -to $pin -startpoints_only -flat]
+    } else {
+      set points [get_fanout -from $pin -endpoints_only -flat]
+    }
+    foreach point $points {
+      set name [get_full_name $point]
+      set owner [string range $name 0 [expr {[string last / $name] - 1}]]
+      if {[dict exists $flops $owner]} {
+        dict set registers $owner [dict get $flops $owner]
+      }
+    }
+  }
+  if {![dict size $registers]} {
+    error "port_path_registers: no register of [get_name $clock] on the port paths of [$partition getName]"
+  }
+  return [dict values $registers]
+}

@@ -22,6 +22,10 @@ set corner_libraries {
 # The flow's extracted parasitics take the same scale at each corner.
 set extracted_capacitance {slow 1.12 typ 1.00 fast 0.88}
 
+# Slews at a level's clock port, in ns, at which its views give the mean
+# insertion delay of its flops
+set view_insertion_slews  {0.0 0.05 0.1 0.15 0.2 0.3 0.5 0.8}
+
 # Layers
 set routing_layer_min  Metal2
 set routing_layer_max  TopMetal1

@@ -37,13 +37,18 @@ report_slacks
 
 write_timing_model -library_name ${view_name}_$corner $view_dir/${view_name}_$corner.lib
 
-# Mean insertion delay of the flops of each clock, at which the level above
-# aims this level's clock pins
+# Mean insertion delay of each clock's flops over a range of slews at its
+# port, at which the level above aims this level's clock pins
 set insertion [open $view_dir/${view_name}_$corner.insertion w]
 foreach clock [all_clocks] {
   set pins [flop_clock_pins $clock]
-  if {[llength $pins]} {
-    puts $insertion [format "%s %.4f" [get_name $clock] [mean_arrival $pins]]
+  if {![llength $pins]} {
+    continue
+  }
+  set port [get_property $clock sources]
+  foreach slew $view_insertion_slews {
+    set_input_transition $slew $port
+    puts $insertion [format "%s %.3f %.4f" [get_name $clock] $slew [mean_arrival $pins]]
   }
 }
 close $insertion

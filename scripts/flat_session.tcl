@@ -3,6 +3,7 @@
 # ============================================================================
 
 source [file dirname [info script]]/../flow/settings.tcl
+source [file dirname [info script]]/../flow/top/settings.tcl
 
 set_thread_count $::env(FLAT_THREADS)
 
@@ -236,6 +237,53 @@ dict for {clock entries} $latencies {
     last   [lindex $flops end] \
     means  $means \
     banks  [list [lindex $banks 0 0] [lindex $banks end 0]]]
+}
+# ----------------------------------------------------------------------------
+# Partition clock offsets
+# ----------------------------------------------------------------------------
+
+# Mean latency of each partition's flops after that of the top's registers
+# on its port paths, the registers that drive its inputs or that its outputs
+# reach, with the pins whose paths are static in function left out
+set top_latency {}
+foreach entry [dict get $latencies $top_site_clock_pin] {
+  lassign $entry latency group name
+  if {$group eq "top"} {
+    dict set top_latency [string range $name 0 [expr {[string last / $name] - 1}]] $latency
+  }
+}
+foreach site $sites {
+  set registers {}
+  foreach pin [get_pins $site/*] {
+    set name [string range [get_full_name $pin] [string length $site/] end]
+    set skipped 0
+    foreach pattern $top_site_port_skip {
+      set skipped [expr {$skipped || [string match $pattern $name]}]
+    }
+    if {$skipped} {
+      continue
+    }
+    if {[get_property $pin direction] eq "input"} {
+      set points [get_fanin -to $pin -startpoints_only -flat]
+    } else {
+      set points [get_fanout -from $pin -endpoints_only -flat]
+    }
+    foreach point $points {
+      set point [get_full_name $point]
+      set owner [string range $point 0 [expr {[string last / $point] - 1}]]
+      if {[dict exists $top_latency $owner]} {
+        dict set registers $owner [dict get $top_latency $owner]
+      }
+    }
+  }
+  set site_mean [dict get $result clock $top_site_clock_pin means $site]
+  if {[dict size $registers]} {
+    set values [dict values $registers]
+    set top_mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    dict set result port_offset $site [list [expr {$site_mean - $top_mean}] [llength $values]]
+  } else {
+    dict set result port_offset $site {}
+  }
 }
 
 set file [open $folder/$run.result w]

@@ -217,6 +217,37 @@ foreach corner $corners {
     lappend lines [format "%-16s %-6s %-7s%s" [join $shared ,] $corner $clock $text]
   }
 }
+
+# Each partition's flops against the top's registers on its port paths, in
+# the functional mode. The specification holds them within FLAT_OFFSET_LIMIT
+# at the slow corner, and gives the fast corner's figure.
+set limit $::env(FLAT_OFFSET_LIMIT)
+lappend lines "" "Partition flops after the top's registers on their port paths (func), limit $limit ns at slow"
+lappend lines [format "%-8s %-6s %8s %10s" partition corner offset registers]
+set offsets {}
+foreach corner $corners {
+  set run func_$corner
+  if {![info exists results($run)]} {
+    continue
+  }
+  foreach site [lrange $levels 1 end] {
+    set offset [dict get $results($run) port_offset $site]
+    if {![llength $offset]} {
+      lappend failures "$site at $corner: no top register found on its port paths"
+      continue
+    }
+    lassign $offset value count
+    lappend lines [format "%-8s %-6s %+8.3f %10d" $site $corner $value $count]
+    lappend offsets [format "%s %s %.4f" $site $corner $value]
+    if {$corner eq "slow" && abs($value) > $limit} {
+      lappend failures [format "%s at slow: flops %+.3f ns from the top's registers on its port paths, beyond %s ns" \
+        $site $value $limit]
+    }
+  }
+}
+set file [open $folder/offsets.txt w]
+puts $file [join $offsets "\n"]
+close $file
 lappend lines ""
 
 finish "flat timing" $::env(FLAT_TABLE)

@@ -15,81 +15,35 @@ set partitions [lmap pattern $top_site_instances {instance_of $top_site_master $
 # Arrivals at the partitions
 # ----------------------------------------------------------------------------
 
-# Mean insertion delay of the partition's flops at each corner, as its timing
-# view of the corner gives it
-set site_insertion {}
-foreach corner $top_corners {
-  foreach {lef lib} $views {
-    set file [open [string map [list _slow.lib _$corner.insertion] $lib]]
-    foreach {clock value} [read $file] {
-      if {$clock eq $top_site_clock_pin} {
-        dict set site_insertion $corner $value
-      }
-    }
-    close $file
-  }
-  if {![dict exists $site_insertion $corner]} {
-    error "no insertion delay of $top_site_clock_pin in the partition's view at $corner"
-  }
+set insertion_tables [site_insertion_tables $top_corners]
+
+# Registers at the top's end of each partition's port paths, at which its
+# flops are aimed
+set port_registers {}
+foreach inst $partitions {
+  set registers [port_path_registers $inst [get_clocks $top_site_clock_pin]]
+  dict set port_registers [$inst getName] $registers
+  puts [format "clock pins: %s has %d top registers on its port paths" [$inst getName] [llength $registers]]
 }
 
-# The view's insertion delay is taken with no slew at the clock pin. A
-# slower edge there delays the partition's tree, by as much as the view's
-# clock tree path arc of the pin grows over the input slew.
-proc tree_path_table {lib} {
-  set file [open $lib r]
-  set text [read $file]
-  close $file
-  set arcs [regexp -all -inline {timing_type : min_clock_tree_path;\s*cell_rise\((\w+)\)\s*\{\s*values\("([^"]*)"\)} $text]
-  if {[llength $arcs] != 3} {
-    error "$lib: [expr {[llength $arcs] / 3}] clock tree path arcs, not one"
-  }
-  lassign $arcs - template values
-  set pattern {lu_table_template\(TEMPLATE\) \{\s*variable_1 : input_net_transition;\s*index_1\("([^"]*)"\)}
-  if {![regexp [string map [list TEMPLATE $template] $pattern] $text - index]} {
-    error "$lib: no slew index in the table $template of the clock tree path arc"
-  }
-  return [list [split $index ,] [split $values ,]]
-}
-
-proc tree_path_delay {table slew} {
-  lassign $table index values
-  for {set point 1} {$point < [llength $index] - 1 && $slew > [lindex $index $point]} {incr point} {}
-  set x0 [lindex $index [expr {$point - 1}]]
-  set x1 [lindex $index $point]
-  set y0 [lindex $values [expr {$point - 1}]]
-  set y1 [lindex $values $point]
-  return [expr {$y0 + ($y1 - $y0) * (min($slew, $x1) - $x0) / ($x1 - $x0)}]
-}
-
-set tree_tables {}
-foreach corner $top_corners {
-  foreach {lef lib} $views {
-    dict set tree_tables $corner [tree_path_table [view_library $lib $corner]]
-  }
-}
-
-# Latency of the partition's flops at the top: the pin's arrival, and the
-# growth of the partition's tree with the pin's slew. The slew is the worst
-# over the loaded corners, which at the fast corner overstates it a little.
+# Mean latency of the partition's flops: the pin's arrival, and the mean
+# insertion delay that the partition's view gives at the pin's slew
 proc site_latency {partition corner} {
-  global top_site_clock_pin tree_tables
-  set pin   [get_pins [$partition getName]/$top_site_clock_pin]
-  set table [dict get $tree_tables $corner]
-  set slew  [get_property $pin slew_max_rise]
-  return [expr {[mean_arrival $pin $corner] + [tree_path_delay $table $slew] - [tree_path_delay $table 0.0]}]
+  global top_site_clock_pin insertion_tables
+  set pin  [get_pins [$partition getName]/$top_site_clock_pin]
+  set slew [pin_slew $pin $corner]
+  return [expr {[mean_arrival $pin $corner] + [insertion_at [dict get $insertion_tables $corner] $slew]}]
 }
 
-# How far each partition's flops arrive after the top's flops on the clock,
-# on average, at each corner
+# How far each partition's flops arrive after the top's registers on its
+# port paths, on average, at each corner
 proc site_offsets {} {
-  global partitions top_corners top_site_clock_pin site_insertion
+  global partitions top_corners port_registers
   set offsets {}
   foreach corner $top_corners {
-    set top_mean [mean_arrival [flop_clock_pins [get_clocks $top_site_clock_pin]] $corner]
     foreach inst $partitions {
-      dict set offsets [$inst getName] $corner \
-        [expr {[site_latency $inst $corner] + [dict get $site_insertion $corner] - $top_mean}]
+      set top_mean [mean_arrival [dict get $port_registers [$inst getName]] $corner]
+      dict set offsets [$inst getName] $corner [expr {[site_latency $inst $corner] - $top_mean}]
     }
   }
   return $offsets
@@ -306,7 +260,7 @@ set after [site_offsets]
 report_slacks
 report_tns -digits 3
 
-puts "clock pins: flops of each partition after the top's flops, on average, in ns"
+puts "clock pins: flops of each partition after the top's registers on its port paths, on average, in ns"
 puts [format "clock pins: %-9s %8s %8s %8s %8s  %s" partition "slow" "" "fast" "" buffers]
 puts [format "clock pins: %-9s %8s %8s %8s %8s" "" before after before after]
 set missed {}
@@ -321,8 +275,17 @@ foreach inst $partitions {
   }
 }
 
+# The step's figures, which the checks compare with the flat timing's
+set figures [open $level_dir/10_clock_pins_offsets.txt w]
+foreach inst $partitions {
+  foreach corner $top_corners {
+    puts $figures [format "%s %s %.4f" [$inst getName] $corner [dict get $after [$inst getName] $corner]]
+  }
+}
+close $figures
+
 # A pin left outside the window fails the stage, since the partition port
 # budgets count from the mean arrival at both levels
 if {[llength $missed]} {
-  error "clock pins: [join $missed {, }], beyond $top_site_clock_window ns of the top's flops"
+  error "clock pins: [join $missed {, }], beyond $top_site_clock_window ns of the top's registers on its port paths"
 }

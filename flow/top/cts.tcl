@@ -22,23 +22,18 @@ clock_tree_synthesis \
 # The tree builder meets a partition's clock pin at the latest insertion delay
 # of its view, so the partition's flops run ahead of the top's. Buffers before
 # each pin bring the partition's flops, at the mean insertion delay that the
-# partition's slow view reports, to the mean arrival of the top's flops.
+# partition's slow view gives at the pin's slew, to the mean arrival of the
+# top's registers on its port paths.
 set ::clock_tree_built 1
 estimate_parasitics -placement
 read_constraints
-set site_insertion {}
-foreach {lef lib} $views {
-  set file [open [string map {_slow.lib _slow.insertion} $lib]]
-  foreach {clock value} [read $file] {
-    dict set site_insertion $clock $value
-  }
-  close $file
-}
-set target [expr {[mean_arrival [flop_clock_pins [get_clocks clk]] slow] - [dict get $site_insertion clk]}]
+set insertion [dict get [site_insertion_tables slow] slow]
 foreach inst [lmap pattern $top_site_instances {instance_of $top_site_master $pattern}] {
+  set target [mean_arrival [port_path_registers $inst [get_clocks $top_site_clock_pin]] slow]
   set pin [get_pins [$inst getName]/$top_site_clock_pin]
   for {set added 0} {$added < $top_site_clock_buffers} {incr added} {
-    if {$target - [mean_arrival $pin slow] < $top_site_clock_step / 2} {
+    set latency [expr {[mean_arrival $pin slow] + [insertion_at $insertion [pin_slew $pin slow]]}]
+    if {$target - $latency < $top_site_clock_step / 2} {
       break
     }
     set location [lmap value [lrange [[$inst findITerm $top_site_clock_pin] getAvgXY] 1 2] {to_um $value}]
@@ -46,7 +41,8 @@ foreach inst [lmap pattern $top_site_instances {instance_of $top_site_master $pa
       -buffer_name $top_site_clock_buffer_name -net_name $top_site_clock_buffer_name
     estimate_parasitics -placement
   }
-  puts [format "cts: %s at %.3f ns, aim %.3f ns, %d buffers" [get_full_name $pin] [mean_arrival $pin slow] $target $added]
+  puts [format "cts: %s at %.3f ns, aim %.3f ns, %d buffers" [get_full_name $pin] \
+    [expr {[mean_arrival $pin slow] + [insertion_at $insertion [pin_slew $pin slow]]}] $target $added]
 }
 detailed_placement
 

@@ -172,12 +172,18 @@ set top_cts_cluster_size    8
 set top_cts_max_skew        0.15
 
 # Buffers that may delay a partition's clock pin, and the window about the
-# top's flops within which the pin is left as it is
+# top's registers on its port paths within which the pin is left as it is.
+# The window is half the specification's 0.05 ns, since the flat check on
+# sign-off's parasitics judges the pin again.
 set top_site_clock_buffer   sg13g2_buf_8
 set top_site_clock_buffer_name site_clock_delay
 set top_site_clock_step     0.10
 set top_site_clock_buffers  6
-set top_site_clock_window   0.05
+set top_site_clock_window   0.025
+
+# Partition pins whose paths do not count for its clock pin: the clock, and
+# the reset, test and scan pins, which are static in function
+set top_site_port_skip      {clk rst_n test_mode scan_en scan_in* scan_out*}
 
 # Sizes that the step on the routed top may give those buffers
 set top_site_clock_sizes    {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
