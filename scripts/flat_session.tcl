@@ -1,5 +1,5 @@
 # ============================================================================
-# flat_session.tcl : flat timing of fmb_top in one mode and corner
+# flat_session.tcl : flat timing of one level in one mode and corner
 # ============================================================================
 
 source [file dirname [info script]]/../flow/settings.tcl
@@ -12,6 +12,12 @@ set mode   $::env(FLAT_MODE)
 set corner $::env(FLAT_CORNER)
 set run    ${mode}_$corner
 set paths  $folder/$run.rpt
+
+# The top with its partitions, or the partition alone
+set top fmb_top
+if {[info exists ::env(FLAT_LEVEL)]} {
+  set top $::env(FLAT_LEVEL)
+}
 
 # Level of a pin or port by its name: top or one of the partitions
 proc level_of {name} {
@@ -53,10 +59,12 @@ foreach {name cells banks} $corner_libraries {
 
 # The partition's module comes from its routed netlist, so no timing view of
 # it is read. Linking keeps the hierarchy, which names each copy of the
-# partition for its parasitics.
+# partition for its parasitics. The partition can also be linked alone.
 read_verilog $folder/inputs/fmb_site.v
-read_verilog $folder/inputs/fmb_top.v
-link_design -hier fmb_top
+if {$top eq "fmb_top"} {
+  read_verilog $folder/inputs/fmb_top.v
+}
+link_design -hier $top
 
 # Copies after the first are linked under names of their own (fmb_site_u_site1)
 set sites {}
@@ -73,7 +81,7 @@ foreach instance [get_cells -filter "is_hierarchical == 1" *] {
 foreach site $sites {
   read_spef -path $site $folder/inputs/$corner/fmb_site.spef
 }
-read_spef $folder/inputs/$corner/fmb_top.spef
+read_spef $folder/inputs/$corner/$top.spef
 
 # A driver whose net has no load has no wire to extract, so it is no gap
 with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
@@ -106,6 +114,11 @@ foreach sdc $::env(FLAT_SDC) {
   read_sdc $sdc
 }
 set_propagated_clock [all_clocks]
+
+# A script that times paths of its own takes the loaded design from here
+if {[info exists flat_design_only] && $flat_design_only} {
+  return
+}
 
 # ----------------------------------------------------------------------------
 # Whole design
