@@ -874,6 +874,61 @@ test-check-models: $(SITE_LAYOUT)/fmb_site_slow.lib $(SITE_LAYOUT)/models/fmb_si
 	@echo "model check detected models_differ"
 
 # ----------------------------------------------------------------------------
+# test_mode tree
+# ----------------------------------------------------------------------------
+
+# The routed test_mode tree, flat over both levels on the flat check's
+# netlists and parasitics, at slow and fast. test_mode may change only while
+# rst_n is low and the three clocks run in phase at 25 MHz, inside a window
+# after their common rising edge (in ns). Every check that test_mode
+# reaches must be met, and none may be unconstrained.
+TEST_MODE_DIR     := $(CHECK_DIR)/test_mode
+TEST_MODE_TABLE   := $(CHECK_DIR)/test_mode_timing.txt
+TEST_MODE_WINDOW  ?= 15 25
+TEST_MODE_CORNERS := slow fast
+
+# $(call test_mode_timing,FOLDER,TABLE,WINDOW) writes the table, and exits 1
+# on a failure
+test_mode_timing = FLAT_DIR=$1 \
+  TEST_MODE_TABLE=$2 \
+  TEST_MODE_WINDOW="$3" \
+  FLAT_SDC="$(FLAT_SDC)" \
+  FLAT_CORNERS="$(TEST_MODE_CORNERS)" \
+  FLAT_SITE_SPEFS="$(FLAT_SITE_SPEFS)" \
+  FLAT_TOP_SPEFS="$(FLAT_TOP_SPEFS)" \
+  FLAT_SITE_NETLIST=$(FLAT_SITE_RUN)/layout/final.v \
+  FLAT_TOP_NETLIST=$(FLAT_TOP_RUN)/layout/final.v \
+  FLAT_THREADS=4 \
+  FLAT_RUN='$(LAYOUT_RUN)' \
+  timeout 900 $(LAYOUT_RUN) scripts/test_mode_timing.tcl
+
+.PHONY: check-test-mode-timing test-check-test-mode-timing
+check-test-mode-timing:
+	@mkdir -p $(CHECK_DIR)
+	@rm -f $(TEST_MODE_TABLE)
+	@$(call test_mode_timing,$(TEST_MODE_DIR),$(TEST_MODE_TABLE),$(TEST_MODE_WINDOW)) > $(CHECK_DIR)/test_mode_timing.log 2>&1; \
+	status=$$?; \
+	test -s $(TEST_MODE_TABLE) && cat $(TEST_MODE_TABLE) || { tail -n 20 $(CHECK_DIR)/test_mode_timing.log; status=1; }; \
+	exit $$status
+
+# The check must fail with test_mode changing 1.3 ns after the rising edge,
+# where the testbench of release 2.0 changed it, which the case's window
+# gives
+TEST_MODE_CASE := tests/cases/test_mode_bench_edge
+
+test-check-test-mode-timing:
+	@$(call need_files,$(TEST_MODE_CASE)/window.txt $(TEST_MODE_CASE)/expected.txt)
+	@folder=$(CHECK_DIR)/test_mode_cases/$(notdir $(TEST_MODE_CASE)); \
+	rm -rf $$folder; mkdir -p $$folder; \
+	window=$$(grep -v -e '^#' -e '^$$' $(TEST_MODE_CASE)/window.txt); \
+	$(call test_mode_timing,$$folder/run,$$folder/table.txt,$$window) > $$folder/check.log 2>&1; \
+	status=$$?; \
+	grep -h -e '^FAIL' -e '^test_mode timing:' $$folder/table.txt; \
+	test $$status -eq 1 || { tail -n 20 $$folder/check.log; echo "the test_mode timing check passed the case $(TEST_MODE_CASE) (exit $$status)"; exit 1; }; \
+	$(call expected_lines,$(TEST_MODE_CASE),$$folder/table.txt); \
+	echo "test_mode timing check detected $(TEST_MODE_CASE)"
+
+# ----------------------------------------------------------------------------
 # Antenna and density decks
 # ----------------------------------------------------------------------------
 
