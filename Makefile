@@ -929,6 +929,62 @@ test-check-test-mode-timing:
 	echo "test_mode timing check detected $(TEST_MODE_CASE)"
 
 # ----------------------------------------------------------------------------
+# Core reset at the ports
+# ----------------------------------------------------------------------------
+
+# The bound from the assertion of rst_n to each fail{s}_ready, and the
+# partition's own from its rst_n to in_ready, on the flat check's netlists
+# and parasitics with the clear-to-output arcs timed. The check holds the
+# ports of fmb_top to the bound that the interface datasheet states (ns).
+RESET_BOUND_DIR   := $(CHECK_DIR)/reset_bound
+RESET_BOUND_TABLE := $(CHECK_DIR)/reset_bound.txt
+RESET_BOUND_LIMIT ?= 7.0
+
+# $(call reset_bound,FOLDER,TABLE,LIMIT) writes the table, and exits 1 on a
+# failure or a bound over LIMIT, where one is given
+reset_bound = FLAT_DIR=$1 \
+  RESET_BOUND_TABLE=$2 \
+  RESET_BOUND_LIMIT="$3" \
+  FLAT_SITE_SPEFS="$(FLAT_SITE_SPEFS)" \
+  FLAT_TOP_SPEFS="$(FLAT_TOP_SPEFS)" \
+  FLAT_SITE_NETLIST=$(FLAT_SITE_RUN)/layout/final.v \
+  FLAT_TOP_NETLIST=$(FLAT_TOP_RUN)/layout/final.v \
+  FLAT_THREADS=4 \
+  FLAT_RUN='$(LAYOUT_RUN)' \
+  timeout 900 $(LAYOUT_RUN) scripts/reset_bound.tcl
+
+# $(call reset_bound_run,LIMIT) runs it in RESET_BOUND_DIR and prints the table
+reset_bound_run = mkdir -p $(CHECK_DIR); \
+  rm -f $(RESET_BOUND_TABLE); \
+  $(call reset_bound,$(RESET_BOUND_DIR),$(RESET_BOUND_TABLE),$1) > $(CHECK_DIR)/reset_bound.log 2>&1; \
+  status=$$?; \
+  test -s $(RESET_BOUND_TABLE) && cat $(RESET_BOUND_TABLE) || { tail -n 20 $(CHECK_DIR)/reset_bound.log; status=1; }; \
+  exit $$status
+
+.PHONY: reset-bound check-reset-bound test-check-reset-bound
+reset-bound:
+	@$(call reset_bound_run,)
+
+check-reset-bound:
+	@$(call reset_bound_run,$(RESET_BOUND_LIMIT))
+
+# The check must fail with the limit below the measured bound, which the
+# case's file gives
+RESET_BOUND_CASE := tests/cases/reset_bound_limit_low
+
+test-check-reset-bound:
+	@$(call need_files,$(RESET_BOUND_CASE)/limit.txt $(RESET_BOUND_CASE)/expected.txt)
+	@folder=$(CHECK_DIR)/reset_bound_cases/$(notdir $(RESET_BOUND_CASE)); \
+	rm -rf $$folder; mkdir -p $$folder; \
+	limit=$$(grep -v -e '^#' -e '^$$' $(RESET_BOUND_CASE)/limit.txt); \
+	$(call reset_bound,$$folder/run,$$folder/table.txt,$$limit) > $$folder/check.log 2>&1; \
+	status=$$?; \
+	grep -h -e '^FAIL' -e '^reset bound:' $$folder/table.txt; \
+	test $$status -eq 1 || { tail -n 20 $$folder/check.log; echo "the reset bound check passed the case $(RESET_BOUND_CASE) (exit $$status)"; exit 1; }; \
+	$(call expected_lines,$(RESET_BOUND_CASE),$$folder/table.txt); \
+	echo "reset bound check detected $(RESET_BOUND_CASE)"
+
+# ----------------------------------------------------------------------------
 # Antenna and density decks
 # ----------------------------------------------------------------------------
 
