@@ -3,10 +3,11 @@
 # ============================================================================
 
 # Copies the netlist of each of LEVELS and its parasitics at CORNERS into
-# FOLDER/inputs, where flat_session.tcl reads them, and lists each copy in
-# the table. The layout may rewrite its results during a run, so the
-# sessions read copies. Both levels of a corner must share the capacitance
-# unit, in which sign-off's extraction writes the corner's scale.
+# FOLDER/inputs, where flat_session.tcl reads them, lists each copy in the
+# table and returns the capacitance unit of each corner. The layout may
+# rewrite its results during a run, so the sessions read copies. Both
+# levels of a corner must share the unit, in which sign-off's extraction
+# writes the corner's capacitance scale.
 proc copy_flat_inputs {folder levels corners} {
   global lines failures
 
@@ -15,7 +16,9 @@ proc copy_flat_inputs {folder levels corners} {
   set inputs {}
   foreach level $levels {
     lappend inputs $level.v [dict get $netlists $level]
-    foreach corner $corners {
+  }
+  foreach corner $corners {
+    foreach level $levels {
       if {![dict exists [dict get $spefs $level] $corner]} {
         lappend failures "no parasitics of $level at the corner $corner"
         continue
@@ -39,6 +42,7 @@ proc copy_flat_inputs {folder levels corners} {
   lappend lines ""
 
   # Capacitance unit of each corner
+  set capacitance {}
   foreach corner $corners {
     set units {}
     foreach level $levels {
@@ -57,6 +61,9 @@ proc copy_flat_inputs {folder levels corners} {
     }
     if {[llength [lsort -unique $units]] > 1} {
       lappend failures "$corner: the levels' capacitance units differ ([join $units {, }])"
+      continue
     }
+    dict set capacitance $corner [lindex $units 0]
   }
+  return $capacitance
 }

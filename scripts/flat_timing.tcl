@@ -9,6 +9,7 @@ set modes    $::env(FLAT_MODES)
 set corners  $::env(FLAT_CORNERS)
 set session  [file dirname [info script]]/flat_session.tcl
 source [file dirname [info script]]/report_table.tcl
+source [file dirname [info script]]/flat_inputs.tcl
 set failures {}
 
 set lines [list "Flat timing of fmb_top with [llength $modes] mode(s) and [llength $corners] corner(s), slack and delay in ns" ""]
@@ -19,65 +20,12 @@ set lines [list "Flat timing of fmb_top with [llength $modes] mode(s) and [lleng
 
 # The parasitics are those that sign-off extracted at each level, one file
 # a corner with the corner's capacitance scale in its unit, so that the flat
-# design sees the same wires as sign-off of each level. The layout may
-# rewrite its results during a run, so the sessions read copies.
-set inputs [list \
-  fmb_site.v  $::env(FLAT_SITE_NETLIST) \
-  fmb_top.v   $::env(FLAT_TOP_NETLIST)]
-foreach corner $corners {
-  foreach {level spefs} [list fmb_site $::env(FLAT_SITE_SPEFS) fmb_top $::env(FLAT_TOP_SPEFS)] {
-    if {![dict exists $spefs $corner]} {
-      lappend failures "no parasitics of $level at the corner $corner"
-      continue
-    }
-    lappend inputs $corner/$level.spef [dict get $spefs $corner]
-  }
-}
-
-file delete -force $folder
-file mkdir $folder/inputs
-lappend lines "Inputs as copied"
-foreach {name file} $inputs {
-  if {![file isfile $file] || [file size $file] == 0} {
-    lappend failures "missing $file"
-    continue
-  }
-  file mkdir [file dirname $folder/inputs/$name]
-  file copy $file $folder/inputs/$name
-  lappend lines [format "  %-40s %s" $file [clock format [file mtime $file] -format "%Y-%m-%d %H:%M"]]
-}
-lappend lines ""
+# design sees the same wires as sign-off of each level
+set corner_capacitance [copy_flat_inputs $folder {fmb_site fmb_top} $corners]
 foreach sdc $::env(FLAT_SDC) {
   if {![file isfile $sdc]} {
     lappend failures "missing $sdc"
   }
-}
-if {[llength $failures]} {
-  finish "flat timing" $::env(FLAT_TABLE)
-}
-
-# ----------------------------------------------------------------------------
-# Parasitics
-# ----------------------------------------------------------------------------
-
-# Capacitance unit of each corner's files, which both levels must share
-foreach corner $corners {
-  set units {}
-  foreach level {fmb_site fmb_top} {
-    set file [open $folder/inputs/$corner/$level.spef r]
-    set head [read $file 4096]
-    close $file
-    if {![regexp -line {^\*C_UNIT (\S+) PF$} $head -> unit]} {
-      lappend failures "$level at $corner: no capacitance unit in pF"
-      continue
-    }
-    lappend units $unit
-  }
-  if {[llength [lsort -unique $units]] != 1} {
-    lappend failures "$corner: the levels' capacitance units differ ([join $units {, }])"
-    continue
-  }
-  dict set corner_capacitance $corner [lindex $units 0]
 }
 if {[llength $failures]} {
   finish "flat timing" $::env(FLAT_TABLE)
