@@ -1255,6 +1255,8 @@ checks:
 	$(MAKE) --no-print-directory check-clock-offsets || status=1; \
 	$(MAKE) --no-print-directory check-handoff-parasitics || status=1; \
 	$(MAKE) --no-print-directory check-models || status=1; \
+	$(MAKE) --no-print-directory check-test-mode-timing || status=1; \
+	$(MAKE) --no-print-directory check-reset-bound || status=1; \
 	$(MAKE) --no-print-directory check-pins PIN_VIEWS='rtl final' || status=1; \
 	$(MAKE) --no-print-directory clock-report || status=1; \
 	$(MAKE) --no-print-directory sim-final-sdf || status=1; \
@@ -1272,7 +1274,8 @@ check-scan-shift-final:
 
 test-checks: test-check-four-state test-check-scan-shift test-check-power-ratios test-check-ir-south-bus \
              test-check-flat-timing test-check-clock-offsets test-check-handoff-parasitics test-check-models \
-             test-assertions test-clock-report test-check-decks test-check-final
+             test-check-test-mode-timing test-check-reset-bound test-assertions test-clock-report test-check-decks \
+             test-check-final
 
 # CI adds the checks that need only the RTL, both synthesized netlists and
 # the placed site, with their failing cases
