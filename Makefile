@@ -881,10 +881,12 @@ test-check-models: $(SITE_LAYOUT)/fmb_site_slow.lib $(SITE_LAYOUT)/models/fmb_si
 # netlists and parasitics, at slow and fast. test_mode may change only while
 # rst_n is low and the three clocks run in phase at 25 MHz, inside a window
 # after their common rising edge (in ns). Every check that test_mode
-# reaches must be met, and none may be unconstrained.
+# reaches must be met, and none may be unconstrained. The window keeps clear
+# of the falling edge of tck at 20 ns, which clocks the TAP's update
+# registers behind their own gates.
 TEST_MODE_DIR     := $(CHECK_DIR)/test_mode
 TEST_MODE_TABLE   := $(CHECK_DIR)/test_mode_timing.txt
-TEST_MODE_WINDOW  ?= 15 25
+TEST_MODE_WINDOW  := 5 12
 TEST_MODE_CORNERS := slow fast
 
 # $(call test_mode_timing,FOLDER,TABLE,WINDOW) writes the table, and exits 1
