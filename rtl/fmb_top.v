@@ -70,10 +70,14 @@ module fmb_top (
   wire [3:0]   fail_valid = {fail3_valid, fail2_valid, fail1_valid, fail0_valid};
   wire [3:0]   fail_ready;
 
-  assign fail0_ready = fail_ready[0];
-  assign fail1_ready = fail_ready[1];
-  assign fail2_ready = fail_ready[2];
-  assign fail3_ready = fail_ready[3];
+  // Each ingress's ready register clears through the reset synchronizer and
+  // the reset tree, which takes most of a core period on the routed layout.
+  // The pin itself falls with rst_n, so that no word is taken at a port whose
+  // ingress is already held in reset.
+  assign fail0_ready = fail_ready[0] & rst_n;
+  assign fail1_ready = fail_ready[1] & rst_n;
+  assign fail2_ready = fail_ready[2] & rst_n;
+  assign fail3_ready = fail_ready[3] & rst_n;
 
   wire [3:0]   site_enable;
   wire [3:0]   enable_write;
