@@ -93,6 +93,72 @@ foreach net [$block getNets] {
 # Buffers in front of each pin
 # ----------------------------------------------------------------------------
 
+# Inserts buffers at the pin, or removes those nearest it, until the chain
+# in front of the partition's clock pin holds the given number
+proc set_chain_length {partition length} {
+  global block edited top_site_clock_pin top_site_clock_buffer top_site_clock_buffer_name
+  set pin_iterm [$partition findITerm $top_site_clock_pin]
+  set location  [lmap value [lrange [$pin_iterm getAvgXY] 1 2] {to_um $value}]
+  while {[llength [delay_chain $partition]] < $length} {
+    set loads {}
+    foreach iterm [[$pin_iterm getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      }
+    }
+    set buffer [insert_buffer -buffer_cell $top_site_clock_buffer -load_pins $loads -location $location \
+      -buffer_name $top_site_clock_buffer_name -net_name $top_site_clock_buffer_name]
+    dict set edited [$block findInst [get_full_name $buffer]] 1
+  }
+  while {[llength [delay_chain $partition]] > $length} {
+    set buffer [lindex [delay_chain $partition] 0]
+    set input  [[$buffer findITerm A] getNet]
+    set output [[$buffer findITerm X] getNet]
+    foreach iterm [$output getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm disconnect
+        $iterm connect $input
+      }
+    }
+    dict unset edited $buffer
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output
+  }
+  estimate_parasitics -placement
+}
+
+# Sizes the chain's buffers, one at a time, while the estimate comes nearer
+# the aim, and gives the estimated offset
+proc size_chain {partition offset start} {
+  global db top_site_clock_sizes
+  set chain [delay_chain $partition]
+  set predicted [expr {$offset + [site_latency $partition slow] - $start}]
+  for {set round 0} {$round < [llength $chain]} {incr round} {
+    set best {}
+    foreach buffer $chain {
+      set current [$buffer getMaster]
+      foreach size $top_site_clock_sizes {
+        if {$size eq [$current getName]} {
+          continue
+        }
+        $buffer swapMaster [$db findMaster $size]
+        set trial [expr {$offset + [site_latency $partition slow] - $start}]
+        if {abs($trial) < abs($predicted) - 1e-4} {
+          set predicted $trial
+          set best [list $buffer $size]
+        }
+        $buffer swapMaster $current
+      }
+    }
+    if {![llength $best]} {
+      break
+    }
+    lassign $best buffer size
+    $buffer swapMaster [$db findMaster $size]
+  }
+  return $predicted
+}
+
 # The pins are judged on extracted wires, and each change on estimated ones:
 # the estimate's difference before and after a change is added to the
 # extracted figure, so that the estimate's own error cancels.
@@ -110,7 +176,10 @@ foreach inst $partitions {
     continue
   }
 
-  # Whole buffers first, at the step of the buffer nearest the pin
+  # Whole buffers at the step of the buffer nearest the pin, then sizes. A
+  # size may overshoot where a buffer more or less does not, so the chains
+  # one buffer either side of the step's count are sized too, and the
+  # nearest to the aim is kept.
   set start [site_latency $inst slow]
   set chain [delay_chain $inst]
   set step  $top_site_clock_step
@@ -118,66 +187,27 @@ foreach inst $partitions {
     set nearest [lindex $chain 0]
     set step [expr {[mean_arrival [get_pins [$nearest getName]/X] slow] - [mean_arrival [get_pins [$nearest getName]/A] slow]}]
   }
-  set count [expr {round(-$offset / $step)}]
-  set count [expr {max(-[llength $chain], min($count, $top_site_clock_buffers - [llength $chain]))}]
+  set length [expr {[llength $chain] + round(-$offset / $step)}]
+  set trials {}
+  foreach trial [list [expr {$length - 1}] $length [expr {$length + 1}]] {
+    if {$trial < 0 || $trial > $top_site_clock_buffers} {
+      continue
+    }
+    set_chain_length $inst $trial
+    set predicted [size_chain $inst $offset $start]
+    dict set trials $trial [list $predicted [lmap buffer [delay_chain $inst] {[$buffer getMaster] getName}]]
+  }
+  set chosen [lindex [lsort -real -index 1 [lmap {trial result} $trials {list $trial [expr {abs([lindex $result 0])}]}]] 0 0]
+  lassign [dict get $trials $chosen] predicted masters
+  set_chain_length $inst $chosen
+  foreach buffer [delay_chain $inst] master $masters {
+    $buffer swapMaster [$db findMaster $master]
+  }
+  estimate_parasitics -placement
+  set count [expr {$chosen - [llength $chain]}]
+  set chain [delay_chain $inst]
 
   set pin_iterm [$inst findITerm $top_site_clock_pin]
-  set location  [lmap value [lrange [$pin_iterm getAvgXY] 1 2] {to_um $value}]
-  for {set added 0} {$added < $count} {incr added} {
-    set loads {}
-    foreach iterm [[$pin_iterm getNet] getITerms] {
-      if {[$iterm isInputSignal]} {
-        lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-      }
-    }
-    set buffer [insert_buffer -buffer_cell $top_site_clock_buffer -load_pins $loads -location $location \
-      -buffer_name $top_site_clock_buffer_name -net_name $top_site_clock_buffer_name]
-    dict set edited [$block findInst [get_full_name $buffer]] 1
-  }
-  for {set removed 0} {$removed < -$count} {incr removed} {
-    set buffer [lindex [delay_chain $inst] 0]
-    set input  [[$buffer findITerm A] getNet]
-    set output [[$buffer findITerm X] getNet]
-    foreach iterm [$output getITerms] {
-      if {[$iterm isInputSignal]} {
-        $iterm disconnect
-        $iterm connect $input
-      }
-    }
-    dict unset edited $buffer
-    odb::dbInst_destroy $buffer
-    odb::dbNet_destroy $output
-  }
-
-  # Then sizes, one buffer at a time, while the estimate comes nearer the aim
-  estimate_parasitics -placement
-  set chain  [delay_chain $inst]
-  set masters [lmap buffer $chain {[$buffer getMaster] getName}]
-  set predicted [expr {$offset + [site_latency $inst slow] - $start}]
-  for {set round 0} {$round < [llength $chain]} {incr round} {
-    set best {}
-    foreach buffer $chain {
-      set current [$buffer getMaster]
-      foreach size $top_site_clock_sizes {
-        if {$size eq [$current getName]} {
-          continue
-        }
-        $buffer swapMaster [$db findMaster $size]
-        set trial [expr {$offset + [site_latency $inst slow] - $start}]
-        if {abs($trial) < abs($predicted) - 1e-4} {
-          set predicted $trial
-          set best [list $buffer $size]
-        }
-        $buffer swapMaster $current
-      }
-    }
-    if {![llength $best]} {
-      break
-    }
-    lassign $best buffer size
-    $buffer swapMaster [$db findMaster $size]
-  }
-
   foreach buffer $chain {
     dict set edited $buffer 1
     foreach iterm [$buffer getITerms] {

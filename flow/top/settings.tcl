@@ -173,13 +173,15 @@ set top_cts_max_skew        0.15
 
 # Buffers that may delay a partition's clock pin, and the window about the
 # top's registers on its port paths within which the pin is left as it is.
-# The window is half the specification's 0.05 ns, since the flat check on
-# sign-off's parasitics judges the pin again.
+# The window leaves 0.01 ns of the specification's 0.05 ns for the flat
+# check on sign-off's parasitics, which judges the pin again. Whole buffers
+# and sizes move a pin in steps of 0.03 to 0.1 ns, so a narrower window
+# cannot always be met.
 set top_site_clock_buffer   sg13g2_buf_8
 set top_site_clock_buffer_name site_clock_delay
 set top_site_clock_step     0.10
 set top_site_clock_buffers  6
-set top_site_clock_window   0.025
+set top_site_clock_window   0.04
 
 # Partition pins whose paths do not count for its clock pin: the clock, and
 # the reset, test and scan pins, which are static in function
