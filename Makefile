@@ -936,11 +936,12 @@ test-check-test-mode-timing:
 
 # The bound from the assertion of rst_n to each fail{s}_ready, and the
 # partition's own from its rst_n to in_ready, on the flat check's netlists
-# and parasitics with the clear-to-output arcs timed. The check holds the
-# ports of fmb_top to the bound that the interface datasheet states (ns).
+# and parasitics, by the gate at each pin and with the clear-to-output arcs
+# timed. The check holds the ports of fmb_top to the bound that the
+# interface datasheet states (ns).
 RESET_BOUND_DIR   := $(CHECK_DIR)/reset_bound
 RESET_BOUND_TABLE := $(CHECK_DIR)/reset_bound.txt
-RESET_BOUND_LIMIT ?= 7.0
+RESET_BOUND_LIMIT := 4.5
 
 # $(call reset_bound,FOLDER,TABLE,LIMIT) writes the table, and exits 1 on a
 # failure or a bound over LIMIT, where one is given

@@ -64,14 +64,17 @@ foreach level $levels {
 # ----------------------------------------------------------------------------
 
 # Each bound runs from the falling edge at the rst_n pin to the edge at the
-# ready pin, with the sign-off derates. The clear arcs named are those of
-# the longest path.
-lappend lines [format "%-9s %-12s %9s %9s  %s" level ready "max slow" "min fast" "clear arcs on the longest path"]
+# ready pin, with the sign-off derates, by the route that falls first: the
+# gate that rst_n holds at the pin, or the clear arcs of the registers. The
+# register route's figure at slow is given beside it.
+lappend lines [format "%-9s %-12s %9s %9s  %-9s %9s  %s" level ready "max slow" "min fast" route register "clear arcs on the register route"]
 set longest {}
 foreach level $levels {
   foreach port [dict get $ports $level] {
     set row [format "%-9s %-12s" $level $port]
     set clears {}
+    set route -
+    set register -
     foreach {corner delay} $sides {
       set run ${level}_$corner
       if {![info exists results($run)] || ![dict exists $results($run) ports $port $delay]} {
@@ -85,10 +88,16 @@ foreach level $levels {
         lappend failures "$level $corner: no $delay path from the fall of rst_n to $port"
         continue
       }
-      lassign $entry bound count arcs
+      lassign $entry bound count arcs kind
       append row [format " %9.3f" $bound]
       if {$delay eq "max"} {
-        set clears $arcs
+        set route $kind
+        foreach other [dict get $results($run) routes $port $delay] {
+          if {[lindex $other 3] eq "register"} {
+            set register [format %.3f [lindex $other 0]]
+            set clears [lindex $other 2]
+          }
+        }
         if {$level eq "fmb_top" && (![llength $longest] || $bound > [lindex $longest 0])} {
           set longest [list $bound $port]
         }
@@ -96,11 +105,8 @@ foreach level $levels {
           lappend failures [format "%s: the bound %.3f ns at slow exceeds the limit of %.3f ns" $port $bound $limit]
         }
       }
-      if {![llength $arcs]} {
-        lappend failures "$level $corner: the $delay path to $port passes no clear arc"
-      }
     }
-    lappend lines "$row  [join $clears {, }]"
+    lappend lines [format "%s  %-9s %9s  %s" $row $route $register [join $clears {, }]]
   }
 }
 lappend lines "" [expr {$limit eq "" ? "No limit set on the ports of fmb_top" : [format "Limit on the ports of fmb_top: %.3f ns at slow" $limit]}]
@@ -125,14 +131,21 @@ foreach level $levels {
       lappend failures "$level $corner: [llength [dict get $result sites]] partition instance(s) found, not $expected"
     }
 
-    # Both paths of every ready, each reported in full
+    # Every route's paths to every ready, each reported in full
     set reported 0
     if {[file isfile $folder/$run.rpt]} {
       set file [open $folder/$run.rpt r]
       set reported [regexp -all -line {^Startpoint:} [read $file]]
       close $file
     }
-    set wanted [expr {2 * [llength [dict get $ports $level]]}]
+    set wanted 0
+    foreach port [dict get $ports $level] {
+      foreach delay {max min} {
+        if {[dict exists $result reported $port $delay]} {
+          incr wanted [dict get $result reported $port $delay]
+        }
+      }
+    }
     if {$reported != $wanted} {
       lappend failures "$level $corner: $folder/$run.rpt holds $reported path(s), not $wanted"
     }
