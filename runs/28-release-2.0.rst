@@ -151,8 +151,12 @@ kit's extra DRC rules (a release of over 10,000 cells), the density check,
 and the equivalence checks with ``test_mode`` high.
 
 The figures of runs/signoff.csv come from a run with ``--record`` of every
-check but drc and lvs on the same layouts (commit c3e8d32), since sign-off
-writes its record only in a run of its own. The commits after 90603ff change
+check but drc and lvs on the same layouts, since sign-off writes its record
+only in a run of its own. That run was made in the project's build at commit
+1412491, whose layout inputs are those of the release commit and whose
+databases have the same prefixes as the release build's. This record first
+named commit c3e8d32 for it, which the repository does not hold, and the
+commit message of 9dfd88b names 1412491. The commits after 90603ff change
 records, documents and the pictures, which ``make figures`` and ``make
 power-report`` wrote in the same clone after the run, and how the placed
 check and the Makefile are written (458f1e5, ef4fd9b), which give the same
@@ -293,7 +297,7 @@ CI on commit a53551a                         FAIL at the top's early check, sign
                                              scan budgets of 0 ns; mended in d3c0caf
 a whole sign-off of both levels with         refused: sign-off writes the record only in a run of its own,
 ``--release --record``                       not in a release run; the record came from a run of every
-                                             check but drc and lvs (c3e8d32)
+                                             check but drc and lvs (commit 1412491)
 a whole sign-off of the top while an         refused, since another run used the same folder; run again
 earlier one still ran                        after it
 the TAP pins moved to the south of the west  the top's tree latency rose 0.11 ns instead of 0.31 ns with the
