@@ -213,6 +213,31 @@ dict for {class pairs} $classes {
 }
 
 # ----------------------------------------------------------------------------
+# Partition pins
+# ----------------------------------------------------------------------------
+
+# Worst setup and hold slack through every pin of each partition, for the
+# comparison with the top timed on the partition's model (FLAT_THROUGH)
+if {[info exists ::env(FLAT_THROUGH)]} {
+  set file [open $::env(FLAT_THROUGH) w]
+  foreach site $sites {
+    foreach pin [get_pins $site/*] {
+      foreach delay {max min} {
+        set worst "-"
+        foreach path [find_timing_paths -path_delay $delay -through $pin -sort_by_slack] {
+          set slack [get_property $path slack]
+          if {$worst eq "-" || $slack < $worst} {
+            set worst $slack
+          }
+        }
+        puts $file [join [list $delay [get_full_name $pin] $worst] \t]
+      }
+    }
+  }
+  close $file
+}
+
+# ----------------------------------------------------------------------------
 # Clock insertion delay
 # ----------------------------------------------------------------------------
 
