@@ -988,6 +988,51 @@ test-check-reset-bound:
 	echo "reset bound check detected $(RESET_BOUND_CASE)"
 
 # ----------------------------------------------------------------------------
+# Hand-off views against sign-off
+# ----------------------------------------------------------------------------
+
+# Each level's final netlist, with the partition's timing model at the top,
+# is timed on its handed-off parasitics with the constraints as sign-off
+# reads them, and each endpoint's slack is held to sign-off's. The top on
+# the partition's model is held to the flat design at every partition pin,
+# both on sign-off's parasitics. Both levels' views and sign-off runs must
+# be there. VIEWS_SPEF_DIR=build/signoff times each level on the parasitics
+# of its sign-off run in place of the handed-off ones.
+VIEWS_DIR      := $(CHECK_DIR)/views
+VIEWS_TABLE    := $(CHECK_DIR)/views.txt
+VIEWS_MODES    := func shift bist
+VIEWS_CORNERS  := slow fast
+VIEWS_SPEF_DIR ?=
+
+# $(call views_spefs,LEVEL,LAYOUT,CORNERS,SPEF_DIR) pairs each corner with
+# the level's parasitics
+views_spef  = $(if $4,$4/$1/parasitics/$(call corner_name,$3).spef,$2/$1_$3.spef)
+views_spefs = $(foreach corner,$3,$(corner) $(call views_spef,$1,$2,$(corner),$4))
+
+# $(call views_settings,MODES,CORNERS,SPEF_DIR) sets the check's inputs
+views_settings = VIEWS_MODES="$1" VIEWS_CORNERS="$2" VIEWS_LIMIT=0.020 \
+  VIEWS_CORNER_NAMES="$(subst :, ,$(FLAT_CORNER_SET))" \
+  VIEWS_SITE_NETLIST=$(SITE_LAYOUT)/final.v VIEWS_TOP_NETLIST=$(TOP_LAYOUT)/final.v \
+  VIEWS_SITE_LEF=$(SITE_LAYOUT)/fmb_site.lef \
+  VIEWS_SITE_LIBS="$(foreach corner,$2,$(corner) $(SITE_LAYOUT)/fmb_site_$(corner).lib)" \
+  VIEWS_SITE_SPEFS="$(call views_spefs,fmb_site,$(SITE_LAYOUT),$2,$3)" \
+  VIEWS_TOP_SPEFS="$(call views_spefs,fmb_top,$(TOP_LAYOUT),$2,$3)" \
+  VIEWS_SITE_SIGNOFF=$(FLAT_SITE_RUN) VIEWS_TOP_SIGNOFF=$(FLAT_TOP_RUN) \
+  VIEWS_SITE_SDC=constraints/fmb_site.sdc VIEWS_TOP_SDC=constraints/fmb_top.sdc \
+  VIEWS_PARTS="agreement fidelity" VIEWS_THREADS=4 \
+  VIEWS_SIGNOFF_RUN='$(OPEN_RUN)' VIEWS_FLAT_RUN='$(LAYOUT_RUN)'
+
+.PHONY: check-views
+check-views:
+	@mkdir -p $(CHECK_DIR)
+	@rm -f $(VIEWS_TABLE)
+	@$(call views_settings,$(VIEWS_MODES),$(VIEWS_CORNERS),$(VIEWS_SPEF_DIR)) VIEWS_DIR=$(VIEWS_DIR) VIEWS_TABLE=$(VIEWS_TABLE) \
+	  timeout 1800 $(LAYOUT_RUN) scripts/check_views.tcl > $(CHECK_DIR)/views.log 2>&1; \
+	status=$$?; \
+	test -s $(VIEWS_TABLE) && cat $(VIEWS_TABLE) || { tail -n 20 $(CHECK_DIR)/views.log; status=1; }; \
+	exit $$status
+
+# ----------------------------------------------------------------------------
 # Antenna and density decks
 # ----------------------------------------------------------------------------
 
@@ -1260,6 +1305,7 @@ checks:
 	$(MAKE) --no-print-directory check-models || status=1; \
 	$(MAKE) --no-print-directory check-test-mode-timing || status=1; \
 	$(MAKE) --no-print-directory check-reset-bound || status=1; \
+	$(MAKE) --no-print-directory check-views || status=1; \
 	$(MAKE) --no-print-directory check-pins PIN_VIEWS='rtl final' || status=1; \
 	$(MAKE) --no-print-directory clock-report || status=1; \
 	$(MAKE) --no-print-directory sim-final-sdf || status=1; \
