@@ -1022,7 +1022,7 @@ views_settings = VIEWS_MODES="$1" VIEWS_CORNERS="$2" VIEWS_LIMIT=0.020 \
   VIEWS_PARTS="agreement fidelity" VIEWS_THREADS=4 \
   VIEWS_SIGNOFF_RUN='$(OPEN_RUN)' VIEWS_FLAT_RUN='$(LAYOUT_RUN)'
 
-.PHONY: check-views
+.PHONY: check-views test-check-views
 check-views:
 	@mkdir -p $(CHECK_DIR)
 	@rm -f $(VIEWS_TABLE)
@@ -1031,6 +1031,17 @@ check-views:
 	status=$$?; \
 	test -s $(VIEWS_TABLE) && cat $(VIEWS_TABLE) || { tail -n 20 $(CHECK_DIR)/views.log; status=1; }; \
 	exit $$status
+
+# The check must fail on the site's parasitics with the fast corner's
+# capacitance scale at the slow corner, on a model whose in_valid pin lost
+# its arcs, and on sign-off's facts of the site cut short. Each case runs
+# the functional mode at the slow corner on sign-off's parasitics, where
+# the agreement holds.
+VIEWS_CASES := views_spef_scaled views_model_pin_lost views_report_cut
+
+test-check-views:
+	@$(call views_settings,func,slow,$(patsubst %/,%,$(dir $(FLAT_SITE_RUN)))) LAYOUT_RUN="$(LAYOUT_RUN)" \
+	  scripts/test_check_views.sh $(CHECK_DIR)/views_cases $(addprefix tests/cases/,$(VIEWS_CASES))
 
 # ----------------------------------------------------------------------------
 # Antenna and density decks
@@ -1323,7 +1334,8 @@ check-scan-shift-final:
 
 test-checks: test-check-four-state test-check-scan-shift test-check-power-ratios test-check-ir-south-bus \
              test-check-flat-timing test-check-clock-offsets test-check-handoff-parasitics test-check-models \
-             test-check-test-mode-timing test-check-reset-bound test-assertions test-clock-report test-check-decks \
+             test-check-views test-check-test-mode-timing test-check-reset-bound test-assertions test-clock-report \
+             test-check-decks \
              test-check-final
 
 # CI adds the checks that need only the RTL, both synthesized netlists and
