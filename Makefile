@@ -1335,8 +1335,7 @@ check-scan-shift-final:
 test-checks: test-check-four-state test-check-scan-shift test-check-power-ratios test-check-ir-south-bus \
              test-check-flat-timing test-check-clock-offsets test-check-handoff-parasitics test-check-models \
              test-check-views test-check-test-mode-timing test-check-reset-bound test-assertions test-clock-report \
-             test-check-decks \
-             test-check-final
+             test-check-decks test-check-final
 
 # CI adds the checks that need only the RTL, both synthesized netlists and
 # the placed site, with their failing cases
