@@ -36,7 +36,6 @@ package fmb_pin_pkg;
   // --------------------------------------------------------------------------
 
   bit     armed          = 1'b0;
-  real    period_ns      = 8.70;
   real    rise_ns        = 0.0;
   real    reset_fall_ns  = -1.0;
   bit     test_mode      = 1'b0;
@@ -60,6 +59,7 @@ package fmb_pin_pkg;
 
   bit     engine_seen    [4] = '{default: 0};
   longint engine_edges   [4] = '{default: 0};
+  real    engine_rise_ns [4] = '{default: 0.0};
 
   longint test_edges     [4][4] = '{default: '{default: 0}};
   longint test_accesses  [4][4] = '{default: '{default: 0}};
@@ -490,16 +490,12 @@ module fmb_gate_pins (
     end
   end
 
-  // The free clock's last rise is published by the bench in the same time
-  // step, before or after this edge, so either offset is in phase.
+  // The free clock's rise in the same time step may come before or after
+  // this edge, so the phase is judged at the next falling edge of clk.
   always @(posedge GCLK) begin : engine_edge
-    real offset;
     if (engine) begin
       engine_edges[site]++;
-      offset = $realtime - rise_ns;
-      if (armed && !(offset < 0.001 && offset > -0.001) && !(offset - period_ns < 0.001 && offset - period_ns > -0.001)) begin
-        pin_fail($sformatf("site %0d: BIST engine clock rose %0.3f ns after the core clock edge", site, offset));
-      end
+      engine_rise_ns[site] = $realtime;
     end
     if (unit >= 0) unit_edges[unit]++;
     if (wake) wake_edges[lane]++;
@@ -583,7 +579,6 @@ module fmb_pin_checks (
   input wire       rst_n,
   input wire       up_rst_n,
   input wire       armed,
-  input real       period_ns,
   input real       tap_update_ns,
   input wire [3:0] word_taken,
   input wire       up_valid,
@@ -599,6 +594,7 @@ module fmb_pin_checks (
   longint last_activity [4] = '{default: -1000};
   longint seen_edges    [4] = '{default: 0};
   longint seen_engine   [4] = '{default: 0};
+  longint phased_engine [4] = '{default: 0};
   bit     ran_before    [4] = '{default: 0};
   int     closings      [4] = '{default: 0};
 
@@ -626,7 +622,6 @@ module fmb_pin_checks (
       if (!unit_seen[unit]) pin_fail($sformatf("%s: no probe on the gate", unit_name(unit)));
     end
   end
-  always @(period_ns) fmb_pin_pkg::period_ns = period_ns;
 
   // Test mode changes only under core reset. Every bank must have been
   // clocked while it was high, or its check did not run.
@@ -647,8 +642,15 @@ module fmb_pin_checks (
   always @(negedge up_rst_n) upload_fall_ns = $realtime;
   always @(posedge up_rst_n) upload_rise_ns = $realtime;
 
+  // The clock's last falling edge and the two rising edges before its last,
+  // as driven, since the bench changes the period in test mode
+  real    fall_ns             = -1000.0;
+  real    rise_back     [2]   = '{default: -1000.0};
+
   // Wake causes that the bench gives: words at the pins, TAP updates, resets
   always @(posedge clk) begin
+    rise_back[1] = rise_back[0];
+    rise_back[0] = rise_ns;
     rise_ns = $realtime;
     cycle++;
     if (word_taken != 4'd0) last_cause = cycle;
@@ -742,7 +744,7 @@ module fmb_pin_checks (
     // one of the first RESET_EDGES edges at or after its release. The
     // synchronizer's two stages and the reset hold make that the first edge
     // after the internal release.
-    previous_fall = $realtime - period_ns;
+    previous_fall = fall_ns;
     if (reset_rise_ns != counted_rise_ns) begin
       counted_rise_ns = reset_rise_ns;
       released_edges  = 0;
@@ -754,9 +756,9 @@ module fmb_pin_checks (
                     (released_edges >= 1 && released_edges <= RESET_EDGES);
 
     // Upload reset seen on the core clock after its two synchronizer stages
-    open_in_upload_reset = upload_fall_ns >= 0.0 && upload_fall_ns < rise_ns - 2.0 * period_ns &&
+    open_in_upload_reset = upload_fall_ns >= 0.0 && upload_fall_ns < rise_back[1] &&
                            (upload_rise_ns < upload_fall_ns || upload_rise_ns >= rise_ns);
-    if (up_rst_n !== 1'b1 || upload_rise_ns > rise_ns - period_ns) last_upload_reset = cycle;
+    if (up_rst_n !== 1'b1 || upload_rise_ns > rise_back[0]) last_upload_reset = cycle;
 
     shared_activity = last_upload_reset;
     for (int s = 0; s < 4; s++) if (last_activity[s] > shared_activity) shared_activity = last_activity[s];
@@ -799,6 +801,21 @@ module fmb_pin_checks (
       seen_unit[unit] = unit_edges[unit];
     end
     for (int s = 0; s < 4; s++) seen_wake[s] = wake_edges[s];
+
+    // The engine clock rises only with the free clock, once a cycle at most.
+    // A rise in the last falling edge's time step may follow this check, and
+    // is then measured from the rising edge before that falling edge.
+    for (int s = 0; s < 4; s++) begin
+      if (armed && engine_edges[s] - phased_engine[s] > 1) begin
+        pin_fail($sformatf("site %0d: BIST engine clock rose %0d times in one core cycle", s,
+                           engine_edges[s] - phased_engine[s]));
+      end else if (armed && engine_edges[s] != phased_engine[s] && engine_rise_ns[s] != rise_ns) begin
+        pin_fail($sformatf("site %0d: BIST engine clock rose %0.3f ns after the core clock edge", s,
+                           engine_rise_ns[s] - (engine_rise_ns[s] > rise_ns ? rise_ns : rise_back[0])));
+      end
+      phased_engine[s] = engine_edges[s];
+    end
+    fall_ns = $realtime;
   end
 
   final begin
@@ -893,7 +910,6 @@ bind fmb_tb fmb_pin_checks u_pin_checks (
   .rst_n         (rst_n),
   .up_rst_n      (up_rst_n),
   .armed         (first_reset_done),
-  .period_ns     (clk_period),
   .tap_update_ns (tap_update_time),
   .word_taken    ({fail_valid[3] & fail_ready[3], fail_valid[2] & fail_ready[2],
                    fail_valid[1] & fail_ready[1], fail_valid[0] & fail_ready[0]}),

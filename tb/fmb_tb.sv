@@ -21,37 +21,138 @@ module fmb_tb;
   // constraints give the reset's paths, in runs with routed delays
   real   reset_settle_ns = 0.1;
 
+  // Scan shift and capture run every clock at 25 MHz with common rising
+  // edges, as the constraints time them, so the bench does the same from
+  // before the core reset under which test_mode rises to after the release
+  // of the one under which it falls
+  localparam real TEST_PERIOD = 40.0;
+
+  // No clock rises before the power-on resets have settled, so that the
+  // first edges find every register input that a reset sets resolved
+  localparam real CLOCK_START = 40.0;
+
   logic  clk           = 1'b0;
   logic  up_clk        = 1'b0;
   logic  tck           = 1'b0;
   bit    tck_running   = 1'b1;
 
-  initial begin
+  // Test clocking: requested, running, and each clock parked low for it
+  bit    test_clocking = 1'b0;
+  bit    common_clock  = 1'b0;
+  bit    common_stop   = 1'b0;
+  bit    clock_parked [3];
+
+  // Outputs are read where a receiver at the next rising edge needs them at
+  // the latest, their output delay ahead of that edge, so that routed delays
+  // within the port budgets read as zero delay does. Inputs still change at
+  // the falling edge. At another core period (+period_ns) the lead keeps its
+  // share of the period, which keeps the read after the falling edge. Each
+  // rising edge sets the read of its own cycle.
+  localparam real READY_OUTPUT_DELAY  = 3.5;
+  localparam real UPLOAD_OUTPUT_DELAY = 4.5;
+
+  real   clk_high_ns;
+  real   clk_read_ns;
+  real   up_clk_read_ns;
+
+  // Each clock parks low at the end of a whole low phase while test clocking
+  // is requested, and after it ends resumes with a whole low phase
+  initial begin : core_clock
     if (!$value$plusargs("period_ns=%f", clk_period)) clk_period = 8.70;
     if (!$value$plusargs("reset_settle_ns=%f", reset_settle_ns)) reset_settle_ns = 0.1;
+    clock_parked[0] = 1'b0;
     forever begin
       #(clk_period / 2.0);
-      clk = ~clk;
+      if (test_clocking) begin
+        clock_parked[0] = 1'b1;
+        wait (!test_clocking);
+        clock_parked[0] = 1'b0;
+        #(clk_period / 2.0);
+      end
+      clk_high_ns = clk_period / 2.0;
+      clk_read_ns = clk_period * (1.0 - READY_OUTPUT_DELAY / 8.70);
+      if ($realtime >= CLOCK_START) clk = 1'b1;
+      #(clk_period / 2.0);
+      clk = 1'b0;
     end
   end
 
   // upload and TAP clocks start at phases unrelated to the core clock
-  initial begin
+  initial begin : upload_clock
+    clock_parked[1] = 1'b0;
     #2.3;
     forever begin
       #(up_clk_period / 2.0);
-      up_clk = ~up_clk;
+      if (test_clocking) begin
+        clock_parked[1] = 1'b1;
+        wait (!test_clocking);
+        clock_parked[1] = 1'b0;
+        #(up_clk_period / 2.0);
+      end
+      up_clk_read_ns = up_clk_period - UPLOAD_OUTPUT_DELAY;
+      if ($realtime >= CLOCK_START) up_clk = 1'b1;
+      #(up_clk_period / 2.0);
+      up_clk = 1'b0;
     end
   end
 
   // TAP clock stops only in its low phase
-  initial begin
+  initial begin : tap_clock
+    clock_parked[2] = 1'b0;
     #7.9;
     forever begin
       #(tck_period / 2.0);
-      if (tck_running || tck) tck = ~tck;
+      if (test_clocking) begin
+        clock_parked[2] = 1'b1;
+        wait (!test_clocking);
+        clock_parked[2] = 1'b0;
+        #(tck_period / 2.0);
+      end
+      if ($realtime >= CLOCK_START && tck_running) tck = 1'b1;
+      #(tck_period / 2.0);
+      tck = 1'b0;
     end
   end
+
+  // Common clock of test clocking. It stops after a falling edge, and the
+  // cycle before the stop ends with the low phase of each functional clock.
+  initial begin : test_clock
+    bit last;
+    forever begin
+      wait (common_clock);
+      last           = common_stop;
+      clk_high_ns    = TEST_PERIOD / 2.0;
+      clk_read_ns    = (last ? (TEST_PERIOD + clk_period) / 2.0 : TEST_PERIOD) - READY_OUTPUT_DELAY;
+      up_clk_read_ns = (last ? (TEST_PERIOD + up_clk_period) / 2.0 : TEST_PERIOD) - UPLOAD_OUTPUT_DELAY;
+      clk    = 1'b1;
+      up_clk = 1'b1;
+      if (tck_running) tck = 1'b1;
+      #(TEST_PERIOD / 2.0);
+      clk    = 1'b0;
+      up_clk = 1'b0;
+      tck    = 1'b0;
+      if (last) begin
+        common_stop   = 1'b0;
+        common_clock  = 1'b0;
+        test_clocking = 1'b0;
+      end else begin
+        #(TEST_PERIOD / 2.0);
+      end
+    end
+  end
+
+  // Every clock at 25 MHz in phase, switched at a whole low phase
+  task automatic enter_test_clocking();
+    test_clocking = 1'b1;
+    wait (clock_parked[0] && clock_parked[1] && clock_parked[2]);
+    common_clock = 1'b1;
+  endtask
+
+  // Back to the functional clocks after a common falling edge
+  task automatic leave_test_clocking();
+    common_stop = 1'b1;
+    wait (!test_clocking);
+  endtask
 
   longint clk_edges    = 0;
   longint up_clk_edges = 0;
@@ -68,24 +169,16 @@ module fmb_tb;
   // Output sampling
   // ==========================================================================
 
-  // Outputs are read where a receiver at the next rising edge needs them at
-  // the latest, their output delay ahead of that edge, so that routed delays
-  // within the port budgets read as zero delay does. Inputs still change at
-  // the falling edge. At another core period (+period_ns) the lead keeps its
-  // share of the period, which keeps the read after the falling edge.
-  localparam real READY_OUTPUT_DELAY  = 3.5;
-  localparam real UPLOAD_OUTPUT_DELAY = 4.5;
-
   event clk_sample;
   event up_clk_sample;
 
   always @(posedge clk) begin
-    #(clk_period * (1.0 - READY_OUTPUT_DELAY / 8.70));
+    #(clk_read_ns);
     -> clk_sample;
   end
 
   always @(posedge up_clk) begin
-    #(up_clk_period - UPLOAD_OUTPUT_DELAY);
+    #(up_clk_read_ns);
     -> up_clk_sample;
   end
 
@@ -439,15 +532,69 @@ module fmb_tb;
 
   always @(posedge rst_n) clear_window = 512;
 
-  // test_mode may change only while rst_n is asserted
+  // test_mode may change only while rst_n is low and clk, up_clk and tck
+  // run in phase at 25 MHz, between 15 ns and 25 ns after their common
+  // rising edge
+  localparam real MODE_EARLIEST_NS = 15.0;
+  localparam real MODE_LATEST_NS   = 25.0;
+
   logic    mode_before   = 1'b0;
   realtime reset_from_ns = 0.0;
   realtime mode_from_ns  = 0.0;
   bit      mode_window   = 1'b0;
 
+  // Last rising edge and period of clk, up_clk and tck, as driven
+  realtime rise_time   [3] = '{default: -1000.0};
+  realtime rise_period [3] = '{default: 0.0};
+
+  always @(posedge clk) begin
+    rise_period[0] = $realtime - rise_time[0];
+    rise_time[0]   = $realtime;
+  end
+
+  always @(posedge up_clk) begin
+    rise_period[1] = $realtime - rise_time[1];
+    rise_time[1]   = $realtime;
+  end
+
+  always @(posedge tck) begin
+    rise_period[2] = $realtime - rise_time[2];
+    rise_time[2]   = $realtime;
+  end
+
+  // A clock switch keeps whole high and low phases
+  realtime change_time [3] = '{default: 0.0};
+
+  function automatic void check_phase(int c, string name, real shortest);
+    if ($realtime - change_time[c] < shortest - 0.001) begin
+      plan_fail($sformatf("%s phase of %0.3f ns, shorter than %0.3f ns", name, $realtime - change_time[c], shortest));
+    end
+    change_time[c] = $realtime;
+  endfunction
+
+  always @(clk) check_phase(0, "clk", clk_period / 2.0);
+  always @(up_clk) check_phase(1, "up_clk", up_clk_period / 2.0);
+  always @(tck) check_phase(2, "tck", tck_period / 2.0);
+
+  function automatic bit clocks_in_test_phase();
+    for (int c = 0; c < 3; c++) begin
+      if (rise_time[c] != rise_time[0]) return 1'b0;
+      if (rise_period[c] < TEST_PERIOD - 0.001 || rise_period[c] > TEST_PERIOD + 0.001) return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
   always @(test_mode) begin
+    realtime since_edge;
     if (test_mode !== mode_before) begin
       if (rst_n !== 1'b0) plan_fail($sformatf("test_mode changed to %b with rst_n %b", test_mode, rst_n));
+      since_edge = $realtime - rise_time[0];
+      if (!clocks_in_test_phase()) begin
+        plan_fail($sformatf("test_mode changed to %b with clk, up_clk and tck not in phase at 25 MHz", test_mode));
+      end else if (since_edge < MODE_EARLIEST_NS - 0.001 || since_edge > MODE_LATEST_NS + 0.001) begin
+        plan_fail($sformatf("test_mode changed to %b %0.3f ns after the common rising edge, outside %0.0f to %0.0f ns",
+                            test_mode, since_edge, MODE_EARLIEST_NS, MODE_LATEST_NS));
+      end
       if (test_mode === 1'b1) mode_from_ns = reset_from_ns;
       mode_window = (test_mode === 1'b0);
       mode_before = test_mode;
@@ -455,9 +602,8 @@ module fmb_tb;
   end
 
   // Test mode window, from the core reset under which test_mode rises to the
-  // release of the one under which it falls. The timed runs leave out the
-  // timing checks in it, since the bench runs clk at its functional period
-  // there while test mode is timed at 25 MHz.
+  // release of the one under which it falls. The timed runs count every
+  // timing check in it.
   always @(negedge rst_n) reset_from_ns = $realtime;
 
   always @(posedge rst_n) begin
@@ -578,8 +724,8 @@ module fmb_tb;
   // instant the host waits for the drivers. Simulators order the two
   // processes differently otherwise.
   always @(negedge up_clk) begin : upload_host
-    if ($realtime - clk_rise_time > clk_period / 2.0 - 0.001 &&
-        $realtime - clk_rise_time < clk_period / 2.0 + 0.001 &&
+    if ($realtime - clk_rise_time > clk_high_ns - 0.001 &&
+        $realtime - clk_rise_time < clk_high_ns + 0.001 &&
         streams_driven_time != $realtime) begin
       @(streams_driven);
     end
@@ -896,9 +1042,10 @@ module fmb_tb;
 
   localparam logic [31:0] IDCODE_VALUE  = 32'h1000_0001;
 
-  event tap_update_event;
-  event tap_enter_update_event;
-  real  tap_update_time;
+  event   tap_update_event;
+  event   tap_enter_update_event;
+  real    tap_update_time;
+  longint tap_update_edge;
 
   // A scan in a parallel process ends at its next TCK edge once aborted
   bit   tap_abort = 1'b0;
@@ -957,6 +1104,7 @@ module fmb_tb;
     @(negedge tck);
     if (tap_abort) return;
     tap_update_time = $realtime;
+    tap_update_edge = clk_edges;
     -> tap_update_event;
     if (!stay_in_update) begin
       tms = 1'b0;
@@ -1398,6 +1546,17 @@ module fmb_tb;
     end
   endtask
 
+  // Each step under test clocking falls 20 ns after a common rising edge, at
+  // the common falling edge and in the middle of the span that the rule
+  // gives test_mode, so the rising edges around it see it settled either way
+  localparam real TEST_STEP_NS     = 20.0;
+  localparam int  TEST_STEP_CYCLES = 2;
+
+  task automatic test_step(int cycles);
+    repeat (cycles) @(posedge clk);
+    #(TEST_STEP_NS);
+  endtask
+
   task automatic reset_core_through_test_mode();
     stim_t item;
     $display("  core reset around test mode in mid-traffic at %0.0f ns", $realtime);
@@ -1410,10 +1569,10 @@ module fmb_tb;
     wait_records(records_total + 30);
 
     // Entry under core reset; words on offer wait for the release
-    @(negedge clk);
-    #1.3;
+    enter_test_clocking();
+    test_step(1);
     rst_n = 1'b0;
-    #60;
+    test_step(TEST_STEP_CYCLES);
     for (int s = 0; s < 4; s++) begin
       if (stream_active[s]) begin
         item.gap    = 1'b0;
@@ -1426,14 +1585,13 @@ module fmb_tb;
     end
     test_mode = 1'b1;
     host_ready_percent = 50;
-    #60;
+    test_step(TEST_STEP_CYCLES);
     rst_n = 1'b1;
 
     test_mode_inputs(1'b0);
 
     // Exit under every reset
-    @(negedge clk);
-    #1.3;
+    test_step(1);
     scan_en  = 1'b0;
     scan_in  = 8'd0;
     rst_n    = 1'b0;
@@ -1441,13 +1599,14 @@ module fmb_tb;
     trst_n   = 1'b0;
     tms      = 1'b1;
     tdi      = 1'b0;
-    #60;
+    test_step(TEST_STEP_CYCLES);
     test_mode = 1'b0;
-    #60;
+    test_step(TEST_STEP_CYCLES);
     rst_n    = 1'b1;
     up_rst_n = 1'b1;
     trst_n   = 1'b1;
     close_loss();
+    leave_test_clocking();
     @(negedge tck);
     tms = 1'b0;
     @(posedge tck);
@@ -2322,11 +2481,10 @@ module fmb_tb;
     end
   endtask
 
-  task automatic bist_resume_check(logic [3:0] sites, real request_time, string where);
-    longint request_edge;
+  // request_edge is the first rising edge of clk after the request's falling
+  // edge of tck, which never meet
+  task automatic bist_resume_check(logic [3:0] sites, longint request_edge, string where);
     longint resume;
-    // clk rises at odd multiples of half its period, and clk_edges counts the rises
-    request_edge = longint'($floor(request_time / clk_period + 0.5)) + 1;
     for (int s = 0; s < 4; s++) begin
       if (!sites[s]) continue;
       resume = -1;
@@ -2352,26 +2510,26 @@ module fmb_tb;
     wait_upload_quiet(50);
 
     // Entry
-    @(negedge clk);
-    #1.3;
+    enter_test_clocking();
+    test_step(1);
     rst_n = 1'b0;
-    #60;
+    test_step(TEST_STEP_CYCLES);
     test_mode = 1'b1;
-    #60;
+    test_step(TEST_STEP_CYCLES);
     rst_n = 1'b1;
 
     test_mode_inputs(1'b1);
 
     // Exit under rst_n alone
-    @(negedge clk);
-    #1.3;
+    test_step(1);
     scan_in = 8'd0;
     tdi     = 1'b0;
     rst_n   = 1'b0;
-    #60;
+    test_step(TEST_STEP_CYCLES);
     test_mode = 1'b0;
-    #60;
+    test_step(TEST_STEP_CYCLES);
     rst_n = 1'b1;
+    leave_test_clocking();
     @(negedge tck);
     tms = 1'b0;
     @(posedge tck);
@@ -2387,7 +2545,7 @@ module fmb_tb;
     logic [13:0] status;
     logic [3:0]  captured;
     logic [63:0] value;
-    real         request_time;
+    longint      request_edge;
 
     bist_status(status);
     if (status !== 14'd0) check_fail($sformatf("BIST_STATUS after reset %s", status_text(status)));
@@ -2396,7 +2554,7 @@ module fmb_tb;
     // during a run, pass, refused and selected still show the last finished
     // run, and none has finished since reset
     bist_request(4'hF);
-    request_time = tap_update_time;
+    request_edge = tap_update_edge + 1;
     wait_cycles(200);
     bist_status(status);
     if (status[0] !== 1'b1 || status[1] !== 1'b0 || status[13:2] !== 12'd0) begin
@@ -2411,7 +2569,7 @@ module fmb_tb;
     bist_wait_words(4'hF);
     bist_wait("BIST on every site");
     wait_streams();
-    bist_resume_check(4'hF, request_time, "BIST on every site");
+    bist_resume_check(4'hF, request_edge, "BIST on every site");
 
     // sites with fails refuse, the others run; an unselected site keeps its map
     random_fails(1, 40, 0, 4);
@@ -2421,24 +2579,24 @@ module fmb_tb;
     wait_streams();
     wait_cycles(800);
     bist_request(4'h7);
-    request_time = tap_update_time;
+    request_edge = tap_update_edge + 1;
     wait_cycles(100);
     bist_wait_words(4'h1);
     bist_wait("BIST with refusals");
     wait_streams();
-    bist_resume_check(4'h1, request_time, "BIST with refusals");
+    bist_resume_check(4'h1, request_edge, "BIST with refusals");
 
     // a CLEARed site accepts again
     send(2, site_command(1));
     wait_streams();
     wait_cycles(800);
     bist_request(4'h4);
-    request_time = tap_update_time;
+    request_edge = tap_update_edge + 1;
     wait_cycles(100);
     bist_wait_words(4'h4);
     bist_wait("BIST after CLEAR");
     wait_streams();
-    bist_resume_check(4'h4, request_time, "BIST after CLEAR");
+    bist_resume_check(4'h4, request_edge, "BIST after CLEAR");
     check_all_dumps();
 
     leave_test_mode_under_core_reset();
