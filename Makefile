@@ -1003,6 +1003,7 @@ VIEWS_TABLE    := $(CHECK_DIR)/views.txt
 VIEWS_MODES    := func shift bist
 VIEWS_CORNERS  := slow fast
 VIEWS_SPEF_DIR ?=
+VIEWS_KNOWN    := tests/cases/views_known/differences.txt
 
 # $(call views_spefs,LEVEL,LAYOUT,CORNERS,SPEF_DIR) pairs each corner with
 # the level's parasitics
@@ -1020,7 +1021,7 @@ views_settings = VIEWS_MODES="$1" VIEWS_CORNERS="$2" VIEWS_LIMIT=0.020 \
   VIEWS_SITE_SIGNOFF=$(FLAT_SITE_RUN) VIEWS_TOP_SIGNOFF=$(FLAT_TOP_RUN) \
   VIEWS_SITE_SDC=constraints/fmb_site.sdc VIEWS_TOP_SDC=constraints/fmb_top.sdc \
   VIEWS_PARTS="agreement fidelity" VIEWS_THREADS=4 \
-  VIEWS_SIGNOFF_RUN='$(OPEN_RUN)' VIEWS_FLAT_RUN='$(LAYOUT_RUN)'
+  VIEWS_SIGNOFF_RUN='$(OPEN_RUN)' VIEWS_FLAT_RUN='$(LAYOUT_RUN)' VIEWS_KNOWN=$(VIEWS_KNOWN)
 
 .PHONY: check-views test-check-views
 check-views:

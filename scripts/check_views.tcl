@@ -376,6 +376,38 @@ if {"fidelity" in $parts} {
   lappend lines [format "%-5s %-6s %-5s %5s %5s %5s %5s %5s %8s %8s %8s %7s  %s" \
     mode corner check pins clock timed none one failing model flat max pin]
   set listed {}
+
+  # Differences whose cause is known stand in a list of their own, each line
+  # a pin pattern, modes, corners, check and the cause. They are reported
+  # with the cause and do not fail the check, but a line that matches no
+  # difference does.
+  set known {}
+  if {$::env(VIEWS_KNOWN) ne ""} {
+    foreach line [split [read_text $::env(VIEWS_KNOWN)] \n] {
+      if {[regexp {^\s*(#|$)} $line]} {
+        continue
+      }
+      if {![regexp {^(\S+)\s+(\S+)\s+(\S+)\s+(setup|hold)\s+(.+)$} $line -> pattern known_modes known_corners check cause]} {
+        lappend failures "fidelity: unreadable line in $::env(VIEWS_KNOWN): $line"
+        continue
+      }
+      lappend known [list $pattern [split $known_modes ,] [split $known_corners ,] $check $cause]
+    }
+  }
+  set matched {}
+  set explained {}
+  proc known_cause {pin mode corner check} {
+    upvar known known matched matched
+    foreach entry $known {
+      lassign $entry pattern modes corners kind cause
+      if {[string match $pattern $pin] && $mode in $modes && $corner in $corners && $check eq $kind} {
+        dict set matched $entry 1
+        return $cause
+      }
+    }
+    return ""
+  }
+
   foreach mode $modes {
     foreach corner $corners {
       set run ${mode}_$corner
@@ -422,6 +454,14 @@ if {"fidelity" in $parts} {
             set worst_flat $through_flat
           }
           set apart [difference $through_model $through_flat]
+          if {$apart eq "-" || abs($apart) > $limit} {
+            set cause [known_cause $pin $mode $corner $check]
+            if {$cause ne ""} {
+              dict lappend explained $cause [list $pin $mode $corner $check $through_model $through_flat $apart]
+              incr timed [expr {$apart ne "-"}]
+              continue
+            }
+          }
           if {$apart eq "-"} {
             lappend one $pin
             lappend listed [list $pin $mode $corner $check $through_model $through_flat "-"]
@@ -452,6 +492,33 @@ if {"fidelity" in $parts} {
     }
   }
   lappend lines "clock: clock pins, not timed; timed: through-paths in both sessions; none: in neither; one: in one session alone; max: largest model minus flat"
+
+  # Known differences by cause, and list lines that matched nothing
+  if {[dict size $explained]} {
+    lappend lines "" "Partition pins beyond $limit ns with a known cause (listed in $::env(VIEWS_KNOWN))"
+    dict for {cause entries} $explained {
+      set largest {}
+      foreach entry $entries {
+        set apart [lindex $entry 6]
+        if {![llength $largest] || ($apart ne "-" && ([lindex $largest 6] eq "-" || abs($apart) > abs([lindex $largest 6])))} {
+          set largest $entry
+        }
+      }
+      lassign $largest pin mode corner check through_model through_flat apart
+      lappend lines [format "  %d, largest %s ns (%s %s %s %s): %s" [llength $entries] [shown $apart] $pin $mode $corner $check $cause]
+    }
+  }
+  foreach entry $known {
+    set run_here 0
+    foreach mode [lindex $entry 1] {
+      foreach corner [lindex $entry 2] {
+        set run_here [expr {$run_here || ($mode in $modes && $corner in $corners)}]
+      }
+    }
+    if {$run_here && ![dict exists $matched $entry]} {
+      lappend failures "fidelity: the listed difference [lindex $entry 0] [join [lindex $entry 1] ,] [join [lindex $entry 2] ,] [lindex $entry 3] matches no pin beyond the limit"
+    }
+  }
 
   # Every difference to a file of its own, the largest in the table. Modes
   # whose figures agree share a line.
