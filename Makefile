@@ -1222,8 +1222,8 @@ test-clock-report:
 #    because the bench runs clk at its functional period there while test
 #    mode is timed at 25 MHz, and test_mode itself changes at any phase
 # The bench judges a core reset at the ports one core period after its
-# assertion (+reset_settle_ns), the bound that the constraints give the
-# reset's paths. The runs work on copies in TIMED_DIR. TIMED_ARGS adds
+# assertion (+reset_ready_ns), the bound that the constraints give the
+# reset's paths, until the routed bound is measured. The runs work on copies in TIMED_DIR. TIMED_ARGS adds
 # plusargs to every run, for example +period_ns=2.8 for a core clock that the
 # banks' setup cannot meet at the fast corner.
 TIMED_DIR     ?= $(CHECK_DIR)/timed
@@ -1234,7 +1234,7 @@ TIMED_BENCH   ?= $(BENCH_FILES)
 TIMED_SCOPE   := fmb_tb.dut
 TIMED_DELAYS  := slow:max fast:min
 TIMED_FROM_NS := 201
-TIMED_SETTLE   = +reset_settle_ns=$(CLOCK_NS)
+TIMED_SETTLE   = +reset_ready_ns=$(CLOCK_NS)
 TIMED_EXEMPT  := \.stage\[0\]\$$_DFF
 TIMED_TIMEOUT := 900
 

@@ -17,9 +17,9 @@ module fmb_tb;
   real   tck_period    = 40.0;
 
   // A core reset is judged at the ports this long after its assertion: at
-  // once in zero-delay runs, and within one core period, the bound that the
-  // constraints give the reset's paths, in runs with routed delays
-  real   reset_settle_ns = 0.1;
+  // once in zero-delay runs, and at the routed bound from rst_n to each
+  // fail{s}_ready in runs with routed delays (+reset_ready_ns)
+  real   reset_ready_ns = 0.1;
 
   // Scan shift and capture run every clock at 25 MHz with common rising
   // edges, as the constraints time them, so the bench does the same from
@@ -59,7 +59,7 @@ module fmb_tb;
   // is requested, and after it ends resumes with a whole low phase
   initial begin : core_clock
     if (!$value$plusargs("period_ns=%f", clk_period)) clk_period = 8.70;
-    if (!$value$plusargs("reset_settle_ns=%f", reset_settle_ns)) reset_settle_ns = 0.1;
+    if (!$value$plusargs("reset_ready_ns=%f", reset_ready_ns)) reset_ready_ns = 0.1;
     clock_parked[0] = 1'b0;
     forever begin
       #(clk_period / 2.0);
@@ -524,9 +524,11 @@ module fmb_tb;
     bist_expected = 14'd0;
     cut_active    = 1'b1;
     cut_edge      = up_clk_edges;
-    #(reset_settle_ns);
+    #(reset_ready_ns);
     if (first_reset_done) for (int s = 0; s < 4; s++) begin
-      if (fail_ready[s] !== 1'b0) check_fail($sformatf("fail%0d_ready not low at core reset assertion", s));
+      if (fail_ready[s] !== 1'b0) begin
+        check_fail($sformatf("fail%0d_ready not low %0.3f ns after core reset assertion", s, reset_ready_ns));
+      end
     end
   end
 
@@ -615,7 +617,7 @@ module fmb_tb;
   always @(clk_sample) begin : ready_checks
     if (test_mode === 1'b1) begin
       clear_window = 0;
-    end else if (rst_n === 1'b0 && first_reset_done) begin
+    end else if (rst_n === 1'b0 && first_reset_done && $realtime - reset_from_ns >= reset_ready_ns) begin
       for (int s = 0; s < 4; s++) begin
         if (fail_ready[s] !== 1'b0) check_fail($sformatf("fail%0d_ready high during core reset", s));
       end
@@ -1619,6 +1621,95 @@ module fmb_tb;
     check_all_dumps();
   endtask
 
+  // ==========================================================================
+  // Core reset on an offered edge
+  // ==========================================================================
+
+  // rst_n falls shortly ahead of a rising edge of clk at which every stream
+  // offers a word on a site that holds fails. With routed delays
+  // fail{s}_ready is still high at that edge, inside the bound from rst_n to
+  // the port. The source withdraws the word while rst_n is low, and the dump
+  // after the release must be that of an empty map. In zero-delay runs
+  // fail{s}_ready falls with rst_n, so no edge falls inside the bound, and the
+  // bench says so. +reset_edge_inside makes that an error, for the runs with
+  // routed delays.
+  localparam int  EDGE_LEADS = 4;
+  localparam real EDGE_LEAD_NS [EDGE_LEADS] = '{0.2, 0.6, 1.2, 2.4};
+
+  realtime ready_fall_time [4] = '{default: -1.0};
+
+  for (genvar g = 0; g < 4; g++) begin : ready_watch
+    always @(fail_ready[g]) if (fail_ready[g] !== 1'b1) ready_fall_time[g] = $realtime;
+  end
+
+  task automatic reset_on_offered_edge(real lead_ns, output int offered);
+    realtime fall_time;
+    bit      ready_at_edge [4];
+    string   delays;
+    string   streams;
+    int      errors_before;
+
+    for (int s = 0; s < 4; s++) random_fails(s, 30, 16 * s, 4);
+    wait_streams();
+    wait_cycles(30);
+    wait_ready();
+
+    // one word a stream, offered from the next falling edge
+    for (int s = 0; s < 4; s++) send(s, fail_at(100 + s, 1, 2, 3, 9 + s));
+    @(streams_driven);
+    for (int s = 0; s < 4; s++) begin
+      if (!stream_active[s] || fail_valid[s] !== 1'b1) plan_fail($sformatf("stream %0d offers no word before the reset", s));
+    end
+    #(clk_high_ns - lead_ns);
+    rst_n = 1'b0;
+    fall_time = $realtime;
+    @(posedge clk);
+    for (int s = 0; s < 4; s++) ready_at_edge[s] = fail_valid[s] === 1'b1 && fail_ready[s] === 1'b1;
+
+    // withdrawn while rst_n is low
+    for (int s = 0; s < 4; s++) stream_active[s] = 1'b0;
+    #(120.0 - lead_ns);
+    rst_n = 1'b1;
+
+    offered = 0;
+    delays  = "";
+    streams = "";
+    for (int s = 0; s < 4; s++) begin
+      delays = {delays, $sformatf(" %0.3f", ready_fall_time[s] - fall_time)};
+      if (ready_at_edge[s]) begin
+        offered++;
+        streams = {streams, $sformatf(" %0d", s)};
+      end
+    end
+    $display("  core reset %0.1f ns ahead of an offered edge: fail_ready fell%s ns after rst_n, still high at the edge on %s",
+             lead_ns, delays, offered > 0 ? {"streams", streams} : "no stream");
+
+    errors_before = error_count;
+    wait_ready();
+    check_all_dumps();
+    if (offered > 0 && error_count == errors_before) begin
+      $display("  core reset %0.1f ns ahead of an offered edge: words offered inside the bound dropped, map empty after the release",
+               lead_ns);
+    end
+  endtask
+
+  task automatic reset_on_offered_edges();
+    int offered;
+    int total;
+    bit required;
+    required = $test$plusargs("reset_edge_inside");
+    $display("  core reset on offered edges at %0.0f ns", $realtime);
+    total = 0;
+    for (int k = 0; k < EDGE_LEADS; k++) begin
+      reset_on_offered_edge(EDGE_LEAD_NS[k], offered);
+      total += offered;
+    end
+    if (total == 0) begin
+      $display("  core reset on offered edges: no edge inside the bound from rst_n to fail_ready, outcome not exercised");
+      if (required) check_fail("core reset on offered edges: no edge inside the bound from rst_n to fail_ready");
+    end
+  endtask
+
   task automatic test_resets();
     reset_core_mid_traffic();
     reset_upload_mid_dump(1'b0);
@@ -1628,6 +1719,7 @@ module fmb_tb;
     reset_tap_mid_run();
     reset_all_together();
     reset_core_through_test_mode();
+    reset_on_offered_edges();
   endtask
 
   // ==========================================================================
@@ -2826,6 +2918,7 @@ module fmb_tb;
       "collapse":    watchdog_us = 1000.0;
       "commands":    watchdog_us = 1500.0;
       "tap":         watchdog_us = 200.0;
+      "reset_edge":  watchdog_us = 150.0;
       "bist":        watchdog_us = 600.0;
       "random":      watchdog_us = 2000.0;
       "config":      watchdog_us = 300.0;
@@ -2851,6 +2944,7 @@ module fmb_tb;
       "collapse":    test_collapse();
       "commands":    test_commands();
       "tap":         test_tap();
+      "reset_edge":  reset_on_offered_edges();
       "bist":        test_bist();
       "random":      test_random();
       "config":      test_config();
