@@ -654,6 +654,15 @@ module fmb_tb;
   real         up_clk_fall_time   = 0.0;
   real         offer_times [$];
 
+  // Capture in test mode clocks the upload domain too, and a core reset alone
+  // leaves its output register as it is, so the word that it holds when
+  // test_mode falls stays offered until the host takes it. The bench takes
+  // that word unjudged.
+  bit          mode_word_pending = 1'b0;
+  bit          sampled_in_mode   = 1'b0;
+  logic [7:0]  mode_word_tag;
+  logic [63:0] mode_word_data;
+
   // Records lost by an upload reset: per site one contiguous run of records
   // from dumps issued before it
   bit          loss_open    [4];
@@ -732,7 +741,13 @@ module fmb_tb;
       @(streams_driven);
     end
     if (up_armed && up_armed_reset == up_reset_count) begin
-      take_record(up_armed_tag, up_armed_data);
+      if (mode_word_pending && up_armed_tag === mode_word_tag && up_armed_data === mode_word_data) begin
+        $display("  test mode left a word on the upload port: tag %02h data %016h, taken unjudged", up_armed_tag,
+                 up_armed_data);
+      end else begin
+        take_record(up_armed_tag, up_armed_data);
+      end
+      mode_word_pending  = 1'b0;
       last_transfer_time = $realtime;
     end
     up_clk_fall_time = $realtime;
@@ -748,6 +763,13 @@ module fmb_tb;
 
     // Nothing is offered or taken in test mode
     valid_now = up_valid === 1'b1 && test_mode !== 1'b1;
+    if (sampled_in_mode && valid_now) begin
+      mode_word_pending = 1'b1;
+      mode_word_tag     = up_tag;
+      mode_word_data    = up_data;
+    end
+    if (!valid_now) mode_word_pending = 1'b0;
+    sampled_in_mode = test_mode === 1'b1;
 
     // offered word held until taken
     if (up_last_valid && !up_last_ready && up_last_reset == up_reset_count && test_mode !== 1'b1) begin
@@ -1681,8 +1703,8 @@ module fmb_tb;
         streams = {streams, $sformatf(" %0d", s)};
       end
     end
-    $display("  core reset %0.1f ns ahead of an offered edge: fail_ready fell%s ns after rst_n, still high at the edge on %s",
-             lead_ns, delays, offered > 0 ? {"streams", streams} : "no stream");
+    $display("  core reset %0.1f ns ahead of an offered edge at %0.3f ns: fail_ready fell%s ns after rst_n, still high at the edge on %s",
+             lead_ns, fall_time, delays, offered > 0 ? {"streams", streams} : "no stream");
 
     errors_before = error_count;
     wait_ready();
