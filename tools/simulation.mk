@@ -53,6 +53,25 @@ sdf_annotation = -sdf $1:$2=$3
 # own netlist and file time the cells inside it.
 simulate_timed = $(SIMULATOR) sim -f $1 --top $2 --seed $3 --threads $(SIM_THREADS) -sdf_macro none $4 -tchk_report $5 $6
 
+# $(call timed_run,FOLDER,TEST,DELAYS,SCOPE,TIMEOUT_S,ARGUMENTS) runs the
+# testbench of FOLDER/files.f with the routed delays of FOLDER/files, the
+# top's fmb_top.sdf on SCOPE and fmb_site.sdf on each partition that
+# FOLDER/sites.txt names. It writes FOLDER/TEST.log, the annotation summary
+# (TEST.annotation), the violations (TEST.checks) and each step's exit status
+# with the run's seconds (TEST.status).
+timed_run = annotations="$(call sdf_annotation,$3,$4,$1/files/fmb_top.sdf)"; \
+  for site in $$(cat $1/sites.txt); do \
+    annotations="$$annotations $(call sdf_annotation,$3,$4.$$site,$1/files/fmb_site.sdf)"; \
+  done; \
+  start=$$(date +%s); \
+  timeout $5 $(call simulate_timed,$1/files.f,fmb_tb,1,$$annotations,$1/$2.violations,$6) > $1/$2.log 2>&1; \
+  echo "simulation $$?" > $1/$2.status; \
+  echo "seconds $$(( $$(date +%s) - start ))" >> $1/$2.status; \
+  $(call annotation_summary,$1/$2.log,$4,$$(( $$(wc -l < $1/sites.txt) + 1 ))) > $1/$2.annotation; \
+  echo "annotation $$?" >> $1/$2.status; \
+  { $(call timing_violations,$1/$2.violations,$1/$2.log); } > $1/$2.checks; \
+  echo "checks $$?" >> $1/$2.status
+
 # $(call annotation_summary,LOG,TOP_SCOPE,FILES) prints the annotation of a
 # run in one line. It exits 1 unless the log holds one summary for each of
 # the FILES annotations, each one understood, and every instance below
