@@ -1203,92 +1203,45 @@ test-clock-report:
 # Timed simulation of the final netlists
 # ----------------------------------------------------------------------------
 
-# The testbench's BIST and TAP runs on the top's final netlist with the
-# partitions' final netlists in it, each level annotated with its routed
-# delays: the maximum delays of the slow corner and the minimum ones of the
-# fast corner. The cells' timing checks are on. A run fails unless it ends
-# in BENCH PASS, every instance takes its delays from the files, and no
-# check is violated. Four kinds of violation are expected and not counted:
-#  - at the first register of each synchronizer (stage[0]), whose data
-#    comes from another clock domain at any phase
-#  - at a flop that follows a lockup latch on its chain, as the chain
-#    tracer finds it, since the latch passes the other clock domain's last
-#    flop while scan_en is low, and the cell's checks on its scan input do
-#    not follow scan_en
-#  - before the bench releases its resets at 201 ns, because the registers
-#    start unknown and the resets are asserted while the clocks run
-#  - in a test mode window that the bench prints, from the core reset under
-#    which test_mode rises to the release of the one under which it falls,
-#    because the bench runs clk at its functional period there while test
-#    mode is timed at 25 MHz, and test_mode itself changes at any phase
-# The bench judges a core reset at the ports one core period after its
-# assertion (+reset_ready_ns), the bound that the constraints give the
-# reset's paths, until the routed bound is measured. The runs work on copies in TIMED_DIR. TIMED_ARGS adds
-# plusargs to every run, for example +period_ns=2.8 for a core clock that the
-# banks' setup cannot meet at the fast corner.
-TIMED_DIR     ?= $(CHECK_DIR)/timed
-TIMED_CORNERS ?= slow fast
-TIMED_TESTS   ?= bist tap
-TIMED_ARGS    ?=
-TIMED_BENCH   ?= $(BENCH_FILES)
-TIMED_SCOPE   := fmb_tb.dut
-TIMED_DELAYS  := slow:max fast:min
-TIMED_FROM_NS := 201
-TIMED_SETTLE   = +reset_ready_ns=$(CLOCK_NS)
-TIMED_EXEMPT  := \.stage\[0\]\$$_DFF
-TIMED_TIMEOUT := 900
+# The testbench's BIST, TAP and reset-edge runs on the top's final netlist
+# with the partitions' final netlists in it, each level annotated with its
+# routed delays: the maximum delays of the slow corner and the minimum ones of
+# the fast corner. The cells' timing checks are on. A run fails unless it ends
+# in BENCH PASS, every instance takes its delays from the files, and every
+# violation falls under an exemption of TIMED_EXEMPTIONS, which names its
+# check kinds, its instances and its reason and holds outside the test mode
+# windows only. The bench judges a core reset at the ports TIMED_READY_NS
+# after its assertion, one core period until the routed bound from rst_n to
+# fail{s}_ready is measured, and the reset-edge run must offer a word at an
+# edge inside that bound. The runs work on copies in TIMED_DIR. TIMED_ARGS
+# adds plusargs to every run, for example +period_ns=2.8 for a core clock
+# that the banks' setup cannot meet at the fast corner.
+TIMED_DIR        ?= $(CHECK_DIR)/timed
+TIMED_CORNERS    ?= slow fast
+TIMED_TESTS      ?= bist tap reset_edge
+TIMED_ARGS       ?=
+TIMED_BENCH      ?= $(BENCH_FILES)
+TIMED_READY_NS   ?= $(CLOCK_NS)
+TIMED_EXEMPTIONS := tb/timed_exemptions.toml
+TIMED_SCOPE      := fmb_tb.dut
+TIMED_DELAYS     := slow:max fast:min
+TIMED_TIMEOUT    := 900
 
 .PHONY: sim-final-sdf
 sim-final-sdf:
 	@status=0; \
 	for corner in $(TIMED_CORNERS); do \
+	  folder=$(TIMED_DIR)/$$corner; \
 	  delays=$$(printf '%s\n' $(TIMED_DELAYS) | sed -n "s/^$$corner://p"); \
 	  test -n "$$delays" || { echo "no delays for the corner $$corner"; exit 1; }; \
-	  $(call need_files,$(SITE_LAYOUT)/final.v $(TOP_LAYOUT)/final.v $(SITE_LAYOUT)/fmb_site_$$corner.sdf $(TOP_LAYOUT)/fmb_top_$${corner}_flat.sdf); \
-	  folder=$(TIMED_DIR)/$$corner; \
-	  rm -rf $$folder; mkdir -p $$folder/files; \
-	  cp $(SITE_LAYOUT)/final.v $$folder/files/fmb_site.v; \
-	  cp $(TOP_LAYOUT)/final.v $$folder/files/fmb_top.v; \
-	  cp $(SITE_LAYOUT)/fmb_site_$$corner.sdf $$folder/files/fmb_site.sdf; \
-	  cp $(TOP_LAYOUT)/fmb_top_$${corner}_flat.sdf $$folder/files/fmb_top.sdf; \
-	  printf '%s\n' $(SIM_CELL_MODELS) $(SIM_BANK_MODELS) $$folder/files/fmb_site.v $$folder/files/fmb_top.v \
-	    $(TIMED_BENCH) > $$folder/files.f; \
-	  sites=$$(sed -n 's/^ fmb_site \([^ ]*\) .*/\1/p' $$folder/files/fmb_top.v); \
-	  test -n "$$sites" || { echo "no partition in $(TOP_LAYOUT)/final.v"; exit 1; }; \
-	  annotations="$(call sdf_annotation,$$delays,$(TIMED_SCOPE),$$folder/files/fmb_top.sdf)"; \
-	  for site in $$sites; do \
-	    annotations="$$annotations $(call sdf_annotation,$$delays,$(TIMED_SCOPE).$$site,$$folder/files/fmb_site.sdf)"; \
-	  done; \
-	  files=$$(( $$(echo $$sites | wc -w) + 1 )); \
-	  python3 -B scripts/scan_chains.py --top fmb_top --report $$folder/chains.txt --plusargs $$folder/lengths.f \
-	    --behind-latches $$folder/lockup_loads.txt $$folder/files/fmb_top.v $$folder/files/fmb_site.v \
-	    > $$folder/chains.log 2>&1 || { cat $$folder/chains.log; exit 1; }; \
+	  python3 -B scripts/timed_run.py prepare --folder $$folder --corner $$corner \
+	    --site-layout $(SITE_LAYOUT) --top-layout $(TOP_LAYOUT) \
+	    --models $(SIM_CELL_MODELS) $(SIM_BANK_MODELS) --bench $(TIMED_BENCH) || { status=1; continue; }; \
 	  for test in $(TIMED_TESTS); do \
-	    log=$$folder/$$test.log; \
-	    start=$$(date +%s); \
-	    timeout $(TIMED_TIMEOUT) $(call simulate_timed,$$folder/files.f,fmb_tb,1,$$annotations,$$folder/$$test.violations,+test=$$test $(TIMED_SETTLE) $(TIMED_ARGS)) \
-	      > $$log 2>&1; \
-	    result=$$?; \
-	    seconds=$$(( $$(date +%s) - start )); \
-	    failed=0; \
-	    grep -q '^BENCH PASS' $$log && test $$result -eq 0 || failed=1; \
-	    $(call annotation_summary,$$log,$(TIMED_SCOPE),$$files) > $$folder/$$test.annotation || failed=1; \
-	    { $(call timing_violations,$$folder/$$test.violations,$$log); } > $$folder/$$test.checks || failed=1; \
-	    sed -n 's/^ *test mode window from \([0-9.]*\) to \([0-9.]*\) ns$$/\1 \2/p' $$log > $$folder/$$test.windows; \
-	    awk -v from=$(TIMED_FROM_NS) 'FILENAME == ARGV[1] { low[++windows] = $$1; high[windows] = $$2; next } \
-	      FILENAME == ARGV[2] { behind[$$1] = 1; next } \
-	      { for (w = 1; w <= windows; w++) if ($$1 >= low[w] && $$1 <= high[w]) next } \
-	      $$1 >= from && $$3 !~ /$(TIMED_EXEMPT)/ && !(substr($$3, length("$(TIMED_SCOPE)") + 2) in behind)' \
-	      $$folder/$$test.windows $$folder/lockup_loads.txt $$folder/$$test.checks > $$folder/$$test.counted; \
-	    counted=$$(wc -l < $$folder/$$test.counted); \
-	    expected=$$(( $$(wc -l < $$folder/$$test.checks) - counted )); \
-	    test $$counted -eq 0 || failed=1; \
-	    verdict=$$(grep -h -m 1 -e '^BENCH PASS' -e '^BENCH FAIL' $$log); \
-	    echo "timed $$corner $$test: $${verdict:-no verdict (exit $$result)}, $$counted timing violations ($$expected expected), $$seconds s"; \
-	    cat $$folder/$$test.annotation; \
-	    grep -h '^timing checks:' $$folder/$$test.checks; \
-	    head -n 5 $$folder/$$test.counted; \
-	    test $$failed -eq 0 || { grep -h -m 5 '^ERROR' $$log; status=1; }; \
+	    arguments="+test=$$test +reset_ready_ns=$(TIMED_READY_NS) +reset_edge_inside $(TIMED_ARGS)"; \
+	    $(call timed_run,$$folder,$$test,$$delays,$(TIMED_SCOPE),$(TIMED_TIMEOUT),$$arguments); \
+	    python3 -B scripts/timed_run.py judge --folder $$folder --test $$test --scope $(TIMED_SCOPE) \
+	      --exemptions $(TIMED_EXEMPTIONS) --reset-bound $(TIMED_READY_NS) || status=1; \
 	  done; \
 	done; \
 	exit $$status

@@ -1,0 +1,386 @@
+#!/usr/bin/env python3
+# ============================================================================
+# timed_run.py : inputs and verdict of the timed final-netlist runs
+# ============================================================================
+
+import argparse
+import collections
+import os
+import re
+import shutil
+import subprocess
+import sys
+import tomllib
+
+from verilog_netlist import Connectivity, NetlistError, read_modules
+
+FLOP        = re.compile(r"sg13g2_s?df\w+")
+LATCH       = re.compile(r"sg13g2_dl[hl]\w+")
+GATE        = re.compile(r"sg13g2_[ls]lgcp\w+")
+BANK        = re.compile(r"RM_IHPSG13_1P_\w+")
+BUFFER      = re.compile(r"sg13g2_(buf|dlygate)\w+")
+FIRST_STAGE = re.compile(r"(?P<prefix>.*)stage\[0\]\$")
+WINDOW      = re.compile(r"^\s*test mode window from ([0-9.]+) to ([0-9.]+) ns$")
+ASSERTION   = re.compile(r"^\s*core reset [0-9.]+ ns ahead of an offered edge at ([0-9.]+) ns:")
+VERDICT     = re.compile(r"^BENCH (PASS|FAIL)")
+VIOLATION   = re.compile(r"^([0-9.]+) \$(\w+) (\S+) (-?[0-9.]+)$")
+
+# Pins of the sequential cells that are neither clocks nor outputs
+CLEARS   = ("RESET_B", "SET_B")
+CLOCKS   = ("CLK", "GATE_N", "A_CLK", "A_BIST_CLK")
+OUTPUTS  = ("Q", "Q_N", "GCLK", "A_DOUT", "A_BIST_DOUT")
+
+# Spans in which an exemption holds: outside the test mode windows, or from
+# an assertion of the core reset that the bench announces to the bound
+SPANS = ("functional clocking", "core reset assertion")
+
+# Instance lists that prepare writes and the exemptions may name
+LISTS = {
+    "synchronizer_first_stages": "synchronizers.txt",
+    "lockup_followers":          "lockup_followers.txt",
+    "core_reset_reach":          "core_reset_reach.txt",
+}
+
+
+class RunError(Exception):
+    pass
+
+
+# ----------------------------------------------------------------------------
+# Inputs of one corner
+# ----------------------------------------------------------------------------
+
+# Pins that a net reaches through buffers
+def loads_through_buffers(links, module, net):
+    found = []
+    pending = [net]
+    seen = set()
+    while pending:
+        net = pending.pop()
+        if net is None or net in seen:
+            continue
+        seen.add(net)
+        for instance, pin in links.loads.get(net, []):
+            if BUFFER.fullmatch(module.instances[instance][0]) and pin == "A":
+                pending.append(links.net(instance, "X"))
+            else:
+                found.append((instance, pin))
+    return found
+
+
+# First stages of the synchronizers: a flop named PREFIX.stage[0] whose
+# output reaches the D pin of the flop PREFIX.stage[1] of the same module
+def first_stages(modules, module_name, path=""):
+    module = modules[module_name]
+    links = Connectivity(module, modules)
+    found = []
+    for name, (master, pins) in module.instances.items():
+        if master in modules:
+            found.extend(first_stages(modules, master, path + name + "."))
+            continue
+        match = FIRST_STAGE.match(name)
+        if not match or not FLOP.fullmatch(master):
+            continue
+        second = match.group("prefix") + "stage[1]$"
+        loads = loads_through_buffers(links, module, links.net(name, "Q"))
+        if any(load.startswith(second) and pin == "D" for load, pin in loads):
+            found.append(path + name)
+    return found
+
+
+def sequential(master):
+    return bool(FLOP.fullmatch(master) or LATCH.fullmatch(master) or GATE.fullmatch(master)
+                or BANK.fullmatch(master))
+
+
+def pin_name(pin):
+    return pin.split("[")[0]
+
+
+# Nets of one module that a core reset changes, from the nets given, through
+# combinational cells and the registers that those nets clear or set. Returns
+# the nets and the sequential instances whose inputs they reach.
+def reset_reach(modules, module_name, sources, blocks):
+    module = modules[module_name]
+    links = Connectivity(module, modules)
+    driven = {}
+    for (instance, pin), net in links.pins.items():
+        if pin_name(pin) in ("X", "Y") or pin_name(pin) in OUTPUTS:
+            driven.setdefault(instance, []).append(net)
+    marked = set()
+    reached = set()
+    pending = [module.find(net) for net in sources]
+    while pending:
+        net = pending.pop()
+        if net in marked:
+            continue
+        marked.add(net)
+        for instance, pin in links.loads.get(net, []):
+            master = module.instances[instance][0]
+            if master in modules:
+                blocks.setdefault((master, instance), set()).add(pin)
+                continue
+            name = pin_name(pin)
+            if sequential(master):
+                if name in CLOCKS or name in OUTPUTS:
+                    continue
+                reached.add(instance)
+                if name in CLEARS:
+                    pending.extend(driven.get(instance, []))
+            else:
+                pending.extend(driven.get(instance, []))
+    return marked, reached
+
+
+# Registers, clock gates and banks whose inputs a core reset changes: those
+# that it clears or sets, and those that their outputs reach through
+# combinational cells. A partition's ports carry the reach across the
+# hierarchy, its inputs taken over every instance of it.
+def core_reset_reach(modules):
+    top = modules["fmb_top"]
+    site_inputs = {"rst_n"}
+    while True:
+        site_blocks = {}
+        site_nets, site_reached = reset_reach(modules, "fmb_site", site_inputs, site_blocks)
+        site_module = modules["fmb_site"]
+        outputs = {bit for port in site_module.ports if site_module.directions.get(port) == "output"
+                   for bit in site_module.bits(port) if site_module.find(bit) in site_nets}
+
+        top_links = Connectivity(top, modules)
+        sources = ["rst_n"] + [net for (instance, pin), net in top_links.pins.items()
+                               if top.instances[instance][0] == "fmb_site" and pin in outputs]
+        top_blocks = {}
+        top_nets, top_reached = reset_reach(modules, "fmb_top", sources, top_blocks)
+        inputs = set(site_inputs)
+        for (master, instance), pins in top_blocks.items():
+            inputs |= {pin for pin in pins if site_module.directions.get(pin_name(pin)) == "input"}
+        if inputs == site_inputs:
+            break
+        site_inputs = inputs
+
+    sites = [name for name, (master, pins) in top.instances.items() if master == "fmb_site"]
+    return sorted(top_reached) + sorted(site + "." + name for site in sites for name in site_reached)
+
+
+def prepare(options):
+    sources = {
+        "fmb_site.v":   os.path.join(options.site_layout, "final.v"),
+        "fmb_top.v":    os.path.join(options.top_layout, "final.v"),
+        "fmb_site.sdf": os.path.join(options.site_layout, "fmb_site_%s.sdf" % options.corner),
+        "fmb_top.sdf":  os.path.join(options.top_layout, "fmb_top_%s_flat.sdf" % options.corner),
+    }
+    for path in sources.values():
+        if not os.path.isfile(path) or os.path.getsize(path) == 0:
+            raise RunError("missing %s" % path)
+
+    folder = options.folder
+    shutil.rmtree(folder, ignore_errors=True)
+    os.makedirs(os.path.join(folder, "files"))
+    for name, path in sources.items():
+        shutil.copyfile(path, os.path.join(folder, "files", name))
+    netlists = [os.path.join(folder, "files", name) for name in ("fmb_top.v", "fmb_site.v")]
+
+    with open(os.path.join(folder, "files.f"), "w") as files:
+        for path in options.models + [netlists[1], netlists[0]] + options.bench:
+            files.write(path + "\n")
+
+    # Partition instances, each annotated from the partition's own file
+    try:
+        modules = read_modules(netlists)
+    except (NetlistError, OSError) as error:
+        raise RunError("netlists: %s" % error)
+    sites = [name for name, (master, pins) in modules["fmb_top"].instances.items() if master == "fmb_site"]
+    if not sites:
+        raise RunError("no partition in %s" % sources["fmb_top.v"])
+    with open(os.path.join(folder, "sites.txt"), "w") as listing:
+        listing.write("\n".join(sites) + "\n")
+
+    stages = first_stages(modules, "fmb_top")
+    if not stages:
+        raise RunError("no synchronizer in the netlists")
+    with open(os.path.join(folder, LISTS["synchronizer_first_stages"]), "w") as listing:
+        listing.write("\n".join(sorted(stages)) + "\n")
+
+    reach = core_reset_reach(modules)
+    with open(os.path.join(folder, LISTS["core_reset_reach"]), "w") as listing:
+        listing.write("\n".join(reach) + "\n")
+
+    # Flops behind a lockup latch, from the chain tracer
+    tracer = [sys.executable, "-B", os.path.join(os.path.dirname(__file__), "scan_chains.py"),
+              "--top", "fmb_top", "--report", os.path.join(folder, "chains.txt"),
+              "--plusargs", os.path.join(folder, "lengths.f"),
+              "--behind-latches", os.path.join(folder, "behind_latches.txt")] + netlists
+    with open(os.path.join(folder, "chains.log"), "w") as log:
+        result = subprocess.run(tracer, stdout=log, stderr=subprocess.STDOUT)
+    if result.returncode != 0:
+        with open(os.path.join(folder, "chains.log")) as log:
+            raise RunError("chain tracer failed:\n" + log.read())
+    with open(os.path.join(folder, "behind_latches.txt")) as behind:
+        followers = [line.strip().replace("/", ".") for line in behind if line.strip()]
+    with open(os.path.join(folder, LISTS["lockup_followers"]), "w") as listing:
+        listing.write("\n".join(followers) + ("\n" if followers else ""))
+
+    print("timed %s: %d partitions, %d synchronizer first stages, %d flops behind lockup latches, "
+          "%d registers, gates and banks that a core reset reaches"
+          % (options.corner, len(sites), len(stages), len(followers), len(reach)))
+
+
+# ----------------------------------------------------------------------------
+# Verdict of one run
+# ----------------------------------------------------------------------------
+
+def read_exemptions(path, folder):
+    with open(path, "rb") as source:
+        table = tomllib.load(source)
+    exemptions = []
+    for entry in table.get("exemption", []):
+        for key in ("name", "kinds", "instances", "during", "reason"):
+            if key not in entry:
+                raise RunError("%s: an exemption without %s" % (path, key))
+        if entry["instances"] not in LISTS:
+            raise RunError("%s: %s names the unknown list %s" % (path, entry["name"], entry["instances"]))
+        if entry["during"] not in SPANS:
+            raise RunError("%s: %s holds during the unknown span %s" % (path, entry["name"], entry["during"]))
+        listing = os.path.join(folder, LISTS[entry["instances"]])
+        if not os.path.isfile(listing):
+            raise RunError("missing %s" % listing)
+        with open(listing) as lines:
+            instances = {line.strip() for line in lines if line.strip()}
+        exemptions.append({"name": entry["name"], "kinds": set(entry["kinds"]), "instances": instances,
+                           "during": entry["during"]})
+    return exemptions
+
+
+def statuses(path):
+    found = {}
+    if os.path.isfile(path):
+        with open(path) as lines:
+            for line in lines:
+                step, code = line.split()
+                found[step] = int(code)
+    return found
+
+
+def tally(counts):
+    if not counts:
+        return "none"
+    return ", ".join("%s %d" % (kind, counts[kind]) for kind in sorted(counts))
+
+
+def judge(options):
+    folder = options.folder
+    test = options.test
+    label = "timed %s %s" % (os.path.basename(os.path.normpath(folder)), test)
+    failed = []
+
+    with open(os.path.join(folder, test + ".log"), errors="replace") as log:
+        lines = log.read().splitlines()
+    verdicts = [line for line in lines if VERDICT.match(line)]
+    windows = [(float(match.group(1)), float(match.group(2)))
+               for match in (WINDOW.match(line) for line in lines) if match]
+    assertions = [(float(match.group(1)), float(match.group(1)) + options.reset_bound)
+                  for match in (ASSERTION.match(line) for line in lines) if match]
+    steps = statuses(os.path.join(folder, test + ".status"))
+    seconds = steps.pop("seconds", -1)
+    for step in ("simulation", "annotation", "checks"):
+        if steps.get(step) != 0:
+            failed.append("%s step exit %s" % (step, steps.get(step, "missing")))
+    if not verdicts or not verdicts[0].startswith("BENCH PASS"):
+        failed.append("no BENCH PASS")
+
+    exemptions = read_exemptions(options.exemptions, folder)
+    scope = options.scope + "."
+    expected = collections.Counter()
+    by_exemption = collections.OrderedDict((entry["name"], collections.Counter()) for entry in exemptions)
+    counted = collections.Counter()
+    counted_rows = []
+    with open(os.path.join(folder, test + ".checks")) as checks:
+        for line in checks:
+            line = line.rstrip("\n")
+            match = VIOLATION.match(line)
+            if not match:
+                failed.append("timing checks: %s" % line)
+                continue
+            time, kind, instance = float(match.group(1)), match.group(2), match.group(3)
+            in_window = any(low <= time <= high for low, high in windows)
+            spans = set()
+            if not in_window:
+                spans.add("functional clocking")
+                if any(low <= time <= high for low, high in assertions):
+                    spans.add("core reset assertion")
+            name = instance[len(scope):] if instance.startswith(scope) else instance
+            exemption = next((entry for entry in exemptions if entry["during"] in spans
+                              and kind in entry["kinds"] and name in entry["instances"]), None)
+            if exemption is not None:
+                expected[kind] += 1
+                by_exemption[exemption["name"]][kind] += 1
+            else:
+                counted[kind] += 1
+                counted_rows.append("%s%s" % (line, " (test mode window)" if in_window else ""))
+
+    total_counted = sum(counted.values())
+    total_expected = sum(expected.values())
+    if total_counted:
+        failed.append("%d counted timing violations" % total_counted)
+
+    print("%s: %s, %d counted timing violations (%d expected), %d s"
+          % (label, verdicts[0] if verdicts else "no verdict", total_counted, total_expected, seconds))
+    with open(os.path.join(folder, test + ".annotation")) as annotation:
+        sys.stdout.write(annotation.read())
+    print("  test mode windows: %s" % (", ".join("%.1f to %.1f ns" % window for window in windows) or "none"))
+    if assertions:
+        print("  core reset assertions announced: %s" % ", ".join("%.3f ns" % low for low, high in assertions))
+    print("  expected: %s" % tally(expected))
+    for name, counts in by_exemption.items():
+        print("    %s: %s" % (name, tally(counts)))
+    print("  counted: %s" % tally(counted))
+    in_windows = sum(1 for row in counted_rows if row.endswith("(test mode window)"))
+    if total_counted:
+        print("    %d in test mode windows, %d outside" % (in_windows, total_counted - in_windows))
+    for row in counted_rows[:options.rows]:
+        print("    " + row)
+    if failed:
+        for line in [line for line in lines if line.startswith("ERROR")][:5]:
+            print("  " + line)
+        print("%s: FAIL %s" % (label, "; ".join(failed[:5])))
+        return 1
+    return 0
+
+
+# ----------------------------------------------------------------------------
+# Main
+# ----------------------------------------------------------------------------
+
+def main():
+    parser = argparse.ArgumentParser(description="Inputs and verdict of the timed final-netlist runs.")
+    commands = parser.add_subparsers(dest="command", required=True)
+
+    inputs = commands.add_parser("prepare", help="copy the netlists and delays of one corner, list instances")
+    inputs.add_argument("--folder", required=True)
+    inputs.add_argument("--corner", required=True)
+    inputs.add_argument("--site-layout", required=True)
+    inputs.add_argument("--top-layout", required=True)
+    inputs.add_argument("--models", nargs="+", required=True)
+    inputs.add_argument("--bench", nargs="+", required=True)
+
+    verdict = commands.add_parser("judge", help="count the timing violations of one run")
+    verdict.add_argument("--folder", required=True)
+    verdict.add_argument("--test", required=True)
+    verdict.add_argument("--scope", required=True)
+    verdict.add_argument("--exemptions", required=True)
+    verdict.add_argument("--reset-bound", type=float, required=True, help="ns from rst_n to the ports")
+    verdict.add_argument("--rows", type=int, default=10)
+
+    options = parser.parse_args()
+    try:
+        if options.command == "prepare":
+            prepare(options)
+            return 0
+        return judge(options)
+    except (RunError, OSError, ValueError, tomllib.TOMLDecodeError) as error:
+        print("timed run: FAIL %s" % error)
+        return 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
