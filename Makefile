@@ -1246,6 +1246,24 @@ sim-final-sdf:
 	done; \
 	exit $$status
 
+# The judge must count a violation inside a test mode window, one at an
+# instance that no list names and one of a kind that no exemption names, and
+# expect one under each of two exemptions. The case holds the files of one
+# run and the instance lists.
+TIMED_CASE := tests/cases/timed_violation_counted
+
+.PHONY: test-timed-run
+test-timed-run:
+	@rm -rf $(CHECK_DIR)/timed_case; mkdir -p $(CHECK_DIR)/timed_case
+	@cp $(TIMED_CASE)/bist.* $(TIMED_CASE)/*.txt $(CHECK_DIR)/timed_case/
+	@python3 -B scripts/timed_run.py judge --folder $(CHECK_DIR)/timed_case --test bist --scope $(TIMED_SCOPE) \
+	  --exemptions $(TIMED_EXEMPTIONS) --reset-bound $(CLOCK_NS) > $(CHECK_DIR)/timed_case/judge.log; \
+	status=$$?; \
+	cat $(CHECK_DIR)/timed_case/judge.log; \
+	test $$status -eq 1 || { echo "the timed-run judge passed the case $(TIMED_CASE) (exit $$status)"; exit 1; }; \
+	$(call expected_lines,$(TIMED_CASE),$(CHECK_DIR)/timed_case/judge.log)
+	@echo "timed-run judge detected $(TIMED_CASE)"
+
 # ----------------------------------------------------------------------------
 # All checks of this section
 # ----------------------------------------------------------------------------
@@ -1289,8 +1307,8 @@ check-scan-shift-final:
 test-checks: test-check-four-state test-check-scan-shift test-check-power-ratios test-check-ir-south-bus \
              test-check-flat-timing test-check-clock-offsets test-check-handoff-parasitics test-check-models \
              test-check-views test-check-test-mode-timing test-check-reset-bound test-assertions test-clock-report \
-             test-check-decks test-check-final
+             test-check-decks test-check-final test-timed-run
 
-# CI adds the checks that need only the RTL, both synthesized netlists and
-# the placed site, with their failing cases
-ci: check-four-state test-check-four-state test-check-scan-shift test-assertions
+# CI adds the checks that need only the RTL, both synthesized netlists,
+# the placed site or their own case, with their failing cases
+ci: check-four-state test-check-four-state test-check-scan-shift test-assertions test-timed-run
