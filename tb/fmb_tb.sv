@@ -564,11 +564,12 @@ module fmb_tb;
     rise_time[2]   = $realtime;
   end
 
-  // A clock switch keeps whole high and low phases
+  // A clock switch keeps whole high and low phases. No clock moves before
+  // CLOCK_START, and some simulators report the initial value as a change.
   realtime change_time [3] = '{default: 0.0};
 
   function automatic void check_phase(int c, string name, real shortest);
-    if ($realtime - change_time[c] < shortest - 0.001) begin
+    if ($realtime >= CLOCK_START && $realtime - change_time[c] < shortest - 0.001) begin
       plan_fail($sformatf("%s phase of %0.3f ns, shorter than %0.3f ns", name, $realtime - change_time[c], shortest));
     end
     change_time[c] = $realtime;
@@ -1658,11 +1659,21 @@ module fmb_tb;
   localparam int  EDGE_LEADS = 4;
   localparam real EDGE_LEAD_NS [EDGE_LEADS] = '{0.2, 0.6, 1.2, 2.4};
 
-  realtime ready_fall_time [4] = '{default: -1.0};
+  // Delay from rst_n to each fail{s}_ready, polled every 10 ps
+  localparam real READY_POLL_NS = 0.01;
+  localparam int  READY_POLLS   = 2000;
 
-  for (genvar g = 0; g < 4; g++) begin : ready_watch
-    always @(fail_ready[g]) if (fail_ready[g] !== 1'b1) ready_fall_time[g] = $realtime;
-  end
+  realtime ready_delay [4] = '{default: -1.0};
+
+  task automatic poll_ready(realtime fall_time);
+    for (int s = 0; s < 4; s++) ready_delay[s] = -1.0;
+    for (int step = 0; step < READY_POLLS; step++) begin
+      for (int s = 0; s < 4; s++) begin
+        if (ready_delay[s] < 0.0 && fail_ready[s] !== 1'b1) ready_delay[s] = $realtime - fall_time;
+      end
+      #(READY_POLL_NS);
+    end
+  endtask
 
   task automatic reset_on_offered_edge(real lead_ns, output int offered);
     realtime fall_time;
@@ -1685,6 +1696,9 @@ module fmb_tb;
     #(clk_high_ns - lead_ns);
     rst_n = 1'b0;
     fall_time = $realtime;
+    fork
+      poll_ready(fall_time);
+    join_none
     @(posedge clk);
     for (int s = 0; s < 4; s++) ready_at_edge[s] = fail_valid[s] === 1'b1 && fail_ready[s] === 1'b1;
 
@@ -1697,7 +1711,7 @@ module fmb_tb;
     delays  = "";
     streams = "";
     for (int s = 0; s < 4; s++) begin
-      delays = {delays, $sformatf(" %0.3f", ready_fall_time[s] - fall_time)};
+      delays = {delays, ready_delay[s] < 0.0 ? " none" : $sformatf(" %0.2f", ready_delay[s])};
       if (ready_at_edge[s]) begin
         offered++;
         streams = {streams, $sformatf(" %0d", s)};
