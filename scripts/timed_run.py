@@ -368,7 +368,7 @@ def main():
     verdict.add_argument("--test", required=True)
     verdict.add_argument("--scope", required=True)
     verdict.add_argument("--exemptions", required=True)
-    verdict.add_argument("--reset-bound", type=float, required=True, help="ns from rst_n to the ports")
+    verdict.add_argument("--reset-bound", type=float, required=True, help="ns after each core reset assertion that its exemption holds")
     verdict.add_argument("--rows", type=int, default=10)
 
     options = parser.parse_args()

@@ -535,10 +535,10 @@ module fmb_tb;
   always @(posedge rst_n) clear_window = 512;
 
   // test_mode may change only while rst_n is low and clk, up_clk and tck
-  // run in phase at 25 MHz, between 15 ns and 25 ns after their common
-  // rising edge
-  localparam real MODE_EARLIEST_NS = 15.0;
-  localparam real MODE_LATEST_NS   = 25.0;
+  // run in phase at 25 MHz, between 5 ns and 12 ns after their common
+  // rising edge, clear of the falling edge of tck at 20 ns
+  localparam real MODE_EARLIEST_NS = 5.0;
+  localparam real MODE_LATEST_NS   = 12.0;
 
   logic    mode_before   = 1'b0;
   realtime reset_from_ns = 0.0;
@@ -1571,10 +1571,10 @@ module fmb_tb;
     end
   endtask
 
-  // Each step under test clocking falls 20 ns after a common rising edge, at
-  // the common falling edge and in the middle of the span that the rule
-  // gives test_mode, so the rising edges around it see it settled either way
-  localparam real TEST_STEP_NS     = 20.0;
+  // Each step under test clocking falls 8 ns after a common rising edge,
+  // inside the span that the rule gives test_mode and clear of the falling
+  // edge of tck, so the edges around it see it settled either way
+  localparam real TEST_STEP_NS     = 8.0;
   localparam int  TEST_STEP_CYCLES = 2;
 
   task automatic test_step(int cycles);

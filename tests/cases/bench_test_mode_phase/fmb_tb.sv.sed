@@ -9,7 +9,7 @@
     enter_test_clocking();
 }
 
-# Exit: test_mode falls 30 ns after the common rising edge
+# Exit: test_mode falls 18 ns after the common rising edge
 /^    \/\/ Exit under rst_n alone$/,/^    leave_test_clocking();$/{
   /^    test_mode = 1'b0;$/i\
     #10;
