@@ -547,6 +547,17 @@ Mode       ``scan_en``  ``test_mode``  Timed
                                        gate open, resets from their pins
 =========  ===========  =============  ==============================================
 
+``test_mode`` changes only while ``rst_n`` is asserted and ``clk``,
+``up_clk`` and ``tck`` run in phase at 25 MHz, and only between 5 ns and
+12 ns after their common rising edge, as seen at the pins. The change reaches
+1,964 clock-gate test enables, 729 reset pins through the test bypass, 32 bank
+pins and 2 data pins, so it must settle away from every edge that clocks them.
+The window ends well before the falling edge of ``tck`` at 20 ns, which clocks
+the TAP's update registers behind two clock gates. A window of 15 to 25 ns
+missed setup there by 9.1 ns at slow on the layout of release 2.0. ``make
+check-test-mode-timing`` holds the routed ``test_mode`` tree to the window
+(section 10.4).
+
 5.3 Corners and uncertainty
 ---------------------------
 
@@ -585,39 +596,77 @@ the tree builder aims at a skew of 0.15 ns.
 
 The tree builder balances a partition's clock pin against the latest
 insertion delay that the partition's slow timing view gives, which would put
-the partition's flops ahead of the top's. Each level's timing-view run
-therefore writes the mean insertion delay of its flops, and after the tree
-the flow adds buffers (``sg13g2_buf_8``, up to six) in front of each
-partition's clock pin toward the mean arrival of the top's flops on ``clk``.
-That step works on placed wires. A second step, after routing and
-extraction (``flow/top/clock_pins.tcl``), measures each partition's offset at
-the slow corner as the pin's arrival, plus the view's insertion delay, plus
-the growth of the partition's tree with the slew at the pin, and where it
-lies more than 0.05 ns from the top's mean it adds, removes or resizes the
-buffers in front of the pin (``sg13g2_buf_2`` to ``sg13g2_buf_16``). Only
-those cells are placed again, their nets' wires are removed and routed
-again, and the level is extracted again. A pin still outside 0.05 ns after
-one pass stops the stage with the pin's name and offset. The following
-table gives the offsets of release 2.0 in ns (runs/28-release-2.0.rst).
+the partition's flops ahead of the top's. A partition's flops must instead
+meet the top's registers at the far end of its port paths, because the port
+budgets of section 7.3 count from those registers. Each partition is
+therefore aimed at the mean arrival of the top's registers that drive its
+inputs or take its outputs (ingress, dump lane, BIST port stage, wake and
+configuration), 111 registers for each partition. The paths of the clock,
+reset, test and scan pins are left out, and so are the TAP and BIST registers
+in the west end, which talk to no partition directly. Release 2.0 aimed at
+the mean of every top flop on ``clk``, those 2.9 mm away in the west end
+included.
 
-=============  ========  ========  ===================
-Partition      slow      fast      buffers in front
-=============  ========  ========  ===================
-``u_site0``    -0.012    +0.007    buf_8 buf_8
-``u_site1``    +0.017    +0.005    buf_8 buf_8
-``u_site2``    -0.023    -0.002    buf_8 buf_8
-``u_site3``    -0.015    +0.011    buf_8 buf_8
-=============  ========  ========  ===================
+A partition's offset is the arrival at its clock pin, plus the mean insertion
+delay of its flops, less the aim. The partition's timing view, written on its
+sign-off parasitics (section 12), gives that insertion delay at eight slews at
+its clock port, from 0 to 0.8 ns, and the flow reads it at the pin's slew of
+each corner. The top side is timed on the routed top, extracted as sign-off
+extracts it (section 12.1). Release 2.0 took a slew correction from the
+model's clock-tree-path table and the slow slew at the fast corner, which put
+the fast figure 17 ps late.
 
-A negative offset puts the partition's flops ahead of the top's. In the
-release layout every pin already lay within 0.05 ns after the first step, and
-the second changed nothing. On an earlier layout of release 2.0 it brought
-``u_site2`` from -0.111 to +0.012 ns in one pass, with seven buffers added
-or resized over the four pins and ten nets touched, and the router moved the
-wires of one other net beside them. In release 1.2, without the second step,
-the partitions' flops ran 0.08 to 0.17 ns ahead at slow. The flat timing
-check measures the same offsets on the flat netlist with sign-off's
-parasitics, from the mean of every flop: -0.015 to -0.054 ns at slow.
+After the tree the flow adds buffers (``sg13g2_buf_8``, up to six) in front
+of each partition's clock pin toward the aim, on placed wires. A second step
+after routing (``flow/top/clock_pins.tcl``) measures each offset at slow and
+fast. Where the slow offset lies more than 0.04 ns from zero, it tries the
+chain in front of the pin at the count of whole buffers that the offset calls
+for and at one buffer fewer and one more, sizes the buffers of each trial
+(``sg13g2_buf_2`` to ``sg13g2_buf_16``) and keeps the trial nearest the aim.
+A buffer moves a pin by about 0.1 ns and a size by 0.03 to 0.09 ns. Only
+those cells are placed again, with every other cell held, their nets' wires
+are removed and routed again, and the level is extracted again. A pin still
+outside 0.04 ns after one pass stops the stage with the pin's name and
+offset. The window leaves 0.01 ns of the limit of 0.05 ns for the flat check,
+which judges the pins again on sign-off's parasitics. The following table
+gives the step's offsets in ns on the release 2.1 build
+(runs/29-release-2.1.rst).
+
+=============  ========  ========  ========  ========  ===================
+Partition      slow      slow      fast      fast      buffers in front
+               before    after     before    after     after the step
+=============  ========  ========  ========  ========  ===================
+``u_site0``    -0.033    -0.033    -0.038    -0.038    buf_8
+``u_site1``    -0.096    -0.000    -0.064    -0.022    buf_8 buf_8
+``u_site2``    -0.011    -0.011    -0.006    -0.006    buf_8 buf_8
+``u_site3``    +0.061    -0.029    -0.003    -0.041    none
+=============  ========  ========  ========  ========  ===================
+
+A negative offset puts the partition's flops ahead of the top's registers.
+The step added one buffer in front of ``u_site1`` and removed the one in front
+of ``u_site3``. It touched four nets, moved no other cell and routed no other
+net again.
+
+The flat timing check measures the same offsets on the flat netlist with
+sign-off's parasitics in the functional mode, from the same registers. It
+fails where an offset exceeds 0.05 ns at slow, and gives the other corners'
+figures without a limit. The following table gives its offsets in ns on the
+release 2.1 build.
+
+=============  ========  ========  ========
+Partition      slow      typical   fast
+=============  ========  ========  ========
+``u_site0``    -0.036    -0.044    -0.039
+``u_site1``    -0.003    -0.022    -0.024
+``u_site2``    -0.014    -0.013    -0.007
+``u_site3``    -0.031    -0.041    -0.042
+=============  ========  ========  ========
+
+The step's figure and the flat check's must agree within 0.02 ns for each
+partition at slow and at fast, which ``make check-clock-offsets`` holds. On
+the release 2.1 build they lie 1 to 3 ps apart. In release 2.0 the step gave
+-0.023 to +0.017 ns against the mean of every top flop, while the flat check
+put the partitions 0.015 to 0.054 ns ahead, ``u_site2`` beyond the limit.
 
 The clock skew between the levels is held to the following limit at every
 corner, and ``make clock-report`` fails above it.
@@ -1139,8 +1188,10 @@ Ports                                              Dir     Budget               
 ``bist_req``                                       in      input delay 60 % of clk       5.22 ns
 ``rst_n``                                          in      input delay 60 % of clk,      5.22 ns
                                                            recovery and removal
-``scan_in``                                        in      input delay 60 % of shift     24.0 ns
-``scan_out``                                       out     output delay 60 % of shift    24.0 ns
+``scan_in``                                        in      input delay 60 % of the       24.0 ns,
+                                                           period in every mode          5.22 ns
+``scan_out``                                       out     output delay 60 % of the      24.0 ns,
+                                                           period in every mode          5.22 ns
 ``scan_en``, ``test_mode``                         in      static, held by case
                                                            analysis
 =================================================  ======  ============================  =========
@@ -1154,9 +1205,20 @@ the hand-off requirements, section Clocks and modes. ``fail{s}_ready`` mirrors
 the input budget of its stream and ``up_ready`` mirrors the upload outputs.
 In shift the scan ports take 40 % of the shift period, as the TAP does of
 ``tck``, because both come from the tester. In ``func`` and ``bist`` the
-tester holds ``scan_in`` still and reads no ``scan_out``, so they take a
-token 10 % of the core period outside, and the chain ends up to 6 mm from
-their pins keep the rest. Release 1.2 timed them at 40 % in every mode.
+tester holds ``scan_in`` still and reads no ``scan_out``, so the ports take
+the bounded form of the reset pins there. A path from ``scan_in`` or to
+``scan_out`` may take at most one core period (8.7 ns) inside the block,
+without clock latency, and has no hold check. Every chain end thus stays
+constrained for sign-off's constrained, sdc and exceptions checks and for the
+placed and final checks, and no budget steers the layout. On the top of
+release 2.1 the longest such path in ``func`` takes 8.26 ns, to
+``scan_out[7]`` from ``u_site3/scan_out[1]``, and keeps 0.44 ns. Release 2.0
+gave the ports a token 10 % of the core period outside, and a
+``scan_out[7]`` path that missed it by 4.2 ns in ``func`` decided where the
+root spare group went. The partition's scan ports keep the partition port
+rule's 60 % in every mode (section 7.3), because inside the block they join
+the top's chain registers.
+
 Capture (``test_mode`` high, ``scan_en`` low, every clock at 25 MHz) has no
 timing mode of its own, because ``shift`` times it: the scan flops check
 setup and hold on their data input whatever their scan enable, ``scan_en``
@@ -1174,11 +1236,13 @@ Ports                                                Dir     Budget
 ``tms``, ``tdi``                                     in      input delay 40 % of ``tck``, 16 ns
 ``tdo``                                              out     output delay 40 % of ``tck``, 16 ns
 ``scan_in``                                          in      input delay 40 % of shift, 16 ns;
-                                                             10 % of ``clk``, 0.87 ns, in
-                                                             ``func`` and ``bist``
+                                                             in ``func`` and ``bist`` at most
+                                                             8.7 ns inside without clock
+                                                             latency, no hold check
 ``scan_out``                                         out     output delay 40 % of shift, 16 ns;
-                                                             10 % of ``clk``, 0.87 ns, in
-                                                             ``func`` and ``bist``
+                                                             in ``func`` and ``bist`` at most
+                                                             8.7 ns inside without clock
+                                                             latency, no hold check
 ``rst_n``, ``up_rst_n``, ``trst_n``                  in      asynchronous, to synchronizers or
                                                              the TAP's reset pins
 ``scan_en``, ``test_mode``                           in      static, held by case analysis
@@ -1352,6 +1416,29 @@ After a core reset every site runs CLEAR, 512 cycles, before its stream's
 ``fail{s}_ready`` rises. The effect of each reset alone is given in the
 interface datasheet, sections 8.2 to 8.4.
 
+At the fail streams the rule is kept by a gate at each port and by the
+interface's definition of a transfer. Each ``fail{s}_ready`` is its ingress's
+ready register ANDed with ``rst_n`` in ``fmb_top``, so the pin falls with the
+reset through the gate. The ready register alone clears only through the
+reset synchronizer's clear and the reset tree, 6.6 to 9.8 ns after ``rst_n``
+falls at slow, against a core period of 8.7 ns. The bound from the fall of ``rst_n`` at
+its pin to each ready pin must stay within 4.5 ns at slow. On the release 2.1
+build it is 2.901 to 4.203 ns at slow and no less than 1.028 ns at fast, by the
+gate at every port (interface datasheet, section 8.2). The bound needs the
+registers' clear-to-output arcs, which timing leaves out unless told, so
+``make reset-bound`` times them flat on sign-off's parasitics beside the
+gate's route and takes the earlier.
+
+A word offered on a ``clk`` edge inside the bound, after ``rst_n`` falls and
+before the ready pin falls, sees ready high, and the sender counts it as
+taken. The ingress captures it or is already clearing, and the core reset
+clears the ingress, the sites and the map either way. The word therefore never
+reaches the map, and no stored fail survives the reset. The interface
+datasheet defines every word from the fall of ``rst_n`` on as not taken, so
+no transfer is accepted into logic that is in reset. The testbench judges each
+ready at the bound and checks the outcome of a word offered on an edge inside
+it.
+
 9.2 Scan test
 -------------
 
@@ -1360,8 +1447,8 @@ the resets from their pins. Patterns are shifted with ``scan_en`` high at
 25 MHz on every clock through the chains of section 5.5, and captured with
 ``scan_en`` low. The banks, the TAP's registers and the spare flops are not on
 the chains, and the banks are tested by BIST. The banks stay inert through
-shift and capture (section 11). ``test_mode`` changes only while ``rst_n`` is
-asserted, and the test program ends its scan step with a core reset under
+shift and capture (section 11). ``test_mode`` changes only as section 5.2
+states, and the test program ends its scan step with a core reset under
 which ``test_mode`` falls.
 
 9.3 Memory BIST
@@ -1471,8 +1558,14 @@ Run                        Content
                            have no effect, BROADCAST from the stream of a disabled site
 =========================  ===================================================================
 
-The bench requires ``rst_n`` low at every change of ``test_mode``, as the
-interface datasheet, section 6.3, states.
+At every change of ``test_mode`` the bench requires ``rst_n`` low and the
+three clocks in phase at 25 MHz, with the change inside the window of section
+5.2, and it changes ``test_mode`` 8 ns after a common rising edge. Inside each
+test mode window, from the core reset under which ``test_mode`` rises to the
+release of the one under which it falls, the bench runs every clock at 25 MHz
+in phase, as shift and capture are timed. It judges each ``fail{s}_ready`` at
+the bound of section 9.1 (``+reset_ready_ns``) and checks the outcome of a
+word offered on an edge inside it.
 
 ``FIGURE fails_per_cycle`` adds up, over the four sites, the fails that each
 site accepted divided by the cycles that they took, in a phase in which no leaf
@@ -1527,82 +1620,119 @@ that has failing cases in tests/cases has a second target, named with the
 prefix ``test-``, that passes only when the check fails on each of them. The
 checks are given in the following table.
 
-=========================  ==============================================  ================================
-Target                     Check                                           Failing cases
-=========================  ==============================================  ================================
-``check-four-state``       four-state simulation of ``fmb_top`` from a     a control register without
-                           random start, seeds 1 to 3, on the RTL and      its reset
-                           the synthesized netlists: no control output
-                           unknown after reset
-``check-scan-shift``       traces the chains of one level's netlist,       a broken chain link, a scan
-                           with the spare flops counted apart, shifts a    enable tied low, one bank
-                           pattern through each, checking its length,      gate moved in front of its
-                           and captures twice between full loads. No       register (banks accessed)
-                           bank may read or write, nor its
-                           ``A_BIST_EN`` change, in any shift or capture
-                           cycle
-``check-power-ratios``     idle and single-site power against full load    an idle window that holds
-                           (section 8.2), no bank enabled in idle          full load
-``check-ir-south-bus``     IR drop along the top's south buses, with       the west tap of each rail
-                           each partition's current at its stripe ends,    removed
-                           added to the partition's own drop, against
-                           1.6 % at measured power
-``check-flat-timing``      ``fmb_top`` with each partition's routed        the core clock cut to 5 ns, a
-                           netlist and parasitics, in every mode and       net missing from the
-                           corner                                          partition's parasitics
-``check-floorplan``        placed design and flow settings against the     a partition that breaks its
-                           floorplan and scan targets: utilization,        targets
-                           macros, keep-outs, pin sides, supply taps,
-                           chains with the spare flops off them, routing
-                           layers
-``check-placed``           constraints of every mode against the placed    a partition that breaks each
-                           partition: no unconstrained endpoint, no        rule, constraints that name
-                           constraint that matches nothing, legal          nothing, a supply source off
-                           placement, macros, connected supplies, supply   its stripe, a missing spare
-                           sources, spare groups complete with each        group, a group short of a
-                           group's clock named, and every spare input      spare, an open spare input, a
-                           tied                                            spare flop unclocked or
-                                                                           clocked from a tie cell
-``check-placed-top``       the same on the placed top, for its supply      those of ``check-placed``, on
-                           sources and spare groups                        the partition
-``check-final``,           the rules of ``check-placed`` but the spare     the routed partition without a
-``check-final-top``        groups on each routed level in every mode,      spare group and with three
-                           and a free access point on every spare input    faults, a foreign net over the
-                           and output (section 6.9)                        upper group's outputs
-                                                                           (``test-check-final``)
-``equiv-site``             the placed partition's netlist equal to its
-                           RTL, with the scan and test inputs held low
-``check-pins``             the testbench runs with probes on the bank      a bank enable, clock gate or
-                           enables and strobes, the clock gates and the    BIST step changed where only
-                           BIST sequence at their pins (interface          its pins show it, a strobe
-                           datasheet, sections 6.2, 6.3 and 7), on the     pulse at a ``test_mode``
-                           RTL and the synthesized or final netlists. No   change, a site without its
-                           bank may read or write, nor ``A_BIST_EN``       bank gates (run by
-                           change, at any bank clock edge in test mode,    ``test-assertions``)
-                           and every bank pin is low and still from the
-                           last bank clock edge before each ``test_mode``
-                           change to the first after it
-``clock-report``           insertion delay and skew of every clock of      a clock name that matches no
-                           both levels on the final layouts, at the slow   clock, a limit below the
-                           and fast corners, against the limit between     measured skew between the
-                           the levels of section 5.4                       levels
-``sim-final-sdf``          the BIST and TAP runs on the final netlists
-                           of both levels with their routed delays,
-                           slow maximum and fast minimum, with the cells'
-                           timing checks on
-``check-antenna-site``,    the kit's antenna deck, made strict, on each    a report with one gate over
-``check-antenna-top``      level's final GDS                               the allowance, a report cut
-                                                                           short (``test-check-decks``)
-``prove-equal-mutants``    surviving mutants that change no output         a mutant that does change an
-                           proved equal to the RTL from reset              output
-=========================  ==============================================  ================================
+============================  ==============================================  ================================
+Target                        Check                                           Failing cases
+============================  ==============================================  ================================
+``check-four-state``          four-state simulation of ``fmb_top`` from a     a control register without
+                              random start, seeds 1 to 3, on the RTL and      its reset
+                              the synthesized netlists: no control output
+                              unknown after reset
+``check-scan-shift``          traces the chains of one level's netlist,       a broken chain link, a scan
+                              with the spare flops counted apart, shifts a    enable tied low, one bank
+                              pattern through each, checking its length,      gate moved in front of its
+                              and captures twice between full loads. No       register (banks accessed)
+                              bank may read or write, nor its
+                              ``A_BIST_EN`` change, in any shift or capture
+                              cycle
+``check-power-ratios``        idle and single-site power against full load    an idle window that holds
+                              (section 8.2), no bank enabled in idle          full load
+``check-ir-south-bus``        IR drop along the top's south buses, with       the west tap of each rail
+                              each partition's current at its stripe ends,    removed
+                              added to the partition's own drop, against
+                              1.6 % at measured power
+``check-flat-timing``         ``fmb_top`` with each partition's routed        the core clock cut to 5 ns, a
+                              netlist and parasitics, in every mode and       net missing from the
+                              corner, and each partition's flops against      partition's parasitics
+                              the top's registers on its port paths in
+                              ``func``, within 0.05 ns at slow (section 5.4)
+``check-clock-offsets``       the clock-pin step's offset of each partition   the step's slow figure of
+                              against the flat check's, at slow and fast,     ``u_site2`` moved by 0.03 ns
+                              within 0.02 ns
+``check-handoff-parasitics``  each level's handed-off parasitics of every     one net's capacitance changed
+                              corner equal to those that its sign-off run
+                              timed, line for line but the date line
+``check-models``              each corner's models in ``shift`` and ``bist``  one setup table of the
+                              against ``func``'s (section 12.3): the same     partition's slow shift model
+                              arcs, every table within 0.005 ns, a minimum    moved by 0.01 ns
+                              period no longer
+``check-views``               each level on its handed-off parasitics with    the partition's parasitics
+                              the constraints as sign-off reads them, every   with the fast corner's scale
+                              endpoint within 20 ps of sign-off's slack, and  at slow, a model pin without
+                              the top on the partition's model within 20 ps   its arcs, sign-off's report
+                              of the flat check at each partition pin         cut short
+                              (section 12.2)
+``check-test-mode-timing``    the routed ``test_mode`` tree, flat over both   ``test_mode`` changing 1.3 ns
+                              levels on sign-off's parasitics at slow and     after the rising edge, as the
+                              fast, in ``shift`` with ``rst_n`` low and       bench of release 2.0 changed
+                              ``test_mode`` changing in the window of         it
+                              section 5.2: every check that it reaches met,
+                              none unconstrained
+``check-reset-bound``         the bound from the fall of ``rst_n`` to each    a limit of 3.5 ns
+                              ``fail{s}_ready``, flat on sign-off's
+                              parasitics with the clear-to-output arcs
+                              timed, by the earlier of the gate and the
+                              ready register, within 4.5 ns at slow, and
+                              the partition's from its ``rst_n`` to
+                              ``in_ready`` (``make reset-bound`` prints the
+                              same without the limit)
+``check-floorplan``           placed design and flow settings against the     a partition that breaks its
+                              floorplan and scan targets: utilization,        targets
+                              macros, keep-outs, pin sides, supply taps,
+                              chains with the spare flops off them, routing
+                              layers
+``check-placed``              constraints of every mode against the placed    a partition that breaks each
+                              partition: no unconstrained endpoint, no        rule, constraints that name
+                              constraint that matches nothing, legal          nothing, a supply source off
+                              placement, macros, connected supplies, supply   its stripe, a missing spare
+                              sources, spare groups complete with each        group, a group short of a
+                              group's clock named, and every spare input      spare, an open spare input, a
+                              tied                                            spare flop unclocked or
+                                                                              clocked from a tie cell
+``check-placed-top``          the same on the placed top, for its supply      those of ``check-placed``, on
+                              sources and spare groups                        the partition
+``check-final``,              the rules of ``check-placed`` but the spare     the routed partition without a
+``check-final-top``           groups on each routed level in every mode,      spare group and with three
+                              and a free access point on every spare input    faults, a foreign net over the
+                              and output (section 6.9)                        upper group's outputs
+                                                                              (``test-check-final``)
+``equiv-site``                the placed partition's netlist equal to its
+                              RTL, with the scan and test inputs held low
+``check-pins``                the testbench runs with probes on the bank      a bank enable, clock gate or
+                              enables and strobes, the clock gates and the    BIST step changed where only
+                              BIST sequence at their pins (interface          its pins show it, a strobe
+                              datasheet, sections 6.2, 6.3 and 7), on the     pulse at a ``test_mode``
+                              RTL and the synthesized or final netlists. No   change, a site without its
+                              bank may read or write, nor ``A_BIST_EN``       bank gates (run by
+                              change, at any bank clock edge in test mode,    ``test-assertions``)
+                              and every bank pin is low and still from the
+                              last bank clock edge before each ``test_mode``
+                              change to the first after it
+``clock-report``              insertion delay and skew of every clock of      a clock name that matches no
+                              both levels on the final layouts, at the slow   clock, a limit below the
+                              and fast corners, against the limit between     measured skew between the
+                              the levels of section 5.4                       levels
+``sim-final-sdf``             the BIST and TAP runs on the final netlists     a recorded run with a
+                              of both levels with their routed delays,        violation inside a test mode
+                              slow maximum and fast minimum, with the cells'  window, one at an instance
+                              timing checks on. Inside each test mode         that no list names and one of
+                              window every clock runs at 25 MHz and every     a kind that no exemption
+                              check counts. Outside, a violation passes only  names
+                              under an exemption that names its instances
+                              and check kinds, with its reason
+``check-antenna-site``,       the kit's antenna deck, made strict, on each    a report with one gate over
+``check-antenna-top``         level's final GDS                               the allowance, a report cut
+                                                                              short (``test-check-decks``)
+``prove-equal-mutants``       surviving mutants that change no output         a mutant that does change an
+                              proved equal to the RTL from reset              output
+============================  ==============================================  ================================
 
 ``make checks`` runs the four-state check on the RTL, synthesized and final
 netlists, the scan shift check of both levels on their final netlists,
 ``check-placed-top``, ``check-final``, ``check-final-top``, the power check,
-the south-bus IR check, flat timing, ``check-pins`` on the RTL and final
-netlists, the clock report, the timed BIST and TAP runs, both antenna decks
-and the mutant proofs. ``make test-checks`` runs the failing cases of every
+the south-bus IR check, flat timing, the clock offsets, the hand-off
+parasitics, the models by mode, the views, the ``test_mode`` timing, the
+reset bound, ``check-pins`` on the RTL and final netlists, the clock report,
+the timed BIST and TAP runs, both antenna decks and the mutant proofs. ``make test-checks`` runs the failing cases of every
 check. A mutant proof that must fail is a case of ``prove-equal-mutants``
 itself. ``check-floorplan`` runs as ``check-floorplan-site`` and
 ``check-floorplan-top``.
@@ -1677,9 +1807,11 @@ the gate in shift and keeps the shifted value at capture.
 ``test_mode`` is held by case analysis in every timing mode: low in the
 functional and BIST modes, where the gates pass their inputs, and high in
 scan shift, where the gated pins are constant and no path reaches them.
-``test_mode`` changes only while ``rst_n`` is asserted (interface datasheet,
-section 6.3), so no timed path starts at it. ``A_BIST_EN`` has no timing
-check in the macro's Liberty. Its rule of no operation around a change is
+Sign-off therefore times no path from ``test_mode``. Its changes keep to the
+window of section 5.2, and ``make check-test-mode-timing`` times the routed
+tree against that window, the 32 bank pins among its endpoints.
+``A_BIST_EN`` has no timing check in the macro's Liberty, so that check lists
+the 16 ``A_BIST_EN`` pins by name, held still by the core reset. Its rule of no operation around a change is
 kept by the BIST engine and asserted in the RTL.
 
 11.3 Checks
@@ -1696,3 +1828,106 @@ netlists. ``+test=resets`` enters and leaves test mode under a reset of every
 domain, and ``+test=bist`` leaves it under the core reset alone before BIST,
 as the test program does. Each check fails on its case in tests/cases
 (section 10.4).
+
+12 Hand-off views
+=================
+
+12.1 Parasitics
+---------------
+
+The parasitics that each level hands off are those that sign-off times. Every
+flow stage that measures a routed level writes the level's DEF and extracts
+it with the open extractor that sign-off runs (``flow/extract.tcl``), with the
+kit's rules and the cut resistances of the technology LEF. These stages are
+the routing repair of both levels, the top's sizing ECO, the clock-pin step,
+the final reports, the views and the mode constraints. The wire capacitance
+is then scaled by corner as sign-off scales it, and the resistance is left
+unscaled, as in sign-off's own files. The values are given in the following
+table.
+
+==================================  ======================================
+Item                                Value
+==================================  ======================================
+cut resistance, ``Cont``            22 ohm
+cut resistance, ``Via1`` to         20 ohm
+``Via4``
+cut resistance, ``TopVia1``         4 ohm
+cut resistance, ``TopVia2``         2.2 ohm
+capacitance scale                   1.12 slow, 1.00 typical, 0.88 fast
+==================================  ======================================
+
+Up to release 2.0 the flow took the router's own extraction engine, which is
+not the extractor that sign-off runs, and differs from it on the same DEF,
+rules file and cut resistances. The following table compares the two on the
+partition of release 2.0 at slow, over its 11,871 nets.
+
+==================================  ============  ============  ==========
+Quantity                            Router        Sign-off      Difference
+==================================  ============  ============  ==========
+total capacitance                   174.9 pF      167.1 pF      +4.69 %
+ground capacitance                  .             .             -24.9 %
+coupling capacitance                .             .             +63.1 %
+resistance                          .             .             -0.47 %
+==================================  ============  ============  ==========
+
+Per net, the router's total capacitance lay 3.9 % above sign-off's at the
+median, 0.7 % at the 10th percentile and 9.8 % at the 90th. The partition's
+model written on the router's parasitics met the period by 0.017 ns (minimum
+period 8.683 ns), where sign-off gave +0.194 ns.
+
+The handed-off file of each level and corner is therefore equal to sign-off's
+own, line for line but the date line, which ``make
+check-handoff-parasitics`` holds. On the release 2.1 build all six files pass
+(600,456 lines for the partition and 790,329 for the top at each corner).
+
+12.2 Timing views
+-----------------
+
+Each level's Liberty model, SDF and insertion file are written from the
+handed-off parasitics, one corner in a session of its own. The partition's
+views come before the top's placement, because the top's layout reads the
+partition's slow and fast models and insertion files. The models are written
+without input drivers, because a model would otherwise count the driving
+cell into every arc from an input. A model's slack therefore differs from
+sign-off's at every input by the driver's delay, about 0.11 ns at slow and
+0.05 ns at fast for ``sg13g2_buf_4``.
+
+The views are held to sign-off by two rules, both within 20 ps:
+
+- a second session on the handed-off parasitics, which reads the constraints
+  as sign-off does, with the input drivers, gives the slack of every
+  endpoint within 20 ps of sign-off's, in every mode and corner;
+- at each partition pin, the top's slack through the partition's model lies
+  within 20 ps of the flat check's slack through that pin.
+
+``make check-views`` judges both, and the release record gives its figures
+(runs/29-release-2.1.rst).
+
+12.3 Models by mode
+-------------------
+
+Each corner's model is written in ``func``, and again in ``shift`` and
+``bist``, each mode in a session of its own. ``make check-models`` compares
+the other modes' models with ``func``'s: the same arcs, every table within
+0.005 ns, and a minimum period no longer than ``func``'s. The outcome is given
+in the following table.
+
+==========  ======  ===============================================  ===================
+Level       Mode    Against ``func``                                 Served by
+==========  ======  ===============================================  ===================
+partition   shift   every table within 0.3 ps but the minimum        the ``func`` model
+                    period, which is shorter (8.47 against 8.68 ns
+                    on the layout of release 2.0), because
+                    ``test_mode`` holds the banks' enables low
+partition   bist    identical                                        the ``func`` model
+top         bist    identical                                        the ``func`` model
+top         shift   20 more arcs, from ``scan_in`` and ``rst_n``     a model of its own
+                    against ``up_clk``, since the three clocks run
+                    in phase at 25 MHz, and ``rst_n`` setup up to
+                    6.3 ns apart, because the reset pins reach the
+                    registers through the test bypass
+==========  ======  ===============================================  ===================
+
+One model a corner thus serves every mode of the partition. The top hands off
+its ``shift`` model of each corner beside the ``func`` model, which serves
+``func`` and ``bist``.
