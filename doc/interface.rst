@@ -33,7 +33,8 @@ Port                   Dir    Width   Clock    Budget and notes
 ``rst_n``              in     1       async    core reset, active low
 ``fail{s}_data``       in     32      clk      input delay 3.5 ns (s = 0 to 3)
 ``fail{s}_valid``      in     1       clk      input delay 3.5 ns
-``fail{s}_ready``      out    1       clk      output delay 3.5 ns
+``fail{s}_ready``      out    1       clk      output delay 3.5 ns, falls with
+                                                ``rst_n`` (section 8.2)
 ``up_clk``             in     1       .        upload clock, 100 MHz
 ``up_rst_n``           in     1       async    upload reset, active low
 ``up_data``            out    64      up_clk   output delay 4.5 ns
@@ -46,13 +47,14 @@ Port                   Dir    Width   Clock    Budget and notes
 ``tdo``                out    1       tck      output delay 40 % of TCK
 ``scan_en``            in     1       .        scan shift enable
 ``test_mode``          in     1       .        static in every mode, changes
-                                                only under ``rst_n`` (section 6.3)
+                                                only under ``rst_n`` in a window of
+                                                the clocks (section 6.3)
 ``scan_in``            in     8       clk      input delay 40 % of the shift period
-                                                in shift, 10 % of the core period
-                                                in func and bist
+                                                in shift, static in func and bist
+                                                (one core period inside, no hold)
 ``scan_out``           out    8       clk      output delay 40 % of the shift period
-                                                in shift, 10 % of the core period
-                                                in func and bist
+                                                in shift, static in func and bist
+                                                (one core period inside, no hold)
 =====================  =====  ======  =======  ==================================
 
 The ``fail{s}_ready`` budget mirrors the input budget of the same stream, and
@@ -384,8 +386,13 @@ with ``scan_en`` high and ``test_mode`` high. ``test_mode`` opens every clock
 gate and takes each reset straight from its pin. In functional use both are
 held low.
 
-``test_mode`` may change only while ``rst_n`` is asserted. While it is high,
-in scan shift and in the capture cycles between loads, no bank is read or
+``test_mode`` may change only while ``rst_n`` is asserted and ``clk``,
+``up_clk`` and ``tck`` run in phase at 25 MHz (40 ns), and only between 5 ns
+and 12 ns after their common rising edge, measured at the pins. The window
+keeps the change clear of every clock edge at the clock gates, reset pins and
+banks that ``test_mode`` reaches, the falling edge of ``tck`` at 20 ns
+included (specification, section 5.2). While ``test_mode`` is high, in scan
+shift and in the capture cycles between loads, no bank is read or
 written on either port, and every bank's port select ``A_BIST_EN`` stays low.
 Scan test therefore leaves the banks' contents as they were, and the CLEAR
 after the core reset that ends the scan step sets every map anew. Memory BIST
@@ -430,9 +437,32 @@ Reset         Minimum      Reaches
 ``rst_n`` clears the core domain: the ingress stages, the configuration
 registers (to their reset values), the sites with their maps and counters, the
 dump pipeline, the merge FIFO, the write side of the upload FIFO and the BIST
-sequencer. ``fail{s}_ready`` falls within one core clock period of the
-assertion, the bound that the constraints give the reset's paths, and stays
-low until each site has finished the CLEAR that follows the release.
+sequencer. Each ``fail{s}_ready`` is gated by ``rst_n`` at the port. It falls
+within a bound of the fall of ``rst_n`` at its pin, which must not exceed
+4.5 ns at the slow corner, and stays low until its site has finished the CLEAR
+of 512 cycles that follows the release. The following table gives the bound of
+each port on the release 2.1 build (``make reset-bound``,
+runs/29-release-2.1.rst), the longest delay at slow and the shortest at fast.
+
+=================  ===========  ===========
+Port               Slow, max    Fast, min
+=================  ===========  ===========
+``fail0_ready``    4.203 ns     1.510 ns
+``fail1_ready``    4.010 ns     1.427 ns
+``fail2_ready``    2.901 ns     1.028 ns
+``fail3_ready``    3.719 ns     1.273 ns
+=================  ===========  ===========
+
+A word offered on a rising edge of ``clk`` inside the bound, after ``rst_n``
+has fallen and before ``fail{s}_ready`` has fallen, sees ready high and
+completes the handshake at the pins. The ingress captures it or is already
+clearing, and the core reset clears the ingress, the sites and the map either
+way, so the word never reaches the map, and no fail stored before the reset
+survives it. The compare block must therefore treat every word from the fall
+of ``rst_n`` on as not taken. From the bound on the port refuses every word,
+while the ready register and the rest of the ingress are cleared later through
+the reset synchronizer and the reset tree, 6.6 to 9.8 ns after the fall at
+slow.
 
 The read side of the upload FIFO sees the core reset through a synchronizer on
 ``up_clk`` and empties itself. A word that the upload output register is
@@ -489,6 +519,8 @@ BROADCAST and a site's own words                the order of acceptance at that 
 records of different sites                      interleave freely; each site's stay in order
 BIST request and stream words                   the site refuses if it has accepted a fail since CLEAR
 BIST request during a run                       ignored
+a stream word and a core reset                  not taken if offered at or after the fall of
+                                                ``rst_n``, even where ready is still high
 ==============================================  =====================================================
 
 10 Site partition ports
@@ -522,6 +554,10 @@ Port                Dir    Width  Meaning
 ``scan_in``         in     2      chain inputs
 ``scan_out``        out    2      chain outputs
 ==================  =====  =====  ==================================================
+
+``in_ready`` falls through the clear of its register after the partition's
+``rst_n`` falls at its pin, at most 2.360 ns later at slow and at least
+0.825 ns later at fast on the release 2.1 build.
 
 ``busy`` is high from reset until the site is empty: no word in its port
 register or FIFO, no fail in its pipeline, no pending collapse write, no
