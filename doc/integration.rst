@@ -19,14 +19,44 @@ in one row, placed 102.06 um above the south edge at 100.32, 1,604.64,
 TopMetal1 and leave TopMetal2 to the chip. The outline was fixed at RTL freeze
 and does not follow the netlist (specification, sections 6.1, 6.4 and 6.7).
 
-Release 2.0 is a respin: a new set of base layers for both levels, built from
-commit 90603ff. Its final databases have the SHA-256 prefixes 1414cacb8236
-(``fmb_site``) and 5100cd26b816 (``fmb_top``). Positions and measured figures in
-these notes are taken from that layout (runs/28-release-2.0.rst), unless a
-section names another run. The outline, the ports and their positions, the
-supply taps and the partition's outline are those of releases 1.0 to 1.2.
+Release 2.1 corrects the hand-off of release 2.0. Both levels are laid out
+again from the release commit, whose final databases the release record
+names (runs/29-release-2.1.rst). The function, the outline, the ports, the
+supply taps and the partition's outline are those of release 2.0, which
+builds from its own commit, 90603ff. Figures marked as those of the release
+2.1 build come from that layout. Positions and the other measured figures in
+these notes are those of release 2.0 (runs/28-release-2.0.rst), whose final
+databases have the SHA-256 prefixes 1414cacb8236 (``fmb_site``) and
+5100cd26b816 (``fmb_top``), unless a section names another run.
 
-What changes for the chip from release 1.2 is as follows.
+What changes for the chip from release 2.0 is as follows.
+
+- GDS, DEF and netlists of both levels are new. Each ``fail{s}_ready`` is
+  now gated by ``rst_n`` at the port, and the layouts are built again.
+- Every parasitics file handed off is now the one that sign-off times, and
+  every timing model and SDF is written from it (section 9).
+- The top hands off a timing model for ``shift`` of each corner,
+  ``fmb_top_shift_CORNER.lib``, beside the model that serves ``func`` and
+  ``bist``. The partition's one model a corner serves every mode.
+- Each partition's clock pin is aimed at the top's registers on that
+  partition's port paths, and the flat timing puts every partition within
+  0.036 ns of them at slow (section 4.2).
+- ``fail{s}_ready`` falls within 4.5 ns of the fall of ``rst_n`` at slow, and
+  a word offered from the fall of ``rst_n`` on is not taken (section 6).
+- In ``func`` and ``bist`` the top's scan ports are static, bounded by one
+  core period inside the block with no hold check, in place of the token
+  10 % budget of release 2.0 (section 5). The budgets in shift are
+  unchanged.
+- ``test_mode`` may change only under ``rst_n`` with the three clocks in
+  phase at 25 MHz, 5 ns to 12 ns after their common rising edge (section
+  7.1). A test program of release 2.0 must move its ``test_mode`` edges into
+  that window.
+- The chains are stitched again on the new placement, which the stitching
+  follows, so scan patterns are generated again from the release 2.1
+  netlists.
+
+Release 2.0 was a respin, a new set of base layers for both levels. What it
+changed for the chip from release 1.2 is as follows.
 
 - GDS, DEF and netlists of both levels are new. The partition's LEF keeps its
   outline, supply stripes and pin sides, and its four BIST pins
@@ -266,8 +296,9 @@ at 2,968.8 to 3,136.8 um from the west end, one for each site and top unit. In
 idle it reaches only the registers that watch the ports, the synchronizers, the
 wake logic and ten of the top's spare flops (section 8, and specification,
 sections 4.2 and 5.4). Each site's gated trunk runs along the south band to the
-partition's clock pin at the middle of its south edge, through two delay
-buffers in front of the pin, which the flow sets again on the routed top. ``up_clk`` reaches only the read side of the
+partition's clock pin at the middle of its south edge, through up to two
+delay buffers in front of the pin, which the flow sets again on the routed
+top (section 4.2). ``up_clk`` reaches only the read side of the
 upload FIFO and the upload output register, and ``tck`` only the TAP and its
 side of the BIST handshake. Every clock pin drives at most eight first cells
 of its tree, the cells' fanout limit.
@@ -275,20 +306,20 @@ of its tree, the cells' fanout limit.
 4.2 Insertion delay and skew
 ----------------------------
 
-``make clock-report`` measures each clock on the release layout (databases of
-section 1, runs/28-release-2.0.rst). It loads each level's final database with
-its hand-off parasitics of the corner, the kit's cell and SRAM Liberty of the
-corner as the views take them, and at the top the partition's timing view of
-the same corner. The constraints are read in the functional mode, with their
-driving cell at every input and propagated clocks. Insertion delay is taken
-midway between the early and late arrival at each clock pin, so that the
-5 % derates cancel. The port registers are the flops that take a functional
-input port at their data pin or drive a functional output port over a path
-that the constraints time. The scan ports, which are timed in the shift mode,
-and the resets, which reach asynchronous pins, are left out. The following
-table gives the delays in ns from the root pin, as the report's table has them.
-The flops include the spare flops: at the top 10 on ``clk`` and 2 on ``tck``,
-and 12 in the partition.
+``make clock-report`` measures each clock on the layout of release 2.0
+(databases of section 1, runs/28-release-2.0.rst). It loads each level's final
+database with its hand-off parasitics of the corner, the kit's cell and SRAM
+Liberty of the corner as the views take them, and at the top the partition's
+timing view of the same corner. The constraints are read in the functional
+mode, with their driving cell at every input and propagated clocks. Insertion
+delay is taken midway between the early and late arrival at each clock pin, so
+that the 5 % derates cancel. The port registers are the flops that take a
+functional input port at their data pin or drive a functional output port over
+a path that the constraints time. The scan ports, which are timed in the shift
+mode, and the resets, which reach asynchronous pins, are left out. The
+following table gives the delays in ns from the root pin, as the report's
+table has them. The flops include the spare flops: at the top 10 on ``clk``
+and 2 on ``tck``, and 12 in the partition.
 
 ========  ==========  ======  =====  =======================  =====  =======================  =====
 Level     Clock       Corner  Flops  Insertion delay,         Port   Port flops,              Skew
@@ -309,10 +340,14 @@ In the partition the tree reaches the four banks' clock pins at 1.330 to
 1.412 ns at slow and 0.550 to 0.578 ns at fast. A register inside a partition
 sees ``clk`` after both levels' delays. The tree builder meets a partition's
 clock pin at the latest insertion delay of the partition's view, so the flow
-then adds buffers in front of the pin until the partition's flops, at their
-mean insertion delay, meet the mean arrival of the top's flops, first on the
-placed wires and again on the routed, extracted top (specification, section
-5.4). Each pin takes two ``sg13g2_buf_8`` in this layout.
+then sets the buffers in front of the pin until the partition's flops, at
+their mean insertion delay, meet the mean arrival of the top's registers on
+that partition's port paths, 111 for each partition. It does so first on the
+placed wires and again on the routed top, extracted as sign-off extracts it,
+with the partition's insertion delay taken from its view on its sign-off
+parasitics at the pin's slew (specification, section 5.4). On the release 2.1
+build ``u_site0`` takes one ``sg13g2_buf_8``, ``u_site1`` and ``u_site2`` two,
+and ``u_site3`` none.
 
 The report fails at any corner where the registers on the partition port
 paths of both levels lie more than 0.5 ns apart (specification, section 5.4).
@@ -336,15 +371,27 @@ slow    452        2.613 to 2.934   4           2.762 to 2.882      0.321
 fast    452        1.066 to 1.221   4           1.136 to 1.177      0.155
 ======  =========  ===============  ==========  ==================  ======
 
-Flat timing of the release layout (``make check-flat-timing``,
-runs/28-release-2.0.rst) puts every register of the block on ``clk`` within
-2.561 to 2.920 ns of the edge at the pin at the slow corner and within 1.047
-to 1.213 ns at the fast corner. At the slow corner the partitions' registers
-lie at 2.750 to 2.789 ns on average and the top's at 2.804 ns, 0.015 to
-0.054 ns earlier. At the fast corner the partitions' lie at 1.138 to 1.151 ns
-and the top's at 1.170 ns. The worst flat setup slack is +0.194 ns, on bank
-1's enable inside ``u_site1`` at the slow corner, and the worst hold slack
-+0.072 ns, in the TAP at the fast corner.
+Flat timing of the release 2.1 build (``make check-flat-timing``) measures
+each partition's flops against the top's registers on its port paths, on the
+flat netlist with sign-off's parasitics in the functional mode. The limit is
+0.05 ns at slow, and the other corners are given without one. The following
+table gives the offsets in ns. A negative offset puts the partition's flops
+ahead of the top's registers.
+
+======  ===========  ===========  ===========  ===========
+Corner  ``u_site0``  ``u_site1``  ``u_site2``  ``u_site3``
+======  ===========  ===========  ===========  ===========
+slow    -0.036       -0.003       -0.014       -0.031
+typ     -0.044       -0.022       -0.013       -0.041
+fast    -0.039       -0.024       -0.007       -0.042
+======  ===========  ===========  ===========  ===========
+
+The clock-pin step's own figures lie 1 to 3 ps from these at slow and fast,
+within the tolerance of 0.02 ns that ``make check-clock-offsets`` holds. In
+release 2.0 the partitions' flops lay 0.015 to 0.054 ns ahead of every top
+flop's mean at slow. The worst flat setup slack is +0.192 ns, on bank 1's
+enable inside a partition at the slow corner, and the worst hold slack
++0.064 ns, in the top at the fast corner.
 
 5 Port budgets
 ==============
@@ -367,7 +414,8 @@ Ports                                Dir       Clock   Budget
 ``tms``, ``tdi``                     in        tck     input delay 16 ns, 40 % of the TCK period
 ``tdo``                              out       tck     output delay 16 ns, 40 % of the TCK period
 ``scan_in``                          in        clk     input delay 16 ns in shift, 40 % of its
-                                                       period; 0.87 ns in func and bist, 10 %
+                                                       period; static in func and bist, at most
+                                                       8.7 ns inside the block, no hold check
 ``scan_out``                         out       clk     output delay, as ``scan_in``
 ``rst_n``, ``up_rst_n``, ``trst_n``  in        .       asynchronous, released inside the block
                                                        (section 6)
@@ -382,18 +430,24 @@ of its clock's period outside the partition, 5.22 ns in func and bist and
 level and of the port entries of both sign-off configurations.
 
 The scan ports carry data in the shift mode alone. In ``func`` and ``bist``
-the tester holds ``scan_in`` still and reads no ``scan_out``, so they take a
-token 10 % of the core period outside the block, and the chain ends, up to
-about 6 mm from their pins, keep the rest. They stay timed in every mode, as
-the following table gives for the top's ``scan_in`` and ``scan_out``.
+the tester holds ``scan_in`` still and reads no ``scan_out``, so the ports
+take the bounded form of the reset pins there. The path from ``scan_in`` to
+the chain's first register, or from the last register to ``scan_out``, takes
+at most one core period (8.7 ns) inside the block without clock latency, and
+has no hold check. The chip must hold ``scan_in`` still and must not sample
+``scan_out`` in those modes. Every chain end thus stays constrained in every
+mode, as the following table gives for the top's ``scan_in`` and
+``scan_out``. On the release 2.1 build the longest such path in ``func``
+takes 8.26 ns, to ``scan_out[7]``. Release 2.0 gave these ports a token
+0.87 ns outside the block in ``func`` and ``bist``.
 
-=========  =====================  ============================================
-Mode       Budget, in and out     Data on the ports
-=========  =====================  ============================================
-``func``   0.87 ns                none, ``scan_en`` is low
-``bist``   0.87 ns                none, ``scan_en`` is low
-``shift``  16 ns                  the scan chains
-=========  =====================  ============================================
+=========  ======================================  ===========================
+Mode       Constraint, in and out                  Data on the ports
+=========  ======================================  ===========================
+``func``   at most 8.7 ns inside, no hold check    none, ``scan_en`` is low
+``bist``   at most 8.7 ns inside, no hold check    none, ``scan_en`` is low
+``shift``  16 ns outside the block                 the scan chains
+=========  ======================================  ===========================
 
 Capture (``test_mode`` high, ``scan_en`` low, every clock at 25 MHz) is timed
 by the shift mode (specification, section 7.4).
@@ -421,6 +475,13 @@ Each reset may be applied alone, and the interface datasheet, sections 8.2 to
 ``clk``, before its stream's ``fail{s}_ready`` rises. In test mode each domain
 takes its reset straight from its pin.
 
+Each ``fail{s}_ready`` is gated by ``rst_n`` at the port, so it falls within
+4.5 ns of the fall of ``rst_n`` at its pin at slow, 4.203 ns at most on the
+release 2.1 build (interface datasheet, section 8.2). A word offered on an
+edge inside that bound can still see ready high, but the core reset clears it
+with the rest of the ingress. The compare block must treat every word from
+the fall of ``rst_n`` on as not taken.
+
 7 Test access
 =============
 
@@ -436,7 +497,9 @@ partition's chains 0 and 1. A lockup latch stands where a chain passes from
 final netlists, and the scan shift check shifted a pattern through each of them
 in as many cycles as it has flops (``make check-scan-shift-final`` on the top's
 final netlist: SCAN SHIFT PASS, 8 chains, 1,351 to 1,594 cycles,
-runs/28-release-2.0.rst).
+runs/28-release-2.0.rst). The chains of release 2.1 are stitched on its own
+placement, and the scan shift check of its release run traces them
+(runs/29-release-2.1.rst).
 
 =====  ===============  ===============  =========  =========  ===============  =====  =======
 Chain  In               Out              Partition  Top flops  Partition flops  Total  Lockup
@@ -455,8 +518,13 @@ Chain  In               Out              Partition  Top flops  Partition flops  
 The chains hold 11,757 flops. One load takes 1,594 cycles, 63.8 us at 25 MHz.
 The 69 flops of the TAP, the 60 spare flops (section 8) and the SRAMs are not
 on the chains, and the SRAMs are covered by BIST. In functional use
-``scan_en`` and ``test_mode`` are tied low, and ``test_mode`` changes only
-while ``rst_n`` is asserted (interface datasheet, section 6.3).
+``scan_en`` and ``test_mode`` are tied low. ``test_mode`` changes only while
+``rst_n`` is asserted and the three clocks run in phase at 25 MHz, between
+5 ns and 12 ns after their common rising edge at the pins (interface
+datasheet, section 6.3). ``make check-test-mode-timing`` times the routed
+``test_mode`` tree to that window. On the release 2.1 build every one of its
+2,727 endpoints is met, and a change anywhere from 2.577 to 17.359 ns after
+the edge would meet them at slow and fast.
 
 The banks are inert in scan test, in shift and in capture: no bank reads or
 writes on either port, and the port select ``A_BIST_EN`` stays low. The banks
@@ -582,14 +650,14 @@ nets' wiring.
 9 Hand-off views
 ================
 
-``make handoff`` copies the views of the current release, 2.0, to
+``make handoff`` copies the views of the current release, 2.1, to
 ``build/handoff/fmb_site/`` and ``build/handoff/fmb_top/``. It first builds
 any view that is missing or out of date, from synthesis through the routed
 layouts. The views of each level are named with ``LEVEL`` standing for
 ``fmb_site`` or ``fmb_top``, as the following table gives. The views of
-release 2.0 were made by ``make signoff`` (which builds them as ``make
-handoff`` does) from a clean checkout (runs/28-release-2.0.rst). Release 1.2's
-views build from its own commit.
+release 2.1 are made by ``make signoff`` (which builds them as ``make
+handoff`` does) from a clean checkout (runs/29-release-2.1.rst). Release 2.0's
+views build from its own commit, 90603ff.
 
 ==================================  =====  =================
 File                                Level  Corner or mode
@@ -603,6 +671,9 @@ with supply pins
 ``LEVEL_slow.lib``                  both   slow
 ``LEVEL_typ.lib``                   both   typical
 ``LEVEL_fast.lib``                  both   fast
+``fmb_top_shift_slow.lib``          top    slow, shift
+``fmb_top_shift_typ.lib``           top    typical, shift
+``fmb_top_shift_fast.lib``          top    fast, shift
 ``LEVEL_slow.spef``                 both   slow
 ``LEVEL_typ.spef``                  both   typical
 ``LEVEL_fast.spef``                 both   fast
@@ -614,8 +685,14 @@ with supply pins
 ==================================  =====  =================
 
 Each level's timing views are written, one corner in a session of its own,
-from the final layout of the same build, and the top's time the partitions
-with the partition views of that build.
+from the final layout of the same build and from the parasitics handed off
+beside them, and the top's time the partitions with the partition views of
+that build. The partition's ``fmb_site_CORNER.lib`` serves every mode, since
+its ``shift`` and ``bist`` models match it (``make check-models``). The top's
+``fmb_top_CORNER.lib`` serves ``func`` and ``bist``, and
+``fmb_top_shift_CORNER.lib`` serves ``shift``, which has 20 more arcs, from
+``scan_in`` and ``rst_n`` against ``up_clk``, and a ``rst_n`` setup up to
+6.3 ns apart through the test bypass (specification, section 12.3).
 
 The corners are given in the following table. The capacitance scale is the
 factor on the extracted wire capacitance that sign-off applies at each corner.
@@ -628,28 +705,42 @@ typical    1.20 V, 25 C     1.20 V, 25 C      1.00
 fast       1.32 V, -40 C    1.32 V, -55 C     0.88
 =========  ===============  ================  ===================
 
-The parasitics of a level are extracted once with the kit's rules and written
-for each corner with that corner's scale in their capacitance unit, as
-sign-off's own parasitics have it. Sign-off, the flow, the timing views, the
+The parasitics of each level and corner are those that sign-off times, equal
+to sign-off's own file line for line but the date line (``make
+check-handoff-parasitics``). The flow extracts the final DEF with the open
+extractor that sign-off runs, with the kit's rules and the technology LEF's
+cut resistances, and writes each corner with its scale in the capacitance
+unit and the resistance unscaled. Up to release 2.0 they came from the
+router's own extraction engine, which gave 4.7 % more capacitance than
+sign-off's at slow, with 63 % more coupling and 25 % less ground capacitance
+(specification, section 12.1). Sign-off, the flow, the timing views, the
 flat timing check and the clock report all time the standard cells with the
 kit's Liberty (revision 0.1.4). Each timing view is timed on the parasitics
 file of its corner, the one handed off beside it, from constraints without the
 input drivers, and the top's with the partition's view of the same corner. The
 model leaves out path exceptions given with ``-through`` or ``-to``, and may
-then be tighter than the block. The constraints of each mode are those timed
+then be tighter than the block. A model's slack differs from sign-off's at
+every input by the delay of the driver that it leaves out. Agreement with
+sign-off is therefore judged in a second session on the handed-off parasitics
+that reads the constraints as sign-off does, within 20 ps at every endpoint,
+and the partition model's fidelity at each partition pin against the flat
+timing, within 20 ps. ``make check-views`` judges both (figures in
+runs/29-release-2.1.rst). The constraints of each mode are those timed
 on the routed level, with the port budgets counted from the reference pins
 that the tree gave them. The top's GDS holds the partition's GDS in whole,
 under its own name.
 
-The testbench's BIST and TAP runs pass on the final netlists of both levels
-with their routed delays, the maximum delays of the slow corner and the
-minimum ones of the fast corner, every instance annotated (``make
-sim-final-sdf``, 4 of 4 runs, runs/28-release-2.0.rst). The only timing
-checks that fail there are those that the timed runs expect: at the first
-stage of each synchronizer, at a flop whose scan input a lockup latch drives,
-before the resets are released, and inside a test mode window of the bench,
-where ``clk`` runs at its functional period while test mode is timed at
-25 MHz.
+The SDF of each corner is written from the same parasitics. The testbench's
+BIST and TAP runs on the final netlists of both levels with their routed
+delays, the maximum delays of the slow corner and the minimum ones of the
+fast corner, every instance annotated (``make sim-final-sdf``). Inside each
+test mode window of the bench every clock runs at 25 MHz in phase, as shift
+and capture are timed, and every timing check counts there, hold, recovery
+and removal included, with no exemption at the clock gates' test enables.
+Outside the windows a violation passes only under an exemption that names its
+instances and check kinds, with its reason, such as the first stage of each
+synchronizer or a flop whose scan input a lockup latch drives (figures in
+runs/29-release-2.1.rst).
 
 The top's constraint source, ``constraints/fmb_top.sdc``, covers all three
 modes and takes its mode from the environment variable ``SIGNOFF_MODE``
@@ -663,11 +754,15 @@ The following items are open or limit what the views show:
 
 - Neither level holds metal or Activ fill; the kit's density deck fails on
   both (runs/21-antenna-density-decks.rst), and fill is left to the chip.
-- The hand-off parasitics and timing views are timed on each corner's scaled
-  parasitics, as sign-off times the block, and extracted with the technology
-  LEF's via resistance. Views made before release 1.0 were timed on nominal
-  wires at every corner, and with vias of almost no resistance (Run 23: via
-  resistance in the flow's extraction).
+- The hand-off parasitics are sign-off's own from release 2.1 on, and the
+  timing views are timed on them (section 9). Those of release 2.0 and
+  earlier came from the router's own extraction engine, 4.7 % above
+  sign-off's capacitance at slow. Views made before release 1.0 were timed
+  on nominal wires at every corner, and with vias of almost no resistance
+  (Run 23: via resistance in the flow's extraction).
+- The timing models are written without input drivers, so at every input
+  their slack differs from sign-off's by the driver's delay, about 0.11 ns at
+  slow and 0.05 ns at fast for ``sg13g2_buf_4`` (section 9).
 - Sign-off of release 1.0 timed the standard cells with the flow platform's
   copy of their Liberty (revision 0.1.3), which is faster than the kit's, and
   its figures do not compare with those of release 1.1.
@@ -680,11 +775,20 @@ The following items are open or limit what the views show:
   limit covers, and the chip's ring must be sized for it (section 3.3).
 - The power figures belong to the layouts whose databases the power datasheet
   names.
-- The clock-pin step after routing also moved the wires of one untouched net
-  beside the buffers that it changed on an earlier layout of release 2.0.
-  Holding every other net, as a metal-only fix does, was not done there.
+- The partition clock pins are held within 0.05 ns of the top's registers
+  on their port paths at slow only. At fast the flat timing puts the
+  partitions' flops up to 0.042 ns ahead, a figure without a limit
+  (section 4.2).
+- The 16 banks' ``A_BIST_EN`` pins have no timing check in the kit's
+  Liberty, so the ``test_mode`` timing lists them by name and relies on the
+  core reset to hold them still while ``test_mode`` changes (section 7.1).
 
 Release 2.0 closes the items that release 1.2 left for a respin: the
 partition clock pins are set again after routing (section 4.2), ``jtag_tap``
 and ``bist_seq`` stand in the west end (specification, section 6.4), and the
-scan ports take their budgets by mode (section 5).
+scan ports take their budgets by mode (section 5). Release 2.1 closes the
+clock-pin offset that release 2.0's flat timing left beyond its limit
+(``u_site2``, 0.054 ns ahead at slow). On the release 2.1 build the clock-pin
+step moved no cell but its own buffers and routed no net again but the four
+that it touched, where on an earlier layout of release 2.0 it had moved the
+wires of one other net.
