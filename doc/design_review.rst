@@ -18,7 +18,10 @@ against the hand-off requirements, and were fixed in the same way. Case R22
 was found by the sign-off command's gate-level run of the top after the RTL
 freeze (runs/15). Case R23 was found after the RTL freeze from mutants that
 the sign-off command's runs left alive on pending-queue slots (runs/16), and
-its fix changes the RTL.
+its fix changes the RTL. Later changes were reviewed in the same way, with
+cases E1 to E8 for eco1 (section 2), S1 to S6 for the respin of release 2.0
+(section 3) and T1 to T4 for the hand-off correction of release 2.1 (section
+4).
 
 A case is serious where it breaks the function, a target or a limit, and minor
 otherwise. Section numbers refer to the specification, or to the interface
@@ -211,3 +214,51 @@ S6     serious   The rule that ``test_mode`` changes only      The rule in the i
                  never simulated.
 =====  ========  ============================================  ============================================  ============================
 
+
+4 Hand-off correction, release 2.1
+==================================
+
+The plan of release 2.1 was reviewed once, by reading it against the
+requirements, the specification and the block as built in release 2.0. Cases
+T1 to T4 come from that review. Each was fixed in release 2.1, as the
+following table gives. The checks are those of the specification, section
+10.4.
+
+=====  ========  ============================================  ============================================  ============================
+Case   Severity  Failing case                                  Fix                                           Covered by
+=====  ========  ============================================  ============================================  ============================
+T1     serious   The clock-pin step runs before sign-off       Every stage that measures a routed level      ``make
+                 extracts the top, so it cannot measure on     extracts it as sign-off does (12.1). The      check-clock-offsets``, the
+                 sign-off's parasitics, and the flow's own     partition side comes from its view on its     step against the flat check
+                 extraction differed from sign-off's. Aimed    sign-off parasitics at the pin's slew, the    within 0.02 ns per partition
+                 at every top flop and measured that way, the  top side from that extraction, and the aim    at slow and fast, failing on
+                 flat check put ``u_site2`` 0.054 ns ahead,    is the top's registers on the partition's     clock_offsets_apart, and the
+                 beyond the 0.05 ns limit.                     port paths (5.4).                             flat check at 0.05 ns
+T2     serious   Views are written without input drivers,      Agreement is judged in a second session on    ``make check-views``:
+                 while sign-off reads ``sg13g2_buf_4`` on      the handed-off parasitics with the            session agreement at every
+                 every input, about 0.11 ns at slow and        constraints as sign-off reads them, and the   endpoint and model fidelity
+                 0.05 ns at fast on every path from an input,  model's fidelity at each partition pin        at the partition pins
+                 so the view session cannot agree with         against the flat check, each within 20 ps
+                 sign-off within 20 ps.                        (12.2).
+T3     serious   A false path from ``scan_in`` and to          In ``func`` and ``bist`` the scan ports take  sign-off's constrained, sdc
+                 ``scan_out`` in ``func`` and ``bist`` leaves  the bounded form of the reset pins, one core  and exceptions checks in
+                 each chain's first top register and every     period without clock latency and no hold      every mode, ``check-final``
+                 ``scan_out`` port unconstrained, which fails  relation, with every chain end constrained    and ``check-final-top``
+                 sign-off's constrained check and the final    (7.4).
+                 check, while CI's early check on the
+                 unstitched netlist does not see it.
+T4     moderate  The bench changed ``test_mode`` 1.3 ns after  ``test_mode`` changes under ``rst_n`` with    ``make
+                 a rising edge of the three in-phase 40 ns     the clocks in phase at 25 MHz, 5 to 12 ns     check-test-mode-timing``,
+                 clocks, while the untimed ``test_mode`` tree  after their common rising edge (5.2). The     failing on
+                 reaches clock gates up to 4.9 mm away, so a   bench keeps that rule and runs every clock    test_mode_bench_edge, the
+                 gate could see its test enable change inside  at 25 MHz in each test mode window (10.2).    bench's phase rule, failing
+                 its setup or hold window, and the timed runs                                                on bench_test_mode_phase,
+                 dropped every check in those windows.                                                       and ``sim-final-sdf`` with
+                                                                                                             no exemption at the gates'
+                                                                                                             test enables
+=====  ========  ============================================  ============================================  ============================
+
+The review also noted that the partition's models of the three modes differ
+by a few picoseconds, so that one model a corner may serve them (12.3), and
+that the bound from ``rst_n`` to each ``ready`` needs a timing run that times
+the clear-to-output arcs (9.1).
