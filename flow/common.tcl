@@ -178,8 +178,8 @@ proc scale_spef {nominal corner scaled} {
 
 # Nominal parasitics of the routed level, extracted from its DEF by the
 # extractor that sign-off runs, with the same rules and cut resistances.
-# The router's own extraction differs from it (the design notes give the
-# figures), so every stage that measures a routed level extracts this way.
+# The router's own extraction differs from it (specification, section
+# 12.1), so every stage that measures a routed level extracts this way.
 # Faults of the layout, such as wires that touch another net, stop it.
 proc write_extracted {def nominal} {
   global flow_dir platform_dir tech_lef cell_lef bank_lef views

@@ -183,7 +183,7 @@ HANDOFF_MODES_fmb_top = shift
 SDF_CORNERS  = slow fast
 
 # $(call handoff_views,LEVEL,FOLDER) lists a level's views, GDS and netlists.
-# The top's shift mode has a model of its own (design notes, timing models).
+# The top's shift mode has a model of its own (specification, section 12.3).
 handoff_views = $(2)/$(1).lef \
                 $(foreach corner,$(VIEW_CORNERS),$(2)/$(1)_$(corner).lib $(2)/$(1)_$(corner).spef) \
                 $(foreach corner,$(VIEW_CORNERS),$(foreach mode,$(HANDOFF_MODES_$(1)),$(2)/models/$(1)_$(mode)_$(corner).lib)) \
