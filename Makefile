@@ -1215,9 +1215,13 @@ test-clock-report:
 # interface datasheet gives (RESET_BOUND_LIMIT), and the reset-edge run must
 # offer a word at an edge inside that bound. The reset's own exemption holds
 # for TIMED_RESET_SPAN_NS after each assertion, two core periods, since the
-# clear reaches the last ready register 9.8 ns after rst_n at slow. The runs work on copies in TIMED_DIR. TIMED_ARGS
-# adds plusargs to every run, for example +period_ns=2.8 for a core clock
-# that the banks' setup cannot meet at the fast corner.
+# clear reaches the last ready register 9.8 ns after rst_n at slow. The
+# bench reads the outputs later by the top's mean clock insertion of the
+# corner, from which the port budgets count, and allows the BIST request one
+# clk edge either way, since it crosses from tck at a phase that the routed
+# delays move. The runs work on copies in TIMED_DIR. TIMED_ARGS adds
+# plusargs to every run, for example +period_ns=2.8 for a core clock that
+# the banks' setup cannot meet at the fast corner.
 TIMED_DIR        ?= $(CHECK_DIR)/timed
 TIMED_CORNERS    ?= slow fast
 TIMED_TESTS      ?= bist tap reset_edge
@@ -1241,7 +1245,7 @@ sim-final-sdf:
 	    --site-layout $(SITE_LAYOUT) --top-layout $(TOP_LAYOUT) \
 	    --models $(SIM_CELL_MODELS) $(SIM_BANK_MODELS) --bench $(TIMED_BENCH) || { status=1; continue; }; \
 	  for test in $(TIMED_TESTS); do \
-	    arguments="+test=$$test +reset_ready_ns=$(TIMED_READY_NS) +reset_edge_inside $(TIMED_ARGS)"; \
+	    arguments="+test=$$test +reset_ready_ns=$(TIMED_READY_NS) +reset_edge_inside +bist_resume_tolerance=1 $$(cat $$folder/latency.args) $(TIMED_ARGS)"; \
 	    $(call timed_run,$$folder,$$test,$$delays,$(TIMED_SCOPE),$(TIMED_TIMEOUT),$$arguments); \
 	    python3 -B scripts/timed_run.py judge --folder $$folder --test $$test --scope $(TIMED_SCOPE) \
 	      --exemptions $(TIMED_EXEMPTIONS) --reset-bound $(TIMED_RESET_SPAN_NS) || status=1; \

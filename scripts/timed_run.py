@@ -184,6 +184,29 @@ def prepare(options):
         for path in options.models + [netlists[1], netlists[0]] + options.bench:
             files.write(path + "\n")
 
+    # The port budgets count from the clock's mean arrival at the top's
+    # registers, so the bench reads each output that much later than its
+    # edge at the pin: the mean insertion delay of the top's view of the
+    # corner, at the smallest slew that it gives
+    insertion = os.path.join(options.top_layout, "fmb_top_%s.insertion" % options.corner)
+    latency = {}
+    try:
+        with open(insertion) as table:
+            for line in table:
+                words = line.split()
+                if len(words) != 3:
+                    raise RunError("%s: unreadable line %r" % (insertion, line.strip()))
+                clock, slew, delay = words[0], float(words[1]), float(words[2])
+                if clock not in latency or slew < latency[clock][0]:
+                    latency[clock] = (slew, delay)
+    except (OSError, ValueError) as error:
+        raise RunError("%s: %s" % (insertion, error))
+    for clock in ("clk", "up_clk"):
+        if clock not in latency:
+            raise RunError("%s gives no insertion delay of %s" % (insertion, clock))
+    with open(os.path.join(folder, "latency.args"), "w") as arguments:
+        arguments.write("+clk_latency_ns=%.4f +up_clk_latency_ns=%.4f\n" % (latency["clk"][1], latency["up_clk"][1]))
+
     # Partition instances, each annotated from the partition's own file
     try:
         modules = read_modules(netlists)

@@ -47,9 +47,14 @@ module fmb_tb;
   // within the port budgets read as zero delay does. Inputs still change at
   // the falling edge. At another core period (+period_ns) the lead keeps its
   // share of the period, which keeps the read after the falling edge. Each
-  // rising edge sets the read of its own cycle.
+  // rising edge sets the read of its own cycle. With routed delays the
+  // budgets count from the clock's mean arrival at the registers, which the
+  // runs give (+clk_latency_ns, +up_clk_latency_ns) and the read follows.
   localparam real READY_OUTPUT_DELAY  = 3.5;
   localparam real UPLOAD_OUTPUT_DELAY = 4.5;
+
+  real   clk_latency_ns    = 0.0;
+  real   up_clk_latency_ns = 0.0;
 
   real   clk_high_ns;
   real   clk_read_ns;
@@ -60,6 +65,8 @@ module fmb_tb;
   initial begin : core_clock
     if (!$value$plusargs("period_ns=%f", clk_period)) clk_period = 8.70;
     if (!$value$plusargs("reset_ready_ns=%f", reset_ready_ns)) reset_ready_ns = 0.1;
+    if (!$value$plusargs("clk_latency_ns=%f", clk_latency_ns)) clk_latency_ns = 0.0;
+    if (!$value$plusargs("up_clk_latency_ns=%f", up_clk_latency_ns)) up_clk_latency_ns = 0.0;
     clock_parked[0] = 1'b0;
     forever begin
       #(clk_period / 2.0);
@@ -70,7 +77,7 @@ module fmb_tb;
         #(clk_period / 2.0);
       end
       clk_high_ns = clk_period / 2.0;
-      clk_read_ns = clk_period * (1.0 - READY_OUTPUT_DELAY / 8.70);
+      clk_read_ns = clk_period * (1.0 - READY_OUTPUT_DELAY / 8.70) + clk_latency_ns;
       if ($realtime >= CLOCK_START) clk = 1'b1;
       #(clk_period / 2.0);
       clk = 1'b0;
@@ -89,7 +96,7 @@ module fmb_tb;
         clock_parked[1] = 1'b0;
         #(up_clk_period / 2.0);
       end
-      up_clk_read_ns = up_clk_period - UPLOAD_OUTPUT_DELAY;
+      up_clk_read_ns = up_clk_period - UPLOAD_OUTPUT_DELAY + up_clk_latency_ns;
       if ($realtime >= CLOCK_START) up_clk = 1'b1;
       #(up_clk_period / 2.0);
       up_clk = 1'b0;
@@ -122,8 +129,9 @@ module fmb_tb;
       wait (common_clock);
       last           = common_stop;
       clk_high_ns    = TEST_PERIOD / 2.0;
-      clk_read_ns    = (last ? (TEST_PERIOD + clk_period) / 2.0 : TEST_PERIOD) - READY_OUTPUT_DELAY;
-      up_clk_read_ns = (last ? (TEST_PERIOD + up_clk_period) / 2.0 : TEST_PERIOD) - UPLOAD_OUTPUT_DELAY;
+      clk_read_ns    = (last ? (TEST_PERIOD + clk_period) / 2.0 : TEST_PERIOD) - READY_OUTPUT_DELAY + clk_latency_ns;
+      up_clk_read_ns = (last ? (TEST_PERIOD + up_clk_period) / 2.0 : TEST_PERIOD) - UPLOAD_OUTPUT_DELAY
+                       + up_clk_latency_ns;
       clk    = 1'b1;
       up_clk = 1'b1;
       if (tck_running) tck = 1'b1;
@@ -188,7 +196,9 @@ module fmb_tb;
 
   logic        rst_n     = 1'b1;
   logic        up_rst_n  = 1'b1;
-  logic        trst_n    = 1'b1;
+  // The TAP's reset starts asserted, so that its first release is the one
+  // that the start-up gives it, clear of tck's first edge
+  logic        trst_n    = 1'b0;
 
   logic [31:0] fail_data  [4];
   logic        fail_valid [4];
@@ -497,9 +507,11 @@ module fmb_tb;
     -> streams_driven;
   end
 
+  // A word offered once rst_n has fallen is not taken, whatever the ready
+  // pin still shows (interface datasheet, section 8.2)
   always @(clk_sample) begin : stream_arming
     for (int s = 0; s < 4; s++) begin
-      stream_armed[s]       = stream_active[s] && fail_ready[s] === 1'b1 && test_mode !== 1'b1;
+      stream_armed[s]       = stream_active[s] && fail_ready[s] === 1'b1 && test_mode !== 1'b1 && rst_n === 1'b1;
       stream_armed_reset[s] = core_reset_count;
     end
   end
@@ -2599,6 +2611,13 @@ module fmb_tb;
   localparam int BIST_WAIT_WORDS    = 8;
   localparam int BIST_RESUME_CYCLES = 5646;
 
+  // The request crosses from tck to clk. With routed delays the clk edge
+  // that first sees it can lie one before or after the edge that follows
+  // the request at the pins, so the timed runs allow that cycle either way
+  // (+bist_resume_tolerance=1). Zero-delay runs hold the exact count.
+  int bist_resume_tolerance = 0;
+  initial if (!$value$plusargs("bist_resume_tolerance=%d", bist_resume_tolerance)) bist_resume_tolerance = 0;
+
   task automatic bist_wait_words(logic [3:0] sites);
     for (int s = 0; s < 4; s++) begin
       if (!sites[s]) continue;
@@ -2621,7 +2640,7 @@ module fmb_tb;
           resume = mark_edge[MARK_BIST + 16 * s + i] - request_edge;
         end
       end
-      if (resume != BIST_RESUME_CYCLES) begin
+      if (resume < BIST_RESUME_CYCLES - bist_resume_tolerance || resume > BIST_RESUME_CYCLES + bist_resume_tolerance) begin
         check_fail($sformatf("%s: stream %0d resumed %0d cycles after the BIST request, expected %0d", where, s,
                              resume, BIST_RESUME_CYCLES));
       end
