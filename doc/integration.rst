@@ -725,13 +725,22 @@ sign-off is therefore judged in a second session on the handed-off parasitics
 that reads the constraints as sign-off does, within 20 ps at every endpoint,
 and the partition model's fidelity at each partition pin against the flat
 timing, within 20 ps. ``make check-views`` judges both (figures in
-runs/29-release-2.1.rst). The constraints of each mode are those timed
+runs/29-release-2.1.rst). Four kinds of partition pin lie further apart, each
+with a known cause that the check lists: ``scan_out`` in ``func`` and
+``bist``, whose bounded form leaves the partition's clock latency out of the
+flat path while the model's arc holds it (the model is pessimistic by about
+1.3 ns at slow), ``rst_n`` in ``shift``, bounded in the same way (the model
+is 1.13 ns optimistic on a 40 ns bound met by more than 30 ns), ``scan_out``
+in ``shift``, whose budget counts from registers that differ between the two
+designs (up to 0.26 ns), and the hold of ``dump_valid``, since the tag pins
+that the partition ties low give the model no arcs (the model is pessimistic
+by up to 0.245 ns). The constraints of each mode are those timed
 on the routed level, with the port budgets counted from the reference pins
 that the tree gave them. The top's GDS holds the partition's GDS in whole,
 under its own name.
 
 The SDF of each corner is written from the same parasitics. The testbench's
-BIST and TAP runs on the final netlists of both levels with their routed
+BIST, TAP and reset-edge runs on the final netlists of both levels with their routed
 delays, the maximum delays of the slow corner and the minimum ones of the
 fast corner, every instance annotated (``make sim-final-sdf``). Inside each
 test mode window of the bench every clock runs at 25 MHz in phase, as shift

@@ -373,10 +373,12 @@ Edge    Seen at the partition and its banks
 While a site runs BIST it accepts no word from its stream. A word offered on
 the stream of a selected site waits at the pins once the site's port register
 and the ingress queue are full. Where the site's clock was stopped when the
-request arrived, the first word that waited is taken exactly 5,646 cycles of
-``clk`` after the first rising edge of ``clk`` that follows the falling edge of
+request arrived, the first word that waited is taken 5,646 cycles of ``clk``
+after the first rising edge of ``clk`` that follows the falling edge of
 ``tck`` in Update-DR. Both counts were measured in the testbench run
-``+test=bist`` on the RTL.
+``+test=bist`` on the RTL. The request crosses from ``tck`` to ``clk``, so on
+silicon, as in the runs with routed delays, the count can be one cycle more
+or less, by the phase of the two clocks.
 
 6.3 Scan
 --------

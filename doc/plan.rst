@@ -1711,14 +1711,14 @@ Target                        Check                                           Fa
                               both levels on the final layouts, at the slow   clock, a limit below the
                               and fast corners, against the limit between     measured skew between the
                               the levels of section 5.4                       levels
-``sim-final-sdf``             the BIST and TAP runs on the final netlists     a recorded run with a
-                              of both levels with their routed delays,        violation inside a test mode
-                              slow maximum and fast minimum, with the cells'  window, one at an instance
-                              timing checks on. Inside each test mode         that no list names and one of
-                              window every clock runs at 25 MHz and every     a kind that no exemption
-                              check counts. Outside, a violation passes only  names
-                              under an exemption that names its instances
-                              and check kinds, with its reason
+``sim-final-sdf``             the BIST, TAP and reset-edge runs on the final  a recorded run with a
+                              netlists of both levels with their routed       violation inside a test mode
+                              delays, slow maximum and fast minimum, with     window, one at an instance
+                              the cells' timing checks on. Inside each test   that no list names and one of
+                              mode window every clock runs at 25 MHz and      a kind that no exemption
+                              every check counts. Outside, a violation        names
+                              passes only under an exemption that names its
+                              instances and check kinds, with its reason
 ``check-antenna-site``,       the kit's antenna deck, made strict, on each    a report with one gate over
 ``check-antenna-top``         level's final GDS                               the allowance, a report cut
                                                                               short (``test-check-decks``)
@@ -1900,7 +1900,9 @@ The views are held to sign-off by two rules, both within 20 ps:
 - at each partition pin, the top's slack through the partition's model lies
   within 20 ps of the flat check's slack through that pin.
 
-``make check-views`` judges both, and the release record gives its figures
+A pin whose difference has a known cause, listed with the check's cases,
+is reported with that cause instead of failing. ``make check-views`` judges
+both, and the release record gives its figures and the listed causes
 (runs/29-release-2.1.rst).
 
 12.3 Models by mode
