@@ -141,15 +141,16 @@ check-placed-top:
 	exit $$status
 
 # The check must fail on the placed site edited to break each rule, on the
-# site's own layout under constraints with a name that matches nothing, on
-# a configuration with one supply source moved off its stripe and one left
-# out, on the placed site without one spare group, short of one spare in
-# another and with one spare input open, and with one spare flop unclocked
-# and one clocked from a tie cell. A case's fmb_site.def.sed edits a copy of
+# site's own layout under constraints with a name that matches nothing or
+# with one output neither delayed nor bounded, on a configuration with one
+# supply source moved off its stripe and one left out, on the placed site
+# without one spare group, short of one spare in another and with one spare
+# input open, and with one spare flop unclocked and one clocked from a tie
+# cell. A case's fmb_site.def.sed edits a copy of
 # the placed DEF, and its fmb_site.toml.sed a copy of the file of the site's
 # sign-off configuration that lists the supply sources. A case without
 # constraints of its own takes the site's.
-PLACED_BAD_CASES = placed_bad placed_bad_sdc placed_bad_sources placed_bad_spares placed_bad_clock
+PLACED_BAD_CASES = placed_bad placed_bad_sdc placed_bad_sources placed_bad_spares placed_bad_clock placed_bad_output
 
 test-check-placed: $(SITE_LAYOUT)/6_place.def $(SITE_SDC)
 	@OPEN_RUN="$(OPEN_RUN)" scripts/test_check_placed.sh $(SITE_LAYOUT) $(SITE_SDC) \

@@ -304,26 +304,31 @@ verdict [expr {!$failed && ![llength $open_ends] && ([string trim $report] eq ""
   [expr {[llength $open_ends] ? "[llength $open_ends] endpoint(s) unconstrained: [join [lrange $open_ends 0 9] {, }]" :
     [string trim $report] eq "" ? "check_setup found nothing" :
     !$listed ? [first_lines $report] : "[llength $reached] endpoint(s) reached only by bounded asynchronous inputs: [join $reached {, }]"}]
-setup_verdict "clocks, output delays and loops" \
-  {-no_clock -no_output_delay -multiple_clock -loops -generated_clocks}
+setup_verdict "clocks and loops" {-no_clock -multiple_clock -loops -generated_clocks}
 
-# An input without an input delay passes only where set_max_delay bounds its
-# paths, as it does for the top's asynchronous resets
-lassign [setup_report -no_input_delay] failed report
-set bounded {}
-set free    {}
-foreach port [listed_names $report] {
-  if {[get_ports -quiet $port] ne "" && [llength [find_timing_paths -from [get_ports $port] -path_delay max]]} {
-    lappend bounded $port
-  } else {
-    lappend free $port
+# A port without an input or output delay passes only where set_max_delay
+# bounds its paths, as it does for the top's asynchronous resets and for
+# its scan ports in func and bist
+proc bounded_verdict {option side title} {
+  lassign [setup_report $option] failed report
+  set bounded {}
+  set free    {}
+  foreach port [listed_names $report] {
+    if {[get_ports -quiet $port] ne "" && [llength [find_timing_paths -$side [get_ports $port] -path_delay max]]} {
+      lappend bounded $port
+    } else {
+      lappend free $port
+    }
   }
+  set missing [expr {[llength $bounded] + [llength $free]}]
+  verdict [expr {!$failed && ![llength $free] && ([string trim $report] eq "" || $missing)}] $title \
+    [expr {[llength $free] ? "[llength $free] port(s) neither delayed nor bounded: [join [lrange $free 0 9] {, }]" :
+      [string trim $report] eq "" ? "check_setup found nothing" :
+      !$missing ? [first_lines $report] : "[llength $bounded] port(s) without a delay, each bounded by set_max_delay: [join $bounded {, }]"}]
 }
-set missing [expr {[llength $bounded] + [llength $free]}]
-verdict [expr {!$failed && ![llength $free] && ([string trim $report] eq "" || $missing)}] "input delays" \
-  [expr {[llength $free] ? "[llength $free] input(s) neither delayed nor bounded: [join [lrange $free 0 9] {, }]" :
-    [string trim $report] eq "" ? "check_setup found nothing" :
-    !$missing ? [first_lines $report] : "[llength $bounded] input(s) without a delay, each bounded by set_max_delay: [join $bounded {, }]"}]
+
+bounded_verdict -no_input_delay  from "input delays"
+bounded_verdict -no_output_delay to   "output delays"
 
 # ----------------------------------------------------------------------------
 # Standard cell placement
