@@ -44,4 +44,8 @@ Run  Subject                                  Stage reached       WNS       TNS 
 26   both: release 1.1, respin                sign-off, PASS      0.371     0         0.065     0         0      7,608,567 um2 die
 27   both: release 1.2, eco1 on 1.1           sign-off, PASS      0.374     0         0.065     0         0      7,608,567 um2 die
 28   both: release 2.0, respin                sign-off, PASS      0.194     0         0.070     0         0      7,608,567 um2 die
+29   both: release 2.1, hand-off views        sign-off, PASS      0.193     0         0.063     0         0      7,608,567 um2 die
 ===  =======================================  ==================  ========  ========  ========  ========  =====  ====================
+
+.. RELEASE_CHECK: run 29's stage, WNS, hold, overflow and DRC are those of the sign-off
+   session before the release run (runs/29, section 7).
