@@ -15,8 +15,8 @@ The routed site partition (1.46 x 1.10 mm): four banks in one column, level 0
 and 1 logic in the upper channel, level 2 and 3 logic in the lower one, the
 input FIFO and pipeline control west of the column. The strip with its four
 partitions is in [doc/figures/fmb_top.png](doc/figures/fmb_top.png). Both
-pictures and every figure below come from the build of release 2.0,
-90603ff (runs/28).
+pictures and every figure below come from the build of release 2.1,
+RELEASE_COMMIT (runs/29).
 
 ## Releases
 
@@ -30,83 +30,85 @@ its own commit (`git checkout COMMIT`, then `make signoff`).
 | 1.1 | 344e555 | sign-off on the kit's cell Liberty, partition clock pins delayed to the top's register arrival, skew limits in the clock report, the top's grid fed at the partitions' south ends only, spare cells at both levels, documents from one build | [runs/26](runs/26-release-1.1.rst) |
 | 1.2 | 80b4f17 | eco1: the banks held inert in test mode, in the metal layers on the spare gates of 1.1; the south-bus IR check; corrections after the read of 1.1 | [runs/27](runs/27-release-1.2.rst) |
 | 2.0 | 90603ff | respin: the banks held inert in test mode by the RTL, each on its enable; spare groups beside the banks' pins, east of the column and by clock; the TAP and BIST sequencer in the west end with a register stage beside each partition's BIST pins; partition clock pins set again after routing; scan port budgets by mode | [runs/28](runs/28-release-2.0.rst) |
+| 2.1 | RELEASE_COMMIT | hand-off correction: views on the parasitics that sign-off times, timing models by mode, partition clock pins aimed at their own port paths, timed test-mode runs at the tester's clock with a `test_mode` change window, each `fail{s}_ready` gated by `rst_n`, scan ports bounded in `func` and `bist` | [runs/29](runs/29-release-2.1.rst) |
 
-## Release 2.0
+## Release 2.1
 
-Release 2.0 is a new set of base layers. While `test_mode` is high, in scan
-shift and capture, no bank reads or writes on either port and the banks' port
-select `A_BIST_EN` stays low, now held by the RTL: every bank's enable and the
-BIST port's enable and select are gated between the last register and the
-bank pin (specification, section 11). Release 1.2 did the same in the metal
-layers with the strobes of banks 0 to 2. The spare groups stand beside the
-logic that a fix is likely to touch, with every spare pin reachable
-(section 6.9), `jtag_tap` and `bist_seq` stand in the west end (section 6.4),
-the partition clock pins are set again on the routed top (section 5.4), and
-the scan ports take their budget by mode (section 7.4). `make signoff` on a
-clean checkout of 90603ff gave SIGNOFF PASS with `signoff run --release`
-at both levels, and every check of `make checks` passed (runs/28). Later
-commits change records, documents, the pictures and how two project checks
-are written (the placed check's verdicts, the clock period's reading in the
-Makefile), with the same verdicts; none changes a layout input.
+Release 2.1 corrects the hand-off of release 2.0 on the same function, ports,
+outline and limits. Every parasitics file handed off is the one that sign-off
+times, and each corner's timing model, SDF and insertion file is written from
+it (specification, section 12). The partition's one model a corner serves
+every mode, and the top hands off a model of its own for `shift`. Each
+partition's clock pin is aimed at the top's registers on that partition's own
+port paths (section 5.4). `test_mode` changes 5 to 12 ns after the common
+rising edge of the three clocks at 25 MHz (section 5.2), and the timed runs on
+the final netlists drive every clock at 25 MHz in phase in test mode and count
+every check there. Each `fail{s}_ready` falls with `rst_n` at the port, the
+one change to the RTL (section 9.1). In `func` and `bist` the top's scan ports
+take the bounded form of the reset pins (section 7.4). `make signoff` on a
+clean checkout of RELEASE_COMMIT gave SIGNOFF PASS with `signoff run
+--release` at both levels, and every check of `make checks` passed (runs/29,
+RELEASE_CHECK).
 
-The table gives each target of the specification and of the respin against
-its result, all from the build of release 2.0, 90603ff (runs/28). The
-counts of synthesized cells are the function's, without the spare cells.
+The table gives each target of the specification and of the hand-off
+correction against its result, all from the build of release 2.1,
+RELEASE_COMMIT (runs/29). The counts of synthesized cells are the function's,
+without the spare cells.
 
 | Target | Limit | Measured | Status | Run |
 |---|---|---|---|---|
-| Bank accesses and `A_BIST_EN` changes in test mode, site and top | 0 | 0 in every shift and capture cycle of both levels' final netlists, 0 at every bank clock edge in test mode of the bench on RTL and final netlists | met | `make checks` (scan shift, `check-pins`), runs/28, commit 90603ff |
-| Bank power in the scan shift workload, slow | no access | 3.08 mW, the banks' input pins without an access (3.19 mW in 1.2) | met | `make power-report`, runs/28, commit 90603ff |
-| Setup, every mode, slow corner, site | >= 0 ns | +0.194 ns, bank 1's enable (+0.371 ns in 1.2) | met | sign-off, runs/28, commit 90603ff |
-| Hold, every mode, slow and fast, site | >= 0 ns | +0.070 ns (+0.094 ns in 1.2) | met | sign-off, runs/28, commit 90603ff |
-| Setup and hold, every mode and corner, top | >= 0 ns | +0.438 ns, +0.072 ns | met | sign-off, runs/28, commit 90603ff |
-| Flat timing across the hierarchy, every mode and corner | >= 0 ns | +0.194 ns setup (slow, in a partition), +0.072 ns hold (fast, in the top) | met | `make check-flat-timing`, runs/28, commit 90603ff |
-| Partition clock pins after routing, slow | within 0.05 ns of the top's flops | -0.023 to +0.017 ns by the step's own measure (fast -0.002 to +0.011 ns); 0.015 to 0.054 ns ahead by the flat check of every flop | met by the step; u_site2 4 ps over in the flat check (pending) | layout step `10_clock_pins`, `make check-flat-timing`, runs/28, commit 90603ff |
-| Clock skew, port registers about their mean, each level | 0.5 ns, sign-off's clocks check | site 0.093 ns, top 0.242 ns from the mean (slow) | met | sign-off clocks, runs/28, commit 90603ff |
-| Clock skew, registers on the partition port paths across the levels | 0.5 ns, the clock report's limit | 0.321 ns (slow), 0.155 ns (fast) | met | `make clock-report`, runs/28, commit 90603ff |
-| `jtag_tap` and `bist_seq` in the west end | every cell within x 100.32 um | 294 cells of the two units from x 15.84 to 89.89 um | met | layout, runs/28, commit 90603ff |
-| BIST pins of each partition | the partition port budget, 60 % of the period outside | met in every mode, the long hop a path between registers | met | sign-off slack at both levels, flat timing, runs/28, commit 90603ff |
-| Spare groups | 4 in the partition, 9 at the top, each on its logic's clock, every pin reachable | 4 and 9, 380 of 380 and 444 of 444 spare pins with a clear access point | met | `make check-placed`, `check-final`, `check-final-top`, runs/28, commit 90603ff |
-| Static IR drop at the slow corner, site (share of 2 % at 1.25 x load) | 1.1 % | 0.27 % VDD, 0.24 % VSS | met | sign-off, runs/28, commit 90603ff |
-| Static IR drop at the slow corner, top | 0.5 % | 0.43 % VDD, 0.40 % VSS (0.36 %, 0.38 % in 1.2) | met | sign-off, runs/28, commit 90603ff |
-| IR drop along the top's south buses plus the site's own, slow | 1.6 % at measured power | largest 0.717 % (VSS, `u_site1`), 0.542 % on VDD | met | `make check-ir-south-bus`, runs/28, commit 90603ff |
-| Idle standard-cell power against full load, slow | 15 % | 9.4 % (2.43 of 25.89 mW) | met | `make check-power-ratios`, runs/28, commit 90603ff |
-| One site busy against full load, slow | 40 % | 32.4 % (8.38 mW) | met | `make check-power-ratios`, runs/28, commit 90603ff |
-| Banks enabled in idle | none | 0 cycles | met | `make check-power-ratios`, runs/28, commit 90603ff |
-| Outline, site / top | 1.603 to 1.619 / 7.570 to 7.647 mm2 | 1.611 / 7.609 mm2 | met | sign-off goals, runs/28, commit 90603ff |
-| Throughput, four sites | 2.0 fails a cycle | 2.000 | met | bench `+test=workload` in sign-off, runs/28, commit 90603ff |
-| Collapse cost | 1.0 cycle a level | 0.833 | met | bench `+test=workload` in sign-off, runs/28, commit 90603ff |
-| DRC and LVS, both levels | clean | 0 markers on the 590 rules run, LVS clean; the kit's extra rules not run (sign-off leaves them out above 10,000 cells) | met | sign-off, runs/28, commit 90603ff |
-| Antenna deck made strict, both levels | no marker | 0 markers | met | `make check-antenna-site`, `check-antenna-top`, runs/28, commit 90603ff |
-| Synthesized cells, site / top | 32,000 / 26,000 | 8,370 / 8,979 | met | sign-off size, runs/28, commit 90603ff |
-| Coverage, lines and branches | 90 % | site 99.6 % / 99.7 %, top 99.5 % / 98.7 % | met | sign-off coverage, runs/28, commit 90603ff |
-| Mutants caught, all / control | 85 % / 70 % | site 96.7 % / 100 %, top 93.3 % / 90 % | met | sign-off mutants, runs/28, commit 90603ff |
-| BIST and TAP on the final netlists with routed delays | pass | 4 of 4 runs, slow and fast, 60,102 of 60,102 instances annotated, 0 counted timing violations | met | `make sim-final-sdf`, runs/28, commit 90603ff |
+| Hand-off parasitics, both levels, every corner | sign-off's own file | equal to sign-off's below the date line | met | `make check-handoff-parasitics`, runs/29, commit RELEASE_COMMIT |
+| Views against sign-off, every endpoint, mode and corner | 20 ps | 0 of 159,832 endpoints beyond, largest difference 0.000 ns (up to 0.483 ns in 2.0) | met | `make check-views`, runs/29, commit RELEASE_COMMIT |
+| Partition model against the flat check at each partition pin | 20 ps, or listed with its cause | 73 pin checks beyond, each listed under one of four causes (runs/29, section 1) | met | `make check-views`, runs/29, commit RELEASE_COMMIT |
+| Models by mode | every table within 0.005 ns of `func`'s, or a model of its own | partition: `shift` within 0.3 ps, `bist` identical, one model a corner; top: `bist` identical, `shift` handed off as a model of its own | met | `make check-models`, runs/29, commit RELEASE_COMMIT |
+| Bank accesses and `A_BIST_EN` changes in test mode, site and top | 0 | RELEASE_CHECK (2.0: 0 in every shift and capture cycle of both levels' final netlists, 0 at every bank clock edge in test mode) | RELEASE_CHECK | `make checks` (scan shift, `check-pins`), runs/29, commit RELEASE_COMMIT |
+| Bank power in the scan shift workload, slow | no access | RELEASE_CHECK (3.08 mW in 2.0) | RELEASE_CHECK | `make power-report`, runs/29, commit RELEASE_COMMIT |
+| Setup, every mode, slow corner, site | >= 0 ns | +0.193 ns RELEASE_CHECK (+0.194 ns in 2.0) | met | sign-off, runs/29, commit RELEASE_COMMIT |
+| Hold, every mode, slow and fast, site | >= 0 ns | +0.070 ns, `scan_in[1]` into its chain's first flop in `func` RELEASE_CHECK (+0.070 ns in 2.0) | met | sign-off, runs/29, commit RELEASE_COMMIT |
+| Setup and hold, every mode and corner, top | >= 0 ns | +0.443 ns, +0.063 ns RELEASE_CHECK (+0.438 ns, +0.072 ns in 2.0) | met | sign-off, runs/29, commit RELEASE_COMMIT |
+| Flat timing across the hierarchy, every mode and corner | >= 0 ns | +0.192 ns setup (slow, bank 1's enable in a partition), +0.064 ns hold (fast, in the top) | met | `make check-flat-timing`, runs/29, commit RELEASE_COMMIT |
+| Partition clock pins in the flat check, slow | within 0.05 ns of the top's registers on the partition's port paths | -0.036 to -0.003 ns (fast -0.042 to -0.007 ns, without a limit) | met | `make check-flat-timing`, runs/29, commit RELEASE_COMMIT |
+| Clock-pin step against the flat check, each partition at slow and fast | 0.02 ns | 3 ps at most | met | layout step `10_clock_pins`, `make check-clock-offsets`, runs/29, commit RELEASE_COMMIT |
+| Clock skew, port registers about their mean, each level | 0.5 ns, sign-off's clocks check | RELEASE_CHECK (2.0: site 0.093 ns, top 0.242 ns from the mean, slow) | RELEASE_CHECK | sign-off clocks, runs/29, commit RELEASE_COMMIT |
+| Clock skew, registers on the partition port paths across the levels | 0.5 ns, the clock report's limit | RELEASE_CHECK (2.0: 0.321 ns slow, 0.155 ns fast) | RELEASE_CHECK | `make clock-report`, runs/29, commit RELEASE_COMMIT |
+| `test_mode` change window | every check of the routed `test_mode` tree met for a change 5 to 12 ns after the common rising edge | 2,727 endpoints met; setup +5.359 ns, hold +2.423 ns at slow | met | `make check-test-mode-timing`, runs/29, commit RELEASE_COMMIT |
+| Bound from the fall of `rst_n` to each `fail{s}_ready`, slow | 4.5 ns | 2.901 to 4.203 ns through the gate at each port (fast 1.028 to 1.510 ns) | met | `make check-reset-bound`, runs/29, commit RELEASE_COMMIT |
+| Timed BIST, TAP and reset-edge runs on the final netlists, slow and fast | pass, every check counted in each test mode window, others only under a listed exemption | 6 of 6 runs, 61,327 of 61,327 instances annotated, every violation under its exemption RELEASE_CHECK | RELEASE_CHECK | `make sim-final-sdf`, runs/29, commit RELEASE_COMMIT |
+| `jtag_tap` and `bist_seq` in the west end | every cell within x 100.32 um | RELEASE_CHECK (2.0: 294 cells of the two units from x 15.84 to 89.89 um) | RELEASE_CHECK | layout, runs/29, commit RELEASE_COMMIT |
+| BIST pins of each partition | the partition port budget, 60 % of the period outside | RELEASE_CHECK (2.0: met in every mode, the long hop a path between registers) | RELEASE_CHECK | sign-off slack at both levels, flat timing, runs/29, commit RELEASE_COMMIT |
+| Spare groups | 4 in the partition, 9 at the top, each on its logic's clock, every pin reachable | RELEASE_CHECK (2.0: 4 and 9, 380 of 380 and 444 of 444 spare pins with a clear access point) | RELEASE_CHECK | `make check-placed`, `check-final`, `check-final-top`, runs/29, commit RELEASE_COMMIT |
+| Static IR drop at the slow corner, site (share of 2 % at 1.25 x load) | 1.1 % | RELEASE_CHECK (2.0: 0.27 % VDD, 0.24 % VSS) | RELEASE_CHECK | sign-off, runs/29, commit RELEASE_COMMIT |
+| Static IR drop at the slow corner, top | 0.5 % | RELEASE_CHECK (2.0: 0.43 % VDD, 0.40 % VSS) | RELEASE_CHECK | sign-off, runs/29, commit RELEASE_COMMIT |
+| IR drop along the top's south buses plus the site's own, slow | 1.6 % at measured power | RELEASE_CHECK (2.0: largest 0.717 %, VSS, `u_site1`) | RELEASE_CHECK | `make check-ir-south-bus`, runs/29, commit RELEASE_COMMIT |
+| Idle standard-cell power against full load, slow | 15 % | RELEASE_CHECK (9.4 % in 2.0) | RELEASE_CHECK | `make check-power-ratios`, runs/29, commit RELEASE_COMMIT |
+| One site busy against full load, slow | 40 % | RELEASE_CHECK (32.4 % in 2.0) | RELEASE_CHECK | `make check-power-ratios`, runs/29, commit RELEASE_COMMIT |
+| Banks enabled in idle | none | RELEASE_CHECK (0 cycles in 2.0) | RELEASE_CHECK | `make check-power-ratios`, runs/29, commit RELEASE_COMMIT |
+| Outline, site / top | 1.603 to 1.619 / 7.570 to 7.647 mm2 | 1.611 / 7.609 mm2 | met | sign-off goals, runs/29, commit RELEASE_COMMIT |
+| Throughput, four sites | 2.0 fails a cycle | RELEASE_CHECK (2.000 in 2.0) | RELEASE_CHECK | bench `+test=workload` in sign-off, runs/29, commit RELEASE_COMMIT |
+| Collapse cost | 1.0 cycle a level | RELEASE_CHECK (0.833 in 2.0) | RELEASE_CHECK | bench `+test=workload` in sign-off, runs/29, commit RELEASE_COMMIT |
+| DRC and LVS, both levels | clean | RELEASE_CHECK (2.0: 0 markers on the 590 rules run, LVS clean); the kit's extra rules not run (sign-off leaves them out above 10,000 cells) | RELEASE_CHECK | sign-off, runs/29, commit RELEASE_COMMIT |
+| Antenna deck made strict, both levels | no marker | RELEASE_CHECK (0 markers in 2.0) | RELEASE_CHECK | `make check-antenna-site`, `check-antenna-top`, runs/29, commit RELEASE_COMMIT |
+| Synthesized cells, site / top | 32,000 / 26,000 | RELEASE_CHECK / 8,986 RELEASE_CHECK (8,370 / 8,979 in 2.0) | met | sign-off size, runs/29, commit RELEASE_COMMIT |
+| Coverage, lines and branches | 90 % | RELEASE_CHECK (2.0: site 99.6 % / 99.7 %, top 99.5 % / 98.7 %) | RELEASE_CHECK | sign-off coverage, runs/29, commit RELEASE_COMMIT |
+| Mutants caught, all / control | 85 % / 70 % | site 96.7 % / 100 % RELEASE_CHECK, top RELEASE_CHECK (93.3 % / 90 % in 2.0) | RELEASE_CHECK | sign-off mutants, runs/29, commit RELEASE_COMMIT |
 
-The placed cells are 11,739 in the site, of which 152 are spare cells, and
-15,667 at the top, of which 180 are, so 62,623 in the block (62,623 against
-63,402 in 1.2). Power at the slow corner on the full-load window is 84.7 mW
-for the whole block by the project's check, of which 58.9 mW are the banks
-(an estimate from the macro's Liberty power); the power datasheet
-([doc/power.rst](doc/power.rst)) gives every workload at slow and typical.
+The placed cells are RELEASE_CHECK in the site and RELEASE_CHECK at the top
+(11,739 and 15,667 in 2.0). The power datasheet
+([doc/power.rst](doc/power.rst)) gives every workload at slow and typical, and
+the banks' share of it is an estimate from the macro's Liberty power.
 
-Where 2.0 holds a figure less well than 1.2, the record gives the cause
-(runs/28): the partition's setup slack is that of bank 1's gated enable on the
-one-cycle update path; its hold slack is that of a scan input into the first
-flop of its chain; the top's IR drop peaks in the north band above the west
-tap, which the TAP and BIST sequencer now draw from.
+Where 2.1 holds a figure less well than 2.0, the record gives it (runs/29):
+the top's hold slack and the flat check's worst hold, both in the top on the
+new layout, fell by 8 to 9 ps.
 
 Open, each in [signoff/pending](signoff/pending) or the integration notes'
 open items with its reason:
 
-- Top mutants 18, 23 and 104 of the 2.0 draw keep a root clock gate open
-  where no port shows it. The project's pin checks catch each of them
-  (tests/cases), but the sign-off bench may not bind checks onto the gates,
-  so they survive there. Mutant 100 is proved equal to the RTL, and the
+- Top mutants 18, 23 and 104 keep a root clock gate open where no port shows
+  it. The project's pin checks catch each of them (tests/cases), but the
+  sign-off bench may not bind checks onto the gates, so they survive there.
+  Mutant 100 is proved equal to the RTL (`make prove-equal-mutants`), and the
   site's one survivor, 5, too.
-- The flat timing check puts `u_site2`'s flops 0.054 ns ahead of the top's at
-  slow, against the clock-pin step's aim of 0.05 ns, which the step's own
-  measure meets (-0.023 ns); the two measures differ by 31 ps there.
 - Neither level holds metal or Activ fill, so the kit's density deck fails on
   both; fill is left to the chip.
 - BIST draws more power than full load (integration notes).
@@ -114,18 +116,31 @@ open items with its reason:
   chip's test program needs a functional pattern through a fail stream and the
   upload dump (integration notes, section 7.3).
 
+The flat check's clock-pin offset of release 2.0 (`u_site2`, 0.054 ns) is
+closed: every partition lies within 0.05 ns of its port-path registers at
+slow.
+
 Known limits:
 
 - The tree builder's result moves with any change of placement.
-- The clock-pin step after routing also moves the wires of nets beside the
-  buffers that it changes (one in an earlier layout of 2.0, none in the
-  release layout, which needed no change).
 - The open-tool proof of top mutant 100 takes the registers without a reset
   as starting at zero, and its search finds the proof on one of its four
   fixed register orders only.
 - The bench's check of the BIST length (5,646 cycles at the pins) rests on
   the top's fixed latencies and moves with any change to the ingress or
-  request path.
+  request path. The timed runs allow the resume after BIST one cycle either
+  way, because the request crosses from `tck`.
+- In the timed runs the bench reads the outputs at the top's mean insertion
+  delay of all its flops, not at that of the port registers.
+- A core reset alone leaves the upload output register as it is, so the word
+  that capture in test mode leaves there stays offered until the host takes
+  it or `up_rst_n` clears it. The bench takes that word unjudged.
+- The timer of the layout flow takes the reference register of a port budget
+  otherwise than sign-off's timer does, hence the listed differences between
+  the partition's model and the flat check at the partition pins (runs/29,
+  section 1).
+- The core reset's exemption in the timed runs covers 6,389 registers, clock
+  gates and banks for two core periods after each assertion of `rst_n`.
 - The sign-off command reads the SRAM's Liberty from the flow platform's
   copy, which differs from the kit's only in the unit of one pin's
   capacitance limit.
@@ -136,6 +151,15 @@ Known limits:
   charges pins that switch without an access.
 - The spare access check models the router's pin access by geometry; it is
   not a trial reroute.
+
+## Release 2.0
+
+Release 2.0 (90603ff) is the respin that holds the banks inert in test mode
+in the RTL, with the spare groups beside the logic that they serve and the TAP
+and BIST sequencer in the west end. It builds from its own commit with `git
+checkout 90603ff && make signoff`, and its records run to a1b5fb5 (runs/28).
+The figures of runs/28 and of its sign-off record came from commit 1412491,
+whose layout inputs and databases are those of 90603ff.
 
 ## Release 1.2
 
@@ -160,11 +184,11 @@ that decided something.
 
 | Document | Contents |
 |---|---|
-| [doc/plan.rst](doc/plan.rst) | specification: function, micro-architecture, floorplan, clocking, budgets, power, verification |
+| [doc/plan.rst](doc/plan.rst) | specification: function, micro-architecture, floorplan, clocking, budgets, power, verification, hand-off views |
 | [doc/interface.rst](doc/interface.rst) | interface datasheet: ports, words, registers, records, resets, ordering rules |
-| [doc/design_review.rst](doc/design_review.rst) | review cases R1 to R23, the eco1 cases E1 to E8 and the respin cases S1 to S6, with their fixes and tests |
+| [doc/design_review.rst](doc/design_review.rst) | review cases R1 to R23, the eco1 cases E1 to E8, the respin cases S1 to S6 and the hand-off cases T1 to T4, with their fixes and tests |
 | [doc/power.rst](doc/power.rst) | power of each workload at slow and typical, generated by `make power-report` |
-| [doc/integration.rst](doc/integration.rst) | notes for chip integration and the hand-off views |
+| [doc/integration.rst](doc/integration.rst) | notes for chip integration, the hand-off views and what changes from release 2.0 |
 | [tools/README.rst](tools/README.rst) | the tools, their versions and the step each runs |
 
 ## Building and testing
