@@ -78,28 +78,36 @@ difference beyond 20 ps falls under one of four causes, which
 ``tests/cases/views_known/differences.txt`` lists, and ``make check-views``
 fails on any other. The pin checks listed are given in the following table.
 
-=========================  ==============  ===========  ==========================================
-Pins                       Modes, check    Pin checks   Cause
-=========================  ==============  ===========  ==========================================
-``scan_out``               func and bist,  32           the bounded form of section 6 takes no
-                           setup                        clock latency, which the model cannot
-                                                        carry, so the model is about 1.3 ns
-                                                        (slow) and 0.55 ns (fast) pessimistic
-``rst_n``                  shift, setup    9            reference register of the reset budget;
-                                                        the model is 1.13 ns (slow) and 0.48 ns
-                                                        (fast) optimistic, where the flat slack
-                                                        exceeds 30 ns
-``scan_out``               shift, setup    8            reference register of the scan budget,
-                           and hold                     up to 0.26 ns
-``dump_valid``             hold            24           constant bits of ``dump_tag`` in the flat
-                                                        design, up to 0.245 ns
-=========================  ==============  ===========  ==========================================
+=================  ================  ===========  ================================================
+Pins               Modes, check      Pin checks   Cause
+=================  ================  ===========  ================================================
+``scan_out``       func and bist,    32           the bounded form of section 6 leaves the
+                   setup                          partition's clock latency out of the flat path,
+                                                  while the model's clock-to-output arc holds it;
+                                                  the model is about 1.3 ns (slow) and 0.55 ns
+                                                  (fast) pessimistic
+``rst_n``          shift, setup      9            ``rst_n`` is bounded the same way in shift, and
+                                                  the model's setup arc takes the partition's
+                                                  clock latency off; the model is 1.13 ns (slow)
+                                                  and 0.48 ns (fast) optimistic on a bound that
+                                                  the flat design meets by more than 30 ns
+``scan_out``       shift, setup      8            the budget counts from the mean arrival at the
+                   and hold                       path's registers, among which the flat design
+                                                  has a partition flop and the top with the
+                                                  model only top flops; up to 0.26 ns
+``dump_valid``     every mode, hold  24           ``dump_tag[2:0]`` are tied low inside the
+                                                  partition, so the flat design has no hold path
+                                                  from ``dump_valid`` through the top's tag
+                                                  register, which the top with the model times;
+                                                  the model is up to 0.245 ns pessimistic
+=================  ================  ===========  ================================================
 
-The reference register differences of the second and third rows arise
-because the timer of the layout flow, which writes the models, takes the
-reference register of a port budget otherwise than sign-off's timer does. The
-flat check meets setup and hold at each of these pins in every mode and
-corner, so the differences concern the model alone.
+Each cause follows from the reference that a port budget or a bound takes,
+which the timer of the layout flow, writing the models, handles otherwise
+than sign-off's timer, or from a constant that a model cannot carry. The flat
+check meets setup and hold at each of these pins in every mode and corner,
+so the differences concern the model alone. The only optimistic one, at
+``rst_n`` in shift, lies on a bound with more than 30 ns to spare.
 
 2 Models by mode
 ================
@@ -330,8 +338,8 @@ reset bound at the readies (slow)        6.967 ns                   4.203 ns
 ``test_mode`` change                     1.3 ns after the edge,     8 ns, window 5 to 12 ns,
                                          untimed                    2,727 endpoints met
 mutants all / control, site              96.7 / 100 %               96.7 / 100 % RELEASE_CHECK
+mutants all / control, top               93.3 / 90 %                93.3 / 90 % RELEASE_CHECK
 top mutant survivors                     18, 23, 100, 104           18, 23, 100, 104
-                                                                    RELEASE_CHECK
 =======================================  =========================  =========================
 
 The flat check's worst setup path is bank 1's enable inside a partition,

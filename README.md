@@ -90,7 +90,7 @@ without the spare cells.
 | Antenna deck made strict, both levels | no marker | RELEASE_CHECK (0 markers in 2.0) | RELEASE_CHECK | `make check-antenna-site`, `check-antenna-top`, runs/29, commit RELEASE_COMMIT |
 | Synthesized cells, site / top | 32,000 / 26,000 | RELEASE_CHECK / 8,986 RELEASE_CHECK (8,370 / 8,979 in 2.0) | met | sign-off size, runs/29, commit RELEASE_COMMIT |
 | Coverage, lines and branches | 90 % | RELEASE_CHECK (2.0: site 99.6 % / 99.7 %, top 99.5 % / 98.7 %) | RELEASE_CHECK | sign-off coverage, runs/29, commit RELEASE_COMMIT |
-| Mutants caught, all / control | 85 % / 70 % | site 96.7 % / 100 % RELEASE_CHECK, top RELEASE_CHECK (93.3 % / 90 % in 2.0) | RELEASE_CHECK | sign-off mutants, runs/29, commit RELEASE_COMMIT |
+| Mutants caught, all / control | 85 % / 70 % | site 96.7 % / 100 %, top 93.3 % / 90 % RELEASE_CHECK (the same in 2.0) | met | sign-off mutants, runs/29, commit RELEASE_COMMIT |
 
 The placed cells are RELEASE_CHECK in the site and RELEASE_CHECK at the top
 (11,739 and 15,667 in 2.0). The power datasheet
