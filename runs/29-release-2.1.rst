@@ -190,8 +190,8 @@ slow.
 Figure                          Value
 ==============================  ==============================================
 endpoints                       2,727, none unconstrained
-worst setup                     +5.359 ns, ``clockgate$_517/SCE``, launched
-                                from the falling edge of ``tck``
+worst setup                     +5.359 ns, ``clockgate$_517/SCE``, against
+                                the falling edge of ``tck``
 worst hold                      +2.423 ns, ``u_site0/clockgate$_331/SCE``
 change that meets every check   2.577 to 17.359 ns after the edge
 ==============================  ==============================================
@@ -272,10 +272,13 @@ that the ports are static there: the tester holds ``scan_in`` still and reads
 no ``scan_out``. Shift keeps 40 % of its period. Every chain end stays
 constrained for sign-off and for the placed and final checks.
 
-The bound moved the paths that the token budget had steered. With 0.87 ns
-outside, a ``scan_out`` path kept about 7.8 ns inside the block, and the
-layout of release 2.0 placed the top's root spare group to
-keep ``scan_out[7]`` within it (runs/28, section 10). With the bound the
+The form moves the paths of the eight ``scan_in`` and eight ``scan_out``
+ports in ``func`` and ``bist`` from a port budget to a bound: from each
+``scan_in`` to its chain's first top register, and from each partition's
+``scan_out`` pin, behind its last chain register, to the top's ``scan_out``.
+With 0.87 ns outside, a ``scan_out`` path kept about 7.8 ns inside the block,
+and the layout of release 2.0 placed the top's root spare group to keep
+``scan_out[7]`` within it (runs/28, section 10). With the bound the
 longest path in ``func`` takes 8.26 ns inside the block, to ``scan_out[7]``
 from ``u_site3/scan_out[1]`` (RELEASE_CHECK). The fidelity differences of
 ``scan_out`` in section 1 follow from the same form.
