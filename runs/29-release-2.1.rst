@@ -181,8 +181,9 @@ partition_clock_offset_flat of release 2.0 is closed.
 
 The specification now states when ``test_mode`` may change: under ``rst_n``,
 with the three clocks in phase at 25 MHz, 5 ns to 12 ns after their common
-rising edge at the pins. ``make check-test-mode-timing`` times the routed
-``test_mode`` tree flat over both levels against that window, and the bench
+rising edge at the pins (design review, case T4). ``make
+check-test-mode-timing`` times the routed ``test_mode`` tree flat over both
+levels against that window, and the bench
 changes ``test_mode`` 8 ns after the edge. The check gave the following at
 slow.
 
@@ -350,9 +351,9 @@ The flat check's worst setup path is bank 1's enable inside a partition,
 slack fell from +0.072 to +0.063 ns on the new layout (RELEASE_CHECK: the
 path), and the flat check's from +0.072 to +0.064 ns, at fast in the top. The
 top's synthesized cells grew by 7, and the four ready gates are the only
-change to its RTL. The partition
-offsets are not comparable row for row, because release 2.0 measured against
-every top flop and 2.1 against the port-path registers.
+change to its RTL. The partition offsets are not comparable row for row,
+because release 2.0 measured against every top flop and 2.1 against the
+port-path registers.
 
 10 Open
 =======
