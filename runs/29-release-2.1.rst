@@ -183,9 +183,8 @@ The specification now states when ``test_mode`` may change: under ``rst_n``,
 with the three clocks in phase at 25 MHz, 5 ns to 12 ns after their common
 rising edge at the pins (design review, case T4). ``make
 check-test-mode-timing`` times the routed ``test_mode`` tree flat over both
-levels against that window, and the bench
-changes ``test_mode`` 8 ns after the edge. The check gave the following at
-slow.
+levels against that window, and the bench changes ``test_mode`` 8 ns after
+the edge. The check gave the following at slow.
 
 ==============================  ==============================================
 Figure                          Value
