@@ -496,26 +496,24 @@ partition's chains 0 and 1. A lockup latch stands where a chain passes from
 ``up_clk`` to ``clk``. The following table gives the chains as traced in the
 final netlists, and the scan shift check shifted a pattern through each of them
 in as many cycles as it has flops (``make check-scan-shift-final`` on the top's
-final netlist: SCAN SHIFT PASS, 8 chains, 1,351 to 1,594 cycles,
-runs/28-release-2.0.rst). The chains of release 2.1 are stitched on its own
-placement, and the scan shift check of its release run traces them
-(runs/29-release-2.1.rst).
+final netlist of release 2.1: SCAN SHIFT PASS, 8 chains, 1,384 to 1,559
+cycles, runs/29-release-2.1.rst).
 
 =====  ===============  ===============  =========  =========  ===============  =====  =======
 Chain  In               Out              Partition  Top flops  Partition flops  Total  Lockup
                                                                                        latches
 =====  ===============  ===============  =========  =========  ===============  =====  =======
-0      ``scan_in[0]``   ``scan_out[0]``  u_site0    412        1,030            1,442  1
-1      ``scan_in[1]``   ``scan_out[1]``  u_site0    410        1,030            1,440  1
-2      ``scan_in[2]``   ``scan_out[2]``  u_site1    462        1,030            1,492  1
-3      ``scan_in[3]``   ``scan_out[3]``  u_site1    463        1,030            1,493  1
-4      ``scan_in[4]``   ``scan_out[4]``  u_site2    563        1,030            1,593  0
-5      ``scan_in[5]``   ``scan_out[5]``  u_site2    564        1,030            1,594  0
-6      ``scan_in[6]``   ``scan_out[6]``  u_site3    321        1,030            1,351  0
-7      ``scan_in[7]``   ``scan_out[7]``  u_site3    322        1,030            1,352  0
+0      ``scan_in[0]``   ``scan_out[0]``  u_site0    397        1,030            1,427  1
+1      ``scan_in[1]``   ``scan_out[1]``  u_site0    395        1,030            1,425  1
+2      ``scan_in[2]``   ``scan_out[2]``  u_site1    479        1,030            1,509  1
+3      ``scan_in[3]``   ``scan_out[3]``  u_site1    481        1,030            1,511  0
+4      ``scan_in[4]``   ``scan_out[4]``  u_site2    527        1,030            1,557  0
+5      ``scan_in[5]``   ``scan_out[5]``  u_site2    529        1,030            1,559  0
+6      ``scan_in[6]``   ``scan_out[6]``  u_site3    354        1,030            1,384  0
+7      ``scan_in[7]``   ``scan_out[7]``  u_site3    355        1,030            1,385  0
 =====  ===============  ===============  =========  =========  ===============  =====  =======
 
-The chains hold 11,757 flops. One load takes 1,594 cycles, 63.8 us at 25 MHz.
+The chains hold 11,757 flops. One load takes 1,559 cycles, 62.4 us at 25 MHz.
 The 69 flops of the TAP, the 60 spare flops (section 8) and the SRAMs are not
 on the chains, and the SRAMs are covered by BIST. In functional use
 ``scan_en`` and ``test_mode`` are tied low. ``test_mode`` changes only while

@@ -731,18 +731,18 @@ chains. Chains 2s and 2s + 1 start at the scan ports at the west end, run
 through the top-level registers nearest partition s and end through the
 partition's own two chains, on its ``scan_in[1:0]`` and ``scan_out[1:0]``. The
 following table gives the flops of each chain in the final netlists of release
-2.0, as ``make check-scan-shift-final`` traces them (runs/28-release-2.0.rst).
+2.1, as ``make check-scan-shift-final`` traces them (runs/29-release-2.1.rst).
 
 =======  ============  ===============  ===============  ============
 Chains   Partition     Top-level flops  Partition flops  Total
 =======  ============  ===============  ===============  ============
-0, 1     ``u_site0``   412, 410         1,030, 1,030     1,442, 1,440
-2, 3     ``u_site1``   462, 463         1,030, 1,030     1,492, 1,493
-4, 5     ``u_site2``   563, 564         1,030, 1,030     1,593, 1,594
-6, 7     ``u_site3``   321, 322         1,030, 1,030     1,351, 1,352
+0, 1     ``u_site0``   397, 395         1,030, 1,030     1,427, 1,425
+2, 3     ``u_site1``   479, 481         1,030, 1,030     1,509, 1,511
+4, 5     ``u_site2``   527, 529         1,030, 1,030     1,557, 1,559
+6, 7     ``u_site3``   354, 355         1,030, 1,030     1,384, 1,385
 =======  ============  ===============  ===============  ============
 
-The longest chain holds 1,594 flops, and one load takes 63.8 us at 25 MHz.
+The longest chain holds 1,559 flops, and one load takes 62.4 us at 25 MHz.
 The stitching follows placement, so the top's share of each chain moves with
 the layout. A lockup latch (``sg13g2_dllrq_1``, reset held inactive) stands
 where a chain passes from one clock domain to another, which occurs on chains
