@@ -68,7 +68,7 @@ constraints read as sign-off reads them, in every mode and corner.
 ==========================================  ===================  ===================
 Comparison                                  Release 2.0          Release 2.1
 ==========================================  ===================  ===================
-endpoints beyond 20 ps of sign-off's slack  .                    0 of 159,832
+endpoints beyond 20 ps of sign-off's slack  .                    0 of 159,776
 largest difference                          -0.483 ns            0.000 ns
 ==========================================  ===================  ===================
 
@@ -86,16 +86,16 @@ Pins               Modes, check      Pin checks   Cause
                                                   while the model's clock-to-output arc holds it;
                                                   the model is about 1.3 ns (slow) and 0.55 ns
                                                   (fast) pessimistic
-``rst_n``          shift, setup      9            ``rst_n`` is bounded the same way in shift, and
+``rst_n``          shift, setup      8            ``rst_n`` is bounded the same way in shift, and
                                                   the model's setup arc takes the partition's
                                                   clock latency off; the model is 1.13 ns (slow)
                                                   and 0.48 ns (fast) optimistic on a bound that
                                                   the flat design meets by more than 30 ns
-``scan_out``       shift, setup      8            the budget counts from the mean arrival at the
+``scan_out``       shift, setup      24           the budget counts from the mean arrival at the
                    and hold                       path's registers, among which the flat design
                                                   has a partition flop and the top with the
                                                   model only top flops; up to 0.26 ns
-``dump_valid``     every mode, hold  24           ``dump_tag[2:0]`` are tied low inside the
+``dump_valid``     every mode, hold  9            ``dump_tag[2:0]`` are tied low inside the
                                                   partition, so the flat design has no hold path
                                                   from ``dump_valid`` through the top's tag
                                                   register, which the top with the model times;
@@ -207,21 +207,29 @@ violation passes only under an exemption that names its check kinds and
 instances with its reason (synchronizer first stages, flops behind lockup
 latches, and the cells that a core reset reaches for two core periods after
 each assertion). The runs are BIST, TAP and the reset edge, each at slow with
-maximum delays and at fast with minimum ones. The BIST run at slow gave
-the following lines (RELEASE_CHECK).
+maximum delays and at fast with minimum ones. Every run annotated all
+61,327 instances (top 15,855, four partitions 45,472) and passed, with no
+counted violation. The exempted violations of each run are given by kind in
+the following table.
 
-.. code-block:: text
+==========  ======  ===================================  ===========================
+Run         Corner  Synchronizer first stages (upload    Core reset, two periods
+                    crossing's pointers), setup          after an assertion
+==========  ======  ===================================  ===========================
+BIST        slow    38                                   0
+TAP         slow    11                                   0
+reset edge  slow    0                                    1 setup (a ready register)
+BIST        fast    11                                   0
+TAP         fast    3                                    0
+reset edge  fast    0                                    26 setup, 5 hold
+==========  ======  ===================================  ===========================
 
-   timed slow: 4 partitions, 16 synchronizer first stages, 3 flops behind lockup latches, 6389 registers, gates and banks that a core reset reaches
-   sdf annotation: 61327 of 61327 instances fully annotated from 5 files (top 15855, 4 partitions 45472)
-
-The six runs passed, every instance annotated, with every violation under an
-exemption and none inside a test mode window (RELEASE_CHECK). The violations
-of the BIST run were setup violations at the first stages of the upload
-crossing's pointer synchronizers: 38 on 8 instances at slow and 11 on 3 at
-fast (RELEASE_CHECK). The judge fails on the case timed_violation_counted,
-which holds a violation inside a test mode window, one at an instance that no
-list names and one of a kind that no exemption names.
+No violation fell inside a test mode window, and none at a flop behind a
+lockup latch. Release 2.0 gave 211 and 72 at slow and 23 and 4 at fast,
+without their kinds, with every check inside its test mode windows dropped.
+The judge fails on the case timed_violation_counted, which holds a violation
+inside a test mode window, one at an instance that no list names and one of a
+kind that no exemption names.
 
 5 Core reset at the ports
 =========================
@@ -280,7 +288,7 @@ With 0.87 ns outside, a ``scan_out`` path kept about 7.8 ns inside the block,
 and the layout of release 2.0 placed the top's root spare group to keep
 ``scan_out[7]`` within it (runs/28, section 10). With the bound the
 longest path in ``func`` takes 8.26 ns inside the block, to ``scan_out[7]``
-from ``u_site3/scan_out[1]`` (RELEASE_CHECK). The fidelity differences of
+from ``u_site3/scan_out[1]``. The fidelity differences of
 ``scan_out`` in section 1 follow from the same form.
 
 7 Release run
@@ -300,59 +308,90 @@ came from a run with ``--record`` at commit 1412491, whose layout inputs and
 databases are those of the release commit 90603ff, as the commit that added
 the record says (9dfd88b). runs/28 now says so (4d8970c).
 
-For release 2.1 runs/signoff.csv was renewed from the 2.1 layouts, and every
+For release 2.1 runs/signoff.csv was renewed by sign-off runs with
+``--record`` on the checks that give its figures (bench, size, placement,
+routing, power, slack and exceptions), at both levels on the 2.1 layouts of
+section 7, whose databases the release run rebuilt byte for byte. Every
 figure of this record and of the README's targets names the release commit,
-RELEASE_COMMIT (RELEASE_CHECK: the commit of the run with ``--record``).
+RELEASE_COMMIT.
 
 9 Before and after
 ==================
 
 The following table gives the figures of release 2.1 against those of release
-2.0 (runs/28). A sign-off figure marked RELEASE_CHECK is that of the
-sign-off session before the release run, and a bare RELEASE_CHECK a figure
-that the release run gives.
+2.0 (runs/28), all of 2.1 from the release run (section 7).
 
 =======================================  =========================  =========================
 Figure                                   2.0                        2.1
 =======================================  =========================  =========================
 site setup / hold, sign-off              +0.194 / +0.070 ns         +0.193 / +0.070 ns
-                                                                    RELEASE_CHECK
 top setup / hold, sign-off               +0.438 / +0.072 ns         +0.443 / +0.063 ns
-                                                                    RELEASE_CHECK
 flat timing setup / hold                 +0.194 / +0.072 ns         +0.192 / +0.064 ns
-site IR, VDD / VSS (slow, sign-off)      0.265 / 0.243 %            RELEASE_CHECK
-top IR, VDD / VSS (slow, sign-off)       0.430 / 0.396 %            RELEASE_CHECK
+site IR, VDD / VSS (slow, sign-off)      0.265 / 0.243 %            0.265 / 0.244 %
+top IR, VDD / VSS (slow, sign-off)       0.430 / 0.396 %            0.377 / 0.391 %
+south buses plus site, worst (slow)      0.717 %                    0.711 %
 site / top power (slow, sign-off)        19.96 / 89.41 mW           19.96 / 89.36 mW
-                                                                    RELEASE_CHECK
-synthesized cells, site / top            8,370 / 8,979              RELEASE_CHECK / 8,986
-                                                                    RELEASE_CHECK
-placed cells, site / top                 11,739 / 15,667            RELEASE_CHECK
-longest scan chain                       1,594 flops                1,559 flops RELEASE_CHECK
+idle / one site against full load        9.4 / 32.4 %               8.9 / 32.0 %
+synthesized cells, site / top            8,370 / 8,979              8,370 / 8,986
+placed cells, site / top                 11,739 / 15,667            11,760 / 16,800
+longest scan chain                       1,594 flops                1,559 flops
+skew across the levels, slow / fast      0.321 / 0.155 ns           0.424 / 0.098 ns
 partitions' flops against the top's      0.015 to 0.054 ns ahead    0.003 to 0.036 ns ahead
 (flat, slow)                             (every top flop)           (port-path registers)
 partitions' flops against the top's      .                          0.007 to 0.042 ns ahead
 (flat, fast)                                                        (port-path registers)
 clock-pin step against the flat check    31 ps (``u_site2``, slow)  3 ps at most
-views against sign-off                   up to 0.483 ns             0 of 159,832 endpoints
+views against sign-off                   up to 0.483 ns             0 of 159,776 endpoints
                                                                     beyond 20 ps
 hand-off parasitics                      router's extraction,       sign-off's own file
                                          +4.69 % capacitance
 reset bound at the readies (slow)        6.967 ns                   4.203 ns
 ``test_mode`` change                     1.3 ns after the edge,     8 ns, window 5 to 12 ns,
                                          untimed                    2,727 endpoints met
-mutants all / control, site              96.7 / 100 %               96.7 / 100 % RELEASE_CHECK
-mutants all / control, top               93.3 / 90 %                93.3 / 90 % RELEASE_CHECK
+mutants all / control, site              96.7 / 100 %               96.7 / 100 %
+mutants all / control, top               93.3 / 90 %                93.3 / 90 %
 top mutant survivors                     18, 23, 100, 104           18, 23, 100, 104
 =======================================  =========================  =========================
 
 The flat check's worst setup path is bank 1's enable inside a partition,
 +0.192 ns, as the partition's own was in release 2.0. The top's worst hold
-slack fell from +0.072 to +0.063 ns on the new layout (RELEASE_CHECK: the
-path), and the flat check's from +0.072 to +0.064 ns, at fast in the top. The
-top's synthesized cells grew by 7, and the four ready gates are the only
-change to its RTL. The partition offsets are not comparable row for row,
-because release 2.0 measured against every top flop and 2.1 against the
-port-path registers.
+slack fell from +0.072 to +0.063 ns on the new layout, from
+``u_bist.running`` to the scan data input of
+``lane[0].u_ingress.pin_data[7]`` in ``shift`` at fast, and the flat check's
+from +0.072 to +0.064 ns on the same path. The top's synthesized cells grew by
+7, and the four ready gates are the only change to its RTL. The partition
+offsets are not comparable row for row, because release 2.0 measured against
+every top flop and 2.1 against the port-path registers.
+
+The top's placed cells rose by 1,133 in the repair after detailed routing.
+That step now times the routed top on sign-off's parasitics at sign-off's
+corner RC, where release 2.0 timed it on the router's own extraction, and it
+keeps 0.8 ns in hand, a margin that release 1.1 set against the difference
+between the two extractions. The routed top before repair had a worst setup
+slack of -0.568 ns, on lane 3's ``fail_ready`` behind two long wires, with
+178 endpoints under the margin, and the repair added 974 buffers and resized
+466 cells. On release 2.0 the same step saw +0.538 ns and six endpoints under
+the margin, which resizing mended. The placed cells of each stage are given in
+the following table.
+
+=================  =========  =========
+Top stage          2.0        2.1
+=================  =========  =========
+placement          12,292     12,414
+clock tree         13,618     13,612
+global route       15,388     15,381
+detailed route     15,671     16,804
+=================  =========  =========
+
+The same step with a margin of 0.15 ns, tried on the 2.1 layout, still added
+820 buffers and left the routed top at +0.005 ns before the sizing ECO, so
+the margin stays. The slew repair ahead of the setup repair takes the wires
+off the 68 nets that it changes, and the setup repair then starts from
+-2.290 ns at a clock gate's enable, which the wires, once routed again, do not
+show. That transient drives much of the buffering and is left as it is in
+this release. The skew of the port-path registers across the levels rose
+from 0.321 to 0.424 ns at slow with the new top tree, whose port-path
+registers arrive from 2.887 to 3.311 ns, within the 0.5 ns limit.
 
 10 Open
 =======
@@ -401,6 +440,13 @@ timed reset-edge run                           failed where the bench's model to
                                                its word while ``rst_n`` is low
 the top's first sign-off with ``--release``    every check passed but ``record``, since runs/signoff.csv
                                                still held the 2.0 figures; the record was renewed
+``make checks`` on the 2.1 layouts             ``check-final-top`` failed in ``func`` and ``bist`` on the
+                                               eight ``scan_out`` ports, bounded by ``set_max_delay``
+                                               there instead of an output delay; the placed check now
+                                               passes an output so bounded, as it did an input, and
+                                               fails on the new case placed_bad_output
+route-stage setup margin of 0.15 ns            tried on the 2.1 layout: 820 buffers instead of 974 and
+                                               +0.005 ns before the sizing ECO; dropped (section 9)
 =============================================  ==============================================================
 
 12 Not run
