@@ -98,63 +98,31 @@ all: synth layout
 PLACED_MODES := func shift bist
 PLACED_DIR   ?= build/flow
 
-# $(call sources_file,CONFIG) prints the sign-off configuration that holds
-# the supply sources, CONFIG itself or the first of its includes that does
-sources_file = python3 -c 'import sys, tomllib; \
-  config = tomllib.load(open(sys.argv[1], "rb")); \
-  includes = config.get("include", []); \
-  paths = [sys.argv[1]] + ([includes] if isinstance(includes, str) else includes); \
-  print(next(path for path in paths if "sources" in tomllib.load(open(path, "rb")).get("power", {})))' $1
-
-# $(call placed_check,LEVEL,DEF,SDC,CONFIG,MODE,VIEWS) with VIEWS the LEF and
-# Liberty views of the level's partitions
-placed_check = CHECK_LEVEL=$1 CHECK_DEF=$2 CHECK_SDC=$3 CHECK_CONFIG=$4 SIGNOFF_MODE=$5 \
-  CHECK_VIEW_LEFS="$(filter %.lef,$6)" CHECK_VIEW_LIBS="$(filter %.lib,$6)" \
-  $(OPEN_RUN) scripts/check_placed.tcl
-
-# $(call placed_modes,LEVEL,DEF,SDC,VIEWS) runs the check in every mode, with
-# a log a mode in PLACED_DIR, and sets status on a failure
-define placed_modes
-mkdir -p $(PLACED_DIR); \
-for mode in $(PLACED_MODES); do \
-  log=$(PLACED_DIR)/check_placed_$1_$$mode.log; \
-  $(call placed_check,$1,$2,$3,$$($(call sources_file,signoff/$1.toml)),$$mode,$4) > $$log 2>&1 || status=1; \
-  grep -e '^FAIL' -e '^check_placed:' $$log; \
-  grep -q '^check_placed:' $$log || { tail -n 20 $$log; status=1; }; \
-done;
-endef
-
 .PHONY: check-placed check-placed-top test-check-placed
 check-placed: $(SITE_LAYOUT)/6_place.def $(SITE_SDC)
-	@status=0; \
-	$(call placed_modes,fmb_site,$(SITE_LAYOUT)/6_place.def,$(SITE_SDC),) \
-	exit $$status
+	@CHECK_MODES="$(PLACED_MODES)" OPEN_RUN="$(OPEN_RUN)" scripts/check_placed.sh fmb_site placed \
+	  $(SITE_LAYOUT)/6_place.def $(SITE_SDC) signoff/fmb_site.toml $(PLACED_DIR)/check_placed_fmb_site
 
 check-placed-top:
-	@$(call need_files,$(TOP_LAYOUT)/6_place.def $(SITE_VIEWS))
-	@mkdir -p $(PLACED_DIR)
-	@log=$(PLACED_DIR)/check_placed_fmb_top_sources.log; \
-	CHECK_PARTS=sources $(call placed_check,fmb_top,$(TOP_LAYOUT)/6_place.def,,$$($(call sources_file,signoff/fmb_top.toml)),func,$(SITE_VIEWS)) > $$log 2>&1; \
-	status=$$?; \
-	grep -e '^FAIL' -e '^check_placed:' $$log; \
-	grep -q '^check_placed:' $$log || { tail -n 20 $$log; status=1; }; \
-	exit $$status
+	@CHECK_MODES=func CHECK_PARTS=sources OPEN_RUN="$(OPEN_RUN)" scripts/check_placed.sh fmb_top placed \
+	  $(TOP_LAYOUT)/6_place.def "" signoff/fmb_top.toml $(PLACED_DIR)/check_placed_fmb_top $(SITE_VIEWS)
 
 # The check must fail on the placed site edited to break each rule, on the
 # site's own layout under constraints with a name that matches nothing or
 # with one output neither delayed nor bounded, on a configuration with one
-# supply source moved off its stripe and one left out, on the placed site
-# without one spare group, short of one spare in another and with one spare
-# input open, and with one spare flop unclocked and one clocked from a tie
-# cell. A case's fmb_site.def.sed edits a copy of
+# supply source moved off its stripe and one left out, on one that cannot be
+# read, on the placed site without one spare group, short of one spare in
+# another and with one spare input open, and with one spare flop unclocked
+# and one clocked from a tie cell. A case's fmb_site.def.sed edits a copy of
 # the placed DEF, and its fmb_site.toml.sed a copy of the file of the site's
 # sign-off configuration that lists the supply sources. A case without
 # constraints of its own takes the site's.
-PLACED_BAD_CASES = placed_bad placed_bad_sdc placed_bad_sources placed_bad_spares placed_bad_clock placed_bad_output
+PLACED_BAD_CASES = placed_bad placed_bad_sdc placed_bad_sources placed_sources_unread placed_bad_spares placed_bad_clock \
+                   placed_bad_output
 
 test-check-placed: $(SITE_LAYOUT)/6_place.def $(SITE_SDC)
-	@OPEN_RUN="$(OPEN_RUN)" scripts/test_check_placed.sh $(SITE_LAYOUT) $(SITE_SDC) \
-	  $$($(call sources_file,signoff/fmb_site.toml)) $(PLACED_DIR) $(addprefix tests/cases/,$(PLACED_BAD_CASES))
+	@OPEN_RUN="$(OPEN_RUN)" scripts/test_check_placed.sh $(SITE_LAYOUT) $(SITE_SDC) signoff/fmb_site.toml \
+	  $(PLACED_DIR) $(addprefix tests/cases/,$(PLACED_BAD_CASES))
 
 # The routed levels: supplies, macros, legality and constraints in every
 # mode, and a free access point on every spare pin. The spare groups are
@@ -162,20 +130,19 @@ test-check-placed: $(SITE_LAYOUT)/6_place.def $(SITE_SDC)
 .PHONY: check-final check-final-top test-check-final
 check-final: $(SITE_LAYOUT)/final.def $(SITE_SDC)
 	@OPEN_RUN="$(OPEN_RUN)" LAYOUT_RUN="$(LAYOUT_RUN)" scripts/check_final.sh fmb_site $(SITE_LAYOUT)/final.def \
-	  $(SITE_SDC) $$($(call sources_file,signoff/fmb_site.toml)) $(PLACED_DIR)/final
+	  $(SITE_SDC) signoff/fmb_site.toml $(PLACED_DIR)/final
 
 check-final-top:
-	@$(call need_files,$(TOP_LAYOUT)/final.def $(SITE_VIEWS))
 	@OPEN_RUN="$(OPEN_RUN)" LAYOUT_RUN="$(LAYOUT_RUN)" scripts/check_final.sh fmb_top $(TOP_LAYOUT)/final.def \
-	  $(TOP_SDC) $$($(call sources_file,signoff/fmb_top.toml)) $(PLACED_DIR)/final $(SITE_VIEWS)
+	  $(TOP_SDC) signoff/fmb_top.toml $(PLACED_DIR)/final $(SITE_VIEWS)
 
 # Both must fail on the routed site: the final check on one spare group
 # removed with three faults besides, which it names while it counts no
 # group, and the access check on a foreign net laid over the upper group's
 # outputs
 test-check-final: $(SITE_LAYOUT)/final.def $(SITE_SDC)
-	@OPEN_RUN="$(OPEN_RUN)" scripts/test_check_placed.sh $(SITE_LAYOUT) $(SITE_SDC) \
-	  $$($(call sources_file,signoff/fmb_site.toml)) $(PLACED_DIR) tests/cases/placed_final_bad
+	@OPEN_RUN="$(OPEN_RUN)" scripts/test_check_placed.sh $(SITE_LAYOUT) $(SITE_SDC) signoff/fmb_site.toml \
+	  $(PLACED_DIR) tests/cases/placed_final_bad
 	@LAYOUT_RUN="$(LAYOUT_RUN)" scripts/test_spare_access.sh fmb_site $(SITE_LAYOUT)/final.def $(PLACED_DIR) \
 	  tests/cases/spare_access_covered
 
@@ -644,80 +611,36 @@ IR_SOUTH_LIMIT    ?= $(shell python3 -c 'import sys, tomllib; print(round(sum(to
 # Supply of the slow corner, at which every target is judged
 IR_SOUTH_VOLTAGE  := 1.08
 
-# $(call json_value,FILE,EXPRESSION) prints the EXPRESSION of data, the
-# JSON file read
-json_value = python3 -c 'import json, sys; data = json.load(open(sys.argv[1])); print($2)' $1
-
-# $(call tap_list,CONFIG,RAIL) prints the rail's sources as layer, x and y
-tap_list = python3 -c 'import sys, tomllib; \
-  sources = tomllib.load(open(sys.argv[1], "rb"))["power"]["sources"][sys.argv[2]]; \
-  print(" ".join(f"{layer} {x} {y}" for layer, x, y in sources))' $$($(call sources_file,$1)) $2
-
-# $(call same_input,RUN,PATH,COPY) stops unless COPY has the content of
-# PATH as the sign-off run in RUN read it
-same_input = test "$$(sha256sum < $3 | cut -d ' ' -f 1)" = "$$($(call json_value,$1/report.json,data["inputs"]["$2"]))" || \
-  { echo "$2 has changed since the sign-off run in $1"; exit 1; }
-
-# $(call site_drop,RAIL) prints the site's own sign-off drop of the rail in %
-site_drop = $(call json_value,$(IR_SOUTH_SITE_RUN)/report.json,next(item["text"].split()[0] for item in data["checks"]["ir"]["items"] if item["name"] == "drop/$1"))
-
 # $(call ir_south,FOLDER,CONFIG) writes the table in FOLDER with the taps of
-# the sign-off configuration CONFIG, and sets status to the check's exit
-define ir_south
-$(call need_files,$(TOP_LAYOUT)/final.def $(SITE_LAYOUT)/final.def $(SITE_LAYOUT)/fmb_site.lef $2 \
-  $(IR_SOUTH_SITE_RUN)/report.json $(IR_SOUTH_SITE_RUN)/ir/VDD.current.csv $(IR_SOUTH_SITE_RUN)/ir/VSS.current.csv \
-  $(IR_SOUTH_TOP_RUN)/report.json $(IR_SOUTH_TOP_RUN)/power/instances.tsv); \
-rm -rf $1; mkdir -p $1; \
-cp $(TOP_LAYOUT)/final.def $1/fmb_top.def; \
-cp $(SITE_LAYOUT)/fmb_site.lef $1/fmb_site.lef; \
-$(call same_input,$(IR_SOUTH_TOP_RUN),$(TOP_LAYOUT)/final.def,$1/fmb_top.def); \
-$(call same_input,$(IR_SOUTH_TOP_RUN),$(SITE_LAYOUT)/fmb_site.lef,$1/fmb_site.lef); \
-$(call same_input,$(IR_SOUTH_SITE_RUN),$(SITE_LAYOUT)/final.def,$(SITE_LAYOUT)/final.def); \
-start=$$SECONDS; \
-IR_SOUTH_DIR=$1 \
-IR_SOUTH_DEF=$1/fmb_top.def \
-IR_SOUTH_LEFS="$(GDS_LEFS) $1/fmb_site.lef" \
-IR_SOUTH_TAPS_VDD="$$($(call tap_list,$2,VDD))" \
-IR_SOUTH_TAPS_VSS="$$($(call tap_list,$2,VSS))" \
-IR_SOUTH_TOP_POWERS=$(IR_SOUTH_TOP_RUN)/power/instances.tsv \
-IR_SOUTH_SITE_POWER_MW="$$($(call json_value,$(IR_SOUTH_SITE_RUN)/report.json,data["figures"]["power_mw"]))" \
-IR_SOUTH_SITE_DROP_VDD="$$($(call site_drop,VDD))" \
-IR_SOUTH_SITE_DROP_VSS="$$($(call site_drop,VSS))" \
-IR_SOUTH_SITE_CURRENTS_VDD=$(IR_SOUTH_SITE_RUN)/ir/VDD.current.csv \
-IR_SOUTH_SITE_CURRENTS_VSS=$(IR_SOUTH_SITE_RUN)/ir/VSS.current.csv \
-IR_SOUTH_SPLIT=$(IR_SOUTH_SPLIT) \
-IR_SOUTH_VOLTAGE=$(IR_SOUTH_VOLTAGE) \
-IR_SOUTH_LIMIT=$(IR_SOUTH_LIMIT) \
-IR_SOUTH_THREADS=4 \
-  timeout $(IR_SOUTH_TIMEOUT) env $(IR_SOUTH_RUN) scripts/ir_south_bus.tcl > $1/check.log 2>&1; \
-status=$$?; \
-grep -q '^ir south bus: ' $1/table.txt 2>/dev/null || { tail -n 20 $1/check.log; status=1; }; \
-cat $1/table.txt 2>/dev/null; \
-echo "exit $$status after $$((SECONDS - start)) s, log $1/check.log";
-endef
+# the sign-off configuration CONFIG
+ir_south = python3 -B scripts/check_ir_south.py \
+  --folder $1 \
+  --config $2 \
+  --top-layout $(TOP_LAYOUT) \
+  --site-layout $(SITE_LAYOUT) \
+  --site-run $(IR_SOUTH_SITE_RUN) \
+  --top-run $(IR_SOUTH_TOP_RUN) \
+  --lefs '$(GDS_LEFS)' \
+  --split $(IR_SOUTH_SPLIT) \
+  --voltage $(IR_SOUTH_VOLTAGE) \
+  --limit $(IR_SOUTH_LIMIT) \
+  --run '$(IR_SOUTH_RUN)' \
+  --timeout $(IR_SOUTH_TIMEOUT) \
+  --threads 4
 
 .PHONY: check-ir-south-bus test-check-ir-south-bus
 check-ir-south-bus:
-	@status=0; \
-	$(call ir_south,$(IR_SOUTH_DIR)/fmb_top,$(IR_SOUTH_CONFIG)) \
-	exit $$status
+	@$(call ir_south,$(IR_SOUTH_DIR)/fmb_top,$(IR_SOUTH_CONFIG))
 
 # The check must fail on a configuration without the west tap of either
 # rail, whose case edits a copy of the file that holds the sources
 IR_SOUTH_CASE := tests/cases/ir_south_tap_lost
 
 test-check-ir-south-bus:
-	@$(call need_files,$(IR_SOUTH_CASE)/fmb_top.toml.sed $(IR_SOUTH_CASE)/expected.txt)
-	@folder=$(IR_SOUTH_DIR)/$(notdir $(IR_SOUTH_CASE)); \
-	config=$(IR_SOUTH_DIR)/$(notdir $(IR_SOUTH_CASE)).toml; \
-	mkdir -p $(IR_SOUTH_DIR); \
-	holder=$$($(call sources_file,$(IR_SOUTH_CONFIG))) || exit 1; \
-	$(call edited_copy,$(IR_SOUTH_CASE)/fmb_top.toml.sed,$$holder,$$config) || exit 1; \
-	status=0; \
-	$(call ir_south,$$folder,$$config) \
-	test $$status -eq 1 || { echo "the south bus check passed the case $(IR_SOUTH_CASE) (exit $$status)"; exit 1; }; \
-	$(call expected_lines,$(IR_SOUTH_CASE),$$folder/table.txt); \
-	echo "south bus check detected $(IR_SOUTH_CASE)"
+	@scripts/edited_copy.sh $(IR_SOUTH_CASE)/fmb_top.toml.sed "$$(python3 -B scripts/supply_sources.py holder $(IR_SOUTH_CONFIG))" \
+	  $(IR_SOUTH_DIR)/$(notdir $(IR_SOUTH_CASE)).toml
+	@scripts/failing_case.sh --report $(IR_SOUTH_DIR)/$(notdir $(IR_SOUTH_CASE))/table.txt "south bus check" $(IR_SOUTH_CASE) \
+	  $(IR_SOUTH_DIR)/$(notdir $(IR_SOUTH_CASE)).log $(call ir_south,$(IR_SOUTH_DIR)/$(notdir $(IR_SOUTH_CASE)),$(IR_SOUTH_DIR)/$(notdir $(IR_SOUTH_CASE)).toml)
 
 # ----------------------------------------------------------------------------
 # Flat timing

@@ -20,11 +20,9 @@ config=$4
 work=$5
 shift 5
 lefs=""
-libs=""
 for view in "$@"; do
   case $view in
     *.lef) lefs="$lefs $view" ;;
-    *.lib) libs="$libs $view" ;;
   esac
 done
 for file in $def $sdc $config "$@"; do
@@ -35,14 +33,8 @@ status=0
 
 # Supplies, macros, legality and constraints in every mode. The spare
 # groups are counted on the placed database alone, since a fix uses them.
-for mode in func shift bist; do
-  log=$work/check_final_${level}_$mode.log
-  CHECK_STAGE=final CHECK_LEVEL=$level CHECK_DEF=$def CHECK_SDC=$sdc CHECK_CONFIG=$config \
-    SIGNOFF_MODE=$mode CHECK_VIEW_LEFS="${lefs# }" CHECK_VIEW_LIBS="${libs# }" \
-    env $OPEN_RUN scripts/check_placed.tcl > "$log" 2>&1 || status=1
-  grep -e '^FAIL' -e '^check_placed:' "$log"
-  grep -q '^check_placed:' "$log" || { tail -n 20 "$log"; status=1; }
-done
+CHECK_MODES="func shift bist" "$(dirname "$0")/check_placed.sh" $level final $def $sdc $config \
+  $work/check_final_$level "$@" || status=1
 
 # A free access point on every spare pin that a fix may still use
 log=$work/spare_access_$level.log

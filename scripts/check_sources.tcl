@@ -5,69 +5,32 @@
 # Sourced by check_placed.tcl, with the placed level loaded and its verdict
 # procedure defined
 
-# The sign-off configuration lists the points where the chip's ring feeds
-# each rail, as [power] sources.VDD and sources.VSS. Only these two keys are
-# read, and any other line of their lists fails.
-set config     [expr {[info exists ::env(CHECK_CONFIG)] ? $::env(CHECK_CONFIG) : ""}]
-set number     {[-+]?[0-9]+(?:\.[0-9]*)?(?:[eE][-+]?[0-9]+)?}
-set entry_form [string map [list NUMBER $number] {^\[\s*"([^"]+)"\s*,\s*(NUMBER)\s*,\s*(NUMBER)\s*\]\s*,?\s*}]
-set sources    [dict create]
-set unparsed   {}
+# The points where the chip's ring feeds each rail come from the sign-off
+# configuration as a list of rail, layer, x and y, one point a line
+set list_file [expr {[info exists ::env(CHECK_SOURCES)] ? $::env(CHECK_SOURCES) : ""}]
+set number    {[-+]?[0-9]+(?:\.[0-9]*)?(?:[eE][-+]?[0-9]+)?}
+set line_form [string map [list NUMBER $number] {^(VDD|VSS) (\S+) (NUMBER) (NUMBER)$}]
+set sources   [dict create VDD {} VSS {}]
+set unread    {}
 
-if {$config eq "" || ![file readable $config]} {
-  lappend unparsed "no readable sign-off configuration (CHECK_CONFIG '$config')"
+if {$list_file eq "" || ![file readable $list_file]} {
+  lappend unread "no readable list of supply sources at '$list_file' (CHECK_SOURCES)"
 } else {
-  set channel [open $config]
-  set table   ""
-  set rail    ""
+  set channel [open $list_file]
   set line_number 0
   while {[gets $channel line] >= 0} {
     incr line_number
-    set text [string trim [regsub {#.*$} $line ""]]
-
-    if {$rail eq ""} {
-      if {[regexp {^\[\[?\s*([A-Za-z0-9_.-]+)\s*\]\]?$} $text -> name]} {
-        set table $name
-        continue
-      }
-      if {$table ne "power" || ![regexp {^sources\M} $text]} {
-        continue
-      }
-      if {![regexp {^sources\.(VDD|VSS)\s*=\s*\[(.*)$} $text -> rail text] || [dict exists $sources $rail]} {
-        lappend unparsed "line $line_number: [string trim $line]"
-        set rail ""
-        continue
-      }
-      dict set sources $rail {}
-    }
-
-    # Entries of the open list, several to a line
-    while {$text ne ""} {
-      if {[regexp $entry_form $text whole layer x y]} {
-        dict lappend sources $rail [list $layer $x $y $line_number]
-        set text [string range $text [string length $whole] end]
-      } elseif {$text eq "\]"} {
-        set rail ""
-        set text ""
-      } else {
-        lappend unparsed "line $line_number: [string trim $line]"
-        set text ""
-      }
+    if {[regexp $line_form $line -> rail layer x y]} {
+      dict lappend sources $rail [list $layer $x $y $line_number]
+    } else {
+      lappend unread "$list_file line $line_number: $line"
     }
   }
   close $channel
-  if {$rail ne ""} {
-    lappend unparsed "sources.$rail not closed at the end of the file"
-  }
 }
-foreach rail {VDD VSS} {
-  if {![dict exists $sources $rail]} {
-    dict set sources $rail {}
-  }
-}
-verdict [expr {[llength $unparsed] == 0}] "supply sources parsed" \
-  [expr {[llength $unparsed] ? "$config [join $unparsed { | }]" :
-         "$config, [llength [dict get $sources VDD]] VDD and [llength [dict get $sources VSS]] VSS"}]
+verdict [expr {[llength $unread] == 0}] "supply sources read" \
+  [expr {[llength $unread] ? [join $unread { | }] :
+         "$list_file, [llength [dict get $sources VDD]] VDD and [llength [dict get $sources VSS]] VSS"}]
 
 # Wires of each rail as {layer lx ly ux uy}, vias left out
 set wires [dict create]

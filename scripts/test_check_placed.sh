@@ -23,9 +23,10 @@ mkdir -p "$work"
 # says final. Its fmb_site.def.sed edits a copy of that DEF, its
 # fmb_site.toml.sed a copy of the sign-off file that lists the supply
 # sources, and its fmb_site.sdc stands in for the site's constraints.
+holder=$(python3 -B "$(dirname "$0")/supply_sources.py" holder "$config_default") || exit 1
+
 for case in "$@"; do
   name=$(basename "$case")
-  log=$work/$name.log
   stage=placed
   def=$layout/6_place.def
   if test -f "$case/stage"; then
@@ -40,18 +41,17 @@ for case in "$@"; do
   fi
   config=$config_default
   if test -f "$case/fmb_site.toml.sed"; then
-    sed -f "$case/fmb_site.toml.sed" "$config_default" > "$work/$name.toml"
-    ! cmp -s "$config_default" "$work/$name.toml" || { echo "$case/fmb_site.toml.sed changes nothing"; exit 1; }
+    sed -f "$case/fmb_site.toml.sed" "$holder" > "$work/$name.toml"
+    ! cmp -s "$holder" "$work/$name.toml" || { echo "$case/fmb_site.toml.sed changes nothing in $holder"; exit 1; }
     config=$work/$name.toml
   fi
   sdc=$sdc_default
   test -f "$case/fmb_site.sdc" && sdc=$case/fmb_site.sdc
 
-  CHECK_STAGE=$stage CHECK_LEVEL=fmb_site CHECK_DEF=$def CHECK_SDC=$sdc CHECK_CONFIG=$config \
-    SIGNOFF_MODE=func CHECK_VIEW_LEFS= CHECK_VIEW_LIBS= env $OPEN_RUN scripts/check_placed.tcl > "$log" 2>&1
+  log=$work/${name}_func.log
+  CHECK_MODES=func "$(dirname "$0")/check_placed.sh" fmb_site $stage $def $sdc $config $work/$name
   status=$?
-  grep -e '^FAIL' -e '^check_placed:' "$log"
-  test $status -eq 1 || { tail -n 20 "$log"; echo "check_placed did not fail on $name (exit $status)"; exit 1; }
+  test $status -eq 1 || { echo "check_placed did not fail on $name (exit $status)"; exit 1; }
   grep -v -e '^#' -e '^$' "$case/expected.txt" | while read -r line; do
     grep -qF -- "$line" "$log" || { echo "missing in $log: $line"; exit 1; }
   done || exit 1

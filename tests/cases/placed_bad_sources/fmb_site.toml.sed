@@ -7,7 +7,3 @@ s/\["TopMetal1",  103\.28, 1\.0\]/["TopMetal1",  113.28, 1.0]/
 
 # The VSS source of the stripe at 632.48 um left out
 s/ \["TopMetal1",  632\.48, 1\.0\],//
-
-# A line typed without its comma
-/^sources\.VSS = \[/a\
-  ["TopMetal1"  27.68, 1.0],
