@@ -141,3 +141,14 @@ timing_violations = count=$$(sed -n 's/^\[tchk\] timing checks (report-only, uni
   awk -F '\t' -v count="$$count" ' \
     NR > 1 { rows++; printf "%.3f %s %s %.3f\n", $$1 / 1000, $$4, $$2, $$8 / 1000 } \
     END { if (rows + 0 != count + 0) { printf "timing checks: %d rows for %d violations\n", rows, count; exit 1 } }' $1
+
+# ----------------------------------------------------------------------------
+# Commands for the checks' scripts
+# ----------------------------------------------------------------------------
+
+# Each runs where the script has set the shell variables that it names
+export SIMULATE_RUN = $(call simulate,$$files,$$top,$$seed,$$arguments)
+export TIMED_RUN    = $(call timed_run,$$folder,$$test,$$delays,$$scope,$$timeout,$$arguments)
+
+# Filter that takes the simulator's prefix off a testbench's error line
+export SIMULATION_PLAIN = sed 's/^ERROR: [^ ]* //'
