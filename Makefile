@@ -290,35 +290,15 @@ FOUR_STATE_placed = $(SIM_CELL_MODELS) $(SIM_BANK_MODELS) $(SITE_LAYOUT)/6_place
 FOUR_STATE_final  = $(SIM_CELL_MODELS) $(SIM_BANK_MODELS) $(SITE_LAYOUT)/final.v $(TOP_LAYOUT)/final.v
 
 # $(call four_state,NAME,FILES,SEEDS) runs the testbench once a seed in
-# build/checks/four_state/NAME, on copies of the files built under build/,
-# and sets status on a failure
-define four_state
-$(call need_files,$2); \
-folder=$(CHECK_DIR)/four_state/$1; \
-rm -rf $$folder; mkdir -p $$folder/files; \
-for file in $2; do \
-  case $$file in \
-    build/*) copy=$$folder/files/$$(echo $$file | tr / _); cp $$file $$copy; echo $$copy ;; \
-    *)       echo $$file ;; \
-  esac; \
-done > $$folder/files.f; \
-echo scripts/four_state_tb.sv >> $$folder/files.f; \
-for seed in $3; do \
-  log=$$folder/seed$$seed.log; \
-  $(call simulate,$$folder/files.f,four_state_tb,$$seed,) > $$log 2>&1; \
-  result=$$?; \
-  verdict=$$(grep -h 'FOUR-STATE' $$log | tail -n 1 | sed 's/^ERROR: [^ ]* //'); \
-  echo "four-state $1, seed $$seed: $${verdict:-no verdict (exit $$result), see $$log}"; \
-  grep -h '^UNKNOWN' $$log; \
-  case "$$verdict" in "FOUR-STATE PASS"*) test $$result -eq 0 || status=1 ;; *) status=1 ;; esac; \
-done;
-endef
+# build/checks/four_state/NAME, on copies of the files built under build/
+four_state = scripts/four_state.sh $1 $(CHECK_DIR)/four_state/$1 '$3' $2
 
+# Every view runs, so that one failure does not hide another
 .PHONY: check-four-state test-check-four-state
 check-four-state:
 	@status=0; \
-	$(foreach view,$(FOUR_STATE_VIEWS),$(if $(FOUR_STATE_$(view)),,echo "unknown view $(view)"; exit 1;) \
-	  $(call four_state,$(view),$(FOUR_STATE_$(view)),$(FOUR_STATE_SEEDS))) \
+	$(foreach view,$(FOUR_STATE_VIEWS),$(if $(FOUR_STATE_$(view)),,$(error unknown view $(view))) \
+	  $(call four_state,$(view),$(FOUR_STATE_$(view)),$(FOUR_STATE_SEEDS)) || status=1;) \
 	exit $$status
 
 # The check must fail on RTL in which one control register has lost its
@@ -330,15 +310,10 @@ FOUR_STATE_BAD    = $(foreach file,$(TOP_FILES),$(if $(filter $(notdir $(file)),
 
 test-check-four-state:
 	@test -n "$(FOUR_STATE_EDITS)" || { echo "no edit in $(FOUR_STATE_CASE)"; exit 1; }
-	@rm -rf $(CHECK_DIR)/four_state_edits; mkdir -p $(CHECK_DIR)/four_state_edits
-	@for name in $(FOUR_STATE_EDITS); do \
-	  $(call edited_copy,$(FOUR_STATE_CASE)/$$name.sed,rtl/$$name,$(CHECK_DIR)/four_state_edits/$$name) || exit 1; \
-	done
-	@status=0; \
-	$(call four_state,reset_lost,$(FOUR_STATE_BAD),1) \
-	test $$status -eq 1 || { echo "the four-state check passed the case $(FOUR_STATE_CASE)"; exit 1; }; \
-	$(call expected_lines,$(FOUR_STATE_CASE),$(CHECK_DIR)/four_state/reset_lost/seed1.log)
-	@echo "four-state check detected $(FOUR_STATE_CASE)"
+	@rm -rf $(CHECK_DIR)/four_state_edits
+	@$(foreach name,$(FOUR_STATE_EDITS),scripts/edited_copy.sh $(FOUR_STATE_CASE)/$(name).sed rtl/$(name) $(CHECK_DIR)/four_state_edits/$(name) &&) true
+	@scripts/failing_case.sh --report $(CHECK_DIR)/four_state/reset_lost/seed1.log "four-state check" $(FOUR_STATE_CASE) \
+	  $(CHECK_DIR)/four_state_edits/check.log $(call four_state,reset_lost,$(FOUR_STATE_BAD),1)
 
 # ----------------------------------------------------------------------------
 # Failing cases of the testbench
@@ -356,23 +331,19 @@ test-check-four-state:
 ASSERTION_CASES := $(sort $(wildcard tests/cases/assert_* tests/cases/bench_* tests/cases/pins_*))
 PIN_CHECKS      := tb/fmb_pin_checks.sv
 
+ASSERTION_DIR   := $(CHECK_DIR)/assertions
+
 .PHONY: test-assertions
-test-assertions:
+test-assertions: $(addprefix test-assertion-,$(notdir $(ASSERTION_CASES)))
 	@test -n "$(ASSERTION_CASES)" || { echo "no case in tests/cases/assert_*, bench_* or pins_*"; exit 1; }
-	@for case in $(ASSERTION_CASES); do \
-	  folder=$(CHECK_DIR)/assertions/$$(basename $$case); \
-	  rm -rf $$folder; mkdir -p $$folder; \
-	  checks=; case $$case in */pins_*) checks="$(PIN_CHECKS)";; esac; \
-	  { echo "$(call define_macro,FUNCTIONAL)"; \
-	    scripts/case_sources.sh $$case $$folder/files $(TOP_FILES) $(SIM_BANK_MODELS) $(SIM_RTL_CELLS) \
-	      $(BENCH_FILES) $$checks; } > $$folder/files.f || exit 1; \
-	  plusargs=$$(grep -v -e '^#' -e '^$$' $$case/plusargs); \
-	  $(call simulate,$$folder/files.f,fmb_tb,1,$$plusargs) > $$folder/bench.log 2>&1; \
-	  status=$$?; \
-	  test $$status -ne 0 || { tail -n 5 $$folder/bench.log; echo "the bench passed the case $$case"; exit 1; }; \
-	  $(call expected_lines,$$case,$$folder/bench.log); \
-	  echo "bench stopped on $$(grep -v -e '^#' -e '^$$' $$case/expected.txt | tr '\n' ' ')in $$case"; \
-	done
+
+test-assertion-%:
+	@rm -rf $(ASSERTION_DIR)/$*; mkdir -p $(ASSERTION_DIR)/$*
+	@{ echo "$(call define_macro,FUNCTIONAL)"; \
+	  scripts/case_sources.sh tests/cases/$* $(ASSERTION_DIR)/$*/files $(TOP_FILES) $(SIM_BANK_MODELS) $(SIM_RTL_CELLS) \
+	    $(BENCH_FILES) $(if $(filter pins_%,$*),$(PIN_CHECKS)); } > $(ASSERTION_DIR)/$*/files.f
+	@scripts/failing_case.sh --quiet --nonzero bench tests/cases/$* $(ASSERTION_DIR)/$*/bench.log \
+	  scripts/simulate.sh $(ASSERTION_DIR)/$*/files.f fmb_tb 1 $$(grep -v -e '^#' -e '^$$' tests/cases/$*/plusargs)
 
 # Probes bound to the banks, the clock gate cells and the partitions check
 # the bank enables, the gates and the BIST sequence at their pins, as the
@@ -385,24 +356,9 @@ BENCH_RUNS = $(shell python3 -c 'import json; print(" ".join(run.replace(" ", ",
 .PHONY: check-pins
 check-pins:
 	@status=0; \
-	for view in $(PIN_VIEWS); do \
-	  folder=$(CHECK_DIR)/pins/$$view; \
-	  rm -rf $$folder; mkdir -p $$folder; \
-	  case $$view in \
-	    rtl)   files="$(FOUR_STATE_rtl)" ;; \
-	    synth) files="$(FOUR_STATE_synth)" ;; \
-	    final) files="$(FOUR_STATE_final)" ;; \
-	    *)     echo "unknown view $$view"; exit 1 ;; \
-	  esac; \
-	  for file in $$files; do test -s $$file || { echo "missing $$file"; exit 1; }; done; \
-	  { echo "$(call define_macro,FUNCTIONAL)"; printf '%s\n' $$files $(BENCH_FILES) $(PIN_CHECKS); } > $$folder/files.f; \
-	  for run in $(BENCH_RUNS); do \
-	    log=$$folder/$$run.log; \
-	    $(call simulate,$$folder/files.f,fmb_tb,1,$$(echo $$run | tr ',' ' ')) > $$log 2>&1 || status=1; \
-	    grep -q '^BENCH PASS' $$log || status=1; \
-	    echo "$$view $$run: $$(grep -h -e '^BENCH' -e 'pin checks:' -e 'PIN CHECK' $$log | head -n 4 | tr '\n' ' ')"; \
-	  done; \
-	done; \
+	$(foreach view,$(PIN_VIEWS),$(if $(filter rtl synth final,$(view)),,$(error unknown view $(view))) \
+	  scripts/check_pins.sh $(view) $(CHECK_DIR)/pins/$(view) '$(BENCH_RUNS)' '$(call define_macro,FUNCTIONAL)' \
+	    $(FOUR_STATE_$(view)) $(BENCH_FILES) $(PIN_CHECKS) || status=1;) \
 	exit $$status
 
 # ----------------------------------------------------------------------------
@@ -421,63 +377,30 @@ SCAN_DEFINES_fmb_top   = $(call define_macro,SCAN_TOP)
 
 # $(call scan_shift,NAME,LEVEL,NETLISTS) traces the chains of copies of the
 # netlists and shifts a pattern through them in build/checks/scan_shift/NAME,
-# with captures between full loads. It fails where a bank reads or writes, or
-# its A_BIST_EN changes, in any of those cycles, and sets status on a failure.
-define scan_shift
-$(call need_files,$3); \
-folder=$(CHECK_DIR)/scan_shift/$1; \
-rm -rf $$folder; mkdir -p $$folder/files; \
-for file in $3; do cp $$file $$folder/files/$$(echo $$file | tr / _); done; \
-netlists=$$(for file in $3; do echo $$folder/files/$$(echo $$file | tr / _); done); \
-python3 -B scripts/scan_chains.py --top $2 --report $$folder/chains.txt --plusargs $$folder/lengths.f \
-  $$netlists > $$folder/trace.log 2>&1; \
-result=$$?; \
-cat $$folder/trace.log; \
-if test $$result -ne 0; then \
-  status=1; \
-else \
-  printf '%s\n' $(SCAN_DEFINES_$2) $(SIM_CELL_MODELS) $(SIM_BANK_MODELS) $$netlists scripts/scan_shift_tb.sv \
-    > $$folder/files.f; \
-  cat $$folder/lengths.f >> $$folder/files.f; \
-  $(call simulate,$$folder/files.f,scan_shift_tb,1,) > $$folder/shift.log 2>&1; \
-  result=$$?; \
-  grep -h -e '^chain' -e '^bank' -e 'SCAN SHIFT' $$folder/shift.log | grep -v -e ' left after ' -e '^bank [^ ]*: [^0-9]' \
-    | sed 's/^ERROR: [^ ]* //'; \
-  grep -q 'SCAN SHIFT PASS' $$folder/shift.log && test $$result -eq 0 || status=1; \
-fi;
-endef
+# with captures between full loads
+scan_shift = env SCAN_DEFINES='$(SCAN_DEFINES_$2)' SCAN_MODELS='$(SIM_CELL_MODELS) $(SIM_BANK_MODELS)' \
+  scripts/scan_shift.sh $2 $(CHECK_DIR)/scan_shift/$1 $3
 
 .PHONY: check-scan-shift test-check-scan-shift
 check-scan-shift:
 	@test -n "$(SCAN_NETLISTS_$(LEVEL))" || { echo "LEVEL must be fmb_site or fmb_top"; exit 1; }
-	@status=0; \
-	$(call scan_shift,$(LEVEL)_$(basename $(notdir $(NETLIST))),$(LEVEL),$(SCAN_NETLISTS_$(LEVEL))) \
-	exit $$status
+	@$(call scan_shift,$(LEVEL)_$(basename $(notdir $(NETLIST))),$(LEVEL),$(SCAN_NETLISTS_$(LEVEL)))
 
 # The check must fail on a site netlist with a broken chain link, on one in
 # which a flop's scan enable is tied low, and on one whose BIST enable gate
 # stands in front of its register instead of behind it, so that the banks'
 # port select follows the shifted pattern. A case's netlist.sed edits a copy
 # of the placed site.
-SCAN_CASES = scan_link_broken scan_enable_lost scan_gate_before_register
+SCAN_CASES   = scan_link_broken scan_enable_lost scan_gate_before_register
+scan_netlist = $(if $(wildcard tests/cases/$1/netlist.sed),$(CHECK_DIR)/scan_edits/$1/fmb_site.v,$(SITE_LAYOUT)/6_place.v)
 
-test-check-scan-shift:
-	@for case in $(SCAN_CASES); do \
-	  netlist=$(SITE_LAYOUT)/6_place.v; \
-	  $(call need_files,$$netlist tests/cases/$$case/expected.txt); \
-	  if test -f tests/cases/$$case/netlist.sed; then \
-	    netlist=$(CHECK_DIR)/scan_edits/$$case/fmb_site.v; \
-	    mkdir -p $$(dirname $$netlist); \
-	    $(call edited_copy,tests/cases/$$case/netlist.sed,$(SITE_LAYOUT)/6_place.v,$$netlist) || exit 1; \
-	  fi; \
-	  status=0; \
-	  $(call scan_shift,$$case,fmb_site,$$netlist) \
-	  test $$status -eq 1 || { echo "the scan shift check passed the case $$case"; exit 1; }; \
-	  cat $(CHECK_DIR)/scan_shift/$$case/trace.log $(CHECK_DIR)/scan_shift/$$case/shift.log \
-	    > $(CHECK_DIR)/scan_shift/$$case/check.log 2>/dev/null; \
-	  $(call expected_lines,tests/cases/$$case,$(CHECK_DIR)/scan_shift/$$case/check.log); \
-	  echo "scan shift check detected $$case"; \
-	done
+test-check-scan-shift: $(addprefix test-scan-shift-,$(SCAN_CASES))
+
+test-scan-shift-%:
+	@rm -rf $(CHECK_DIR)/scan_edits/$*
+	@$(if $(wildcard tests/cases/$*/netlist.sed),scripts/edited_copy.sh tests/cases/$*/netlist.sed $(SITE_LAYOUT)/6_place.v $(call scan_netlist,$*))
+	@scripts/failing_case.sh --report $(CHECK_DIR)/scan_shift/$*/trace.log --report $(CHECK_DIR)/scan_shift/$*/shift.log \
+	  "scan shift check" tests/cases/$* $(CHECK_DIR)/scan_edits/$*/check.log $(call scan_shift,$*,fmb_site,$(call scan_netlist,$*))
 
 # ----------------------------------------------------------------------------
 # Idle and single-site power
