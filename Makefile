@@ -479,21 +479,16 @@ check-power-ratios:
 POWER_CASE := tests/cases/power_idle_busy
 
 test-check-power-ratios:
-	@$(call need_files,$(POWER_CASE)/windows.txt $(POWER_CASE)/expected.txt)
+	@test -s $(POWER_CASE)/windows.txt || { echo "missing $(POWER_CASE)/windows.txt"; exit 1; }
 	@mkdir -p $(POWER_DIR)/$(notdir $(POWER_CASE))
-	@timeout 570 $(call power_ratios,$(POWER_DIR)/$(notdir $(POWER_CASE)),$(shell grep -v -e '^#' -e '^$$' $(POWER_CASE)/windows.txt),) \
-	  > $(POWER_DIR)/$(notdir $(POWER_CASE))/check.log 2>&1; \
-	status=$$?; \
-	cat $(POWER_DIR)/$(notdir $(POWER_CASE))/check.log; \
-	test $$status -eq 1 || { echo "the power check passed the case $(POWER_CASE) (exit $$status)"; exit 1; }; \
-	$(call expected_lines,$(POWER_CASE),$(POWER_DIR)/$(notdir $(POWER_CASE))/check.log)
-	@echo "power check detected $(POWER_CASE)"
+	@scripts/failing_case.sh "power check" $(POWER_CASE) $(POWER_DIR)/$(notdir $(POWER_CASE))/check.log \
+	  timeout 570 $(call power_ratios,$(POWER_DIR)/$(notdir $(POWER_CASE)),$(shell grep -v -e '^#' -e '^$$' $(POWER_CASE)/windows.txt),)
 
 # The check's figures of every workload go into the generated tables of the
 # power datasheet, also where a ratio misses its limit
 power-report:
-	@$(MAKE) --no-print-directory check-power-ratios; \
-	status=$$?; \
+	@status=0; \
+	$(MAKE) --no-print-directory check-power-ratios || status=1; \
 	python3 -B scripts/power_tables.py --figures $(POWER_DIR)/figures.json --document doc/power.rst || status=1; \
 	exit $$status
 
@@ -589,15 +584,15 @@ flat_spefs       = $(foreach corner,$(FLAT_CORNERS),$(corner) $(1)/parasitics/$(
 FLAT_SITE_SPEFS  = $(call flat_spefs,$(FLAT_SITE_RUN))
 FLAT_TOP_SPEFS   = $(call flat_spefs,$(FLAT_TOP_RUN))
 
-# $(call flat_timing,FOLDER,TABLE,SDC,MODES,CORNERS,SITE_SPEFS,TOP_SPEFS)
-# writes the table, and exits 1 on a failure
-flat_timing = FLAT_DIR=$1 \
-  FLAT_TABLE=$2 \
-  FLAT_SDC="$3" \
-  FLAT_MODES="$4" \
-  FLAT_CORNERS="$5" \
-  FLAT_SITE_SPEFS="$6" \
-  FLAT_TOP_SPEFS="$7" \
+# $(call flat_timing,FOLDER,SDC,MODES,CORNERS,SITE_SPEFS,TOP_SPEFS,TABLE) is
+# the check's command, which writes the table and exits 1 on a failure
+flat_timing = env FLAT_DIR=$1 \
+  FLAT_TABLE=$7 \
+  FLAT_SDC="$2" \
+  FLAT_MODES="$3" \
+  FLAT_CORNERS="$4" \
+  FLAT_SITE_SPEFS="$5" \
+  FLAT_TOP_SPEFS="$6" \
   FLAT_SITE_NETLIST=$(FLAT_SITE_RUN)/layout/final.v \
   FLAT_TOP_NETLIST=$(FLAT_TOP_RUN)/layout/final.v \
   FLAT_THREADS=4 \
@@ -607,13 +602,8 @@ flat_timing = FLAT_DIR=$1 \
 
 .PHONY: check-flat-timing test-check-flat-timing
 check-flat-timing:
-	@mkdir -p $(CHECK_DIR)
-	@rm -f $(FLAT_TABLE)
-	@$(call flat_timing,$(FLAT_DIR),$(FLAT_TABLE),$(FLAT_SDC),$(FLAT_MODES),$(FLAT_CORNERS),$(FLAT_SITE_SPEFS),$(FLAT_TOP_SPEFS)) \
-	  > $(CHECK_DIR)/flat_timing.log 2>&1; \
-	status=$$?; \
-	test -s $(FLAT_TABLE) && cat $(FLAT_TABLE) || { tail -n 20 $(CHECK_DIR)/flat_timing.log; status=1; }; \
-	exit $$status
+	@scripts/table_check.sh $(FLAT_TABLE) $(CHECK_DIR)/flat_timing.log \
+	  $(call flat_timing,$(FLAT_DIR),$(FLAT_SDC),$(FLAT_MODES),$(FLAT_CORNERS),$(FLAT_SITE_SPEFS),$(FLAT_TOP_SPEFS),$(FLAT_TABLE))
 
 # The check must fail with the core clock cut to 5 ns, and with one net taken
 # out of the partition's parasitics. Each case runs the functional mode at
@@ -622,25 +612,16 @@ check-flat-timing:
 FLAT_CASES     := flat_period_cut flat_spef_cut
 FLAT_CASE_SPEF := $(FLAT_SITE_RUN)/parasitics/typ_1p20V_25C.spef
 FLAT_CASE_TOP  := $(FLAT_TOP_RUN)/parasitics/typ_1p20V_25C.spef
+flat_case_spef  = $(if $(wildcard tests/cases/$1/spef.sed),$(CHECK_DIR)/flat_cases/$1/fmb_site_typ.spef,$(FLAT_CASE_SPEF))
 
-test-check-flat-timing:
-	@for case in $(FLAT_CASES); do \
-	  folder=$(CHECK_DIR)/flat_cases/$$case; \
-	  rm -rf $$folder; mkdir -p $$folder; \
-	  sdc="$(FLAT_SDC) $$(ls tests/cases/$$case/*.sdc 2>/dev/null)"; \
-	  spef=$(FLAT_CASE_SPEF); \
-	  if test -f tests/cases/$$case/spef.sed; then \
-	    $(call need_files,$(FLAT_CASE_SPEF)); \
-	    $(call edited_copy,tests/cases/$$case/spef.sed,$(FLAT_CASE_SPEF),$$folder/fmb_site_typ.spef) || exit 1; \
-	    spef=$$folder/fmb_site_typ.spef; \
-	  fi; \
-	  $(call flat_timing,$$folder/run,$$folder/table.txt,$$sdc,func,typ,typ $$spef,typ $(FLAT_CASE_TOP)) > $$folder/check.log 2>&1; \
-	  status=$$?; \
-	  grep -h -e '^FAIL' -e '^flat timing:' $$folder/table.txt; \
-	  test $$status -eq 1 || { tail -n 20 $$folder/check.log; echo "the flat timing check passed the case $$case (exit $$status)"; exit 1; }; \
-	  $(call expected_lines,tests/cases/$$case,$$folder/table.txt); \
-	  echo "flat timing check detected $$case"; \
-	done
+test-check-flat-timing: $(addprefix test-flat-timing-,$(FLAT_CASES))
+
+test-flat-timing-%:
+	@rm -rf $(CHECK_DIR)/flat_cases/$*
+	@$(if $(wildcard tests/cases/$*/spef.sed),scripts/edited_copy.sh tests/cases/$*/spef.sed $(FLAT_CASE_SPEF) $(call flat_case_spef,$*))
+	@scripts/failing_case.sh --report $(CHECK_DIR)/flat_cases/$*/table.txt --show '^FAIL' --show '^flat timing:' \
+	  "flat timing check" tests/cases/$* $(CHECK_DIR)/flat_cases/$*/check.log \
+	  $(call flat_timing,$(CHECK_DIR)/flat_cases/$*/run,$(FLAT_SDC) $(wildcard tests/cases/$*/*.sdc),func,typ,typ $(call flat_case_spef,$*),typ $(FLAT_CASE_TOP),$(CHECK_DIR)/flat_cases/$*/table.txt)
 
 # The clock-pin step's offset of each partition from the top's registers on
 # its port paths, against the flat timing's, within the specification's
@@ -654,14 +635,9 @@ check-clock-offsets:
 
 # The check must fail on the step's figures with one moved by 0.03 ns
 test-check-clock-offsets:
-	@mkdir -p $(CHECK_DIR)/clock_offsets_case
-	@python3 -B scripts/compare_offsets.py --tolerance-ns $(CLOCK_OFFSETS_TOLERANCE) \
-	  --move tests/cases/clock_offsets_apart/move.txt $(CLOCK_OFFSETS_STEP) $(FLAT_DIR)/offsets.txt \
-	  > $(CHECK_DIR)/clock_offsets_case/check.log; \
-	status=$$?; cat $(CHECK_DIR)/clock_offsets_case/check.log; \
-	test $$status -eq 1 || { echo "the clock offset check passed the case clock_offsets_apart (exit $$status)"; exit 1; }
-	@$(call expected_lines,tests/cases/clock_offsets_apart,$(CHECK_DIR)/clock_offsets_case/check.log)
-	@echo "clock offset check detected clock_offsets_apart"
+	@scripts/failing_case.sh "clock offset check" tests/cases/clock_offsets_apart $(CHECK_DIR)/clock_offsets_case/check.log \
+	  python3 -B scripts/compare_offsets.py --tolerance-ns $(CLOCK_OFFSETS_TOLERANCE) \
+	    --move tests/cases/clock_offsets_apart/move.txt $(CLOCK_OFFSETS_STEP) $(FLAT_DIR)/offsets.txt
 
 # ----------------------------------------------------------------------------
 # Hand-off parasitics
@@ -681,14 +657,11 @@ check-handoff-parasitics:
 # The check must fail on the site's slow parasitics with one capacitance
 # changed
 test-check-handoff-parasitics:
-	@mkdir -p $(CHECK_DIR)/parasitics_case
-	@$(call edited_copy,tests/cases/parasitics_changed/spef.sed,$(SITE_LAYOUT)/fmb_site_slow.spef,$(CHECK_DIR)/parasitics_case/fmb_site_slow.spef)
-	@python3 -B scripts/same_parasitics.py $(CHECK_DIR)/parasitics_case/fmb_site_slow.spef \
-	  $(FLAT_SITE_RUN)/parasitics/$(call corner_name,slow).spef > $(CHECK_DIR)/parasitics_case/check.log; \
-	status=$$?; cat $(CHECK_DIR)/parasitics_case/check.log; \
-	test $$status -eq 1 || { echo "the parasitics check passed the case parasitics_changed (exit $$status)"; exit 1; }
-	@$(call expected_lines,tests/cases/parasitics_changed,$(CHECK_DIR)/parasitics_case/check.log)
-	@echo "parasitics check detected parasitics_changed"
+	@scripts/edited_copy.sh tests/cases/parasitics_changed/spef.sed $(SITE_LAYOUT)/fmb_site_slow.spef \
+	  $(CHECK_DIR)/parasitics_case/fmb_site_slow.spef
+	@scripts/failing_case.sh "parasitics check" tests/cases/parasitics_changed $(CHECK_DIR)/parasitics_case/check.log \
+	  python3 -B scripts/same_parasitics.py $(CHECK_DIR)/parasitics_case/fmb_site_slow.spef \
+	    $(FLAT_SITE_RUN)/parasitics/$(call corner_name,slow).spef
 
 # ----------------------------------------------------------------------------
 # Timing models by mode
@@ -712,13 +685,9 @@ check-models: $(subst :, ,$(MODEL_SAME))
 # The check must fail on the site's slow shift model with one setup table
 # moved by 0.01 ns
 test-check-models: $(SITE_LAYOUT)/fmb_site_slow.lib $(SITE_LAYOUT)/models/fmb_site_shift_slow.lib
-	@mkdir -p $(CHECK_DIR)/models_case
-	@python3 -B scripts/compare_models.py --limit-ns $(MODEL_LIMIT_NS) --move tests/cases/models_differ/move.txt \
-	  $(SITE_LAYOUT)/fmb_site_slow.lib $(SITE_LAYOUT)/models/fmb_site_shift_slow.lib > $(CHECK_DIR)/models_case/check.log; \
-	status=$$?; cat $(CHECK_DIR)/models_case/check.log; \
-	test $$status -eq 1 || { echo "the model check passed the case models_differ (exit $$status)"; exit 1; }
-	@$(call expected_lines,tests/cases/models_differ,$(CHECK_DIR)/models_case/check.log)
-	@echo "model check detected models_differ"
+	@scripts/failing_case.sh "model check" tests/cases/models_differ $(CHECK_DIR)/models_case/check.log \
+	  python3 -B scripts/compare_models.py --limit-ns $(MODEL_LIMIT_NS) --move tests/cases/models_differ/move.txt \
+	    $(SITE_LAYOUT)/fmb_site_slow.lib $(SITE_LAYOUT)/models/fmb_site_shift_slow.lib
 
 # ----------------------------------------------------------------------------
 # test_mode tree
@@ -736,9 +705,9 @@ TEST_MODE_TABLE   := $(CHECK_DIR)/test_mode_timing.txt
 TEST_MODE_WINDOW  := 5 12
 TEST_MODE_CORNERS := slow fast
 
-# $(call test_mode_timing,FOLDER,TABLE,WINDOW) writes the table, and exits 1
-# on a failure
-test_mode_timing = FLAT_DIR=$1 \
+# $(call test_mode_timing,FOLDER,TABLE,WINDOW) is the check's command, which
+# writes the table and exits 1 on a failure
+test_mode_timing = env FLAT_DIR=$1 \
   TEST_MODE_TABLE=$2 \
   TEST_MODE_WINDOW="$3" \
   FLAT_SDC="$(FLAT_SDC)" \
@@ -753,29 +722,21 @@ test_mode_timing = FLAT_DIR=$1 \
 
 .PHONY: check-test-mode-timing test-check-test-mode-timing
 check-test-mode-timing:
-	@mkdir -p $(CHECK_DIR)
-	@rm -f $(TEST_MODE_TABLE)
-	@$(call test_mode_timing,$(TEST_MODE_DIR),$(TEST_MODE_TABLE),$(TEST_MODE_WINDOW)) > $(CHECK_DIR)/test_mode_timing.log 2>&1; \
-	status=$$?; \
-	test -s $(TEST_MODE_TABLE) && cat $(TEST_MODE_TABLE) || { tail -n 20 $(CHECK_DIR)/test_mode_timing.log; status=1; }; \
-	exit $$status
+	@scripts/table_check.sh $(TEST_MODE_TABLE) $(CHECK_DIR)/test_mode_timing.log \
+	  $(call test_mode_timing,$(TEST_MODE_DIR),$(TEST_MODE_TABLE),$(TEST_MODE_WINDOW))
 
 # The check must fail with test_mode changing 1.3 ns after the rising edge,
 # where the testbench of release 2.0 changed it, which the case's window
 # gives
-TEST_MODE_CASE := tests/cases/test_mode_bench_edge
+TEST_MODE_CASE   := tests/cases/test_mode_bench_edge
+TEST_MODE_FOLDER := $(CHECK_DIR)/test_mode_cases/$(notdir $(TEST_MODE_CASE))
 
 test-check-test-mode-timing:
-	@$(call need_files,$(TEST_MODE_CASE)/window.txt $(TEST_MODE_CASE)/expected.txt)
-	@folder=$(CHECK_DIR)/test_mode_cases/$(notdir $(TEST_MODE_CASE)); \
-	rm -rf $$folder; mkdir -p $$folder; \
-	window=$$(grep -v -e '^#' -e '^$$' $(TEST_MODE_CASE)/window.txt); \
-	$(call test_mode_timing,$$folder/run,$$folder/table.txt,$$window) > $$folder/check.log 2>&1; \
-	status=$$?; \
-	grep -h -e '^FAIL' -e '^test_mode timing:' $$folder/table.txt; \
-	test $$status -eq 1 || { tail -n 20 $$folder/check.log; echo "the test_mode timing check passed the case $(TEST_MODE_CASE) (exit $$status)"; exit 1; }; \
-	$(call expected_lines,$(TEST_MODE_CASE),$$folder/table.txt); \
-	echo "test_mode timing check detected $(TEST_MODE_CASE)"
+	@test -s $(TEST_MODE_CASE)/window.txt || { echo "missing $(TEST_MODE_CASE)/window.txt"; exit 1; }
+	@rm -rf $(TEST_MODE_FOLDER)
+	@scripts/failing_case.sh --report $(TEST_MODE_FOLDER)/table.txt --show '^FAIL' --show '^test_mode timing:' \
+	  "test_mode timing check" $(TEST_MODE_CASE) $(TEST_MODE_FOLDER)/check.log \
+	  $(call test_mode_timing,$(TEST_MODE_FOLDER)/run,$(TEST_MODE_FOLDER)/table.txt,$$(grep -v -e '^#' -e '^$$' $(TEST_MODE_CASE)/window.txt))
 
 # ----------------------------------------------------------------------------
 # Core reset at the ports
@@ -790,9 +751,9 @@ RESET_BOUND_DIR   := $(CHECK_DIR)/reset_bound
 RESET_BOUND_TABLE := $(CHECK_DIR)/reset_bound.txt
 RESET_BOUND_LIMIT := 4.5
 
-# $(call reset_bound,FOLDER,TABLE,LIMIT) writes the table, and exits 1 on a
-# failure or a bound over LIMIT, where one is given
-reset_bound = FLAT_DIR=$1 \
+# $(call reset_bound,FOLDER,TABLE,LIMIT) is the check's command, which writes
+# the table and exits 1 on a failure or a bound over LIMIT, where one is given
+reset_bound = env FLAT_DIR=$1 \
   RESET_BOUND_TABLE=$2 \
   RESET_BOUND_LIMIT="$3" \
   FLAT_SITE_SPEFS="$(FLAT_SITE_SPEFS)" \
@@ -804,12 +765,8 @@ reset_bound = FLAT_DIR=$1 \
   timeout 900 $(LAYOUT_RUN) scripts/reset_bound.tcl
 
 # $(call reset_bound_run,LIMIT) runs it in RESET_BOUND_DIR and prints the table
-reset_bound_run = mkdir -p $(CHECK_DIR); \
-  rm -f $(RESET_BOUND_TABLE); \
-  $(call reset_bound,$(RESET_BOUND_DIR),$(RESET_BOUND_TABLE),$1) > $(CHECK_DIR)/reset_bound.log 2>&1; \
-  status=$$?; \
-  test -s $(RESET_BOUND_TABLE) && cat $(RESET_BOUND_TABLE) || { tail -n 20 $(CHECK_DIR)/reset_bound.log; status=1; }; \
-  exit $$status
+reset_bound_run = scripts/table_check.sh $(RESET_BOUND_TABLE) $(CHECK_DIR)/reset_bound.log \
+  $(call reset_bound,$(RESET_BOUND_DIR),$(RESET_BOUND_TABLE),$1)
 
 .PHONY: reset-bound check-reset-bound test-check-reset-bound
 reset-bound:
@@ -820,19 +777,15 @@ check-reset-bound:
 
 # The check must fail with the limit below the measured bound, which the
 # case's file gives
-RESET_BOUND_CASE := tests/cases/reset_bound_limit_low
+RESET_BOUND_CASE   := tests/cases/reset_bound_limit_low
+RESET_BOUND_FOLDER := $(CHECK_DIR)/reset_bound_cases/$(notdir $(RESET_BOUND_CASE))
 
 test-check-reset-bound:
-	@$(call need_files,$(RESET_BOUND_CASE)/limit.txt $(RESET_BOUND_CASE)/expected.txt)
-	@folder=$(CHECK_DIR)/reset_bound_cases/$(notdir $(RESET_BOUND_CASE)); \
-	rm -rf $$folder; mkdir -p $$folder; \
-	limit=$$(grep -v -e '^#' -e '^$$' $(RESET_BOUND_CASE)/limit.txt); \
-	$(call reset_bound,$$folder/run,$$folder/table.txt,$$limit) > $$folder/check.log 2>&1; \
-	status=$$?; \
-	grep -h -e '^FAIL' -e '^reset bound:' $$folder/table.txt; \
-	test $$status -eq 1 || { tail -n 20 $$folder/check.log; echo "the reset bound check passed the case $(RESET_BOUND_CASE) (exit $$status)"; exit 1; }; \
-	$(call expected_lines,$(RESET_BOUND_CASE),$$folder/table.txt); \
-	echo "reset bound check detected $(RESET_BOUND_CASE)"
+	@test -s $(RESET_BOUND_CASE)/limit.txt || { echo "missing $(RESET_BOUND_CASE)/limit.txt"; exit 1; }
+	@rm -rf $(RESET_BOUND_FOLDER)
+	@scripts/failing_case.sh --report $(RESET_BOUND_FOLDER)/table.txt --show '^FAIL' --show '^reset bound:' \
+	  "reset bound check" $(RESET_BOUND_CASE) $(RESET_BOUND_FOLDER)/check.log \
+	  $(call reset_bound,$(RESET_BOUND_FOLDER)/run,$(RESET_BOUND_FOLDER)/table.txt,$$(grep -v -e '^#' -e '^$$' $(RESET_BOUND_CASE)/limit.txt))
 
 # ----------------------------------------------------------------------------
 # Hand-off views against sign-off
@@ -872,13 +825,8 @@ views_settings = VIEWS_MODES="$1" VIEWS_CORNERS="$2" VIEWS_LIMIT=0.020 \
 
 .PHONY: check-views test-check-views
 check-views:
-	@mkdir -p $(CHECK_DIR)
-	@rm -f $(VIEWS_TABLE)
 	@$(call views_settings,$(VIEWS_MODES),$(VIEWS_CORNERS),$(VIEWS_SPEF_DIR)) VIEWS_DIR=$(VIEWS_DIR) VIEWS_TABLE=$(VIEWS_TABLE) \
-	  timeout 1800 $(LAYOUT_RUN) scripts/check_views.tcl > $(CHECK_DIR)/views.log 2>&1; \
-	status=$$?; \
-	test -s $(VIEWS_TABLE) && cat $(VIEWS_TABLE) || { tail -n 20 $(CHECK_DIR)/views.log; status=1; }; \
-	exit $$status
+	  scripts/table_check.sh $(VIEWS_TABLE) $(CHECK_DIR)/views.log timeout 1800 $(LAYOUT_RUN) scripts/check_views.tcl
 
 # The check must fail on the site's parasitics with the fast corner's
 # capacitance scale at the slow corner, on a model whose in_valid pin lost
@@ -997,9 +945,9 @@ CLOCK_COMMIT   = $$(git rev-parse --short HEAD)$$(git diff-index --quiet HEAD --
 # report gives their spread as a figure only.
 CLOCK_LIMITS  := 0.50
 
-# $(call clock_report,FOLDER,TABLE,LEVELS,CLOCKS,CORNERS,LIMITS) writes the
-# table, and exits 1 on a failure
-clock_report = CLOCK_DIR=$1 \
+# $(call clock_report,FOLDER,TABLE,LEVELS,CLOCKS,CORNERS,LIMITS) is the
+# report's command, which writes the table and exits 1 on a failure
+clock_report = env CLOCK_DIR=$1 \
   CLOCK_TABLE=$2 \
   CLOCK_LEVELS="$3" \
   CLOCK_CLOCKS="$4" \
@@ -1013,38 +961,26 @@ clock_report = CLOCK_DIR=$1 \
 
 .PHONY: clock-report test-clock-report
 clock-report:
-	@mkdir -p $(CLOCK_DIR)
-	@rm -f $(CLOCK_TABLE)
-	@$(call clock_report,$(CLOCK_DIR),$(CLOCK_TABLE),$(CLOCK_LEVELS),$(CLOCK_CLOCKS),$(CLOCK_CORNERS),$(CLOCK_LIMITS)) \
-	  > $(CLOCK_DIR)/clock_report.log 2>&1; \
-	status=$$?; \
-	test -s $(CLOCK_TABLE) && cat $(CLOCK_TABLE) || { tail -n 20 $(CLOCK_DIR)/clock_report.log; status=1; }; \
-	exit $$status
+	@scripts/table_check.sh $(CLOCK_TABLE) $(CLOCK_DIR)/clock_report.log \
+	  $(call clock_report,$(CLOCK_DIR),$(CLOCK_TABLE),$(CLOCK_LEVELS),$(CLOCK_CLOCKS),$(CLOCK_CORNERS),$(CLOCK_LIMITS))
 
 # The report must fail on a clock name that matches no clock of the
 # constraints (the site's at the slow corner alone), and on a skew between
-# the levels over a limit that a case gives, at both corners
-CLOCK_CASES := tests/cases/clock_name_unknown tests/cases/clock_skew_limits
+# the levels over a limit that a case gives, at both corners. A case's
+# limits.txt and clocks.txt stand in for the report's.
+CLOCK_CASES  := clock_name_unknown clock_skew_limits
+clock_case    = $(if $(wildcard tests/cases/$1/$2.txt),$$(grep -v -e '^#' -e '^$$' tests/cases/$1/$2.txt),$3)
+clock_folder  = $(CLOCK_DIR)/$1
 
-test-clock-report:
-	@for case in $(CLOCK_CASES); do \
-	  $(call need_files,$$case/expected.txt); \
-	  folder=$(CLOCK_DIR)/$$(basename $$case); \
-	  rm -rf $$folder; mkdir -p $$folder; \
-	  limits="$(CLOCK_LIMITS)"; \
-	  test -f $$case/limits.txt && limits=$$(grep -v -e '^#' -e '^$$' $$case/limits.txt); \
-	  if test -f $$case/clocks.txt; then \
-	    clocks=$$(grep -v -e '^#' -e '^$$' $$case/clocks.txt); \
-	    $(call clock_report,$$folder/run,$$folder/table.txt,fmb_site $(SITE_LAYOUT),fmb_site {$$clocks},slow,$$limits) > $$folder/check.log 2>&1; \
-	  else \
-	    $(call clock_report,$$folder/run,$$folder/table.txt,$(CLOCK_LEVELS),$(CLOCK_CLOCKS),$(CLOCK_CORNERS),$$limits) > $$folder/check.log 2>&1; \
-	  fi; \
-	  status=$$?; \
-	  grep -h -e '^FAIL' -e '^clock report:' $$folder/table.txt; \
-	  test $$status -eq 1 || { tail -n 20 $$folder/check.log; echo "the clock report passed the case $$case (exit $$status)"; exit 1; }; \
-	  $(call expected_lines,$$case,$$folder/table.txt); \
-	  echo "clock report detected $$case"; \
-	done
+test-clock-report: $(addprefix test-clock-report-,$(CLOCK_CASES))
+
+test-clock-report-%:
+	@rm -rf $(CLOCK_DIR)/$*
+	@scripts/failing_case.sh --report $(CLOCK_DIR)/$*/table.txt --show '^FAIL' --show '^clock report:' \
+	  "clock report" tests/cases/$* $(CLOCK_DIR)/$*/check.log \
+	  $(if $(wildcard tests/cases/$*/clocks.txt), \
+	    $(call clock_report,$(CLOCK_DIR)/$*/run,$(CLOCK_DIR)/$*/table.txt,fmb_site $(SITE_LAYOUT),fmb_site {$(call clock_case,$*,clocks)},slow,$(call clock_case,$*,limits,$(CLOCK_LIMITS))), \
+	    $(call clock_report,$(CLOCK_DIR)/$*/run,$(CLOCK_DIR)/$*/table.txt,$(CLOCK_LEVELS),$(CLOCK_CLOCKS),$(CLOCK_CORNERS),$(call clock_case,$*,limits,$(CLOCK_LIMITS))))
 
 # ----------------------------------------------------------------------------
 # Timed simulation of the final netlists
