@@ -176,40 +176,14 @@ OPEN_SEARCH_SECONDS ?= 300
 prove_open = tclsh scripts/prove_open.tcl top $1 files '$2' edits "$3" models "$4" clock $5 reset $6 held '$7' \
   prove_seconds $(OPEN_PROOF_SECONDS) search_seconds $(OPEN_SEARCH_SECONDS) work $8
 
+# The proofs run with the shell variables top, edits, models and folder of
+# each case
 .PHONY: prove-equal-mutants
+prove-equal-mutants: export EDIT_PROOF = $(call prove_edit,$$top,$(SITE_FILES),$$edits,$$models,$(SITE_CLOCKS),rst_n,scan_en test_mode,$(CLOCK_PS),$$folder)
+prove-equal-mutants: export OPEN_PROOF = $(call prove_open,$$top,$(SITE_FILES),$$edits,$$models,$(SITE_CLOCKS),rst_n,scan_en test_mode,$$folder)
 prove-equal-mutants:
 	@test -n "$(EQUAL_CASES)" || { echo "no case in tests/cases/equal_*"; exit 1; }
-	@status=0; \
-	for case in $(EQUAL_CASES); do \
-	  name=$$(basename $$case); \
-	  folder=$(EQUAL_DIR)/$$name; \
-	  rm -rf $$folder; mkdir -p $$folder/edits $$folder/models; \
-	  for sed in $$case/*.sed $$case/model/*.sed; do \
-	    test -f $$sed || continue; \
-	    file=$$(basename $$sed .sed); \
-	    kind=$$(case $$sed in */model/*) echo models ;; *) echo edits ;; esac); \
-	    $(call edited_copy,$$sed,rtl/$$file,$$folder/$$kind/$$file) || exit 1; \
-	  done; \
-	  top=$$(grep -v -e '^#' -e '^$$' $$case/top); \
-	  expected=$$(grep -v -e '^#' -e '^$$' $$case/expected.txt); \
-	  edits=$$(ls $$folder/edits/*); \
-	  models=$$(ls $$folder/models/* 2>/dev/null); \
-	  if test -f $$case/open_tools; then \
-	    $(call prove_open,$$top,$(SITE_FILES),$$edits,$$models,$(SITE_CLOCKS),rst_n,scan_en test_mode,$$folder) \
-	      > $$folder/proof.log 2>&1; \
-	  else \
-	    $(call prove_edit,$$top,$(SITE_FILES),$$edits,$$models,$(SITE_CLOCKS),rst_n,scan_en test_mode,$(CLOCK_PS),$$folder) \
-	      > $$folder/proof.log 2>&1; \
-	  fi; \
-	  result=$$?; \
-	  grep -h -e '^edit:' -e '^synthesis:' -e '^edit proof:' $$folder/proof.log; \
-	  verdict=$$(sed -n 's/^edit proof: [^,]*, \(.*\) from reset.*/\1/p' $$folder/proof.log); \
-	  case "$$expected:$$verdict:$$result" in \
-	    "equivalent:equivalent:0" | "not equivalent:not equivalent:1") echo "$$name: $$expected, as expected" ;; \
-	    *) tail -n 5 $$folder/proof.log; echo "$$name: expected $$expected, got $${verdict:-no verdict} (exit $$result)"; status=1 ;; \
-	  esac; \
-	done; \
-	exit $$status
+	@scripts/prove_equal.sh $(EQUAL_DIR) $(EQUAL_CASES)
 
 # ----------------------------------------------------------------------------
 # Sign-off
@@ -265,16 +239,7 @@ BENCH_FILES  = $(shell python3 -c 'import json; print(" ".join(json.load(open("d
 
 # $(call edited_copy,SED,SOURCE,COPY) writes the copy of SOURCE that the sed
 # script SED edits, and stops where the edit changes nothing
-edited_copy = sed -f $1 $2 > $3 && { ! cmp -s $2 $3 || { echo "$1 changes nothing in $2"; exit 1; }; }
-
-# $(call need_files,FILES) stops at the first missing file
-need_files = for file in $1; do test -s $$file || { echo "missing $$file"; exit 1; }; done
-
-# $(call expected_lines,CASE,LOG) stops at the first line of the case's
-# expected.txt that the log lacks
-expected_lines = grep -v -e '^\#' -e '^$$' $1/expected.txt | while read -r line; do \
-                   grep -qF -- "$$line" $2 || { echo "missing in $2: $$line"; exit 1; }; \
-                 done || exit 1
+edited_copy = scripts/edited_copy.sh $1 $2 $3
 
 # ----------------------------------------------------------------------------
 # Four-state reset
@@ -859,71 +824,51 @@ ANTENNA_STAND   := 220
 ANTENNA_MARKERS  = python3 -B scripts/deck_markers.py --require Ant.i --stand 'Ant.b_*:$(ANTENNA_STAND)'
 
 # $(call deck_run,DRC,LEVEL,GDS,FOLDER) runs the deck on a copy of the GDS in
-# FOLDER, and stops where the deck fails or times out. The decks take a
-# relative report path from the layout's folder, so the report's is absolute.
-deck_run = $(call need_files,$3); \
-  cp $3 $4/final.gds; \
-  sha256sum $3 > $4/final.gds.sha256; \
-  start=$$SECONDS; \
-  timeout $(DECK_TIMEOUT) klayout -b -r $1 -rd input=$4/final.gds -rd topcell=$2 \
-    -rd report=$$(cd $4 && pwd -P)/report.lyrdb -rd threads=$(DECK_THREADS) > $4/deck.log 2>&1; \
-  result=$$?; \
-  echo "$(notdir $1) on $2: exit $$result after $$((SECONDS - start)) s, log $4/deck.log"; \
-  test $$result -eq 0 || { tail -n 5 $4/deck.log; exit 1; }
+# FOLDER, and stops where the deck fails or times out
+deck_run = DECK_TIMEOUT=$(DECK_TIMEOUT) DECK_THREADS=$(DECK_THREADS) scripts/deck_run.sh $1 $2 $3 $4
 
 .PHONY: check-decks check-decks-site check-decks-top check-antenna-site check-antenna-top \
         check-density-site check-density-top test-check-decks
 
 # The strict deck is written from the installed one for every run
 check-antenna-site check-antenna-top: check-antenna-%:
-	@folder=$(DECK_DIR)/fmb_$*_antenna; \
-	rm -rf $$folder; mkdir -p $$folder; \
-	scripts/antenna_strict.sh $(KIT_DECKS)/antenna.drc $$folder/antenna_strict.drc || exit 1; \
-	$(call deck_run,$$folder/antenna_strict.drc,fmb_$*,$(DECK_GDS_$*),$$folder); \
-	$(ANTENNA_MARKERS) --report $$folder/report.lyrdb --top fmb_$* | tee $$folder/markers.txt; \
+	@rm -rf $(DECK_DIR)/fmb_$*_antenna; mkdir -p $(DECK_DIR)/fmb_$*_antenna
+	@scripts/antenna_strict.sh $(KIT_DECKS)/antenna.drc $(DECK_DIR)/fmb_$*_antenna/antenna_strict.drc
+	@$(call deck_run,$(DECK_DIR)/fmb_$*_antenna/antenna_strict.drc,fmb_$*,$(DECK_GDS_$*),$(DECK_DIR)/fmb_$*_antenna)
+	@$(ANTENNA_MARKERS) --report $(DECK_DIR)/fmb_$*_antenna/report.lyrdb --top fmb_$* | tee $(DECK_DIR)/fmb_$*_antenna/markers.txt; \
 	exit $${PIPESTATUS[0]}
 
 # Every layer's density is printed from the log, where the report holds only
 # the windows that miss a limit
 check-density-site check-density-top: check-density-%:
-	@folder=$(DECK_DIR)/fmb_$*_density; \
-	rm -rf $$folder; mkdir -p $$folder; \
-	$(call deck_run,$(KIT_DECKS)/density.drc,fmb_$*,$(DECK_GDS_$*),$$folder); \
-	grep -q 'density table completed' $$folder/deck.log || { tail -n 5 $$folder/deck.log; echo "the density deck did not end"; exit 1; }; \
-	grep -e 'Total Area' -e 'Density %' $$folder/deck.log | sed 's/^.*) : //' | tee $$folder/densities.txt; \
-	python3 -B scripts/deck_markers.py --report $$folder/report.lyrdb --top fmb_$* | tee $$folder/markers.txt; \
+	@rm -rf $(DECK_DIR)/fmb_$*_density; mkdir -p $(DECK_DIR)/fmb_$*_density
+	@$(call deck_run,$(KIT_DECKS)/density.drc,fmb_$*,$(DECK_GDS_$*),$(DECK_DIR)/fmb_$*_density)
+	@grep -q 'density table completed' $(DECK_DIR)/fmb_$*_density/deck.log || \
+	  { tail -n 5 $(DECK_DIR)/fmb_$*_density/deck.log; echo "the density deck did not end"; exit 1; }
+	@grep -e 'Total Area' -e 'Density %' $(DECK_DIR)/fmb_$*_density/deck.log | sed 's/^.*) : //' | tee $(DECK_DIR)/fmb_$*_density/densities.txt
+	@python3 -B scripts/deck_markers.py --report $(DECK_DIR)/fmb_$*_density/report.lyrdb --top fmb_$* | tee $(DECK_DIR)/fmb_$*_density/markers.txt; \
 	exit $${PIPESTATUS[0]}
 
 # Both decks run, so that one failure does not hide the other
 check-decks-site check-decks-top: check-decks-%:
-	@status=0; \
-	$(MAKE) --no-print-directory check-antenna-$* || status=1; \
-	$(MAKE) --no-print-directory check-density-$* || status=1; \
-	exit $$status
+	@scripts/run_targets.sh "$(MAKE)" check-antenna-$* check-density-$*
 
 check-decks:
-	@status=0; \
-	$(MAKE) --no-print-directory check-decks-site || status=1; \
-	$(MAKE) --no-print-directory check-decks-top || status=1; \
-	exit $$status
+	@scripts/run_targets.sh "$(MAKE)" check-decks-site check-decks-top
 
 # The marker check must fail on a report with one gate over the allowance,
 # while it lists the one that stands, and on the same report cut short
-DECK_CASE := tests/cases/deck_antenna_marker
+DECK_CASE   := tests/cases/deck_antenna_marker
+DECK_FOLDER := $(DECK_DIR)/$(notdir $(DECK_CASE))
 
 test-check-decks:
-	@$(call need_files,$(DECK_CASE)/antenna.lyrdb $(DECK_CASE)/expected.txt)
-	@folder=$(DECK_DIR)/$(notdir $(DECK_CASE)); \
-	rm -rf $$folder; mkdir -p $$folder; \
-	head -c 2000 $(DECK_CASE)/antenna.lyrdb > $$folder/cut.lyrdb; \
-	for report in $(DECK_CASE)/antenna.lyrdb $$folder/cut.lyrdb; do \
-	  $(ANTENNA_MARKERS) --report $$report --top fmb_site > $$folder/run.log 2>&1; \
-	  status=$$?; \
-	  tee -a $$folder/check.log < $$folder/run.log; \
-	  test $$status -eq 1 || { echo "the deck marker check passed $$report (exit $$status)"; exit 1; }; \
-	done; \
-	$(call expected_lines,$(DECK_CASE),$$folder/check.log); \
-	echo "deck marker check detected $(DECK_CASE)"
+	@test -s $(DECK_CASE)/antenna.lyrdb || { echo "missing $(DECK_CASE)/antenna.lyrdb"; exit 1; }
+	@rm -rf $(DECK_FOLDER); mkdir -p $(DECK_FOLDER)
+	@head -c 2000 $(DECK_CASE)/antenna.lyrdb > $(DECK_FOLDER)/cut.lyrdb
+	@scripts/failing_case.sh --append --lines-later "deck marker check" $(DECK_CASE) $(DECK_FOLDER)/check.log \
+	  $(ANTENNA_MARKERS) --report $(DECK_CASE)/antenna.lyrdb --top fmb_site
+	@scripts/failing_case.sh --append "deck marker check" $(DECK_CASE) $(DECK_FOLDER)/check.log \
+	  $(ANTENNA_MARKERS) --report $(DECK_FOLDER)/cut.lyrdb --top fmb_site
 
 # ----------------------------------------------------------------------------
 # Clock report
@@ -1019,22 +964,21 @@ TIMED_TIMEOUT    := 900
 
 .PHONY: sim-final-sdf
 sim-final-sdf:
-	@status=0; \
-	for corner in $(TIMED_CORNERS); do \
-	  folder=$(TIMED_DIR)/$$corner; \
-	  delays=$$(printf '%s\n' $(TIMED_DELAYS) | sed -n "s/^$$corner://p"); \
-	  test -n "$$delays" || { echo "no delays for the corner $$corner"; exit 1; }; \
-	  python3 -B scripts/timed_run.py prepare --folder $$folder --corner $$corner \
-	    --site-layout $(SITE_LAYOUT) --top-layout $(TOP_LAYOUT) \
-	    --models $(SIM_CELL_MODELS) $(SIM_BANK_MODELS) --bench $(TIMED_BENCH) || { status=1; continue; }; \
-	  for test in $(TIMED_TESTS); do \
-	    arguments="+test=$$test +reset_ready_ns=$(TIMED_READY_NS) +reset_edge_inside +bist_resume_tolerance=1 $$(cat $$folder/latency.args) $(TIMED_ARGS)"; \
-	    $(call timed_run,$$folder,$$test,$$delays,$(TIMED_SCOPE),$(TIMED_TIMEOUT),$$arguments); \
-	    python3 -B scripts/timed_run.py judge --folder $$folder --test $$test --scope $(TIMED_SCOPE) \
-	      --exemptions $(TIMED_EXEMPTIONS) --reset-bound $(TIMED_RESET_SPAN_NS) || status=1; \
-	  done; \
-	done; \
-	exit $$status
+	@TIMED_DIR=$(TIMED_DIR) \
+	TIMED_CORNERS="$(TIMED_CORNERS)" \
+	TIMED_TESTS="$(TIMED_TESTS)" \
+	TIMED_DELAYS="$(TIMED_DELAYS)" \
+	TIMED_SCOPE=$(TIMED_SCOPE) \
+	TIMED_TIMEOUT=$(TIMED_TIMEOUT) \
+	TIMED_ARGS="$(TIMED_ARGS)" \
+	TIMED_READY_NS=$(TIMED_READY_NS) \
+	TIMED_EXEMPTIONS=$(TIMED_EXEMPTIONS) \
+	TIMED_RESET_SPAN_NS=$(TIMED_RESET_SPAN_NS) \
+	TIMED_SITE_LAYOUT=$(SITE_LAYOUT) \
+	TIMED_TOP_LAYOUT=$(TOP_LAYOUT) \
+	TIMED_MODELS="$(SIM_CELL_MODELS) $(SIM_BANK_MODELS)" \
+	TIMED_BENCH="$(TIMED_BENCH)" \
+	  scripts/timed_runs.sh
 
 # The judge must count a violation inside a test mode window, one at an
 # instance that no list names and one of a kind that no exemption names, and
@@ -1046,13 +990,9 @@ TIMED_CASE := tests/cases/timed_violation_counted
 test-timed-run:
 	@rm -rf $(CHECK_DIR)/timed_case; mkdir -p $(CHECK_DIR)/timed_case
 	@cp $(TIMED_CASE)/bist.* $(TIMED_CASE)/*.txt $(CHECK_DIR)/timed_case/
-	@python3 -B scripts/timed_run.py judge --folder $(CHECK_DIR)/timed_case --test bist --scope $(TIMED_SCOPE) \
-	  --exemptions $(TIMED_EXEMPTIONS) --reset-bound $(CLOCK_NS) > $(CHECK_DIR)/timed_case/judge.log; \
-	status=$$?; \
-	cat $(CHECK_DIR)/timed_case/judge.log; \
-	test $$status -eq 1 || { echo "the timed-run judge passed the case $(TIMED_CASE) (exit $$status)"; exit 1; }; \
-	$(call expected_lines,$(TIMED_CASE),$(CHECK_DIR)/timed_case/judge.log)
-	@echo "timed-run judge detected $(TIMED_CASE)"
+	@scripts/failing_case.sh "timed-run judge" $(TIMED_CASE) $(CHECK_DIR)/timed_case/judge.log \
+	  python3 -B scripts/timed_run.py judge --folder $(CHECK_DIR)/timed_case --test bist --scope $(TIMED_SCOPE) \
+	    --exemptions $(TIMED_EXEMPTIONS) --reset-bound $(CLOCK_NS)
 
 # ----------------------------------------------------------------------------
 # All checks of this section
@@ -1062,36 +1002,23 @@ test-timed-run:
 # sign-off runs of both levels. Every check runs, so that one failure does
 # not hide another. The density deck is left out: neither level holds fill,
 # which the chip adds (integration notes, section 10).
+CHECKS := check-four-state check-scan-shift-final check-placed-top check-final check-final-top \
+          check-power-ratios check-ir-south-bus check-flat-timing check-clock-offsets \
+          check-handoff-parasitics check-models check-test-mode-timing check-reset-bound check-views \
+          check-pins clock-report sim-final-sdf check-antenna-site check-antenna-top prove-equal-mutants
+
+# The final views join the four-state and pin checks
 .PHONY: checks test-checks check-scan-shift-final
+checks: export FOUR_STATE_VIEWS := rtl synth final
+checks: export PIN_VIEWS := rtl final
 checks:
-	@status=0; \
-	$(MAKE) --no-print-directory check-four-state FOUR_STATE_VIEWS='rtl synth final' || status=1; \
-	$(MAKE) --no-print-directory check-scan-shift-final || status=1; \
-	$(MAKE) --no-print-directory check-placed-top || status=1; \
-	$(MAKE) --no-print-directory check-final || status=1; \
-	$(MAKE) --no-print-directory check-final-top || status=1; \
-	$(MAKE) --no-print-directory check-power-ratios || status=1; \
-	$(MAKE) --no-print-directory check-ir-south-bus || status=1; \
-	$(MAKE) --no-print-directory check-flat-timing || status=1; \
-	$(MAKE) --no-print-directory check-clock-offsets || status=1; \
-	$(MAKE) --no-print-directory check-handoff-parasitics || status=1; \
-	$(MAKE) --no-print-directory check-models || status=1; \
-	$(MAKE) --no-print-directory check-test-mode-timing || status=1; \
-	$(MAKE) --no-print-directory check-reset-bound || status=1; \
-	$(MAKE) --no-print-directory check-views || status=1; \
-	$(MAKE) --no-print-directory check-pins PIN_VIEWS='rtl final' || status=1; \
-	$(MAKE) --no-print-directory clock-report || status=1; \
-	$(MAKE) --no-print-directory sim-final-sdf || status=1; \
-	$(MAKE) --no-print-directory check-antenna-site || status=1; \
-	$(MAKE) --no-print-directory check-antenna-top || status=1; \
-	$(MAKE) --no-print-directory prove-equal-mutants || status=1; \
-	exit $$status
+	@scripts/run_targets.sh "$(MAKE)" $(CHECKS)
 
 # Chains and banks of both levels on their final netlists
 check-scan-shift-final:
 	@status=0; \
-	$(MAKE) --no-print-directory check-scan-shift LEVEL=fmb_site NETLIST=$(SITE_LAYOUT)/final.v || status=1; \
-	$(MAKE) --no-print-directory check-scan-shift LEVEL=fmb_top NETLIST=$(TOP_LAYOUT)/final.v || status=1; \
+	$(call scan_shift,fmb_site_final,fmb_site,$(SITE_LAYOUT)/final.v) || status=1; \
+	$(call scan_shift,fmb_top_final,fmb_top,$(SITE_LAYOUT)/final.v $(TOP_LAYOUT)/final.v) || status=1; \
 	exit $$status
 
 test-checks: test-check-four-state test-check-scan-shift test-check-power-ratios test-check-ir-south-bus \
