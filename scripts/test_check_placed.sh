@@ -23,7 +23,8 @@ mkdir -p "$work"
 # says final. Its fmb_site.def.sed edits a copy of that DEF, its
 # fmb_site.toml.sed a copy of the sign-off file that lists the supply
 # sources, and its fmb_site.sdc stands in for the site's constraints.
-holder=$(python3 -B "$(dirname "$0")/supply_sources.py" holder "$config_default") || exit 1
+scripts=$(dirname "$0")
+holder=$(python3 -B "$scripts/supply_sources.py" holder "$config_default") || exit 1
 
 for case in "$@"; do
   name=$(basename "$case")
@@ -35,25 +36,17 @@ for case in "$@"; do
   fi
   test -s "$def" || { echo "missing $def"; exit 1; }
   if test -f "$case/fmb_site.def.sed"; then
-    sed -f "$case/fmb_site.def.sed" "$def" > "$work/$name.def"
-    ! cmp -s "$def" "$work/$name.def" || { echo "$case/fmb_site.def.sed changes nothing in $def"; exit 1; }
+    "$scripts/edited_copy.sh" "$case/fmb_site.def.sed" "$def" "$work/$name.def" || exit 1
     def=$work/$name.def
   fi
   config=$config_default
   if test -f "$case/fmb_site.toml.sed"; then
-    sed -f "$case/fmb_site.toml.sed" "$holder" > "$work/$name.toml"
-    ! cmp -s "$holder" "$work/$name.toml" || { echo "$case/fmb_site.toml.sed changes nothing in $holder"; exit 1; }
+    "$scripts/edited_copy.sh" "$case/fmb_site.toml.sed" "$holder" "$work/$name.toml" || exit 1
     config=$work/$name.toml
   fi
   sdc=$sdc_default
   test -f "$case/fmb_site.sdc" && sdc=$case/fmb_site.sdc
 
-  log=$work/${name}_func.log
-  CHECK_MODES=func "$(dirname "$0")/check_placed.sh" fmb_site $stage $def $sdc $config $work/$name
-  status=$?
-  test $status -eq 1 || { echo "check_placed did not fail on $name (exit $status)"; exit 1; }
-  grep -v -e '^#' -e '^$' "$case/expected.txt" | while read -r line; do
-    grep -qF -- "$line" "$log" || { echo "missing in $log: $line"; exit 1; }
-  done || exit 1
-  echo "check_placed detected $name ($stage)"
+  CHECK_MODES=func "$scripts/failing_case.sh" --report "$work/${name}_func.log" check_placed "$case" "$work/$name.out" \
+    "$scripts/check_placed.sh" fmb_site $stage $def $sdc $config "$work/$name" || exit 1
 done

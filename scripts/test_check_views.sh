@@ -16,19 +16,12 @@ if test $# -lt 2; then
 fi
 work=$1
 shift
+scripts=$(dirname "$0")
 
 # The file that a case edits, as the second word of a corner and file pair
 second_word() {
   set -- $1
   echo "$2"
-}
-
-# $(edited SED SOURCE COPY) writes the copy and stops where the edit
-# changes nothing
-edited() {
-  test -s "$2" || { echo "missing $2"; exit 1; }
-  sed -f "$1" "$2" > "$3"
-  ! cmp -s "$2" "$3" || { echo "$1 changes nothing in $2"; exit 1; }
 }
 
 # A case's parts file names the comparisons it runs. Its fmb_site.spef.sed
@@ -46,11 +39,11 @@ for case in "$@"; do
     test -f "$case/parts" && export VIEWS_PARTS="$(grep -v -e "^#" -e "^$" "$case/parts")"
 
     if test -f "$case/fmb_site.spef.sed"; then
-      edited "$case/fmb_site.spef.sed" "$(second_word "$VIEWS_SITE_SPEFS")" "$folder/fmb_site.spef"
+      "$scripts/edited_copy.sh" "$case/fmb_site.spef.sed" "$(second_word "$VIEWS_SITE_SPEFS")" "$folder/fmb_site.spef" || exit 1
       export VIEWS_SITE_SPEFS="$VIEWS_CORNERS $folder/fmb_site.spef"
     fi
     if test -f "$case/fmb_site.lib.sed"; then
-      edited "$case/fmb_site.lib.sed" "$(second_word "$VIEWS_SITE_LIBS")" "$folder/fmb_site.lib"
+      "$scripts/edited_copy.sh" "$case/fmb_site.lib.sed" "$(second_word "$VIEWS_SITE_LIBS")" "$folder/fmb_site.lib" || exit 1
       export VIEWS_SITE_LIBS="$VIEWS_CORNERS $folder/fmb_site.lib"
     fi
     if test -f "$case/sta.tsv.sed"; then
@@ -64,17 +57,11 @@ for case in "$@"; do
       for report in setup.rpt hold.rpt; do
         ln -s "$(realpath "$source/$run/$report")" "$copy/$run/$report"
       done
-      edited "$case/sta.tsv.sed" "$source/$run/sta.tsv" "$copy/$run/sta.tsv"
+      "$scripts/edited_copy.sh" "$case/sta.tsv.sed" "$source/$run/sta.tsv" "$copy/$run/sta.tsv" || exit 1
       export VIEWS_SITE_SIGNOFF=$copy
     fi
 
-    timeout 900 $LAYOUT_RUN scripts/check_views.tcl > "$folder/check.log" 2>&1
-    status=$?
-    grep -h -e '^FAIL' -e '^views check:' "$VIEWS_TABLE"
-    test $status -eq 1 || { tail -n 20 "$folder/check.log"; echo "the views check passed the case $name (exit $status)"; exit 1; }
-    grep -v -e '^#' -e '^$' "$case/expected.txt" | while read -r line; do
-      grep -qF -- "$line" "$VIEWS_TABLE" || { echo "missing in $VIEWS_TABLE: $line"; exit 1; }
-    done || exit 1
-    echo "views check detected $name"
+    "$scripts/failing_case.sh" --report "$VIEWS_TABLE" --show '^FAIL' --show '^views check:' "views check" "$case" \
+      "$folder/check.log" timeout 900 $LAYOUT_RUN "$scripts/check_views.tcl"
   ) || exit 1
 done
