@@ -23,16 +23,20 @@ Release 2.1 corrects the hand-off of release 2.0. Both levels are laid out
 again from the release commit, whose final databases the release record
 names (runs/29-release-2.1.rst). The function, the outline, the ports, the
 supply taps and the partition's outline are those of release 2.0, which
-builds from its own commit, 90603ff. Figures marked as those of the release
-2.1 build come from that layout. Positions and the other measured figures in
-these notes are those of release 2.0 (runs/28-release-2.0.rst), whose final
-databases have the SHA-256 prefixes 1414cacb8236 (``fmb_site``) and
-5100cd26b816 (``fmb_top``), unless a section names another run.
+builds from its own commit, 90603ff. Positions and the other measured figures
+in these notes are those of the release 2.1 build (runs/29-release-2.1.rst),
+whose final databases have the SHA-256 prefixes c4f5dbe4b8cf (``fmb_site``)
+and 6a58d237698e (``fmb_top``), unless a section names another run.
 
 What changes for the chip from release 2.0 is as follows.
 
 - GDS, DEF and netlists of both levels are new. Each ``fail{s}_ready`` is
   now gated by ``rst_n`` at the port, and the layouts are built again.
+- Several of the top's signal pins stand at other positions than in release
+  2.0, on the same edges: every ``fail{s}_valid`` and ``fail{s}_ready``, the
+  ends of the ``fail{s}_data`` buses, ``rst_n``, ``tck``, ``tdo`` and the
+  upload control pins, some of them on the other layer (section 2.1). The
+  partition's pins are unchanged.
 - Every parasitics file handed off is now the one that sign-off times, and
   every timing model and SDF is written from it (section 9).
 - The top hands off a timing model for ``shift`` of each corner,
@@ -95,10 +99,10 @@ partition, as the following table gives.
 ======  ======================  =====================  =====================
 Stream  ``fail{s}_data[31:0]``  ``fail{s}_valid``      ``fail{s}_ready``
 ======  ======================  =====================  =====================
-0       102.72 to 549.12        621.12, Metal4         621.12, Metal2
-1       1,614.72 to 1,873.92    1,902.72, Metal4       1,917.12, Metal2
-2       3,184.32 to 3,745.92    3,169.92, Metal2       3,169.92, Metal4
-3       4,638.72 to 5,142.72    4,624.32, Metal4       4,624.32, Metal2
+0       102.72 to 592.32        678.72, Metal4         937.92, Metal2
+1       1,614.72 to 1,830.72    1,873.92, Metal2       1,873.92, Metal4
+2       3,169.92 to 3,717.12    3,155.52, Metal2       3,155.52, Metal4
+3       4,624.32 to 5,099.52    4,667.52, Metal4       4,667.52, Metal2
 ======  ======================  =====================  =====================
 
 The data pins of a stream stand on Metal2 and Metal4, mostly in pairs at one
@@ -111,12 +115,12 @@ Pins               Layer           Position, um
 =================  ==============  ======================
 ``up_clk``         Metal2          2,766.72
 ``up_data[63:0]``  Metal2, Metal4  2,766.72 to 3,227.52
-``rst_n``          Metal2          2,867.52
 ``clk``            Metal4          3,059.04
-``up_rst_n``       Metal4          3,241.92
-``up_ready``       Metal2          3,241.92
-``up_tag[7:0]``    Metal2, Metal4  3,256.32 to 3,299.52
-``up_valid``       Metal2          3,313.92
+``up_ready``       Metal4          3,227.52
+``up_rst_n``       Metal2          3,241.92
+``up_tag[7:0]``    Metal2, Metal4  3,241.92 to 3,299.52
+``up_valid``       Metal4          3,299.52
+``rst_n``          Metal2          3,313.92
 =================  ==============  ======================
 
 The west end holds the test ports on Metal3, 14.28 um apart, in the order of
@@ -134,7 +138,7 @@ Position, um        Pins, from south to north
                     ``scan_in[6]``, ``scan_in[7]``
 201.60 to 244.44    ``scan_out[0]``, ``scan_out[2]``, ``scan_out[4]``,
                     ``scan_out[6]``
-1,172.64 to         ``trst_n``, ``tms``, ``tdo``, ``tck``, ``tdi``
+1,172.64 to         ``trst_n``, ``tms``, ``tck``, ``tdo``, ``tdi``
 1,229.76
 ==================  ==========================================================
 
@@ -214,26 +218,28 @@ full-load power, which is 1.6 % at full-load power. The drops of the two levels
 add, so the limit is shared between them as the following table gives. Sign-off
 judges each share at the slow corner (1.08 V) on the power of the testbench's
 sustained workload run. The measured figures come from the sign-off runs of
-release 2.0 (runs/28-release-2.0.rst).
+the release 2.1 build (section 1).
 
 ==========  ======  ==============  =========  ================  ================
 Level       Share   At 1.25 x full  At 1.08 V  Measured, VDD     Measured, VSS
                     load
 ==========  ======  ==============  =========  ================  ================
-fmb_site    1.1 %   1.375 %         11.9 mV    0.265 %, 2.87 mV  0.243 %, 2.63 mV
-fmb_top     0.5 %   0.625 %         5.4 mV     0.430 %, 4.64 mV  0.396 %, 4.27 mV
-both        1.6 %   2.0 %           17.3 mV    0.695 %, 7.51 mV  0.639 %, 6.90 mV
+fmb_site    1.1 %   1.375 %         11.9 mV    0.265 %, 2.87 mV  0.244 %, 2.63 mV
+fmb_top     0.5 %   0.625 %         5.4 mV     0.377 %, 4.07 mV  0.391 %, 4.22 mV
+both        1.6 %   2.0 %           17.3 mV    0.642 %, 6.94 mV  0.634 %, 6.85 mV
 ==========  ======  ==============  =========  ================  ================
 
 The partition's share holds the climb of its current along the TopMetal1
 stripes from their south ends, and the top's share the south buses, the tap
 shapes, the joins, the feeders and the north band (specification, section
-8.3). The top's worst drop on both rails lies in the north band above
-``u_site0``, at x 488 to 601 um, where release 1.2 had 0.359 and 0.378 %. The
-west end now holds the TAP and the BIST sequencer, whose current reaches the
-north band over the same feeders. The drop along the south buses between one
+8.3). The top's worst drop on both rails lies in the north band, on ``VDD``
+above ``u_site1`` at x 1,736 um and on ``VSS`` above ``u_site2`` at x
+3,483 um. Release 2.0 had its worst drop above ``u_site0``, at x 488 to
+601 um, with 0.430 and 0.396 %, and release 1.2 0.359 and 0.378 %. The west
+end holds the TAP and the BIST sequencer, whose current also reaches the
+north band over the feeders. The drop along the south buses between one
 partition's stripe ends, which neither level's figure holds, adds at most
-0.717 % with the partition's own drop (``make check-ir-south-bus``, VSS at
+0.711 % with the partition's own drop (``make check-ir-south-bus``, VSS at
 ``u_site1``).
 
 3.3 Chip ring
@@ -250,17 +256,17 @@ The chip's ring must provide the following:
   carries about a fifth of its rail's current.
 
 The power of each workload at the slow corner is given in Rangitoto-FMB
-power, section 4, tables 4.1, 4.4 and 4.5 (runs/28-release-2.0.rst). The
-following table gives it against full load, level by level, with the current
+power, section 4, tables 4.1, 4.4 and 4.5. The following table gives it on
+the release 2.1 build against full load, level by level, with the current
 that it draws at 1.08 V. No workload exceeds 1.25 times full load at either
 level, which the IR limit of section 3.2 covers.
 
 =================  ==================  ==================  ==================
 Level              Full load           BIST                Scan shift
 =================  ==================  ==================  ==================
-a site             19.16 mW            22.03 mW, 115 %     5.49 mW, 29 %
-top's own cells    8.11 mW             6.89 mW, 85 %       9.43 mW, 116 %
-whole block        84.75 mW, 78 mA     94.99 mW, 88 mA,    31.40 mW, 29 mA,
+a site             19.09 mW            21.98 mW, 115 %     5.44 mW, 28 %
+top's own cells    7.97 mW             6.74 mW, 85 %       9.52 mW, 119 %
+whole block        84.34 mW, 78 mA     94.64 mW, 88 mA,    31.27 mW, 29 mA,
                                        112 %               37 %
 =================  ==================  ==================  ==================
 
@@ -286,7 +292,7 @@ Clock       Root pin                     Period, ns              Source
 ==========  ===========================  ======================  ===================
 ``clk``     south, 3,059.04 um, Metal4   8.70 / 40.0             chip core clock
 ``up_clk``  south, 2,766.72 um, Metal2   10.0 / 40.0             host interface
-``tck``     west, 1,215.48 um, Metal3    40.0 / 40.0             test port
+``tck``     west, 1,201.20 um, Metal3    40.0 / 40.0             test port
 ==========  ===========================  ======================  ===================
 
 For scan shift every clock is driven at 25 MHz in phase. The block's clock
@@ -306,11 +312,11 @@ of its tree, the cells' fanout limit.
 4.2 Insertion delay and skew
 ----------------------------
 
-``make clock-report`` measures each clock on the layout of release 2.0
-(databases of section 1, runs/28-release-2.0.rst). It loads each level's final
-database with its hand-off parasitics of the corner, the kit's cell and SRAM
-Liberty of the corner as the views take them, and at the top the partition's
-timing view of the same corner. The constraints are read in the functional
+``make clock-report`` measures each clock on the layout of the release 2.1
+build (databases of section 1, runs/29-release-2.1.rst). It loads each
+level's final database with its hand-off parasitics of the corner, the kit's
+cell and SRAM Liberty of the corner as the views take them, and at the top
+the partition's timing view of the same corner. The constraints are read in the functional
 mode, with their driving cell at every input and propagated clocks. Insertion
 delay is taken midway between the early and late arrival at each clock pin, so
 that the 5 % derates cancel. The port registers are the flops that take a
@@ -326,18 +332,18 @@ Level     Clock       Corner  Flops  Insertion delay,         Port   Port flops,
                                      min / mean / max         flops  min / mean / max         at
                                                                                               ports
 ========  ==========  ======  =====  =======================  =====  =======================  =====
-fmb_top   ``clk``     slow    3,426  2.586 / 2.834 / 2.946    136    2.586 / 2.725 / 2.816    0.230
-fmb_top   ``clk``     fast    3,426  1.053 / 1.179 / 1.223    136    1.053 / 1.110 / 1.150    0.097
-fmb_top   ``up_clk``  slow    101    1.336 / 1.379 / 1.411    73     1.347 / 1.382 / 1.411    0.064
-fmb_top   ``up_clk``  fast    101    0.541 / 0.563 / 0.577    73     0.552 / 0.566 / 0.577    0.026
-fmb_top   ``tck``     slow    71     0.879 / 0.907 / 0.935    10     0.879 / 0.902 / 0.930    0.051
-fmb_top   ``tck``     fast    71     0.365 / 0.380 / 0.388    10     0.365 / 0.379 / 0.385    0.020
-fmb_site  ``clk``     slow    2,072  1.291 / 1.363 / 1.503    108    1.291 / 1.322 / 1.370    0.079
-fmb_site  ``clk``     fast    2,072  0.538 / 0.565 / 0.606    108    0.538 / 0.550 / 0.566    0.028
+fmb_top   ``clk``     slow    3,426  2.887 / 3.075 / 3.311    136    3.163 / 3.212 / 3.280    0.116
+fmb_top   ``clk``     fast    3,426  1.245 / 1.307 / 1.345    136    1.280 / 1.299 / 1.323    0.043
+fmb_top   ``up_clk``  slow    101    1.289 / 1.311 / 1.325    73     1.289 / 1.311 / 1.325    0.036
+fmb_top   ``up_clk``  fast    101    0.528 / 0.540 / 0.547    73     0.528 / 0.540 / 0.547    0.019
+fmb_top   ``tck``     slow    71     0.816 / 0.856 / 0.877    10     0.843 / 0.855 / 0.872    0.029
+fmb_top   ``tck``     fast    71     0.334 / 0.352 / 0.367    10     0.337 / 0.349 / 0.362    0.026
+fmb_site  ``clk``     slow    2,072  1.243 / 1.311 / 1.443    108    1.243 / 1.272 / 1.316    0.073
+fmb_site  ``clk``     fast    2,072  0.522 / 0.548 / 0.587    108    0.522 / 0.533 / 0.548    0.027
 ========  ==========  ======  =====  =======================  =====  =======================  =====
 
-In the partition the tree reaches the four banks' clock pins at 1.330 to
-1.412 ns at slow and 0.550 to 0.578 ns at fast. A register inside a partition
+In the partition the tree reaches the four banks' clock pins at 1.278 to
+1.369 ns at slow and 0.532 to 0.565 ns at fast. A register inside a partition
 sees ``clk`` after both levels' delays. The tree builder meets a partition's
 clock pin at the latest insertion delay of the partition's view, so the flow
 then sets the buffers in front of the pin until the partition's flops, at
@@ -354,21 +360,24 @@ paths of both levels lie more than 0.5 ns apart (specification, section 5.4).
 The port budgets of section 5 count from the mean arrival at each level's port
 registers. Sign-off's clocks check holds these registers near their mean, so
 the report gives their spread as a figure without a limit of its own. At the
-slow corner the top's port registers on ``clk`` spread 0.230 ns and lie within
-0.139 ns of their mean, the partition's spread 0.079 ns and lie within
-0.049 ns, and those on ``up_clk`` and ``tck`` within 0.034 ns.
+slow corner the top's port registers on ``clk`` spread 0.116 ns and lie within
+0.067 ns of their mean, the partition's spread 0.073 ns and lie within
+0.044 ns, and those on ``up_clk`` and ``tck`` within 0.022 ns.
 
 The registers on the partition port paths are the top's registers that drive
 or take a partition pin, and the partitions' port registers, counted at the
 latency of their clock pin at the top plus their own insertion delay from the
-pin. The following table gives them in ns from the root pin of ``clk``.
+pin. The following table gives them in ns from the root pin of ``clk``. At
+slow their spread rose from 0.321 ns in release 2.0 to 0.424 ns with the new
+top tree, which puts the top's registers on these paths at 2.887 to
+3.311 ns.
 
 ======  =========  ===============  ==========  ==================  ======
 Corner  Top flops  Top flops,       Partitions  Partitions' port    Spread
                    min to max                   flops, min to max
 ======  =========  ===============  ==========  ==================  ======
-slow    452        2.613 to 2.934   4           2.762 to 2.882      0.321
-fast    452        1.066 to 1.221   4           1.136 to 1.177      0.155
+slow    452        2.887 to 3.311   4           2.938 to 3.116      0.424
+fast    452        1.253 to 1.339   4           1.240 to 1.300      0.098
 ======  =========  ===============  ==========  ==================  ======
 
 Flat timing of the release 2.1 build (``make check-flat-timing``) measures
@@ -616,15 +625,15 @@ fmb_site   ``upper``     the control pins of banks 0 and 1       724.8, 805.6
 fmb_site   ``lower``     the control pins of banks 2 and 3       725.1, 291.3
 fmb_site   ``east``      the dump walker, east of the column     1,192.9, 141.8
 fmb_site   ``input``     ``site_input``, west of the column      151.7, 840.0
-fmb_top    ``lane0``     ``fail_ingress`` of stream 0            487.2, 1,210.5
-fmb_top    ``lane1``     ``fail_ingress`` of stream 1            1,579.3, 1,222.6
-fmb_top    ``lane2``     ``fail_ingress`` of stream 2            3,462.2, 1,224.0
-fmb_top    ``lane3``     ``fail_ingress`` of stream 3            4,504.7, 1,224.4
-fmb_top    ``root``      the sites' root clock gates             2,985.3, 12.1
-fmb_top    ``merge``     ``upload_merge``                        2,193.1, 48.7
-fmb_top    ``crossing``  ``upload_cdc``                          1,418.6, 46.6
-fmb_top    ``config``    ``cfg_regs``                            2,804.0, 1,217.6
-fmb_top    ``tap``       ``jtag_tap``, in the west end           16.3, 1,101.2
+fmb_top    ``lane0``     ``fail_ingress`` of stream 0            450.7, 1,210.7
+fmb_top    ``lane1``     ``fail_ingress`` of stream 1            1,520.1, 1,223.1
+fmb_top    ``lane2``     ``fail_ingress`` of stream 2            3,481.3, 1,224.7
+fmb_top    ``lane3``     ``fail_ingress`` of stream 3            4,504.2, 1,225.4
+fmb_top    ``root``      the sites' root clock gates             2,985.2, 8.8
+fmb_top    ``merge``     ``upload_merge``                        2,295.8, 49.8
+fmb_top    ``crossing``  ``upload_cdc``                          1,496.3, 48.1
+fmb_top    ``config``    ``cfg_regs``                            2,401.3, 1,225.1
+fmb_top    ``tap``       ``jtag_tap``, in the west end           21.5, 1,089.2
 =========  ============  ======================================  ==================
 
 Every input of a spare cell is tied low, and each flop's ``RESET_B`` high,
@@ -688,9 +697,10 @@ beside them, and the top's time the partitions with the partition views of
 that build. The partition's ``fmb_site_CORNER.lib`` serves every mode, since
 its ``shift`` and ``bist`` models match it (``make check-models``). The top's
 ``fmb_top_CORNER.lib`` serves ``func`` and ``bist``, and
-``fmb_top_shift_CORNER.lib`` serves ``shift``, which has 20 more arcs, from
-``scan_in`` and ``rst_n`` against ``up_clk``, and a ``rst_n`` setup up to
-6.3 ns apart through the test bypass (specification, section 12.3).
+``fmb_top_shift_CORNER.lib`` serves ``shift``, which has two more arcs, the
+setup of ``rst_n`` against ``up_clk`` and of ``up_rst_n`` against ``clk``, and
+a ``rst_n`` setup against ``clk`` up to 6.9 ns apart through the test bypass
+(specification, section 12.3).
 
 The corners are given in the following table. The capacitance scale is the
 factor on the extracted wire capacitance that sign-off applies at each corner.
