@@ -14,8 +14,8 @@ fail-capture ASIC. It takes one fail stream from the compare block for each of
 four DUT sites, records every fail in a compressed map of that site, and sends
 the maps to the host interface as depth-first dumps on one upload stream. It is
 built in IHP SG13G2 for 115 MHz at the slow corner (1.08 V, 125 C), and holds
-16 SRAMs and 62,623 placed cells without fill, 11,739 in each partition and
-15,667 at the top (runs/28-release-2.0.rst). Of these cells, 61,835 serve the
+16 SRAMs and 63,840 placed cells without fill, 11,760 in each partition and
+16,800 at the top (runs/29-release-2.1.rst). Of these cells, 63,052 serve the
 function and 788 are spare cells for fixes in metal (section 6.9).
 
 The design has two levels. The top level ``fmb_top`` is a strip between the
@@ -884,17 +884,22 @@ height                                                                1,243.62 u
 
 The channels are 40 um rounded down to the site grid. The die is 6,118.08 x
 1,243.62 um (7.61 mm2), an aspect of 4.9 to 1, fixed at freeze (section
-6.8). The top's 15,667 placed cells, 500 antenna diodes and 180 spare cells
-among them, take about 359,000 um2 in release 2.0, about 31 % of the
-1.16 mm2 that the partitions leave (runs/28-release-2.0.rst). Placement
-keeps out of the channels beside the partitions, which carry the top's wires
-between the north and south bands and take only repair buffers. No placement
-region holds a unit of the bands, because a region also fences out the
-buffers that timing repair adds (runs/07-top-dump-regions.rst). The one
+6.8). The top's 16,800 placed cells, 492 antenna diodes and 180 spare cells
+among them, take about 375,000 um2 in release 2.1, about 32 % of the
+1.16 mm2 that the partitions leave (runs/29-release-2.1.rst). Release 2.0
+placed 15,667 cells in about 359,000 um2. The repair after detailed routing
+now times sign-off's parasitics, on which the routed top missed setup by
+0.568 ns (the ``fail_ready`` path of lane 3) with 178 endpoints under the
+stage's margin of 0.8 ns. It therefore inserted 974 buffers, where the
+flow's own extraction of release 2.0 gave +0.538 ns and 6 endpoints.
+Placement keeps out of the channels beside the partitions, which carry the
+top's wires between the north and south bands and take only repair buffers. No
+placement region holds a unit of the bands, because a region also fences out
+the buffers that timing repair adds (runs/07-top-dump-regions.rst). The one
 region, in the west end, leaves a strip free for them. Global placement is
-routability driven without timing weights, which spread the dump lanes'
-credit buffers along the south band and overflowed its global route in
-release 2.0 (runs/28-release-2.0.rst).
+routability driven without timing weights, which spread the dump lanes' credit
+buffers along the south band and overflowed its global route in release 2.0
+(runs/28-release-2.0.rst).
 
 The west end holds ``jtag_tap``, ``bist_seq`` and the scan and TAP ports.
 A region of placement holds the two units' registers and every cell whose
@@ -902,11 +907,11 @@ loads are all among them, since synthesis keeps unit names on registers
 alone. The region is sized for 50 % utilization and centred on the ports that
 serve only these cells, the TAP pins at the north end of the west edge, and
 keeps a strip of 12 um along the west edge free for port, tree and repair
-buffers, which join no group. In release 2.0 it spans x 15.84 to 96.48 um and
-y 1,047.06 to 1,239.84 um, and its 294 cells stand from x 15.84 to 89.89 um,
-the 106 registers of ``u_tap`` and ``u_bist`` among them
-(runs/28-release-2.0.rst). In release 1.2 they stood along the north band
-from x 4 to 790 um.
+buffers, which join no group. In release 2.1 it spans x 15.84 to 96.48 um and
+y 1,047.06 to 1,239.84 um, and its 354 cells fill it to those edges, the 106
+registers of ``u_tap`` and ``u_bist`` among them. In release 2.0 its 294
+cells stood from x 15.84 to 89.89 um (runs/28-release-2.0.rst). In release
+1.2 the registers stood along the north band from x 4 to 790 um.
 
 The four ``bist_port`` stages stand in the north band beside their
 partition's BIST pins, each register in a row of its own at the start of a
@@ -1093,7 +1098,7 @@ removes that blockage before it routes. ``make check-final`` and
 output has an access point clear of the other nets' wiring.
 
 The following table gives each group's place in the final layouts of release
-2.0 (cell origins, runs/28-release-2.0.rst) and its distance to what it
+2.1 (cell origins, runs/29-release-2.1.rst) and its distance to what it
 serves.
 
 =========  ==========  =====================  ======================================
@@ -1107,12 +1112,12 @@ partition  east        1,170-1,224, 129-155   the dump walker east of the column
 partition  input       129-182, 828-854       the input FIFO
 top        lane0-3     north band, y 1,210    each lane's ingress stage, over its
                        to 1,232               partition
-top        root        2,961-3,013, 4-15      the four site root gates beside it
-top        merge       2,175-2,216, 45-53     the upload merge
-top        crossing    1,397-1,442, 42-53     the upload crossing
-top        config      2,783-2,828,           the configuration registers
-                       1,210-1,225
-top        tap         6-72, 1,043-1,123      ``jtag_tap`` in the west end
+top        root        2,963-3,017, 4-19      the four site root gates beside it
+top        merge       2,277-2,318, 45-53     the upload merge
+top        crossing    1,476-1,520, 42-53     the upload crossing
+top        config      2,380-2,427,           the configuration registers
+                       1,221-1,229
+top        tap         9-68, 1,040-1,115      ``jtag_tap`` in the west end
 =========  ==========  =====================  ======================================
 
 The partition thus holds 152 spare cells (120 gates and flops, 32 tie cells)
@@ -1287,15 +1292,15 @@ full load. That is the stricter of the two possible readings, because the
 full load of the whole design also holds the banks' power. The targets are
 judged at the slow corner. The limits and the figures measured there are
 given in the following table (``make check-power-ratios`` on the final
-layouts of release 2.0, activity from the bench's own windows,
-runs/28-release-2.0.rst).
+layouts of release 2.1, activity from the bench's own windows,
+runs/29-release-2.1.rst).
 
 ==========  =======  ==============  ===============  =======================
 Window      Limit    Cells, mW       Against cells    Against cells and banks
 ==========  =======  ==============  ===============  =======================
-full load   .        25.89           100 %            30.5 % of 84.75 mW
-idle        15 %     2.43            9.4 %            2.9 %
-one site    40 %     8.38            32.4 %           9.9 %
+full load   .        25.48           100 %            30.2 % of 84.34 mW
+idle        15 %     2.28            8.9 %            2.7 %
+one site    40 %     8.16            32.0 %           9.7 %
 ==========  =======  ==============  ===============  =======================
 
 In idle every site and top unit is stopped at its root gate and no bank is
@@ -1331,25 +1336,26 @@ to those ends and to the top's own cells.
 The shares, their estimated content and the drops that sign-off measures are
 given in the following table. The estimate is taken at 1.20 V with the power
 of section 8.1. Sign-off measures at the slow corner (1.08 V) on the power of
-the sustained run, on the layouts of release 2.0 (runs/28-release-2.0.rst).
+the sustained run, on the layouts of release 2.1 (runs/29-release-2.1.rst).
 
 =========  ======  =============================================  ========  ========
 Level      Share   Estimated content                              VDD       VSS
 =========  ======  =============================================  ========  ========
-partition  1.1 %   climb along the TopMetal1 stripes about        0.265 %   0.243 %
+partition  1.1 %   climb along the TopMetal1 stripes about        0.265 %   0.244 %
                    0.29 %, rails, vias, Metal5 straps and bank
                    pins the rest
-top        0.5 %   TopMetal1 bus between taps about 0.21 %, tap   0.430 %   0.396 %
+top        0.5 %   TopMetal1 bus between taps about 0.21 %, tap   0.377 %   0.391 %
                    shapes, Metal4 jumpers, pads, feeders, the
                    north band and the top's grid the rest
-sum        1.6 %   .                                              0.695 %   0.639 %
+sum        1.6 %   .                                              0.642 %   0.634 %
 =========  ======  =============================================  ========  ========
 
-The sum is 7.51 mV on VDD and 6.90 mV on VSS against 17.3 mV. A static drop
+The sum is 6.94 mV on VDD and 6.85 mV on VSS against 17.3 mV. A static drop
 scales with the current, so at 1.25 times full load the two levels drop about
-0.87 % on VDD and 0.80 % on VSS against 2 %. The top's share rose from
-0.359 and 0.378 % in release 1.2, at cells of the north band above
-``u_site0``, which now also feeds the TAP and BIST sequencer in the west end.
+0.80 % on VDD and 0.79 % on VSS against 2 %. The top's share was 0.359 and
+0.378 % in release 1.2 and 0.430 and 0.396 % in release 2.0, both at cells
+of the north band above ``u_site0``, which from release 2.0 on also feeds the
+TAP and BIST sequencer in the west end.
 
 A site draws about 27.5 mA a rail at the estimate of section 8.1. A stripe fed
 at one end with its load spread along it drops I R / 2. Keeping the climb
@@ -1365,8 +1371,9 @@ spans beyond the outer taps are half as long and drop the same.
 
 The cells of the north band draw about 4.2 mA a rail. The band takes this
 current from the south buses through the feeders in the channels and at both
-ends alone, onto its TopMetal1 bars (section 6.6). The top's worst drop on
-both rails is at cells of the north band above ``u_site0``. Up to
+ends alone, onto its TopMetal1 bars (section 6.6). On the layouts of release
+2.1 the top's worst drop on both rails is at cells of the north band, above
+``u_site1`` on ``VDD`` and above ``u_site2`` on ``VSS``. Up to
 release 1.0 the partitions' stripes also rose into the north band and joined
 it. The band then drew 3.7 mA of VDD and 3.4 mA of VSS, 87 % and 70 % of its
 current, along the partitions' stripes, which neither level's figure counted,
@@ -1377,15 +1384,15 @@ The limit at 1.25 times full load also covers BIST and scan shift. The
 partition's drop follows one site's power, and the top's follows the whole
 block's power on the south buses and its own cells' power on the feeders and
 the north band. The following table gives the power of each at the slow
-corner, from Rangitoto-FMB power, section 4 (runs/28-release-2.0.rst). Every
-figure stays below 1.25 times full load.
+corner on the layouts of release 2.1, from Rangitoto-FMB power, section 4.
+Every figure stays below 1.25 times full load.
 
 ==================  ==========  ================  ================
 Level               Full load   BIST              Scan shift
 ==================  ==========  ================  ================
-site, mean of four  19.16 mW    22.03 mW, 115 %   5.49 mW, 29 %
-top's own cells     8.11 mW     6.89 mW, 85 %     9.43 mW, 116 %
-whole block         84.75 mW    94.99 mW, 112 %   31.40 mW, 37 %
+site, mean of four  19.09 mW    21.98 mW, 115 %   5.44 mW, 28 %
+top's own cells     7.97 mW     6.74 mW, 85 %     9.52 mW, 119 %
+whole block         84.34 mW    94.64 mW, 112 %   31.27 mW, 37 %
 ==================  ==========  ================  ================
 
 9 Resets and test
@@ -1767,23 +1774,24 @@ its Liberty gives that cycle no power. A bank is therefore inert with either
 its enable or both its strobes held low. Holding the enable low is the
 datasheet's way, and release 2.0 takes it at every bank, as the following
 table gives. The slack is the worst setup slack into the pin at slow in the
-functional mode, with sign-off's parasitics of the release build
-(runs/28-release-2.0.rst).
+functional mode, with sign-off's parasitics of the release 2.1 build
+(runs/29-release-2.1.rst). On the layout of release 2.0 the enables of banks
+2 and 3 kept +0.402 and +1.618 ns.
 
 =====================  ==============================================  ===================  ==============
 Pins                   Driven by                                       In test mode         Setup slack
 =====================  ==============================================  ===================  ==============
-``A_MEN``, bank 0      the level unit's access terms, among them the   held low             +0.302 ns
+``A_MEN``, bank 0      the level unit's access terms, among them the   held low             +0.308 ns
                        allocation decided from the bank's registered
                        read data (one-cycle update path, section 7.1)
-``A_MEN``, bank 1      the same                                        held low             +0.194 ns
-``A_MEN``, bank 2      the same                                        held low             +0.402 ns
-``A_MEN``, bank 3      the leaf unit's registered access term          held low             +1.618 ns
-``A_WEN``, ``A_REN``   the units' write and read terms                 free, no effect      +1.817 ns or
+``A_MEN``, bank 1      the same                                        held low             +0.193 ns
+``A_MEN``, bank 2      the same                                        held low             +0.295 ns
+``A_MEN``, bank 3      the leaf unit's registered access term          held low             +1.508 ns
+``A_WEN``, ``A_REN``   the units' write and read terms                 free, no effect      +1.818 ns or
                                                                        without the enable   more
 ``A_BIST_EN``          ``u_mbist.bist_enable``, one net for the four   held low             no check in
                        banks                                                                the Liberty
-``A_BIST_MEN``         ``u_mbist`` in its march state                  held low             +5.559 ns or
+``A_BIST_MEN``         ``u_mbist`` in its march state                  held low             +5.557 ns or
                                                                                             more
 other BIST inputs      ``u_mbist``                                     free, no effect      .
 =====================  ==============================================  ===================  ==============
@@ -1792,7 +1800,7 @@ The enables of banks 0 to 2 lie on the one-cycle update path. Gated on the
 spare cells of release 1.1, 150 um or more from the pins, they missed setup
 by up to 0.86 ns, so eco1 gated the strobes of those banks instead. In the
 RTL, synthesis folds ``test_mode`` into the last stage of each enable beside
-its pin, and every enable keeps positive slack, the least +0.194 ns at bank 1.
+its pin, and every enable keeps positive slack, the least +0.193 ns at bank 1.
 The worst setup path of the partition is now that enable, where release 1.2's
 was a bank read path at +0.371 ns.
 
@@ -1918,15 +1926,16 @@ in the following table.
 Level       Mode    Against ``func``                                 Served by
 ==========  ======  ===============================================  ===================
 partition   shift   every table within 0.3 ps but the minimum        the ``func`` model
-                    period, which is shorter (8.47 against 8.68 ns
-                    on the layout of release 2.0), because
+                    period, which is shorter (8.42 against 8.51 ns
+                    on the layout of release 2.1), because
                     ``test_mode`` holds the banks' enables low
 partition   bist    identical                                        the ``func`` model
 top         bist    identical                                        the ``func`` model
-top         shift   20 more arcs, from ``scan_in`` and ``rst_n``     a model of its own
-                    against ``up_clk``, since the three clocks run
-                    in phase at 25 MHz, and ``rst_n`` setup up to
-                    6.3 ns apart, because the reset pins reach the
+top         shift   two more arcs, the setup of ``rst_n`` against    a model of its own
+                    ``up_clk`` and of ``up_rst_n`` against ``clk``,
+                    since the three clocks run in phase at 25 MHz,
+                    and ``rst_n`` setup against ``clk`` up to
+                    6.9 ns apart, because the reset pins reach the
                     registers through the test bypass
 ==========  ======  ===============================================  ===================
 
