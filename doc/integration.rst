@@ -446,9 +446,10 @@ at most one core period (8.7 ns) inside the block without clock latency, and
 has no hold check. The chip must hold ``scan_in`` still and must not sample
 ``scan_out`` in those modes. Every chain end thus stays constrained in every
 mode, as the following table gives for the top's ``scan_in`` and
-``scan_out``. On the release 2.1 build the longest such path in ``func``
-takes 8.26 ns, to ``scan_out[7]``. Release 2.0 gave these ports a token
-0.87 ns outside the block in ``func`` and ``bist``.
+``scan_out``. On the release 2.1 build sign-off gives these paths at least
++2.173 ns of slack in ``func`` at slow (``scan_in[6]``), and +2.375 ns or
+more to ``scan_out``. Release 2.0 gave these ports a token 0.87 ns outside
+the block in ``func`` and ``bist``.
 
 =========  ======================================  ===========================
 Mode       Constraint, in and out                  Data on the ports

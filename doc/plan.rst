@@ -1216,8 +1216,9 @@ the bounded form of the reset pins there. A path from ``scan_in`` or to
 without clock latency, and has no hold check. Every chain end thus stays
 constrained for sign-off's constrained, sdc and exceptions checks and for the
 placed and final checks, and no budget steers the layout. On the top of
-release 2.1 the longest such path in ``func`` takes 8.26 ns, to
-``scan_out[7]`` from ``u_site3/scan_out[1]``, and keeps 0.44 ns. Release 2.0
+release 2.1 sign-off gives these paths at least +2.173 ns of slack in
+``func`` at slow, from ``scan_in[6]`` to its chain's first top register, and
++2.375 to +3.466 ns to the eight ``scan_out`` ports. Release 2.0
 gave the ports a token 10 % of the core period outside, and a
 ``scan_out[7]`` path that missed it by 4.2 ns in ``func`` decided where the
 root spare group went. The partition's scan ports keep the partition port

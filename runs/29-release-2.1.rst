@@ -286,9 +286,15 @@ ports in ``func`` and ``bist`` from a port budget to a bound: from each
 ``scan_out`` pin, behind its last chain register, to the top's ``scan_out``.
 With 0.87 ns outside, a ``scan_out`` path kept about 7.8 ns inside the block,
 and the layout of release 2.0 placed the top's root spare group to keep
-``scan_out[7]`` within it (runs/28, section 10). With the bound the
-longest path in ``func`` takes 8.26 ns inside the block, to ``scan_out[7]``
-from ``u_site3/scan_out[1]``. The fidelity differences of
+``scan_out[7]`` within it (runs/28, section 10). With the bound sign-off
+gives these paths at least +2.173 ns of slack in ``func`` at slow, from
+``scan_in[6]`` to its chain's first top register, and +2.375 to +3.466 ns to
+the eight ``scan_out`` ports (``scan_out[3]`` the least). The layout's own
+timer, which times the partition through its model, read the path to
+``scan_out[7]`` as 8.26 ns with 0.44 ns to spare, since the model's
+clock-to-output arc holds the partition's clock latency that the bound
+leaves out. That figure stood in the specification until the release run and
+was corrected from sign-off's report. The fidelity differences of
 ``scan_out`` in section 1 follow from the same form.
 
 7 Release run
