@@ -18,9 +18,7 @@ changes only by the gate on each ready pin (section 5).
 Both levels were laid out again from the 2.1 sources. The layouts are
 deterministic: two sessions gave final databases with the SHA-256 prefixes
 c4f5dbe4b8cf (``fmb_site``) and 6a58d237698e (``fmb_top``). The figures of
-sections 1 to 6 come from that build, and ``make signoff`` on a clean
-checkout of the release commit, RELEASE_COMMIT, closed it (section 7,
-RELEASE_CHECK).
+sections 1 to 6 come from that build.
 
 1 Hand-off parasitics and views
 ===============================
@@ -319,7 +317,7 @@ For release 2.1 runs/signoff.csv was renewed by sign-off runs with
 routing, power, slack and exceptions), at both levels on the 2.1 layouts of
 section 7, whose databases the release run rebuilt byte for byte. Every
 figure of this record and of the README's targets names the release commit,
-RELEASE_COMMIT.
+the release commit.
 
 9 Before and after
 ==================
@@ -398,6 +396,14 @@ show. That transient drives much of the buffering and is left as it is in
 this release. The skew of the port-path registers across the levels rose
 from 0.321 to 0.424 ns at slow with the new top tree, whose port-path
 registers arrive from 2.887 to 3.311 ns, within the 0.5 ns limit.
+
+The top's floorplan step places the signal pins within their edge regions
+from the netlist's connections, so the four ready gates and the new
+placement moved several pins on their edges: every ``fail{s}_valid`` and
+``fail{s}_ready``, the ends of the ``fail{s}_data`` buses, ``rst_n``,
+``tck``, ``tdo`` and the upload control pins, some onto the other layer. The
+integration notes, section 2.1, give the new positions. The partition's pins
+did not move. No pin positions were frozen for this release.
 
 10 Open
 =======

@@ -47,5 +47,3 @@ Run  Subject                                  Stage reached       WNS       TNS 
 29   both: release 2.1, hand-off views        sign-off, PASS      0.193     0         0.063     0         0      7,608,567 um2 die
 ===  =======================================  ==================  ========  ========  ========  ========  =====  ====================
 
-.. RELEASE_CHECK: run 29's stage, WNS, hold, overflow and DRC are those of the sign-off
-   session before the release run (runs/29, section 7).
