@@ -298,10 +298,42 @@ was corrected from sign-off's report. The fidelity differences of
 7 Release run
 =============
 
-.. Placeholder: the clean-checkout make signoff of the release commit, with
-   its exit code, duration, database hashes and sign-off lines.
+The release commit is 4497345. ``make signoff`` ran on a clean clone of it,
+with an empty build folder and an empty HOME, and ``SIGNOFF="signoff run -j
+12"``. It synthesized and laid out both levels, wrote the views in the order
+of section 1, signed off the site and then the top with ``--release``, and
+ran ``make checks``. It exited 0 after 7,042 s, longer than release 2.0's
+4,639 s because other runs shared the machine. The final databases have the
+SHA-256 prefixes c4f5dbe4b8cf (``fmb_site``) and 6a58d237698e (``fmb_top``),
+equal to those of the build from which sections 1 to 6 and runs/signoff.csv
+come. The verdicts were the following.
 
-RELEASE_RUN_PLACEHOLDER
+.. code-block:: text
+
+   SIGNOFF PASS fmb_site: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   SIGNOFF PASS fmb_top: 30 passed; not applicable: lock, frozen, rebuilt, faults
+   SCAN SHIFT PASS: 8 chains, 1384 to 1559 cycles, 16 banks quiet
+   check_placed: fmb_top, mode func, 61 checks, 0 failed
+   flat timing: PASS
+   clock offsets: PASS
+   hand-off parasitics: PASS
+   test_mode timing: PASS
+   reset bound: PASS
+   views check: PASS
+   timed slow bist: BENCH PASS, 0 counted timing violations (38 expected), 272 s
+   timed fast reset_edge: BENCH PASS, 0 counted timing violations (31 expected), 97 s
+   deck markers: PASS, 0 failing and 0 standing markers in 0 rules (31 rules in the report)
+   equal_top_100: equivalent, as expected
+
+Every check of ``make checks`` passed. The sign-off command's lock check was
+run with ``signoff run --only lock`` in the project, where it passed at both
+levels; the clean clone has no locked files beside it, so the release run
+reports it as not applicable. ``make test-checks`` and the placed and final
+checks' failing cases ran on the same layouts at 4497345 and detected every
+case (exit 0 after 393 s). CI (``.ci/run``) on a clean clone of bfee5d8, the
+last commit before the release commit that changes a script, exited 0 after
+956 s. Later commits change records, documents, the pictures, the power
+datasheet and the report excerpts of runs/reports.
 
 8 Records
 =========
@@ -317,7 +349,7 @@ For release 2.1 runs/signoff.csv was renewed by sign-off runs with
 routing, power, slack and exceptions), at both levels on the 2.1 layouts of
 section 7, whose databases the release run rebuilt byte for byte. Every
 figure of this record and of the README's targets names the release commit,
-the release commit.
+4497345.
 
 9 Before and after
 ==================

@@ -15,8 +15,8 @@ The routed site partition (1.46 x 1.10 mm): four banks in one column, level 0
 and 1 logic in the upper channel, level 2 and 3 logic in the lower one, the
 input FIFO and pipeline control west of the column. The strip with its four
 partitions is in [doc/figures/fmb_top.png](doc/figures/fmb_top.png). Both
-pictures and every figure below come from the build of release 2.1,
-the release commit (runs/29).
+pictures and every figure below come from the release run of 2.1 at commit
+4497345 (runs/29); the pictures were committed in b313044.
 
 ## Releases
 
@@ -30,7 +30,7 @@ its own commit (`git checkout COMMIT`, then `make signoff`).
 | 1.1 | 344e555 | sign-off on the kit's cell Liberty, partition clock pins delayed to the top's register arrival, skew limits in the clock report, the top's grid fed at the partitions' south ends only, spare cells at both levels, documents from one build | [runs/26](runs/26-release-1.1.rst) |
 | 1.2 | 80b4f17 | eco1: the banks held inert in test mode, in the metal layers on the spare gates of 1.1; the south-bus IR check; corrections after the read of 1.1 | [runs/27](runs/27-release-1.2.rst) |
 | 2.0 | 90603ff | respin: the banks held inert in test mode by the RTL, each on its enable; spare groups beside the banks' pins, east of the column and by clock; the TAP and BIST sequencer in the west end with a register stage beside each partition's BIST pins; partition clock pins set again after routing; scan port budgets by mode | [runs/28](runs/28-release-2.0.rst) |
-| 2.1 | the release commit | hand-off correction: views on the parasitics that sign-off times, timing models by mode, partition clock pins aimed at their own port paths, timed test-mode runs at the tester's clock with a `test_mode` change window, each `fail{s}_ready` gated by `rst_n`, scan ports bounded in `func` and `bist` | [runs/29](runs/29-release-2.1.rst) |
+| 2.1 | 4497345 | hand-off correction: views on the parasitics that sign-off times, timing models by mode, partition clock pins aimed at their own port paths, timed test-mode runs at the tester's clock with a `test_mode` change window, each `fail{s}_ready` gated by `rst_n`, scan ports bounded in `func` and `bist` | [runs/29](runs/29-release-2.1.rst) |
 
 ## Release 2.1
 
@@ -45,49 +45,53 @@ rising edge of the three clocks at 25 MHz (section 5.2), and the timed runs on
 the final netlists drive every clock at 25 MHz in phase in test mode and count
 every check there. Each `fail{s}_ready` falls with `rst_n` at the port, the
 one change to the RTL (section 9.1). In `func` and `bist` the top's scan ports
-take the bounded form of the reset pins (section 7.4).
+take the bounded form of the reset pins (section 7.4). `make signoff` on a
+clean checkout of 4497345 gave SIGNOFF PASS with `signoff run --release` at
+both levels, and every check of `make checks` passed (runs/29, section 7).
+Later commits change records, documents, the pictures, the power datasheet
+and the report excerpts, none of them a layout input.
 
 The table gives each target of the specification and of the hand-off
-correction against its result, all from the build of release 2.1 at the
-release commit (runs/29). The counts of synthesized cells are the function's,
+correction against its result, all from the release run of 2.1 at commit
+4497345 (runs/29). The counts of synthesized cells are the function's,
 without the spare cells.
 
 | Target | Limit | Measured | Status | Run |
 |---|---|---|---|---|
-| Hand-off parasitics, both levels, every corner | sign-off's own file | equal to sign-off's below the date line | met | `make check-handoff-parasitics`, runs/29, the release commit |
-| Views against sign-off, every endpoint, mode and corner | 20 ps | 0 of 159,776 endpoints beyond, largest difference 0.000 ns (up to 0.483 ns in 2.0) | met | `make check-views`, runs/29, the release commit |
-| Partition model against the flat check at each partition pin | 20 ps, or listed with its cause | 73 pin checks beyond, each listed under one of four causes (runs/29, section 1) | met | `make check-views`, runs/29, the release commit |
-| Models by mode | every table within 0.005 ns of `func`'s, or a model of its own | partition: `shift` within 0.3 ps, `bist` identical, one model a corner; top: `bist` identical, `shift` handed off as a model of its own | met | `make check-models`, runs/29, the release commit |
-| Bank accesses and `A_BIST_EN` changes in test mode, site and top | 0 | 0 in every shift and capture cycle of both levels' final netlists (3,348 and 4,935 cycles), 0 at each of the 370 bank clock edges in test mode of the bench on RTL and final netlists | met | `make checks` (scan shift, `check-pins`), runs/29, the release commit |
-| Bank power in the scan shift workload, slow | no access | 3.08 mW, the banks' input pins without an access (3.08 mW in 2.0) | met | `make power-report`, runs/29, the release commit |
-| Setup, every mode, slow corner, site | >= 0 ns | +0.193 ns, bank 1's enable (+0.194 ns in 2.0) | met | sign-off, runs/29, the release commit |
-| Hold, every mode, slow and fast, site | >= 0 ns | +0.070 ns, `scan_in[1]` into its chain's first flop (+0.070 ns in 2.0) | met | sign-off, runs/29, the release commit |
-| Setup and hold, every mode and corner, top | >= 0 ns | +0.443 ns, +0.063 ns (+0.438 ns, +0.072 ns in 2.0) | met | sign-off, runs/29, the release commit |
-| Flat timing across the hierarchy, every mode and corner | >= 0 ns | +0.192 ns setup (slow, bank 1's enable in a partition), +0.064 ns hold (fast, in the top) | met | `make check-flat-timing`, runs/29, the release commit |
-| Partition clock pins in the flat check, slow | within 0.05 ns of the top's registers on the partition's port paths | -0.036 to -0.003 ns (fast -0.042 to -0.007 ns, without a limit) | met | `make check-flat-timing`, runs/29, the release commit |
-| Clock-pin step against the flat check, each partition at slow and fast | 0.02 ns | 3 ps at most | met | layout step `10_clock_pins`, `make check-clock-offsets`, runs/29, the release commit |
-| Clock skew, port registers about their mean, each level | 0.5 ns, sign-off's clocks check | site 0.093 ns, top 0.205 ns from the mean, slow (0.093 and 0.242 ns in 2.0) | met | sign-off clocks, runs/29, the release commit |
-| Clock skew, registers on the partition port paths across the levels | 0.5 ns, the clock report's limit | 0.424 ns (slow), 0.098 ns (fast) (0.321 and 0.155 ns in 2.0) | met | `make clock-report`, runs/29, the release commit |
-| `test_mode` change window | every check of the routed `test_mode` tree met for a change 5 to 12 ns after the common rising edge | 2,727 endpoints met; setup +5.359 ns, hold +2.423 ns at slow | met | `make check-test-mode-timing`, runs/29, the release commit |
-| Bound from the fall of `rst_n` to each `fail{s}_ready`, slow | 4.5 ns | 2.901 to 4.203 ns through the gate at each port (fast 1.028 to 1.510 ns) | met | `make check-reset-bound`, runs/29, the release commit |
-| Timed BIST, TAP and reset-edge runs on the final netlists, slow and fast | pass, every check counted in each test mode window, others only under a listed exemption | 6 of 6 runs, 61,327 of 61,327 instances annotated, 0 counted violations; 50 and 45 exempted at slow and fast, by kind in runs/29 | met | `make sim-final-sdf`, runs/29, the release commit |
-| `jtag_tap` and `bist_seq` in the west end | every cell within x 100.32 um | 354 cells of the two units' region from x 15.84 to 96.48 um (294 cells to 89.89 um in 2.0) | met | layout, runs/29, the release commit |
-| BIST pins of each partition | the partition port budget, 60 % of the period outside | met in every mode at both levels and in the flat check | met | sign-off slack at both levels, flat timing, runs/29, the release commit |
-| Spare groups | 4 in the partition, 9 at the top, each on its logic's clock, every pin reachable | 4 and 9, 380 of 380 and 444 of 444 spare pins with a clear access point | met | `make check-placed`, `check-final`, `check-final-top`, runs/29, the release commit |
-| Static IR drop at the slow corner, site (share of 2 % at 1.25 x load) | 1.1 % | 0.27 % VDD, 0.24 % VSS (the same in 2.0) | met | sign-off, runs/29, the release commit |
-| Static IR drop at the slow corner, top | 0.5 % | 0.38 % VDD, 0.39 % VSS (0.43 %, 0.40 % in 2.0) | met | sign-off, runs/29, the release commit |
-| IR drop along the top's south buses plus the site's own, slow | 1.6 % at measured power | largest 0.711 % (VSS, `u_site1`), 0.542 % on VDD (0.717 % in 2.0) | met | `make check-ir-south-bus`, runs/29, the release commit |
-| Idle standard-cell power against full load, slow | 15 % | 8.9 % (2.28 of 25.48 mW; 9.4 % in 2.0) | met | `make check-power-ratios`, runs/29, the release commit |
-| One site busy against full load, slow | 40 % | 32.0 % (8.16 mW; 32.4 % in 2.0) | met | `make check-power-ratios`, runs/29, the release commit |
-| Banks enabled in idle | none | 0 cycles | met | `make check-power-ratios`, runs/29, the release commit |
-| Outline, site / top | 1.603 to 1.619 / 7.570 to 7.647 mm2 | 1.611 / 7.609 mm2 | met | sign-off goals, runs/29, the release commit |
-| Throughput, four sites | 2.0 fails a cycle | 2.000 | met | bench `+test=workload` in sign-off, runs/29, the release commit |
-| Collapse cost | 1.0 cycle a level | 0.833 | met | bench `+test=workload` in sign-off, runs/29, the release commit |
-| DRC and LVS, both levels | clean | 0 markers on the 590 rules run, LVS clean; the kit's extra rules not run (sign-off leaves them out above 10,000 cells) | met | sign-off, runs/29, the release commit |
-| Antenna deck made strict, both levels | no marker | RELEASE_CHECK (0 markers in 2.0) | RELEASE_CHECK | `make check-antenna-site`, `check-antenna-top`, runs/29, the release commit |
-| Synthesized cells, site / top | 32,000 / 26,000 | 8,370 / 8,986 (8,370 / 8,979 in 2.0) | met | sign-off size, runs/29, the release commit |
-| Coverage, lines and branches | 90 % | site 99.6 % / 99.7 %, top 99.8 % / 99.8 % | met | sign-off coverage, runs/29, the release commit |
-| Mutants caught, all / control | 85 % / 70 % | site 96.7 % / 100 %, top 93.3 % / 90 % (the same in 2.0) | met | sign-off mutants, runs/29, the release commit |
+| Hand-off parasitics, both levels, every corner | sign-off's own file | equal to sign-off's below the date line | met | `make check-handoff-parasitics`, runs/29, commit 4497345 |
+| Views against sign-off, every endpoint, mode and corner | 20 ps | 0 of 159,776 endpoints beyond, largest difference 0.000 ns (up to 0.483 ns in 2.0) | met | `make check-views`, runs/29, commit 4497345 |
+| Partition model against the flat check at each partition pin | 20 ps, or listed with its cause | 73 pin checks beyond, each listed under one of four causes (runs/29, section 1) | met | `make check-views`, runs/29, commit 4497345 |
+| Models by mode | every table within 0.005 ns of `func`'s, or a model of its own | partition: `shift` within 0.3 ps, `bist` identical, one model a corner; top: `bist` identical, `shift` handed off as a model of its own | met | `make check-models`, runs/29, commit 4497345 |
+| Bank accesses and `A_BIST_EN` changes in test mode, site and top | 0 | 0 in every shift and capture cycle of both levels' final netlists (3,348 and 4,935 cycles), 0 at each of the 370 bank clock edges in test mode of the bench on RTL and final netlists | met | `make checks` (scan shift, `check-pins`), runs/29, commit 4497345 |
+| Bank power in the scan shift workload, slow | no access | 3.08 mW, the banks' input pins without an access (3.08 mW in 2.0) | met | `make power-report`, runs/29, commit 4497345 |
+| Setup, every mode, slow corner, site | >= 0 ns | +0.193 ns, bank 1's enable (+0.194 ns in 2.0) | met | sign-off, runs/29, commit 4497345 |
+| Hold, every mode, slow and fast, site | >= 0 ns | +0.070 ns, `scan_in[1]` into its chain's first flop (+0.070 ns in 2.0) | met | sign-off, runs/29, commit 4497345 |
+| Setup and hold, every mode and corner, top | >= 0 ns | +0.443 ns, +0.063 ns (+0.438 ns, +0.072 ns in 2.0) | met | sign-off, runs/29, commit 4497345 |
+| Flat timing across the hierarchy, every mode and corner | >= 0 ns | +0.192 ns setup (slow, bank 1's enable in a partition), +0.064 ns hold (fast, in the top) | met | `make check-flat-timing`, runs/29, commit 4497345 |
+| Partition clock pins in the flat check, slow | within 0.05 ns of the top's registers on the partition's port paths | -0.036 to -0.003 ns (fast -0.042 to -0.007 ns, without a limit) | met | `make check-flat-timing`, runs/29, commit 4497345 |
+| Clock-pin step against the flat check, each partition at slow and fast | 0.02 ns | 3 ps at most | met | layout step `10_clock_pins`, `make check-clock-offsets`, runs/29, commit 4497345 |
+| Clock skew, port registers about their mean, each level | 0.5 ns, sign-off's clocks check | site 0.093 ns, top 0.205 ns from the mean, slow (0.093 and 0.242 ns in 2.0) | met | sign-off clocks, runs/29, commit 4497345 |
+| Clock skew, registers on the partition port paths across the levels | 0.5 ns, the clock report's limit | 0.424 ns (slow), 0.098 ns (fast) (0.321 and 0.155 ns in 2.0) | met | `make clock-report`, runs/29, commit 4497345 |
+| `test_mode` change window | every check of the routed `test_mode` tree met for a change 5 to 12 ns after the common rising edge | 2,727 endpoints met; setup +5.359 ns, hold +2.423 ns at slow | met | `make check-test-mode-timing`, runs/29, commit 4497345 |
+| Bound from the fall of `rst_n` to each `fail{s}_ready`, slow | 4.5 ns | 2.901 to 4.203 ns through the gate at each port (fast 1.028 to 1.510 ns) | met | `make check-reset-bound`, runs/29, commit 4497345 |
+| Timed BIST, TAP and reset-edge runs on the final netlists, slow and fast | pass, every check counted in each test mode window, others only under a listed exemption | 6 of 6 runs, 61,327 of 61,327 instances annotated, 0 counted violations; 50 and 45 exempted at slow and fast, by kind in runs/29 | met | `make sim-final-sdf`, runs/29, commit 4497345 |
+| `jtag_tap` and `bist_seq` in the west end | every cell within x 100.32 um | 354 cells of the two units' region from x 15.84 to 96.48 um (294 cells to 89.89 um in 2.0) | met | layout, runs/29, commit 4497345 |
+| BIST pins of each partition | the partition port budget, 60 % of the period outside | met in every mode at both levels and in the flat check | met | sign-off slack at both levels, flat timing, runs/29, commit 4497345 |
+| Spare groups | 4 in the partition, 9 at the top, each on its logic's clock, every pin reachable | 4 and 9, 380 of 380 and 444 of 444 spare pins with a clear access point | met | `make check-placed`, `check-final`, `check-final-top`, runs/29, commit 4497345 |
+| Static IR drop at the slow corner, site (share of 2 % at 1.25 x load) | 1.1 % | 0.27 % VDD, 0.24 % VSS (the same in 2.0) | met | sign-off, runs/29, commit 4497345 |
+| Static IR drop at the slow corner, top | 0.5 % | 0.38 % VDD, 0.39 % VSS (0.43 %, 0.40 % in 2.0) | met | sign-off, runs/29, commit 4497345 |
+| IR drop along the top's south buses plus the site's own, slow | 1.6 % at measured power | largest 0.711 % (VSS, `u_site1`), 0.542 % on VDD (0.717 % in 2.0) | met | `make check-ir-south-bus`, runs/29, commit 4497345 |
+| Idle standard-cell power against full load, slow | 15 % | 8.9 % (2.28 of 25.48 mW; 9.4 % in 2.0) | met | `make check-power-ratios`, runs/29, commit 4497345 |
+| One site busy against full load, slow | 40 % | 32.0 % (8.16 mW; 32.4 % in 2.0) | met | `make check-power-ratios`, runs/29, commit 4497345 |
+| Banks enabled in idle | none | 0 cycles | met | `make check-power-ratios`, runs/29, commit 4497345 |
+| Outline, site / top | 1.603 to 1.619 / 7.570 to 7.647 mm2 | 1.611 / 7.609 mm2 | met | sign-off goals, runs/29, commit 4497345 |
+| Throughput, four sites | 2.0 fails a cycle | 2.000 | met | bench `+test=workload` in sign-off, runs/29, commit 4497345 |
+| Collapse cost | 1.0 cycle a level | 0.833 | met | bench `+test=workload` in sign-off, runs/29, commit 4497345 |
+| DRC and LVS, both levels | clean | 0 markers on the 590 rules run, LVS clean; the kit's extra rules not run (sign-off leaves them out above 10,000 cells) | met | sign-off, runs/29, commit 4497345 |
+| Antenna deck made strict, both levels | no marker | 0 markers | met | `make check-antenna-site`, `check-antenna-top`, runs/29, commit 4497345 |
+| Synthesized cells, site / top | 32,000 / 26,000 | 8,370 / 8,986 (8,370 / 8,979 in 2.0) | met | sign-off size, runs/29, commit 4497345 |
+| Coverage, lines and branches | 90 % | site 99.6 % / 99.7 %, top 99.8 % / 99.8 % | met | sign-off coverage, runs/29, commit 4497345 |
+| Mutants caught, all / control | 85 % / 70 % | site 96.7 % / 100 %, top 93.3 % / 90 % (the same in 2.0) | met | sign-off mutants, runs/29, commit 4497345 |
 
 The placed cells are 11,760 in the site and 16,800 at the top, the four
 partitions among them (11,739 and 15,667 in 2.0). The power datasheet
