@@ -291,8 +291,8 @@ the eight ``scan_out`` ports (``scan_out[3]`` the least). The layout's own
 timer, which times the partition through its model, read the path to
 ``scan_out[7]`` as 8.26 ns with 0.44 ns to spare, since the model's
 clock-to-output arc holds the partition's clock latency that the bound
-leaves out. That figure stood in the specification until the release run and
-was corrected from sign-off's report. The fidelity differences of
+leaves out. That figure stood in the specification and the integration notes
+until sign-off's report was read, and was corrected from it. The fidelity differences of
 ``scan_out`` in section 1 follow from the same form.
 
 7 Release run
@@ -491,6 +491,9 @@ the top's first sign-off with ``--release``    every check passed but ``record``
                                                fails on the new case placed_bad_output
 route-stage setup margin of 0.15 ns            tried on the 2.1 layout: 820 buffers instead of 974 and
                                                +0.005 ns before the sizing ECO; dropped (section 9)
+``make test-checks`` on the 2.1 layouts        the case clock_skew_limits, a limit of 0.10 ns, no longer
+                                               failed at fast, where the 2.1 layouts give 0.098 ns; its
+                                               limit is now 0.05 ns, below both corners
 =============================================  ==============================================================
 
 12 Not run
