@@ -5,8 +5,8 @@
 
 set -uo pipefail
 
-# The simulator's commands come from the make include of the tools
-: "${SIMULATE_RUN:?names the command of a simulation}"
+# The simulator's filter comes from the make include of the tools, and
+# simulate.sh takes its command from there
 : "${SIMULATION_PLAIN:?names the filter of error lines}"
 
 if test $# -lt 4; then
@@ -35,12 +35,9 @@ echo "$(dirname "$0")/four_state_tb.sv" >> "$folder/files.f"
 
 # One run a seed
 status=0
-files=$folder/files.f
-top=four_state_tb
-arguments=
 for seed in $seeds; do
   log=$folder/seed$seed.log
-  eval "$SIMULATE_RUN" > "$log" 2>&1
+  "$(dirname "$0")/simulate.sh" "$folder/files.f" four_state_tb "$seed" > "$log" 2>&1
   result=$?
   verdict=$(grep -h 'FOUR-STATE' "$log" | tail -n 1 | eval "$SIMULATION_PLAIN")
   echo "four-state $name, seed $seed: ${verdict:-no verdict (exit $result), see $log}"
