@@ -141,8 +141,9 @@ later word.
 Top configuration words that are accepted on several streams at one edge take
 effect in stream order, 0 first. A later write to the same register wins, so
 stream 3's value is the one that stays. A write takes effect on the fourth
-edge after its acceptance at the pins. Fail words accepted at the same edge
-as a ``SITE_ENABLE`` write are judged by the old value.
+edge after its acceptance at the pins. Fail words accepted up to the third
+edge after a ``SITE_ENABLE`` write are judged by the old value, and those from
+the fourth edge on by the new one.
 
 3 Fail map
 ==========
@@ -307,13 +308,15 @@ loads 4'b0001. Instructions that the table does not give select BYPASS.
 Instruction  Name           DR      Contents
 ===========  =============  ======  ==========================================
 4'b0010      IDCODE         32      32'h1000_0001, the reset instruction
-4'b1000      BIST_CTRL      5       [3:0] site select, [4] start
+4'b1000      BIST_CTRL      5       [3:0] site select, [4] start; captures 0
 4'b1001      BIST_STATUS    14      see below, read only
 4'b1111      BYPASS         1       captures 0
 ===========  =============  ======  ==========================================
 
 An Update-DR of BIST_CTRL with bit 4 set requests one BIST run on the
-selected sites. A request made while a run is in progress is ignored.
+selected sites. A request made while a run is in progress is ignored. A start
+with no site selected ends at once, with ``pass``, ``refused`` and
+``selected`` zero.
 
 BIST_STATUS captures the following fields.
 
@@ -326,6 +329,9 @@ Bits    Field        Meaning
 9:6     refused      site s refused the last run
 13:10   selected     the site select of the last run
 ======  ===========  ======================================================
+
+``done`` is free while ``busy`` is high, and ``pass``, ``refused`` and
+``selected`` are valid only while ``done`` is high.
 
 The status comes from the core clock through synchronizers on TCK. ``done``
 is seen two TCK edges after the run ends, and ``pass``, ``refused`` and
@@ -351,8 +357,11 @@ CLEAR.
 
 A run takes exactly 5,639 cycles of the partition's clock, from the first edge
 at which the partition samples ``bist_req`` high (section 10) to the first edge
-at which it samples ``bist_done`` high. The count is the same for every run,
-the first after a core reset included. The banks are accessed once a cycle,
+at which it samples ``bist_done`` high. The count is the same for every run
+whose request finds the site idle, the first after a core reset included. A
+request that arrives while a CLEAR runs is judged when the CLEAR ends, and its
+5,639 cycles then count from the edge of the CLEAR's last write, to address
+511. The banks are accessed once a cycle,
 512 times for each of the ten reads and writes of March C-, which makes 5,120
 accesses. The run reaches the banks' pins at the following edges, counted from
 the edge that samples the request.
@@ -476,7 +485,8 @@ clear does.
 The TAP side of the BIST handshake keeps running. The core side ignores a
 request from the TAP until it has seen the TAP's request low, so a request
 made before the reset never starts a run after it, even where ``tck`` is
-stopped during the reset. The status then reads zero until the next run.
+stopped during the reset. ``busy`` and ``done`` then read zero until the next
+run ends.
 
 A core reset during a BIST run clears the engine at once, so ``A_BIST_EN``
 and the BIST port's enable can fall in a cycle next to a BIST access. The
@@ -501,6 +511,7 @@ merge FIFO and behind it wait, and are sent after the release.
 
 ``trst_n`` resets the TAP's own registers at once. A BIST request that the
 core has not yet taken is dropped. A run in progress continues.
+BIST_STATUS keeps the status of the last run.
 
 9 Meeting requests
 ==================
@@ -565,4 +576,6 @@ Port                Dir    Width  Meaning
 register or FIFO, no fail in its pipeline, no pending collapse write, no
 command, no BIST run and no record waiting to leave. The top keeps the site's
 clock running until it has seen ``busy`` low for eight consecutive cycles with
-no word on its way to the site and no BIST request held.
+no word on its way to the site and no BIST request held. ``busy`` is high from
+the first edge after the one that takes a word or first samples ``bist_req``
+high.

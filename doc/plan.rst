@@ -495,8 +495,8 @@ A core reset sets the acknowledge and the core side's copy of the request
 high. ``bist_seq`` therefore ignores the request until it has seen it low, and
 a request that was raised before the reset starts no run after it. Once
 ``tck`` runs, the TAP sees the acknowledge high and drops a request that it
-still holds, even where ``tck`` was stopped during the reset, and the status
-reads zero until the next run.
+still holds, even where ``tck`` was stopped during the reset. ``busy`` and
+``done`` then read zero until the next run ends.
 
 ``bist_seq`` stands in the west end, up to 5.6 mm from the BIST pins of
 ``u_site3``. Each site's request, done, pass and refused lines therefore pass
