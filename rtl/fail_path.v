@@ -11,7 +11,7 @@ module fail_path (
   input  wire [8:0]  issue_region,
   input  wire [5:0]  issue_path,
   input  wire [5:0]  issue_bit,
-  input  wire [3:1]  issue_avail,
+  input  wire        clear,
 
   // Level 0, bank 0 (cycles 1 and 2)
   output wire        root_read,
@@ -75,6 +75,11 @@ module fail_path (
   output wire [8:0]  freed1,
   output wire [8:0]  freed2,
   output wire [8:0]  freed3,
+  input  wire [9:0]  free_count1,
+  input  wire [9:0]  free_count2,
+  input  wire [9:0]  free_count3,
+  input  wire [3:1]  popped,
+  input  wire [3:1]  pushed,
 
   // Pending writes (cycle 10)
   output wire        root_insert,
@@ -107,6 +112,7 @@ module fail_path (
   reg  [3:1] l0_avail;
   reg        l0_live;
   reg        l0_solid;
+  reg  [2:0] l0_number;
 
   // Level 1 record
   reg        l1_valid;
@@ -122,6 +128,7 @@ module fail_path (
   reg  [8:0] l1_pointer_read;
   reg  [8:0] l1_pointer_alloc;
   reg        l1_new;
+  reg  [2:0] l1_number;
 
   // Level 2 record
   reg        l2_valid;
@@ -139,6 +146,7 @@ module fail_path (
   reg  [8:0] l2_pointer_read;
   reg  [8:0] l2_pointer_alloc;
   reg        l2_new;
+  reg  [2:0] l2_number;
 
   // Level 3 record
   reg        l3_valid;
@@ -157,6 +165,7 @@ module fail_path (
   reg  [8:0] l3_pointer_read;
   reg  [8:0] l3_pointer_alloc;
   reg        l3_new;
+  reg  [2:0] l3_number;
 
   // Collapse record (cycles 9 and 10)
   reg        l4_valid;
@@ -174,6 +183,7 @@ module fail_path (
   reg        l4_others2;
   reg        l4_leaf_new;
   reg  [1:0] l4_height;
+  reg  [2:0] l4_number;
 
   // Occupancy
   // Issue is at most every second cycle, so each level holds one fail for
@@ -212,6 +222,17 @@ module fail_path (
 
   // Collapse being decided (cycle 10)
   wire collapse = l4_leave & (l4_height != 2'd0);
+
+  // Overflow flag decided (cycle 10)
+  wire flag_write = l4_leave & l4_dropped & ~l4_flag;
+
+  // A younger fail into the region whose flag is set here carries the flag
+  // from now on, so that the region's overflow is counted once. One that
+  // reads the root in this cycle sees the pending write instead.
+  wire       flag_match0  = flag_write & (l0_region == l4_region);
+  wire       flag_match1  = flag_write & (l1_region == l4_region);
+  wire       flag_match2  = flag_write & (l2_region == l4_region);
+  wire       flag_match3  = flag_write & (l3_region == l4_region);
 
   // Correction of younger fails
   wire       l0_stop;
@@ -272,15 +293,94 @@ module fail_path (
     .node2_fix       (l3_fix2)
   );
 
+  // Claims
+  // A fail may take an entry of bank b only where the bank's count, with the
+  // entries that the last b fails took added back and those that the last
+  // five fails freed left out, exceeds b. The count register follows a pop
+  // or push two cycles after its edge, so these windows hold every older
+  // fail whose pop or push is still to come, and the outcome depends on the
+  // stream alone. Each fail is numbered modulo eight for the windows.
+  reg  [2:0]  issue_number;
+  reg  [2:0]  push_number;
+  reg  [7:0]  took1;
+  reg  [7:0]  took2;
+  reg  [7:0]  took3;
+  reg  [7:0]  gave1;
+  reg  [7:0]  gave2;
+  reg  [7:0]  gave3;
+
+  wire [2:0]  back1 = issue_number - 3'd1;
+  wire [2:0]  back2 = issue_number - 3'd2;
+  wire [2:0]  back3 = issue_number - 3'd3;
+  wire [2:0]  back4 = issue_number - 3'd4;
+  wire [2:0]  back5 = issue_number - 3'd5;
+
+  wire [10:0] took_recent1 = {10'd0, took1[back1]};
+  wire [10:0] took_recent2 = {10'd0, took2[back1]} + {10'd0, took2[back2]};
+  wire [10:0] took_recent3 = {10'd0, took3[back1]} + {10'd0, took3[back2]} + {10'd0, took3[back3]};
+  wire [10:0] gave_recent1 = {10'd0, gave1[back1]} + {10'd0, gave1[back2]} + {10'd0, gave1[back3]} + {10'd0, gave1[back4]} + {10'd0, gave1[back5]};
+  wire [10:0] gave_recent2 = {10'd0, gave2[back1]} + {10'd0, gave2[back2]} + {10'd0, gave2[back3]} + {10'd0, gave2[back4]} + {10'd0, gave2[back5]};
+  wire [10:0] gave_recent3 = {10'd0, gave3[back1]} + {10'd0, gave3[back2]} + {10'd0, gave3[back3]} + {10'd0, gave3[back4]} + {10'd0, gave3[back5]};
+
+  wire [3:1]  claims;
+  assign claims[1] = ({1'b0, free_count1} + took_recent1) > (11'd1 + gave_recent1);
+  assign claims[2] = ({1'b0, free_count2} + took_recent2) > (11'd2 + gave_recent2);
+  assign claims[3] = ({1'b0, free_count3} + took_recent3) > (11'd3 + gave_recent3);
+
+  always @(posedge clk) begin
+    if (clear) begin
+      issue_number <= 3'd0;
+    end else if (issue_valid) begin
+      issue_number <= issue_number + 3'd1;
+    end
+    push_number <= l4_number;
+  end
+
+  // Pops and pushes of each fail, seen with the count register
+  integer number;
+
+  always @(posedge clk) begin
+    for (number = 0; number < 8; number = number + 1) begin
+      if (clear | (issue_valid & (issue_number == number[2:0]))) begin
+        took1[number] <= 1'b0;
+        took2[number] <= 1'b0;
+        took3[number] <= 1'b0;
+        gave1[number] <= 1'b0;
+        gave2[number] <= 1'b0;
+        gave3[number] <= 1'b0;
+      end else begin
+        if (popped[1] & (l1_number == number[2:0])) begin
+          took1[number] <= 1'b1;
+        end
+        if (popped[2] & (l2_number == number[2:0])) begin
+          took2[number] <= 1'b1;
+        end
+        if (popped[3] & (l3_number == number[2:0])) begin
+          took3[number] <= 1'b1;
+        end
+        if (pushed[1] & (push_number == number[2:0])) begin
+          gave1[number] <= 1'b1;
+        end
+        if (pushed[2] & (push_number == number[2:0])) begin
+          gave2[number] <= 1'b1;
+        end
+        if (pushed[3] & (push_number == number[2:0])) begin
+          gave3[number] <= 1'b1;
+        end
+      end
+    end
+  end
+
   // Level 0, root read and write
   always @(posedge clk) begin
     if (issue_valid) begin
       l0_region <= issue_region;
       l0_path   <= issue_path;
       l0_bit    <= issue_bit;
-      l0_avail  <= issue_avail;
+      l0_avail  <= claims;
       l0_live   <= 1'b1;
       l0_solid  <= 1'b0;
+      l0_number <= issue_number;
     end else if (l0_valid & ~l0_phase) begin
       l0_live   <= l0_live & ~l0_stop;
       l0_solid  <= l0_solid | (l0_live & l0_stop);
@@ -304,13 +404,15 @@ module fail_path (
       l1_live          <= l0_live & ~l0_stop & ~root_stop & ~root_overflow;
       l1_solid         <= l0_solid | (l0_live & l0_stop) | root_stop;
       l1_dropped       <= root_overflow & ~l0_stop;
-      l1_flag          <= root_flag;
+      l1_flag          <= root_flag | flag_match0;
       l1_pointer_read  <= root_pointer;
       l1_pointer_alloc <= hand1;
       l1_new           <= root_allocate;
+      l1_number        <= l0_number;
     end else if (l1_valid & ~l1_phase) begin
       l1_live          <= l1_live & ~l1_stop;
       l1_solid         <= l1_solid | (l1_live & l1_stop);
+      l1_flag          <= l1_flag | flag_match1;
     end
   end
 
@@ -334,15 +436,17 @@ module fail_path (
       l2_live          <= l1_live & ~l1_stop & ~node1_stop & ~node1_overflow;
       l2_solid         <= l1_solid | (l1_live & l1_stop) | node1_stop;
       l2_dropped       <= l1_dropped | (node1_overflow & ~l1_stop);
-      l2_flag          <= l1_flag;
+      l2_flag          <= l1_flag | flag_match1;
       l2_node1         <= l1_address;
       l2_solid1        <= node1_solid | l1_fix1;
       l2_pointer_read  <= node1_pointer;
       l2_pointer_alloc <= hand2;
       l2_new           <= node1_allocate;
+      l2_number        <= l1_number;
     end else if (l2_valid & ~l2_phase) begin
       l2_live          <= l2_live & ~l2_stop;
       l2_solid         <= l2_solid | (l2_live & l2_stop);
+      l2_flag          <= l2_flag | flag_match2;
       l2_solid1        <= l2_solid1 | l2_fix1;
     end
   end
@@ -366,7 +470,7 @@ module fail_path (
       l3_live          <= l2_live & ~l2_stop & ~node2_stop & ~node2_overflow;
       l3_solid         <= l2_solid | (l2_live & l2_stop) | node2_stop;
       l3_dropped       <= l2_dropped | (node2_overflow & ~l2_stop);
-      l3_flag          <= l2_flag;
+      l3_flag          <= l2_flag | flag_match2;
       l3_node1         <= l2_node1;
       l3_node2         <= l2_address;
       l3_solid1        <= l2_solid1 | l2_fix1;
@@ -374,9 +478,11 @@ module fail_path (
       l3_pointer_read  <= node2_pointer;
       l3_pointer_alloc <= hand3;
       l3_new           <= node2_allocate;
+      l3_number        <= l2_number;
     end else if (l3_valid & ~l3_phase) begin
       l3_live          <= l3_live & ~l3_stop;
       l3_solid         <= l3_solid | (l3_live & l3_stop);
+      l3_flag          <= l3_flag | flag_match3;
       l3_solid1        <= l3_solid1 | l3_fix1;
       l3_solid2        <= l3_solid2 | l3_fix2;
     end
@@ -406,13 +512,14 @@ module fail_path (
       l4_live     <= l3_live & ~l3_stop;
       l4_solid    <= l3_solid | (l3_live & l3_stop);
       l4_dropped  <= l3_dropped;
-      l4_flag     <= l3_flag;
+      l4_flag     <= l3_flag | flag_match3;
       l4_node1    <= l3_node1;
       l4_node2    <= l3_node2;
       l4_leaf     <= l3_address;
       l4_others1  <= &l3_final1;
       l4_others2  <= &l3_final2;
       l4_leaf_new <= l3_new;
+      l4_number   <= l3_number;
     end
   end
 
@@ -435,7 +542,6 @@ module fail_path (
   wire [8:0] solid_value0 = {{2{child0 == 2'd3}}, {2{child0 == 2'd2}}, {2{child0 == 2'd1}}, {2{child0 == 2'd0}}, 1'b0};
   wire [8:0] solid_value1 = {{2{child1 == 2'd3}}, {2{child1 == 2'd2}}, {2{child1 == 2'd1}}, {2{child1 == 2'd0}}, 1'b0};
   wire [8:0] solid_value2 = {{2{child2 == 2'd3}}, {2{child2 == 2'd2}}, {2{child2 == 2'd1}}, {2{child2 == 2'd0}}, 1'b0};
-  wire       flag_write   = l4_leave & l4_dropped & ~l4_flag;
 
   assign push3  = collapse;
   assign push2  = collapse & l4_height[1];

@@ -64,7 +64,6 @@ module fmb_site #(
   wire [8:0]  issue_region;
   wire [5:0]  issue_path;
   wire [5:0]  issue_bit;
-  wire [3:1]  issue_avail;
   wire        pipeline_empty;
   wire        gap_event;
   wire        exit_fail;
@@ -85,8 +84,11 @@ module fmb_site #(
   wire        bist_start;
   wire        bist_finished;
   wire        bist_result;
-  wire [3:1]  lists_plenty;
-  wire [3:1]  lists_available;
+  wire [9:0]  free_count1;
+  wire [9:0]  free_count2;
+  wire [9:0]  free_count3;
+  wire [3:1]  lists_popped;
+  wire [3:1]  lists_pushed;
   wire        root_queue_empty;
   wire        node1_queue_empty;
   wire        node2_queue_empty;
@@ -105,11 +107,8 @@ module fmb_site #(
     .issue_region    (issue_region),
     .issue_path      (issue_path),
     .issue_bit       (issue_bit),
-    .issue_avail     (issue_avail),
     .pipeline_empty  (pipeline_empty),
     .queues_empty    (root_queue_empty & node1_queue_empty & node2_queue_empty & leaf_queue_empty),
-    .lists_plenty    (lists_plenty),
-    .lists_available (lists_available),
     .gap_event       (gap_event),
     .exit_fail       (exit_fail),
     .exit_solid      (exit_solid),
@@ -223,7 +222,7 @@ module fmb_site #(
     .issue_region        (issue_region),
     .issue_path          (issue_path),
     .issue_bit           (issue_bit),
-    .issue_avail         (issue_avail),
+    .clear               (clear_active),
     .root_read           (root_read),
     .root_write          (root_write),
     .root_address        (root_address),
@@ -277,6 +276,11 @@ module fmb_site #(
     .freed1              (freed1),
     .freed2              (freed2),
     .freed3              (freed3),
+    .free_count1         (free_count1),
+    .free_count2         (free_count2),
+    .free_count3         (free_count3),
+    .popped              (lists_popped),
+    .pushed              (lists_pushed),
     .root_insert         (root_insert),
     .root_insert_address (root_insert_address),
     .root_insert_value   (root_insert_value),
@@ -312,8 +316,9 @@ module fmb_site #(
     .head        (head1),
     .hand        (hand1),
     .refill_read (refill1),
-    .plenty      (lists_plenty[1]),
-    .available   (lists_available[1])
+    .free_count  (free_count1),
+    .popped      (lists_popped[1]),
+    .pushed      (lists_pushed[1])
   );
 
   free_list u_list2 (
@@ -328,8 +333,9 @@ module fmb_site #(
     .head        (head2),
     .hand        (hand2),
     .refill_read (refill2),
-    .plenty      (lists_plenty[2]),
-    .available   (lists_available[2])
+    .free_count  (free_count2),
+    .popped      (lists_popped[2]),
+    .pushed      (lists_pushed[2])
   );
 
   free_list u_list3 (
@@ -344,8 +350,9 @@ module fmb_site #(
     .head        (head3),
     .hand        (hand3),
     .refill_read (refill3),
-    .plenty      (lists_plenty[3]),
-    .available   (lists_available[3])
+    .free_count  (free_count3),
+    .popped      (lists_popped[3]),
+    .pushed      (lists_pushed[3])
   );
 
   // ==========================================================================

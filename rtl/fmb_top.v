@@ -337,6 +337,7 @@ module fmb_top (
     .clk          (clk),
     .write_clk    (merge_clk),
     .rst_n        (core_rst_n),
+    .core_reset_n (rst_n),
     .merge_valid  (merge_valid),
     .merge_data   (merge_data),
     .merge_tag    (merge_tag),

@@ -16,8 +16,9 @@ module free_list (
   output wire [8:0] head,
   output wire [8:0] hand,
   output wire       refill_read,
-  output wire       plenty,
-  output wire       available
+  output wire [9:0] free_count,
+  output wire       popped,
+  output wire       pushed
 );
 
   reg [8:0] head_register;
@@ -45,9 +46,13 @@ module free_list (
   // The number of free entries is the count register corrected by the last
   // cycle's push or pop.
   wire [9:0] count_now = count + {9'd0, returned} - {9'd0, taken};
+  wire       available = (count_now != 10'd0);
 
-  assign plenty    = (count_now >= 10'd4);
-  assign available = (count_now != 10'd0);
+  // Claims count from the register, which takes a pop or push one cycle
+  // after the edge that made it, together with these two flags.
+  assign free_count = count;
+  assign popped     = taken | handed;
+  assign pushed     = returned | handed;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -121,9 +121,11 @@ module jtag_tap (
   // Data registers
   // --------------------------------------------------------------------------
 
-  // Status from the core domain. The run's result is held on the TCK side
-  // once the synchronized done flag is high, because the result registers
-  // settle before done rises and stay until the next run starts.
+  // Status from the core domain. The run's result settles before done and
+  // the acknowledge rise, and stays until the next run starts. It is held on
+  // the TCK side at the edge that sees the acknowledge of the TAP's own
+  // request, which a run between two TCK edges cannot slip past, and where
+  // the synchronized done flag rises, for a run that outlived a TAP reset.
   wire        done_seen;
   wire        running_seen;
   reg         status_loaded;
@@ -148,18 +150,6 @@ module jtag_tap (
     .d     (bist_running),
     .q     (running_seen)
   );
-
-  always @(posedge tck or negedge trst_n) begin
-    if (!trst_n) begin
-      status_loaded <= 1'b0;
-      status_hold   <= 12'd0;
-    end else if (!done_seen) begin
-      status_loaded <= 1'b0;
-    end else if (!status_loaded) begin
-      status_loaded <= 1'b1;
-      status_hold   <= {bist_selected, bist_refused, bist_pass};
-    end
-  end
 
   wire bist_busy = bist_request | acknowledge_seen | running_seen;
 
@@ -224,19 +214,40 @@ module jtag_tap (
     .q     (acknowledge_seen)
   );
 
-  wire start = (state == UPDATE_DR) & (instruction == BIST_CTRL) & data_shift[4];
+  wire start     = (state == UPDATE_DR) & (instruction == BIST_CTRL) & data_shift[4];
+  wire request   = start & ~bist_request & ~acknowledge_seen;
+  wire completed = bist_request & acknowledge_seen;
 
   always @(negedge tck or negedge trst_n) begin
     if (!trst_n) begin
       bist_request <= 1'b0;
-      bist_select  <= 4'd0;
-    end else if (bist_request) begin
-      if (acknowledge_seen) begin
-        bist_request <= 1'b0;
-      end
-    end else if (start & ~acknowledge_seen) begin
+    end else if (completed) begin
+      bist_request <= 1'b0;
+    end else if (request) begin
       bist_request <= 1'b1;
-      bist_select  <= data_shift[3:0];
+    end
+  end
+
+  // The select has no TAP reset. The core may have taken a request just
+  // before trst_n cleared it, and then samples the select for its run.
+  always @(negedge tck) begin
+    if (request) begin
+      bist_select <= data_shift[3:0];
+    end
+  end
+
+  always @(negedge tck or negedge trst_n) begin
+    if (!trst_n) begin
+      status_loaded <= 1'b0;
+      status_hold   <= 12'd0;
+    end else if (completed) begin
+      status_loaded <= 1'b1;
+      status_hold   <= {bist_selected, bist_refused, bist_pass};
+    end else if (!done_seen) begin
+      status_loaded <= 1'b0;
+    end else if (!status_loaded) begin
+      status_loaded <= 1'b1;
+      status_hold   <= {bist_selected, bist_refused, bist_pass};
     end
   end
 

@@ -19,13 +19,10 @@ module site_ctrl (
   output reg  [8:0]  issue_region,
   output reg  [5:0]  issue_path,
   output reg  [5:0]  issue_bit,
-  output reg  [3:1]  issue_avail,
 
   // Pipeline state
   input  wire        pipeline_empty,
   input  wire        queues_empty,
-  input  wire [3:1]  lists_plenty,
-  input  wire [3:1]  lists_available,
   input  wire        gap_event,
   input  wire        exit_fail,
   input  wire        exit_solid,
@@ -73,15 +70,13 @@ module site_ctrl (
   reg  [2:0] gaps;
 
   // Issue rule
-  // A fail enters the input register at most every second cycle, one cycle
-  // later for each collapse or overflow decided since the last issue, and
-  // only into an empty pipeline while any list is short of four entries.
+  // A fail enters the input register at most every second cycle, and one
+  // cycle later for each collapse or overflow decided since the last issue.
   wire       running        = clear_request | clear_active | walker_busy | (bist_state == BIST_RUN);
   wire       drained        = pipeline_empty & ~issue_valid;
   wire [3:0] spacing_needed = 4'd2 + {1'b0, gaps} + {3'd0, gap_event};
   wire       spacing_ok     = (distance >= spacing_needed);
-  wire       lists_ok       = (&lists_plenty) | drained;
-  wire       issue          = head_valid & ~head_command & ~running & spacing_ok & lists_ok;
+  wire       issue          = head_valid & ~head_command & ~running & spacing_ok;
 
   // A command waits for every fail ahead of it, collapse writes included
   wire       command_start  = head_valid & head_command & ~running & drained & queues_empty;
@@ -107,7 +102,6 @@ module site_ctrl (
       issue_region <= head_word[20:12];
       issue_path   <= {head_word[11], head_word[5], head_word[10], head_word[4], head_word[9], head_word[3]};
       issue_bit    <= {head_word[8:6], head_word[2:0]};
-      issue_avail  <= lists_available;
     end
   end
 

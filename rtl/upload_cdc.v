@@ -7,6 +7,7 @@ module upload_cdc (
   input  wire        clk,
   input  wire        write_clk,
   input  wire        rst_n,
+  input  wire        core_reset_n,
   input  wire        merge_valid,
   input  wire [63:0] merge_data,
   input  wire [7:0]  merge_tag,
@@ -22,9 +23,10 @@ module upload_cdc (
   input  wire        up_ready
 );
 
-  // A reset of one side reaches the far side through CLEAR_STAGES, and the
-  // pointer it clears through POINTER_STAGES, so the far side is blocked
-  // before the cleared pointer, or a mixture of old and new bits, shows.
+  // The far side of a reset is blocked before the pointer that the reset
+  // clears, or a mixture of old and new bits, shows there: from the core
+  // reset at once, from the upload reset through CLEAR_STAGES, against the
+  // pointer's POINTER_STAGES.
   localparam POINTER_STAGES = 4;
   localparam CLEAR_STAGES   = 2;
 
@@ -80,14 +82,14 @@ module upload_cdc (
     .q     (upload_running)
   );
 
-  fmb_sync #(
-    .STAGES      (CLEAR_STAGES),
-    .RESET_VALUE (1'b0)
-  ) u_core_running (
-    .clk   (up_clk),
-    .rst_n (up_rst_n),
-    .d     (rst_n),
-    .q     (core_running)
+  // The core reset stops the read side from its pin at once. The reset tree
+  // reaches the write side several nanoseconds later, and a write-clock edge
+  // inside that spread can write into a slot not yet read, so the read side
+  // loads no record after the fall.
+  fmb_reset_sync u_core_running (
+    .clk       (up_clk),
+    .rst_in_n  (core_reset_n),
+    .rst_out_n (core_running)
   );
 
   // --------------------------------------------------------------------------
