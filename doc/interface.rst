@@ -187,13 +187,15 @@ order. The free counts ``free1``, ``free2`` and ``free3`` belong to banks 1 to
 2. The fail descends from the region's root. At the first child on its path
    that is solid, ``solid_fails`` is incremented and nothing else changes.
 3. At the first child on its path that is empty, at level L (the root is level
-   0), the fail needs one new entry from each bank below L. If any of those
-   free counts is zero, the fail is dropped: ``dropped`` is incremented, and
-   the region's overflow flag is set. If the flag was clear, ``overflows`` is
-   incremented. Otherwise each new node is created with the child on the
-   fail's path partial and the other three empty, the new leaf is created with
-   only the fail's bit set, each of those free counts is decremented, and the
-   empty child becomes partial.
+   0), the fail needs one new entry from each bank b below L. Its claim on
+   bank b is that bank's free count, plus the entries of bank b that the
+   previous b fails took, less the entries of bank b that the previous five
+   fails freed. If any of those claims is b or less, the fail is dropped:
+   ``dropped`` is incremented, and the region's overflow flag is set. If the
+   flag was clear, ``overflows`` is incremented. Otherwise each new node is
+   created with the child on the fail's path partial and the other three
+   empty, the new leaf is created with only the fail's bit set, each of those
+   free counts is decremented, and the empty child becomes partial.
 4. If every child on the path is partial, the fail's bit is set in its leaf.
 5. If the leaf then holds 64 ones, ``collapses`` is incremented, the leaf is
    freed (``free3`` is incremented) and its parent's child becomes solid. If
@@ -201,8 +203,17 @@ order. The free counts ``free1``, ``free2`` and ``free3`` belong to banks 1 to
    its own parent's child becomes solid, up to the root. A root is never
    freed; a region whose root has four solid children is solid.
 
+The previous k fails are the k fail words that the site took just before
+this one since the last CLEAR, fewer where fewer were taken, whatever their
+outcome. A fail takes at most one entry of each bank, and a collapse frees the
+leaf, the 16 x 16 node at height 2 or more and the 32 x 32 node at height 3.
+The margins let a site take one fail every two cycles with no check on the
+fails still in its pipeline, so up to one, two and three entries of banks 1
+to 3 can stay unused, and an entry that a collapse frees is granted from the
+sixth fail after it on.
+
 The overflow flag only marks the region. Later fails into the region take
-existing nodes, and allocate where the free counts allow.
+existing nodes, and allocate where the claims allow.
 
 Which entry of a bank a new node or leaf takes is not visible at any port.
 
@@ -475,12 +486,12 @@ while the ready register and the rest of the ingress are cleared later through
 the reset synchronizer and the reset tree, 6.6 to 9.8 ns after the fall at
 slow.
 
-The read side of the upload FIFO sees the core reset through a synchronizer on
-``up_clk`` and empties itself. A word that the upload output register is
-offering stays offered until the host takes it; no other record is sent until
-the core reset has been released. The cleared write pointer is never seen
-before the clear, because the pointer passes more synchronizer stages than the
-clear does.
+The fall of ``rst_n`` stops the read side of the upload FIFO at once, from the
+pin, and the read side then empties itself. A word that the upload output
+register is offering stays offered until the host takes it; no other record
+is sent until the core reset has been released. The cleared write pointer is
+never seen before the clear, because the pointer passes more synchronizer
+stages than the clear does.
 
 The TAP side of the BIST handshake keeps running. The core side ignores a
 request from the TAP until it has seen the TAP's request low, so a request
@@ -523,7 +534,7 @@ Case                                            Outcome
 ==============================================  =====================================================
 two fails into one node or leaf                 the younger one sees the older one's update
 a collapse and younger fails into its subtree   the younger ones count as ``solid_fails``
-a fail that claims the last free entries        granted in stream order, as in section 3.2
+a fail that claims the last free entries        granted by the claims of section 3.2
 a freed entry and a younger allocation          the entry may be taken at once; not visible
 site configuration word and fails               stream order
 CLEAR or DUMP against capture                   the command waits for older fails; younger ones wait

@@ -110,7 +110,7 @@ Unit                Contents
 
 ``FIFO_DEPTH`` is 32. Trial synthesis gave 7,342, 7,815 and 8,634 cells at
 depths of 8, 16 and 32 (runs/01-site-fifo-depth.rst). The deepest FIFO lets a
-site absorb the longest burst while collapses and drained issue stall its
+site absorb the longest burst while collapses stall its
 pipeline.
 
 3.2 Bank words
@@ -183,22 +183,16 @@ a stopped flag.
 3.4 Issue rule
 --------------
 
-A fail is issued only when all of the following hold:
+A fail is issued only when both of the following hold:
 
 1. no fail was issued in the previous cycle;
 2. every collapse or overflow decided since the last issue has had its gap:
    each one delays the next issue by one cycle, so that its issue is at least
    three cycles after the one before it, which leaves one free slot in each
-   bank as the gap passes (bank 0 first, banks 1 to 3 two cycles apart);
-3. each of the three free lists holds at least four entries, or else no fail
-   is in cycles 1 to 10 (drained issue).
+   bank as the gap passes (bank 0 first, banks 1 to 3 two cycles apart).
 
-Rule 3 makes every overflow decision that of the sequence in stream order. At
-most three older fails in flight can still pop from a list, so a fail issued
-while every list holds four or more always finds its entries, and so does the
-sequence, since later pushes only add. A fail issued into an empty pipeline
-sees every older fail's pushes. Overflow can therefore occur only under
-drained issue, where one fail is in flight and no two claims can meet.
+The free counts never hold a fail back, so a site takes one fail every two
+cycles however full its map is.
 
 A site configuration word at the head of the FIFO waits until no fail is in
 cycles 1 to 10 and no collapse write is pending.
@@ -207,10 +201,27 @@ cycles 1 to 10 and no collapse write is pending.
 --------------
 
 At the first empty child on its path, at level L, a fail claims one entry from
-every list below L. Under drained issue it is dropped if any of those lists is
-empty. Otherwise it pops one entry from list L+1 in its cycle 2L+2, writes the
+every list b below L, and is dropped unless each of those lists grants the
+claim. It then pops one entry from list L+1 in its cycle 2L+2, writes the
 parent's child partial with that pointer, and pops from each deeper list as it
 descends.
+
+List b grants a claim where its count exceeds b after two corrections: the
+entries that the last b fails took from it are added back, and the entries
+that the last five fails returned to it are left out (interface datasheet,
+section 3.2). The claim is judged in cycle 0 from the count register and from
+one bit a bank for each of the last eight fails, which records a pop or push
+in the same cycle as the count register takes it. That is two cycles after
+the edge of the pop or push, so an older fail's pop from list b is still to
+come in cycle 0 only if that fail is one of the last b, since pops from list b
+fall in cycle 2b, and an older fail's push only if it is one of the last five,
+since pushes fall in cycle 10. The corrected count is therefore a bound from
+below on the entries that the list holds when the fail pops, whatever the
+older fails do, and a claim never meets an empty list. It is also a function
+of the stream alone, not of the spacing of issue, so the outcome is the same
+whatever the timing of the fails. The cost is that up to one, two and three
+entries of banks 1 to 3 stay unused after fails that take none, and an entry
+that a collapse returns is granted from the sixth fail after it.
 
 Each list holds its head and the entry after it in registers, with a count of
 free entries. A pop hands out the head and moves the second register up. The
@@ -249,7 +260,9 @@ that read, because the old head, which becomes the pushed entry's link, then
 fills the second register. A collapse can therefore never be detected twice.
 
 An overflow sets the region's flag by a pending write to bank 0 in the same
-way.
+way. Every younger fail in flight into the same region takes the flag into its
+carried state, so that a region's overflow is counted once, as a read of the
+root after the decision sees the pending write.
 
 The queue of bank b holds b + 2 entries, which is the most that can wait
 there. A fail decides at most one pending write for each bank, in its cycle
@@ -271,9 +284,8 @@ at height 3, in different regions. They hold bank b from cycle 2b + 1 to
 2b + 12 of the first fail, their gaps move the seventh fail's input register
 to cycle 14, and bank b has its first free slot in cycle 2b + 13. The writes
 decided in cycles 10 to 2b + 12 then wait, as the following table shows. An
-overflow flag write never meets another write in bank 0's queue, because a
-fail is dropped only under drained issue (3.4), with no other fail in
-flight.
+overflow flag write counts as the height-3 write of bank 0, so the bound
+holds with fails dropped at the full rate.
 
 ====  ===============================================  ==========  =======  =====
 Bank  Pending writes                                   First free  Writes   Queue
@@ -441,32 +453,43 @@ upload FIFO write pointer       ``clk``, ``up_clk``   Gray code, synchronizer   
 upload FIFO read pointer        ``up_clk``, ``clk``   Gray code, synchronizer                   4
 upload FIFO words               ``clk``, ``up_clk``   qualified: read only below the
                                                       synchronized write pointer
-core reset, far-side clear      ``clk``, ``up_clk``   level synchronizer, clears and blocks     2
-                                                      the read side
+core reset, far-side clear      pin, ``up_clk``       reset synchronizer from the ``rst_n``     2
+                                                      pin, clears and blocks the read side
 upload reset, far-side clear    ``up_clk``, ``clk``   level synchronizer, clears and blocks     2
                                                       the write side
 BIST request                    ``tck``, ``clk``      level synchronizer, resets high,          2
                                                       four-phase handshake
-BIST site select                ``tck``, ``clk``      qualified: held while the request is
+BIST site select                ``tck``, ``clk``      qualified: loaded at a start only, no
+                                                      TAP reset, held while the request is
                                                       high
 BIST acknowledge                ``clk``, ``tck``      level synchronizer, resets high           2
 BIST done and running           ``clk``, ``tck``      level synchronizer                        2
-BIST result fields              ``clk``, ``tck``      qualified: loaded on ``tck`` once done
-                                                      is seen high, held until the next run
-                                                      ends
+BIST result fields              ``clk``, ``tck``      qualified: loaded on ``tck`` where the
+                                                      acknowledge of the TAP's request or a
+                                                      rise of done is seen, held until the
+                                                      next run ends
 ``rst_n``, ``up_rst_n``         pin, own clock        reset synchronizer: asynchronous          2
                                                       assertion, synchronous release
 ``trst_n``                      pin, ``tck``          direct asynchronous reset of the TAP
 ``scan_en``, ``test_mode``      pin, every clock      static in ``func`` and ``bist``
 ==============================  ====================  ========================================  ======
 
-A far-side clear passes a level synchronizer (``fmb_sync``) on the far clock
-for its assertion as well as its release. The far side is then cleared only on
-its own clock edges. The pointer synchronizers have four stages and the
-far-side clears two. A reset of one side therefore reaches the far side as a
+The upload reset's far-side clear passes a level synchronizer (``fmb_sync``)
+on ``clk`` for its assertion as well as its release, so the write side is
+cleared only on its own clock edges. The core reset's far-side clear is a
+reset synchronizer on ``up_clk`` that the ``rst_n`` pin clears directly. The
+core's reset tree reaches the write side of the upload FIFO 6.6 to 9.8 ns
+after the pin at slow, with the write clock running, so a write-clock edge in
+that spread can write into a slot that is not yet read. The read side is
+therefore stopped from the pin, before the tree reaches the write side, and
+loads no record after the fall. The pointer synchronizers have four stages
+and the far-side clears two, so a reset of one side reaches the far side as a
 clear before the far side can see a pointer that the same reset has cleared,
 and the clear holds the far side's reads or writes for as long as it lasts.
-The interface datasheet, section 8, gives the outcome at the ports.
+The merge FIFO and the lanes write their memories in the same way, but only
+core-domain logic that the same reset clears reads them, and it reads no slot
+before writing it again after the release. The interface datasheet, section
+8, gives the outcome at the ports.
 
 The write side of the upload FIFO runs on the merge gate. Its read-pointer
 synchronizers and the far-side clear of the upload reset stay on the free
