@@ -120,8 +120,8 @@ reason = "Gray pointers of the upload FIFO, and the request and acknowledge of t
 
 [[crossing]]
 scheme = "reset"
-from   = ["u_core_reset.stage[1]", "u_upload_reset.stage[1]"]
-reason = "each domain's reset clears the far side of the upload FIFO through a synchronizer on the far clock"
+from   = ["u_upload_reset.stage[1]"]
+reason = "the upload reset clears the write side of the upload FIFO through a synchronizer on clk; the core reset reaches the read side from its pin, through the rst_n entry above"
 
 [[crossing]]
 scheme = "qualified"
@@ -131,7 +131,7 @@ reason = "FIFO words, read only once the synchronized write pointer shows them"
 [[crossing]]
 scheme = "qualified"
 from   = ["u_tap.bist_select"]
-reason = "held by the TAP while its request stands, and taken when the synchronized request is seen"
+reason = "loaded only at a start and held by the TAP while its request stands, and taken when the synchronized request is seen"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -142,11 +142,11 @@ reason = "BIST status flags read by the TAP through two-stage synchronizers on T
 scheme = "qualified"
 from   = ["u_bist.pass", "u_bist.refused", "u_bist.selected"]
 to     = ["u_tap.status_hold"]
-reason = "the run's result, settled before done rises, is held on the TCK side once the synchronized done flag is high"
+reason = "the run's result, settled before done and the acknowledge rise, is loaded on the TCK side where the synchronized acknowledge of the TAP's request or a rise of the synchronized done flag is seen"
 
 [[crossing]]
 scheme = "static"
-from   = ["u_site*.dump_tag"]
+from   = ["u_site*.dump_tag[0]", "u_site*.dump_tag[1]", "u_site*.dump_tag[2]"]
 to     = ["lane[*].u_dump.port_tag"]
 reason = "bits 2:0 of a record's tag are tied to zero inside the partition, whose timing view gives them no clock"
 
