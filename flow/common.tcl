@@ -807,8 +807,9 @@ proc flop_clock_pins {clock} {
 # Drivers of register clock pins whose slew at slow exceeds the limit take
 # the next size of their family, round by round, until no pin exceeds it. A
 # clock gate, which has one size, moves beside its registers first, and
-# takes a buffer among them only if that is not enough. On a routed level
-# only sizes change, on the parasitics read, and the caller places them.
+# takes a buffer among them only if that is not enough. On a routed level,
+# on the parasitics read, a gate takes the buffer at once, and the caller
+# places the cells and routes the nets whose wires went.
 proc sharpen_clock_leaves {limit {routed 0}} {
   global clock_leaf_buffer
   set db    [ord::get_db]
@@ -840,10 +841,6 @@ proc sharpen_clock_leaves {limit {routed 0}} {
         incr sized
         continue
       }
-      if {$routed} {
-        puts "clock leaves: [$inst getName] ($master) has no larger size"
-        continue
-      }
       foreach pin [$inst getITerms] {
         if {[$pin isOutputSignal]} {
           set output [$pin getNet]
@@ -862,6 +859,21 @@ proc sharpen_clock_leaves {limit {routed 0}} {
       }
       set x [expr {$x / [llength $loads]}]
       set y [expr {$y / [llength $loads]}]
+
+      # A gate's leaf routes longer than the placement estimate, by up to
+      # 0.03 ns of slew at slow, and the gate has no other size. On a routed
+      # level it takes a buffer among its registers, and its old wire goes.
+      if {$routed} {
+        insert_buffer -buffer_cell $clock_leaf_buffer -load_pins $loads -location [list [to_um $x] [to_um $y]] \
+          -buffer_name clkbuf_sharp -net_name clknet_sharp
+        set wire [$output getWire]
+        if {$wire ne "NULL"} {
+          odb::dbWire_destroy $wire
+        }
+        puts "clock leaves: [$inst getName] ($master) takes a buffer among its [llength $loads] loads, rerouted"
+        incr sized
+        continue
+      }
       if {$inst ni $moved} {
         set box [$inst getBBox]
         $inst setLocation [expr {$x - [$box getDX] / 2}] [expr {$y - [$box getDY] / 2}]
