@@ -563,7 +563,7 @@ module fail_path (
 
   // Events
   assign pipeline_empty = ~(l0_valid | l1_valid | l2_valid | l3_valid | l4_valid);
-  assign gap_event      = collapse | (l4_leave & l4_dropped);
+  assign gap_event      = collapse | flag_write;
   assign exit_fail      = l4_leave;
   assign exit_solid     = l4_leave & l4_solid;
   assign exit_dropped   = l4_leave & l4_dropped;
