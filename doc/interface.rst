@@ -443,7 +443,8 @@ over the rest, and the site's root gate then closes.
 Each reset is asserted asynchronously. ``rst_n`` and ``up_rst_n`` are released
 through a synchronizer on their own clock, and ``trst_n`` resets the TAP's
 registers directly. The minimum lengths below cover three cycles of every
-clock that a reset must reach.
+clock that a reset must reach, and ``clk`` and ``up_clk`` must run through each
+reset that reaches them. ``tck`` may stop.
 
 ============  ===========  =======================================
 Reset         Minimum      Reaches
@@ -496,7 +497,9 @@ stages than the clear does.
 The TAP side of the BIST handshake keeps running. The core side ignores a
 request from the TAP until it has seen the TAP's request low, so a request
 made before the reset never starts a run after it, even where ``tck`` is
-stopped during the reset. ``busy`` and ``done`` then read zero until the next
+stopped during the reset. The TAP reads ``busy`` high, and ignores a start,
+until it has seen the acknowledge low again, two TCK edges after the core side
+has seen the request low. ``busy`` and ``done`` then read zero until the next
 run ends.
 
 A core reset during a BIST run clears the engine at once, so ``A_BIST_EN``

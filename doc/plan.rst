@@ -57,9 +57,11 @@ names one of the 512 regions of its site and a row and column within that
 and sets the fail's bit in an 8 x 8 leaf, creating the nodes that the path
 lacks. A node whose four children are full becomes solid and returns them to
 the free lists, and a fail into a solid part of the map changes nothing. A
-fail that needs a new node from an empty free list is dropped and counted, and
-its region is marked overflowed. Each site takes one fail every two cycles,
-which is 230 M fails/s for the four sites.
+fail that needs a new node where its free list cannot grant it (section 3.5)
+is dropped and counted, and its region is marked overflowed. Each site takes
+one fail every two cycles, which is 230 M fails/s for the four sites, and one
+more cycle for each level that a collapse climbs and for the first overflow of
+a region.
 
 Configuration words run the site commands CLEAR and DUMP, or write the top's
 registers. DUMP sends the map as 64-bit records with an 8-bit tag, and the top
@@ -186,13 +188,16 @@ a stopped flag.
 A fail is issued only when both of the following hold:
 
 1. no fail was issued in the previous cycle;
-2. every collapse or overflow decided since the last issue has had its gap:
-   each one delays the next issue by one cycle, so that its issue is at least
-   three cycles after the one before it, which leaves one free slot in each
-   bank as the gap passes (bank 0 first, banks 1 to 3 two cycles apart).
+2. every collapse or overflow flag write decided since the last issue has had
+   its gap: each one delays the next issue by one cycle, so that its issue is
+   at least three cycles after the one before it, which leaves one free slot
+   in each bank as the gap passes (bank 0 first, banks 1 to 3 two cycles
+   apart).
 
 The free counts never hold a fail back, so a site takes one fail every two
-cycles however full its map is.
+cycles however full its map is, with one more cycle for each level that a
+collapse climbs and for the first overflow of a region. A dropped fail into a
+region whose flag is already set writes nothing and costs nothing.
 
 A site configuration word at the head of the FIFO waits until no fail is in
 cycles 1 to 10 and no collapse write is pending.
@@ -210,12 +215,17 @@ List b grants a claim where its count exceeds b after two corrections: the
 entries that the last b fails took from it are added back, and the entries
 that the last five fails returned to it are left out (interface datasheet,
 section 3.2). The claim is judged in cycle 0 from the count register and from
-one bit a bank for each of the last eight fails, which records a pop or push
-in the same cycle as the count register takes it. That is two cycles after
-the edge of the pop or push, so an older fail's pop from list b is still to
-come in cycle 0 only if that fail is one of the last b, since pops from list b
-fall in cycle 2b, and an older fail's push only if it is one of the last five,
-since pushes fall in cycle 10. The corrected count is therefore a bound from
+two bits a bank for each of the last eight fails, one for a pop and one for a
+push, since a fail never does both in one bank. A pop or push decided in cycle
+c is registered beside the list at the edge that ends cycle c, and the count
+register and the fail's bit take it at the next edge, so both hold it from
+cycle c + 2. Pops from list b are decided in cycle 2b and pushes in cycle 10.
+In cycle 0 an older fail's pop from list b is therefore still to come only if
+that fail was issued in the last 2b + 1 cycles, which makes it one of the
+last b, and its push only if it was issued in the last 11 cycles, one of the
+last five. CLEAR sets every count in each of its 512 cycles, and a command
+waits for the pending writes that follow the last collapse, so no push of a
+fail before it reaches a count after it. The corrected count is therefore a bound from
 below on the entries that the list holds when the fail pops, whatever the
 older fails do, and a claim never meets an empty list. It is also a function
 of the stream alone, not of the spacing of issue, so the outcome is the same
@@ -240,8 +250,9 @@ cycle 8, and the carried states give the collapse height: the leaf is freed,
 and each node above it whose other three children are solid is freed too. In
 cycle 10 the collapse is decided:
 
-- each freed entry is pushed onto its list at once (head and count update),
-  and its link write, the old head, becomes pending;
+- each freed entry is pushed onto its list: the head at once, the count
+  register two cycles later (3.5), and its link write, the old head, becomes
+  pending;
 - the first node above the freed ones that is not freed gets a pending write
   that makes the child solid (a root is never freed);
 - the carried state of every younger fail that holds one of these nodes is
@@ -268,7 +279,7 @@ The queue of bank b holds b + 2 entries, which is the most that can wait
 there. A fail decides at most one pending write for each bank, in its cycle
 10, and only when it collapses or overflows. A dropped fail never collapses,
 so the flag write takes the place of the fail's collapse write in bank 0.
-Cancellations only remove entries. Each collapse or overflow decided between
+Cancellations only remove entries. Each collapse or flag write decided between
 the input registers of two fails adds one cycle to their spacing (3.4), and
 so one free slot in every bank between the two fails' accesses. The j-th of
 these writes is given the free slot in the older fail's cycle 2b + 2 + j, or
@@ -507,12 +518,18 @@ back-pressure and the dump walkers limit as well.
 ------------------
 
 The TAP starts a BIST run through a four-phase handshake. An Update-DR of
-BIST_CTRL with the start bit set raises the TAP's request and holds the site
-select. ``bist_seq`` sees the request through its synchronizer, runs the
-selected sites and raises the acknowledge when the run ends. The TAP sees the
-acknowledge and drops the request. ``bist_seq`` lowers the acknowledge once it
-has seen the request low, and the TAP takes no new start while it still sees
-the acknowledge high.
+BIST_CTRL with the start bit set raises the TAP's request and loads the site
+select, which only the next start changes. ``bist_seq`` sees the request
+through its synchronizer, registers the select, runs the selected sites and
+raises the acknowledge when the run ends. The TAP sees the acknowledge, loads
+the run's result fields at that edge and drops the request. ``bist_seq``
+lowers the acknowledge once it has seen the request low, and the TAP takes no
+new start while it holds its request or still sees the acknowledge high.
+
+A TAP reset clears the TAP's request but not the select, so a request that
+``bist_seq`` has already taken runs on the select that came with it, and one
+that it has not taken is dropped. The result of a run that the TAP no longer
+waits for is loaded where the TAP sees the synchronized done flag rise.
 
 A core reset sets the acknowledge and the core side's copy of the request
 high. ``bist_seq`` therefore ignores the request until it has seen it low, and
