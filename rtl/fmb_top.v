@@ -336,7 +336,6 @@ module fmb_top (
   upload_cdc u_cdc (
     .clk          (clk),
     .write_clk    (merge_clk),
-    .rst_n        (core_rst_n),
     .core_reset_n (rst_n),
     .merge_valid  (merge_valid),
     .merge_data   (merge_data),

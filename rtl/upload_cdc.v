@@ -6,7 +6,6 @@ module upload_cdc (
   // Write side, core clock, free and gated
   input  wire        clk,
   input  wire        write_clk,
-  input  wire        rst_n,
   input  wire        core_reset_n,
   input  wire        merge_valid,
   input  wire [63:0] merge_data,
@@ -24,9 +23,8 @@ module upload_cdc (
 );
 
   // The far side of a reset is blocked before the pointer that the reset
-  // clears, or a mixture of old and new bits, shows there: from the core
-  // reset at once, from the upload reset through CLEAR_STAGES, against the
-  // pointer's POINTER_STAGES.
+  // clears, or a mixture of old and new bits, shows there: through
+  // CLEAR_STAGES against the pointer's POINTER_STAGES.
   localparam POINTER_STAGES = 4;
   localparam CLEAR_STAGES   = 2;
 
@@ -41,6 +39,7 @@ module upload_cdc (
   wire [3:0]  read_gray_seen;
   wire        upload_running;
   wire        core_running;
+  wire        core_writing;
 
   // --------------------------------------------------------------------------
   // Synchronizers
@@ -64,7 +63,7 @@ module upload_cdc (
         .RESET_VALUE (1'b0)
       ) u_read_gray (
         .clk   (clk),
-        .rst_n (rst_n),
+        .rst_n (1'b1),
         .d     (read_gray[index]),
         .q     (read_gray_seen[index])
       );
@@ -77,19 +76,31 @@ module upload_cdc (
     .RESET_VALUE (1'b0)
   ) u_upload_running (
     .clk   (clk),
-    .rst_n (rst_n),
+    .rst_n (1'b1),
     .d     (up_rst_n),
     .q     (upload_running)
   );
 
-  // The core reset stops the read side from its pin at once. The reset tree
-  // reaches the write side several nanoseconds later, and a write-clock edge
-  // inside that spread can write into a slot not yet read, so the read side
-  // loads no record after the fall.
+  // The core reset stops the read side from its pin at once. The write side
+  // has no asynchronous clear: it stops and empties on clock edges, through
+  // a synchronizer of the same pin. The core's reset tree clears the merge
+  // FIFO that feeds it over several nanoseconds, so a write may still take
+  // a mixed word before the stop, but only into a free slot, whose pointer
+  // the read side cannot see before it has stopped.
   fmb_reset_sync u_core_running (
     .clk       (up_clk),
     .rst_in_n  (core_reset_n),
     .rst_out_n (core_running)
+  );
+
+  fmb_sync #(
+    .STAGES      (CLEAR_STAGES),
+    .RESET_VALUE (1'b0)
+  ) u_core_writing (
+    .clk   (clk),
+    .rst_n (1'b1),
+    .d     (core_reset_n),
+    .q     (core_writing)
   );
 
   // --------------------------------------------------------------------------
@@ -97,7 +108,7 @@ module upload_cdc (
   // --------------------------------------------------------------------------
 
   wire       full         = (write_gray == {~read_gray_seen[3:2], read_gray_seen[1:0]});
-  wire       write        = merge_valid & ~full & upload_running;
+  wire       write        = merge_valid & ~full & upload_running & core_writing;
   wire [3:0] write_next   = write_binary + 4'd1;
 
   assign merge_take = write;
@@ -108,12 +119,9 @@ module upload_cdc (
     end
   end
 
-  // An upload reset empties the FIFO and holds it empty until its release
-  always @(posedge write_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      write_binary <= 4'd0;
-      write_gray   <= 4'd0;
-    end else if (!upload_running) begin
+  // Either reset empties the FIFO and holds it empty until its release
+  always @(posedge write_clk) begin
+    if (!core_writing | !upload_running) begin
       write_binary <= 4'd0;
       write_gray   <= 4'd0;
     end else if (write) begin
@@ -122,10 +130,10 @@ module upload_cdc (
     end
   end
 
-  // The write side changes only on a write or an upload reset. Its two
-  // synchronizers stay on the free clock, so that neither the read pointer
-  // nor the far-side clear is seen late after the gate has been closed.
-  assign write_active = merge_valid | ~upload_running;
+  // The write side changes only on a write or a reset. Its synchronizers
+  // stay on the free clock, so that neither the read pointer nor a reset is
+  // seen late after the gate has been closed.
+  assign write_active = merge_valid | ~upload_running | ~core_writing;
 
   // --------------------------------------------------------------------------
   // Read side and output register
