@@ -487,12 +487,16 @@ while the ready register and the rest of the ingress are cleared later through
 the reset synchronizer and the reset tree, 6.6 to 9.8 ns after the fall at
 slow.
 
-The fall of ``rst_n`` stops the read side of the upload FIFO at once, from the
-pin, and the read side then empties itself. A word that the upload output
-register is offering stays offered until the host takes it; no other record
-is sent until the core reset has been released. The cleared write pointer is
-never seen before the clear, because the pointer passes more synchronizer
-stages than the clear does.
+The fall of ``rst_n`` stops the read side of the upload FIFO from the pin, and
+the read side then empties itself. A word that the upload output register is
+offering stays offered until the host takes it. At most one more record
+leaves before the core reset has been released: the one that an ``up_clk``
+edge may load before the stop reaches the read side, within one ``up_clk``
+period of the fall (``make check-reset-bound`` gives the bound at slow and
+fast). The write side stops on clock edges and writes only free slots until
+then, so every record sent is whole and is one that a site made. The cleared
+write pointer is never seen before the clear, because the pointer passes more
+synchronizer stages than the clear does.
 
 The TAP side of the BIST handshake keeps running. The core side ignores a
 request from the TAP until it has seen the TAP's request low, so a request

@@ -464,8 +464,10 @@ upload FIFO write pointer       ``clk``, ``up_clk``   Gray code, synchronizer   
 upload FIFO read pointer        ``up_clk``, ``clk``   Gray code, synchronizer                   4
 upload FIFO words               ``clk``, ``up_clk``   qualified: read only below the
                                                       synchronized write pointer
-core reset, far-side clear      pin, ``up_clk``       reset synchronizer from the ``rst_n``     2
-                                                      pin, clears and blocks the read side
+core reset, far-side clears    pin, ``up_clk`` and   reset synchronizer from the ``rst_n``     2
+                                ``clk``               pin, clears and blocks the read side;
+                                                      level synchronizer of the pin, stops and
+                                                      empties the write side
 upload reset, far-side clear    ``up_clk``, ``clk``   level synchronizer, clears and blocks     2
                                                       the write side
 BIST request                    ``tck``, ``clk``      level synchronizer, resets high,          2
@@ -487,20 +489,25 @@ BIST result fields              ``clk``, ``tck``      qualified: loaded on ``tck
 
 The upload reset's far-side clear passes a level synchronizer (``fmb_sync``)
 on ``clk`` for its assertion as well as its release, so the write side is
-cleared only on its own clock edges. The core reset's far-side clear is a
-reset synchronizer on ``up_clk`` that the ``rst_n`` pin clears directly. The
-core's reset tree reaches the write side of the upload FIFO 6.6 to 9.8 ns
-after the pin at slow, with the write clock running, so a write-clock edge in
-that spread can write into a slot that is not yet read. The read side is
-therefore stopped from the pin, before the tree reaches the write side, and
-loads no record after the fall. The pointer synchronizers have four stages
-and the far-side clears two, so a reset of one side reaches the far side as a
-clear before the far side can see a pointer that the same reset has cleared,
-and the clear holds the far side's reads or writes for as long as it lasts.
-The merge FIFO and the lanes write their memories in the same way, but only
-core-domain logic that the same reset clears reads them, and it reads no slot
-before writing it again after the release. The interface datasheet, section
-8, gives the outcome at the ports.
+cleared only on its own clock edges. The core reset reaches both sides of the
+upload FIFO from the ``rst_n`` pin, not through the core's reset tree, which
+clears the merge FIFO over several nanoseconds while the write clock runs. A
+write-clock edge inside that spread could write a mixed word, and where the
+write side's own pointers were cleared in the spread, into a slot not yet
+read. The write side's registers therefore have no asynchronous clear: a
+level synchronizer of the pin on ``clk`` stops its writes and empties it on
+clock edges, so that until then it writes only free slots. The read side's
+far-side clear is a reset synchronizer on ``up_clk`` that the pin clears
+directly, and it stops the read side within one ``up_clk`` period of the
+fall, long before a pointer written in the spread can pass the pointer
+synchronizer. The pointer synchronizers have four stages and the far-side
+clears two, so a reset of one side reaches the far side as a clear before the
+far side can see a pointer that the same reset has cleared, and the clear
+holds the far side's reads or writes for as long as it lasts. The merge FIFO
+and the lanes write their memories under the reset tree, but only core-domain
+logic that the same reset clears reads them, and it reads no slot before
+writing it again after the release. The interface datasheet, section 8, gives
+the outcome at the ports.
 
 The write side of the upload FIFO runs on the merge gate. Its read-pointer
 synchronizers and the far-side clear of the upload reset stay on the free
