@@ -89,6 +89,10 @@ package fmb_model_pkg;
     // Levels climbed by collapses since CLEAR
     int          levels_climbed;
 
+    // Entries of banks 1 to 3 taken and freed by the last five fails, newest first
+    bit [3:1]    taken_recent [5];
+    bit [3:1]    freed_recent [5];
+
     function new();
       clear();
     endfunction
@@ -110,6 +114,28 @@ package fmb_model_pkg;
       collapses      = 0;
       overflows      = 0;
       levels_climbed = 0;
+      foreach (taken_recent[i]) begin
+        taken_recent[i] = 3'b000;
+        freed_recent[i] = 3'b000;
+      end
+    endfunction
+
+    function int free_count(int bank);
+      case (bank)
+        1:       return free1;
+        2:       return free2;
+        default: return free3;
+      endcase
+    endfunction
+
+    // Claim on bank b: its free count, plus what the last b fails took from
+    // it, less what the last five fails freed into it
+    function int claim(int bank);
+      int count;
+      count = free_count(bank);
+      for (int i = 0; i < bank; i++) count += taken_recent[i][bank];
+      for (int i = 0; i < 5; i++) count -= freed_recent[i][bank];
+      return count;
     endfunction
 
     static function logic [1:0] child(logic [7:0] states, int c);
@@ -131,8 +157,21 @@ package fmb_model_pkg;
       if (value < 32'hFFFF) value++;
     endfunction
 
-    // Steps 1 to 5 of the fail map's behaviour in stream order
+    // A fail word taken by the site, kept in the history of the last five
     function void apply_fail(logic [31:0] word);
+      bit [3:1] taken;
+      bit [3:1] freed;
+      map_fail(word, taken, freed);
+      for (int i = 4; i > 0; i--) begin
+        taken_recent[i] = taken_recent[i - 1];
+        freed_recent[i] = freed_recent[i - 1];
+      end
+      taken_recent[0] = taken;
+      freed_recent[0] = freed;
+    endfunction
+
+    // Steps 1 to 5 of the fail map's behaviour in stream order
+    local function void map_fail(logic [31:0] word, output bit [3:1] taken, output bit [3:1] freed);
       int         region;
       logic [5:0] row;
       logic [5:0] column;
@@ -144,7 +183,10 @@ package fmb_model_pkg;
       int         key2;
       int         key3;
       int         level;
+      bit         drop;
 
+      taken    = 3'b000;
+      freed    = 3'b000;
       region   = word[20:12];
       row      = word[11:6];
       column   = word[5:0];
@@ -189,7 +231,9 @@ package fmb_model_pkg;
 
       // allocation below the first empty child
       if (level < 3) begin
-        if ((level == 0 && free1 == 0) || (level <= 1 && free2 == 0) || free3 == 0) begin
+        drop = 1'b0;
+        for (int bank = level + 1; bank <= 3; bank++) if (claim(bank) <= bank) drop = 1'b1;
+        if (drop) begin
           count16(dropped);
           if (!overflow[region]) count16(overflows);
           overflow[region] = 1'b1;
@@ -199,15 +243,18 @@ package fmb_model_pkg;
           root_states[region] = with_child(root_states[region], c1, CHILD_PARTIAL);
           node32[key1]        = with_child(8'h00, c2, CHILD_PARTIAL);
           free1--;
+          taken[1] = 1'b1;
         end
         if (level <= 1) begin
           if (level == 1) node32[key1] = with_child(node32[key1], c2, CHILD_PARTIAL);
           node16[key2] = with_child(8'h00, c3, CHILD_PARTIAL);
           free2--;
+          taken[2] = 1'b1;
         end
         if (level == 2) node16[key2] = with_child(node16[key2], c3, CHILD_PARTIAL);
         leaf[key3] = 64'd1 << leaf_bit;
         free3--;
+        taken[3] = 1'b1;
         return;
       end
 
@@ -217,16 +264,19 @@ package fmb_model_pkg;
       count16(collapses);
       leaf.delete(key3);
       free3++;
+      freed[3] = 1'b1;
       levels_climbed++;
       node16[key2] = with_child(node16[key2], c3, CHILD_SOLID);
       if (node16[key2] != ALL_SOLID) return;
       node16.delete(key2);
       free2++;
+      freed[2] = 1'b1;
       levels_climbed++;
       node32[key1] = with_child(node32[key1], c2, CHILD_SOLID);
       if (node32[key1] != ALL_SOLID) return;
       node32.delete(key1);
       free1++;
+      freed[1] = 1'b1;
       levels_climbed++;
       root_states[region] = with_child(root_states[region], c1, CHILD_SOLID);
     endfunction

@@ -666,6 +666,7 @@ module fmb_tb;
   real         last_transfer_time = 0.0;
   real         up_clk_fall_time   = 0.0;
   real         offer_times [$];
+  real         offer_edge_ns      = 0.0;
 
   // Capture in test mode clocks the upload domain too, and a core reset alone
   // leaves its output register as it is, so the word that it holds when
@@ -793,12 +794,16 @@ module fmb_tb;
     end
 
     new_offer = valid_now && (!up_last_valid || up_last_taken || up_last_reset != up_reset_count);
-    if (new_offer) offer_times.push_back(up_clk_fall_time);
+    if (new_offer) begin
+      offer_times.push_back(up_clk_fall_time);
+      offer_edge_ns = rise_time[1];
+    end
     if (up_rst_n === 1'b0 && up_valid !== 1'b0 && first_reset_done) check_fail("up_valid high during upload reset");
 
-    // Records still crossing when the core reset was asserted may be offered
-    // for three upload clock edges; after that only the word being offered
-    // may still be sent.
+    // The records of dumps cut by a core reset stay expected for three
+    // upload clock edges after its fall, so that a record sent in them is
+    // counted below rather than reported as unexpected. After that only the
+    // word being offered may still be sent.
     if (cut_active && up_clk_edges - cut_edge >= 3) begin
       cut_active = 1'b0;
       keep_site  = valid_now ? int'(up_tag[7:6]) : -1;
@@ -829,6 +834,43 @@ module fmb_tb;
     up_armed_reset = up_reset_count;
     up_armed_data  = up_data;
     up_armed_tag   = up_tag;
+  end
+
+  // Records taken from the fall of rst_n to its release: the word on offer
+  // at the fall, and at most one more that an up_clk edge loaded before the
+  // stop reached the read side (interface datasheet, section 8.2). The stop
+  // is judged at once in zero-delay runs, and at its routed bound in runs
+  // with routed delays (+upload_stop_ns), which is under one up_clk period.
+  real upload_stop_ns = 0.0;
+  initial if (!$value$plusargs("upload_stop_ns=%f", upload_stop_ns)) upload_stop_ns = 0.0;
+
+  int  reset_records = 0;
+  int  reset_loaded  = 0;
+  real reset_latest  = 0.0;
+  bit  reset_counted = 1'b0;
+
+  always @(negedge rst_n) begin
+    reset_records = 0;
+    reset_loaded  = 0;
+    reset_latest  = 0.0;
+    reset_counted = first_reset_done;
+  end
+
+  always @(posedge up_clk) begin
+    if (rst_n === 1'b0 && reset_counted && up_armed && up_armed_reset == up_reset_count) begin
+      reset_records++;
+      if (offer_edge_ns > reset_from_ns) begin
+        reset_loaded++;
+        reset_latest = offer_edge_ns - reset_from_ns;
+      end
+    end
+  end
+
+  always @(posedge rst_n) begin
+    if (reset_counted && (reset_loaded > 1 || (reset_loaded == 1 && reset_latest > upload_stop_ns))) begin
+      check_fail($sformatf("%0d records taken during a core reset, %0d loaded after its fall, the last %0.2f ns after it",
+                           reset_records, reset_loaded, reset_latest));
+    end
   end
 
   always @(negedge up_rst_n) begin
@@ -1212,6 +1254,19 @@ module fmb_tb;
     if (status !== bist_expected) begin
       check_fail($sformatf("%s: BIST_STATUS %s, expected %s", where, status_text(status), status_text(bist_expected)));
     end
+  endtask
+
+  // A new TCK period, switched while TCK is parked low for two periods of
+  // the slower clock, so that no phase is cut short
+  task automatic set_tck_period(real period);
+    real parked;
+    parked = (period > tck_period) ? period : tck_period;
+    @(negedge tck);
+    tck_running = 1'b0;
+    #(parked);
+    tck_period = period;
+    #(parked);
+    tck_running = 1'b1;
   endtask
 
   // ==========================================================================
@@ -1893,6 +1948,55 @@ module fmb_tb;
     end
   endtask
 
+  // Core reset while the host takes a record at every up_clk edge, with the
+  // upload path full of the records of four dumps that waited for the host
+  // (filling clear), or while those records stream to the host (filling
+  // set). rst_n falls phase_ns after an edge at which a record is taken.
+  task automatic core_reset_during_upload(bit filling, real phase_ns);
+    string upload;
+    upload = "full";
+    if (filling) upload = "filling";
+
+    for (int s = 0; s < 4; s++) random_fails(s, 6, 16 * s, 2);
+    wait_streams();
+    host_ready_percent = filling ? 100 : 0;
+    dump_sites(4'hF);
+    wait_streams();
+    if (filling) begin
+      wait_records(records_total + 12);
+    end else begin
+      wait_cycles(300);
+      host_ready_percent = 100;
+      wait_records(records_total + 1);
+    end
+    @(posedge up_clk);
+    #(phase_ns);
+    core_reset_pulse(120.0);
+    $display("  core reset %0.2f ns after an upload edge, upload %s: %0d records taken during the reset, %0d loaded after its fall",
+             phase_ns, upload, reset_records, reset_loaded);
+    wait_ready();
+    wait_upload_quiet(100);
+  endtask
+
+  localparam int UPLOAD_RESET_PHASES = 24;
+
+  task automatic sweep_upload_core_reset();
+    for (int k = 0; k < UPLOAD_RESET_PHASES; k++) begin
+      core_reset_during_upload(1'b0, (k + 0.5) * up_clk_period / UPLOAD_RESET_PHASES);
+    end
+    check_all_dumps();
+  endtask
+
+  // Short run for the netlists with routed delays: core resets with the
+  // upload full and filling, at a few phases of up_clk
+  task automatic test_upload_reset();
+    for (int k = 0; k < 4; k++) begin
+      core_reset_during_upload(1'b0, 1.3 + 2.5 * k);
+      core_reset_during_upload(1'b1, 0.7 + 2.5 * k);
+    end
+    check_all_dumps();
+  endtask
+
   task automatic test_reset_sweep();
     real latency;
     dump_latency(latency);
@@ -1905,6 +2009,8 @@ module fmb_tb;
     sweep_bist_core_reset();
     $display("  TAP reset across the BIST request at %0.0f ns", $realtime);
     sweep_bist_tap_reset();
+    $display("  core reset while the host takes records at %0.0f ns", $realtime);
+    sweep_upload_core_reset();
     bist_request(4'hF);
     bist_wait("BIST after the sweeps");
     check_all_dumps();
@@ -1938,22 +2044,32 @@ module fmb_tb;
     plan(s, fail_at(127, 0, 0, 1, 11));
     if (plan_model[s].dropped != 4 || plan_model[s].overflows != 3) plan_fail("site 0 drops");
 
-    // a freeing collapse followed at once by claims, first in stream order wins
+    // Four leaves back, then a freeing collapse followed at once by claims.
+    // The first takes the freed leaf, and the fifth is dropped while the
+    // collapse is among its last five fails.
+    for (int r = 8; r < 12; r++) plan_fill(s, r, 0, 0, 0, 1, 63);
+    plan_expect(s, 383, 382, 4, "four leaves freed");
     plan_fill(s, 0, 0, 0, 0, 1, 63);
     plan(s, fail_at(202, 0, 0, 0, 3));
     plan(s, fail_at(7, 0, 1, 0, 3));
     plan(s, fail_at(200, 0, 0, 1, 3));
+    plan(s, fail_at(204, 0, 0, 0, 3));
+    plan(s, fail_at(205, 0, 0, 0, 3));
+    plan_expect(s, 381, 379, 1, "claims behind a free");
+
+    // a single free with one leaf left grants nothing
     plan_fill(s, 1, 0, 0, 0, 1, 63);
     plan(s, fail_at(200, 0, 0, 2, 4));
     plan(s, fail_at(203, 0, 0, 0, 4));
-    plan_expect(s, 382, 381, 0, "after single frees");
+    plan_expect(s, 381, 379, 2, "after single frees");
+    if (plan_model[s].dropped != 7 || plan_model[s].overflows != 6) plan_fail("site 0 drops after frees");
 
     // a collapse of height 2, then claims at level 1
     for (int c3 = 0; c3 < 4; c3++) plan_fill(s, 2, 0, 0, c3, 1, 63);
     plan(s, fail_at(7, 0, 2, 0, 4));
     plan(s, fail_at(8, 0, 3, 1, 4));
     plan(s, fail_at(2, 0, 0, 3, 4));
-    plan_expect(s, 382, 380, 2, "after height-2 collapse");
+    plan_expect(s, 381, 378, 4, "after height-2 collapse");
   endtask
 
   // Bank 2 runs dry with banks 1 and 3 holding entries
@@ -1965,8 +2081,8 @@ module fmb_tb;
     plan(s, fail_at(128, 0, 0, 0, 0));
     plan_expect(s, 383, 0, 0, "all nodes of bank 2 taken");
 
-    for (int r = 0; r < 4; r++) plan_fill(s, r, 0, 0, 0, 1, 63);
-    plan_expect(s, 383, 0, 4, "four leaves freed");
+    for (int r = 0; r < 8; r++) plan_fill(s, r, 0, 0, 0, 1, 63);
+    plan_expect(s, 383, 0, 8, "eight leaves freed");
 
     plan(s, fail_at(0, 0, 1, 1, 5));
     plan(s, fail_at(127, 0, 3, 0, 5));
@@ -1975,23 +2091,34 @@ module fmb_tb;
     plan(s, fail_at(127, 0, 0, 1, 9));
     if (plan_model[s].dropped != 2 || plan_model[s].overflows != 2) plan_fail("site 1 drops");
 
-    // free one node of bank 2, then claim it at once at level 1
-    plan_fill(s, 4, 0, 0, 0, 1, 63);
-    for (int c3 = 1; c3 < 4; c3++) plan_fill(s, 4, 0, 0, c3, 0, 63);
-    plan_expect(s, 383, 1, 3, "one node of bank 2 freed");
+    // Four nodes of bank 2 freed, the last claimed at once at level 1. The
+    // fourth claim is dropped while that collapse is among its last five.
+    for (int r = 8; r < 12; r++) begin
+      plan_fill(s, r, 0, 0, 0, 1, 63);
+      for (int c3 = 1; c3 < 4; c3++) plan_fill(s, r, 0, 0, c3, 0, 63);
+    end
+    plan_expect(s, 383, 4, 10, "four nodes of bank 2 freed");
     plan(s, fail_at(127, 0, 3, 0, 6));
     plan(s, fail_at(128, 0, 1, 0, 6));
     plan(s, fail_at(129, 0, 0, 0, 6));
-    plan_expect(s, 383, 0, 2, "node of bank 2 reused");
+    plan(s, fail_at(130, 0, 0, 0, 6));
+    plan_expect(s, 382, 1, 7, "nodes of bank 2 reused");
   endtask
 
-  // Bank 1 runs dry: a whole 32 x 32 quadrant collapses with one free leaf
-  // and one free 16 x 16 node cycling through it
+  // Bank 1 runs dry: a whole 32 x 32 quadrant collapses with four free
+  // leaves and three free 16 x 16 nodes cycling through it, the fewest that
+  // grant a claim right behind a collapse
   task automatic overflow_bank1(int s);
-    for (int r = 0; r < 128; r++) begin
-      for (int c1 = 0; c1 < 4; c1++) plan(s, fail_at(r, c1, 0, 0, 0));
+    // 32 x 32 nodes without a 16 x 16 node, and one without a leaf
+    for (int r = 1; r < 3; r++) begin
+      for (int c3 = 0; c3 < 4; c3++) plan_fill(s, r, 0, 0, c3, 0, 63);
     end
-    plan_expect(s, 0, 0, 0, "every bank empty");
+    plan_fill(s, 3, 0, 0, 0, 0, 63);
+    for (int r = 0; r < 128; r++) begin
+      for (int c1 = 0; c1 < 4; c1++) if (r != 127 || c1 != 3) plan(s, fail_at(r, c1, 0, 0, 0));
+    end
+    plan_expect(s, 1, 3, 4, "bank 1 short");
+    plan(s, fail_at(1, 0, 0, 0, 5));
     plan(s, fail_at(200, 0, 0, 0, 1));
 
     for (int c2 = 0; c2 < 4; c2++) begin
@@ -2000,11 +2127,14 @@ module fmb_tb;
         plan(s, fail_at(0, 0, c2, c3, 17));
       end
     end
-    plan_expect(s, 1, 1, 1, "one quadrant collapsed");
-    plan(s, fail_at(200, 0, 0, 0, 1));
-    plan(s, fail_at(201, 0, 0, 0, 1));
+    plan_expect(s, 2, 4, 5, "one quadrant collapsed");
+
+    // the freed node is granted from the sixth fail after the collapse
+    for (int b = 18; b < 21; b++) plan(s, fail_at(0, 0, 3, 3, b));
+    for (int r = 201; r < 205; r++) plan(s, fail_at(r, 0, 0, 0, 1));
     plan(s, fail_at(0, 0, 2, 1, 33));
-    plan_expect(s, 0, 0, 0, "node of bank 1 reused");
+    plan_expect(s, 0, 2, 3, "node of bank 1 reused");
+    if (plan_model[s].dropped != 3 || plan_model[s].overflows != 3) plan_fail("site 2 drops");
   endtask
 
   // Dropped claims must take no entry: banks 1 and 2 then run dry exactly as
@@ -2029,16 +2159,110 @@ module fmb_tb;
       plan(s, fail_at(40 + i, 0, 2, 0, 0));
     end
 
-    for (int k = 0; k < 13; k++) begin
-      plan_fill(s, 50 + k, 1, 0, 0, 1, 63);
+    // each freed leaf claimed at once by a fail that needs every bank
+    for (int k = 0; k < 4; k++) plan_fill(s, 50 + k, 1, 0, 0, 1, 63);
+    plan_expect(s, 13, 12, 4, "four leaves freed");
+    for (int k = 0; k < 11; k++) begin
+      plan_fill(s, 54 + k, 1, 0, 0, 1, 63);
       plan(s, fail_at(320 + k, 0, 0, 0, 2));
     end
-    plan_expect(s, 1, 0, 1, "bank 2 dry");
+    plan_expect(s, 3, 2, 5, "bank 2 dry");
     plan(s, fail_at(60, 1, 0, 1, 2));
-    plan_expect(s, 1, 0, 0, "last leaf taken");
+    plan_expect(s, 3, 2, 4, "leaf taken");
+  endtask
+
+  // Fills from CLEAR that leave three free entries in one bank: 509 new
+  // leaves; 509 new 16 x 16 nodes of which the last 13 keep only a solid
+  // leaf; 509 new 32 x 32 nodes of which 3 keep only a solid 16 x 16 node.
+  // The free counts end at 480 384 3, 384 3 16 and 3 6 6.
+  task automatic short_list_fill(int s, int bank);
+    plan(s, site_command(1));
+    if (bank == 3) begin
+      for (int i = 0; i < 509; i++) plan(s, fail_at(i / 64, (i >> 4) & 3, (i >> 2) & 3, i & 3, 0));
+      plan_expect(s, 480, 384, 3, "three leaves left");
+    end else if (bank == 2) begin
+      for (int n = 0; n < 509; n++) begin
+        if (n < 496) plan(s, fail_at(n / 16, (n >> 2) & 3, n & 3, 0, 0));
+        else plan_fill(s, n / 16, (n >> 2) & 3, n & 3, 0, 0, 63);
+      end
+      plan_expect(s, 384, 3, 16, "three 16 x 16 nodes left");
+    end else begin
+      for (int c1 = 0; c1 < 3; c1++) begin
+        for (int c3 = 0; c3 < 4; c3++) plan_fill(s, 127, c1, 0, c3, 0, 63);
+      end
+      for (int r = 0; r < 127; r++) begin
+        for (int c1 = 0; c1 < 4; c1++) if (r != 126 || c1 < 2) plan(s, fail_at(r, c1, 0, 0, 0));
+      end
+      plan_expect(s, 3, 6, 6, "three 32 x 32 nodes left");
+    end
+    if (plan_model[s].dropped != 0) plan_fail($sformatf("site %0d: fill for bank %0d dropped fails", s, bank));
+  endtask
+
+  // Rate fails into leaf 0 of regions 0 to 6, none completing a leaf, with
+  // the first, middle and last marked
+  localparam int MARK_RATE  = 500;
+  localparam int RATE_FAILS = 200;
+
+  task automatic short_list_rate(int s);
+    int mark;
+    for (int i = 0; i < RATE_FAILS; i++) begin
+      mark = (i == 0) ? MARK_RATE + 4 * s : (i == RATE_FAILS / 2) ? MARK_RATE + 4 * s + 1 :
+             (i == RATE_FAILS - 1) ? MARK_RATE + 4 * s + 2 : 0;
+      plan(s, fail_at(i % 7, 0, 0, 0, 1 + i / 7), mark);
+    end
+  endtask
+
+  // Once the site's FIFO has filled, the pins take one fail every two cycles
+  task automatic check_short_list_rate(int s, int bank);
+    longint span;
+    longint tail;
+    span = mark_edge[MARK_RATE + 4 * s + 2] - mark_edge[MARK_RATE + 4 * s];
+    tail = mark_edge[MARK_RATE + 4 * s + 2] - mark_edge[MARK_RATE + 4 * s + 1];
+    $display("  site %0d, three entries left in bank %0d: %0d fails taken in %0d cycles, the last %0d in %0d",
+             s, bank, RATE_FAILS, span, RATE_FAILS / 2, tail);
+    if (span > 2 * RATE_FAILS + 16 || tail > RATE_FAILS + 6) begin
+      check_fail($sformatf("site %0d, three entries left in bank %0d: %0d fails took %0d cycles, the last %0d took %0d",
+                           s, bank, RATE_FAILS, span, RATE_FAILS / 2, tail));
+    end
+  endtask
+
+  // Three fails that each need one of the last leaves: a new leaf, a new
+  // 16 x 16 node and a new 32 x 32 node, in the given order with gap fails
+  // between them that take no entry, after a fill that leaves one or two
+  // free leaves. Three fails then dropped back to back into one region
+  // count one overflow.
+  task automatic claim_last_leaves(int s, int order [3], int gap, int left);
+    logic [31:0] claims [3];
+    int          dropped;
+    int          overflows;
+    claims[0] = fail_at(8, 0, 0, 3, 1);
+    claims[1] = fail_at(7, 3, 3, 0, 1);
+    claims[2] = fail_at(9, 0, 0, 0, 1);
+
+    plan(s, site_command(1));
+    for (int i = 0; i < 508; i++) plan(s, fail_at(i / 64, (i >> 4) & 3, (i >> 2) & 3, i & 3, 0));
+    for (int c3 = 0; c3 < 4 - left; c3++) plan(s, fail_at(8, 0, 0, c3, 0));
+    plan_expect(s, 479, 384, left, "last leaves");
+
+    for (int k = 0; k < 3; k++) begin
+      plan(s, claims[order[k]]);
+      if (k < 2) for (int j = 0; j < gap; j++) plan(s, fail_at(0, 0, 0, 0, 1 + 2 * k + j));
+    end
+
+    dropped   = plan_model[s].dropped;
+    overflows = plan_model[s].overflows;
+    for (int j = 0; j < 3; j++) plan(s, fail_at(0, 0, 0, 1, 1 + j));
+    for (int c1 = 0; c1 < 3; c1++) plan(s, fail_at(10, c1, 0, 0, 0));
+    if (plan_model[s].dropped != dropped + 3 || plan_model[s].overflows != overflows + 1) begin
+      plan_fail($sformatf("site %0d: three fails into region 10 not dropped", s));
+    end
+    send(s, site_command(2));
   endtask
 
   task automatic test_overflow();
+    int orders [6][3];
+    int index;
+
     overflow_bank3(0);
     overflow_bank2(1);
     overflow_bank1(2);
@@ -2057,6 +2281,34 @@ module fmb_tb;
     end
     wait_streams();
     check_all_dumps();
+
+    // full fail rate with three entries left in bank 3, 2 or 1
+    $display("  fail rate with short free lists at %0.0f ns", $realtime);
+    for (int s = 0; s < 3; s++) short_list_fill(s, 3 - s);
+    wait_streams();
+    wait_cycles(1000);
+    for (int s = 0; s < 3; s++) short_list_rate(s);
+    wait_streams();
+    for (int s = 0; s < 3; s++) check_short_list_rate(s, 3 - s);
+    check_all_dumps();
+
+    // Claims on the last leaves in every order, gap and count left. The
+    // streams start apart, so that one site's fill runs while another's
+    // dump takes the upload.
+    $display("  claims on the last leaves at %0.0f ns", $realtime);
+    for (int s = 1; s < 4; s++) pause(s, 900 * s);
+    orders = '{'{0, 1, 2}, '{0, 2, 1}, '{1, 0, 2}, '{1, 2, 0}, '{2, 0, 1}, '{2, 1, 0}};
+    index  = 0;
+    for (int o = 0; o < 6; o++) begin
+      for (int gap = 0; gap < 3; gap++) begin
+        for (int left = 1; left <= 2; left++) begin
+          claim_last_leaves(index % 4, orders[o], gap, left);
+          index++;
+        end
+      end
+    end
+    wait_streams();
+    wait_upload();
   endtask
 
   // ==========================================================================
@@ -2541,6 +2793,65 @@ module fmb_tb;
     if (value[7:0] !== 8'hB4) check_fail($sformatf("BYPASS after TAP reset gave %02h", value[7:0]));
   endtask
 
+  // TAP reset delay_ns after the falling edge of TCK in Update-DR of a BIST
+  // start on idle, cleared sites: the request is dropped and the status
+  // stays, or the run is whole on exactly the selected sites. The status is
+  // read until not busy, and still holds at the next attempt.
+  logic [13:0] tap_reset_status;
+  int          tap_reset_runs;
+
+  task automatic bist_start_through_tap_reset(logic [3:0] sites, real delay_ns);
+    logic [13:0] status_before;
+    logic [13:0] status;
+    logic [13:0] whole_run;
+    logic [3:0]  captured;
+    logic [63:0] value;
+    longint      start;
+
+    bist_status(status_before);
+    if (status_before !== tap_reset_status) begin
+      check_fail($sformatf("BIST_STATUS %s after a TAP reset, changed later to %s", status_text(tap_reset_status),
+                           status_text(status_before)));
+    end
+    tap_ir(IR_BIST_CTRL, captured);
+    check_ir_capture(captured, "BIST_CTRL");
+    tap_dr(5, {59'd0, 1'b1, sites}, value, 1'b1);
+    tms = 1'b0;
+    #(delay_ns);
+    trst_n = 1'b0;
+    tms    = 1'b1;
+    #150;
+    trst_n = 1'b1;
+
+    start = clk_edges;
+    tap_reset_by_tms();
+    wait_cycles(300);
+    bist_status(status);
+    tap_reset_runs += (status[0] || status !== status_before);
+    while (status[0] && clk_edges - start < 7000) begin
+      wait_cycles(300);
+      bist_status(status);
+    end
+    whole_run = {sites, 4'd0, sites, 1'b1, 1'b0};
+    tap_reset_status = status;
+    if (status !== status_before && status !== whole_run) begin
+      check_fail($sformatf("BIST start %b, TAP reset %0.1f ns after Update-DR: BIST_STATUS %s, before %s", sites,
+                           delay_ns, status_text(status), status_text(status_before)));
+
+      // a whole run on site 0, so that the next attempt starts from a known status
+      bist_request(4'h1);
+      bist_wait("BIST run after a failed attempt");
+      bist_status(tap_reset_status);
+    end
+  endtask
+
+  task automatic sweep_bist_start_tap_reset(logic [3:0] sites);
+    tap_reset_runs = 0;
+    for (int k = 0; k <= 15; k++) bist_start_through_tap_reset(sites, 2.0 * k);
+    $display("  BIST start %b with TAP resets 0 to 30 ns after Update-DR: %0d runs, %0d dropped", sites,
+             tap_reset_runs, 16 - tap_reset_runs);
+  endtask
+
   task automatic test_tap();
     logic [3:0]  captured;
     logic [63:0] value;
@@ -2595,6 +2906,26 @@ module fmb_tb;
       read_idcode("IDCODE during traffic");
       wait_streams();
     join
+    check_all_dumps();
+
+    // TAP reset right after a BIST start, from a run on site 0
+    $display("  TAP reset after a BIST start at %0.0f ns", $realtime);
+    for (int s = 0; s < 4; s++) send(s, site_command(1));
+    wait_streams();
+    wait_cycles(700);
+    bist_request(4'h1);
+    bist_wait("BIST ahead of the TAP resets");
+    bist_status(tap_reset_status);
+    sweep_bist_start_tap_reset(4'b0100);
+    sweep_bist_start_tap_reset(4'b0110);
+
+    // no run starts late
+    wait_cycles(7000);
+    bist_status(status);
+    if (status !== tap_reset_status) begin
+      check_fail($sformatf("BIST_STATUS %s after a TAP reset, changed later to %s", status_text(tap_reset_status),
+                           status_text(status)));
+    end
     check_all_dumps();
   endtask
 
@@ -2688,6 +3019,33 @@ module fmb_tb;
     check_all_dumps();
   endtask
 
+  // Site 0 passes a run, takes a fail and refuses the next run, which ends
+  // within a few cycles. TCK is held low for hold_cycles of clk from the
+  // falling edge in Update-DR of the second request, and the status must
+  // still give the refusal.
+  localparam int TCK_HOLDS = 3;
+  localparam int TCK_HOLD_CYCLES [TCK_HOLDS] = '{200, 4200, 8200};
+
+  task automatic bist_refusal_after_pass(int hold_cycles, string where);
+    send(0, site_command(1));
+    wait_streams();
+    wait_cycles(700);
+    bist_request(4'h1);
+    bist_wait({where, ", run ahead"});
+    send(0, fail_at(6, 0, 0, 0, 1));
+    wait_streams();
+    wait_cycles(50);
+    bist_request(4'h1, hold_cycles > 0);
+    if (hold_cycles > 0) begin
+      tck_running = 1'b0;
+      wait_cycles(hold_cycles);
+      tck_running = 1'b1;
+      tms = 1'b0;
+      @(posedge tck);
+    end
+    bist_wait(where);
+  endtask
+
   task automatic test_bist();
     logic [13:0] status;
     logic [3:0]  captured;
@@ -2744,6 +3102,17 @@ module fmb_tb;
     bist_wait("BIST after CLEAR");
     wait_streams();
     bist_resume_check(4'h4, request_edge, "BIST after CLEAR");
+    check_all_dumps();
+
+    // a refusal behind a pass, with TCK held low or at 2 MHz
+    $display("  BIST refusal with TCK stopped or slow at %0.0f ns", $realtime);
+    for (int k = 0; k < TCK_HOLDS; k++) begin
+      bist_refusal_after_pass(TCK_HOLD_CYCLES[k], $sformatf("BIST refusal, TCK held %0d cycles", TCK_HOLD_CYCLES[k]));
+    end
+    set_tck_period(500.0);
+    bist_refusal_after_pass(0, "BIST refusal, TCK at 2 MHz");
+    bist_refusal_after_pass(4200, "BIST refusal, TCK at 2 MHz held 4200 cycles");
+    set_tck_period(40.0);
     check_all_dumps();
 
     leave_test_mode_under_core_reset();
@@ -2964,20 +3333,21 @@ module fmb_tb;
     real watchdog_us;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     case (test_name)
-      "workload":    watchdog_us = 400.0;
-      "idle":        watchdog_us = 150.0;
-      "single_site": watchdog_us = 200.0;
-      "resets":      watchdog_us = 1500.0;
-      "reset_sweep": watchdog_us = 2500.0;
-      "overflow":    watchdog_us = 700.0;
-      "collapse":    watchdog_us = 1000.0;
-      "commands":    watchdog_us = 1500.0;
-      "tap":         watchdog_us = 200.0;
-      "reset_edge":  watchdog_us = 150.0;
-      "bist":        watchdog_us = 600.0;
-      "random":      watchdog_us = 2000.0;
-      "config":      watchdog_us = 300.0;
-      default:       watchdog_us = 10.0;
+      "workload":     watchdog_us = 400.0;
+      "idle":         watchdog_us = 150.0;
+      "single_site":  watchdog_us = 200.0;
+      "resets":       watchdog_us = 1500.0;
+      "reset_sweep":  watchdog_us = 2500.0;
+      "overflow":     watchdog_us = 1500.0;
+      "collapse":     watchdog_us = 1000.0;
+      "commands":     watchdog_us = 1500.0;
+      "tap":          watchdog_us = 3000.0;
+      "reset_edge":   watchdog_us = 150.0;
+      "upload_reset": watchdog_us = 150.0;
+      "bist":         watchdog_us = 2000.0;
+      "random":       watchdog_us = 2000.0;
+      "config":       watchdog_us = 300.0;
+      default:        watchdog_us = 10.0;
     endcase
     fork
       begin
@@ -2990,20 +3360,21 @@ module fmb_tb;
     $display("test %s, core clock %0.2f ns", test_name, clk_period);
     reset_all();
     case (test_name)
-      "workload":    test_workload();
-      "idle":        test_idle();
-      "single_site": test_single_site();
-      "resets":      test_resets();
-      "reset_sweep": test_reset_sweep();
-      "overflow":    test_overflow();
-      "collapse":    test_collapse();
-      "commands":    test_commands();
-      "tap":         test_tap();
-      "reset_edge":  reset_on_offered_edges();
-      "bist":        test_bist();
-      "random":      test_random();
-      "config":      test_config();
-      default:       check_fail($sformatf("unknown test %s", test_name));
+      "workload":     test_workload();
+      "idle":         test_idle();
+      "single_site":  test_single_site();
+      "resets":       test_resets();
+      "reset_sweep":  test_reset_sweep();
+      "overflow":     test_overflow();
+      "collapse":     test_collapse();
+      "commands":     test_commands();
+      "tap":          test_tap();
+      "reset_edge":   reset_on_offered_edges();
+      "upload_reset": test_upload_reset();
+      "bist":         test_bist();
+      "random":       test_random();
+      "config":       test_config();
+      default:        check_fail($sformatf("unknown test %s", test_name));
     endcase
     wait_cycles(50);
     if (records_pending() > 0) check_fail($sformatf("%0d expected records never sent", records_pending()));
