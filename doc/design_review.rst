@@ -20,8 +20,9 @@ freeze (runs/15). Case R23 was found after the RTL freeze from mutants that
 the sign-off command's runs left alive on pending-queue slots (runs/16), and
 its fix changes the RTL. Later changes were reviewed in the same way, with
 cases E1 to E8 for eco1 (section 2), S1 to S6 for the respin of release 2.0
-(section 3) and T1 to T4 for the hand-off correction of release 2.1 (section
-4).
+(section 3), T1 to T4 for the hand-off correction of release 2.1 (section
+4), P1 to P5 for the recovery of release 2.2 (section 5) and U1 to U14 for
+the faults at the ports of release 2.3 (section 6).
 
 A case is serious where it breaks the function, a target or a limit, and minor
 otherwise. Section numbers refer to the specification, or to the interface
@@ -91,17 +92,18 @@ R16    minor     Bank 0's enable would have needed the         None needed after
 R17    serious   A pending solid write to a node that a later  A collapse that frees a node cancels every    ``+test=collapse``
                  collapse frees, and a fail then reallocates,  older pending write to it (3.6).
                  corrupts the new node.
-R18    serious   Three fails in one cycle can claim the same   A fail issues normally only while every       ``+test=overflow``
-                 last free entry, and claims do not follow     list holds four or more entries, and
-                 stream order.                                 otherwise only into an empty pipeline, so
-                                                               overflow follows stream order (3.4).
+R18    serious   Three fails in one cycle can claim the same   A claim is judged on the count corrected by   ``+test=overflow``
+                 last free entry, and claims do not follow     the last fails' pops and pushes, which bound
+                 stream order.                                 every older pop or push still to come, so it
+                                                               never meets an empty list, and the outcome
+                                                               is a function of the stream (3.5, case U1).
 R19    serious   The root clock gate can close with a DUMP     The wake request clears only after ``busy``   ``+test=commands``
                  word just inside the site.                    has stayed low for eight cycles with
                                                                nothing on its way (interface datasheet
                                                                10).
 R20    serious   A core reset alone can show the upload side   Pointer synchronizers have more stages than   ``+test=resets``,
                  a cleared write pointer before the clear,     the far-side clear, and the clear blocks      ``+test=reset_sweep``
-                 which then sends a stale word.                reads (interface datasheet 8.2).
+                 which then sends a stale word.                reads (interface datasheet 8.2, case U4).
 R21    serious   A core reset with ``tck`` stopped leaves the  The core side ignores a request until it      ``+test=resets``,
                  TAP's BIST request set, which starts an       has seen it low (interface datasheet 8.2).    ``+test=reset_sweep``
                  unrequested run after the reset.
@@ -305,5 +307,76 @@ P5     moderate  A cap of 1 % after detailed routing is below  The long strip ne
                  what slew and hold repair add there.          slew and load repaired with 30 % in hand, on  release record
                                                                the global routes. After detailed routing
                                                                each repair starts from routed and extracted
-                                                               wires, and at most 300 cells are added there.
+                                                               wires, and at most 300 cells are added
+                                                               there.
+=====  ========  ============================================  ============================================  ============================
+
+6 Faults at the ports, release 2.3
+==================================
+
+The RTL of release 2.2 was checked at the ports of ``fmb_top`` and
+``fmb_site`` against the requirements and the interface datasheet. Cases U1
+to U4 are the four faults found there. Their fixes were then reviewed by
+reading the requirements and the specification alone, which gave cases U5 to
+U14. The following table gives each case with its fix.
+
+=====  ========  ============================================  ============================================  ============================
+Case   Severity  Failing case                                  Fix                                           Covered by
+=====  ========  ============================================  ============================================  ============================
+U1     serious   While any free list held three entries or     Claims are judged on counts corrected by the  ``+test=overflow``: the
+                 fewer, a fail was issued only into an empty   last fails' pops and pushes, and the free     rate with three entries left
+                 pipeline, so a site took one fail in about    counts no longer hold issue back (3.4, 3.5).  in each of banks 1 to 3, and
+                 12 cycles until collapses freed entries or    The overflow outcome is that of the claims    three claims on the last
+                 the next CLEAR: 2,403 cycles for 200 fails    in the interface datasheet, section 3.2.      entries of bank 3 in every
+                 that need no entry.                                                                         order, each with a DUMP, and
+                                                                                                             three drops into one region
+U2     serious   With ``tck`` stopped across a BIST run,       The result fields are loaded where the TAP    ``+test=bist``: ``tck`` held
+                 BIST_STATUS read the run before with          sees the acknowledge of its own request       low across the run, and at
+                 ``done`` high, because the fields were        (4.4).                                        2 MHz
+                 loaded only where ``done`` was seen to rise.
+U3     serious   ``trst_n`` 6 to 22 ns after the Update-DR of  The select is loaded only at a start and has  ``+test=tap``: ``trst_n``
+                 a start cleared the select after the core     no TAP reset (4.4).                           stepped from 0 to 30 ns
+                 had taken the request, which gave a run on                                                  after the Update-DR, one
+                 no site.                                                                                    site and several
+U4     serious   The upload's read side went on loading for    The write side has no asynchronous clear. A   ``+test=reset_sweep``: 24
+                 two ``up_clk`` edges after the fall of        synchronizer of the ``rst_n`` pin stops and   phases of ``up_clk`` with
+                 ``rst_n``, while the reset tree, reaching     empties it on clock edges, so it writes only  the upload full, and a count
+                 the write side over several nanoseconds, let  free slots until then. The read side is       of the records taken at
+                 write-clock edges write merge data into       stopped from the pin within one ``up_clk``    every core reset of every
+                 unread slots. Stopping the read side from     period, before any pointer written since the  run; the timed run
+                 the pin alone was not enough: the stop        fall can reach it (4.3). At most one more     ``upload_reset`` at slow and
+                 reached it 7.2 ns after the fall at slow,     record than the one on offer leaves, and it   fast; ``make
+                 and the tree reached the write side's         is whole (interface datasheet, section 8.2).  check-reset-bound``, the
+                 pointers at 4.4 ns.                                                                         stop within one ``up_clk``
+                                                                                                             period
+U5     serious   Counted two cycles after the edge of a pop,   The specification gives the cycles: a pop or  the claims of U1 at the full
+                 the count would lag the window by one fail,   push decided in cycle c is held by the count  rate, with the free-list
+                 and a sixth fail at the full rate could pop   and the fail's bit from cycle c + 2 (3.5).    assertion on a pop from an
+                 an empty list.                                                                              empty list
+U6     minor     One bit a fail and bank cannot tell a pop     Two bits a fail and bank, one for a pop and   as U5
+                 from a push where a fail is in both windows.  one for a push (3.5).
+U7     minor     Every dropped fail took a gap, so a full map  Only a collapse or an overflow flag write     ``+test=overflow``
+                 that drops fails at the full rate fell to     takes a gap. A drop into a region whose flag
+                 one fail in three cycles.                     is set costs nothing (3.4).
+U8     minor     A lone fail that needs a leaf is dropped      None: the margin is what lets the site take   interface datasheet, section
+                 while three leaves are free, after fails      a fail every two cycles with the outcome      3.2
+                 that took none.                               fixed by the stream. The datasheet gives the
+                                                               outcome.
+U9     minor     A CLEAR that loads the counts in its first    None needed: CLEAR loads every count in each  ``+test=commands``
+                 cycle could lose a push of the last fail.     of its 512 cycles, and a command waits for
+                                                               the last collapse's writes (3.5).
+U10    minor     A start made within two TCK edges of the      The datasheet states it: ``busy`` reads high  interface datasheet, section
+                 core side's first sight of the request low    and a start is ignored until the TAP has      8.2
+                 after a core reset is ignored.                seen the acknowledge low (section 8.2).
+U11    minor     Just after a core reset the TAP can show      None needed: ``busy`` is high then, and       interface datasheet, section
+                 ``done`` high with the cleared fields.        ``done`` is free while ``busy`` is high       6.1
+                                                               (section 6.1).
+U12    minor     A start after a TAP reset changes the TAP's   None needed: ``bist_seq`` registers the       ``+test=tap``
+                 select during a run.                          select when it takes the request (4.4).
+U13    serious   With ``up_clk`` stopped through a core        ``clk`` and ``up_clk`` must run through each  interface datasheet, section
+                 reset, the read side's pointer synchronizer   reset that reaches them (section 8.1).        8.1
+                 keeps the old write pointer and sends stale
+                 records after the release.
+U14    minor     An ``up_clk`` edge just after the fall of     None needed: the record is whole, and the     ``make check-reset-bound``
+                 ``rst_n`` can still load one record.          datasheet allows one (section 8.2).
 =====  ========  ============================================  ============================================  ============================

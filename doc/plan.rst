@@ -464,7 +464,7 @@ upload FIFO write pointer       ``clk``, ``up_clk``   Gray code, synchronizer   
 upload FIFO read pointer        ``up_clk``, ``clk``   Gray code, synchronizer                   4
 upload FIFO words               ``clk``, ``up_clk``   qualified: read only below the
                                                       synchronized write pointer
-core reset, far-side clears    pin, ``up_clk`` and   reset synchronizer from the ``rst_n``     2
+core reset, far-side clears     pin, ``up_clk`` and   reset synchronizer from the ``rst_n``     2
                                 ``clk``               pin, clears and blocks the read side;
                                                       level synchronizer of the pin, stops and
                                                       empties the write side
