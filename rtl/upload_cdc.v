@@ -81,16 +81,20 @@ module upload_cdc (
     .q     (upload_running)
   );
 
-  // The core reset stops the read side from its pin at once. The write side
-  // has no asynchronous clear: it stops and empties on clock edges, through
-  // a synchronizer of the same pin. The core's reset tree clears the merge
-  // FIFO that feeds it over several nanoseconds, so a write may still take
+  // Each side sees the core reset through a synchronizer of its pin, and no
+  // register of either side has the core reset's asynchronous clear, so both
+  // stop on clock edges. The core's reset tree clears the merge FIFO that
+  // feeds the write side over several nanoseconds, so a write may still take
   // a mixed word before the stop, but only into a free slot, whose pointer
   // the read side cannot see before it has stopped.
-  fmb_reset_sync u_core_running (
-    .clk       (up_clk),
-    .rst_in_n  (core_reset_n),
-    .rst_out_n (core_running)
+  fmb_sync #(
+    .STAGES      (CLEAR_STAGES),
+    .RESET_VALUE (1'b0)
+  ) u_core_running (
+    .clk   (up_clk),
+    .rst_n (up_rst_n),
+    .d     (core_reset_n),
+    .q     (core_running)
   );
 
   fmb_sync #(
