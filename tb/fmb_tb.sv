@@ -837,21 +837,28 @@ module fmb_tb;
   end
 
   // Records taken from the fall of rst_n to its release: the word on offer
-  // at the fall, and at most one more that an up_clk edge loaded before the
-  // stop reached the read side (interface datasheet, section 8.2). The stop
-  // is judged at once in zero-delay runs, and at its routed bound in runs
-  // with routed delays (+upload_stop_ns), which is under one up_clk period.
-  real upload_stop_ns = 0.0;
-  initial if (!$value$plusargs("upload_stop_ns=%f", upload_stop_ns)) upload_stop_ns = 0.0;
+  // at the fall, and those that the first two up_clk edges after the fall
+  // load before the read side's synchronizer has passed the fall (interface
+  // datasheet, section 8.2). With routed delays the synchronizer can take a
+  // fall close to an edge one edge later, so the timed runs allow three
+  // (+upload_stop_edges).
+  int  upload_stop_edges = 2;
+  initial if (!$value$plusargs("upload_stop_edges=%d", upload_stop_edges)) upload_stop_edges = 2;
 
-  int  reset_records = 0;
-  int  reset_loaded  = 0;
-  real reset_latest  = 0.0;
-  bit  reset_counted = 1'b0;
+  int      reset_records = 0;
+  int      reset_loaded  = 0;
+  int      reset_late    = 0;
+  int      reset_edges   = 0;
+  realtime reset_stop_ns = 0.0;
+  real     reset_latest  = 0.0;
+  bit      reset_counted = 1'b0;
 
   always @(negedge rst_n) begin
     reset_records = 0;
     reset_loaded  = 0;
+    reset_late    = 0;
+    reset_edges   = 0;
+    reset_stop_ns = 0.0;
     reset_latest  = 0.0;
     reset_counted = first_reset_done;
   end
@@ -862,14 +869,19 @@ module fmb_tb;
       if (offer_edge_ns > reset_from_ns) begin
         reset_loaded++;
         reset_latest = offer_edge_ns - reset_from_ns;
+        if (reset_edges >= upload_stop_edges && offer_edge_ns > reset_stop_ns) reset_late++;
       end
+    end
+    if (rst_n === 1'b0) begin
+      reset_edges++;
+      if (reset_edges == upload_stop_edges) reset_stop_ns = $realtime;
     end
   end
 
   always @(posedge rst_n) begin
-    if (reset_counted && (reset_loaded > 1 || (reset_loaded == 1 && reset_latest > upload_stop_ns))) begin
-      check_fail($sformatf("%0d records taken during a core reset, %0d loaded after its fall, the last %0.2f ns after it",
-                           reset_records, reset_loaded, reset_latest));
+    if (reset_counted && reset_late > 0) begin
+      check_fail($sformatf("%0d records taken during a core reset, %0d loaded after its fall, %0d after up_clk edge %0d, the last %0.2f ns after it",
+                           reset_records, reset_loaded, reset_late, upload_stop_edges, reset_latest));
     end
   end
 
@@ -2259,6 +2271,229 @@ module fmb_tb;
     send(s, site_command(2));
   endtask
 
+  // ==========================================================================
+  // Claims behind spaced fails
+  // ==========================================================================
+
+  // At the full rate the pops and pushes of a claim's last fails are all
+  // still ahead of it. These rounds space the fails around claims on the
+  // last entries of one bank, so that the takes and frees of the fails in
+  // a claim's window have already reached the bank's count. Each bank has
+  // its own map: bank 3 claims new leaves (level 2), bank 2 new 16 x 16
+  // nodes (level 1) and bank 1 new 32 x 32 nodes (level 0). Entries come
+  // back through prepared collapses of height 1, 2 or 3.
+
+  // Rounds, collapses and claims used since the site's fill
+  int spaced_rounds    [4];
+  int spaced_collapses [4];
+  int spaced_slots     [4];
+
+  // Last bit of prepared collapse k
+  function automatic logic [31:0] spaced_collapse(int bank, int k);
+    case (bank)
+      3:       return fail_at(300 + k / 48, (k % 48) / 12, ((k % 48) / 3) & 3, k % 3, 63);
+      2:       return fail_at(300 + k / 12, (k % 12) / 3, k % 3, 3, 63);
+      default: return fail_at(300 + k, 0, 3, 3, 63);
+    endcase
+  endfunction
+
+  // Claim k, into an empty child of a node that exists
+  function automatic logic [31:0] spaced_slot(int bank, int k);
+    case (bank)
+      3:       return fail_at(k / 32, (k >> 3) & 3, (k >> 1) & 3, 2 + (k & 1), 1);
+      2:       return fail_at(k / 8, (k >> 1) & 3, 2 + (k & 1), 0, 1);
+      default: return fail_at(320 + k, 0, 0, 0, 1);
+    endcase
+  endfunction
+
+  // A fail that takes and frees nothing
+  function automatic logic [31:0] spaced_filler(int bank);
+    return fail_at(bank == 1 ? 310 : 0, 0, 0, 0, 0);
+  endfunction
+
+  // From CLEAR: the prepared collapses, then a fill that leaves b free
+  // entries in bank b. Bank 3 gets leaves 0 and 1 of each 16 x 16 node.
+  // Bank 2 gets children 0 and 1 of each 32 x 32 node, six of them with a
+  // solid leaf, so that bank 3 keeps eight. Bank 1 gets a 32 x 32 node for
+  // each child of the roots, three of them with only a solid child, so that
+  // banks 2 and 3 keep four.
+  task automatic spaced_setup(int s, int bank, int prepared);
+    int count;
+    bit missed;
+    spaced_rounds[s]    = 0;
+    spaced_collapses[s] = 0;
+    spaced_slots[s]     = 0;
+    plan(s, site_command(1));
+    for (int k = 0; k < prepared; k++) begin
+      case (bank)
+        3: plan_fill(s, 300 + k / 48, (k % 48) / 12, ((k % 48) / 3) & 3, k % 3, 0, 62);
+        2: begin
+          for (int c3 = 0; c3 < 3; c3++) plan_fill(s, 300 + k / 12, (k % 12) / 3, k % 3, c3, 0, 63);
+          plan_fill(s, 300 + k / 12, (k % 12) / 3, k % 3, 3, 0, 62);
+        end
+        default: begin
+          for (int leaf_index = 0; leaf_index < 16; leaf_index++) begin
+            plan_fill(s, 300 + k, 0, leaf_index >> 2, leaf_index & 3, 0, leaf_index == 15 ? 62 : 63);
+          end
+        end
+      endcase
+    end
+
+    case (bank)
+      3: begin
+        count = 509 - prepared;
+        for (int i = 0; i < count; i++) plan(s, fail_at(i / 32, (i >> 3) & 3, (i >> 1) & 3, i & 1, 0));
+      end
+      2: begin
+        count = 510 - prepared;
+        for (int n = 0; n < count; n++) plan(s, fail_at(n / 8, (n >> 1) & 3, n & 1, 0, 0));
+        for (int n = 0; n < 6; n++) plan_fill(s, n / 8, (n >> 1) & 3, n & 1, 0, 1, 63);
+      end
+      default: begin
+        for (int e = 0; e < 3; e++) begin
+          for (int c3 = 0; c3 < 4; c3++) plan_fill(s, 310 + e, 0, 0, c3, 0, 63);
+        end
+        count = 508 - prepared;
+        for (int n = 0; n < count; n++) plan(s, fail_at(n / 4, n & 3, 0, 0, 0));
+      end
+    endcase
+
+    case (bank)
+      3:       missed = plan_model[s].free3 != 3;
+      2:       missed = plan_model[s].free2 != 2 || plan_model[s].free3 != 8;
+      default: missed = plan_model[s].free1 != 1 || plan_model[s].free2 != 4 || plan_model[s].free3 != 4;
+    endcase
+    if (missed) begin
+      plan_fail($sformatf("site %0d: fill for bank %0d leaves %0d %0d %0d free", s, bank,
+                          plan_model[s].free1, plan_model[s].free2, plan_model[s].free3));
+    end
+    for (int j = 0; j < 5; j++) plan(s, spaced_filler(bank));
+    if (plan_model[s].dropped != 0) plan_fail($sformatf("site %0d: fill for bank %0d dropped fails", s, bank));
+  endtask
+
+  // Claim on bank b after a pause, checked against its planned value, with
+  // the banks below b granting
+  task automatic spaced_claim(int s, int bank, int gap, int claim);
+    if (plan_model[s].claim(bank) != claim) begin
+      plan_fail($sformatf("site %0d: claim %0d on bank %0d is %0d, planned %0d", s, spaced_slots[s], bank,
+                          plan_model[s].claim(bank), claim));
+    end
+    for (int below = bank + 1; below <= 3; below++) begin
+      if (plan_model[s].claim(below) <= below) begin
+        plan_fail($sformatf("site %0d: claim %0d short in bank %0d", s, spaced_slots[s], below));
+      end
+    end
+    pause(s, gap);
+    plan(s, spaced_slot(bank, spaced_slots[s]));
+    spaced_slots[s]++;
+  endtask
+
+  // One round on bank b. It starts and ends with b free entries and five
+  // fails that neither take nor free. A collapse frees one entry, which the
+  // five claims after it may not have. Takers then claim one entry each, and
+  // after the fillers a probe claims with the takers in its window or, with
+  // b fillers or more, out of it. The fails of a round have gap idle cycles
+  // between them on the stream.
+  // The design keeps a pop and a push bit for each of the last eight fails,
+  // so fillers ahead of the round place its collapse at 3 * round fails
+  // after CLEAR, modulo eight, and the rounds of a bank meet every place.
+  task automatic spaced_round(int s, int bank, int gap, int takers, int fillers);
+    int lead;
+    int in_window;
+    int claim;
+
+    // counts settled, then the collapse
+    pause(s, 80);
+    lead = (3 * spaced_rounds[s] - int'(plan_model[s].accepted % 8) + 8) % 8;
+    for (int j = 0; j < lead; j++) plan(s, spaced_filler(bank));
+    spaced_rounds[s]++;
+    pause(s, 80);
+    plan(s, spaced_collapse(bank, spaced_collapses[s]));
+    spaced_collapses[s]++;
+
+    // collapse among the last five
+    for (int j = 0; j < 5; j++) spaced_claim(s, bank, gap, bank);
+
+    // takers, fillers and the probe
+    for (int j = 0; j < takers; j++) spaced_claim(s, bank, gap, bank + 1);
+    for (int j = 0; j < fillers; j++) begin
+      pause(s, gap);
+      plan(s, spaced_filler(bank));
+    end
+    in_window = bank - fillers;
+    if (in_window < 0) in_window = 0;
+    if (in_window > takers) in_window = takers;
+    claim = bank + 1 - takers + in_window;
+    spaced_claim(s, bank, gap, claim);
+
+    // entries back, then five neutral fails
+    for (int j = 0; j < takers - (claim > bank ? 0 : 1); j++) begin
+      plan(s, spaced_collapse(bank, spaced_collapses[s]));
+      spaced_collapses[s]++;
+    end
+    for (int j = 0; j < 5; j++) plan(s, spaced_filler(bank));
+  endtask
+
+  // Bank 3: takers at every place in the window and one just out of it
+  task automatic spaced_bank3(int s, int gap);
+    spaced_round(s, 3, gap, 1, 0);
+    spaced_round(s, 3, gap, 1, 1);
+    spaced_round(s, 3, gap, 1, 2);
+    spaced_round(s, 3, gap, 1, 3);
+    spaced_round(s, 3, gap, 2, 0);
+    spaced_round(s, 3, gap, 3, 0);
+    send(s, site_command(2));
+  endtask
+
+  task automatic spaced_bank2(int s, int gap);
+    spaced_round(s, 2, gap, 1, 0);
+    spaced_round(s, 2, gap, 1, 1);
+    spaced_round(s, 2, gap, 1, 2);
+    spaced_round(s, 2, gap, 2, 0);
+    send(s, site_command(2));
+  endtask
+
+  // Bank 1 has entries for three rounds. Claims on its last entry then
+  // follow fails that take none, 2 to 13 cycles apart.
+  task automatic spaced_bank1(int s);
+    spaced_round(s, 1, 8, 1, 0);
+    spaced_round(s, 1, 3, 1, 1);
+    spaced_round(s, 1, 13, 1, 0);
+    send(s, site_command(2));
+  endtask
+
+  task automatic spaced_bank1_last(int s);
+    int gaps [5];
+    gaps = '{1, 2, 4, 7, 12};
+    foreach (gaps[g]) begin
+      for (int j = 0; j < 8; j++) spaced_claim(s, 1, gaps[g], 1);
+    end
+    send(s, site_command(2));
+  endtask
+
+  // Fill, then four groups of rounds, each ending with a DUMP. A group
+  // starts only when every DUMP before it is done, because a site holds its
+  // FIFO during a DUMP and would then issue the next group at the full rate.
+  task automatic spaced_claims();
+    int gaps3 [4];
+    gaps3 = '{3, 5, 8, 13};
+    spaced_setup(0, 1, 5);
+    spaced_setup(1, 3, 56);
+    spaced_setup(2, 2, 16);
+    spaced_setup(3, 2, 16);
+    for (int g = 0; g < 4; g++) begin
+      if (g == 0) spaced_bank1(0);
+      if (g == 1) spaced_bank1_last(0);
+      spaced_bank3(1, gaps3[g]);
+      if (g < 2) begin
+        spaced_bank2(2, g == 0 ? 3 : 8);
+        spaced_bank2(3, g == 0 ? 5 : 13);
+      end
+      wait_streams();
+      wait_upload();
+    end
+  endtask
+
   task automatic test_overflow();
     int orders [6][3];
     int index;
@@ -2309,6 +2544,10 @@ module fmb_tb;
     end
     wait_streams();
     wait_upload();
+
+    // claims behind spaced fails: bank 1, 3 and 2 on sites 0, 1 and 2 to 3
+    $display("  claims behind spaced fails at %0.0f ns", $realtime);
+    spaced_claims();
   endtask
 
   // ==========================================================================
