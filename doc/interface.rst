@@ -487,16 +487,16 @@ while the ready register and the rest of the ingress are cleared later through
 the reset synchronizer and the reset tree, 6.6 to 9.8 ns after the fall at
 slow.
 
-The fall of ``rst_n`` stops the read side of the upload FIFO from the pin, and
-the read side then empties itself. A word that the upload output register is
-offering stays offered until the host takes it. At most one more record
-leaves before the core reset has been released: the one that an ``up_clk``
-edge may load before the stop reaches the read side, within one ``up_clk``
-period of the fall (``make check-reset-bound`` gives the bound at slow and
-fast). The write side stops on clock edges and writes only free slots until
-then, so every record sent is whole and is one that a site made. The cleared
-write pointer is never seen before the clear, because the pointer passes more
-synchronizer stages than the clear does.
+Each side of the upload FIFO sees the fall of ``rst_n`` through a two-stage
+synchronizer of the pin on its own clock, stops on a clock edge and empties
+itself. A word that the upload output register is offering stays offered
+until the host takes it. Before the core reset has been released, the
+records that the first two ``up_clk`` edges after the fall load can still
+leave, three where the fall comes so close to an edge that the synchronizer
+takes it an edge later. The write side writes only free slots until it
+stops, so every record sent is whole and is one that a site made. The
+cleared write pointer is never seen before the clear, because the pointer
+passes more synchronizer stages than the clear does.
 
 The TAP side of the BIST handshake keeps running. The core side ignores a
 request from the TAP until it has seen the TAP's request low, so a request

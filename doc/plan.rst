@@ -464,10 +464,9 @@ upload FIFO write pointer       ``clk``, ``up_clk``   Gray code, synchronizer   
 upload FIFO read pointer        ``up_clk``, ``clk``   Gray code, synchronizer                   4
 upload FIFO words               ``clk``, ``up_clk``   qualified: read only below the
                                                       synchronized write pointer
-core reset, far-side clears     pin, ``up_clk`` and   reset synchronizer from the ``rst_n``     2
-                                ``clk``               pin, clears and blocks the read side;
-                                                      level synchronizer of the pin, stops and
-                                                      empties the write side
+core reset, both sides          pin, ``up_clk`` and   level synchronizer of the ``rst_n``       2
+                                ``clk``               pin on each clock, stops and empties
+                                                      each side on its own clock edges
 upload reset, far-side clear    ``up_clk``, ``clk``   level synchronizer, clears and blocks     2
                                                       the write side
 BIST request                    ``tck``, ``clk``      level synchronizer, resets high,          2
@@ -490,24 +489,24 @@ BIST result fields              ``clk``, ``tck``      qualified: loaded on ``tck
 The upload reset's far-side clear passes a level synchronizer (``fmb_sync``)
 on ``clk`` for its assertion as well as its release, so the write side is
 cleared only on its own clock edges. The core reset reaches both sides of the
-upload FIFO from the ``rst_n`` pin, not through the core's reset tree, which
-clears the merge FIFO over several nanoseconds while the write clock runs. A
-write-clock edge inside that spread could write a mixed word, and where the
-write side's own pointers were cleared in the spread, into a slot not yet
-read. The write side's registers therefore have no asynchronous clear: a
-level synchronizer of the pin on ``clk`` stops its writes and empties it on
-clock edges, so that until then it writes only free slots. The read side's
-far-side clear is a reset synchronizer on ``up_clk`` that the pin clears
-directly, and it stops the read side within one ``up_clk`` period of the
-fall, long before a pointer written in the spread can pass the pointer
-synchronizer. The pointer synchronizers have four stages and the far-side
-clears two, so a reset of one side reaches the far side as a clear before the
-far side can see a pointer that the same reset has cleared, and the clear
-holds the far side's reads or writes for as long as it lasts. The merge FIFO
-and the lanes write their memories under the reset tree, but only core-domain
-logic that the same reset clears reads them, and it reads no slot before
-writing it again after the release. The interface datasheet, section 8, gives
-the outcome at the ports.
+upload FIFO in the same way, through a level synchronizer of the ``rst_n`` pin
+on each clock, and no register of either side takes the core reset's
+asynchronous clear. The core's reset tree clears the merge FIFO that feeds
+the write side over several nanoseconds while the write clock runs. Were the
+write side's pointers cleared in that spread, a write-clock edge could write
+a mixed word into a slot not yet read, and a stop cleared from the pin would
+change the read side's enables at any phase of ``up_clk``. As it is, the
+write side writes only free slots until it stops, two ``clk`` edges after the
+fall, and the read side stops two or three ``up_clk`` edges after the fall,
+before a pointer written in the spread can pass the pointer synchronizer.
+The pointer synchronizers have four stages and the far-side clears two, so a
+reset of one side reaches the far side as a clear before the far side can see
+a pointer that the same reset has cleared, and the clear holds the far side's
+reads or writes for as long as it lasts. The merge FIFO and the lanes write
+their memories under the reset tree, but only core-domain logic that the
+same reset clears reads them, and it reads no slot before writing it again
+after the release. The interface datasheet, section 8, gives the outcome at
+the ports.
 
 The write side of the upload FIFO runs on the merge gate. Its read-pointer
 synchronizers and the far-side clear of the upload reset stay on the free
