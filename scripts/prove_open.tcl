@@ -206,10 +206,10 @@ proc abc {log seconds commands} {
 # abc hangs on a long TMPDIR
 set env(TMPDIR) /tmp
 
-# pdr's search depends on the order of the registers, so it runs on four
+# pdr's search depends on the order of the registers, so it runs on five
 # orders side by side, each with a fixed seed so that runs repeat. Every
 # answer it gives is sound, and the first order's log stands for the rest.
-set orders {{} {permute -S 1; strash;} {permute -S 2; strash;} {permute -S 3; strash;}}
+set orders {{} {permute -S 1; strash;} {permute -S 2; strash;} {permute -S 3; strash;} {permute -S 4; strash;}}
 set jobs {}
 for {set index 0} {$index < [llength $orders]} {incr index} {
   set commands "read_aiger $work/miter.aig; strash; [lindex $orders $index] dc2; scorr -F 3; write_aiger $work/reduced_$index.aig; print_stats; pdr -T $prove_seconds; print_status"
