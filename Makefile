@@ -1121,18 +1121,23 @@ stage-cells:
 # Timed simulation of the final netlists
 # ----------------------------------------------------------------------------
 
-# The testbench's BIST, TAP and reset-edge runs on the top's final netlist
-# with the partitions' final netlists in it, each level annotated with its
-# routed delays: the maximum delays of the slow corner and the minimum ones of
-# the fast corner. The cells' timing checks are on. A run fails unless it ends
+# The testbench's BIST, TAP and reset-edge runs, and its core resets while
+# records stream to the host, on the top's final netlist with the
+# partitions' final netlists in it, each level annotated with its routed
+# delays: the maximum delays of the slow corner and the minimum ones of the
+# fast corner. The cells' timing checks are on. A run fails unless it ends
 # in BENCH PASS, every instance takes its delays from the files, and every
 # violation falls under an exemption of TIMED_EXEMPTIONS, which names its
 # check kinds, its instances and its reason and holds outside the test mode
 # windows only. The bench judges a core reset at the ports TIMED_READY_NS
 # after its assertion, the bound from rst_n to fail{s}_ready that the
 # interface datasheet gives (RESET_BOUND_LIMIT), and the reset-edge run must
-# offer a word at an edge inside that bound. The reset's own exemption holds
-# for TIMED_RESET_SPAN_NS after each assertion, two core periods, since the
+# offer a word at an edge inside that bound. It allows the records that the
+# up_clk edges load until the fall of rst_n has passed the upload read side's
+# synchronizer, TIMED_UPLOAD_STOP_EDGES, where the routed delays can make the
+# first stage take the fall an edge late. The reset's own exemptions hold
+# for TIMED_RESET_SPAN_NS after each fall of rst_n, which
+# scripts/timed_marks.sv writes to the log, two core periods, since the
 # clear reaches the last ready register 9.8 ns after rst_n at slow. The
 # bench reads the outputs later by the top's mean clock insertion of the
 # corner, from which the port budgets count, and allows the BIST request one
@@ -1142,15 +1147,16 @@ stage-cells:
 # the banks' setup cannot meet at the fast corner.
 TIMED_DIR        ?= $(CHECK_DIR)/timed
 TIMED_CORNERS    ?= slow fast
-TIMED_TESTS      ?= bist tap reset_edge
+TIMED_TESTS      ?= bist tap reset_edge upload_reset
 TIMED_ARGS       ?=
-TIMED_BENCH      ?= $(BENCH_FILES)
+TIMED_BENCH      ?= $(BENCH_FILES) scripts/timed_marks.sv
 TIMED_READY_NS   ?= $(RESET_BOUND_LIMIT)
+TIMED_UPLOAD_STOP_EDGES := 3
 TIMED_RESET_SPAN_NS = $(shell python3 -c 'print(2 * $(CLOCK_NS))')
 TIMED_EXEMPTIONS := tb/timed_exemptions.toml
 TIMED_SCOPE      := fmb_tb.dut
 TIMED_DELAYS     := slow:max fast:min
-TIMED_TIMEOUT    := 900
+TIMED_TIMEOUT    := 1800
 
 .PHONY: sim-final-sdf
 sim-final-sdf:
@@ -1162,6 +1168,7 @@ sim-final-sdf:
 	TIMED_TIMEOUT=$(TIMED_TIMEOUT) \
 	TIMED_ARGS="$(TIMED_ARGS)" \
 	TIMED_READY_NS=$(TIMED_READY_NS) \
+	TIMED_UPLOAD_STOP_EDGES=$(TIMED_UPLOAD_STOP_EDGES) \
 	TIMED_EXEMPTIONS=$(TIMED_EXEMPTIONS) \
 	TIMED_RESET_SPAN_NS=$(TIMED_RESET_SPAN_NS) \
 	TIMED_SITE_LAYOUT=$(SITE_LAYOUT) \
@@ -1171,9 +1178,11 @@ sim-final-sdf:
 	  scripts/timed_runs.sh
 
 # The judge must count a violation inside a test mode window, one at an
-# instance that no list names and one of a kind that no exemption names, and
-# expect one under each of two exemptions. The case holds the files of one
-# run and the instance lists.
+# instance that no list names, one of a kind that no exemption names and one
+# outside the span of the core reset's exemptions, and expect one under each
+# of four exemptions, one of them at the upload FIFO memory. The case
+# holds the files of one run, with two falls of rst_n marked, and the
+# instance lists.
 TIMED_CASE := tests/cases/timed_violation_counted
 
 .PHONY: test-timed-run
@@ -1214,8 +1223,8 @@ check-scan-shift-final:
 
 test-checks: test-check-four-state test-check-scan-shift test-check-power-ratios test-check-ir-south-bus \
              test-check-flat-timing test-check-clock-offsets test-check-handoff-parasitics test-check-models \
-             test-check-views test-check-test-mode-timing test-check-reset-bound test-assertions test-clock-report \
-             test-clock-report-tree \
+             test-check-views test-check-test-mode-timing test-check-reset-bound \
+             test-assertions test-clock-report test-clock-report-tree \
              test-check-decks test-check-final test-check-pin-table test-timed-run test-clock-power
 
 # CI adds the checks that need only the RTL, both synthesized netlists,

@@ -19,27 +19,42 @@ LATCH       = re.compile(r"sg13g2_dl[hl]\w+")
 GATE        = re.compile(r"sg13g2_[ls]lgcp\w+")
 BANK        = re.compile(r"RM_IHPSG13_1P_\w+")
 BUFFER      = re.compile(r"sg13g2_(buf|dlygate)\w+")
+INVERTER    = re.compile(r"sg13g2_inv\w+")
 FIRST_STAGE = re.compile(r"(?P<prefix>.*)stage\[0\]\$")
 WINDOW      = re.compile(r"^\s*test mode window from ([0-9.]+) to ([0-9.]+) ns$")
-ASSERTION   = re.compile(r"^\s*core reset [0-9.]+ ns ahead of an offered edge at ([0-9.]+) ns:")
+ASSERTION   = re.compile(r"^\s*core reset asserted at ([0-9.]+) ns$")
 VERDICT     = re.compile(r"^BENCH (PASS|FAIL)")
 VIOLATION   = re.compile(r"^([0-9.]+) \$(\w+) (\S+) (-?[0-9.]+)$")
 
 # Pins of the sequential cells that are neither clocks nor outputs
 CLEARS   = ("RESET_B", "SET_B")
+SCAN     = ("SCD", "SCE")
 CLOCKS   = ("CLK", "GATE_N", "A_CLK", "A_BIST_CLK")
 OUTPUTS  = ("Q", "Q_N", "GCLK", "A_DOUT", "A_BIST_DOUT")
 
+# Port of the core clock at both levels
+CORE_CLOCK = "clk"
+
 # Spans in which an exemption holds: outside the test mode windows, or from
-# an assertion of the core reset that the bench announces to the bound
+# a fall of rst_n that the log marks to the end of the reset's span
 SPANS = ("functional clocking", "core reset assertion")
 
 # Instance lists that prepare writes and the exemptions may name
 LISTS = {
     "synchronizer_first_stages": "synchronizers.txt",
     "lockup_followers":          "lockup_followers.txt",
-    "core_reset_reach":          "core_reset_reach.txt",
+    "core_reset_cleared":        "core_reset_cleared.txt",
+    "core_reset_banks":          "core_reset_banks.txt",
+    "core_reset_rewritten":      "core_reset_rewritten.txt",
+    "core_reset_scan_inputs":    "core_reset_scan_inputs.txt",
+    "core_reset_crossing":       "core_reset_crossing.txt",
+    "core_reset_other_clocks":   "core_reset_other_clocks.txt",
 }
+
+# Groups of the instances that a core reset reaches, in the order in which
+# an instance is sorted into the first that takes it
+REACH_GROUPS = ("core_reset_cleared", "core_reset_scan_inputs", "core_reset_other_clocks",
+                "core_reset_crossing", "core_reset_banks", "core_reset_rewritten")
 
 
 class RunError(Exception):
@@ -97,18 +112,36 @@ def pin_name(pin):
     return pin.split("[")[0]
 
 
+# Output nets of every instance, the instance and pin that drive each net,
+# and the input nets of every cell. A partition's outputs drive as a cell's.
+def drivers(modules, module, links):
+    driven = {}
+    driver = {}
+    inputs = {}
+    for (instance, pin), net in links.pins.items():
+        master = module.instances[instance][0]
+        if master in modules:
+            output = modules[master].directions.get(pin_name(pin)) == "output"
+        else:
+            output = pin_name(pin) in ("X", "Y") or pin_name(pin) in OUTPUTS
+        if output:
+            driven.setdefault(instance, []).append(net)
+            driver[net] = (instance, pin)
+        else:
+            inputs.setdefault(instance, []).append(net)
+    return driven, driver, inputs
+
+
 # Nets of one module that a core reset changes, from the nets given, through
 # combinational cells and the registers that those nets clear or set. Returns
-# the nets and the sequential instances whose inputs they reach.
+# the nets and the sequential instances whose inputs they reach, each with
+# the pins reached.
 def reset_reach(modules, module_name, sources, blocks):
     module = modules[module_name]
     links = Connectivity(module, modules)
-    driven = {}
-    for (instance, pin), net in links.pins.items():
-        if pin_name(pin) in ("X", "Y") or pin_name(pin) in OUTPUTS:
-            driven.setdefault(instance, []).append(net)
+    driven = drivers(modules, module, links)[0]
     marked = set()
-    reached = set()
+    reached = {}
     pending = [module.find(net) for net in sources]
     while pending:
         net = pending.pop()
@@ -124,7 +157,7 @@ def reset_reach(modules, module_name, sources, blocks):
             if sequential(master):
                 if name in CLOCKS or name in OUTPUTS:
                     continue
-                reached.add(instance)
+                reached.setdefault(instance, set()).add(name)
                 if name in CLEARS:
                     pending.extend(driven.get(instance, []))
             else:
@@ -132,17 +165,100 @@ def reset_reach(modules, module_name, sources, blocks):
     return marked, reached
 
 
+# Port at which the clock on a net enters its module, through buffers,
+# inverters and clock gates, or None
+def clock_source(module, links, driver, net):
+    seen = set()
+    while net is not None and net not in seen:
+        seen.add(net)
+        if net in links.port_nets:
+            return pin_name(links.port_nets[net][0])
+        instance, pin = driver.get(net, (None, None))
+        if instance is None:
+            return None
+        master = module.instances[instance][0]
+        if GATE.fullmatch(master):
+            net = links.net(instance, "CLK")
+        elif BUFFER.fullmatch(master) or INVERTER.fullmatch(master):
+            net = links.net(instance, "A")
+        else:
+            return None
+    return None
+
+
+def clocks_of(module, links, driver):
+    clocks = {}
+    for name, (master, pins) in module.instances.items():
+        if sequential(master):
+            pin = next((pin for pin in CLOCKS if links.net(name, pin) is not None), None)
+            clocks[name] = clock_source(module, links, driver, links.net(name, pin)) if pin else None
+    return clocks
+
+
+# Nets that a register, clock gate or bank of another clock than the core
+# clock takes through combinational cells, from the nets given and from the
+# data inputs of those instances
+def foreign_reads(modules, module, links, driver, inputs, clocks, starts):
+    pending = list(starts)
+    for (instance, pin), net in links.pins.items():
+        if clocks.get(instance, CORE_CLOCK) != CORE_CLOCK and pin_name(pin) not in CLOCKS + OUTPUTS + SCAN:
+            pending.append(net)
+    marked = set()
+    while pending:
+        net = pending.pop()
+        if net in marked:
+            continue
+        marked.add(net)
+        instance, pin = driver.get(net, (None, None))
+        if instance is None:
+            continue
+        master = module.instances[instance][0]
+        if master not in modules and not sequential(master):
+            pending.extend(inputs.get(instance, []))
+    return marked
+
+
+# Instances and partition clock pins that a clock gate clocks, through
+# buffers, inverters and further gates
+def gated_by(modules, module, links, driven, gate):
+    found = set()
+    pending = list(driven.get(gate, []))
+    seen = set()
+    while pending:
+        net = pending.pop()
+        if net in seen:
+            continue
+        seen.add(net)
+        for instance, pin in links.loads.get(net, []):
+            master = module.instances[instance][0]
+            if master in modules:
+                found.add((instance, pin))
+            elif GATE.fullmatch(master) and pin == "CLK":
+                found.add(instance)
+                pending.extend(driven.get(instance, []))
+            elif BUFFER.fullmatch(master) or INVERTER.fullmatch(master):
+                pending.extend(driven.get(instance, []))
+            elif sequential(master) and pin_name(pin) in CLOCKS:
+                found.add(instance)
+    return found
+
+
 # Registers, clock gates and banks whose inputs a core reset changes: those
 # that it clears or sets, and those that their outputs reach through
 # combinational cells. A partition's ports carry the reach across the
-# hierarchy, its inputs taken over every instance of it.
-def core_reset_reach(modules):
+# hierarchy, its inputs taken over every instance of it. Each instance goes
+# into the first of REACH_GROUPS that takes it: cleared or set by the reset,
+# reached at its scan inputs alone, on another clock, on the core clock and
+# read by a register of another clock (a gate, where it clocks such a
+# register that the reset does not clear), a bank, or the rest. The first
+# stages of synchronizers, which have their own list, are left out.
+def core_reset_reach(modules, stages):
     top = modules["fmb_top"]
+    site_module = modules["fmb_site"]
     site_inputs = {"rst_n"}
     while True:
         site_blocks = {}
         site_nets, site_reached = reset_reach(modules, "fmb_site", site_inputs, site_blocks)
-        site_module = modules["fmb_site"]
         outputs = {bit for port in site_module.ports if site_module.directions.get(port) == "output"
                    for bit in site_module.bits(port) if site_module.find(bit) in site_nets}
 
@@ -159,7 +275,63 @@ def core_reset_reach(modules):
         site_inputs = inputs
 
     sites = [name for name, (master, pins) in top.instances.items() if master == "fmb_site"]
-    return sorted(top_reached) + sorted(site + "." + name for site in sites for name in site_reached)
+    site_links = Connectivity(site_module, modules)
+    levels = {"fmb_top": (top, top_links, top_reached), "fmb_site": (site_module, site_links, site_reached)}
+    connections = {name: drivers(modules, module, links) for name, (module, links, reached) in levels.items()}
+    clocks = {name: clocks_of(module, links, connections[name][1]) for name, (module, links, reached) in levels.items()}
+
+    # The partitions' registers count as the core clock's where the top
+    # clocks each partition from it
+    for site in sites:
+        source = clock_source(top, top_links, connections["fmb_top"][1], top_links.net(site, CORE_CLOCK))
+        if source != CORE_CLOCK:
+            raise RunError("%s is clocked from %s, not from %s" % (site, source, CORE_CLOCK))
+
+    # Reads by another clock, carried across the partition ports both ways
+    top_starts = []
+    while True:
+        top_read = foreign_reads(modules, top, top_links, *connections["fmb_top"][1:], clocks["fmb_top"], top_starts)
+        site_starts = [site_module.find(pin) for net in top_read
+                       for instance, pin in [connections["fmb_top"][1].get(net, (None, None))] if instance in sites]
+        site_read = foreign_reads(modules, site_module, site_links, *connections["fmb_site"][1:], clocks["fmb_site"],
+                                  site_starts)
+        starts = {top_links.net(site, bit) for site in sites for port in site_module.ports
+                  if site_module.directions.get(port) == "input"
+                  for bit in site_module.bits(port) if site_module.find(bit) in site_read}
+        starts.discard(None)
+        if starts <= set(top_starts):
+            break
+        top_starts = sorted(starts | set(top_starts))
+    read = {"fmb_top": top_read, "fmb_site": site_read}
+
+    def read_across(level, instance):
+        cleared = set(levels[level][2].get(instance, ())) & set(CLEARS)
+        return not cleared and any(net in read[level] for net in connections[level][0].get(instance, []))
+
+    site_across = any(read_across("fmb_site", instance) for instance in clocks["fmb_site"])
+    groups = {name: [] for name in REACH_GROUPS}
+    for level, (module, links, reached) in levels.items():
+        for instance, pins in reached.items():
+            master = module.instances[instance][0]
+            if pins & set(CLEARS):
+                group = "core_reset_cleared"
+            elif pins <= set(SCAN):
+                group = "core_reset_scan_inputs"
+            elif clocks[level][instance] != CORE_CLOCK:
+                group = "core_reset_other_clocks"
+            elif GATE.fullmatch(master):
+                behind = gated_by(modules, module, links, connections[level][0], instance)
+                across = any(site_across if isinstance(item, tuple) else read_across(level, item) for item in behind)
+                group = "core_reset_crossing" if across else "core_reset_rewritten"
+            elif read_across(level, instance):
+                group = "core_reset_crossing"
+            elif BANK.fullmatch(master):
+                group = "core_reset_banks"
+            else:
+                group = "core_reset_rewritten"
+            names = [instance] if level == "fmb_top" else [site + "." + instance for site in sites]
+            groups[group].extend(name for name in names if name not in stages)
+    return {name: sorted(instances) for name, instances in groups.items()}
 
 
 def prepare(options):
@@ -224,9 +396,10 @@ def prepare(options):
     with open(os.path.join(folder, LISTS["synchronizer_first_stages"]), "w") as listing:
         listing.write("\n".join(sorted(stages)) + "\n")
 
-    reach = core_reset_reach(modules)
-    with open(os.path.join(folder, LISTS["core_reset_reach"]), "w") as listing:
-        listing.write("\n".join(reach) + "\n")
+    reach = core_reset_reach(modules, set(stages))
+    for name, instances in reach.items():
+        with open(os.path.join(folder, LISTS[name]), "w") as listing:
+            listing.write("\n".join(instances) + ("\n" if instances else ""))
 
     # Flops behind a lockup latch, from the chain tracer
     tracer = [sys.executable, "-B", os.path.join(os.path.dirname(__file__), "scan_chains.py"),
@@ -244,8 +417,10 @@ def prepare(options):
         listing.write("\n".join(followers) + ("\n" if followers else ""))
 
     print("timed %s: %d partitions, %d synchronizer first stages, %d flops behind lockup latches, "
-          "%d registers, gates and banks that a core reset reaches"
-          % (options.corner, len(sites), len(stages), len(followers), len(reach)))
+          "%d registers, gates and banks that a core reset reaches (%s)"
+          % (options.corner, len(sites), len(stages), len(followers), sum(len(group) for group in reach.values()),
+             ", ".join("%s %d" % (name[len("core_reset_"):].replace("_", " "), len(reach[name]))
+                       for name in REACH_GROUPS)))
 
 
 # ----------------------------------------------------------------------------
@@ -260,15 +435,18 @@ def read_exemptions(path, folder):
         for key in ("name", "kinds", "instances", "during", "reason"):
             if key not in entry:
                 raise RunError("%s: an exemption without %s" % (path, key))
-        if entry["instances"] not in LISTS:
-            raise RunError("%s: %s names the unknown list %s" % (path, entry["name"], entry["instances"]))
         if entry["during"] not in SPANS:
             raise RunError("%s: %s holds during the unknown span %s" % (path, entry["name"], entry["during"]))
-        listing = os.path.join(folder, LISTS[entry["instances"]])
-        if not os.path.isfile(listing):
-            raise RunError("missing %s" % listing)
-        with open(listing) as lines:
-            instances = {line.strip() for line in lines if line.strip()}
+        names = [entry["instances"]] if isinstance(entry["instances"], str) else entry["instances"]
+        instances = set()
+        for name in names:
+            if name not in LISTS:
+                raise RunError("%s: %s names the unknown list %s" % (path, entry["name"], name))
+            listing = os.path.join(folder, LISTS[name])
+            if not os.path.isfile(listing):
+                raise RunError("missing %s" % listing)
+            with open(listing) as lines:
+                instances |= {line.strip() for line in lines if line.strip()}
         exemptions.append({"name": entry["name"], "kinds": set(entry["kinds"]), "instances": instances,
                            "during": entry["during"]})
     return exemptions
@@ -301,8 +479,8 @@ def judge(options):
     verdicts = [line for line in lines if VERDICT.match(line)]
     windows = [(float(match.group(1)), float(match.group(2)))
                for match in (WINDOW.match(line) for line in lines) if match]
-    assertions = [(float(match.group(1)), float(match.group(1)) + options.reset_bound)
-                  for match in (ASSERTION.match(line) for line in lines) if match]
+    falls = sorted({float(match.group(1)) for match in (ASSERTION.match(line) for line in lines) if match})
+    assertions = [(fall, fall + options.reset_bound) for fall in falls]
     steps = statuses(os.path.join(folder, test + ".status"))
     seconds = steps.pop("seconds", -1)
     for step in ("simulation", "annotation", "checks"):
@@ -312,6 +490,13 @@ def judge(options):
         failed.append("no BENCH PASS")
 
     exemptions = read_exemptions(options.exemptions, folder)
+    listed = {}
+    for name, file_name in LISTS.items():
+        if os.path.isfile(os.path.join(folder, file_name)):
+            with open(os.path.join(folder, file_name)) as listing:
+                for line in listing:
+                    if line.strip():
+                        listed.setdefault(line.strip(), []).append(name)
     scope = options.scope + "."
     expected = collections.Counter()
     by_exemption = collections.OrderedDict((entry["name"], collections.Counter()) for entry in exemptions)
@@ -339,7 +524,8 @@ def judge(options):
                 by_exemption[exemption["name"]][kind] += 1
             else:
                 counted[kind] += 1
-                counted_rows.append("%s%s" % (line, " (test mode window)" if in_window else ""))
+                counted_rows.append("%s%s%s" % (line, " (test mode window)" if in_window else "",
+                                                " in " + ", ".join(listed[name]) if name in listed else ""))
 
     total_counted = sum(counted.values())
     total_expected = sum(expected.values())
@@ -352,12 +538,12 @@ def judge(options):
         sys.stdout.write(annotation.read())
     print("  test mode windows: %s" % (", ".join("%.1f to %.1f ns" % window for window in windows) or "none"))
     if assertions:
-        print("  core reset assertions announced: %s" % ", ".join("%.3f ns" % low for low, high in assertions))
+        print("  core reset assertions marked: %s" % ", ".join("%.3f ns" % low for low, high in assertions))
     print("  expected: %s" % tally(expected))
     for name, counts in by_exemption.items():
         print("    %s: %s" % (name, tally(counts)))
     print("  counted: %s" % tally(counted))
-    in_windows = sum(1 for row in counted_rows if row.endswith("(test mode window)"))
+    in_windows = sum(1 for row in counted_rows if " (test mode window)" in row)
     if total_counted:
         print("    %d in test mode windows, %d outside" % (in_windows, total_counted - in_windows))
     for row in counted_rows[:options.rows]:

@@ -10,7 +10,8 @@ set -uo pipefail
 # comes from the Makefile.
 : "${TIMED_RUN:?names the command of a timed run}"
 for name in TIMED_DIR TIMED_CORNERS TIMED_TESTS TIMED_DELAYS TIMED_SCOPE TIMED_TIMEOUT TIMED_READY_NS \
-            TIMED_EXEMPTIONS TIMED_RESET_SPAN_NS TIMED_SITE_LAYOUT TIMED_TOP_LAYOUT TIMED_MODELS TIMED_BENCH; do
+            TIMED_UPLOAD_STOP_EDGES TIMED_EXEMPTIONS TIMED_RESET_SPAN_NS TIMED_SITE_LAYOUT TIMED_TOP_LAYOUT TIMED_MODELS \
+            TIMED_BENCH; do
   test -n "${!name:-}" || { echo "timed_runs.sh: $name is not set"; exit 2; }
 done
 scripts=$(dirname "$0")
@@ -28,7 +29,8 @@ for corner in $TIMED_CORNERS; do
     --models $TIMED_MODELS --bench $TIMED_BENCH || { status=1; continue; }
 
   for test in $TIMED_TESTS; do
-    arguments="+test=$test +reset_ready_ns=$TIMED_READY_NS +reset_edge_inside +bist_resume_tolerance=1 $(cat "$folder/latency.args") ${TIMED_ARGS:-}"
+    arguments="+test=$test +reset_ready_ns=$TIMED_READY_NS +upload_stop_edges=$TIMED_UPLOAD_STOP_EDGES +reset_edge_inside"
+    arguments="$arguments +bist_resume_tolerance=1 $(cat "$folder/latency.args") ${TIMED_ARGS:-}"
     eval "$TIMED_RUN"
     python3 -B "$scripts/timed_run.py" judge --folder "$folder" --test "$test" --scope "$scope" \
       --exemptions "$TIMED_EXEMPTIONS" --reset-bound "$TIMED_RESET_SPAN_NS" || status=1
