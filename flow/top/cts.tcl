@@ -102,57 +102,72 @@ for {set pass 0} {$pass < $top_clock_group_passes} {incr pass} {
   dict for {leaf sides} $clusters {
     if {[dict size $sides] == 1} {
       lappend order [list $leaf {*}$sides]
+    } else {
+      lappend order [list $leaf split [dict get $sides early]]
     }
   }
 
   set changed 0
   foreach cluster [lsort -real -decreasing -index 2 $order] {
     lassign $cluster leaf side
-    set outside [lmap name [dict get $below $leaf] {
-      set arrival [dict get $arrivals $name]
-      expr {$side eq "early" ? $arrival < $low : $arrival > $high}
-    }]
-    if {1 ni $outside} {
-      continue
-    }
 
-    # Cells that may change, highest first. A cell whose branch holds few
-    # group registers among many others would move those others for little.
-    set cells {}
-    foreach cell [clock_cells_above [lindex [dict get $below $leaf] 0]] {
-      set name [$cell getName]
-      if {[dict exists $held $name] || [$cell isDoNotTouch] ||
-          [llength [dict get $below $name]] < $top_clock_group_share * [llength [clock_sinks_below $cell]]} {
-        break
+    # A leaf with group registers on both sides of the window can still take
+    # a delay buffer before its early ones alone
+    if {$side eq "split"} {
+      set own [lmap name [dict get $below $leaf] {
+        expr {[dict exists $fixed $name] || [dict get $arrivals $name] >= $low ? [continue] : $name}
+      }]
+      if {![llength $own]} {
+        continue
       }
-      set apart 0
-      foreach pin [dict get $below $name] {
-        set arrival [dict get $arrivals $pin]
-        set apart [expr {$apart || ($side eq "early" ? $arrival >= $low : $arrival <= $high)}]
+      set trials [lmap master $top_clock_group_split_delays {list split [$block findInst $leaf] $master [get_pins $own]}]
+    } else {
+      set outside [lmap name [dict get $below $leaf] {
+        set arrival [dict get $arrivals $name]
+        expr {$side eq "early" ? $arrival < $low : $arrival > $high}
+      }]
+      if {1 ni $outside} {
+        continue
       }
-      if {$apart} {
-        break
-      }
-      set cells [linsert $cells 0 $cell]
-    }
-    set trials {}
-    foreach cell $cells {
-      set size [tree_cell_size $cell [expr {$side eq "early" ? -1 : 1}] $top_clock_group_sizes]
-      if {$size ne ""} {
-        lappend trials [list resize $cell $size [cell_loads $cell]]
-      }
-    }
 
-    # An early cluster may also take a delay buffer before a cell, or before
-    # its own group registers alone where its leaf also drives others
-    if {$side eq "early"} {
+      # Cells that may change, highest first. A cell whose branch holds few
+      # group registers among many others would move those others for little.
+      set cells {}
+      foreach cell [clock_cells_above [lindex [dict get $below $leaf] 0]] {
+        set name [$cell getName]
+        if {[dict exists $held $name] || [$cell isDoNotTouch] ||
+            [llength [dict get $below $name]] < $top_clock_group_share * [llength [clock_sinks_below $cell]]} {
+          break
+        }
+        set apart 0
+        foreach pin [dict get $below $name] {
+          set arrival [dict get $arrivals $pin]
+          set apart [expr {$apart || ($side eq "early" ? $arrival >= $low : $arrival <= $high)}]
+        }
+        if {$apart} {
+          break
+        }
+        set cells [linsert $cells 0 $cell]
+      }
+      set trials {}
       foreach cell $cells {
-        set input [clock_input $cell]
-        lappend trials [list delay $cell $top_clock_group_delay [get_pins [$cell getName]/[[$input getMTerm] getName]]]
+        set size [tree_cell_size $cell [expr {$side eq "early" ? -1 : 1}] $top_clock_group_sizes]
+        if {$size ne ""} {
+          lappend trials [list resize $cell $size [cell_loads $cell]]
+        }
       }
-      set own [lmap name [dict get $below $leaf] {expr {[dict exists $fixed $name] ? [continue] : $name}}]
-      if {[llength $own]} {
-        lappend trials [list split [$block findInst $leaf] $top_clock_group_delay [get_pins $own]]
+
+      # An early cluster may also take a delay buffer before a cell, or before
+      # its own group registers alone where its leaf also drives others
+      if {$side eq "early"} {
+        foreach cell $cells {
+          set input [clock_input $cell]
+          lappend trials [list delay $cell $top_clock_group_delay [get_pins [$cell getName]/[[$input getMTerm] getName]]]
+        }
+        set own [lmap name [dict get $below $leaf] {expr {[dict exists $fixed $name] ? [continue] : $name}}]
+        foreach master [expr {[llength $own] ? $top_clock_group_split_delays : {}}] {
+          lappend trials [list split [$block findInst $leaf] $master [get_pins $own]]
+        }
       }
     }
 
@@ -181,7 +196,12 @@ for {set pass 0} {$pass < $top_clock_group_passes} {incr pass} {
       estimate_parasitics -global_routing
       set trial_arrivals [pin_arrivals $group slow]
       set trial_slew [worst_slew [cell_loads $changed_cell] slow]
-      if {[window_excess $trial_arrivals $low $high] < $before - 0.002 &&
+      # Splitting a leaf's early registers off leaves its late ones on the
+      # leaf, which the sum of excess by leaf counts twice, so a split also
+      # stands where it narrows the group
+      set nearer [expr {[window_excess $trial_arrivals $low $high] < $before - 0.002 ||
+        ($kind eq "split" && [arrival_spread $trial_arrivals] < [arrival_spread $arrivals] - 0.002)}]
+      if {$nearer &&
           [arrival_spread $trial_arrivals] < [arrival_spread $arrivals] + 0.002 &&
           $trial_slew <= max($clock_leaf_slew_limit, $slew)} {
         puts [format "cts: %s %s %s, %d group registers below, %.3f ns outside the window, was %.3f" \

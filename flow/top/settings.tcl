@@ -178,15 +178,19 @@ set top_cts_max_skew        0.34
 # the estimate of global routes. Window in ns, passes over the clusters, the
 # least share of the group among the clock pins below a cell that changes,
 # the sizes that a tree cell may take and the delay buffer that may stand
-# before one.
+# before one. The passes stop where one changes nothing.
 set top_clock_group_window  0.20
-set top_clock_group_passes  6
+set top_clock_group_passes  16
 set top_clock_group_share   0.10
 set top_clock_group_sizes {
   {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
   {sg13g2_inv_1 sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16}
 }
 set top_clock_group_delay   sg13g2_buf_1
+
+# A delay buffer before a leaf's own group registers may serve registers far
+# apart, so it is tried in three sizes, the smallest first, to keep their slew
+set top_clock_group_split_delays {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4}
 set top_clock_group_delay_name clock_group_delay
 
 # Ports left out when the group step holds the port registers where the
