@@ -677,9 +677,10 @@ a buffer (``sg13g2_buf_4``) among them takes its loads. At the tree's own aim
 tree stage sharpens 18 drivers in the partition, two of them gates that moved
 and then took a buffer, and 114 at the top. Routing still left 21 of the
 top's pins over 150 ps, up to 168.6 ps, so the top's ECO sharpens the leaves
-again on the routed layout with sizes alone, 28 drivers on that build.
-Sign-off then gives 141.1 ps in the partition and 143.9 ps at the top
-(runs/30-release-2.2.rst).
+again on the routed layout, 28 drivers on that build. There a gate over the
+limit, which has no other size, takes the buffer among its registers and its
+wire is routed again, since routing can take a gate's leaf up to 0.03 ns
+past the placement estimate at slow.
 
 The tree builder balances a partition's clock pin against the latest
 insertion delay that the partition's slow timing view gives, which would put
@@ -725,10 +726,19 @@ the cell's loads within the flow's limit for register clock pins. No cell
 above a partition's clock pin or a port register changes, since the port
 budgets count from the port registers, and no cell under which the group
 holds less than a tenth of the clock pins. Where an early cluster's leaf also
-drives a port register, the delay buffer drives the cluster's group
-registers alone. On the release 2.2 build the step resized 16 tree cells and
+drives a port register, or group registers on the other side of the window,
+the delay buffer drives the cluster's early group registers alone, in the
+size (``sg13g2_buf_1``, ``_2`` or ``_4``) that keeps their slew, and it stands
+where it narrows the group. On the release 2.2 build the step resized 16 tree cells and
 added 19 delay buffers, and the group's spread on the estimate fell from
 0.440 to 0.279 ns at slow.
+
+Sign-off holds each port register of a level within 0.5 ns of the mean of
+its clock's port registers. A port register of the top on a short branch of
+the free clock among the gated ones can lie further out, and the group step
+holds the cells above it, so after the group step each one more than 0.40 ns
+before the mean takes a delay buffer before its own clock pin, pass by pass,
+which leaves 0.1 ns for routing.
 
 After the tree the flow adds buffers (``sg13g2_buf_8``, up to six) in front
 of each partition's clock pin toward the aim, on the same estimate of global

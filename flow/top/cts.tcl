@@ -235,6 +235,68 @@ puts [format "cts: window %.3f to %.3f ns, %d cells resized, %d delay buffers, r
   $low $high $resized $delays [arrival_spread [pin_arrivals $group slow]] [arrival_spread [pin_arrivals $group fast]]]
 
 # ----------------------------------------------------------------------------
+# Port registers about their mean
+# ----------------------------------------------------------------------------
+
+# Sign-off holds each port register of the core clock within 0.5 ns of their
+# mean. One on a short branch of the free clock among the gated ones can lie
+# further out, and the group step holds the cells above it. It takes a delay
+# buffer before its own clock pin, pass by pass, until it lies within the
+# aim, which keeps 0.1 ns for routing.
+set core_clock_pins {}
+foreach pin [all_registers -clock [get_clocks $top_site_clock_pin] -clock_pins] {
+  dict set core_clock_pins [get_full_name $pin] 1
+}
+set port_registers {}
+foreach name [port_register_clock_pins $top_clock_group_port_skip] {
+  if {[dict exists $core_clock_pins $name]} {
+    lappend port_registers $name
+  }
+}
+set port_delays 0
+global_route -start_incremental
+for {set pass 0} {$pass < $top_port_skew_passes} {incr pass} {
+  set arrivals [pin_arrivals [get_pins $port_registers] slow]
+  set mean     [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
+  set early    {}
+  dict for {name arrival} $arrivals {
+    if {$mean - $arrival > $top_port_skew_aim} {
+      lappend early $name
+    }
+  }
+  if {![llength $early]} {
+    break
+  }
+  foreach name $early {
+    set point [lrange [[database_pin $name] getAvgXY] 1 2]
+    foreach master $top_clock_group_split_delays {
+      set added [insert_buffer -buffer_cell $master -load_pins [get_pins $name] \
+        -location [list [to_um [lindex $point 0]] [to_um [lindex $point 1]]] \
+        -buffer_name clock_port_delay -net_name clock_port_delay]
+      global_route -end_incremental
+      global_route -start_incremental
+      estimate_parasitics -global_routing
+      if {[worst_slew [get_pins $name] slow] <= $clock_leaf_slew_limit} {
+        puts [format "cts: port register %s %.3f ns before the mean of %.3f ns, delay %s" $name [expr {$mean - [dict get $arrivals $name]}] $mean $master]
+        incr port_delays
+        break
+      }
+      remove_buffers [list [get_name $added]]
+      global_route -end_incremental
+      global_route -start_incremental
+      estimate_parasitics -global_routing
+    }
+  }
+}
+global_route -end_incremental
+estimate_parasitics -global_routing
+set arrivals [pin_arrivals [get_pins $port_registers] slow]
+set mean     [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
+puts [format "cts: %d port registers of the core clock, %d delay buffers, farthest %.3f ns from their mean at slow" \
+  [llength $port_registers] $port_delays \
+  [tcl::mathfunc::max {*}[lmap value [dict values $arrivals] {expr {abs($value - $mean)}}]]]
+
+# ----------------------------------------------------------------------------
 # Partition clock pins
 # ----------------------------------------------------------------------------
 

@@ -191,6 +191,12 @@ set top_clock_group_delay   sg13g2_buf_1
 # A delay buffer before a leaf's own group registers may serve registers far
 # apart, so it is tried in three sizes, the smallest first, to keep their slew
 set top_clock_group_split_delays {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4}
+
+# Port registers of the core clock are brought within this distance of their
+# mean (ns), sign-off's 0.5 ns less 0.1 ns for routing, in at most so many
+# passes of one delay buffer each
+set top_port_skew_aim    0.40
+set top_port_skew_passes 4
 set top_clock_group_delay_name clock_group_delay
 
 # Ports left out when the group step holds the port registers where the
