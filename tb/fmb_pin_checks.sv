@@ -582,7 +582,8 @@ module fmb_pin_checks (
   input real       tap_update_ns,
   input wire [3:0] word_taken,
   input wire       up_valid,
-  input wire       test_mode
+  input wire       test_mode,
+  input wire       tck
 );
 
   import fmb_pin_pkg::*;
@@ -592,6 +593,8 @@ module fmb_pin_checks (
   longint last_reset        = -1000;
   real    tap_seen_ns       = -1.0;
   longint last_activity [4] = '{default: -1000};
+  longint last_tck_edge     = -1000;
+  longint last_tck_resume   = -1000;
   longint seen_edges    [4] = '{default: 0};
   longint seen_engine   [4] = '{default: 0};
   longint phased_engine [4] = '{default: 0};
@@ -662,6 +665,14 @@ module fmb_pin_checks (
       last_cause = cycle;
       last_reset = cycle;
     end
+  end
+
+  // TCK may stop inside a BIST handshake. Its end, a few edges after TCK
+  // resumes, opens the BIST gate while the lanes have long been idle, so a
+  // resume after a stop counts as activity for that gate.
+  always @(posedge tck) begin
+    if (cycle - last_tck_edge > IDLE_CYCLES) last_tck_resume = cycle;
+    last_tck_edge = cycle;
   end
 
   always @(negedge clk) begin : judge
@@ -766,6 +777,7 @@ module fmb_pin_checks (
     for (int unit = 0; unit < UNITS; unit++) begin
       unit_ran      = unit_edges[unit] != seen_unit[unit];
       lane_activity = unit < CONFIG_UNIT ? last_activity[unit % 4] : shared_activity;
+      if (unit == BIST_UNIT && last_tck_resume > lane_activity) lane_activity = last_tck_resume;
 
       if (armed && test_mode !== 1'b1) begin
         if (!unit_ran && open_in_reset) begin
@@ -914,5 +926,6 @@ bind fmb_tb fmb_pin_checks u_pin_checks (
   .word_taken    ({fail_valid[3] & fail_ready[3], fail_valid[2] & fail_ready[2],
                    fail_valid[1] & fail_ready[1], fail_valid[0] & fail_ready[0]}),
   .up_valid      (up_valid),
-  .test_mode     (test_mode)
+  .test_mode     (test_mode),
+  .tck           (tck)
 );
