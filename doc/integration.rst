@@ -19,43 +19,43 @@ in one row, placed 102.06 um above the south edge at 100.32, 1,604.64,
 TopMetal1 and leave TopMetal2 to the chip. The outline was fixed at RTL freeze
 and does not follow the netlist (specification, sections 6.1, 6.4 and 6.7).
 
-Release 2.2 lowers the power and area of release 2.1 on the same function,
-ports, outline and pins. Both levels are laid out again from the release
+Release 2.3 mends four faults of the release 2.2 RTL at the ports, on the
+same ports, outline and pins. Both levels are laid out again from the release
 commit, whose final databases the release record names
-(runs/30-release-2.2.rst). Release 2.1 builds from its own commit, 4497345.
+(runs/31-release-2.3.rst). Release 2.2 builds from its own commit, 152f63e.
 Positions and the other measured figures in these notes are those of the
-release 2.2 build, whose final databases have the SHA-256 prefixes
-6e3c3118b867 (``fmb_site``) and d8c1be4b6afa (``fmb_top``), unless a
+release 2.3 build, whose final databases have the SHA-256 prefixes
+516346aeef6c (``fmb_site``) and d29888d66f44 (``fmb_top``), unless a
 section names another build.
 
-What changes for the chip from release 2.1 is as follows.
+What changes for the chip from release 2.2 is as follows.
 
-- The function, the ports, the outline, the supply taps and the pins are
-  unchanged. Every signal pin of both levels stands at its 2.1 position, on
-  the same layer and with the same size, held there by each level's pin
-  table at every build (section 2). The partition's abstract keeps the
-  outline, pins, obstructions and supply stripes of release 2.1 exactly, and
-  so does the top's. Only the antenna figures of their pins differ, since
-  they follow the wiring behind each pin.
-- GDS, DEF and netlists of both levels are new. The RTL is unchanged, and the
-  clock trees and the timing repair of both levels are built anew
-  (specification, sections 5.4 and 7.5).
-- Every view is renewed, the Liberty models, SDF and parasitics of each
-  corner among them (section 9), and so are the insertion files that are
-  written beside them. The insertion file of each corner now holds the mean
-  insertion delay of the level's port registers, and a second file,
-  ``LEVEL_CORNER_flops.insertion``, that of all its flops (section 4.2).
-- The clock insertion delays and skew are new (section 4), and the
-  registers on the partition port paths of both levels lie 0.303 ns apart at
-  slow, where release 2.1 had 0.424 ns.
-- The power is lower. Standard cells take 21.13 mW at full load at the slow
-  corner, where release 2.1 took 25.48 mW, and the whole block 79.98 mW
-  (section 3.3).
-- The scan chains hold the same flops in the same order as in release 2.1,
-  since placement up to the stitching is that of release 2.1 (section 7.1).
-  Patterns of release 2.1 load and unload the chains as before. They should
-  still be simulated on the 2.2 netlists, because the repair changed the
-  cells between the registers.
+- The function at the ports changes in four places (interface datasheet):
+  a site takes one fail every two cycles at any fill, and a fail that needs
+  the last free entries of a bank follows the claims of section 3.2, which
+  can leave up to three entries of a bank unused; BIST_STATUS reads the last
+  run with ``tck`` stopped across it, and a TAP reset just after a start
+  gives either no run or a whole one; after the fall of ``rst_n`` the
+  records that the first two or three ``up_clk`` edges load can still leave,
+  each whole (section 8.2).
+- ``clk`` and ``up_clk`` must run through each reset that reaches them
+  (interface datasheet, section 8.1), and a BIST start is ignored until the
+  TAP has seen the acknowledge low after a core reset (section 8.2). The test
+  program should read ``busy`` low before a start.
+- The ports, the outline, the supply taps and the pins are unchanged. Every
+  signal pin of both levels stands at its 2.1 position, on the same layer and
+  with the same size, held there by each level's pin table (section 2).
+- GDS, DEF, netlists and every view of both levels are new, the Liberty
+  models, SDF, parasitics and insertion files of each corner among them
+  (section 9). The clock trees and the timing repair are built anew (section
+  4).
+- The scan chains are stitched anew, since placement changed with the RTL
+  (section 7.1). Scan patterns of release 2.2 do not apply.
+
+Release 2.2 lowered the power and area of release 2.1 on the same function,
+ports, outline and pins, with the clock trees at a slower slew aim, the top's
+partition-path registers balanced as one group and every pin held by a pin
+table.
 
 Release 2.1 corrected the hand-off of release 2.0. Its views were written on
 sign-off's parasitics, with a timing model for ``shift`` at the top, each
@@ -227,30 +227,28 @@ full-load power, which is 1.6 % at full-load power. The drops of the two levels
 add, so the limit is shared between them as the following table gives. Sign-off
 judges each share at the slow corner (1.08 V) on the power of the testbench's
 sustained workload run. The measured figures come from the sign-off runs of
-the release 2.1 build (runs/29-release-2.1.rst), whose grid release 2.2
-keeps while drawing less power at full load (section 3.3). The release
-record gives sign-off's figures on the 2.2 layouts (runs/30-release-2.2.rst).
+the release 2.3 build.
 
 ==========  ======  ==============  =========  ================  ================
 Level       Share   At 1.25 x full  At 1.08 V  Measured, VDD     Measured, VSS
                     load
 ==========  ======  ==============  =========  ================  ================
-fmb_site    1.1 %   1.375 %         11.9 mV    0.265 %, 2.87 mV  0.244 %, 2.63 mV
-fmb_top     0.5 %   0.625 %         5.4 mV     0.377 %, 4.07 mV  0.391 %, 4.22 mV
-both        1.6 %   2.0 %           17.3 mV    0.642 %, 6.94 mV  0.634 %, 6.85 mV
+fmb_site    1.1 %   1.375 %         11.9 mV    0.297 %, 3.21 mV  0.248 %, 2.68 mV
+fmb_top     0.5 %   0.625 %         5.4 mV     0.343 %, 3.70 mV  0.375 %, 4.04 mV
+both        1.6 %   2.0 %           17.3 mV    0.640 %, 6.91 mV  0.622 %, 6.72 mV
 ==========  ======  ==============  =========  ================  ================
 
 The partition's share holds the climb of its current along the TopMetal1
 stripes from their south ends, and the top's share the south buses, the tap
 shapes, the joins, the feeders and the north band (specification, section
 8.3). The top's worst drop on both rails lies in the north band, on ``VDD``
-above ``u_site1`` at x 1,736 um and on ``VSS`` above ``u_site2`` at x
-3,483 um. Release 2.0 had its worst drop above ``u_site0``, at x 488 to
+above ``u_site1`` at x 1,789 um and on ``VSS`` above ``u_site2`` at x
+3,340 um. Release 2.0 had its worst drop above ``u_site0``, at x 488 to
 601 um, with 0.430 and 0.396 %, and release 1.2 0.359 and 0.378 %. The west
 end holds the TAP and the BIST sequencer, whose current also reaches the
 north band over the feeders. The drop along the south buses between one
 partition's stripe ends, which neither level's figure holds, adds at most
-0.711 % with the partition's own drop (``make check-ir-south-bus``, VSS at
+0.702 % with the partition's own drop (``make check-ir-south-bus``, VSS at
 ``u_site1``).
 
 3.3 Chip ring
@@ -268,27 +266,26 @@ The chip's ring must provide the following:
 
 The power of each workload at the slow corner is given in Rangitoto-FMB
 power, section 4, tables 4.1, 4.4 and 4.5. The following table gives it on
-the release 2.2 build against full load, level by level, with the current
-that it draws at 1.08 V (``make check-power-ratios``,
-runs/30-release-2.2.rst).
+the release 2.3 build against full load, level by level, with the current
+that it draws at 1.08 V (``make check-power-ratios``).
 
 =================  ==================  ==================  ==================
 Level              Full load           BIST                Scan shift
 =================  ==================  ==================  ==================
-a site             18.41 mW            21.45 mW, 117 %     4.99 mW, 27 %
-top's own cells    6.33 mW             5.32 mW, 84 %       8.60 mW, 136 %
-whole block        79.98 mW, 74 mA     91.13 mW, 84 mA,    28.58 mW, 26 mA,
-                                       114 %               36 %
+a site             18.88 mW            21.76 mW, 115 %     5.15 mW, 27 %
+top's own cells    6.72 mW             5.51 mW, 82 %       9.06 mW, 135 %
+whole block        82.23 mW, 76 mA     92.56 mW, 86 mA,    29.65 mW, 27 mA,
+                                       113 %               36 %
 =================  ==================  ==================  ==================
 
 The site row is the mean of the four sites. No workload exceeds 1.25 times
 the full load of the whole block or of a site, which the IR limit of section
-3.2 covers. In scan shift the top's own cells take 136 % of their full load,
+3.2 covers. In scan shift the top's own cells take 135 % of their full load,
 because release 2.2 lowered that full load in the clock tree, while shift
 power is mostly logic. They draw less than the 9.52 mW of release 2.1, and
 the specification, section 8.3, bounds the drop that they cause. At 1.25
-times full load the whole block draws about 93 mA a rail. Release 2.1 drew
-84.34 mW at full load and 94.64 mW in BIST.
+times full load the whole block draws about 95 mA a rail. Release 2.2 drew
+79.98 mW at full load and 91.13 mW in BIST.
 
 The block draws nothing on TopMetal2, and neither level's GDS holds a shape on
 TopMetal2 or TopVia2. The abstracts obstruct Metal1 to TopMetal1 over the
@@ -319,7 +316,7 @@ at 2,968.8 to 3,136.8 um from the west end, one for each site and top unit. In
 idle it reaches only the registers that watch the ports, the synchronizers, the
 wake logic and ten of the top's spare flops (section 8, and specification,
 sections 4.2 and 5.4). Each site's gated trunk runs along the south band to the
-partition's clock pin at the middle of its south edge, through one to three
+partition's clock pin at the middle of its south edge, through four to six
 delay buffers in front of the pin, which the flow sets again on the routed
 top (section 4.2). ``up_clk`` reaches only the read side of the upload FIFO
 and the upload output register, and ``tck`` only the TAP and its side of the
@@ -330,8 +327,8 @@ shared over two buffers beside its pin.
 4.2 Insertion delay and skew
 ----------------------------
 
-``make clock-report`` measures each clock on the layout of the release 2.2
-build (databases of section 1, runs/30-release-2.2.rst). It loads each
+``make clock-report`` measures each clock on the layout of the release 2.3
+build (databases of section 1). It loads each
 level's final database with its hand-off parasitics of the corner, the kit's
 cell and SRAM Liberty of the corner as the views take them, and at the top
 the partition's timing view of the same corner. The constraints are read in the functional
@@ -350,21 +347,21 @@ Level     Clock       Corner  Flops  Insertion delay,         Port   Port flops,
                                      min / mean / max         flops  min / mean / max         at
                                                                                               ports
 ========  ==========  ======  =====  =======================  =====  =======================  =====
-fmb_top   ``clk``     slow    3,426  2.500 / 2.904 / 3.111    136    2.689 / 2.831 / 2.937    0.248
-fmb_top   ``clk``     fast    3,426  1.028 / 1.175 / 1.288    136    1.071 / 1.145 / 1.210    0.139
-fmb_top   ``up_clk``  slow    101    1.317 / 1.402 / 1.440    73     1.318 / 1.416 / 1.440    0.122
-fmb_top   ``up_clk``  fast    101    0.522 / 0.562 / 0.584    73     0.522 / 0.570 / 0.584    0.062
-fmb_top   ``tck``     slow    71     0.498 / 0.570 / 0.682    10     0.515 / 0.547 / 0.586    0.071
-fmb_top   ``tck``     fast    71     0.206 / 0.239 / 0.281    10     0.210 / 0.228 / 0.254    0.044
-fmb_site  ``clk``     slow    2,072  1.540 / 1.648 / 1.799    108    1.567 / 1.642 / 1.677    0.109
-fmb_site  ``clk``     fast    2,072  0.593 / 0.639 / 0.681    108    0.606 / 0.640 / 0.655    0.048
+fmb_top   ``clk``     slow    3,428  2.585 / 3.054 / 3.244    137    2.615 / 2.891 / 3.060    0.445
+fmb_top   ``clk``     fast    3,428  1.040 / 1.233 / 1.292    137    1.073 / 1.143 / 1.192    0.119
+fmb_top   ``up_clk``  slow    101    1.049 / 1.133 / 1.191    74     1.063 / 1.150 / 1.191    0.127
+fmb_top   ``up_clk``  fast    101    0.450 / 0.482 / 0.505    74     0.451 / 0.488 / 0.505    0.054
+fmb_top   ``tck``     slow    71     0.481 / 0.548 / 0.595    10     0.510 / 0.522 / 0.539    0.029
+fmb_top   ``tck``     fast    71     0.199 / 0.232 / 0.257    10     0.215 / 0.219 / 0.228    0.013
+fmb_site  ``clk``     slow    2,138  1.524 / 1.628 / 1.759    108    1.586 / 1.633 / 1.663    0.077
+fmb_site  ``clk``     fast    2,138  0.584 / 0.635 / 0.685    108    0.618 / 0.641 / 0.653    0.035
 ========  ==========  ======  =====  =======================  =====  =======================  =====
 
-In the partition the tree reaches the four banks' clock pins at 1.516 to
-1.604 ns at slow and 0.577 to 0.611 ns at fast. With the trees of release
-2.2 (specification, section 5.4) the partition's flops arrive later than in
-release 2.1, 1.648 against 1.311 ns on average at slow, and the top's flops
-on ``clk`` earlier, 2.904 against 3.075 ns. A register inside a partition
+In the partition the tree reaches the four banks' clock pins at 1.475 to
+1.574 ns at slow and 0.573 to 0.609 ns at fast. With the trees of release
+2.3 (specification, section 5.4) the partition's flops arrive at 1.628 ns on
+average at slow, against 1.648 ns in release 2.2, and the top's flops on
+``clk`` at 3.054 ns, against 2.904 ns. A register inside a partition
 sees ``clk`` after both levels' delays. The tree builder meets a partition's
 clock pin at the latest insertion delay of the partition's view, so the flow
 then sets the buffers in front of the pin until the partition's 108 port
@@ -375,9 +372,10 @@ again on the routed top, extracted as sign-off extracts it, with the port
 registers' insertion delay read at the pin's slew from the partition's
 insertion file (specification, section 5.4). On the routed top it may also
 size those buffers and the trunk's last buffer before them. On the release
-2.2 build ``u_site0`` takes an ``sg13g2_buf_8`` and an ``sg13g2_buf_16``,
-``u_site1`` one ``sg13g2_buf_4``, ``u_site2`` three ``sg13g2_buf_8`` and
-``u_site3`` two.
+2.3 build ``u_site0`` takes two ``sg13g2_buf_16`` and two ``sg13g2_buf_8``,
+``u_site1`` one ``sg13g2_buf_4`` and three ``sg13g2_buf_16``, ``u_site2``
+five ``sg13g2_buf_8`` and one ``sg13g2_buf_4``, and ``u_site3`` two
+``sg13g2_buf_8`` and two ``sg13g2_buf_16``.
 
 Each level's views include an insertion file of each corner
 (``LEVEL_CORNER.insertion``), written on the hand-off parasitics without input
@@ -393,58 +391,60 @@ paths of both levels lie more than 0.5 ns apart (specification, section 5.4).
 The port budgets of section 5 count from the mean arrival at each level's port
 registers. Sign-off's clocks check holds these registers near their mean, so
 the report gives their spread as a figure without a limit of its own. At the
-slow corner the top's port registers on ``clk`` spread 0.248 ns and lie within
-0.142 ns of their mean, the partition's spread 0.109 ns and lie within
-0.075 ns, those on ``up_clk`` within 0.099 ns and those on ``tck`` within
-0.039 ns. Sign-off's clocks check passes at both levels on the release 2.2
+slow corner the top's port registers on ``clk`` spread 0.445 ns and lie within
+0.276 ns of their mean, the partition's spread 0.077 ns and lie within
+0.046 ns, those on ``up_clk`` within 0.086 ns and those on ``tck`` within
+0.017 ns. Sign-off's clocks check passes at both levels on the release 2.3
 build.
 
 The registers on the partition port paths are the top's registers that drive
 or take a partition pin, and the partitions' port registers, counted at the
 latency of their clock pin at the top plus their own insertion delay from the
 pin. The following table gives them in ns from the root pin of ``clk``. At
-slow their spread falls from 0.424 ns in release 2.1 to 0.303 ns, because
-the flow brings the top's registers on these paths into one window after the
-tree and checks the skew across the levels before routing (specification,
-section 5.4). Release 2.0 had 0.321 ns.
+slow they spread 0.255 ns, against 0.303 ns in release 2.2 and 0.424 ns in
+release 2.1, because the flow brings the top's registers on these paths into
+one window after the tree and checks the skew across the levels before
+routing (specification, section 5.4). Release 2.0 had 0.321 ns.
 
 ======  =========  ===============  ==========  ==================  ======
 Corner  Top flops  Top flops,       Partitions  Partitions' port    Spread
                    min to max                   flops, min to max
 ======  =========  ===============  ==========  ==================  ======
-slow    452        2.695 to 2.999   4           2.738 to 2.918      0.303
-fast    452        1.053 to 1.233   4           1.071 to 1.163      0.180
+slow    452        2.887 to 3.135   4           2.931 to 3.142      0.255
+fast    452        1.078 to 1.281   4           1.189 to 1.302      0.224
 ======  =========  ===============  ==========  ==================  ======
 
 The clock-pin step on the routed top measures each partition's port
 registers against the top's registers on its port paths, at slow and fast,
 and holds each partition within 0.04 ns of them at slow. The following table
-gives its offsets in ns on the release 2.2 build. A negative offset puts the
+gives its offsets in ns on the release 2.3 build. A negative offset puts the
 partition's flops ahead of the top's registers.
 
 ======  ===========  ===========  ===========  ===========
 Corner  ``u_site0``  ``u_site1``  ``u_site2``  ``u_site3``
 ======  ===========  ===========  ===========  ===========
-slow    +0.006       +0.022       +0.006       -0.031
-fast    -0.000       -0.050       -0.035       +0.028
+slow    +0.024       +0.029       -0.014       +0.005
+fast    +0.056       +0.005       -0.004       +0.031
 ======  ===========  ===========  ===========  ===========
 
 Flat timing (``make check-flat-timing``) measures the same offsets on the
 flat netlist with sign-off's parasitics in the functional mode, within
 0.05 ns at slow and without a limit at the other corners, and ``make
 check-clock-offsets`` holds the step's figures within 0.02 ns of it at slow
-and fast. The release record gives its figures on the 2.2 layouts
-(runs/30-release-2.2.rst). On the release 2.1 build, whose check still
-counted every flop of a partition, it put the partitions 0.003 to 0.036 ns
-ahead at slow and 0.007 to 0.042 ns ahead at fast. In release 2.0 the
-partitions' flops lay 0.015 to 0.054 ns ahead of every top flop's mean at
-slow.
+and fast. On the release 2.3 build it puts the partitions from 0.015 ns ahead
+to 0.027 ns behind at slow and from 0.004 ns ahead to 0.056 ns behind at
+fast, within 0.002 ns of the step's figures. On the release 2.1 build,
+whose check still counted every flop of a partition, it put the partitions
+0.003 to 0.036 ns ahead at slow and 0.007 to 0.042 ns ahead at fast. In
+release 2.0 the partitions' flops lay 0.015 to 0.054 ns ahead of every top
+flop's mean at slow.
 
-Sign-off gives the release 2.2 build a worst setup slack of +0.285 ns in the
-partition and +0.539 ns at the top, at the slow corner, and a worst hold
-slack of +0.092 and +0.084 ns, at the fast corner. On the release 2.1 build
-the flat timing's worst setup slack was +0.192 ns, on bank 1's enable inside
-a partition, and its worst hold slack +0.064 ns, in the top.
+Sign-off gives the release 2.3 build a worst setup slack of +0.553 ns in the
+partition and +0.355 ns at the top, at the slow corner, and a worst hold
+slack of +0.088 and +0.078 ns, at the fast corner. On the same build the
+flat timing's worst setup slack is +0.355 ns, from ``rst_n`` to
+``fail0_ready`` in the top, and +0.552 ns inside a partition, and its worst
+hold slack +0.078 ns, in the top.
 
 5 Port budgets
 ==============
@@ -490,10 +490,10 @@ at most one core period (8.7 ns) inside the block without clock latency, and
 has no hold check. The chip must hold ``scan_in`` still and must not sample
 ``scan_out`` in those modes. Every chain end thus stays constrained in every
 mode, as the following table gives for the top's ``scan_in`` and
-``scan_out``. On the release 2.1 build sign-off gives these paths at least
-+2.173 ns of slack in ``func`` at slow (``scan_in[6]``), and +2.375 ns or
-more to ``scan_out``. Release 2.0 gave these ports a token 0.87 ns outside
-the block in ``func`` and ``bist``.
+``scan_out``. On the release 2.3 build sign-off gives these paths at least
++3.725 ns of slack in ``func`` at slow (``scan_in[7]``), and +0.892 ns or
+more to ``scan_out`` (``scan_out[7]``). Release 2.0 gave these ports a token
+0.87 ns outside the block in ``func`` and ``bist``.
 
 =========  ======================================  ===========================
 Mode       Constraint, in and out                  Data on the ports
@@ -530,8 +530,8 @@ Each reset may be applied alone, and the interface datasheet, sections 8.2 to
 takes its reset straight from its pin.
 
 Each ``fail{s}_ready`` is gated by ``rst_n`` at the port, so it falls within
-4.5 ns of the fall of ``rst_n`` at its pin at slow, 4.203 ns at most on the
-release 2.1 build (interface datasheet, section 8.2). A word offered on an
+4.5 ns of the fall of ``rst_n`` at its pin at slow, 4.484 ns at most on the
+release 2.3 build (interface datasheet, section 8.2). A word offered on an
 edge inside that bound can still see ready high, but the core reset clears it
 with the rest of the ingress. The compare block must treat every word from
 the fall of ``rst_n`` on as not taken.
@@ -550,34 +550,32 @@ partition's chains 0 and 1. A lockup latch stands where a chain passes from
 ``up_clk`` to ``clk``. The following table gives the chains as traced in the
 final netlists, and the scan shift check shifted a pattern through each of them
 in as many cycles as it has flops (``make check-scan-shift-final`` on the top's
-final netlist of release 2.2: SCAN SHIFT PASS, 8 chains, 1,384 to 1,559
-cycles, runs/30-release-2.2.rst). The chains of release 2.2 hold the same
-flops in the same order as those of release 2.1, traced on the final
-netlists of both, because placement up to the stitching is unchanged.
+final netlist of release 2.3: SCAN SHIFT PASS, 8 chains, 1,384 to 1,601
+cycles).
 
 =====  ===============  ===============  =========  =========  ===============  =====  =======
 Chain  In               Out              Partition  Top flops  Partition flops  Total  Lockup
                                                                                        latches
 =====  ===============  ===============  =========  =========  ===============  =====  =======
-0      ``scan_in[0]``   ``scan_out[0]``  u_site0    397        1,030            1,427  1
-1      ``scan_in[1]``   ``scan_out[1]``  u_site0    395        1,030            1,425  1
-2      ``scan_in[2]``   ``scan_out[2]``  u_site1    479        1,030            1,509  1
-3      ``scan_in[3]``   ``scan_out[3]``  u_site1    481        1,030            1,511  0
-4      ``scan_in[4]``   ``scan_out[4]``  u_site2    527        1,030            1,557  0
-5      ``scan_in[5]``   ``scan_out[5]``  u_site2    529        1,030            1,559  0
-6      ``scan_in[6]``   ``scan_out[6]``  u_site3    354        1,030            1,384  0
-7      ``scan_in[7]``   ``scan_out[7]``  u_site3    355        1,030            1,385  0
+0      ``scan_in[0]``   ``scan_out[0]``  u_site0    396        1,063            1,459  1
+1      ``scan_in[1]``   ``scan_out[1]``  u_site0    393        1,063            1,456  1
+2      ``scan_in[2]``   ``scan_out[2]``  u_site1    505        1,063            1,568  1
+3      ``scan_in[3]``   ``scan_out[3]``  u_site1    506        1,063            1,569  1
+4      ``scan_in[4]``   ``scan_out[4]``  u_site2    537        1,063            1,600  0
+5      ``scan_in[5]``   ``scan_out[5]``  u_site2    538        1,063            1,601  0
+6      ``scan_in[6]``   ``scan_out[6]``  u_site3    321        1,063            1,384  0
+7      ``scan_in[7]``   ``scan_out[7]``  u_site3    323        1,063            1,386  0
 =====  ===============  ===============  =========  =========  ===============  =====  =======
 
-The chains hold 11,757 flops. One load takes 1,559 cycles, 62.4 us at 25 MHz.
+The chains hold 12,023 flops. One load takes 1,601 cycles, 64.0 us at 25 MHz.
 The 69 flops of the TAP, the 60 spare flops (section 8) and the SRAMs are not
 on the chains, and the SRAMs are covered by BIST. In functional use
 ``scan_en`` and ``test_mode`` are tied low. ``test_mode`` changes only while
 ``rst_n`` is asserted and the three clocks run in phase at 25 MHz, between
 5 ns and 12 ns after their common rising edge at the pins (interface
 datasheet, section 6.3). ``make check-test-mode-timing`` times the routed
-``test_mode`` tree to that window. On the release 2.1 build every one of its
-2,727 endpoints is met, and a change anywhere from 2.577 to 17.359 ns after
+``test_mode`` tree to that window. On the release 2.3 build every one of its
+2,711 endpoints is met, and a change anywhere from 2.028 to 15.516 ns after
 the edge would meet them at slow and fast.
 
 The banks are inert in scan test, in shift and in capture: no bank reads or
@@ -668,19 +666,19 @@ south-west corner, are given in the following table.
 =========  ============  ======================================  ==================
 Level      Group         Beside                                  Centre, um
 =========  ============  ======================================  ==================
-fmb_site   ``upper``     the control pins of banks 0 and 1       724.8, 805.6
-fmb_site   ``lower``     the control pins of banks 2 and 3       725.1, 291.3
-fmb_site   ``east``      the dump walker, east of the column     1,192.9, 141.8
-fmb_site   ``input``     ``site_input``, west of the column      151.7, 840.0
-fmb_top    ``lane0``     ``fail_ingress`` of stream 0            450.6, 1,210.7
-fmb_top    ``lane1``     ``fail_ingress`` of stream 1            1,520.1, 1,223.1
-fmb_top    ``lane2``     ``fail_ingress`` of stream 2            3,481.0, 1,224.4
-fmb_top    ``lane3``     ``fail_ingress`` of stream 3            4,503.8, 1,225.4
-fmb_top    ``root``      the sites' root clock gates             2,985.4, 9.4
-fmb_top    ``merge``     ``upload_merge``                        2,296.2, 50.4
-fmb_top    ``crossing``  ``upload_cdc``                          1,496.3, 48.1
-fmb_top    ``config``    ``cfg_regs``                            2,401.5, 1,226.2
-fmb_top    ``tap``       ``jtag_tap``, in the west end           21.5, 1,089.2
+fmb_site   ``upper``     the control pins of banks 0 and 1       724.8, 805.5
+fmb_site   ``lower``     the control pins of banks 2 and 3       725.2, 291.5
+fmb_site   ``east``      the dump walker, east of the column     1,185.3, 182.7
+fmb_site   ``input``     ``site_input``, west of the column      146.8, 843.1
+fmb_top    ``lane0``     ``fail_ingress`` of stream 0            491.3, 1,210.5
+fmb_top    ``lane1``     ``fail_ingress`` of stream 1            1,501.6, 1,223.3
+fmb_top    ``lane2``     ``fail_ingress`` of stream 2            3,370.2, 1,222.0
+fmb_top    ``lane3``     ``fail_ingress`` of stream 3            4,479.3, 1,226.0
+fmb_top    ``root``      the sites' root clock gates             2,983.9, 10.8
+fmb_top    ``merge``     ``upload_merge``                        2,340.8, 47.5
+fmb_top    ``crossing``  ``upload_cdc``                          1,559.9, 42.8
+fmb_top    ``config``    ``cfg_regs``                            2,520.3, 1,227.2
+fmb_top    ``tap``       ``jtag_tap``, in the west end           14.6, 1,119.4
 =========  ============  ======================================  ==================
 
 Every input of a spare cell is tied low, and each flop's ``RESET_B`` high,
@@ -704,14 +702,14 @@ nets' wiring.
 9 Hand-off views
 ================
 
-``make handoff`` copies the views of the current release, 2.2, to
+``make handoff`` copies the views of the current release, 2.3, to
 ``build/handoff/fmb_site/`` and ``build/handoff/fmb_top/``. It first builds
 any view that is missing or out of date, from synthesis through the routed
 layouts. The views of each level are named with ``LEVEL`` standing for
 ``fmb_site`` or ``fmb_top``, as the following table gives. The views of
-release 2.2 are made by ``make signoff`` (which builds them as ``make
-handoff`` does) from a clean checkout (runs/30-release-2.2.rst). Release 2.1's
-views build from its own commit, 4497345.
+release 2.3 are made by ``make signoff`` (which builds them as ``make
+handoff`` does) from a clean checkout (runs/31-release-2.3.rst). Release 2.2's
+views build from its own commit, 152f63e.
 
 ==================================  =====  =================
 File                                Level  Corner or mode
@@ -779,33 +777,35 @@ every input by the delay of the driver that it leaves out. Agreement with
 sign-off is therefore judged in a second session on the handed-off parasitics
 that reads the constraints as sign-off does, within 20 ps at every endpoint,
 and the partition model's fidelity at each partition pin against the flat
-timing, within 20 ps. ``make check-views`` judges both (figures in
-runs/30-release-2.2.rst). Four kinds of partition pin lie further apart, each
-with a known cause that the check lists, as measured on the release 2.1
-build: ``scan_out`` in ``func`` and
+timing, within 20 ps. ``make check-views`` judges both. On the release 2.3
+build none of the 161,150 endpoints compared lies more than 20 ps from
+sign-off, and 60 pin checks of four kinds of partition pin lie further apart,
+each with a known cause that the check lists: ``scan_out`` in ``func`` and
 ``bist``, whose bounded form leaves the partition's clock latency out of the
-flat path while the model's arc holds it (the model is pessimistic by about
-1.3 ns at slow), ``rst_n`` in ``shift``, bounded in the same way (the model
-is 1.13 ns optimistic on a 40 ns bound met by more than 30 ns), ``scan_out``
-in ``shift``, whose budget counts from registers that differ between the two
-designs (up to 0.26 ns), and the hold of ``dump_valid``, since the tag pins
-that the partition ties low give the model no arcs (the model is pessimistic
-by up to 0.245 ns). The constraints of each mode are those timed
-on the routed level, with the port budgets counted from the reference pins
-that the tree gave them. The top's GDS holds the partition's GDS in whole,
+flat path while the model's arc holds it (the model is pessimistic by up to
+1.67 ns at slow), ``rst_n`` in ``shift``, bounded in the same way (the model
+is up to 1.41 ns optimistic on a 40 ns bound met by more than 30 ns),
+``scan_out`` in ``shift``, whose budget counts from registers that differ
+between the two designs (up to 0.31 ns), and the hold of ``dump_valid``,
+since the tag pins that the partition ties low give the model no arcs (the
+model is pessimistic by up to 0.227 ns). The constraints of each mode are
+those timed on the routed level, with the port budgets counted from the
+reference pins that the tree gave them. The top's GDS holds the partition's GDS in whole,
 under its own name.
 
 The SDF of each corner is written from the same parasitics. The testbench's
-BIST, TAP and reset-edge runs on the final netlists of both levels with their routed
-delays, the maximum delays of the slow corner and the minimum ones of the
-fast corner, every instance annotated (``make sim-final-sdf``). Inside each
+BIST, TAP, reset-edge and upload-reset runs on the final netlists of both
+levels with their routed delays, the maximum delays of the slow corner and
+the minimum ones of the fast corner, every instance annotated (``make
+sim-final-sdf``). Inside each
 test mode window of the bench every clock runs at 25 MHz in phase, as shift
 and capture are timed, and every timing check counts there, hold, recovery
 and removal included, with no exemption at the clock gates' test enables.
 Outside the windows a violation passes only under an exemption that names its
 instances and check kinds, with its reason, such as the first stage of each
-synchronizer or a flop whose scan input a lockup latch drives (figures in
-runs/30-release-2.2.rst).
+synchronizer or a flop whose scan input a lockup latch drives. On the
+release 2.3 build the four runs pass at slow and at fast, with no counted
+violation and 59,003 of 59,003 instances annotated.
 
 The top's constraint source, ``constraints/fmb_top.sdc``, covers all three
 modes and takes its mode from the environment variable ``SIGNOFF_MODE``
@@ -818,10 +818,11 @@ of each workload, with the runs that give it, is given in Rangitoto-FMB power.
 The following items are open or limit what the views show:
 
 - Neither level holds metal or Activ fill, and fill is left to the chip. On
-  the release 2.2 layouts the kit's density deck gives the site Activ
-  31.3 %, Metal1 25.2 % and Metal5 8.7 %, and the top Activ 30.7 %, Metal1
-  24.3 % and Metal5 10.3 %, against 35 %; TopMetal1 is 21.7 % and 28.1 %
-  against 25 % and TopMetal2 is empty (runs/30-release-2.2.rst).
+  the release 2.3 layouts the kit's density deck gives the site Activ
+  31.4 %, Metal1 25.3 % and Metal5 8.3 %, and the top Activ 30.8 %, Metal1
+  24.5 % and Metal5 10.1 %, against 35 %; TopMetal1 is 18.9 % and 25.8 %
+  against 25 % and TopMetal2 is empty (``make check-density-site`` and
+  ``check-density-top``).
 - The hand-off parasitics are sign-off's own from release 2.1 on, and the
   timing views are timed on them (section 9). Those of release 2.0 and
   earlier came from the router's own extraction engine, 4.7 % above
@@ -845,8 +846,8 @@ The following items are open or limit what the views show:
   names.
 - The partition clock pins are held within 0.05 ns of the top's registers
   on their port paths at slow only. At fast the clock-pin step puts the
-  partitions' port registers from 0.050 ns ahead to 0.028 ns behind on the
-  release 2.2 build, a figure without a limit (section 4.2).
+  partitions' port registers from 0.004 ns ahead to 0.056 ns behind on the
+  release 2.3 build, a figure without a limit (section 4.2).
 - The 16 banks' ``A_BIST_EN`` pins have no timing check in the kit's
   Liberty, so the ``test_mode`` timing lists them by name and relies on the
   core reset to hold them still while ``test_mode`` changes (section 7.1).
@@ -859,5 +860,5 @@ clock-pin offset that release 2.0's flat timing left beyond its limit
 (``u_site2``, 0.054 ns ahead at slow). Release 2.2 keeps at least one delay
 buffer in front of every partition's clock pin and lets the clock-pin step
 resize the trunk's last buffer, so that a partition can still be brought
-earlier after routing. On the release 2.2 build the step changed seven
-buffers and ten nets, moved no other cell and routed one other net again.
+earlier after routing. On the release 2.3 build the step changed 21
+buffers and 25 nets, moved no other cell and routed 146 other nets again.
