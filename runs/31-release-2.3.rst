@@ -178,3 +178,37 @@ The standard cells take 2.25 mW more at full load: the four sites 1.86 mW
 (logic +0.78, clock network +1.08 mW), for the 69 registers a site of the
 claim windows and their logic, and the top 0.39 mW. The targets of release
 2.2 on power and the top's area are missed and stand in signoff/pending.
+
+``make checks`` ran on the candidate build, with the same databases, beside
+the release run. Every check passed but ``check-pins``: in the ``bist`` run,
+the refusals with TCK held low for 4,200 and 8,200 clk cycles open the BIST
+gate for the handshake's end a few edges after TCK resumes, while the lanes
+have been idle for longer than the pin checks' 200 cycles, and the rule
+judged that gate by idle alone. Commit b42683a counts a resume of TCK after a
+long stop as activity for that gate. ``check-pins`` then passed on the RTL
+and the final netlists, and all 27 failing cases of the pin checks are still
+detected. The release run's own ``make checks``, with the rule of 3095a60,
+failed ``check-pins`` in the same place; it had not ended when these records
+were written.
+
+.. code-block:: text
+
+   SCAN SHIFT PASS: 8 chains, 1384 to 1601 cycles, 16 banks quiet
+   check_placed: fmb_top, mode func, 61 checks, 0 failed
+   pin table: PASS
+   power ratios: PASS in 175 s
+   ir south bus: PASS, largest sum 0.702 % (VSS u_site1) against 1.600 %
+   flat timing: PASS
+   clock offsets: PASS
+   reset bound: PASS
+   test_mode timing: PASS
+   views check: PASS
+   clock report: PASS
+   timed slow/fast: 8 runs, 0 counted timing violations
+   deck markers: PASS, 0 failing markers (antenna, site and top)
+   equal_site_5: equivalent; equal_top_99: equivalent (pdr, order 4)
+
+The kit's density deck, run by the project's deck script on the candidate
+build's GDS, gives the site 27 markers in 13 rules and the top 174 in 12, as
+neither holds fill (signoff/pending). CI (``.ci/run`` on a clean clone, empty
+HOME) passed on 1eba536 in 1,302 s.
