@@ -211,4 +211,4 @@ were written.
 The kit's density deck, run by the project's deck script on the candidate
 build's GDS, gives the site 27 markers in 13 rules and the top 174 in 12, as
 neither holds fill (signoff/pending). CI (``.ci/run`` on a clean clone, empty
-HOME) passed on 1eba536 in 1,302 s.
+HOME) passed on 1eba536 in 1,302 s and on deb6061 in 983 s.
