@@ -118,6 +118,34 @@ routed top such a gate now takes a buffer among its registers and its wire
 is rerouted: the check then passed at 145.8 ps, setup +0.484 ns, hold
 +0.079 ns.
 
+The layout of the synchronized upload read side (c82bcfe) then stopped at
+the tree-stage clock report: the top's partition-path registers spread
+0.836 ns across the levels against 0.41 ns. Lane 1's ``busy_seen`` and
+``ready_seen`` lay 0.44 ns before the group's window on a free-clock leaf
+that also drove later group registers, so the group step skipped that leaf,
+and a ``sg13g2_buf_1`` between the two registers reached 0.30 ns of slew.
+Sixteen passes in place of six changed nothing. The step now splits a mixed
+leaf's early registers off in ``buf_1``, ``_2`` or ``_4``, and such a split
+stands where it narrows the group; the group spread fell to 0.248 ns and the
+report gave 0.288 ns (d856005). Sign-off's clocks check on that layout then
+failed port skew at the top: lane 1's ``fail_ready`` and ``pin_valid``, port
+registers on the same leaf, lay 0.525 ns before the port registers' mean
+against 0.5 ns. After the group step, an early port register of the core
+clock now takes a delay buffer (e6a75b4), and sign-off gave 0.418 ns.
+
+=============================  ===================  =====================
+Top, slow                      before               after
+=============================  ===================  =====================
+group spread at the tree       0.691 ns             0.248 ns
+skew across the levels, tree   0.836 ns (fail)      0.288 ns
+port register from its mean    0.525 ns (fail)      0.418 ns
+=============================  ===================  =====================
+
+The new placed site netlist renamed the nets that the scan shift case
+``scan_gate_before_register`` edits, so its edit matched nothing and CI's
+case passed the check (CI on d856005, before the fix); the case names the
+new nets.
+
 6 Exemptions
 ============
 

@@ -79,52 +79,52 @@ are the function's, without the spare cells.
 
 | Target | Limit | Measured | Status | Run |
 |---|---|---|---|---|
-| Fail rate with three entries left in bank 1, 2 or 3 | one fail every two cycles, about 413 cycles for 200 fails | 339 cycles for 200 fails into existing leaves (2,002 in 2.2) | met | bench `+test=overflow`, runs/31 |
-| Claims on the last free entries | the claims of the interface datasheet, section 3.2 | every DUMP equal to the reference model in 36 cases at the full rate and the spaced rounds; three drops into one region counted once | met | bench `+test=overflow`, runs/31 |
-| BIST_STATUS after a refused run with TCK held low or at 2 MHz | 14'h0442 | 14'h0442 in every try (14'h0406 in 2.2) | met | bench `+test=bist`, runs/31 |
-| TAP reset 0 to 30 ns after the Update-DR of a start | the request dropped or a whole run on the selected sites | dropped at 3 or 4 of 16 delays, whole runs at the rest, for one site and two (a run on no site in 2.2) | met | bench `+test=tap`, runs/31 |
-| Records after the fall of `rst_n` | whole, and only those that the first two `up_clk` edges load (three with routed delays) | as stated at 24 phases and at every core reset of every run, and in the timed `upload_reset` runs at slow and fast, with no counted violation | met | bench `+test=reset_sweep`, `make sim-final-sdf`, runs/31 |
-| Pins of both levels at their 2.1 position, layer and size | the pin tables | 119 and 237 pins as in their tables | met | `make check-pin-table-site`, `check-pin-table-top`, runs/31 |
-| Standard-cell power at full load, slow | 21.6 mW (release 2.2) | 23.37 mW (21.13 mW in 2.2) | missed, signoff/pending | `make check-power-ratios`, runs/31 |
-| Logic power at full load, slow | 8.54 mW (release 2.2) | 9.08 mW (8.28 mW in 2.2) | missed, signoff/pending | `make check-power-ratios`, runs/31 |
-| Idle standard-cell power, slow | 2.28 mW and 15 % of full load | 1.82 mW, 7.8 % (1.87 mW, 8.9 % in 2.2) | met | `make check-power-ratios`, runs/31 |
-| One site busy against full load, slow | 40 % | 31.0 % (7.24 mW; 31.8 % in 2.2) | met | `make check-power-ratios`, runs/31 |
-| Clock network at full load, slow, by part | measured at full load and idle | 14.22 mW (12.78 mW in 2.2); the tree above the gates 7.02, leaf buffers 3.15, register-level gates 3.47 mW; register clock pins 4.74 mW | met | `make check-power-ratios`, power datasheet section 5, runs/31 |
-| Placed cells, top | 15,400 (release 2.2) | 15,761 (15,521 in 2.2) | missed, signoff/pending | `make stage-cells`, runs/31 |
-| Cells added after detailed routing, top, filler aside | 300 | 191 (223 in 2.2) | met | `make stage-cells`, runs/31 |
-| Setup and hold at sign-off, every mode and corner, site | +0.15 ns, +0.05 ns | +0.553 ns, +0.088 ns (+0.285 ns, +0.092 ns in 2.2) | met | sign-off, runs/31 |
-| Setup and hold at sign-off, every mode and corner, top | +0.15 ns, +0.05 ns | +0.355 ns, +0.078 ns (+0.539 ns, +0.084 ns in 2.2) | met | sign-off, runs/31 |
-| Flat timing across the hierarchy, every mode and corner | +0.15 ns, +0.05 ns | +0.355 ns setup (slow, in the top), +0.078 ns hold (fast, in the top) | met | `make check-flat-timing`, runs/31 |
-| Partition clock pins in the flat check, slow | within 0.05 ns of the top's registers on the partition's port paths | -0.015 to +0.027 ns (fast -0.004 to +0.056 ns, without a limit) | met | `make check-flat-timing`, runs/31 |
-| Clock-pin step against the flat check, each partition at slow and fast | 0.02 ns | 2 ps at most (14 ps in 2.2) | met | layout step `10_clock_pins`, `make check-clock-offsets`, runs/31 |
-| Clock skew across the levels after the tree stage, slow | 0.41 ns (0.5 ns less 0.09 ns for routing) | 0.288 ns | met | `make clock-report-tree`, runs/31 |
-| Clock skew, registers on the partition port paths across the levels | 0.5 ns | 0.255 ns (slow), 0.224 ns (fast) (0.303 and 0.180 ns in 2.2) | met | `make clock-report`, runs/31 |
-| Clock skew, port registers about their mean, each level | 0.5 ns, sign-off's clocks check | site 0.086 ns, top 0.418 ns from the mean, slow (0.082 and 0.215 ns in 2.2) | met | sign-off clocks, runs/31 |
-| Clock slew at register clock pins, typical corner | 150 ps, sign-off's clocks check | site 145.8 ps, top 139.7 ps | met | sign-off clocks, runs/31 |
-| Views against sign-off, every endpoint, mode and corner | 20 ps | 0 endpoints beyond, largest difference 0.000 ns | met | `make check-views`, runs/31 |
-| Hand-off parasitics, both levels, every corner | sign-off's own file | equal to sign-off's below the date line | met | `make check-handoff-parasitics`, runs/31 |
-| Models by mode | every table within 0.005 ns of `func`'s, or a model of its own | partition: `shift` within 0.9 ps, `bist` identical; top: `bist` identical, `shift` handed off as a model of its own | met | `make check-models`, runs/31 |
-| `test_mode` change window | every check of the routed `test_mode` tree met for a change 5 to 12 ns after the common rising edge | 2,711 endpoints met; met from 2.028 to 15.516 ns | met | `make check-test-mode-timing`, runs/31 |
-| Bound from the fall of `rst_n` to each `fail{s}_ready`, slow | 4.5 ns | 3.411 to 4.484 ns through the gate at each port (fast 1.165 to 1.515 ns) | met | `make check-reset-bound`, runs/31 |
-| Bank accesses and `A_BIST_EN` changes in test mode, site and top | 0 | 0 in every shift and capture cycle of both levels' final netlists (3,447 and 5,061 cycles) | met | `make checks` (scan shift, `check-pins`), runs/31 |
-| Bank power in the scan shift workload, slow | no access | 3.13 mW, the banks' input pins without an access (3.07 mW in 2.2) | met | `make power-report`, runs/31 |
-| Timed BIST, TAP, reset-edge and upload-reset runs on the final netlists, slow and fast | pass, every check counted in each test mode window, others only under a listed exemption | 8 of 8 runs, 59,003 of 59,003 instances annotated, 0 counted violations; exempted 41, 11, 9 and 21 at slow and 9, 2, 19 and 6 at fast (BIST, TAP, reset edge, upload reset) | met | `make sim-final-sdf`, runs/31 |
-| `jtag_tap` and `bist_seq` in the west end | every cell within x 100.32 um | their 107 registers by x 79.68 um; their logic cells were not counted on the 2.3 build | met for the registers | layout, runs/31 |
-| BIST pins of each partition | the partition port budget, 60 % of the period outside | met in every mode at both levels and in the flat check | met | sign-off slack at both levels, flat timing, runs/31 |
-| Spare groups | 4 in the partition, 9 at the top, each on its logic's clock, every pin reachable | 4 and 9, 380 of 380 and 444 of 444 spare pins with a clear access point | met | `make check-placed`, `check-final`, `check-final-top`, runs/31 |
-| Banks enabled in idle | none | 0 cycles | met | `make check-power-ratios`, runs/31 |
-| Static IR drop at the slow corner, site (share of 2 % at 1.25 x load) | 1.1 % | 0.30 % VDD, 0.25 % VSS (0.25 %, 0.23 % in 2.2) | met | sign-off, runs/31 |
-| Static IR drop at the slow corner, top | 0.5 % | 0.34 % VDD, 0.37 % VSS (0.36 %, 0.38 % in 2.2) | met | sign-off, runs/31 |
-| IR drop along the top's south buses plus the site's own, slow | 1.6 % at measured power | largest 0.702 % (VSS, `u_site1`) (0.680 % in 2.2) | met | `make check-ir-south-bus`, runs/31 |
-| Outline, site / top | 1.603 to 1.619 / 7.570 to 7.647 mm2 | 1.611 / 7.609 mm2 | met | sign-off goals, runs/31 |
-| Throughput, four sites | 2.0 fails a cycle | 2.000 | met | bench `+test=workload` in sign-off, runs/31 |
-| Collapse cost | 1.0 cycle a level | 0.833 | met | bench `+test=workload` in sign-off, runs/31 |
-| DRC and LVS, both levels | clean | 0 markers on the rules run, LVS clean; the kit's extra rules not run (sign-off leaves them out above 10,000 cells) | met | sign-off, runs/31 |
-| Antenna deck made strict, both levels | no marker | 0 markers | met | `make check-antenna-site`, `check-antenna-top`, runs/31 |
-| Metal and Activ density, both levels | the kit's density deck | site 27 and top 174 markers, no fill (Metal5 8.3 % and 10.1 % against 35 %) | open, fill is the chip's | the deck of `make check-density-site`, `check-density-top` on the candidate build, runs/31 |
-| Synthesized cells, site / top | 32,000 / 26,000 | 8,500 / 9,009 | met | sign-off size, runs/31 |
-| Coverage, lines and branches | 90 % | site 99.7 % / 99.7 %, top 99.8 % / 99.8 % | met | sign-off coverage, runs/31 |
-| Mutants caught, all / control | 85 % / 70 % | site 96.7 % / 100 %, top 93.3 % / 90 % | met | sign-off mutants, runs/31 |
+| Fail rate with three entries left in bank 1, 2 or 3 | one fail every two cycles, about 413 cycles for 200 fails | 339 cycles for 200 fails into existing leaves (2,002 in 2.2) | met | bench `+test=overflow`, runs/31, commit 3095a60 |
+| Claims on the last free entries | the claims of the interface datasheet, section 3.2 | every DUMP equal to the reference model in 36 cases at the full rate and the spaced rounds; three drops into one region counted once | met | bench `+test=overflow`, runs/31, commit 3095a60 |
+| BIST_STATUS after a refused run with TCK held low or at 2 MHz | 14'h0442 | 14'h0442 in every try (14'h0406 in 2.2) | met | bench `+test=bist`, runs/31, commit 3095a60 |
+| TAP reset 0 to 30 ns after the Update-DR of a start | the request dropped or a whole run on the selected sites | dropped at 3 or 4 of 16 delays, whole runs at the rest, for one site and two (a run on no site in 2.2) | met | bench `+test=tap`, runs/31, commit 3095a60 |
+| Records after the fall of `rst_n` | whole, and only those that the first two `up_clk` edges load (three with routed delays) | as stated at 24 phases and at every core reset of every run, and in the timed `upload_reset` runs at slow and fast, with no counted violation | met | bench `+test=reset_sweep`, `make sim-final-sdf`, runs/31, commit 3095a60 |
+| Pins of both levels at their 2.1 position, layer and size | the pin tables | 119 and 237 pins as in their tables | met | `make check-pin-table-site`, `check-pin-table-top`, runs/31, commit 3095a60 |
+| Standard-cell power at full load, slow | 21.6 mW (release 2.2) | 23.37 mW (21.13 mW in 2.2) | missed, signoff/pending | `make check-power-ratios`, runs/31, commit 3095a60 |
+| Logic power at full load, slow | 8.54 mW (release 2.2) | 9.08 mW (8.28 mW in 2.2) | missed, signoff/pending | `make check-power-ratios`, runs/31, commit 3095a60 |
+| Idle standard-cell power, slow | 2.28 mW and 15 % of full load | 1.82 mW, 7.8 % (1.87 mW, 8.9 % in 2.2) | met | `make check-power-ratios`, runs/31, commit 3095a60 |
+| One site busy against full load, slow | 40 % | 31.0 % (7.24 mW; 31.8 % in 2.2) | met | `make check-power-ratios`, runs/31, commit 3095a60 |
+| Clock network at full load, slow, by part | measured at full load and idle | 14.22 mW (12.78 mW in 2.2); the tree above the gates 7.02, leaf buffers 3.15, register-level gates 3.47 mW; register clock pins 4.74 mW | met | `make check-power-ratios`, power datasheet section 5, runs/31, commit 3095a60 |
+| Placed cells, top | 15,400 (release 2.2) | 15,761 (15,521 in 2.2) | missed, signoff/pending | `make stage-cells`, runs/31, commit 3095a60 |
+| Cells added after detailed routing, top, filler aside | 300 | 191 (223 in 2.2) | met | `make stage-cells`, runs/31, commit 3095a60 |
+| Setup and hold at sign-off, every mode and corner, site | +0.15 ns, +0.05 ns | +0.553 ns, +0.088 ns (+0.285 ns, +0.092 ns in 2.2) | met | sign-off, runs/31, commit 3095a60 |
+| Setup and hold at sign-off, every mode and corner, top | +0.15 ns, +0.05 ns | +0.355 ns, +0.078 ns (+0.539 ns, +0.084 ns in 2.2) | met | sign-off, runs/31, commit 3095a60 |
+| Flat timing across the hierarchy, every mode and corner | +0.15 ns, +0.05 ns | +0.355 ns setup (slow, in the top), +0.078 ns hold (fast, in the top) | met | `make check-flat-timing`, runs/31, commit 3095a60 |
+| Partition clock pins in the flat check, slow | within 0.05 ns of the top's registers on the partition's port paths | -0.015 to +0.027 ns (fast -0.004 to +0.056 ns, without a limit) | met | `make check-flat-timing`, runs/31, commit 3095a60 |
+| Clock-pin step against the flat check, each partition at slow and fast | 0.02 ns | 2 ps at most (14 ps in 2.2) | met | layout step `10_clock_pins`, `make check-clock-offsets`, runs/31, commit 3095a60 |
+| Clock skew across the levels after the tree stage, slow | 0.41 ns (0.5 ns less 0.09 ns for routing) | 0.288 ns | met | `make clock-report-tree`, runs/31, commit 3095a60 |
+| Clock skew, registers on the partition port paths across the levels | 0.5 ns | 0.255 ns (slow), 0.224 ns (fast) (0.303 and 0.180 ns in 2.2) | met | `make clock-report`, runs/31, commit 3095a60 |
+| Clock skew, port registers about their mean, each level | 0.5 ns, sign-off's clocks check | site 0.086 ns, top 0.418 ns from the mean, slow (0.082 and 0.215 ns in 2.2) | met | sign-off clocks, runs/31, commit 3095a60 |
+| Clock slew at register clock pins, typical corner | 150 ps, sign-off's clocks check | site 145.8 ps, top 139.7 ps | met | sign-off clocks, runs/31, commit 3095a60 |
+| Views against sign-off, every endpoint, mode and corner | 20 ps | 0 endpoints beyond, largest difference 0.000 ns | met | `make check-views`, runs/31, commit 3095a60 |
+| Hand-off parasitics, both levels, every corner | sign-off's own file | equal to sign-off's below the date line | met | `make check-handoff-parasitics`, runs/31, commit 3095a60 |
+| Models by mode | every table within 0.005 ns of `func`'s, or a model of its own | partition: `shift` within 0.9 ps, `bist` identical; top: `bist` identical, `shift` handed off as a model of its own | met | `make check-models`, runs/31, commit 3095a60 |
+| `test_mode` change window | every check of the routed `test_mode` tree met for a change 5 to 12 ns after the common rising edge | 2,711 endpoints met; met from 2.028 to 15.516 ns | met | `make check-test-mode-timing`, runs/31, commit 3095a60 |
+| Bound from the fall of `rst_n` to each `fail{s}_ready`, slow | 4.5 ns | 3.411 to 4.484 ns through the gate at each port (fast 1.165 to 1.515 ns) | met | `make check-reset-bound`, runs/31, commit 3095a60 |
+| Bank accesses and `A_BIST_EN` changes in test mode, site and top | 0 | 0 in every shift and capture cycle of both levels' final netlists (3,447 and 5,061 cycles) | met | `make checks` (scan shift; `check-pins` with b42683a's pin checks), runs/31, commit 3095a60 |
+| Bank power in the scan shift workload, slow | no access | 3.13 mW, the banks' input pins without an access (3.07 mW in 2.2) | met | `make power-report`, runs/31, commit 3095a60 |
+| Timed BIST, TAP, reset-edge and upload-reset runs on the final netlists, slow and fast | pass, every check counted in each test mode window, others only under a listed exemption | 8 of 8 runs, 59,003 of 59,003 instances annotated, 0 counted violations; exempted 41, 11, 9 and 21 at slow and 9, 2, 19 and 6 at fast (BIST, TAP, reset edge, upload reset) | met | `make sim-final-sdf`, runs/31, commit 3095a60 |
+| `jtag_tap` and `bist_seq` in the west end | every cell within x 100.32 um | their 107 registers by x 79.68 um; their logic cells were not counted on the 2.3 build | met for the registers | layout, runs/31, commit 3095a60 |
+| BIST pins of each partition | the partition port budget, 60 % of the period outside | met in every mode at both levels and in the flat check | met | sign-off slack at both levels, flat timing, runs/31, commit 3095a60 |
+| Spare groups | 4 in the partition, 9 at the top, each on its logic's clock, every pin reachable | 4 and 9, 380 of 380 and 444 of 444 spare pins with a clear access point | met | `make check-placed`, `check-final`, `check-final-top`, runs/31, commit 3095a60 |
+| Banks enabled in idle | none | 0 cycles | met | `make check-power-ratios`, runs/31, commit 3095a60 |
+| Static IR drop at the slow corner, site (share of 2 % at 1.25 x load) | 1.1 % | 0.30 % VDD, 0.25 % VSS (0.25 %, 0.23 % in 2.2) | met | sign-off, runs/31, commit 3095a60 |
+| Static IR drop at the slow corner, top | 0.5 % | 0.34 % VDD, 0.37 % VSS (0.36 %, 0.38 % in 2.2) | met | sign-off, runs/31, commit 3095a60 |
+| IR drop along the top's south buses plus the site's own, slow | 1.6 % at measured power | largest 0.702 % (VSS, `u_site1`) (0.680 % in 2.2) | met | `make check-ir-south-bus`, runs/31, commit 3095a60 |
+| Outline, site / top | 1.603 to 1.619 / 7.570 to 7.647 mm2 | 1.611 / 7.609 mm2 | met | sign-off goals, runs/31, commit 3095a60 |
+| Throughput, four sites | 2.0 fails a cycle | 2.000 | met | bench `+test=workload` in sign-off, runs/31, commit 3095a60 |
+| Collapse cost | 1.0 cycle a level | 0.833 | met | bench `+test=workload` in sign-off, runs/31, commit 3095a60 |
+| DRC and LVS, both levels | clean | 0 markers on the rules run, LVS clean; the kit's extra rules not run (sign-off leaves them out above 10,000 cells) | met | sign-off, runs/31, commit 3095a60 |
+| Antenna deck made strict, both levels | no marker | 0 markers | met | `make check-antenna-site`, `check-antenna-top`, runs/31, commit 3095a60 |
+| Metal and Activ density, both levels | the kit's density deck | site 27 and top 174 markers, no fill (Metal5 8.3 % and 10.1 % against 35 %) | open, fill is the chip's | the deck of `make check-density-site`, `check-density-top` on the candidate build, runs/31, commit 3095a60 |
+| Synthesized cells, site / top | 32,000 / 26,000 | 8,500 / 9,009 | met | sign-off size, runs/31, commit 3095a60 |
+| Coverage, lines and branches | 90 % | site 99.7 % / 99.7 %, top 99.8 % / 99.8 % | met | sign-off coverage, runs/31, commit 3095a60 |
+| Mutants caught, all / control | 85 % / 70 % | site 96.7 % / 100 %, top 93.3 % / 90 % | met | sign-off mutants, runs/31, commit 3095a60 |
 
 The placed cells are 11,441 in the site and 15,761 at the top (11,245 and
 15,521 in 2.2), the four partitions aside. The 2.3 RTL adds 130 synthesized
