@@ -216,8 +216,9 @@ judged that gate by idle alone. Commit b42683a counts a resume of TCK after a
 long stop as activity for that gate. ``check-pins`` then passed on the RTL
 and the final netlists, and all 27 failing cases of the pin checks are still
 detected. The release run's own ``make checks``, with the rule of 3095a60,
-failed ``check-pins`` in the same place; it had not ended when these records
-were written.
+failed ``check-pins`` in the same place and passed every other check, the
+timed runs, antenna decks and mutant proofs included; ``make signoff`` there
+exited 2 after about 7,200 s on that one check.
 
 .. code-block:: text
 

@@ -58,7 +58,8 @@ routed top's gates over the slew limit take a buffer (runs/31).
 on the candidate build, whose final databases the release run rebuilt byte for
 byte, with `check-pins` run after b42683a, which corrected the pin checks'
 rule for the BIST gate when TCK resumes, in a testbench file that no layout
-reads (runs/31, section 8).
+reads. The release run's own `make checks` failed `check-pins` alone, under
+the rule of 3095a60, so `make signoff` there exited 2 (runs/31, section 8).
 
 The timed runs' exemptions (`tb/timed_exemptions.toml`) cover the first
 stages of synchronizers and the flops after lockup latches outside the test
