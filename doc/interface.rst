@@ -594,6 +594,6 @@ Port                Dir    Width  Meaning
 register or FIFO, no fail in its pipeline, no pending collapse write, no
 command, no BIST run and no record waiting to leave. The top keeps the site's
 clock running until it has seen ``busy`` low for eight consecutive cycles with
-no word on its way to the site and no BIST request held. ``busy`` is high from
-the first edge after the one that takes a word or first samples ``bist_req``
-high.
+no word on its way to the site and no BIST request held. ``busy`` rises at the
+first edge after the one that takes a word or first samples ``bist_req`` high,
+so the edge after that samples it high.

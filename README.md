@@ -169,8 +169,8 @@ Known limits:
   to one, two or three entries of banks 1 to 3 are free, and an entry that a
   collapse frees is granted from the sixth fail after it (interface
   datasheet, section 3.2).
-- After the fall of `rst_n` up to three whole records can still leave the
-  upload port, and `clk` and `up_clk` must run through each reset that
+- After the fall of `rst_n` the word on offer and up to three more whole
+  records can still leave the upload port, and `clk` and `up_clk` must run through each reset that
   reaches them (interface datasheet, sections 8.1 and 8.2).
 - The reset bound to `fail0_ready` is 4.484 ns at slow against its 4.5 ns
   limit, through a hold buffer that repair put on the output path.
