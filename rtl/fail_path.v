@@ -299,28 +299,24 @@ module fail_path (
   // five fails freed left out, exceeds b. The count register follows a pop
   // or push two cycles after its edge, so these windows hold every older
   // fail whose pop or push is still to come, and the outcome depends on the
-  // stream alone. Each fail is numbered modulo eight for the windows.
+  // stream alone. Each fail is numbered modulo eight, and its pops and pushes
+  // are held by its age, the number of fails issued since it: took<b>[a] and
+  // gave<b>[a] for the fail of age a, each window moving on at an issue.
   reg  [2:0]  issue_number;
   reg  [2:0]  push_number;
-  reg  [7:0]  took1;
-  reg  [7:0]  took2;
-  reg  [7:0]  took3;
-  reg  [7:0]  gave1;
-  reg  [7:0]  gave2;
-  reg  [7:0]  gave3;
+  reg  [1:1]  took1;
+  reg  [2:1]  took2;
+  reg  [3:1]  took3;
+  reg  [5:1]  gave1;
+  reg  [5:1]  gave2;
+  reg  [5:1]  gave3;
 
-  wire [2:0]  back1 = issue_number - 3'd1;
-  wire [2:0]  back2 = issue_number - 3'd2;
-  wire [2:0]  back3 = issue_number - 3'd3;
-  wire [2:0]  back4 = issue_number - 3'd4;
-  wire [2:0]  back5 = issue_number - 3'd5;
-
-  wire [10:0] took_recent1 = {10'd0, took1[back1]};
-  wire [10:0] took_recent2 = {10'd0, took2[back1]} + {10'd0, took2[back2]};
-  wire [10:0] took_recent3 = {10'd0, took3[back1]} + {10'd0, took3[back2]} + {10'd0, took3[back3]};
-  wire [10:0] gave_recent1 = {10'd0, gave1[back1]} + {10'd0, gave1[back2]} + {10'd0, gave1[back3]} + {10'd0, gave1[back4]} + {10'd0, gave1[back5]};
-  wire [10:0] gave_recent2 = {10'd0, gave2[back1]} + {10'd0, gave2[back2]} + {10'd0, gave2[back3]} + {10'd0, gave2[back4]} + {10'd0, gave2[back5]};
-  wire [10:0] gave_recent3 = {10'd0, gave3[back1]} + {10'd0, gave3[back2]} + {10'd0, gave3[back3]} + {10'd0, gave3[back4]} + {10'd0, gave3[back5]};
+  wire [10:0] took_recent1 = {10'd0, took1[1]};
+  wire [10:0] took_recent2 = {10'd0, took2[1]} + {10'd0, took2[2]};
+  wire [10:0] took_recent3 = {10'd0, took3[1]} + {10'd0, took3[2]} + {10'd0, took3[3]};
+  wire [10:0] gave_recent1 = {10'd0, gave1[1]} + {10'd0, gave1[2]} + {10'd0, gave1[3]} + {10'd0, gave1[4]} + {10'd0, gave1[5]};
+  wire [10:0] gave_recent2 = {10'd0, gave2[1]} + {10'd0, gave2[2]} + {10'd0, gave2[3]} + {10'd0, gave2[4]} + {10'd0, gave2[5]};
+  wire [10:0] gave_recent3 = {10'd0, gave3[1]} + {10'd0, gave3[2]} + {10'd0, gave3[3]} + {10'd0, gave3[4]} + {10'd0, gave3[5]};
 
   wire [3:1]  claims;
   assign claims[1] = ({1'b0, free_count1} + took_recent1) > (11'd1 + gave_recent1);
@@ -333,41 +329,54 @@ module fail_path (
     end else if (issue_valid) begin
       issue_number <= issue_number + 3'd1;
     end
-    push_number <= l4_number;
   end
 
-  // Pops and pushes of each fail, seen with the count register
-  integer number;
+  // A push is seen in the cycle after the collapse that made it
+  always @(posedge clk) begin
+    if (l4_leave) begin
+      push_number <= l4_number;
+    end
+  end
+
+  // Pops and pushes of each fail, seen with the count register, at the
+  // fail's age after this edge
+  function [5:1] age_bit;
+    input [3:0] age;
+    integer i;
+    begin
+      for (i = 1; i <= 5; i = i + 1) begin
+        age_bit[i] = (age == i);
+      end
+    end
+  endfunction
+
+  wire [3:0]  pop_age1 = {1'b0, issue_number - l1_number} + {3'd0, issue_valid};
+  wire [3:0]  pop_age2 = {1'b0, issue_number - l2_number} + {3'd0, issue_valid};
+  wire [3:0]  pop_age3 = {1'b0, issue_number - l3_number} + {3'd0, issue_valid};
+  wire [3:0]  push_age = {1'b0, issue_number - push_number} + {3'd0, issue_valid};
+
+  wire [5:1]  pop_at1  = age_bit(pop_age1) & {5{popped[1]}};
+  wire [5:1]  pop_at2  = age_bit(pop_age2) & {5{popped[2]}};
+  wire [5:1]  pop_at3  = age_bit(pop_age3) & {5{popped[3]}};
+  wire [5:1]  push_at1 = age_bit(push_age) & {5{pushed[1]}};
+  wire [5:1]  push_at2 = age_bit(push_age) & {5{pushed[2]}};
+  wire [5:1]  push_at3 = age_bit(push_age) & {5{pushed[3]}};
 
   always @(posedge clk) begin
-    for (number = 0; number < 8; number = number + 1) begin
-      if (clear | (issue_valid & (issue_number == number[2:0]))) begin
-        took1[number] <= 1'b0;
-        took2[number] <= 1'b0;
-        took3[number] <= 1'b0;
-        gave1[number] <= 1'b0;
-        gave2[number] <= 1'b0;
-        gave3[number] <= 1'b0;
-      end else begin
-        if (popped[1] & (l1_number == number[2:0])) begin
-          took1[number] <= 1'b1;
-        end
-        if (popped[2] & (l2_number == number[2:0])) begin
-          took2[number] <= 1'b1;
-        end
-        if (popped[3] & (l3_number == number[2:0])) begin
-          took3[number] <= 1'b1;
-        end
-        if (pushed[1] & (push_number == number[2:0])) begin
-          gave1[number] <= 1'b1;
-        end
-        if (pushed[2] & (push_number == number[2:0])) begin
-          gave2[number] <= 1'b1;
-        end
-        if (pushed[3] & (push_number == number[2:0])) begin
-          gave3[number] <= 1'b1;
-        end
-      end
+    if (clear) begin
+      took1 <= 1'd0;
+      took2 <= 2'd0;
+      took3 <= 3'd0;
+      gave1 <= 5'd0;
+      gave2 <= 5'd0;
+      gave3 <= 5'd0;
+    end else begin
+      took1 <= (issue_valid ? 1'b0                : took1) | pop_at1[1:1];
+      took2 <= (issue_valid ? {took2[1:1], 1'b0}  : took2) | pop_at2[2:1];
+      took3 <= (issue_valid ? {took3[2:1], 1'b0}  : took3) | pop_at3[3:1];
+      gave1 <= (issue_valid ? {gave1[4:1], 1'b0}  : gave1) | push_at1;
+      gave2 <= (issue_valid ? {gave2[4:1], 1'b0}  : gave2) | push_at2;
+      gave3 <= (issue_valid ? {gave3[4:1], 1'b0}  : gave3) | push_at3;
     end
   end
 

@@ -218,8 +218,12 @@ module site_ctrl (
       collapses   <= 16'd0;
       overflows   <= 16'd0;
     end else begin
+      // The upper bits load only on the carry out of the lowest four
       if (exit_fail & ~&accepted) begin
-        accepted    <= accepted + 32'd1;
+        accepted[3:0]  <= accepted[3:0] + 4'd1;
+      end
+      if (exit_fail & ~&accepted & (&accepted[3:0])) begin
+        accepted[31:4] <= accepted[31:4] + 28'd1;
       end
       if (exit_solid & ~&solid_fails) begin
         solid_fails <= solid_fails + 32'd1;
@@ -228,7 +232,10 @@ module site_ctrl (
         dropped     <= dropped + 16'd1;
       end
       if (exit_collapse & ~&collapses) begin
-        collapses   <= collapses + 16'd1;
+        collapses[3:0]  <= collapses[3:0] + 4'd1;
+      end
+      if (exit_collapse & ~&collapses & (&collapses[3:0])) begin
+        collapses[15:4] <= collapses[15:4] + 12'd1;
       end
       if (exit_overflow & ~&overflows) begin
         overflows   <= overflows + 16'd1;
