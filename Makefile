@@ -434,6 +434,11 @@ POWER_WINDOWS := load:workload:load_start_ns:load_end_ns \
                  single:single_site:single_start_ns:single_end_ns \
                  bist:bist:bist_start_ns:bist_end_ns
 POWER_LIMITS  := idle:15 single:40
+
+# Targets of the whole block in mW at the slow corner, as WINDOW:GROUP:MW:
+# standard-cell and logic power at full load and standard-cell power in idle
+# (specification, Idle and single-site power)
+POWER_TARGETS := load:cells:21.6 load:logic:8.54 idle:cells:2.28
 CLOCK_NS       = $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
 CLOCK_PS       = $(shell python3 -c 'print(round($(CLOCK_NS) * 1000))')
 
@@ -458,6 +463,7 @@ power_ratios = python3 -B scripts/power_ratios.py \
   --bench '$(BENCH_FILES) scripts/power_marks.sv' \
   --windows '$2' \
   --limits '$(POWER_LIMITS)' \
+  --targets '$(POWER_TARGETS)' \
   --idle idle \
   --period-ps $(CLOCK_PS) \
   --scan '$3' \
@@ -474,7 +480,7 @@ power_ratios = python3 -B scripts/power_ratios.py \
   --layout-threads 1 \
   --run-timeout 240
 
-.PHONY: check-power-ratios test-check-power-ratios power-report
+.PHONY: check-power-ratios test-check-power-ratios test-check-power-targets power-report
 check-power-ratios:
 	@mkdir -p $(POWER_DIR)
 	@timeout 570 $(call power_ratios,$(POWER_DIR),$(POWER_WINDOWS),$(POWER_SCAN))
@@ -488,6 +494,15 @@ test-check-power-ratios:
 	@mkdir -p $(POWER_DIR)/$(notdir $(POWER_CASE))
 	@scripts/failing_case.sh "power check" $(POWER_CASE) $(POWER_DIR)/$(notdir $(POWER_CASE))/check.log \
 	  timeout 570 $(call power_ratios,$(POWER_DIR)/$(notdir $(POWER_CASE)),$(shell grep -v -e '^#' -e '^$$' $(POWER_CASE)/windows.txt),)
+
+# The targets must fail on the figures of the release 2.3 layouts, which
+# miss both targets at full load
+POWER_TARGET_CASE := tests/cases/power_targets_2_3
+
+test-check-power-targets:
+	@mkdir -p $(POWER_DIR)/$(notdir $(POWER_TARGET_CASE))
+	@scripts/failing_case.sh "power targets" $(POWER_TARGET_CASE) $(POWER_DIR)/$(notdir $(POWER_TARGET_CASE))/check.log \
+	  python3 -B scripts/power_ratios.py --judge-figures $(POWER_TARGET_CASE)/figures.json --targets '$(POWER_TARGETS)'
 
 # The check's figures of every workload go into the generated tables of the
 # power datasheet, also where a ratio misses its limit. A figures file of an
@@ -1221,7 +1236,7 @@ check-scan-shift-final:
 	$(call scan_shift,fmb_top_final,fmb_top,$(SITE_LAYOUT)/final.v $(TOP_LAYOUT)/final.v) || status=1; \
 	exit $$status
 
-test-checks: test-check-four-state test-check-scan-shift test-check-power-ratios test-check-ir-south-bus \
+test-checks: test-check-four-state test-check-scan-shift test-check-power-ratios test-check-power-targets test-check-ir-south-bus \
              test-check-flat-timing test-check-clock-offsets test-check-handoff-parasitics test-check-models \
              test-check-views test-check-test-mode-timing test-check-reset-bound \
              test-assertions test-clock-report test-clock-report-tree \
@@ -1229,4 +1244,4 @@ test-checks: test-check-four-state test-check-scan-shift test-check-power-ratios
 
 # CI adds the checks that need only the RTL, both synthesized netlists,
 # the placed site or their own case, with their failing cases
-ci: check-four-state test-check-four-state test-check-scan-shift test-assertions test-timed-run
+ci: check-four-state test-check-four-state test-check-scan-shift test-assertions test-timed-run test-check-power-targets

@@ -278,7 +278,84 @@ def parse_corner(text):
     return {"name": fields[0], "site_view": fields[1], "libraries": fields[2:]}
 
 
+TARGET_GROUPS = ("cells", "logic", "clock", "leakage")
+
+
+def parse_targets(text, parser):
+    """WINDOW:GROUP:MW items as (window, group, limit_mw)"""
+    targets = []
+    for item in text.split():
+        fields = item.split(":")
+        if len(fields) != 3 or fields[1] not in TARGET_GROUPS:
+            parser.error("target %s is not WINDOW:GROUP:MW with GROUP one of %s" % (item, ", ".join(TARGET_GROUPS)))
+        try:
+            limit = float(fields[2])
+        except ValueError:
+            parser.error("target %s gives no number of mW" % item)
+        targets.append((fields[0], fields[1], limit))
+    return targets
+
+
+def judge_targets(power, targets, judged):
+    """The whole block's figure of each target at the judged corner, with the failures"""
+    rows = []
+    failures = []
+    for window, group, limit in targets:
+        figure = power.get(judged, {}).get(window, {}).get("total", {}).get(group)
+        if figure is None:
+            failures.append("%s: no %s power of the whole block at %s for its target" % (window, group, judged))
+            rows.append({"window": window, "group": group, "limit_mw": limit, "mw": None, "verdict": "missing"})
+            continue
+        met = figure <= limit
+        if not met:
+            failures.append("%s: %s power %.3f mW at %s, target %.2f mW" % (window, group, figure, judged, limit))
+        rows.append({"window": window, "group": group, "limit_mw": limit, "mw": figure,
+                     "verdict": "met" if met else "missed"})
+    return rows, failures
+
+
+def target_lines(rows):
+    lines = ["%-8s %-8s %9s %9s %s" % ("window", "group", "mw", "target", "verdict")]
+    for row in rows:
+        lines.append("%-8s %-8s %9s %9.2f %s" % (
+            row["window"], row["group"], "-" if row["mw"] is None else "%.3f" % row["mw"], row["limit_mw"],
+            row["verdict"]))
+    return lines
+
+
+def judge_figures(path, targets):
+    """The targets on the figures file of an earlier run, at its judged corner"""
+    try:
+        with open(path) as source:
+            record = json.load(source)
+        judged = [corner["name"] for corner in record["corners"] if corner["judged"]]
+        power = record["power"]
+    except (OSError, ValueError, KeyError, TypeError) as error:
+        print("FAIL %s is no figures file of this check: %s" % (path, error))
+        print("power targets: FAIL")
+        return 1
+    if len(judged) != 1 or not targets:
+        print("FAIL %s names %d judged corners, and %d targets are given" % (path, len(judged), len(targets)))
+        print("power targets: FAIL")
+        return 1
+    rows, failures = judge_targets(power, targets, judged[0])
+    print("# Power targets on %s, judged at %s" % (path, judged[0]))
+    print("\n".join(target_lines(rows)))
+    for failure in failures:
+        print("FAIL %s" % failure)
+    print("power targets: %s" % ("FAIL" if failures else "PASS"))
+    return 1 if failures else 0
+
+
 def main():
+    # The targets alone on the figures file of an earlier run, which runs nothing
+    if "--judge-figures" in sys.argv[1:]:
+        parser = argparse.ArgumentParser(description="Judges the power targets on a figures file")
+        parser.add_argument("--judge-figures", required=True, help="figures.json of an earlier run")
+        parser.add_argument("--targets", required=True, help="WINDOW:GROUP:MW")
+        options = parser.parse_args()
+        return judge_figures(options.judge_figures, parse_targets(options.targets, parser))
+
     parser = argparse.ArgumentParser(description="Standard-cell power of idle and one busy site against full load.")
     parser.add_argument("--out", required=True)
     parser.add_argument("--view", required=True, choices=("final", "placed"))
@@ -295,6 +372,8 @@ def main():
     parser.add_argument("--bench", required=True, help="testbench files")
     parser.add_argument("--windows", required=True, help="NAME:RUN:START_FIGURE:END_FIGURE, the first full load")
     parser.add_argument("--limits", required=True, help="NAME:PERCENT of full load")
+    parser.add_argument("--targets", default="",
+                        help="WINDOW:GROUP:MW, the most that GROUP (cells, logic) of the whole block may take there")
     parser.add_argument("--idle", required=True, help="window in which no bank may be enabled")
     parser.add_argument("--period-ps", type=int, required=True)
     parser.add_argument("--scan", default="", help="name of the scan shift window, none if empty")
@@ -311,6 +390,7 @@ def main():
     parser.add_argument("--layout-threads", type=int, default=1)
     parser.add_argument("--run-timeout", type=int, default=300)
     options = parser.parse_args()
+    targets = parse_targets(options.targets, parser)
     options.parasitics = "extracted" if options.view == "final" else "estimated"
     if options.scan and not (options.scan_bench and options.scan_chains and options.scan_period_ps > 0):
         parser.error("--scan needs --scan-bench, --scan-chains and --scan-period-ps")
@@ -479,6 +559,8 @@ def main():
                            "ratio": ratio, "limit": limits.get(name),
                            "verdict": ("not judged" if corner["name"] != judged else "no limit" if limit is None
                                        else "met" if ratio <= limit else "missed")})
+    target_rows, target_failures = judge_targets(power, targets, judged)
+    failures += target_failures
     verdict = "FAIL" if failures else "PASS"
 
     # ------------------------------------------------------------------------
@@ -537,6 +619,8 @@ def main():
             "" if ratio["limit"] is None else "%5.1f %%" % ratio["limit"],
             ratio["verdict"]))
     lines.append("")
+    lines += target_lines(target_rows)
+    lines.append("")
     for failure in failures:
         lines.append("FAIL %s" % failure)
     lines.append("power ratios: %s in %.0f s" % (verdict, time.time() - started))
@@ -575,6 +659,7 @@ def main():
         "power": power,
         "clock_parts": clock_parts,
         "ratios": ratios,
+        "targets": target_rows,
         "failures": failures,
         "verdict": verdict,
     }
