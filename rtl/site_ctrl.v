@@ -210,6 +210,7 @@ module site_ctrl (
   end
 
   // Counters
+  // The upper bits of each load only on the carry out of the lowest four
   always @(posedge clk) begin
     if (clear_active) begin
       accepted    <= 32'd0;
@@ -218,7 +219,6 @@ module site_ctrl (
       collapses   <= 16'd0;
       overflows   <= 16'd0;
     end else begin
-      // The upper bits load only on the carry out of the lowest four
       if (exit_fail & ~&accepted) begin
         accepted[3:0]  <= accepted[3:0] + 4'd1;
       end
@@ -226,10 +226,16 @@ module site_ctrl (
         accepted[31:4] <= accepted[31:4] + 28'd1;
       end
       if (exit_solid & ~&solid_fails) begin
-        solid_fails <= solid_fails + 32'd1;
+        solid_fails[3:0]  <= solid_fails[3:0] + 4'd1;
+      end
+      if (exit_solid & ~&solid_fails & (&solid_fails[3:0])) begin
+        solid_fails[31:4] <= solid_fails[31:4] + 28'd1;
       end
       if (exit_dropped & ~&dropped) begin
-        dropped     <= dropped + 16'd1;
+        dropped[3:0]  <= dropped[3:0] + 4'd1;
+      end
+      if (exit_dropped & ~&dropped & (&dropped[3:0])) begin
+        dropped[15:4] <= dropped[15:4] + 12'd1;
       end
       if (exit_collapse & ~&collapses) begin
         collapses[3:0]  <= collapses[3:0] + 4'd1;
@@ -238,7 +244,10 @@ module site_ctrl (
         collapses[15:4] <= collapses[15:4] + 12'd1;
       end
       if (exit_overflow & ~&overflows) begin
-        overflows   <= overflows + 16'd1;
+        overflows[3:0]  <= overflows[3:0] + 4'd1;
+      end
+      if (exit_overflow & ~&overflows & (&overflows[3:0])) begin
+        overflows[15:4] <= overflows[15:4] + 12'd1;
       end
     end
   end
