@@ -63,7 +63,7 @@ set_keep_registers
 set_design_rules -same_polarity
 set_reset_inputs [dict get $options resets]
 
-set_clock_gating -cells sg13g2_slgcp_1
+set_clock_gating -cells sg13g2_slgcp_1 -max_bits 8
 
 # ----------------------------------------------------------------------------
 # Design and constraints
