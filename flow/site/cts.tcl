@@ -101,6 +101,66 @@ read_constraints
 # Sign-off holds the slew at register clock pins at the typical corner
 sharpen_clock_leaves $clock_leaf_slew_limit
 
+# ----------------------------------------------------------------------------
+# Port registers about their mean
+# ----------------------------------------------------------------------------
+
+# The top's partition paths count from the mean of these registers, and the
+# skew across the levels holds the spread of both levels' registers on them.
+# Port registers on a leaf of the free clock lie ahead of those behind the
+# register-level gates. The early ones of each leaf take one delay buffer
+# before their clock pins, the smallest that keeps the slew limit, pass by
+# pass, until none lies further than the aim before the mean.
+proc pins_centre {names} {
+  set x 0
+  set y 0
+  foreach name $names {
+    lassign [[database_pin $name] getAvgXY] found pin_x pin_y
+    set x [expr {$x + $pin_x}]
+    set y [expr {$y + $pin_y}]
+  }
+  return [list [to_um [expr {$x / [llength $names]}]] [to_um [expr {$y / [llength $names]}]]]
+}
+
+set port_pins   [port_register_clock_pins $site_port_skip]
+set port_delays 0
+for {set pass 0} {$pass < $site_port_skew_passes} {incr pass} {
+  set arrivals [pin_arrivals [get_pins $port_pins] slow]
+  set mean     [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
+  set early    {}
+  dict for {name arrival} $arrivals {
+    if {$mean - $arrival > $site_port_skew_aim} {
+      dict lappend early [[[database_pin $name] getNet] getName] $name
+    }
+  }
+  if {![dict size $early]} {
+    break
+  }
+  dict for {net names} $early {
+    set before [expr {$mean - [tcl::mathfunc::min {*}[lmap name $names {dict get $arrivals $name}]]}]
+    foreach master $site_port_delay_cells {
+      set added [insert_buffer -buffer_cell $master -load_pins [get_pins $names] -location [pins_centre $names] \
+        -buffer_name clock_group_delay -net_name clock_group_delay]
+      estimate_parasitics -placement
+      if {[worst_slew [get_pins $names] slow] <= $clock_leaf_slew_limit} {
+        puts [format "cts: %d port registers on %s %.3f ns before the mean of %.3f ns, delay %s" \
+          [llength $names] $net $before $mean $master]
+        incr port_delays
+        break
+      }
+      remove_buffers [list [get_name $added]]
+      estimate_parasitics -placement
+    }
+  }
+}
+set arrivals [pin_arrivals [get_pins $port_pins] slow]
+set mean     [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
+puts [format "cts: %d port registers, %d delay buffers, %.3f to %+.3f ns about their mean of %.3f ns at slow" \
+  [llength $port_pins] $port_delays [expr {[tcl::mathfunc::min {*}[dict values $arrivals]] - $mean}] \
+  [expr {[tcl::mathfunc::max {*}[dict values $arrivals]] - $mean}] $mean]
+detailed_placement
+estimate_parasitics -placement
+
 report_clock_skew -digits 3
 report_clock_latency -digits 3
 report_slacks

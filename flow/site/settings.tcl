@@ -132,6 +132,16 @@ set site_cts_cluster_size   8
 set site_cts_max_slew       0.30
 set site_cts_max_skew       0.34
 
+# Port registers about their mean: the pins that do not count (the clock,
+# reset, test and scan pins), the furthest that one may lie before the mean
+# of the others, in ns, the passes and the delay cells, smallest first. The
+# top's skew across the levels holds the spread of these registers with that
+# of its own, within 0.41 ns after its tree.
+set site_port_skip          {clk rst_n test_mode scan_en scan_in* scan_out*}
+set site_port_skew_aim      0.06
+set site_port_skew_passes   2
+set site_port_delay_cells   {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4}
+
 # Setup margins behind the tree and on extracted wires, and a larger one on
 # global routes, whose estimates missed the detours round the bank column
 set site_setup_margin       0.05
