@@ -408,6 +408,35 @@ test-scan-shift-%:
 	  "scan shift check" tests/cases/$* $(CHECK_DIR)/scan_edits/$*/check.log $(call scan_shift,$*,fmb_site,$(call scan_netlist,$*))
 
 # ----------------------------------------------------------------------------
+# Site counters
+# ----------------------------------------------------------------------------
+
+# The testbench sets each counter near a carry or its top before it counts,
+# since counting alone would take up to 2^32 events to reach saturation
+COUNTER_DIR   := $(CHECK_DIR)/counters
+COUNTER_BENCH := tb/counter_tb.sv
+COUNTER_CASE  := tests/cases/counters_wrap
+COUNTER_RTL   ?= rtl/site_ctrl.v
+
+# The check passes on the testbench's own verdict line alone
+.PHONY: check-counters test-check-counters
+check-counters:
+	@mkdir -p $(COUNTER_DIR)
+	@printf '%s\n' $(COUNTER_RTL) $(COUNTER_BENCH) > $(COUNTER_DIR)/files.f
+	@$(call simulate,$(COUNTER_DIR)/files.f,counter_tb,1,) > $(COUNTER_DIR)/check.log 2>&1; status=$$?; \
+	  grep -h '^COUNTERS' $(COUNTER_DIR)/check.log || echo "counter check: no verdict in $(COUNTER_DIR)/check.log"; \
+	  test $$status -eq 0 && grep -qx 'COUNTERS PASS' $(COUNTER_DIR)/check.log
+
+# The check must fail where the low bits of a counter count past its top
+test-check-counters:
+	@rm -rf $(COUNTER_DIR)/$(notdir $(COUNTER_CASE))
+	@scripts/edited_copy.sh $(COUNTER_CASE)/site_ctrl.v.sed rtl/site_ctrl.v $(COUNTER_DIR)/$(notdir $(COUNTER_CASE))/site_ctrl.v
+	@scripts/failing_case.sh --nonzero --report $(COUNTER_DIR)/$(notdir $(COUNTER_CASE))/run/check.log \
+	  "counter check" $(COUNTER_CASE) $(COUNTER_DIR)/$(notdir $(COUNTER_CASE))/case.log \
+	  $(MAKE) --no-print-directory check-counters COUNTER_DIR=$(COUNTER_DIR)/$(notdir $(COUNTER_CASE))/run \
+	  COUNTER_RTL=$(COUNTER_DIR)/$(notdir $(COUNTER_CASE))/site_ctrl.v
+
+# ----------------------------------------------------------------------------
 # Idle and single-site power
 # ----------------------------------------------------------------------------
 
@@ -1220,7 +1249,8 @@ CHECKS := check-four-state check-scan-shift-final check-placed-top check-final c
           check-pin-table-site check-pin-table-top \
           check-power-ratios check-ir-south-bus check-flat-timing check-clock-offsets \
           check-handoff-parasitics check-models check-test-mode-timing check-reset-bound check-views \
-          check-pins clock-report sim-final-sdf check-antenna-site check-antenna-top prove-equal-mutants
+          check-pins clock-report sim-final-sdf check-antenna-site check-antenna-top prove-equal-mutants \
+          check-counters
 
 # The final views join the four-state and pin checks
 .PHONY: checks test-checks check-scan-shift-final
@@ -1236,7 +1266,7 @@ check-scan-shift-final:
 	$(call scan_shift,fmb_top_final,fmb_top,$(SITE_LAYOUT)/final.v $(TOP_LAYOUT)/final.v) || status=1; \
 	exit $$status
 
-test-checks: test-check-four-state test-check-scan-shift test-check-power-ratios test-check-power-targets test-check-ir-south-bus \
+test-checks: test-check-four-state test-check-scan-shift test-check-power-ratios test-check-power-targets test-check-counters test-check-ir-south-bus \
              test-check-flat-timing test-check-clock-offsets test-check-handoff-parasitics test-check-models \
              test-check-views test-check-test-mode-timing test-check-reset-bound \
              test-assertions test-clock-report test-clock-report-tree \
@@ -1244,4 +1274,5 @@ test-checks: test-check-four-state test-check-scan-shift test-check-power-ratios
 
 # CI adds the checks that need only the RTL, both synthesized netlists,
 # the placed site or their own case, with their failing cases
-ci: check-four-state test-check-four-state test-check-scan-shift test-assertions test-timed-run test-check-power-targets
+ci: check-four-state test-check-four-state test-check-scan-shift test-assertions test-timed-run test-check-power-targets \
+    check-counters test-check-counters
