@@ -207,17 +207,20 @@ proc abc {log seconds commands} {
 set env(TMPDIR) /tmp
 
 # pdr's search depends on the order of the registers, so it runs on five
-# orders side by side, each with a fixed seed so that runs repeat. Every
-# answer it gives is sound, and the first order's log stands for the rest.
+# orders side by side, each with a fixed seed so that runs repeat, beside
+# dprove, whose induction does not. Every answer either gives is sound, and
+# the first order's log stands for the rest.
 set orders {{} {permute -S 1; strash;} {permute -S 2; strash;} {permute -S 3; strash;} {permute -S 4; strash;}}
 set jobs {}
 for {set index 0} {$index < [llength $orders]} {incr index} {
   set commands "read_aiger $work/miter.aig; strash; [lindex $orders $index] dc2; scorr -F 3; write_aiger $work/reduced_$index.aig; print_stats; pdr -T $prove_seconds; print_status"
   lappend jobs "timeout [expr {$prove_seconds + 120}] yosys-abc -c '$commands' > $work/pdr_$index.log 2>&1"
 }
+set commands "read_aiger $work/miter.aig; strash; dc2; scorr -F 3; dprove -T $prove_seconds; print_status"
+lappend jobs "timeout [expr {$prove_seconds + 120}] yosys-abc -c '$commands' > $work/dprove.log 2>&1"
 set started [clock seconds]
 catch {exec sh -c "[join $jobs { & }] & wait"}
-puts "edit: pdr [expr {[clock seconds] - $started}] s on [llength $orders] orders"
+puts "edit: pdr [expr {[clock seconds] - $started}] s on [llength $orders] orders, dprove beside them"
 set answers {}
 for {set index 0} {$index < [llength $orders]} {incr index} {
   set status [answer $work/pdr_$index.log]
@@ -226,9 +229,14 @@ for {set index 0} {$index < [llength $orders]} {incr index} {
     puts "edit: order $index: [expr {$status ? {proved} : {failing trace}}]"
   }
 }
+set status [answer $work/dprove.log]
+if {$status in {0 1}} {
+  lappend answers $status
+  puts "edit: dprove: [expr {$status ? {proved} : {failing trace}}]"
+}
 set answers [lsort -unique $answers]
 if {[llength $answers] > 1} {
-  stop "orders disagree, see $work/pdr_*.log"
+  stop "orders disagree, see $work/pdr_*.log and $work/dprove.log"
 }
 set status [expr {[llength $answers] ? [lindex $answers 0] : -1}]
 if {![file exists $work/reduced_0.aig]} {
