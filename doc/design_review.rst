@@ -21,8 +21,9 @@ the sign-off command's runs left alive on pending-queue slots (runs/16), and
 its fix changes the RTL. Later changes were reviewed in the same way, with
 cases E1 to E8 for eco1 (section 2), S1 to S6 for the respin of release 2.0
 (section 3), T1 to T4 for the hand-off correction of release 2.1 (section
-4), P1 to P5 for the recovery of release 2.2 (section 5) and U1 to U14 for
-the faults at the ports of release 2.3 (section 6).
+4), P1 to P5 for the recovery of release 2.2 (section 5), U1 to U14 for the
+faults at the ports of release 2.3 (section 6) and V1 to V4 for the recovery
+of release 2.4 (section 7).
 
 A case is serious where it breaks the function, a target or a limit, and minor
 otherwise. Section numbers refer to the specification, or to the interface
@@ -379,4 +380,35 @@ U13    serious   With ``up_clk`` stopped through a core        ``clk`` and ``up_
                  records after the release.
 U14    minor     An ``up_clk`` edge just after the fall of     None needed: the record is whole, and the     ``make check-reset-bound``
                  ``rst_n`` can still load one record.          datasheet allows one (section 8.2).
+=====  ========  ============================================  ============================================  ============================
+
+7 Power and area recovery, release 2.4
+======================================
+
+Cases V1 to V4 were found by the layout trials of release 2.4 (runs/32), and
+each was fixed in it, as the following table gives.
+
+=====  ========  ============================================  ============================================  ============================
+Case   Severity  Failing case                                  Fix                                           Covered by
+=====  ========  ============================================  ============================================  ============================
+V1     serious   The claim windows' bits, two a bank for each  The bits are held by fail age and move on at  ``+test=overflow`` claim
+                 of the last eight fails, were clocked in      each issue: for bank b a pop bit for each of  cases, ``equal_site_94``,
+                 every cycle from the free-running tree and    the last b fails and a push bit for each of   ``make check-power-ratios``
+                 selected by fail number, so the four sites    the last five, 21 in all (3.5).               with its targets
+                 took 1.86 mW more than in release 2.2 and
+                 missed its power targets.
+V2     minor     A counter whose upper bits load only on the   Both parts of each counter test the whole     ``make check-counters``,
+                 carry out of its lowest four could let the    count for all ones (interface datasheet,      failing on counters_wrap
+                 low bits count past all ones, which no bench  section 3.3).
+                 run reaches.
+V3     serious   With eight registers behind a gate the        The partition's early port registers of a     ``make clock-report-tree``,
+                 partition's few port registers on a free-     leaf take one delay buffer after its tree     sign-off clocks at both
+                 clock leaf lay 0.10 to 0.12 ns ahead of the   (5.4).                                        levels
+                 rest, and the skew across the levels after
+                 the top's tree reached 0.44 ns.
+V4     serious   The merge paths of the south band lost up to  Repair on the top's global routes works on    sign-off setup at the top,
+                 1.4 ns from global routes to the routed top,  estimates that foretell the extraction from   ``make stage-cells`` against
+                 on weak drivers of long wires, and repair     the kit's rules (7.5).                        the cap of 300 cells
+                 after detailed routing either took 1,436
+                 cells or ended at +0.03 ns.
 =====  ========  ============================================  ============================================  ============================

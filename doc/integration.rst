@@ -19,29 +19,18 @@ in one row, placed 102.06 um above the south edge at 100.32, 1,604.64,
 TopMetal1 and leave TopMetal2 to the chip. The outline was fixed at RTL freeze
 and does not follow the netlist (specification, sections 6.1, 6.4 and 6.7).
 
-Release 2.3 mends four faults of the release 2.2 RTL at the ports, on the
-same ports, outline and pins. Both levels are laid out again from the release
-commit, whose final databases the release record names
-(runs/31-release-2.3.rst). Release 2.2 builds from its own commit, 152f63e.
-Positions and the other measured figures in these notes are those of the
-release 2.3 build, whose final databases have the SHA-256 prefixes
-516346aeef6c (``fmb_site``) and d29888d66f44 (``fmb_top``), unless a
+Release 2.4 recovers the power and the top's area that release 2.3's mends
+cost, with the same function at the ports, ports, outline and pins. Both
+levels are laid out again from the release commit, whose final databases the
+release record names (runs/32-release-2.4.rst). Release 2.3 builds from its
+own commit, 3095a60. Positions and the other measured figures in these notes
+are those of the release 2.4 build, whose final databases have the SHA-256
+prefixes a4592a114fc9 (``fmb_site``) and 849a65736e68 (``fmb_top``), unless a
 section names another build.
 
-What changes for the chip from release 2.2 is as follows.
+What changes for the chip from release 2.3 is as follows.
 
-- The function at the ports changes in four places (interface datasheet):
-  a site takes one fail every two cycles at any fill, and a fail that needs
-  the last free entries of a bank follows the claims of section 3.2, which
-  can leave up to three entries of a bank unused; BIST_STATUS reads the last
-  run with ``tck`` stopped across it, and a TAP reset just after a start
-  gives either no run or a whole one; after the fall of ``rst_n`` the
-  records that the first two or three ``up_clk`` edges load can still leave,
-  each whole (section 8.2).
-- ``clk`` and ``up_clk`` must run through each reset that reaches them
-  (interface datasheet, section 8.1), and a BIST start is ignored until the
-  TAP has seen the acknowledge low after a core reset (section 8.2). The test
-  program should read ``busy`` low before a start.
+- The function at the ports is unchanged (interface datasheet).
 - The ports, the outline, the supply taps and the pins are unchanged. Every
   signal pin of both levels stands at its 2.1 position, on the same layer and
   with the same size, held there by each level's pin table (section 2).
@@ -49,8 +38,22 @@ What changes for the chip from release 2.2 is as follows.
   models, SDF, parasitics and insertion files of each corner among them
   (section 9). The clock trees and the timing repair are built anew (section
   4).
-- The scan chains are stitched anew, since placement changed with the RTL
-  (section 7.1). Scan patterns of release 2.2 do not apply.
+- The scan chains are stitched anew, and the partition's two chains hold
+  1,049 and 1,050 flops (section 7.1). Scan patterns of release 2.3 do not
+  apply.
+- The block draws 79.85 mW at full load at slow, 2.38 mW less than release
+  2.3, and 90.25 mW in BIST (section 3.3).
+
+Release 2.3 mended four faults of the release 2.2 RTL at the ports: a site
+takes one fail every two cycles at any fill, and a fail that needs the last
+free entries of a bank follows the claims of the interface datasheet,
+section 3.2; BIST_STATUS reads the last run with ``tck`` stopped across it,
+and a TAP reset just after a start gives either no run or a whole one; after
+the fall of ``rst_n`` only whole records leave (section 8.2). It also
+required ``clk`` and ``up_clk`` to run through each reset that reaches them
+(section 8.1), and a BIST start is ignored until the TAP has seen the
+acknowledge low after a core reset (section 8.2), so the test program should
+read ``busy`` low before a start.
 
 Release 2.2 lowered the power and area of release 2.1 on the same function,
 ports, outline and pins, with the clock trees at a slower slew aim, the top's
@@ -227,15 +230,15 @@ full-load power, which is 1.6 % at full-load power. The drops of the two levels
 add, so the limit is shared between them as the following table gives. Sign-off
 judges each share at the slow corner (1.08 V) on the power of the testbench's
 sustained workload run. The measured figures come from the sign-off runs of
-the release 2.3 build.
+the release 2.4 build.
 
 ==========  ======  ==============  =========  ================  ================
 Level       Share   At 1.25 x full  At 1.08 V  Measured, VDD     Measured, VSS
                     load
 ==========  ======  ==============  =========  ================  ================
-fmb_site    1.1 %   1.375 %         11.9 mV    0.297 %, 3.21 mV  0.248 %, 2.68 mV
-fmb_top     0.5 %   0.625 %         5.4 mV     0.343 %, 3.70 mV  0.375 %, 4.04 mV
-both        1.6 %   2.0 %           17.3 mV    0.640 %, 6.91 mV  0.622 %, 6.72 mV
+fmb_site    1.1 %   1.375 %         11.9 mV    0.274 %, 2.96 mV  0.264 %, 2.85 mV
+fmb_top     0.5 %   0.625 %         5.4 mV     0.353 %, 3.81 mV  0.371 %, 4.01 mV
+both        1.6 %   2.0 %           17.3 mV    0.627 %, 6.77 mV  0.635 %, 6.86 mV
 ==========  ======  ==============  =========  ================  ================
 
 The partition's share holds the climb of its current along the TopMetal1
@@ -266,26 +269,26 @@ The chip's ring must provide the following:
 
 The power of each workload at the slow corner is given in Rangitoto-FMB
 power, section 4, tables 4.1, 4.4 and 4.5. The following table gives it on
-the release 2.3 build against full load, level by level, with the current
+the release 2.4 build against full load, level by level, with the current
 that it draws at 1.08 V (``make check-power-ratios``).
 
 =================  ==================  ==================  ==================
 Level              Full load           BIST                Scan shift
 =================  ==================  ==================  ==================
-a site             18.88 mW            21.76 mW, 115 %     5.15 mW, 27 %
-top's own cells    6.72 mW             5.51 mW, 82 %       9.06 mW, 135 %
-whole block        82.23 mW, 76 mA     92.56 mW, 86 mA,    29.65 mW, 27 mA,
+a site             18.43 mW            21.31 mW, 116 %     5.08 mW, 28 %
+top's own cells    6.14 mW             5.01 mW, 82 %       8.32 mW, 136 %
+whole block        79.85 mW, 74 mA     90.25 mW, 84 mA,    28.66 mW, 27 mA,
                                        113 %               36 %
 =================  ==================  ==================  ==================
 
 The site row is the mean of the four sites. No workload exceeds 1.25 times
 the full load of the whole block or of a site, which the IR limit of section
-3.2 covers. In scan shift the top's own cells take 135 % of their full load,
+3.2 covers. In scan shift the top's own cells take 136 % of their full load,
 because release 2.2 lowered that full load in the clock tree, while shift
 power is mostly logic. They draw less than the 9.52 mW of release 2.1, and
 the specification, section 8.3, bounds the drop that they cause. At 1.25
-times full load the whole block draws about 95 mA a rail. Release 2.2 drew
-79.98 mW at full load and 91.13 mW in BIST.
+times full load the whole block draws about 92 mA a rail. Release 2.3 drew
+82.23 mW at full load and 92.56 mW in BIST.
 
 The block draws nothing on TopMetal2, and neither level's GDS holds a shape on
 TopMetal2 or TopVia2. The abstracts obstruct Metal1 to TopMetal1 over the
@@ -327,7 +330,7 @@ shared over two buffers beside its pin.
 4.2 Insertion delay and skew
 ----------------------------
 
-``make clock-report`` measures each clock on the layout of the release 2.3
+``make clock-report`` measures each clock on the layout of the release 2.4
 build (databases of section 1). It loads each
 level's final database with its hand-off parasitics of the corner, the kit's
 cell and SRAM Liberty of the corner as the views take them, and at the top
@@ -347,21 +350,20 @@ Level     Clock       Corner  Flops  Insertion delay,         Port   Port flops,
                                      min / mean / max         flops  min / mean / max         at
                                                                                               ports
 ========  ==========  ======  =====  =======================  =====  =======================  =====
-fmb_top   ``clk``     slow    3,428  2.585 / 3.054 / 3.244    137    2.615 / 2.891 / 3.060    0.445
-fmb_top   ``clk``     fast    3,428  1.040 / 1.233 / 1.292    137    1.073 / 1.143 / 1.192    0.119
-fmb_top   ``up_clk``  slow    101    1.049 / 1.133 / 1.191    74     1.063 / 1.150 / 1.191    0.127
-fmb_top   ``up_clk``  fast    101    0.450 / 0.482 / 0.505    74     0.451 / 0.488 / 0.505    0.054
-fmb_top   ``tck``     slow    71     0.481 / 0.548 / 0.595    10     0.510 / 0.522 / 0.539    0.029
-fmb_top   ``tck``     fast    71     0.199 / 0.232 / 0.257    10     0.215 / 0.219 / 0.228    0.013
-fmb_site  ``clk``     slow    2,138  1.524 / 1.628 / 1.759    108    1.586 / 1.633 / 1.663    0.077
-fmb_site  ``clk``     fast    2,138  0.584 / 0.635 / 0.685    108    0.618 / 0.641 / 0.653    0.035
+fmb_top   ``clk``     slow    3,428  2.270 / 2.738 / 2.922    137    2.284 / 2.566 / 2.658    0.374
+fmb_top   ``clk``     fast    3,428  0.981 / 1.123 / 1.247    137    1.049 / 1.149 / 1.193    0.144
+fmb_top   ``up_clk``  slow    101    1.482 / 1.654 / 1.731    74     1.492 / 1.694 / 1.731    0.239
+fmb_top   ``up_clk``  fast    101    0.555 / 0.620 / 0.652    74     0.559 / 0.634 / 0.652    0.093
+fmb_top   ``tck``     slow    71     0.481 / 0.520 / 0.550    10     0.498 / 0.519 / 0.546    0.049
+fmb_top   ``tck``     fast    71     0.196 / 0.215 / 0.230    10     0.200 / 0.211 / 0.223    0.023
+fmb_site  ``clk``     slow    2,111  1.388 / 1.540 / 1.691    108    1.461 / 1.515 / 1.545    0.084
+fmb_site  ``clk``     fast    2,111  0.529 / 0.603 / 0.655    108    0.566 / 0.595 / 0.617    0.051
 ========  ==========  ======  =====  =======================  =====  =======================  =====
 
-In the partition the tree reaches the four banks' clock pins at 1.475 to
-1.574 ns at slow and 0.573 to 0.609 ns at fast. With the trees of release
-2.3 (specification, section 5.4) the partition's flops arrive at 1.628 ns on
-average at slow, against 1.648 ns in release 2.2, and the top's flops on
-``clk`` at 3.054 ns, against 2.904 ns. A register inside a partition
+In the partition the tree reaches the four banks' clock pins at 1.339 to
+1.483 ns at slow and 0.510 to 0.565 ns at fast. With the trees of release
+2.4 (specification, section 5.4) the partition's flops arrive at 1.540 ns on
+average at slow, and the top's flops on ``clk`` at 2.738 ns. A register inside a partition
 sees ``clk`` after both levels' delays. The tree builder meets a partition's
 clock pin at the latest insertion delay of the partition's view, so the flow
 then sets the buffers in front of the pin until the partition's 108 port
@@ -372,10 +374,9 @@ again on the routed top, extracted as sign-off extracts it, with the port
 registers' insertion delay read at the pin's slew from the partition's
 insertion file (specification, section 5.4). On the routed top it may also
 size those buffers and the trunk's last buffer before them. On the release
-2.3 build ``u_site0`` takes two ``sg13g2_buf_16`` and two ``sg13g2_buf_8``,
-``u_site1`` one ``sg13g2_buf_4`` and three ``sg13g2_buf_16``, ``u_site2``
-five ``sg13g2_buf_8`` and one ``sg13g2_buf_4``, and ``u_site3`` two
-``sg13g2_buf_8`` and two ``sg13g2_buf_16``.
+2.4 build, the trunk's last buffer included, ``u_site0`` and ``u_site3`` each
+take two ``sg13g2_buf_16`` and two ``sg13g2_buf_8``, ``u_site1`` four
+``sg13g2_buf_8`` and ``u_site2`` three ``sg13g2_buf_8``.
 
 Each level's views include an insertion file of each corner
 (``LEVEL_CORNER.insertion``), written on the hand-off parasitics without input
@@ -391,60 +392,61 @@ paths of both levels lie more than 0.5 ns apart (specification, section 5.4).
 The port budgets of section 5 count from the mean arrival at each level's port
 registers. Sign-off's clocks check holds these registers near their mean, so
 the report gives their spread as a figure without a limit of its own. At the
-slow corner the top's port registers on ``clk`` spread 0.445 ns and lie within
-0.276 ns of their mean, the partition's spread 0.077 ns and lie within
-0.046 ns, those on ``up_clk`` within 0.086 ns and those on ``tck`` within
-0.017 ns. Sign-off's clocks check passes at both levels on the release 2.3
-build.
+slow corner the top's port registers on ``clk`` spread 0.374 ns and lie within
+0.281 ns of their mean, the partition's spread 0.084 ns and lie within
+0.054 ns, those on ``up_clk`` within 0.202 ns and those on ``tck`` within
+0.028 ns. Sign-off's clocks check passes at both levels on the release 2.4
+build, whose own count of port registers gives the top's within 0.450 ns of
+their mean and the partition's within 0.152 ns.
 
 The registers on the partition port paths are the top's registers that drive
 or take a partition pin, and the partitions' port registers, counted at the
 latency of their clock pin at the top plus their own insertion delay from the
 pin. The following table gives them in ns from the root pin of ``clk``. At
-slow they spread 0.255 ns, against 0.303 ns in release 2.2 and 0.424 ns in
-release 2.1, because the flow brings the top's registers on these paths into
-one window after the tree and checks the skew across the levels before
-routing (specification, section 5.4). Release 2.0 had 0.321 ns.
+slow they spread 0.307 ns, because the flow brings the top's registers on
+these paths into one window after the tree, brings the partition's early
+port registers to their mean, and checks the skew across the levels before
+routing (specification, section 5.4).
 
 ======  =========  ===============  ==========  ==================  ======
 Corner  Top flops  Top flops,       Partitions  Partitions' port    Spread
                    min to max                   flops, min to max
 ======  =========  ===============  ==========  ==================  ======
-slow    452        2.887 to 3.135   4           2.931 to 3.142      0.255
-fast    452        1.078 to 1.281   4           1.189 to 1.302      0.224
+slow    452        2.530 to 2.813   4           2.580 to 2.838      0.307
+fast    452        1.041 to 1.216   4           1.007 to 1.225      0.218
 ======  =========  ===============  ==========  ==================  ======
 
 The clock-pin step on the routed top measures each partition's port
 registers against the top's registers on its port paths, at slow and fast,
 and holds each partition within 0.04 ns of them at slow. The following table
-gives its offsets in ns on the release 2.3 build. A negative offset puts the
+gives its offsets in ns on the release 2.4 build. A negative offset puts the
 partition's flops ahead of the top's registers.
 
 ======  ===========  ===========  ===========  ===========
 Corner  ``u_site0``  ``u_site1``  ``u_site2``  ``u_site3``
 ======  ===========  ===========  ===========  ===========
-slow    +0.024       +0.029       -0.014       +0.005
-fast    +0.056       +0.005       -0.004       +0.031
+slow    -0.001       -0.010       -0.026       +0.002
+fast    +0.071       -0.011       -0.036       +0.039
 ======  ===========  ===========  ===========  ===========
 
 Flat timing (``make check-flat-timing``) measures the same offsets on the
 flat netlist with sign-off's parasitics in the functional mode, within
 0.05 ns at slow and without a limit at the other corners, and ``make
 check-clock-offsets`` holds the step's figures within 0.02 ns of it at slow
-and fast. On the release 2.3 build it puts the partitions from 0.015 ns ahead
-to 0.027 ns behind at slow and from 0.004 ns ahead to 0.056 ns behind at
-fast, within 0.002 ns of the step's figures. On the release 2.1 build,
+and fast. On the release 2.4 build it puts the partitions from 0.037 to
+0.005 ns ahead at slow and from 0.043 ns ahead to 0.067 ns behind at fast,
+within 0.011 ns of the step's figures. On the release 2.1 build,
 whose check still counted every flop of a partition, it put the partitions
 0.003 to 0.036 ns ahead at slow and 0.007 to 0.042 ns ahead at fast. In
 release 2.0 the partitions' flops lay 0.015 to 0.054 ns ahead of every top
 flop's mean at slow.
 
-Sign-off gives the release 2.3 build a worst setup slack of +0.553 ns in the
-partition and +0.355 ns at the top, at the slow corner, and a worst hold
-slack of +0.088 and +0.078 ns, at the fast corner. On the same build the
-flat timing's worst setup slack is +0.355 ns, from ``rst_n`` to
-``fail0_ready`` in the top, and +0.552 ns inside a partition, and its worst
-hold slack +0.078 ns, in the top.
+Sign-off gives the release 2.4 build a worst setup slack of +0.572 ns in the
+partition and +0.476 ns at the top, at the slow corner, and a worst hold
+slack of +0.095 and +0.081 ns, at the fast corner. On the same build the
+flat timing's worst setup slack is +0.475 ns, on a merge path in the top,
+and +0.587 ns inside a partition, and its worst hold slack +0.081 ns, in the
+top.
 
 5 Port budgets
 ==============
@@ -490,9 +492,10 @@ at most one core period (8.7 ns) inside the block without clock latency, and
 has no hold check. The chip must hold ``scan_in`` still and must not sample
 ``scan_out`` in those modes. Every chain end thus stays constrained in every
 mode, as the following table gives for the top's ``scan_in`` and
-``scan_out``. On the release 2.3 build sign-off gives these paths at least
-+3.725 ns of slack in ``func`` at slow (``scan_in[7]``), and +0.892 ns or
-more to ``scan_out`` (``scan_out[7]``). Release 2.0 gave these ports a token
+``scan_out``. On the release 2.4 build sign-off gives the paths to
+``scan_out`` at least +1.551 ns of slack in ``func`` at slow
+(``scan_out[7]``); the paths from ``scan_in`` were not measured on this
+build. Release 2.0 gave these ports a token
 0.87 ns outside the block in ``func`` and ``bist``.
 
 =========  ======================================  ===========================
@@ -530,8 +533,8 @@ Each reset may be applied alone, and the interface datasheet, sections 8.2 to
 takes its reset straight from its pin.
 
 Each ``fail{s}_ready`` is gated by ``rst_n`` at the port, so it falls within
-4.5 ns of the fall of ``rst_n`` at its pin at slow, 4.484 ns at most on the
-release 2.3 build (interface datasheet, section 8.2). A word offered on an
+4.5 ns of the fall of ``rst_n`` at its pin at slow, 2.969 ns at most on the
+release 2.4 build (interface datasheet, section 8.2). A word offered on an
 edge inside that bound can still see ready high, but the core reset clears it
 with the rest of the ingress. The compare block must treat every word from
 the fall of ``rst_n`` on as not taken.
@@ -550,32 +553,32 @@ partition's chains 0 and 1. A lockup latch stands where a chain passes from
 ``up_clk`` to ``clk``. The following table gives the chains as traced in the
 final netlists, and the scan shift check shifted a pattern through each of them
 in as many cycles as it has flops (``make check-scan-shift-final`` on the top's
-final netlist of release 2.3: SCAN SHIFT PASS, 8 chains, 1,384 to 1,601
+final netlist of release 2.4: SCAN SHIFT PASS, 8 chains, 1,378 to 1,589
 cycles).
 
 =====  ===============  ===============  =========  =========  ===============  =====  =======
 Chain  In               Out              Partition  Top flops  Partition flops  Total  Lockup
                                                                                        latches
 =====  ===============  ===============  =========  =========  ===============  =====  =======
-0      ``scan_in[0]``   ``scan_out[0]``  u_site0    396        1,063            1,459  1
-1      ``scan_in[1]``   ``scan_out[1]``  u_site0    393        1,063            1,456  1
-2      ``scan_in[2]``   ``scan_out[2]``  u_site1    505        1,063            1,568  1
-3      ``scan_in[3]``   ``scan_out[3]``  u_site1    506        1,063            1,569  1
-4      ``scan_in[4]``   ``scan_out[4]``  u_site2    537        1,063            1,600  0
-5      ``scan_in[5]``   ``scan_out[5]``  u_site2    538        1,063            1,601  0
-6      ``scan_in[6]``   ``scan_out[6]``  u_site3    321        1,063            1,384  0
-7      ``scan_in[7]``   ``scan_out[7]``  u_site3    323        1,063            1,386  0
+0      ``scan_in[0]``   ``scan_out[0]``  u_site0    399        1,049            1,448  1
+1      ``scan_in[1]``   ``scan_out[1]``  u_site0    396        1,050            1,446  1
+2      ``scan_in[2]``   ``scan_out[2]``  u_site1    494        1,049            1,543  1
+3      ``scan_in[3]``   ``scan_out[3]``  u_site1    495        1,050            1,545  1
+4      ``scan_in[4]``   ``scan_out[4]``  u_site2    537        1,049            1,586  0
+5      ``scan_in[5]``   ``scan_out[5]``  u_site2    539        1,050            1,589  0
+6      ``scan_in[6]``   ``scan_out[6]``  u_site3    329        1,049            1,378  0
+7      ``scan_in[7]``   ``scan_out[7]``  u_site3    330        1,050            1,380  0
 =====  ===============  ===============  =========  =========  ===============  =====  =======
 
-The chains hold 12,023 flops. One load takes 1,601 cycles, 64.0 us at 25 MHz.
+The chains hold 11,915 flops. One load takes 1,589 cycles, 63.6 us at 25 MHz.
 The 69 flops of the TAP, the 60 spare flops (section 8) and the SRAMs are not
 on the chains, and the SRAMs are covered by BIST. In functional use
 ``scan_en`` and ``test_mode`` are tied low. ``test_mode`` changes only while
 ``rst_n`` is asserted and the three clocks run in phase at 25 MHz, between
 5 ns and 12 ns after their common rising edge at the pins (interface
 datasheet, section 6.3). ``make check-test-mode-timing`` times the routed
-``test_mode`` tree to that window. On the release 2.3 build every one of its
-2,711 endpoints is met, and a change anywhere from 2.028 to 15.516 ns after
+``test_mode`` tree to that window. On the release 2.4 build every one of its
+2,282 endpoints is met, and a change anywhere from 1.989 to 14.498 ns after
 the edge would meet them at slow and fast.
 
 The banks are inert in scan test, in shift and in capture: no bank reads or
@@ -702,14 +705,14 @@ nets' wiring.
 9 Hand-off views
 ================
 
-``make handoff`` copies the views of the current release, 2.3, to
+``make handoff`` copies the views of the current release, 2.4, to
 ``build/handoff/fmb_site/`` and ``build/handoff/fmb_top/``. It first builds
 any view that is missing or out of date, from synthesis through the routed
 layouts. The views of each level are named with ``LEVEL`` standing for
 ``fmb_site`` or ``fmb_top``, as the following table gives. The views of
-release 2.3 are made by ``make signoff`` (which builds them as ``make
-handoff`` does) from a clean checkout (runs/31-release-2.3.rst). Release 2.2's
-views build from its own commit, 152f63e.
+release 2.4 are made by ``make signoff`` (which builds them as ``make
+handoff`` does) from a clean checkout (runs/32-release-2.4.rst). Release 2.3's
+views build from its own commit, 3095a60.
 
 ==================================  =====  =================
 File                                Level  Corner or mode
@@ -777,18 +780,18 @@ every input by the delay of the driver that it leaves out. Agreement with
 sign-off is therefore judged in a second session on the handed-off parasitics
 that reads the constraints as sign-off does, within 20 ps at every endpoint,
 and the partition model's fidelity at each partition pin against the flat
-timing, within 20 ps. ``make check-views`` judges both. On the release 2.3
-build none of the 161,150 endpoints compared lies more than 20 ps from
-sign-off, and 60 pin checks of four kinds of partition pin lie further apart,
+timing, within 20 ps. ``make check-views`` judges both. On the release 2.4
+build none of the 158,126 endpoints compared lies more than 20 ps from
+sign-off, and 56 pin checks of four kinds of partition pin lie further apart,
 each with a known cause that the check lists: ``scan_out`` in ``func`` and
 ``bist``, whose bounded form leaves the partition's clock latency out of the
 flat path while the model's arc holds it (the model is pessimistic by up to
-1.67 ns at slow), ``rst_n`` in ``shift``, bounded in the same way (the model
-is up to 1.41 ns optimistic on a 40 ns bound met by more than 30 ns),
+1.34 ns at slow), ``rst_n`` in ``shift``, bounded in the same way (the model
+is up to 1.19 ns optimistic on a 40 ns bound met by more than 30 ns),
 ``scan_out`` in ``shift``, whose budget counts from registers that differ
-between the two designs (up to 0.31 ns), and the hold of ``dump_valid``,
+between the two designs (up to 0.29 ns), and the hold of ``dump_valid``,
 since the tag pins that the partition ties low give the model no arcs (the
-model is pessimistic by up to 0.227 ns). The constraints of each mode are
+model is pessimistic by up to 0.156 ns). The constraints of each mode are
 those timed on the routed level, with the port budgets counted from the
 reference pins that the tree gave them. The top's GDS holds the partition's GDS in whole,
 under its own name.
@@ -804,8 +807,8 @@ and removal included, with no exemption at the clock gates' test enables.
 Outside the windows a violation passes only under an exemption that names its
 instances and check kinds, with its reason, such as the first stage of each
 synchronizer or a flop whose scan input a lockup latch drives. On the
-release 2.3 build the four runs pass at slow and at fast, with no counted
-violation and 59,003 of 59,003 instances annotated.
+release 2.4 build the four runs pass at slow and at fast, with no counted
+violation and 57,086 of 57,086 instances annotated.
 
 The top's constraint source, ``constraints/fmb_top.sdc``, covers all three
 modes and takes its mode from the environment variable ``SIGNOFF_MODE``
@@ -818,9 +821,9 @@ of each workload, with the runs that give it, is given in Rangitoto-FMB power.
 The following items are open or limit what the views show:
 
 - Neither level holds metal or Activ fill, and fill is left to the chip. On
-  the release 2.3 layouts the kit's density deck gives the site Activ
-  31.4 %, Metal1 25.3 % and Metal5 8.3 %, and the top Activ 30.8 %, Metal1
-  24.5 % and Metal5 10.1 %, against 35 %; TopMetal1 is 18.9 % and 25.8 %
+  the release 2.4 layouts the kit's density deck gives the site Activ
+  31.3 %, Metal1 25.2 % and Metal5 8.3 %, and the top Activ 30.7 %, Metal1
+  24.3 % and Metal5 9.9 %, against 35 %; TopMetal1 is 19.4 % and 26.2 %
   against 25 % and TopMetal2 is empty (``make check-density-site`` and
   ``check-density-top``).
 - The hand-off parasitics are sign-off's own from release 2.1 on, and the
@@ -846,8 +849,9 @@ The following items are open or limit what the views show:
   names.
 - The partition clock pins are held within 0.05 ns of the top's registers
   on their port paths at slow only. At fast the clock-pin step puts the
-  partitions' port registers from 0.004 ns ahead to 0.056 ns behind on the
-  release 2.3 build, a figure without a limit (section 4.2).
+  partitions' port registers from 0.043 ns ahead to 0.067 ns behind on the
+  release 2.4 build in the flat check, a figure without a limit (section
+  4.2).
 - The 16 banks' ``A_BIST_EN`` pins have no timing check in the kit's
   Liberty, so the ``test_mode`` timing lists them by name and relies on the
   core reset to hold them still while ``test_mode`` changes (section 7.1).
@@ -860,5 +864,6 @@ clock-pin offset that release 2.0's flat timing left beyond its limit
 (``u_site2``, 0.054 ns ahead at slow). Release 2.2 keeps at least one delay
 buffer in front of every partition's clock pin and lets the clock-pin step
 resize the trunk's last buffer, so that a partition can still be brought
-earlier after routing. On the release 2.3 build the step changed 21
-buffers and 25 nets, moved no other cell and routed 146 other nets again.
+earlier after routing. On the release 2.4 build the step added or resized 7
+buffers and touched 9 nets, changed no other cell and routed 36 other nets
+again.

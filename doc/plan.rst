@@ -215,11 +215,12 @@ List b grants a claim where its count exceeds b after two corrections: the
 entries that the last b fails took from it are added back, and the entries
 that the last five fails returned to it are left out (interface datasheet,
 section 3.2). The claim is judged in cycle 0 from the count register and from
-two bits a bank for each of the last eight fails, one for a pop and one for a
-push, since a fail never does both in one bank. A pop or push decided in cycle
-c is registered beside the list at the edge that ends cycle c, and the count
-register and the fail's bit take it at the next edge, so both hold it from
-cycle c + 2. Pops from list b are decided in cycle 2b and pushes in cycle 10.
+bits held by fail age, the number of fails issued since a fail: for bank b a
+pop bit for each of the last b fails and a push bit for each of the last
+five, 21 bits in all, which move on by one age at each issue. A pop or push
+decided in cycle c is registered beside the list at the edge that ends cycle
+c, and the count register and the bit of the fail's age take it at the next
+edge, so both hold it from cycle c + 2. Pops from list b are decided in cycle 2b and pushes in cycle 10.
 In cycle 0 an older fail's pop from list b is therefore still to come only if
 that fail was issued in the last 2b + 1 cycles, which makes it one of the
 last b, and its push only if it was issued in the last 11 cycles, one of the
@@ -439,7 +440,7 @@ state across two registers while a top unit's gate follows the unit's own
 registers.
 
 In idle every root gate is closed and no bank is enabled. Of the function,
-only 55 registers and 24 register-level clock gates stay on the free clock:
+only 55 registers and 20 register-level clock gates stay on the free clock:
 the valid bit of each stream's pin register, its ``fail{s}_ready`` and its
 copy of the site's ready, the site wake logic, the core reset synchronizer,
 the synchronizers on ``clk`` of the upload FIFO and of the BIST request, and
@@ -653,16 +654,16 @@ at the slow corner, the four sites and the top together (Rangitoto-FMB
 power, section 5).
 
 ============================  ===========  ===========
-Part                          Release 2.1  Release 2.2
+Part                          Release 2.1  Release 2.4
 ============================  ===========  ===========
-root gates                    0.057        0.053
-trunks to the partitions      0.280        0.328
-tree above the gates          7.876        6.374
-register-level gates          3.262        3.379
-leaf buffers                  5.271        2.519
-bank clock buffers            0.123        0.124
-clock network                 16.869       12.778
-registers' clock pins         4.335        4.253
+root gates                    0.057        0.062
+trunks to the partitions      0.280        0.388
+tree above the gates          7.876        6.062
+register-level gates          3.262        2.610
+leaf buffers                  5.271        3.215
+bank clock buffers            0.123        0.127
+clock network                 16.869       12.463
+registers' clock pins         4.335        4.309
 ============================  ===========  ===========
 
 Sign-off holds the slew at every register clock pin within 150 ps at the
@@ -702,7 +703,7 @@ output, the registers whose skew the port budgets of section 7.3 count. The
 partition's insertion file, written with its timing views on its sign-off
 parasitics (section 12), gives their mean insertion delay at eight slews at
 its clock port, from 0 to 0.8 ns, and the flow reads it at the pin's slew of
-each corner. A second file gives the mean over all 2,072 flops. The top side
+each corner. A second file gives the mean over all 2,111 flops. The top side
 is timed on the routed top, extracted as sign-off extracts it
 (section 12.1). Release 2.1 counted every flop of the partition, whose mean
 lay 0.039 ns after that of its port registers at slow. Release 2.0 took a
@@ -739,6 +740,16 @@ the free clock among the gated ones can lie further out, and the group step
 holds the cells above it, so after the group step each one more than 0.40 ns
 before the mean takes a delay buffer before its own clock pin, pass by pass,
 which leaves 0.1 ns for routing.
+
+The partition's 108 port registers, from which the top's aim counts, lie
+mostly behind register-level gates, and the few on a leaf of the free clock
+lie ahead of them. After its tree and sharpened leaves the partition's flow
+measures them at slow on placed wires, and the early ones of a leaf that lie
+more than 0.06 ns before the mean take one delay buffer before their clock
+pins (``sg13g2_buf_1``, ``_2`` or ``_4``, the smallest that keeps the slew
+limit), pass by pass. On the release 2.4 build nine registers on two leaves
+lay 0.10 to 0.12 ns early and took two buffers, and the port registers lie
+-0.055 to +0.032 ns about their mean at slow.
 
 After the tree the flow adds buffers (``sg13g2_buf_8``, up to six) in front
 of each partition's clock pin toward the aim, on the same estimate of global
@@ -874,8 +885,10 @@ leaf buffers with a sharp edge, on which its clock-to-output depends
 (runs/03-site-bank-clock.rst).
 
 Synthesis infers register-level clock gates from the register enables with the
-same cell as ``fmb_clock_gate`` (``sg13g2_slgcp_1``), and ties their test
-enable low. The flow joins the test enable of every clock gate to
+same cell as ``fmb_clock_gate`` (``sg13g2_slgcp_1``), up to eight registers
+behind one gate, the cells' fanout limit, so that few gates take the
+free-running clock in every cycle (283 in the partition and 395 at the top),
+and ties their test enable low. The flow joins the test enable of every clock gate to
 ``test_mode`` when it inserts the scan flops. Every register of the partition
 is behind the site's root gate. Every register of the top on ``clk`` is behind
 a root gate or a register-level gate, except the 55 of section 4.2 and ten
@@ -1484,6 +1497,11 @@ after detailed routing      wires extracted as sign-off extracts     0.30       
 sizing ECO                  the same, sizes only                     .          0.30    .
 ==========================  =======================================  =========  ======  ======
 
+On global routes the top's repair works on estimates that foretell the
+extraction from the kit's extraction rules, since the platform's wire values
+make the weak drivers of the merge paths' long wires in the south band look
+faster than the routed layout gives them (runs/32-release-2.4.rst).
+
 The margin after detailed routing is derived from what lies between that
 repair and sign-off, as the following table gives for the top.
 
@@ -1507,9 +1525,9 @@ it. Up to release 2.1 the margins were 0.6 ns in the partition and 0.8 ns at
 the top, set while the flow's own extraction differed from sign-off's, a
 difference that release 2.1 removed. On the routed top of
 release 2.1, 178 endpoints lay under 0.8 ns, and the repair inserted 974
-buffers. On the release 2.2 build sign-off gives +0.285 ns of setup in the
-partition and +0.539 ns at the top, and +0.092 and +0.084 ns of hold
-(runs/30-release-2.2.rst).
+buffers. On the release 2.4 build sign-off gives +0.572 ns of setup in the
+partition and +0.476 ns at the top, and +0.095 and +0.081 ns of hold
+(runs/32-release-2.4.rst).
 
 After detailed routing each level is extracted and repaired in order: slew
 and load with 20 % of the Liberty limits in hand, then setup, then at the
@@ -1530,44 +1548,41 @@ detailed routing has no limit of wire length, because its buffering of long
 wires on the reset tree left the routed top at -3.68 ns in one trial.
 
 The following table gives the top's placed cells after each stage from
-placement on, and those that each stage added, in releases 2.1 and 2.2
-(``make stage-cells``).
+placement on, and those that each stage added, in release 2.4 (``make
+stage-cells``).
 
-================  ===========  ===========  ===========  ===========
-Stage             Placed, 2.1  Placed, 2.2  Added, 2.1   Added, 2.2
-================  ===========  ===========  ===========  ===========
-placement         12,410       12,396       3,741        3,746
-clock tree        13,608       13,423       2,345        1,920
-global routing    15,377       15,298       1,911        1,875
-detailed routing  16,800       15,517       1,423        219
-sizing ECO        16,800       15,519       0            2
-clock pins        16,800       15,521       1            2
-================  ===========  ===========  ===========  ===========
+================  ======  =====
+Stage             Placed  Added
+================  ======  =====
+placement         11,953  3,274
+clock tree        12,913  1,970
+global routing    14,187  1,425
+detailed routing  14,390  203
+sizing ECO        14,390  0
+clock pins        14,390  0
+================  ======  =====
 
-Release 2.2 adds 223 cells from detailed routing on, within the 300 allowed,
-the filler aside: 200 hold buffers, 17 slew buffers and 2 antenna diodes in the
-repair, the two buffers that share the first tree cells of ``tck`` in the
-ECO, and the two delay buffers in front of ``u_site2``. The top holds 15,521
-placed cells against a target of 15,400, so the target is missed by 121
-cells, and the release record gives the attempts (runs/30-release-2.2.rst).
-The partition holds 11,245 placed cells, where release 2.1 held 11,760. The
+Release 2.4 adds 203 cells from detailed routing on, within the 300 allowed,
+the filler aside: 199 hold buffers, 2 slew buffers and 2 antenna diodes in
+the repair. The ECO and the clock-pin step only resize. The top holds 14,390
+placed cells against a target of 15,400, and the partition 11,301. The
 top's final cells are given by kind in the following table.
 
-================================  ===========  ===========
-Kind                              Release 2.1  Release 2.2
-================================  ===========  ===========
-synthesized netlist               8,429        8,480
-clock tree and clock pin buffers  1,089        834
-setup repair                      2,416        1,329
-slew and load repair              2,100        1,983
-hold repair                       1,445        1,572
-port buffers                      233          233
-tie cells                         408          408
-antenna diodes                    492          494
-spare cells                       180          180
-lockup latches and reset bypass   8            8
-total                             16,800       15,521
-================================  ===========  ===========
+================================  ======
+Kind                              Cells
+================================  ======
+synthesized netlist               8,417
+clock tree and clock pin buffers  721
+setup repair                      1,070
+slew and load repair              1,676
+hold repair                       1,173
+port buffers                      233
+tie cells                         413
+antenna diodes                    497
+spare cells                       180
+lockup latches and reset bypass   10
+total                             14,390
+================================  ======
 
 8 Power and IR drop
 ===================
@@ -1608,28 +1623,28 @@ full load. That is the stricter of the two possible readings, because the
 full load of the whole design also holds the banks' power. The targets are
 judged at the slow corner. The limits and the figures measured there are
 given in the following table (``make check-power-ratios`` on the final
-layouts of release 2.2, activity from the bench's own windows,
-runs/30-release-2.2.rst), with the standard-cell power of release 2.1.
+layouts of release 2.4, activity from the bench's own windows,
+runs/32-release-2.4.rst), with the standard-cell power of release 2.1.
 
 ==========  =======  ==============  ===============  =======================  ============
 Window      Limit    Cells, mW       Against cells    Against cells and banks  Cells, mW,
                                                                                release 2.1
 ==========  =======  ==============  ===============  =======================  ============
-full load   .        21.13           100 %            26.4 % of 79.98 mW       25.48
-idle        15 %     1.87            8.9 %            2.3 %                    2.28
-one site    40 %     6.72            31.8 %           8.4 %                    8.16
+full load   21.6 mW  20.99           100 %            26.3 % of 79.85 mW       25.48
+idle        15 %     1.75            8.4 %            2.2 %                    2.28
+one site    40 %     6.75            32.1 %           8.4 %                    8.16
 ==========  =======  ==============  ===============  =======================  ============
 
-Release 2.2 must also keep the standard-cell power at full load within
-21.6 mW, 15 % below that of release 2.1, with logic power no higher than
-release 2.1's 8.54 mW and idle power no higher than its 2.28 mW. The ratios
-are judged against the new full load, so they may rise as it falls. At full
-load release 2.2 gives 8.28 mW of logic, 12.78 mW in the clock network
-(section 5.4) and 0.07 mW of leakage.
+The standard-cell power at full load must also stay within 21.6 mW, 15 %
+below that of release 2.1, with logic power no higher than release 2.1's
+8.54 mW and idle power no higher than its 2.28 mW, and the power check fails
+where one of them is missed. The ratios are judged against the new full
+load, so they may rise as it falls. At full load release 2.4 gives 8.46 mW of
+logic, 12.46 mW in the clock network (section 5.4) and 0.07 mW of leakage.
 
 In idle every site and top unit is stopped at its root gate and no bank is
 enabled. What stays clocked is the clock root up to the root gates, the 55
-registers and 24 register-level gates of section 4.2, the top's ten spare
+registers and 20 register-level gates of section 4.2, the top's ten spare
 flops on that clock, and the registers and register-level gates on ``up_clk`` and ``tck``.
 With one site busy, its cells and its path through the top (ingress, dump
 lane, merge and the write side of the upload FIFO) are clocked as well.
@@ -1709,26 +1724,25 @@ The limit at 1.25 times full load also covers BIST and scan shift. The
 partition's drop follows one site's power, and the top's follows the whole
 block's power on the south buses and its own cells' power on the feeders and
 the north band. The following table gives the power of each at the slow
-corner on the layouts of release 2.2 (``make check-power-ratios``,
-runs/30-release-2.2.rst).
+corner on the layouts of release 2.4 (``make check-power-ratios``,
+runs/32-release-2.4.rst).
 
 ==================  ==========  ================  ================
 Level               Full load   BIST              Scan shift
 ==================  ==========  ================  ================
-site, mean of four  18.41 mW    21.45 mW, 117 %   4.99 mW, 27 %
-top's own cells     6.33 mW     5.32 mW, 84 %     8.60 mW, 136 %
-whole block         79.98 mW    91.13 mW, 114 %   28.58 mW, 36 %
+site, mean of four  18.43 mW    21.31 mW, 116 %   5.08 mW, 28 %
+top's own cells     6.14 mW     5.01 mW, 82 %     8.32 mW, 136 %
+whole block         79.85 mW    90.25 mW, 113 %   28.66 mW, 36 %
 ==================  ==========  ================  ================
 
 Every figure but one stays below 1.25 times full load. In scan shift the
-top's own cells take 136 % of their full-load power. Release 2.2 took
-1.57 mW off the top's clock network at full load, while the top's power in
-shift is mostly logic (6.62 of 8.60 mW), and the 8.60 mW are less than the
-9.52 mW of release 2.1. Even if the
-whole of the top's drop rose in that ratio, it would stay within the top's
-share at 1.25 times full load (0.625 %) while its drop at full load is within
-0.46 %. On the layouts of release 2.1 it is 0.377 % on VDD and 0.391 % on
-VSS.
+top's own cells take 136 % of their full-load power, since the top's power in
+shift is mostly logic (6.40 of 8.32 mW) while the clock network takes most of
+its full load, and the 8.32 mW are less than the 9.52 mW of release 2.1. Even
+if the whole of the top's drop rose in that ratio, it would stay within the
+top's share at 1.25 times full load (0.625 %) while its drop at full load is
+within 0.46 %. On the layouts of release 2.4 it is 0.353 % on VDD and 0.371 %
+on VSS.
 
 9 Resets and test
 =================
