@@ -182,7 +182,6 @@ def parts_block(figures, before=None, before_name=""):
                 for old_rows, new_rows in zip(then, now):
                     row += ["%.3f" % old_rows[index][2], "%.3f" % new_rows[index][2]]
             rows.append(row)
-            level_label = ""
 
     text = ("The following table gives the dynamic power of each part of the clock network and of the registers' "
             "clock pins at the %s corner, from the run that section 2 names, for full load and idle. The parts add "
