@@ -47,5 +47,6 @@ Run  Subject                                  Stage reached       WNS       TNS 
 29   both: release 2.1, hand-off views        sign-off, PASS      0.193     0         0.063     0         0      7,608,567 um2 die
 30   both: release 2.2, power and area        sign-off, PASS      0.285     0         0.084     0         0      7,608,567 um2 die
 31   both: release 2.3, faults at the ports   sign-off, PASS      0.355     0         0.078     0         0      7,608,567 um2 die
+32   both: release 2.4, power and area        sign-off, PASS      0.476     0         0.081     0         0      7,608,567 um2 die
 ===  =======================================  ==================  ========  ========  ========  ========  =====  ====================
 
