@@ -54,10 +54,12 @@ seeds gave the same results on the RTL, the sign-off bench's claim cases
 among them, and site mutant 94, which loads the push number in every cycle but
 a fail's exit, is proved equal to the RTL from reset (case ``equal_site_94``).
 
-The first attempt left synthesis to gate the window bits, but each bit kept
-an enable of its own after optimization, so they stayed on the free clock, and
-the top's routed layout then needed 1,436 cells of repair (section 3). In the
-second, synthesis gates fell from 362 to 283 in the partition and from 516 to
+Before build 1, the eight numbered slots were tried with one enable a slot,
+in synthesis alone: optimization reduced each bit's enable to its own, so
+synthesis gated none of them, with a fewest-bits bound of 1, 4 or 6 alike,
+and that form was dropped. The age windows of build 1 are small sets too and
+stay on the free clock, 21 registers in place of 48. Build 1's routed top
+then needed 1,436 cells of repair (section 3). In the second, synthesis gates fell from 362 to 283 in the partition and from 516 to
 395 at the top, and the tree above the gates lost 0.54 mW. Its top failed the
 tree-stage skew report (section 2), so its figures were measured on a run with
 the report's margin set to zero and were not released. Build 3 brought a jump
@@ -187,10 +189,30 @@ signoff`` exited 0 after 6,888 s. Its checks gave the following lines.
    equal_site_5, equal_site_94: equivalent; equal_top_100: equivalent (dprove)
    COUNTERS PASS
 
-The kit's density deck, run by the project's deck script on the same GDS,
-gives the site 27 markers in 13 rules and the top 173 in 12, as neither
-holds fill (signoff/pending). CI (``.ci/run`` on a clean clone, empty HOME)
-passed on 5b96b15 in 1,033 s.
+The kit's density deck ran on the candidate build's GDS, whose records
+equal the release run's but for the dates in their library and cell headers.
+It gives the site 27 markers in 13 rules and the top 173 in 12, as neither
+holds fill (signoff/pending). The stage table was read on the candidate
+build, whose databases the release run rebuilt byte for byte. CI
+(``.ci/run`` on a clean clone, empty HOME) passed on 5b96b15 in 1,033 s and
+on 816b60f, whose later commits change only documents, records, the
+datasheet generator and the pictures, in 1,175 s.
+
+Three runs on the way failed and decided what followed:
+
+- The candidate's sign-off failed its record check at both levels, since the
+  figures moved beyond 2 % (site: 8,285 synthesized cells against 8,500, 19.28
+  mW against 19.85 mW). A sign-off with ``--record`` alone, site then top,
+  renewed runs/signoff.csv (bba5209); the command refuses ``--record`` beside
+  ``--release``.
+- The candidate's ``make checks`` ran while the top's sign-off was still
+  running, so the checks that read the last sign-off run (flat timing, clock
+  offsets, hand-off parasitics, views, south-bus IR, reset bound and
+  ``test_mode`` timing) took the top of release 2.3 and failed or gave its
+  figures; for example the flat check put the partitions 0.088 to 0.214 ns
+  ahead at slow. Run again after the top's sign-off, each passed, and the
+  release run's own checks, which follow its sign-off, agree.
+- The same ``make checks`` found ``equal_top_100`` undecided (section 4).
 
 6 Noticed and left alone
 ========================
